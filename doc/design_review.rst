@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the specification before design work began. Each row is a failing
+case that the review worked through the plan, the fix that the design carries, and the test or
+run that covers it. Bench runs are named by their plusargs, and the model's comparison by its
+command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Smoothing cut the channel estimate. On a flat channel the empty bins spread the IFFT over
+       all 64 taps, and zeroing the taps past 15 left a -14 dB error. A path one sample early
+       wrapped to tap 63 and was zeroed.
+     - serious
+     - Empty bins are filled before the IFFT. Every FFT window starts 4 samples inside its guard
+       interval, and the 16 kept taps cover the early paths.
+     - Model against floating point (numerics chapter), bench run test=multipath.
+   * - R2
+     - Two half-scaled transforms divided the estimate by 64. A -18 dBFS tone came back as about
+       9 LSB, and a 20 dB fade rounded to 0.
+     - serious
+     - The kept taps are normalized by a block exponent of 0 to 6 bits, which the reciprocal's
+       scale takes back.
+     - Model EVM at -6 and -18 dBFS, bench run test=multipath (lowlevel case with a faded tone).
+   * - R3
+     - HT-mixed packets were trained on the 52-tone legacy LTF, so tones 27 and 28 came out
+       wrong while the bench agreed with the model.
+     - serious
+     - The format is detected by the QBPSK test on the symbol after L-SIG or forced by
+       configuration, and the estimate is formed again from the HT-LTF. The new reciprocals
+       are written after HT-SIG2 has been equalized.
+     - Bench run test=ht (auto and forced), model EVM in HT-mixed.
+   * - R4
+     - The delay-line backlog never drained. A pause for smoothing and every demapper stall
+       added backlog for the rest of the packet.
+     - serious
+     - Delay-line reads never pause for smoothing. Transformed symbols are parked in free FFT
+       sets. The stall allowance is a total per packet, 1920 cycles.
+     - Budget derivation in the specification, bench run test=stalls.
+   * - R5
+     - The FFT channel was too narrow for the butterfly once the halos were taken off.
+     - serious
+     - The channel is 280 um wide, about 52% utilized before repair.
+     - Placement and global-route runs in runs/ (channel utilization and congestion map).
+   * - R6
+     - ``smp_start`` one cycle after BIST acceptance wrote a sample next to a BIST enable edge.
+     - minor
+     - ``smp_start`` is ignored from acceptance until two cycles after BIST enable falls, and
+       the wrappers hold the memory enables low around every BIST enable change.
+     - Bench run test=bist.
+   * - R7
+     - Readback of the channel store after a packet saw no clock edge once the equalizer clock
+       was gated.
+     - minor
+     - The SRAM wrappers, their port registers and the readback path stay on the ungated clock.
+     - Bench run test=commands.
+   * - R8
+     - The delay-line read takes 6.45 to 6.69 ns at the slow corner, which leaves about 0.8 ns
+       for wire and skew.
+     - minor
+     - The read flops sit at the halo edge under the pins, and the macro's clock arrives no
+       later than theirs.
+     - Placed and routed timing of the delay-line read paths, in runs/.
+   * - R9
+     - Choosing IQ_TAPS after sizing the core moved utilization by about 1.9 points a tap.
+     - minor
+     - IQ_TAPS is chosen from trial synthesis first, then the core is sized.
+     - Trial synthesis record in runs/, the floorplan check in CI.
+   * - R10
+     - Port budgets left out setup, clock-to-output and OCV.
+     - minor
+     - One derivation for every port group, with the port-register skew allowance.
+     - Sign-off timing of every port group in func.
+   * - C1
+     - The LMS loop closes in 12 cycles on the shared multipliers only with a two-product
+       complex square and update products issued in filter order.
+     - condition
+     - Both are in the filter's schedule.
+     - Assertion in the filter on the update landing before its tap is read, bench run
+       test=irr, mutants.
+   * - C2
+     - One butterfly per cycle needs the bank map by the XOR of all six address bits.
+     - condition
+     - The bank is the parity of the point address.
+     - Port-conflict assertion in the FFT, every bench run, mutants.
+
+Second review
+-------------
+
+A second review of the plan brought four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - On a flat noiseless channel the window's 4-sample advance turns the estimate by 22.5
+       degrees a tone, so filling the edge bins with the edge value is wrong by up to 1.8 times
+       the tone, and smoothing leaves tone 26 25% low and 25 degrees off.
+     - serious
+     - The fill continues the slope: edge bins get the edge value rotated by 22.5 degrees a
+       bin, and DC gets the mean of its neighbours rotated back. This equals removing the
+       slope, filling, keeping taps -4 to 11 and restoring the slope.
+     - Model per-tone EVM at tones 26 to 28 on a flat channel (numerics chapter).
+   * - S2
+     - Multipath biases the time-domain IQ seed. A half-amplitude echo 7 samples late can make
+       the seed worse than no correction.
+     - serious
+     - See the numerics chapter for the measured figure.
+     - Model image-rejection run on the echo channel.
+   * - S3
+     - Nothing defined the end of a packet, so the last symbols could be lost or the block never
+       went idle.
+     - serious
+     - A packet ends after 48 idle cycles or at a new ``smp_start``. The data path then drains,
+       drops a cut symbol and goes idle.
+     - Bench runs test=backtoback and test=workload.
+   * - S4
+     - Estimate readback during the BIST returned test patterns as estimates.
+     - serious
+     - ``bist_start`` is refused while a READ_STORE is in progress, READ_STORE answers
+       BIST_BUSY during the BIST and INVALID after it until a packet writes new estimates.
+     - Bench run test=bist.
