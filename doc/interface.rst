@@ -239,8 +239,16 @@ A command is a header word, followed by data words for WRITE only.
      - error header
 
 The handler takes the next command only after the response to the previous one has been
-queued, so a READ_STORE that waits for the channel store holds ``cmd_ready`` low after its
-header.
+queued. Its two-entry skid buffer still takes up to two more words, so ``cmd_ready`` falls two
+words after the header of a READ_STORE that waits for the channel store.
+
+The handler's own choices where a command is odd:
+
+- A RESTART ignores its count field.
+- A WRITE with count 0 answers BAD_COUNT.
+- READ_STORE checks BAD_COUNT, then BIST_BUSY, then INVALID.
+- For an unknown opcode, the error header follows the discarded data words.
+- READ addresses count in 17 bits, so a READ near 0xFFFF never wraps to ID.
 
 Status stream
 -------------
@@ -319,8 +327,11 @@ an HT-mixed packet, and bits 15:0 count the symbols sent on the tone port.
 A BIST report (kind 0x91) has code 0 for a pass and 1 for a fail, and one data word that holds
 ``bist_fail`` in bits 4:0.
 
-When a response and a report are ready together, their order is free. Reports wait in a queue of
-four. A report that finds the queue full is lost and counted in ``STATUS.lost_reports``.
+When a response and a report are ready together, their order is free (the handler alternates).
+Reports wait in a queue of four. A report that finds the queue full is lost and counted in
+``STATUS.lost_reports``. Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
+counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
+whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
 
 Registers
 ---------

@@ -1,0 +1,142 @@
+Command handler
+===============
+
+``rxfe_cmd`` takes command packets from the controller, keeps the configuration registers,
+answers on the status stream and sends the packet and BIST reports. It runs on the free-running
+clock and is not cleared by the soft restart. The protocol and the register map are given in the
+Interface chapter (sections Command stream, Status stream and Registers). This note describes how
+the handler is built and the choices that the Interface chapter leaves open.
+
+Command input
+-------------
+
+``cmd_valid`` and ``cmd_data`` are captured in boundary flops every cycle. A second flop keeps the
+value that ``cmd_ready`` had at the pins, so a word that moved at an edge is known one cycle later
+and is pushed into a two-entry skid buffer. ``cmd_ready`` is a flop. It is set only when the
+buffer can still take every word that may already be in flight:
+
+.. code-block:: text
+
+   cmd_ready(next) = (fill(next) == 0) or (fill(next) == 1 and cmd_ready == 0)
+
+Because the pins and the ready flop each add a cycle, the stream moves at most two words in three
+cycles. That is ample for configuration traffic. The header is decoded from the buffer head one
+cycle after it was captured, so no logic sits between a command pin and its flop, and the
+``cmd_ready`` flop drives its pin directly.
+
+Execution
+---------
+
+The handler runs one command at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Action
+   * - HEAD
+     - Pops the header and registers opcode, count and address.
+   * - DISPATCH
+     - Checks the count and the address range, chooses the response code and the next state.
+   * - WRITE_DATA
+     - Pops one data word a cycle and writes it to address + i. A word for an unknown or
+       read-only register is dropped and marks the ACK BAD_ADDRESS.
+   * - DISCARD
+     - Pops and drops the data words of an unknown opcode.
+   * - RESTART
+     - Holds ``restart`` high for exactly 8 cycles.
+   * - RESPOND
+     - Waits for the status stream and sends the header.
+   * - READ_DATA
+     - Sends one register a word, unknown addresses as 0.
+   * - STORE_DATA
+     - Reads the channel store one word at a time through the equalizer's readback port.
+
+The handler returns to HEAD, and takes the next command, once the last word of its response has
+been written into the pending status register. For a READ the code comes from the address range
+(known registers are 0x00 to 0x08 and 0x10 to 0x0F + 2 * IQ_TAPS), because the header goes out
+before the data. Addresses are counted in 17 bits, so a READ near 0xFFFF never wraps to the ID.
+
+Channel store readback
+----------------------
+
+``rb_req`` and ``rb_addr`` are flops. The handler raises ``rb_req`` only when the pending status
+register is free, holds it until ``rb_valid``, drops it at the next edge and writes ``rb_rdata``
+straight into the pending register. Each word therefore costs at least three cycles plus the
+equalizer's wait. ``readback_busy`` is high from the DISPATCH cycle of an accepted READ_STORE
+until its last word is queued, and the BIST is not accepted while it is high.
+
+Status output
+-------------
+
+Two registers form the status output. The pending register holds the next word and a tag bit.
+The output register drives ``sts_valid``, ``sts_data`` and ``sts_last`` and keeps the tag of the
+word it loaded. The output register loads whenever ``sts_ready`` is 1 or ``sts_valid`` is 0, and
+``sts_valid`` is set when the pending tag differs from the output tag. ``sts_data`` and ``sts_last``
+load only with such a fresh word, so they keep their reset value of 0 until the first status word.
+The pending register is free when the two tags are equal. In this way ``sts_ready`` drives only the load enables of the output
+register, as the port budget requires, and the stream moves at most one word every two cycles.
+
+One packet owns the pending register from its header to its last word. When a response and a
+report wait together, they take turns, so neither can hold off the other for more than one packet.
+
+Reports
+-------
+
+Packet reports from the reorder unit, BIST_BUSY reports from the delay line and the BIST report
+can arrive in the same cycle. They enter a four-entry queue in that order (BIST, packet,
+BIST_BUSY). A report that finds no free entry is lost and ``STATUS.lost_reports`` counts it, up to
+three in one cycle, saturating at 255. A report sent into the status stream has left the queue, so
+with the stream stalled five reports are held (one in the output registers and four queued).
+
+``CONTROL.reports`` is applied when a report arrives. A report that arrives while it is 0 is
+dropped without being counted as lost, and reports already queued are still sent.
+
+``PACKETS`` counts at the report strobes, whatever ``CONTROL.reports`` is. BIST_BUSY reports count
+in the upper half with the other non-COMPLETE codes. ``STATUS`` bit 3 takes the HT flag of the most
+recent packet report.
+
+Configuration snapshot
+----------------------
+
+The held copies of ``CONTROL.format`` and ``LMS`` load on ``snapshot``, which is the data path's
+``dp_first`` strobe. In the strobe cycle itself the outputs pass the live register values, because
+the image-rejection filter samples its settings in that same cycle. Between strobes the outputs
+show the held copies, so a write never reaches a packet that is already in the data path.
+
+Decisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Behaviour
+   * - Count of a RESTART
+     - Ignored. No data words follow and the ACK has code OK.
+   * - Several errors in one READ_STORE
+     - BAD_COUNT first, then BIST_BUSY, then INVALID.
+   * - WRITE with count 0
+     - ACK with BAD_COUNT. The next word is taken as a header.
+   * - Unknown opcode
+     - The error header is sent after the count words have been discarded.
+   * - Reset value of ``LMS``
+     - The ``LMS_RESET`` parameter of ``rxfe_cmd``.
+
+Verification
+------------
+
+The unit testbench ``tests/unit/ctl/tb_cmd.sv`` drives every opcode and every response code, the
+register map, stalls and losses in the report queue, the soft restart, the snapshot, a reset in
+mid-traffic and 600 random commands against random ``cmd_valid`` and ``sts_ready`` patterns. Its
+checker parses every status packet at the pins, compares responses word by word with a register
+model, and matches reports in order while it counts those lost. Assertions in the RTL check the
+valid/ready rules of both streams, the skid buffer, the readback handshake and that status packets
+are never interleaved. Run it with ``tests/unit/ctl/run.sh tb_cmd``, and lint the unit with
+``tests/unit/ctl/lint.sh``.
+
+In a four-state run the bench also checks that no output of the handler is unknown after reset.
+Verilator starts every flop from a random value instead (``--x-initial unique``), so that run
+checks that the reset clears them.

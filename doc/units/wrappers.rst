@@ -1,0 +1,107 @@
+SRAM wrappers, clock gate and reset synchronizer
+================================================
+
+Every PDK cell that the RTL names sits in one of these wrappers, so that the rest of the design
+is plain RTL.
+
+SRAM wrappers
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Wrapper
+     - Macro
+     - Instances
+   * - ``rxfe_sram_1p512x32``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``u_delay_ram``
+   * - ``rxfe_sram_2p256x32``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``u_fft_bank0``, ``u_fft_bank1``
+   * - ``rxfe_sram_1p256x32``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - ``u_chan_ram``, ``u_reorder_ram``
+
+All five are placed at the top level on the free-running clock, so that the BIST controller and
+the channel store readback reach them whatever the clock gates do. ``A_DLY`` and ``B_DLY`` are
+tied to 1 and every bit mask is all ones.
+
+A request in cycle t is sampled by the macro at the edge that ends cycle t. The macro output is
+registered in the wrapper at the next edge, so ``rdata`` holds the word in cycle t + 2 and keeps it
+until the next read. The read register has no enable and no reset, and it serves the function and
+the BIST alike. A single-port write does not disturb ``rdata`` (``REN`` is the inverse of ``WEN``).
+
+.. list-table:: Functional side
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Wrapper
+     - Ports
+   * - single port
+     - ``req``, ``we``, ``addr``, ``wdata``, ``rdata``
+   * - two port
+     - ``a_req``, ``a_addr``, ``a_rdata`` (port A reads), ``b_req``, ``b_addr``, ``b_wdata``
+       (port B writes)
+
+.. list-table:: BIST side
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Wrapper
+     - Ports
+   * - single port
+     - ``bist_en``, ``bist_req``, ``bist_we``, ``bist_addr``, ``bist_wdata``
+   * - two port
+     - ``bist_en``, ``bist_a_req``, ``bist_a_addr``, ``bist_b_req``, ``bist_b_addr``,
+       ``bist_b_wdata``
+
+The two-port macro keeps its ports to one direction in BIST too: port A only reads and port B
+only writes.
+
+BIST enable
+-----------
+
+The macro's datasheet forbids any access in the cycle before and the cycle after its BIST enable
+changes. The wrapper therefore passes ``bist_en`` to the macro through a flop, which makes the
+cycle before each change visible as ``bist_en`` differing from the flop. A second flop marks the
+cycle after the change. In both cycles the wrapper forces ``MEN`` and ``BIST_MEN`` low on every
+port, whatever the requests say.
+
+Assertions in each wrapper check that the enables are low around every change, that functional
+requests come only while the macro is in functional mode and BIST requests only while it is in
+BIST mode, and on the two-port wrapper that the two ports never address the same word in one
+cycle. The BIST controller never requests in the two guarded cycles, so the guard is tested apart:
+``tests/unit/ctl/tb_mbist.sv`` drives one wrapper of each kind with a write in every cycle while
+``bist_en`` rises and falls, and checks that exactly the four words written next to the two
+changes are missing from the macro.
+
+Clock gate
+----------
+
+``rxfe_clock_gate`` holds one ``sg13g2_slgcp_1``: ``enable`` drives ``GATE``, ``test_enable``
+drives ``SCE`` and the top ties it to ``scan_en``, so that every gate is open during scan shift.
+The cell latches the enable while the clock is low, so an enable computed in cycle t lets through
+the edge that ends cycle t. Three instances cover the estimator, the FFT and the equalizer.
+
+Reset synchronizer
+------------------
+
+``rxfe_reset_sync`` has two flops with an asynchronous clear from ``rst_n``. The synchronized
+reset is asserted at once and released at the second rising edge after ``rst_n`` rises, so the
+ports take their first transfer from the third edge. The two flops must stay out of the scan
+chains.
+
+Simulation models
+-----------------
+
+The testbenches read the PDK's own Verilog models from
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog`` (the macro file and its
+``RM_IHPSG13_1P_core_behavioral_bm_bist.v`` or ``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v``)
+with ``FUNCTIONAL`` defined, and ``sg13g2_slgcp_1`` from
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog`` (``sg13g2_stdcell.v`` and
+``sg13g2_udp.v``). Both compile and simulate in Verilator 5.046 with ``--timing`` and in the
+four-state simulator. Verilator warns that it ignores their ``specify`` blocks (``SPECIFYIGN``),
+and the testbench scripts switch that warning off. The BIST testbench also passes in Verilator
+with ``FUNCTIONAL`` left undefined. No model is copied into the repository.
