@@ -1,0 +1,172 @@
+Delay line
+==========
+
+``rxfe_delay`` takes the samples from the pins, finds where packets start and end, writes every
+sample of a packet into the 512x32 delay line, feeds the preamble estimator, and reads the data
+path one sample a slot. It also decides each packet's end code and puts an end marker behind the
+packet's last sample, or alone for a packet without data. The packet rules seen at the ports are
+given in the Interface chapter (section Samples). This note describes the unit.
+
+Slot
+----
+
+A free-running counter divides time into six-cycle slots from the release of reset. The soft
+restart does not touch it. Each access to the macro is decided one cycle ahead, so that the
+request, address and write data reach the wrapper from flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - Phase
+     - Decision
+     - Access
+     - Data and strobes
+   * - 5
+     - Take the head of the input buffer, open or close a packet, check for overflow, write
+     - 
+     - 
+   * - 0
+     - Lag-16 read, if the sample is 32 to 159
+     - write
+     - ``est_valid``, ``est_start``
+   * - 1
+     - Lag-64 read, if the sample is 256 to 319
+     - lag-16 read
+     - 
+   * - 2
+     - Data path: one sample or one end marker (``hold`` is sampled here)
+     - lag-64 read
+     - 
+   * - 3
+     - 
+     - data-path read
+     - ``lag16_valid``
+   * - 4
+     - 
+     - 
+     - ``lag64_valid``
+   * - 5
+     - 
+     - 
+     - ``dp_valid`` or ``dp_end``
+
+Read data come two cycles after the request, from the wrapper's read register, and the unit hands
+``ram_rdata`` on as ``lag16_*``, ``lag64_*`` and ``dp_*`` in the cycle of the strobe. ``est_valid``
+comes for samples 0 to 329 only, because the estimator needs no later sample.
+
+Input
+-----
+
+``smp_valid``, ``smp_start``, ``smp_i`` and ``smp_q`` are registered at the boundary. A sample
+with ``smp_start`` is taken unless ``bist_block`` is 1, and a sample without it is taken only while
+a packet is open. Taken samples wait in a buffer of two entries until the next phase 5. A sample
+that finds both entries occupied is lost and closes the packet. Once a packet is open, 48 cycles in a
+row without ``smp_valid`` close it, so a sample after 47 empty cycles still belongs to it.
+
+An end found at the input is marked on the newest buffered sample, or, with an empty buffer, sent
+straight to the write side, so that it takes effect after the samples that came before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event at the input
+     - Effect
+   * - ``smp_start``
+     - The open packet ends after its buffered samples, and the new one opens with this sample.
+   * - 48 cycles without a sample
+     - The open packet ends after its buffered samples.
+   * - Sample lost, no ``smp_start``
+     - The open packet ends after its buffered samples and is marked as overflowed. Later
+       samples without ``smp_start`` are ignored.
+   * - ``smp_start`` lost
+     - The open packet ends normally after its buffered samples, and the lost packet is
+       reported as ABORTED. Further ``smp_start`` samples lost before the buffer drains count as
+       one.
+   * - ``smp_start`` while ``bist_block``
+     - ``bist_report`` is high for one cycle, and no packet opens.
+
+Packets and codes
+-----------------
+
+A packet joins the data path as its 330th sample is written. From then on its report keeps its
+place among the other packets, and its data path reads from sample 160, one sample a slot, once
+``est_done`` has come. The estimator releases the estimates in phase 2 of the slot in which sample
+329 is written (see the preamble estimator note), so a packet never waits for them in practice. A packet that
+ends before its 330th sample has no data path and gets an end marker alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Code
+     - When
+   * - COMPLETE
+     - The packet has 330 samples or more and ended by ``smp_start`` or by the idle gap.
+   * - OVERFLOW
+     - The packet has 330 samples or more and lost a sample at the input buffer, or a write
+       would have reached a sample that its data path had not read.
+   * - ABORTED
+     - The packet ended with fewer than 330 samples, whatever ended it, or it was an
+       ``smp_start`` lost at the input buffer.
+
+An overflowed packet stops being written and is drained like any other, so every symbol whose
+window it holds still reaches the tone port.
+
+Data path
+---------
+
+The unit keeps the packet being read, at most one packet waiting behind it, and two counts of
+ABORTED end markers: those due before the waiting packet and those due after it. A second packet
+can never wait: it would need 330 samples in the delay line beside the unread samples of the
+packet being read and the 330 or more samples of the waiting one, which the overflow rule below
+forbids, and an assertion checks it.
+
+In phase 2 the unit reads the next sample of the packet being read, unless ``hold`` is 1 or the
+packet has no unread sample yet. When a closed packet has no sample left, it sends the end marker
+with the packet's code instead, and ``hold`` does not stop it. Without a packet being read it sends
+the ABORTED markers due, one a slot, and then lets the waiting packet follow. At most one item, a
+sample or an end marker, leaves the unit in a slot, in phase 5, and the items of different packets
+keep the order in which the packets started. ``dp_index`` counts the data samples of the
+packet from 0, and ``dp_first`` marks sample 0.
+
+Overflow
+--------
+
+A write may not reach the oldest sample that is still needed. That is the next unread sample of
+the packet being read, or, when it has none, sample 160 of the waiting packet, or sample 160 of
+the packet being written once it has been written. The write that would make 512 samples stored
+from that point is not done, and the packet being written ends at once as overflowed. At the
+nominal rate the data path starts about 170 samples behind the writes and keeps that distance, so
+an overflow needs ``hold`` in some 340 slots of one packet.
+
+Status and reset
+----------------
+
+``packet_open`` is 1 while the input side or the write side holds an open packet, from the cycle
+after its first sample leaves the pin register until its end has been found and its last sample
+written. ``busy`` is 1 while the unit holds any work: an open packet, buffered samples, a
+packet being read or waiting, ABORTED markers due, or reads in flight. The soft restart clears the
+input buffer, the packets, the pointers and the reads in flight, and a packet cut by it gets no
+end marker. The first sample after the restart is taken in the cycle after it.
+
+Checks
+------
+
+Assertions in the unit check that the macro sees at most one access in a cycle, a write only in
+phase 0 and each read only in its phase, that a data-path read lies between 1 and 512 samples
+behind the write pointer, that a write never reaches the oldest needed sample, that no second
+packet waits, that a packet's estimates come before the next packet opens, and that the counts of
+ABORTED markers never overflow.
+
+``tests/unit/front/run.py`` runs the unit with a model of the wrapper's memory and a stand-in
+estimator. It checks every estimator sample, every lag read and every data-path sample against the
+samples sent, and every end code and the order of the packets, through these cases: packets ended
+by ``smp_start`` and by the idle gap, with ``hold`` set at random; idle gaps of 47 and 48 cycles;
+packets of 329 and 330 samples and a short one ended by ``smp_start``; short packets behind a
+draining packet, and one that ends while a full packet waits behind it; a sample lost at the input
+buffer after 351 samples and after 101; an ``smp_start`` lost at the input buffer; a packet whose
+reads are held until the delay line is full (512 samples, OVERFLOW); estimates that come before
+sample 329; ``smp_start`` during the memory test; and a soft restart in mid-packet. The bench
+also checks that no sample is read in a slot whose ``hold`` was 1.

@@ -1,0 +1,165 @@
+Image-rejection filter
+======================
+
+``rxfe_iq_filter`` adds ``IQ_TAPS`` complex taps on the conjugate of the input to each sample and
+adapts the taps by LMS. The arithmetic is given in the numerics chapter. This note describes how
+the unit shares its multipliers and why every coefficient update lands in time.
+
+Slots
+-----
+
+Every input item opens a six-cycle slot: a sample (``in_valid``) or an end marker (``in_end``).
+Items come at least six cycles apart, one a slot of the delay line, and a slot may follow the
+previous one at once or after any gap. Within the slot of sample d the unit filters sample d and
+forms the error products of sample d-1. The error products of a sample are therefore issued only
+when the next sample of its packet arrives, so the update from sample d-1 is applied after sample
+d has been filtered, whatever the gap. The last sample of a packet is never updated from, exactly
+as in the model, and the coefficients that a packet leaves behind are those after the updates from
+all its samples but the last.
+
+An end marker runs through an empty slot and comes out with the same latency as a sample, so items
+leave the unit in order and still six cycles apart.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Stage
+     - Cycle of a slot
+     - Flops loaded at its end
+   * - Input
+     - -1
+     - The input history x[d] to x[d-K+1], the item's sideband, the LMS settings at a first sample
+   * - Issue
+     - 0 to 5
+     - The operand registers of each multiplier: 18 bits (coefficient part or y value) and
+       16 bits (history value)
+   * - Multiply
+     - 1 to 6
+     - The 34-bit product registers
+   * - Sum
+     - 2 to 7
+     - The two 38-bit filter sums (products of phases 0 to 3) and one 34-bit error register per
+       accumulator (the difference or sum of a product pair, or a square product)
+   * - Accumulate
+     - 3 to 8
+     - One coefficient part per accumulator: shifted step, subtract, saturate to 18 bits and the
+       train, track or hold select, all in one cycle
+   * - Output
+     - 6
+     - y[d] = sat16 of the filter sum, into the output history and ``out_i``, ``out_q``
+
+The filter sums start at x[d] times 2^17 plus 2^16, so the output stage only selects and
+saturates. Each multiplier has registered operands and a registered product, and the only
+arithmetic between other flops is one add, or one add after a barrel shift in the accumulate
+stage. The latency from ``in_valid`` to ``out_valid`` is 8 cycles, and the same for an end marker.
+
+A product enters the accumulate step as ``w - rnd(e, 13 + s) = floor((2w - (e >> (12 + s))) / 2)``,
+which needs a single subtractor.
+
+Schedule
+--------
+
+The pool has one pair of multipliers (a unit) for every two taps. A unit either filters one
+coefficient part of one tap (both products go to the filter sums, real and imaginary) or forms one
+product pair of an error term (U), or the complex square ``(yr + yi) * sat16(yr - yi)`` and
+``2 * yr * yi`` (S). Filter products are issued in phases 0 to 3 and error products in phases 1 to
+5 of the next slot. An error product issued in phase p reaches its coefficient at the end of cycle
+p + 3. A coefficient part filtered in phase f must therefore be updated in a phase no later than
+f + 2, so that it lands after the read of this slot and before the read of the next one. The
+update products are issued in the order in which the taps were filtered.
+
+For ``IQ_TAPS`` = 4 (wr and wi are the real and imaginary part of coefficient w):
+
+.. code-block:: text
+
+   phase   unit 0      unit 1      unit 2      accumulator 0   accumulator 1
+   0       F w0r       F w0i       -           -               -
+   1       F w1r       F w1i       S           w0r (unit 2)    w0i (unit 2)
+   2       F w2r       F w2i       U w1r       w1r (unit 2)    -
+   3       F w3r       F w3i       U w1i       -               w1i (unit 2)
+   4       U w2r       U w2i       -           w2r (unit 0)    w2i (unit 1)
+   5       U w3r       U w3i       -           w3r (unit 0)    w3i (unit 1)
+
+The accumulator columns are listed by the issue phase of their products. The same rules give the
+schedules of the other tap counts. At 2 and 3 taps a single multiplier forms the complex square,
+its real part in phase 1 and its imaginary part in phase 2. At 6 taps the 46 products fit on four
+units, so the ninth multiplier of ceil(3 * 6 / 2) is not built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 14 48
+
+   * - Taps
+     - Multipliers
+     - Filter lanes
+     - Accumulators
+     - Phase of the filter read / phase of the update, per coefficient part
+   * - 2
+     - 3
+     - 1
+     - 1
+     - w0r 0/1, w0i 1/2, w1r 2/4, w1i 3/5
+   * - 3
+     - 5
+     - 2
+     - 2
+     - w0r 0/1, w0i 0/2, w1 1/3, w2 2/4
+   * - 4
+     - 6
+     - 2
+     - 2
+     - as in the table above
+   * - 5
+     - 8
+     - 3
+     - 2
+     - w0 0/1, w1r 0/2, w1i 1/2, w2 1/3, w3 2/4, w4 3/5
+   * - 6
+     - 8
+     - 4
+     - 4
+     - w0 0/1, w1 0/1, w2r 1/3, w2i 2/4, w3 2/4, w4r 2/4, w4i 3/5, w5 3/5
+
+A filter lane is a unit whose products may enter the filter sums, so each sum adds that many
+products a cycle.
+
+Loop latency
+------------
+
+Take the real part of tap 0 at 4 taps. Sample d is read in cycle 0 of its slot, its output is
+rounded in cycle 6, the complex square is issued in cycle 7 (phase 1 of the next slot), and the
+new coefficient is written at the end of cycle 10. Sample d+2 reads it in cycle 12. For every
+part and tap count the update is written at the end of the cycle before that read or one cycle
+earlier, which is the 12-cycle loop of the specification with no multicycle path.
+
+Packets and settings
+--------------------
+
+The first sample of a packet (``in_first``) loads ``seed_re`` and ``seed_im`` into w0, clears the
+other coefficients and both histories, and takes a snapshot of ``lms_mode``, ``train_shift``,
+``track_shift`` and ``train_len``. The step for the update from sample d uses ``train_shift``
+while d is below ``train_len`` in mode 0, and ``track_shift`` otherwise. Modes 2 and 3 issue no
+updates. A packet without samples leaves the coefficients as they are. ``coef_re`` and ``coef_im``
+are the coefficient registers themselves.
+
+The soft restart clears the slot, the pipeline flags and the coefficients. ``busy`` is 1 while a
+slot or its pipeline runs.
+
+Checks
+------
+
+Concurrent assertions in the unit check that items come at least six cycles apart, that no
+update is in flight when a packet starts, and, for every coefficient part, that each update lands
+1 to 5 cycles after the read in its slot and that each read of a slot with an update is followed
+by its write within 5 cycles. Because reads of one part are at least six cycles apart, these two
+checks place every update between the read of sample d+1 and the read of sample d+2.
+
+``tests/unit/front/run.py`` compares the unit with the model at every tap count on 4741 samples
+in 16 packets (full-scale noise with steps 0 to 2 that saturate outputs and coefficients, loud
+and quiet imbalanced tones, extreme seeds, every mode, ``train_len`` 0 and 4095, packets of 0 to
+5 samples and gaps between samples). It checks every output and the coefficients at every packet
+end, and a soft restart at the end of the run.

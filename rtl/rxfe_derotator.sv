@@ -1,0 +1,295 @@
+// Derotator: phase accumulator and CORDIC rotation
+
+module rxfe_derotator (
+  input  logic        clk,
+  // The assertions also read rst_n, in their disable conditions
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        restart,
+  input  logic        in_valid,
+  input  logic        in_first,
+  input  logic [15:0] in_i,
+  input  logic [15:0] in_q,
+  input  logic [15:0] in_index,
+  input  logic        in_end,
+  input  logic [2:0]  in_end_code,
+  input  logic [23:0] cfo_step,
+  output logic        out_valid,
+  output logic        out_first,
+  output logic [15:0] out_i,
+  output logic [15:0] out_q,
+  output logic [15:0] out_index,
+  output logic        out_end,
+  output logic [2:0]  out_end_code,
+  output logic        busy
+);
+
+  // The 16 iterations run in three stages of 6, 6 and 4 cycles, so that each stage is free again
+  // when the next sample comes six cycles later.
+  localparam int STAGES = 3;
+
+  // Reciprocal of the CORDIC gain as the model uses it
+  localparam logic signed [17:0] GAIN = 18'sd79595;
+
+  function automatic logic signed [17:0] arctangent(input logic [3:0] iteration);
+    logic signed [17:0] value;
+    case (iteration)
+      4'd0:    value = 18'sd32768;
+      4'd1:    value = 18'sd19344;
+      4'd2:    value = 18'sd10221;
+      4'd3:    value = 18'sd5188;
+      4'd4:    value = 18'sd2604;
+      4'd5:    value = 18'sd1303;
+      4'd6:    value = 18'sd652;
+      4'd7:    value = 18'sd326;
+      4'd8:    value = 18'sd163;
+      4'd9:    value = 18'sd81;
+      4'd10:   value = 18'sd41;
+      4'd11:   value = 18'sd20;
+      4'd12:   value = 18'sd10;
+      4'd13:   value = 18'sd5;
+      4'd14:   value = 18'sd3;
+      default: value = 18'sd1;
+    endcase
+    return value;
+  endfunction
+
+  function automatic logic [15:0] sat16_of(input logic signed [17:0] value);
+    logic [15:0] result;
+    result = value[15:0];
+    if (value > 18'sd32767) begin
+      result = 16'h7fff;
+    end
+    if (value < -18'sd32768) begin
+      result = 16'h8000;
+    end
+    return result;
+  endfunction
+
+  typedef struct packed {
+    logic       first;
+    logic       last;
+    logic [2:0] code;
+  } tag_t;
+
+  // Phase and step
+  logic [23:0] angle;
+  logic [23:0] step;
+  logic [23:0] angle_now;
+  logic [23:0] step_now;
+
+  // Coarse rotation into the first quadrant
+  logic signed [16:0] start_x;
+  logic signed [16:0] start_y;
+
+  // Iteration stages
+  logic               stage_busy  [STAGES];
+  logic signed [19:0] stage_x     [STAGES];
+  logic signed [19:0] stage_y     [STAGES];
+  logic signed [17:0] stage_z     [STAGES];
+  tag_t               stage_tag   [STAGES];
+  logic               stage_done  [STAGES];
+  logic signed [19:0] next_x      [STAGES];
+  logic signed [19:0] next_y      [STAGES];
+  logic signed [17:0] next_z      [STAGES];
+
+  // Gain correction and output
+  logic               final_valid;
+  tag_t               final_tag;
+  logic signed [19:0] final_x;
+  logic signed [19:0] final_y;
+  logic               scaled_valid;
+  tag_t               scaled_tag;
+  logic signed [36:0] scaled_x;
+  logic signed [36:0] scaled_y;
+
+  // Advance the phase by one step per sample; the register holds 32 - phase for the rounding
+  assign angle_now = in_first ? 24'd32 : angle;
+  assign step_now  = in_first ? cfo_step : step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle <= 24'd32;
+      step  <= 24'd0;
+    end else if (restart) begin
+      angle <= 24'd32;
+      step  <= 24'd0;
+    end else if (in_valid) begin
+      angle <= angle_now - step_now;
+      step  <= step_now;
+    end
+  end
+
+  // Turn by whole quarters
+  always_comb begin
+    logic signed [16:0] re;
+    logic signed [16:0] im;
+    re = 17'($signed(in_i));
+    im = 17'($signed(in_q));
+    case (angle_now[23:22])
+      2'd0: begin
+        start_x = re;
+        start_y = im;
+      end
+      2'd1: begin
+        start_x = -im;
+        start_y = re;
+      end
+      2'd2: begin
+        start_x = -re;
+        start_y = -im;
+      end
+      default: begin
+        start_x = im;
+        start_y = -re;
+      end
+    endcase
+  end
+
+  // Rotate by the residual angle
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    localparam int FIRST = 6 * s;
+    localparam int COUNT = (s == STAGES - 1) ? 4 : 6;
+    localparam int BITS  = (COUNT > 4) ? 3 : 2;
+
+    logic [BITS-1:0]    count;
+    logic               load;
+    logic signed [19:0] load_x;
+    logic signed [19:0] load_y;
+    logic signed [17:0] load_z;
+    tag_t               load_tag;
+
+    if (s == 0) begin : g_input
+      assign load     = in_valid | in_end;
+      assign load_x   = 20'(start_x) <<< 2;
+      assign load_y   = 20'(start_y) <<< 2;
+      assign load_z   = {2'b00, angle_now[21:6]};
+      assign load_tag = '{first: in_first, last: in_end, code: in_end_code};
+    end else begin : g_chain
+      assign load     = stage_done[s-1];
+      assign load_x   = next_x[s-1];
+      assign load_y   = next_y[s-1];
+      assign load_z   = next_z[s-1];
+      assign load_tag = stage_tag[s-1];
+    end
+
+    always_comb begin
+      logic [3:0]         iteration;
+      logic signed [19:0] shifted_x;
+      logic signed [19:0] shifted_y;
+      iteration = 4'(FIRST) + 4'(count);
+      shifted_x = (stage_x[s] >>> FIRST) >>> count;
+      shifted_y = (stage_y[s] >>> FIRST) >>> count;
+      if (stage_z[s] >= 0) begin
+        next_x[s] = stage_x[s] - shifted_y;
+        next_y[s] = stage_y[s] + shifted_x;
+        next_z[s] = stage_z[s] - arctangent(iteration);
+      end else begin
+        next_x[s] = stage_x[s] + shifted_y;
+        next_y[s] = stage_y[s] - shifted_x;
+        next_z[s] = stage_z[s] + arctangent(iteration);
+      end
+    end
+
+    assign stage_done[s] = stage_busy[s] & (count == BITS'(COUNT - 1));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_busy[s] <= 1'b0;
+        count         <= '0;
+      end else if (restart) begin
+        stage_busy[s] <= 1'b0;
+        count         <= '0;
+      end else if (load) begin
+        stage_busy[s] <= 1'b1;
+        count         <= '0;
+      end else if (stage_busy[s]) begin
+        stage_busy[s] <= ~stage_done[s];
+        count         <= count + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        stage_x[s]   <= load_x;
+        stage_y[s]   <= load_y;
+        stage_z[s]   <= load_z;
+        stage_tag[s] <= load_tag;
+      end else if (stage_busy[s] && !stage_done[s] && !stage_tag[s].last) begin
+        stage_x[s] <= next_x[s];
+        stage_y[s] <= next_y[s];
+        stage_z[s] <= next_z[s];
+      end
+    end
+
+    stage_free_on_load: assert property (@(posedge clk) disable iff (!rst_n || restart)
+      load |-> !stage_busy[s] || stage_done[s]);
+  end
+
+  // Take the last iteration
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_valid  <= 1'b0;
+      scaled_valid <= 1'b0;
+    end else if (restart) begin
+      final_valid  <= 1'b0;
+      scaled_valid <= 1'b0;
+    end else begin
+      final_valid  <= stage_done[STAGES-1];
+      scaled_valid <= final_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_done[STAGES-1]) begin
+      final_x   <= next_x[STAGES-1];
+      final_y   <= next_y[STAGES-1];
+      final_tag <= stage_tag[STAGES-1];
+    end
+  end
+
+  // Correct the gain
+  always_ff @(posedge clk) begin
+    if (final_valid) begin
+      scaled_x   <= 37'(final_x) * 37'(GAIN);
+      scaled_y   <= 37'(final_y) * 37'(GAIN);
+      scaled_tag <= final_tag;
+    end
+  end
+
+  // Round and saturate, and count the index, since indices within a packet are consecutive
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_end   <= 1'b0;
+    end else if (restart) begin
+      out_valid <= 1'b0;
+      out_end   <= 1'b0;
+    end else begin
+      out_valid <= scaled_valid & ~scaled_tag.last;
+      out_end   <= scaled_valid & scaled_tag.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scaled_valid && !scaled_tag.last) begin
+      out_i     <= sat16_of(18'((scaled_x + 37'sd262144) >>> 19));
+      out_q     <= sat16_of(18'((scaled_y + 37'sd262144) >>> 19));
+      out_first <= scaled_tag.first;
+      out_index <= scaled_tag.first ? 16'd0 : out_index + 16'd1;
+    end
+    if (scaled_valid && scaled_tag.last) begin
+      out_end_code <= scaled_tag.code;
+    end
+  end
+
+  assign busy = stage_busy[0] | stage_busy[1] | stage_busy[2] | final_valid | scaled_valid;
+
+  one_item_per_slot: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    !(in_valid && in_end));
+
+  first_index_zero: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    in_valid && in_first |-> in_index == 16'd0);
+
+endmodule

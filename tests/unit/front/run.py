@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+"""Lint, build and run the front-end unit testbenches (delay line, estimator, filter, derotator).
+
+Usage: tests/unit/front/run.py [--taps 2,3,4,5,6] [--seed N] [--jobs N] [BENCH ...]
+
+Vectors come from the reference model (vectors.py) and go into build/front/vectors. Every
+build and run stays in build/front. The last line counts the runs that passed and failed.
+"""
+
+import argparse
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+BUILD = os.path.join(ROOT, "build", "front")
+RTL = os.path.join(ROOT, "rtl")
+
+UNITS = ["rxfe_delay", "rxfe_preamble", "rxfe_iq_filter", "rxfe_derotator"]
+
+BENCHES = {
+    "tb_iq_filter": ["rxfe_iq_filter"],
+    "tb_derotator": ["rxfe_derotator"],
+    "tb_preamble": ["rxfe_preamble"],
+    "tb_delay": ["rxfe_delay"],
+    "tb_front": ["rxfe_delay", "rxfe_preamble", "rxfe_iq_filter", "rxfe_derotator"],
+}
+
+
+def runs(taps):
+    """(bench, IQ_TAPS or None, plusargs, label) for every run."""
+    vectors = os.path.join(BUILD, "vectors")
+    result = []
+    for count in taps:
+        result.append(("tb_iq_filter", count, ["+vectors=%s/iq_filter_%d" % (vectors, count)],
+                       "tb_iq_filter IQ_TAPS=%d" % count))
+    result.append(("tb_derotator", None, ["+vectors=%s/derotator" % vectors], "tb_derotator"))
+    result.append(("tb_preamble", None, ["+vectors=%s/preamble" % vectors], "tb_preamble"))
+    result.append(("tb_delay", None, [], "tb_delay"))
+    for count in sorted({4, taps[0]}):
+        for hold in (0, 10):
+            result.append(("tb_front", count, ["+vectors=%s/front_%d" % (vectors, count), "+hold=%d" % hold],
+                           "tb_front IQ_TAPS=%d hold=%d%%" % (count, hold)))
+    return result
+
+
+def lint(taps):
+    """verilator -Wall on every unit, the filter at every tap count."""
+    passed = 0
+    failed = 0
+    for unit in UNITS:
+        settings = [["-GIQ_TAPS=%d" % count] for count in taps] if unit == "rxfe_iq_filter" else [[]]
+        for extra in settings:
+            command = ["verilator", "--lint-only", "-Wall"] + extra + [os.path.join(RTL, unit + ".sv")]
+            result = subprocess.run(command, capture_output=True, text=True)
+            label = " ".join([unit] + extra)
+            if result.returncode != 0:
+                print("lint %s: FAIL" % label)
+                print(result.stderr[-3000:])
+                failed += 1
+            else:
+                print("lint %s: clean" % label, flush=True)
+                passed += 1
+    return passed, failed
+
+
+def build(bench, taps, jobs):
+    name = bench if taps is None else "%s_%d" % (bench, taps)
+    objects = os.path.join(BUILD, name)
+    sources = [os.path.join(RTL, unit + ".sv") for unit in BENCHES[bench]]
+    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-j", str(jobs),
+               "--top-module", bench, "-Mdir", objects, "-o", bench]
+    if taps is not None:
+        command.append("-GIQ_TAPS=%d" % taps)
+    command += sources + [os.path.join(HERE, bench + ".sv")]
+    print("build %s" % name, flush=True)
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout[-3000:])
+        print(result.stderr[-3000:])
+        return None
+    return os.path.join(objects, bench)
+
+
+def run(binary, bench, plusargs, label, seed):
+    command = [binary, "+verilator+seed+%d" % seed] + plusargs
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
+    except subprocess.TimeoutExpired:
+        print("%s: FAIL (time-out)" % label)
+        return False
+    text = result.stdout + result.stderr
+    for line in text.splitlines():
+        if line.startswith(bench + ":") and ("mismatch:" in line or "error" in line or "packets" in line
+                                             or "latency" in line or "ready" in line or "checked" in line):
+            print("  " + line)
+        elif "Assertion failed" in line or "%Error" in line:
+            print("  " + line)
+    passed = (result.returncode == 0 and ("PASS " + bench) in text and "Assertion failed" not in text
+              and "%Error" not in text)
+    print("%s: %s" % (label, "pass" if passed else "FAIL"), flush=True)
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("benches", nargs="*", default=sorted(BENCHES))
+    parser.add_argument("--taps", default="2,3,4,5,6")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+    taps = [int(count) for count in args.taps.split(",")]
+
+    os.makedirs(BUILD, exist_ok=True)
+    passed, failed = lint(taps)
+
+    print("vectors into %s" % os.path.join(BUILD, "vectors"), flush=True)
+    subprocess.run([sys.executable, os.path.join(HERE, "vectors.py"), os.path.join(BUILD, "vectors"),
+                    "--taps", ",".join(str(count) for count in sorted(set(taps + [4]))),
+                    "--seed", str(args.seed)], check=True)
+
+    binaries = {}
+    for bench, count, plusargs, label in runs(taps):
+        if bench not in args.benches:
+            continue
+        key = (bench, count)
+        if key not in binaries:
+            binaries[key] = build(bench, count, args.jobs)
+        if binaries[key] is None:
+            print("%s: FAIL (build)" % label)
+            failed += 1
+        elif run(binaries[key], bench, plusargs, label, args.seed):
+            passed += 1
+        else:
+            failed += 1
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
