@@ -1,0 +1,217 @@
+Equalizer
+=========
+
+``rxfe_equalizer`` takes the FFT engine's sets in window order. From the two L-LTF windows it
+forms the legacy channel estimate, smooths it through the engine, stores it with its reciprocals
+in the channel store, and then equalizes every symbol into the reorder buffer. In an HT-mixed
+packet it forms a second estimate from the HT-LTF. Every formula is the model's
+(``rxfe_model.equalizer``), and the unit bench compares every stored word and every tone with it.
+
+Work on one entry at a time
+---------------------------
+
+The equalizer works on one queue entry at a time and finishes it before it looks at the next.
+While it is idle it reads the head of the queue:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Entry
+     - Action
+   * - LTF1
+     - Keep the set. Read the packet's format from the format queue.
+   * - LTF2
+     - Form the legacy estimate (phases RAW to RECIP below) with the LTF1 set as the smoothing
+       set. The LTF2 set is released after RAW.
+   * - Symbol 0 to 2
+     - Equalize 52 tones with the stored reciprocals. Symbol 1 also runs the format test in auto
+       mode.
+   * - Symbol 3, HT-mixed
+     - Release the set without output (HT-STF).
+   * - Symbol 4, HT-mixed
+     - Form the HT estimate with this set as the smoothing set.
+   * - Any other symbol
+     - Equalize 52 tones, or 56 in an HT-mixed packet from symbol 5 on.
+   * - End marker
+     - Pass it to the reorder unit with the code and the format, release a held LTF1 set.
+
+Because the entries are taken in order, the HT reciprocals overwrite the legacy ones only after
+symbol 2 has been equalized, and a symbol never waits for an estimate that is still to come. A
+symbol is started only when the reorder unit has a free slot, and an end marker only when it has
+room for one.
+
+``format`` is recorded in a queue of eight entries when the engine reports ``packet_start``
+and read back at the packet's LTF1, because the equalizer may still be busy with an earlier
+packet when a new one starts. Values 0 and 3 select the test, 1 forces legacy and 2 forces
+HT-mixed.
+
+Phases of an estimate
+---------------------
+
+Every phase issues items at a fixed interval and each item's accesses happen at fixed offsets,
+so the equalizer never waits inside a phase. Offsets count from the cycle that issues the item.
+An FFT read returns its word 5 cycles later and a store read 4 cycles later, both through a
+register of the equalizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Phase
+     - Items
+     - Interval
+     - Work per item
+   * - RAW
+     - 64 bins
+     - 2
+     - Legacy: read X1 and X2 (offsets 0 and 1), average with rounding, apply the LTF sign with
+       saturation, write the store word at offset 8. HT: one read, the HT-LTF sign. Unused bins
+       write 0. Tones -1, 1 and the two edge tones are also kept in registers.
+   * - FILL
+     - 63 bins, then DC
+     - 2
+     - Read ``Hraw`` from the store, or take an edge register, multiply by the slope ``W^(4m)``
+       (``m`` = 0 for used bins), round by 16 and write to point ``bitrev6(bin)``. DC uses four
+       multiplier cycles with accumulation and rounds by 17.
+   * - INVERSE
+     - 
+     - 
+     - Request the inverse transform and wait for it.
+   * - PEAK
+     - taps 0 to 15
+     - 1
+     - Read the tap, keep the largest magnitude. The block exponent ``E`` follows from thresholds
+       (511, 1023, ..., 16383).
+   * - SCALE
+     - 64
+     - 2
+     - Taps 0, 4, 8, 12, 1, 2, 3, 5, ... 15 are read and written back shifted by ``E`` to
+       ``bitrev6(n)``; the other 48 points are written with 0. Taps 4 and 8 trade places, so both
+       are read before either is overwritten.
+   * - FORWARD
+     - 
+     - 
+     - Request the forward transform and wait for it.
+   * - RECIP
+     - 66 slots
+     - 10
+     - One bin per slot, in three overlapped stages: prepare, divide, finish (below).
+
+A symbol (phase EQUALIZE) has one item per tone, -e to -1 then 1 to e, at an interval of 2. The
+item reads X from the set and ``Gr`` and ``Gi`` from the store (offsets 0 and 1), multiplies at
+offsets 5 and 6, and writes the tone to the reorder unit at offset 11. The channel store is busy
+in every cycle of a symbol, which is what sets the interval.
+
+Reciprocal
+----------
+
+Each bin passes three stages in consecutive 10-cycle slots:
+
+1. Prepare: read ``Hs``, form ``hr^2 + hi^2`` on the shared multipliers, replace 0 by 1, count
+   leading zeros and normalize the divisor.
+2. Divide: a restoring radix-4 divider (three trial subtractions a cycle) produces 18 quotient
+   bits of ``(2^49 - 1) / divisor`` in 9 cycles. Its upper 17 bits are the model's 17-step
+   quotient, because no multiple of the divisor lies between ``2^48 - 1`` and ``2^48 - 1/2``.
+3. Finish: ``hr * q`` and ``hi * (-q)``, each rounded by ``16 - ((z + 1) >> 1)`` and saturated to
+   18 bits, and the shift ``24 - E - (z >> 1)``. The stage writes ``Gr``, ``Gi`` and ``Hs`` to the
+   store. Unused bins write 0.
+
+Shared arithmetic
+-----------------
+
+Two 16x18 multipliers with registered operands and products serve every phase. After the products
+come a 36-bit sum stage (difference, sum, either product, optionally accumulated), a shift stage
+and a round-and-saturate stage: ``rnd(v, s)`` is computed as ``(((v << 1) >>> s) + 1) >>> 1``,
+which also covers ``s = 0``. A result leaves 5 cycles after its operands were chosen.
+
+Channel store and readback
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Written in
+     - Contents
+   * - 0 to 63
+     - RAW
+     - ``Hraw``, used bins, 0 elsewhere
+   * - 64 to 127
+     - RECIP
+     - ``Hs``, used bins, 0 elsewhere
+   * - 128 to 191, 192 to 255
+     - RECIP
+     - ``{9'b0, f, Gr}`` and ``{9'b0, f, Gi}``, used bins, 0 elsewhere
+
+``estimates_valid`` and ``exponent`` are set when RECIP ends, and ``bist_invalidate`` clears
+``estimates_valid``. The readback (``rb_req``, ``rb_addr``) takes the store port in any cycle
+that the equalizer does not use. ``rb_valid`` and ``rb_rdata`` come 4 cycles after the read is
+issued; ``rb_req`` high in the cycle after ``rb_valid`` starts the next read. The store port
+registers and the readback path run on ``clk``, so readback works while the equalizer's clock
+is stopped.
+
+Interface to the reorder unit
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``slot_available``
+     - in
+     - A slot can be reserved.
+   * - ``symbol_begin``
+     - out
+     - Reserves the slot for the next symbol.
+   * - ``tone_write``, ``tone_write_index[5:0]``, ``tone_write_data[31:0]``
+     - out
+     - One tone, ``k`` in two's complement, at most one every 2 cycles. Always accepted.
+   * - ``symbol_end``, ``symbol_wide``
+     - out
+     - The symbol is complete. ``symbol_wide`` marks 56 tones.
+   * - ``marker_space``
+     - in
+     - Room for an end marker.
+   * - ``packet_end``, ``packet_code[2:0]``, ``packet_ht``
+     - out
+     - End marker in order after the packet's last symbol.
+
+Timing
+------
+
+Figures from the back-end bench (``tests/unit/back/run.py back``, mode ready, packet
+``legacy_flat``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+   * - RAW
+     - 138
+   * - FILL
+     - 142
+   * - INVERSE (including a window transform already running)
+     - 448
+   * - PEAK
+     - 24
+   * - SCALE
+     - 135
+   * - FORWARD
+     - 243
+   * - RECIP
+     - 661
+   * - Whole estimate
+     - 1791
+   * - One 52-tone symbol
+     - 117
+
+The gated state runs on ``gclk``. ``clock_enable`` is high while a phase, a packet or the
+pipeline is active, while ``set_valid``, ``packet_start``, ``transform_done``, read data or
+``bist_invalidate`` arrive, and during a soft restart. The restart stops every phase and empties
+the format queue, and keeps ``estimates_valid``, ``exponent`` and the store. A restart during
+RAW or RECIP leaves the words written so far in the store.

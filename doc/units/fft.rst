@@ -1,0 +1,209 @@
+FFT engine
+==========
+
+``rxfe_fft`` collects the derotator's samples into 64-point windows, transforms each window in
+place and hands the results to the equalizer in window order. It also runs the inverse and
+forward transforms that the equalizer asks for while it smooths a channel estimate. The
+arithmetic is the one given in the specification, chapter Numerics, section FFT, and the unit is
+bit-exact against the model's ``transform``.
+
+Sets and banks
+--------------
+
+The two 256x32 banks hold eight sets of 64 points. Point ``a`` of set ``s`` lives in bank
+``parity(a)`` at row ``{s, a[5:1]}``. The two points of every butterfly differ in one address
+bit, so they always sit in different banks, and one butterfly reads one word from each bank on
+port A and writes one word to each bank on port B in the same cycle.
+
+A set moves through these states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Meaning
+   * - free
+     - Held by nobody.
+   * - reserved
+     - Taken from the free sets ahead of time, so that the next window can start at once.
+   * - filling
+     - Receives the samples of the current window, sample ``j`` at point ``bitrev6(j)``.
+   * - queued
+     - Window complete, waiting for the engine.
+   * - ready
+     - Transformed, at the head of the queue or behind other ready sets.
+   * - equalizer
+     - Taken by the equalizer, which reads it, may transform it again and releases it.
+
+The windows are found by counting samples from ``in_first`` (d = 0): LTF1 starts at d = 28, LTF2
+directly after it at d = 92, and symbol ``m`` at d = 172 + 80m. ``in_index`` is only checked by
+assertions (d = 0 on ``in_first``, d mod 16 = 12 at every window start). An end marker that
+arrives during a window frees the set of the partial window and discards it.
+
+Butterfly pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - c0
+     - Choose the access for this cycle (input write, equalizer access or butterfly) and load the
+       port A registers.
+   * - c1
+     - Port A request at both banks.
+   * - c3
+     - Read data valid. Pick ``a`` and ``b`` by the bank of ``a``, look up the twiddle.
+   * - c4
+     - Four 16x18 products from registered operands.
+   * - c5
+     - Sum of the products, split into the high part (bits 34:16) and a flag for a nonzero low
+       part.
+   * - c6
+     - ``a + p`` and ``a - p`` with the rounding constant, saturate to 16 bits, load the port B
+       registers.
+   * - c7
+     - Port B write of both results.
+
+A butterfly is therefore written 7 cycles after it was issued. The rounding stage adds only 20
+bits because the low 16 bits of ``a * 2^16 + p`` come from ``p`` alone: ``rnd(a * 2^16 + p, 17)``
+equals ``(a + (p >> 16) + 1) >> 1``, and the negative branch uses ``-(p >> 16) - nz`` with
+``nz`` set when the low half of ``p`` is nonzero.
+
+The 32 butterflies of a pass are issued in the model's order (block by block, ``j`` inside the
+block), and the next pass follows without a gap. Butterfly ``i`` of pass ``p+1`` depends on
+butterflies of pass ``p`` up to ``i + 16``, so its read comes at least 9 cycles after the write
+it needs has landed. A cycle taken by another access only moves reads later. After the last
+butterfly of pass 5 the engine waits for its write (7 cycles) and then reports the set as
+transformed.
+
+Bank access
+-----------
+
+Every cycle belongs to one of three users, in this order:
+
+1. The input write of a window sample. It is registered when the sample arrives and written in
+   the next cycle, or one cycle later if the equalizer writes in that cycle.
+2. The equalizer access. It is always taken in the cycle it is presented. The equalizer never
+   writes in two consecutive cycles, so an input write waits at most one cycle.
+3. The butterfly, which is issued only in a cycle that neither of the others uses.
+
+An input write and an equalizer read may share a cycle. Writes from the input and the equalizer
+travel down the butterfly pipeline in the slot that the butterfly left empty and reach port B
+exactly when that slot does, so they never meet a butterfly write. Reads take port A at once and
+return their data 3 cycles after the request reaches the engine.
+
+Before a transform starts, the engine waits until no input or equalizer write to that set is
+still in the pipeline.
+
+Hold
+----
+
+``hold`` asks ``rxfe_delay`` to read no data-path sample in the slot. It is raised when the next
+window start is at most ``HOLD_LEAD`` (10) samples away and no reserved set exists, so that a
+window never starts without a set. Up to 8 samples may already be in flight through the filter
+and the derotator when ``hold`` rises, and all of them are taken. ``hold`` is also raised when
+the queue holds 12 entries or 7 packets are open between the engine and the equalizer, neither
+of which happens in normal traffic. The back-end bench never saw ``hold`` with stalls within the
+allowance (see the budget chapter).
+
+Transforms run in this order: an equalizer request first, then the oldest queued window. After an
+inverse transform requested by the equalizer the engine starts no queued window until the
+equalizer's forward request arrives, because the forward transform follows within about 160
+cycles and waiting behind a whole window transform would delay the smoothing.
+
+Interface to the equalizer
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``packet_start``
+     - out
+     - Strobe, one cycle after ``in_first`` was taken. The equalizer records ``format`` then.
+   * - ``set_valid``, ``set_id[2:0]``, ``set_tag[2:0]``, ``set_end``, ``set_started``
+     - out
+     - Head of the queue. ``set_tag``: 0 LTF1, 1 LTF2, 2 to 6 symbol 0 to 4, 7 symbol 5 or
+       later. For an end marker (``set_end``) ``set_id`` holds the end code and ``set_started``
+       says whether the packet had a data path.
+   * - ``set_take``
+     - in
+     - Pops the head in the same cycle.
+   * - ``release_valid``, ``release_set[2:0]``
+     - in
+     - Returns a set that the equalizer holds.
+   * - ``transform_req``, ``transform_set[2:0]``, ``transform_inverse``
+     - in
+     - Strobe. Transform a set that the equalizer holds. An inverse request must be followed by a
+       forward one.
+   * - ``transform_done``
+     - out
+     - Strobe when the requested transform has been written.
+   * - ``access_req``, ``access_write``, ``access_set[2:0]``, ``access_point[5:0]``,
+       ``access_wdata[31:0]``
+     - in
+     - One point access, always taken in the cycle presented. No writes in consecutive cycles.
+   * - ``access_rvalid``, ``access_rdata[31:0]``
+     - out
+     - Read data, 3 cycles after the access.
+
+Bank ports are named ``bank0_a_req`` to ``bank1_b_wdata`` after the wrapper's port A and port B.
+
+Clock gating and reset
+----------------------
+
+The window tracker, set state, queue, transform control and pipeline run on ``gclk``. The bank
+port registers run on ``clk``; their inputs are zero whenever the gated state is idle.
+``clock_enable`` is high while any set is held, the queue or pipeline holds work, a packet is
+open, and in every cycle with an input strobe or an equalizer request. A soft restart frees all
+sets, empties the queue and clears the pipeline.
+
+Assertions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Name
+     - Fails when
+   * - ``bank0_ports``, ``bank1_ports``
+     - Port A and port B of one bank address one row in one cycle.
+   * - ``read_after_write``
+     - A read is issued to a row whose write (butterfly, input or equalizer) is still in the
+       pipeline. This covers a pass reading ahead of the previous pass.
+   * - ``window_has_set``
+     - A window starts without a reserved set.
+   * - ``release_owned``, ``access_owned``
+     - The equalizer releases or accesses a set that is free, reserved, filling or being
+       transformed.
+   * - ``spaced_writes``, ``input_write_free``
+     - The equalizer writes in consecutive cycles, or an input write is still waiting when the
+       next sample arrives.
+   * - ``queue_space``, ``first_index``, ``window_index``
+     - Queue overflow, or a sample index that does not fit the window count.
+
+Results
+-------
+
+Figures from ``tests/unit/back/run.py`` (FFT bench, 83 windows and 48 requested transforms per
+run, five access patterns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+   * - Transform alone
+     - 199
+   * - Requested transform, input writes and bench traffic
+     - 199 to 238
+   * - Window transform, bench reading on every cycle
+     - 207 to 471

@@ -1,0 +1,1192 @@
+// Channel estimate and equalizer
+
+module rxfe_equalizer (
+  input  logic        clk,
+  input  logic        gclk,
+  input  logic        rst_n,
+  input  logic        restart,
+  output logic        clock_enable,
+  output logic        busy,
+
+  input  logic        packet_start,
+  input  logic        set_valid,
+  input  logic [2:0]  set_id,
+  input  logic [2:0]  set_tag,
+  input  logic        set_end,
+  input  logic        set_started,
+  output logic        set_take,
+  output logic        release_valid,
+  output logic [2:0]  release_set,
+  output logic        transform_req,
+  output logic [2:0]  transform_set,
+  output logic        transform_inverse,
+  input  logic        transform_done,
+  output logic        access_req,
+  output logic        access_write,
+  output logic [2:0]  access_set,
+  output logic [5:0]  access_point,
+  output logic [31:0] access_wdata,
+  input  logic        access_rvalid,
+  input  logic [31:0] access_rdata,
+
+  input  logic [1:0]  format,
+  input  logic        bist_invalidate,
+  output logic        estimates_valid,
+  output logic [2:0]  exponent,
+
+  output logic        ram_req,
+  output logic        ram_we,
+  output logic [7:0]  ram_addr,
+  output logic [31:0] ram_wdata,
+  input  logic [31:0] ram_rdata,
+
+  input  logic        rb_req,
+  input  logic [7:0]  rb_addr,
+  output logic        rb_valid,
+  output logic [31:0] rb_rdata,
+
+  output logic        symbol_begin,
+  output logic        tone_write,
+  output logic [5:0]  tone_write_index,
+  output logic [31:0] tone_write_data,
+  output logic        symbol_end,
+  output logic        symbol_wide,
+  output logic        packet_end,
+  output logic [2:0]  packet_code,
+  output logic        packet_ht,
+  input  logic        slot_available,
+  input  logic        marker_space
+);
+
+  localparam logic [63:0] LEGACY_NEGATIVE = 64'h0a60530000567d4c;
+  localparam logic [63:0] HT_NEGATIVE = 64'h0a60530018567d4c;
+  localparam logic [63:0] PILOTS = 64'h0200080000200080;
+  localparam int DEPTH = 12;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    RAW,
+    FILL,
+    INVERSE,
+    PEAK,
+    SCALE,
+    FORWARD,
+    RECIP,
+    EQUALIZE
+  } phase_t;
+
+  typedef enum logic [1:0] {
+    MUL_SUB,
+    MUL_ADD,
+    MUL_FIRST,
+    MUL_SECOND
+  } mode_t;
+
+  // Sequencer
+  phase_t     phase;
+  logic [6:0] item;
+  logic [3:0] step;
+  logic [6:0] count;
+  logic [3:0] interval;
+  logic [3:0] tail;
+  logic       phase_done;
+  logic       issue;
+  logic [5:0] issue_bin;
+
+  // Packet state
+  logic       packet_open;
+  logic       ltf_held;
+  logic [2:0] ltf_set;
+  logic [2:0] work_set;
+  logic [2:0] other_set;
+  logic       auto_format;
+  logic       format_ht;
+  logic       estimate_ht;
+  logic       detect_symbol;
+  logic       dispatch;
+  logic [2:0] dispatch_seq;
+
+  // Packet formats in arrival order
+  logic [1:0] format_queue [8];
+  logic [3:0] format_write;
+  logic [3:0] format_read;
+  logic [1:0] packet_format;
+
+  // Item pipeline
+  logic       pipe_valid [1:DEPTH];
+  logic [5:0] pipe_bin [1:DEPTH];
+
+  // Memory data
+  logic [31:0] fft_word;
+  logic [31:0] store_word;
+  logic [31:0] x_word;
+  logic [22:0] gain_re_word;
+  logic [17:0] gain_im_word;
+  logic [15:0] average_re;
+  logic [15:0] average_im;
+  logic [31:0] raw_word;
+  logic [31:0] raw_minus_one;
+  logic [31:0] raw_plus_one;
+  logic [31:0] raw_minus_edge;
+  logic [31:0] raw_plus_edge;
+  logic [31:0] source_word;
+  logic [31:0] source_hold;
+  logic [35:0] slope_hold;
+  logic [15:0] re_hold;
+
+  // Shared multipliers
+  logic               mul_issue;
+  logic signed [15:0] mul_a0_next;
+  logic signed [17:0] mul_b0_next;
+  logic signed [15:0] mul_a1_next;
+  logic signed [17:0] mul_b1_next;
+  mode_t              mul_mode_next;
+  logic               mul_acc_next;
+  logic [4:0]         mul_shift_next;
+  logic               mul_wide_next;
+  logic signed [15:0] mul_a0;
+  logic signed [17:0] mul_b0;
+  logic signed [15:0] mul_a1;
+  logic signed [17:0] mul_b1;
+  mode_t              mul_mode [1:2];
+  logic               mul_acc [1:2];
+  logic [4:0]         mul_shift [1:3];
+  logic               mul_wide [1:4];
+  logic signed [33:0] product0;
+  logic signed [33:0] product1;
+  logic signed [35:0] mul_term;
+  logic signed [35:0] mul_sum;
+  logic signed [36:0] mul_shifted;
+  logic signed [35:0] mul_half;
+  logic [17:0]        mul_result;
+
+  // Slope table
+  logic [4:0]         slope_index;
+  logic               slope_negate;
+  logic signed [17:0] rom_re;
+  logic signed [17:0] rom_im;
+  logic signed [17:0] slope_re;
+  logic signed [17:0] slope_im;
+
+  // Peak and exponent
+  logic [16:0] peak;
+  logic [16:0] magnitude_re;
+  logic [16:0] magnitude_im;
+  logic [2:0]  exponent_work;
+  logic [2:0]  exponent_next;
+
+  // Reciprocal stages
+  logic [31:0] prep_word;
+  logic        prep_used;
+  logic [15:0] prep_re;
+  logic [15:0] prep_im;
+  logic [31:0] prep_norm;
+  logic [4:0]  prep_zeros;
+  logic [31:0] norm_value;
+  logic [31:0] norm_adjusted;
+  logic [4:0]  norm_zeros;
+  logic [5:0]  divide_bin;
+  logic        divide_used;
+  logic [15:0] divide_re;
+  logic [15:0] divide_im;
+  logic [4:0]  divide_zeros;
+  logic [31:0] divide_word;
+  logic [31:0] divisor;
+  logic [33:0] divisor3;
+  logic [31:0] remainder;
+  logic [17:0] quotient;
+  logic [34:0] trial;
+  // A non-negative trial is below the divisor, so its bits 33:32 are never read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [34:0] trial1;
+  logic [34:0] trial2;
+  logic [34:0] trial3;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]  finish_bin;
+  logic        finish_used;
+  logic [15:0] finish_re;
+  logic [15:0] finish_im;
+  logic [4:0]  finish_zeros;
+  logic [31:0] finish_word;
+  logic [16:0] finish_quotient;
+  logic [4:0]  finish_shift;
+  logic [4:0]  finish_drop;
+
+  // Format detection
+  logic [21:0] sum_re;
+  logic [21:0] sum_im;
+  logic [15:0] result_magnitude;
+
+  // Memory requests
+  logic        fft_read;
+  logic        fft_write;
+  logic [2:0]  fft_set;
+  logic [5:0]  fft_point;
+  logic [31:0] fft_data;
+  logic        store_op;
+  logic        store_write;
+  logic [7:0]  store_addr;
+  logic [31:0] store_data;
+  logic        readback_issue;
+  logic        readback_pending;
+  logic        readback_flight [1:3];
+
+  function automatic logic [5:0] bitrev(input logic [5:0] value);
+    return {value[0], value[1], value[2], value[3], value[4], value[5]};
+  endfunction
+
+  function automatic logic signed [5:0] tone_of(input logic [5:0] bin);
+    return signed'(bin);
+  endfunction
+
+  function automatic logic used_bin(input logic [5:0] bin, input logic ht);
+    logic signed [5:0] k;
+    k = signed'(bin);
+    if (k == 6'sd0) begin
+      return 1'b0;
+    end
+    if (ht) begin
+      return k >= -6'sd28 && k <= 6'sd28;
+    end
+    return k >= -6'sd26 && k <= 6'sd26;
+  endfunction
+
+  function automatic logic [15:0] negate(input logic [15:0] value);
+    if (value == 16'h8000) begin
+      return 16'h7fff;
+    end
+    return -value;
+  endfunction
+
+  function automatic logic [16:0] magnitude(input logic [15:0] value);
+    return value[15] ? 17'(-signed'({value[15], value})) : {1'b0, value};
+  endfunction
+
+  function automatic logic [4:0] leading_zeros(input logic [31:0] value);
+    logic [4:0] zeros;
+    zeros = 5'd31;
+    for (int k = 0; k < 32; k++) begin
+      if (value[k]) begin
+        zeros = 5'(31 - k);
+      end
+    end
+    return zeros;
+  endfunction
+
+  // Scale the kept taps: read 4 and 8 before either is overwritten
+  function automatic logic [5:0] scale_order(input logic [3:0] index);
+    case (index)
+      4'd0: return 6'd0;
+      4'd1: return 6'd4;
+      4'd2: return 6'd8;
+      4'd3: return 6'd12;
+      4'd4: return 6'd1;
+      4'd5: return 6'd2;
+      4'd6: return 6'd3;
+      4'd7: return 6'd5;
+      4'd8: return 6'd6;
+      4'd9: return 6'd7;
+      4'd10: return 6'd9;
+      4'd11: return 6'd10;
+      4'd12: return 6'd11;
+      4'd13: return 6'd13;
+      4'd14: return 6'd14;
+      default: return 6'd15;
+    endcase
+  endfunction
+
+  // Tone of an equalized item, -e..-1 then 1..e
+  function automatic logic [5:0] equalize_tone(input logic [6:0] index, input logic wide);
+    logic [6:0] edge_count;
+    edge_count = wide ? 7'd28 : 7'd26;
+    if (index < edge_count) begin
+      return 6'(index - edge_count);
+    end
+    return 6'(index - edge_count + 7'd1);
+  endfunction
+
+  // Count items and move between phases
+  assign phase_done = item == count && tail == 4'd0 && phase != IDLE && phase != INVERSE && phase != FORWARD;
+
+  always_comb begin
+    issue = 1'b0;
+    issue_bin = 6'(item);
+    if (item != count && step == 4'd0) begin
+      case (phase)
+        RAW: begin
+          issue = 1'b1;
+        end
+        FILL: begin
+          issue = 1'b1;
+          issue_bin = item == 7'd63 ? 6'd0 : 6'(item + 7'd1);
+        end
+        PEAK: begin
+          issue = 1'b1;
+        end
+        SCALE: begin
+          issue = 1'b1;
+          issue_bin = item < 7'd16 ? scale_order(item[3:0]) : 6'(item);
+        end
+        EQUALIZE: begin
+          issue = 1'b1;
+          issue_bin = equalize_tone(item, symbol_wide);
+        end
+        default: begin
+          issue = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // Pick the next queue entry
+  assign packet_format = format_queue[format_read[2:0]];
+  assign dispatch_seq = set_tag - 3'd2;
+
+  always_comb begin
+    dispatch = 1'b0;
+    if (phase == IDLE && set_valid && !restart) begin
+      if (set_end) begin
+        dispatch = marker_space;
+      end else if (set_tag < 3'd2) begin
+        dispatch = 1'b1;
+      end else if (format_ht && (dispatch_seq == 3'd3 || dispatch_seq == 3'd4)) begin
+        dispatch = 1'b1;
+      end else begin
+        dispatch = slot_available;
+      end
+    end
+  end
+
+  assign set_take = dispatch;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      item <= 7'd0;
+      step <= 4'd0;
+      count <= 7'd0;
+      interval <= 4'd1;
+      tail <= 4'd0;
+      packet_open <= 1'b0;
+      ltf_held <= 1'b0;
+      ltf_set <= 3'd0;
+      work_set <= 3'd0;
+      other_set <= 3'd0;
+      auto_format <= 1'b0;
+      format_ht <= 1'b0;
+      estimate_ht <= 1'b0;
+      detect_symbol <= 1'b0;
+      symbol_wide <= 1'b0;
+      symbol_begin <= 1'b0;
+      symbol_end <= 1'b0;
+      packet_end <= 1'b0;
+      packet_code <= 3'd0;
+      packet_ht <= 1'b0;
+      release_valid <= 1'b0;
+      release_set <= 3'd0;
+      transform_req <= 1'b0;
+      transform_set <= 3'd0;
+      transform_inverse <= 1'b0;
+      format_write <= 4'd0;
+      format_read <= 4'd0;
+      estimates_valid <= 1'b0;
+      exponent <= 3'd0;
+      exponent_work <= 3'd0;
+    end else if (restart) begin
+      phase <= IDLE;
+      item <= 7'd0;
+      count <= 7'd0;
+      tail <= 4'd0;
+      packet_open <= 1'b0;
+      ltf_held <= 1'b0;
+      format_ht <= 1'b0;
+      symbol_begin <= 1'b0;
+      symbol_end <= 1'b0;
+      packet_end <= 1'b0;
+      release_valid <= 1'b0;
+      transform_req <= 1'b0;
+      format_write <= 4'd0;
+      format_read <= 4'd0;
+      if (bist_invalidate) begin
+        estimates_valid <= 1'b0;
+      end
+    end else begin
+      symbol_begin <= 1'b0;
+      symbol_end <= 1'b0;
+      packet_end <= 1'b0;
+      release_valid <= 1'b0;
+      transform_req <= 1'b0;
+
+      // record the format of each packet that starts
+      if (packet_start) begin
+        format_queue[format_write[2:0]] <= format;
+        format_write <= format_write + 4'd1;
+      end
+
+      // count items
+      if (item != count) begin
+        if (step == interval - 4'd1) begin
+          step <= 4'd0;
+          item <= item + 7'd1;
+        end else begin
+          step <= step + 4'd1;
+        end
+      end else if (tail != 4'd0) begin
+        tail <= tail - 4'd1;
+      end
+
+      case (phase)
+        IDLE: begin
+          if (dispatch && set_end) begin
+            packet_end <= 1'b1;
+            packet_code <= set_id;
+            packet_ht <= packet_open && format_ht;
+            packet_open <= 1'b0;
+            format_ht <= 1'b0;
+            if (set_started) begin
+              format_read <= format_read + 4'd1;
+            end
+            if (ltf_held) begin
+              ltf_held <= 1'b0;
+              release_valid <= 1'b1;
+              release_set <= ltf_set;
+            end
+          end else if (dispatch && set_tag == 3'd0) begin
+            packet_open <= 1'b1;
+            ltf_held <= 1'b1;
+            ltf_set <= set_id;
+            auto_format <= packet_format == 2'd0 || packet_format == 2'd3;
+            format_ht <= packet_format == 2'd2;
+          end else if (dispatch && set_tag == 3'd1) begin
+            ltf_held <= 1'b0;
+            work_set <= ltf_set;
+            other_set <= set_id;
+            estimate_ht <= 1'b0;
+            phase <= RAW;
+            item <= 7'd0;
+            step <= 4'd0;
+            count <= 7'd64;
+            interval <= 4'd2;
+            tail <= 4'd9;
+          end else if (dispatch && format_ht && dispatch_seq == 3'd3) begin
+            release_valid <= 1'b1;
+            release_set <= set_id;
+          end else if (dispatch && format_ht && dispatch_seq == 3'd4) begin
+            work_set <= set_id;
+            estimate_ht <= 1'b1;
+            phase <= RAW;
+            item <= 7'd0;
+            step <= 4'd0;
+            count <= 7'd64;
+            interval <= 4'd2;
+            tail <= 4'd9;
+          end else if (dispatch) begin
+            other_set <= set_id;
+            symbol_begin <= 1'b1;
+            symbol_wide <= format_ht && set_tag == 3'd7;
+            detect_symbol <= auto_format && dispatch_seq == 3'd1;
+            phase <= EQUALIZE;
+            item <= 7'd0;
+            step <= 4'd0;
+            count <= (format_ht && set_tag == 3'd7) ? 7'd56 : 7'd52;
+            interval <= 4'd2;
+            tail <= 4'd12;
+          end
+        end
+        RAW: begin
+          if (phase_done) begin
+            if (!estimate_ht) begin
+              release_valid <= 1'b1;
+              release_set <= other_set;
+            end
+            phase <= FILL;
+            item <= 7'd0;
+            step <= 4'd0;
+            count <= 7'd64;
+            interval <= 4'd2;
+            tail <= 4'd13;
+          end
+        end
+        FILL: begin
+          if (phase_done) begin
+            phase <= INVERSE;
+            transform_req <= 1'b1;
+            transform_set <= work_set;
+            transform_inverse <= 1'b1;
+          end
+        end
+        INVERSE: begin
+          if (transform_done) begin
+            phase <= PEAK;
+            item <= 7'd0;
+            step <= 4'd0;
+            count <= 7'd16;
+            interval <= 4'd1;
+            tail <= 4'd7;
+          end
+        end
+        PEAK: begin
+          if (phase_done) begin
+            exponent_work <= exponent_next;
+            phase <= SCALE;
+            item <= 7'd0;
+            step <= 4'd0;
+            count <= 7'd64;
+            interval <= 4'd2;
+            tail <= 4'd6;
+          end
+        end
+        SCALE: begin
+          if (phase_done) begin
+            phase <= FORWARD;
+            transform_req <= 1'b1;
+            transform_set <= work_set;
+            transform_inverse <= 1'b0;
+          end
+        end
+        FORWARD: begin
+          if (transform_done) begin
+            phase <= RECIP;
+            item <= 7'd0;
+            step <= 4'd0;
+            count <= 7'd66;
+            interval <= 4'd10;
+            tail <= 4'd0;
+          end
+        end
+        RECIP: begin
+          if (phase_done) begin
+            estimates_valid <= 1'b1;
+            exponent <= exponent_work;
+            release_valid <= 1'b1;
+            release_set <= work_set;
+            phase <= IDLE;
+          end
+        end
+        EQUALIZE: begin
+          if (phase_done) begin
+            symbol_end <= 1'b1;
+            release_valid <= 1'b1;
+            release_set <= other_set;
+            if (detect_symbol) begin
+              format_ht <= sum_im > sum_re;
+            end
+            phase <= IDLE;
+          end
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+
+      if (bist_invalidate) begin
+        estimates_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Advance the item pipeline
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= DEPTH; k++) begin
+        pipe_valid[k] <= 1'b0;
+      end
+    end else if (restart) begin
+      for (int k = 1; k <= DEPTH; k++) begin
+        pipe_valid[k] <= 1'b0;
+      end
+    end else begin
+      pipe_valid[1] <= issue;
+      for (int k = 2; k <= DEPTH; k++) begin
+        pipe_valid[k] <= pipe_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    pipe_bin[1] <= issue_bin;
+    for (int k = 2; k <= DEPTH; k++) begin
+      pipe_bin[k] <= pipe_bin[k-1];
+    end
+  end
+
+  // Capture returning memory words
+  always_ff @(posedge gclk) begin
+    if (access_rvalid) begin
+      fft_word <= access_rdata;
+    end
+    store_word <= ram_rdata;
+  end
+
+  // Request banks and store
+  always_comb begin
+    fft_read = 1'b0;
+    fft_write = 1'b0;
+    fft_set = work_set;
+    fft_point = issue_bin;
+    fft_data = 32'd0;
+    store_op = 1'b0;
+    store_write = 1'b0;
+    store_addr = {2'd0, issue_bin};
+    store_data = 32'd0;
+    case (phase)
+      RAW: begin
+        if (issue && used_bin(issue_bin, estimate_ht)) begin
+          fft_read = 1'b1;
+        end
+        if (pipe_valid[1] && !estimate_ht && used_bin(pipe_bin[1], 1'b0)) begin
+          fft_read = 1'b1;
+          fft_set = other_set;
+          fft_point = pipe_bin[1];
+        end
+        if (pipe_valid[8]) begin
+          store_op = 1'b1;
+          store_write = 1'b1;
+          store_addr = {2'd0, pipe_bin[8]};
+          store_data = raw_word;
+        end
+      end
+      FILL: begin
+        if (issue && issue_bin != 6'd0 && used_bin(issue_bin, estimate_ht)) begin
+          store_op = 1'b1;
+        end
+        if (pipe_valid[10] && pipe_bin[10] != 6'd0) begin
+          fft_write = 1'b1;
+          fft_point = bitrev(pipe_bin[10]);
+          fft_data = {re_hold, mul_result[15:0]};
+        end
+        if (pipe_valid[12] && pipe_bin[12] == 6'd0) begin
+          fft_write = 1'b1;
+          fft_point = 6'd0;
+          fft_data = {re_hold, mul_result[15:0]};
+        end
+      end
+      PEAK: begin
+        fft_read = issue;
+      end
+      SCALE: begin
+        fft_read = issue && item < 7'd16;
+        if (pipe_valid[5]) begin
+          fft_write = 1'b1;
+          fft_point = bitrev(pipe_bin[5]);
+          if (pipe_bin[5] < 6'd16) begin
+            fft_data = {fft_word[31:16] << exponent_work, fft_word[15:0] << exponent_work};
+          end
+        end
+      end
+      RECIP: begin
+        fft_point = 6'(item);
+        if (item < 7'd64 && step == 4'd0 && used_bin(6'(item), estimate_ht)) begin
+          fft_read = 1'b1;
+        end
+        if (item >= 7'd2 && step == 4'd6) begin
+          store_op = 1'b1;
+          store_write = 1'b1;
+          store_addr = {2'd2, finish_bin};
+          store_data = finish_used ? {9'd0, finish_shift, mul_result} : 32'd0;
+        end
+        if (item >= 7'd2 && step == 4'd7) begin
+          store_op = 1'b1;
+          store_write = 1'b1;
+          store_addr = {2'd3, finish_bin};
+          store_data = finish_used ? {9'd0, finish_shift, mul_result} : 32'd0;
+        end
+        if (item >= 7'd2 && step == 4'd8) begin
+          store_op = 1'b1;
+          store_write = 1'b1;
+          store_addr = {2'd1, finish_bin};
+          store_data = finish_word;
+        end
+      end
+      EQUALIZE: begin
+        fft_set = other_set;
+        if (issue) begin
+          fft_read = 1'b1;
+          store_op = 1'b1;
+          store_addr = {2'd2, issue_bin};
+        end
+        if (pipe_valid[1]) begin
+          store_op = 1'b1;
+          store_addr = {2'd3, pipe_bin[1]};
+        end
+      end
+      default: begin
+        fft_read = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_req <= 1'b0;
+      access_write <= 1'b0;
+    end else if (restart) begin
+      access_req <= 1'b0;
+      access_write <= 1'b0;
+    end else begin
+      access_req <= fft_read || fft_write;
+      access_write <= fft_write;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    access_set <= fft_set;
+    access_point <= fft_point;
+    access_wdata <= fft_data;
+  end
+
+  // Store port, the equalizer first and readback in free cycles
+  assign readback_issue = rb_req && !readback_pending && !rb_valid && !store_op;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_req <= 1'b0;
+      ram_we <= 1'b0;
+      readback_pending <= 1'b0;
+      rb_valid <= 1'b0;
+      for (int k = 1; k <= 3; k++) begin
+        readback_flight[k] <= 1'b0;
+      end
+    end else begin
+      ram_req <= (store_op && !restart) || readback_issue;
+      ram_we <= store_op && store_write && !restart;
+      readback_flight[1] <= readback_issue;
+      readback_flight[2] <= readback_flight[1];
+      readback_flight[3] <= readback_flight[2];
+      rb_valid <= readback_flight[3];
+      if (readback_issue) begin
+        readback_pending <= 1'b1;
+      end else if (readback_flight[3]) begin
+        readback_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_addr <= store_op ? store_addr : rb_addr;
+    ram_wdata <= store_data;
+    if (readback_flight[3]) begin
+      rb_rdata <= ram_rdata;
+    end
+  end
+
+  // Average the two long training symbols
+  always_ff @(posedge gclk) begin
+    if (pipe_valid[5]) begin
+      x_word <= fft_word;
+    end
+    if (phase == RAW && pipe_valid[6]) begin
+      if (estimate_ht) begin
+        average_re <= fft_word[31:16];
+        average_im <= fft_word[15:0];
+      end else begin
+        average_re <= 16'((17'(signed'(x_word[31:16])) + 17'(signed'(fft_word[31:16])) + 17'sd1) >>> 1);
+        average_im <= 16'((17'(signed'(x_word[15:0])) + 17'(signed'(fft_word[15:0])) + 17'sd1) >>> 1);
+      end
+    end
+    if (phase == RAW && pipe_valid[7]) begin
+      if (!used_bin(pipe_bin[7], estimate_ht)) begin
+        raw_word <= 32'd0;
+      end else if ((estimate_ht ? HT_NEGATIVE[pipe_bin[7]] : LEGACY_NEGATIVE[pipe_bin[7]])) begin
+        raw_word <= {negate(average_re), negate(average_im)};
+      end else begin
+        raw_word <= {average_re, average_im};
+      end
+    end
+    if (phase == RAW && pipe_valid[8]) begin
+      if (pipe_bin[8] == 6'd1) begin
+        raw_plus_one <= raw_word;
+      end
+      if (pipe_bin[8] == 6'd63) begin
+        raw_minus_one <= raw_word;
+      end
+      if (pipe_bin[8] == (estimate_ht ? 6'd28 : 6'd26)) begin
+        raw_plus_edge <= raw_word;
+      end
+      if (pipe_bin[8] == (estimate_ht ? 6'd36 : 6'd38)) begin
+        raw_minus_edge <= raw_word;
+      end
+    end
+  end
+
+  // Slope W^(4m) for the fill and DC
+  always_comb begin
+    logic signed [5:0] k;
+    logic signed [3:0] m;
+    k = tone_of(pipe_bin[4]);
+    m = 4'sd0;
+    if (k > (estimate_ht ? 6'sd28 : 6'sd26)) begin
+      m = 4'(k - (estimate_ht ? 6'sd28 : 6'sd26));
+    end else if (k < (estimate_ht ? -6'sd28 : -6'sd26)) begin
+      m = 4'(k + (estimate_ht ? 6'sd28 : 6'sd26));
+    end
+    slope_index = {m[2:0], 2'd0};
+    slope_negate = m[3];
+    if ((pipe_valid[4] && pipe_bin[4] == 6'd0) || (pipe_valid[6] && pipe_bin[6] == 6'd0)) begin
+      slope_index = 5'd4;
+      slope_negate = 1'b0;
+    end
+    if ((pipe_valid[5] && pipe_bin[5] == 6'd0) || (pipe_valid[7] && pipe_bin[7] == 6'd0)) begin
+      slope_index = 5'd28;
+      slope_negate = 1'b1;
+    end
+  end
+
+  rxfe_twiddle u_slope (
+    .index      (slope_index),
+    .twiddle_re (rom_re),
+    .twiddle_im (rom_im)
+  );
+
+  assign slope_re = slope_negate ? -rom_re : rom_re;
+  assign slope_im = slope_negate ? -rom_im : rom_im;
+  assign source_word = used_bin(pipe_bin[4], estimate_ht) ? store_word : (pipe_bin[4][5] ? raw_minus_edge : raw_plus_edge);
+
+  always_ff @(posedge gclk) begin
+    if (pipe_valid[4]) begin
+      source_hold <= source_word;
+      slope_hold <= {slope_re, slope_im};
+    end
+    if (pipe_valid[4]) begin
+      gain_re_word <= store_word[22:0];
+    end
+    if (pipe_valid[5]) begin
+      gain_im_word <= store_word[17:0];
+    end
+  end
+
+  // Choose multiplier operands
+  always_comb begin
+    mul_issue = 1'b0;
+    mul_a0_next = 16'sd0;
+    mul_b0_next = 18'sd0;
+    mul_a1_next = 16'sd0;
+    mul_b1_next = 18'sd0;
+    mul_mode_next = MUL_SUB;
+    mul_acc_next = 1'b0;
+    mul_shift_next = 5'd16;
+    mul_wide_next = 1'b0;
+    case (phase)
+      FILL: begin
+        if (pipe_valid[4] && pipe_bin[4] != 6'd0) begin
+          mul_issue = 1'b1;
+          mul_a0_next = signed'(source_word[31:16]);
+          mul_b0_next = slope_re;
+          mul_a1_next = signed'(source_word[15:0]);
+          mul_b1_next = slope_im;
+        end
+        if (pipe_valid[5] && pipe_bin[5] != 6'd0) begin
+          mul_issue = 1'b1;
+          mul_a0_next = signed'(source_hold[31:16]);
+          mul_b0_next = signed'(slope_hold[17:0]);
+          mul_a1_next = signed'(source_hold[15:0]);
+          mul_b1_next = signed'(slope_hold[35:18]);
+          mul_mode_next = MUL_ADD;
+        end
+        if (pipe_valid[4] && pipe_bin[4] == 6'd0) begin
+          mul_issue = 1'b1;
+          mul_a0_next = signed'(raw_minus_one[31:16]);
+          mul_b0_next = slope_re;
+          mul_a1_next = signed'(raw_minus_one[15:0]);
+          mul_b1_next = slope_im;
+        end
+        if (pipe_valid[5] && pipe_bin[5] == 6'd0) begin
+          mul_issue = 1'b1;
+          mul_a0_next = signed'(raw_plus_one[31:16]);
+          mul_b0_next = slope_re;
+          mul_a1_next = signed'(raw_plus_one[15:0]);
+          mul_b1_next = slope_im;
+          mul_acc_next = 1'b1;
+          mul_shift_next = 5'd17;
+        end
+        if (pipe_valid[6] && pipe_bin[6] == 6'd0) begin
+          mul_issue = 1'b1;
+          mul_a0_next = signed'(raw_minus_one[31:16]);
+          mul_b0_next = slope_im;
+          mul_a1_next = signed'(raw_minus_one[15:0]);
+          mul_b1_next = slope_re;
+          mul_mode_next = MUL_ADD;
+        end
+        if (pipe_valid[7] && pipe_bin[7] == 6'd0) begin
+          mul_issue = 1'b1;
+          mul_a0_next = signed'(raw_plus_one[31:16]);
+          mul_b0_next = slope_im;
+          mul_a1_next = signed'(raw_plus_one[15:0]);
+          mul_b1_next = slope_re;
+          mul_mode_next = MUL_ADD;
+          mul_acc_next = 1'b1;
+          mul_shift_next = 5'd17;
+        end
+      end
+      RECIP: begin
+        if (step == 4'd5) begin
+          mul_issue = 1'b1;
+          mul_a0_next = signed'(fft_word[31:16]);
+          mul_b0_next = 18'(signed'(fft_word[31:16]));
+          mul_a1_next = signed'(fft_word[15:0]);
+          mul_b1_next = -18'(signed'(fft_word[15:0]));
+        end
+        if (step == 4'd1 || step == 4'd2) begin
+          mul_issue = 1'b1;
+          mul_a0_next = signed'(finish_re);
+          mul_b0_next = signed'({1'b0, finish_quotient});
+          mul_a1_next = signed'(finish_im);
+          mul_b1_next = -signed'({1'b0, finish_quotient});
+          mul_mode_next = step == 4'd1 ? MUL_FIRST : MUL_SECOND;
+          mul_shift_next = finish_drop;
+          mul_wide_next = 1'b1;
+        end
+      end
+      EQUALIZE: begin
+        if (pipe_valid[5]) begin
+          mul_issue = 1'b1;
+          mul_a0_next = signed'(fft_word[31:16]);
+          mul_b0_next = signed'(gain_re_word[17:0]);
+          mul_a1_next = signed'(fft_word[15:0]);
+          mul_b1_next = signed'(store_word[17:0]);
+          mul_shift_next = gain_re_word[22:18];
+        end
+        if (pipe_valid[6]) begin
+          mul_issue = 1'b1;
+          mul_a0_next = signed'(x_word[31:16]);
+          mul_b0_next = signed'(gain_im_word);
+          mul_a1_next = signed'(x_word[15:0]);
+          mul_b1_next = signed'(gain_re_word[17:0]);
+          mul_mode_next = MUL_ADD;
+          mul_shift_next = gain_re_word[22:18];
+        end
+      end
+      default: begin
+        mul_issue = 1'b0;
+      end
+    endcase
+  end
+
+  // Multiply, sum, round half up and saturate
+  always_ff @(posedge gclk) begin
+    if (mul_issue) begin
+      mul_a0 <= mul_a0_next;
+      mul_b0 <= mul_b0_next;
+      mul_a1 <= mul_a1_next;
+      mul_b1 <= mul_b1_next;
+    end
+    mul_mode[1] <= mul_mode_next;
+    mul_acc[1] <= mul_acc_next;
+    mul_shift[1] <= mul_shift_next;
+    mul_wide[1] <= mul_wide_next;
+    product0 <= mul_a0 * mul_b0;
+    product1 <= mul_a1 * mul_b1;
+    mul_mode[2] <= mul_mode[1];
+    mul_acc[2] <= mul_acc[1];
+    mul_shift[2] <= mul_shift[1];
+    mul_wide[2] <= mul_wide[1];
+    mul_sum <= (mul_acc[2] ? mul_sum : 36'sd0) + mul_term;
+    mul_shift[3] <= mul_shift[2];
+    mul_wide[3] <= mul_wide[2];
+    mul_shifted <= signed'({mul_sum, 1'b0}) >>> mul_shift[3];
+    mul_wide[4] <= mul_wide[3];
+    mul_result <= mul_wide[4] ? saturate18(mul_half) : 18'(signed'(saturate16(mul_half)));
+  end
+
+  always_comb begin
+    case (mul_mode[2])
+      MUL_SUB: mul_term = 36'(product0) - 36'(product1);
+      MUL_ADD: mul_term = 36'(product0) + 36'(product1);
+      MUL_FIRST: mul_term = 36'(product0);
+      default: mul_term = 36'(product1);
+    endcase
+  end
+
+  assign mul_half = 36'((mul_shifted + 37'sd1) >>> 1);
+
+  function automatic logic [15:0] saturate16(input logic signed [35:0] value);
+    if (value > 36'sd32767) begin
+      return 16'h7fff;
+    end
+    if (value < -36'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic [17:0] saturate18(input logic signed [35:0] value);
+    if (value > 36'sd131071) begin
+      return 18'h1ffff;
+    end
+    if (value < -36'sd131072) begin
+      return 18'h20000;
+    end
+    return value[17:0];
+  endfunction
+
+  // Hold the real part until the imaginary part is ready
+  always_ff @(posedge gclk) begin
+    if ((phase == FILL && pipe_valid[9] && pipe_bin[9] != 6'd0) || (phase == FILL && pipe_valid[10] && pipe_bin[10] == 6'd0) || (phase == EQUALIZE && pipe_valid[10])) begin
+      re_hold <= mul_result[15:0];
+    end
+  end
+
+  // Find the peak tap and the block exponent
+  always_ff @(posedge gclk) begin
+    if (phase == PEAK && pipe_valid[5]) begin
+      magnitude_re <= magnitude(fft_word[31:16]);
+      magnitude_im <= magnitude(fft_word[15:0]);
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak <= 17'd0;
+    end else if (phase == INVERSE) begin
+      peak <= 17'd0;
+    end else if (phase == PEAK && pipe_valid[6]) begin
+      if (magnitude_re > peak && magnitude_re >= magnitude_im) begin
+        peak <= magnitude_re;
+      end else if (magnitude_im > peak) begin
+        peak <= magnitude_im;
+      end
+    end
+  end
+
+  always_comb begin
+    if (peak <= 17'd511) begin
+      exponent_next = 3'd6;
+    end else if (peak <= 17'd1023) begin
+      exponent_next = 3'd5;
+    end else if (peak <= 17'd2047) begin
+      exponent_next = 3'd4;
+    end else if (peak <= 17'd4095) begin
+      exponent_next = 3'd3;
+    end else if (peak <= 17'd8191) begin
+      exponent_next = 3'd2;
+    end else if (peak <= 17'd16383) begin
+      exponent_next = 3'd1;
+    end else begin
+      exponent_next = 3'd0;
+    end
+  end
+
+  // Reciprocal, prepare the divisor
+  assign norm_value = mul_sum[31:0];
+  assign norm_adjusted = norm_value == 32'd0 ? 32'd1 : norm_value;
+  assign norm_zeros = leading_zeros(norm_adjusted);
+
+  always_ff @(posedge gclk) begin
+    if (phase == RECIP && step == 4'd5) begin
+      prep_used <= item < 7'd64 && used_bin(6'(item), estimate_ht);
+      prep_word <= (item < 7'd64 && used_bin(6'(item), estimate_ht)) ? fft_word : 32'd0;
+    end
+    if (phase == RECIP && step == 4'd8) begin
+      prep_norm <= norm_adjusted;
+      prep_zeros <= norm_zeros;
+      prep_re <= norm_value == 32'd0 ? 16'd1 : prep_word[31:16];
+      prep_im <= norm_value == 32'd0 ? 16'd0 : prep_word[15:0];
+    end
+    if (phase == RECIP && step == 4'd9) begin
+      divisor <= prep_norm << prep_zeros;
+      divide_bin <= 6'(item);
+      divide_used <= prep_used;
+      divide_re <= prep_re;
+      divide_im <= prep_im;
+      divide_zeros <= prep_zeros;
+      divide_word <= prep_word;
+      finish_bin <= divide_bin;
+      finish_used <= divide_used;
+      finish_re <= divide_re;
+      finish_im <= divide_im;
+      finish_zeros <= divide_zeros;
+      finish_word <= divide_word;
+    end
+  end
+
+  // Divide 2^49 - 1 by the normalized norm, two quotient bits a cycle
+  assign trial = {1'b0, remainder, 2'b11};
+  assign trial1 = trial - 35'(divisor);
+  assign trial2 = trial - 35'({divisor, 1'b0});
+  assign trial3 = trial - 35'(divisor3);
+
+  always_ff @(posedge gclk) begin
+    if (phase == RECIP && step == 4'd0) begin
+      divisor3 <= 34'(divisor) + 34'({divisor, 1'b0});
+      remainder <= 32'h7fffffff;
+      quotient <= 18'd0;
+      finish_quotient <= quotient[17:1];
+    end else if (phase == RECIP) begin
+      if (!trial3[34]) begin
+        remainder <= 32'(trial3);
+        quotient <= {quotient[15:0], 2'd3};
+      end else if (!trial2[34]) begin
+        remainder <= 32'(trial2);
+        quotient <= {quotient[15:0], 2'd2};
+      end else if (!trial1[34]) begin
+        remainder <= 32'(trial1);
+        quotient <= {quotient[15:0], 2'd1};
+      end else begin
+        remainder <= 32'(trial);
+        quotient <= {quotient[15:0], 2'd0};
+      end
+    end
+  end
+
+  assign finish_drop = 5'd16 - 5'((finish_zeros + 5'd1) >> 1);
+  assign finish_shift = 5'd24 - 5'(exponent_work) - 5'(finish_zeros >> 1);
+
+  // Accumulate the QBPSK test over the data tones
+  assign result_magnitude = mul_result[15] ? 16'(-signed'(mul_result[15:0])) : mul_result[15:0];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_re <= 22'd0;
+      sum_im <= 22'd0;
+    end else if (phase == IDLE) begin
+      sum_re <= 22'd0;
+      sum_im <= 22'd0;
+    end else if (phase == EQUALIZE && detect_symbol) begin
+      if (pipe_valid[10] && !PILOTS[pipe_bin[10]]) begin
+        sum_re <= sum_re + 22'(result_magnitude);
+      end
+      if (pipe_valid[11] && !PILOTS[pipe_bin[11]]) begin
+        sum_im <= sum_im + 22'(result_magnitude);
+      end
+    end
+  end
+
+  // Send equalized tones to the reorder buffer
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_write <= 1'b0;
+    end else if (restart) begin
+      tone_write <= 1'b0;
+    end else begin
+      tone_write <= phase == EQUALIZE && pipe_valid[11];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    tone_write_index <= pipe_bin[11];
+    tone_write_data <= {re_hold, mul_result[15:0]};
+  end
+
+  // Request the gated clock
+  always_comb begin
+    busy = phase != IDLE || packet_open || ltf_held || format_write != format_read || symbol_begin || symbol_end || packet_end || tone_write || release_valid || transform_req || access_req;
+    for (int k = 1; k <= DEPTH; k++) begin
+      busy = busy || pipe_valid[k];
+    end
+  end
+
+  assign clock_enable = busy || restart || set_valid || packet_start || transform_done || access_rvalid || bist_invalidate;
+
+  // Consistency checks
+  /* verilator lint_off SYNCASYNCNET */
+  quotient_range: assert property (@(posedge clk) disable iff (!rst_n) !(phase == RECIP && step == 4'd0 && item >= 7'd2 && quotient[17:1] == 17'd0))
+    else $error("reciprocal quotient out of range");
+
+  format_space: assert property (@(posedge clk) disable iff (!rst_n) !(packet_start && format_write - format_read == 4'd8))
+    else $error("packet format queue overflow");
+
+  symbol_slot: assert property (@(posedge clk) disable iff (!rst_n) !(symbol_begin && !slot_available))
+    else $error("symbol started without a reorder slot");
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+"""Build and run the back-end unit benches (FFT, equalizer, reorder) in Verilator."""
+
+import argparse
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+BUILD = os.path.join(ROOT, "build", "back")
+RTL = os.path.join(ROOT, "rtl")
+
+BENCHES = {
+    "fft": {
+        "sources": ["rxfe_twiddle.sv", "rxfe_fft.sv"],
+        "runs": [
+            ("fast", 1), ("joined", 2), ("heavy", 3), ("mixed", 4), ("slow", 5),
+        ],
+    },
+    "back": {
+        "sources": ["rxfe_twiddle.sv", "rxfe_fft.sv", "rxfe_equalizer.sv", "rxfe_reorder.sv"],
+        "runs": [
+            ("ready", 1), ("random", 2), ("burst", 3), ("split", 4), ("over", 5), ("restart", 6),
+        ],
+    },
+}
+
+
+# Faults that the benches must catch: (label, bench, mode, file, original text, faulty text, message)
+FAULTS = [
+    ("set handed over before its last write", "fft", "slow", "rxfe_fft.sv",
+     "localparam logic [2:0] DRAIN_CYCLES = 3'd6;", "localparam logic [2:0] DRAIN_CYCLES = 3'd1;",
+     "row read before its pending write"),
+    ("points in the opposite bank", "fft", "fast", "rxfe_fft.sv",
+     "assign swap = ^butterfly;", "assign swap = ^(~butterfly);", None),
+    ("bank map on the low bit", "fft", "fast", "rxfe_fft.sv",
+     "assign swap = ^butterfly;", "assign swap = butterfly[0];", None),
+    ("tap 8 read after its overwrite", "back", "ready", "rxfe_equalizer.sv",
+     "      4'd2: return 6'd8;\n      4'd3: return 6'd12;\n      4'd4: return 6'd1;",
+     "      4'd2: return 6'd1;\n      4'd3: return 6'd12;\n      4'd4: return 6'd8;",
+     "row read before its pending write"),
+    ("registered ready on the port", "back", "random", "rxfe_reorder.sv",
+     "tone_valid <= load || (tone_valid && !tone_ready);", "tone_valid <= load || (tone_valid && !ready_seen);",
+     None),
+    ("allowance off by one", "back", "over", "rxfe_reorder.sv",
+     "if (stall_count > 12'(STALL_LIMIT)) begin", "if (stall_count > 12'(STALL_LIMIT + 1)) begin", None),
+]
+
+
+def build(name, bench, rtl=RTL, objects=None):
+    objects = objects or os.path.join(BUILD, "obj_" + name)
+    sources = [os.path.join(rtl, s) for s in bench["sources"]]
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "4",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_" + name,
+               "-Mdir", objects, "-o", "tb_" + name,
+               os.path.join(HERE, "tb_%s.sv" % name)] + sources
+    print("build %s" % name, flush=True)
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout[-4000:])
+        print(result.stderr[-4000:])
+        return None
+    return os.path.join(objects, "tb_" + name)
+
+
+def run(binary, name, mode, seed, vectors):
+    command = [binary, "+mode=%s" % mode, "+seed=%d" % seed, "+vectors=%s" % vectors]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
+    text = result.stdout + result.stderr
+    for line in text.splitlines():
+        if line.startswith("tb_") or "ERROR" in line or "Assertion" in line or "%Error" in line:
+            print("  " + line)
+    passed = result.returncode == 0 and ("tb_%s: PASS" % name) in text and "Assertion failed" not in text \
+        and "%Error" not in text
+    print("%s %s seed %d: %s" % (name, mode, seed, "pass" if passed else "FAIL"), flush=True)
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("benches", nargs="*", default=sorted(BENCHES))
+    parser.add_argument("--seed", type=int, default=0, help="added to every run's seed")
+    args = parser.parse_args()
+
+    vectors = os.path.join(BUILD, "vectors")
+    os.makedirs(vectors, exist_ok=True)
+    print("vectors into %s" % vectors, flush=True)
+    subprocess.run([sys.executable, os.path.join(HERE, "vectors.py"), "--out", vectors,
+                    "--seed", str(1 + args.seed)], check=True)
+
+    passed = 0
+    failed = 0
+
+    # lint each unit on its own
+    for top, sources in (("rxfe_twiddle", ["rxfe_twiddle.sv"]),
+                         ("rxfe_fft", ["rxfe_fft.sv", "rxfe_twiddle.sv"]),
+                         ("rxfe_equalizer", ["rxfe_equalizer.sv", "rxfe_twiddle.sv"]),
+                         ("rxfe_reorder", ["rxfe_reorder.sv"])):
+        result = subprocess.run(["verilator", "--lint-only", "-Wall", "--top-module", top] +
+                                [os.path.join(RTL, s) for s in sources], capture_output=True, text=True)
+        clean = result.returncode == 0 and "%Warning" not in result.stderr and "%Error" not in result.stderr
+        print("lint %s: %s" % (top, "clean" if clean else "FAIL"), flush=True)
+        if not clean:
+            print(result.stderr[-3000:])
+        passed += 1 if clean else 0
+        failed += 0 if clean else 1
+
+    for name in args.benches:
+        binary = build(name, BENCHES[name])
+        if binary is None:
+            print("%s: build FAILED" % name)
+            failed += len(BENCHES[name]["runs"])
+            continue
+        for mode, seed in BENCHES[name]["runs"]:
+            if run(binary, name, mode, seed + args.seed, vectors):
+                passed += 1
+            else:
+                failed += 1
+
+    # every fault must make its bench fail
+    if not args.benches or set(args.benches) == set(BENCHES):
+        for label, name, mode, filename, original, faulty, message in FAULTS:
+            folder = os.path.join(BUILD, "faults", label.replace(" ", "_"))
+            os.makedirs(folder, exist_ok=True)
+            for source in BENCHES[name]["sources"]:
+                with open(os.path.join(RTL, source)) as handle:
+                    text = handle.read()
+                if source == filename:
+                    if original not in text:
+                        print("fault %s: original text not found" % label)
+                        failed += 1
+                        break
+                    text = text.replace(original, faulty)
+                with open(os.path.join(folder, source), "w") as handle:
+                    handle.write(text)
+            else:
+                binary = build(name, BENCHES[name], folder, os.path.join(folder, "obj"))
+                caught = False
+                if binary is not None:
+                    result = subprocess.run([binary, "+mode=%s" % mode, "+seed=1", "+vectors=%s" % vectors],
+                                            capture_output=True, text=True, timeout=1800)
+                    text = result.stdout + result.stderr
+                    caught = ("tb_%s: PASS" % name) not in text or "Assertion failed" in text
+                    if message is not None:
+                        caught = caught and message in text
+                print("fault %s: %s" % (label, "caught" if caught else "MISSED"), flush=True)
+                if caught:
+                    passed += 1
+                else:
+                    failed += 1
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
