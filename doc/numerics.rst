@@ -1,0 +1,527 @@
+Numerics
+========
+
+Every unit of the data path is defined by integer arithmetic, and the Python reference model in
+``model/rxfe_model`` carries out exactly that arithmetic, one module per unit. The RTL must agree
+with the model bit for bit at every unit boundary. This chapter gives the formats, the arithmetic
+of each unit, the default step of the LMS loop, and how far the fixed-point receiver departs from a
+floating-point one.
+
+Formats and conventions
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Quantity
+     - Width
+     - Format
+   * - Samples x, filter output y, derotator output z, FFT data, tones
+     - 16 + 16
+     - Q1.15 complex
+   * - Filter coefficients w\ :sub:`k`, IQ seed
+     - 18 + 18
+     - Q1.17 complex
+   * - CFO step
+     - 24
+     - signed, unit 2\ :sup:`-24` turn per sample
+   * - Derotator phase phi
+     - 24
+     - unsigned, unit 2\ :sup:`-24` turn
+   * - CORDIC angles
+     - 18
+     - unit 2\ :sup:`-18` turn
+   * - FFT twiddles
+     - 18
+     - 2\ :sup:`16` = 1.0
+   * - Reciprocal mantissas Gr, Gi
+     - 18
+     - signed integer, value Gr / 2\ :sup:`f`
+   * - Reciprocal shift f
+     - 5
+     - 3 to 24 in use
+   * - Block exponent E
+     - 3
+     - 0 to 6
+
+Two operators are used throughout. ``rnd(v, s) = (v + 2^(s-1)) >> s`` for s >= 1, with an
+arithmetic shift, and ``rnd(v, 0) = v``. This rounds half up. ``satN(v)`` clamps v to
+[-2\ :sup:`N-1`, 2\ :sup:`N-1` - 1]. Every other operation is exact, so the widths of sums and
+products inside a unit follow from their operands. A complex value is written (re, im).
+
+The packet sample index is n (n = 0 is the ``smp_start`` sample), and the data-path index is
+d = n - 160, so d = 0 is the first sample of the L-LTF. The FFT windows start 4 samples inside
+their guard intervals: d = 28 (LTF1), d = 92 (LTF2) and d = 172 + 80m for symbol m.
+
+Preamble estimator
+------------------
+
+The estimator forms exact integer sums over the raw samples:
+
+* C16 = sum over n = 32..159 of x[n] conj(x[n-16])
+* C64 = sum over n = 256..319 of x[n] conj(x[n-64])
+* PI, PQ, CIQ = sums of I\ :sup:`2`, Q\ :sup:`2` and I Q over n = 192..319
+
+CORDIC vectoring turns a sum (a, b) into its angle. The smallest s >= 0 with
+max(\|a >> s\|, \|b >> s\|) < 2\ :sup:`16` is found, and x = (a >> s) << 2, y = (b >> s) << 2.
+If x < 0, both are negated and theta starts at 2\ :sup:`17`, otherwise at 0. Sixteen iterations
+i = 0..15 follow. When y >= 0, (x, y) becomes (x + (y >> i), y - (x >> i)) and theta grows by
+AT[i], otherwise (x - (y >> i), y + (x >> i)) and theta falls by AT[i]. Both new values use the
+old x and y. The table is AT[i] = floor(atan(2\ :sup:`-i`) 2\ :sup:`18` / 2 pi + 0.5), and the
+result is theta wrapped to 18 signed bits. A zero sum gives theta = 0.
+
+The CFO step combines the unambiguous lag-16 angle with the precise lag-64 one:
+
+.. code-block:: text
+
+   t16 = vector(C16),  t64 = vector(C64)
+   m    = (4 t16 - t64 + 2^17) >> 18
+   step = t64 + m 2^18, wrapped to 24 signed bits
+
+The IQ seed uses den = PI + PQ. It is (0, 0) when den = 0, and otherwise
+
+.. code-block:: text
+
+   q_re = floor(((PI - PQ) 2^17 + den) / (2 den))      round half up of (PI - PQ) 2^16 / den
+   q_im = floor((CIQ 2^18 + den) / (2 den))             round half up of CIQ 2^17 / den
+   seed = (sat18(-q_re), sat18(-q_im))
+
+Image-rejection filter
+----------------------
+
+The filter adds ``IQ_TAPS`` (K) taps on the conjugate of the input. The history x[d-k] is zero
+for d - k < 0, and at d = 0 the coefficients are w\ :sub:`0` = seed and w\ :sub:`k` = 0 for
+k >= 1.
+
+.. code-block:: text
+
+   yr = sat16(rnd(xr[d] 2^17 + sum_k (wr_k xr[d-k] + wi_k xi[d-k]), 17))
+   yi = sat16(rnd(xi[d] 2^17 + sum_k (wi_k xr[d-k] - wr_k xi[d-k]), 17))
+
+Sample d is filtered with the coefficients that hold the updates from samples 0 to d - 2. The
+update from sample d - 1 is still in the loop, and the update from sample d is applied before
+sample d + 2 is filtered. The model keeps this one-sample lag, and the RTL must keep it too.
+
+The update from sample d uses y[d-k] = 0 for d - k < 0:
+
+.. code-block:: text
+
+   e_0 = ((yr + yi) sat16(yr - yi), 2 yr yi)
+   e_k = (yr yr_k - yi yi_k, yr yi_k + yi yr_k)       k >= 1, (yr_k, yi_k) = y[d-k]
+   w_k = sat18(w_k - rnd(e_k, 13 + s))               per component
+
+In mode 0 the step shift s is ``train_shift`` for d < ``train_len`` and ``track_shift`` after it.
+Mode 1 always uses ``track_shift``, and modes 2 and 3 hold the coefficients. With y normalized to
+full scale, the step is 2\ :sup:`-s` on the product y[d] y[d-k], so the loop gain grows with the
+signal power.
+
+Derotator
+---------
+
+The phase starts at phi[0] = 0 and advances by the CFO step modulo 2\ :sup:`24` after every
+sample. Sample d is rotated by a = rnd((-phi[d]) mod 2\ :sup:`24`, 6) mod 2\ :sup:`18`. The top
+two bits q = a >> 16 select a quarter turn of the input, (yr, yi), (-yi, yr), (-yr, -yi) or
+(yi, -yr), without saturation, and the residual r = a & 0xFFFF drives sixteen CORDIC rotations
+from x = x0 << 2, y = y0 << 2, z = r. When z >= 0, (x, y) becomes (x - (y >> i), y + (x >> i))
+and z falls by AT[i], otherwise (x + (y >> i), y - (x >> i)) and z grows by AT[i]. The output
+is (sat16(rnd(x KC, 19)), sat16(rnd(y KC, 19))) with KC = 79595, the inverse CORDIC gain in
+Q1.17. The result is z[d] = y[d] exp(-j 2 pi phi[d] / 2\ :sup:`24`) within 3 LSB.
+
+FFT
+---
+
+The engine is a 64-point radix-2 decimation-in-time FFT in place. Window sample j is written to
+point address bitrev6(j). Pass p = 0..5 (half = 2\ :sup:`p`) runs one butterfly for every block
+start s, a multiple of 2\ :sup:`p+1`, and every j < half, on a = X[s+j] and b = X[s+j+half] with
+twiddle index t = j (32 >> p):
+
+.. code-block:: text
+
+   p = b c                                         full-precision complex product
+   X[s+j]      = (sat16(rnd(ar 2^16 + pr, 17)), sat16(rnd(ai 2^16 + pi, 17)))
+   X[s+j+half] = (sat16(rnd(ar 2^16 - pr, 17)), sat16(rnd(ai 2^16 - pi, 17)))
+
+The twiddle c is (WR[t], WI[t]) forward and (WR[t], -WI[t]) inverse, with
+WR[t] = floor(65536 cos(2 pi t / 64) + 0.5) and WI[t] = floor(-65536 sin(2 pi t / 64) + 0.5).
+After six passes, address k holds bin k, which is (1/64) sum x[j] W\ :sup:`jk`. Address a of set s
+lives in bank parity(a) at row 32 s + (a >> 1). The model gives these as ``bank_of`` and
+``bank_row`` in ``rxfe_model.fft``.
+
+Channel estimate
+----------------
+
+The raw legacy estimate is Hraw(k) = L(k) rnd(X1(k) + X2(k), 1) per component for the 52 used
+tones, where X1 and X2 are the two L-LTF windows and the sign change saturates to 16 bits. The HT
+estimate is Hraw(k) = HT-LTF(k) X(k) for k = +-1..+-28 from the HT-LTF window (seq 4).
+
+Because every window starts 4 samples early, a flat channel reads H S(k) with
+S(m) = exp(-j pi m / 8) = W\ :sup:`4m`, which is taken from the twiddle table with
+W\ :sup:`t+32` = -W\ :sup:`t`. The fill uses
+rot(h, m) = (sat16(rnd(hr cr - hi ci, 16)), sat16(rnd(hr ci + hi cr, 16))) with c = S(m). With
+the edge tone e (26 legacy, 28 HT), bins k > e get rot(Hraw(e), k - e) and bins k < -e get
+rot(Hraw(-e), k + e). DC gets (sat16(rnd(P1r + P2r, 17)), sat16(rnd(P1i + P2i, 17))) with the
+unrounded products P1 = Hraw(-1) S(1) and P2 = Hraw(1) S(-1).
+
+Smoothing runs the inverse FFT over the filled bins, zeroes taps 16 to 63, and finds the peak M,
+the largest of \|hr\| and \|hi\| over taps 0 to 15. The block exponent E is the largest value in
+0..6 with (M << E) <= 32767, and E = 6 when M = 0. The kept taps are shifted left by E, and the
+forward FFT gives Hs(k), which is about H(k) 2\ :sup:`E-6`. Note that Hs keeps only about 9 bits
+for a flat channel at any level (a peak tap near 2\ :sup:`15`, divided by 64). This is the main
+reason why the model stays about 45 dB from the floating-point receiver at low levels.
+
+Reciprocal
+----------
+
+The target is G(k) = conj(Hs) 2\ :sup:`8+E` / \|Hs\|\ :sup:`2`, so that a tone X = H d comes out
+as Z = 16384 d. G is stored as 18-bit mantissas (Gr, Gi) and a shift f, and G = (Gr + j Gi) /
+2\ :sup:`f`. One tone takes one restoring division of 17 steps:
+
+.. code-block:: text
+
+   n = hr^2 + hi^2                                   if n == 0: hr = 1, hi = 0, n = 1
+   z = leading zeros of n in 32 bits                 0 .. 31
+   q = floor((2^48 - 1) / (n << z))                  17 quotient steps, q in [2^16, 2^17)
+   t = 16 - ((z + 1) >> 1)
+   Gr = sat18(rnd(hr q, t)),  Gi = sat18(rnd(-hi q, t))
+   f = 24 - E - (z >> 1)                             3 .. 24
+
+The division starts with the remainder 2\ :sup:`31` - 1, which is below the divisor, and each of
+the 17 steps doubles the remainder, adds 1, and subtracts the divisor when it fits, which sets
+that quotient bit. A radix-4 divider can produce the same quotient. Because the normalized
+divisor lies in [2\ :sup:`31`, 2\ :sup:`32`), \|hr q\| and \|hi q\| stay below
+2\ :sup:`t+17`, so the mantissas use 17 to 18 bits and saturate only when rounding reaches
++2\ :sup:`17`. Over 200,000 random estimates the relative error of G stayed below 2.5e-5.
+
+A zero estimate is replaced by Hs = (1, 0), the smallest non-zero one. It gives the saturated
+reciprocal Gr = 131071, Gi = 0, f = 9 - E, a gain of 2\ :sup:`8+E`, so every tone of that bin
+saturates unless X is small. No other input needs a special case.
+
+Equalizing and format detection
+-------------------------------
+
+Each tone is Z = (sat16(rnd(xr Gr - xi Gi, f)), sat16(rnd(xr Gi + xi Gr, f))). In auto format,
+seq 1 is equalized with the legacy reciprocals and the packet is HT-mixed when the sum of \|Zi\|
+exceeds the sum of \|Zr\| over the 48 legacy data tones (all used tones but -21, -7, 7 and 21).
+
+Packet handling in the model
+----------------------------
+
+The model splits the sample list into packets at every ``smp_start`` and wherever 48 or more
+cycles without a sample lie between two samples (a gap field of 49 or more). It makes the following choices where the RTL's timing could matter, and the test
+cases stay clear of the boundaries:
+
+* A packet of fewer than 330 samples (320 plus the estimator's longest latency of 10 slots) is
+  ABORTED with 0 symbols and leaves the channel store as it was. No case has 320 to 329 samples.
+* The data path filters every stored sample of a packet. A symbol whose window ends after the last
+  sample is dropped, and the report counts the delivered symbols.
+* In auto format a packet that ends before seq 1 is complete reports the legacy format.
+* The channel store holds Hraw, Hs and both reciprocal words at the used tones only, and 0 in
+  every other bin. An HT estimate replaces the legacy words when seq 4 is complete.
+
+LMS step
+--------
+
+The LMS register resets to **0x0C000A80**:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - mode
+     - 0 (train, then track)
+   * - train_shift
+     - 8
+   * - track_shift
+     - 10
+   * - train_len
+     - 3072 samples
+
+The image is measured as the power on the negative tones against the positive tones, with data
+symbols that carry energy on tones +1 to +26 only, 1.5 dB and 6 degrees of imbalance, a 100 kHz
+offset and -12 dBFS, over the symbols whose windows start 4,000 samples or more after the end of
+the L-LTF (seq 50 to 55). ``python3 -m model.image`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Image below the signal
+   * - Test case ``irr``
+     - 46.3 dB
+   * - Flat channel, 8 packets
+     - 44.2 dB lowest, 46.2 dB mean
+   * - Flat channel, seed only (LMS held)
+     - 38.0 dB
+   * - Flat channel, no correction
+     - 20.2 dB
+   * - Echo of half amplitude 7 samples later, 100 kHz
+     - 39.4 dB lowest, 41.6 dB mean
+   * - Same echo, seed only
+     - 32.1 dB
+   * - Same echo, no offset
+     - 27.1 dB lowest, 27.4 dB mean
+   * - Same echo, no offset, seed only
+     - 16.8 dB
+   * - Same echo, no offset, no correction
+     - 20.0 dB
+   * - Full-band data, flat channel, from the coefficients
+     - 32.6 dB lowest, 35.6 dB mean
+
+The requirement of 40 dB after 4,000 samples of tracking holds on a flat channel with 4 dB of
+margin at the lowest. On the echo channel without offset, the seed from the L-LTF makes the image
+worse than no correction (16.8 dB against 20.0 dB), because the training field is not a circular
+signal and the echo changes its I/Q cross terms. The offset rotates that error away, which is why
+the same echo with 100 kHz gives 32.1 dB. The LMS then needs more than 4,000 samples to recover
+from the seed, so the echo channel without offset misses 40 dB.
+
+With full-band data the image after 4,000 samples stays near 35 dB. A sweep outside the
+repository (train_shift 6 to 9, track_shift 8 to 12, train_len 1024 to 4095, four packets each)
+found none better than 38.1 dB mean (train_shift 9, track_shift 11, train_len 2048), and that
+setting left only 1.1 dB of margin on the one-sided signal. The gradient y[d] y[d-k] of a
+full-band signal has components near DC that a one-sided signal lacks, so the coefficient noise
+that a step fast enough for 4,000 samples leaves is about -35 dB. Because the step is not
+normalized, this noise also grows with the level and limits the full-band EVM at -6 dBFS to
+about -25 dB (see below). A smaller step lowers that floor but converges too slowly from the seed.
+
+Model against floating point
+----------------------------
+
+The floating-point receiver in ``model/float_receiver.py`` runs the same algorithm as the model
+on the same quantized samples: the same sums and seed, the LMS with step 2\ :sup:`-s` and the same
+one-sample lag, an exact derotator, the numpy FFT scaled by 1/64, the same fill and 16-tap
+smoothing, and exact reciprocals. ``python3 -m model.compare`` (about 2 s) gives the EVM over the
+data symbols of 3 packets of 10 64-QAM symbols per row, with a 20 kHz offset and no noise beyond
+the input quantization. The rows marked default use the LMS reset value, and the rows marked hold
+use LMS = 0x2, which keeps the seed for the whole packet. The multipath channel has paths at -1, 0.5, 2.5 and 6 samples (relative
+gains 0.36, 1, 0.39 and 0.15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LMS
+     - Format
+     - Channel
+     - dBFS
+     - Model against float
+     - Model against sent
+     - Float against sent
+   * - default
+     - legacy
+     - flat
+     - -6
+     - -34.7
+     - -24.6
+     - -25.0
+   * - default
+     - legacy
+     - flat
+     - -18
+     - -46.1
+     - -39.0
+     - -39.9
+   * - default
+     - legacy
+     - multipath
+     - -6
+     - -29.9
+     - -16.8
+     - -17.2
+   * - default
+     - legacy
+     - multipath
+     - -18
+     - -44.0
+     - -18.2
+     - -18.2
+   * - default
+     - HT-mixed
+     - flat
+     - -6
+     - -37.2
+     - -24.1
+     - -24.4
+   * - default
+     - HT-mixed
+     - flat
+     - -18
+     - -43.4
+     - -38.8
+     - -40.3
+   * - default
+     - HT-mixed
+     - multipath
+     - -6
+     - -30.4
+     - -18.5
+     - -19.1
+   * - default
+     - HT-mixed
+     - multipath
+     - -18
+     - -44.5
+     - -18.8
+     - -18.9
+   * - hold
+     - legacy
+     - flat
+     - -6
+     - -36.5
+     - -31.1
+     - -33.4
+   * - hold
+     - legacy
+     - flat
+     - -18
+     - -44.4
+     - -39.7
+     - -41.8
+   * - hold
+     - legacy
+     - multipath
+     - -6
+     - -31.1
+     - -17.0
+     - -17.3
+   * - hold
+     - legacy
+     - multipath
+     - -18
+     - -45.4
+     - -20.1
+     - -20.2
+   * - hold
+     - HT-mixed
+     - flat
+     - -6
+     - -39.8
+     - -30.8
+     - -32.0
+   * - hold
+     - HT-mixed
+     - flat
+     - -18
+     - -43.8
+     - -39.6
+     - -41.6
+   * - hold
+     - HT-mixed
+     - multipath
+     - -6
+     - -30.5
+     - -19.3
+     - -19.9
+   * - hold
+     - HT-mixed
+     - multipath
+     - -18
+     - -44.8
+     - -18.5
+     - -18.6
+
+At -18 dBFS the model is 43 to 46 dB from the floating-point receiver. At -6 dBFS the input clips
+on OFDM peaks, and the filter and derotator outputs then saturate where the floating-point
+receiver does not (in one flat packet 6 of 1,040 data-path samples, in one multipath packet 20),
+which dominates the difference of 30 to 40 dB. These sample counts come from a diagnostic run
+of the model outside the repository.
+
+Both receivers are limited on the multipath channel by the algorithm itself, near -18 dB. A
+diagnostic run (outside the repository) of the floating-point receiver with the LMS held, on the
+same channel at -18 dBFS in legacy packets, gives -19.4 dB, then -24.5 dB with the exact offset
+and a zero seed, and -42.9 dB when the smoothing is left out as well. The smoothing is exact for
+a flat channel but leaks past tap 15 on this channel, because the edge fill does not continue its
+spectrum smoothly. The seed and the offset estimate are biased by the channel on the training
+fields.
+
+The band-edge tones of an HT-mixed packet on a flat noiseless channel without offset, with the
+default LMS, are given below (EVM against the sent symbols in dB, same command):
+
+.. list-table::
+   :header-rows: 1
+
+   * - dBFS
+     - -28
+     - -27
+     - -26
+     - 26
+     - 27
+     - 28
+   * - -6, model
+     - -24.8
+     - -26.5
+     - -26.6
+     - -28.1
+     - -29.3
+     - -27.1
+   * - -6, float
+     - -25.1
+     - -27.1
+     - -26.8
+     - -28.4
+     - -29.8
+     - -27.7
+   * - -18, model
+     - -41.1
+     - -42.3
+     - -43.2
+     - -46.3
+     - -48.8
+     - -46.6
+   * - -18, float
+     - -47.2
+     - -47.1
+     - -47.6
+     - -50.2
+     - -51.2
+     - -50.3
+
+Tones 27 and 28, which only the HT-LTF estimate covers, are as good as tone 26. At -6 dBFS all
+three are limited by the LMS noise described above.
+
+Reference model and test cases
+------------------------------
+
+Run the commands from the top of the repository with Python 3.11 and numpy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``python3 -m model.cases``
+     - Rewrites every test case in ``tests/cases`` (about 2 s). The output is the same on every
+       run.
+   * - ``python3 -m model.trace [CASE ...]``
+     - Writes per-unit traces of the named cases to ``build/model/trace/CASE``, with a README
+       that lists the files.
+   * - ``python3 -m model.image``
+     - Prints the image-rejection figures above (about 12 s).
+   * - ``python3 -m model.compare``
+     - Prints the EVM tables above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Contents
+   * - workload
+     - Three HT-mixed packets of 20 64-QAM symbols at -12 dBFS, mild multipath, offsets and small
+       imbalance, idle gaps of 120 cycles, format auto
+   * - irr
+     - One legacy packet of 55 data symbols with energy on tones +1 to +26 only, 1.5 dB, 6
+       degrees, 100 kHz, -12 dBFS. The image is measured on seq 50 to 55.
+   * - multipath
+     - Legacy, paths at -1, 0.5, 2.5 and 6 samples
+   * - lowlevel
+     - Legacy at -18 dBFS with tone +10 faded by about 30 dB
+   * - ht_auto, ht_forced
+     - HT-mixed, auto format, and format forced to HT by a CONTROL write
+   * - legacy
+     - Legacy, 20 64-QAM symbols at -12 dBFS
+   * - backtoback
+     - A packet ended by ``smp_start`` 30 cycles after its last sample, an HT-mixed packet cut in
+       seq 7, a 250-sample ABORTED packet and a clean last packet
+
+Each case's ``meta.txt`` gives the CFO step, seed, block exponents and final coefficients of every
+packet. The final coefficients include the update from the last data-path sample.

@@ -1,0 +1,1 @@
+# rxfe reference model package
