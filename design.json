@@ -12,19 +12,34 @@
     "rtl/rxfe_preamble.sv",
     "rtl/rxfe_iq_filter.sv",
     "rtl/rxfe_derotator.sv",
+    "rtl/rxfe_twiddle.sv",
     "rtl/rxfe_fft.sv",
     "rtl/rxfe_equalizer.sv",
     "rtl/rxfe_reorder.sv",
     "rtl/rxfe.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.333, "target_ns": 8.333}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "rxfe_tb",
-    "files": ["tb/rxfe_tb.sv"],
+    "files": [
+      "tb/rxfe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -41,9 +56,21 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rxfe_model/receiver.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rxfe.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rxfe.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -9,6 +9,7 @@ rtl/rxfe_delay.sv
 rtl/rxfe_preamble.sv
 rtl/rxfe_iq_filter.sv
 rtl/rxfe_derotator.sv
+rtl/rxfe_twiddle.sv
 rtl/rxfe_fft.sv
 rtl/rxfe_equalizer.sv
 rtl/rxfe_reorder.sv

@@ -280,8 +280,13 @@ module rxfe_reorder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_last <= 1'b0;
+      tone_index <= 6'd0;
+      tone_i <= 16'd0;
+      tone_q <= 16'd0;
+    end else if (load) begin
       tone_last <= fifo[fifo_read][38];
       tone_index <= fifo[fifo_read][37:32];
       tone_i <= fifo[fifo_read][31:16];
