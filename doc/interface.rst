@@ -149,7 +149,10 @@ A packet ends in one of two ways:
 
 After the end, every symbol whose window was complete is still equalized and sent. A symbol
 whose window was cut is dropped without a trace. A packet with fewer than 330 samples ends
-without estimates and is reported as ABORTED with no symbols.
+without estimates and is reported as ABORTED with no symbols, whatever ended it, so OVERFLOW is
+only reported for packets of 330 samples or more. If an ``smp_start`` finds the input buffer
+full, the open packet ends normally and the lost packet is reported as ABORTED (further lost
+starts before the buffer drains count as one).
 
 Packets can follow each other with no gap. The next packet's preamble is stored and estimated
 while the previous packet drains, and its tones follow the previous packet's last tone.
