@@ -4,7 +4,7 @@ import numpy as np
 
 from .rxfe_model.equalizer import HT_EDGE, LEGACY_EDGE, data_tones, ht_ltf, legacy_ltf, used_tones
 from .rxfe_model.iq_filter import LMS_RESET, lms_fields
-from .rxfe_model.receiver import DATA_START, LTF_WINDOWS, symbol_start
+from .rxfe_model.receiver import DATA_START, IQ_TAPS, LTF_WINDOWS, symbol_start
 
 
 def estimate(x):
@@ -65,7 +65,7 @@ def smooth(filled):
     return np.fft.fft(taps)
 
 
-def run_packet(samples, control=1, lms=LMS_RESET, taps=4):
+def run_packet(samples, control=1, lms=LMS_RESET, taps=IQ_TAPS):
     x = np.array([complex(i, q) for i, q in samples]) / 32768
     step, seed = estimate(x)
     y = iq_filter(x[DATA_START:], taps, seed, lms_fields(lms))

@@ -9,7 +9,7 @@ import numpy as np
 from . import cases, generator
 from .rxfe_model.iq_filter import LMS_RESET, IqFilter, lms_fields, lms_word
 from .rxfe_model.preamble import estimate
-from .rxfe_model.receiver import run_packet
+from .rxfe_model.receiver import IQ_TAPS, run_packet
 
 GAIN_DB = 1.5
 PHASE_DEG = 6.0
@@ -53,7 +53,7 @@ def coefficient_image_db(coef):
 
 def full_band_image_db(samples, lms=LMS_RESET):
     est = estimate(samples)
-    iq_filter = IqFilter(4, est["seed"], lms_fields(lms))
+    iq_filter = IqFilter(IQ_TAPS, est["seed"], lms_fields(lms))
     values = []
     for d in range(len(samples) - 160):
         iq_filter.step(samples[160 + d])

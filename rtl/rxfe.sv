@@ -1,7 +1,7 @@
 // rxfe receive front end
 
 module rxfe #(
-  parameter int IQ_TAPS = 4
+  parameter int IQ_TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -7,6 +7,7 @@ from .fft import transform
 from .iq_filter import LMS_RESET, IqFilter, lms_fields
 from .preamble import estimate
 
+IQ_TAPS = 2
 IDLE_END_CYCLES = 48
 ESTIMATE_SAMPLES = 330
 DATA_START = 160
@@ -67,7 +68,7 @@ class PacketResult:
         return [header, data]
 
 
-def run_packet(samples, control=CONTROL_RESET, lms=LMS_RESET, taps=4, trace=None, seed=None):
+def run_packet(samples, control=CONTROL_RESET, lms=LMS_RESET, taps=IQ_TAPS, trace=None, seed=None):
     result = PacketResult()
     result.sample_count = len(samples)
     if len(samples) < ESTIMATE_SAMPLES:
@@ -142,7 +143,7 @@ def run_packet(samples, control=CONTROL_RESET, lms=LMS_RESET, taps=4, trace=None
     return result
 
 
-def run_stream(stream, control=CONTROL_RESET, lms=LMS_RESET, taps=4, trace_factory=None):
+def run_stream(stream, control=CONTROL_RESET, lms=LMS_RESET, taps=IQ_TAPS, trace_factory=None):
     results = []
     store = [0] * 256
     for index, samples in enumerate(split_packets(stream)):
