@@ -1,0 +1,171 @@
+# Checks of the netlist and layout outside sign-off
+
+CHECKS_DIR := build/checks
+CHECK_THREADS ?= 4
+CHECK_PYTHON ?= python3
+LAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+# Inputs: the routed netlist and layout, and the parasitics by corner
+NETLIST ?= build/flow/results/final.v
+DEF ?= build/flow/results/final.def
+GDS ?= build/flow/results/final.gds
+ODB ?= build/flow/results/final.odb
+SPEF_DIR ?= build/flow/results
+XSTATE_NETLIST ?= $(NETLIST)
+SCAN_NETLIST ?= $(NETLIST)
+IRR_NETLIST ?= $(NETLIST)
+CLOCK_TREE_LAYOUT ?= $(ODB)
+UTILIZATION_LAYOUT ?= $(DEF)
+TOPMETAL_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+CHECK_SDC ?= constraints/rxfe.sdc
+
+# Simulation models of the kit
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+LAYOUT_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+# Four-state simulation with the kit's models; the cells' timing checks are off
+CHECK_SIM = $(PIN) poppy sim --threads $(CHECK_THREADS) +define+FUNCTIONAL -nospecify
+# Extra simulator options of the requirement 7 run, for example a random start state
+IRR_SIM_OPTIONS ?=
+
+# Layout sessions: OpenROAD on a DEF, the place and route tool on its own database
+STA_RUN = $(PIN) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+PNR_CHECK_RUN = $(PIN) laypnr -no_init -threads $(CHECK_THREADS) -exit
+
+.PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-scan check-irr-netlist \
+  check-topmetal check-clock-tree check-utilization check-selftest
+
+# Fail at once where an input is missing: $(1) check, $(2) files
+define check_require
+	@for file in $(2); do \
+	  if [ ! -f "$$file" ]; then echo "$(1): FAIL (missing $$file)"; exit 1; fi; \
+	done
+endef
+
+# Run a command into a log, show the lines that match, and fail unless it exits 0
+# and prints the pass line: $(1) check, $(2) log, $(3) command, $(4) lines to show, $(5) pass line
+define check_run
+	@mkdir -p $(dir $(2))
+	@echo "$(1): log $(2)"
+	@$(3) > $(2) 2>&1; status=$$?; \
+	  grep -E "$(4)" $(2) || tail -20 $(2); \
+	  if [ $$status -ne 0 ]; then echo "$(1): FAIL (simulator exit $$status)"; exit 1; fi; \
+	  if ! grep -q "$(5)" $(2); then echo "$(1): FAIL (no pass line in $(2))"; exit 1; fi
+endef
+
+# Four-state check after reset, on the RTL and on a netlist
+check-xstate:
+	@status=0; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xstate-rtl || status=1; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xstate-netlist || status=1; \
+	  if [ $$status -ne 0 ]; then echo "check-xstate: FAIL (RTL or $(XSTATE_NETLIST), see above)"; exit 1; fi; \
+	  echo "check-xstate: PASS (RTL and $(XSTATE_NETLIST))"
+
+check-xstate-rtl:
+	$(call check_require,check-xstate-rtl,rtl/files.f $(SRAM_MODELS) $(CELL_MODELS))
+	$(call check_run,check-xstate-rtl,$(CHECKS_DIR)/xstate/rtl.log,$(CHECK_SIM) --top rxfe_xcheck_tb -f rtl/files.f \
+	  $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck/rxfe_xcheck_tb.sv,xcheck|rror,^xcheck: PASS)
+	@echo "check-xstate-rtl: PASS"
+
+check-xstate-netlist:
+	$(call check_require,check-xstate-netlist,$(XSTATE_NETLIST) $(SRAM_MODELS) $(CELL_MODELS))
+	$(call check_run,check-xstate-netlist,$(CHECKS_DIR)/xstate/netlist.log,$(CHECK_SIM) --top rxfe_xcheck_tb \
+	  $(XSTATE_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck/rxfe_xcheck_tb.sv,xcheck|rror,^xcheck: PASS)
+	@echo "check-xstate-netlist: PASS ($(XSTATE_NETLIST))"
+
+# Scan chains: trace them in the netlist, then shift a pattern through each
+check-scan:
+	$(call check_require,check-scan,$(SCAN_NETLIST) $(SLOW_LIB_FILES) $(SRAM_MODELS) $(CELL_MODELS))
+	@mkdir -p $(CHECKS_DIR)/scan
+	$(CHECK_PYTHON) tests/scan/scan_chains.py --netlist $(SCAN_NETLIST) --liberty $(SLOW_LIB_FILES) \
+	  --report $(CHECKS_DIR)/scan/chains.txt --plusargs $(CHECKS_DIR)/scan/chains.f \
+	  || { echo "check-scan: FAIL (trace of $(SCAN_NETLIST))"; exit 1; }
+	$(call check_run,check-scan,$(CHECKS_DIR)/scan/shift.log,$(CHECK_SIM) --top rxfe_scan_tb -f $(CHECKS_DIR)/scan/chains.f \
+	  $(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/scan/rxfe_scan_tb.sv,scan shift|rror,^scan shift: PASS)
+	@echo "check-scan: PASS ($$(grep -vc '^#' $(CHECKS_DIR)/scan/chains.txt) chains in $(SCAN_NETLIST))"
+
+# Requirement 7 on a netlist: the bench's image-rejection run
+check-irr-netlist:
+	$(call check_require,check-irr-netlist,$(IRR_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tb/rxfe_tb.sv)
+	@mkdir -p $(CHECKS_DIR)/irr
+	@echo "check-irr-netlist: +test=irr on $(IRR_NETLIST), log $(CHECKS_DIR)/irr/run.log"
+	@start=$$(date +%s.%N); \
+	  $(CHECK_SIM) $(IRR_SIM_OPTIONS) --top rxfe_tb $(IRR_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tb/rxfe_tb.sv \
+	    +test=irr +period_ns=8.333 > $(CHECKS_DIR)/irr/run.log 2>&1; status=$$?; \
+	  $(CHECK_PYTHON) tests/netlist/bench_result.py --log $(CHECKS_DIR)/irr/run.log --figure image_rejection_db \
+	    --status $$status --started $$start --label check-irr-netlist
+
+# TopMetal2 must stay empty, and its spacing rule is measured all the same
+check-topmetal:
+	$(call check_require,check-topmetal,$(GDS) $(TOPMETAL_LAYERS))
+	$(LAYOUT_PYTHON) scripts/check_topmetal.py --gds $(GDS) --layers $(TOPMETAL_LAYERS)
+
+# Clock insertion delay and skew over registers and SRAM clock pins, at each corner
+CLOCK_TREE_ENV = SDC_FILE=$(CHECK_SDC) SIGNOFF_MODE=func SPEF_DIR=$(SPEF_DIR) \
+  $(if $(filter %.odb,$(CLOCK_TREE_LAYOUT)),ODB_FILE=$(CLOCK_TREE_LAYOUT),DEF_FILE=$(CLOCK_TREE_LAYOUT) LEF_FILES="$(LAYOUT_LEFS)")
+CLOCK_TREE_TOOL = $(if $(filter %.odb,$(CLOCK_TREE_LAYOUT)),$(PNR_CHECK_RUN),$(STA_RUN))
+
+check-clock-tree:
+	$(call check_require,check-clock-tree,$(CLOCK_TREE_LAYOUT) $(CHECK_SDC))
+	@mkdir -p $(CHECKS_DIR)/clock_tree
+	@status=0; \
+	  $(CLOCK_TREE_ENV) CORNER=slow LIB_FILES="$(SLOW_LIB_FILES)" $(CLOCK_TREE_TOOL) scripts/check_clock_tree.tcl \
+	    > $(CHECKS_DIR)/clock_tree/slow.log 2>&1 || status=1; \
+	  grep "^check_clock_tree" $(CHECKS_DIR)/clock_tree/slow.log || { tail -20 $(CHECKS_DIR)/clock_tree/slow.log; status=1; }; \
+	  $(CLOCK_TREE_ENV) CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(CLOCK_TREE_TOOL) scripts/check_clock_tree.tcl \
+	    > $(CHECKS_DIR)/clock_tree/fast.log 2>&1 || status=1; \
+	  grep "^check_clock_tree" $(CHECKS_DIR)/clock_tree/fast.log || { tail -20 $(CHECKS_DIR)/clock_tree/fast.log; status=1; }; \
+	  if [ $$status -ne 0 ]; then echo "check-clock-tree: FAIL (see the corners above)"; exit 1; fi; \
+	  echo "check-clock-tree: PASS (slow and fast)"
+
+# Core utilization and outlines; the place and route tool's database is written out as DEF first
+check-utilization:
+	$(call check_require,check-utilization,$(UTILIZATION_LAYOUT))
+	@mkdir -p $(CHECKS_DIR)/utilization
+ifneq ($(filter %.odb,$(UTILIZATION_LAYOUT)),)
+	ODB_FILE=$(UTILIZATION_LAYOUT) DEF_FILE=$(CHECKS_DIR)/utilization/layout.def $(PNR_CHECK_RUN) flow/write_def.tcl \
+	  > $(CHECKS_DIR)/utilization/write_def.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/utilization/write_def.log; echo "check-utilization: FAIL (cannot read $(UTILIZATION_LAYOUT))"; exit 1; }
+	$(CHECK_PYTHON) scripts/check_utilization.py --def $(CHECKS_DIR)/utilization/layout.def --lefs $(LAYOUT_LEFS)
+else
+	$(CHECK_PYTHON) scripts/check_utilization.py --def $(UTILIZATION_LAYOUT) --lefs $(LAYOUT_LEFS)
+endif
+
+# Every check must fail on its bad input, for the cause that the input carries
+CHECK_CASES = tests/cases/checks
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Run a check on a bad input and expect its failure: $(1) name, $(2) target and variables, $(3) expected text
+define check_expect_failure
+	@echo "check-selftest: $(1)"
+	@$(CHECK_MAKE) $(2) > $(CHECKS_DIR)/selftest/$(1).log 2>&1; status=$$?; \
+	  grep -E "^[A-Za-z_ -]+: ([a-z]+ )?FAIL \(" $(CHECKS_DIR)/selftest/$(1).log | sed 's/^/check-selftest:   /'; \
+	  if [ $$status -eq 0 ]; then echo "check-selftest: FAIL ($(1) passed on its bad input)"; exit 1; fi; \
+	  if ! grep -q "$(3)" $(CHECKS_DIR)/selftest/$(1).log; then \
+	    echo "check-selftest: FAIL ($(1) failed without \"$(3)\", see $(CHECKS_DIR)/selftest/$(1).log)"; exit 1; fi
+endef
+
+check-selftest:
+	@mkdir -p $(CHECKS_DIR)/selftest
+	$(call check_expect_failure,xstate,check-xstate-netlist XSTATE_NETLIST=$(CHECK_CASES)/rxfe_small.v \
+	  CHECKS_DIR=$(CHECKS_DIR)/selftest/xstate,unknown in or after reset: tone_last)
+	@echo "check-selftest: scan on the good small netlist"
+	@$(CHECK_MAKE) check-scan SCAN_NETLIST=$(CHECK_CASES)/rxfe_small.v CHECKS_DIR=$(CHECKS_DIR)/selftest/good \
+	  > $(CHECKS_DIR)/selftest/scan_good.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/selftest/scan_good.log; echo "check-selftest: FAIL (scan on the good small netlist)"; exit 1; }
+	@grep "^check-scan: PASS" $(CHECKS_DIR)/selftest/scan_good.log | sed 's/^/check-selftest:   /'
+	$(call check_expect_failure,scan_broken,check-scan SCAN_NETLIST=$(CHECK_CASES)/rxfe_small_broken.v \
+	  CHECKS_DIR=$(CHECKS_DIR)/selftest/broken,chain 5 is broken)
+	$(call check_expect_failure,scan_stuck,check-scan SCAN_NETLIST=$(CHECK_CASES)/rxfe_small_stuck.v \
+	  CHECKS_DIR=$(CHECKS_DIR)/selftest/stuck,scan shift: FAIL)
+	$(call check_expect_failure,irr,check-irr-netlist IRR_NETLIST=$(CHECK_CASES)/rxfe_small.v \
+	  CHECKS_DIR=$(CHECKS_DIR)/selftest/irr,BENCH FAIL)
+	$(call check_expect_failure,topmetal,check-topmetal GDS=$(CHECK_CASES)/topmetal_bad.gds,2 TopMetal2 spacing violations)
+	$(call check_expect_failure,clock_tree,check-clock-tree CLOCK_TREE_LAYOUT=$(CHECK_CASES)/clock_late.def SPEF_DIR=$(CHECK_CASES) \
+	  CHECKS_DIR=$(CHECKS_DIR)/selftest/clock_tree,clocked later than its earliest read register)
+	$(call check_expect_failure,utilization,check-utilization UTILIZATION_LAYOUT=$(CHECK_CASES)/utilization_unknown_cell.def,in no LEF)
+	@echo "check-selftest: PASS (every check failed on its bad input)"
