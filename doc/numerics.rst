@@ -249,34 +249,35 @@ the L-LTF (seq 50 to 55). ``python3 -m model.image`` gives:
    * - Run
      - Image below the signal
    * - Test case ``irr``
-     - 46.3 dB
+     - 47.7 dB
    * - Flat channel, 8 packets
-     - 44.2 dB lowest, 46.2 dB mean
+     - 45.0 dB lowest, 46.9 dB mean
    * - Flat channel, seed only (LMS held)
      - 38.0 dB
    * - Flat channel, no correction
      - 20.2 dB
    * - Echo of half amplitude 7 samples later, 100 kHz
-     - 39.4 dB lowest, 41.6 dB mean
+     - 40.0 dB lowest, 41.6 dB mean
    * - Same echo, seed only
      - 32.1 dB
    * - Same echo, no offset
-     - 27.1 dB lowest, 27.4 dB mean
+     - 26.6 dB lowest, 27.0 dB mean
    * - Same echo, no offset, seed only
      - 16.8 dB
    * - Same echo, no offset, no correction
      - 20.0 dB
    * - Full-band data, flat channel, from the coefficients
-     - 32.6 dB lowest, 35.6 dB mean
+     - 35.7 dB lowest, 39.5 dB mean
 
 The requirement of 40 dB after 4,000 samples of tracking holds on a flat channel with 4 dB of
-margin at the lowest. On the echo channel without offset, the seed from the L-LTF makes the image
+margin at the lowest (IQ_TAPS = 2). On the echo channel without offset, the seed from the L-LTF makes the image
 worse than no correction (16.8 dB against 20.0 dB), because the training field is not a circular
 signal and the echo changes its I/Q cross terms. The offset rotates that error away, which is why
 the same echo with 100 kHz gives 32.1 dB. The LMS then needs more than 4,000 samples to recover
 from the seed, so the echo channel without offset misses 40 dB.
 
-With full-band data the image after 4,000 samples stays near 35 dB. A sweep outside the
+With full-band data the image after 4,000 samples stays near 39 dB at two taps (35.6 dB mean at
+four taps, because every extra tap adds its own coefficient noise). A sweep at four taps outside the
 repository (train_shift 6 to 9, track_shift 8 to 12, train_len 1024 to 4095, four packets each)
 found none better than 38.1 dB mean (train_shift 9, track_shift 11, train_len 2048), and that
 setting left only 1.1 dB of margin on the one-sided signal. The gradient y[d] y[d-k] of a
@@ -287,6 +288,8 @@ about -25 dB (see below). A smaller step lowers that floor but converges too slo
 
 Model against floating point
 ----------------------------
+
+The figures below are from IQ_TAPS = 2.
 
 The floating-point receiver in ``model/float_receiver.py`` runs the same algorithm as the model
 on the same quantized samples: the same sums and seed, the LMS with step 2\ :sup:`-s` and the same
@@ -311,56 +314,56 @@ gains 0.36, 1, 0.39 and 0.15).
      - legacy
      - flat
      - -6
-     - -34.7
-     - -24.6
-     - -25.0
+     - -35.0
+     - -25.8
+     - -26.5
    * - default
      - legacy
      - flat
      - -18
-     - -46.1
-     - -39.0
+     - -46.2
+     - -40.2
+     - -41.1
+   * - default
+     - legacy
+     - multipath
+     - -6
+     - -30.1
+     - -17.3
+     - -17.8
+   * - default
+     - legacy
+     - multipath
+     - -18
+     - -44.4
+     - -18.2
+     - -18.2
+   * - default
+     - HT-mixed
+     - flat
+     - -6
+     - -37.1
+     - -25.1
+     - -25.6
+   * - default
+     - HT-mixed
+     - flat
+     - -18
+     - -45.3
      - -39.9
-   * - default
-     - legacy
-     - multipath
-     - -6
-     - -29.9
-     - -16.8
-     - -17.2
-   * - default
-     - legacy
-     - multipath
-     - -18
-     - -44.0
-     - -18.2
-     - -18.2
-   * - default
-     - HT-mixed
-     - flat
-     - -6
-     - -37.2
-     - -24.1
-     - -24.4
-   * - default
-     - HT-mixed
-     - flat
-     - -18
-     - -43.4
-     - -38.8
-     - -40.3
+     - -41.1
    * - default
      - HT-mixed
      - multipath
      - -6
-     - -30.4
-     - -18.5
-     - -19.1
+     - -30.6
+     - -18.9
+     - -19.6
    * - default
      - HT-mixed
      - multipath
      - -18
-     - -44.5
+     - -45.3
      - -18.8
      - -18.9
    * - hold
@@ -448,33 +451,33 @@ default LMS, are given below (EVM against the sent symbols in dB, same command):
      - 27
      - 28
    * - -6, model
-     - -24.8
-     - -26.5
-     - -26.6
-     - -28.1
-     - -29.3
-     - -27.1
-   * - -6, float
-     - -25.1
-     - -27.1
+     - -25.6
+     - -27.6
+     - -27.5
+     - -27.5
      - -26.8
-     - -28.4
-     - -29.8
+     - -26.3
+   * - -6, float
+     - -25.9
+     - -28.0
      - -27.7
+     - -27.7
+     - -27.1
+     - -26.7
    * - -18, model
-     - -41.1
-     - -42.3
-     - -43.2
-     - -46.3
-     - -48.8
-     - -46.6
+     - -43.5
+     - -45.1
+     - -44.8
+     - -44.7
+     - -45.7
+     - -47.0
    * - -18, float
-     - -47.2
-     - -47.1
-     - -47.6
-     - -50.2
-     - -51.2
-     - -50.3
+     - -49.6
+     - -50.4
+     - -50.5
+     - -51.8
+     - -51.4
+     - -51.3
 
 Tones 27 and 28, which only the HT-LTF estimate covers, are as good as tone 26. At -6 dBFS all
 three are limited by the LMS noise described above.
