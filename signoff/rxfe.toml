@@ -10,12 +10,10 @@ gds = "build/flow/results/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rxfe.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rxfe.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -35,5 +33,4 @@ reason = "scan chains are stitched by location after the first global placement"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
 reason = "asynchronous reset from the chip, released through the two-flop synchronizer u_reset_sync"

@@ -1,3 +1,4 @@
+# Faulty layout for the floorplan check: every fault that expected.txt lists is drawn here
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,131 @@
+# rxfe build
+
+IQ_TAPS ?= 4
+
+# Run on the machine's last eight cores at most, pinned
+CORES := $(shell nproc)
+THREADS ?= $(shell echo $$(( $(CORES) < 8 ? $(CORES) : 8 )))
+CPUS ?= $(shell echo $$(( $(CORES) - $(THREADS) )))-$(shell echo $$(( $(CORES) - 1 )))
+PIN = taskset -c $(CPUS)
+PYTHON ?= python3
+
+include flow/kit.mk
+include tools/tools.mk
+
+BUILD := build
+SYNTH_DIR ?= $(BUILD)/synth
+FLOW_DIR ?= $(BUILD)/flow
+FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
+RESULTS := $(FLOW_DIR)/results/$(PLATFORM)/rxfe/base
+REPORTS := $(FLOW_DIR)/reports/$(PLATFORM)/rxfe/base
+
+RTL_LIST ?= rtl/files.f
+RTL_FILES ?= $(shell sed -e 's@//.*@@' -e '/^[[:space:]]*$$/d' $(RTL_LIST))
+
+ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) \
+  FLOORPLAN_BUILD=$(abspath $(FLOORPLAN_DIR)) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
+
+.PHONY: all synth floorplan place ci-flow flow-checks equivalence signoff-early \
+  check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture clean
+
+all: place
+
+# Synthesis
+synth: $(SYNTH_DIR)/rxfe.v
+
+$(SYNTH_DIR)/rxfe.v: $(RTL_LIST) $(RTL_FILES) constraints/rxfe.sdc tools/synth.tcl
+	$(call synthesize,$(SYNTH_DIR),$(IQ_TAPS))
+
+# Trial synthesis of the filter sizes
+TRIAL_TAPS := 2 3 4 5 6
+
+trial-synth: $(foreach taps,$(TRIAL_TAPS),$(SYNTH_DIR)/taps_$(taps)/rxfe.v)
+	$(PYTHON) scripts/trial_table.py --placed $(REPORTS)/place_summary.txt \
+	  $(foreach taps,$(TRIAL_TAPS),$(SYNTH_DIR)/taps_$(taps)) | tee $(SYNTH_DIR)/trial_table.txt
+
+$(SYNTH_DIR)/taps_%/rxfe.v: $(RTL_LIST) $(RTL_FILES) constraints/rxfe.sdc tools/synth.tcl
+	$(call synthesize,$(SYNTH_DIR)/taps_$*,$*)
+
+# Floorplan: die, macros, pins, halos, power grid and scan flops
+floorplan: $(RESULTS)/2_floorplan.odb
+
+FLOORPLAN_SOURCES := flow/config.mk flow/kit.mk flow/floorplan.py flow/floorplan_util.tcl \
+  flow/tracks.tcl flow/fastroute.tcl flow/halos.tcl flow/pdn.tcl flow/scan_swap.tcl
+
+# The floorplan step's setup repair runs with a margin that leaves every path
+# alone: with no placement it would rebuffer the netlist by wire-load models.
+$(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/rxfe.v constraints/rxfe.sdc $(FLOORPLAN_SOURCES)
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/rxfe.v \
+	  --lefs "$(SC_LEF) $(MACRO_LEFS)" --out $(FLOORPLAN_DIR)
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/rxfe.v $(RESULTS)/1_2_yosys.v
+	cp constraints/rxfe.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) SETUP_SLACK_MARGIN=-1000 do-1_synth do-floorplan
+	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(RESULTS)/2_floorplan.def $(PNR_RUN) flow/write_def.tcl
+
+# Placement: first placement, scan stitching, timing-driven placement and repair
+place: $(REPORTS)/place_summary.txt
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl
+	$(ORFS) do-place
+	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(RESULTS)/3_place.def VERILOG_FILE=$(RESULTS)/3_place.v \
+	  $(PNR_RUN) flow/write_def.tcl
+	cp $(RESULTS)/3_place.def $(FLOW_DIR)/placed.def
+
+# Placement reports: timing, delay-line read, FFT channel, congestion and IR drop
+$(REPORTS)/place_summary.txt: $(RESULTS)/3_place.odb flow/report_place.tcl flow/report_ir.tcl
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
+	  $(PNR_RUN) flow/report_place.tcl > $(REPORTS)/place_report.log 2>&1 \
+	  || { tail -30 $(REPORTS)/place_report.log; exit 1; }
+	ODB_FILE=$(RESULTS)/3_place.odb SDC_FILE=constraints/rxfe.sdc REPORTS_DIR=$(REPORTS) \
+	  $(PNR_RUN) flow/report_ir.tcl > $(REPORTS)/place_ir.log 2>&1 \
+	  || { tail -30 $(REPORTS)/place_ir.log; exit 1; }
+	cat $(REPORTS)/place_ir.txt >> $@
+	@cat $@
+
+# Layout picture and congestion map of the placed design
+picture: doc/rxfe_placed.png
+
+doc/rxfe_placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
+	FASTROUTE_TCL=flow/fastroute.tcl DEF_FILE=$(FLOW_DIR)/placed.def IMAGE_WIDTH=480 \
+	  IMAGE_FILE=$@ CONGESTION_FILE=runs/rxfe_congestion.png QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(REPORTS)/picture.log 2>&1 || { tail -20 $(REPORTS)/picture.log; exit 1; }
+
+# Checks of the placed design
+flow-checks: place
+	ODB_FILE=$(RESULTS)/3_place.odb SDC_FILE=constraints/rxfe.sdc REPORTS_DIR=$(REPORTS) \
+	  $(PNR_RUN) flow/check_flow.tcl > $(REPORTS)/flow_checks.log 2>&1; \
+	  status=$$?; grep "^check_flow" $(REPORTS)/flow_checks.log; exit $$status
+
+equivalence: place
+	$(call equivalence,$(FLOW_DIR)/equivalence,$(RESULTS)/3_place.v)
+
+signoff-early: place
+	signoff run signoff/rxfe.toml --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff-early
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start-def $(RESULTS)/2_floorplan.def \
+	  --lefs "$(SC_LEF) $(MACRO_LEFS)" --config flow/config.mk --chains $(REPORTS)/scan_chains.txt
+
+check-floorplan-selftest:
+	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/floorplan --lefs "$(SC_LEF) $(MACRO_LEFS)"
+
+# The flow checks must fail on constraints that name a port that is not there
+check-flow-selftest: place
+	@mkdir -p $(FLOW_DIR)/selftest
+	sed 's/get_ports tone_ready/get_ports tone_redy/' constraints/rxfe.sdc > $(FLOW_DIR)/selftest/rxfe.sdc
+	ODB_FILE=$(RESULTS)/3_place.odb SDC_FILE=$(FLOW_DIR)/selftest/rxfe.sdc REPORTS_DIR=$(FLOW_DIR)/selftest \
+	  $(PNR_RUN) flow/check_flow.tcl > $(FLOW_DIR)/selftest/check.log 2>&1; \
+	  status=$$?; grep "^check_flow: FAIL" $(FLOW_DIR)/selftest/check.log; \
+	  if [ $$status -ne 0 ] && grep -q "matches nothing: get_ports tone_redy" $(FLOW_DIR)/selftest/check.log; \
+	  then echo "check-flow-selftest: pass"; else echo "check-flow-selftest: FAIL"; exit 1; fi
+
+ci-flow: flow-checks check-flow-selftest equivalence signoff-early check-floorplan check-floorplan-selftest
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early
+
+# Project checks outside sign-off
+include tools/sim.mk

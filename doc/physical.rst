@@ -1,0 +1,364 @@
+Physical design
+===============
+
+``rxfe`` is hardened flat on IHP SG13G2 with one clock, five SRAMs and full scan. The floorplan
+follows the data flow: samples enter on the left and pass the delay line, the estimator and the
+image-rejection filter, the FFT butterfly sits in a channel between the two FFT banks, and the
+equalizer and the reorder buffer feed the tones out on the right. This chapter gives the sizes,
+places and budgets, and how each one was derived. Figures name the run in ``runs/`` that made
+them. Placed figures come from the placement with ideal clocks, before the clock tree.
+
+.. image:: rxfe_placed.png
+   :alt: Placed rxfe, run place-01
+
+The picture is drawn from run place-01 by ``make picture``, which also draws the congestion map in
+``runs/``.
+
+The flow runs from the Makefile: ``make synth``, ``make floorplan`` and ``make place`` build each
+stage into ``build/``, and a stage is rebuilt only when its inputs change. ``make ci-flow`` runs
+the checks that every landing must pass. ``tools/README.rst`` says which tool runs each step.
+
+Core size
+---------
+
+The core is sized from the synthesized netlist so that cells and macros fill 53% of it as
+placement starts. At that point every flop except the two of the reset synchronizer has become a
+scan flop, and the flow has given each tied pin its own tie cell, so both are counted. The
+flow's setup repair at the floorplan stage is held off: with no placement it rebuffers the
+netlist by wire-load models (run place-00).
+
+.. list-table:: Core area at IQ_TAPS = 4 (run place-01)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Area (um2)
+   * - Synthesized cells, by their LEF sizes (53,363 cells)
+     - 738,669
+   * - Growth from 6,117 flops to scan flops
+     - 88,789
+   * - Growth from a tie cell for each of 5,260 tied pins
+     - 38,102
+   * - Five SRAMs
+     - 371,230
+   * - Total
+     - 1,236,790
+   * - Core at 53%
+     - 2,333,566
+
+The core is 1.4 times as wide as it is high. Its height is rounded to whole rows (3.78 um) and its
+width to whole sites (0.48 um), which gives a core of 1805.28 x 1292.76 um. The core keeps 7.56 um
+(two rows) from the die at the top and bottom and 12.96 um at the sides, so that the die is also
+1.4:1 wide: 1831.20 x 1307.88 um. The utilization at the start of placement is 53.00%, and
+52.47% after placement, where repair merges tie cells.
+
+Note that the placed design has 1.85 times the specification's estimate of about 31,000 placed
+cells, so the core is larger than the estimate of 1,577 x 1,126 um. The trial synthesis below gives
+the figures for each filter size.
+
+Trial synthesis
+---------------
+
+``make trial-synth`` synthesizes the design at each filter size that the specification accepts.
+The placed estimate is the synthesized count times the growth measured at placement in run
+place-01 (57,412 placed cells from 53,363, a factor of 1.076).
+
+.. list-table:: Trial synthesis (run synth-trial-01)
+   :header-rows: 1
+   :widths: 15 20 15 20 20
+
+   * - IQ_TAPS
+     - Synthesized cells
+     - Registers
+     - Cell area (um2)
+     - Placed cells (estimate)
+   * - 2
+     - 46,775
+     - 5,682
+     - 659,261
+     - 50,319
+   * - 3
+     - 51,144
+     - 5,940
+     - 710,997
+     - 55,019
+   * - 4
+     - 53,368
+     - 6,119
+     - 738,392
+     - 57,412
+   * - 5
+     - 57,024
+     - 6,355
+     - 781,896
+     - 61,345
+   * - 6
+     - 59,785
+     - 6,499
+     - 815,931
+     - 64,315
+
+Each tap moves the count by about 3,300 cells. IQ_TAPS = 2 comes nearest 31,000 placed cells, but
+no setting reaches it. Throughput at each setting is for the testbench's workload run to show.
+
+Macros
+------
+
+Every SRAM has its pins on its bottom edge. Each is turned so that its pins face the logic that
+uses them, and each sits in a corner or along an edge of the core so that the rest of the core
+stays in one piece. The floorplan script finds each macro by its master and the wrapper instance
+that holds it.
+
+.. list-table:: Macro placement (lower-left corner in die coordinates, run place-01)
+   :header-rows: 1
+   :widths: 18 20 14 12 36
+
+   * - Macro
+     - Master
+     - Place (um)
+     - Orientation
+     - Reason
+   * - Delay line
+     - 1P 512x32
+     - 12.96, 1108.98
+     - R0
+     - Top-left corner, pins down towards the delay-line logic and the estimator
+   * - FFT bank 0
+     - 2P 256x32
+     - 402.72, 7.56
+     - MX
+     - Bottom edge, pins up into the FFT channel
+   * - FFT bank 1
+     - 2P 256x32
+     - 402.72, 424.53
+     - R0
+     - Above bank 0 at the same x, pins down into the FFT channel
+   * - Channel store
+     - 1P 256x32
+     - 1401.60, 1181.54
+     - R0
+     - Top-right corner, pins down towards the equalizer
+   * - Reorder buffer
+     - 1P 256x32
+     - 1401.60, 7.56
+     - MX
+     - Bottom-right corner, pins up towards the equalizer and the tone port
+
+The two banks face each other, so bit i of each bank lies at the same x and the butterfly sits
+between them. Bank 0 starts 389.76 um from the core's left edge. The specification's limit of
+390 um binds here, because the rule behind it, 40 um between bank 0 and the reorder buffer, allows
+up to 1805.28 - 416.64 - 40 - 702.83 = 645.81 um in this core. The bank's centre lies 161 um left
+of the core's centre, and 296 um remain to the reorder buffer.
+
+Halos and the FFT channel
+-------------------------
+
+Every macro keeps a 40 um halo: the rows within 40 um of a macro are removed, so that no cell can
+be placed there. At least 40 um lie between any two macros. The smallest gap is the FFT channel
+itself, and the next is the 296 um between bank 0 and the reorder buffer.
+
+The FFT channel is 280 um high between the two banks. Inside the halos it leaves 200 um of rows
+over the banks' length of 702.83 um, 140,566 um2 in all. In run place-01 the cells in the channel
+take 67,149 um2, a local utilization of 47.8%. The global route estimate finds no edge over
+capacity in the whole core. Its tightest gcell, at 87% of what detailed routing can fill, lies at
+(994, 950) um, outside the channel. ``runs/rxfe_congestion.png`` is the congestion map. At this
+density the channel needs no placement blockage beyond the halos.
+
+Pins
+----
+
+Each interface has its own stretch of an edge, away from the macros and their halos. The
+placer chooses the order of the pins within each stretch.
+
+.. list-table:: Pin stretches (die coordinates, run place-01)
+   :header-rows: 1
+   :widths: 25 15 20 40
+
+   * - Interface
+     - Edge
+     - Stretch (um)
+     - Ports
+   * - Samples
+     - left
+     - y 589.3 to 1069.0
+     - ``smp_valid``, ``smp_start``, ``smp_i``, ``smp_q``
+   * - Tones
+     - right
+     - y 166.3 to 526.3
+     - ``tone_valid``, ``tone_ready``, ``tone_i``, ``tone_q``, ``tone_index``, ``tone_last``
+   * - Command
+     - top
+     - x 469.6 to 885.6
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+   * - Clock and reset
+     - top, centre
+     - x 895.6 to 935.6
+     - ``clk``, ``rst_n``
+   * - Status
+     - top
+     - x 945.6 to 1361.6
+     - ``sts_valid``, ``sts_ready``, ``sts_data``, ``sts_last``
+   * - Scan and BIST
+     - bottom
+     - x 23.0 to 362.7
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``bist_start``, ``bist_done``, ``bist_fail``
+
+Signal pins are on Metal2 (top and bottom) and Metal3 (left and right). Signals route on Metal2
+to Metal5.
+
+Power grid
+----------
+
+Metal5 and TopMetal1 carry the grid, and nothing is drawn on TopMetal2.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Layer
+     - Wires
+     - Purpose
+   * - Metal1
+     - 0.44 um rails
+     - Follow-pin rails of the cell rows
+   * - Metal4
+     - SRAM pins
+     - ``VDD!``, ``VDDARRAY!`` (on VDD) and ``VSS!`` of each macro, upright
+   * - Metal5
+     - 2 um, pairs every 30.24 um
+     - Horizontal stripes across the whole core, crossing every SRAM's supply pins
+   * - TopMetal1
+     - 10 um, pairs every 60 um
+     - Vertical stripes, which are the block's VDD and VSS pins
+
+The Metal5 stripes lie between the rails (their pitch is eight rows), so that they never meet the
+vias that join the rails to TopMetal1. The rail vias are four cuts wide: at the full width of the
+TopMetal1 stripes, the via stacks took a quarter of the Metal2 and Metal4 tracks (run
+grid-rails-01). VDD and VSS stripes on TopMetal1 are 20 um apart, which keeps the kit's 5 um rule
+for lines wider than 5 um that run side by side. The TopMetal1 stripes cover a third of the area,
+over the layer's minimum density of 25%.
+
+The static IR drop estimate of run place-01 is 1.89% on VDD and 1.42% on VSS, against the limit
+of 3%. It feeds each net over its TopMetal1 pins, takes the power at the typical corner with
+inputs toggling 0.2 times a clock, and has no clock tree yet, so it is an estimate. The worst drop
+is in the FFT channel, where the butterfly's multipliers are densest.
+
+Clocking and scan
+-----------------
+
+``clk`` is the only clock: 8.333 ns in ``func`` and 40 ns in ``shift``. Three instantiated clock
+gates feed the estimator, FFT and equalizer state, and their enables are timed in the placed
+design. The SRAM wrappers, their port registers and the readback path stay on the ungated clock.
+
+After the floorplan, every flop but the two of ``u_reset_sync`` becomes its scan twin, with its
+scan enable on ``scan_en``. After the first global placement the flops are ordered along
+horizontal strips 50 um high, left to right and back, from the bottom of the core, and the path is
+cut into eight chains of equal length from ``scan_in[i]`` to ``scan_out[i]``. A chain never ends on
+a synchronizer's first stage. Placement then gives ``scan_en`` a buffer tree of at most eight
+loads a net. The flow's constraints leave ``scan_en`` free, so that shift paths also get hold
+repair. In run place-01 the chains hold 765, 765, 765, 765, 765, 764, 764 and 764 flops.
+
+Timing budgets
+--------------
+
+Every budget is derived the same way: the period, less the delay outside the block, the setup
+uncertainty (0.25 ns) and 0.3 ns for each flop's clock-to-output or setup, divided by 1.05 for
+the late derate. A port path has one flop, a register path two. Outside delays count from the
+mean clock arrival at the registers. Where a port register's clock arrives away from that mean,
+the command and status budget loses up to 0.5 ns more.
+
+.. list-table:: Budgets at the slow corner in func, and placed slack (run place-01)
+   :header-rows: 1
+   :widths: 28 14 14 22 22
+
+   * - Path
+     - Outside (ns)
+     - Flops (ns)
+     - Budget inside (ns)
+     - Worst placed slack (ns)
+   * - Register to register
+     - 0
+     - 0.6
+     - 7.13
+     - 0.96 (delay-line read)
+   * - Samples in
+     - 3.75
+     - 0.3
+     - 3.84
+     - 3.62
+   * - Tones out
+     - 3.3
+     - 0.3
+     - 4.27
+     - 3.65
+   * - ``tone_ready`` in
+     - 3.3
+     - 0.3
+     - 4.27
+     - 3.83
+   * - Command in, ``cmd_ready`` out
+     - 5.4
+     - 0.3
+     - 2.27, 1.77 with skew
+     - 2.12 in, 1.84 out
+   * - Status out, ``sts_ready`` in
+     - 5.4
+     - 0.3
+     - 2.27, 1.77 with skew
+     - 2.03 out, 1.32 in
+   * - Scan and BIST
+     - 4.17
+     - 0.3
+     - 3.44
+     - 1.39 (``scan_out``)
+   * - Scan shift (40 ns)
+     - 20
+     - 0.3
+     - 18.52
+     - not timed at placement
+
+Placed slack is measured with ideal clocks. The reset ``rst_n`` is asynchronous and is bounded
+instead: its wire to the two synchronizer flops must be shorter than half the period.
+
+Delay-line read
+---------------
+
+The slow Liberty of the 512x32 macro gives 6.27 to 6.69 ns from clock to read data over its table
+of clock slews and loads. The read register is a scan flop, whose setup is 0.35 ns. At the worst
+entry, 8.333 - 1.05 x 6.69 - 0.25 - 0.35 leaves 0.71 ns for the wire to the read register and the
+clock skew. The 256x32 macros give 5.02 to 5.57 ns, which leaves 1.88 ns. The 32 read registers
+of ``u_delay_ram`` are placed at the halo edge under the macro's pins, and the clock tree must
+bring the macro's clock no later than theirs.
+
+In run place-01 the delay-line read is the block's worst setup path, with 0.96 ns of slack at
+``u_delay_ram.rdata[26]``. Of the 40 worst register endpoints, 32 are these read registers, and
+the rest are multiplier and CORDIC registers of the FFT, the estimator and the derotator, all with
+1.0 ns or more.
+
+Checks
+------
+
+``make ci-flow`` builds the placed design and then runs these checks; any failure stops it.
+
+.. list-table:: Checks of the placed design
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it holds
+   * - ``flow-checks``
+     - Every constraint query matches, no endpoint is unconstrained, every input but ``clk`` and
+       ``rst_n`` has a delay, the five macros are fixed, inside the core, on the grid, apart and
+       in R0 or MX, the placement is legal, every supply pin is connected and each supply net's
+       grid is whole
+   * - ``check-flow-selftest``
+     - The flow checks fail on constraints that name a port that is not there
+   * - ``equivalence``
+     - The placed netlist equals the RTL with ``scan_en`` held at 0 and ``scan_out`` left out
+   * - ``signoff-early``
+     - Sign-off's early run on the placed DEF: constraints, exceptions and port budgets
+   * - ``check-floorplan``
+     - Outline and utilization, macro places and orientations, the FFT channel, halos, pin
+       edges, grid layers, signal routing layers and the scan chains, traced through the DEF
+   * - ``check-floorplan-selftest``
+     - The floorplan check fails on the faulty layout in ``tests/cases/floorplan/``

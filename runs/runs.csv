@@ -1,0 +1,5 @@
+run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),route overflow (edges),DRC count,cell area (um2),placed cells,record
+synth-trial-01,synthesis at IQ_TAPS 2 to 6,,,,,,659261 to 815931,,synth-trial-01.rst
+place-00,placement (floorplan check failed),0.811,0.000,-0.243,not recorded,not run,857680,58031,place-00.rst
+grid-rails-01,placement (rail vias at full stripe width),0.967,0.000,-0.238,1,not run,852935,57431,grid-rails-01.rst
+place-01,placement (every CI check passes),0.959,0.000,-0.238,0,not run,853238,57412,place-01.rst
