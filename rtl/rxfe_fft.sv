@@ -207,15 +207,6 @@ module rxfe_fft #(
     return half[15:0];
   endfunction
 
-  function automatic logic pending_write(input logic [2:0] set);
-    logic hit;
-    hit = iw_valid && iw_row[7:5] == set;
-    for (int k = 1; k <= 6; k++) begin
-      hit = hit || (stage_ext[k] && stage_ext_row[k][7:5] == set);
-    end
-    return hit;
-  endfunction
-
   // Pick the lowest free set
   always_comb begin
     lowest_free = 3'd0;
@@ -425,9 +416,17 @@ module rxfe_fft #(
     end
   end
 
+  // Hold a transform while a write to its set is still in flight
+  always_comb begin
+    request_blocked = iw_valid && iw_row[7:5] == request_set;
+    queue_blocked = iw_valid && iw_row[7:5] == transform_set_id;
+    for (int k = 1; k <= 6; k++) begin
+      request_blocked = request_blocked || (stage_ext[k] && stage_ext_row[k][7:5] == request_set);
+      queue_blocked = queue_blocked || (stage_ext[k] && stage_ext_row[k][7:5] == transform_set_id);
+    end
+  end
+
   // Choose the next transform
-  assign request_blocked = pending_write(request_set);
-  assign queue_blocked = pending_write(transform_set_id);
   assign start_request = !active && request_pending && !request_blocked;
   assign start_queue = !active && !request_pending && !engine_reserved && transform_waiting && !transform_end && !queue_blocked;
   assign finish = active && finishing && drain == 3'd0;
