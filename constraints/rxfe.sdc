@@ -38,6 +38,9 @@ if {$signoff_mode ne ""} {
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Fanout limit of the kit, clocks and scan_en included
+set_max_fanout 8 [current_design]
+
 # Port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
