@@ -10,7 +10,9 @@ Ports
 -----
 
 Every input is captured in a flop at the boundary before any logic, and every output is driven
-directly by a flop. All ports belong to ``clk``.
+directly by a flop. The two ready inputs are the exception: ``tone_ready`` and ``sts_ready`` feed
+only the enables of their output registers, because a registered ready would offer the same word
+twice. All ports belong to ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +473,9 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` clears every flop of the block at once. Hold it low for at least 4 cycles of ``clk``.
+``rst_n`` clears every control flop and every output register of the block at once. Data-path
+registers (products, sums, pipeline stages) have no reset and hold no meaning until they are
+written. Hold ``rst_n`` low for at least 4 cycles of ``clk``.
 The block leaves reset at the second rising edge after ``rst_n`` rises, and the ports accept
 transfers from the third. Until then ``cmd_ready``, ``tone_valid``, ``sts_valid``,
 ``bist_done`` and ``bist_fail`` are 0, and samples are ignored. Configuration returns to its
