@@ -98,6 +98,10 @@ end-of-list bit set.
    * - ``config.hex``
      - 48 bits: [44] end of list, [39:32] register address, [31:0] value. The bench writes
        these registers before the case's first sample.
+   * - ``registers.hex``
+     - 48 bits: [44] end of list, [39:32] register address, [31:0] value. CFO, SEED_RE,
+       SEED_IM, EXPONENT and both COEF words of every tap as they must read after the case's
+       last packet.
    * - ``meta.txt``
      - What the case is and its parameters. The bench does not read it.
 
@@ -107,9 +111,22 @@ A case whose count of starts and packet reports differ cannot be split, and ever
 it fails. A packet's tones depend only on its own samples and settings, so a run may replay one
 packet of a case on its own or several times.
 
-The store comparison needs the store as the model leaves it, so the bench compares only after a
-whole case or after that case's last packet. When no packet of a case delivers a symbol, it
-expects INVALID instead.
+A run may also cut a legacy packet after its first N samples. The cut packet must deliver the
+symbols whose windows end within those N samples (symbol m needs 396 + 80m samples), and these
+equal the first symbols of the whole packet, because no symbol depends on samples after its own
+window. The model gives the same tones for every cut that the runs use. Below 330 samples the
+packet has no estimates and is reported as ABORTED.
+
+The registers in ``registers.hex`` belong to the case's last packet with estimates. A packet
+without estimates changes none of them, and the coefficients stay where that packet's data path
+left them. Each coefficient holds the updates from every data-path sample of the packet but the
+last one. The update from sample d lands before sample d + 2 is filtered, so the update from the
+last sample is never applied. Note that ``meta.txt`` lists the final coefficients with that update
+included, so its figures differ from ``registers.hex`` in the last bits.
+
+The store and register comparisons need the state that the model leaves, so the bench compares
+only after a whole case or after that case's last packet. When no packet of a case delivers a
+symbol, the store readback must answer INVALID instead.
 
 Runs
 ----
@@ -126,24 +143,30 @@ Runs
    * - ``test=workload``
      - The workload case (three HT-mixed packets of 20 data symbols with idle gaps),
        ``tone_ready`` and ``sts_ready`` held high.
-     - Every tone and report, the store. Mean cycles between the first tones of consecutive HT
-       data symbols of a packet at most 480, and at least 56 tones in every HT data symbol.
+     - Every tone and report, the store and the registers. Mean cycles between the first tones
+       of consecutive HT data symbols of a packet at most 480, and at least 56 tones in every
+       HT data symbol.
      - Req. 1e
      - ``symbol_cycles``, ``symbol_tones``
    * - ``test=irr``
-     - The irr case (1.5 dB and 6 degrees of imbalance, 100 kHz offset).
-     - Every tone, the store. Image rejection at least 40 dB.
+     - The irr case (1.5 dB and 6 degrees of imbalance, 100 kHz offset), then the first 250
+       samples of its packet.
+     - Every tone, the store and the registers. Image rejection at least 40 dB. The cut packet
+       is ABORTED and leaves the registers and the store as they were.
      - Req. 7
      - ``image_rejection_db``
    * - ``test=multipath``
      - The multipath case, then ``rst_n`` and the lowlevel case (-18 dBFS, faded tone).
-     - Every tone and report, the store after each case, the reset values between them.
+     - Every tone and report, the store and the registers after each case, the reset values
+       between them.
      - R1, R2
      -
    * - ``test=ht``
-     - The ht_auto case, then ``rst_n`` and the ht_forced case with its ``CONTROL.format``.
-     - Every tone and report, the store. Tones +-27 and +-28 in every HT data symbol, 52 tones
-       in L-SIG and HT-SIG, ``STATUS`` bit 3 after the last packet.
+     - The ht_auto case, then ``rst_n`` and the ht_forced case with its ``CONTROL.format``,
+       then the first 250 samples of its packet.
+     - Every tone and report, the store and the registers. Tones +-27 and +-28 in every HT
+       data symbol, 52 tones in L-SIG and HT-SIG, ``STATUS`` bit 3 after the last whole
+       packet. The cut packet is ABORTED and leaves the registers and the store as they were.
      - R3
      -
    * - ``test=stalls``
@@ -157,8 +180,13 @@ Runs
      -
    * - ``test=backtoback``
      - The backtoback case (a packet ended by the next ``smp_start``, a start in mid-symbol,
-       an ABORTED packet).
-     - Every tone and report, the store.
+       an ABORTED packet). Then packets of the legacy case: one cut after 672 samples, whose
+       data-path samples (160 on) fill the 512-word delay line exactly, and one with four
+       samples in consecutive cycles from sample 1000, each followed by the whole packet.
+     - Every tone and report, the store and the registers after each case. The cut packet
+       sends its 4 symbols and reports COMPLETE. The burst loses a sample, so that packet sends
+       8 symbols and reports OVERFLOW, and ignores the rest of its samples. Both whole packets
+       are complete.
      - R4
      -
    * - ``test=commands``
@@ -167,22 +195,23 @@ Runs
      - Every error code but BIST_BUSY. A WRITE to CONTROL and LMS during a legacy packet leaves
        that packet as it was and sets up the next (an ht_forced packet), and back again. All
        256 store words read back between packets. ``STATUS``, ``PACKETS`` and the
-       sign extension of CFO, SEED and the coefficients. A READ_STORE blocked by the status
-       stream lets at most two more command words in. No report while ``CONTROL.reports`` is 0.
+       sign extension of CFO, SEED and the coefficients, and their values after the legacy
+       packet. A READ_STORE blocked by the status stream lets at most two more command words
+       in. No report while ``CONTROL.reports`` is 0.
      - R7
      -
    * - ``test=reset``
      - ``rst_n`` low for 4 cycles during legacy packets: at a seeded tone while a command is
-       half sent and a tone is offered, and in the first cycle after a command word, a
-       ``tone_last`` and a status word were taken.
+       half sent and a tone is offered, after 600 samples while the estimate is smoothed, and
+       in the first cycle after a command word, a ``tone_last`` and a status word were taken.
      - Every output but ``scan_out`` is 0 in reset. A start sample and ``bist_start`` at the
-       first and second edges after release are ignored. A READ of the registers and a packet presented for the third
-       edge both work, and the registers read their reset values.
+       first and second edges after release are ignored. A READ of the registers and a packet
+       presented for the third edge both work, and the registers read their reset values.
      - Resets
      -
    * - ``test=restart``
-     - RESTART while idle, during a packet's preamble and while tones flow, and a packet right
-       after each ACK.
+     - RESTART while idle, during a packet's preamble, after 400, 450, 600 and 760 samples of
+       a packet and while tones flow, and a packet right after each ACK.
      - ACK, ``tone_valid`` low for at least 8 cycles, no report for the cut packet, the next
        packet complete, ``CONTROL``, ``LMS``, the valid flag and the store unchanged.
      - Resets
@@ -210,9 +239,27 @@ The interface chapter leaves a few port-level details open. The bench takes them
   the ports do not show. A packet started in the first cycle after ``bist_done`` rises may
   therefore be refused or run, and the bench accepts either as long as the outcome is clean.
 - The symbol in transfer is the one whose tone is offered when the stall count reaches 1921.
+- A sample lost at the input buffer ends the packet after the samples already buffered. Of the
+  four samples of a burst the packet therefore keeps one to three, and the burst is placed where
+  that does not change the number of complete symbols.
 - The image-rejection window of the irr case is symbols 50 to 55 of its only packet. Their FFT
   windows start at data-path sample 172 + 80m, the first at or after 4,000 samples past the end
   of the L-LTF (d = 160), as the case defines it.
+
+The restart and reset points are counted in samples of the legacy packet. In a trace of that
+packet on the RTL, the data path fills the first L-LTF window at 400 samples, the first transform
+runs at 450, the inverse transform of the smoothing at 600 and the reciprocal division at 760.
+
+The delay line is not filled in any run, so the OVERFLOW report for a full delay line is not
+checked. The line fills only when the data path is held for longer than the FFT sets and the
+reorder buffer can absorb. In a probe outside the bench, stalls within the allowance never held
+it (back-to-back packets of 420 to 2,000 samples, each stalled for 1,919 counted cycles at its
+first or last symbol, so that the stalls of two packets ran back to back). A stall that keeps
+the symbol in transfer waiting long after the allowance has passed does fill it. With a legacy
+packet held for 6,750 cycles or more, the next packet, sent back to back, was lost and reported
+as ABORTED, and 6,500 cycles left it complete. The interface says that the next packet is not
+affected and sets no bound on the stall, so no run drives such a stall until the interface
+chapter gives one.
 
 Running the testbench
 ---------------------
@@ -236,3 +283,7 @@ the formats above. Each check was seen to fail on a stand-in with a matching fau
 bit, a missing ``tone_last``, a tone withdrawn under a stall, ``cmd_ready`` high one edge early, a
 setting applied in mid-packet, a stall allowance of 1900, a soft restart that kept
 ``tone_valid``, BIST accepted during a readback or a packet, and lost reports left uncounted.
+The register comparison was seen to fail on an edited ``registers.hex`` (a coefficient value
+changed, a coefficient word missing). The cut, burst and ABORTED-packet checks were seen to fail
+on RTL mutants that clear bit 7 of SEED_RE when a packet opens, keep the delay line protected
+after a packet has been read, and ignore an end marker in the input buffer.

@@ -11,6 +11,28 @@ module rxfe_tb;
   localparam real IMAGE_REJECTION_MIN_DB = 40.0;
   localparam int RESET_LOW_CYCLES = 4;
 
+  // packet fields: a packet ends without estimates below 330 samples, and the window of symbol m
+  // ends at packet sample 395 + 80m
+  localparam int ESTIMATE_SAMPLES = 330;
+  localparam int SYMBOL_WINDOW_END = 396;
+  localparam int SYMBOL_SAMPLES = 80;
+  localparam int LEGACY_TONES = 52;
+
+  // packet whose data-path samples, from sample 160 on, exactly fill the 512-word delay line
+  localparam int DELAY_FILL_SAMPLES = 160 + 512;
+
+  // input-buffer overflow: four samples in consecutive cycles from this packet sample, well inside
+  // symbol 8's window so that the packet keeps 8 symbols whichever of them is lost
+  localparam int BURST_SAMPLE = 1000;
+  localparam int BURST_LENGTH = 4;
+
+  // samples of a legacy packet after which the data path, the first transform, the smoothing's
+  // inverse transform and the reciprocal division run in the RTL
+  localparam int DATA_PATH_SAMPLES = 400;
+  localparam int TRANSFORM_SAMPLES = 450;
+  localparam int SMOOTHING_SAMPLES = 600;
+  localparam int RECIPROCAL_SAMPLES = 760;
+
   // image-rejection window of case irr (one legacy packet, L-SIG and 55 data symbols): symbols
   // 50 to 55, whose FFT windows start at d >= 4172, 4,000 samples after the L-LTF ends at d = 160
   localparam int IRR_FIRST_SYMBOL = 50;
@@ -45,7 +67,9 @@ module rxfe_tb;
 
   // packet report codes
   localparam logic [7:0] REPORT_COMPLETE = 8'd0;
+  localparam logic [7:0] REPORT_OVERFLOW = 8'd1;
   localparam logic [7:0] REPORT_STALL = 8'd2;
+  localparam logic [7:0] REPORT_ABORTED = 8'd3;
   localparam logic [7:0] REPORT_BIST_BUSY = 8'd4;
 
   // case storage
@@ -54,6 +78,7 @@ module rxfe_tb;
   localparam int TONE_DEPTH = 65536;
   localparam int REPORT_DEPTH = 512;
   localparam int CONFIG_DEPTH = 64;
+  localparam int REGISTER_DEPTH = 64;
   localparam int PACKET_DEPTH = 128;
   localparam int EXPECT_DEPTH = 256;
 
@@ -140,11 +165,13 @@ module rxfe_tb;
   logic [47:0] report_mem [SLOTS*REPORT_DEPTH];
   logic [31:0] store_mem [SLOTS*256];
   logic [47:0] config_mem [SLOTS*CONFIG_DEPTH];
+  logic [47:0] register_mem [SLOTS*REGISTER_DEPTH];
   string case_name [SLOTS];
   int case_sample_count [SLOTS];
   int case_tone_count [SLOTS];
   int case_report_count [SLOTS];
   int case_config_count [SLOTS];
+  int case_register_count [SLOTS];
   int case_packet_count [SLOTS];
   logic [31:0] case_control [SLOTS];
   logic [31:0] case_lms [SLOTS];
@@ -593,6 +620,7 @@ module rxfe_tb;
       require_file({folder, "reports.hex"});
       require_file({folder, "store.hex"});
       require_file({folder, "config.hex"});
+      require_file({folder, "registers.hex"});
       if (failed) return;
 
       // clear the slot, then read it
@@ -601,11 +629,13 @@ module rxfe_tb;
       for (int i = 0; i < REPORT_DEPTH; i++) report_mem[slot*REPORT_DEPTH + i] = 48'd0;
       for (int i = 0; i < 256; i++) store_mem[slot*256 + i] = 32'd0;
       for (int i = 0; i < CONFIG_DEPTH; i++) config_mem[slot*CONFIG_DEPTH + i] = 48'd0;
+      for (int i = 0; i < REGISTER_DEPTH; i++) register_mem[slot*REGISTER_DEPTH + i] = 48'd0;
       $readmemh({folder, "samples.hex"}, sample_mem, slot*SAMPLE_DEPTH);
       $readmemh({folder, "tones.hex"}, tone_mem, slot*TONE_DEPTH);
       $readmemh({folder, "reports.hex"}, report_mem, slot*REPORT_DEPTH);
       $readmemh({folder, "store.hex"}, store_mem, slot*256);
       $readmemh({folder, "config.hex"}, config_mem, slot*CONFIG_DEPTH);
+      $readmemh({folder, "registers.hex"}, register_mem, slot*REGISTER_DEPTH);
       case_name[slot] = name;
 
       // find the end markers
@@ -617,9 +647,13 @@ module rxfe_tb;
       for (int i = 0; i < REPORT_DEPTH && case_report_count[slot] < 0; i++) if (report_mem[slot*REPORT_DEPTH + i][44]) case_report_count[slot] = i;
       case_config_count[slot] = -1;
       for (int i = 0; i < CONFIG_DEPTH && case_config_count[slot] < 0; i++) if (config_mem[slot*CONFIG_DEPTH + i][44]) case_config_count[slot] = i;
-      if (case_sample_count[slot] < 0 || case_tone_count[slot] < 0 || case_report_count[slot] < 0 || case_config_count[slot] < 0) begin
-        fail($sformatf("case %s: an end-of-list word is missing (samples %0d, tones %0d, reports %0d, config %0d)", name,
-                       case_sample_count[slot], case_tone_count[slot], case_report_count[slot], case_config_count[slot]));
+      case_register_count[slot] = -1;
+      for (int i = 0; i < REGISTER_DEPTH && case_register_count[slot] < 0; i++) if (register_mem[slot*REGISTER_DEPTH + i][44]) case_register_count[slot] = i;
+      if (case_sample_count[slot] < 0 || case_tone_count[slot] < 0 || case_report_count[slot] < 0 || case_config_count[slot] < 0 ||
+          case_register_count[slot] < 0) begin
+        fail($sformatf("case %s: an end-of-list word is missing (samples %0d, tones %0d, reports %0d, config %0d, registers %0d)", name,
+                       case_sample_count[slot], case_tone_count[slot], case_report_count[slot], case_config_count[slot],
+                       case_register_count[slot]));
         return;
       end
       if (case_report_count[slot] % 2 != 0) fail($sformatf("case %s: odd number of report words", name));
@@ -734,6 +768,75 @@ module rxfe_tb;
       for (int i = 0; i < packet_sample_count[slot*PACKET_DEPTH + packet]; i++) begin
         word = sample_mem[slot*SAMPLE_DEPTH + first + i];
         if (i == 0) word[47:32] = 16'(first_gap);
+        sample_queue.push_back(word);
+      end
+      sample_count_restart = 1'b1;
+      return k;
+    endfunction
+
+    // symbols of a legacy packet whose windows lie within its first length samples
+    static function automatic int symbols_within(input int slot, input int packet, input int length);
+      int symbols;
+      symbols = 0;
+      if (length < ESTIMATE_SAMPLES) return 0;
+      while (symbols < packet_symbols[slot*PACKET_DEPTH + packet] && SYMBOL_WINDOW_END + SYMBOL_SAMPLES * symbols <= length) symbols++;
+      return symbols;
+    endfunction
+
+    // expect a legacy packet cut after length samples: its first symbols, then a report with the given code
+    static function automatic int expect_cut(input int slot, input int packet, input int length, input logic [7:0] code, input string label);
+      int k;
+      int symbols;
+      int position;
+      int base;
+      k = expect_packet_of(slot, packet, label);
+      if (length >= ESTIMATE_SAMPLES && (expect_ht[k] || case_control[slot][2:1] == 2'd2)) fail($sformatf("%s: only a legacy packet can be cut after its estimates", label));
+      expect_ht[k] = 1'b0;
+      symbols = symbols_within(slot, packet, length);
+      base = slot*TONE_DEPTH + expect_tone_first[k];
+      position = 0;
+      for (int s = 0; s < symbols; s++) begin
+        while (position < expect_tone_count[k] && !tone_mem[base + position][40]) position++;
+        position++;
+      end
+      if (position != LEGACY_TONES * symbols) fail($sformatf("%s: %0d tones in %0d legacy symbols", label, position, symbols));
+      expect_tone_count[k] = position;
+      expect_report_header[k] = {KIND_REPORT, 8'd1, (length < ESTIMATE_SAMPLES) ? REPORT_ABORTED : code, 8'd0};
+      expect_report_data[k] = {16'd0, 16'(symbols)};
+      return k;
+    endfunction
+
+    // push the first length samples of a packet, which the idle gap then ends
+    static function automatic int stream_cut_packet(input int slot, input int packet, input int length, input int first_gap);
+      int k;
+      int first;
+      logic [63:0] word;
+      k = expect_cut(slot, packet, length, REPORT_COMPLETE, $sformatf("%s packet %0d cut after %0d samples", case_name[slot], packet, length));
+      first = packet_sample_first[slot*PACKET_DEPTH + packet];
+      for (int i = 0; i < length && i < packet_sample_count[slot*PACKET_DEPTH + packet]; i++) begin
+        word = sample_mem[slot*SAMPLE_DEPTH + first + i];
+        if (i == 0) word[47:32] = 16'(first_gap);
+        sample_queue.push_back(word);
+      end
+      sample_count_restart = 1'b1;
+      return k;
+    endfunction
+
+    // push a whole packet with BURST_LENGTH samples in consecutive cycles from sample BURST_SAMPLE;
+    // one of them finds the input buffer full, and the rest of the packet is ignored
+    static function automatic int stream_burst_packet(input int slot, input int packet, input int first_gap);
+      int k;
+      int first;
+      logic [63:0] word;
+      if (symbols_within(slot, packet, BURST_SAMPLE + 1) != symbols_within(slot, packet, BURST_SAMPLE + BURST_LENGTH - 1))
+        fail("the burst crosses the end of a symbol window");
+      k = expect_cut(slot, packet, BURST_SAMPLE + 1, REPORT_OVERFLOW,
+                     $sformatf("%s packet %0d with a burst at sample %0d", case_name[slot], packet, BURST_SAMPLE));
+      first = packet_sample_first[slot*PACKET_DEPTH + packet];
+      for (int i = 0; i < packet_sample_count[slot*PACKET_DEPTH + packet]; i++) begin
+        word = sample_mem[slot*SAMPLE_DEPTH + first + i];
+        if (i == 0) word[47:32] = 16'(first_gap);
+        if (i > BURST_SAMPLE && i < BURST_SAMPLE + BURST_LENGTH) word[47:32] = 16'd1;
         sample_queue.push_back(word);
       end
       sample_count_restart = 1'b1;
@@ -918,6 +1021,43 @@ module rxfe_tb;
       if (!failed) note($sformatf("%s: 256 channel store words match case %s", what, case_name[slot]));
     endtask
 
+    static function automatic string register_name(input logic [15:0] address);
+      case (address)
+        16'h0004: return "CFO";
+        16'h0005: return "SEED_RE";
+        16'h0006: return "SEED_IM";
+        16'h0007: return "EXPONENT";
+        default: return $sformatf("%s %0d", address[0] ? "COEF_IM" : "COEF_RE", (address - REG_COEF) / 2);
+      endcase
+    endfunction
+
+    // read CFO, SEED, EXPONENT and the coefficients, and compare them with the case's registers.hex
+    static task automatic check_registers(input int slot, input string what);
+      int coefficients;
+      logic [15:0] address;
+      logic [31:0] expected;
+      // count the coefficient words before any read, because Verilator lost a count kept across the reads
+      coefficients = 0;
+      for (int i = 0; i < case_register_count[slot]; i++) if (register_mem[slot*REGISTER_DEPTH + i][39:32] >= 8'(REG_COEF)) coefficients++;
+      if (coefficients != 2 * iq_taps) fail($sformatf("case %s: registers.hex gives %0d coefficient words, IQ_TAPS %0d has %0d", case_name[slot], coefficients, iq_taps, 2 * iq_taps));
+      for (int i = 0; i < case_register_count[slot] && !failed; i++) begin
+        address = 16'(register_mem[slot*REGISTER_DEPTH + i][39:32]);
+        expected = register_mem[slot*REGISTER_DEPTH + i][31:0];
+        read_registers(address, 1, CODE_OK, {what, ": ", register_name(address)});
+        if (read_word(0) !== expected) fail($sformatf("%s: %s reads %08h, expected %08h", what, register_name(address), read_word(0), expected));
+      end
+      if (!failed) note($sformatf("%s: %0d registers match case %s", what, case_register_count[slot], case_name[slot]));
+    endtask
+
+    // an ABORTED packet leaves the estimates, the registers and the store as they are
+    static task automatic check_aborted_keeps(input int slot, input string what);
+      int k;
+      k = stream_cut_packet(slot, 0, ESTIMATE_SAMPLES - 80, 1);
+      wait_expected(packet_cycles(slot, 0) + 20000, what);
+      check_registers(slot, what);
+      check_store(slot, what);
+    endtask
+
     static task automatic apply_config(input int slot);
       for (int i = 0; i < case_config_count[slot]; i++)
         write_register(16'(config_mem[slot*CONFIG_DEPTH + i][39:32]), config_mem[slot*CONFIG_DEPTH + i][31:0], CODE_OK,
@@ -1015,6 +1155,7 @@ module rxfe_tb;
       if (symbol_cycles > SYMBOL_CYCLES_MAX) fail($sformatf("symbol_cycles %0.2f exceeds %0.0f", symbol_cycles, SYMBOL_CYCLES_MAX));
       if (data_symbol_min_tones < SYMBOL_TONES_MIN) fail($sformatf("symbol_tones %0d below %0d", data_symbol_min_tones, SYMBOL_TONES_MIN));
       check_store(0, "workload");
+      check_registers(0, "workload");
     endtask
 
     // image rejection after 4,000 samples of tracking
@@ -1039,6 +1180,8 @@ module rxfe_tb;
       $display("FIGURE image_rejection_db %0.2f", rejection);
       if (rejection < IMAGE_REJECTION_MIN_DB) fail($sformatf("image rejection %0.2f dB below %0.0f dB", rejection, IMAGE_REJECTION_MIN_DB));
       check_store(0, "irr");
+      check_registers(0, "irr");
+      check_aborted_keeps(0, "irr, then an ABORTED packet");
     endtask
 
     // whole cases replayed with their own timing
@@ -1049,6 +1192,7 @@ module rxfe_tb;
       stream_case(0);
       wait_expected(case_cycles(0) + 40000, first);
       check_store(0, first);
+      check_registers(0, first);
       if (second == "") return;
       pulse_reset(8);
       tick(4);
@@ -1058,6 +1202,28 @@ module rxfe_tb;
       stream_case(1);
       wait_expected(case_cycles(1) + 40000, second);
       check_store(1, second);
+      check_registers(1, second);
+    endtask
+
+    // packets that end at the delay line's size and at a full input buffer, each followed by a whole packet
+    static task automatic run_packet_ends();
+      int k;
+      load_case(1, "legacy");
+      apply_config(1);
+
+      k = stream_cut_packet(1, 0, DELAY_FILL_SAMPLES, 1);
+      wait_expected(packet_cycles(1, 0) + 20000, "packet that fills the delay line");
+      k = stream_packet(1, 0, 1);
+      wait_expected(packet_cycles(1, 0) + 20000, "whole packet after one that filled the delay line");
+
+      k = stream_burst_packet(1, 0, 1);
+      wait_expected(packet_cycles(1, 0) + 20000, "packet with a lost sample");
+      while (sample_queue.size() > 0 && !failed) tick(1);
+      k = stream_packet(1, 0, 1);
+      wait_expected(packet_cycles(1, 0) + 20000, "whole packet after an input overflow");
+
+      check_store(1, "after the packet ends");
+      check_registers(1, "after the packet ends");
     endtask
 
     // HT-mixed packets, auto-detected and forced
@@ -1072,6 +1238,7 @@ module rxfe_tb;
       note($sformatf("%0d HT data symbols, %0d tones at +-27 and +-28", data_symbol_count, edge_tones));
       if (data_symbol_count == 0) fail("no HT data symbol in ht_auto and ht_forced");
       if (edge_tones != 4 * data_symbol_count) fail($sformatf("%0d tones at +-27, +-28 in %0d HT data symbols", edge_tones, data_symbol_count));
+      check_aborted_keeps(1, "ht_forced, then an ABORTED packet");
     endtask
 
     // stall allowance
@@ -1236,6 +1403,7 @@ module rxfe_tb;
       read_registers(REG_COEF, 2 * iq_taps, CODE_OK, "coefficients after packets");
       foreach (read_words[i]) if (read_words[i][31:17] !== {15{read_words[i][17]}}) fail($sformatf("coefficient word %0d reads %08h", i, read_words[i]));
       note("registers after the packets read as expected");
+      check_registers(0, "registers after the packets");
 
       // block a READ_STORE behind the status stream, which holds the command port after two more words
       status_mode = READY_LOW;
@@ -1390,6 +1558,14 @@ module rxfe_tb;
       pulse_reset(RESET_LOW_CYCLES);
       restart_traffic("reset during transfers", 1'b1);
 
+      // reset while the estimate is smoothed
+      p = random_packet();
+      k = stream_packet(0, p, 1);
+      wait_samples_sent(samples_sent + SMOOTHING_SAMPLES, 10000);
+      note($sformatf("rst_n low for %0d cycles after %0d samples of %s, while the estimate is smoothed", RESET_LOW_CYCLES, SMOOTHING_SAMPLES, expect_label[k]));
+      pulse_reset(RESET_LOW_CYCLES);
+      restart_traffic("reset during smoothing", 1'b0);
+
       // reset in the first cycle after a command word was taken
       p = random_packet();
       k = stream_packet(0, p, 1);
@@ -1426,6 +1602,7 @@ module rxfe_tb;
       int k;
       int last;
       int limit;
+      int restart_points [4];
       logic [31:0] header;
       logic [31:0] none [$];
       logic [31:0] control_before;
@@ -1436,6 +1613,7 @@ module rxfe_tb;
       if (control_shadow[2:1] == 2'd0 && !packet_report_data[last][31]) write_register(REG_CONTROL, {control_shadow[31:3], 2'd1, control_shadow[0]}, CODE_OK, "CONTROL format legacy");
       control_before = control_shadow;
       limit = packet_cycles(0, last) + 30000;
+      restart_points = '{DATA_PATH_SAMPLES, TRANSFORM_SAMPLES, SMOOTHING_SAMPLES, RECIPROCAL_SAMPLES};
 
       // run a complete packet first
       k = stream_packet(0, last, 1);
@@ -1452,6 +1630,15 @@ module rxfe_tb;
       restart_in_flight("restart during the preamble");
       k = stream_packet(0, last, 1);
       wait_expected(limit, "packet right after a restart in the preamble");
+
+      // restart at later points of a packet, before its first tone
+      foreach (restart_points[i]) begin
+        k = stream_packet(0, last, 1);
+        wait_samples_sent(samples_sent + restart_points[i], 10000);
+        restart_in_flight($sformatf("restart after %0d samples", restart_points[i]));
+        k = stream_packet(0, last, 1);
+        wait_expected(limit, $sformatf("packet right after a restart at sample %0d", restart_points[i]));
+      end
 
       // restart while tones flow
       k = stream_packet(0, last, 1);
@@ -1889,7 +2076,10 @@ module rxfe_tb;
       "multipath": Bench::run_cases("multipath", "lowlevel");
       "ht": Bench::run_ht();
       "stalls": Bench::run_stalls();
-      "backtoback": Bench::run_cases("backtoback", "");
+      "backtoback": begin
+        Bench::run_cases("backtoback", "");
+        Bench::run_packet_ends();
+      end
       "commands": Bench::run_commands();
       "reset": Bench::run_reset();
       "restart": Bench::run_restart();
