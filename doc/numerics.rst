@@ -527,4 +527,6 @@ Run the commands from the top of the repository with Python 3.11 and numpy:
        seq 7, a 250-sample ABORTED packet and a clean last packet
 
 Each case's ``meta.txt`` gives the CFO step, seed, block exponents and final coefficients of every
-packet. The final coefficients include the update from the last data-path sample.
+packet. The final coefficients in ``meta.txt`` include the update from the last data-path sample,
+which the block never applies: the COEF registers read the coefficients without it, and
+``registers.hex`` holds those values.
