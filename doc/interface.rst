@@ -195,7 +195,10 @@ per packet, counted as cycles with ``tone_valid`` = 1 and ``tone_ready`` = 0 whi
 tones are sent. Within the allowance no tone is lost, whatever the pattern of stalls. When the
 count passes 1920, the symbol in transfer is still sent to its ``tone_last``, every later symbol
 of that packet is dropped, and the packet is reported with the code STALL. The next packet is
-not affected.
+not affected as long as the demapper takes the symbol in transfer within about 6,000 counted stall
+cycles in all. A symbol held much longer stops the data path, the delay line fills, and the
+next packet is lost (a probe held a legacy packet's symbol for 6,750 counted cycles, and the
+next back-to-back packet was reported ABORTED, while 6,500 cycles left it complete).
 
 Command stream
 --------------
@@ -407,6 +410,9 @@ Registers
      - RO
      - 0
      - Live LMS coefficient k, imaginary part
+
+The update from a packet's last data-path sample is never applied, so after a packet the COEF
+registers hold the coefficients with every other update of that packet.
 
 ``CONTROL.format`` and ``LMS`` take effect for the next packet whose data path starts. The block
 takes a snapshot of them when it reads the packet's first L-LTF sample from the delay line, and
