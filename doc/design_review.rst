@@ -114,13 +114,18 @@ A second review of the plan brought four more cases.
      - The fill continues the slope: edge bins get the edge value rotated by 22.5 degrees a
        bin, and DC gets the mean of its neighbours rotated back. This equals removing the
        slope, filling, keeping taps -4 to 11 and restoring the slope.
-     - Model per-tone EVM at tones 26 to 28 on a flat channel (numerics chapter).
+     - ``make check-tones``: every tone of legacy and HT-mixed packets on a flat channel at
+       -18 dBFS within -30 dB EVM (worst -32.3 dB). The plan's constant fill gives -4.5 dB there
+       and fails it. On a two-path channel the outer tones still miss -25 dB (worst -17.4 dB),
+       which stays open.
    * - S2
      - Multipath biases the time-domain IQ seed. A half-amplitude echo 7 samples late can make
        the seed worse than no correction.
      - serious
-     - See the numerics chapter for the measured figure.
-     - Model image-rejection run on the echo channel.
+     - None yet. The model shows the case: without offset the seed gives 16.8 dB against
+       20.0 dB uncorrected, and 27.0 dB after 4,000 samples. A seed solved jointly with the
+       channel from the L-LTF tones would remove it, and it stays open.
+     - ``python3 -m model.image`` (echo rows).
    * - S3
      - Nothing defined the end of a packet, so the last symbols could be lost or the block never
        went idle.
