@@ -3,3 +3,4 @@ synth-trial-01,synthesis at IQ_TAPS 2 to 6,,,,,,659261 to 815931,,synth-trial-01
 place-00,placement (floorplan check failed),0.811,0.000,-0.243,not recorded,not run,857680,58031,place-00.rst
 grid-rails-01,placement (rail vias at full stripe width),0.967,0.000,-0.238,1,not run,852935,57431,grid-rails-01.rst
 place-01,placement (every CI check passes),0.959,0.000,-0.238,0,not run,853238,57412,place-01.rst
+place-02,placement at IQ_TAPS 2 (every CI check passes),0.974,0.000,-0.235,0,not run,768444,50696,place-02.rst
