@@ -1,6 +1,7 @@
 # rxfe build
 
-IQ_TAPS ?= 4
+# Filter taps, as the top module sets them
+IQ_TAPS ?= 2
 
 # Run on the machine's last eight cores at most, pinned
 CORES := $(shell nproc)
@@ -26,7 +27,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) \
   FLOORPLAN_BUILD=$(abspath $(FLOORPLAN_DIR)) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place ci-flow flow-checks equivalence signoff-early \
+.PHONY: all synth floorplan place ci ci-bench ci-flow check-tones check-tones-all check-tones-selftest flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture clean
 
 all: place
@@ -34,7 +35,11 @@ all: place
 # Synthesis
 synth: $(SYNTH_DIR)/rxfe.v
 
-$(SYNTH_DIR)/rxfe.v: $(RTL_LIST) $(RTL_FILES) constraints/rxfe.sdc tools/synth.tcl
+# Synthesize again whenever IQ_TAPS differs from the last synthesis
+TAPS_STAMP := $(SYNTH_DIR)/iq_taps.txt
+$(shell mkdir -p $(SYNTH_DIR) && { [ "$$(cat $(TAPS_STAMP) 2>/dev/null)" = "$(IQ_TAPS)" ] || echo $(IQ_TAPS) > $(TAPS_STAMP); })
+
+$(SYNTH_DIR)/rxfe.v: $(RTL_LIST) $(RTL_FILES) constraints/rxfe.sdc tools/synth.tcl $(TAPS_STAMP)
 	$(call synthesize,$(SYNTH_DIR),$(IQ_TAPS))
 
 # Trial synthesis of the filter sizes
@@ -123,6 +128,26 @@ check-flow-selftest: place
 	  then echo "check-flow-selftest: pass"; else echo "check-flow-selftest: FAIL"; exit 1; fi
 
 ci-flow: flow-checks check-flow-selftest equivalence signoff-early check-floorplan check-floorplan-selftest
+
+# Sign-off of the sources: lock, design description, bench, coverage and mutants
+ci-bench:
+	signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+
+# Per-tone EVM of the channel estimate: flat channels in CI, the two-path channel at sign-off
+check-tones:
+	$(PYTHON) -m model.tone_check --channel flat
+
+check-tones-all:
+	$(PYTHON) -m model.tone_check
+
+# The tone check must reject the constant edge fill of the first plan
+check-tones-selftest:
+	@if $(PYTHON) -m model.tone_check --channel flat --bad-fill; then \
+	  echo "check-tones-selftest: FAIL, the constant fill passed"; exit 1; \
+	else echo "check-tones-selftest: pass"; fi
+
+# Everything that CI runs at a landing
+ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early
