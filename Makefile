@@ -27,7 +27,8 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) \
   FLOORPLAN_BUILD=$(abspath $(FLOORPLAN_DIR)) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place ci ci-bench ci-flow check-tones check-tones-all check-tones-selftest flow-checks equivalence signoff-early \
+.PHONY: all synth floorplan place cts grt route final gds views signoff signoff-only picture-routed \
+  ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture clean
 
 all: place
@@ -89,6 +90,108 @@ $(REPORTS)/place_summary.txt: $(RESULTS)/3_place.odb flow/report_place.tcl flow/
 	cat $(REPORTS)/place_ir.txt >> $@
 	@cat $@
 
+# Clock tree, then setup and hold repair on the built tree
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_repair.tcl
+	$(ORFS) do-cts
+	ODB_FILE=$@ DEF_FILE=$(RESULTS)/4_cts.def $(PNR_RUN) flow/write_def.tcl
+
+# Global route with repair and antenna diodes
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/fastroute.tcl
+	$(ORFS) do-5_1_grt
+	ODB_FILE=$@ DEF_FILE=$(RESULTS)/5_1_grt.def $(PNR_RUN) flow/write_def.tcl
+
+# Detailed route, antenna repair and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB_FILE=$@ DEF_FILE=$(RESULTS)/5_route.def $(PNR_RUN) flow/write_def.tcl
+
+# Final database, DEF, netlist and parasitics, copied under fixed names
+FINAL_DIR := $(FLOW_DIR)/results
+final: $(FINAL_DIR)/final.def
+
+$(FINAL_DIR)/final.def: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	cp $(RESULTS)/6_final.odb $(FINAL_DIR)/final.odb
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/final.v
+	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/final.spef
+	cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/final.sdc
+	cp $(RESULTS)/6_final.def $@
+
+# Layout with the SRAMs merged in, and the TopMetal2 check on it
+gds: $(FINAL_DIR)/final.gds
+
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $@
+	$(MAKE) --no-print-directory check-topmetal GDS=$@
+
+# Hand-off views: layout, abstract, Liberty by corner, netlist, parasitics and the SDC of each mode
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_LIBS_slow = $(SLOW_LIB_FILES)
+VIEW_LIBS_typ = $(TYP_LIB_FILES)
+VIEW_LIBS_fast = $(FAST_LIB_FILES)
+
+views: $(VIEWS_DIR)/rxfe.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rxfe_$(corner).lib) \
+  $(VIEWS_DIR)/rxfe_func.sdc $(VIEWS_DIR)/rxfe_shift.sdc
+	cp $(FINAL_DIR)/final.gds $(VIEWS_DIR)/rxfe.gds
+	cp $(FINAL_DIR)/final.v $(VIEWS_DIR)/rxfe.v
+	cp $(FINAL_DIR)/final.spef $(VIEWS_DIR)/rxfe.spef
+	@ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/rxfe.lef: $(FINAL_DIR)/final.gds flow/abstract.tcl
+	@mkdir -p $(VIEWS_DIR)
+	ODB_FILE=$(FINAL_DIR)/final.odb LEF_FILE=$@ $(PNR_RUN) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+# The timing views leave out the port drivers, which a model would count into every arc
+$(VIEWS_DIR)/timing_view.sdc: constraints/rxfe.sdc
+	@mkdir -p $(VIEWS_DIR)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/rxfe_%.lib: $(FINAL_DIR)/final.gds $(VIEWS_DIR)/timing_view.sdc flow/timing_view.tcl
+	CORNER=$* LIB_FILES="$(VIEW_LIBS_$*)" ODB_FILE=$(FINAL_DIR)/final.odb SPEF_FILE=$(FINAL_DIR)/final.spef \
+	  SDC_FILE=$(VIEWS_DIR)/timing_view.sdc SIGNOFF_MODE=func LIB_FILE=$@ \
+	  $(PNR_RUN) flow/timing_view.tcl > $(VIEWS_DIR)/rxfe_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/rxfe_$*.log; exit 1; }
+
+$(VIEWS_DIR)/rxfe_%.sdc: $(FINAL_DIR)/final.gds constraints/rxfe.sdc flow/mode_sdc.tcl
+	@mkdir -p $(VIEWS_DIR)
+	LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(FINAL_DIR)/final.odb SPEF_FILE=$(FINAL_DIR)/final.spef \
+	  SDC_FILE=constraints/rxfe.sdc SIGNOFF_MODE=$* OUT_FILE=$@ \
+	  $(PNR_RUN) flow/mode_sdc.tcl > $(VIEWS_DIR)/rxfe_$*_sdc.log 2>&1 || { tail -20 $(VIEWS_DIR)/rxfe_$*_sdc.log; exit 1; }
+
+# Sign-off: every level to GDS, the sign-off command whole, then the project's own checks
+SIGNOFF_DIR := $(BUILD)/signoff/rxfe
+SIGNOFF_OPTIONS ?=
+
+# Only the verdict SIGNOFF PASS passes: an open item on the pending list still fails here.
+signoff: gds
+	@mkdir -p $(dir $(SIGNOFF_DIR))
+	@status=0; \
+	  $(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) \
+	    2>&1 | tee $(SIGNOFF_DIR).log; \
+	  tail -1 $(SIGNOFF_DIR).log | grep -q "^SIGNOFF PASS" || { echo "signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
+	  for check in check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal; do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	  done; \
+	  $(MAKE) --no-print-directory check-utilization UTILIZATION_LAYOUT=$(RESULTS)/2_floorplan.def \
+	    || { echo "signoff: check-utilization at the start of placement failed"; status=1; }; \
+	  $(MAKE) --no-print-directory check-utilization UTILIZATION_LAYOUT=$(FINAL_DIR)/final.def \
+	    || { echo "signoff: check-utilization on the final layout failed"; status=1; }; \
+	  if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
+	  echo "signoff: PASS"
+
+# Some sign-off checks on the routed layout, between layouts
+SIGNOFF_ONLY ?= slack,electrical
+signoff-only: gds
+	$(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff-only
+
 # Layout picture and congestion map of the placed design
 picture: doc/rxfe_placed.png
 
@@ -97,6 +200,15 @@ doc/rxfe_placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
 	  IMAGE_FILE=$@ CONGESTION_FILE=runs/rxfe_congestion.png QT_QPA_PLATFORM=offscreen \
 	  $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	  > $(REPORTS)/picture.log 2>&1 || { tail -20 $(REPORTS)/picture.log; exit 1; }
+
+# Picture of the routed layout
+picture-routed: doc/rxfe_routed.png
+
+doc/rxfe_routed.png: $(FINAL_DIR)/final.def flow/picture.tcl
+	FASTROUTE_TCL=flow/fastroute.tcl DEF_FILE=$(FINAL_DIR)/final.def IMAGE_WIDTH=480 \
+	  IMAGE_FILE=$@ CONGESTION_FILE=$(FLOW_DIR)/routed_congestion.png QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(REPORTS)/picture_routed.log 2>&1 || { tail -20 $(REPORTS)/picture_routed.log; exit 1; }
 
 # Checks of the placed design
 flow-checks: place
@@ -150,7 +262,7 @@ check-tones-selftest:
 ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/views
 
 # Project checks outside sign-off
 include tools/sim.mk

@@ -14,9 +14,11 @@ them. Placed figures come from the placement with ideal clocks, before the clock
 The picture is drawn from run place-01 by ``make picture``, which also draws the congestion map in
 ``runs/``.
 
-The flow runs from the Makefile: ``make synth``, ``make floorplan`` and ``make place`` build each
-stage into ``build/``, and a stage is rebuilt only when its inputs change. ``make ci-flow`` runs
-the checks that every landing must pass. ``tools/README.rst`` says which tool runs each step.
+The flow runs from the Makefile. ``make synth``, ``make floorplan``, ``make place``, ``make cts``,
+``make grt``, ``make route``, ``make final`` and ``make gds`` build each stage into ``build/``,
+and a stage is rebuilt only when its inputs change. ``make views`` writes the hand-off views, and
+``make signoff`` builds the layout and signs it off. ``make ci-flow`` runs the checks that every
+landing must pass. ``tools/README.rst`` says which tool runs each step.
 
 Core size
 ---------
@@ -334,6 +336,207 @@ In run place-01 the delay-line read is the block's worst setup path, with 0.96 n
 ``u_delay_ram.rdata[26]``. Of the 40 worst register endpoints, 32 are these read registers, and
 the rest are multiplier and CORDIC registers of the FFT, the estimator and the derotator, all with
 1.0 ns or more.
+
+On the routed layout of run route-01 the delay-line read has 1.031 ns of slack at
+``u_delay_ram.rdata[31]`` at the slow corner, because the macro is clocked 77 ps ahead of its read
+registers. This figure comes from a timing session on the flow's nominal SPEF, and sign-off's own
+worst setup path lies elsewhere, in the filter's multipliers (+0.872 ns).
+
+Clock tree
+----------
+
+``make cts`` builds one tree from ``clk`` over every register, the three clock gates and the
+clock pins of the five SRAMs. The branches behind the gates are balanced against the ungated
+ones. The settings are in ``flow/cts.mk``.
+
+.. list-table:: Clock tree settings
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Setting
+     - Value
+     - Reason
+   * - Sinks a leaf
+     - 8
+     - The kit's fanout limit of 8 holds on clock nets too
+   * - Buffer spacing
+     - 200 um at most
+     - The farthest registers lie about 1,900 um of wire from the clock pin (run cts-01)
+   * - Skew bound
+     - 0.2 ns
+     - Without a bound the tree builder trades skew for slack. Port registers must stay within
+       0.5 ns of the mean arrival, and the command budget counts on them (Timing budgets)
+   * - Slew aim at the slow corner
+     - 0.15 ns
+     - Sign-off allows 150 ps at register clock pins at the typical corner, which is faster
+
+The SDC sets no clock-path transition limit, so no slew check of your own is needed beyond
+sign-off's.
+
+The SRAM clock pins are ordinary sinks of the register tree, with no tree of their own. In run
+route-01 the tree builder clocked every SRAM 6 to 77 ps ahead of the registers that take its read
+data, which the delay-line read needs (Delay-line read). ``make signoff`` runs
+``check-clock-tree``, which fails if the delay-line macro is clocked later than its earliest read
+register at either corner.
+
+The flow's own repair after the tree is turned off. ``flow/cts_repair.tcl`` sets
+``clock_tree_built``, reads ``constraints/rxfe.sdc`` again, so that the port delays count from
+the registers' mean clock arrival, repairs setup and hold, and legalizes the placement. Hold is
+repaired with 0.1 ns to spare, because the SRAMs ask for 0.33 ns of hold at inputs that their
+port registers drive directly. ``scan_en`` reaches the 5,680 scan enables through a buffer tree of
+at most eight loads a net, which placement builds under the constraints' fanout limit.
+
+.. list-table:: Clock tree of run route-01 (slow corner unless noted)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Clock buffers and inverters
+     - 1,039, 18 to 22 cells from ``clk`` to a register
+   * - Insertion delay at the registers, routed
+     - 1.854 to 1.975 ns (fast corner 0.804 to 0.871 ns)
+   * - Insertion delay at the SRAM clock pins, routed
+     - 1.793 to 1.871 ns
+   * - Skew, sign-off
+     - 0.143 ns
+   * - Largest clock slew at a register, typical corner
+     - 89.6 ps
+   * - Delay-line macro ahead of its read registers
+     - 77 ps (fast corner 35 ps)
+   * - Hold buffers
+     - 405 after the tree, 100 at global route
+
+Routing
+-------
+
+``make grt`` routes globally, repairs the design on its wires and adds antenna diodes, and
+``make route`` routes in detail, repairs antennas again and fills the empty sites. Signals use
+Metal2 to Metal5, and nothing but the grid lies on TopMetal1. The settings are in
+``flow/route.mk``, ``flow/tracks.tcl`` and ``flow/fastroute.tcl``.
+
+The tracks lie on the cells' grid, 0.48 um across and 0.42 um up, because the platform's own
+tracks miss it. Global routing leaves 65% of Metal2 and 50% of Metal3 free for pin access, and 15%
+of Metal4 and Metal5. Judge congestion at global route, which takes seconds, and
+start detailed routing only from a route with no overflow.
+
+The fill cells are the kit's plain fillers only. Its decap cells break Metal1 rule M1.b.
+
+.. image:: rxfe_routed.png
+   :alt: Routed rxfe, run route-01
+
+``make picture-routed`` draws the routed layout of run route-01 from its final DEF.
+
+.. list-table:: Routing of run route-01
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Global route overflow
+     - 0 (1,425 tracks in the first routes)
+   * - Tightest gcell
+     - 89% of what detailed routing can fill
+   * - Detailed route violations
+     - 0
+   * - Antenna repair
+     - 4 diodes, 1 jumper
+   * - Signal wire
+     - 2.203 m: Metal2 0.601, Metal3 0.755, Metal4 0.535, Metal5 0.311
+   * - Vias
+     - 379,754
+
+GDS and hand-off views
+----------------------
+
+``make gds`` writes the final database, DEF, netlist and SPEF into ``build/flow/results/`` as
+``final.*``, merges the SRAMs' layouts into ``final.gds`` and runs ``check-topmetal`` on it.
+Pins are drawn on the metal and on the pin datatype, with their labels.
+
+``make views`` writes the views that chip integration takes into ``build/views/``:
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``rxfe.gds``
+     - Layout with the SRAMs merged
+   * - ``rxfe.lef``
+     - Abstract, with every used layer blocked over the die and the pins on Metal2, Metal3 and
+       TopMetal1
+   * - ``rxfe_slow.lib``, ``rxfe_typ.lib``, ``rxfe_fast.lib``
+     - Timing model of each corner in ``func``
+   * - ``rxfe.v``
+     - Routed netlist, without fill cells
+   * - ``rxfe.spef``
+     - Parasitics of one nominal extraction
+   * - ``rxfe_func.sdc``, ``rxfe_shift.sdc``
+     - Constraints of each mode as read on the routed layout, with the port delays against
+       their reference register
+
+Each timing model is written in a session of its own with only that corner loaded, because with
+several corners loaded a model takes the slow corner's clock-to-output. The models are written
+from a copy of the constraints without the port driving cells, which a model would otherwise count
+into every arc, and with the clock's source latency at zero.
+
+Sign-off
+--------
+
+``make signoff`` builds every stage from synthesis to GDS, runs the sign-off command whole in both
+modes, and then the project's own checks on the routed netlist and layout: ``check-scan``,
+``check-xstate``, ``check-irr-netlist``, ``check-clock-tree``, ``check-topmetal`` and
+``check-utilization`` at the start of placement and on the final layout. It fails if any of them
+fails. ``make signoff-only`` runs a few sign-off checks into a folder of their own, which is
+quicker between layouts.
+
+The static IR drop is fed where the chip's supply is assumed to reach the block. The TopMetal1
+stripes are the block's supply pins, and the chip's TopMetal2 straps are taken to cross them
+along the block's top and bottom edges, so each stripe is fed at both ends (58 points a net, in
+``signoff/rxfe.toml``).
+
+.. list-table:: Targets and sign-off results of run route-01
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - Result
+   * - Setup, slow corner, ``func`` (8.333 ns)
+     - slack 0 or more
+     - +0.872 ns, TNS 0
+   * - Setup, slow corner, ``shift`` (40 ns)
+     - slack 0 or more
+     - +17.781 ns, TNS 0
+   * - Hold, fast corner, both modes
+     - slack 0 or more
+     - +0.044 ns
+   * - Hold, slow and typical corners
+     - slack 0 or more
+     - +0.156 ns, +0.129 ns
+   * - Slew, capacitance, fanout (8, clocks too)
+     - Liberty and SDC limits
+     - no violation
+   * - Static IR drop, VDD and VSS
+     - 3%
+     - 0.088%, 0.101%
+   * - DRC and LVS
+     - no marker, no waiver
+     - 0 markers, LVS clean
+   * - Layers
+     - Metal1 to Metal5 and TopMetal1
+     - nothing on TopMetal2
+   * - Power in the workload run, typical corner
+     - none
+     - 48.5 mW
+
+Sign-off's ``rtl`` check cannot pair about 80 registers that synthesis removes, merges or names by
+bit, so the four units that hold them or read them are listed under ``[[retimed]]`` in
+``signoff/rxfe.toml`` (run rtl-pairing-01). Their registers are then compared through what they
+feed, partly on random cycles, and the project's equivalence check proves the placed netlist
+equal to the RTL. With that entry ``make signoff`` gave SIGNOFF PASS, and every one of the
+project's own checks passed (run rtl-pairing-01).
 
 Checks
 ------

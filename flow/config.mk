@@ -35,3 +35,8 @@ export TNS_END_PERCENT = 100
 # Repair hold with 0.1 ns to spare: the SRAMs ask for 0.33 ns of hold at
 # their inputs, which their port registers drive straight
 export HOLD_SLACK_MARGIN = 0.1
+
+
+# Clock tree and routing
+include $(FLOW_SOURCE)cts.mk
+include $(FLOW_SOURCE)route.mk

@@ -4,3 +4,6 @@ place-00,placement (floorplan check failed),0.811,0.000,-0.243,not recorded,not 
 grid-rails-01,placement (rail vias at full stripe width),0.967,0.000,-0.238,1,not run,852935,57431,grid-rails-01.rst
 place-01,placement (every CI check passes),0.959,0.000,-0.238,0,not run,853238,57412,place-01.rst
 place-02,placement at IQ_TAPS 2 (every CI check passes),0.974,0.000,-0.235,0,not run,768444,50696,place-02.rst
+cts-01,clock tree (buffers every 160 um),0.850,0.000,0.100,not routed,not run,786123,not recorded,cts-01.rst
+route-01,sign-off (every check but rtl passes),0.872,0.000,0.044,0,0,788226,52339,route-01.rst
+rtl-pairing-01,sign-off (SIGNOFF PASS and every own check),0.872,0.000,0.044,0,0,788226,52339,rtl-pairing-01.rst

@@ -1,0 +1,23 @@
+# Timing repair after the clock tree
+
+# Read the constraints again with the tree built, so that the port delays
+# count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(RXFE_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Repair setup and hold, hold with the flow's margin
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Report the repaired slack
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
