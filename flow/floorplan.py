@@ -9,6 +9,9 @@ from pathlib import Path
 
 UTILIZATION = 0.53
 ASPECT = 1.4
+
+# Core outline at RTL freeze, sized by the rule above from the synthesis at IQ_TAPS = 2
+FROZEN_CORE = (1742.88, 1243.62)
 HALO = 40.0
 MACRO_GAP = 40.0
 FFT_CHANNEL = 280.0
@@ -111,6 +114,10 @@ def main():
     core_area = (cell_area + scan_growth + tie_growth + macro_area) / UTILIZATION
     core_height = snap_near(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
     core_width = snap_near(core_area / core_height, SITE_WIDTH)
+    print(f"floorplan: sizing for {100 * UTILIZATION:.0f}% gives a core of {core_width:.2f} x {core_height:.2f} um")
+
+    # Keep the outline frozen with the RTL, whatever a later netlist would size
+    core_width, core_height = FROZEN_CORE
     die_height = core_height + 2 * MARGIN_Y
     margin_x = snap_near((ASPECT * die_height - core_width) / 2, SITE_WIDTH)
     die_width = core_width + 2 * margin_x
