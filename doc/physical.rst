@@ -1,18 +1,19 @@
 Physical design
 ===============
 
-``rxfe`` is hardened flat on IHP SG13G2 with one clock, five SRAMs and full scan. The floorplan
-follows the data flow: samples enter on the left and pass the delay line, the estimator and the
-image-rejection filter, the FFT butterfly sits in a channel between the two FFT banks, and the
-equalizer and the reorder buffer feed the tones out on the right. This chapter gives the sizes,
-places and budgets, and how each one was derived. Figures name the run in ``runs/`` that made
-them. Placed figures come from the placement with ideal clocks, before the clock tree.
+``rxfe`` is hardened flat on IHP SG13G2 with one clock, five SRAMs and full scan, and its
+image-rejection filter is built with IQ_TAPS = 2. The floorplan follows the data flow: samples
+enter on the left and pass the delay line, the estimator and the image-rejection filter, the FFT
+butterfly sits in a channel between the two FFT banks, and the equalizer and the reorder buffer
+feed the tones out on the right. This chapter gives the sizes, places and budgets, and how each
+one was derived. Figures name the run in ``runs/`` that made them. Placed figures come from run
+place-02, the placement with ideal clocks before the clock tree, and routed figures from run
+route-01.
 
-.. image:: rxfe_placed.png
-   :alt: Placed rxfe, run place-01
+.. image:: rxfe_routed.png
+   :alt: Routed rxfe, run route-01
 
-The picture is drawn from run place-01 by ``make picture``, which also draws the congestion map in
-``runs/``.
+``make picture-routed`` draws the routed layout of run route-01 from its final DEF.
 
 The flow runs from the Makefile. ``make synth``, ``make floorplan``, ``make place``, ``make cts``,
 ``make grt``, ``make route``, ``make final`` and ``make gds`` build each stage into ``build/``,
@@ -29,41 +30,48 @@ scan flop, and the flow has given each tied pin its own tie cell, so both are co
 flow's setup repair at the floorplan stage is held off: with no placement it rebuffers the
 netlist by wire-load models (run place-00).
 
-.. list-table:: Core area at IQ_TAPS = 4 (run place-01)
+.. list-table:: Core area at IQ_TAPS = 2 (run place-02)
    :header-rows: 1
    :widths: 60 20
 
    * - Item
      - Area (um2)
-   * - Synthesized cells, by their LEF sizes (53,363 cells)
-     - 738,669
-   * - Growth from 6,117 flops to scan flops
-     - 88,789
-   * - Growth from a tie cell for each of 5,260 tied pins
-     - 38,102
+   * - Synthesized cells, by their LEF sizes (46,775 cells)
+     - 659,504
+   * - Growth from 5,680 flops to scan flops
+     - 82,446
+   * - Growth from a tie cell for each of 4,895 tied pins
+     - 35,453
    * - Five SRAMs
      - 371,230
    * - Total
-     - 1,236,790
+     - 1,148,633
    * - Core at 53%
-     - 2,333,566
+     - 2,167,233
 
 The core is 1.4 times as wide as it is high. Its height is rounded to whole rows (3.78 um) and its
-width to whole sites (0.48 um), which gives a core of 1805.28 x 1292.76 um. The core keeps 7.56 um
-(two rows) from the die at the top and bottom and 12.96 um at the sides, so that the die is also
-1.4:1 wide: 1831.20 x 1307.88 um. The utilization at the start of placement is 53.00%, and
-52.47% after placement, where repair merges tie cells.
+width to whole sites (0.48 um), which gives a core of 1742.88 x 1243.62 um (329 rows of 3,631
+sites). The core keeps 7.56 um (two rows) from the die at the top and bottom and 9.60 um at the
+sides, so that the die is also 1.4:1 wide: 1762.08 x 1258.74 um.
 
-Note that the placed design has 1.85 times the specification's estimate of about 31,000 placed
-cells, so the core is larger than the estimate of 1,577 x 1,126 um. The trial synthesis below gives
-the figures for each filter size.
+The outline was frozen with the RTL at this size. ``flow/floorplan.py`` still prints the core
+that the rule would give for the current netlist, but it always builds the frozen one, so a later
+netlist change moves the utilization and never the outline. The utilization at the start of
+placement is 53.00%, and 52.58% after placement in run place-02, where repair merges tie cells.
+The routed layout of run route-01 ends at 53.49% with the fill cells left out, because the clock
+tree, the hold buffers and the repairs after placement add cells.
+
+Note that run place-02 placed 50,696 cells, 1.64 times the specification's estimate of about
+31,000, and the routed layout of run route-01 holds 52,339. The core is therefore larger than the
+estimate of 1,577 x 1,126 um. The trial synthesis below gives the figures for each filter size.
 
 Trial synthesis
 ---------------
 
 ``make trial-synth`` synthesizes the design at each filter size that the specification accepts.
-The placed estimate is the synthesized count times the growth measured at placement in run
-place-01 (57,412 placed cells from 53,363, a factor of 1.076).
+The table was made before the size was chosen. Its placed estimate is the synthesized count times
+the growth measured at placement in run place-01 at IQ_TAPS = 4 (57,412 placed cells from 53,363,
+a factor of 1.076).
 
 .. list-table:: Trial synthesis (run synth-trial-01)
    :header-rows: 1
@@ -100,8 +108,12 @@ place-01 (57,412 placed cells from 53,363, a factor of 1.076).
      - 815,931
      - 64,315
 
-Each tap moves the count by about 3,300 cells. IQ_TAPS = 2 comes nearest 31,000 placed cells, but
-no setting reaches it. Throughput at each setting is for the testbench's workload run to show.
+Each tap moves the count by about 3,300 cells. IQ_TAPS = 2 was chosen, because it is the smallest
+setting and comes nearest 31,000 placed cells, although no setting reaches it. The image rejection
+still holds at two taps: 47.7 dB in sign-off's bench and 47.70 dB on the routed netlist of run
+route-01, against 40 dB required. At placement the design grew a little more than the table
+assumes: run place-02 placed 50,696 cells from 46,775, a factor of 1.084 against the estimate of
+50,319.
 
 Macros
 ------
@@ -111,7 +123,7 @@ uses them, and each sits in a corner or along an edge of the core so that the re
 stays in one piece. The floorplan script finds each macro by its master and the wrapper instance
 that holds it.
 
-.. list-table:: Macro placement (lower-left corner in die coordinates, run place-01)
+.. list-table:: Macro placement (lower-left corner in die coordinates, runs place-02 and route-01)
    :header-rows: 1
    :widths: 18 20 14 12 36
 
@@ -122,49 +134,54 @@ that holds it.
      - Reason
    * - Delay line
      - 1P 512x32
-     - 12.96, 1108.98
+     - 9.60, 1059.84
      - R0
      - Top-left corner, pins down towards the delay-line logic and the estimator
    * - FFT bank 0
      - 2P 256x32
-     - 402.72, 7.56
+     - 399.36, 7.56
      - MX
      - Bottom edge, pins up into the FFT channel
    * - FFT bank 1
      - 2P 256x32
-     - 402.72, 424.53
+     - 399.36, 424.53
      - R0
      - Above bank 0 at the same x, pins down into the FFT channel
    * - Channel store
      - 1P 256x32
-     - 1401.60, 1181.54
+     - 1335.84, 1132.40
      - R0
      - Top-right corner, pins down towards the equalizer
    * - Reorder buffer
      - 1P 256x32
-     - 1401.60, 7.56
+     - 1335.84, 7.56
      - MX
      - Bottom-right corner, pins up towards the equalizer and the tone port
 
 The two banks face each other, so bit i of each bank lies at the same x and the butterfly sits
 between them. Bank 0 starts 389.76 um from the core's left edge. The specification's limit of
 390 um binds here, because the rule behind it, 40 um between bank 0 and the reorder buffer, allows
-up to 1805.28 - 416.64 - 40 - 702.83 = 645.81 um in this core. The bank's centre lies 161 um left
-of the core's centre, and 296 um remain to the reorder buffer.
+up to 1742.88 - 416.64 - 40 - 702.83 = 583.41 um in this core. The bank's centre lies 130 um left
+of the core's centre, and 234 um remain to the reorder buffer.
 
 Halos and the FFT channel
 -------------------------
 
 Every macro keeps a 40 um halo: the rows within 40 um of a macro are removed, so that no cell can
-be placed there. At least 40 um lie between any two macros. The smallest gap is the FFT channel
-itself, and the next is the 296 um between bank 0 and the reorder buffer.
+be placed there. At least 40 um lie between any two macros. The smallest gap is the 234 um between
+bank 0 and the reorder buffer, and the next is the FFT channel itself.
 
 The FFT channel is 280 um high between the two banks. Inside the halos it leaves 200 um of rows
-over the banks' length of 702.83 um, 140,566 um2 in all. In run place-01 the cells in the channel
-take 67,149 um2, a local utilization of 47.8%. The global route estimate finds no edge over
-capacity in the whole core. Its tightest gcell, at 87% of what detailed routing can fill, lies at
-(994, 950) um, outside the channel. ``runs/rxfe_congestion.png`` is the congestion map. At this
-density the channel needs no placement blockage beyond the halos.
+over the banks' length of 702.83 um, 140,566 um2 in all. In run place-02 the cells in the channel
+take 56,900 um2, a local utilization of 40.5%. At this density the channel needs no placement
+blockage beyond the halos.
+
+Global routing of run route-01 ends with no overflow. Its tightest gcell, at 89% of what detailed
+routing can fill, lies at (1210, 115) um, in the gap between bank 0 and the reorder buffer and
+outside the channel. ``make picture`` draws the placed layout (``doc/rxfe_placed.png``) and its
+congestion map (``runs/rxfe_congestion.png``). Both files in the repository still show run
+place-01 at IQ_TAPS = 4 and have not been drawn again, so no placed picture or congestion map of
+the current design exists.
 
 Pins
 ----
@@ -172,7 +189,7 @@ Pins
 Each interface has its own stretch of an edge, away from the macros and their halos. The
 placer chooses the order of the pins within each stretch.
 
-.. list-table:: Pin stretches (die coordinates, run place-01)
+.. list-table:: Pin stretches (die coordinates, runs place-02 and route-01)
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -182,7 +199,7 @@ placer chooses the order of the pins within each stretch.
      - Ports
    * - Samples
      - left
-     - y 589.3 to 1069.0
+     - y 567.2 to 1019.8
      - ``smp_valid``, ``smp_start``, ``smp_i``, ``smp_q``
    * - Tones
      - right
@@ -190,19 +207,19 @@ placer chooses the order of the pins within each stretch.
      - ``tone_valid``, ``tone_ready``, ``tone_i``, ``tone_q``, ``tone_index``, ``tone_last``
    * - Command
      - top
-     - x 469.6 to 885.6
+     - x 466.2 to 851.0
      - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
    * - Clock and reset
      - top, centre
-     - x 895.6 to 935.6
+     - x 861.0 to 901.0
      - ``clk``, ``rst_n``
    * - Status
      - top
-     - x 945.6 to 1361.6
+     - x 911.0 to 1295.8
      - ``sts_valid``, ``sts_ready``, ``sts_data``, ``sts_last``
    * - Scan and BIST
      - bottom
-     - x 23.0 to 362.7
+     - x 19.6 to 359.4
      - ``scan_en``, ``scan_in``, ``scan_out``, ``bist_start``, ``bist_done``, ``bist_fail``
 
 Signal pins are on Metal2 (top and bottom) and Metal3 (left and right). Signals route on Metal2
@@ -240,10 +257,12 @@ grid-rails-01). VDD and VSS stripes on TopMetal1 are 20 um apart, which keeps th
 for lines wider than 5 um that run side by side. The TopMetal1 stripes cover a third of the area,
 over the layer's minimum density of 25%.
 
-The static IR drop estimate of run place-01 is 1.89% on VDD and 1.42% on VSS, against the limit
+The static IR drop estimate of run place-02 is 1.33% on VDD and 1.44% on VSS, against the limit
 of 3%. It feeds each net over its TopMetal1 pins, takes the power at the typical corner with
-inputs toggling 0.2 times a clock, and has no clock tree yet, so it is an estimate. The worst drop
-is in the FFT channel, where the butterfly's multipliers are densest.
+inputs toggling 0.2 times a clock, and has no clock tree yet, so it is an estimate. The worst VDD
+drop lies just above FFT bank 1, near (840, 654) um, and the worst VSS drop at an FFT product
+register beside the bank's right end, near (1151, 431) um. Sign-off's figures on the routed layout
+are under Sign-off.
 
 Clocking and scan
 -----------------
@@ -258,7 +277,8 @@ horizontal strips 50 um high, left to right and back, from the bottom of the cor
 cut into eight chains of equal length from ``scan_in[i]`` to ``scan_out[i]``. A chain never ends on
 a synchronizer's first stage. Placement then gives ``scan_en`` a buffer tree of at most eight
 loads a net. The flow's constraints leave ``scan_en`` free, so that shift paths also get hold
-repair. In run place-01 the chains hold 765, 765, 765, 765, 765, 764, 764 and 764 flops.
+repair. In run place-02 the eight chains hold 710 flops each, 5,680 in all, and ``check-scan``
+found the same eight chains of 710 on the routed netlist of run route-01.
 
 Timing budgets
 --------------
@@ -269,7 +289,7 @@ the late derate. A port path has one flop, a register path two. Outside delays c
 mean clock arrival at the registers. Where a port register's clock arrives away from that mean,
 the command and status budget loses up to 0.5 ns more.
 
-.. list-table:: Budgets at the slow corner in func, and placed slack (run place-01)
+.. list-table:: Budgets at the slow corner in func, and placed slack (run place-02)
    :header-rows: 1
    :widths: 28 14 14 22 22
 
@@ -282,37 +302,37 @@ the command and status budget loses up to 0.5 ns more.
      - 0
      - 0.6
      - 7.13
-     - 0.96 (delay-line read)
+     - 0.974 (delay-line read)
    * - Samples in
      - 3.75
      - 0.3
      - 3.84
-     - 3.62
+     - 3.711
    * - Tones out
      - 3.3
      - 0.3
      - 4.27
-     - 3.65
+     - 3.231
    * - ``tone_ready`` in
      - 3.3
      - 0.3
      - 4.27
-     - 3.83
+     - 3.535
    * - Command in, ``cmd_ready`` out
      - 5.4
      - 0.3
      - 2.27, 1.77 with skew
-     - 2.12 in, 1.84 out
+     - 2.151 in, 1.957 out
    * - Status out, ``sts_ready`` in
      - 5.4
      - 0.3
      - 2.27, 1.77 with skew
-     - 2.03 out, 1.32 in
+     - 1.767 out, 1.257 in
    * - Scan and BIST
      - 4.17
      - 0.3
      - 3.44
-     - 1.39 (``scan_out``)
+     - 1.537 (scan inputs)
    * - Scan shift (40 ns)
      - 20
      - 0.3
@@ -332,10 +352,10 @@ clock skew. The 256x32 macros give 5.02 to 5.57 ns, which leaves 1.88 ns. The 32
 of ``u_delay_ram`` are placed at the halo edge under the macro's pins, and the clock tree must
 bring the macro's clock no later than theirs.
 
-In run place-01 the delay-line read is the block's worst setup path, with 0.96 ns of slack at
-``u_delay_ram.rdata[26]``. Of the 40 worst register endpoints, 32 are these read registers, and
-the rest are multiplier and CORDIC registers of the FFT, the estimator and the derotator, all with
-1.0 ns or more.
+In run place-02 the delay-line read is the block's worst setup path, with 0.974 ns of slack at
+``u_delay_ram.rdata[31]``. Of the 40 worst register endpoints, 32 are these read registers, and
+the rest are multiplier and accumulator registers of the derotator, the filter, the equalizer, the
+estimator and the FFT, all with 1.0 ns or more.
 
 On the routed layout of run route-01 the delay-line read has 1.031 ns of slack at
 ``u_delay_ram.rdata[31]`` at the slow corner, because the macro is clocked 77 ps ahead of its read
@@ -420,12 +440,8 @@ tracks miss it. Global routing leaves 65% of Metal2 and 50% of Metal3 free for p
 of Metal4 and Metal5. Judge congestion at global route, which takes seconds, and
 start detailed routing only from a route with no overflow.
 
-The fill cells are the kit's plain fillers only. Its decap cells break Metal1 rule M1.b.
-
-.. image:: rxfe_routed.png
-   :alt: Routed rxfe, run route-01
-
-``make picture-routed`` draws the routed layout of run route-01 from its final DEF.
+The fill cells are the kit's plain fillers only. Its decap cells break Metal1 rule M1.b. The
+picture at the head of this chapter is the routed layout of run route-01.
 
 .. list-table:: Routing of run route-01
    :header-rows: 1

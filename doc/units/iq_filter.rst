@@ -72,7 +72,9 @@ p + 3. A coefficient part filtered in phase f must therefore be updated in a pha
 f + 2, so that it lands after the read of this slot and before the read of the next one. The
 update products are issued in the order in which the taps were filtered.
 
-For ``IQ_TAPS`` = 4 (wr and wi are the real and imaginary part of coefficient w):
+The design is built with ``IQ_TAPS`` = 2, whose schedule is the first row of the table below. The
+chart works the schedule out in full for ``IQ_TAPS`` = 4 (wr and wi are the real and imaginary
+part of coefficient w):
 
 .. code-block:: text
 
@@ -130,11 +132,12 @@ products a cycle.
 Loop latency
 ------------
 
-Take the real part of tap 0 at 4 taps. Sample d is read in cycle 0 of its slot, its output is
-rounded in cycle 6, the complex square is issued in cycle 7 (phase 1 of the next slot), and the
-new coefficient is written at the end of cycle 10. Sample d+2 reads it in cycle 12. For every
-part and tap count the update is written at the end of the cycle before that read or one cycle
-earlier, which is the 12-cycle loop of the specification with no multicycle path.
+Take the real part of tap 0, which is read in phase 0 and updated in phase 1 at every tap count.
+Sample d is read in cycle 0 of its slot, its output is rounded in cycle 6, the complex square is
+issued in cycle 7 (phase 1 of the next slot), and the new coefficient is written at the end of
+cycle 10. Sample d+2 reads it in cycle 12. For every part and tap count the update is written at
+the end of the cycle before that read or one cycle earlier, which is the 12-cycle loop of the
+specification with no multicycle path.
 
 Packets and settings
 --------------------
