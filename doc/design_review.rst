@@ -49,7 +49,7 @@ command.
      - The FFT channel was too narrow for the butterfly once the halos were taken off.
      - serious
      - The channel is 280 um wide, about 52% utilized before repair.
-     - Placement and global-route runs in runs/ (channel utilization and congestion map).
+     - Runs place-02 (channel 40.5% utilized) and route-01 (no global-route overflow).
    * - R6
      - ``smp_start`` one cycle after BIST acceptance wrote a sample next to a BIST enable edge.
      - minor
@@ -68,7 +68,8 @@ command.
      - minor
      - The read flops sit at the halo edge under the pins, and the macro's clock arrives no
        later than theirs.
-     - Placed and routed timing of the delay-line read paths, in runs/.
+     - Run place-02 (delay-line read +0.974 ns at placement) and the clock-tree check of run
+       rtl-pairing-01 (the macro clocked 77 ps ahead of its read flops at the slow corner).
    * - R9
      - Choosing IQ_TAPS after sizing the core moved utilization by about 1.9 points a tap.
      - minor
