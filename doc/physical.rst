@@ -179,9 +179,9 @@ blockage beyond the halos.
 Global routing of run route-01 ends with no overflow. Its tightest gcell, at 89% of what detailed
 routing can fill, lies at (1210, 115) um, in the gap between bank 0 and the reorder buffer and
 outside the channel. ``make picture`` draws the placed layout (``doc/rxfe_placed.png``) and its
-congestion map (``runs/rxfe_congestion.png``). Both files in the repository still show run
-place-01 at IQ_TAPS = 4 and have not been drawn again, so no placed picture or congestion map of
-the current design exists.
+congestion map (``runs/rxfe_congestion.png``) from the placement that run route-01 continued
+(IQ_TAPS = 2). The map shows the global route estimate after placement: the densest gcells lie
+in the logic between the macros, none over capacity.
 
 Pins
 ----

@@ -11,5 +11,6 @@ sign-off's figures: extracted parasitics, setup at the slow corner and hold at t
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by its ``--record``
 option.
 
-``rxfe_congestion.png`` is the global route estimate's congestion map of run place-01, drawn by
+``rxfe_congestion.png`` is the global route estimate's congestion map of the placement that run
+route-01 continued, drawn by
 ``make picture``.
