@@ -12,5 +12,4 @@ sign-off's figures: extracted parasitics, setup at the slow corner and hold at t
 option.
 
 ``rxfe_congestion.png`` is the global route estimate's congestion map of the placement that run
-route-01 continued, drawn by
-``make picture``.
+route-01 continued, drawn by ``make picture``.
