@@ -40,6 +40,15 @@ RTL is that of the freeze) unless another run is named. [runs/](runs/) holds the
 | Clock gating on estimator, FFT and equalizer state | three gates in the tree; skew 0.143 ns |
 | Size about 31,000 cells (an estimate) | 52,339 placed cells at IQ_TAPS = 2 (run synth-trial-01 gives 46,775 to 59,785 cells for 2 to 6 taps) |
 
+| Mode | Corner | Setup WNS | Setup TNS | Hold WNS |
+|---|---|---|---|---|
+| func | slow (1.08 V, 125 C) | +0.872 ns | 0 | +0.156 ns |
+| func | typical | +1.648 ns | 0 | +0.129 ns |
+| func | fast (1.32 V, -40 C) | +1.999 ns | 0 | +0.044 ns |
+| shift | slow | +17.781 ns | 0 | +0.156 ns |
+| shift | typical | +18.593 ns | 0 | +0.129 ns |
+| shift | fast | +19.051 ns | 0 | +0.044 ns |
+
 Power in the workload run at the typical corner is 48.5 mW (clock 7.8 mW, macros 9.7 mW).
 The SRAMs' timing comes from the kit's Liberty at all three corners, so no figure above rests on
 a typical-only view. Part of the sign-off `rtl` check rests on 20,000 random cycles (333 of
