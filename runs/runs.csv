@@ -7,3 +7,4 @@ place-02,placement at IQ_TAPS 2 (every CI check passes),0.974,0.000,-0.235,0,not
 cts-01,clock tree (buffers every 160 um),0.850,0.000,0.100,not routed,not run,786123,not recorded,cts-01.rst
 route-01,sign-off (every check but rtl passes),0.872,0.000,0.044,0,0,788226,52339,route-01.rst
 rtl-pairing-01,sign-off (SIGNOFF PASS and every own check),0.872,0.000,0.044,0,0,788226,52339,rtl-pairing-01.rst
+signoff-clean-01,sign-off from a clean checkout (SIGNOFF PASS; tone check fails as listed),0.872,0.000,0.044,0,0,788226,52339,signoff-clean-01.rst

@@ -9,9 +9,9 @@ everything that can be seen at the ports.
 
 ![Routed layout](doc/rxfe_routed.png)
 
-**Status.** The sign-off command gives SIGNOFF PASS on the routed layout (run rtl-pairing-01),
-and every project check that `make signoff` runs passes but the per-tone EVM limit on a two-path
-channel. Four items beyond the specification's targets stay open (see below), so the block is
+**Status.** The sign-off command gives SIGNOFF PASS on the routed layout (run rtl-pairing-01,
+and again from a clean checkout in run signoff-clean-01 with equal figures), and every project
+check that `make signoff` runs passes but the per-tone EVM limit on a two-path channel. Four items beyond the specification's targets stay open (see below), so the block is
 not signed off as a whole. RTL freeze is declared at commit `95b3a6c`, the last one that changed
 `rtl/`, with IQ_TAPS = 2 and the outline below.
 
