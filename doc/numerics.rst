@@ -285,6 +285,11 @@ full-band signal has components near DC that a one-sided signal lacks, so the co
 that a step fast enough for 4,000 samples leaves is about -35 dB. Because the step is not
 normalized, this noise also grows with the level and limits the full-band EVM at -6 dBFS to
 about -25 dB (see below). A smaller step lowers that floor but converges too slowly from the seed.
+A second diagnostic sweep at two taps (train_shift 7 to 9, track_shift 10 to 12, train_len 1024 to
+4095, the same 8 packets of each signal, outside the repository) found no step that keeps every
+full-band packet at 40 dB: the best lowest figure is 38.9 dB (train_shift 9, track_shift 11,
+train_len 3072, mean 41.6 dB), and that step lowers the one-sided lowest figure from 45.0 to
+42.0 dB. The reset value stays as it is, and the full-band figure is listed as open.
 
 Model against floating point
 ----------------------------
