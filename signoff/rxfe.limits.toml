@@ -71,3 +71,9 @@ min = 56
 [[goal]]
 figure = "bench_image_rejection_db"
 min = 40
+
+# outline frozen with the RTL: 1762.08 x 1258.74 um die, 53% utilization at the start of placement
+[[goal]]
+figure = "die_area_um2"
+min = 2218000
+max = 2218001
