@@ -29,7 +29,8 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts grt route final gds views signoff signoff-only picture-routed \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
-  check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture clean
+  check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture clean \
+  cell-classes cell-classes-selftest
 
 all: place
 
@@ -257,6 +258,15 @@ check-tones-selftest:
 	@if $(PYTHON) -m model.tone_check --channel flat --bad-fill; then \
 	  echo "check-tones-selftest: FAIL, the constant fill passed"; exit 1; \
 	else echo "check-tones-selftest: pass"; fi
+
+# Placed cells by class on the final layout, and the class script's own test
+cell-classes:
+	$(PYTHON) scripts/cell_classes.py $(FINAL_DIR)/final.def
+
+cell-classes-selftest:
+	@if head -c 2000 $(FINAL_DIR)/final.def | $(PYTHON) scripts/cell_classes.py /dev/stdin > /dev/null; then \
+	  echo "cell-classes-selftest: FAIL, a cut layout passed"; exit 1; \
+	else echo "cell-classes-selftest: pass"; fi
 
 # Everything that CI runs at a landing
 ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest
