@@ -1,61 +1,255 @@
 Integration notes
 =================
 
-``rxfe`` is delivered as a hard block with its GDS, LEF, Liberty views at the three corners, the
-routed netlist, its SPEF and the SDC of both modes. ``make views`` builds them into
-``build/views/``.
+``rxfe`` is a hard block with one clock, one asynchronous reset and five SRAMs, hardened flat on
+IHP SG13G2. You take it from this repository as the views that ``make views`` writes into
+``build/views/``: the GDS with the SRAMs merged, a LEF abstract, Liberty timing models at the slow,
+typical and fast corners, the routed netlist with and without supply pins, the SPEF of each corner
+and the SDC of each mode. These notes give what the chip must provide around the block. Figures
+name the run that measured them, and the runs are recorded in ``runs/``.
 
-Placement in the chip
----------------------
+Placement
+---------
 
-The block's pins are grouped by edge: samples on the left, tones and ``tone_ready`` on the right,
-the command and status streams, ``clk`` and ``rst_n`` on the top, scan and BIST ports on the
-bottom. Place the block so that each group faces its partner: the packet detector on the left,
-the demapper on the right and the baseband controller above. The command and status budget
-(5.4 ns outside the block) leaves no room for a pipeline stage on the chip's side.
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die (the LEF's SIZE)
+     - 1762.08 x 1258.74 um, 2,218,000.6 um2
+   * - Core, inside the die
+     - 1742.88 x 1243.62 um, offset (9.60, 7.56) um
+   * - Orientation
+     - R0 as delivered. The pin sides below assume R0, and the TopMetal1 stripes run upright.
+   * - Halo kept by the chip
+     - 20 um of no standard cells on every side, so that the chip's wires can reach the pins
+       and its TopMetal2 straps can cross the block's edges
+
+The pins are grouped by interface, each group on a stretch of one edge, so that the block faces
+its partners: the packet detector on the left, the demapper on the right, the baseband controller
+above, and the test controller below.
+
+.. list-table:: Pin groups (die coordinates, R0)
+   :header-rows: 1
+   :widths: 22 10 10 22 36
+
+   * - Interface
+     - Edge
+     - Layer
+     - Stretch (um)
+     - Ports
+   * - Samples
+     - left
+     - Metal3
+     - y 567.2 to 1019.8
+     - ``smp_valid``, ``smp_start``, ``smp_i[15:0]``, ``smp_q[15:0]``
+   * - Tones
+     - right
+     - Metal3
+     - y 166.3 to 526.3
+     - ``tone_valid``, ``tone_ready``, ``tone_i[15:0]``, ``tone_q[15:0]``, ``tone_index[5:0]``,
+       ``tone_last``
+   * - Command
+     - top
+     - Metal2
+     - x 466.2 to 851.0
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[31:0]``
+   * - Clock and reset
+     - top
+     - Metal2
+     - x 861.0 to 901.0
+     - ``clk``, ``rst_n``
+   * - Status
+     - top
+     - Metal2
+     - x 911.0 to 1295.8
+     - ``sts_valid``, ``sts_ready``, ``sts_data[31:0]``, ``sts_last``
+   * - Scan and BIST
+     - bottom
+     - Metal2
+     - x 19.6 to 359.4
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``bist_start``, ``bist_done``,
+       ``bist_fail[4:0]``
+
+The block routes its signals on Metal2 to Metal5, and the LEF blocks Metal1 to Metal5 over the
+whole die. TopMetal1 carries only the block's supply stripes, and TopMetal2 is free for the chip.
+
+The LEF carries no antenna values for the nets that cross the block's edge, so the chip's router
+cannot see the gate area behind an input pin or the diffusion behind an output pin. Place an
+``sg13g2_antennanp`` diode beside each of the block's input pins on the chip's side, and one
+beside each chip gate that a block output drives, before global routing.
+
+Supply
+------
+
+The block's supply pins are its upright TopMetal1 stripes. Each is 10 um wide and runs over the
+full core height. VDD and VSS alternate, 30 um apart, so that each net repeats every 60 um.
+
+.. list-table:: TopMetal1 supply stripes (centre lines, die coordinates)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Net
+     - x of the centre lines
+     - Count
+   * - VDD
+     - 24.6 + 60 k um, k = 0 to 28 (24.6 to 1704.6)
+     - 29
+   * - VSS
+     - 54.6 + 60 k um, k = 0 to 28 (54.6 to 1734.6)
+     - 29
+
+Inside the block, horizontal Metal5 stripes cross the whole core and the SRAMs' upright Metal4
+supply pins, and Metal1 rails feed the cell rows. Connect the chip's grid from TopMetal2 with
+horizontal straps that cross the stripes, with TopVia2 arrays at every crossing of the same net.
+Over the block, TopMetal2 straps wider than 5 um must stay 5 um from any neighbour that runs
+beside them for more than 50 um (the kit's rule TM2.bR), and this holds for straps of different
+nets too.
+
+The block's IR figure assumes that the chip feeds each stripe at both ends, where TopMetal2 straps
+along the block's top and bottom edges cross it (58 points a net, listed as power sources in
+``signoff/rxfe.toml``). With that feed the static drop inside the block is 0.088% on VDD and
+0.101% on VSS at the workload's power (run rtl-pairing-01). The specification's 3% per rail is
+shared between the levels, because their drops add, so the chip's grid may drop up to 2.9% of
+the supply to the ends of the block's stripes. Straps that cross the block's middle as well
+lower the block's share further.
+
+Clock
+-----
+
+``clk`` is the block's only clock: 120 MHz in functional mode and 25 MHz in scan shift. The block
+has no other asynchronous input than ``rst_n``. Its tree reaches every register, the three clock
+gates and the five SRAM clock pins from the ``clk`` pin, so balance the chip's tree to the
+insertion delay below. The same tree serves both modes, because in shift the clock gates only
+open through their test enables, so the insertion delay does not depend on the mode.
+
+.. list-table:: Clock insertion delay from the clk pin (run rtl-pairing-01)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Registers
+     - SRAM clock pins
+     - Skew at the registers
+   * - slow (1.08 V, 125 C)
+     - 1.854 to 1.975 ns
+     - 1.793 to 1.871 ns
+     - 0.120 ns
+   * - fast (1.32 V, -40 C)
+     - 0.804 to 0.871 ns
+     - 0.776 to 0.817 ns
+     - 0.068 ns
+
+The largest clock slew at a register clock pin is 89.6 ps at the typical corner, against
+sign-off's limit of 150 ps, and sign-off's skew figure is 0.143 ns (run rtl-pairing-01).
+
+Port timing
+-----------
+
+Every input is captured by a flop at the boundary and every output comes from a flop, with only
+the boundary buffer between flop and pin. The two ready inputs feed only output-register enables.
+The budgets below are the delays outside the block, and they count from the mean clock arrival at
+the block's registers, not from the ``clk`` pin. A chip flop that launches into the block or
+captures from it must therefore be clocked within the block's insertion delay above, and its own
+clock-to-output, wire and any buffering must fit the outside budget.
+
+.. list-table:: Outside budgets in func, at the slow corner with 5% derate
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - Outside the block
+     - What the chip must meet
+   * - ``smp_*`` in
+     - 3.75 ns
+     - Data at the pin no later than 3.75 ns after the clock edge at the block's registers
+   * - ``tone_*`` out, ``tone_ready`` in
+     - 3.3 ns
+     - The demapper captures tones with 3.3 ns of its own, and drives ``tone_ready`` within
+       3.3 ns
+   * - ``cmd_*``, ``sts_*``
+     - 5.4 ns in and out
+     - The controller's path across the modem, with no pipeline stage on the chip's side
+   * - ``scan_*``, ``bist_*``
+     - half the period
+     - 4.17 ns in func, 20 ns in scan shift
+
+The Liberty models hold the same budgets as arcs from ``clk``. They were compared with the flat
+timing of the routed block at each corner, and the largest difference is in the hand-off record
+in ``runs/``. Hold inside the block is met with at least 44 ps at the fast corner (run
+rtl-pairing-01), and the minimum input delay of every port is 0.
+
+Reset, scan and BIST
+--------------------
+
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer. Hold it low
+for at least 4 cycles of ``clk`` with the clock running. The block leaves reset at the second
+rising edge after ``rst_n`` rises, and its ports accept transfers from the third. Until then
+``cmd_ready``, ``tone_valid``, ``sts_valid``, ``bist_done`` and ``bist_fail`` are 0, and samples
+are ignored.
+
+Scan uses 8 chains of 710 flops each, from ``scan_in[i]`` to ``scan_out[i]``. The two
+synchronizer flops are not on a chain. To shift, hold ``scan_en`` at 1 and run ``clk`` at 25 MHz
+for 710 cycles. Every clock gate is open in shift through its test enable. To capture, set
+``scan_en`` to 0 for one cycle of ``clk``. Hold ``rst_n`` high during both.
+
+The memory BIST runs in functional mode at the core clock. Raise ``bist_start`` while the data
+path is idle. The block then runs a march over all five SRAMs, ignores ``smp_start`` (and reports
+it as an overflow) until two cycles after the march ends, and sets ``bist_done``. ``bist_fail``
+has one bit a macro, held with ``bist_done`` until the next accepted start or reset.
+
+.. list-table:: bist_fail
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bit
+     - Macro
+   * - 0
+     - Delay line, 512 x 32
+   * - 1
+     - FFT bank 0, 256 x 32 two-port
+   * - 2
+     - FFT bank 1, 256 x 32 two-port
+   * - 3
+     - Channel store, 256 x 32
+   * - 4
+     - Reorder buffer, 256 x 32
 
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 stripes (VDD and VSS). Metal5 carries the
-horizontal straps inside the block, and nothing is drawn on TopMetal2, which belongs to the chip.
-Connect the chip's TopMetal2 grid to the TopMetal1 stripes with vias along their whole length.
+In the sustained workload at the typical corner the block takes 48.5 mW, of which 7.8 mW is the
+clock tree and 9.7 mW the SRAMs (run rtl-pairing-01). The figure comes from the sign-off power
+check with the activity of the bench's workload run, so it is an estimate for that traffic. The
+SRAM figures come from the kit's Liberty views. Leakage at the slow corner is higher than at the
+typical one and is not included.
 
-The IR-drop limit of 3% of the supply is shared between the levels, because their drops add.
-The block's own figure, measured from its TopMetal1 pins, is in the README. The chip's grid must
-keep its own share below 3% less that figure.
+Simulation at the chip
+----------------------
 
-Timing
-------
+A simulation of the block's routed netlist needs the kit's cell and SRAM models. They are, by
+their place under the kit's root ``ihp-sg13g2/libs.ref``:
 
-The block's SDC (``constraints/rxfe.sdc``) states the budgets as seen from outside. Every input
-is captured by a flop at the boundary, and every output comes from a flop.
-
-.. list-table::
+.. list-table:: Simulation models
    :header-rows: 1
+   :widths: 60 40
 
-   * - Interface
-     - Outside the block
-     - Clock
-   * - ``smp_*``
-     - 3.75 ns input delay
-     - ``clk``
-   * - ``tone_*`` out, ``tone_ready`` in
-     - 3.3 ns
-     - ``clk``
-   * - ``cmd_*``, ``sts_*``
-     - 5.4 ns in and out
-     - ``clk``
-   * - ``scan_*``, ``bist_*``
-     - half the period
-     - ``clk``
+   * - File
+     - Models
+   * - ``sg13g2_stdcell/verilog/sg13g2_stdcell.v``, ``sg13g2_stdcell/verilog/sg13g2_udp.v``
+     - Standard cells and their primitives
+   * - ``sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v``
+     - Delay line
+   * - ``sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v``
+     - FFT banks
+   * - ``sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v``
+     - Channel store and reorder buffer
+   * - ``sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v``
+     - Array of the single-port SRAMs
+   * - ``sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v``
+     - Array of the two-port SRAMs
 
-``rst_n`` is asynchronous. Drive it from the chip's reset tree and hold it low for at least
-4 cycles of ``clk``.
-
-Test
-----
-
-In scan shift, ``scan_en`` is 1 and ``clk`` runs at 25 MHz. The 8 chains run from
-``scan_in[i]`` to ``scan_out[i]``. The chain lengths are in the README. The memory BIST runs in
-functional mode at the core clock, started by a rising edge of ``bist_start``.
+Compile the cell models with ``FUNCTIONAL`` defined and their timing checks off, as the project's
+own netlist checks do.
