@@ -2,7 +2,8 @@
 
 import numpy as np
 
-from .rxfe_model.equalizer import HT_EDGE, LEGACY_EDGE, data_tones, ht_ltf, legacy_ltf, used_tones
+from .rxfe_model.equalizer import (FIT_TAPS, HT_EDGE, LEGACY_EDGE, RIDGE_SHIFT, data_tones, ht_ltf, legacy_ltf,
+                                   used_tones)
 from .rxfe_model.iq_filter import LMS_RESET, lms_fields
 from .rxfe_model.receiver import DATA_START, IQ_TAPS, LTF_WINDOWS, symbol_start
 
@@ -47,22 +48,33 @@ def iq_filter(x, taps, seed, lms):
 
 def fill(raw, edge):
     slope = lambda m: np.exp(-1j * np.pi * m / 8)
+    weight = 2.0 ** -RIDGE_SHIFT
     filled = np.zeros(64, dtype=complex)
     for k in range(-32, 32):
         if k > edge:
-            filled[k % 64] = raw[edge] * slope(k - edge)
+            filled[k % 64] = weight * raw[edge] * slope(k - edge)
         elif k < -edge:
-            filled[k % 64] = raw[-edge] * slope(k + edge)
+            filled[k % 64] = weight * raw[-edge] * slope(k + edge)
         elif k != 0:
             filled[k % 64] = raw[k]
-    filled[0] = (raw[-1] * slope(1) + raw[1] * slope(-1)) / 2
+    filled[0] = weight * (raw[-1] * slope(1) + raw[1] * slope(-1)) / 2
     return filled
 
 
-def smooth(filled):
-    taps = np.fft.ifft(filled)
-    taps[16:] = 0
-    return np.fft.fft(taps)
+def fit_matrix(edge):
+    k = np.fft.fftfreq(64, 1 / 64)
+    weight = np.where((k != 0) & (np.abs(k) <= edge), 1.0, 2.0 ** -RIDGE_SHIFT)
+    n = np.arange(FIT_TAPS)
+    basis = np.exp(2j * np.pi * np.outer(n, k) / 64)
+    gram = (basis * weight) @ basis.conj().T / 64
+    return np.linalg.inv(gram.real)
+
+
+def smooth(filled, edge):
+    taps = np.fft.ifft(filled)[:FIT_TAPS]
+    fitted = np.zeros(64, dtype=complex)
+    fitted[:FIT_TAPS] = fit_matrix(edge) @ taps
+    return np.fft.fft(fitted)
 
 
 def run_packet(samples, control=1, lms=LMS_RESET, taps=IQ_TAPS):
@@ -74,7 +86,7 @@ def run_packet(samples, control=1, lms=LMS_RESET, taps=IQ_TAPS):
 
     first, second = (window(start) for start in LTF_WINDOWS)
     raw = {k: legacy_ltf(k) * (first[k % 64] + second[k % 64]) / 2 for k in used_tones(LEGACY_EDGE)}
-    gains = 1 / smooth(fill(raw, LEGACY_EDGE))
+    gains = 1 / smooth(fill(raw, LEGACY_EDGE), LEGACY_EDGE)
 
     forced = (control >> 1) & 3
     ht = forced == 2
@@ -85,7 +97,7 @@ def run_packet(samples, control=1, lms=LMS_RESET, taps=IQ_TAPS):
         if ht and seq in (3, 4):
             if seq == 4:
                 raw = {k: ht_ltf(k) * bins[k % 64] for k in used_tones(HT_EDGE)}
-                gains = 1 / smooth(fill(raw, HT_EDGE))
+                gains = 1 / smooth(fill(raw, HT_EDGE), HT_EDGE)
             seq += 1
             continue
         edge = HT_EDGE if ht and seq >= 5 else LEGACY_EDGE

@@ -6,6 +6,7 @@ import numpy as np
 
 from . import generator
 from .rxfe_model import equalizer
+from .rxfe_model.common import rnd, sat16
 from .rxfe_model.iq_filter import lms_word
 from .rxfe_model.receiver import run_packet
 
@@ -17,14 +18,16 @@ CHANNELS = {"flat": ((0, 1.0),), "two-path": ((0, 1.0), (3, 0.3 + 0.2j))}
 LIMITS_DB = {"flat": -30.0, "two-path": -25.0}
 
 
-def constant_fill(raw, edge):
+def constant_fill(raw, edge, exponent):
     # The plan's first fill: edge bins copy the edge value, DC the mean of its neighbours
-    filled = dict(raw)
-    for k in range(edge + 1, 32):
-        filled[k] = raw[edge]
-    for k in range(-32, -edge):
-        filled[k] = raw[-edge]
-    filled[0] = ((raw[-1][0] + raw[1][0]) >> 1, (raw[-1][1] + raw[1][1]) >> 1)
+    weight = equalizer.RIDGE_SHIFT
+    filled = {k: (sat16(re << exponent), sat16(im << exponent)) for k, (re, im) in raw.items()}
+    for k in list(range(edge + 1, 32)) + list(range(-32, -edge)):
+        re, im = raw[edge if k > 0 else -edge]
+        filled[k] = (rnd(re << exponent, weight), rnd(im << exponent, weight))
+    re = (raw[-1][0] + raw[1][0]) << exponent
+    im = (raw[-1][1] + raw[1][1]) << exponent
+    filled[0] = (rnd(re, weight + 1), rnd(im, weight + 1))
     return filled
 
 
