@@ -61,15 +61,15 @@ module rxfe_equalizer (
   localparam logic [63:0] LEGACY_NEGATIVE = 64'h0a60530000567d4c;
   localparam logic [63:0] HT_NEGATIVE = 64'h0a60530018567d4c;
   localparam logic [63:0] PILOTS = 64'h0200080000200080;
-  localparam int DEPTH = 12;
+  localparam int DEPTH = 13;
 
   typedef enum logic [3:0] {
     IDLE,
     RAW,
     FILL,
     INVERSE,
-    PEAK,
-    SCALE,
+    COPY,
+    FIT,
     FORWARD,
     RECIP,
     EQUALIZE
@@ -84,9 +84,9 @@ module rxfe_equalizer (
 
   // Sequencer
   phase_t     phase;
-  logic [6:0] item;
+  logic [8:0] item;
   logic [3:0] step;
-  logic [6:0] count;
+  logic [8:0] count;
   logic [3:0] interval;
   logic [3:0] tail;
   logic       phase_done;
@@ -174,6 +174,26 @@ module rxfe_equalizer (
   logic [16:0] magnitude_im;
   logic [2:0]  exponent_work;
   logic [2:0]  exponent_next;
+  logic [2:0]  exponent_room;
+  logic [2:0]  tap_exponent;
+  logic [2:0]  fit_exponent;
+
+  // Fill shift and fit of the kept taps
+  logic [4:0]         dc_shift;
+  logic [31:0]        fold_sum;
+  logic [31:0]        fold_hold;
+  logic [7:0]         fit_index [1:3];
+  logic signed [17:0] fit_coef;
+  logic [1:0]         mul_fold_next;
+  logic [1:0]         mul_fold [1:2];
+  logic signed [35:0] mul_sum_im;
+  logic signed [35:0] fold_re;
+  logic signed [35:0] fold_im;
+  logic signed [35:0] fit_im_hold;
+  logic signed [35:0] fit_source;
+  logic [31:0]        fit_word;
+  logic [6:0]         zero_point;
+  logic               zero_write;
 
   // Reciprocal stages
   logic [31:0] prep_word;
@@ -273,26 +293,67 @@ module rxfe_equalizer (
     return zeros;
   endfunction
 
-  // Scale the kept taps: read 4 and 8 before either is overwritten
-  function automatic logic [5:0] scale_order(input logic [3:0] index);
-    case (index)
-      4'd0: return 6'd0;
-      4'd1: return 6'd4;
-      4'd2: return 6'd8;
-      4'd3: return 6'd12;
-      4'd4: return 6'd1;
-      4'd5: return 6'd2;
-      4'd6: return 6'd3;
-      4'd7: return 6'd5;
-      4'd8: return 6'd6;
-      4'd9: return 6'd7;
-      4'd10: return 6'd9;
-      4'd11: return 6'd10;
-      4'd12: return 6'd11;
-      4'd13: return 6'd13;
-      4'd14: return 6'd14;
-      default: return 6'd15;
+  // Folded fit matrices, upper triangles row by row, as the model's FIT_TABLE
+  localparam logic signed [17:0] FIT_LEGACY_SUM [36] = '{
+    18'sd8991, -18'sd5795, 18'sd7251, -18'sd7076, 18'sd7109, -18'sd5365, 18'sd3922, -18'sd1033,
+    18'sd12011, -18'sd9190, 18'sd9864, -18'sd9184, 18'sd7675, -18'sd4929, 18'sd1813, 18'sd15665,
+    -18'sd11731, 18'sd11677, -18'sd9110, 18'sd6464, -18'sd1876, 18'sd16748, -18'sd11940, 18'sd9955,
+    -18'sd6477, 18'sd2331, 18'sd16018, -18'sd9348, 18'sd6627, -18'sd1940, 18'sd11979, -18'sd5070,
+    18'sd1879, 18'sd7819, -18'sd995, 18'sd4644
+  };
+  localparam logic signed [17:0] FIT_LEGACY_DIFFERENCE [36] = '{
+    18'sd7214, -18'sd4049, 18'sd4943, -18'sd5750, 18'sd6433, -18'sd6964, 18'sd7325, -18'sd7508,
+    18'sd9980, -18'sd7869, 18'sd9868, -18'sd11723, 18'sd13282, -18'sd14407, 18'sd14996, 18'sd15313,
+    -18'sd14732, 18'sd18102, -18'sd21001, 18'sd23128, -18'sd24253, 18'sd24053, -18'sd25052,
+    18'sd29486, -18'sd32764, 18'sd34506, 18'sd35992, -18'sd37891, 18'sd42344, -18'sd44717,
+    18'sd49381, -18'sd50792, 18'sd53731, 18'sd61190, -18'sd60460, 18'sd68152
+  };
+  localparam logic signed [17:0] FIT_HT_SUM [36] = '{
+    18'sd5706, -18'sd1251, 18'sd1597, -18'sd1083, 18'sd1278, -18'sd628, 18'sd710, 18'sd20,
+    18'sd5664, -18'sd1250, 18'sd1410, -18'sd938, 18'sd960, -18'sd374, 18'sd314, 18'sd5699,
+    -18'sd1095, 18'sd1290, -18'sd640, 18'sd717, 18'sd17, 18'sd5375, -18'sd823, 18'sd879, -18'sd318,
+    18'sd300, 18'sd5145, -18'sd468, 18'sd600, 18'sd49, 18'sd4721, -18'sd144, 18'sd253, 18'sd4475,
+    18'sd109, 18'sd4279
+  };
+  localparam logic signed [17:0] FIT_HT_DIFFERENCE [36] = '{
+    18'sd6796, -18'sd3407, 18'sd4104, -18'sd4753, 18'sd5321, -18'sd5777, 18'sd6096, -18'sd6261,
+    18'sd8478, -18'sd5345, 18'sd6246, -18'sd7036, 18'sd7672, -18'sd8118, 18'sd8347, 18'sd10670,
+    -18'sd7728, 18'sd8741, -18'sd9558, 18'sd10130, -18'sd10425, 18'sd13216, -18'sd10344, 18'sd11331,
+    -18'sd12024, 18'sd12380, 18'sd15851, -18'sd12893, 18'sd13692, -18'sd14103, 18'sd18250,
+    -18'sd15038, 18'sd15494, 18'sd20079, -18'sd16470, 18'sd21069
+  };
+
+  // Table entry of term (i, j) of a symmetric 8x8 half
+  function automatic logic [5:0] fit_entry(input logic [2:0] row, input logic [2:0] term);
+    logic [2:0] low;
+    logic [2:0] high;
+    logic [5:0] start;
+    low = row < term ? row : term;
+    high = row < term ? term : row;
+    case (low)
+      3'd0: start = 6'd0;
+      3'd1: start = 6'd8;
+      3'd2: start = 6'd15;
+      3'd3: start = 6'd21;
+      3'd4: start = 6'd26;
+      3'd5: start = 6'd30;
+      3'd6: start = 6'd33;
+      default: start = 6'd35;
     endcase
+    return start + 6'(high - low);
+  endfunction
+
+  function automatic logic [15:0] half_sum(input logic [15:0] a, input logic [15:0] b);
+    return 16'((17'(signed'(a)) + 17'(signed'(b)) + 17'sd1) >>> 1);
+  endfunction
+
+  function automatic logic [15:0] half_difference(input logic [15:0] a, input logic [15:0] b);
+    return 16'((17'(signed'(a)) - 17'(signed'(b)) + 17'sd1) >>> 1);
+  endfunction
+
+  // Fill shift: used bins at full weight, edge bins at 2^-6
+  function automatic logic [4:0] fill_shift(input logic used, input logic [2:0] shift);
+    return (used ? 5'd16 : 5'd22) - 5'(shift);
   endfunction
 
   // Tone of an equalized item, -e..-1 then 1..e
@@ -318,18 +379,19 @@ module rxfe_equalizer (
         end
         FILL: begin
           issue = 1'b1;
-          issue_bin = item == 7'd63 ? 6'd0 : 6'(item + 7'd1);
+          issue_bin = item == 9'd63 ? 6'd0 : 6'(item + 9'd1);
         end
-        PEAK: begin
+        COPY: begin
           issue = 1'b1;
+          issue_bin = item[0] ? 6'(4'd15 - {1'b0, item[3:1]}) : 6'(item[3:1]);
         end
-        SCALE: begin
+        FIT: begin
           issue = 1'b1;
-          issue_bin = item < 7'd16 ? scale_order(item[3:0]) : 6'(item);
+          issue_bin = {item[2:0] == 3'd0, item[3:0] == 4'd15, item[3], item[6:4]};
         end
         EQUALIZE: begin
           issue = 1'b1;
-          issue_bin = equalize_tone(item, symbol_wide);
+          issue_bin = equalize_tone(item[6:0], symbol_wide);
         end
         default: begin
           issue = 1'b0;
@@ -362,9 +424,9 @@ module rxfe_equalizer (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
-      item <= 7'd0;
+      item <= 9'd0;
       step <= 4'd0;
-      count <= 7'd0;
+      count <= 9'd0;
       interval <= 4'd1;
       tail <= 4'd0;
       packet_open <= 1'b0;
@@ -392,10 +454,11 @@ module rxfe_equalizer (
       estimates_valid <= 1'b0;
       exponent <= 3'd0;
       exponent_work <= 3'd0;
+      fit_exponent <= 3'd0;
     end else if (restart) begin
       phase <= IDLE;
-      item <= 7'd0;
-      count <= 7'd0;
+      item <= 9'd0;
+      count <= 9'd0;
       tail <= 4'd0;
       packet_open <= 1'b0;
       ltf_held <= 1'b0;
@@ -427,7 +490,7 @@ module rxfe_equalizer (
       if (item != count) begin
         if (step == interval - 4'd1) begin
           step <= 4'd0;
-          item <= item + 7'd1;
+          item <= item + 9'd1;
         end else begin
           step <= step + 4'd1;
         end
@@ -463,9 +526,9 @@ module rxfe_equalizer (
             other_set <= set_id;
             estimate_ht <= 1'b0;
             phase <= RAW;
-            item <= 7'd0;
+            item <= 9'd0;
             step <= 4'd0;
-            count <= 7'd64;
+            count <= 9'd64;
             interval <= 4'd2;
             tail <= 4'd9;
           end else if (dispatch && format_ht && dispatch_seq == 3'd3) begin
@@ -475,9 +538,9 @@ module rxfe_equalizer (
             work_set <= set_id;
             estimate_ht <= 1'b1;
             phase <= RAW;
-            item <= 7'd0;
+            item <= 9'd0;
             step <= 4'd0;
-            count <= 7'd64;
+            count <= 9'd64;
             interval <= 4'd2;
             tail <= 4'd9;
           end else if (dispatch) begin
@@ -486,23 +549,24 @@ module rxfe_equalizer (
             symbol_wide <= format_ht && set_tag == 3'd7;
             detect_symbol <= auto_format && dispatch_seq == 3'd1;
             phase <= EQUALIZE;
-            item <= 7'd0;
+            item <= 9'd0;
             step <= 4'd0;
-            count <= (format_ht && set_tag == 3'd7) ? 7'd56 : 7'd52;
+            count <= (format_ht && set_tag == 3'd7) ? 9'd56 : 9'd52;
             interval <= 4'd2;
             tail <= 4'd12;
           end
         end
         RAW: begin
           if (phase_done) begin
+            exponent_work <= exponent_next;
             if (!estimate_ht) begin
               release_valid <= 1'b1;
               release_set <= other_set;
             end
             phase <= FILL;
-            item <= 7'd0;
+            item <= 9'd0;
             step <= 4'd0;
-            count <= 7'd64;
+            count <= 9'd64;
             interval <= 4'd2;
             tail <= 4'd13;
           end
@@ -517,26 +581,27 @@ module rxfe_equalizer (
         end
         INVERSE: begin
           if (transform_done) begin
-            phase <= PEAK;
-            item <= 7'd0;
+            phase <= COPY;
+            item <= 9'd0;
             step <= 4'd0;
-            count <= 7'd16;
+            count <= 9'd16;
             interval <= 4'd1;
             tail <= 4'd7;
           end
         end
-        PEAK: begin
+        COPY: begin
           if (phase_done) begin
-            exponent_work <= exponent_next;
-            phase <= SCALE;
-            item <= 7'd0;
+            exponent_work <= exponent_work + tap_exponent;
+            fit_exponent <= tap_exponent;
+            phase <= FIT;
+            item <= 9'd0;
             step <= 4'd0;
-            count <= 7'd64;
-            interval <= 4'd2;
-            tail <= 4'd6;
+            count <= 9'd128;
+            interval <= 4'd1;
+            tail <= 4'd15;
           end
         end
-        SCALE: begin
+        FIT: begin
           if (phase_done) begin
             phase <= FORWARD;
             transform_req <= 1'b1;
@@ -547,9 +612,9 @@ module rxfe_equalizer (
         FORWARD: begin
           if (transform_done) begin
             phase <= RECIP;
-            item <= 7'd0;
+            item <= 9'd0;
             step <= 4'd0;
-            count <= 7'd66;
+            count <= 9'd66;
             interval <= 4'd10;
             tail <= 4'd0;
           end
@@ -661,37 +726,59 @@ module rxfe_equalizer (
           fft_data = {re_hold, mul_result[15:0]};
         end
       end
-      PEAK: begin
+      COPY: begin
         fft_read = issue;
+        if (pipe_valid[5] && pipe_bin[5][3]) begin
+          store_op = 1'b1;
+          store_write = 1'b1;
+          store_addr = {5'd8, ~pipe_bin[5][2:0]};
+          store_data = fold_sum;
+        end
+        if (pipe_valid[6] && pipe_bin[6][3]) begin
+          store_op = 1'b1;
+          store_write = 1'b1;
+          store_addr = {5'd9, ~pipe_bin[6][2:0]};
+          store_data = fold_hold;
+        end
       end
-      SCALE: begin
-        fft_read = issue && item < 7'd16;
-        if (pipe_valid[5]) begin
+      FIT: begin
+        if (issue) begin
+          store_op = 1'b1;
+          store_addr = {4'd4, item[3:0]};
+        end
+        if (zero_write) begin
           fft_write = 1'b1;
-          fft_point = bitrev(pipe_bin[5]);
-          if (pipe_bin[5] < 6'd16) begin
-            fft_data = {fft_word[31:16] << exponent_work, fft_word[15:0] << exponent_work};
-          end
+          fft_point = bitrev(zero_point[5:0]);
+        end
+        if (pipe_valid[11] && pipe_bin[11][4]) begin
+          fft_write = 1'b1;
+          fft_point = bitrev({3'd0, pipe_bin[11][2:0]});
+          fft_data = fit_word;
+        end
+        if (pipe_valid[13] && pipe_bin[13][4]) begin
+          fft_write = 1'b1;
+          fft_point = bitrev({3'd1, ~pipe_bin[13][2:0]});
+          fft_data = fit_word;
         end
       end
       RECIP: begin
         fft_point = 6'(item);
-        if (item < 7'd64 && step == 4'd0 && used_bin(6'(item), estimate_ht)) begin
+        if (item < 9'd64 && step == 4'd0 && used_bin(6'(item), estimate_ht)) begin
           fft_read = 1'b1;
         end
-        if (item >= 7'd2 && step == 4'd6) begin
+        if (item >= 9'd2 && step == 4'd6) begin
           store_op = 1'b1;
           store_write = 1'b1;
           store_addr = {2'd2, finish_bin};
           store_data = finish_used ? {9'd0, finish_shift, mul_result} : 32'd0;
         end
-        if (item >= 7'd2 && step == 4'd7) begin
+        if (item >= 9'd2 && step == 4'd7) begin
           store_op = 1'b1;
           store_write = 1'b1;
           store_addr = {2'd3, finish_bin};
           store_data = finish_used ? {9'd0, finish_shift, mul_result} : 32'd0;
         end
-        if (item >= 7'd2 && step == 4'd8) begin
+        if (item >= 9'd2 && step == 4'd8) begin
           store_op = 1'b1;
           store_write = 1'b1;
           store_addr = {2'd1, finish_bin};
@@ -864,6 +951,7 @@ module rxfe_equalizer (
     mul_b1_next = 18'sd0;
     mul_mode_next = MUL_SUB;
     mul_acc_next = 1'b0;
+    mul_fold_next = 2'd0;
     mul_shift_next = 5'd16;
     mul_wide_next = 1'b0;
     case (phase)
@@ -874,6 +962,7 @@ module rxfe_equalizer (
           mul_b0_next = slope_re;
           mul_a1_next = signed'(source_word[15:0]);
           mul_b1_next = slope_im;
+          mul_shift_next = fill_shift(used_bin(pipe_bin[4], estimate_ht), exponent_work);
         end
         if (pipe_valid[5] && pipe_bin[5] != 6'd0) begin
           mul_issue = 1'b1;
@@ -882,6 +971,7 @@ module rxfe_equalizer (
           mul_a1_next = signed'(source_hold[15:0]);
           mul_b1_next = signed'(slope_hold[35:18]);
           mul_mode_next = MUL_ADD;
+          mul_shift_next = fill_shift(used_bin(pipe_bin[5], estimate_ht), exponent_work);
         end
         if (pipe_valid[4] && pipe_bin[4] == 6'd0) begin
           mul_issue = 1'b1;
@@ -897,7 +987,7 @@ module rxfe_equalizer (
           mul_a1_next = signed'(raw_plus_one[15:0]);
           mul_b1_next = slope_im;
           mul_acc_next = 1'b1;
-          mul_shift_next = 5'd17;
+          mul_shift_next = dc_shift;
         end
         if (pipe_valid[6] && pipe_bin[6] == 6'd0) begin
           mul_issue = 1'b1;
@@ -915,7 +1005,21 @@ module rxfe_equalizer (
           mul_b1_next = slope_re;
           mul_mode_next = MUL_ADD;
           mul_acc_next = 1'b1;
-          mul_shift_next = 5'd17;
+          mul_shift_next = dc_shift;
+        end
+      end
+      FIT: begin
+        // Keep the shift for the three sums that follow the last product
+        mul_shift_next = 5'd12 - 5'(fit_exponent);
+        if (pipe_valid[4]) begin
+          mul_issue = 1'b1;
+          mul_a0_next = signed'(store_word[31:16]);
+          mul_b0_next = fit_coef;
+          mul_a1_next = signed'(store_word[15:0]);
+          mul_b1_next = fit_coef;
+          mul_mode_next = MUL_FIRST;
+          mul_acc_next = !(pipe_bin[4][5] && !pipe_bin[4][3]);
+          mul_fold_next = {pipe_bin[4][3], pipe_bin[4][5]};
         end
       end
       RECIP: begin
@@ -972,18 +1076,25 @@ module rxfe_equalizer (
     end
     mul_mode[1] <= mul_mode_next;
     mul_acc[1] <= mul_acc_next;
+    mul_fold[1] <= mul_fold_next;
     mul_shift[1] <= mul_shift_next;
     mul_wide[1] <= mul_wide_next;
     product0 <= mul_a0 * mul_b0;
     product1 <= mul_a1 * mul_b1;
     mul_mode[2] <= mul_mode[1];
     mul_acc[2] <= mul_acc[1];
+    mul_fold[2] <= mul_fold[1];
     mul_shift[2] <= mul_shift[1];
     mul_wide[2] <= mul_wide[1];
     mul_sum <= (mul_acc[2] ? mul_sum : 36'sd0) + mul_term;
+    mul_sum_im <= (mul_acc[2] ? mul_sum_im : 36'sd0) + 36'(product1);
+    if (mul_fold[2][1]) begin
+      fold_re <= (mul_fold[2][0] ? mul_sum : fold_re) - 36'(product0);
+      fold_im <= (mul_fold[2][0] ? mul_sum_im : fold_im) - 36'(product1);
+    end
     mul_shift[3] <= mul_shift[2];
     mul_wide[3] <= mul_wide[2];
-    mul_shifted <= signed'({mul_sum, 1'b0}) >>> mul_shift[3];
+    mul_shifted <= signed'({fit_source, 1'b0}) >>> mul_shift[3];
     mul_wide[4] <= mul_wide[3];
     mul_result <= mul_wide[4] ? saturate18(mul_half) : 18'(signed'(saturate16(mul_half)));
   end
@@ -998,6 +1109,29 @@ module rxfe_equalizer (
   end
 
   assign mul_half = 36'((mul_shifted + 37'sd1) >>> 1);
+
+  // Round the four sums of a fitted pair in turn: tap i (re, im), then tap 15 - i (re, im)
+  always_comb begin
+    fit_source = mul_sum;
+    if (phase == FIT && pipe_valid[8] && pipe_bin[8][4]) begin
+      fit_source = fit_im_hold;
+    end
+    if (phase == FIT && pipe_valid[9] && pipe_bin[9][4]) begin
+      fit_source = fold_re;
+    end
+    if (phase == FIT && pipe_valid[10] && pipe_bin[10][4]) begin
+      fit_source = fold_im;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (phase == FIT && pipe_valid[7] && pipe_bin[7][4]) begin
+      fit_im_hold <= mul_sum_im;
+    end
+    if (phase == FIT && ((pipe_valid[10] && pipe_bin[10][4]) || (pipe_valid[12] && pipe_bin[12][4]))) begin
+      fit_word <= {re_hold, mul_result[15:0]};
+    end
+  end
 
   function automatic logic [15:0] saturate16(input logic signed [35:0] value);
     if (value > 36'sd32767) begin
@@ -1021,14 +1155,19 @@ module rxfe_equalizer (
 
   // Hold the real part until the imaginary part is ready
   always_ff @(posedge gclk) begin
-    if ((phase == FILL && pipe_valid[9] && pipe_bin[9] != 6'd0) || (phase == FILL && pipe_valid[10] && pipe_bin[10] == 6'd0) || (phase == EQUALIZE && pipe_valid[10])) begin
+    if ((phase == FILL && pipe_valid[9] && pipe_bin[9] != 6'd0) || (phase == FILL && pipe_valid[10] && pipe_bin[10] == 6'd0) || (phase == EQUALIZE && pipe_valid[10]) ||
+        (phase == FIT && ((pipe_valid[9] && pipe_bin[9][4]) || (pipe_valid[11] && pipe_bin[11][4])))) begin
       re_hold <= mul_result[15:0];
     end
   end
 
-  // Find the peak tap and the block exponent
+  // Find the peak of the raw estimate, then of the kept taps, for the two block exponents
   always_ff @(posedge gclk) begin
-    if (phase == PEAK && pipe_valid[5]) begin
+    if (phase == RAW && pipe_valid[8]) begin
+      magnitude_re <= magnitude(raw_word[31:16]);
+      magnitude_im <= magnitude(raw_word[15:0]);
+    end
+    if (phase == COPY && pipe_valid[5]) begin
       magnitude_re <= magnitude(fft_word[31:16]);
       magnitude_im <= magnitude(fft_word[15:0]);
     end
@@ -1037,9 +1176,9 @@ module rxfe_equalizer (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       peak <= 17'd0;
-    end else if (phase == INVERSE) begin
+    end else if (phase == IDLE || phase == INVERSE) begin
       peak <= 17'd0;
-    end else if (phase == PEAK && pipe_valid[6]) begin
+    end else if ((phase == RAW && pipe_valid[9]) || (phase == COPY && pipe_valid[6])) begin
       if (magnitude_re > peak && magnitude_re >= magnitude_im) begin
         peak <= magnitude_re;
       end else if (magnitude_im > peak) begin
@@ -1049,22 +1188,64 @@ module rxfe_equalizer (
   end
 
   always_comb begin
-    if (peak <= 17'd511) begin
+    if (peak <= 17'd255) begin
       exponent_next = 3'd6;
-    end else if (peak <= 17'd1023) begin
+    end else if (peak <= 17'd511) begin
       exponent_next = 3'd5;
-    end else if (peak <= 17'd2047) begin
+    end else if (peak <= 17'd1023) begin
       exponent_next = 3'd4;
-    end else if (peak <= 17'd4095) begin
+    end else if (peak <= 17'd2047) begin
       exponent_next = 3'd3;
-    end else if (peak <= 17'd8191) begin
+    end else if (peak <= 17'd4095) begin
       exponent_next = 3'd2;
-    end else if (peak <= 17'd16383) begin
+    end else if (peak <= 17'd8191) begin
       exponent_next = 3'd1;
     end else begin
       exponent_next = 3'd0;
     end
   end
+
+  // Fold taps j and 15 - j as the second of the pair arrives
+  assign fold_sum = {half_sum(x_word[31:16], fft_word[31:16]), half_sum(x_word[15:0], fft_word[15:0])};
+
+  always_ff @(posedge gclk) begin
+    if (phase == COPY && pipe_valid[5]) begin
+      fold_hold <= {half_difference(x_word[31:16], fft_word[31:16]), half_difference(x_word[15:0], fft_word[15:0])};
+    end
+  end
+
+  // DC of the fill at weight 2^-6
+  assign dc_shift = 5'd23 - 5'(exponent_work);
+
+  // Look up the fit coefficient of each term, ready with the tap word
+  always_ff @(posedge gclk) begin
+    fit_index[1] <= {estimate_ht, item[3], fit_entry(item[6:4], item[2:0])};
+    fit_index[2] <= fit_index[1];
+    fit_index[3] <= fit_index[2];
+    case (fit_index[3][7:6])
+      2'd0: fit_coef <= FIT_LEGACY_SUM[fit_index[3][5:0]];
+      2'd1: fit_coef <= FIT_LEGACY_DIFFERENCE[fit_index[3][5:0]];
+      2'd2: fit_coef <= FIT_HT_SUM[fit_index[3][5:0]];
+      default: fit_coef <= FIT_HT_DIFFERENCE[fit_index[3][5:0]];
+    endcase
+  end
+
+  // Zero the other 48 points on even items, clear of the tap writes at items 10 and 12
+  assign zero_write = phase == FIT && issue && !zero_point[6] && !item[0] && item[3:0] != 4'd10 && item[3:0] != 4'd12;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_point <= 7'd16;
+    end else if (phase != FIT) begin
+      zero_point <= 7'd16;
+    end else if (zero_write) begin
+      zero_point <= zero_point + 7'd1;
+    end
+  end
+
+  // The tap exponent is limited to what the bin exponent leaves of 6
+  assign exponent_room = 3'd6 - exponent_work;
+  assign tap_exponent = exponent_next < exponent_room ? exponent_next : exponent_room;
 
   // Reciprocal, prepare the divisor
   assign norm_value = mul_sum[31:0];
@@ -1073,8 +1254,8 @@ module rxfe_equalizer (
 
   always_ff @(posedge gclk) begin
     if (phase == RECIP && step == 4'd5) begin
-      prep_used <= item < 7'd64 && used_bin(6'(item), estimate_ht);
-      prep_word <= (item < 7'd64 && used_bin(6'(item), estimate_ht)) ? fft_word : 32'd0;
+      prep_used <= item < 9'd64 && used_bin(6'(item), estimate_ht);
+      prep_word <= (item < 9'd64 && used_bin(6'(item), estimate_ht)) ? fft_word : 32'd0;
     end
     if (phase == RECIP && step == 4'd8) begin
       prep_norm <= norm_adjusted;
@@ -1179,11 +1360,14 @@ module rxfe_equalizer (
 
   // Consistency checks
   /* verilator lint_off SYNCASYNCNET */
-  quotient_range: assert property (@(posedge clk) disable iff (!rst_n) !(phase == RECIP && step == 4'd0 && item >= 7'd2 && quotient[17:1] == 17'd0))
+  quotient_range: assert property (@(posedge clk) disable iff (!rst_n) !(phase == RECIP && step == 4'd0 && item >= 9'd2 && quotient[17:1] == 17'd0))
     else $error("reciprocal quotient out of range");
 
   format_space: assert property (@(posedge clk) disable iff (!rst_n) !(packet_start && format_write - format_read == 4'd8))
     else $error("packet format queue overflow");
+
+  fit_zeroed: assert property (@(posedge clk) disable iff (!rst_n) !(phase == FIT && phase_done && !zero_point[6]))
+    else $error("fit ended before every point outside the kept taps was zeroed");
 
   symbol_slot: assert property (@(posedge clk) disable iff (!rst_n) !(symbol_begin && !slot_available))
     else $error("symbol started without a reorder slot");
