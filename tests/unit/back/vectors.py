@@ -13,6 +13,7 @@ sys.path.insert(0, ROOT)
 import numpy as np  # noqa: E402
 
 from model import generator  # noqa: E402
+from rxfe_model.equalizer import FIT_TABLE, HT_EDGE, LEGACY_EDGE, fit_table  # noqa: E402
 from rxfe_model.fft import transform  # noqa: E402
 from rxfe_model.receiver import run_packet  # noqa: E402
 
@@ -125,6 +126,8 @@ class Capture:
 
 
 # name, kind, symbols, level dBFS, channel paths, CFO Hz, format, samples kept or cut
+# legacy_weak leaves the tap exponent no room, and the last two add a carrier (tone, dBFS) that
+# drives one used bin past 16383, so that the bin exponent is 0 and the fit saturates.
 SCENARIOS = [
     ("legacy_flat", "legacy", 12, -12.0, ((0, 1.0),), 40e3, 0, 0),
     ("ht_multipath", "ht", 10, -12.0, ((0, 1.0), (2, 0.5j), (-1, 0.2)), -60e3, 0, 0),
@@ -135,7 +138,19 @@ SCENARIOS = [
     ("legacy_cut", "legacy", 9, -12.0, ((0.5, 1.0),), 10e3, 0, 37),
     ("ht_quiet", "ht", 7, -18.0, ((0, 1.0), (1.5, 0.3)), 0.0, 3, 0),
     ("legacy_long", "legacy", 40, -12.0, ((0, 1.0), (1, 0.3j)), -20e3, 0, 0),
+    ("legacy_weak", "legacy", 4, -36.0, ((0, 1.0), (2, 0.4)), 5e3, 0, 0),
+    ("legacy_carrier", "legacy", 4, -12.0, ((0, 1.0), (3, 0.3 + 0.2j)), 0.0, 0, 0, (-24, -2.0)),
+    ("ht_carrier", "ht", 4, -12.0, ((0, 1.0), (3, 0.3 + 0.2j)), 0.0, 2, 0, (28, -2.0)),
 ]
+
+
+def add_carrier(signal, tone, level_dbfs):
+    n = np.arange(len(signal))
+    return signal + 10 ** (level_dbfs / 20) * np.exp(2j * np.pi * tone * n / 64)
+
+
+def fit_at_rail(estimate):
+    return sum(1 for value in estimate.fitted[:16] for part in value if part in (32767, -32768))
 
 
 def back_vectors(out, seed):
@@ -145,10 +160,12 @@ def back_vectors(out, seed):
     tones = []
     reports = []
     stores = []
-    for number, (name, kind, symbols, level, paths, offset, forced, cut) in enumerate(SCENARIOS):
+    for number, (name, kind, symbols, level, paths, offset, forced, cut, *carrier) in enumerate(SCENARIOS):
         waveform, _ = generator.build_packet(rng, kind=kind, symbols=symbols)
-        _, samples = generator.receive(rng, waveform, level_dbfs=level, paths=paths, offset_hz=offset,
-                                       gain_db=0.5, phase_deg=2.0, snr_db=35.0)
+        signal, samples = generator.receive(rng, waveform, level_dbfs=level, paths=paths, offset_hz=offset,
+                                            gain_db=0.5, phase_deg=2.0, snr_db=35.0)
+        if carrier:
+            samples = generator.quantize(add_carrier(signal, *carrier[0]))
         # keep only the start of the aborted packet, cut the last symbol of another
         if name == "aborted":
             samples = samples[:cut]
@@ -166,11 +183,15 @@ def back_vectors(out, seed):
                 tones.append((number << 56) | (index << 48) | (last << 40) | ((k & 63) << 32)
                              | ((re & 0xFFFF) << 16) | (im & 0xFFFF))
         reports.append(((1 if result.ht else 0) << 20) | (len(result.symbols) << 4) | code)
+        exponents = []
         for estimate in (result.legacy, result.high_throughput):
             if estimate is not None:
                 stores.extend(estimate.store_words())
-        print("back: %-14s %5d data samples, %2d symbols, %s, code %d" %
-              (name, length, len(result.symbols), "HT" if result.ht else "legacy", code))
+                exponents.append("E %d+%d, %d fitted parts at the rail" % (
+                    estimate.bin_exponent, estimate.exponent - estimate.bin_exponent, fit_at_rail(estimate)))
+        print("back: %-14s %5d data samples, %2d symbols, %s, code %d%s" %
+              (name, length, len(result.symbols), "HT" if result.ht else "legacy", code,
+               "".join("; " + text for text in exponents)))
 
     write_hex(os.path.join(out, "back_stream.hex"), stream, 32)
     write_hex(os.path.join(out, "back_packets.hex"), packets, 32)
@@ -181,12 +202,20 @@ def back_vectors(out, seed):
         handle.write("packets %d tones %d estimates %d\n" % (len(packets), len(tones), len(stores) // 256))
 
 
+def check_fit_table():
+    for edge in (LEGACY_EDGE, HT_EDGE):
+        if fit_table(edge) != FIT_TABLE[edge]:
+            sys.exit("vectors: the model's fit table for edge %d differs from its derivation" % edge)
+    print("vectors: fit tables match their derivation")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    check_fit_table()
     fft_vectors(args.out, args.seed)
     back_vectors(args.out, args.seed)
 
