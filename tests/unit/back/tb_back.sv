@@ -497,6 +497,25 @@ module tb_back;
     end
   end
 
+  // Phase lengths of the first estimate
+  int phase_cycles [16];
+  longint phase_start = 0;
+  int phase_last = 0;
+  bit first_estimate_done = 1'b0;
+
+  always @(negedge clk) begin
+    if (!first_estimate_done && int'(u_eq.phase) != phase_last) begin
+      if (phase_last != int'(u_eq.IDLE)) begin
+        phase_cycles[phase_last] = int'(cycle - phase_start);
+      end
+      if (phase_last == int'(u_eq.RECIP)) begin
+        first_estimate_done = 1'b1;
+      end
+      phase_start = cycle;
+      phase_last = int'(u_eq.phase);
+    end
+  end
+
   // Transform times with the real traffic
   logic active_last = 1'b0;
   longint transform_start;
@@ -605,6 +624,9 @@ module tb_back;
     $display("tb_back: %0d tones, %0d reports, %0d estimates checked, readback of 256 words", tones_seen, reports_seen, estimates_checked);
     $display("tb_back: estimate time max %0d cycles (HT %0d), sets in use max %0d (the reserved next set included), reorder slots max %0d, hold %0d slots",
              estimate_time_max, estimate_time_ht, sets_max, slots_max, hold_slots);
+    $display("tb_back: first estimate RAW %0d FILL %0d INVERSE %0d COPY %0d FIT %0d FORWARD %0d RECIP %0d cycles",
+             phase_cycles[u_eq.RAW], phase_cycles[u_eq.FILL], phase_cycles[u_eq.INVERSE], phase_cycles[u_eq.COPY],
+             phase_cycles[u_eq.FIT], phase_cycles[u_eq.FORWARD], phase_cycles[u_eq.RECIP]);
     $display("tb_back: transform cycles min %0d mean %0d max %0d over %0d transforms", transform_min,
              transform_count != 0 ? int'(transform_sum / transform_count) : 0, transform_max, transform_count);
     if (symbol_gap_count != 0) begin
