@@ -140,3 +140,59 @@ A second review of the plan brought four more cases.
      - ``bist_start`` is refused while a READ_STORE is in progress, READ_STORE answers
        BIST_BUSY during the BIST and INVALID after it until a packet writes new estimates.
      - Bench run test=bist.
+
+Review of the channel fit
+-------------------------
+
+The two-path channel missed the per-tone limit at the outer tones, and the smoothing was changed
+to a weighted least-squares fit of 16 taps (numerics chapter, section Channel estimate). A review
+of that plan against the specification brought five cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A block exponent taken from the raw bins alone left Hs one to two bits short, so the
+       forward transform's rounding showed. A flat channel lost about 4 dB on the worst tone, and
+       a tone faded by 20 dB on a strong two-path channel fell to -26 dB.
+     - serious
+     - The exponent is split. E1 from the raw bins scales the inverse transform's input, E2 from
+       the kept taps scales the fit's output, and E = E1 + E2 keeps its meaning.
+     - ``make check-tones-all`` (flat -44.6 and -45.2 dB), the unit bench's packet legacy_weak
+       and its fault "tap exponent not limited".
+   * - T2
+     - No bin exponent existed for a raw component above 16383, which a strong carrier during the
+       training field reaches. The claims that the bins and the fitted taps never saturate then
+       fail.
+     - serious
+     - E1 is 0 above 16383. The inverse transform and the fit saturate then, and the numerics
+       chapter says so.
+     - The unit bench's packets legacy_carrier (E = 0 + 4) and ht_carrier (five fitted tap parts
+       saturated), bit-exact.
+   * - T3
+     - A soft restart between COPY and RECIP leaves the folded taps in store words 64 to 79, and
+       no restart of the top-level testbench falls in COPY or FIT.
+     - minor
+     - Documented in the equalizer chapter. The estimate moved by 9 cycles, so the restart at 760
+       samples still falls in RECIP. A restart point in FIT is still to be added to test=restart.
+     - The unit bench's mode restart. The top-level point in FIT is open.
+   * - T4
+     - At one term a cycle, the imaginary sum of a tap pair is overwritten by the next pair's
+       first product before the single round stage can take it.
+     - minor
+     - A one-cycle hold for that sum. The two difference sums are idle for 8 cycles after each
+       pair and need none.
+     - The unit bench, bit-exact in all six modes.
+   * - T5
+     - A longer estimate moves figures of the budget and FFT chapters that the plan did not list.
+     - minor
+     - The fit is folded about the centre (128 terms), so the estimate grows by 9 cycles only.
+       The budget and FFT chapters carry the new figures, and the measured sets rise from 6 to 7
+       with the demapper ready, the derived worst case.
+     - The unit bench's figures (estimate 1800 cycles, sets 7, hold 0 slots).

@@ -44,6 +44,9 @@ Formats and conventions
    * - Block exponent E
      - 3
      - 0 to 6
+   * - Fit coefficients A, B
+     - 18
+     - signed, unit 2\ :sup:`-12`
 
 Two operators are used throughout. ``rnd(v, s) = (v + 2^(s-1)) >> s`` for s >= 1, with an
 arithmetic shift, and ``rnd(v, 0) = v``. This rounds half up. ``satN(v)`` clamps v to
@@ -155,20 +158,69 @@ The raw legacy estimate is Hraw(k) = L(k) rnd(X1(k) + X2(k), 1) per component fo
 tones, where X1 and X2 are the two L-LTF windows and the sign change saturates to 16 bits. The HT
 estimate is Hraw(k) = HT-LTF(k) X(k) for k = +-1..+-28 from the HT-LTF window (seq 4).
 
-Because every window starts 4 samples early, a flat channel reads H S(k) with
-S(m) = exp(-j pi m / 8) = W\ :sup:`4m`, which is taken from the twiddle table with
-W\ :sup:`t+32` = -W\ :sup:`t`. The fill uses
-rot(h, m) = (sat16(rnd(hr cr - hi ci, 16)), sat16(rnd(hr ci + hi cr, 16))) with c = S(m). With
-the edge tone e (26 legacy, 28 HT), bins k > e get rot(Hraw(e), k - e) and bins k < -e get
-rot(Hraw(-e), k + e). DC gets (sat16(rnd(P1r + P2r, 17)), sat16(rnd(P1i + P2i, 17))) with the
-unrounded products P1 = Hraw(-1) S(1) and P2 = Hraw(1) S(-1).
+The smoothed estimate is the 16-tap channel that best fits the raw estimate. Because every window
+starts 4 samples early, a flat channel reads H S(k) with S(m) = exp(-j pi m / 8) = W\ :sup:`4m`,
+which is taken from the twiddle table with W\ :sup:`t+32` = -W\ :sup:`t`, and taps 0 to 15 of
+the estimate cover the channel from 4 samples ahead to 11 samples late. The fit minimizes
 
-Smoothing runs the inverse FFT over the filled bins, zeroes taps 16 to 63, and finds the peak M,
-the largest of \|hr\| and \|hi\| over taps 0 to 15. The block exponent E is the largest value in
-0..6 with (M << E) <= 32767, and E = 6 when M = 0. The kept taps are shifted left by E, and the
-forward FFT gives Hs(k), which is about H(k) 2\ :sup:`E-6`. Note that Hs keeps only about 9 bits
-for a flat channel at any level (a peak tap near 2\ :sup:`15`, divided by 64). This is the main
-reason why the model stays about 45 dB from the floating-point receiver at low levels.
+.. code-block:: text
+
+   sum over used k  |Hraw(k) - Hfit(k)|^2  +  2^-6 sum over the other k  |F(k) - Hfit(k)|^2
+
+over the 16 taps of Hfit, where F is the slope fill below. With a weight of 1 on the fill this is
+the plain cut of the filled spectrum at tap 15, which leaves an error on the outer tones whenever
+the channel is not flat, because the fill continues only the slope and not the channel's ripple.
+With the weight of 2\ :sup:`-6` the fill only settles the directions that the used tones leave
+open. The solution is h = M t, where t holds taps 0 to 15 of the inverse FFT of the raw estimate
+with the fill weighted by 2\ :sup:`-6`, and M = 64 (Gu + 2\ :sup:`-6` Ge)\ :sup:`-1` with the Gram
+matrices Gu and Ge of taps 0 to 15 over the used and the other bins. M is real, symmetric and
+symmetric about its centre, its eigenvalues lie between 1 and 57.6 (legacy) or 20.8 (HT), and one
+M serves each edge tone e (26 legacy, 28 HT).
+
+The block exponent E is found in two steps. The bin exponent E1 is the largest value in 0..6 with
+(P << E1) <= 16383, where P is the largest \|hr\| or \|hi\| of Hraw over the used tones. E1 = 6
+when P = 0 and E1 = 0 when P > 16383. The fill uses
+rot(h, m, s) = (sat16(rnd(hr cr - hi ci, s)), sat16(rnd(hr ci + hi cr, s))) with c = S(m):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bins
+     - Value
+   * - -e..e but 0
+     - rot(Hraw(k), 0, 16 - E1), which is Hraw(k) 2\ :sup:`E1`
+   * - k > e
+     - rot(Hraw(e), k - e, 22 - E1)
+   * - k < -e
+     - rot(Hraw(-e), k + e, 22 - E1)
+   * - 0
+     - (sat16(rnd(P1r + P2r, 23 - E1)), sat16(rnd(P1i + P2i, 23 - E1))) with the unrounded products
+       P1 = Hraw(-1) S(1) and P2 = Hraw(1) S(-1)
+
+The inverse FFT of the filled bins gives t. The tap exponent E2 is the largest value in
+0..6 - E1 with (T << E2) <= 16383, where T is the largest \|tr\| or \|ti\| over taps 0 to 15,
+and E2 = 6 - E1 when T = 0. E = E1 + E2, and EXPONENT reads E.
+
+The fit is applied folded about the centre. For j = 0..7 the pair sums and differences are
+s(j) = rnd(t(j) + t(15-j), 1) and d(j) = rnd(t(j) - t(15-j), 1) per component, which always fit
+16 bits. With the symmetric 8x8 halves A(i, j) = M(i, j) + M(i, 15-j) and
+B(i, j) = M(i, j) - M(i, 15-j), rounded to 18-bit integers in units of 2\ :sup:`-12`
+(``FIT_TABLE`` in ``rxfe_model.equalizer``, whose ``fit_table`` derives them), each pair of taps is
+
+.. code-block:: text
+
+   p = sum over j of A(i, j) s(j),   q = sum over j of B(i, j) d(j)        exact, per component
+   h(i)      = sat16(rnd(p + q, 12 - E2))
+   h(15 - i) = sat16(rnd(p - q, 12 - E2))                                   i = 0..7
+
+The largest entry is 68,152, and the sums stay below 2\ :sup:`35` for any 16-bit taps. Taps 16
+to 63 are 0, and the forward FFT gives Hs(k), which is about H(k) 2\ :sup:`E-6`. No fitted tap
+saturates in the tone check, the comparison below or the unit bench's packets while P <= 16383.
+With a larger P (E1 = 0) the inverse transform and the fit can saturate, for example with a
+strong carrier on a used tone during the training field, and the unit bench has two such
+packets. For a flat channel \|Hs\| is about 290 from -6 to -18 dBFS and halves for every 6 dB
+below, because E stops at 6. This precision and the rounding of the two transforms set the
+model's distance from the floating-point receiver at low levels.
 
 Reciprocal
 ----------
@@ -319,58 +371,58 @@ gains 0.36, 1, 0.39 and 0.15).
      - legacy
      - flat
      - -6
-     - -35.0
+     - -34.9
      - -25.8
      - -26.5
    * - default
      - legacy
      - flat
      - -18
-     - -46.2
-     - -40.2
-     - -41.1
+     - -51.5
+     - -40.7
+     - -41.0
    * - default
      - legacy
      - multipath
      - -6
-     - -30.1
-     - -17.3
-     - -17.8
-   * - default
-     - legacy
-     - multipath
-     - -18
-     - -44.4
+     - -29.9
      - -18.2
-     - -18.2
-   * - default
-     - HT-mixed
-     - flat
-     - -6
-     - -37.1
-     - -25.1
-     - -25.6
-   * - default
-     - HT-mixed
-     - flat
-     - -18
-     - -45.3
-     - -39.9
-     - -41.1
-   * - default
-     - HT-mixed
-     - multipath
-     - -6
-     - -30.6
-     - -18.9
-     - -19.6
-   * - default
-     - HT-mixed
-     - multipath
-     - -18
-     - -45.3
      - -18.8
-     - -18.9
+   * - default
+     - legacy
+     - multipath
+     - -18
+     - -51.5
+     - -19.3
+     - -19.3
+   * - default
+     - HT-mixed
+     - flat
+     - -6
+     - -37.0
+     - -25.1
+     - -25.5
+   * - default
+     - HT-mixed
+     - flat
+     - -18
+     - -51.0
+     - -40.6
+     - -41.0
+   * - default
+     - HT-mixed
+     - multipath
+     - -6
+     - -30.5
+     - -20.9
+     - -21.9
+   * - default
+     - HT-mixed
+     - multipath
+     - -18
+     - -51.1
+     - -20.6
+     - -20.6
    * - hold
      - legacy
      - flat
@@ -382,65 +434,65 @@ gains 0.36, 1, 0.39 and 0.15).
      - legacy
      - flat
      - -18
-     - -44.4
-     - -39.7
-     - -41.8
+     - -50.9
+     - -41.2
+     - -41.7
    * - hold
      - legacy
      - multipath
      - -6
-     - -31.1
-     - -17.0
-     - -17.3
+     - -30.9
+     - -17.8
+     - -18.1
    * - hold
      - legacy
      - multipath
      - -18
-     - -45.4
-     - -20.1
-     - -20.2
+     - -50.6
+     - -22.0
+     - -22.0
    * - hold
      - HT-mixed
      - flat
      - -6
-     - -39.8
-     - -30.8
+     - -39.6
+     - -30.7
      - -32.0
    * - hold
      - HT-mixed
      - flat
      - -18
-     - -43.8
-     - -39.6
-     - -41.6
+     - -50.0
+     - -40.8
+     - -41.5
    * - hold
      - HT-mixed
      - multipath
      - -6
-     - -30.5
-     - -19.3
-     - -19.9
+     - -30.4
+     - -20.9
+     - -22.0
    * - hold
      - HT-mixed
      - multipath
      - -18
-     - -44.8
-     - -18.5
-     - -18.6
+     - -51.1
+     - -20.1
+     - -20.1
 
-At -18 dBFS the model is 43 to 46 dB from the floating-point receiver. At -6 dBFS the input clips
+At -18 dBFS the model is 50 to 52 dB from the floating-point receiver. At -6 dBFS the input clips
 on OFDM peaks, and the filter and derotator outputs then saturate where the floating-point
 receiver does not (in one flat packet 6 of 1,040 data-path samples, in one multipath packet 20),
 which dominates the difference of 30 to 40 dB. These sample counts come from a diagnostic run
 of the model outside the repository.
 
-Both receivers are limited on the multipath channel by the algorithm itself, near -18 dB. A
-diagnostic run (outside the repository) of the floating-point receiver with the LMS held, on the
-same channel at -18 dBFS in legacy packets, gives -19.4 dB, then -24.5 dB with the exact offset
-and a zero seed, and -42.9 dB when the smoothing is left out as well. The smoothing is exact for
-a flat channel but leaks past tap 15 on this channel, because the edge fill does not continue its
-spectrum smoothly. The seed and the offset estimate are biased by the channel on the training
-fields.
+On the multipath channel both receivers are limited near -20 dB by the estimates made on the
+training fields, not by the smoothing. A diagnostic run (outside the repository) of the
+floating-point receiver with the LMS held, on the same channel at -18 dBFS in legacy packets,
+gives -21.2 dB, then -37.5 dB with the exact offset and a zero seed, and -44.9 dB when the
+smoothing is left out as well. The seed and the offset estimate are biased by the channel on
+the training fields. The rest of the smoothing error comes from the fractional paths, whose
+responses reach past the 16 taps.
 
 The band-edge tones of an HT-mixed packet on a flat noiseless channel without offset, with the
 default LMS, are given below (EVM against the sent symbols in dB, same command):
@@ -456,36 +508,64 @@ default LMS, are given below (EVM against the sent symbols in dB, same command):
      - 27
      - 28
    * - -6, model
-     - -25.6
+     - -25.7
      - -27.6
-     - -27.5
-     - -27.5
+     - -27.4
+     - -27.3
      - -26.8
-     - -26.3
+     - -26.0
    * - -6, float
-     - -25.9
-     - -28.0
+     - -26.0
+     - -27.9
+     - -27.6
      - -27.7
-     - -27.7
-     - -27.1
-     - -26.7
+     - -27.0
+     - -26.3
    * - -18, model
-     - -43.5
-     - -45.1
-     - -44.8
-     - -44.7
-     - -45.7
-     - -47.0
+     - -46.6
+     - -47.7
+     - -48.6
+     - -48.6
+     - -48.3
+     - -48.8
    * - -18, float
-     - -49.6
+     - -49.2
      - -50.4
-     - -50.5
-     - -51.8
-     - -51.4
+     - -50.6
+     - -51.6
      - -51.3
+     - -50.9
 
 Tones 27 and 28, which only the HT-LTF estimate covers, are as good as tone 26. At -6 dBFS all
 three are limited by the LMS noise described above.
+
+Per-tone EVM
+------------
+
+Every tone must stay within -30 dB EVM on a flat channel and within -25 dB on a two-path channel
+(an echo of 0.3 + 0.2j, 3 samples late). ``make check-tones-all`` measures the worst tone at
+-18 dBFS with the LMS held and no offset, over 2 packets of 6 64-QAM symbols per format (the data
+symbols only). ``make check-tones`` runs the flat channel alone, and ``make
+check-tones-selftest`` must see the check fail with a constant edge fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Flat
+     - Two-path
+   * - legacy
+     - -44.6 dB (tone -1)
+     - -27.4 dB (tone -7)
+   * - HT-mixed
+     - -45.2 dB (tone -12)
+     - -29.8 dB (tone -6)
+
+On the two-path channel the worst tones are no longer the outer ones. What remains is mostly the
+IQ seed, which the echo biases on the L-LTF (see the design review, S2). In a diagnostic run of
+the check outside the repository, with the seed forced to 0, the two-path figures are -31.4 dB
+(legacy) and -36.6 dB (HT-mixed), and with a perfect channel estimate and the seed of the
+preamble they are -28.2 and -31.6 dB.
 
 Reference model and test cases
 ------------------------------

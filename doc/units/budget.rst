@@ -35,33 +35,33 @@ Packet timeline
      - 1410 + 480m
      - window
    * - Legacy estimate and reciprocals stored
-     - about 492
-     - 2950
+     - about 493
+     - 2959
      - bench
    * - First tone (L-SIG)
-     - about 513
-     - 3075
+     - about 514
+     - 3084
      - bench
    * - HT-LTF (symbol 4) window complete
      - 555
      - 3330
      - window
    * - HT estimate and reciprocals stored
-     - about 892
-     - 5350
+     - about 893
+     - 5359
      - bench
 
 The legacy estimate starts when the LTF2 transform is done (about 230 cycles after the window)
-and takes 1791 cycles: RAW 138, FILL 142, INVERSE 448 (this includes a window transform that was
-already running), PEAK 24, SCALE 135, FORWARD 243 and RECIP 661. The first tone follows about 125
+and takes 1800 cycles: RAW 138, FILL 142, INVERSE 448 (this includes a window transform that was
+already running), COPY 24, FIT 144, FORWARD 243 and RECIP 661. The first tone follows about 125
 cycles later.
 
 In an HT-mixed packet the equalizer sends symbols 0 to 2 with the legacy reciprocals (117 cycles
 each, done by about cycle 3300), drops symbol 3 and starts the HT estimate when symbol 4 has been
-transformed (about cycle 3560). The HT estimate takes the same 1791 cycles. Its length is bounded
+transformed (about cycle 3560). The HT estimate takes the same 1800 cycles. Its length is bounded
 because only INVERSE can wait for a window transform already running (at most 339 cycles, the
 longest transform seen with the equalizer's traffic), and the engine stays reserved between
-INVERSE and FORWARD. The bound is 1920 cycles, so the HT estimate is stored by cycle 5480.
+INVERSE and FORWARD. The bound is 1929 cycles, so the HT estimate is stored by cycle 5489.
 
 Parked sets
 -----------
@@ -74,8 +74,8 @@ forms, complete symbol windows wait in their sets.
    :widths: 40 30 30
 
    * - Held at the end of the estimate
-     - Legacy (cycle 2950)
-     - HT-mixed (cycle 5350 to 5480)
+     - Legacy (cycle 2959)
+     - HT-mixed (cycle 5359 to 5489)
    * - Symbols waiting
      - 0 to 3
      - 5 to 8
@@ -83,18 +83,19 @@ forms, complete symbol windows wait in their sets.
      - LTF1
      - symbol 4
    * - Set filling
-     - none (symbol 4 opens at 2952)
+     - symbol 4 (opens at 2952)
      - symbol 9 (opens at 5352)
    * - Reserved for the next window
      - 1
      - 1
    * - Total of 8
-     - 6
+     - 7
      - 7
 
-The worst case is therefore 7 of the 8 sets, in an HT-mixed packet. The bench measured at most 6
-with the demapper always ready, because its HT estimate ended 2 cycles before symbol 9's window
-opened, and 7 with a 1920-cycle stall. After an estimate the equalizer drains the waiting symbols
+The worst case is therefore 7 of the 8 sets, in both formats. Both estimates end a few cycles after
+a window has opened, and an estimate could grow until the next window opens (symbol 5 at cycle
+3432, symbol 10 at cycle 5832) before an eighth set is needed. The bench measured at most 7 with
+the demapper always ready and 7 with a 1920-cycle stall. After an estimate the equalizer drains the waiting symbols
 at 117 to 125 cycles each, four times faster than they arrive.
 
 Transform time
@@ -152,16 +153,16 @@ Within a packet the stall never reaches the data path. The equalizer waits only 
 reorder slots are taken, and sets fill up only while it waits or forms an estimate. Take the
 worst moment for each case:
 
-* Legacy, stall from the first tone (cycle 3075). The equalizer still moves symbols 0 to 3 into
+* Legacy, stall from the first tone (cycle 3084). The equalizer still moves symbols 0 to 3 into
   the four slots, then waits with symbol 4. Symbols 4 to 9 wait in six sets, symbol 10 fills the
   seventh, and the eighth is reserved. ``hold`` could rise only before symbol 11's window, at d = 1052. That is
-  540 slots, 3240 cycles, after the stall began.
+  538 slots, 3228 cycles, after the stall began.
 * HT-mixed, stall during symbols 0 to 2. These take three slots, so the equalizer drops symbol 3
   and forms the HT estimate as usual, puts symbol 5 in the fourth slot and waits with symbol 6.
   Symbols 6 to 11 then fill six sets, symbol 12 fills the seventh, and ``hold`` could rise only
   before symbol 13 at d = 1212, 4200 cycles after the first tone.
-* HT-mixed, stall right after the HT estimate (cycle 5350). Symbols 5 to 8 fill the four slots,
-  and ``hold`` could rise only before symbol 16 at d = 1452, 3360 cycles later.
+* HT-mixed, stall right after the HT estimate (cycle 5359). Symbols 5 to 8 fill the four slots,
+  and ``hold`` could rise only before symbol 16 at d = 1452, 3353 cycles later.
 * Steady state. The equalizer is idle between symbols, so four symbols fit the slots and six more
   the sets, over 4000 cycles.
 
@@ -172,9 +173,9 @@ packet and two 960-cycle stalls, ``hold`` never rose and every tone arrived.
 Across packets, the stall of one packet can delay the next. With packets back to back, up to four
 symbols of the earlier packet may still hold the slots while the next packet's estimates form.
 The next packet's symbols 0 to 2 then wait for slots, which delays its HT estimate by at most the
-rest of the earlier packet's allowance, less the slack before symbol 4 is ready (about 260
+rest of the earlier packet's allowance, less the slack before symbol 4 is ready (about 250
 cycles) and the spare set (480 cycles). ``hold`` can then rise for at most
-(1920 - 260 - 480) / 6, about 197 slots. The delay line takes them: 512 words less the backlog of
+(1920 - 250 - 480) / 6, about 198 slots. The delay line takes them: 512 words less the backlog of
 about 171 samples and 8 samples in flight leave about 333 samples. No sample is lost, but the
 later packet keeps the longer backlog until it ends. This case relies on the delay line's
 figures above, which the delay line's own budget has to confirm.

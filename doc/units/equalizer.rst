@@ -2,8 +2,9 @@ Equalizer
 =========
 
 ``rxfe_equalizer`` takes the FFT engine's sets in window order. From the two L-LTF windows it
-forms the legacy channel estimate, smooths it through the engine, stores it with its reciprocals
-in the channel store, and then equalizes every symbol into the reorder buffer. In an HT-mixed
+forms the legacy channel estimate, fits it to 16 channel taps with the help of the engine, stores
+it with its reciprocals in the channel store, and then equalizes every symbol into the reorder
+buffer. In an HT-mixed
 packet it forms a second estimate from the HT-LTF. Every formula is the model's
 (``rxfe_model.equalizer``), and the unit bench compares every stored word and every tone with it.
 
@@ -67,28 +68,35 @@ register of the equalizer.
      - 2
      - Legacy: read X1 and X2 (offsets 0 and 1), average with rounding, apply the LTF sign with
        saturation, write the store word at offset 8. HT: one read, the HT-LTF sign. Unused bins
-       write 0. Tones -1, 1 and the two edge tones are also kept in registers.
+       write 0. Tones -1, 1 and the two edge tones are also kept in registers. The peak of the
+       written words gives the bin exponent ``E1`` (thresholds 255, 511, ..., 8191).
    * - FILL
      - 63 bins, then DC
      - 2
      - Read ``Hraw`` from the store, or take an edge register, multiply by the slope ``W^(4m)``
-       (``m`` = 0 for used bins), round by 16 and write to point ``bitrev6(bin)``. DC uses four
-       multiplier cycles with accumulation and rounds by 17.
+       (``m`` = 0 for used bins), round by ``16 - E1`` (used bins) or ``22 - E1`` (edge bins) and
+       write to point ``bitrev6(bin)``. DC uses four multiplier cycles with accumulation and rounds
+       by ``23 - E1``.
    * - INVERSE
      - 
      - 
      - Request the inverse transform and wait for it.
-   * - PEAK
+   * - COPY
      - taps 0 to 15
      - 1
-     - Read the tap, keep the largest magnitude. The block exponent ``E`` follows from thresholds
-       (511, 1023, ..., 16383).
-   * - SCALE
-     - 64
-     - 2
-     - Taps 0, 4, 8, 12, 1, 2, 3, 5, ... 15 are read and written back shifted by ``E`` to
-       ``bitrev6(n)``; the other 48 points are written with 0. Taps 4 and 8 trade places, so both
-       are read before either is overwritten.
+     - Read the taps in the order 0, 15, 1, 14, ... 7, 8 and keep the largest magnitude, which
+       gives the tap exponent ``E2``. When the second tap of a pair arrives (offset 5), write the
+       rounded half sum ``s(j)`` to store word 64 + j, and one cycle later the half difference
+       ``d(j)`` to word 72 + j.
+   * - FIT
+     - 128 terms
+     - 1
+     - Term (i, j) of pair i: read ``s(j)`` (terms 0 to 7) or ``d(j)`` (terms 8 to 15) from the
+       store at offset 0, look up the coefficient, multiply both components at offset 4. After
+       the last term the four sums of the pair are rounded by ``12 - E2`` in turn, and taps i and
+       15 - i are written to ``bitrev6(i)`` and ``bitrev6(15 - i)`` at offsets 11 and 13 (items
+       10 and 12 of the next pair). The 48 other points are written with 0 on the even items
+       0 to 8 and 14 of pairs 0 to 7.
    * - FORWARD
      - 
      - 
@@ -125,6 +133,14 @@ come a 36-bit sum stage (difference, sum, either product, optionally accumulated
 and a round-and-saturate stage: ``rnd(v, s)`` is computed as ``(((v << 1) >>> s) + 1) >>> 1``,
 which also covers ``s = 0``. A result leaves 5 cycles after its operands were chosen.
 
+FIT adds three 36-bit accumulators beside the sum stage. The second product accumulates the
+imaginary part, and the pair difference ``p - q`` of both parts is formed by copying the sums at
+the first difference term and subtracting from then on. The shift stage takes the four sums of a
+pair in four consecutive cycles (the imaginary ``p + q`` through a one-cycle hold), because the
+next pair's first product arrives in the cycle after the last one. The coefficients are four
+tables of 36 entries (sum and difference half, legacy and HT), read through an index that is
+registered three times, so that the coefficient arrives with the store word.
+
 Channel store and readback
 --------------------------
 
@@ -139,7 +155,7 @@ Channel store and readback
      - ``Hraw``, used bins, 0 elsewhere
    * - 64 to 127
      - RECIP
-     - ``Hs``, used bins, 0 elsewhere
+     - ``Hs``, used bins, 0 elsewhere. During COPY and FIT, words 64 to 79 hold the folded taps.
    * - 128 to 191, 192 to 255
      - RECIP
      - ``{9'b0, f, Gr}`` and ``{9'b0, f, Gi}``, used bins, 0 elsewhere
@@ -197,16 +213,16 @@ Figures from the back-end bench (``tests/unit/back/run.py back``, mode ready, pa
      - 142
    * - INVERSE (including a window transform already running)
      - 448
-   * - PEAK
+   * - COPY
      - 24
-   * - SCALE
-     - 135
+   * - FIT
+     - 144
    * - FORWARD
      - 243
    * - RECIP
      - 661
    * - Whole estimate
-     - 1791
+     - 1800
    * - One 52-tone symbol
      - 117
 
@@ -214,4 +230,6 @@ The gated state runs on ``gclk``. ``clock_enable`` is high while a phase, a pack
 pipeline is active, while ``set_valid``, ``packet_start``, ``transform_done``, read data or
 ``bist_invalidate`` arrive, and during a soft restart. The restart stops every phase and empties
 the format queue, and keeps ``estimates_valid``, ``exponent`` and the store. A restart during
-RAW or RECIP leaves the words written so far in the store.
+RAW or RECIP leaves the words written so far in the store. A restart between COPY and RECIP
+leaves the folded taps in words 64 to 79, so that ``Hs`` reads wrong there until the next
+estimate.

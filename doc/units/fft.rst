@@ -112,7 +112,7 @@ allowance (see the budget chapter).
 
 Transforms run in this order: an equalizer request first, then the oldest queued window. After an
 inverse transform requested by the equalizer the engine starts no queued window until the
-equalizer's forward request arrives, because the forward transform follows within about 160
+equalizer's forward request arrives, because the forward transform follows within about 170
 cycles and waiting behind a whole window transform would delay the smoothing.
 
 Interface to the equalizer
