@@ -255,9 +255,10 @@ check-tones-all:
 
 # The tone check must reject the constant edge fill of the first plan
 check-tones-selftest:
-	@if $(PYTHON) -m model.tone_check --channel flat --bad-fill; then \
-	  echo "check-tones-selftest: FAIL, the constant fill passed"; exit 1; \
-	else echo "check-tones-selftest: pass"; fi
+	@$(PYTHON) -m model.tone_check --channel flat --bad-fill > $(BUILD)/tone_check_selftest.log 2>&1; \
+	  cat $(BUILD)/tone_check_selftest.log; \
+	  if grep -q "^tone_check: FAIL on" $(BUILD)/tone_check_selftest.log; then echo "check-tones-selftest: pass"; \
+	  else echo "check-tones-selftest: FAIL, the constant fill was not rejected"; exit 1; fi
 
 # Placed cells by class on the final layout, and the class script's own test
 cell-classes:
