@@ -255,7 +255,7 @@ check-tones-all:
 
 # The tone check must reject the constant edge fill of the first plan
 check-tones-selftest:
-	@$(PYTHON) -m model.tone_check --channel flat --bad-fill > $(BUILD)/tone_check_selftest.log 2>&1; \
+	@mkdir -p $(BUILD); $(PYTHON) -m model.tone_check --channel flat --bad-fill > $(BUILD)/tone_check_selftest.log 2>&1; \
 	  cat $(BUILD)/tone_check_selftest.log; \
 	  if grep -q "^tone_check: FAIL on" $(BUILD)/tone_check_selftest.log; then echo "check-tones-selftest: pass"; \
 	  else echo "check-tones-selftest: FAIL, the constant fill was not rejected"; exit 1; fi
