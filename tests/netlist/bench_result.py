@@ -5,13 +5,24 @@ import argparse
 import re
 import sys
 import time
+import tomllib
 from pathlib import Path
+
+
+def goal_bounds(path, figure):
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == f"bench_{figure}":
+            return goal.get("min"), goal.get("max")
+    return None
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True)
     parser.add_argument("--figure", required=True, help="name of the FIGURE line that the run must print")
+    parser.add_argument("--goal", help="limits file whose goal on bench_FIGURE the figure must meet")
     parser.add_argument("--status", type=int, required=True, help="exit status of the simulator")
     parser.add_argument("--started", type=float, required=True, help="start of the run, seconds since the epoch")
     parser.add_argument("--label", default="bench")
@@ -27,7 +38,7 @@ def main():
         fail(f"no log {path}")
     lines = path.read_text(errors="replace").splitlines()
 
-    # Show the bench's own verdicts, notes and figures
+    # show the bench's own verdicts, notes and figures
     for line in lines:
         if re.match(r"\s*(BENCH |FIGURE |then:|\[\s*\d+\])", line) or "error" in line.lower():
             print(f"{args.label}:   {line.strip()}")
@@ -43,7 +54,22 @@ def main():
         fail("no BENCH PASS line")
     if not figures:
         fail(f"no FIGURE {args.figure} line")
-    print(f"{args.label}: PASS ({' '.join(figures[-1][1:])} in {seconds:.1f} s)")
+    try:
+        value = float(figures[-1][2])
+    except (IndexError, ValueError):
+        fail(f"cannot read the figure in: {' '.join(figures[-1])}")
+
+    # hold the figure to its sign-off goal
+    if args.goal:
+        bounds = goal_bounds(args.goal, args.figure)
+        if bounds is None:
+            fail(f"{args.goal} has no goal on bench_{args.figure}")
+        low, high = bounds
+        if low is not None and value < low:
+            fail(f"BENCH PASS, but {args.figure} {value:.2f} is below the goal of {low} in {args.goal}")
+        if high is not None and value > high:
+            fail(f"BENCH PASS, but {args.figure} {value:.2f} is above the goal of {high} in {args.goal}")
+    print(f"{args.label}: PASS ({args.figure} {value:.2f} in {seconds:.1f} s)")
 
 
 if __name__ == "__main__":
