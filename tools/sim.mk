@@ -88,16 +88,19 @@ check-scan:
 	  $(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/scan/rxfe_scan_tb.sv,scan shift|rror,^scan shift: PASS)
 	@echo "check-scan: PASS ($$(grep -vc '^#' $(CHECKS_DIR)/scan/chains.txt) chains in $(SCAN_NETLIST))"
 
-# Requirement 7 on a netlist: the bench's image-rejection run
+# Requirement 7 on a netlist: the bench's image-rejection run, whose figure is the lowest
+# image over the full-band packets, held to the sign-off goal
+IRR_GOALS ?= signoff/rxfe.limits.toml
+
 check-irr-netlist:
-	$(call check_require,check-irr-netlist,$(IRR_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tb/rxfe_tb.sv)
+	$(call check_require,check-irr-netlist,$(IRR_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tb/rxfe_tb.sv $(IRR_GOALS))
 	@mkdir -p $(CHECKS_DIR)/irr
 	@echo "check-irr-netlist: +test=irr on $(IRR_NETLIST), log $(CHECKS_DIR)/irr/run.log"
 	@start=$$(date +%s.%N); \
 	  $(CHECK_SIM) $(IRR_SIM_OPTIONS) --top rxfe_tb $(IRR_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tb/rxfe_tb.sv \
 	    +test=irr +period_ns=8.333 > $(CHECKS_DIR)/irr/run.log 2>&1; status=$$?; \
 	  $(CHECK_PYTHON) tests/netlist/bench_result.py --log $(CHECKS_DIR)/irr/run.log --figure image_rejection_db \
-	    --status $$status --started $$start --label check-irr-netlist
+	    --goal $(IRR_GOALS) --status $$status --started $$start --label check-irr-netlist
 
 # TopMetal2 must stay empty, and its spacing rule is measured all the same
 check-topmetal:
