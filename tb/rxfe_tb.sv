@@ -1001,6 +1001,17 @@ module rxfe_tb;
       read_words = response_data;
     endtask
 
+    // write a register, let it stand, and read it back
+    static task automatic check_readback(input logic [15:0] address, input logic [31:0] value);
+      string what;
+      if (address == REG_CONTROL) what = $sformatf("CONTROL written with %08h", value);
+      else what = $sformatf("LMS written with %08h", value);
+      write_register(address, value, CODE_OK, what);
+      tick(20);
+      read_registers(address, 1, CODE_OK, what);
+      if (read_word(0) !== value) fail($sformatf("%s reads %08h", what, read_word(0)));
+    endtask
+
     static function automatic logic [31:0] read_word(input int i);
       return (i < read_words.size()) ? read_words[i] : 32'hDEAD_BEEF;
     endfunction
@@ -1068,11 +1079,12 @@ module rxfe_tb;
       if (!failed) note($sformatf("%s: %0d registers match case %s", what, case_register_count[slot], case_name[slot]));
     endtask
 
-    // an ABORTED packet leaves the estimates, the registers and the store as they are
-    static task automatic check_aborted_keeps(input int slot, input string what);
+    // an ABORTED packet leaves the estimates, the registers and the store as they are; the cut
+    // packet comes from another case where its estimates differ, and keeps one sample short of them
+    static task automatic check_aborted_keeps(input int slot, input int cut_slot, input string what);
       int k;
-      k = stream_cut_packet(slot, 0, ESTIMATE_SAMPLES - 80, 1);
-      wait_expected(packet_cycles(slot, 0) + 20000, what);
+      k = stream_cut_packet(cut_slot, 0, ESTIMATE_SAMPLES - 1, 1);
+      wait_expected(packet_cycles(cut_slot, 0) + 20000, what);
       check_registers(slot, what);
       check_store(slot, what);
     endtask
@@ -1288,7 +1300,7 @@ module rxfe_tb;
       note($sformatf("irr, one-sided: %0d symbols, image %0.2f dB below the signal", irr_symbols, one_sided));
       check_store(1, "irr");
       check_registers(1, "irr");
-      check_aborted_keeps(1, "irr, then an ABORTED packet");
+      check_aborted_keeps(1, 0, "irr, then an ABORTED packet");
     endtask
 
     // whole cases replayed with their own timing
@@ -1345,7 +1357,7 @@ module rxfe_tb;
       note($sformatf("%0d HT data symbols, %0d tones at +-27 and +-28", data_symbol_count, edge_tones));
       if (data_symbol_count == 0) fail("no HT data symbol in ht_auto and ht_forced");
       if (edge_tones != 4 * data_symbol_count) fail($sformatf("%0d tones at +-27, +-28 in %0d HT data symbols", edge_tones, data_symbol_count));
-      check_aborted_keeps(1, "ht_forced, then an ABORTED packet");
+      check_aborted_keeps(1, 0, "ht_forced, then an ABORTED packet of ht_auto");
     endtask
 
     // stall allowance
@@ -1456,6 +1468,17 @@ module rxfe_tb;
         fail($sformatf("multi-word WRITE left CONTROL %08h LMS %08h STATUS %08h", read_word(0), read_word(1), read_word(2)));
       values = '{CONTROL_RESET, LMS_RESET};
       write_registers(REG_CONTROL, values, CODE_OK, "restore CONTROL and LMS");
+
+      // hold every field bit of CONTROL and LMS at 1 and at 0
+      check_readback(REG_CONTROL, 32'h0000_0007);
+      check_readback(REG_CONTROL, 32'h0000_0000);
+      check_readback(REG_LMS, 32'h0FFF_0FF3);
+      check_readback(REG_LMS, 32'h0000_0000);
+      check_readback(REG_LMS, 32'h0A5A_05A1);
+      check_readback(REG_LMS, 32'h05A5_0A52);
+      write_register(REG_CONTROL, CONTROL_RESET, CODE_OK, "restore CONTROL");
+      write_register(REG_LMS, LMS_RESET, CODE_OK, "restore LMS");
+      note("every field bit of CONTROL and LMS held at 1 and at 0");
       write_registers(REG_CONTROL, none, CODE_BAD_COUNT, "WRITE count 0");
       read_registers(REG_ID, 0, CODE_BAD_COUNT, "READ count 0");
       read_registers(16'h0009, 1, CODE_BAD_ADDRESS, "READ 0x09");
