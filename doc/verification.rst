@@ -102,6 +102,9 @@ end-of-list bit set.
      - 48 bits: [44] end of list, [39:32] register address, [31:0] value. CFO, SEED_RE,
        SEED_IM, EXPONENT and both COEF words of every tap as they must read after the case's
        last packet.
+   * - ``coefficients.hex``
+     - 64 bits: [62] end of list, [55:48] packet, [39:32] register address, [31:0] value. Both
+       COEF words of every tap as they must read after each packet with estimates.
    * - ``meta.txt``
      - What the case is and its parameters. The bench does not read it.
 
@@ -149,10 +152,12 @@ Runs
      - Req. 1e
      - ``symbol_cycles``, ``symbol_tones``
    * - ``test=irr``
-     - The irr case (1.5 dB and 6 degrees of imbalance, 100 kHz offset), then the first 250
-       samples of its packet.
-     - Every tone, the store and the registers. Image rejection at least 40 dB. The cut packet
-       is ABORTED and leaves the registers and the store as they were.
+     - The eight packets of the irr_full case one at a time, then the one-sided packet of the
+       irr case and the first 329 samples of the first irr_full packet.
+     - Every tone and report, the coefficients after each packet, the store and the registers
+       after each case. The image of each full-band packet, and of the one-sided packet on its
+       tones (both printed). The cut packet is ABORTED and leaves the registers and the store as
+       they were.
      - Req. 7
      - ``image_rejection_db``
    * - ``test=multipath``
@@ -163,7 +168,7 @@ Runs
      -
    * - ``test=ht``
      - The ht_auto case, then ``rst_n`` and the ht_forced case with its ``CONTROL.format``,
-       then the first 250 samples of its packet.
+       then the first 329 samples of the ht_auto packet, whose estimates differ.
      - Every tone and report, the store and the registers. Tones +-27 and +-28 in every HT
        data symbol, 52 tones in L-SIG and HT-SIG, ``STATUS`` bit 3 after the last whole
        packet. The cut packet is ABORTED and leaves the registers and the store as they were.
@@ -192,8 +197,9 @@ Runs
    * - ``test=commands``
      - Commands while idle and during packets, with ``sts_ready`` high 40% of cycles and gaps
        in ``cmd_valid``.
-     - Every error code but BIST_BUSY. A WRITE to CONTROL and LMS during a legacy packet leaves
-       that packet as it was and sets up the next (an ht_forced packet), and back again. All
+     - Every error code but BIST_BUSY. Every field bit of CONTROL and LMS written as 1 and as
+       0 reads back unchanged 20 cycles later. A WRITE to CONTROL and LMS during a legacy packet
+       leaves that packet as it was and sets up the next (an ht_forced packet), and back again. All
        256 store words read back between packets. ``STATUS``, ``PACKETS`` and the
        sign extension of CFO, SEED and the coefficients, and their values after the legacy
        packet. A READ_STORE blocked by the status stream lets at most two more command words
@@ -242,9 +248,9 @@ The interface chapter leaves a few port-level details open. The bench takes them
 - A sample lost at the input buffer ends the packet after the samples already buffered. Of the
   four samples of a burst the packet therefore keeps one to three, and the burst is placed where
   that does not change the number of complete symbols.
-- The image-rejection window of the irr case is symbols 50 to 55 of its only packet. Their FFT
-  windows start at data-path sample 172 + 80m, the first at or after 4,000 samples past the end
-  of the L-LTF (d = 160), as the case defines it.
+- The image-rejection window of the one-sided irr case is symbols 50 to 55 of its only packet.
+  Their FFT windows start at data-path sample 172 + 80m, the first at or after 4,000 samples
+  past the end of the L-LTF (d = 160), as the case defines it.
 
 The restart and reset points are counted in samples of the legacy packet. In a trace of that
 packet on the RTL, the data path fills the first L-LTF window at 400 samples, the first transform
@@ -260,6 +266,211 @@ packet held for 6,750 cycles or more, the next packet, sent back to back, was lo
 as ABORTED, and 6,500 cycles left it complete. The interface says that the next packet is not
 affected and sets no bound on the stall, so no run drives such a stall until the interface
 chapter gives one.
+
+Image-rejection figure
+----------------------
+
+The figure of requirement 7, ``image_rejection_db``, is measured on full-band traffic. The
+irr_full case holds eight packets, legacy and HT-mixed in turn. Each carries 64-QAM on every used
+tone at -12 dBFS, the level of the workload case, on a flat channel without noise, with 1.5 dB of
+gain and 6 degrees of phase imbalance and a 100 kHz carrier offset. A legacy packet has 55 data
+symbols and an HT-mixed packet 51, so both are 4,800 samples long and the data path filters
+4,640 samples of each. ``CONTROL`` and ``LMS`` stay at their reset values, so the case depends on
+the model alone, and the format is detected from each packet.
+
+After each packet the bench reads the COEF registers and compares them with
+``coefficients.hex``. From them it computes the image that the filter leaves, with
+mu = (1 + g e\ :sup:`-j phi`) / 2 and nu = (1 - g e\ :sup:`j phi`) / 2 for the injected gain g
+and phase phi, and w\ :sub:`m` = COEF\ :sub:`m` / 2\ :sup:`17`:
+
+.. code-block:: text
+
+   image(k)  = nu + conj(mu) sum_m w_m exp(+j 2 pi k m / 64)
+   direct(k) = mu + conj(nu) sum_m w_m exp(-j 2 pi k m / 64)
+   packet figure = -10 log10(mean over the used tones of |image(k)|^2 / |direct(k)|^2)
+
+The used tones are +-1 to +-26 for a legacy packet and +-1 to +-28 for an HT-mixed one. The
+figure is the lowest packet figure, and each packet figure is printed as a note. Because the
+coefficients match the model bit for bit, the figures equal the ones that the model writes into
+``meta.txt`` of the case. The bench reports the figure and does not judge it, because sign-off
+holds it against the 40 dB goal.
+
+Run bench-irr-01 gives, with the LMS at its reset value (0x0C000A80) and IQ_TAPS = 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Format
+     - Image below the signal
+   * - 0
+     - legacy
+     - 37.22 dB
+   * - 1
+     - HT-mixed
+     - 35.34 dB
+   * - 2
+     - legacy
+     - 44.58 dB
+   * - 3
+     - HT-mixed
+     - 43.27 dB
+   * - 4
+     - legacy
+     - 34.23 dB
+   * - 5
+     - HT-mixed
+     - 38.20 dB
+   * - 6
+     - legacy
+     - 40.26 dB
+   * - 7
+     - HT-mixed
+     - 38.89 dB
+
+The figure is therefore 34.23 dB, below the 40 dB goal. The one-sided packet of the irr case,
+with data on tones +1 to +26 only, is still run and measured on its output tones (the negative
+tones against the positive ones in symbols 50 to 55). It gives 47.70 dB, which is printed as a
+note and is not the figure.
+
+Mutants
+-------
+
+Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control logic and runs
+the ten runs against each. It replaces a mutant only when a proof shows it equivalent within its
+time limit, so the draw moves a little between runs. In run mutants-01 the bench caught 26 of the
+30 and 15 or 16 of the 20 (the proof of control mutant 107 finished in one run only), above the
+bars of 26 and 14. Every survivor was run again outside the check, with its mutant switched on in
+the check's own build of the bench. All ten runs printed exactly the lines of the unmutated
+design, the cycle of every note included, and each survivor has a reason in the RTL why no port
+can show it.
+
+.. list-table:: Survivors of the sign-off draw
+   :header-rows: 1
+   :widths: 8 20 30 42
+
+   * - Mutant
+     - Module, line
+     - Mutation
+     - Why no port shows it
+   * - 4, all
+     - ``rxfe_cmd``, 479
+     - Bit 6 of the second arriving report entry (its symbol count) stuck at 0
+     - That entry holds a packet report only when a BIST report and a packet report arrive in
+       the same cycle. The BIST starts only with every data-path unit idle, refuses every
+       ``smp_start`` while it runs, and raises its report in the cycle in which it releases the
+       memories, so no packet report can arrive with it. Coverage never reaches line 481.
+   * - 8, all
+     - ``rxfe_derotator``, 253
+     - Bit 1 of the gain-corrected product ``scaled_x`` stuck at 1
+     - The output is rnd(scaled_x, 19). Setting bit 1 of a value whose bit 1 is 0 adds 2
+       without a carry, and bits 19 and up of the rounded sum stay the same.
+   * - 11, all
+     - ``rxfe_sram_2p256x32`` (FFT bank 0), 46
+     - The BIST_EN guard left out of the port B enable
+     - The guard blocks the cycle on either side of a BIST_EN change. The FFT never writes
+       then, because the BIST starts only with the FFT idle and no packet can open until two
+       cycles after BIST_EN falls.
+   * - 23, all
+     - ``rxfe_fft``, 247
+     - ``to_start`` not reset
+     - Both readers of ``to_start`` (the window start and the read hold) are gated by
+       ``in_packet``, which resets to 0 and is set only together with ``to_start`` by the first
+       sample of a packet.
+   * - 99, control
+     - ``rxfe_fft``, 721
+     - ``iw_first`` left out of ``busy``
+     - ``iw_first`` is the registered first sample, and the same edge sets ``in_packet``, which
+       keeps ``busy`` high. The first sample and the end marker of the input never arrive
+       together.
+   * - 103, control
+     - ``rxfe_iq_filter``, 504
+     - ``out_valid`` not cleared by the soft restart
+     - The restart lasts 8 cycles and stops the multiplier pipeline in its first cycle, so at
+       most one stray ``out_valid`` follows, in the second cycle. The derotator is still in
+       restart then and ignores it.
+   * - 104, control
+     - ``rxfe_preamble``, 501
+     - ``est_done`` set instead of cleared on restart and at the start of a packet
+     - The stray pulse after a start marks the new packet's estimates as ready at its first
+       sample. A packet joins the data path as its 330th sample is written, and its real
+       estimates are released within the same six-cycle slot, before the read that uses the
+       flag, so the packet is read from the same slot in both designs. Coverage shows that the
+       real release always meets the packet after it has joined. After a restart the pulse
+       falls before any sample can be written. This is an argument from the RTL, not a proof.
+   * - 106, control
+     - ``rxfe_equalizer``, 540
+     - ``transform_set`` not loaded when scaling ends
+     - It already holds ``work_set`` from the end of the fill, and ``work_set`` changes only in
+       the idle phase.
+   * - 107, control
+     - ``rxfe_equalizer``, 497
+     - ``step`` not cleared when the raw estimate ends
+     - The item counter clears ``step`` as it reaches the last item, and the phase ends only
+       then. Sign-off's proof confirmed this in one run.
+
+To look for weaknesses beyond that draw, the check was also run with ``--seed 2`` and
+``--seed 3``. The draw of seed 2 stops before any mutant runs: the unmutated design as the check
+builds it fails ``test=multipath`` at its mid-run ``rst_n``, with ``cmd_ready`` still high after
+``rst_n`` has fallen. That draw places a mutant on the asynchronous reset of the reset
+synchronizer, and the RTL passes the same run. The draw of seed 3 left eight survivors and
+caught only 25 of 30. Two of them had a port-visible effect that no run reached, and the bench
+now catches both, which gives 26 of 30 and 18 of 20 for that draw. The rest are listed with the
+reason why no run catches them.
+
+.. list-table:: Survivors of the draw with seed 3
+   :header-rows: 1
+   :widths: 8 20 30 42
+
+   * - Mutant
+     - Module, line
+     - Mutation
+     - Test, or why none
+   * - 20, all
+     - ``rxfe_cmd``, 384
+     - Bit 2 of the held ``train_shift`` of LMS stuck at 0 while not written
+     - Caught by ``test=commands``, which now writes every field bit of CONTROL and LMS as 1
+       and as 0 and reads it back. The reset value has bit 2 of ``train_shift`` at 0, and no
+       run had written it as 1.
+   * - 99, control
+     - ``rxfe_preamble``, 194
+     - The check for the last L-LTF sample stuck at 1, so the estimates are released as soon
+       as they are ready
+     - Caught by ``test=ht``, whose ABORTED packet now has 329 samples, one short of
+       estimates, and comes from the other case, so CFO and SEED change if it is estimated.
+       The cut packet had 250 samples, fewer than the estimator needs to finish.
+   * - 7, all
+     - ``rxfe_mbist``, 159
+     - The checkerboard term of the even data bit stuck at 1
+     - The BIST writes and expects the same changed pattern, so it still passes on fault-free
+       macros. Only a faulty macro would show it, and the bench has no fault model.
+   * - 16, all
+     - ``rxfe_equalizer``, 262
+     - Bit 7 of a positive imaginary tap stuck at 1 in the peak search
+     - The peak only sets the block exponent, whose thresholds are powers of two of 512 or
+       more. Setting bit 7 of a value whose bit 7 is 0 never crosses such a threshold.
+   * - 23, all
+     - ``rxfe_equalizer``, 395
+     - The format queue cleared by the soft restart
+     - The restart also clears both queue pointers, and each entry is written at a packet's
+       start before it is read.
+   * - 27, all
+     - ``rxfe_delay``, 335
+     - One of the two join conditions of a packet at its 330th sample left out
+     - Every packet then starts its data path one slot (6 cycles) later, and every tone, report
+       and register stays the same. The specification gives the latency only approximately,
+       so no run checks it to the cycle. Not caught.
+   * - 102, control
+     - ``rxfe_fft``, 390
+     - Bit 1 of the count of packets inside the FFT inverted
+     - The count only feeds ``busy``, which gates the FFT's clock and the BIST's acceptance,
+       and a read hold at 7 open packets, which no run reaches. No run showed a difference,
+       and the effect was not traced further. Not caught.
+   * - 107, control
+     - ``rxfe_delay``, 170
+     - The input flop of ``smp_start`` not reset
+     - The flop follows the pin in every cycle, and ``smp_valid``'s flop, which is reset,
+       gates it until the ports accept samples.
 
 Running the testbench
 ---------------------
