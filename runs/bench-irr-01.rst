@@ -28,6 +28,8 @@ Runs:
 - ``make check-irr-netlist`` on the routed netlist of the frozen RTL (IQ_TAPS = 2), in the
   four-state simulator: the run passed in 16 s with the same figures and the same cycle of every
   note as on RTL.
+- The four-state simulator on RTL, with the command of the verification chapter: all ten runs
+  passed, and ``test=irr`` printed the same figure.
 
 ::
 
