@@ -284,14 +284,28 @@ module rxfe_iq_filter #(
   logic [2:0] acc_phase;
   logic       acc_update;
   logic [3:0] acc_shift;
+  logic       issue_block_end;
+  logic       mult_block_end;
+  logic       sum_block_end;
+  logic       acc_block_end;
 
-  // Packet settings and the sample that waits for its update
-  logic [1:0]  mode;
-  logic [3:0]  train_step;
-  logic [3:0]  track_step;
-  logic [11:0] train_samples;
+  // Packet settings, the adaptive step and the sample that waits for its update
+  logic        hold;
+  logic        adapt;
+  logic [3:0]  fast_step;
+  logic [3:0]  slow_step;
+  logic [11:0] block_len;
+  logic [3:0]  step_shift;
+  logic [3:0]  target_shift;
+  logic [1:0]  countdown;
+  logic [11:0] block_count;
+  logic        signs_valid;
+  logic [1:0]  signs;
+  logic signed [33:0] gradient_re;
+  logic signed [33:0] gradient_im;
   logic        held_sample;
-  logic        held_train;
+  logic [3:0]  held_shift;
+  logic        held_block_end;
   logic        held_hold;
 
   // Item in the slot and item at the output
@@ -318,7 +332,8 @@ module rxfe_iq_filter #(
   logic signed [17:0] wide_in   [MULTIPLIERS];
   logic signed [15:0] narrow_in [MULTIPLIERS];
   logic               load      [MULTIPLIERS];
-  logic signed [33:0] product   [MULTIPLIERS];
+  logic signed [33:0] product   [SINGLE];
+  logic signed [22:0] single_product;
 
   // Sums
   logic signed [ACC_WIDTH-1:0] acc_re;
@@ -327,7 +342,7 @@ module rxfe_iq_filter #(
   logic signed [ACC_WIDTH-1:0] lane_im [LANES];
   logic signed [ACC_WIDTH-1:0] acc_re_next;
   logic signed [ACC_WIDTH-1:0] acc_im_next;
-  logic signed [33:0]          error     [ACCUMULATORS];
+  logic signed [21:0]          error     [ACCUMULATORS];
   logic signed [33:0]          error_in  [ACCUMULATORS];
   logic signed [17:0]          coef_new  [ACCUMULATORS];
   logic                        coef_load [ACCUMULATORS];
@@ -342,7 +357,11 @@ module rxfe_iq_filter #(
   logic               y_load;
   logic signed [17:0] square_sum;
   logic signed [15:0] square_diff;
-  logic [11:0]        train_limit;
+  logic               first_adapt;
+  logic [3:0]         first_shift;
+  logic               block_end;
+  logic [3:0]         sample_shift;
+  logic               decide;
 
   assign slot_start   = in_valid | in_end;
   assign first_sample = in_valid & in_first;
@@ -350,23 +369,26 @@ module rxfe_iq_filter #(
   // Run the issue phase through the slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_on     <= 1'b0;
-      issue_phase  <= 3'd0;
-      issue_filter <= 1'b0;
-      issue_update <= 1'b0;
-      issue_shift  <= 4'd0;
+      issue_on        <= 1'b0;
+      issue_phase     <= 3'd0;
+      issue_filter    <= 1'b0;
+      issue_update    <= 1'b0;
+      issue_shift     <= 4'd0;
+      issue_block_end <= 1'b0;
     end else if (restart) begin
-      issue_on     <= 1'b0;
-      issue_phase  <= 3'd0;
-      issue_filter <= 1'b0;
-      issue_update <= 1'b0;
-      issue_shift  <= 4'd0;
+      issue_on        <= 1'b0;
+      issue_phase     <= 3'd0;
+      issue_filter    <= 1'b0;
+      issue_update    <= 1'b0;
+      issue_shift     <= 4'd0;
+      issue_block_end <= 1'b0;
     end else if (slot_start) begin
-      issue_on     <= 1'b1;
-      issue_phase  <= 3'd0;
-      issue_filter <= in_valid;
-      issue_update <= in_valid & ~in_first & held_sample & ~held_hold;
-      issue_shift  <= (mode == MODE_AUTO && held_train) ? train_step : track_step;
+      issue_on        <= 1'b1;
+      issue_phase     <= 3'd0;
+      issue_filter    <= in_valid;
+      issue_update    <= in_valid & ~in_first & held_sample & ~held_hold;
+      issue_shift     <= held_shift;
+      issue_block_end <= held_block_end;
     end else if (issue_on) begin
       issue_on    <= (issue_phase != 3'd5);
       issue_phase <= issue_phase + 3'd1;
@@ -390,6 +412,9 @@ module rxfe_iq_filter #(
       acc_phase   <= 3'd0;
       acc_update  <= 1'b0;
       acc_shift   <= 4'd0;
+      mult_block_end <= 1'b0;
+      sum_block_end  <= 1'b0;
+      acc_block_end  <= 1'b0;
     end else if (restart) begin
       mult_on <= 1'b0;
       sum_on  <= 1'b0;
@@ -409,40 +434,66 @@ module rxfe_iq_filter #(
       acc_phase   <= sum_phase;
       acc_update  <= sum_update;
       acc_shift   <= sum_shift;
+      mult_block_end <= issue_block_end;
+      sum_block_end  <= mult_block_end;
+      acc_block_end  <= sum_block_end;
     end
   end
 
   // Snapshot the LMS settings at the first sample
+  assign first_adapt = (lms_mode == MODE_AUTO) && (train_len != 12'd0);
+  assign first_shift = !first_adapt ? track_shift
+                     : (5'(track_shift) >= 5'(train_shift) + 5'd3) ? track_shift - 4'd3 : train_shift;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode          <= 2'd0;
-      train_step    <= 4'd0;
-      track_step    <= 4'd0;
-      train_samples <= 12'd0;
+      hold      <= 1'b0;
+      adapt     <= 1'b0;
+      fast_step <= 4'd0;
+      slow_step <= 4'd0;
+      block_len <= 12'd0;
     end else if (first_sample) begin
-      mode          <= lms_mode;
-      train_step    <= train_shift;
-      track_step    <= track_shift;
-      train_samples <= train_len;
+      hold      <= lms_mode[1];
+      adapt     <= first_adapt;
+      fast_step <= train_shift;
+      slow_step <= track_shift;
+      block_len <= (train_len < 12'd3) ? 12'd3 : train_len;
     end
   end
 
-  assign train_limit = in_first ? train_len : train_samples;
+  // Count the block of each sample, and take a decided step three samples after its block
+  assign block_end    = ~in_first & adapt & (block_count == block_len - 12'd1);
+  assign sample_shift = in_first ? first_shift : (countdown == 2'd1) ? target_shift : step_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_shift  <= 4'd0;
+      countdown   <= 2'd0;
+      block_count <= 12'd0;
+    end else if (in_valid) begin
+      step_shift  <= sample_shift;
+      countdown   <= (!in_first && countdown > 2'd1) ? countdown - 2'd1 : block_end ? 2'd3 : 2'd0;
+      block_count <= block_end ? 12'd0 : in_first ? 12'd1 : block_count + 12'd1;
+    end
+  end
 
   // Remember how the held sample will update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_sample <= 1'b0;
-      held_train  <= 1'b0;
-      held_hold   <= 1'b0;
+      held_sample    <= 1'b0;
+      held_shift     <= 4'd0;
+      held_block_end <= 1'b0;
+      held_hold      <= 1'b0;
     end else if (restart || in_end) begin
-      held_sample <= 1'b0;
-      held_train  <= 1'b0;
-      held_hold   <= 1'b0;
+      held_sample    <= 1'b0;
+      held_shift     <= 4'd0;
+      held_block_end <= 1'b0;
+      held_hold      <= 1'b0;
     end else if (in_valid) begin
-      held_sample <= 1'b1;
-      held_train  <= (in_index < {4'd0, train_limit});
-      held_hold   <= in_first ? lms_mode[1] : mode[1];
+      held_sample    <= 1'b1;
+      held_shift     <= sample_shift;
+      held_block_end <= block_end;
+      held_hold      <= in_first ? lms_mode[1] : hold;
     end
   end
 
@@ -601,6 +652,10 @@ module rxfe_iq_filter #(
     assign load[2*u+1]      = load_pair;
   end
 
+  if (SINGLES == 0) begin : g_no_single
+    assign single_product = 23'sd0;
+  end
+
   if (SINGLES != 0) begin : g_single
     logic [1:0] issue_single;
 
@@ -619,8 +674,19 @@ module rxfe_iq_filter #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      product[m] <= wide[m] * narrow[m];
+    if (m < SINGLE) begin : g_pair
+      always_ff @(posedge clk) begin
+        product[m] <= wide[m] * narrow[m];
+      end
+    end else begin : g_square
+      // Keep bits 33:11 only, because the error register drops bits 11:0 of the square
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [33:0] full;
+      /* verilator lint_on UNUSEDSIGNAL */
+      assign full = wide[m] * narrow[m];
+      always_ff @(posedge clk) begin
+        single_product <= full[33:11];
+      end
     end
   end
 
@@ -676,14 +742,14 @@ module rxfe_iq_filter #(
       case (sum_steps[v].kind)
         KIND_PAIR:   error_in[v] = sum_steps[v].part ? part_a + part_b : part_a - part_b;
         KIND_SQUARE: error_in[v] = sum_steps[v].part ? part_b <<< 1 : part_a;
-        KIND_SINGLE: error_in[v] = sum_steps[v].part ? product[MULTIPLIERS-1] <<< 1 : product[MULTIPLIERS-1];
+        KIND_SINGLE: error_in[v] = sum_steps[v].part ? {single_product[21:0], 12'd0} : {single_product[22:1], 12'd0};
         default:     error_in[v] = part_a;
       endcase
     end
 
     always_ff @(posedge clk) begin
       if (sum_on && sum_update && sum_steps[v].kind != KIND_NONE) begin
-        error[v] <= error_in[v];
+        error[v] <= error_in[v][33:12];
       end
     end
   end
@@ -707,10 +773,49 @@ module rxfe_iq_filter #(
       end
 
       // w - rnd(e, 13 + s) is floor((2w - (e >> (12 + s))) / 2)
-      shifted      = $signed(error[v][33:12]) >>> acc_shift;
+      shifted      = error[v] >>> acc_shift;
       difference   = (23'(current) <<< 1) - 23'(shifted);
       coef_new[v]  = sat18_of(difference[22:1]);
       coef_load[v] = acc_on & acc_update & (acc_steps[v].kind != KIND_NONE);
+    end
+  end
+
+  // Sum the tap-0 gradient and compare its signs with the block before at each block end.
+  // The decision is made in the last phase of the slot, after both tap-0 parts were added.
+  assign decide = acc_on & acc_update & acc_block_end & (acc_phase == 3'd5);
+
+  always_ff @(posedge clk) begin
+    if (first_sample || decide) begin
+      gradient_re <= 34'sd0;
+      gradient_im <= 34'sd0;
+    end else begin
+      for (int v = 0; v < ACCUMULATORS; v++) begin
+        if (coef_load[v] && acc_steps[v].tap == 3'd0 && acc_steps[v].part == RE) begin
+          gradient_re <= gradient_re + 34'(error[v]);
+        end
+        if (coef_load[v] && acc_steps[v].tap == 3'd0 && acc_steps[v].part == IM) begin
+          gradient_im <= gradient_im + 34'(error[v]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_shift <= 4'd0;
+      signs        <= 2'd0;
+      signs_valid  <= 1'b0;
+    end else if (first_sample) begin
+      target_shift <= first_shift;
+      signs_valid  <= 1'b0;
+    end else if (decide) begin
+      if (signs_valid && signs == {gradient_re[33], gradient_im[33]}) begin
+        target_shift <= (target_shift > fast_step) ? target_shift - 4'd1 : fast_step;
+      end else if (signs_valid) begin
+        target_shift <= (target_shift < slow_step) ? target_shift + 4'd1 : slow_step;
+      end
+      signs       <= {gradient_re[33], gradient_im[33]};
+      signs_valid <= 1'b1;
     end
   end
 

@@ -28,9 +28,10 @@ module rxfe_preamble (
 );
 
   // Sample indices of the sums
-  localparam logic [9:0] LAST_SHORT = 10'd159;
-  localparam logic [9:0] POWER_FIRST = 10'd192;
-  localparam logic [9:0] LAST_LONG = 10'd319;
+  localparam logic [9:0] FIRST_SHORT = 10'd32;
+  localparam logic [9:0] LAST_SHORT  = 10'd159;
+  localparam logic [9:0] FIRST_LONG  = 10'd256;
+  localparam logic [9:0] LAST_LONG   = 10'd319;
   localparam logic [9:0] LAST_SAMPLE = 10'd329;
 
   // Steps of the vectoring CORDIC
@@ -39,17 +40,22 @@ module rxfe_preamble (
   localparam logic [1:0] VECTOR_FOLD    = 2'd2;
   localparam logic [1:0] VECTOR_ROTATE  = 2'd3;
 
-  // Steps of the divider
-  localparam logic [3:0] DIVIDE_IDLE      = 4'd0;
-  localparam logic [3:0] DIVIDE_SUM       = 4'd1;
-  localparam logic [3:0] DIVIDE_PREP_REAL = 4'd2;
-  localparam logic [3:0] DIVIDE_LOAD_REAL = 4'd3;
-  localparam logic [3:0] DIVIDE_REAL      = 4'd4;
-  localparam logic [3:0] DIVIDE_PREP_IMAG = 4'd5;
-  localparam logic [3:0] DIVIDE_LOAD_IMAG = 4'd6;
-  localparam logic [3:0] DIVIDE_IMAG      = 4'd7;
-  localparam logic [3:0] DIVIDE_FINISH    = 4'd8;
-  localparam logic [3:0] DIVIDE_DONE      = 4'd9;
+  // Steps of the seed
+  localparam logic [3:0] SEED_IDLE    = 4'd0;
+  localparam logic [3:0] SEED_SCALE   = 4'd1;
+  localparam logic [3:0] SEED_PRODUCT = 4'd2;
+  localparam logic [3:0] SEED_DRAIN   = 4'd3;
+  localparam logic [3:0] SEED_CLAMP   = 4'd4;
+  localparam logic [3:0] SEED_PREP    = 4'd5;
+  localparam logic [3:0] SEED_LOAD    = 4'd6;
+  localparam logic [3:0] SEED_DIVIDE  = 4'd7;
+  localparam logic [3:0] SEED_FINISH  = 4'd8;
+  localparam logic [3:0] SEED_DONE    = 4'd9;
+
+  // Sources of the seed
+  localparam logic [1:0] SOURCE_POWER = 2'd0;
+  localparam logic [1:0] SOURCE_LONG  = 2'd1;
+  localparam logic [1:0] SOURCE_SHORT = 2'd2;
 
   function automatic logic signed [17:0] arctangent(input logic [3:0] iteration);
     logic signed [17:0] value;
@@ -79,12 +85,18 @@ module rxfe_preamble (
     return (value[39:16] == 24'd0) || (value[39:16] == '1 && value[15:0] != 16'd0);
   endfunction
 
+  function automatic logic [39:0] magnitude_bits(input logic signed [39:0] value);
+    return value[39] ? ~value : value;
+  endfunction
+
   // Sample and lag products
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
   logic [9:0]         sample_index;
   logic [1:0]         power_step;
   logic [1:0]         power_sum;
+  logic               power_long;
+  logic               power_sum_long;
   logic signed [15:0] power_a;
   logic signed [15:0] power_b;
   logic signed [31:0] power_product;
@@ -105,6 +117,9 @@ module rxfe_preamble (
   logic signed [31:0] lag_product;
 
   // Sums
+  logic signed [38:0] short_power_i;
+  logic signed [38:0] short_power_q;
+  logic signed [38:0] short_power_iq;
   logic signed [38:0] power_i;
   logic signed [38:0] power_q;
   logic signed [38:0] power_iq;
@@ -112,6 +127,10 @@ module rxfe_preamble (
   logic signed [39:0] short_im;
   logic signed [39:0] long_re;
   logic signed [39:0] long_im;
+  logic signed [39:0] short_pair_re;
+  logic signed [39:0] short_pair_im;
+  logic signed [39:0] long_pair_re;
+  logic signed [39:0] long_pair_im;
 
   // Vectoring CORDIC
   logic [1:0]         vector_state;
@@ -120,10 +139,10 @@ module rxfe_preamble (
   logic signed [39:0] scale_b;
   logic signed [20:0] vector_x;
   logic signed [20:0] vector_y;
-  logic signed [18:0] theta;
+  logic signed [17:0] theta;
   logic signed [20:0] rotate_x;
   logic signed [20:0] rotate_y;
-  logic signed [18:0] rotate_theta;
+  logic signed [17:0] rotate_theta;
   logic [3:0]         iteration;
   logic signed [17:0] angle_short;
   logic               short_ready;
@@ -136,18 +155,39 @@ module rxfe_preamble (
   logic signed [2:0]  turns;
   logic [23:0]        step_next;
 
-  // Divider
-  logic [3:0]  divide_state;
-  logic [4:0]  divide_count;
-  logic [38:0] denominator;
-  logic [57:0] numerator;
-  logic [17:0] numerator_low;
-  logic [39:0] remainder;
-  logic [40:0] trial;
-  logic [17:0] quotient;
-  logic [17:0] seed;
-  logic [17:0] seed_re_next;
-  logic [17:0] seed_im_next;
+  // Seed terms
+  logic [3:0]         seed_state;
+  logic [4:0]         seed_count;
+  logic [1:0]         source;
+  logic               separates;
+  logic               negative;
+  logic [39:0]        chosen_power;
+  logic signed [39:0] chosen_diff;
+  logic signed [39:0] chosen_conj_re;
+  logic signed [39:0] chosen_conj_im;
+  logic signed [39:0] chosen_cross;
+  logic signed [39:0] chosen_pair_re;
+  logic signed [39:0] chosen_pair_im;
+  logic [4:0]         scale;
+  logic               term_multiply;
+  logic [2:0]         term_product;
+  logic               term_sum;
+  logic [2:0]         term_added;
+  logic signed [39:0] operand_a;
+  logic signed [39:0] operand_b;
+  logic signed [15:0] scaled_a;
+  logic signed [15:0] scaled_b;
+  logic signed [33:0] image_re;
+  logic signed [33:0] image_im;
+  logic signed [31:0] image_den;
+
+  // Divider, both parts at once
+  logic [38:0]        denominator;
+  logic signed [39:0] dividend_re;
+  logic signed [39:0] dividend_im;
+  logic [17:0]        seed_re_next;
+  logic [17:0]        seed_im_next;
+  logic [17:0]        quotients [2];
 
   // Release
   logic tail_seen;
@@ -159,38 +199,45 @@ module rxfe_preamble (
   logic short_start;
   logic long_start;
   logic vector_busy;
-  logic divide_busy;
+  logic seed_busy;
 
   assign lag_valid   = lag16_valid | lag64_valid;
   assign short_start = lag_final & ~lag_final_long;
   assign long_start  = lag_final & lag_final_long;
   assign vector_busy = (vector_state != VECTOR_IDLE);
-  assign divide_busy = (divide_state != DIVIDE_IDLE) & (divide_state != DIVIDE_DONE);
-  assign ready       = short_ready & long_ready & (divide_state == DIVIDE_DONE);
+  assign seed_busy   = (seed_state != SEED_IDLE) & (seed_state != SEED_DONE);
+  assign ready       = short_ready & long_ready & (seed_state == SEED_DONE);
   assign release_now = ready & tail_seen & ~released;
 
   // Open the clock in every cycle in which a register of the estimator changes
   assign busy = (power_step != 2'd0) | (power_sum != 2'd0) | (lag_step != 3'd0) | (lag_sum != 3'd0) | lag_final
-              | vector_busy | divide_busy;
+              | vector_busy | seed_busy;
   assign clock_enable = restart | est_start | est_valid | lag_valid | busy | release_now | est_done;
 
   // Take the sample and square it
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      power_step <= 2'd0;
-      power_sum  <= 2'd0;
-      tail_seen  <= 1'b0;
+      power_step     <= 2'd0;
+      power_sum      <= 2'd0;
+      power_long     <= 1'b0;
+      power_sum_long <= 1'b0;
+      tail_seen      <= 1'b0;
     end else if (restart || est_start) begin
-      power_step <= 2'd0;
-      power_sum  <= 2'd0;
-      tail_seen  <= 1'b0;
+      power_step     <= 2'd0;
+      power_sum      <= 2'd0;
+      power_long     <= 1'b0;
+      power_sum_long <= 1'b0;
+      tail_seen      <= 1'b0;
     end else begin
       if (est_valid) begin
-        power_step <= (est_index >= POWER_FIRST && est_index <= LAST_LONG) ? 2'd1 : 2'd0;
+        power_step <= ((est_index >= FIRST_SHORT && est_index <= LAST_SHORT)
+                       || (est_index >= FIRST_LONG && est_index <= LAST_LONG)) ? 2'd1 : 2'd0;
+        power_long <= (est_index >= FIRST_LONG);
       end else if (power_step != 2'd0) begin
         power_step <= (power_step == 2'd3) ? 2'd0 : power_step + 2'd1;
       end
-      power_sum <= power_step;
+      power_sum      <= power_step;
+      power_sum_long <= power_long;
       if (est_valid && est_index == LAST_SAMPLE) begin
         tail_seen <= 1'b1;
       end
@@ -252,51 +299,98 @@ module rxfe_preamble (
       far_q    <= lag64_valid ? lag64_q : lag16_q;
       lag_long <= lag64_valid;
       lag_last <= (sample_index == (lag64_valid ? LAST_LONG : LAST_SHORT));
+    end else if (seed_state == SEED_PRODUCT) begin
+      near_q <= scaled_a;
+      far_q  <= scaled_b;
     end
   end
 
-  // Multiply in the order ar*br, ai*bi (real part), ai*br, ar*bi (imaginary part)
+  // Multiply in the order ar*br, ai*bi (real part), ai*br, ar*bi (imaginary part). The seed terms
+  // use near_q and far_q, which the lag step 0 selects.
   assign lag_a = (lag_step == 3'd1 || lag_step == 3'd4) ? near_i : near_q;
   assign lag_b = (lag_step == 3'd1 || lag_step == 3'd3) ? far_i : far_q;
 
   always_ff @(posedge gclk) begin
-    if (lag_step != 3'd0) begin
+    if (lag_step != 3'd0 || term_multiply) begin
       lag_product <= lag_a * lag_b;
     end
   end
 
-  // Accumulate
+  // Accumulate, with the conjugate (C) and without it (pair sums)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      power_i  <= 39'sd0;
-      power_q  <= 39'sd0;
-      power_iq    <= 39'sd0;
-      short_re <= 40'sd0;
-      short_im <= 40'sd0;
-      long_re  <= 40'sd0;
-      long_im  <= 40'sd0;
+      short_power_i  <= 39'sd0;
+      short_power_q  <= 39'sd0;
+      short_power_iq <= 39'sd0;
+      power_i        <= 39'sd0;
+      power_q        <= 39'sd0;
+      power_iq       <= 39'sd0;
+      short_re       <= 40'sd0;
+      short_im       <= 40'sd0;
+      long_re        <= 40'sd0;
+      long_im        <= 40'sd0;
+      short_pair_re  <= 40'sd0;
+      short_pair_im  <= 40'sd0;
+      long_pair_re   <= 40'sd0;
+      long_pair_im   <= 40'sd0;
     end else if (restart || est_start) begin
-      power_i  <= 39'sd0;
-      power_q  <= 39'sd0;
-      power_iq    <= 39'sd0;
-      short_re <= 40'sd0;
-      short_im <= 40'sd0;
-      long_re  <= 40'sd0;
-      long_im  <= 40'sd0;
+      short_power_i  <= 39'sd0;
+      short_power_q  <= 39'sd0;
+      short_power_iq <= 39'sd0;
+      power_i        <= 39'sd0;
+      power_q        <= 39'sd0;
+      power_iq       <= 39'sd0;
+      short_re       <= 40'sd0;
+      short_im       <= 40'sd0;
+      long_re        <= 40'sd0;
+      long_im        <= 40'sd0;
+      short_pair_re  <= 40'sd0;
+      short_pair_im  <= 40'sd0;
+      long_pair_re   <= 40'sd0;
+      long_pair_im   <= 40'sd0;
     end else begin
-      case (power_sum)
-        2'd1:    power_i <= power_i + 39'(power_product);
-        2'd2:    power_q <= power_q + 39'(power_product);
-        2'd3:    power_iq <= power_iq + 39'(power_product);
+      case ({power_sum_long, power_sum})
+        3'b0_01: short_power_i  <= short_power_i + 39'(power_product);
+        3'b0_10: short_power_q  <= short_power_q + 39'(power_product);
+        3'b0_11: short_power_iq <= short_power_iq + 39'(power_product);
+        3'b1_01: power_i        <= power_i + 39'(power_product);
+        3'b1_10: power_q        <= power_q + 39'(power_product);
+        3'b1_11: power_iq       <= power_iq + 39'(power_product);
         default: ;
       endcase
       case ({lag_sum_long, lag_sum})
-        4'b0_001, 4'b0_010: short_re <= short_re + 40'(lag_product);
-        4'b0_011:           short_im <= short_im + 40'(lag_product);
-        4'b0_100:           short_im <= short_im - 40'(lag_product);
-        4'b1_001, 4'b1_010: long_re  <= long_re + 40'(lag_product);
-        4'b1_011:           long_im  <= long_im + 40'(lag_product);
-        4'b1_100:           long_im  <= long_im - 40'(lag_product);
+        4'b0_001: begin
+          short_re      <= short_re + 40'(lag_product);
+          short_pair_re <= short_pair_re + 40'(lag_product);
+        end
+        4'b0_010: begin
+          short_re      <= short_re + 40'(lag_product);
+          short_pair_re <= short_pair_re - 40'(lag_product);
+        end
+        4'b0_011: begin
+          short_im      <= short_im + 40'(lag_product);
+          short_pair_im <= short_pair_im + 40'(lag_product);
+        end
+        4'b0_100: begin
+          short_im      <= short_im - 40'(lag_product);
+          short_pair_im <= short_pair_im + 40'(lag_product);
+        end
+        4'b1_001: begin
+          long_re      <= long_re + 40'(lag_product);
+          long_pair_re <= long_pair_re + 40'(lag_product);
+        end
+        4'b1_010: begin
+          long_re      <= long_re + 40'(lag_product);
+          long_pair_re <= long_pair_re - 40'(lag_product);
+        end
+        4'b1_011: begin
+          long_im      <= long_im + 40'(lag_product);
+          long_pair_im <= long_pair_im + 40'(lag_product);
+        end
+        4'b1_100: begin
+          long_im      <= long_im - 40'(lag_product);
+          long_pair_im <= long_pair_im + 40'(lag_product);
+        end
         default: ;
       endcase
     end
@@ -370,11 +464,11 @@ module rxfe_preamble (
     if (vector_y >= 0) begin
       rotate_x     = vector_x + shifted_y;
       rotate_y     = vector_y - shifted_x;
-      rotate_theta = theta + 19'(arctangent(iteration));
+      rotate_theta = theta + arctangent(iteration);
     end else begin
       rotate_x     = vector_x - shifted_y;
       rotate_y     = vector_y + shifted_x;
-      rotate_theta = theta - 19'(arctangent(iteration));
+      rotate_theta = theta - arctangent(iteration);
     end
   end
 
@@ -386,7 +480,7 @@ module rxfe_preamble (
     if (vector_state == VECTOR_FOLD) begin
       vector_x <= scale_a[39] ? -start_x : start_x;
       vector_y <= scale_a[39] ? -start_y : start_y;
-      theta    <= scale_a[39] ? 19'sd131072 : 19'sd0;
+      theta    <= scale_a[39] ? 18'sh20000 : 18'sd0;
     end else if (vector_state == VECTOR_ROTATE) begin
       vector_x <= rotate_x;
       vector_y <= rotate_y;
@@ -397,7 +491,7 @@ module rxfe_preamble (
   // Keep both angles, with angle zero for a zero sum
   always_ff @(posedge gclk) begin
     logic signed [17:0] result;
-    result = (scale_a == 40'sd0 && scale_b == 40'sd0) ? 18'sd0 : rotate_theta[17:0];
+    result = (scale_a == 40'sd0 && scale_b == 40'sd0) ? 18'sd0 : rotate_theta;
     if (vector_state == VECTOR_ROTATE && iteration == 4'd15) begin
       if (vector_long) begin
         angle_long <= result;
@@ -407,81 +501,242 @@ module rxfe_preamble (
     end
   end
 
-  // Divide for the seed: q = floor(N / 2den), run on N + 2^17 * 2den so that it stays positive
+  // Step through the seed: the L-LTF pairs, else the L-STF pairs, else the powers
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      divide_state <= DIVIDE_IDLE;
-      divide_count <= 5'd0;
+      seed_state <= SEED_IDLE;
+      seed_count <= 5'd0;
+      source     <= SOURCE_LONG;
     end else if (restart || est_start) begin
-      divide_state <= DIVIDE_IDLE;
-      divide_count <= 5'd0;
+      seed_state <= SEED_IDLE;
+      seed_count <= 5'd0;
+      source     <= SOURCE_LONG;
     end else begin
-      case (divide_state)
-        DIVIDE_IDLE: begin
+      case (seed_state)
+        SEED_IDLE: begin
           if (long_start) begin
-            divide_state <= DIVIDE_SUM;
+            seed_state <= SEED_SCALE;
+            source     <= SOURCE_LONG;
           end
         end
-        DIVIDE_REAL, DIVIDE_IMAG: begin
-          divide_count <= divide_count + 5'd1;
-          if (divide_count == 5'd17) begin
-            divide_state <= divide_state + 4'd1;
+        SEED_PRODUCT: begin
+          seed_count <= seed_count + 5'd1;
+          if (seed_count == 5'd1 && !separates) begin
+            seed_state <= (source == SOURCE_LONG) ? SEED_SCALE : SEED_CLAMP;
+            source     <= (source == SOURCE_LONG) ? SOURCE_SHORT : SOURCE_POWER;
+          end else if (seed_count == 5'd6) begin
+            seed_state <= SEED_DRAIN;
+            seed_count <= 5'd0;
           end
         end
-        DIVIDE_DONE: ;
+        SEED_DRAIN: begin
+          seed_count <= seed_count + 5'd1;
+          if (seed_count == 5'd1) begin
+            seed_state <= SEED_CLAMP;
+          end
+        end
+        SEED_DIVIDE: begin
+          seed_count <= seed_count + 5'd1;
+          if (seed_count == 5'd17) begin
+            seed_state <= SEED_FINISH;
+          end
+        end
+        SEED_DONE: ;
         default: begin
-          divide_state <= divide_state + 4'd1;
-          divide_count <= 5'd0;
+          seed_state <= seed_state + 4'd1;
+          seed_count <= 5'd0;
         end
       endcase
     end
   end
 
-  // Form the numerators, (3PI + PQ) * 2^17 + den for the real part and (CIQ + den) * 2^18 + den
-  // for the imaginary part. The remainder register holds the first sum for a cycle.
-  always_comb begin
-    if (divide_state == DIVIDE_PREP_REAL) begin
-      numerator = {18'd0, {power_i, 1'b0} + {1'b0, denominator}};
-    end else if (divide_state == DIVIDE_PREP_IMAG) begin
-      numerator = {19'd0, power_iq + denominator};
-    end else if (divide_state == DIVIDE_LOAD_REAL) begin
-      numerator = {1'b0, remainder, 17'd0} + 58'(denominator);
-    end else begin
-      numerator = {remainder, 18'd0} + 58'(denominator);
+  // The field separates image and signal when Ci' and P' are non-zero and 4 |Ci'| >= P'
+  assign separates = (near_q != 16'sd0) && (far_q != 16'sd0)
+                   && ({near_q[15] ? 17'(-near_q) : 17'(near_q), 2'b00} >= {3'b000, far_q});
+
+  always_ff @(posedge gclk) begin
+    if (seed_state == SEED_PRODUCT && seed_count == 5'd1) begin
+      negative <= near_q[15];
     end
   end
 
-  assign trial = {remainder, numerator_low[17]} - {1'b0, denominator, 1'b0};
-  assign seed  = (denominator == 39'd0) ? 18'd0 : 18'h20000 - quotient;
+  always_comb begin
+    if (source == SOURCE_SHORT) begin
+      chosen_power   = 40'(short_power_i) + 40'(short_power_q);
+      chosen_diff    = 40'(short_power_i) - 40'(short_power_q);
+      chosen_conj_re = short_re;
+      chosen_conj_im = short_im;
+      chosen_cross   = {short_power_iq, 1'b0};
+      chosen_pair_re = short_pair_re;
+      chosen_pair_im = short_pair_im;
+    end else begin
+      chosen_power   = 40'(power_i) + 40'(power_q);
+      chosen_diff    = 40'(power_i) - 40'(power_q);
+      chosen_conj_re = long_re;
+      chosen_conj_im = long_im;
+      chosen_cross   = {power_iq, 1'b0};
+      chosen_pair_re = long_pair_re;
+      chosen_pair_im = long_pair_im;
+    end
+  end
 
+  // Find the shift that brings every term into 16 bits
   always_ff @(posedge gclk) begin
-    case (divide_state)
-      DIVIDE_SUM: begin
-        denominator <= 39'(power_i + power_q);
+    logic [39:0] magnitude;
+    logic [5:0]  length;
+    magnitude = magnitude_bits(chosen_power) | magnitude_bits(chosen_diff) | magnitude_bits(chosen_conj_re)
+              | magnitude_bits(chosen_conj_im) | magnitude_bits(chosen_cross) | magnitude_bits(chosen_pair_re)
+              | magnitude_bits(chosen_pair_im);
+    length = 6'd0;
+    for (int b = 0; b < 40; b++) begin
+      if (magnitude[b]) begin
+        length = 6'(b + 1);
       end
-      DIVIDE_PREP_REAL, DIVIDE_PREP_IMAG: begin
-        remainder <= numerator[39:0];
+    end
+    if (seed_state == SEED_SCALE) begin
+      scale <= (length > 6'd15) ? 5'(length - 6'd15) : 5'd0;
+    end
+  end
+
+  // Feed one scaled product a cycle to the lag multiplier: Ci P (divisor),
+  // Cr Ar, Ci Ai, P Br (real part), Cr Ai, Ci Ar, P Bi (imaginary part)
+  always_comb begin
+    case (seed_count[2:0])
+      3'd0: begin
+        operand_a = chosen_conj_im;
+        operand_b = chosen_power;
       end
-      DIVIDE_LOAD_REAL, DIVIDE_LOAD_IMAG: begin
-        remainder     <= numerator[57:18];
-        numerator_low <= numerator[17:0];
+      3'd1: begin
+        operand_a = chosen_conj_re;
+        operand_b = chosen_diff;
       end
-      DIVIDE_REAL, DIVIDE_IMAG: begin
-        remainder     <= trial[40] ? {remainder[38:0], numerator_low[17]} : trial[39:0];
-        numerator_low <= numerator_low << 1;
-        quotient      <= {quotient[16:0], ~trial[40]};
+      3'd2: begin
+        operand_a = chosen_conj_im;
+        operand_b = chosen_cross;
       end
-      default: ;
+      3'd3: begin
+        operand_a = chosen_power;
+        operand_b = chosen_pair_re;
+      end
+      3'd4: begin
+        operand_a = chosen_conj_re;
+        operand_b = chosen_cross;
+      end
+      3'd5: begin
+        operand_a = chosen_conj_im;
+        operand_b = chosen_diff;
+      end
+      default: begin
+        operand_a = chosen_power;
+        operand_b = chosen_pair_im;
+      end
     endcase
   end
 
-  // Turn each quotient into the seed: -(q' - 2^17), zero when there is no power
-  always_ff @(posedge gclk) begin
-    if (divide_state == DIVIDE_PREP_IMAG) begin
-      seed_re_next <= seed;
+  // The shift leaves every operand in 16 bits, so the top bits are copies of the sign
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [39:0] shifted_a;
+  logic signed [39:0] shifted_b;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign shifted_a = operand_a >>> scale;
+  assign shifted_b = operand_b >>> scale;
+  assign scaled_a  = shifted_a[15:0];
+  assign scaled_b  = shifted_b[15:0];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_multiply <= 1'b0;
+      term_sum      <= 1'b0;
+    end else if (restart || est_start) begin
+      term_multiply <= 1'b0;
+      term_sum      <= 1'b0;
+    end else begin
+      term_multiply <= (seed_state == SEED_PRODUCT) && !(seed_count == 5'd1 && !separates);
+      term_sum      <= term_multiply;
     end
-    if (divide_state == DIVIDE_FINISH) begin
-      seed_im_next <= seed;
+  end
+
+  always_ff @(posedge gclk) begin
+    term_product <= seed_count[2:0];
+    term_added   <= term_product;
+  end
+
+  // Sum the image terms
+  always_ff @(posedge gclk) begin
+    if (seed_state == SEED_SCALE) begin
+      image_re <= 34'sd0;
+      image_im <= 34'sd0;
+    end else if (term_sum) begin
+      case (term_added)
+        3'd0:       image_den <= lag_product;
+        3'd1, 3'd2: image_re  <= image_re + 34'(lag_product);
+        3'd3:       image_re  <= image_re - 34'(lag_product);
+        3'd4:       image_im  <= image_im + 34'(lag_product);
+        default:    image_im  <= image_im - 34'(lag_product);
+      endcase
+    end
+  end
+
+  // Clamp the image to |w| <= 1/2 and set up the division, seed = -X / 2D
+  always_ff @(posedge gclk) begin
+    logic signed [33:0] limit;
+    logic signed [33:0] clamp_re;
+    logic signed [33:0] clamp_im;
+    limit    = negative ? -34'(image_den) : 34'(image_den);
+    clamp_re = (image_re > limit) ? limit : (image_re < -limit) ? -limit : image_re;
+    clamp_im = (image_im > limit) ? limit : (image_im < -limit) ? -limit : image_im;
+    if (seed_state == SEED_CLAMP) begin
+      if (source == SOURCE_POWER) begin
+        denominator <= chosen_power[38:0];
+        dividend_re <= chosen_diff;
+        dividend_im <= chosen_cross;
+      end else begin
+        denominator <= 39'(limit);
+        dividend_re <= negative ? 40'(clamp_im) : -40'(clamp_im);
+        dividend_im <= negative ? -40'(clamp_re) : 40'(clamp_re);
+      end
+    end
+  end
+
+  // Divide both parts: q = floor(((X + 2D) 2^17 + D) / 2D), 18 restoring steps
+  for (genvar part = 0; part < 2; part++) begin : g_divide
+    logic signed [39:0] dividend;
+    logic [57:0]        numerator;
+    logic [39:0]        remainder;
+    logic [17:0]        numerator_low;
+    logic [40:0]        trial;
+    logic [17:0]        quotient;
+
+    assign dividend  = (part == 0) ? dividend_re : dividend_im;
+    assign numerator = {1'b0, remainder, 17'd0} + 58'(denominator);
+    assign trial     = {remainder, numerator_low[17]} - {1'b0, denominator, 1'b0};
+
+    always_ff @(posedge gclk) begin
+      case (seed_state)
+        SEED_PREP: begin
+          remainder <= dividend + {denominator, 1'b0};
+        end
+        SEED_LOAD: begin
+          remainder     <= numerator[57:18];
+          numerator_low <= numerator[17:0];
+        end
+        SEED_DIVIDE: begin
+          remainder     <= trial[40] ? {remainder[38:0], numerator_low[17]} : trial[39:0];
+          numerator_low <= numerator_low << 1;
+          quotient      <= {quotient[16:0], ~trial[40]};
+        end
+        default: ;
+      endcase
+    end
+
+    assign quotients[part] = quotient;
+  end
+
+  // Turn each quotient into the seed, 2^17 - q, and zero when the divisor is zero
+  always_ff @(posedge gclk) begin
+    if (seed_state == SEED_FINISH) begin
+      seed_re_next <= (denominator == 39'd0) ? 18'd0 : 18'h20000 - quotients[0];
+      seed_im_next <= (denominator == 39'd0) ? 18'd0 : 18'h20000 - quotients[1];
     end
   end
 
@@ -516,6 +771,15 @@ module rxfe_preamble (
     long_start |-> !vector_busy);
 
   seed_in_range: assert property (@(posedge clk) disable iff (!rst_n || restart)
-    divide_state == DIVIDE_FINISH && denominator != 39'd0 |-> quotient >= 18'd65536 && quotient <= 18'd196608);
+    seed_state == SEED_FINISH && denominator != 39'd0
+    |-> quotients[0] >= 18'd65536 && quotients[0] <= 18'd196608
+        && quotients[1] >= 18'd65536 && quotients[1] <= 18'd196608);
+
+  logic signed [39:0] limit_signed;
+  assign limit_signed = $signed({1'b0, denominator});
+
+  image_clamped: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    seed_state == SEED_PREP |-> dividend_re <= limit_signed && -dividend_re <= limit_signed
+                                && dividend_im <= limit_signed && -dividend_im <= limit_signed);
 
 endmodule
