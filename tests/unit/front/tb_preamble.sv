@@ -146,7 +146,7 @@ module tb_preamble;
   always @(posedge clk) begin
     if (est_done) begin
       logic [63:0] word;
-      word = expected[done_count];
+      word = expected[done_count % packets];
       latency <= cycle - last_sample_cycle;
       if (cfo_step !== word[59:36] || seed_re !== word[35:18] || seed_im !== word[17:0]) begin
         fail($sformatf("packet %0d: got step %0d seed (%0d, %0d), expected step %0d seed (%0d, %0d)", done_count,
@@ -215,6 +215,23 @@ module tb_preamble;
     if (done_count !== packets || busy !== 1'b0) begin
       fail("estimates released after a soft restart");
     end
+
+    // A soft restart while the seed is being formed, then the same packet again in full
+    for (int n = 0; n < 320; n++) begin
+      slot(0, n, 6);
+    end
+    repeat (24) @(negedge clk);
+    restart = 1'b1;
+    repeat (2) @(negedge clk);
+    restart = 1'b0;
+    for (int n = 0; n < SAMPLES; n++) begin
+      slot(0, n, 6);
+    end
+    repeat (80) @(negedge clk);
+    if (done_count !== packets + 1) begin
+      fail("no estimates for the packet after a restart inside the seed steps");
+    end
+
     repeat (20) @(negedge clk);
     begin
       int enabled_before;

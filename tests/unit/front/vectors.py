@@ -113,6 +113,18 @@ def filter_packets(rng, taps):
                         samples=random_full_scale(rng, 200), spread=0.0))
     packets.append(dict(seed=(0, 0), lms=lms_word(0, 2, 7, 0),
                         samples=imbalanced_tone(rng, 250, -6.0, -2.0, -8.0), spread=0.3))
+    # adaptive steps: many blocks, a train step above the track step, the shortest blocks with
+    # gaps, and the largest shifts
+    packets.append(dict(seed=(int(rng.integers(-3000, 3000)), int(rng.integers(-3000, 3000))),
+                        lms=lms_word(0, 3, 9, 16),
+                        samples=imbalanced_tone(rng, 700, -9.0, 1.5, 6.0), spread=0.05))
+    packets.append(dict(seed=(int(rng.integers(-3000, 3000)), int(rng.integers(-3000, 3000))),
+                        lms=lms_word(0, 9, 4, 50),
+                        samples=random_full_scale(rng, 300), spread=0.0))
+    packets.append(dict(seed=(20000, -20000), lms=lms_word(0, 13, 15, 3),
+                        samples=imbalanced_tone(rng, 300, -1.0, 2.0, 8.0), spread=0.3))
+    packets.append(dict(seed=(-500, 700), lms=lms_word(0, 15, 15, 8),
+                        samples=random_full_scale(rng, 100), spread=0.1))
     # short packets and one without samples
     for count in (1, 2, 3, 0, 5):
         packets.append(dict(seed=(int(rng.integers(-131072, 131072)), int(rng.integers(-131072, 131072))),
@@ -195,6 +207,19 @@ def write_derotator(out_dir, rng):
 
 # Preamble estimator
 
+def clamped_preamble():
+    rng = np.random.default_rng(202)
+    first = rng.integers(-3000, 3000, size=(64, 2)) @ np.array([1, 1j])
+    turn = np.exp(1j * rng.uniform(0.3, 1.3))
+    noise = rng.uniform(0, 3000)
+    image = rng.uniform(0, 0.9) * np.exp(1j * rng.uniform(0, 6.3))
+    second = first * turn + image * np.conj(first * turn)
+    second += noise * (rng.standard_normal(64) + 1j * rng.standard_normal(64))
+    first = first + image * np.conj(first)
+    body = [(int(v.real), int(v.imag)) for v in np.concatenate([first, second])]
+    return [(0, 0)] * 192 + body + [(0, 0)] * (ESTIMATE_SAMPLES - 320)
+
+
 def preamble_packets(rng):
     packets = []
     for offset, gain, phase, level in ((100e3, 1.5, 6.0, -12.0), (-212e3, -1.0, -4.0, -3.0),
@@ -203,6 +228,21 @@ def preamble_packets(rng):
         _, samples = generator.receive(rng, waveform, level_dbfs=level, offset_hz=offset, gain_db=gain,
                                        phase_deg=phase, snr_db=25.0)
         packets.append(samples[:ESTIMATE_SAMPLES])
+    # negative offsets, for the L-LTF pairs and the L-STF pairs
+    for offset, gain, phase in ((-100e3, 1.5, 6.0), (-300e3, 2.0, 8.0)):
+        waveform, _ = generator.build_packet(rng, "legacy", symbols=1)
+        _, samples = generator.receive(rng, waveform, level_dbfs=-6.0, offset_hz=offset, gain_db=gain,
+                                       phase_deg=phase, snr_db=30.0)
+        packets.append(samples[:ESTIMATE_SAMPLES])
+    # an image of 0.7 times the signal, which puts the seed near its bound of 1/2
+    waveform, _ = generator.build_packet(rng, "legacy", symbols=1)
+    signal = generator.apply_offset(waveform[:ESTIMATE_SAMPLES] * 0.15, 100e3)
+    packets.append(generator.quantize(signal + 0.7 * np.conj(signal)))
+    # a noisy second L-LTF period whose image term needs the clamp
+    packets.append(clamped_preamble())
+    # one L-LTF sample against a full-scale partner: the scaled power is zero
+    packets.append([(-32768, -32768) if n == 200 else (0, 1) if n == 264 else (0, 0) for n in range(ESTIMATE_SAMPLES)])
+    packets.append([(-32768, -32768) if n == 236 else (1, 0) if n == 300 else (0, 0) for n in range(ESTIMATE_SAMPLES)])
     packets.append([(0, 0)] * ESTIMATE_SAMPLES)
     packets.append([(-32768, -32768)] * ESTIMATE_SAMPLES)
     packets.append([(32767, 0)] * ESTIMATE_SAMPLES)
