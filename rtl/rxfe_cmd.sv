@@ -2,7 +2,7 @@
 
 module rxfe_cmd #(
   parameter int          IQ_TAPS   = 4,
-  parameter logic [31:0] LMS_RESET = 32'h0C00_0A80
+  parameter logic [31:0] LMS_RESET = 32'h0100_0F60
 ) (
   input  logic                   clk,
   // The assertions also read rst_n, in their disable conditions
