@@ -140,3 +140,60 @@ A second review of the plan brought four more cases.
      - ``bist_start`` is refused while a READ_STORE is in progress, READ_STORE answers
        BIST_BUSY during the BIST and INVALID after it until a packet writes new estimates.
      - Bench run test=bist.
+   * - L1
+     - With the pair seed, a step that shrinks on a fixed schedule (shift 10 from sample 0 up to
+       14 by doubling) left the loop nearly frozen, so noise in the seed stayed. At SNR 30 dB the
+       one-sided image fell to 35.4 dB at -14 kHz, and at -18 dBFS the updates rounded to zero.
+     - serious
+     - The step adapts per block of ``train_len`` samples from the signs of the summed tap-0
+       gradient between shifts 6 and 15, so it stays large while the error keeps its direction.
+     - ``python3 -m model.image``: one-sided rows at SNR 25 and 30 dB and at -18 and -6 dBFS,
+       41.7 dB lowest. Unit test of the filter, adaptive-step packets.
+   * - L2
+     - Where no training field separates the image (near 0 and near the ends of the CFO range),
+       the power seed is biased by the offset or the echo, and a frozen loop kept it: 28.4 dB
+       one-sided at 622 kHz, 18.3 dB on the echo at 0 Hz.
+     - serious
+     - The adaptive step also serves these seeds: one-sided 618 kHz 43.8 dB, echo 0 and 8 kHz 34.3
+       and 36.0 dB. Full-band data at 618 kHz stays at 28.0 dB (32.9 dB before the change), because
+       full-band data cannot correct a biased seed in 4,000 samples; it is listed as a miss.
+     - ``python3 -m model.image`` (618 kHz and echo rows).
+   * - L3
+     - The pair seed was called exact on any channel. On an echo its relative error is about
+       \|Q/S\|\ :sup:`2` of the signal in the window, which gave 36 to 41 dB seeds at some offsets.
+     - minor
+     - The numerics chapter states the error. A correction by (1 - \|B\|\ :sup:`2` /
+       \|C\|\ :sup:`2`) is not built, and the echo item stays open with its figures.
+     - ``python3 -m model.image`` (echo rows).
+   * - L4
+     - The set was chosen on unscaled sums but divided with scaled ones. A preamble with one
+       full-scale L-LTF sample against a one-LSB partner passed the test with a scaled power of
+       zero and divided by zero.
+     - serious
+     - One test on the scaled values (Ci and P non-zero, 4 \|Ci\| >= P) right after the first
+       product, and a failing set hands over to the next. One shift rule: every value shifted
+       fits 16 signed bits.
+     - Unit test of the estimator, two preambles with zero scaled power, and the clamp
+       assertion.
+   * - L5
+     - The shift rule at its edges: ``train_len`` = 0 stepped away from ``track_shift``,
+       ``train_shift`` above ``track_shift`` kept a step that the model does not, and a 4-bit
+       increment could wrap 15 to 0.
+     - serious
+     - The adaptive rule bounds the shift by comparison before it adds or subtracts, and mode 0
+       with ``train_len`` = 0 keeps ``track_shift``.
+     - Unit test of the filter: ``train_len`` 0, 9 above 4, 15 and 15, blocks of 3 with gaps.
+   * - L6
+     - The full-band figure was shown at -12 dBFS only, while the unnormalized step gives four
+       times the coefficient noise at -6 dBFS.
+     - minor
+     - Full-band rows at -6 and -18 dBFS: 46.0 and 54.0 dB.
+     - ``python3 -m model.image``.
+   * - L7
+     - The documents and the tests did not follow the change: the estimator's windows, cycle
+       count and divider, the LMS reset that the testbench holds, the model comparison's
+       floating-point receiver, and no test of a restart inside the seed steps.
+     - minor
+     - The preamble, filter, numerics and interface chapters are updated. The testbench's LMS
+       reset value (0x01000F60 now) and the floating-point receiver are left to their owners.
+     - Unit test of the estimator, restart inside the seed steps.

@@ -367,8 +367,8 @@ Registers
      - LMS
      - RW
      - see numerics
-     - [1:0] mode (0 train then track, 1 track, 2 and 3 hold), [7:4] train_shift,
-       [11:8] track_shift, [27:16] train_len in samples
+     - [1:0] mode (0 adaptive step, 1 track, 2 and 3 hold), [7:4] train_shift (the largest
+       step in mode 0), [11:8] track_shift, [27:16] train_len (block length of mode 0, in samples)
    * - 0x03
      - STATUS
      - RO

@@ -57,11 +57,13 @@ their guard intervals: d = 28 (LTF1), d = 92 (LTF2) and d = 172 + 80m for symbol
 Preamble estimator
 ------------------
 
-The estimator forms exact integer sums over the raw samples:
+The estimator forms exact integer sums over the raw samples, in two windows: the L-STF
+(n = 32..159, lag 16) and the second L-LTF period (n = 256..319, lag 64).
 
-* C16 = sum over n = 32..159 of x[n] conj(x[n-16])
-* C64 = sum over n = 256..319 of x[n] conj(x[n-64])
-* PI, PQ, CIQ = sums of I\ :sup:`2`, Q\ :sup:`2` and I Q over n = 192..319
+* C16, C64 = sums of x[n] conj(x[n-16]) and x[n] conj(x[n-64]) over their windows
+* B16, B64 = sums of x[n] x[n-16] and x[n] x[n-64] over the same windows (no conjugate)
+* PI, PQ, CIQ = sums of I\ :sup:`2`, Q\ :sup:`2` and I Q over n = 256..319, and the same
+  three sums over n = 32..159 for the L-STF set
 
 CORDIC vectoring turns a sum (a, b) into its angle. The smallest s >= 0 with
 max(\|a >> s\|, \|b >> s\|) < 2\ :sup:`16` is found, and x = (a >> s) << 2, y = (b >> s) << 2.
@@ -79,13 +81,44 @@ The CFO step combines the unambiguous lag-16 angle with the precise lag-64 one:
    m    = (4 t16 - t64 + 2^17) >> 18
    step = t64 + m 2^18, wrapped to 24 signed bits
 
-The IQ seed uses den = PI + PQ. It is (0, 0) when den = 0, and otherwise
+The IQ seed separates image and signal by the carrier rotation between the repeats of a
+training field. Within a window the signal part of x[n] equals r times that of x[n-64] (or
+x[n-16]), and the image part equals conj(r) times it, so x[n] - r x[n-lag] holds only the image
+on any channel. For a set (C, B, PI, PQ, CIQ) of one window, with P = PI + PQ and
+A = (PI - PQ, 2 CIQ), the tap is
 
 .. code-block:: text
 
-   q_re = floor(((PI - PQ) 2^17 + den) / (2 den))      round half up of (PI - PQ) 2^16 / den
-   q_im = floor((CIQ 2^18 + den) / (2 den))             round half up of CIQ 2^17 / den
-   seed = (sat18(-q_re), sat18(-q_im))
+   w = -j (conj(C) A - P B) / (2 Im(C) P)
+
+to first order in the imbalance. It carries a relative error of about \|Q/S\|\ :sup:`2` on a
+channel with echoes, where Q and S are the sums of u\ :sup:`2` and \|u\|\ :sup:`2` of the signal
+part over the window, and terms of second order in the image, so it is not exact. In integers,
+a set is taken as follows:
+
+.. code-block:: text
+
+   s = smallest s >= 0 with v >> s in -32768..32767 for every v of P, Cr, Ci, Ar, Ai, Br, Bi
+   p, cr, ci, ar, ai, br, bi = those values >> s       (arithmetic shift)
+   valid when p != 0, ci != 0 and 4 |ci| >= p
+   D  = |ci| p
+   Nr = clamp(cr ar + ci ai - p br, -D, D)
+   Ni = clamp(cr ai - ci ar - p bi, -D, D)
+   X  = (-sign(ci) Ni, sign(ci) Nr)
+
+The clamp bounds the seed to \|w\| <= 1/2 per part. The L-LTF set is used when it is valid,
+else the L-STF set, else the powers of the L-LTF with X = (PI - PQ, 2 CIQ) and D = P. The lag-64
+set fails within about 12.6 kHz of multiples of 156.25 kHz, and the lag-16 set within about
+50 kHz of multiples of 625 kHz, so the powers are used only near 0 and near the ends of the
+CFO range. Both parts are divided the same way, and the seed is (0, 0) when D = 0:
+
+.. code-block:: text
+
+   q = floor(((X + 2 D) 2^17 + D) / (2 D))              round half up of X 2^16 / D, plus 2^17
+   seed = (sat18(2^17 - q_re), sat18(2^17 - q_im))
+
+Because \|X\| <= D, q lies in 65536..196608 and the saturation never acts. With the powers this
+is the same seed as -(PI - PQ) / (2 P) and -CIQ / P, rounded.
 
 Image-rejection filter
 ----------------------
@@ -111,10 +144,22 @@ The update from sample d uses y[d-k] = 0 for d - k < 0:
    e_k = (yr yr_k - yi yi_k, yr yi_k + yi yr_k)       k >= 1, (yr_k, yi_k) = y[d-k]
    w_k = sat18(w_k - rnd(e_k, 13 + s))               per component
 
-In mode 0 the step shift s is ``train_shift`` for d < ``train_len`` and ``track_shift`` after it.
-Mode 1 always uses ``track_shift``, and modes 2 and 3 hold the coefficients. With y normalized to
-full scale, the step is 2\ :sup:`-s` on the product y[d] y[d-k], so the loop gain grows with the
-signal power.
+Mode 1 always uses s = ``track_shift``, and modes 2 and 3 hold the coefficients. Mode 0 adapts
+s per block of L = max(``train_len``, 3) samples, and uses ``track_shift`` when ``train_len`` is 0:
+
+.. code-block:: text
+
+   s starts at max(track_shift - 3, train_shift), and so does the target t
+   g = sums of (Re e_0 >> 12) and (Im e_0 >> 12) over the samples of the block
+   at the end of each block but the first:
+     both signs of g as in the block before:  t = max(t - 1, train_shift)
+     otherwise:                               t = min(t + 1, track_shift)
+   the sample three after the block's last sample takes s = t
+
+Sample d belongs to block floor(d / L). The decision of the block that ends at sample e takes
+effect for the update from sample e + 3 and later. With y normalized to full scale, the step is
+2\ :sup:`-s` on the product y[d] y[d-k]. A systematic error keeps the signs and so gets a larger
+step, and a noise-dominated gradient flips them and gets a smaller one.
 
 Derotator
 ---------
@@ -222,7 +267,7 @@ cases stay clear of the boundaries:
 LMS step
 --------
 
-The LMS register resets to **0x0C000A80**:
+The LMS register resets to **0x01000F60**:
 
 .. list-table::
    :header-rows: 1
@@ -230,71 +275,151 @@ The LMS register resets to **0x0C000A80**:
    * - Field
      - Value
    * - mode
-     - 0 (train, then track)
+     - 0 (adaptive step)
    * - train_shift
-     - 8
+     - 6, the largest step
    * - track_shift
-     - 10
+     - 15, the smallest step
    * - train_len
-     - 3072 samples
+     - 256 samples a block
 
-The image is measured as the power on the negative tones against the positive tones, with data
-symbols that carry energy on tones +1 to +26 only, 1.5 dB and 6 degrees of imbalance, a 100 kHz
-offset and -12 dBFS, over the symbols whose windows start 4,000 samples or more after the end of
-the L-LTF (seq 50 to 55). ``python3 -m model.image`` gives:
+The step starts at shift 12. A seed from the training-field pairs is usually better than 45 dB,
+and shift 12 leaves it nearly in place while the first blocks show whether the gradient still
+points one way.
+
+Requirement 7 is judged on full-band traffic. The figure of record takes 4 legacy packets of 55
+and 4 HT-mixed packets of 50 data symbols (4640 and 4560 data-path samples), 64-QAM on every
+used tone at -12 dBFS (the level and modulation of the workload case), a flat channel without
+added noise, 1.5 dB and 6 degrees of imbalance and a 100 kHz offset. After each packet the
+coefficients that the COEF registers hold (without the update from the last sample) are rated
+as the mean over the used tones of \|image\|\ :sup:`2` / \|direct\|\ :sup:`2` for the injected
+imbalance, and the figure is the lowest over the packets. The rows marked "tones" measure the
+power on the negative tones against the positive tones with data on tones +1 to +26 only, over
+the symbols whose windows start 4,000 samples or more after the end of the L-LTF (seq 50 to 55).
+The rows marked "COEF" rate the coefficients after the packet as above, with the one-sided data
+of the tones rows unless they say full band. ``python3 -m model.image`` (about 25 s, run
+iq-lms-03) gives the image below the signal, lowest and mean over the packets:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Image below the signal
-   * - Test case ``irr``
-     - 47.7 dB
-   * - Flat channel, 8 packets
-     - 45.0 dB lowest, 46.9 dB mean
-   * - Flat channel, seed only (LMS held)
-     - 38.0 dB
-   * - Flat channel, no correction
+   * - Case
+     - Packets
+     - Lowest
+     - Mean
+   * - Full band, figure of record
+     - 8
+     - 51.7 dB
+     - 55.1 dB
+   * - Test case ``irr``, tones
+     - 1
+     - 54.6 dB
+     -
+   * - One-sided, flat, tones
+     - 8
+     - 54.3 dB
+     - 55.6 dB
+   * - One-sided, flat, seed only (LMS held), tones
+     - 8
+     - 55.1 dB
+     - 55.2 dB
+   * - One-sided, flat, no correction, tones
+     - 8
+     - 20.1 dB
      - 20.2 dB
-   * - Echo of half amplitude 7 samples later, 100 kHz
-     - 40.0 dB lowest, 41.6 dB mean
+   * - Echo of half amplitude 7 samples later, 100 kHz, tones
+     - 8
+     - 50.5 dB
+     - 50.8 dB
    * - Same echo, seed only
-     - 32.1 dB
-   * - Same echo, no offset
-     - 26.6 dB lowest, 27.0 dB mean
+     - 8
+     - 50.4 dB
+     - 50.5 dB
+   * - Same echo, no offset, tones
+     - 8
+     - 35.4 dB
+     - 38.9 dB
    * - Same echo, no offset, seed only
+     - 8
+     - 16.8 dB
      - 16.8 dB
    * - Same echo, no offset, no correction
+     - 8
      - 20.0 dB
-   * - Full-band data, flat channel, from the coefficients
-     - 35.7 dB lowest, 39.5 dB mean
+     - 20.0 dB
+   * - Full band, SNR 30 dB, COEF
+     - 8
+     - 44.4 dB
+     - 50.7 dB
+   * - Full band, SNR 25 dB, COEF
+     - 8
+     - 40.0 dB
+     - 46.6 dB
+   * - Full band, -6 dBFS, COEF
+     - 8
+     - 46.0 dB
+     - 51.0 dB
+   * - Full band, -18 dBFS, COEF
+     - 8
+     - 54.0 dB
+     - 55.2 dB
+   * - Full band, 0 / 10 / 50 / 150 / 300 / -250 kHz, COEF
+     - 4 each
+     - 47.5 / 42.6 / 55.6 / 48.3 / 50.1 / 51.3 dB
+     -
+   * - Full band, 618 kHz, COEF
+     - 4
+     - 28.0 dB
+     - 29.4 dB
+   * - One-sided, SNR 30 dB, -14 / 16 / 170 kHz, COEF
+     - 8 each
+     - 43.7 / 41.9 / 42.9 dB
+     -
+   * - One-sided, SNR 25 dB, 100 kHz, COEF
+     - 8
+     - 41.7 dB
+     - 48.7 dB
+   * - One-sided, SNR 30 dB, -18 / -6 dBFS, COEF
+     - 8 each
+     - 46.0 / 47.0 dB
+     -
+   * - One-sided, 618 kHz, COEF
+     - 4
+     - 43.8 dB
+     - 46.9 dB
+   * - Echo, 8 / 0 kHz, COEF
+     - 4 each
+     - 36.0 / 34.3 dB
+     -
 
-The requirement of 40 dB after 4,000 samples of tracking holds on a flat channel with 4 dB of
-margin at the lowest (IQ_TAPS = 2). On the echo channel without offset, the seed from the L-LTF makes the image
-worse than no correction (16.8 dB against 20.0 dB), because the training field is not a circular
-signal and the echo changes its I/Q cross terms. The offset rotates that error away, which is why
-the same echo with 100 kHz gives 32.1 dB. The LMS then needs more than 4,000 samples to recover
-from the seed, so the echo channel without offset misses 40 dB.
+The requirement of 40 dB after 4,000 samples holds in every row on a flat channel but one, with
+11.7 dB of margin on the figure of record. Full-band data carries its own noise in the gradient:
+the pairs of tones k and -k give y\ :sup:`2` a component near DC that no average over 4,600
+samples removes. A diagnostic run outside the repository solved E[y\ :sup:`2`] = 0 exactly over
+the whole data path of each packet of the figure of record, with no step at all, and reached
+37.4 dB at the lowest, so no step schedule on the data alone meets 40 dB. The figure therefore rests on the seed, and the adaptive step keeps the seed
+where the gradient is noise and moves away from it where the gradient keeps its direction.
 
-With full-band data the image after 4,000 samples stays near 39 dB at two taps (35.6 dB mean at
-four taps, because every extra tap adds its own coefficient noise). A sweep at four taps outside the
-repository (train_shift 6 to 9, track_shift 8 to 12, train_len 1024 to 4095, four packets each)
-found none better than 38.1 dB mean (train_shift 9, track_shift 11, train_len 2048), and that
-setting left only 1.1 dB of margin on the one-sided signal. The gradient y[d] y[d-k] of a
-full-band signal has components near DC that a one-sided signal lacks, so the coefficient noise
-that a step fast enough for 4,000 samples leaves is about -35 dB. Because the step is not
-normalized, this noise also grows with the level and limits the full-band EVM at -6 dBFS to
-about -25 dB (see below). A smaller step lowers that floor but converges too slowly from the seed.
-A second diagnostic sweep at two taps (train_shift 7 to 9, track_shift 10 to 12, train_len 1024 to
-4095, the same 8 packets of each signal, outside the repository) found no step that keeps every
-full-band packet at 40 dB: the best lowest figure is 38.9 dB (train_shift 9, track_shift 11,
-train_len 3072, mean 41.6 dB), and that step lowers the one-sided lowest figure from 45.0 to
-42.0 dB. The reset value stays as it is, and the full-band figure is listed as open.
+Full-band data at 618 kHz misses (28.0 dB). Near the ends of the CFO range neither training field
+separates image and signal, because both rotations are close to a multiple of pi, and the powers
+give a seed that the offset biases. Full-band data cannot correct that seed within 4,000
+samples. One-sided data at the same offset reaches 43.8 dB.
+
+On the echo channel without offset the seed comes from the powers, which the echo biases (16.8 dB
+against 20.0 dB without correction), because the training field is not a circular signal and the
+echo changes its I/Q cross terms. The loop then reaches 35.4 dB in the tones rows, which misses
+40 dB. With an offset the pair seed is unbiased to first order on the echo (50.4 dB).
 
 Model against floating point
 ----------------------------
 
-The figures below are from IQ_TAPS = 2.
+The figures below are from IQ_TAPS = 2. The two tables of this section were made before the pair
+seed and the adaptive step, with LMS = 0x0C000A80 (train_shift 8 up to sample 3072, then
+track_shift 10) and the seed from the powers over n = 192..319. ``model/float_receiver.py`` still
+runs that seed and those steps, so a run of ``python3 -m model.compare`` today sets the present
+model against the earlier algorithm in the columns that name the float receiver. The model's
+error against the sent symbols with the present seed and step (same command, run iq-lms-03) is
+given after the tables.
 
 The floating-point receiver in ``model/float_receiver.py`` runs the same algorithm as the model
 on the same quantized samples: the same sums and seed, the LMS with step 2\ :sup:`-s` and the same
@@ -487,6 +612,36 @@ default LMS, are given below (EVM against the sent symbols in dB, same command):
 Tones 27 and 28, which only the HT-LTF estimate covers, are as good as tone 26. At -6 dBFS all
 three are limited by the LMS noise described above.
 
+With the pair seed and the adaptive step, the model's error against the sent symbols in the
+default rows is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Channel
+     - -6 dBFS
+     - -18 dBFS
+   * - legacy
+     - flat
+     - -31.0
+     - -45.2
+   * - legacy
+     - multipath
+     - -17.9
+     - -18.6
+   * - HT-mixed
+     - flat
+     - -29.5
+     - -45.6
+   * - HT-mixed
+     - multipath
+     - -19.6
+     - -19.0
+
+The band-edge tones 26 to 28 and -26 to -28 of the same HT-mixed packets read -30.3 to -31.8 dB at -6 dBFS
+and -44.8 to -55.7 dB at -18 dBFS, so the LMS noise no longer limits them at -6 dBFS.
+
 Reference model and test cases
 ------------------------------
 
@@ -504,7 +659,7 @@ Run the commands from the top of the repository with Python 3.11 and numpy:
      - Writes per-unit traces of the named cases to ``build/model/trace/CASE``, with a README
        that lists the files.
    * - ``python3 -m model.image``
-     - Prints the image-rejection figures above (about 12 s).
+     - Prints the image-rejection figures above (about 25 s).
    * - ``python3 -m model.compare``
      - Prints the EVM tables above.
 

@@ -39,11 +39,13 @@ Pipeline
        16 bits (history value)
    * - Multiply
      - 1 to 6
-     - The 34-bit product registers
+     - The 34-bit product registers (bits 33:11 only for the single multiplier of the complex
+       square, because the error register drops the bits below)
    * - Sum
      - 2 to 7
-     - The two 38-bit filter sums (products of phases 0 to 3) and one 34-bit error register per
-       accumulator (the difference or sum of a product pair, or a square product)
+     - The two 38-bit filter sums (products of phases 0 to 3) and one 22-bit error register per
+       accumulator (bits 33:12 of the difference or sum of a product pair, or of a square
+       product)
    * - Accumulate
      - 3 to 8
      - One coefficient part per accumulator: shifted step, subtract, saturate to 18 bits and the
@@ -144,13 +146,47 @@ Packets and settings
 
 The first sample of a packet (``in_first``) loads ``seed_re`` and ``seed_im`` into w0, clears the
 other coefficients and both histories, and takes a snapshot of ``lms_mode``, ``train_shift``,
-``track_shift`` and ``train_len``. The step for the update from sample d uses ``train_shift``
-while d is below ``train_len`` in mode 0, and ``track_shift`` otherwise. Modes 2 and 3 issue no
-updates. A packet without samples leaves the coefficients as they are. ``coef_re`` and ``coef_im``
-are the coefficient registers themselves.
+``track_shift`` and ``train_len``. Mode 1 and mode 0 with ``train_len`` = 0 use ``track_shift``
+for every update. Modes 2 and 3 issue no updates. A packet without samples leaves the
+coefficients as they are. ``coef_re`` and ``coef_im`` are the coefficient registers themselves.
 
 The soft restart clears the slot, the pipeline flags and the coefficients. ``busy`` is 1 while a
 slot or its pipeline runs.
+
+Adaptive step
+-------------
+
+Mode 0 with a non-zero ``train_len`` adapts the step shift as the numerics chapter defines. The
+logic sits beside the accumulators and at the input stage, not in the coefficient loop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Register
+     - Use
+   * - ``block_count``, 12 bits
+     - Counts the samples of a block at the input stage, and flags the last one
+   * - ``gradient_re``, ``gradient_im``, 34 bits
+     - Sum the error register of the tap-0 parts in the accumulate stage, cleared at the first
+       sample and at each decision
+   * - ``signs``, ``target_shift``
+     - The two signs of the block before and the shift that the decisions set
+   * - ``countdown``, 2 bits
+     - Started by the last sample of a block, it hands ``target_shift`` to the third sample
+       after it
+   * - ``held_shift``, ``step_shift``
+     - The shift of the held sample, which the slot start copies to ``issue_shift``, and the
+       shift in use
+
+The block-end flag travels with the slot that issues the update from the block's last sample e,
+and the decision is made in phase 5 of that slot's accumulate stage, after both tap-0 parts of
+every tap count have been added (phases 1 and 2). That phase ends 8 cycles after the slot of
+e + 1 starts, and sample e + 3 arrives 12 cycles or more after that start, so the decision is in
+place whatever the gaps. Blocks are at
+least 3 samples long, so no other read of ``target_shift`` falls between a decision and its use.
+The accumulate itself is unchanged: shifted step, subtract, saturate and select in one cycle,
+with the 4-bit shift taken from a register.
 
 Checks
 ------
@@ -161,8 +197,9 @@ update is in flight when a packet starts, and, for every coefficient part, that 
 by its write within 5 cycles. Because reads of one part are at least six cycles apart, these two
 checks place every update between the read of sample d+1 and the read of sample d+2.
 
-``tests/unit/front/run.py`` compares the unit with the model at every tap count on 4741 samples
-in 16 packets (full-scale noise with steps 0 to 2 that saturate outputs and coefficients, loud
-and quiet imbalanced tones, extreme seeds, every mode, ``train_len`` 0 and 4095, packets of 0 to
-5 samples and gaps between samples). It checks every output and the coefficients at every packet
+``tests/unit/front/run.py`` compares the unit with the model at every tap count on 6141 samples
+in 20 packets (full-scale noise with steps 0 to 2 that saturate outputs and coefficients, loud
+and quiet imbalanced tones, extreme seeds, every mode, ``train_len`` 0 and 4095, adaptive steps
+over shifts 3 to 9 and 13 to 15 with blocks of 3 samples and gaps, ``train_shift`` above
+``track_shift``, packets of 0 to 5 samples and gaps between samples). It checks every output and the coefficients at every packet
 end, and a soft restart at the end of the run.
