@@ -45,9 +45,18 @@ RTL: ``tests/unit/front/run.py`` passes 20 runs bit-exact against the model (the
 taps on 20 packets, the estimator on 18 packets, ready at most 46 cycles after sample 319 instead
 of 53). The testbench holds the old LMS reset value, so ``signoff run signoff/rxfe.toml --only
 bench`` stops every run at its reset check ("LMS reads 01000f60 after reset, expected
-0c000a80"). With that constant changed to 0x01000F60 in a copy of the testbench outside the
-repository, all 10 bench runs passed bit-exact, with ``image_rejection_db`` 54.64 and
-``symbol_cycles`` 409.89.
+0c000a80"). In a copy of the repository outside it, with only that constant changed to
+0x01000F60, ``signoff run signoff/rxfe.toml --only bench,coverage,mutants`` passed: bench 13 of
+13 items with ``image_rejection_db`` 54.64 and ``symbol_cycles`` 409.89, coverage, and mutants
+with the same survivors as before the change (none in the new logic). In the same copy
+``make check-irr-netlist`` on the synthesized netlist (not the routed one) gave 54.64 dB with the
+registers and the channel store equal to the case.
+
+The front-end unit bench (delay line, estimator, filter and derotator) ran the 8 packets of the
+figure of record with the reset LMS value, from vectors that the model wrote into the build
+folder: 36,800 outputs, no mismatch. The final coefficients are not compared there, because the
+update from a packet's second-to-last sample reaches no output. The bench's register check
+covers that on its cases.
 
 Synthesis (``make synth``, IQ_TAPS = 2): 55,749 cells and 6,295 registers against 46,780 and 5,682,
 area 1,141,450 against 1,030,491 um2. The estimator holds 1,422 registers (871 before), the filter
@@ -58,6 +67,7 @@ to ``w_im[0][13]`` with 2.24 ns of slack (2.09 ns before), and the worst path of
 ends at ``image_re[32]`` with 1.71 ns.
 
 Open after this run: full-band data at 618 kHz (28.0 dB) and the echo without offset (35.4 dB)
-miss 40 dB. The larger area does not fit the frozen outline at 53% starting utilization, which was
-not run. The netlist runs, the floating-point comparison (its receiver still has the old seed and
-steps) and the bench with the testbench's own reset value were not run.
+miss 40 dB. The area grows by 10.8%, which the frozen outline cannot take at 53% starting
+utilization; placement was not run. Not run either: the routed netlist, the floating-point
+comparison (its receiver still has the old seed and steps), and the bench with the testbench's
+own reset value, which fails as described.
