@@ -17,8 +17,8 @@ How the testbench works
 
 The clock is generated from ``+period_ns``. Every run starts with ``rst_n`` low for 8 cycles,
 then reads registers 0x00 to 0x08 and checks their reset values. The bench expects LMS to reset
-to 0x0C000A80 (mode 0, train_shift 8, track_shift 10, train_len 3072), the setting with which the
-model writes every case. IQ_TAPS is taken from ``STATUS`` and must lie between 2 and 6.
+to 0x01000F60 (mode 0 with the adaptive step, train_shift 6, track_shift 15, blocks of 256
+samples), the setting with which the model writes every case. IQ_TAPS is taken from ``STATUS`` and must lie between 2 and 6.
 
 Drivers change the inputs at the falling edge of ``clk``, and one monitor samples every port a
 quarter period before the rising edge that acts on it. The design changes its outputs only after

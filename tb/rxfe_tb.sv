@@ -50,7 +50,7 @@ module rxfe_tb;
   // register map
   localparam logic [31:0] ID_VALUE = 32'h5258_4645;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;
-  localparam logic [31:0] LMS_RESET = 32'h0C00_0A80;
+  localparam logic [31:0] LMS_RESET = 32'h0100_0F60;
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CONTROL = 16'h0001;
   localparam logic [15:0] REG_LMS = 16'h0002;
