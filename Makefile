@@ -93,7 +93,7 @@ $(REPORTS)/place_summary.txt: $(RESULTS)/3_place.odb flow/report_place.tcl flow/
 # Clock tree, then setup and hold repair on the built tree
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_repair.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/clock_tree.tcl flow/cts_repair.tcl flow/fastroute.tcl
 	$(ORFS) do-cts
 	ODB_FILE=$@ DEF_FILE=$(RESULTS)/4_cts.def $(PNR_RUN) flow/write_def.tcl
 

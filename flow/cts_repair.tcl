@@ -7,6 +7,13 @@ read_sdc $::env(RXFE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance the taps of the trunk, then hold the tree as it stands, because the
+# repairs may resize or remove cells that were put in by hand
+balance_taps
+detailed_placement
+estimate_parasitics -placement
+set_dont_touch [clock_cells [get_nets -of_objects [get_ports clk]]]
+
 # Report the tree before repair
 report_clock_skew -setup
 report_clock_skew -hold

@@ -1,0 +1,319 @@
+# Clock trunk from the floorplan's groups
+
+# The flow sources this file inside a procedure, so the settings that the
+# procedures below read are declared global
+global units tap_sinks tap_span tap_least tap_cell tap_nets pad_cell pad_delay pad_rounds routing_setup
+
+# Cells of the trunk, taps, SRAM drivers and balancing pads
+set trunk_cell sg13g2_buf_16
+set tap_cell sg13g2_buf_8
+set sram_cell sg13g2_buf_4
+set pad_cell sg13g2_buf_2
+set pad_delay 0.1
+set pad_rounds 8
+
+# Taps: up to 256 registers within 450 um, and a cut leaves 24 at least on
+# each side, so that a few far registers do not make taps of their own
+set tap_sinks 256
+set tap_span 450.0
+set tap_least 24
+
+# Groups along the data flow, by the instance at the head of each name
+set groups {
+    delay_line {u_delay u_delay_ram}
+    filter     {u_iq_filter u_derotator}
+    fft        {u_fft u_fft_bank0 u_fft_bank1}
+    equalizer  {u_equalizer}
+    store      {u_chan_ram u_reorder u_reorder_ram}
+    command    {u_cmd}
+}
+
+# Branches of the trunk from the clock pin, each to one side of the core
+set branches {
+    west  {delay_line filter}
+    south {fft}
+    east  {equalizer store}
+    north {command}
+}
+
+set block [ord::get_db_block]
+set units [expr {double([[$block getTech] getDbUnitsPerMicron])}]
+
+proc location {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    list [expr {$x / $::units}] [expr {$y / $::units}]
+}
+
+proc centre {pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [location $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+
+# Cut a set of sinks in two across its longer side, where the two parts
+# spread least, until each part fits one tap
+proc split_sinks {pins} {
+    set placed [lmap pin $pins { concat [location $pin] [list $pin] }]
+    set xs [lsort -real [lmap item $placed { lindex $item 0 }]]
+    set ys [lsort -real [lmap item $placed { lindex $item 1 }]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    set count [llength $pins]
+    if {$count < 2 * $::tap_least || ($count <= $::tap_sinks && max($width, $height) <= $::tap_span)} {
+        return [list $pins]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -real -index $axis $placed]
+
+    # Take the cut with the least sum of squared distances from each part's mean
+    set sum 0.0
+    set squares 0.0
+    set prefix {}
+    foreach item $sorted {
+        set value [lindex $item $axis]
+        set sum [expr {$sum + $value}]
+        set squares [expr {$squares + $value * $value}]
+        lappend prefix [list $sum $squares]
+    }
+    set best_cut $::tap_least
+    set best_spread ""
+    for {set cut $::tap_least} {$cut <= $count - $::tap_least} {incr cut} {
+        lassign [lindex $prefix [expr {$cut - 1}]] left_sum left_squares
+        set right_sum [expr {$sum - $left_sum}]
+        set right_squares [expr {$squares - $left_squares}]
+        set spread [expr {$left_squares - $left_sum * $left_sum / $cut \
+            + $right_squares - $right_sum * $right_sum / ($count - $cut)}]
+        if {$best_spread eq "" || $spread < $best_spread} {
+            set best_spread $spread
+            set best_cut $cut
+        }
+    }
+    set sorted [lmap item $sorted { lindex $item 2 }]
+    concat [split_sinks [lrange $sorted 0 [expr {$best_cut - 1}]]] [split_sinks [lrange $sorted $best_cut end]]
+}
+
+# Insert a buffer that drives the given pins from the given place; only the
+# taps drive more than the fanout limit until the tree builder splits them
+proc drive {cell name pins place {limit 8}} {
+    if {[llength $pins] > $limit} {
+        error "clock_tree: $name would drive [llength $pins] pins, over its limit of $limit"
+    }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $place \
+        -buffer_name $name -net_name $name]
+    set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    list [get_pins -of_objects $buffer -filter "direction == input"] [get_full_name $net]
+}
+
+# Put taps over clusters of registers and return their inputs
+proc add_taps {name registers} {
+    set inputs {}
+    set index 0
+    foreach cluster [split_sinks $registers] {
+        lassign [drive $::tap_cell ${name}_$index $cluster [centre $cluster] $::tap_sinks] input net
+        lappend inputs $input
+        lappend ::tap_nets $net
+        puts "clock_tree: $name $index, [llength $cluster] registers"
+        incr index
+    }
+    return $inputs
+}
+
+# Return the clock pins that a clock net reaches through buffers and inverters
+proc clock_sinks {net} {
+    set found {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            set found [concat $found [clock_sinks [get_nets -of_objects $output]]]
+        } else {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+# Return the buffers, inverters and clock gates that a clock net drives, and theirs
+proc clock_cells {net} {
+    set found {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^sg13g2_(buf_|inv_|slgcp)} [get_property $cell ref_name]]} {
+            lappend found $cell
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            set found [concat $found [clock_cells [get_nets -of_objects $output]]]
+        }
+    }
+    return $found
+}
+
+# Global routing settings, for the balancing after the tree
+set routing_setup [file join [file dirname [file normalize [info script]]] fastroute.tcl]
+
+# Delay the early taps by buffers ahead of them, one a round, until each tap's
+# mean latency lies within half a pad of the latest. The tree builder balances
+# each tap's own tree but not the taps against each other. Latencies are read
+# on global routes, because placement estimates price the long trunk wires at
+# up to twice their routed delay.
+proc balance_taps {} {
+    source $::routing_setup
+    set target ""
+    for {set round 1} {$round <= $::pad_rounds} {incr round} {
+        global_route
+        estimate_parasitics -global_routing
+        set means {}
+        foreach net [get_nets clk_tap_*] {
+            set arrivals [lmap pin [clock_sinks $net] { get_property $pin arrival_max_rise }]
+            dict set means [get_full_name $net] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        }
+        if {$target eq ""} {
+            set target [tcl::mathfunc::max {*}[dict values $means]]
+        }
+        set padded 0
+        dict for {net mean} $means {
+            if {$target - $mean < $::pad_delay / 2} continue
+            set tap [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+            set input [get_pins -of_objects $tap -filter "direction == input"]
+            insert_buffer -buffer_cell $::pad_cell -load_pins $input -location [location $input] \
+                -buffer_name clk_pad -net_name clk_pad
+            incr padded
+        }
+        puts [format "clock_tree: balance round %d, taps from %.3f to %.3f ns against %.3f ns, %d padded" \
+            $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+            $target $padded]
+        if {$padded == 0} break
+    }
+}
+
+# Sort the sinks of clk into registers, SRAM clock pins and clock gates
+set sinks [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+set group_of {}
+foreach {group heads} $groups {
+    foreach head $heads {
+        dict set group_of $head $group
+    }
+}
+set members {}
+set strays {}
+set gates {}
+foreach pin $sinks {
+    set cell [get_cells -of_objects $pin]
+    set head [lindex [split [get_full_name $cell] .] 0]
+    if {[string match sg13g2_*lgcp* [get_property $cell ref_name]]} {
+        lappend gates $pin
+        continue
+    }
+    set kind [expr {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] ? "sram" : "register"}]
+    if {[dict exists $group_of $head]} {
+        dict lappend members [dict get $group_of $head] $kind $pin
+    } elseif {$kind eq "register"} {
+        lappend strays $pin
+    } else {
+        error "clock_tree: SRAM clock pin [get_full_name $pin] belongs to no group"
+    }
+}
+
+# Give each register outside the groups to the group whose registers lie nearest
+set group_centres {}
+dict for {group group_sinks} $members {
+    set registers [lmap {kind pin} $group_sinks { if {$kind ne "register"} continue; set pin }]
+    dict set group_centres $group [centre $registers]
+}
+foreach pin $strays {
+    lassign [location $pin] x y
+    set best ""
+    dict for {group place} $group_centres {
+        set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+        if {$best eq "" || $distance < $nearest} {
+            set best $group
+            set nearest $distance
+        }
+    }
+    dict lappend members $best register $pin
+}
+puts "clock_tree: [llength $sinks] sinks of clk, [llength $strays] registers outside the groups\
+    joined the nearest group"
+
+set tap_nets {}
+set trunk_nets {}
+set root_loads {}
+
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [expr {[$pin_box xCenter] / $units}]
+set pin_y [expr {[$pin_box yCenter] / $units}]
+
+# Drive each gated domain from a buffer beside its gate, halfway between the
+# clock pin and the domain's taps
+foreach pin $gates {
+    set gate [get_cells -of_objects $pin]
+    set name [lindex [split [get_full_name $gate] .] 0]
+    set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    set registers [get_pins -of_objects $gated_net -filter "direction == input"]
+    set taps [add_taps clk_tap_$name $registers]
+    lassign [centre $taps] x y
+    set x [expr {($pin_x + $x) / 2}]
+    set y [expr {($pin_y + $y) / 2}]
+    lassign [drive $trunk_cell clk_domain_$name $taps [list $x $y]] input net
+    lappend trunk_nets $net [get_full_name $gated_net]
+    [sta::sta_to_db_inst $gate] setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    lappend root_loads $pin
+    puts "clock_tree: [get_full_name $gate] with [llength $registers] registers at [format {%.0f %.0f} $x $y]"
+}
+
+# Drive each group from the middle of its taps and SRAM buffers
+set group_inputs {}
+foreach group [dict keys $groups] {
+    set group_sinks [dict get $members $group]
+    set registers [lmap {kind pin} $group_sinks { if {$kind ne "register"} continue; set pin }]
+    set loads [add_taps clk_tap_$group $registers]
+
+    # Clock each SRAM from a buffer at its pins, ahead of the registers
+    set sram_pins {}
+    foreach {kind pin} $group_sinks {
+        if {$kind eq "sram"} {
+            dict lappend sram_pins [get_full_name [get_cells -of_objects $pin]] $pin
+        }
+    }
+    dict for {sram pins} $sram_pins {
+        set head [lindex [split $sram .] 0]
+        lassign [drive $sram_cell clk_sram_$head $pins [centre $pins]] input net
+        lappend loads $input
+        puts "clock_tree: $sram, [llength $pins] clock pins"
+    }
+
+    lassign [drive $trunk_cell clk_group_$group $loads [centre $loads]] input net
+    dict set group_inputs $group $input
+    lappend trunk_nets $net
+}
+
+# Place each branch halfway between the clock pin and its groups
+foreach {branch branch_groups} $branches {
+    set loads [lmap group $branch_groups { dict get $group_inputs $group }]
+    lassign [centre $loads] x y
+    set place [list [expr {($pin_x + $x) / 2}] [expr {($pin_y + $y) / 2}]]
+    lassign [drive $trunk_cell clk_branch_$branch $loads $place] input net
+    lappend root_loads $input
+    lappend trunk_nets $net
+}
+
+# Drive the trunk from the clock pin
+lassign [drive $trunk_cell clk_root $root_loads [list $pin_x $pin_y]] input net
+lappend trunk_nets $net
+
+# Widen and space the trunk wires
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+}
+puts "clock_tree: [llength $trunk_nets] trunk nets, [llength $tap_nets] taps"
+
+# Legalize the trunk before the leaves are built from it
+detailed_placement
+
+# Build the leaves under the taps
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list $tap_nets]]
