@@ -2,15 +2,17 @@
 
 # The flow sources this file inside a procedure, so the settings that the
 # procedures below read are declared global
-global units tap_sinks tap_span tap_least tap_cell tap_nets pad_cell pad_delay pad_rounds routing_setup
+global units tap_sinks tap_span tap_least tap_cell tap_sizes tap_nets pad_cell pad_delay pad_rounds routing_setup
 
-# Cells of the trunk, taps, SRAM drivers and balancing pads
+# Cells of the trunk, taps, SRAM drivers and balancing pads; taps start at
+# the first size and step down while they are early
 set trunk_cell sg13g2_buf_16
-set tap_cell sg13g2_buf_8
+set tap_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set tap_cell [lindex $tap_sizes 0]
 set sram_cell sg13g2_buf_4
 set pad_cell sg13g2_buf_2
 set pad_delay 0.1
-set pad_rounds 8
+set pad_rounds 12
 
 # Taps: up to 256 registers within 450 um, and a cut leaves 24 at least on
 # each side, so that a few far registers do not make taps of their own
@@ -155,11 +157,12 @@ proc clock_cells {net} {
 # Global routing settings, for the balancing after the tree
 set routing_setup [file join [file dirname [file normalize [info script]]] fastroute.tcl]
 
-# Delay the early taps by buffers ahead of them, one a round, until each tap's
-# mean latency lies within half a pad of the latest. The tree builder balances
-# each tap's own tree but not the taps against each other. Latencies are read
-# on global routes, because placement estimates price the long trunk wires at
-# up to twice their routed delay.
+# Delay the early taps a step a round, until each tap's mean latency lies
+# within half a pad of the latest. A tap more than a pad early first steps
+# down to a weaker cell, which also saves power, and otherwise gets a pad
+# ahead of it. The tree builder balances each tap's own tree but not the taps
+# against each other. Latencies are read on global routes, because placement
+# estimates price the long trunk wires at up to twice their routed delay.
 proc balance_taps {} {
     source $::routing_setup
     set target ""
@@ -174,19 +177,24 @@ proc balance_taps {} {
         if {$target eq ""} {
             set target [tcl::mathfunc::max {*}[dict values $means]]
         }
-        set padded 0
+        set slowed 0
         dict for {net mean} $means {
             if {$target - $mean < $::pad_delay / 2} continue
             set tap [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
-            set input [get_pins -of_objects $tap -filter "direction == input"]
-            insert_buffer -buffer_cell $::pad_cell -load_pins $input -location [location $input] \
-                -buffer_name clk_pad -net_name clk_pad
-            incr padded
+            set size [lsearch $::tap_sizes [get_property $tap ref_name]]
+            if {$target - $mean > $::pad_delay && $size >= 0 && $size < [llength $::tap_sizes] - 1} {
+                replace_cell $tap [lindex $::tap_sizes [expr {$size + 1}]]
+            } else {
+                set input [get_pins -of_objects $tap -filter "direction == input"]
+                insert_buffer -buffer_cell $::pad_cell -load_pins $input -location [location $input] \
+                    -buffer_name clk_pad -net_name clk_pad
+            }
+            incr slowed
         }
-        puts [format "clock_tree: balance round %d, taps from %.3f to %.3f ns against %.3f ns, %d padded" \
+        puts [format "clock_tree: balance round %d, taps from %.3f to %.3f ns against %.3f ns, %d slowed" \
             $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
-            $target $padded]
-        if {$padded == 0} break
+            $target $slowed]
+        if {$slowed == 0} break
     }
 }
 
@@ -243,6 +251,7 @@ set tap_nets {}
 set trunk_nets {}
 set root_loads {}
 
+# Find the clock pin
 set pin_box [[$block findBTerm clk] getBBox]
 set pin_x [expr {[$pin_box xCenter] / $units}]
 set pin_y [expr {[$pin_box yCenter] / $units}]
