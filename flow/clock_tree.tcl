@@ -2,7 +2,8 @@
 
 # The flow sources this file inside a procedure, so the settings that the
 # procedures below read are declared global
-global units tap_sinks tap_span tap_least tap_cell tap_sizes tap_nets pad_cell pad_delay pad_rounds routing_setup
+global units tap_sinks tap_span tap_least tap_cell tap_sizes tap_nets \
+    pad_cell pad_delay pad_rounds routing_setup
 
 # Cells of the trunk, taps, SRAM drivers and balancing pads; taps start at
 # the first size and step down while they are early
