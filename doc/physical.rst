@@ -365,13 +365,98 @@ worst setup path lies elsewhere, in the filter's multipliers (+0.872 ns).
 Clock tree
 ----------
 
-``make cts`` builds one tree from ``clk`` over every register, the three clock gates and the
-clock pins of the five SRAMs. The branches behind the gates are balanced against the ungated
-ones. The settings are in ``flow/cts.mk``.
+The clock is built in two parts. ``flow/clock_tree.tcl`` builds a trunk from the floorplan's
+groups before the tree builder runs, and the tree builder then builds only the leaves under the
+trunk's taps. The script finds the groups by the instance at the head of each register's name,
+the three clock gates by their master and the five SRAMs by their macro views, so it needs no
+list of registers. ``make cts`` runs both, with the settings in ``flow/cts.mk``.
 
-.. list-table:: Clock tree settings
+.. list-table:: Groups of the trunk
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 18 42 16 24
+
+   * - Group
+     - Instances
+     - Branch
+     - Taps in run clock-tree-01
+   * - Delay line
+     - ``u_delay``, ``u_delay_ram``
+     - west
+     - 6
+   * - Filter and derotator
+     - ``u_iq_filter``, ``u_derotator``
+     - west
+     - 5
+   * - FFT and its banks
+     - ``u_fft``, ``u_fft_bank0``, ``u_fft_bank1``
+     - south
+     - 2
+   * - Equalizer
+     - ``u_equalizer``
+     - east
+     - 1
+   * - Store and reorder
+     - ``u_chan_ram``, ``u_reorder``, ``u_reorder_ram``
+     - east
+     - 4
+   * - Command handler
+     - ``u_cmd``
+     - north
+     - 3
+   * - Estimator, gated
+     - registers behind ``u_gate_estimator``
+     - root
+     - 5
+   * - FFT, gated
+     - registers behind ``u_gate_fft``
+     - root
+     - 6
+   * - Equalizer, gated
+     - registers behind ``u_gate_equalizer``
+     - root
+     - 7
+
+Registers outside these groups (``u_mbist`` and ``u_reset_sync``) join the group whose
+registers lie nearest. The trunk is built from the taps upwards:
+
+.. list-table:: Levels of the trunk
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Level
+     - Place
+     - Cell
+   * - Root
+     - At the ``clk`` pin, top centre
+     - sg13g2_buf_16
+   * - Branches and gates
+     - Halfway between the pin and the middle of the groups or taps that each one drives
+     - sg13g2_buf_16, sg13g2_slgcp_1
+   * - Groups and domains
+     - A group's driver in the middle of its taps and SRAM drivers; a domain's driver beside
+       its clock gate
+     - sg13g2_buf_16
+   * - Taps
+     - In the middle of a cluster of registers
+     - sg13g2_buf_8, stepped down to buf_4 or buf_2 to balance
+   * - SRAM drivers
+     - At the SRAM's clock pins, driven by its group's driver
+     - sg13g2_buf_4
+
+A clock gate drives 0.3 pF at most and slews at about 6 ns a pF, so each gate sits beside the
+buffer that drives its domain's taps. Every trunk cell drives eight loads at most, and the trunk
+nets are routed at twice the width and spacing of a normal wire.
+
+A tap takes up to 256 registers within 450 um. Its 256 registers need 32 leaves and four cells
+above them, two levels within the fanout limit of 8. At the core's mean of about 2,600 registers
+a mm2, 256 registers fill a square of about 310 um, and the span of 450 um allows a cluster half
+again as long. A cluster that is too large or too long is cut in two across its longer side,
+where the two parts spread least, and never closer than 24 registers to either end, so that a
+clump of far registers becomes a tap of its own instead of stretching one.
+
+.. list-table:: Leaf settings
+   :header-rows: 1
+   :widths: 30 20 50
 
    * - Setting
      - Value
@@ -379,9 +464,6 @@ ones. The settings are in ``flow/cts.mk``.
    * - Sinks a leaf
      - 8
      - The kit's fanout limit of 8 holds on clock nets too
-   * - Buffer spacing
-     - 200 um at most
-     - The farthest registers lie about 1,900 um of wire from the clock pin (run cts-01)
    * - Skew bound
      - 0.2 ns
      - Without a bound the tree builder trades skew for slack. Port registers must stay within
@@ -389,43 +471,87 @@ ones. The settings are in ``flow/cts.mk``.
    * - Slew aim at the slow corner
      - 0.15 ns
      - Sign-off allows 150 ps at register clock pins at the typical corner, which is faster
+   * - Cells
+     - sg13g2_inv_2, inv_4, buf_2, buf_4
+     - Stronger leaves raised the clock's pin capacitance by a third (run clock-tree-01)
+   * - Buffer spacing
+     - none
+     - A tap spans 450 um at most, and the trunk covers the distance to it
 
 The SDC sets no clock-path transition limit, so no slew check of your own is needed beyond
 sign-off's.
 
-The SRAM clock pins are ordinary sinks of the register tree, with no tree of their own. In run
-route-01 the tree builder clocked every SRAM 6 to 77 ps ahead of the registers that take its read
-data, which the delay-line read needs (Delay-line read). ``make signoff`` runs
-``check-clock-tree``, which fails if the delay-line macro is clocked later than its earliest read
-register at either corner.
+The tree builder balances each tap's own tree, but not the taps against each other. After the
+tree, ``flow/cts_repair.tcl`` calls ``balance_taps``, which routes the design globally and reads
+each tap's mean latency at the slow corner. A tap more than 100 ps earlier than the latest steps
+down from buf_8 to buf_4 and then buf_2, which also saves power, and a tap 50 to 100 ps early,
+or one already at buf_2, gets an sg13g2_buf_2 ahead of it. It repeats this, one step a round,
+until no tap is 50 ps early. The latencies are read on global routes, because the placement
+estimate prices the trunk's long wires at up to twice their routed delay. The clock cells are
+then held with ``set_dont_touch``, so that the repairs that follow leave the tree as it was
+balanced.
+
+Each SRAM's driver hangs on its group's driver, two levels above the registers, so every SRAM is
+clocked ahead of the registers that take its read data: by about 0.4 ns at the slow corner and
+0.18 ns at the fast one in run clock-tree-01. This gives the read paths (Delay-line read) and
+hold at the SRAMs' inputs more room, and takes it from the write paths, which keep 2.7 ns of
+setup slack or more. ``make signoff`` runs ``check-clock-tree``, which fails if the
+delay-line macro is clocked later than its earliest read register at either corner, and prints
+the margin of every SRAM.
 
 The flow's own repair after the tree is turned off. ``flow/cts_repair.tcl`` sets
 ``clock_tree_built``, reads ``constraints/rxfe.sdc`` again, so that the port delays count from
-the registers' mean clock arrival, repairs setup and hold, and legalizes the placement. Hold is
-repaired with 0.1 ns to spare, because the SRAMs ask for 0.33 ns of hold at inputs that their
-port registers drive directly. ``scan_en`` reaches the 5,680 scan enables through a buffer tree of
-at most eight loads a net, which placement builds under the constraints' fanout limit.
+the registers' mean clock arrival, balances the taps, repairs setup and hold, and legalizes the
+placement. Hold is repaired with 0.1 ns to spare, because the SRAMs ask for 0.33 ns of hold at
+inputs that their port registers drive directly. ``scan_en`` reaches the 5,680 scan enables
+through a buffer tree of at most eight loads a net, which placement builds under the
+constraints' fanout limit.
 
-.. list-table:: Clock tree of run route-01 (slow corner unless noted)
+.. list-table:: Clock tree of run clock-tree-01, against the tree builder's own tree of run
+   route-01 (slow corner unless noted)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
-     - Value
+     - clock-tree-01
+     - route-01
    * - Clock buffers and inverters
-     - 1,039, 18 to 22 cells from ``clk`` to a register
+     - 1,107 (83 trunk, tap and pad cells)
+     - 1,039
+   * - Cells from ``clk`` to a register
+     - 5 to 8
+     - 18 to 22
    * - Insertion delay at the registers, routed
+     - 1.168 to 1.322 ns (fast corner 0.497 to 0.577 ns)
      - 1.854 to 1.975 ns (fast corner 0.804 to 0.871 ns)
    * - Insertion delay at the SRAM clock pins, routed
+     - 0.783 to 0.803 ns
      - 1.793 to 1.871 ns
    * - Skew, sign-off
+     - 0.191 ns
      - 0.143 ns
    * - Largest clock slew at a register, typical corner
+     - 79.0 ps
      - 89.6 ps
    * - Delay-line macro ahead of its read registers
+     - 377 ps (fast corner 158 ps)
      - 77 ps (fast corner 35 ps)
+   * - Clock power, workload at the typical corner
+     - 7.75 mW
+     - 7.84 mW
    * - Hold buffers
+     - 346 after the tree, 37 at global route
      - 405 after the tree, 100 at global route
+   * - Setup and hold WNS, sign-off
+     - +1.024 ns, +0.037 ns
+     - +0.872 ns, +0.044 ns
+
+The designed tree is the flow's tree because it is under half as deep, takes a third off the
+insertion delay, gains 0.152 ns of setup slack with 122 fewer hold buffers, and draws a little
+less clock power. It has 48 ps more skew at sign-off than the tree builder's own tree, almost all
+of it between taps, which the balancing leaves within about 120 ps of each other, and 7 ps less
+hold slack at the fast corner. Run clock-tree-01 gives the breakdown by part and the variants
+that were tried.
 
 Routing
 -------
