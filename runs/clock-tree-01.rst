@@ -144,9 +144,13 @@ unchanged. The power figures by part are summed from sign-off's power listing by
 Against the stock tree it has 68 more cells, 48 ps more skew at sign-off and 7 ps less hold
 slack at the fast corner. The skew lies between the taps: on the routed layout each tap's own
 tree spans 7 to 49 ps at the slow corner, but the taps' earliest registers range from 1.168 to
-1.309 ns. The balancing stops within 50 ps of the target, and the global routes that it reads
-are rebuilt in each round. The step from buf_8 pads to weaker taps cost 34 ps of sign-off skew
-and 15 ps of hold slack for 0.26 mW. Both trees met hold after the flow's repair.
+1.309 ns. The balancing stops within 50 ps of the target, but its steps are coarse. In its first
+round a buf_2 ahead of a tap added 100 to 113 ps and a step down to a weaker cell 66 to 164 ps,
+so the four taps that were 50 to 73 ps early and got a pad ended up to 61 ps late, as the latest
+taps of the tree. Settling the pads on 60 ps instead of 50, or stepping the taps down to buf_4
+only, gave more skew, not less (0.166 and 0.164 ns at the slow corner). The step from buf_8
+pads to weaker taps cost 34 ps of sign-off skew and 15 ps of hold slack for 0.26 mW. Both trees
+met hold after the flow's repair.
 
 Other checks
 ------------
@@ -165,6 +169,5 @@ mutants. ``make signoff``'s own checks other than ``check-clock-tree`` were not 
 Sign-off's routing check holds the trunk nets to the LEF's spacing, not to their rule of double
 spacing, so that rule was not checked. ``check-clock-tree`` fails only on the delay-line macro
 (R8 of the design review). Run with ``DELAY_LINE='*'`` it holds all five SRAMs to the same rule,
-and it passed so at both corners. The balancing's rounds are judged on global routes that are
-rebuilt in each round, so a tap's latency moves by up to 70 ps between rounds without a step of
-its own, and the latest tap ended 67 ps past the target.
+and it passed so at both corners. The latest tap ended 67 ps past the balancing's
+target. A balancing that measures each step's delay and picks the closest one was not tried.
