@@ -148,7 +148,8 @@ tree spans 7 to 49 ps at the slow corner, but the taps' earliest registers range
 round a buf_2 ahead of a tap added 100 to 113 ps and a step down to a weaker cell 66 to 164 ps,
 so the four taps that were 50 to 73 ps early and got a pad ended up to 61 ps late, as the latest
 taps of the tree. Settling the pads on 60 ps instead of 50, or stepping the taps down to buf_4
-only, gave more skew, not less (0.166 and 0.164 ns at the slow corner). The step from buf_8
+only, gave more skew, not less (0.166 and 0.164 ns at the slow corner). Stepping late taps up to
+buf_16 as well made the rounds swing a few taps back and forth until the twelfth, for 0.155 ns. The step from buf_8
 pads to weaker taps cost 34 ps of sign-off skew and 15 ps of hold slack for 0.26 mW. Both trees
 met hold after the flow's repair.
 
