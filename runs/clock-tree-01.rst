@@ -27,7 +27,8 @@ Branches and gates     West (delay line, filter), south (FFT), east (equalizer, 
                        its groups; each clock gate halfway to its domain's taps
 Groups and domains     Six group drivers at the middle of their taps; a driver      buf_16
                        beside each gate for its domain
-Taps                   39 taps over clusters of 24 to 244 registers within 450 um   buf_8
+Taps                   39 taps over clusters of 24 to 244 registers within 450 um   buf_8 to
+                                                                                    buf_2
 SRAM drivers           One at each SRAM's clock pins, on its group's driver         buf_4
 =====================  ===========================================================  =============
 
