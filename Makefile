@@ -27,7 +27,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) \
   FLOORPLAN_BUILD=$(abspath $(FLOORPLAN_DIR)) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts grt route final gds views signoff signoff-only picture-routed \
+.PHONY: all synth floorplan place cts grt route eco final gds views signoff signoff-only picture-routed \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture clean
 
@@ -111,24 +111,49 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ODB_FILE=$@ DEF_FILE=$(RESULTS)/5_route.def $(PNR_RUN) flow/write_def.tcl
 
-# Final database, DEF, netlist and parasitics, copied under fixed names
+# Routed database with its extraction
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# ECO on the routed database: repair on extracted parasitics, then routing of
+# the touched nets. Its output is the fill stage of the flow variant eco, from
+# which the final database, extraction and GDS are made.
+ECO_RESULTS := $(FLOW_DIR)/results/$(PLATFORM)/rxfe/eco
+ECO_REPORTS := $(FLOW_DIR)/reports/$(PLATFORM)/rxfe/eco
+ECO_REPORT := $(ECO_REPORTS)/eco.txt
+ECO_VARIANT = $(ORFS) FLOW_VARIANT=eco
+
+eco: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT_ODB=$(abspath $(RESULTS)/6_final.odb) ECO_INPUT_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+	  ECO_OUTPUT_ODB=$(abspath $@) ECO_OUTPUT_SPEF=$(abspath $(ECO_RESULTS)/6_0_eco.spef) \
+	  ECO_REPORT=$(abspath $(ECO_REPORT)) ECO_DRC_REPORT=$(abspath $(ECO_REPORTS)/6_0_eco_drc.rpt) run
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	touch $@
+	@cat $(ECO_REPORT)
+
+# Final database, DEF, netlist and parasitics from the ECO, copied under fixed names
 FINAL_DIR := $(FLOW_DIR)/results
 final: $(FINAL_DIR)/final.def
 
-$(FINAL_DIR)/final.def: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
-	cp $(RESULTS)/6_final.odb $(FINAL_DIR)/final.odb
-	cp $(RESULTS)/6_final.v $(FINAL_DIR)/final.v
-	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/final.spef
-	cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/final.sdc
-	cp $(RESULTS)/6_final.def $@
+$(FINAL_DIR)/final.def: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_VARIANT) do-6_report
+	cp $(ECO_RESULTS)/6_final.odb $(FINAL_DIR)/final.odb
+	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/final.v
+	cp $(ECO_RESULTS)/6_final.spef $(FINAL_DIR)/final.spef
+	cp $(ECO_RESULTS)/6_final.sdc $(FINAL_DIR)/final.sdc
+	cp $(ECO_RESULTS)/6_final.def $@
 
 # Layout with the SRAMs merged in, and the TopMetal2 check on it
 gds: $(FINAL_DIR)/final.gds
 
 $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def
-	$(ORFS) do-gds
-	cp $(RESULTS)/6_final.gds $@
+	$(ECO_VARIANT) do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@
 	$(MAKE) --no-print-directory check-topmetal GDS=$@
 
 # Hand-off views: layout, abstract, Liberty by corner, netlist, parasitics and the SDC of each mode
