@@ -27,7 +27,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) \
   FLOORPLAN_BUILD=$(abspath $(FLOORPLAN_DIR)) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts grt route eco final gds views signoff signoff-only picture-routed \
+.PHONY: all synth floorplan place cts grt route eco final gds views check-views check-views-selftest signoff signoff-only picture-routed \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture clean
 
@@ -156,40 +156,76 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def
 	cp $(ECO_RESULTS)/6_final.gds $@
 	$(MAKE) --no-print-directory check-topmetal GDS=$@
 
-# Hand-off views: layout, abstract, Liberty by corner, netlist, parasitics and the SDC of each mode
+# Hand-off views: layout, abstract, netlists, parasitics and Liberty by corner, and the SDC of each mode
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_LIBS_typ = $(TYP_LIB_FILES)
 VIEW_LIBS_fast = $(FAST_LIB_FILES)
+VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rxfe_$(corner).lib $(VIEWS_DIR)/rxfe_$(corner)_shift.lib)
 
-views: $(VIEWS_DIR)/rxfe.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rxfe_$(corner).lib) \
-  $(VIEWS_DIR)/rxfe_func.sdc $(VIEWS_DIR)/rxfe_shift.sdc
+views: $(VIEWS_DIR)/rxfe.lef $(VIEW_TIMING) $(VIEWS_DIR)/rxfe_func.sdc $(VIEWS_DIR)/rxfe_shift.sdc
 	cp $(FINAL_DIR)/final.gds $(VIEWS_DIR)/rxfe.gds
 	cp $(FINAL_DIR)/final.v $(VIEWS_DIR)/rxfe.v
 	cp $(FINAL_DIR)/final.spef $(VIEWS_DIR)/rxfe.spef
 	@ls -l $(VIEWS_DIR)
 
+# Abstract, and the netlist with supply pins
 $(VIEWS_DIR)/rxfe.lef: $(FINAL_DIR)/final.gds flow/abstract.tcl
 	@mkdir -p $(VIEWS_DIR)
-	ODB_FILE=$(FINAL_DIR)/final.odb LEF_FILE=$@ $(PNR_RUN) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+	ODB_FILE=$(FINAL_DIR)/final.odb LEF_FILE=$@ NETLIST_FILE=$(VIEWS_DIR)/rxfe_pg.v \
+	  $(PNR_RUN) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+# Parasitics of each corner, from sign-off's extraction of the final layout:
+# maximum RC at the slow corner, minimum at the fast one
+VIEW_PARASITICS := $(VIEWS_DIR)/parasitics
+
+$(VIEW_PARASITICS)/report.json: $(FINAL_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	$(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --only parasitics --out $(VIEW_PARASITICS)
+
+$(VIEWS_DIR)/rxfe_%.spef: $(VIEW_PARASITICS)/report.json
+	cp $(VIEW_PARASITICS)/parasitics/$*_*.spef $@
 
 # The timing views leave out the port drivers, which a model would count into every arc
 $(VIEWS_DIR)/timing_view.sdc: constraints/rxfe.sdc
 	@mkdir -p $(VIEWS_DIR)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/rxfe_%.lib: $(FINAL_DIR)/final.gds $(VIEWS_DIR)/timing_view.sdc flow/timing_view.tcl
-	CORNER=$* LIB_FILES="$(VIEW_LIBS_$*)" ODB_FILE=$(FINAL_DIR)/final.odb SPEF_FILE=$(FINAL_DIR)/final.spef \
-	  SDC_FILE=$(VIEWS_DIR)/timing_view.sdc SIGNOFF_MODE=func LIB_FILE=$@ \
-	  $(PNR_RUN) flow/timing_view.tcl > $(VIEWS_DIR)/rxfe_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/rxfe_$*.log; exit 1; }
+# Timing view of one corner and mode, each in a session of its own: $(1) corner, $(2) mode, $(3) file
+define timing_view
+$(3): $(VIEWS_DIR)/rxfe_$(1).spef $(VIEWS_DIR)/timing_view.sdc flow/timing_view.tcl
+	LIB_FILES="$$(VIEW_LIBS_$(1))" ODB_FILE=$(FINAL_DIR)/final.odb SPEF_FILE=$(VIEWS_DIR)/rxfe_$(1).spef \
+	  SDC_FILE=$(VIEWS_DIR)/timing_view.sdc SIGNOFF_MODE=$(2) LIB_FILE=$(3) \
+	  $$(PNR_RUN) flow/timing_view.tcl > $(3:.lib=.log) 2>&1 || { tail -20 $(3:.lib=.log); exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner),func,$(VIEWS_DIR)/rxfe_$(corner).lib)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner),shift,$(VIEWS_DIR)/rxfe_$(corner)_shift.lib)))
 
-$(VIEWS_DIR)/rxfe_%.sdc: $(FINAL_DIR)/final.gds constraints/rxfe.sdc flow/mode_sdc.tcl
-	@mkdir -p $(VIEWS_DIR)
-	LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(FINAL_DIR)/final.odb SPEF_FILE=$(FINAL_DIR)/final.spef \
+# Constraints of each mode, written out whole with the budgets as numbers
+$(VIEWS_DIR)/rxfe_func.sdc $(VIEWS_DIR)/rxfe_shift.sdc: $(VIEWS_DIR)/rxfe_%.sdc: $(VIEWS_DIR)/rxfe_slow.spef \
+  constraints/rxfe.sdc flow/mode_sdc.tcl
+	LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(FINAL_DIR)/final.odb SPEF_FILE=$(VIEWS_DIR)/rxfe_slow.spef \
 	  SDC_FILE=constraints/rxfe.sdc SIGNOFF_MODE=$* OUT_FILE=$@ \
 	  $(PNR_RUN) flow/mode_sdc.tcl > $(VIEWS_DIR)/rxfe_$*_sdc.log 2>&1 || { tail -20 $(VIEWS_DIR)/rxfe_$*_sdc.log; exit 1; }
+
+# Read the views back as the chip team uses them, whatever make views last built.
+# A port's timing through its Liberty view may differ from flat timing by
+# VIEW_TOLERANCE at most (ns).
+CHECK_VIEWS_DIR := $(BUILD)/checks/views
+VIEW_TOLERANCE ?= 0.010
+CHECK_VIEWS = $(PIN) $(LAYOUT_PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --work $(CHECK_VIEWS_DIR) \
+  --toml signoff/rxfe.toml --def $(FINAL_DIR)/final.def --interface doc/interface.rst --layers $(TOPMETAL_LAYERS) \
+  --slow-libs $(SLOW_LIB_FILES) --typ-libs $(TYP_LIB_FILES) --fast-libs $(FAST_LIB_FILES) \
+  --models $(CELL_MODELS) $(SRAM_MODELS) --tolerance $(VIEW_TOLERANCE)
+CHECK_VIEWS_ONLY ?= gds,lef,netlist,spef,sdc,liberty
+
+check-views:
+	$(CHECK_VIEWS) --only $(CHECK_VIEWS_ONLY)
+
+# Each view's check must fail on a spoiled copy of that view
+check-views-selftest:
+	$(CHECK_VIEWS) --only $(CHECK_VIEWS_ONLY) --selftest
 
 # Sign-off: every level to GDS, the sign-off command whole, then the project's own checks
 SIGNOFF_DIR := $(BUILD)/signoff/rxfe

@@ -1,4 +1,4 @@
-# Timing view of one corner
+# Timing view of one corner and mode
 
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
@@ -15,5 +15,6 @@ set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name rxfe_$::env(CORNER) -cell_name rxfe $::env(LIB_FILE)
-puts "timing_view: $::env(CORNER) in $::env(LIB_FILE)"
+set library [file rootname [file tail $::env(LIB_FILE)]]
+write_timing_model -library_name $library -cell_name rxfe $::env(LIB_FILE)
+puts "timing_view: $library, mode $::env(SIGNOFF_MODE), in $::env(LIB_FILE)"
