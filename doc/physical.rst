@@ -462,6 +462,25 @@ picture at the head of this chapter is the routed layout of run route-01.
    * - Vias
      - 379,754
 
+ECO on the routed layout
+------------------------
+
+``make final`` runs an ECO stage on the routed database before it writes the final layout, so
+``make gds`` and ``make signoff`` run it too. You can run it alone with ``make eco``. The stage
+times the routed layout on the flow's extraction at the slow and the fast corner. Where setup or
+hold slack is negative at either corner, or a slew, capacitance or fanout limit is broken, it
+repairs that kind of fault to the flow's margin, legalizes the new and resized cells with every
+other cell locked, and routes the touched nets again. A layout that meets every bar is passed on
+unchanged.
+
+The stage writes what it did to ``build/flow/reports/ihp-sg13g2/rxfe/eco/eco.txt``: the repairs
+it ran, the cells it added, removed, resized and moved, the nets it routed again, and the worst
+and total negative slack at each corner before and after. On the layout of the committed RTL it
+changes nothing, and the final files equal those of the routed database (run eco-01). Note that a
+single hold miss costs about 600 hold buffers at the flow's hold margin of 0.1 ns, because the
+repair brings every endpoint under the margin up to it. The stage runs in about 15 s with
+rerouting (run eco-01).
+
 GDS and hand-off views
 ----------------------
 
