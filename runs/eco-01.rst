@@ -109,6 +109,7 @@ made the final layout from the ECO's output. The sign-off command then ran on it
     figures: ... setup_slack_ns=-0.043529 hold_slack_ns=0.11585
 
 That run took 62 minutes on two threads, most of it in the DRC deck's extra rules.
+
 The ECO's wiring and cells are clean, and its netlist is proved equal to the synthesized one. The
 miss is on the reset tree that the weak copy slowed: the setup repair brought the recovery check
 at ``u_fft.butterfly[3]`` from -0.023 to +0.085 ns on the flow's nominal extraction, and sign-off's
@@ -121,7 +122,8 @@ Cost of the hold margin
 With one hold miss (runs 4 and 5), the flow's margin of 0.1 ns costs 638 buffers and 1,378
 rerouted nets where a margin of 0 costs two buffers and seven nets. The margin covers the gap
 between the flow's nominal extraction and sign-off's minimum RC at the fast corner, which is
-19 ps on the normal layout (0.063 ns here against 0.044 ns in run route-01). The stage keeps the flow's margin.
+19 ps on the normal layout (0.063 ns here against 0.044 ns in run route-01). The stage keeps
+the flow's margin.
 
 Not checked
 -----------
