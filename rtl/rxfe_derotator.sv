@@ -101,8 +101,8 @@ module rxfe_derotator (
   logic signed [19:0] final_y;
   logic               scaled_valid;
   tag_t               scaled_tag;
-  logic signed [36:0] scaled_x;
-  logic signed [36:0] scaled_y;
+  logic signed [36:18] scaled_x;
+  logic signed [36:18] scaled_y;
 
   // Advance the phase by one step per sample; the register holds 32 - phase for the rounding
   assign angle_now = in_first ? 24'd32 : angle;
@@ -249,11 +249,12 @@ module rxfe_derotator (
     end
   end
 
-  // Correct the gain
+  // Correct the gain, keeping the product from bit 18 up. The rounding constant has no bit below
+  // 18, so the lower product bits never reach the output.
   always_ff @(posedge clk) begin
     if (final_valid) begin
-      scaled_x   <= 37'(final_x) * 37'(GAIN);
-      scaled_y   <= 37'(final_y) * 37'(GAIN);
+      scaled_x   <= 19'((37'(final_x) * 37'(GAIN)) >>> 18);
+      scaled_y   <= 19'((37'(final_y) * 37'(GAIN)) >>> 18);
       scaled_tag <= final_tag;
     end
   end
@@ -274,8 +275,8 @@ module rxfe_derotator (
 
   always_ff @(posedge clk) begin
     if (scaled_valid && !scaled_tag.last) begin
-      out_i     <= sat16_of(18'((scaled_x + 37'sd262144) >>> 19));
-      out_q     <= sat16_of(18'((scaled_y + 37'sd262144) >>> 19));
+      out_i     <= sat16_of(18'((20'(scaled_x) + 20'sd1) >>> 1));
+      out_q     <= sat16_of(18'((20'(scaled_y) + 20'sd1) >>> 1));
       out_first <= scaled_tag.first;
       out_index <= scaled_tag.first ? 16'd0 : out_index + 16'd1;
     end

@@ -44,15 +44,19 @@ on the angle.
      - stage 2, then the final x and y
    * - Gain
      - 17
-     - x and y times KC (37 bits)
+     - x and y times KC, bits 36 to 18 of the 37-bit product
    * - Output
      - 18
-     - ``out_i``, ``out_q``: round at bit 19 and saturate to 16 bits
+     - ``out_i``, ``out_q``: round at bit 19 of the product and saturate to 16 bits
 
 ``out_valid`` comes 19 cycles after ``in_valid``. An end marker passes the same stages without
 arithmetic and comes out 19 cycles after ``in_end``, so items stay in order and six cycles apart.
 Indices within a packet are consecutive, so ``out_index`` is counted from 0 at ``out_first``
 rather than carried through the stages, and an assertion checks that a first sample has index 0.
+
+The gain stage keeps only bits 36 to 18 of each product. The rounding adds 2^18 and drops bits 18
+and below, so bits 17 to 0 can never carry into the result. ``out_index`` is read by nothing but
+the FFT's assertions on the first sample and the window, so synthesis removes its 16 flops.
 
 The soft restart clears the stages and the phase. ``busy`` is 1 while any stage holds an item.
 
