@@ -73,12 +73,11 @@ module rxfe_delay (
     logic [15:0] q;
   } entry_t;
 
-  // A packet of 330 samples or more, read or waiting: first data sample, end, how it ended, and
-  // whether its estimates have come
+  // A packet of 330 samples or more, read or waiting: end, how it ended, and whether its
+  // estimates have come
   typedef struct packed {
     logic       valid;
     logic       estimated;
-    logic [9:0] first;
     logic [9:0] stop;
     logic       closed;
     logic       overflow;
@@ -113,6 +112,7 @@ module rxfe_delay (
   logic [9:0] read_pointer;
   logic [15:0] read_index;
   packet_t    waiting;
+  logic [9:0] waiting_first;
   logic [9:0] aborts_before;
   logic [9:0] aborts_after;
 
@@ -152,6 +152,7 @@ module rxfe_delay (
   logic [9:0]  read_pointer_next;
   logic [15:0] read_index_next;
   packet_t     waiting_next;
+  logic [9:0]  waiting_first_next;
   logic [9:0]  aborts_before_next;
   logic [9:0]  aborts_after_next;
   logic        write_now;
@@ -200,7 +201,7 @@ module rxfe_delay (
     if (reading_unread) begin
       protected_first = read_pointer;
     end else if (waiting.valid) begin
-      protected_first = waiting.first;
+      protected_first = waiting_first;
     end else if (!(write_open && write_count >= DATA_START)) begin
       protected_any = 1'b0;
     end
@@ -303,6 +304,7 @@ module rxfe_delay (
     write_queued_next    = write_queued;
     write_pointer_next   = write_pointer;
     waiting_next         = waiting;
+    waiting_first_next   = waiting_first;
     reading_next         = reading;
     read_pointer_next    = read_pointer;
     read_index_next      = read_index;
@@ -333,9 +335,10 @@ module rxfe_delay (
       // written, so that its report keeps its place.
       for (int step = 0; step < 2; step++) begin
         if (write_open_next && !write_queued_next && write_count_next >= FULL_ESTIMATE) begin
-          waiting_next      = '{valid: 1'b1, estimated: write_estimated_next, first: write_base_next + DATA_START,
-                                stop: 10'd0, closed: 1'b0, overflow: 1'b0};
-          write_queued_next = 1'b1;
+          waiting_next       = '{valid: 1'b1, estimated: write_estimated_next, stop: 10'd0, closed: 1'b0,
+                                 overflow: 1'b0};
+          waiting_first_next = write_base_next + DATA_START;
+          write_queued_next  = 1'b1;
         end
         if (write_open_next && (step == 0 ? close_old : close_now)) begin
           if (!write_queued_next) begin
@@ -392,7 +395,7 @@ module rxfe_delay (
     if (phase == READ_PHASE) begin
       if (!reading.valid && aborts_before == 10'd0 && waiting.valid) begin
         reading_next       = waiting_next;
-        read_pointer_next  = waiting.first;
+        read_pointer_next  = waiting_first;
         read_index_next    = 16'd0;
         waiting_next.valid = 1'b0;
         aborts_before_next = aborts_after;
@@ -434,6 +437,7 @@ module rxfe_delay (
       read_pointer    <= 10'd0;
       read_index      <= 16'd0;
       waiting         <= '0;
+      waiting_first   <= 10'd0;
       aborts_before   <= 10'd0;
       aborts_after    <= 10'd0;
     end else if (restart) begin
@@ -447,6 +451,7 @@ module rxfe_delay (
       write_pointer   <= 10'd0;
       reading         <= '0;
       waiting         <= '0;
+      waiting_first   <= 10'd0;
       aborts_before   <= 10'd0;
       aborts_after    <= 10'd0;
     end else begin
@@ -464,6 +469,7 @@ module rxfe_delay (
       read_pointer    <= read_pointer_next;
       read_index      <= read_index_next;
       waiting         <= waiting_next;
+      waiting_first   <= waiting_first_next;
       aborts_before   <= aborts_before_next;
       aborts_after    <= aborts_after_next;
     end
