@@ -128,10 +128,6 @@ module rxfe_cmd #(
   logic [3:0]  live_track_shift;
   logic [11:0] live_train_len;
   logic [1:0]  held_format;
-  logic [1:0]  held_mode;
-  logic [3:0]  held_train_shift;
-  logic [3:0]  held_track_shift;
-  logic [11:0] held_train_len;
   logic [7:0]  lost_reports;
   logic [15:0] complete_packets;
   logic [15:0] other_packets;
@@ -398,26 +394,20 @@ module rxfe_cmd #(
   // Take the snapshot when the data path reads sample d = 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_format      <= 2'd0;
-      held_mode        <= LMS_RESET[1:0];
-      held_train_shift <= LMS_RESET[7:4];
-      held_track_shift <= LMS_RESET[11:8];
-      held_train_len   <= LMS_RESET[27:16];
+      held_format <= 2'd0;
     end else if (snapshot) begin
-      held_format      <= control_format;
-      held_mode        <= live_mode;
-      held_train_shift <= live_train_shift;
-      held_track_shift <= live_track_shift;
-      held_train_len   <= live_train_len;
+      held_format <= control_format;
     end
   end
 
-  // Pass the live values in the snapshot cycle, because the filter samples its settings then
-  assign format      = snapshot ? control_format : held_format;
-  assign lms_mode    = snapshot ? live_mode : held_mode;
-  assign train_shift = snapshot ? live_train_shift : held_train_shift;
-  assign track_shift = snapshot ? live_track_shift : held_track_shift;
-  assign train_len   = snapshot ? live_train_len : held_train_len;
+  assign format = snapshot ? control_format : held_format;
+
+  // Drive the LMS settings live. The filter copies them in the snapshot cycle and reads them in no
+  // other, so a copy here would never be seen.
+  assign lms_mode    = live_mode;
+  assign train_shift = live_train_shift;
+  assign track_shift = live_track_shift;
+  assign train_len   = live_train_len;
 
   // Count packets and keep the last format
   always_ff @(posedge clk or negedge rst_n) begin

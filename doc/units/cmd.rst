@@ -100,10 +100,14 @@ recent packet report.
 Configuration snapshot
 ----------------------
 
-The held copies of ``CONTROL.format`` and ``LMS`` load on ``snapshot``, which is the data path's
-``dp_first`` strobe. In the strobe cycle itself the outputs pass the live register values, because
-the image-rejection filter samples its settings in that same cycle. Between strobes the outputs
-show the held copies, so a write never reaches a packet that is already in the data path.
+The held copy of ``CONTROL.format`` loads on ``snapshot``, which is the data path's ``dp_first``
+strobe. In the strobe cycle itself ``format`` passes the live value, and between strobes it shows
+the held copy, so a write never reaches a packet that is already in the data path.
+
+The ``LMS`` fields leave the handler live. The image-rejection filter copies them at its first
+sample, which is the ``snapshot`` cycle, and reads them in no other cycle, so that copy keeps the
+packet's settings. A held copy in the handler would never be seen. If the filter ever reads these
+fields after its first sample, the handler needs the held copy again.
 
 Decisions
 ---------

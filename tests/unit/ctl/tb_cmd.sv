@@ -681,7 +681,7 @@ module tb_cmd;
     if (reports_skipped - lost_before != 271) fail($sformatf("%0d reports lost, expected 271", reports_skipped - lost_before));
   endtask
 
-  // Snapshot passes the live values in its cycle and holds them after
+  // Format passes live in the snapshot cycle and holds after it, LMS always follows its register
   task automatic check_snapshot(input logic [1:0] expect_format, input logic [31:0] expect_lms, input string where);
     if (format !== expect_format || lms_mode !== expect_lms[1:0] || train_shift !== expect_lms[7:4] ||
         track_shift !== expect_lms[11:8] || train_len !== expect_lms[27:16]) begin
@@ -694,12 +694,12 @@ module tb_cmd;
     logic [31:0] words [$];
     logic [31:0] first;
     $display("%0t test snapshot", $time);
-    check_snapshot(2'd0, LMS_RESET, "after reset");
+    check_snapshot(2'd0, model_lms, "before any strobe");
     first = 32'h0123_0A45;
     words = '{32'h0000_0005, first};
     command_write(16'h0001, words);
     wait_quiet();
-    check_snapshot(2'd0, LMS_RESET, "before the strobe");
+    check_snapshot(2'd0, first, "before the strobe");
     @(negedge clk);
     snapshot = 1'b1;
     #1 check_snapshot(2'd2, first, "in the strobe cycle");
@@ -709,7 +709,7 @@ module tb_cmd;
     words = '{32'h0000_0003, 32'h0FFF_0FF2};
     command_write(16'h0001, words);
     wait_quiet();
-    check_snapshot(2'd2, first, "after a later write");
+    check_snapshot(2'd2, 32'h0FFF_0FF2, "after a later write");
     @(negedge clk);
     snapshot = 1'b1;
     @(negedge clk);
