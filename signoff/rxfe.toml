@@ -74,8 +74,3 @@ sources.VSS = [
   ["TopMetal1", 1614.60, 12.0], ["TopMetal1", 1614.60, 1246.0], ["TopMetal1", 1674.60, 12.0], ["TopMetal1", 1674.60, 1246.0],
   ["TopMetal1", 1734.60, 12.0], ["TopMetal1", 1734.60, 1246.0],
 ]
-
-# Register pairing with the RTL
-[[retimed]]
-registers = ["u_cmd.*", "u_delay.*", "u_equalizer.*", "u_mbist.*"]
-reason = "synthesis removes or merges 46 of the command handler's held configuration bits and names the delay line's FIFO entries by bit, so the rtl check cannot pair them or prove the registers that read them; the project's equivalence check proves the placed netlist equal to the RTL with registers free, and the equiv check proves the final netlist equal to the synthesized one"
