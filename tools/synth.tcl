@@ -24,10 +24,8 @@ set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold 
 # Give each constant output its own tie cell, which scan stitching replaces
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
-# Read the RTL, numbering the bits of unpacked arrays over the whole array as Yosys does, so that
-# sign-off's rtl check pairs array registers (the delay line's FIFO, the equalizer's pipeline
-# flags) by name
-read_rtl -arrays bits -top rxfe -parameter IQ_TAPS=$taps {*}$sources
+# Read the RTL
+read_rtl -top rxfe -parameter IQ_TAPS=$taps {*}$sources
 
 # Keep every register as written, so that sign-off pairs them with the RTL
 set_design_rules -same_polarity
