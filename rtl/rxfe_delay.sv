@@ -96,7 +96,8 @@ module rxfe_delay (
   logic       input_open;
   logic [5:0] idle_count;
   logic       close_request;
-  entry_t     fifo [2];
+  // Packed, so that synthesis and sign-off number its bits alike
+  entry_t [1:0] fifo;
   logic [1:0] fifo_count;
 
   // Packet being written
@@ -137,7 +138,7 @@ module rxfe_delay (
   // Next state
   logic        pin_accept;
   logic        pop;
-  entry_t      fifo_next [2];
+  entry_t [1:0] fifo_next;
   logic [1:0]  fifo_count_next;
   logic        input_open_next;
   logic [5:0]  idle_count_next;
