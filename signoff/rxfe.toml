@@ -74,3 +74,8 @@ sources.VSS = [
   ["TopMetal1", 1614.60, 12.0], ["TopMetal1", 1614.60, 1246.0], ["TopMetal1", 1674.60, 12.0], ["TopMetal1", 1674.60, 1246.0],
   ["TopMetal1", 1734.60, 12.0], ["TopMetal1", 1734.60, 1246.0],
 ]
+
+# Register pairing with the RTL
+[[retimed]]
+registers = ["u_equalizer.pipe_valid"]
+reason = "not retimed: the equalizer declares pipe_valid as an unpacked array [1:DEPTH], which synthesis names pipe_valid[1] to [12] and sign-off's RTL reader pipe_valid[0] to [11], so equal names stand for different stages; its flags and what they feed rest on random cycles until the array is declared packed"
