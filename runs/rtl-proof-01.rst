@@ -171,6 +171,12 @@ Checks
   errors before this change, because it still expected an LMS reset value of 0. Its snapshot test
   now expects the LMS outputs to follow the register, and it fails on the old handler.
 - ``make equivalence``: EQUIVALENT on the placed netlist of the committed RTL.
+- ``signoff run signoff/rxfe.toml --only slack,electrical,size,structure,equiv`` on the new
+  layout: all five passed, with a setup slack of 0.958 ns at the slow corner (0.872 ns in run
+  rtl-pairing-01), a hold slack of 0.046 ns at the fast corner (0.044 ns) and 47,094 synthesized
+  cells by sign-off's count (46,775).
+- ``signoff run signoff/rxfe.toml --only gatesim``: 20 of 20 items passed, every bench run on the
+  synthesized and the final netlist.
 
 The entry was seen to be needed. Without it, on the same layout, the check fails on the flags
 alone::
@@ -180,5 +186,5 @@ alone::
             note: 1 registers of the RTL have no partner: u_equalizer.pipe_valid[0]
             note: 1 registers of the final netlist have no partner: u_equalizer.pipe_valid[12]
 
-Not run here: the whole sign-off, gatesim, the equiv check and the layout checks on the new
-layout.
+Not run here: the whole sign-off, and on the new layout the DRC, LVS, routing, antenna, power and
+IR checks and the project's checks outside sign-off.
