@@ -77,5 +77,5 @@ sources.VSS = [
 
 # Register pairing with the RTL
 [[retimed]]
-registers = ["u_cmd.*", "u_delay.*", "u_equalizer.*", "u_mbist.*"]
-reason = "synthesis removes or merges 46 of the command handler's held configuration bits and names the delay line's FIFO entries by bit, so the rtl check cannot pair them or prove the registers that read them; the project's equivalence check proves the placed netlist equal to the RTL with registers free, and the equiv check proves the final netlist equal to the synthesized one"
+registers = ["u_equalizer.pipe_valid"]
+reason = "not retimed: the equalizer declares pipe_valid as an unpacked array [1:DEPTH], which synthesis names pipe_valid[1] to [12] and sign-off's RTL reader pipe_valid[0] to [11], so equal names stand for different stages; the flags are left out of the register comparison and checked through what they feed and on the random runs until the array is declared packed"
