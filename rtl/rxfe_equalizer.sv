@@ -113,7 +113,7 @@ module rxfe_equalizer (
   logic [1:0] packet_format;
 
   // Item pipeline
-  logic       pipe_valid [1:DEPTH];
+  logic [DEPTH:1] pipe_valid;
   logic [5:0] pipe_bin [1:DEPTH];
 
   // Memory data

@@ -74,8 +74,3 @@ sources.VSS = [
   ["TopMetal1", 1614.60, 12.0], ["TopMetal1", 1614.60, 1246.0], ["TopMetal1", 1674.60, 12.0], ["TopMetal1", 1674.60, 1246.0],
   ["TopMetal1", 1734.60, 12.0], ["TopMetal1", 1734.60, 1246.0],
 ]
-
-# Register pairing with the RTL
-[[retimed]]
-registers = ["u_equalizer.pipe_valid"]
-reason = "not retimed: the equalizer declares pipe_valid as an unpacked array [1:DEPTH], which synthesis names pipe_valid[1] to [12] and sign-off's RTL reader pipe_valid[0] to [11], so equal names stand for different stages; the flags are left out of the register comparison and checked through what they feed and on the random runs until the array is declared packed"
