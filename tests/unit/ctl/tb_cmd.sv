@@ -4,7 +4,7 @@
 module tb_cmd;
 
   localparam int          IQ_TAPS   = 4;
-  localparam logic [31:0] LMS_RESET = 32'h0C00_0A80;
+  localparam logic [31:0] LMS_RESET = 32'h0100_0F60;
   localparam logic [31:0] ID_VALUE  = 32'h5258_4645;
 
   localparam logic [7:0] OP_WRITE      = 8'h01;
