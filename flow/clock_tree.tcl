@@ -112,6 +112,34 @@ proc drive {cell name pins place {limit 8}} {
     list [get_pins -of_objects $buffer -filter "direction == input"] [get_full_name $net]
 }
 
+# Drive the given pins through one buffer, or through a level of buffers over
+# parts of at most eight pins cut along the longer side where there are more;
+# returns the input pin and every net made
+proc drive_levels {cell name pins place} {
+    if {[llength $pins] <= 8} {
+        lassign [drive $cell $name $pins $place] input net
+        return [list $input [list $net]]
+    }
+    set placed [lmap pin $pins { concat [location $pin] [list $pin] }]
+    set xs [lmap item $placed { lindex $item 0 }]
+    set ys [lmap item $placed { lindex $item 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap item [lsort -real -index [expr {$width >= $height ? 0 : 1}] $placed] { lindex $item 2 }]
+    set parts [expr {([llength $pins] + 7) / 8}]
+    set size [expr {([llength $pins] + $parts - 1) / $parts}]
+    set inputs {}
+    set nets {}
+    for {set part 0} {$part < $parts} {incr part} {
+        set chunk [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        lassign [drive_levels $cell ${name}_$part $chunk [centre $chunk]] input chunk_nets
+        lappend inputs $input
+        set nets [concat $nets $chunk_nets]
+    }
+    lassign [drive $cell $name $inputs $place] input net
+    return [list $input [concat $nets [list $net]]]
+}
+
 # Put taps over clusters of registers and return their inputs
 proc add_taps {name registers} {
     set inputs {}
@@ -268,8 +296,8 @@ foreach pin $gates {
     lassign [centre $taps] x y
     set x [expr {($pin_x + $x) / 2}]
     set y [expr {($pin_y + $y) / 2}]
-    lassign [drive $trunk_cell clk_domain_$name $taps [list $x $y]] input net
-    lappend trunk_nets $net [get_full_name $gated_net]
+    lassign [drive_levels $trunk_cell clk_domain_$name $taps [list $x $y]] input nets
+    set trunk_nets [concat $trunk_nets $nets [list [get_full_name $gated_net]]]
     [sta::sta_to_db_inst $gate] setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
     lappend root_loads $pin
     puts "clock_tree: [get_full_name $gate] with [llength $registers] registers at [format {%.0f %.0f} $x $y]"
@@ -296,9 +324,9 @@ foreach group [dict keys $groups] {
         puts "clock_tree: $sram, [llength $pins] clock pins"
     }
 
-    lassign [drive $trunk_cell clk_group_$group $loads [centre $loads]] input net
+    lassign [drive_levels $trunk_cell clk_group_$group $loads [centre $loads]] input nets
     dict set group_inputs $group $input
-    lappend trunk_nets $net
+    set trunk_nets [concat $trunk_nets $nets]
 }
 
 # Place each branch halfway between the clock pin and its groups
