@@ -8,3 +8,14 @@ cts-01,clock tree (buffers every 160 um),0.850,0.000,0.100,not routed,not run,78
 route-01,sign-off (every check but rtl passes),0.872,0.000,0.044,0,0,788226,52339,route-01.rst
 rtl-pairing-01,sign-off (SIGNOFF PASS and every own check),0.872,0.000,0.044,0,0,788226,52339,rtl-pairing-01.rst
 signoff-clean-01,sign-off from a clean checkout (SIGNOFF PASS; tone check fails as listed),0.872,0.000,0.044,0,0,788226,52339,signoff-clean-01.rst
+tone-evm-01,model (raw estimates on the outer tones; the two-path tone check still fails),,,,,,,,tone-evm-01.rst
+tone-evm-02,model and RTL (16-tap channel fit; the two-path tone check passes),,,,,,,,tone-evm-02.rst
+iq-lms-01,model (gear-shifted LMS step; the full-band image figure still misses),,,,,,,,iq-lms-01.rst
+iq-lms-02,model and RTL (pair seed with the gear-shifted step; regressions found by the review),,,,,,,,iq-lms-02.rst
+iq-lms-03,model and RTL (pair seed with the adaptive step; full-band image figure passes),,,,,,,,iq-lms-03.rst
+bench-irr-01,bench (full-band figure of record from the coefficients),,,,,,,,bench-irr-01.rst
+mutants-01,sign-off mutants (survivors named; two bench gaps closed),,,,,,,,mutants-01.rst
+rtl-proof-01,sign-off rtl check (registers paired by name),0.958,0.000,0.046,0,not run,,,rtl-proof-01.rst
+clock-tree-01,sign-off timing and power on the designed clock tree,1.024,0.000,0.037,0,not run,786873,52329,clock-tree-01.rst
+eco-01,ECO stage (no change on the routed layout; repairs a weakened copy),,,,,,,,eco-01.rst
+views-01,hand-off views read back (every view passes check-views),,,,,,,,views-01.rst
