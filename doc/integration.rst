@@ -76,10 +76,12 @@ above, and the test controller below.
 The block routes its signals on Metal2 to Metal5, and the LEF blocks Metal1 to Metal5 over the
 whole die. TopMetal1 carries only the block's supply stripes, and TopMetal2 is free for the chip.
 
-The LEF carries no antenna values for the nets that cross the block's edge, so the chip's router
-cannot see the gate area behind an input pin or the diffusion behind an output pin. Place an
-``sg13g2_antennanp`` diode beside each of the block's input pins on the chip's side, and one
-beside each chip gate that a block output drives, before global routing.
+The LEF gives the antenna values of every signal pin: the gate area behind each input
+(ANTENNAGATEAREA, with the partial ratios already reached inside the block) and the diffusion
+behind each output (ANTENNADIFFAREA), with the partial metal area inside the block. Run the chip's
+antenna repair with them, so that diodes go on the chip's side of the nets that cross the block's
+edge, and check the merged GDS with the kit's antenna deck, because the values were not compared
+with the block's layout (run views-01).
 
 Supply
 ------
@@ -102,8 +104,9 @@ full core height. VDD and VSS alternate, 30 um apart, so that each net repeats e
      - 29
 
 Inside the block, horizontal Metal5 stripes cross the whole core and the SRAMs' upright Metal4
-supply pins, and Metal1 rails feed the cell rows. Connect the chip's grid from TopMetal2 with
-horizontal straps that cross the stripes, with TopVia2 arrays at every crossing of the same net.
+supply pins, and Metal1 rails feed the cell rows. The LEF blocks TopMetal1 over the whole die,
+the stripes included, so connect the chip's grid from TopMetal2 only: horizontal straps that cross
+the stripes, with TopVia2 arrays onto the pin shapes at every crossing of the same net.
 Over the block, TopMetal2 straps wider than 5 um must stay 5 um from any neighbour that runs
 beside them for more than 50 um (the kit's rule TM2.bR), and this holds for straps of different
 nets too.
@@ -176,7 +179,10 @@ clock-to-output, wire and any buffering must fit the outside budget.
      - half the period
      - 4.17 ns in func, 20 ns in scan shift
 
-The Liberty models hold the same budgets as arcs from ``clk``. They were compared with the flat
+The SDC of each mode (``rxfe_func.sdc``, ``rxfe_shift.sdc``) has every budget resolved to a
+number and names the block's own reference pins, so it serves timing of the block alone. For
+flat timing at the chip, put the block's instance path in front of those pin names. The Liberty
+models hold the same budgets as arcs from ``clk``. They were compared with the flat
 timing of the routed block at each corner, and the largest difference is in the hand-off record
 in ``runs/``. Hold inside the block is met with at least 44 ps at the fast corner (run
 rtl-pairing-01), and the minimum input delay of every port is 0.

@@ -629,13 +629,22 @@ Pins are drawn on the metal and on the pin datatype, with their labels.
        TopMetal1
    * - ``rxfe_slow.lib``, ``rxfe_typ.lib``, ``rxfe_fast.lib``
      - Timing model of each corner in ``func``
+   * - ``rxfe_slow_shift.lib``, ``rxfe_typ_shift.lib``, ``rxfe_fast_shift.lib``
+     - Timing model of each corner in scan shift
    * - ``rxfe.v``
-     - Routed netlist, without fill cells
+     - Routed netlist, without fill cells or supply pins, for simulation and timing
+   * - ``rxfe_pg.v``
+     - Routed netlist with the supply pins, for LVS at the chip
    * - ``rxfe.spef``
-     - Parasitics of one nominal extraction
+     - Parasitics of the flow's nominal extraction
+   * - ``rxfe_slow.spef``, ``rxfe_typ.spef``, ``rxfe_fast.spef``
+     - Parasitics of sign-off's extraction at each corner, which the timing models are built on
    * - ``rxfe_func.sdc``, ``rxfe_shift.sdc``
-     - Constraints of each mode as read on the routed layout, with the port delays against
-       their reference register
+     - Constraints of each mode as read on the routed layout, with the budgets resolved to
+       numbers and the port delays against their reference register
+
+``make check-views`` reads every view back as the chip team would use it, and ``make
+check-views-selftest`` sees each of its checks fail on a spoiled copy (run views-01).
 
 Each timing model is written in a session of its own with only that corner loaded, because with
 several corners loaded a model takes the slow corner's clock-to-output. The models are written
