@@ -19,3 +19,4 @@ rtl-proof-01,sign-off rtl check (registers paired by name),0.958,0.000,0.046,0,n
 clock-tree-01,sign-off timing and power on the designed clock tree,1.024,0.000,0.037,0,not run,786873,52329,clock-tree-01.rst
 eco-01,ECO stage (no change on the routed layout; repairs a weakened copy),,,,,,,,eco-01.rst
 views-01,hand-off views read back (every view passes check-views),,,,,,,,views-01.rst
+closure-01,sign-off after the post-freeze changes (SIGNOFF PASS and every own check),0.836,0.000,0.028,0,0,946689,64986,closure-01.rst
