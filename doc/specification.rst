@@ -1,5 +1,5 @@
 RXFE specification
-=================
+==================
 
 ``rxfe`` is the receive front end of a single-stream 20 MHz 802.11a/g/n baseband. It takes one
 complex sample every six cycles of a 120 MHz core clock, removes IQ imbalance and carrier offset,

@@ -15,16 +15,16 @@ The clock enters at the top centre, and the farthest registers lie about 1,900 u
 wires, so the buffer spacing sets much of the depth. The next run spaced the buffers at up to
 200 um, the longest of the range that the kit's notes give.
 
-=============================  ===========  ===========
-Figure                         160 um       200 um
-=============================  ===========  ===========
-Clock buffers                  1,105        1,054
-Cells from clk to a register   20 to 26     19 to 24
-Insertion delay (ns)           2.04 to 2.19 1.97 to 2.11
-Skew (ps)                      144          138
-Hold buffers after the tree    451          422
-Setup WNS, slow (ns)           +0.85        +0.85
-=============================  ===========  ===========
+=============================  ============  ============
+Figure                         160 um        200 um
+=============================  ============  ============
+Clock buffers                  1,105         1,054
+Cells from clk to a register   20 to 26      19 to 24
+Insertion delay (ns)           2.04 to 2.19  1.97 to 2.11
+Skew (ps)                      144           138
+Hold buffers after the tree    451           422
+Setup WNS, slow (ns)           +0.85         +0.85
+=============================  ============  ============
 
 Figures are the tree builder's own, on placement wires, before routing. The gain is small,
 because the slew aim of 0.15 ns keeps each buffer's load short as well. The aim stays, since

@@ -51,16 +51,16 @@ Sign-off
 The sign-off command passed 28 checks and failed one. Timing is on extracted parasitics with
 propagated clocks, 5% OCV, 250 ps of setup and 50 ps of hold uncertainty:
 
-=====  ================  ==============  =========  ===========
-Mode   Corner            Setup WNS (ns)  TNS (ns)   Hold WNS (ns)
-=====  ================  ==============  =========  ===========
-func   slow 1.08 V 125 C +0.872          0          +0.156
-func   typ 1.20 V 25 C   +1.648          0          +0.129
-func   fast 1.32 V -40 C +1.999          0          +0.044
-shift  slow              +17.781         0          +0.156
-shift  typ               +18.593         0          +0.129
-shift  fast              +19.051         0          +0.044
-=====  ================  ==============  =========  ===========
+=====  =================  ==============  =========  ==============
+Mode   Corner             Setup WNS (ns)  TNS (ns)   Hold WNS (ns)
+=====  =================  ==============  =========  ==============
+func   slow 1.08 V 125 C  +0.872          0          +0.156
+func   typ 1.20 V 25 C    +1.648          0          +0.129
+func   fast 1.32 V -40 C  +1.999          0          +0.044
+shift  slow               +17.781         0          +0.156
+shift  typ                +18.593         0          +0.129
+shift  fast               +19.051         0          +0.044
+=====  =================  ==============  =========  ==============
 
 The worst setup path runs through a filter multiplier at the slow corner::
 
