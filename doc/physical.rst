@@ -6,14 +6,14 @@ image-rejection filter is built with IQ_TAPS = 2. The floorplan follows the data
 enter on the left and pass the delay line, the estimator and the image-rejection filter, the FFT
 butterfly sits in a channel between the two FFT banks, and the equalizer and the reorder buffer
 feed the tones out on the right. This chapter gives the sizes, places and budgets, and how each
-one was derived. Figures name the run in ``runs/`` that made them. Placed figures come from run
-place-02, the placement with ideal clocks before the clock tree, and routed figures from run
-route-01.
+one was derived. Figures name the run in ``runs/`` that made them. The floorplan figures come
+from run place-02, the placement at RTL freeze, and the routed figures from run closure-01, the
+layout of the RTL as it stands, unless a section names another run.
 
 .. image:: rxfe_routed.png
-   :alt: Routed rxfe, run route-01
+   :alt: Routed rxfe, run closure-01
 
-``make picture-routed`` draws the routed layout of run route-01 from its final DEF.
+``make picture-routed`` draws the routed layout of run closure-01 from its final DEF.
 
 The flow runs from the Makefile. ``make synth``, ``make floorplan``, ``make place``, ``make cts``,
 ``make grt``, ``make route``, ``make final`` and ``make gds`` build each stage into ``build/``,
@@ -58,12 +58,17 @@ The outline was frozen with the RTL at this size. ``flow/floorplan.py`` still pr
 that the rule would give for the current netlist, but it always builds the frozen one, so a later
 netlist change moves the utilization and never the outline. The utilization at the start of
 placement is 53.00%, and 52.58% after placement in run place-02, where repair merges tie cells.
-The routed layout of run route-01 ends at 53.49% with the fill cells left out, because the clock
-tree, the hold buffers and the repairs after placement add cells.
+
+The changes after the freeze (the 16-tap channel fit, the pair seed and the adaptive LMS step)
+grew the synthesized netlist from 46,775 to 57,826 cells. In run closure-01 the utilization is
+60.21% at the start of placement and 60.80% on the routed layout with the fill cells left out,
+against the specification's 53%, which is listed as open. The layout still routes with no
+overflow and meets every sign-off check.
 
 Note that run place-02 placed 50,696 cells, 1.64 times the specification's estimate of about
-31,000, and the routed layout of run route-01 holds 52,339. The core is therefore larger than the
-estimate of 1,577 x 1,126 um. The trial synthesis below gives the figures for each filter size.
+31,000, and the routed layout of run closure-01 holds 64,986. The core is therefore larger than
+the estimate of 1,577 x 1,126 um. The trial synthesis below gives the figures for each filter
+size at freeze.
 
 Trial synthesis
 ---------------
@@ -176,12 +181,13 @@ over the banks' length of 702.83 um, 140,566 um2 in all. In run place-02 the cel
 take 56,900 um2, a local utilization of 40.5%. At this density the channel needs no placement
 blockage beyond the halos.
 
-Global routing of run route-01 ends with no overflow. Its tightest gcell, at 89% of what detailed
-routing can fill, lies at (1210, 115) um, in the gap between bank 0 and the reorder buffer and
-outside the channel. ``make picture`` draws the placed layout (``doc/rxfe_placed.png``) and its
-congestion map (``runs/rxfe_congestion.png``) from the placement that run route-01 continued
-(IQ_TAPS = 2). The map shows the global route estimate after placement: the densest gcells lie
-in the logic between the macros, none over capacity.
+Global routing of run route-01 ended with no overflow, its tightest gcell at 89% of what detailed
+routing can fill, in the gap between bank 0 and the reorder buffer. With the larger netlist of run
+closure-01 it still ends with no overflow, and the tightest gcell, at 97%, lies at (187, 374) um
+beside the delay line. ``make picture`` draws the placed layout (``doc/rxfe_placed.png``) and
+its congestion map (``runs/rxfe_congestion.png``) from the placement of run closure-01. The map
+shows the global route estimate after placement: the densest gcells lie in the left third, below
+the delay line, where the estimator and the filter are placed.
 
 Pins
 ----
@@ -277,8 +283,9 @@ horizontal strips 50 um high, left to right and back, from the bottom of the cor
 cut into eight chains of equal length from ``scan_in[i]`` to ``scan_out[i]``. A chain never ends on
 a synchronizer's first stage. Placement then gives ``scan_en`` a buffer tree of at most eight
 loads a net. The flow's constraints leave ``scan_en`` free, so that shift paths also get hold
-repair. In run place-02 the eight chains hold 710 flops each, 5,680 in all, and ``check-scan``
-found the same eight chains of 710 on the routed netlist of run route-01.
+repair. In run place-02 the eight chains held 710 flops each, 5,680 in all. After the changes
+since the freeze, ``check-scan`` finds eight chains of 818 flops, 6,544 in all, on the routed
+netlist of run closure-01.
 
 Timing budgets
 --------------
@@ -567,26 +574,33 @@ of Metal4 and Metal5. Judge congestion at global route, which takes seconds, and
 start detailed routing only from a route with no overflow.
 
 The fill cells are the kit's plain fillers only. Its decap cells break Metal1 rule M1.b. The
-picture at the head of this chapter is the routed layout of run route-01.
+picture at the head of this chapter is the routed layout of run closure-01.
 
-.. list-table:: Routing of run route-01
+.. list-table:: Routing of runs route-01 (freeze) and closure-01
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
-     - Value
+     - route-01
+     - closure-01
    * - Global route overflow
      - 0 (1,425 tracks in the first routes)
+     - 0 (2,805 tracks in the first routes)
    * - Tightest gcell
      - 89% of what detailed routing can fill
+     - 97%, at (187, 374) um beside the delay line
    * - Detailed route violations
      - 0
-   * - Antenna repair
-     - 4 diodes, 1 jumper
+     - 0
+   * - Antenna faults after repair
+     - 0 (4 diodes, 1 jumper)
+     - 0 (2 diodes)
    * - Signal wire
      - 2.203 m: Metal2 0.601, Metal3 0.755, Metal4 0.535, Metal5 0.311
+     - 2.743 m: Metal2 0.726, Metal3 0.909, Metal4 0.709, Metal5 0.399
    * - Vias
      - 379,754
+     - 471,373
 
 ECO on the routed layout
 ------------------------
@@ -666,7 +680,7 @@ stripes are the block's supply pins, and the chip's TopMetal2 straps are taken t
 along the block's top and bottom edges, so each stripe is fed at both ends (58 points a net, in
 ``signoff/rxfe.toml``).
 
-.. list-table:: Targets and sign-off results of run route-01
+.. list-table:: Targets and sign-off results of run closure-01
    :header-rows: 1
    :widths: 40 25 35
 
@@ -675,22 +689,22 @@ along the block's top and bottom edges, so each stripe is fed at both ends (58 p
      - Result
    * - Setup, slow corner, ``func`` (8.333 ns)
      - slack 0 or more
-     - +0.872 ns, TNS 0
+     - +0.836 ns, TNS 0
    * - Setup, slow corner, ``shift`` (40 ns)
      - slack 0 or more
-     - +17.781 ns, TNS 0
+     - +17.545 ns, TNS 0
    * - Hold, fast corner, both modes
      - slack 0 or more
-     - +0.044 ns
+     - +0.028 ns
    * - Hold, slow and typical corners
      - slack 0 or more
-     - +0.156 ns, +0.129 ns
+     - +0.113 ns, +0.127 ns
    * - Slew, capacitance, fanout (8, clocks too)
      - Liberty and SDC limits
      - no violation
    * - Static IR drop, VDD and VSS
      - 3%
-     - 0.088%, 0.101%
+     - 0.097%, 0.095%
    * - DRC and LVS
      - no marker, no waiver
      - 0 markers, LVS clean
@@ -699,14 +713,15 @@ along the block's top and bottom edges, so each stripe is fed at both ends (58 p
      - nothing on TopMetal2
    * - Power in the workload run, typical corner
      - none
-     - 48.5 mW
+     - 50.6 mW
 
-Sign-off's ``rtl`` check cannot pair about 80 registers that synthesis removes, merges or names by
-bit, so the four units that hold them or read them are listed under ``[[retimed]]`` in
-``signoff/rxfe.toml`` (run rtl-pairing-01). Their registers are then compared through what they
-feed, partly on random cycles, and the project's equivalence check proves the placed netlist
-equal to the RTL. With that entry ``make signoff`` gave SIGNOFF PASS, and every one of the
-project's own checks passed (run rtl-pairing-01).
+Sign-off's ``rtl`` check pairs every register of the synthesized netlist with the RTL by name,
+with no ``[[retimed]]`` entry in ``signoff/rxfe.toml`` (runs rtl-proof-01 and closure-01). It
+proves 6,205 of 6,528 registers' next states. The other 323 compare points are multiplier
+products of the filter, the FFT, the equalizer, the estimator and the derotator, which the check
+cannot decide, and they rest on 64 random runs of 20,000 cycles with no difference. The project's
+equivalence check proves the placed netlist equal to the RTL. ``make signoff`` gave SIGNOFF PASS,
+and every one of the project's own checks passed (run closure-01).
 
 Checks
 ------
