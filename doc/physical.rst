@@ -560,6 +560,12 @@ of it between taps, which the balancing leaves within about 120 ps of each other
 hold slack at the fast corner. Run clock-tree-01 gives the breakdown by part and the variants
 that were tried.
 
+At the size of the closure layout the equalizer's domain needs nine taps and gets one more level
+of buffers. There the designed tree gives +0.836 ns of setup slack against +0.551 ns for the tree
+builder's own tree, 1.293 to 1.604 ns of insertion against 1.763 to 1.952 ns, and 99 fewer hold
+buffers, for 84 ps more skew (0.283 ns at sign-off), 22 ps less hold slack at the fast corner and
+0.07 mW more clock power (run clock-tree-02). It stays the flow's tree.
+
 Routing
 -------
 
