@@ -15,6 +15,8 @@ XSTATE_NETLIST ?= $(NETLIST)
 SCAN_NETLIST ?= $(NETLIST)
 IRR_NETLIST ?= $(NETLIST)
 CLOCK_TREE_LAYOUT ?= $(ODB)
+# SRAMs that must be clocked no later than their read registers
+CLOCK_TREE_SRAMS ?= *
 UTILIZATION_LAYOUT ?= $(DEF)
 TOPMETAL_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 CHECK_SDC ?= constraints/rxfe.sdc
@@ -108,7 +110,7 @@ check-topmetal:
 	$(LAYOUT_PYTHON) scripts/check_topmetal.py --gds $(GDS) --layers $(TOPMETAL_LAYERS)
 
 # Clock insertion delay and skew over registers and SRAM clock pins, at each corner
-CLOCK_TREE_ENV = SDC_FILE=$(CHECK_SDC) SIGNOFF_MODE=func SPEF_DIR=$(SPEF_DIR) \
+CLOCK_TREE_ENV = SDC_FILE=$(CHECK_SDC) SIGNOFF_MODE=func SPEF_DIR=$(SPEF_DIR) DELAY_LINE="$(CLOCK_TREE_SRAMS)" \
   $(if $(filter %.odb,$(CLOCK_TREE_LAYOUT)),ODB_FILE=$(CLOCK_TREE_LAYOUT),DEF_FILE=$(CLOCK_TREE_LAYOUT) LEF_FILES="$(LAYOUT_LEFS)")
 CLOCK_TREE_TOOL = $(if $(filter %.odb,$(CLOCK_TREE_LAYOUT)),$(PNR_CHECK_RUN),$(STA_RUN))
 
@@ -119,11 +121,14 @@ check-clock-tree:
 	  $(CLOCK_TREE_ENV) CORNER=slow LIB_FILES="$(SLOW_LIB_FILES)" $(CLOCK_TREE_TOOL) scripts/check_clock_tree.tcl \
 	    > $(CHECKS_DIR)/clock_tree/slow.log 2>&1 || status=1; \
 	  grep "^check_clock_tree" $(CHECKS_DIR)/clock_tree/slow.log || { tail -20 $(CHECKS_DIR)/clock_tree/slow.log; status=1; }; \
+	  $(CLOCK_TREE_ENV) CORNER=typ LIB_FILES="$(TYP_LIB_FILES)" $(CLOCK_TREE_TOOL) scripts/check_clock_tree.tcl \
+	    > $(CHECKS_DIR)/clock_tree/typ.log 2>&1 || status=1; \
+	  grep "^check_clock_tree" $(CHECKS_DIR)/clock_tree/typ.log || { tail -20 $(CHECKS_DIR)/clock_tree/typ.log; status=1; }; \
 	  $(CLOCK_TREE_ENV) CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(CLOCK_TREE_TOOL) scripts/check_clock_tree.tcl \
 	    > $(CHECKS_DIR)/clock_tree/fast.log 2>&1 || status=1; \
 	  grep "^check_clock_tree" $(CHECKS_DIR)/clock_tree/fast.log || { tail -20 $(CHECKS_DIR)/clock_tree/fast.log; status=1; }; \
 	  if [ $$status -ne 0 ]; then echo "check-clock-tree: FAIL (see the corners above)"; exit 1; fi; \
-	  echo "check-clock-tree: PASS (slow and fast)"
+	  echo "check-clock-tree: PASS (slow, typical and fast)"
 
 # Core utilization and outlines; the place and route tool's database is written out as DEF first
 check-utilization:
