@@ -338,12 +338,17 @@ Mutants
 
 Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control logic and runs
 the ten runs against each. It replaces a mutant only when a proof shows it equivalent within its
-time limit, so the draw moves a little between runs. In run mutants-01 the bench caught 26 of the
-30 and 15 or 16 of the 20 (the proof of control mutant 107 finished in one run only), above the
-bars of 26 and 14. Every survivor was run again outside the check, with its mutant switched on in
-the check's own build of the bench. All ten runs printed exactly the lines of the unmutated
-design, the cycle of every note included, and each survivor has a reason in the RTL why no port
-can show it.
+time limit, so the draw moves a little between runs, and it moves with the RTL. The table below
+is the draw of the current RTL, with the 16-tap channel fit in the equalizer and the pair seed
+and adaptive LMS step in the estimator and filter. In run mutants-02 the bench caught 26 of the
+30 and 16 of the 20, above the bars of 26 and 14, and the same eight mutants survived as in the
+whole sign-off run of that RTL.
+
+Every survivor was run again outside the check, with its mutant switched on in the check's own
+build of the bench (``+signoff_mutant=N``). All ten runs printed exactly the lines of the
+unmutated design, the cycle of every note and the end time included, and each survivor has a
+reason in the RTL why no port can show it. Seven repeat a survivor of run mutants-01, most at a
+moved line, and their reasons were checked again against the current RTL. Mutant 34 is new.
 
 .. list-table:: Survivors of the sign-off draw
    :header-rows: 1
@@ -353,72 +358,73 @@ can show it.
      - Module, line
      - Mutation
      - Why no port shows it
-   * - 4, all
-     - ``rxfe_cmd``, 479
+   * - 3, all
+     - ``rxfe_cmd``, 469
      - Bit 6 of the second arriving report entry (its symbol count) stuck at 0
      - That entry holds a packet report only when a BIST report and a packet report arrive in
-       the same cycle. The BIST starts only with every data-path unit idle, refuses every
-       ``smp_start`` while it runs, and raises its report in the cycle in which it releases the
-       memories, so no packet report can arrive with it. Coverage never reaches line 481.
-   * - 8, all
-     - ``rxfe_derotator``, 253
-     - Bit 1 of the gain-corrected product ``scaled_x`` stuck at 1
-     - The output is rnd(scaled_x, 19). Setting bit 1 of a value whose bit 1 is 0 adds 2
-       without a carry, and bits 19 and up of the rounded sum stay the same.
+       the same cycle. The BIST is accepted only with no packet open and every data-path unit
+       idle, refuses every ``smp_start`` until it is idle again, and raises its report in the
+       cycle in which it returns to idle, so no packet report can arrive with it. Coverage never
+       reaches the inner ``take_packet`` branch at line 471.
    * - 11, all
      - ``rxfe_sram_2p256x32`` (FFT bank 0), 46
-     - The BIST_EN guard left out of the port B enable
+     - The guard left out of the port B enable
      - The guard blocks the cycle on either side of a BIST_EN change. The FFT never writes
-       then, because the BIST starts only with the FFT idle and no packet can open until two
-       cycles after BIST_EN falls.
-   * - 23, all
+       then. The BIST is accepted only with the FFT idle and refuses new packets from that
+       cycle on, and after BIST_EN falls it still refuses them for three cycles, long before a
+       new packet could reach port B.
+   * - 22, all
      - ``rxfe_fft``, 247
      - ``to_start`` not reset
      - Both readers of ``to_start`` (the window start and the read hold) are gated by
        ``in_packet``, which resets to 0 and is set only together with ``to_start`` by the first
        sample of a packet.
+   * - 34, all
+     - ``rxfe_equalizer``, 613
+     - Bit 3 of ``item`` stuck at 0 throughout the forward transform phase
+     - That phase is entered only from the channel fit when ``phase_done`` holds, with ``item``
+       equal to ``count``, which is 128. The item counter stops at ``count`` and nothing else
+       writes ``item`` in that phase, so ``item`` stays 128, whose bit 3 is already 0.
    * - 99, control
      - ``rxfe_fft``, 721
      - ``iw_first`` left out of ``busy``
-     - ``iw_first`` is the registered first sample, and the same edge sets ``in_packet``, which
-       keeps ``busy`` high. The first sample and the end marker of the input never arrive
-       together.
+     - ``iw_first`` is the registered first sample. The same edge sets ``in_packet``, or
+       ``end_pending`` when the end marker of the input arrives with the sample, and either
+       keeps ``busy`` high while ``iw_first`` is high.
    * - 103, control
-     - ``rxfe_iq_filter``, 504
+     - ``rxfe_iq_filter``, 555
      - ``out_valid`` not cleared by the soft restart
-     - The restart lasts 8 cycles and stops the multiplier pipeline in its first cycle, so at
+     - The restart lasts 8 cycles and stops the multiplier pipeline at its first edge, so at
        most one stray ``out_valid`` follows, in the second cycle. The derotator is still in
        restart then and ignores it.
-   * - 104, control
-     - ``rxfe_preamble``, 501
+   * - 105, control
+     - ``rxfe_preamble``, 756
      - ``est_done`` set instead of cleared on restart and at the start of a packet
      - The stray pulse after a start marks the new packet's estimates as ready at its first
-       sample. A packet joins the data path as its 330th sample is written, and its real
-       estimates are released within the same six-cycle slot, before the read that uses the
-       flag, so the packet is read from the same slot in both designs. Coverage shows that the
-       real release always meets the packet after it has joined. After a restart the pulse
-       falls before any sample can be written. This is an argument from the RTL, not a proof.
-   * - 106, control
-     - ``rxfe_equalizer``, 540
-     - ``transform_set`` not loaded when scaling ends
-     - It already holds ``work_set`` from the end of the fill, and ``work_set`` changes only in
-       the idle phase.
+       sample. A packet joins the data path in the write phase that writes its 330th sample.
+       Its real ``est_done`` reaches the delay line three cycles later, in the read phase of the
+       same slot, where the flag is used in the same cycle, so the packet is read from the same
+       slot in both designs. This needs the estimates to be ready by sample 329, and in all ten
+       runs they were ready at least 18 cycles earlier (61 releases, run mutants-02). After a
+       restart the pulse ends one cycle after the restart, before any sample can be written.
+       This is an argument from the RTL, not a proof.
    * - 107, control
-     - ``rxfe_equalizer``, 497
-     - ``step`` not cleared when the raw estimate ends
-     - The item counter clears ``step`` as it reaches the last item, and the phase ends only
-       then. Sign-off's proof confirmed this in one run.
+     - ``rxfe_equalizer``, 605
+     - ``transform_set`` not loaded when the channel fit ends
+     - It already holds ``work_set`` from the end of the fill, and ``work_set`` changes only in
+       the idle phase, which the estimate does not pass between the fill and the fit.
 
-To look for weaknesses beyond that draw, the check was also run with ``--seed 2`` and
-``--seed 3``. The draw of seed 2 stops before any mutant runs: the unmutated design as the check
+To look for weaknesses beyond that draw, the check was also run on the earlier RTL of run
+mutants-01 with ``--seed 2`` and ``--seed 3``. These draws have not been repeated on the current
+RTL. The draw of seed 2 stops before any mutant runs: the unmutated design as the check
 builds it fails ``test=multipath`` at its mid-run ``rst_n``, with ``cmd_ready`` still high after
 ``rst_n`` has fallen. That draw places a mutant on the asynchronous reset of the reset
 synchronizer, and the RTL passes the same run. The draw of seed 3 left eight survivors and
 caught only 25 of 30. Two of them had a port-visible effect that no run reached, and the bench
 now catches both, which gives 26 of 30 and 18 of 20 for that draw. The rest are listed with the
-reason why no run catches them.
+reason why no run catches them, with the line numbers of the earlier RTL.
 
-.. list-table:: Survivors of the draw with seed 3
+.. list-table:: Survivors of the draw with seed 3 (earlier RTL)
    :header-rows: 1
    :widths: 8 20 30 42
 
