@@ -385,6 +385,7 @@ moved line, and their reasons were checked again against the current RTL. Mutant
      - That phase is entered only from the channel fit when ``phase_done`` holds, with ``item``
        equal to ``count``, which is 128. The item counter stops at ``count`` and nothing else
        writes ``item`` in that phase, so ``item`` stays 128, whose bit 3 is already 0.
+       A probe in the ten runs found ``item`` at 128 in every cycle of that phase.
    * - 99, control
      - ``rxfe_fft``, 721
      - ``iw_first`` left out of ``busy``
@@ -413,6 +414,7 @@ moved line, and their reasons were checked again against the current RTL. Mutant
      - ``transform_set`` not loaded when the channel fit ends
      - It already holds ``work_set`` from the end of the fill, and ``work_set`` changes only in
        the idle phase, which the estimate does not pass between the fill and the fit.
+       A probe found them equal at all 68 ends of the fit in the ten runs.
 
 To look for weaknesses beyond that draw, the check was also run on the earlier RTL of run
 mutants-01 with ``--seed 2`` and ``--seed 3``. These draws have not been repeated on the current

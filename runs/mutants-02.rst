@@ -73,7 +73,10 @@ Mutant 34 is new. It holds bit 3 of ``item`` at 0 while the equalizer waits for 
 transform. That phase starts only from the end of the channel fit, where ``item`` equals
 ``count`` (128), and the counter does not move while they are equal, so the bit is already 0.
 The check's proof did not finish within its time limit, since the fact needs an invariant over
-several phases.
+several phases. The same probe build checked it in every cycle of that phase in the ten runs,
+and found ``item`` at 128 throughout. It also found ``transform_set`` equal to ``work_set`` at
+all 68 ends of the channel fit, which is the reason for mutant 107. Both probes were seen to fire
+in ``test=workload`` with their conditions inverted (1458 cycles and 6 fit ends).
 
 Bench and coverage
 ------------------
@@ -87,7 +90,9 @@ same bench::
 
 Coverage is 98.6% of lines (2976 of 3019) and 97.4% of branches (1256 of 1289).
 
-Not checked: the reasons of mutants 3, 11, 22, 34, 99, 103 and 107 are arguments from the RTL,
-and that of 105 is an argument with a probe, none of them a proof. The seed 2 and seed 3 draws
-were not repeated on the current RTL, and no mutant was tried on a netlist. The lock check was not
+Not checked: the reasons of mutants 3, 11, 22, 99 and 103 are arguments from the RTL, and those
+of 34, 105 and 107 are arguments with a probe, none of them a proof. The probes are not part of
+the bench and were not committed, and the probe of mutant 105 reports measured margins rather
+than a pass or fail, so it was not tried on a bad input. The seed 2 and seed 3 draws were not
+repeated on the current RTL, and no mutant was tried on a netlist. The lock check was not
 applicable in that run, so nothing was compared there.
