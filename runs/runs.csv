@@ -21,3 +21,4 @@ eco-01,ECO stage (no change on the routed layout; repairs a weakened copy),,,,,,
 views-01,hand-off views read back (every view passes check-views),,,,,,,,views-01.rst
 closure-01,sign-off after the post-freeze changes (SIGNOFF PASS and every own check),0.836,0.000,0.028,0,0,946689,64986,closure-01.rst
 clock-tree-02,sign-off timing and power of the two trees at the closure size,0.551,0.000,0.050,0,not run,,64478,clock-tree-02.rst
+mutants-02,sign-off mutants on the closure RTL (26 of 30, 16 of 20; survivors named),,,,,,,,mutants-02.rst
