@@ -113,8 +113,8 @@ nets too.
 
 The block's IR figure assumes that the chip feeds each stripe at both ends, where TopMetal2 straps
 along the block's top and bottom edges cross it (58 points a net, listed as power sources in
-``signoff/rxfe.toml``). With that feed the static drop inside the block is 0.088% on VDD and
-0.101% on VSS at the workload's power (run rtl-pairing-01). The specification's 3% per rail is
+``signoff/rxfe.toml``). With that feed the static drop inside the block is 0.097% on VDD and
+0.095% on VSS at the workload's power (run closure-01). The specification's 3% per rail is
 shared between the levels, because their drops add, so the chip's grid may drop up to 2.9% of
 the supply to the ends of the block's stripes. Straps that cross the block's middle as well
 lower the block's share further.
@@ -128,7 +128,7 @@ gates and the five SRAM clock pins from the ``clk`` pin, so balance the chip's t
 insertion delay below. The same tree serves both modes, because in shift the clock gates only
 open through their test enables, so the insertion delay does not depend on the mode.
 
-.. list-table:: Clock insertion delay from the clk pin (run rtl-pairing-01)
+.. list-table:: Clock insertion delay from the clk pin (run closure-01)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -137,16 +137,23 @@ open through their test enables, so the insertion delay does not depend on the m
      - SRAM clock pins
      - Skew at the registers
    * - slow (1.08 V, 125 C)
-     - 1.854 to 1.975 ns
-     - 1.793 to 1.871 ns
-     - 0.120 ns
+     - 1.293 to 1.604 ns
+     - 0.742 to 0.831 ns
+     - 0.311 ns
+   * - typical (1.20 V, 25 C)
+     - 0.832 to 1.023 ns
+     - 0.473 to 0.537 ns
+     - 0.191 ns
    * - fast (1.32 V, -40 C)
-     - 0.804 to 0.871 ns
-     - 0.776 to 0.817 ns
-     - 0.068 ns
+     - 0.551 to 0.679 ns
+     - 0.316 to 0.363 ns
+     - 0.128 ns
 
-The largest clock slew at a register clock pin is 89.6 ps at the typical corner, against
-sign-off's limit of 150 ps, and sign-off's skew figure is 0.143 ns (run rtl-pairing-01).
+The SRAMs are clocked ahead of the registers on purpose, so that their read data has the longest
+time to reach its registers. The mean arrival at the port registers, from which the port budgets
+count, is 1.423 ns at the slow corner, 0.919 ns at the typical and 0.624 ns at the fast one. The
+largest clock slew at a register clock pin is 83.7 ps at the typical corner, against sign-off's
+limit of 150 ps, and sign-off's skew figure is 0.283 ns (run closure-01).
 
 Port timing
 -----------
@@ -182,10 +189,13 @@ clock-to-output, wire and any buffering must fit the outside budget.
 The SDC of each mode (``rxfe_func.sdc``, ``rxfe_shift.sdc``) has every budget resolved to a
 number and names the block's own reference pins, so it serves timing of the block alone. For
 flat timing at the chip, put the block's instance path in front of those pin names. The Liberty
-models hold the same budgets as arcs from ``clk``. They were compared with the flat
-timing of the routed block at each corner, and the largest difference is in the hand-off record
-in ``runs/``. Hold inside the block is met with at least 44 ps at the fast corner (run
-rtl-pairing-01), and the minimum input delay of every port is 0.
+models hold the same budgets as arcs from ``clk``. Compared with the flat timing of the routed
+block, every arc agrees within 1.8 ps at every corner but the hold time of ``sts_ready``, for
+which the models ask 38.4 ps (slow), 24.1 ps (typical) and 15.6 ps (fast) more than the block
+needs (run views-02). That error lies on the safe side. The models build the 5% derate into their
+input checks but not into their clock-to-output arcs, so derate the block's instance as you
+derate any other cell. Hold inside the block is met with at least 28 ps at the fast corner (run
+closure-01), and the minimum input delay of every port is 0.
 
 Reset, scan and BIST
 --------------------
@@ -196,9 +206,9 @@ rising edge after ``rst_n`` rises, and its ports accept transfers from the third
 ``cmd_ready``, ``tone_valid``, ``sts_valid``, ``bist_done`` and ``bist_fail`` are 0, and samples
 are ignored.
 
-Scan uses 8 chains of 710 flops each, from ``scan_in[i]`` to ``scan_out[i]``. The two
+Scan uses 8 chains of 818 flops each, from ``scan_in[i]`` to ``scan_out[i]``. The two
 synchronizer flops are not on a chain. To shift, hold ``scan_en`` at 1 and run ``clk`` at 25 MHz
-for 710 cycles. Every clock gate is open in shift through its test enable. To capture, set
+for 818 cycles. Every clock gate is open in shift through its test enable. To capture, set
 ``scan_en`` to 0 for one cycle of ``clk``. Hold ``rst_n`` high during both.
 
 The memory BIST runs in functional mode at the core clock. Raise ``bist_start`` while the data
@@ -226,8 +236,8 @@ has one bit a macro, held with ``bist_done`` until the next accepted start or re
 Power
 -----
 
-In the sustained workload at the typical corner the block takes 48.5 mW, of which 7.8 mW is the
-clock tree and 9.7 mW the SRAMs (run rtl-pairing-01). The figure comes from the sign-off power
+In the sustained workload at the typical corner the block takes 50.6 mW, of which 8.2 mW is the
+clock tree and 9.7 mW the SRAMs (run closure-01). The figure comes from the sign-off power
 check with the activity of the bench's workload run, so it is an estimate for that traffic. The
 SRAM figures come from the kit's Liberty views. Leakage at the slow corner is higher than at the
 typical one and is not included.

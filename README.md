@@ -80,6 +80,10 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
   before, run iq-lms-03). Requirement 7's case has a 100 kHz offset and passes.
 - **Full-band data at a 618 kHz offset**, 7 kHz from the end of the estimator's range, gives
   28.0 dB in the model (run iq-lms-03).
+- **Liberty views, hold of `sts_ready`.** The views ask for up to 38.4 ps more hold time on
+  `sts_ready` than the flat block needs, so `make check-views` fails on that one arc (every other
+  arc agrees within 1.8 ps, run views-02). The error is on the safe side, and its cause was not
+  found.
 - Not checked: the metal density of the layout, which sign-off notes it does not check.
 
 ## Using the repository
