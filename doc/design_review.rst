@@ -123,9 +123,11 @@ A second review of the plan brought four more cases.
      - Multipath biases the time-domain IQ seed. A half-amplitude echo 7 samples late can make
        the seed worse than no correction.
      - serious
-     - None yet. The model shows the case: without offset the seed gives 16.8 dB against
-       20.0 dB uncorrected, and 27.0 dB after 4,000 samples. A seed solved jointly with the
-       channel from the L-LTF tones would remove it, and it stays open.
+     - Partly. The seed now comes from the repeat of the training fields (rows L1 to L7), which
+       removes the echo's bias wherever a carrier offset separates the image: 50.5 dB on the echo
+       at 100 kHz. Without an offset the seed from the powers remains, and the adaptive step
+       brings the echo case from 27.0 dB to 35.4 dB after 4,000 samples (run iq-lms-03). A seed
+       solved jointly with the channel is not built, and the case stays open.
      - ``python3 -m model.image`` (echo rows).
    * - S3
      - Nothing defined the end of a packet, so the last symbols could be lost or the block never
