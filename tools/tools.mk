@@ -36,3 +36,10 @@ define equivalence
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi
 	@echo "equivalence: PASS"
 endef
+
+# The machine's design tools, which no package registry serves
+.PHONY: check-tools
+check-tools:
+	@for tool in verilator signoff gatesyn laypnr poppy eqcheck openroad; do \
+	  command -v $$tool > /dev/null 2>&1 || { echo "check-tools: FAIL, the machine lacks $$tool"; exit 1; }; \
+	done; echo "check-tools: pass"
