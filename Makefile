@@ -32,6 +32,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture clean \
   cell-classes cell-classes-selftest
 
+.DEFAULT_GOAL := all
 all: place
 
 # Synthesis
