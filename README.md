@@ -10,18 +10,19 @@ written for the chip's integrator.
 
 ![Routed layout](doc/rxfe_routed.png)
 
-**Status.** `make signoff` gives SIGNOFF PASS on the routed layout, and every project check that
-it runs passes (run closure-01, layout built from commit `5b71923`). The block is not signed off
-at every target of the specification: three items stand open in
-[signoff/pending](signoff/pending), listed under What is open. RTL freeze was declared at commit
-`95b3a6c` with the outline below. The RTL changed after it for the channel fit, the IQ seed and
-LMS step, and the registers that nothing read, each commit naming its reason, and the outline
+**Status.** Release 1.0 (commit `9f042ee`): `make signoff` from a clean clone gives SIGNOFF
+PASS, every project check that it runs passes, and the sign-off command's release run gives SIGNOFF
+PASS too (run release-1.0). The block is not signed off at every target of the specification:
+four items stand open in [signoff/pending](signoff/pending), listed under What is open. RTL freeze was declared at
+commit `95b3a6c` with the outline below. The RTL changed after it for the channel fit, the IQ seed
+and LMS step, and the registers that nothing read, each commit naming its reason, and the outline
 stayed as frozen.
 
 ## Targets and results
 
-Figures are from the whole sign-off run closure-01 (`make signoff` on commit `5b71923`) unless
-another run is named. [runs/](runs/) holds the records.
+Figures are from the whole sign-off run closure-01 (`make signoff` on commit `5b71923`), which the
+clean rebuild of release 1.0 (commit `9f042ee`) reproduced figure for figure, unless another run
+is named. [runs/](runs/) holds the records.
 
 | Target (specification) | Measured |
 |---|---|
@@ -66,6 +67,19 @@ reset pins of data flops, since every flop of the kit has a reset, and 33,206 ot
 The locked `cells` setting is a ceiling of 62,000, and sign-off's size check (55,075 cells
 without buffers and ties, at most 93,000) passes. Synthesis settings alone move the count by
 about half.
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Version, commit | 1.0, `9f042ee` (later commits change only CI plumbing and documents) |
+| Verdict | SIGNOFF PASS from a clean clone (`make signoff`, 30 checks, record equal) and in the release run (`signoff run signoff/rxfe.toml --release`), run release-1.0 |
+| Project checks | scan shift, four-state reset, requirement 7 on the routed netlist, clock tree, TopMetal2, per-tone EVM and utilization all pass; `make check-views` passes 52 of 58 items |
+| Requirement 7 on the routed netlist | 50.90 dB, lowest of 8 full-band packets after 4,000 samples |
+| Known limitations | start utilization 60.21% against 53%; IQ seed on an echo with no carrier offset 35.4 dB; full-band data at 618 kHz offset 28.0 dB; Liberty views ask 38.4 ps too much hold on `sts_ready`; metal density not checked |
+
+The block is released with these open items and is not signed off at every target of the
+specification.
 
 ## What is open
 
