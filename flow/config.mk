@@ -20,7 +20,10 @@ export MAKE_TRACKS = $(FLOW_SOURCE)tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SOURCE)fastroute.tcl
 export TAPCELL_TCL = $(FLOW_SOURCE)halos.tcl
 export PDN_TCL = $(FLOW_SOURCE)pdn.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SOURCE)scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SOURCE)post_floorplan.tcl
+
+# Ties are shared by flow/ties.tcl in the floorplan hook
+export SKIP_REPAIR_TIE_FANOUT = 1
 
 # Routing layers: signals on Metal2 to Metal5, supply on Metal5 and TopMetal1
 export MIN_ROUTING_LAYER = Metal2

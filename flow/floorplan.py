@@ -9,6 +9,7 @@ from pathlib import Path
 
 UTILIZATION = 0.53
 ASPECT = 1.4
+TIE_FANOUT = 8
 
 # Core outline at RTL freeze, sized by the rule above from the synthesis at IQ_TAPS = 2
 FROZEN_CORE = (1742.88, 1243.62)
@@ -56,15 +57,19 @@ def netlist_cells(text):
 
 
 def tie_loads(text):
-    """Pins that tie cells drive: the flow gives each its own tie cell before placement."""
+    """Pins that each tie cell's net drives: the flow shares a tie cell among eight of them."""
     blocks = re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S)
-    nets = set()
+    loads = {}
     for master, body in blocks:
         if master.startswith("sg13g2_tie"):
-            nets.update(re.findall(r"\.L_(?:HI|LO)\(\s*(\S+?)\s*\)", body))
-    loads = sum(1 for master, body in blocks if not master.startswith("sg13g2_tie")
-                for token in re.findall(r"[\w$\[\]]+", body) if token in nets)
-    return loads, len(nets)
+            for net in re.findall(r"\.L_(?:HI|LO)\(\s*(\S+?)\s*\)", body):
+                loads[net] = 0
+    for master, body in blocks:
+        if not master.startswith("sg13g2_tie"):
+            for token in re.findall(r"[\w$\[\]]+", body):
+                if token in loads:
+                    loads[token] += 1
+    return loads
 
 
 def snap_down(value, step):
@@ -102,10 +107,12 @@ def main():
             twin = sizes[SCAN_TWINS[master]]
             scan_growth += twin[0] * twin[1] - width * height
             flops += 1
-    loads, ties = tie_loads(netlist)
-    tie_growth = (loads - ties) * sizes["sg13g2_tiehi"][0] * sizes["sg13g2_tiehi"][1]
+    loads = tie_loads(netlist)
+    added_ties = sum(max(0, math.ceil(count / TIE_FANOUT) - 1) for count in loads.values())
+    tie_growth = added_ties * sizes["sg13g2_tiehi"][0] * sizes["sg13g2_tiehi"][1]
     print(f"floorplan: {cell_area:.0f} um2 of cells, {scan_growth:.0f} um2 more with {flops} scan flops, "
-          f"{tie_growth:.0f} um2 more with a tie cell for each of {loads} tied pins, {macro_area:.0f} um2 of macros")
+          f"{tie_growth:.0f} um2 more with {added_ties} tie cells shared by {sum(loads.values())} tied pins, "
+          f"{macro_area:.0f} um2 of macros")
     for instance, master in (DELAY, BANK0, BANK1, STORE, REORDER):
         if not any(name.startswith(instance + ".") and m == master for name, m in macros):
             raise SystemExit(f"floorplan: no {master} inside {instance}")
