@@ -34,7 +34,7 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -goal area -stages $out_dir/stages
 
 # Reports
 report_results > $out_dir/results.txt
