@@ -33,6 +33,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lefs", required=True, nargs="+", help="technology, cell and macro LEF files")
+    parser.add_argument("--target", type=float, help="highest utilization allowed, in percent")
+    parser.add_argument("--pending", help="pending list that may name the miss")
+    parser.add_argument("--item", default="start-utilization", help="the miss's name on the pending list")
     args = parser.parse_args()
 
     for path in [args.def_file] + args.lefs:
@@ -116,8 +119,24 @@ def main():
     used = totals["standard cells"][1] + totals["macros"][1]
     if core_area <= 0 or die_area <= 0:
         fail("empty die or core outline")
-    print(f"check_utilization: PASS (core utilization {100.0 * used / core_area:.2f}%, standard cells and macros "
-          f"over the core; fill and decap left out)")
+    utilization = 100.0 * used / core_area
+    text = f"core utilization {utilization:.2f}%, standard cells and macros over the core; fill and decap left out"
+    if args.target is None:
+        print(f"check_utilization: measured ({text}; no target at this stage)")
+        return
+    if utilization <= args.target:
+        print(f"check_utilization: PASS ({text}; target at most {args.target:.2f}%)")
+        return
+    listed = False
+    if args.pending:
+        if not Path(args.pending).is_file():
+            fail(f"missing {args.pending}")
+        listed = any(line.split()[:1] == [args.item] for line in Path(args.pending).read_text().splitlines())
+    if listed:
+        print(f"check_utilization: listed miss ({text}; over the {args.target:.2f}% target, "
+              f"listed in {args.pending} as {args.item})")
+        return
+    fail(f"miss, {text}; over the {args.target:.2f}% target and not listed as {args.item}")
 
 
 if __name__ == "__main__":
