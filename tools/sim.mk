@@ -18,6 +18,10 @@ CLOCK_TREE_LAYOUT ?= $(ODB)
 # SRAMs that must be clocked no later than their read registers
 CLOCK_TREE_SRAMS ?= *
 UTILIZATION_LAYOUT ?= $(DEF)
+# Target in percent, given at the start of placement only, and the list that may name its miss
+UTILIZATION_TARGET ?=
+UTILIZATION_PENDING ?= signoff/pending
+UTILIZATION_OPTIONS = $(if $(UTILIZATION_TARGET),--target $(UTILIZATION_TARGET) $(if $(UTILIZATION_PENDING),--pending $(UTILIZATION_PENDING)))
 TOPMETAL_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 CHECK_SDC ?= constraints/rxfe.sdc
 
@@ -138,9 +142,10 @@ ifneq ($(filter %.odb,$(UTILIZATION_LAYOUT)),)
 	ODB_FILE=$(UTILIZATION_LAYOUT) DEF_FILE=$(CHECKS_DIR)/utilization/layout.def $(PNR_CHECK_RUN) flow/write_def.tcl \
 	  > $(CHECKS_DIR)/utilization/write_def.log 2>&1 \
 	  || { tail -20 $(CHECKS_DIR)/utilization/write_def.log; echo "check-utilization: FAIL (cannot read $(UTILIZATION_LAYOUT))"; exit 1; }
-	$(CHECK_PYTHON) scripts/check_utilization.py --def $(CHECKS_DIR)/utilization/layout.def --lefs $(LAYOUT_LEFS)
+	$(CHECK_PYTHON) scripts/check_utilization.py --def $(CHECKS_DIR)/utilization/layout.def --lefs $(LAYOUT_LEFS) \
+	  $(UTILIZATION_OPTIONS)
 else
-	$(CHECK_PYTHON) scripts/check_utilization.py --def $(UTILIZATION_LAYOUT) --lefs $(LAYOUT_LEFS)
+	$(CHECK_PYTHON) scripts/check_utilization.py --def $(UTILIZATION_LAYOUT) --lefs $(LAYOUT_LEFS) $(UTILIZATION_OPTIONS)
 endif
 
 # Every check must fail on its bad input, for the cause that the input carries
@@ -176,4 +181,6 @@ check-selftest:
 	$(call check_expect_failure,clock_tree,check-clock-tree CLOCK_TREE_LAYOUT=$(CHECK_CASES)/clock_late.def SPEF_DIR=$(CHECK_CASES) \
 	  CHECKS_DIR=$(CHECKS_DIR)/selftest/clock_tree,clocked later than its earliest read register)
 	$(call check_expect_failure,utilization,check-utilization UTILIZATION_LAYOUT=$(CHECK_CASES)/utilization_unknown_cell.def,in no LEF)
+	$(call check_expect_failure,utilization_target,check-utilization UTILIZATION_LAYOUT=$(CHECK_CASES)/clock_late.def \
+	  UTILIZATION_TARGET=10.00 UTILIZATION_PENDING=,over the 10.00% target and not listed)
 	@echo "check-selftest: PASS (every check failed on its bad input)"
