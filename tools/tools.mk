@@ -7,6 +7,9 @@ EQUIV_EXE ?= eqcheck
 # Run a Tcl script of OpenROAD commands in the place and route tool
 PNR_RUN = $(PIN) $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
+# Settings that the tool needs to time the hand-off views as sign-off does
+PNR_VIEW_SETTINGS ?= tools/view_timing.tcl
+
 # The stock flow with the place and route tool in place of OpenROAD
 ORFS_TOOLS = OPENROAD_EXE=$(shell command -v $(PNR_EXE))
 
