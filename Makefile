@@ -196,9 +196,9 @@ $(VIEWS_DIR)/timing_view.sdc: constraints/rxfe.sdc
 
 # Timing view of one corner and mode, each in a session of its own: $(1) corner, $(2) mode, $(3) file
 define timing_view
-$(3): $(VIEWS_DIR)/rxfe_$(1).spef $(VIEWS_DIR)/timing_view.sdc flow/timing_view.tcl
+$(3): $(VIEWS_DIR)/rxfe_$(1).spef $(VIEWS_DIR)/timing_view.sdc flow/timing_view.tcl $(PNR_VIEW_SETTINGS)
 	LIB_FILES="$$(VIEW_LIBS_$(1))" ODB_FILE=$(FINAL_DIR)/final.odb SPEF_FILE=$(VIEWS_DIR)/rxfe_$(1).spef \
-	  SDC_FILE=$(VIEWS_DIR)/timing_view.sdc SIGNOFF_MODE=$(2) LIB_FILE=$(3) \
+	  SDC_FILE=$(VIEWS_DIR)/timing_view.sdc SIGNOFF_MODE=$(2) LIB_FILE=$(3) TOOL_SETTINGS=$(PNR_VIEW_SETTINGS) \
 	  $$(PNR_RUN) flow/timing_view.tcl > $(3:.lib=.log) 2>&1 || { tail -20 $(3:.lib=.log); exit 1; }
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner),func,$(VIEWS_DIR)/rxfe_$(corner).lib)))

@@ -6,6 +6,9 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)
 
+# Apply the router's own settings, so that the view is timed as sign-off times the block
+source $::env(TOOL_SETTINGS)
+
 # Read the constraints behind the built tree, then time the tree without
 # the clock's source latency, which the integrating level adds
 set ::clock_tree_built 1
