@@ -28,6 +28,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOORPLAN_BUILD=$(abspath $(FLOORPLAN_DIR)) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
 .PHONY: all synth floorplan place cts grt route eco final gds views check-views check-views-selftest signoff signoff-only picture-routed \
+  check-view-case check-view-case-selftest \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture clean \
   cell-classes cell-classes-selftest
@@ -229,6 +230,27 @@ check-views:
 check-views-selftest:
 	$(CHECK_VIEWS) --only $(CHECK_VIEWS_ONLY) --selftest
 
+# A small case of enable registers: its timing view must give the hold time of
+# the mux select that flat timing gives, under the settings of the views
+VIEW_CASE_DIR := $(BUILD)/checks/view_case
+VIEW_CASE = $(PYTHON) scripts/check_view_case.py --router "$(PNR_RUN)" --sta "$(PIN) sta" \
+  --libs $(firstword $(SLOW_LIB_FILES)) --netlist tests/cases/views/enable_mux.v --top enable_mux \
+  --sdc tests/cases/views/enable_mux.sdc --port ready --tolerance 0.001
+
+check-view-case:
+	$(VIEW_CASE) --settings $(PNR_VIEW_SETTINGS) --work $(VIEW_CASE_DIR)
+
+# The same case must fail on its hold time without the settings
+check-view-case-selftest:
+	@mkdir -p $(VIEW_CASE_DIR)/selftest
+	@touch $(VIEW_CASE_DIR)/selftest/no_settings.tcl
+	@$(VIEW_CASE) --settings $(VIEW_CASE_DIR)/selftest/no_settings.tcl --work $(VIEW_CASE_DIR)/selftest \
+	  > $(VIEW_CASE_DIR)/selftest/check.log 2>&1; status=$$?; cat $(VIEW_CASE_DIR)/selftest/check.log; \
+	  if [ $$status -eq 0 ]; then echo "check-view-case-selftest: FAIL, the view passed without the settings"; exit 1; fi; \
+	  if ! grep -q "FAIL (hold slack of ready" $(VIEW_CASE_DIR)/selftest/check.log; then \
+	    echo "check-view-case-selftest: FAIL, the case failed for another cause"; exit 1; fi; \
+	  echo "check-view-case-selftest: pass"
+
 # Sign-off: every level to GDS, the sign-off command whole, then the project's own checks
 SIGNOFF_DIR := $(BUILD)/signoff/rxfe
 SIGNOFF_OPTIONS ?=
@@ -332,7 +354,7 @@ cell-classes-selftest:
 	else echo "cell-classes-selftest: pass"; fi
 
 # Everything that CI runs at a landing
-ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest
+ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/views
