@@ -13,8 +13,12 @@ def say(message):
     print(f"check_view_case: {message}", flush=True)
 
 
-def run(command, log, environment=None):
-    result = subprocess.run(command, capture_output=True, text=True, env=environment)
+def run(command, log):
+    try:
+        result = subprocess.run(command, capture_output=True, text=True)
+    except FileNotFoundError as error:
+        Path(log).write_text(f"{error}\n")
+        return 127, str(error)
     Path(log).write_text(result.stdout + result.stderr)
     return result.returncode, result.stdout + result.stderr
 
