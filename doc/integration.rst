@@ -190,12 +190,20 @@ The SDC of each mode (``rxfe_func.sdc``, ``rxfe_shift.sdc``) has every budget re
 number and names the block's own reference pins, so it serves timing of the block alone. For
 flat timing at the chip, put the block's instance path in front of those pin names. The Liberty
 models hold the same budgets as arcs from ``clk``. Compared with the flat timing of the routed
-block, every arc agrees within 1.8 ps at every corner but the hold time of ``sts_ready``, for
-which the models ask 38.4 ps (slow), 24.1 ps (typical) and 15.6 ps (fast) more than the block
-needs (run views-02). That error lies on the safe side. The models build the 5% derate into their
-input checks but not into their clock-to-output arcs, so derate the block's instance as you
-derate any other cell. Hold inside the block is met with at least 28 ps at the fast corner (run
-closure-01), and the minimum input delay of every port is 0.
+block, every arc agrees within 1.8 ps at every corner (run views-03). The models build the 5%
+derate into their input checks but not into their clock-to-output arcs, so derate the block's
+instance as you derate any other cell. Hold inside the block is met with at least 28 ps at the
+fast corner (run closure-01), and the minimum input delay of every port is 0.
+
+The models are timed as sign-off times the block, with the inputs of a gate switching one at a
+time. ``sts_ready`` reaches the enable mux of each status register twice, as the select and as
+its complement. A timer that counts those two inputs as switching together finds the mux faster
+and the hold time at ``sts_ready`` longer. The models of release 1.0 were written that way, and
+they ask 38.4 ps (slow), 24.1 ps (typical) and 15.6 ps (fast) more hold time on ``sts_ready``
+than sign-off's flat timing of the block (runs views-02 and views-03). No other arc is affected.
+The error lies on the safe side, but the chip's hold repair would then delay the controller's
+``sts_ready`` path by up to that much more than needed. Replace the models of release 1.0 with
+those that ``make views`` writes now, in which only the ``sts_ready`` hold arcs differ.
 
 Reset, scan and BIST
 --------------------

@@ -669,7 +669,12 @@ check-views-selftest`` sees each of its checks fail on a spoiled copy (run views
 Each timing model is written in a session of its own with only that corner loaded, because with
 several corners loaded a model takes the slow corner's clock-to-output. The models are written
 from a copy of the constraints without the port driving cells, which a model would otherwise count
-into every arc, and with the clock's source latency at zero.
+into every arc, and with the clock's source latency at zero. The sessions time the inputs of a
+gate one by one, as sign-off does. The router's default counts inputs that carry one signal as
+switching together, which gave ``sts_ready``'s hold arcs 38.4 ps too much at the slow corner (run
+views-03). ``make check-view-case`` writes the view of a small case of enable registers with the
+same settings and compares the hold time of their mux select with flat timing, and ``make
+check-view-case-selftest`` sees it fail without them.
 
 Sign-off
 --------

@@ -79,7 +79,8 @@ about half.
 | Known limitations | start utilization 60.21% against 53%; IQ seed on an echo with no carrier offset 35.4 dB; full-band data at 618 kHz offset 28.0 dB; Liberty views ask 38.4 ps too much hold on `sts_ready`; metal density not checked |
 
 The block is released with these open items and is not signed off at every target of the
-specification.
+specification. The `sts_ready` hold arc of the Liberty views was mended after the release: the
+views that `make views` writes now pass all 58 items of `make check-views` (run views-03).
 
 ## What is open
 
@@ -94,20 +95,17 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
   before, run iq-lms-03). Requirement 7's case has a 100 kHz offset and passes.
 - **Full-band data at a 618 kHz offset**, 7 kHz from the end of the estimator's range, gives
   28.0 dB in the model (run iq-lms-03).
-- **Liberty views, hold of `sts_ready`.** The views ask for up to 38.4 ps more hold time on
-  `sts_ready` than the flat block needs, so `make check-views` fails on that one arc (every other
-  arc agrees within 1.8 ps, run views-02). The error is on the safe side, and its cause was not
-  found.
 - Not checked: the metal density of the layout, which sign-off notes it does not check.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Sign-off of the sources (lock, design, bench, coverage, mutants), synthesis, floorplan and placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off, the floorplan check and the self-tests of the project's own checks. CI runs it through `.ci/run`. |
+| `make ci` | The test command. Sign-off of the sources (lock, design, bench, coverage, mutants), synthesis, floorplan and placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off, the floorplan check, the view timing case and the self-tests of the project's own checks. CI runs it through `.ci/run`. |
 | `make gds` | Every stage to the routed layout, the ECO stage and the GDS in `build/flow/results/` |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at three corners in both modes, netlists with and without supply pins, SPEF of each corner and the SDC of each mode |
 | `make check-views` | Reads every view back as the chip team uses it (run views-01) |
+| `make check-view-case` | Writes the timing view of a small case of enable registers with the settings of the views, and compares the hold time of their mux select with flat timing (run views-03) |
 | `make signoff` | Every stage to GDS, the sign-off command whole, then the project's own checks |
 | `python3 -m model.cases` | Regenerates the bench's vectors in `tests/cases/` |
 | `python3 -m model.image` | Requirement 7's figures in the model: full band, one-sided, noise, offsets and echo |
