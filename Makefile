@@ -28,6 +28,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOORPLAN_BUILD=$(abspath $(FLOORPLAN_DIR)) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
 .PHONY: all synth floorplan place cts grt route eco final gds views check-views check-views-selftest signoff signoff-only picture-routed \
+  check-view-case check-view-case-selftest \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture clean \
   cell-classes cell-classes-selftest
@@ -196,9 +197,9 @@ $(VIEWS_DIR)/timing_view.sdc: constraints/rxfe.sdc
 
 # Timing view of one corner and mode, each in a session of its own: $(1) corner, $(2) mode, $(3) file
 define timing_view
-$(3): $(VIEWS_DIR)/rxfe_$(1).spef $(VIEWS_DIR)/timing_view.sdc flow/timing_view.tcl
+$(3): $(VIEWS_DIR)/rxfe_$(1).spef $(VIEWS_DIR)/timing_view.sdc flow/timing_view.tcl $(PNR_VIEW_SETTINGS)
 	LIB_FILES="$$(VIEW_LIBS_$(1))" ODB_FILE=$(FINAL_DIR)/final.odb SPEF_FILE=$(VIEWS_DIR)/rxfe_$(1).spef \
-	  SDC_FILE=$(VIEWS_DIR)/timing_view.sdc SIGNOFF_MODE=$(2) LIB_FILE=$(3) \
+	  SDC_FILE=$(VIEWS_DIR)/timing_view.sdc SIGNOFF_MODE=$(2) LIB_FILE=$(3) TOOL_SETTINGS=$(PNR_VIEW_SETTINGS) \
 	  $$(PNR_RUN) flow/timing_view.tcl > $(3:.lib=.log) 2>&1 || { tail -20 $(3:.lib=.log); exit 1; }
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner),func,$(VIEWS_DIR)/rxfe_$(corner).lib)))
@@ -228,6 +229,27 @@ check-views:
 # Each view's check must fail on a spoiled copy of that view
 check-views-selftest:
 	$(CHECK_VIEWS) --only $(CHECK_VIEWS_ONLY) --selftest
+
+# A small case of enable registers: its timing view must give the hold time of
+# the mux select that flat timing gives, under the settings of the views
+VIEW_CASE_DIR := $(BUILD)/checks/view_case
+VIEW_CASE = $(PYTHON) scripts/check_view_case.py --router "$(PNR_RUN)" --sta "$(PIN) sta" \
+  --libs $(firstword $(SLOW_LIB_FILES)) --netlist tests/cases/views/enable_mux.v --top enable_mux \
+  --sdc tests/cases/views/enable_mux.sdc --port ready --tolerance 0.001
+
+check-view-case:
+	$(VIEW_CASE) --settings $(PNR_VIEW_SETTINGS) --work $(VIEW_CASE_DIR)
+
+# The same case must fail on its hold time without the settings
+check-view-case-selftest:
+	@mkdir -p $(VIEW_CASE_DIR)/selftest
+	@touch $(VIEW_CASE_DIR)/selftest/no_settings.tcl
+	@$(VIEW_CASE) --settings $(VIEW_CASE_DIR)/selftest/no_settings.tcl --work $(VIEW_CASE_DIR)/selftest \
+	  > $(VIEW_CASE_DIR)/selftest/check.log 2>&1; status=$$?; cat $(VIEW_CASE_DIR)/selftest/check.log; \
+	  if [ $$status -eq 0 ]; then echo "check-view-case-selftest: FAIL, the view passed without the settings"; exit 1; fi; \
+	  if ! grep -q "FAIL (hold slack of ready" $(VIEW_CASE_DIR)/selftest/check.log; then \
+	    echo "check-view-case-selftest: FAIL, the case failed for another cause"; exit 1; fi; \
+	  echo "check-view-case-selftest: pass"
 
 # Sign-off: every level to GDS, the sign-off command whole, then the project's own checks
 SIGNOFF_DIR := $(BUILD)/signoff/rxfe
@@ -332,7 +354,7 @@ cell-classes-selftest:
 	else echo "cell-classes-selftest: pass"; fi
 
 # Everything that CI runs at a landing
-ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest
+ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/views
