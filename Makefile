@@ -30,7 +30,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all synth floorplan place cts grt route eco final gds views check-views check-views-selftest signoff signoff-only picture-routed \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture clean \
-  cell-classes cell-classes-selftest
+  cell-classes cell-classes-selftest density density-selftest
 
 .DEFAULT_GOAL := all
 all: place
@@ -157,6 +157,31 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def
 	$(ECO_VARIANT) do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
 	$(MAKE) --no-print-directory check-topmetal GDS=$@
+
+# Layer density of the layout against the kit's density rules. The block carries
+# no fill, so layers under the kit's minimum are listed, not failed.
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DENSITY_RULES = $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json \
+  $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+DENSITY_GDS ?= $(FINAL_DIR)/final.gds
+DENSITY_DIR ?= $(BUILD)/density
+
+density:
+	@mkdir -p $(DENSITY_DIR)
+	$(PIN) $(LAYOUT_PYTHON) scripts/density.py --gds $(DENSITY_GDS) --layers $(KIT_KLAYOUT)/tech/sg13g2.lyp \
+	  --rules $(DENSITY_RULES) --macros $(MACROS) --report $(DENSITY_DIR)/density.txt
+
+# The density script must fail on a missing layout and on one that it cannot read
+density-selftest:
+	@mkdir -p $(DENSITY_DIR)/selftest
+	@echo "not a layout" > $(DENSITY_DIR)/selftest/bad.gds
+	@for layout in $(DENSITY_DIR)/selftest/missing.gds $(DENSITY_DIR)/selftest/bad.gds; do \
+	  $(MAKE) --no-print-directory density DENSITY_GDS=$$layout DENSITY_DIR=$(DENSITY_DIR)/selftest \
+	    > $(DENSITY_DIR)/selftest/run.log 2>&1; status=$$?; \
+	  grep "^density: FAIL" $(DENSITY_DIR)/selftest/run.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^density: FAIL (\(missing\|cannot read\) $$layout" $(DENSITY_DIR)/selftest/run.log; then \
+	    echo "density-selftest: FAIL, $$layout was not rejected"; exit 1; fi; \
+	done; echo "density-selftest: pass"
 
 # Hand-off views: layout, abstract, netlists, parasitics and Liberty by corner, and the SDC of each mode
 VIEWS_DIR := $(BUILD)/views
@@ -332,7 +357,7 @@ cell-classes-selftest:
 	else echo "cell-classes-selftest: pass"; fi
 
 # Everything that CI runs at a landing
-ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest
+ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest density-selftest
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/views
