@@ -29,7 +29,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts grt route eco final gds views check-views check-views-selftest signoff signoff-only picture-routed \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
-  check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture clean \
+  check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture congestion-map clean \
   cell-classes cell-classes-selftest density density-selftest
 
 .DEFAULT_GOAL := all
@@ -280,23 +280,35 @@ SIGNOFF_ONLY ?= slack,electrical
 signoff-only: gds
 	$(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff-only
 
-# Layout picture and congestion map of the placed design
+# Pictures of the placed and the routed layout, standard cells coloured by unit.
+# A cell without a unit in its name takes the unit of the registers it connects to.
+PLACED_DEF ?= $(FLOW_DIR)/placed.def
+ROUTED_DEF ?= $(FINAL_DIR)/final.def
+PICTURE_DIR := $(BUILD)/pictures
+UNIT_PICTURE = $(PIN) $(LAYOUT_PYTHON) scripts/unit_picture.py --lefs $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --width 1000
+
+$(FLOW_DIR)/placed.def: $(RESULTS)/3_place.odb ;
+
 picture: doc/rxfe_placed.png
 
-doc/rxfe_placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
-	FASTROUTE_TCL=flow/fastroute.tcl DEF_FILE=$(FLOW_DIR)/placed.def IMAGE_WIDTH=480 \
-	  IMAGE_FILE=$@ CONGESTION_FILE=runs/rxfe_congestion.png QT_QPA_PLATFORM=offscreen \
-	  $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
-	  > $(REPORTS)/picture.log 2>&1 || { tail -20 $(REPORTS)/picture.log; exit 1; }
+doc/rxfe_placed.png: $(PLACED_DEF) scripts/unit_picture.py
+	@mkdir -p $(PICTURE_DIR)
+	$(UNIT_PICTURE) --def $(PLACED_DEF) --image $@ --table $(PICTURE_DIR)/placed_classes.txt
 
-# Picture of the routed layout
 picture-routed: doc/rxfe_routed.png
 
-doc/rxfe_routed.png: $(FINAL_DIR)/final.def flow/picture.tcl
-	FASTROUTE_TCL=flow/fastroute.tcl DEF_FILE=$(FINAL_DIR)/final.def IMAGE_WIDTH=480 \
-	  IMAGE_FILE=$@ CONGESTION_FILE=$(FLOW_DIR)/routed_congestion.png QT_QPA_PLATFORM=offscreen \
-	  $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
-	  > $(REPORTS)/picture_routed.log 2>&1 || { tail -20 $(REPORTS)/picture_routed.log; exit 1; }
+doc/rxfe_routed.png: $(ROUTED_DEF) scripts/unit_picture.py
+	@mkdir -p $(PICTURE_DIR)
+	$(UNIT_PICTURE) --def $(ROUTED_DEF) --image $@ --table $(PICTURE_DIR)/routed_classes.txt
+
+# Congestion map of the placed design from the global route estimate
+congestion-map: runs/rxfe_congestion.png
+
+runs/rxfe_congestion.png: $(PLACED_DEF) flow/congestion.tcl
+	FASTROUTE_TCL=flow/fastroute.tcl DEF_FILE=$(PLACED_DEF) IMAGE_WIDTH=480 \
+	  CONGESTION_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/congestion.tcl \
+	  > $(REPORTS)/congestion.log 2>&1 || { tail -20 $(REPORTS)/congestion.log; exit 1; }
 
 # Checks of the placed design
 flow-checks: place
