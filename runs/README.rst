@@ -12,5 +12,5 @@ leave the layout columns empty.
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by its ``--record``
 option.
 
-``rxfe_congestion.png`` is the global route estimate's congestion map of the placement that run
-route-01 continued, drawn by ``make picture``.
+``rxfe_congestion.png`` is the global route estimate's congestion map of the placement of run
+closure-01, drawn by ``make congestion-map``.
