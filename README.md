@@ -109,7 +109,10 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
   `sts_ready` than the flat block needs, so `make check-views` fails on that one arc (every other
   arc agrees within 1.8 ps, run views-02). The error is on the safe side, and its cause was not
   found.
-- Not checked: the metal density of the layout, which sign-off notes it does not check.
+- **Density.** The block carries no fill, and without it Activ, Metal1 to Metal5 and TopMetal2 are
+  under the kit's global minimum, and Metal2 to Metal5 under its window minimum (run density-01).
+  The chip's fill must go inside the block's outline, as the integration notes say under Density
+  and fill. The effect of fill on the block's timing was not measured.
 
 ## Using the repository
 
@@ -119,6 +122,8 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 | `make gds` | Every stage to the routed layout, the ECO stage and the GDS in `build/flow/results/` |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at three corners in both modes, netlists with and without supply pins, SPEF of each corner and the SDC of each mode |
 | `make check-views` | Reads every view back as the chip team uses it (run views-01) |
+| `make density` | Layer density of `build/flow/results/final.gds` against the kit's density rules, table in `build/density/` (run density-01) |
+| `make picture`, `make picture-routed` | The layout pictures in `doc/`, standard cells coloured by unit |
 | `make signoff` | Every stage to GDS, the sign-off command whole, then the project's own checks |
 | `python3 -m model.cases` | Regenerates the bench's vectors in `tests/cases/` |
 | `python3 -m model.image` | Requirement 7's figures in the model: full band, one-sided, noise, offsets and echo |
