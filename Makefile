@@ -30,8 +30,8 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all synth floorplan place cts grt route eco final gds views check-views check-views-selftest signoff signoff-only picture-routed \
   check-view-case check-view-case-selftest \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
-  check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture clean \
-  cell-classes cell-classes-selftest
+  check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture congestion-map clean \
+  cell-classes cell-classes-selftest density density-selftest
 
 .DEFAULT_GOAL := all
 all: place
@@ -159,6 +159,31 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def
 	cp $(ECO_RESULTS)/6_final.gds $@
 	$(MAKE) --no-print-directory check-topmetal GDS=$@
 
+# Layer density of the layout against the kit's density rules. The block carries
+# no fill, so layers under the kit's minimum are listed, not failed.
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DENSITY_RULES = $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json \
+  $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+DENSITY_GDS ?= $(FINAL_DIR)/final.gds
+DENSITY_DIR ?= $(BUILD)/density
+
+density:
+	@mkdir -p $(DENSITY_DIR)
+	$(PIN) $(LAYOUT_PYTHON) scripts/density.py --gds $(DENSITY_GDS) --layers $(KIT_KLAYOUT)/tech/sg13g2.lyp \
+	  --rules $(DENSITY_RULES) --macros $(MACROS) --report $(DENSITY_DIR)/density.txt
+
+# The density script must fail on a missing layout and on one that it cannot read
+density-selftest:
+	@mkdir -p $(DENSITY_DIR)/selftest
+	@echo "not a layout" > $(DENSITY_DIR)/selftest/bad.gds
+	@for layout in $(DENSITY_DIR)/selftest/missing.gds $(DENSITY_DIR)/selftest/bad.gds; do \
+	  $(MAKE) --no-print-directory density DENSITY_GDS=$$layout DENSITY_DIR=$(DENSITY_DIR)/selftest \
+	    > $(DENSITY_DIR)/selftest/run.log 2>&1; status=$$?; \
+	  grep "^density: FAIL" $(DENSITY_DIR)/selftest/run.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^density: FAIL (\(missing\|cannot read\) $$layout" $(DENSITY_DIR)/selftest/run.log; then \
+	    echo "density-selftest: FAIL, $$layout was not rejected"; exit 1; fi; \
+	done; echo "density-selftest: pass"
+
 # Hand-off views: layout, abstract, netlists, parasitics and Liberty by corner, and the SDC of each mode
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
@@ -277,23 +302,35 @@ SIGNOFF_ONLY ?= slack,electrical
 signoff-only: gds
 	$(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff-only
 
-# Layout picture and congestion map of the placed design
+# Pictures of the placed and the routed layout, standard cells coloured by unit.
+# A cell without a unit in its name takes the unit of the registers it connects to.
+PLACED_DEF ?= $(FLOW_DIR)/placed.def
+ROUTED_DEF ?= $(FINAL_DIR)/final.def
+PICTURE_DIR := $(BUILD)/pictures
+UNIT_PICTURE = $(PIN) $(LAYOUT_PYTHON) scripts/unit_picture.py --lefs $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --width 1000
+
+$(FLOW_DIR)/placed.def: $(RESULTS)/3_place.odb ;
+
 picture: doc/rxfe_placed.png
 
-doc/rxfe_placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
-	FASTROUTE_TCL=flow/fastroute.tcl DEF_FILE=$(FLOW_DIR)/placed.def IMAGE_WIDTH=480 \
-	  IMAGE_FILE=$@ CONGESTION_FILE=runs/rxfe_congestion.png QT_QPA_PLATFORM=offscreen \
-	  $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
-	  > $(REPORTS)/picture.log 2>&1 || { tail -20 $(REPORTS)/picture.log; exit 1; }
+doc/rxfe_placed.png: $(PLACED_DEF) scripts/unit_picture.py
+	@mkdir -p $(PICTURE_DIR)
+	$(UNIT_PICTURE) --def $(PLACED_DEF) --image $@ --table $(PICTURE_DIR)/placed_classes.txt
 
-# Picture of the routed layout
 picture-routed: doc/rxfe_routed.png
 
-doc/rxfe_routed.png: $(FINAL_DIR)/final.def flow/picture.tcl
-	FASTROUTE_TCL=flow/fastroute.tcl DEF_FILE=$(FINAL_DIR)/final.def IMAGE_WIDTH=480 \
-	  IMAGE_FILE=$@ CONGESTION_FILE=$(FLOW_DIR)/routed_congestion.png QT_QPA_PLATFORM=offscreen \
-	  $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
-	  > $(REPORTS)/picture_routed.log 2>&1 || { tail -20 $(REPORTS)/picture_routed.log; exit 1; }
+doc/rxfe_routed.png: $(ROUTED_DEF) scripts/unit_picture.py
+	@mkdir -p $(PICTURE_DIR)
+	$(UNIT_PICTURE) --def $(ROUTED_DEF) --image $@ --table $(PICTURE_DIR)/routed_classes.txt
+
+# Congestion map of the placed design from the global route estimate
+congestion-map: runs/rxfe_congestion.png
+
+runs/rxfe_congestion.png: $(PLACED_DEF) flow/congestion.tcl
+	FASTROUTE_TCL=flow/fastroute.tcl DEF_FILE=$(PLACED_DEF) IMAGE_WIDTH=480 \
+	  CONGESTION_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/congestion.tcl \
+	  > $(REPORTS)/congestion.log 2>&1 || { tail -20 $(REPORTS)/congestion.log; exit 1; }
 
 # Checks of the placed design
 flow-checks: place
@@ -354,7 +391,7 @@ cell-classes-selftest:
 	else echo "cell-classes-selftest: pass"; fi
 
 # Everything that CI runs at a landing
-ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest
+ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/views

@@ -26,3 +26,4 @@ views-02,hand-off views of the closure layout read back (sts_ready hold differs 
 release-1.0,clean make signoff and release run at 9f042ee (SIGNOFF PASS; record equal),0.836,0.000,0.028,0,0,946689,64986,release-1.0.rst
 area-01,layout with tie cells shared and synthesis for area (start utilization 58.17%),0.806,0.000,0.041,0,not run,,63262,area-01.rst
 views-03,timing views with the inputs of a gate timed one by one and read back (58 of 58; sts_ready hold within 0.12 ps of flat),,,,,,,,views-03.rst
+density-01,layer density of the release-1.0 GDS (no fill; under the kit minimum on Activ and Metal1 to Metal5),,,,,,,,density-01.rst

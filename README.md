@@ -8,7 +8,18 @@ hardened flat on IHP SG13G2 with five SRAMs. The specification starts at
 everything that can be seen at the ports, and [doc/integration.rst](doc/integration.rst) is
 written for the chip's integrator.
 
-![Routed layout](doc/rxfe_routed.png)
+![Routed layout, standard cells coloured by unit](doc/rxfe_routed.png)
+
+The routed layout of release 1.0, with every standard cell coloured by its unit. Samples enter on
+the left and pass the delay line, the estimator, the filter and the derotator. The FFT sits
+in the channel between its two banks, and the equalizer and the reorder unit send the tones out on
+the right. The legend names the units by function: the estimator is `u_preamble`, the filter
+`u_iq_filter`, and the others are `u_delay`, `u_derotator`, `u_fft`, `u_equalizer`, `u_reorder`
+and `u_cmd`. A register carries its unit in its name. Every other cell takes the unit that most
+of its neighbours on its nets already have, spreading outwards from the registers, while the
+clock tree and the repair and port buffers keep colours of their own. The picture is a generated
+file: `make picture-routed` draws it from the final DEF with `scripts/unit_picture.py`, and
+`make picture` draws the placed layout (`doc/rxfe_placed.png`) in the same way.
 
 **Status.** Release 1.0 (commit `9f042ee`): `make signoff` from a clean clone gives SIGNOFF
 PASS, every project check that it runs passes, and the sign-off command's release run gives SIGNOFF
@@ -95,7 +106,10 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
   before, run iq-lms-03). Requirement 7's case has a 100 kHz offset and passes.
 - **Full-band data at a 618 kHz offset**, 7 kHz from the end of the estimator's range, gives
   28.0 dB in the model (run iq-lms-03).
-- Not checked: the metal density of the layout, which sign-off notes it does not check.
+- **Density.** The block carries no fill, and without it Activ, Metal1 to Metal5 and TopMetal2 are
+  under the kit's global minimum, and Metal2 to Metal5 under its window minimum (run density-01).
+  The chip's fill must go inside the block's outline, as the integration notes say under Density
+  and fill. The effect of fill on the block's timing was not measured.
 
 ## Using the repository
 
@@ -106,6 +120,8 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at three corners in both modes, netlists with and without supply pins, SPEF of each corner and the SDC of each mode |
 | `make check-views` | Reads every view back as the chip team uses it (run views-01) |
 | `make check-view-case` | Writes the timing view of a small case of enable registers with the settings of the views, and compares the hold time of their mux select with flat timing (run views-03) |
+| `make density` | Layer density of `build/flow/results/final.gds` against the kit's density rules, table in `build/density/` (run density-01) |
+| `make picture`, `make picture-routed` | The layout pictures in `doc/`, standard cells coloured by unit |
 | `make signoff` | Every stage to GDS, the sign-off command whole, then the project's own checks |
 | `python3 -m model.cases` | Regenerates the bench's vectors in `tests/cases/` |
 | `python3 -m model.image` | Requirement 7's figures in the model: full band, one-sided, noise, offsets and echo |
