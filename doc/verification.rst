@@ -417,14 +417,11 @@ moved line, and their reasons were checked again against the current RTL. Mutant
        A probe found them equal at all 68 ends of the fit in the ten runs.
 
 To look for weaknesses beyond that draw, the check was also run on the earlier RTL of run
-mutants-01 with ``--seed 2`` and ``--seed 3``. These draws have not been repeated on the current
-RTL. The draw of seed 2 stops before any mutant runs: the unmutated design as the check
-builds it fails ``test=multipath`` at its mid-run ``rst_n``, with ``cmd_ready`` still high after
-``rst_n`` has fallen. That draw places a mutant on the asynchronous reset of the reset
-synchronizer, and the RTL passes the same run. The draw of seed 3 left eight survivors and
-caught only 25 of 30. Two of them had a port-visible effect that no run reached, and the bench
-now catches both, which gives 26 of 30 and 18 of 20 for that draw. The rest are listed with the
-reason why no run catches them, with the line numbers of the earlier RTL.
+mutants-01 with ``--seed 2`` and ``--seed 3``. The draw of seed 3 has not been repeated on the
+current RTL. It left eight survivors and caught only 25 of 30. Two of them had a port-visible
+effect that no run reached, and the bench now catches both, which gives 26 of 30 and 18 of 20
+for that draw. The rest are listed with the reason why no run catches them, with the line
+numbers of the earlier RTL.
 
 .. list-table:: Survivors of the draw with seed 3 (earlier RTL)
    :header-rows: 1
@@ -479,6 +476,28 @@ reason why no run catches them, with the line numbers of the earlier RTL.
      - The input flop of ``smp_start`` not reset
      - The flop follows the pin in every cycle, and ``smp_valid``'s flop, which is reset,
        gates it until the ports accept samples.
+
+The draw of seed 2 cannot be judged, on the earlier RTL or on the current one (run mutants-03).
+The check stops before any mutant runs, because its own build of the unmutated design fails
+three runs at a mid-run ``rst_n``: ``test=multipath`` and ``test=ht`` with ``cmd_ready`` high,
+and ``test=reset`` with ``tone_valid`` high. The cause is in that build, not in the design.
+The draw places mutant 15 on the asynchronous reset of the reset synchronizer, so the check's
+netlist clears the synchronizer on the falling edge of a wire equal to ``rst_n | on[15]``, where
+the RTL and the default draw use ``rst_n`` itself. With the mutant off, the wire equals
+``rst_n``. In the C++ that Verilator 5.046 generates for this build, the wire is assigned only
+in the settle pass at time 0, and the trigger of the asynchronous reset compares that stored
+value. The edge is therefore missed, and the synchronizer clears at the next rising edge of
+``clk``, when the flop's body reads ``rst_n | on[15]`` directly.
+
+In ``test=multipath``, ``rst_n`` falls at 112,434 ns, 1 ns after a rising edge, in cycle 13493.
+The synchronizer's two flops are the first signal to differ. The RTL build clears them and
+``cmd_ready`` at 112,434 ns. The check's build holds them at 11 until the rising edge at
+112,441 ns, and the testbench samples ``cmd_ready`` a quarter period after the falling edge at
+112,437 ns, which is still before that edge. The same netlist files pass all three runs in the
+four-state simulator, with the synchronizer cleared at 112,434 ns. A small design with the same
+derived reset shows the missed edge in Verilator when ``rst_n`` is written from a static task of
+a class, as in the testbench, and not when it is written from a module's task. The RTL, the
+testbench and the check were left unchanged.
 
 Running the testbench
 ---------------------
