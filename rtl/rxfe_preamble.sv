@@ -95,8 +95,6 @@ module rxfe_preamble (
   logic [9:0]         sample_index;
   logic [1:0]         power_step;
   logic [1:0]         power_sum;
-  logic               power_long;
-  logic               power_sum_long;
   logic signed [15:0] power_a;
   logic signed [15:0] power_b;
   logic signed [31:0] power_product;
@@ -116,21 +114,15 @@ module rxfe_preamble (
   logic signed [15:0] lag_b;
   logic signed [31:0] lag_product;
 
-  // Sums
-  logic signed [38:0] short_power_i;
-  logic signed [38:0] short_power_q;
-  logic signed [38:0] short_power_iq;
+  // Sums of the current window
   logic signed [38:0] power_i;
   logic signed [38:0] power_q;
   logic signed [38:0] power_iq;
-  logic signed [39:0] short_re;
-  logic signed [39:0] short_im;
-  logic signed [39:0] long_re;
-  logic signed [39:0] long_im;
-  logic signed [39:0] short_pair_re;
-  logic signed [39:0] short_pair_im;
-  logic signed [39:0] long_pair_re;
-  logic signed [39:0] long_pair_im;
+  logic signed [39:0] conj_re;
+  logic signed [39:0] conj_im;
+  logic signed [39:0] pair_re;
+  logic signed [39:0] pair_im;
+  logic               short_end;
 
   // Vectoring CORDIC
   logic [1:0]         vector_state;
@@ -159,15 +151,12 @@ module rxfe_preamble (
   logic [3:0]         seed_state;
   logic [4:0]         seed_count;
   logic [1:0]         source;
+  logic               short_separates;
   logic               separates;
   logic               negative;
-  logic [39:0]        chosen_power;
-  logic signed [39:0] chosen_diff;
-  logic signed [39:0] chosen_conj_re;
-  logic signed [39:0] chosen_conj_im;
-  logic signed [39:0] chosen_cross;
-  logic signed [39:0] chosen_pair_re;
-  logic signed [39:0] chosen_pair_im;
+  logic [39:0]        total_power;
+  logic signed [39:0] power_diff;
+  logic signed [39:0] power_cross;
   logic [4:0]         scale;
   logic               term_multiply;
   logic [2:0]         term_product;
@@ -217,27 +206,21 @@ module rxfe_preamble (
   // Take the sample and square it
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      power_step     <= 2'd0;
-      power_sum      <= 2'd0;
-      power_long     <= 1'b0;
-      power_sum_long <= 1'b0;
-      tail_seen      <= 1'b0;
+      power_step <= 2'd0;
+      power_sum  <= 2'd0;
+      tail_seen  <= 1'b0;
     end else if (restart || est_start) begin
-      power_step     <= 2'd0;
-      power_sum      <= 2'd0;
-      power_long     <= 1'b0;
-      power_sum_long <= 1'b0;
-      tail_seen      <= 1'b0;
+      power_step <= 2'd0;
+      power_sum  <= 2'd0;
+      tail_seen  <= 1'b0;
     end else begin
       if (est_valid) begin
         power_step <= ((est_index >= FIRST_SHORT && est_index <= LAST_SHORT)
                        || (est_index >= FIRST_LONG && est_index <= LAST_LONG)) ? 2'd1 : 2'd0;
-        power_long <= (est_index >= FIRST_LONG);
       end else if (power_step != 2'd0) begin
         power_step <= (power_step == 2'd3) ? 2'd0 : power_step + 2'd1;
       end
-      power_sum      <= power_step;
-      power_sum_long <= power_long;
+      power_sum <= power_step;
       if (est_valid && est_index == LAST_SAMPLE) begin
         tail_seen <= 1'b1;
       end
@@ -316,80 +299,48 @@ module rxfe_preamble (
     end
   end
 
-  // Accumulate, with the conjugate (C) and without it (pair sums)
+  // Accumulate, with the conjugate (C) and without it (pair sums). The L-STF window and the
+  // L-LTF window share the sums, which are cleared once the L-STF seed steps have read them.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      short_power_i  <= 39'sd0;
-      short_power_q  <= 39'sd0;
-      short_power_iq <= 39'sd0;
-      power_i        <= 39'sd0;
-      power_q        <= 39'sd0;
-      power_iq       <= 39'sd0;
-      short_re       <= 40'sd0;
-      short_im       <= 40'sd0;
-      long_re        <= 40'sd0;
-      long_im        <= 40'sd0;
-      short_pair_re  <= 40'sd0;
-      short_pair_im  <= 40'sd0;
-      long_pair_re   <= 40'sd0;
-      long_pair_im   <= 40'sd0;
-    end else if (restart || est_start) begin
-      short_power_i  <= 39'sd0;
-      short_power_q  <= 39'sd0;
-      short_power_iq <= 39'sd0;
-      power_i        <= 39'sd0;
-      power_q        <= 39'sd0;
-      power_iq       <= 39'sd0;
-      short_re       <= 40'sd0;
-      short_im       <= 40'sd0;
-      long_re        <= 40'sd0;
-      long_im        <= 40'sd0;
-      short_pair_re  <= 40'sd0;
-      short_pair_im  <= 40'sd0;
-      long_pair_re   <= 40'sd0;
-      long_pair_im   <= 40'sd0;
+      power_i  <= 39'sd0;
+      power_q  <= 39'sd0;
+      power_iq <= 39'sd0;
+      conj_re  <= 40'sd0;
+      conj_im  <= 40'sd0;
+      pair_re  <= 40'sd0;
+      pair_im  <= 40'sd0;
+    end else if (restart || est_start || short_end) begin
+      power_i  <= 39'sd0;
+      power_q  <= 39'sd0;
+      power_iq <= 39'sd0;
+      conj_re  <= 40'sd0;
+      conj_im  <= 40'sd0;
+      pair_re  <= 40'sd0;
+      pair_im  <= 40'sd0;
     end else begin
-      case ({power_sum_long, power_sum})
-        3'b0_01: short_power_i  <= short_power_i + 39'(power_product);
-        3'b0_10: short_power_q  <= short_power_q + 39'(power_product);
-        3'b0_11: short_power_iq <= short_power_iq + 39'(power_product);
-        3'b1_01: power_i        <= power_i + 39'(power_product);
-        3'b1_10: power_q        <= power_q + 39'(power_product);
-        3'b1_11: power_iq       <= power_iq + 39'(power_product);
+      case (power_sum)
+        2'd1:    power_i  <= power_i + 39'(power_product);
+        2'd2:    power_q  <= power_q + 39'(power_product);
+        2'd3:    power_iq <= power_iq + 39'(power_product);
         default: ;
       endcase
-      case ({lag_sum_long, lag_sum})
-        4'b0_001: begin
-          short_re      <= short_re + 40'(lag_product);
-          short_pair_re <= short_pair_re + 40'(lag_product);
+      case (lag_sum)
+        3'd1: begin
+          conj_re <= conj_re + 40'(lag_product);
+          pair_re <= pair_re + 40'(lag_product);
         end
-        4'b0_010: begin
-          short_re      <= short_re + 40'(lag_product);
-          short_pair_re <= short_pair_re - 40'(lag_product);
+        3'd2: begin
+          conj_re <= conj_re + 40'(lag_product);
+          pair_re <= pair_re - 40'(lag_product);
         end
-        4'b0_011: begin
-          short_im      <= short_im + 40'(lag_product);
-          short_pair_im <= short_pair_im + 40'(lag_product);
+        3'd3: begin
+          conj_im <= conj_im + 40'(lag_product);
+          pair_im <= pair_im + 40'(lag_product);
         end
-        4'b0_100: begin
-          short_im      <= short_im - 40'(lag_product);
-          short_pair_im <= short_pair_im + 40'(lag_product);
-        end
-        4'b1_001: begin
-          long_re      <= long_re + 40'(lag_product);
-          long_pair_re <= long_pair_re + 40'(lag_product);
-        end
-        4'b1_010: begin
-          long_re      <= long_re + 40'(lag_product);
-          long_pair_re <= long_pair_re - 40'(lag_product);
-        end
-        4'b1_011: begin
-          long_im      <= long_im + 40'(lag_product);
-          long_pair_im <= long_pair_im + 40'(lag_product);
-        end
-        4'b1_100: begin
-          long_im      <= long_im - 40'(lag_product);
-          long_pair_im <= long_pair_im + 40'(lag_product);
+        3'd4: begin
+          conj_im <= conj_im - 40'(lag_product);
+          pair_im <= pair_im + 40'(lag_product);
         end
         default: ;
       endcase
@@ -442,8 +393,8 @@ module rxfe_preamble (
   // Scale into 16 bits, by eight bits while that is not enough and then by one
   always_ff @(posedge gclk) begin
     if (vector_state == VECTOR_IDLE) begin
-      scale_a <= long_start ? long_re : short_re;
-      scale_b <= long_start ? long_im : short_im;
+      scale_a <= conj_re;
+      scale_b <= conj_im;
     end else if (vector_state == VECTOR_SCALE) begin
       if (!fits(scale_a >>> 8) || !fits(scale_b >>> 8)) begin
         scale_a <= scale_a >>> 8;
@@ -501,29 +452,39 @@ module rxfe_preamble (
     end
   end
 
-  // Step through the seed: the L-LTF pairs, else the L-STF pairs, else the powers
+  // Step through the seed: the L-STF set right after its window, then the L-LTF set, else the
+  // L-STF result, else the powers
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      seed_state <= SEED_IDLE;
-      seed_count <= 5'd0;
-      source     <= SOURCE_LONG;
+      seed_state      <= SEED_IDLE;
+      seed_count      <= 5'd0;
+      source          <= SOURCE_LONG;
+      short_separates <= 1'b0;
     end else if (restart || est_start) begin
-      seed_state <= SEED_IDLE;
-      seed_count <= 5'd0;
-      source     <= SOURCE_LONG;
+      seed_state      <= SEED_IDLE;
+      seed_count      <= 5'd0;
+      source          <= SOURCE_LONG;
+      short_separates <= 1'b0;
     end else begin
       case (seed_state)
         SEED_IDLE: begin
-          if (long_start) begin
+          if (short_start || long_start) begin
             seed_state <= SEED_SCALE;
-            source     <= SOURCE_LONG;
+            source     <= long_start ? SOURCE_LONG : SOURCE_SHORT;
           end
         end
         SEED_PRODUCT: begin
           seed_count <= seed_count + 5'd1;
           if (seed_count == 5'd1 && !separates) begin
-            seed_state <= (source == SOURCE_LONG) ? SEED_SCALE : SEED_CLAMP;
-            source     <= (source == SOURCE_LONG) ? SOURCE_SHORT : SOURCE_POWER;
+            seed_count <= 5'd0;
+            if (source == SOURCE_SHORT) begin
+              seed_state <= SEED_IDLE;
+            end else if (short_separates) begin
+              seed_state <= SEED_DONE;
+            end else begin
+              seed_state <= SEED_CLAMP;
+              source     <= SOURCE_POWER;
+            end
           end else if (seed_count == 5'd6) begin
             seed_state <= SEED_DRAIN;
             seed_count <= 5'd0;
@@ -541,6 +502,14 @@ module rxfe_preamble (
             seed_state <= SEED_FINISH;
           end
         end
+        SEED_FINISH: begin
+          if (source == SOURCE_SHORT) begin
+            seed_state      <= SEED_IDLE;
+            short_separates <= 1'b1;
+          end else begin
+            seed_state <= SEED_DONE;
+          end
+        end
         SEED_DONE: ;
         default: begin
           seed_state <= seed_state + 4'd1;
@@ -549,6 +518,11 @@ module rxfe_preamble (
       endcase
     end
   end
+
+  // Free the sums for the L-LTF window when the L-STF steps end, by a failed test or a quotient
+  assign short_end = (source == SOURCE_SHORT)
+                   && ((seed_state == SEED_PRODUCT && seed_count == 5'd1 && !separates)
+                       || seed_state == SEED_FINISH);
 
   // The field separates image and signal when Ci' and P' are non-zero and 4 |Ci'| >= P'
   assign separates = (near_q != 16'sd0) && (far_q != 16'sd0)
@@ -560,33 +534,18 @@ module rxfe_preamble (
     end
   end
 
-  always_comb begin
-    if (source == SOURCE_SHORT) begin
-      chosen_power   = 40'(short_power_i) + 40'(short_power_q);
-      chosen_diff    = 40'(short_power_i) - 40'(short_power_q);
-      chosen_conj_re = short_re;
-      chosen_conj_im = short_im;
-      chosen_cross   = {short_power_iq, 1'b0};
-      chosen_pair_re = short_pair_re;
-      chosen_pair_im = short_pair_im;
-    end else begin
-      chosen_power   = 40'(power_i) + 40'(power_q);
-      chosen_diff    = 40'(power_i) - 40'(power_q);
-      chosen_conj_re = long_re;
-      chosen_conj_im = long_im;
-      chosen_cross   = {power_iq, 1'b0};
-      chosen_pair_re = long_pair_re;
-      chosen_pair_im = long_pair_im;
-    end
-  end
+  // Form the power terms
+  assign total_power = 40'(power_i) + 40'(power_q);
+  assign power_diff  = 40'(power_i) - 40'(power_q);
+  assign power_cross = {power_iq, 1'b0};
 
   // Find the shift that brings every term into 16 bits
   always_ff @(posedge gclk) begin
     logic [39:0] magnitude;
     logic [5:0]  length;
-    magnitude = magnitude_bits(chosen_power) | magnitude_bits(chosen_diff) | magnitude_bits(chosen_conj_re)
-              | magnitude_bits(chosen_conj_im) | magnitude_bits(chosen_cross) | magnitude_bits(chosen_pair_re)
-              | magnitude_bits(chosen_pair_im);
+    magnitude = magnitude_bits(total_power) | magnitude_bits(power_diff) | magnitude_bits(conj_re)
+              | magnitude_bits(conj_im) | magnitude_bits(power_cross) | magnitude_bits(pair_re)
+              | magnitude_bits(pair_im);
     length = 6'd0;
     for (int b = 0; b < 40; b++) begin
       if (magnitude[b]) begin
@@ -603,32 +562,32 @@ module rxfe_preamble (
   always_comb begin
     case (seed_count[2:0])
       3'd0: begin
-        operand_a = chosen_conj_im;
-        operand_b = chosen_power;
+        operand_a = conj_im;
+        operand_b = total_power;
       end
       3'd1: begin
-        operand_a = chosen_conj_re;
-        operand_b = chosen_diff;
+        operand_a = conj_re;
+        operand_b = power_diff;
       end
       3'd2: begin
-        operand_a = chosen_conj_im;
-        operand_b = chosen_cross;
+        operand_a = conj_im;
+        operand_b = power_cross;
       end
       3'd3: begin
-        operand_a = chosen_power;
-        operand_b = chosen_pair_re;
+        operand_a = total_power;
+        operand_b = pair_re;
       end
       3'd4: begin
-        operand_a = chosen_conj_re;
-        operand_b = chosen_cross;
+        operand_a = conj_re;
+        operand_b = power_cross;
       end
       3'd5: begin
-        operand_a = chosen_conj_im;
-        operand_b = chosen_diff;
+        operand_a = conj_im;
+        operand_b = power_diff;
       end
       default: begin
-        operand_a = chosen_power;
-        operand_b = chosen_pair_im;
+        operand_a = total_power;
+        operand_b = pair_im;
       end
     endcase
   end
@@ -687,9 +646,9 @@ module rxfe_preamble (
     clamp_im = (image_im > limit) ? limit : (image_im < -limit) ? -limit : image_im;
     if (seed_state == SEED_CLAMP) begin
       if (source == SOURCE_POWER) begin
-        denominator <= chosen_power[38:0];
-        dividend_re <= chosen_diff;
-        dividend_im <= chosen_cross;
+        denominator <= total_power[38:0];
+        dividend_re <= power_diff;
+        dividend_im <= power_cross;
       end else begin
         denominator <= 39'(limit);
         dividend_re <= negative ? 40'(clamp_im) : -40'(clamp_im);
@@ -781,5 +740,8 @@ module rxfe_preamble (
   image_clamped: assert property (@(posedge clk) disable iff (!rst_n || restart)
     seed_state == SEED_PREP |-> dividend_re <= limit_signed && -dividend_re <= limit_signed
                                 && dividend_im <= limit_signed && -dividend_im <= limit_signed);
+
+  window_free: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    source == SOURCE_SHORT && seed_busy |-> !lag_valid && lag_sum == 3'd0 && power_sum == 2'd0 && !lag_final);
 
 endmodule

@@ -232,6 +232,31 @@ module tb_preamble;
       fail("no estimates for the packet after a restart inside the seed steps");
     end
 
+    // A new start and a soft restart while the L-STF seed steps run, each followed by a full packet
+    for (int n = 0; n < 162; n++) begin
+      slot(1, n, 6);
+    end
+    for (int n = 0; n < SAMPLES; n++) begin
+      slot(1, n, 6);
+    end
+    repeat (80) @(negedge clk);
+    if (done_count !== packets + 2) begin
+      fail("no estimates for the packet that started inside the L-STF seed steps");
+    end
+    for (int n = 0; n < 163; n++) begin
+      slot(2, n, 6);
+    end
+    restart = 1'b1;
+    repeat (8) @(negedge clk);
+    restart = 1'b0;
+    for (int n = 0; n < SAMPLES; n++) begin
+      slot(2, n, 6);
+    end
+    repeat (80) @(negedge clk);
+    if (done_count !== packets + 3) begin
+      fail("no estimates for the packet after a restart inside the L-STF seed steps");
+    end
+
     repeat (20) @(negedge clk);
     begin
       int enabled_before;
