@@ -41,16 +41,13 @@ module rxfe_preamble (
   localparam logic [1:0] VECTOR_ROTATE  = 2'd3;
 
   // Steps of the seed
-  localparam logic [3:0] SEED_IDLE    = 4'd0;
-  localparam logic [3:0] SEED_SCALE   = 4'd1;
-  localparam logic [3:0] SEED_PRODUCT = 4'd2;
-  localparam logic [3:0] SEED_DRAIN   = 4'd3;
-  localparam logic [3:0] SEED_CLAMP   = 4'd4;
-  localparam logic [3:0] SEED_PREP    = 4'd5;
-  localparam logic [3:0] SEED_LOAD    = 4'd6;
-  localparam logic [3:0] SEED_DIVIDE  = 4'd7;
-  localparam logic [3:0] SEED_FINISH  = 4'd8;
-  localparam logic [3:0] SEED_DONE    = 4'd9;
+  localparam logic [2:0] SEED_IDLE    = 3'd0;
+  localparam logic [2:0] SEED_SCALE   = 3'd1;
+  localparam logic [2:0] SEED_PRODUCT = 3'd2;
+  localparam logic [2:0] SEED_CLAMP   = 3'd3;
+  localparam logic [2:0] SEED_PREP    = 3'd4;
+  localparam logic [2:0] SEED_DIVIDE  = 3'd5;
+  localparam logic [2:0] SEED_DONE    = 3'd6;
 
   // Sources of the seed
   localparam logic [1:0] SOURCE_POWER = 2'd0;
@@ -148,7 +145,8 @@ module rxfe_preamble (
   logic [23:0]        step_next;
 
   // Seed terms
-  logic [3:0]         seed_state;
+  logic [2:0]         seed_state;
+  logic               part;
   logic [4:0]         seed_count;
   logic [1:0]         source;
   logic               short_separates;
@@ -170,13 +168,18 @@ module rxfe_preamble (
   logic signed [33:0] image_im;
   logic signed [31:0] image_den;
 
-  // Divider, both parts at once
+  // Divider, one part after the other
+  logic signed [33:0] limit;
+  logic signed [39:0] dividend;
   logic [38:0]        denominator;
-  logic signed [39:0] dividend_re;
-  logic signed [39:0] dividend_im;
-  logic [17:0]        seed_re_next;
-  logic [17:0]        seed_im_next;
-  logic [17:0]        quotients [2];
+  logic [39:0]        remainder;
+  logic               first_bit;
+  logic               next_bit;
+  logic [40:0]        prepared;
+  logic [40:0]        trial;
+  logic [17:0]        quotient_re;
+  logic [17:0]        quotient_im;
+  logic               zero_divisor;
 
   // Release
   logic tail_seen;
@@ -453,16 +456,19 @@ module rxfe_preamble (
   end
 
   // Step through the seed: the L-STF set right after its window, then the L-LTF set, else the
-  // L-STF result, else the powers
+  // L-STF result, else the powers. The imaginary part is divided first, because it needs only
+  // image_re, which is complete while the last products of image_im are still being formed.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       seed_state      <= SEED_IDLE;
       seed_count      <= 5'd0;
+      part            <= 1'b0;
       source          <= SOURCE_LONG;
       short_separates <= 1'b0;
     end else if (restart || est_start) begin
       seed_state      <= SEED_IDLE;
       seed_count      <= 5'd0;
+      part            <= 1'b0;
       source          <= SOURCE_LONG;
       short_separates <= 1'b0;
     end else begin
@@ -486,33 +492,28 @@ module rxfe_preamble (
               source     <= SOURCE_POWER;
             end
           end else if (seed_count == 5'd6) begin
-            seed_state <= SEED_DRAIN;
-            seed_count <= 5'd0;
-          end
-        end
-        SEED_DRAIN: begin
-          seed_count <= seed_count + 5'd1;
-          if (seed_count == 5'd1) begin
             seed_state <= SEED_CLAMP;
+            seed_count <= 5'd0;
           end
         end
         SEED_DIVIDE: begin
           seed_count <= seed_count + 5'd1;
           if (seed_count == 5'd17) begin
-            seed_state <= SEED_FINISH;
-          end
-        end
-        SEED_FINISH: begin
-          if (source == SOURCE_SHORT) begin
-            seed_state      <= SEED_IDLE;
-            short_separates <= 1'b1;
-          end else begin
-            seed_state <= SEED_DONE;
+            seed_count <= 5'd0;
+            part       <= ~part;
+            if (!part) begin
+              seed_state <= SEED_CLAMP;
+            end else if (source == SOURCE_SHORT) begin
+              seed_state      <= SEED_IDLE;
+              short_separates <= 1'b1;
+            end else begin
+              seed_state <= SEED_DONE;
+            end
           end
         end
         SEED_DONE: ;
         default: begin
-          seed_state <= seed_state + 4'd1;
+          seed_state <= seed_state + 3'd1;
           seed_count <= 5'd0;
         end
       endcase
@@ -522,7 +523,7 @@ module rxfe_preamble (
   // Free the sums for the L-LTF window when the L-STF steps end, by a failed test or a quotient
   assign short_end = (source == SOURCE_SHORT)
                    && ((seed_state == SEED_PRODUCT && seed_count == 5'd1 && !separates)
-                       || seed_state == SEED_FINISH);
+                       || (seed_state == SEED_DIVIDE && seed_count == 5'd17 && part));
 
   // The field separates image and signal when Ci' and P' are non-zero and 4 |Ci'| >= P'
   assign separates = (near_q != 16'sd0) && (far_q != 16'sd0)
@@ -637,67 +638,56 @@ module rxfe_preamble (
   end
 
   // Clamp the image to |w| <= 1/2 and set up the division, seed = -X / 2D
+  always_comb begin
+    logic signed [33:0] image;
+    logic signed [33:0] clamped;
+    limit   = negative ? -34'(image_den) : 34'(image_den);
+    image   = part ? image_im : image_re;
+    clamped = (image > limit) ? limit : (image < -limit) ? -limit : image;
+    if (source == SOURCE_POWER) begin
+      dividend = part ? power_diff : power_cross;
+    end else begin
+      dividend = (part ^ negative) ? -40'(clamped) : 40'(clamped);
+    end
+  end
+
   always_ff @(posedge gclk) begin
-    logic signed [33:0] limit;
-    logic signed [33:0] clamp_re;
-    logic signed [33:0] clamp_im;
-    limit    = negative ? -34'(image_den) : 34'(image_den);
-    clamp_re = (image_re > limit) ? limit : (image_re < -limit) ? -limit : image_re;
-    clamp_im = (image_im > limit) ? limit : (image_im < -limit) ? -limit : image_im;
     if (seed_state == SEED_CLAMP) begin
-      if (source == SOURCE_POWER) begin
-        denominator <= total_power[38:0];
-        dividend_re <= power_diff;
-        dividend_im <= power_cross;
-      end else begin
-        denominator <= 39'(limit);
-        dividend_re <= negative ? 40'(clamp_im) : -40'(clamp_im);
-        dividend_im <= negative ? -40'(clamp_re) : 40'(clamp_re);
-      end
+      denominator <= (source == SOURCE_POWER) ? total_power[38:0] : 39'(limit);
     end
   end
 
-  // Divide both parts: q = floor(((X + 2D) 2^17 + D) / 2D), 18 restoring steps
-  for (genvar part = 0; part < 2; part++) begin : g_divide
-    logic signed [39:0] dividend;
-    logic [57:0]        numerator;
-    logic [39:0]        remainder;
-    logic [17:0]        numerator_low;
-    logic [40:0]        trial;
-    logic [17:0]        quotient;
+  // Divide: q = floor(((X + 2D) 2^17 + D) / 2D) in 18 restoring steps. The numerator's bits
+  // 57:17 are X + 2D + (D >> 17), formed in 41 bits with X sign-extended, and its bits 16:0 are
+  // those of D, so no copy of the numerator is kept.
+  assign prepared = 41'($signed(remainder)) + 41'({denominator, 1'b0}) + 41'(denominator[38:17]);
+  assign next_bit = (seed_count == 5'd0) ? first_bit : denominator[6'd17 - 6'(seed_count)];
+  assign trial    = {remainder, next_bit} - {1'b0, denominator, 1'b0};
 
-    assign dividend  = (part == 0) ? dividend_re : dividend_im;
-    assign numerator = {1'b0, remainder, 17'd0} + 58'(denominator);
-    assign trial     = {remainder, numerator_low[17]} - {1'b0, denominator, 1'b0};
-
-    always_ff @(posedge gclk) begin
-      case (seed_state)
-        SEED_PREP: begin
-          remainder <= dividend + {denominator, 1'b0};
-        end
-        SEED_LOAD: begin
-          remainder     <= numerator[57:18];
-          numerator_low <= numerator[17:0];
-        end
-        SEED_DIVIDE: begin
-          remainder     <= trial[40] ? {remainder[38:0], numerator_low[17]} : trial[39:0];
-          numerator_low <= numerator_low << 1;
-          quotient      <= {quotient[16:0], ~trial[40]};
-        end
-        default: ;
-      endcase
-    end
-
-    assign quotients[part] = quotient;
-  end
-
-  // Turn each quotient into the seed, 2^17 - q, and zero when the divisor is zero
   always_ff @(posedge gclk) begin
-    if (seed_state == SEED_FINISH) begin
-      seed_re_next <= (denominator == 39'd0) ? 18'd0 : 18'h20000 - quotients[0];
-      seed_im_next <= (denominator == 39'd0) ? 18'd0 : 18'h20000 - quotients[1];
-    end
+    case (seed_state)
+      SEED_CLAMP: begin
+        remainder <= dividend;
+      end
+      SEED_PREP: begin
+        remainder <= prepared[40:1];
+        first_bit <= prepared[0];
+      end
+      SEED_DIVIDE: begin
+        remainder <= trial[40] ? {remainder[38:0], next_bit} : trial[39:0];
+        if (part) begin
+          quotient_re <= {quotient_re[16:0], ~trial[40]};
+        end else begin
+          quotient_im <= {quotient_im[16:0], ~trial[40]};
+        end
+      end
+      default: ;
+    endcase
   end
+
+  // The divisor left by the last clamp belongs to the quotients kept: an L-LTF set that fails
+  // stops before its clamp, and a set that passes never has D = 0
+  assign zero_divisor = (denominator == 39'd0);
 
   // Count the whole turns between four lag-16 angles and the lag-64 angle
   assign turns_sum = (21'(angle_short) <<< 2) - 21'(angle_long) + 21'sd131072;
@@ -720,8 +710,8 @@ module rxfe_preamble (
       if (release_now) begin
         released <= 1'b1;
         cfo_step <= step_next;
-        seed_re  <= seed_re_next;
-        seed_im  <= seed_im_next;
+        seed_re  <= zero_divisor ? 18'd0 : 18'h20000 - quotient_re;
+        seed_im  <= zero_divisor ? 18'd0 : 18'h20000 - quotient_im;
       end
     end
   end
@@ -730,16 +720,22 @@ module rxfe_preamble (
     long_start |-> !vector_busy);
 
   seed_in_range: assert property (@(posedge clk) disable iff (!rst_n || restart)
-    seed_state == SEED_FINISH && denominator != 39'd0
-    |-> quotients[0] >= 18'd65536 && quotients[0] <= 18'd196608
-        && quotients[1] >= 18'd65536 && quotients[1] <= 18'd196608);
+    seed_state == SEED_DIVIDE && seed_count == 5'd17 && !zero_divisor
+    |=> ($past(part) ? quotient_re : quotient_im) inside {[18'd65536 : 18'd196608]});
 
   logic signed [39:0] limit_signed;
   assign limit_signed = $signed({1'b0, denominator});
 
   image_clamped: assert property (@(posedge clk) disable iff (!rst_n || restart)
-    seed_state == SEED_PREP |-> dividend_re <= limit_signed && -dividend_re <= limit_signed
-                                && dividend_im <= limit_signed && -dividend_im <= limit_signed);
+    seed_state == SEED_PREP |-> $signed(remainder) <= limit_signed && -$signed(remainder) <= limit_signed);
+
+  divisor_kept: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    release_now && source != SOURCE_POWER |-> !zero_divisor);
+
+  // The release must stay one cycle after sample 329, where the delay line expects it
+  ready_by_tail: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    est_valid && est_index == LAST_SAMPLE && short_ready && seed_state != SEED_IDLE && source != SOURCE_SHORT
+    |=> ready);
 
   window_free: assert property (@(posedge clk) disable iff (!rst_n || restart)
     source == SOURCE_SHORT && seed_busy |-> !lag_valid && lag_sum == 3'd0 && power_sum == 2'd0 && !lag_final);

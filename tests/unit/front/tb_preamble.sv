@@ -38,6 +38,7 @@ module tb_preamble;
   int cycle = 0;
   int enabled = 0;
   int last_sample_cycle = 0;
+  int tail_cycle = 0;
   int latency = 0;
   int compute = 0;
   int compute_max = 0;
@@ -142,12 +143,19 @@ module tb_preamble;
     end
   end
 
-  // Check the estimates at est_done
+  // Check the estimates at est_done, which must come two cycles after sample 329 in every packet
   always @(posedge clk) begin
+    if (est_valid && est_index == 10'd329) begin
+      tail_cycle <= cycle;
+    end
     if (est_done) begin
       logic [63:0] word;
       word = expected[done_count % packets];
       latency <= cycle - last_sample_cycle;
+      if (cycle - tail_cycle != 2) begin
+        fail($sformatf("packet %0d: est_done %0d cycles after sample 329, expected 2", done_count,
+                       cycle - tail_cycle));
+      end
       if (cfo_step !== word[59:36] || seed_re !== word[35:18] || seed_im !== word[17:0]) begin
         fail($sformatf("packet %0d: got step %0d seed (%0d, %0d), expected step %0d seed (%0d, %0d)", done_count,
                        $signed(cfo_step), $signed(seed_re), $signed(seed_im), $signed(word[59:36]),
