@@ -89,7 +89,8 @@ module rxfe_preamble (
   // Sample and lag products
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
-  logic [9:0]         sample_index;
+  logic               sample_last_short;
+  logic               sample_last_long;
   logic [1:0]         power_step;
   logic [1:0]         power_sum;
   logic signed [15:0] power_a;
@@ -112,8 +113,8 @@ module rxfe_preamble (
   logic signed [31:0] lag_product;
 
   // Sums of the current window
-  logic signed [38:0] power_i;
-  logic signed [38:0] power_q;
+  logic [38:0]        power_total;
+  logic signed [38:0] power_gap;
   logic signed [38:0] power_iq;
   logic signed [39:0] conj_re;
   logic signed [39:0] conj_im;
@@ -142,7 +143,8 @@ module rxfe_preamble (
   logic signed [20:0] turns_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [2:0]  turns;
-  logic [23:0]        step_next;
+  logic signed [20:0] step_next;
+  logic signed [20:0] step;
 
   // Seed terms
   logic [2:0]         seed_state;
@@ -232,9 +234,10 @@ module rxfe_preamble (
 
   always_ff @(posedge gclk) begin
     if (est_valid) begin
-      sample_i     <= est_i;
-      sample_q     <= est_q;
-      sample_index <= est_index;
+      sample_i          <= est_i;
+      sample_q          <= est_q;
+      sample_last_short <= (est_index == LAST_SHORT);
+      sample_last_long  <= (est_index == LAST_LONG);
     end
   end
 
@@ -284,7 +287,7 @@ module rxfe_preamble (
       far_i    <= lag64_valid ? lag64_i : lag16_i;
       far_q    <= lag64_valid ? lag64_q : lag16_q;
       lag_long <= lag64_valid;
-      lag_last <= (sample_index == (lag64_valid ? LAST_LONG : LAST_SHORT));
+      lag_last <= lag64_valid ? sample_last_long : sample_last_short;
     end else if (seed_state == SEED_PRODUCT) begin
       near_q <= scaled_a;
       far_q  <= scaled_b;
@@ -306,25 +309,31 @@ module rxfe_preamble (
   // L-LTF window share the sums, which are cleared once the L-STF seed steps have read them.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      power_i  <= 39'sd0;
-      power_q  <= 39'sd0;
-      power_iq <= 39'sd0;
+      power_total <= 39'd0;
+      power_gap   <= 39'sd0;
+      power_iq    <= 39'sd0;
       conj_re  <= 40'sd0;
       conj_im  <= 40'sd0;
       pair_re  <= 40'sd0;
       pair_im  <= 40'sd0;
     end else if (restart || est_start || short_end) begin
-      power_i  <= 39'sd0;
-      power_q  <= 39'sd0;
-      power_iq <= 39'sd0;
+      power_total <= 39'd0;
+      power_gap   <= 39'sd0;
+      power_iq    <= 39'sd0;
       conj_re  <= 40'sd0;
       conj_im  <= 40'sd0;
       pair_re  <= 40'sd0;
       pair_im  <= 40'sd0;
     end else begin
       case (power_sum)
-        2'd1:    power_i  <= power_i + 39'(power_product);
-        2'd2:    power_q  <= power_q + 39'(power_product);
+        2'd1: begin
+          power_total <= power_total + 39'(power_product);
+          power_gap   <= power_gap + 39'(power_product);
+        end
+        2'd2: begin
+          power_total <= power_total + 39'(power_product);
+          power_gap   <= power_gap - 39'(power_product);
+        end
         2'd3:    power_iq <= power_iq + 39'(power_product);
         default: ;
       endcase
@@ -536,8 +545,8 @@ module rxfe_preamble (
   end
 
   // Form the power terms
-  assign total_power = 40'(power_i) + 40'(power_q);
-  assign power_diff  = 40'(power_i) - 40'(power_q);
+  assign total_power = {1'b0, power_total};
+  assign power_diff  = 40'(power_gap);
   assign power_cross = {power_iq, 1'b0};
 
   // Find the shift that brings every term into 16 bits
@@ -692,14 +701,17 @@ module rxfe_preamble (
   // Count the whole turns between four lag-16 angles and the lag-64 angle
   assign turns_sum = (21'(angle_short) <<< 2) - 21'(angle_long) + 21'sd131072;
   assign turns     = turns_sum[20:18];
-  assign step_next = {{6{angle_long[17]}}, angle_long} + {{3{turns[2]}}, turns, 18'd0};
+  assign step_next = 21'(angle_long) + {turns, 18'd0};
+
+  // The step lies within -2^19 - 2^17 .. 2^19 + 2^17 - 1, so 21 bits hold it
+  assign cfo_step = 24'(step);
 
   // Release the estimates once sample 329 has arrived, so that a packet ended before it keeps none
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       released <= 1'b0;
       est_done <= 1'b0;
-      cfo_step <= 24'd0;
+      step     <= 21'sd0;
       seed_re  <= 18'd0;
       seed_im  <= 18'd0;
     end else if (restart || est_start) begin
@@ -709,7 +721,7 @@ module rxfe_preamble (
       est_done <= release_now;
       if (release_now) begin
         released <= 1'b1;
-        cfo_step <= step_next;
+        step     <= step_next;
         seed_re  <= zero_divisor ? 18'd0 : 18'h20000 - quotient_re;
         seed_im  <= zero_divisor ? 18'd0 : 18'h20000 - quotient_im;
       end
