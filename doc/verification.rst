@@ -339,16 +339,18 @@ Mutants
 Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control logic and runs
 the ten runs against each. It replaces a mutant only when a proof shows it equivalent within its
 time limit, so the draw moves a little between runs, and it moves with the RTL. The table below
-is the draw of the current RTL, with the 16-tap channel fit in the equalizer and the pair seed
-and adaptive LMS step in the estimator and filter. In run mutants-02 the bench caught 26 of the
-30 and 16 of the 20, above the bars of 26 and 14, and the same eight mutants survived as in the
-whole sign-off run of that RTL.
+is the draw of the current RTL, in which the estimator shares one set of sums between its two
+windows and divides both seed parts on one divider. In run area-est-01 the bench caught 27 of
+the 30 and 16 of the 20, above the bars of 26 and 14. The seven survivors are mutations that
+also survived run mutants-02, most under a number one lower, and only the estimator's survivor
+moved to another line. The equalizer's mutant on bit 3 of ``item`` (34 in run mutants-02) is no
+longer drawn.
 
-Every survivor was run again outside the check, with its mutant switched on in the check's own
-build of the bench (``+signoff_mutant=N``). All ten runs printed exactly the lines of the
-unmutated design, the cycle of every note and the end time included, and each survivor has a
-reason in the RTL why no port can show it. Seven repeat a survivor of run mutants-01, most at a
-moved line, and their reasons were checked again against the current RTL. Mutant 34 is new.
+In run mutants-02 every survivor was run again outside the check, with its mutant switched on
+in the check's own build of the bench (``+signoff_mutant=N``). All ten runs printed exactly the
+lines of the unmutated design, the cycle of every note and the end time included, and each
+survivor has a reason in the RTL why no port can show it. That rerun has not been repeated for
+the draw of run area-est-01.
 
 .. list-table:: Survivors of the sign-off draw
    :header-rows: 1
@@ -358,7 +360,7 @@ moved line, and their reasons were checked again against the current RTL. Mutant
      - Module, line
      - Mutation
      - Why no port shows it
-   * - 3, all
+   * - 4, all
      - ``rxfe_cmd``, 469
      - Bit 6 of the second arriving report entry (its symbol count) stuck at 0
      - That entry holds a packet report only when a BIST report and a packet report arrive in
@@ -379,13 +381,6 @@ moved line, and their reasons were checked again against the current RTL. Mutant
      - Both readers of ``to_start`` (the window start and the read hold) are gated by
        ``in_packet``, which resets to 0 and is set only together with ``to_start`` by the first
        sample of a packet.
-   * - 34, all
-     - ``rxfe_equalizer``, 613
-     - Bit 3 of ``item`` stuck at 0 throughout the forward transform phase
-     - That phase is entered only from the channel fit when ``phase_done`` holds, with ``item``
-       equal to ``count``, which is 128. The item counter stops at ``count`` and nothing else
-       writes ``item`` in that phase, so ``item`` stays 128, whose bit 3 is already 0.
-       A probe in the ten runs found ``item`` at 128 in every cycle of that phase.
    * - 99, control
      - ``rxfe_fft``, 721
      - ``iw_first`` left out of ``busy``
@@ -398,18 +393,20 @@ moved line, and their reasons were checked again against the current RTL. Mutant
      - The restart lasts 8 cycles and stops the multiplier pipeline at its first edge, so at
        most one stray ``out_valid`` follows, in the second cycle. The derotator is still in
        restart then and ignores it.
-   * - 105, control
-     - ``rxfe_preamble``, 756
+   * - 104, control
+     - ``rxfe_preamble``, 717
      - ``est_done`` set instead of cleared on restart and at the start of a packet
      - The stray pulse after a start marks the new packet's estimates as ready at its first
        sample. A packet joins the data path in the write phase that writes its 330th sample.
        Its real ``est_done`` reaches the delay line three cycles later, in the read phase of the
        same slot, where the flag is used in the same cycle, so the packet is read from the same
-       slot in both designs. This needs the estimates to be ready by sample 329, and in all ten
-       runs they were ready at least 18 cycles earlier (61 releases, run mutants-02). After a
-       restart the pulse ends one cycle after the restart, before any sample can be written.
-       This is an argument from the RTL, not a proof.
-   * - 107, control
+       slot in both designs. This needs the estimates to be ready by sample 329. They are
+       ready 59 cycles after sample 319, and sample 329 is written 60 cycles after it at the
+       earliest. The assertion ``ready_by_tail`` stops a run whose estimates are not ready in
+       the cycle after sample 329, and it stopped all ten runs when each clamp step was made
+       two cycles longer (run area-est-01). After a restart the pulse ends one cycle after the
+       restart, before any sample can be written. This is an argument from the RTL, not a proof.
+   * - 106, control
      - ``rxfe_equalizer``, 605
      - ``transform_set`` not loaded when the channel fit ends
      - It already holds ``work_set`` from the end of the fill, and ``work_set`` changes only in
