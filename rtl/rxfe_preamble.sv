@@ -41,16 +41,13 @@ module rxfe_preamble (
   localparam logic [1:0] VECTOR_ROTATE  = 2'd3;
 
   // Steps of the seed
-  localparam logic [3:0] SEED_IDLE    = 4'd0;
-  localparam logic [3:0] SEED_SCALE   = 4'd1;
-  localparam logic [3:0] SEED_PRODUCT = 4'd2;
-  localparam logic [3:0] SEED_DRAIN   = 4'd3;
-  localparam logic [3:0] SEED_CLAMP   = 4'd4;
-  localparam logic [3:0] SEED_PREP    = 4'd5;
-  localparam logic [3:0] SEED_LOAD    = 4'd6;
-  localparam logic [3:0] SEED_DIVIDE  = 4'd7;
-  localparam logic [3:0] SEED_FINISH  = 4'd8;
-  localparam logic [3:0] SEED_DONE    = 4'd9;
+  localparam logic [2:0] SEED_IDLE    = 3'd0;
+  localparam logic [2:0] SEED_SCALE   = 3'd1;
+  localparam logic [2:0] SEED_PRODUCT = 3'd2;
+  localparam logic [2:0] SEED_CLAMP   = 3'd3;
+  localparam logic [2:0] SEED_PREP    = 3'd4;
+  localparam logic [2:0] SEED_DIVIDE  = 3'd5;
+  localparam logic [2:0] SEED_DONE    = 3'd6;
 
   // Sources of the seed
   localparam logic [1:0] SOURCE_POWER = 2'd0;
@@ -92,11 +89,10 @@ module rxfe_preamble (
   // Sample and lag products
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
-  logic [9:0]         sample_index;
+  logic               sample_last_short;
+  logic               sample_last_long;
   logic [1:0]         power_step;
   logic [1:0]         power_sum;
-  logic               power_long;
-  logic               power_sum_long;
   logic signed [15:0] power_a;
   logic signed [15:0] power_b;
   logic signed [31:0] power_product;
@@ -116,21 +112,15 @@ module rxfe_preamble (
   logic signed [15:0] lag_b;
   logic signed [31:0] lag_product;
 
-  // Sums
-  logic signed [38:0] short_power_i;
-  logic signed [38:0] short_power_q;
-  logic signed [38:0] short_power_iq;
-  logic signed [38:0] power_i;
-  logic signed [38:0] power_q;
+  // Sums of the current window
+  logic [38:0]        power_total;
+  logic signed [38:0] power_gap;
   logic signed [38:0] power_iq;
-  logic signed [39:0] short_re;
-  logic signed [39:0] short_im;
-  logic signed [39:0] long_re;
-  logic signed [39:0] long_im;
-  logic signed [39:0] short_pair_re;
-  logic signed [39:0] short_pair_im;
-  logic signed [39:0] long_pair_re;
-  logic signed [39:0] long_pair_im;
+  logic signed [39:0] conj_re;
+  logic signed [39:0] conj_im;
+  logic signed [39:0] pair_re;
+  logic signed [39:0] pair_im;
+  logic               short_end;
 
   // Vectoring CORDIC
   logic [1:0]         vector_state;
@@ -153,21 +143,20 @@ module rxfe_preamble (
   logic signed [20:0] turns_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [2:0]  turns;
-  logic [23:0]        step_next;
+  logic signed [20:0] step_next;
+  logic signed [20:0] step;
 
   // Seed terms
-  logic [3:0]         seed_state;
+  logic [2:0]         seed_state;
+  logic               part;
   logic [4:0]         seed_count;
   logic [1:0]         source;
+  logic               short_separates;
   logic               separates;
   logic               negative;
-  logic [39:0]        chosen_power;
-  logic signed [39:0] chosen_diff;
-  logic signed [39:0] chosen_conj_re;
-  logic signed [39:0] chosen_conj_im;
-  logic signed [39:0] chosen_cross;
-  logic signed [39:0] chosen_pair_re;
-  logic signed [39:0] chosen_pair_im;
+  logic [39:0]        total_power;
+  logic signed [39:0] power_diff;
+  logic signed [39:0] power_cross;
   logic [4:0]         scale;
   logic               term_multiply;
   logic [2:0]         term_product;
@@ -181,13 +170,18 @@ module rxfe_preamble (
   logic signed [33:0] image_im;
   logic signed [31:0] image_den;
 
-  // Divider, both parts at once
+  // Divider, one part after the other
+  logic signed [33:0] limit;
+  logic signed [39:0] dividend;
   logic [38:0]        denominator;
-  logic signed [39:0] dividend_re;
-  logic signed [39:0] dividend_im;
-  logic [17:0]        seed_re_next;
-  logic [17:0]        seed_im_next;
-  logic [17:0]        quotients [2];
+  logic [39:0]        remainder;
+  logic               first_bit;
+  logic               next_bit;
+  logic [40:0]        prepared;
+  logic [40:0]        trial;
+  logic [17:0]        quotient_re;
+  logic [17:0]        quotient_im;
+  logic               zero_divisor;
 
   // Release
   logic tail_seen;
@@ -217,27 +211,21 @@ module rxfe_preamble (
   // Take the sample and square it
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      power_step     <= 2'd0;
-      power_sum      <= 2'd0;
-      power_long     <= 1'b0;
-      power_sum_long <= 1'b0;
-      tail_seen      <= 1'b0;
+      power_step <= 2'd0;
+      power_sum  <= 2'd0;
+      tail_seen  <= 1'b0;
     end else if (restart || est_start) begin
-      power_step     <= 2'd0;
-      power_sum      <= 2'd0;
-      power_long     <= 1'b0;
-      power_sum_long <= 1'b0;
-      tail_seen      <= 1'b0;
+      power_step <= 2'd0;
+      power_sum  <= 2'd0;
+      tail_seen  <= 1'b0;
     end else begin
       if (est_valid) begin
         power_step <= ((est_index >= FIRST_SHORT && est_index <= LAST_SHORT)
                        || (est_index >= FIRST_LONG && est_index <= LAST_LONG)) ? 2'd1 : 2'd0;
-        power_long <= (est_index >= FIRST_LONG);
       end else if (power_step != 2'd0) begin
         power_step <= (power_step == 2'd3) ? 2'd0 : power_step + 2'd1;
       end
-      power_sum      <= power_step;
-      power_sum_long <= power_long;
+      power_sum <= power_step;
       if (est_valid && est_index == LAST_SAMPLE) begin
         tail_seen <= 1'b1;
       end
@@ -246,9 +234,10 @@ module rxfe_preamble (
 
   always_ff @(posedge gclk) begin
     if (est_valid) begin
-      sample_i     <= est_i;
-      sample_q     <= est_q;
-      sample_index <= est_index;
+      sample_i          <= est_i;
+      sample_q          <= est_q;
+      sample_last_short <= (est_index == LAST_SHORT);
+      sample_last_long  <= (est_index == LAST_LONG);
     end
   end
 
@@ -298,7 +287,7 @@ module rxfe_preamble (
       far_i    <= lag64_valid ? lag64_i : lag16_i;
       far_q    <= lag64_valid ? lag64_q : lag16_q;
       lag_long <= lag64_valid;
-      lag_last <= (sample_index == (lag64_valid ? LAST_LONG : LAST_SHORT));
+      lag_last <= lag64_valid ? sample_last_long : sample_last_short;
     end else if (seed_state == SEED_PRODUCT) begin
       near_q <= scaled_a;
       far_q  <= scaled_b;
@@ -316,80 +305,54 @@ module rxfe_preamble (
     end
   end
 
-  // Accumulate, with the conjugate (C) and without it (pair sums)
+  // Accumulate, with the conjugate (C) and without it (pair sums). The L-STF window and the
+  // L-LTF window share the sums, which are cleared once the L-STF seed steps have read them.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      short_power_i  <= 39'sd0;
-      short_power_q  <= 39'sd0;
-      short_power_iq <= 39'sd0;
-      power_i        <= 39'sd0;
-      power_q        <= 39'sd0;
-      power_iq       <= 39'sd0;
-      short_re       <= 40'sd0;
-      short_im       <= 40'sd0;
-      long_re        <= 40'sd0;
-      long_im        <= 40'sd0;
-      short_pair_re  <= 40'sd0;
-      short_pair_im  <= 40'sd0;
-      long_pair_re   <= 40'sd0;
-      long_pair_im   <= 40'sd0;
-    end else if (restart || est_start) begin
-      short_power_i  <= 39'sd0;
-      short_power_q  <= 39'sd0;
-      short_power_iq <= 39'sd0;
-      power_i        <= 39'sd0;
-      power_q        <= 39'sd0;
-      power_iq       <= 39'sd0;
-      short_re       <= 40'sd0;
-      short_im       <= 40'sd0;
-      long_re        <= 40'sd0;
-      long_im        <= 40'sd0;
-      short_pair_re  <= 40'sd0;
-      short_pair_im  <= 40'sd0;
-      long_pair_re   <= 40'sd0;
-      long_pair_im   <= 40'sd0;
+      power_total <= 39'd0;
+      power_gap   <= 39'sd0;
+      power_iq    <= 39'sd0;
+      conj_re  <= 40'sd0;
+      conj_im  <= 40'sd0;
+      pair_re  <= 40'sd0;
+      pair_im  <= 40'sd0;
+    end else if (restart || est_start || short_end) begin
+      power_total <= 39'd0;
+      power_gap   <= 39'sd0;
+      power_iq    <= 39'sd0;
+      conj_re  <= 40'sd0;
+      conj_im  <= 40'sd0;
+      pair_re  <= 40'sd0;
+      pair_im  <= 40'sd0;
     end else begin
-      case ({power_sum_long, power_sum})
-        3'b0_01: short_power_i  <= short_power_i + 39'(power_product);
-        3'b0_10: short_power_q  <= short_power_q + 39'(power_product);
-        3'b0_11: short_power_iq <= short_power_iq + 39'(power_product);
-        3'b1_01: power_i        <= power_i + 39'(power_product);
-        3'b1_10: power_q        <= power_q + 39'(power_product);
-        3'b1_11: power_iq       <= power_iq + 39'(power_product);
+      case (power_sum)
+        2'd1: begin
+          power_total <= power_total + 39'(power_product);
+          power_gap   <= power_gap + 39'(power_product);
+        end
+        2'd2: begin
+          power_total <= power_total + 39'(power_product);
+          power_gap   <= power_gap - 39'(power_product);
+        end
+        2'd3:    power_iq <= power_iq + 39'(power_product);
         default: ;
       endcase
-      case ({lag_sum_long, lag_sum})
-        4'b0_001: begin
-          short_re      <= short_re + 40'(lag_product);
-          short_pair_re <= short_pair_re + 40'(lag_product);
+      case (lag_sum)
+        3'd1: begin
+          conj_re <= conj_re + 40'(lag_product);
+          pair_re <= pair_re + 40'(lag_product);
         end
-        4'b0_010: begin
-          short_re      <= short_re + 40'(lag_product);
-          short_pair_re <= short_pair_re - 40'(lag_product);
+        3'd2: begin
+          conj_re <= conj_re + 40'(lag_product);
+          pair_re <= pair_re - 40'(lag_product);
         end
-        4'b0_011: begin
-          short_im      <= short_im + 40'(lag_product);
-          short_pair_im <= short_pair_im + 40'(lag_product);
+        3'd3: begin
+          conj_im <= conj_im + 40'(lag_product);
+          pair_im <= pair_im + 40'(lag_product);
         end
-        4'b0_100: begin
-          short_im      <= short_im - 40'(lag_product);
-          short_pair_im <= short_pair_im + 40'(lag_product);
-        end
-        4'b1_001: begin
-          long_re      <= long_re + 40'(lag_product);
-          long_pair_re <= long_pair_re + 40'(lag_product);
-        end
-        4'b1_010: begin
-          long_re      <= long_re + 40'(lag_product);
-          long_pair_re <= long_pair_re - 40'(lag_product);
-        end
-        4'b1_011: begin
-          long_im      <= long_im + 40'(lag_product);
-          long_pair_im <= long_pair_im + 40'(lag_product);
-        end
-        4'b1_100: begin
-          long_im      <= long_im - 40'(lag_product);
-          long_pair_im <= long_pair_im + 40'(lag_product);
+        3'd4: begin
+          conj_im <= conj_im - 40'(lag_product);
+          pair_im <= pair_im + 40'(lag_product);
         end
         default: ;
       endcase
@@ -442,8 +405,8 @@ module rxfe_preamble (
   // Scale into 16 bits, by eight bits while that is not enough and then by one
   always_ff @(posedge gclk) begin
     if (vector_state == VECTOR_IDLE) begin
-      scale_a <= long_start ? long_re : short_re;
-      scale_b <= long_start ? long_im : short_im;
+      scale_a <= conj_re;
+      scale_b <= conj_im;
     end else if (vector_state == VECTOR_SCALE) begin
       if (!fits(scale_a >>> 8) || !fits(scale_b >>> 8)) begin
         scale_a <= scale_a >>> 8;
@@ -501,54 +464,75 @@ module rxfe_preamble (
     end
   end
 
-  // Step through the seed: the L-LTF pairs, else the L-STF pairs, else the powers
+  // Step through the seed: the L-STF set right after its window, then the L-LTF set, else the
+  // L-STF result, else the powers. The imaginary part is divided first, because it needs only
+  // image_re, which is complete while the last products of image_im are still being formed.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      seed_state <= SEED_IDLE;
-      seed_count <= 5'd0;
-      source     <= SOURCE_LONG;
+      seed_state      <= SEED_IDLE;
+      seed_count      <= 5'd0;
+      part            <= 1'b0;
+      source          <= SOURCE_LONG;
+      short_separates <= 1'b0;
     end else if (restart || est_start) begin
-      seed_state <= SEED_IDLE;
-      seed_count <= 5'd0;
-      source     <= SOURCE_LONG;
+      seed_state      <= SEED_IDLE;
+      seed_count      <= 5'd0;
+      part            <= 1'b0;
+      source          <= SOURCE_LONG;
+      short_separates <= 1'b0;
     end else begin
       case (seed_state)
         SEED_IDLE: begin
-          if (long_start) begin
+          if (short_start || long_start) begin
             seed_state <= SEED_SCALE;
-            source     <= SOURCE_LONG;
+            source     <= long_start ? SOURCE_LONG : SOURCE_SHORT;
           end
         end
         SEED_PRODUCT: begin
           seed_count <= seed_count + 5'd1;
           if (seed_count == 5'd1 && !separates) begin
-            seed_state <= (source == SOURCE_LONG) ? SEED_SCALE : SEED_CLAMP;
-            source     <= (source == SOURCE_LONG) ? SOURCE_SHORT : SOURCE_POWER;
-          end else if (seed_count == 5'd6) begin
-            seed_state <= SEED_DRAIN;
             seed_count <= 5'd0;
-          end
-        end
-        SEED_DRAIN: begin
-          seed_count <= seed_count + 5'd1;
-          if (seed_count == 5'd1) begin
+            if (source == SOURCE_SHORT) begin
+              seed_state <= SEED_IDLE;
+            end else if (short_separates) begin
+              seed_state <= SEED_DONE;
+            end else begin
+              seed_state <= SEED_CLAMP;
+              source     <= SOURCE_POWER;
+            end
+          end else if (seed_count == 5'd6) begin
             seed_state <= SEED_CLAMP;
+            seed_count <= 5'd0;
           end
         end
         SEED_DIVIDE: begin
           seed_count <= seed_count + 5'd1;
           if (seed_count == 5'd17) begin
-            seed_state <= SEED_FINISH;
+            seed_count <= 5'd0;
+            part       <= ~part;
+            if (!part) begin
+              seed_state <= SEED_CLAMP;
+            end else if (source == SOURCE_SHORT) begin
+              seed_state      <= SEED_IDLE;
+              short_separates <= 1'b1;
+            end else begin
+              seed_state <= SEED_DONE;
+            end
           end
         end
         SEED_DONE: ;
         default: begin
-          seed_state <= seed_state + 4'd1;
+          seed_state <= seed_state + 3'd1;
           seed_count <= 5'd0;
         end
       endcase
     end
   end
+
+  // Free the sums for the L-LTF window when the L-STF steps end, by a failed test or a quotient
+  assign short_end = (source == SOURCE_SHORT)
+                   && ((seed_state == SEED_PRODUCT && seed_count == 5'd1 && !separates)
+                       || (seed_state == SEED_DIVIDE && seed_count == 5'd17 && part));
 
   // The field separates image and signal when Ci' and P' are non-zero and 4 |Ci'| >= P'
   assign separates = (near_q != 16'sd0) && (far_q != 16'sd0)
@@ -560,33 +544,18 @@ module rxfe_preamble (
     end
   end
 
-  always_comb begin
-    if (source == SOURCE_SHORT) begin
-      chosen_power   = 40'(short_power_i) + 40'(short_power_q);
-      chosen_diff    = 40'(short_power_i) - 40'(short_power_q);
-      chosen_conj_re = short_re;
-      chosen_conj_im = short_im;
-      chosen_cross   = {short_power_iq, 1'b0};
-      chosen_pair_re = short_pair_re;
-      chosen_pair_im = short_pair_im;
-    end else begin
-      chosen_power   = 40'(power_i) + 40'(power_q);
-      chosen_diff    = 40'(power_i) - 40'(power_q);
-      chosen_conj_re = long_re;
-      chosen_conj_im = long_im;
-      chosen_cross   = {power_iq, 1'b0};
-      chosen_pair_re = long_pair_re;
-      chosen_pair_im = long_pair_im;
-    end
-  end
+  // Form the power terms
+  assign total_power = {1'b0, power_total};
+  assign power_diff  = 40'(power_gap);
+  assign power_cross = {power_iq, 1'b0};
 
   // Find the shift that brings every term into 16 bits
   always_ff @(posedge gclk) begin
     logic [39:0] magnitude;
     logic [5:0]  length;
-    magnitude = magnitude_bits(chosen_power) | magnitude_bits(chosen_diff) | magnitude_bits(chosen_conj_re)
-              | magnitude_bits(chosen_conj_im) | magnitude_bits(chosen_cross) | magnitude_bits(chosen_pair_re)
-              | magnitude_bits(chosen_pair_im);
+    magnitude = magnitude_bits(total_power) | magnitude_bits(power_diff) | magnitude_bits(conj_re)
+              | magnitude_bits(conj_im) | magnitude_bits(power_cross) | magnitude_bits(pair_re)
+              | magnitude_bits(pair_im);
     length = 6'd0;
     for (int b = 0; b < 40; b++) begin
       if (magnitude[b]) begin
@@ -603,32 +572,32 @@ module rxfe_preamble (
   always_comb begin
     case (seed_count[2:0])
       3'd0: begin
-        operand_a = chosen_conj_im;
-        operand_b = chosen_power;
+        operand_a = conj_im;
+        operand_b = total_power;
       end
       3'd1: begin
-        operand_a = chosen_conj_re;
-        operand_b = chosen_diff;
+        operand_a = conj_re;
+        operand_b = power_diff;
       end
       3'd2: begin
-        operand_a = chosen_conj_im;
-        operand_b = chosen_cross;
+        operand_a = conj_im;
+        operand_b = power_cross;
       end
       3'd3: begin
-        operand_a = chosen_power;
-        operand_b = chosen_pair_re;
+        operand_a = total_power;
+        operand_b = pair_re;
       end
       3'd4: begin
-        operand_a = chosen_conj_re;
-        operand_b = chosen_cross;
+        operand_a = conj_re;
+        operand_b = power_cross;
       end
       3'd5: begin
-        operand_a = chosen_conj_im;
-        operand_b = chosen_diff;
+        operand_a = conj_im;
+        operand_b = power_diff;
       end
       default: begin
-        operand_a = chosen_power;
-        operand_b = chosen_pair_im;
+        operand_a = total_power;
+        operand_b = pair_im;
       end
     endcase
   end
@@ -678,79 +647,71 @@ module rxfe_preamble (
   end
 
   // Clamp the image to |w| <= 1/2 and set up the division, seed = -X / 2D
+  always_comb begin
+    logic signed [33:0] image;
+    logic signed [33:0] clamped;
+    limit   = negative ? -34'(image_den) : 34'(image_den);
+    image   = part ? image_im : image_re;
+    clamped = (image > limit) ? limit : (image < -limit) ? -limit : image;
+    if (source == SOURCE_POWER) begin
+      dividend = part ? power_diff : power_cross;
+    end else begin
+      dividend = (part ^ negative) ? -40'(clamped) : 40'(clamped);
+    end
+  end
+
   always_ff @(posedge gclk) begin
-    logic signed [33:0] limit;
-    logic signed [33:0] clamp_re;
-    logic signed [33:0] clamp_im;
-    limit    = negative ? -34'(image_den) : 34'(image_den);
-    clamp_re = (image_re > limit) ? limit : (image_re < -limit) ? -limit : image_re;
-    clamp_im = (image_im > limit) ? limit : (image_im < -limit) ? -limit : image_im;
     if (seed_state == SEED_CLAMP) begin
-      if (source == SOURCE_POWER) begin
-        denominator <= chosen_power[38:0];
-        dividend_re <= chosen_diff;
-        dividend_im <= chosen_cross;
-      end else begin
-        denominator <= 39'(limit);
-        dividend_re <= negative ? 40'(clamp_im) : -40'(clamp_im);
-        dividend_im <= negative ? -40'(clamp_re) : 40'(clamp_re);
-      end
+      denominator <= (source == SOURCE_POWER) ? total_power[38:0] : 39'(limit);
     end
   end
 
-  // Divide both parts: q = floor(((X + 2D) 2^17 + D) / 2D), 18 restoring steps
-  for (genvar part = 0; part < 2; part++) begin : g_divide
-    logic signed [39:0] dividend;
-    logic [57:0]        numerator;
-    logic [39:0]        remainder;
-    logic [17:0]        numerator_low;
-    logic [40:0]        trial;
-    logic [17:0]        quotient;
+  // Divide: q = floor(((X + 2D) 2^17 + D) / 2D) in 18 restoring steps. The numerator's bits
+  // 57:17 are X + 2D + (D >> 17), formed in 41 bits with X sign-extended, and its bits 16:0 are
+  // those of D, so no copy of the numerator is kept.
+  assign prepared = 41'($signed(remainder)) + 41'({denominator, 1'b0}) + 41'(denominator[38:17]);
+  assign next_bit = (seed_count == 5'd0) ? first_bit : denominator[6'd17 - 6'(seed_count)];
+  assign trial    = {remainder, next_bit} - {1'b0, denominator, 1'b0};
 
-    assign dividend  = (part == 0) ? dividend_re : dividend_im;
-    assign numerator = {1'b0, remainder, 17'd0} + 58'(denominator);
-    assign trial     = {remainder, numerator_low[17]} - {1'b0, denominator, 1'b0};
-
-    always_ff @(posedge gclk) begin
-      case (seed_state)
-        SEED_PREP: begin
-          remainder <= dividend + {denominator, 1'b0};
-        end
-        SEED_LOAD: begin
-          remainder     <= numerator[57:18];
-          numerator_low <= numerator[17:0];
-        end
-        SEED_DIVIDE: begin
-          remainder     <= trial[40] ? {remainder[38:0], numerator_low[17]} : trial[39:0];
-          numerator_low <= numerator_low << 1;
-          quotient      <= {quotient[16:0], ~trial[40]};
-        end
-        default: ;
-      endcase
-    end
-
-    assign quotients[part] = quotient;
-  end
-
-  // Turn each quotient into the seed, 2^17 - q, and zero when the divisor is zero
   always_ff @(posedge gclk) begin
-    if (seed_state == SEED_FINISH) begin
-      seed_re_next <= (denominator == 39'd0) ? 18'd0 : 18'h20000 - quotients[0];
-      seed_im_next <= (denominator == 39'd0) ? 18'd0 : 18'h20000 - quotients[1];
-    end
+    case (seed_state)
+      SEED_CLAMP: begin
+        remainder <= dividend;
+      end
+      SEED_PREP: begin
+        remainder <= prepared[40:1];
+        first_bit <= prepared[0];
+      end
+      SEED_DIVIDE: begin
+        remainder <= trial[40] ? {remainder[38:0], next_bit} : trial[39:0];
+        if (part) begin
+          quotient_re <= {quotient_re[16:0], ~trial[40]};
+        end else begin
+          quotient_im <= {quotient_im[16:0], ~trial[40]};
+        end
+      end
+      default: ;
+    endcase
   end
+
+  // The divisor left by the last clamp belongs to the quotients kept: an L-LTF set that fails
+  // stops before its clamp, and a set that passes never has D = 0
+  assign zero_divisor = (denominator == 39'd0);
 
   // Count the whole turns between four lag-16 angles and the lag-64 angle
   assign turns_sum = (21'(angle_short) <<< 2) - 21'(angle_long) + 21'sd131072;
   assign turns     = turns_sum[20:18];
-  assign step_next = {{6{angle_long[17]}}, angle_long} + {{3{turns[2]}}, turns, 18'd0};
+  assign step_next = 21'(angle_long) + {turns, 18'd0};
+
+  // The step lies within -2^19 - 2^17 .. 2^19 + 2^17 - 1, so 21 bits hold it
+  assign cfo_step = 24'(step);
 
   // Release the estimates once sample 329 has arrived, so that a packet ended before it keeps none
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       released <= 1'b0;
       est_done <= 1'b0;
-      cfo_step <= 24'd0;
+      step     <= 21'sd0;
       seed_re  <= 18'd0;
       seed_im  <= 18'd0;
     end else if (restart || est_start) begin
@@ -760,9 +721,9 @@ module rxfe_preamble (
       est_done <= release_now;
       if (release_now) begin
         released <= 1'b1;
-        cfo_step <= step_next;
-        seed_re  <= seed_re_next;
-        seed_im  <= seed_im_next;
+        step     <= step_next;
+        seed_re  <= zero_divisor ? 18'd0 : 18'h20000 - quotient_re;
+        seed_im  <= zero_divisor ? 18'd0 : 18'h20000 - quotient_im;
       end
     end
   end
@@ -771,15 +732,24 @@ module rxfe_preamble (
     long_start |-> !vector_busy);
 
   seed_in_range: assert property (@(posedge clk) disable iff (!rst_n || restart)
-    seed_state == SEED_FINISH && denominator != 39'd0
-    |-> quotients[0] >= 18'd65536 && quotients[0] <= 18'd196608
-        && quotients[1] >= 18'd65536 && quotients[1] <= 18'd196608);
+    seed_state == SEED_DIVIDE && seed_count == 5'd17 && !zero_divisor
+    |=> ($past(part) ? quotient_re : quotient_im) inside {[18'd65536 : 18'd196608]});
 
   logic signed [39:0] limit_signed;
   assign limit_signed = $signed({1'b0, denominator});
 
   image_clamped: assert property (@(posedge clk) disable iff (!rst_n || restart)
-    seed_state == SEED_PREP |-> dividend_re <= limit_signed && -dividend_re <= limit_signed
-                                && dividend_im <= limit_signed && -dividend_im <= limit_signed);
+    seed_state == SEED_PREP |-> $signed(remainder) <= limit_signed && -$signed(remainder) <= limit_signed);
+
+  divisor_kept: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    release_now && source != SOURCE_POWER |-> !zero_divisor);
+
+  // The release must stay one cycle after sample 329, where the delay line expects it
+  ready_by_tail: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    est_valid && est_index == LAST_SAMPLE && short_ready && seed_state != SEED_IDLE && source != SOURCE_SHORT
+    |=> ready);
+
+  window_free: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    source == SOURCE_SHORT && seed_busy |-> !lag_valid && lag_sum == 3'd0 && power_sum == 2'd0 && !lag_final);
 
 endmodule

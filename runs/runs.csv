@@ -28,3 +28,4 @@ area-01,layout with tie cells shared and synthesis for area (start utilization 5
 views-03,timing views with the inputs of a gate timed one by one and read back (58 of 58; sts_ready hold within 0.12 ps of flat),,,,,,,,views-03.rst
 density-01,layer density of the release-1.0 GDS (no fill; under the kit minimum on Activ and Metal1 to Metal5),,,,,,,,density-01.rst
 mutants-03,sign-off mutants with --seed 2 (not judged: the check's build misses the synchronizer's reset edge; default draw 26 of 30 and 16 of 20),,,,,,,,mutants-03.rst
+area-est-01,synthesis of the estimator with shared window sums and one divider (bench bit-exact; 480 registers and 73817 um2 less in the estimator),,,,,,1097975,,area-est-01.rst

@@ -38,6 +38,7 @@ module tb_preamble;
   int cycle = 0;
   int enabled = 0;
   int last_sample_cycle = 0;
+  int tail_cycle = 0;
   int latency = 0;
   int compute = 0;
   int compute_max = 0;
@@ -142,12 +143,19 @@ module tb_preamble;
     end
   end
 
-  // Check the estimates at est_done
+  // Check the estimates at est_done, which must come two cycles after sample 329 in every packet
   always @(posedge clk) begin
+    if (est_valid && est_index == 10'd329) begin
+      tail_cycle <= cycle;
+    end
     if (est_done) begin
       logic [63:0] word;
       word = expected[done_count % packets];
       latency <= cycle - last_sample_cycle;
+      if (cycle - tail_cycle != 2) begin
+        fail($sformatf("packet %0d: est_done %0d cycles after sample 329, expected 2", done_count,
+                       cycle - tail_cycle));
+      end
       if (cfo_step !== word[59:36] || seed_re !== word[35:18] || seed_im !== word[17:0]) begin
         fail($sformatf("packet %0d: got step %0d seed (%0d, %0d), expected step %0d seed (%0d, %0d)", done_count,
                        $signed(cfo_step), $signed(seed_re), $signed(seed_im), $signed(word[59:36]),
@@ -230,6 +238,31 @@ module tb_preamble;
     repeat (80) @(negedge clk);
     if (done_count !== packets + 1) begin
       fail("no estimates for the packet after a restart inside the seed steps");
+    end
+
+    // A new start and a soft restart while the L-STF seed steps run, each followed by a full packet
+    for (int n = 0; n < 162; n++) begin
+      slot(1, n, 6);
+    end
+    for (int n = 0; n < SAMPLES; n++) begin
+      slot(1, n, 6);
+    end
+    repeat (80) @(negedge clk);
+    if (done_count !== packets + 2) begin
+      fail("no estimates for the packet that started inside the L-STF seed steps");
+    end
+    for (int n = 0; n < 163; n++) begin
+      slot(2, n, 6);
+    end
+    restart = 1'b1;
+    repeat (8) @(negedge clk);
+    restart = 1'b0;
+    for (int n = 0; n < SAMPLES; n++) begin
+      slot(2, n, 6);
+    end
+    repeat (80) @(negedge clk);
+    if (done_count !== packets + 3) begin
+      fail("no estimates for the packet after a restart inside the L-STF seed steps");
     end
 
     repeat (20) @(negedge clk);
