@@ -196,21 +196,10 @@ module rxfe_equalizer (
   logic               zero_write;
 
   // Reciprocal stages
-  logic [31:0] prep_word;
-  logic        prep_used;
-  logic [15:0] prep_re;
-  logic [15:0] prep_im;
-  logic [31:0] prep_norm;
-  logic [4:0]  prep_zeros;
   logic [31:0] norm_value;
   logic [31:0] norm_adjusted;
   logic [4:0]  norm_zeros;
-  logic [5:0]  divide_bin;
-  logic        divide_used;
-  logic [15:0] divide_re;
-  logic [15:0] divide_im;
   logic [4:0]  divide_zeros;
-  logic [31:0] divide_word;
   logic [31:0] divisor;
   logic [33:0] divisor3;
   logic [31:0] remainder;
@@ -222,13 +211,13 @@ module rxfe_equalizer (
   logic [34:0] trial2;
   logic [34:0] trial3;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]  prepare_bin;
+  logic        prepare_used;
+  logic [4:0]  prepare_zeros;
   logic [5:0]  finish_bin;
   logic        finish_used;
   logic [15:0] finish_re;
-  logic [15:0] finish_im;
   logic [4:0]  finish_zeros;
-  logic [31:0] finish_word;
-  logic [16:0] finish_quotient;
   logic [4:0]  finish_shift;
   logic [4:0]  finish_drop;
 
@@ -762,15 +751,20 @@ module rxfe_equalizer (
         end
       end
       RECIP: begin
-        fft_point = 6'(item);
-        if (item < 9'd64 && step == 4'd0 && used_bin(6'(item), estimate_ht)) begin
+        fft_point = prepare_bin;
+        if (prepare_used && step == 4'd0) begin
           fft_read = 1'b1;
         end
-        if (item >= 9'd2 && step == 4'd6) begin
+        if (item >= 9'd2 && step == 4'd5) begin
           store_op = 1'b1;
           store_write = 1'b1;
           store_addr = {2'd2, finish_bin};
           store_data = finish_used ? {9'd0, finish_shift, mul_result} : 32'd0;
+        end
+        // Read Hs of item - 1 back, for its finish in the next slot
+        if (item >= 9'd1 && item <= 9'd64 && step == 4'd6) begin
+          store_op = 1'b1;
+          store_addr = {2'd1, 6'(item - 9'd1)};
         end
         if (item >= 9'd2 && step == 4'd7) begin
           store_op = 1'b1;
@@ -778,11 +772,11 @@ module rxfe_equalizer (
           store_addr = {2'd3, finish_bin};
           store_data = finish_used ? {9'd0, finish_shift, mul_result} : 32'd0;
         end
-        if (item >= 9'd2 && step == 4'd8) begin
+        if (item < 9'd64 && step == 4'd8) begin
           store_op = 1'b1;
           store_write = 1'b1;
-          store_addr = {2'd1, finish_bin};
-          store_data = finish_word;
+          store_addr = {2'd1, prepare_bin};
+          store_data = prepare_used ? fft_word : 32'd0;
         end
       end
       EQUALIZE: begin
@@ -1030,13 +1024,20 @@ module rxfe_equalizer (
           mul_a1_next = signed'(fft_word[15:0]);
           mul_b1_next = -18'(signed'(fft_word[15:0]));
         end
-        if (step == 4'd1 || step == 4'd2) begin
+        // Finish item - 2 with Hs read back from the store and the quotient, still whole at step 0
+        if (step == 4'd0) begin
           mul_issue = 1'b1;
           mul_a0_next = signed'(finish_re);
-          mul_b0_next = signed'({1'b0, finish_quotient});
-          mul_a1_next = signed'(finish_im);
-          mul_b1_next = -signed'({1'b0, finish_quotient});
-          mul_mode_next = step == 4'd1 ? MUL_FIRST : MUL_SECOND;
+          mul_b0_next = signed'({1'b0, quotient[17:1]});
+          mul_a1_next = signed'(store_word[15:0]);
+          mul_b1_next = -signed'({1'b0, quotient[17:1]});
+          mul_mode_next = MUL_FIRST;
+          mul_shift_next = finish_drop;
+          mul_wide_next = 1'b1;
+        end
+        // Take the imaginary part from the same operands, which nothing replaces until step 5
+        if (step == 4'd2) begin
+          mul_mode_next = MUL_SECOND;
           mul_shift_next = finish_drop;
           mul_wide_next = 1'b1;
         end
@@ -1252,31 +1253,28 @@ module rxfe_equalizer (
   assign norm_adjusted = norm_value == 32'd0 ? 32'd1 : norm_value;
   assign norm_zeros = leading_zeros(norm_adjusted);
 
+  assign prepare_bin = 6'(item);
+  assign prepare_used = item < 9'd64 && used_bin(prepare_bin, estimate_ht);
+  assign finish_bin = 6'(item - 9'd2);
+  assign finish_used = used_bin(finish_bin, estimate_ht);
+
+  // Nothing is issued after step 5, so mul_sum holds the norm at steps 8 and 9
   always_ff @(posedge gclk) begin
-    if (phase == RECIP && step == 4'd5) begin
-      prep_used <= item < 9'd64 && used_bin(6'(item), estimate_ht);
-      prep_word <= (item < 9'd64 && used_bin(6'(item), estimate_ht)) ? fft_word : 32'd0;
-    end
     if (phase == RECIP && step == 4'd8) begin
-      prep_norm <= norm_adjusted;
-      prep_zeros <= norm_zeros;
-      prep_re <= norm_value == 32'd0 ? 16'd1 : prep_word[31:16];
-      prep_im <= norm_value == 32'd0 ? 16'd0 : prep_word[15:0];
+      prepare_zeros <= norm_zeros;
     end
     if (phase == RECIP && step == 4'd9) begin
-      divisor <= prep_norm << prep_zeros;
-      divide_bin <= 6'(item);
-      divide_used <= prep_used;
-      divide_re <= prep_re;
-      divide_im <= prep_im;
-      divide_zeros <= prep_zeros;
-      divide_word <= prep_word;
-      finish_bin <= divide_bin;
-      finish_used <= divide_used;
-      finish_re <= divide_re;
-      finish_im <= divide_im;
+      divisor <= norm_adjusted << prepare_zeros;
+      divide_zeros <= prepare_zeros;
       finish_zeros <= divide_zeros;
-      finish_word <= divide_word;
+    end
+  end
+
+  // Take a zero Hs as hr = 1, hi = 0, the case of a zero norm
+  always_comb begin
+    finish_re = store_word[31:16];
+    if (store_word == 32'd0) begin
+      finish_re = 16'd1;
     end
   end
 
@@ -1291,7 +1289,6 @@ module rxfe_equalizer (
       divisor3 <= 34'(divisor) + 34'({divisor, 1'b0});
       remainder <= 32'h7fffffff;
       quotient <= 18'd0;
-      finish_quotient <= quotient[17:1];
     end else if (phase == RECIP) begin
       if (!trial3[34]) begin
         remainder <= 32'(trial3);

@@ -114,16 +114,25 @@ in every cycle of a symbol, which is what sets the interval.
 Reciprocal
 ----------
 
-Each bin passes three stages in consecutive 10-cycle slots:
+Each bin passes three stages in consecutive 10-cycle slots. Slot s prepares bin s, divides bin
+s - 1 and finishes bin s - 2:
 
-1. Prepare: read ``Hs``, form ``hr^2 + hi^2`` on the shared multipliers, replace 0 by 1, count
-   leading zeros and normalize the divisor.
+1. Prepare: read ``Hs`` from the set at step 0 and write it to the store at step 8 (0 for unused
+   bins). Form ``hr^2 + hi^2`` on the shared multipliers at step 5, replace 0 by 1, count leading
+   zeros at step 8 and load the normalized divisor at step 9.
 2. Divide: a restoring radix-4 divider (three trial subtractions a cycle) produces 18 quotient
    bits of ``(2^49 - 1) / divisor`` in 9 cycles. Its upper 17 bits are the model's 17-step
-   quotient, because no multiple of the divisor lies between ``2^48 - 1`` and ``2^48 - 1/2``.
-3. Finish: ``hr * q`` and ``hi * (-q)``, each rounded by ``16 - ((z + 1) >> 1)`` and saturated to
-   18 bits, and the shift ``24 - E - (z >> 1)``. The stage writes ``Gr``, ``Gi`` and ``Hs`` to the
-   store. Unused bins write 0.
+   quotient, because no multiple of the divisor lies between ``2^48 - 1`` and ``2^48 - 1/2``. At
+   step 6 the stage reads its bin's ``Hs`` back from the store for the next slot.
+3. Finish: at step 0 the multipliers take ``Hs`` from the store read and the quotient from the
+   divider, which still holds it in that cycle. An ``Hs`` of 0 is taken as ``hr = 1, hi = 0``,
+   which is the same case as a zero norm. ``hr * q`` (step 0) and ``hi * (-q)`` (step 2, on the
+   held operands) are each rounded by ``16 - ((z + 1) >> 1)`` and saturated to 18 bits, and the
+   shift is ``24 - E - (z >> 1)``. ``Gr`` is written at step 5 and ``Gi`` at step 7. Unused bins
+   write 0.
+
+No bin is kept in registers across the slots apart from its leading-zero count. The store port
+is busy in 4 cycles of each slot.
 
 Shared arithmetic
 -----------------
@@ -230,6 +239,7 @@ The gated state runs on ``gclk``. ``clock_enable`` is high while a phase, a pack
 pipeline is active, while ``set_valid``, ``packet_start``, ``transform_done``, read data or
 ``bist_invalidate`` arrive, and during a soft restart. The restart stops every phase and empties
 the format queue, and keeps ``estimates_valid``, ``exponent`` and the store. A restart during
-RAW or RECIP leaves the words written so far in the store. A restart between COPY and RECIP
+RAW or RECIP leaves the words written so far in the store, where in RECIP the ``Hs`` words run
+two bins ahead of the reciprocals. A restart between COPY and RECIP
 leaves the folded taps in words 64 to 79, so that ``Hs`` reads wrong there until the next
 estimate.
