@@ -125,13 +125,6 @@ module rxfe_equalizer (
   logic [15:0] average_re;
   logic [15:0] average_im;
   logic [31:0] raw_word;
-  logic [31:0] raw_minus_one;
-  logic [31:0] raw_plus_one;
-  logic [31:0] raw_minus_edge;
-  logic [31:0] raw_plus_edge;
-  logic [31:0] source_word;
-  logic [31:0] source_hold;
-  logic [35:0] slope_hold;
   logic [15:0] re_hold;
 
   // Shared multipliers
@@ -161,6 +154,7 @@ module rxfe_equalizer (
   logic [17:0]        mul_result;
 
   // Slope table
+  logic [5:0]         slope_bin;
   logic [4:0]         slope_index;
   logic               slope_negate;
   logic signed [17:0] rom_re;
@@ -343,6 +337,20 @@ module rxfe_equalizer (
   // Fill shift: used bins at full weight, edge bins at 2^-6
   function automatic logic [4:0] fill_shift(input logic used, input logic [2:0] shift);
     return (used ? 5'd16 : 5'd22) - 5'(shift);
+  endfunction
+
+  // Store word that a fill item multiplies: its own raw word, the nearest edge tone's, or tones -1 and 1 for DC
+  function automatic logic [5:0] fill_source(input logic [5:0] bin, input logic second, input logic ht);
+    if (bin == 6'd0) begin
+      return second ? 6'd1 : 6'd63;
+    end
+    if (used_bin(bin, ht)) begin
+      return bin;
+    end
+    if (bin[5]) begin
+      return ht ? 6'd36 : 6'd38;
+    end
+    return ht ? 6'd28 : 6'd26;
   endfunction
 
   // Tone of an equalized item, -e..-1 then 1..e
@@ -701,8 +709,22 @@ module rxfe_equalizer (
         end
       end
       FILL: begin
-        if (issue && issue_bin != 6'd0 && used_bin(issue_bin, estimate_ht)) begin
+        // Read each source word twice, once for each multiplier cycle; DC reads tones -1 and 1 twice
+        if (issue) begin
           store_op = 1'b1;
+          store_addr = {2'd0, fill_source(issue_bin, 1'b0, estimate_ht)};
+        end
+        if (pipe_valid[1]) begin
+          store_op = 1'b1;
+          store_addr = {2'd0, fill_source(pipe_bin[1], 1'b1, estimate_ht)};
+        end
+        if (pipe_valid[2] && pipe_bin[2] == 6'd0) begin
+          store_op = 1'b1;
+          store_addr = 8'd63;
+        end
+        if (pipe_valid[3] && pipe_bin[3] == 6'd0) begin
+          store_op = 1'b1;
+          store_addr = 8'd1;
         end
         if (pipe_valid[10] && pipe_bin[10] != 6'd0) begin
           fft_write = 1'b1;
@@ -874,27 +896,15 @@ module rxfe_equalizer (
         raw_word <= {average_re, average_im};
       end
     end
-    if (phase == RAW && pipe_valid[8]) begin
-      if (pipe_bin[8] == 6'd1) begin
-        raw_plus_one <= raw_word;
-      end
-      if (pipe_bin[8] == 6'd63) begin
-        raw_minus_one <= raw_word;
-      end
-      if (pipe_bin[8] == (estimate_ht ? 6'd28 : 6'd26)) begin
-        raw_plus_edge <= raw_word;
-      end
-      if (pipe_bin[8] == (estimate_ht ? 6'd36 : 6'd38)) begin
-        raw_minus_edge <= raw_word;
-      end
-    end
   end
 
-  // Slope W^(4m) for the fill and DC
+  // Slope W^(4m) for the fill and DC, for the item in its first or second multiplier cycle
+  assign slope_bin = pipe_valid[5] ? pipe_bin[5] : pipe_bin[4];
+
   always_comb begin
     logic signed [5:0] k;
     logic signed [3:0] m;
-    k = tone_of(pipe_bin[4]);
+    k = tone_of(slope_bin);
     m = 4'sd0;
     if (k > (estimate_ht ? 6'sd28 : 6'sd26)) begin
       m = 4'(k - (estimate_ht ? 6'sd28 : 6'sd26));
@@ -921,13 +931,8 @@ module rxfe_equalizer (
 
   assign slope_re = slope_negate ? -rom_re : rom_re;
   assign slope_im = slope_negate ? -rom_im : rom_im;
-  assign source_word = used_bin(pipe_bin[4], estimate_ht) ? store_word : (pipe_bin[4][5] ? raw_minus_edge : raw_plus_edge);
 
   always_ff @(posedge gclk) begin
-    if (pipe_valid[4]) begin
-      source_hold <= source_word;
-      slope_hold <= {slope_re, slope_im};
-    end
     if (pipe_valid[4]) begin
       gain_re_word <= store_word[22:0];
     end
@@ -950,52 +955,39 @@ module rxfe_equalizer (
     mul_wide_next = 1'b0;
     case (phase)
       FILL: begin
+        // The store gives the source word in both cycles of an item and in all four DC cycles
+        mul_a0_next = signed'(store_word[31:16]);
+        mul_b0_next = slope_re;
+        mul_a1_next = signed'(store_word[15:0]);
+        mul_b1_next = slope_im;
         if (pipe_valid[4] && pipe_bin[4] != 6'd0) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(source_word[31:16]);
-          mul_b0_next = slope_re;
-          mul_a1_next = signed'(source_word[15:0]);
-          mul_b1_next = slope_im;
           mul_shift_next = fill_shift(used_bin(pipe_bin[4], estimate_ht), exponent_work);
         end
         if (pipe_valid[5] && pipe_bin[5] != 6'd0) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(source_hold[31:16]);
-          mul_b0_next = signed'(slope_hold[17:0]);
-          mul_a1_next = signed'(source_hold[15:0]);
-          mul_b1_next = signed'(slope_hold[35:18]);
+          mul_b0_next = slope_im;
+          mul_b1_next = slope_re;
           mul_mode_next = MUL_ADD;
           mul_shift_next = fill_shift(used_bin(pipe_bin[5], estimate_ht), exponent_work);
         end
         if (pipe_valid[4] && pipe_bin[4] == 6'd0) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(raw_minus_one[31:16]);
-          mul_b0_next = slope_re;
-          mul_a1_next = signed'(raw_minus_one[15:0]);
-          mul_b1_next = slope_im;
         end
         if (pipe_valid[5] && pipe_bin[5] == 6'd0) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(raw_plus_one[31:16]);
-          mul_b0_next = slope_re;
-          mul_a1_next = signed'(raw_plus_one[15:0]);
-          mul_b1_next = slope_im;
           mul_acc_next = 1'b1;
           mul_shift_next = dc_shift;
         end
         if (pipe_valid[6] && pipe_bin[6] == 6'd0) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(raw_minus_one[31:16]);
           mul_b0_next = slope_im;
-          mul_a1_next = signed'(raw_minus_one[15:0]);
           mul_b1_next = slope_re;
           mul_mode_next = MUL_ADD;
         end
         if (pipe_valid[7] && pipe_bin[7] == 6'd0) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(raw_plus_one[31:16]);
           mul_b0_next = slope_im;
-          mul_a1_next = signed'(raw_plus_one[15:0]);
           mul_b1_next = slope_re;
           mul_mode_next = MUL_ADD;
           mul_acc_next = 1'b1;

@@ -68,15 +68,17 @@ register of the equalizer.
      - 2
      - Legacy: read X1 and X2 (offsets 0 and 1), average with rounding, apply the LTF sign with
        saturation, write the store word at offset 8. HT: one read, the HT-LTF sign. Unused bins
-       write 0. Tones -1, 1 and the two edge tones are also kept in registers. The peak of the
-       written words gives the bin exponent ``E1`` (thresholds 255, 511, ..., 8191).
+       write 0. The peak of the written words gives the bin exponent ``E1`` (thresholds 255,
+       511, ..., 8191).
    * - FILL
      - 63 bins, then DC
      - 2
-     - Read ``Hraw`` from the store, or take an edge register, multiply by the slope ``W^(4m)``
+     - Read ``Hraw`` of the bin, or of the nearest edge tone for an unused bin, from the store at
+       offsets 0 and 1, one read for each multiplier cycle. Multiply by the slope ``W^(4m)``
        (``m`` = 0 for used bins), round by ``16 - E1`` (used bins) or ``22 - E1`` (edge bins) and
-       write to point ``bitrev6(bin)``. DC uses four multiplier cycles with accumulation and rounds
-       by ``23 - E1``.
+       write to point ``bitrev6(bin)``. DC reads tones -1, 1, -1, 1 at offsets 0 to 3 for its four
+       multiplier cycles, accumulates and rounds by ``23 - E1``. The store is busy in every cycle
+       of the phase.
    * - INVERSE
      - 
      - 
