@@ -61,7 +61,7 @@ module rxfe_equalizer (
   localparam logic [63:0] LEGACY_NEGATIVE = 64'h0a60530000567d4c;
   localparam logic [63:0] HT_NEGATIVE = 64'h0a60530018567d4c;
   localparam logic [63:0] PILOTS = 64'h0200080000200080;
-  localparam int DEPTH = 13;
+  localparam int DEPTH = 12;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -185,7 +185,6 @@ module rxfe_equalizer (
   logic signed [35:0] fold_im;
   logic signed [35:0] fit_im_hold;
   logic signed [35:0] fit_source;
-  logic [31:0]        fit_word;
   logic [6:0]         zero_point;
   logic               zero_write;
 
@@ -761,15 +760,15 @@ module rxfe_equalizer (
           fft_write = 1'b1;
           fft_point = bitrev(zero_point[5:0]);
         end
-        if (pipe_valid[11] && pipe_bin[11][4]) begin
+        if (pipe_valid[10] && pipe_bin[10][4]) begin
           fft_write = 1'b1;
-          fft_point = bitrev({3'd0, pipe_bin[11][2:0]});
-          fft_data = fit_word;
+          fft_point = bitrev({3'd0, pipe_bin[10][2:0]});
+          fft_data = {re_hold, mul_result[15:0]};
         end
-        if (pipe_valid[13] && pipe_bin[13][4]) begin
+        if (pipe_valid[12] && pipe_bin[12][4]) begin
           fft_write = 1'b1;
-          fft_point = bitrev({3'd1, ~pipe_bin[13][2:0]});
-          fft_data = fit_word;
+          fft_point = bitrev({3'd1, ~pipe_bin[12][2:0]});
+          fft_data = {re_hold, mul_result[15:0]};
         end
       end
       RECIP: begin
@@ -1121,9 +1120,6 @@ module rxfe_equalizer (
     if (phase == FIT && pipe_valid[7] && pipe_bin[7][4]) begin
       fit_im_hold <= mul_sum_im;
     end
-    if (phase == FIT && ((pipe_valid[10] && pipe_bin[10][4]) || (pipe_valid[12] && pipe_bin[12][4]))) begin
-      fit_word <= {re_hold, mul_result[15:0]};
-    end
   end
 
   function automatic logic [15:0] saturate16(input logic signed [35:0] value);
@@ -1223,8 +1219,8 @@ module rxfe_equalizer (
     endcase
   end
 
-  // Zero the other 48 points on even items, clear of the tap writes at items 10 and 12
-  assign zero_write = phase == FIT && issue && !zero_point[6] && !item[0] && item[3:0] != 4'd10 && item[3:0] != 4'd12;
+  // Zero the other 48 points on odd items, clear of the tap writes at items 9 and 11
+  assign zero_write = phase == FIT && issue && !zero_point[6] && item[0] && item[3:0] != 4'd9 && item[3:0] != 4'd11;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin

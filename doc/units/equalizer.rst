@@ -96,9 +96,10 @@ register of the equalizer.
      - Term (i, j) of pair i: read ``s(j)`` (terms 0 to 7) or ``d(j)`` (terms 8 to 15) from the
        store at offset 0, look up the coefficient, multiply both components at offset 4. After
        the last term the four sums of the pair are rounded by ``12 - E2`` in turn, and taps i and
-       15 - i are written to ``bitrev6(i)`` and ``bitrev6(15 - i)`` at offsets 11 and 13 (items
-       10 and 12 of the next pair). The 48 other points are written with 0 on the even items
-       0 to 8 and 14 of pairs 0 to 7.
+       15 - i are written to ``bitrev6(i)`` and ``bitrev6(15 - i)`` straight from the round stage
+       at offsets 10 and 12 (items 9 and 11 of the next pair). The 48 other points are written
+       with 0 on the odd items 1 to 7, 13 and 15 of pairs 0 to 7, so that no two writes to the
+       set are in consecutive cycles.
    * - FORWARD
      - 
      - 
