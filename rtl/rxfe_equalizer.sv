@@ -121,7 +121,6 @@ module rxfe_equalizer (
   logic [31:0] store_word;
   logic [31:0] x_word;
   logic [22:0] gain_re_word;
-  logic [17:0] gain_im_word;
   logic [15:0] average_re;
   logic [15:0] average_im;
   logic [31:0] raw_word;
@@ -163,9 +162,11 @@ module rxfe_equalizer (
   logic signed [17:0] slope_im;
 
   // Peak and exponent
-  logic [16:0] peak;
-  logic [16:0] magnitude_re;
-  logic [16:0] magnitude_im;
+  logic [15:0] peak;
+  logic [15:0] peak_word_re;
+  logic [15:0] peak_word_im;
+  logic [15:0] magnitude_re;
+  logic [15:0] magnitude_im;
   logic [2:0]  exponent_work;
   logic [2:0]  exponent_next;
   logic [2:0]  exponent_room;
@@ -175,7 +176,6 @@ module rxfe_equalizer (
   // Fill shift and fit of the kept taps
   logic [4:0]         dc_shift;
   logic [31:0]        fold_sum;
-  logic [31:0]        fold_hold;
   logic [7:0]         fit_index [1:3];
   logic signed [17:0] fit_coef;
   logic [1:0]         mul_fold_next;
@@ -260,8 +260,9 @@ module rxfe_equalizer (
     return -value;
   endfunction
 
-  function automatic logic [16:0] magnitude(input logic [15:0] value);
-    return value[15] ? 17'(-signed'({value[15], value})) : {1'b0, value};
+  // Magnitude of a 16-bit value, 32768 at most, so it fits 16 unsigned bits
+  function automatic logic [15:0] magnitude(input logic [15:0] value);
+    return value[15] ? 16'(-signed'({value[15], value})) : value;
   endfunction
 
   function automatic logic [4:0] leading_zeros(input logic [31:0] value);
@@ -748,7 +749,7 @@ module rxfe_equalizer (
           store_op = 1'b1;
           store_write = 1'b1;
           store_addr = {5'd9, ~pipe_bin[6][2:0]};
-          store_data = fold_hold;
+          store_data = raw_word;
         end
       end
       FIT: begin
@@ -886,6 +887,10 @@ module rxfe_equalizer (
         average_im <= 16'((17'(signed'(x_word[15:0])) + 17'(signed'(fft_word[15:0])) + 17'sd1) >>> 1);
       end
     end
+    // raw_word also holds the half difference of a tap pair for one cycle in COPY
+    if (phase == COPY && pipe_valid[5]) begin
+      raw_word <= {half_difference(x_word[31:16], fft_word[31:16]), half_difference(x_word[15:0], fft_word[15:0])};
+    end
     if (phase == RAW && pipe_valid[7]) begin
       if (!used_bin(pipe_bin[7], estimate_ht)) begin
         raw_word <= 32'd0;
@@ -934,9 +939,6 @@ module rxfe_equalizer (
   always_ff @(posedge gclk) begin
     if (pipe_valid[4]) begin
       gain_re_word <= store_word[22:0];
-    end
-    if (pipe_valid[5]) begin
-      gain_im_word <= store_word[17:0];
     end
   end
 
@@ -1042,12 +1044,13 @@ module rxfe_equalizer (
           mul_b1_next = signed'(store_word[17:0]);
           mul_shift_next = gain_re_word[22:18];
         end
+        // Gr and Gi are already in the operand registers, swapped for the imaginary part
         if (pipe_valid[6]) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(x_word[31:16]);
-          mul_b0_next = signed'(gain_im_word);
-          mul_a1_next = signed'(x_word[15:0]);
-          mul_b1_next = signed'(gain_re_word[17:0]);
+          mul_a0_next = signed'(fft_word[31:16]);
+          mul_b0_next = mul_b1;
+          mul_a1_next = signed'(fft_word[15:0]);
+          mul_b1_next = mul_b0;
           mul_mode_next = MUL_ADD;
           mul_shift_next = gain_re_word[22:18];
         end
@@ -1151,23 +1154,17 @@ module rxfe_equalizer (
   end
 
   // Find the peak of the raw estimate, then of the kept taps, for the two block exponents
-  always_ff @(posedge gclk) begin
-    if (phase == RAW && pipe_valid[8]) begin
-      magnitude_re <= magnitude(raw_word[31:16]);
-      magnitude_im <= magnitude(raw_word[15:0]);
-    end
-    if (phase == COPY && pipe_valid[5]) begin
-      magnitude_re <= magnitude(fft_word[31:16]);
-      magnitude_im <= magnitude(fft_word[15:0]);
-    end
-  end
+  assign peak_word_re = phase == RAW ? raw_word[31:16] : fft_word[31:16];
+  assign peak_word_im = phase == RAW ? raw_word[15:0] : fft_word[15:0];
+  assign magnitude_re = magnitude(peak_word_re);
+  assign magnitude_im = magnitude(peak_word_im);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      peak <= 17'd0;
+      peak <= 16'd0;
     end else if (phase == IDLE || phase == INVERSE) begin
-      peak <= 17'd0;
-    end else if ((phase == RAW && pipe_valid[9]) || (phase == COPY && pipe_valid[6])) begin
+      peak <= 16'd0;
+    end else if ((phase == RAW && pipe_valid[8]) || (phase == COPY && pipe_valid[5])) begin
       if (magnitude_re > peak && magnitude_re >= magnitude_im) begin
         peak <= magnitude_re;
       end else if (magnitude_im > peak) begin
@@ -1177,17 +1174,17 @@ module rxfe_equalizer (
   end
 
   always_comb begin
-    if (peak <= 17'd255) begin
+    if (peak <= 16'd255) begin
       exponent_next = 3'd6;
-    end else if (peak <= 17'd511) begin
+    end else if (peak <= 16'd511) begin
       exponent_next = 3'd5;
-    end else if (peak <= 17'd1023) begin
+    end else if (peak <= 16'd1023) begin
       exponent_next = 3'd4;
-    end else if (peak <= 17'd2047) begin
+    end else if (peak <= 16'd2047) begin
       exponent_next = 3'd3;
-    end else if (peak <= 17'd4095) begin
+    end else if (peak <= 16'd4095) begin
       exponent_next = 3'd2;
-    end else if (peak <= 17'd8191) begin
+    end else if (peak <= 16'd8191) begin
       exponent_next = 3'd1;
     end else begin
       exponent_next = 3'd0;
@@ -1196,12 +1193,6 @@ module rxfe_equalizer (
 
   // Fold taps j and 15 - j as the second of the pair arrives
   assign fold_sum = {half_sum(x_word[31:16], fft_word[31:16]), half_sum(x_word[15:0], fft_word[15:0])};
-
-  always_ff @(posedge gclk) begin
-    if (phase == COPY && pipe_valid[5]) begin
-      fold_hold <= {half_difference(x_word[31:16], fft_word[31:16]), half_difference(x_word[15:0], fft_word[15:0])};
-    end
-  end
 
   // DC of the fill at weight 2^-6
   assign dc_shift = 5'd23 - 5'(exponent_work);
@@ -1317,21 +1308,10 @@ module rxfe_equalizer (
     end
   end
 
-  // Send equalized tones to the reorder buffer
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      tone_write <= 1'b0;
-    end else if (restart) begin
-      tone_write <= 1'b0;
-    end else begin
-      tone_write <= phase == EQUALIZE && pipe_valid[11];
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    tone_write_index <= pipe_bin[11];
-    tone_write_data <= {re_hold, mul_result[15:0]};
-  end
+  // Send equalized tones to the reorder buffer, which registers them
+  assign tone_write = phase == EQUALIZE && pipe_valid[11];
+  assign tone_write_index = pipe_bin[11];
+  assign tone_write_data = {re_hold, mul_result[15:0]};
 
   // Request the gated clock
   always_comb begin

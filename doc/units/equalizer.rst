@@ -110,9 +110,11 @@ register of the equalizer.
      - One bin per slot, in three overlapped stages: prepare, divide, finish (below).
 
 A symbol (phase EQUALIZE) has one item per tone, -e to -1 then 1 to e, at an interval of 2. The
-item reads X from the set and ``Gr`` and ``Gi`` from the store (offsets 0 and 1), multiplies at
-offsets 5 and 6, and writes the tone to the reorder unit at offset 11. The channel store is busy
-in every cycle of a symbol, which is what sets the interval.
+item reads X from the set and ``Gr`` and ``Gi`` from the store (offsets 0 and 1) and multiplies
+at offsets 5 and 6. Offset 6 reuses X from the capture register and the two gains from the
+operand registers, swapped. The tone goes to the reorder unit at offset 11, straight from the
+round stage, and the reorder unit registers it. The channel store is busy in every cycle of a
+symbol, which is what sets the interval.
 
 Reciprocal
 ----------
@@ -197,7 +199,8 @@ Interface to the reorder unit
      - Reserves the slot for the next symbol.
    * - ``tone_write``, ``tone_write_index[5:0]``, ``tone_write_data[31:0]``
      - out
-     - One tone, ``k`` in two's complement, at most one every 2 cycles. Always accepted.
+     - One tone, ``k`` in two's complement, at most one every 2 cycles. Always accepted. Driven
+       from the equalizer's pipeline registers through logic, without a register of its own.
    * - ``symbol_end``, ``symbol_wide``
      - out
      - The symbol is complete. ``symbol_wide`` marks 56 tones.
