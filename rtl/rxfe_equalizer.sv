@@ -194,7 +194,6 @@ module rxfe_equalizer (
   logic [4:0]  norm_zeros;
   logic [4:0]  divide_zeros;
   logic [31:0] divisor;
-  logic [33:0] divisor3;
   logic [31:0] remainder;
   logic [17:0] quotient;
   logic [34:0] trial;
@@ -1261,11 +1260,10 @@ module rxfe_equalizer (
   assign trial = {1'b0, remainder, 2'b11};
   assign trial1 = trial - 35'(divisor);
   assign trial2 = trial - 35'({divisor, 1'b0});
-  assign trial3 = trial - 35'(divisor3);
+  assign trial3 = trial - 35'(divisor) - 35'({divisor, 1'b0});
 
   always_ff @(posedge gclk) begin
     if (phase == RECIP && step == 4'd0) begin
-      divisor3 <= 34'(divisor) + 34'({divisor, 1'b0});
       remainder <= 32'h7fffffff;
       quotient <= 18'd0;
     end else if (phase == RECIP) begin

@@ -125,8 +125,9 @@ s - 1 and finishes bin s - 2:
 1. Prepare: read ``Hs`` from the set at step 0 and write it to the store at step 8 (0 for unused
    bins). Form ``hr^2 + hi^2`` on the shared multipliers at step 5, replace 0 by 1, count leading
    zeros at step 8 and load the normalized divisor at step 9.
-2. Divide: a restoring radix-4 divider (three trial subtractions a cycle) produces 18 quotient
-   bits of ``(2^49 - 1) / divisor`` in 9 cycles. Its upper 17 bits are the model's 17-step
+2. Divide: a restoring radix-4 divider (three trial subtractions a cycle, the one of three times
+   the divisor as a three-input sum) produces 18 quotient bits of ``(2^49 - 1) / divisor`` in 9
+   cycles. Its upper 17 bits are the model's 17-step
    quotient, because no multiple of the divisor lies between ``2^48 - 1`` and ``2^48 - 1/2``. At
    step 6 the stage reads its bin's ``Hs`` back from the store for the next slot.
 3. Finish: at step 0 the multipliers take ``Hs`` from the store read and the quotient from the
