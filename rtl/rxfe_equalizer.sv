@@ -87,7 +87,7 @@ module rxfe_equalizer (
   logic [8:0] item;
   logic [3:0] step;
   logic [8:0] count;
-  logic [3:0] interval;
+  logic [3:0] last_step;
   logic [3:0] tail;
   logic       phase_done;
   logic       issue;
@@ -362,6 +362,35 @@ module rxfe_equalizer (
     return 6'(index - edge_count + 7'd1);
   endfunction
 
+  // Items and last step of each phase; phases without items hold the count at item
+  always_comb begin
+    count = item;
+    last_step = 4'd1;
+    case (phase)
+      RAW, FILL: begin
+        count = 9'd64;
+      end
+      COPY: begin
+        count = 9'd16;
+        last_step = 4'd0;
+      end
+      FIT: begin
+        count = 9'd128;
+        last_step = 4'd0;
+      end
+      RECIP: begin
+        count = 9'd66;
+        last_step = 4'd9;
+      end
+      EQUALIZE: begin
+        count = symbol_wide ? 9'd56 : 9'd52;
+      end
+      default: begin
+        count = item;
+      end
+    endcase
+  end
+
   // Count items and move between phases
   assign phase_done = item == count && tail == 4'd0 && phase != IDLE && phase != INVERSE && phase != FORWARD;
 
@@ -422,8 +451,6 @@ module rxfe_equalizer (
       phase <= IDLE;
       item <= 9'd0;
       step <= 4'd0;
-      count <= 9'd0;
-      interval <= 4'd1;
       tail <= 4'd0;
       packet_open <= 1'b0;
       ltf_held <= 1'b0;
@@ -454,7 +481,6 @@ module rxfe_equalizer (
     end else if (restart) begin
       phase <= IDLE;
       item <= 9'd0;
-      count <= 9'd0;
       tail <= 4'd0;
       packet_open <= 1'b0;
       ltf_held <= 1'b0;
@@ -484,7 +510,7 @@ module rxfe_equalizer (
 
       // count items
       if (item != count) begin
-        if (step == interval - 4'd1) begin
+        if (step == last_step) begin
           step <= 4'd0;
           item <= item + 9'd1;
         end else begin
@@ -524,8 +550,6 @@ module rxfe_equalizer (
             phase <= RAW;
             item <= 9'd0;
             step <= 4'd0;
-            count <= 9'd64;
-            interval <= 4'd2;
             tail <= 4'd9;
           end else if (dispatch && format_ht && dispatch_seq == 3'd3) begin
             release_valid <= 1'b1;
@@ -536,8 +560,6 @@ module rxfe_equalizer (
             phase <= RAW;
             item <= 9'd0;
             step <= 4'd0;
-            count <= 9'd64;
-            interval <= 4'd2;
             tail <= 4'd9;
           end else if (dispatch) begin
             other_set <= set_id;
@@ -547,8 +569,6 @@ module rxfe_equalizer (
             phase <= EQUALIZE;
             item <= 9'd0;
             step <= 4'd0;
-            count <= (format_ht && set_tag == 3'd7) ? 9'd56 : 9'd52;
-            interval <= 4'd2;
             tail <= 4'd12;
           end
         end
@@ -562,8 +582,6 @@ module rxfe_equalizer (
             phase <= FILL;
             item <= 9'd0;
             step <= 4'd0;
-            count <= 9'd64;
-            interval <= 4'd2;
             tail <= 4'd13;
           end
         end
@@ -580,8 +598,6 @@ module rxfe_equalizer (
             phase <= COPY;
             item <= 9'd0;
             step <= 4'd0;
-            count <= 9'd16;
-            interval <= 4'd1;
             tail <= 4'd7;
           end
         end
@@ -592,8 +608,6 @@ module rxfe_equalizer (
             phase <= FIT;
             item <= 9'd0;
             step <= 4'd0;
-            count <= 9'd128;
-            interval <= 4'd1;
             tail <= 4'd15;
           end
         end
@@ -610,8 +624,6 @@ module rxfe_equalizer (
             phase <= RECIP;
             item <= 9'd0;
             step <= 4'd0;
-            count <= 9'd66;
-            interval <= 4'd10;
             tail <= 4'd0;
           end
         end
