@@ -1295,7 +1295,8 @@ module rxfe_equalizer (
     end
   end
 
-  assign finish_drop = 5'd16 - 5'((finish_zeros + 5'd1) >> 1);
+  // Widen the count before the increment: a norm of 1 has 31 leading zeros and drops no bits
+  assign finish_drop = 5'd16 - 5'((6'(finish_zeros) + 6'd1) >> 1);
   assign finish_shift = 5'd24 - 5'(exponent_work) - 5'(finish_zeros >> 1);
 
   // Accumulate the QBPSK test over the data tones

@@ -132,7 +132,9 @@ s - 1 and finishes bin s - 2:
    step 6 the stage reads its bin's ``Hs`` back from the store for the next slot.
 3. Finish: at step 0 the multipliers take ``Hs`` from the store read and the quotient from the
    divider, which still holds it in that cycle. An ``Hs`` of 0 is taken as ``hr = 1, hi = 0``,
-   which is the same case as a zero norm. ``hr * q`` (step 0) and ``hi * (-q)`` (step 2, on the
+   which is the same case as a zero norm. The unit bench's packet legacy_null, whose L-LTF
+   windows are zero at the FFT input, takes this case at every tone, with 31 leading zeros and
+   no bits dropped in the rounding. ``hr * q`` (step 0) and ``hi * (-q)`` (step 2, on the
    held operands) are each rounded by ``16 - ((z + 1) >> 1)`` and saturated to 18 bits, and the
    shift is ``24 - E - (z >> 1)``. ``Gr`` is written at step 5 and ``Gi`` at step 7. Unused bins
    write 0.

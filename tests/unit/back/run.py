@@ -44,6 +44,8 @@ FAULTS = [
      "fit ended before every point outside the kept taps was zeroed"),
     ("fit sums carried into the next pair", "back", "ready", "rxfe_equalizer.sv",
      "mul_acc_next = !(pipe_bin[4][5] && !pipe_bin[4][3]);", "mul_acc_next = 1'b1;", None),
+    ("zero smoothed tone not taken as 1", "back", "ready", "rxfe_equalizer.sv",
+     "finish_re = 16'd1;", "finish_re = store_word[31:16];", None),
     ("tap exponent not limited", "back", "ready", "rxfe_equalizer.sv",
      "assign tap_exponent = exponent_next < exponent_room ? exponent_next : exponent_room;",
      "assign tap_exponent = exponent_next;", None),

@@ -13,9 +13,10 @@ sys.path.insert(0, ROOT)
 import numpy as np  # noqa: E402
 
 from model import generator  # noqa: E402
-from rxfe_model.equalizer import FIT_TABLE, HT_EDGE, LEGACY_EDGE, fit_table  # noqa: E402
+from rxfe_model.equalizer import (FIT_TABLE, HT_EDGE, LEGACY_EDGE, Estimate, fit_table, is_ht_symbol,  # noqa: E402
+                                  raw_ht, raw_legacy, used_tones)
 from rxfe_model.fft import transform  # noqa: E402
-from rxfe_model.receiver import run_packet  # noqa: E402
+from rxfe_model.receiver import FORMAT_HT, FORMAT_LEGACY, run_packet, symbol_start  # noqa: E402
 
 LTF_WINDOWS = (28, 92)
 SYMBOL_WINDOW = 172
@@ -128,6 +129,8 @@ class Capture:
 # name, kind, symbols, level dBFS, channel paths, CFO Hz, format, samples kept or cut
 # legacy_weak leaves the tap exponent no room, and the last two add a carrier (tone, dBFS) that
 # drives one used bin past 16383, so that the bin exponent is 0 and the fit saturates.
+# legacy_null has its L-LTF windows zeroed at the FFT input (NULL_LTF), so that every smoothed
+# tone is 0 and each reciprocal takes the zero-norm case.
 SCENARIOS = [
     ("legacy_flat", "legacy", 12, -12.0, ((0, 1.0),), 40e3, 0, 0),
     ("ht_multipath", "ht", 10, -12.0, ((0, 1.0), (2, 0.5j), (-1, 0.2)), -60e3, 0, 0),
@@ -141,7 +144,53 @@ SCENARIOS = [
     ("legacy_weak", "legacy", 4, -36.0, ((0, 1.0), (2, 0.4)), 5e3, 0, 0),
     ("legacy_carrier", "legacy", 4, -12.0, ((0, 1.0), (3, 0.3 + 0.2j)), 0.0, 0, 0, (-24, -2.0)),
     ("ht_carrier", "ht", 4, -12.0, ((0, 1.0), (3, 0.3 + 0.2j)), 0.0, 2, 0, (28, -2.0)),
+    ("legacy_null", "legacy", 4, -12.0, ((0, 1.0),), 0.0, 1, 0),
 ]
+NULL_LTF = ("legacy_null",)
+
+
+class BackResult:
+    """The fields of the model's packet result that the back-end vectors use."""
+
+    def __init__(self, code):
+        self.code = code
+        self.ht = False
+        self.symbols = []
+        self.legacy = None
+        self.high_throughput = None
+
+
+def back_end(rotated, forced, code):
+    """Repeat the model's back end (transforms, estimates, equalizing) on a derotated stream."""
+    result = BackResult(code)
+    ltf = [transform(rotated[start:start + 64]) for start in LTF_WINDOWS]
+    result.legacy = Estimate(raw_legacy(*ltf), LEGACY_EDGE)
+    ht = forced == FORMAT_HT
+    current = result.legacy
+    seq = 0
+    while symbol_start(seq) + 64 <= len(rotated):
+        bins = transform(rotated[symbol_start(seq):symbol_start(seq) + 64])
+        if ht and seq in (3, 4):
+            if seq == 4:
+                current = Estimate(raw_ht(bins), HT_EDGE)
+                result.high_throughput = current
+            seq += 1
+            continue
+        edge = HT_EDGE if ht and seq >= 5 else LEGACY_EDGE
+        tones = current.equalize_symbol(bins, used_tones(edge))
+        if seq == 1 and forced not in (FORMAT_LEGACY, FORMAT_HT):
+            ht = is_ht_symbol(tones)
+        result.symbols.append((seq, [(k,) + tones[k] for k in used_tones(edge)]))
+        seq += 1
+    result.ht = ht
+    return result
+
+
+def same_result(first, second):
+    stores = [estimate.store_words() if estimate is not None else None
+              for result in (first, second) for estimate in (result.legacy, result.high_throughput)]
+    return first.code == second.code and first.ht == second.ht and first.symbols == second.symbols \
+        and stores[0] == stores[2] and stores[1] == stores[3]
 
 
 def add_carrier(signal, tone, level_dbfs):
@@ -173,6 +222,16 @@ def back_vectors(out, seed):
             samples = samples[:len(samples) - cut]
         capture = Capture()
         result = run_packet(samples, control=1 | (forced << 1), trace=capture)
+        # the repeated back end must give the model's result before it stands in for it
+        if result.legacy is not None and not same_result(result, back_end(capture.rotated, forced, result.code)):
+            sys.exit("vectors: the repeated back end differs from the model for %s" % name)
+        if name in NULL_LTF:
+            for start in LTF_WINDOWS:
+                capture.rotated[start:start + 64] = [(0, 0)] * 64
+            result = back_end(capture.rotated, forced, result.code)
+            zero_tones = sum(1 for k in used_tones(LEGACY_EDGE) if result.legacy.smoothed[k % 64] == (0, 0))
+            if zero_tones != len(used_tones(LEGACY_EDGE)):
+                sys.exit("vectors: %s leaves %d used tones non-zero" % (name, len(used_tones(LEGACY_EDGE)) - zero_tones))
         length = len(capture.rotated)
         code = result.code
         stream.extend(pack(z) for z in capture.rotated)
