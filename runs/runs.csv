@@ -24,3 +24,4 @@ clock-tree-02,sign-off timing and power of the two trees at the closure size,0.5
 mutants-02,sign-off mutants on the closure RTL (26 of 30, 16 of 20; survivors named),,,,,,,,mutants-02.rst
 views-02,hand-off views of the closure layout read back (sts_ready hold differs by 38.4 ps),,,,,,,,views-02.rst
 release-1.0,clean make signoff and release run at 9f042ee (SIGNOFF PASS; record equal),0.836,0.000,0.028,0,0,946689,64986,release-1.0.rst
+area-eq-01,synthesis (equalizer 189342 to 140172 um2 standalone; bench bit-exact),,,,,,1170231 to 1124640,,area-eq-01.rst
