@@ -61,7 +61,7 @@ module rxfe_equalizer (
   localparam logic [63:0] LEGACY_NEGATIVE = 64'h0a60530000567d4c;
   localparam logic [63:0] HT_NEGATIVE = 64'h0a60530018567d4c;
   localparam logic [63:0] PILOTS = 64'h0200080000200080;
-  localparam int DEPTH = 13;
+  localparam int DEPTH = 12;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -87,7 +87,7 @@ module rxfe_equalizer (
   logic [8:0] item;
   logic [3:0] step;
   logic [8:0] count;
-  logic [3:0] interval;
+  logic [3:0] last_step;
   logic [3:0] tail;
   logic       phase_done;
   logic       issue;
@@ -121,17 +121,9 @@ module rxfe_equalizer (
   logic [31:0] store_word;
   logic [31:0] x_word;
   logic [22:0] gain_re_word;
-  logic [17:0] gain_im_word;
   logic [15:0] average_re;
   logic [15:0] average_im;
   logic [31:0] raw_word;
-  logic [31:0] raw_minus_one;
-  logic [31:0] raw_plus_one;
-  logic [31:0] raw_minus_edge;
-  logic [31:0] raw_plus_edge;
-  logic [31:0] source_word;
-  logic [31:0] source_hold;
-  logic [35:0] slope_hold;
   logic [15:0] re_hold;
 
   // Shared multipliers
@@ -161,6 +153,7 @@ module rxfe_equalizer (
   logic [17:0]        mul_result;
 
   // Slope table
+  logic [5:0]         slope_bin;
   logic [4:0]         slope_index;
   logic               slope_negate;
   logic signed [17:0] rom_re;
@@ -169,9 +162,11 @@ module rxfe_equalizer (
   logic signed [17:0] slope_im;
 
   // Peak and exponent
-  logic [16:0] peak;
-  logic [16:0] magnitude_re;
-  logic [16:0] magnitude_im;
+  logic [15:0] peak;
+  logic [15:0] peak_word_re;
+  logic [15:0] peak_word_im;
+  logic [15:0] magnitude_re;
+  logic [15:0] magnitude_im;
   logic [2:0]  exponent_work;
   logic [2:0]  exponent_next;
   logic [2:0]  exponent_room;
@@ -181,7 +176,6 @@ module rxfe_equalizer (
   // Fill shift and fit of the kept taps
   logic [4:0]         dc_shift;
   logic [31:0]        fold_sum;
-  logic [31:0]        fold_hold;
   logic [7:0]         fit_index [1:3];
   logic signed [17:0] fit_coef;
   logic [1:0]         mul_fold_next;
@@ -191,28 +185,15 @@ module rxfe_equalizer (
   logic signed [35:0] fold_im;
   logic signed [35:0] fit_im_hold;
   logic signed [35:0] fit_source;
-  logic [31:0]        fit_word;
   logic [6:0]         zero_point;
   logic               zero_write;
 
   // Reciprocal stages
-  logic [31:0] prep_word;
-  logic        prep_used;
-  logic [15:0] prep_re;
-  logic [15:0] prep_im;
-  logic [31:0] prep_norm;
-  logic [4:0]  prep_zeros;
   logic [31:0] norm_value;
   logic [31:0] norm_adjusted;
   logic [4:0]  norm_zeros;
-  logic [5:0]  divide_bin;
-  logic        divide_used;
-  logic [15:0] divide_re;
-  logic [15:0] divide_im;
   logic [4:0]  divide_zeros;
-  logic [31:0] divide_word;
   logic [31:0] divisor;
-  logic [33:0] divisor3;
   logic [31:0] remainder;
   logic [17:0] quotient;
   logic [34:0] trial;
@@ -222,13 +203,13 @@ module rxfe_equalizer (
   logic [34:0] trial2;
   logic [34:0] trial3;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]  prepare_bin;
+  logic        prepare_used;
+  logic [4:0]  prepare_zeros;
   logic [5:0]  finish_bin;
   logic        finish_used;
   logic [15:0] finish_re;
-  logic [15:0] finish_im;
   logic [4:0]  finish_zeros;
-  logic [31:0] finish_word;
-  logic [16:0] finish_quotient;
   logic [4:0]  finish_shift;
   logic [4:0]  finish_drop;
 
@@ -278,8 +259,9 @@ module rxfe_equalizer (
     return -value;
   endfunction
 
-  function automatic logic [16:0] magnitude(input logic [15:0] value);
-    return value[15] ? 17'(-signed'({value[15], value})) : {1'b0, value};
+  // Magnitude of a 16-bit value, 32768 at most, so it fits 16 unsigned bits
+  function automatic logic [15:0] magnitude(input logic [15:0] value);
+    return value[15] ? 16'(-signed'({value[15], value})) : value;
   endfunction
 
   function automatic logic [4:0] leading_zeros(input logic [31:0] value);
@@ -356,6 +338,20 @@ module rxfe_equalizer (
     return (used ? 5'd16 : 5'd22) - 5'(shift);
   endfunction
 
+  // Store word that a fill item multiplies: its own raw word, the nearest edge tone's, or tones -1 and 1 for DC
+  function automatic logic [5:0] fill_source(input logic [5:0] bin, input logic second, input logic ht);
+    if (bin == 6'd0) begin
+      return second ? 6'd1 : 6'd63;
+    end
+    if (used_bin(bin, ht)) begin
+      return bin;
+    end
+    if (bin[5]) begin
+      return ht ? 6'd36 : 6'd38;
+    end
+    return ht ? 6'd28 : 6'd26;
+  endfunction
+
   // Tone of an equalized item, -e..-1 then 1..e
   function automatic logic [5:0] equalize_tone(input logic [6:0] index, input logic wide);
     logic [6:0] edge_count;
@@ -365,6 +361,35 @@ module rxfe_equalizer (
     end
     return 6'(index - edge_count + 7'd1);
   endfunction
+
+  // Items and last step of each phase; phases without items hold the count at item
+  always_comb begin
+    count = item;
+    last_step = 4'd1;
+    case (phase)
+      RAW, FILL: begin
+        count = 9'd64;
+      end
+      COPY: begin
+        count = 9'd16;
+        last_step = 4'd0;
+      end
+      FIT: begin
+        count = 9'd128;
+        last_step = 4'd0;
+      end
+      RECIP: begin
+        count = 9'd66;
+        last_step = 4'd9;
+      end
+      EQUALIZE: begin
+        count = symbol_wide ? 9'd56 : 9'd52;
+      end
+      default: begin
+        count = item;
+      end
+    endcase
+  end
 
   // Count items and move between phases
   assign phase_done = item == count && tail == 4'd0 && phase != IDLE && phase != INVERSE && phase != FORWARD;
@@ -426,8 +451,6 @@ module rxfe_equalizer (
       phase <= IDLE;
       item <= 9'd0;
       step <= 4'd0;
-      count <= 9'd0;
-      interval <= 4'd1;
       tail <= 4'd0;
       packet_open <= 1'b0;
       ltf_held <= 1'b0;
@@ -458,7 +481,6 @@ module rxfe_equalizer (
     end else if (restart) begin
       phase <= IDLE;
       item <= 9'd0;
-      count <= 9'd0;
       tail <= 4'd0;
       packet_open <= 1'b0;
       ltf_held <= 1'b0;
@@ -488,7 +510,7 @@ module rxfe_equalizer (
 
       // count items
       if (item != count) begin
-        if (step == interval - 4'd1) begin
+        if (step == last_step) begin
           step <= 4'd0;
           item <= item + 9'd1;
         end else begin
@@ -528,8 +550,6 @@ module rxfe_equalizer (
             phase <= RAW;
             item <= 9'd0;
             step <= 4'd0;
-            count <= 9'd64;
-            interval <= 4'd2;
             tail <= 4'd9;
           end else if (dispatch && format_ht && dispatch_seq == 3'd3) begin
             release_valid <= 1'b1;
@@ -540,8 +560,6 @@ module rxfe_equalizer (
             phase <= RAW;
             item <= 9'd0;
             step <= 4'd0;
-            count <= 9'd64;
-            interval <= 4'd2;
             tail <= 4'd9;
           end else if (dispatch) begin
             other_set <= set_id;
@@ -551,8 +569,6 @@ module rxfe_equalizer (
             phase <= EQUALIZE;
             item <= 9'd0;
             step <= 4'd0;
-            count <= (format_ht && set_tag == 3'd7) ? 9'd56 : 9'd52;
-            interval <= 4'd2;
             tail <= 4'd12;
           end
         end
@@ -566,8 +582,6 @@ module rxfe_equalizer (
             phase <= FILL;
             item <= 9'd0;
             step <= 4'd0;
-            count <= 9'd64;
-            interval <= 4'd2;
             tail <= 4'd13;
           end
         end
@@ -584,8 +598,6 @@ module rxfe_equalizer (
             phase <= COPY;
             item <= 9'd0;
             step <= 4'd0;
-            count <= 9'd16;
-            interval <= 4'd1;
             tail <= 4'd7;
           end
         end
@@ -596,8 +608,6 @@ module rxfe_equalizer (
             phase <= FIT;
             item <= 9'd0;
             step <= 4'd0;
-            count <= 9'd128;
-            interval <= 4'd1;
             tail <= 4'd15;
           end
         end
@@ -614,8 +624,6 @@ module rxfe_equalizer (
             phase <= RECIP;
             item <= 9'd0;
             step <= 4'd0;
-            count <= 9'd66;
-            interval <= 4'd10;
             tail <= 4'd0;
           end
         end
@@ -712,8 +720,22 @@ module rxfe_equalizer (
         end
       end
       FILL: begin
-        if (issue && issue_bin != 6'd0 && used_bin(issue_bin, estimate_ht)) begin
+        // Read each source word twice, once for each multiplier cycle; DC reads tones -1 and 1 twice
+        if (issue) begin
           store_op = 1'b1;
+          store_addr = {2'd0, fill_source(issue_bin, 1'b0, estimate_ht)};
+        end
+        if (pipe_valid[1]) begin
+          store_op = 1'b1;
+          store_addr = {2'd0, fill_source(pipe_bin[1], 1'b1, estimate_ht)};
+        end
+        if (pipe_valid[2] && pipe_bin[2] == 6'd0) begin
+          store_op = 1'b1;
+          store_addr = 8'd63;
+        end
+        if (pipe_valid[3] && pipe_bin[3] == 6'd0) begin
+          store_op = 1'b1;
+          store_addr = 8'd1;
         end
         if (pipe_valid[10] && pipe_bin[10] != 6'd0) begin
           fft_write = 1'b1;
@@ -738,7 +760,7 @@ module rxfe_equalizer (
           store_op = 1'b1;
           store_write = 1'b1;
           store_addr = {5'd9, ~pipe_bin[6][2:0]};
-          store_data = fold_hold;
+          store_data = raw_word;
         end
       end
       FIT: begin
@@ -750,27 +772,32 @@ module rxfe_equalizer (
           fft_write = 1'b1;
           fft_point = bitrev(zero_point[5:0]);
         end
-        if (pipe_valid[11] && pipe_bin[11][4]) begin
+        if (pipe_valid[10] && pipe_bin[10][4]) begin
           fft_write = 1'b1;
-          fft_point = bitrev({3'd0, pipe_bin[11][2:0]});
-          fft_data = fit_word;
+          fft_point = bitrev({3'd0, pipe_bin[10][2:0]});
+          fft_data = {re_hold, mul_result[15:0]};
         end
-        if (pipe_valid[13] && pipe_bin[13][4]) begin
+        if (pipe_valid[12] && pipe_bin[12][4]) begin
           fft_write = 1'b1;
-          fft_point = bitrev({3'd1, ~pipe_bin[13][2:0]});
-          fft_data = fit_word;
+          fft_point = bitrev({3'd1, ~pipe_bin[12][2:0]});
+          fft_data = {re_hold, mul_result[15:0]};
         end
       end
       RECIP: begin
-        fft_point = 6'(item);
-        if (item < 9'd64 && step == 4'd0 && used_bin(6'(item), estimate_ht)) begin
+        fft_point = prepare_bin;
+        if (prepare_used && step == 4'd0) begin
           fft_read = 1'b1;
         end
-        if (item >= 9'd2 && step == 4'd6) begin
+        if (item >= 9'd2 && step == 4'd5) begin
           store_op = 1'b1;
           store_write = 1'b1;
           store_addr = {2'd2, finish_bin};
           store_data = finish_used ? {9'd0, finish_shift, mul_result} : 32'd0;
+        end
+        // Read Hs of item - 1 back, for its finish in the next slot
+        if (item >= 9'd1 && item <= 9'd64 && step == 4'd6) begin
+          store_op = 1'b1;
+          store_addr = {2'd1, 6'(item - 9'd1)};
         end
         if (item >= 9'd2 && step == 4'd7) begin
           store_op = 1'b1;
@@ -778,11 +805,11 @@ module rxfe_equalizer (
           store_addr = {2'd3, finish_bin};
           store_data = finish_used ? {9'd0, finish_shift, mul_result} : 32'd0;
         end
-        if (item >= 9'd2 && step == 4'd8) begin
+        if (item < 9'd64 && step == 4'd8) begin
           store_op = 1'b1;
           store_write = 1'b1;
-          store_addr = {2'd1, finish_bin};
-          store_data = finish_word;
+          store_addr = {2'd1, prepare_bin};
+          store_data = prepare_used ? fft_word : 32'd0;
         end
       end
       EQUALIZE: begin
@@ -871,6 +898,10 @@ module rxfe_equalizer (
         average_im <= 16'((17'(signed'(x_word[15:0])) + 17'(signed'(fft_word[15:0])) + 17'sd1) >>> 1);
       end
     end
+    // raw_word also holds the half difference of a tap pair for one cycle in COPY
+    if (phase == COPY && pipe_valid[5]) begin
+      raw_word <= {half_difference(x_word[31:16], fft_word[31:16]), half_difference(x_word[15:0], fft_word[15:0])};
+    end
     if (phase == RAW && pipe_valid[7]) begin
       if (!used_bin(pipe_bin[7], estimate_ht)) begin
         raw_word <= 32'd0;
@@ -880,27 +911,15 @@ module rxfe_equalizer (
         raw_word <= {average_re, average_im};
       end
     end
-    if (phase == RAW && pipe_valid[8]) begin
-      if (pipe_bin[8] == 6'd1) begin
-        raw_plus_one <= raw_word;
-      end
-      if (pipe_bin[8] == 6'd63) begin
-        raw_minus_one <= raw_word;
-      end
-      if (pipe_bin[8] == (estimate_ht ? 6'd28 : 6'd26)) begin
-        raw_plus_edge <= raw_word;
-      end
-      if (pipe_bin[8] == (estimate_ht ? 6'd36 : 6'd38)) begin
-        raw_minus_edge <= raw_word;
-      end
-    end
   end
 
-  // Slope W^(4m) for the fill and DC
+  // Slope W^(4m) for the fill and DC, for the item in its first or second multiplier cycle
+  assign slope_bin = pipe_valid[5] ? pipe_bin[5] : pipe_bin[4];
+
   always_comb begin
     logic signed [5:0] k;
     logic signed [3:0] m;
-    k = tone_of(pipe_bin[4]);
+    k = tone_of(slope_bin);
     m = 4'sd0;
     if (k > (estimate_ht ? 6'sd28 : 6'sd26)) begin
       m = 4'(k - (estimate_ht ? 6'sd28 : 6'sd26));
@@ -927,18 +946,10 @@ module rxfe_equalizer (
 
   assign slope_re = slope_negate ? -rom_re : rom_re;
   assign slope_im = slope_negate ? -rom_im : rom_im;
-  assign source_word = used_bin(pipe_bin[4], estimate_ht) ? store_word : (pipe_bin[4][5] ? raw_minus_edge : raw_plus_edge);
 
   always_ff @(posedge gclk) begin
     if (pipe_valid[4]) begin
-      source_hold <= source_word;
-      slope_hold <= {slope_re, slope_im};
-    end
-    if (pipe_valid[4]) begin
       gain_re_word <= store_word[22:0];
-    end
-    if (pipe_valid[5]) begin
-      gain_im_word <= store_word[17:0];
     end
   end
 
@@ -956,52 +967,39 @@ module rxfe_equalizer (
     mul_wide_next = 1'b0;
     case (phase)
       FILL: begin
+        // The store gives the source word in both cycles of an item and in all four DC cycles
+        mul_a0_next = signed'(store_word[31:16]);
+        mul_b0_next = slope_re;
+        mul_a1_next = signed'(store_word[15:0]);
+        mul_b1_next = slope_im;
         if (pipe_valid[4] && pipe_bin[4] != 6'd0) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(source_word[31:16]);
-          mul_b0_next = slope_re;
-          mul_a1_next = signed'(source_word[15:0]);
-          mul_b1_next = slope_im;
           mul_shift_next = fill_shift(used_bin(pipe_bin[4], estimate_ht), exponent_work);
         end
         if (pipe_valid[5] && pipe_bin[5] != 6'd0) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(source_hold[31:16]);
-          mul_b0_next = signed'(slope_hold[17:0]);
-          mul_a1_next = signed'(source_hold[15:0]);
-          mul_b1_next = signed'(slope_hold[35:18]);
+          mul_b0_next = slope_im;
+          mul_b1_next = slope_re;
           mul_mode_next = MUL_ADD;
           mul_shift_next = fill_shift(used_bin(pipe_bin[5], estimate_ht), exponent_work);
         end
         if (pipe_valid[4] && pipe_bin[4] == 6'd0) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(raw_minus_one[31:16]);
-          mul_b0_next = slope_re;
-          mul_a1_next = signed'(raw_minus_one[15:0]);
-          mul_b1_next = slope_im;
         end
         if (pipe_valid[5] && pipe_bin[5] == 6'd0) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(raw_plus_one[31:16]);
-          mul_b0_next = slope_re;
-          mul_a1_next = signed'(raw_plus_one[15:0]);
-          mul_b1_next = slope_im;
           mul_acc_next = 1'b1;
           mul_shift_next = dc_shift;
         end
         if (pipe_valid[6] && pipe_bin[6] == 6'd0) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(raw_minus_one[31:16]);
           mul_b0_next = slope_im;
-          mul_a1_next = signed'(raw_minus_one[15:0]);
           mul_b1_next = slope_re;
           mul_mode_next = MUL_ADD;
         end
         if (pipe_valid[7] && pipe_bin[7] == 6'd0) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(raw_plus_one[31:16]);
           mul_b0_next = slope_im;
-          mul_a1_next = signed'(raw_plus_one[15:0]);
           mul_b1_next = slope_re;
           mul_mode_next = MUL_ADD;
           mul_acc_next = 1'b1;
@@ -1030,13 +1028,20 @@ module rxfe_equalizer (
           mul_a1_next = signed'(fft_word[15:0]);
           mul_b1_next = -18'(signed'(fft_word[15:0]));
         end
-        if (step == 4'd1 || step == 4'd2) begin
+        // Finish item - 2 with Hs read back from the store and the quotient, still whole at step 0
+        if (step == 4'd0) begin
           mul_issue = 1'b1;
           mul_a0_next = signed'(finish_re);
-          mul_b0_next = signed'({1'b0, finish_quotient});
-          mul_a1_next = signed'(finish_im);
-          mul_b1_next = -signed'({1'b0, finish_quotient});
-          mul_mode_next = step == 4'd1 ? MUL_FIRST : MUL_SECOND;
+          mul_b0_next = signed'({1'b0, quotient[17:1]});
+          mul_a1_next = signed'(store_word[15:0]);
+          mul_b1_next = -signed'({1'b0, quotient[17:1]});
+          mul_mode_next = MUL_FIRST;
+          mul_shift_next = finish_drop;
+          mul_wide_next = 1'b1;
+        end
+        // Take the imaginary part from the same operands, which nothing replaces until step 5
+        if (step == 4'd2) begin
+          mul_mode_next = MUL_SECOND;
           mul_shift_next = finish_drop;
           mul_wide_next = 1'b1;
         end
@@ -1050,12 +1055,13 @@ module rxfe_equalizer (
           mul_b1_next = signed'(store_word[17:0]);
           mul_shift_next = gain_re_word[22:18];
         end
+        // Gr and Gi are already in the operand registers, swapped for the imaginary part
         if (pipe_valid[6]) begin
           mul_issue = 1'b1;
-          mul_a0_next = signed'(x_word[31:16]);
-          mul_b0_next = signed'(gain_im_word);
-          mul_a1_next = signed'(x_word[15:0]);
-          mul_b1_next = signed'(gain_re_word[17:0]);
+          mul_a0_next = signed'(fft_word[31:16]);
+          mul_b0_next = mul_b1;
+          mul_a1_next = signed'(fft_word[15:0]);
+          mul_b1_next = mul_b0;
           mul_mode_next = MUL_ADD;
           mul_shift_next = gain_re_word[22:18];
         end
@@ -1128,9 +1134,6 @@ module rxfe_equalizer (
     if (phase == FIT && pipe_valid[7] && pipe_bin[7][4]) begin
       fit_im_hold <= mul_sum_im;
     end
-    if (phase == FIT && ((pipe_valid[10] && pipe_bin[10][4]) || (pipe_valid[12] && pipe_bin[12][4]))) begin
-      fit_word <= {re_hold, mul_result[15:0]};
-    end
   end
 
   function automatic logic [15:0] saturate16(input logic signed [35:0] value);
@@ -1162,23 +1165,17 @@ module rxfe_equalizer (
   end
 
   // Find the peak of the raw estimate, then of the kept taps, for the two block exponents
-  always_ff @(posedge gclk) begin
-    if (phase == RAW && pipe_valid[8]) begin
-      magnitude_re <= magnitude(raw_word[31:16]);
-      magnitude_im <= magnitude(raw_word[15:0]);
-    end
-    if (phase == COPY && pipe_valid[5]) begin
-      magnitude_re <= magnitude(fft_word[31:16]);
-      magnitude_im <= magnitude(fft_word[15:0]);
-    end
-  end
+  assign peak_word_re = phase == RAW ? raw_word[31:16] : fft_word[31:16];
+  assign peak_word_im = phase == RAW ? raw_word[15:0] : fft_word[15:0];
+  assign magnitude_re = magnitude(peak_word_re);
+  assign magnitude_im = magnitude(peak_word_im);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      peak <= 17'd0;
+      peak <= 16'd0;
     end else if (phase == IDLE || phase == INVERSE) begin
-      peak <= 17'd0;
-    end else if ((phase == RAW && pipe_valid[9]) || (phase == COPY && pipe_valid[6])) begin
+      peak <= 16'd0;
+    end else if ((phase == RAW && pipe_valid[8]) || (phase == COPY && pipe_valid[5])) begin
       if (magnitude_re > peak && magnitude_re >= magnitude_im) begin
         peak <= magnitude_re;
       end else if (magnitude_im > peak) begin
@@ -1188,17 +1185,17 @@ module rxfe_equalizer (
   end
 
   always_comb begin
-    if (peak <= 17'd255) begin
+    if (peak <= 16'd255) begin
       exponent_next = 3'd6;
-    end else if (peak <= 17'd511) begin
+    end else if (peak <= 16'd511) begin
       exponent_next = 3'd5;
-    end else if (peak <= 17'd1023) begin
+    end else if (peak <= 16'd1023) begin
       exponent_next = 3'd4;
-    end else if (peak <= 17'd2047) begin
+    end else if (peak <= 16'd2047) begin
       exponent_next = 3'd3;
-    end else if (peak <= 17'd4095) begin
+    end else if (peak <= 16'd4095) begin
       exponent_next = 3'd2;
-    end else if (peak <= 17'd8191) begin
+    end else if (peak <= 16'd8191) begin
       exponent_next = 3'd1;
     end else begin
       exponent_next = 3'd0;
@@ -1207,12 +1204,6 @@ module rxfe_equalizer (
 
   // Fold taps j and 15 - j as the second of the pair arrives
   assign fold_sum = {half_sum(x_word[31:16], fft_word[31:16]), half_sum(x_word[15:0], fft_word[15:0])};
-
-  always_ff @(posedge gclk) begin
-    if (phase == COPY && pipe_valid[5]) begin
-      fold_hold <= {half_difference(x_word[31:16], fft_word[31:16]), half_difference(x_word[15:0], fft_word[15:0])};
-    end
-  end
 
   // DC of the fill at weight 2^-6
   assign dc_shift = 5'd23 - 5'(exponent_work);
@@ -1230,8 +1221,8 @@ module rxfe_equalizer (
     endcase
   end
 
-  // Zero the other 48 points on even items, clear of the tap writes at items 10 and 12
-  assign zero_write = phase == FIT && issue && !zero_point[6] && !item[0] && item[3:0] != 4'd10 && item[3:0] != 4'd12;
+  // Zero the other 48 points on odd items, clear of the tap writes at items 9 and 11
+  assign zero_write = phase == FIT && issue && !zero_point[6] && item[0] && item[3:0] != 4'd9 && item[3:0] != 4'd11;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1252,31 +1243,28 @@ module rxfe_equalizer (
   assign norm_adjusted = norm_value == 32'd0 ? 32'd1 : norm_value;
   assign norm_zeros = leading_zeros(norm_adjusted);
 
+  assign prepare_bin = 6'(item);
+  assign prepare_used = item < 9'd64 && used_bin(prepare_bin, estimate_ht);
+  assign finish_bin = 6'(item - 9'd2);
+  assign finish_used = used_bin(finish_bin, estimate_ht);
+
+  // Nothing is issued after step 5, so mul_sum holds the norm at steps 8 and 9
   always_ff @(posedge gclk) begin
-    if (phase == RECIP && step == 4'd5) begin
-      prep_used <= item < 9'd64 && used_bin(6'(item), estimate_ht);
-      prep_word <= (item < 9'd64 && used_bin(6'(item), estimate_ht)) ? fft_word : 32'd0;
-    end
     if (phase == RECIP && step == 4'd8) begin
-      prep_norm <= norm_adjusted;
-      prep_zeros <= norm_zeros;
-      prep_re <= norm_value == 32'd0 ? 16'd1 : prep_word[31:16];
-      prep_im <= norm_value == 32'd0 ? 16'd0 : prep_word[15:0];
+      prepare_zeros <= norm_zeros;
     end
     if (phase == RECIP && step == 4'd9) begin
-      divisor <= prep_norm << prep_zeros;
-      divide_bin <= 6'(item);
-      divide_used <= prep_used;
-      divide_re <= prep_re;
-      divide_im <= prep_im;
-      divide_zeros <= prep_zeros;
-      divide_word <= prep_word;
-      finish_bin <= divide_bin;
-      finish_used <= divide_used;
-      finish_re <= divide_re;
-      finish_im <= divide_im;
+      divisor <= norm_adjusted << prepare_zeros;
+      divide_zeros <= prepare_zeros;
       finish_zeros <= divide_zeros;
-      finish_word <= divide_word;
+    end
+  end
+
+  // Take a zero Hs as hr = 1, hi = 0, the case of a zero norm
+  always_comb begin
+    finish_re = store_word[31:16];
+    if (store_word == 32'd0) begin
+      finish_re = 16'd1;
     end
   end
 
@@ -1284,14 +1272,12 @@ module rxfe_equalizer (
   assign trial = {1'b0, remainder, 2'b11};
   assign trial1 = trial - 35'(divisor);
   assign trial2 = trial - 35'({divisor, 1'b0});
-  assign trial3 = trial - 35'(divisor3);
+  assign trial3 = trial - 35'(divisor) - 35'({divisor, 1'b0});
 
   always_ff @(posedge gclk) begin
     if (phase == RECIP && step == 4'd0) begin
-      divisor3 <= 34'(divisor) + 34'({divisor, 1'b0});
       remainder <= 32'h7fffffff;
       quotient <= 18'd0;
-      finish_quotient <= quotient[17:1];
     end else if (phase == RECIP) begin
       if (!trial3[34]) begin
         remainder <= 32'(trial3);
@@ -1309,7 +1295,8 @@ module rxfe_equalizer (
     end
   end
 
-  assign finish_drop = 5'd16 - 5'((finish_zeros + 5'd1) >> 1);
+  // Widen the count before the increment: a norm of 1 has 31 leading zeros and drops no bits
+  assign finish_drop = 5'd16 - 5'((6'(finish_zeros) + 6'd1) >> 1);
   assign finish_shift = 5'd24 - 5'(exponent_work) - 5'(finish_zeros >> 1);
 
   // Accumulate the QBPSK test over the data tones
@@ -1332,21 +1319,10 @@ module rxfe_equalizer (
     end
   end
 
-  // Send equalized tones to the reorder buffer
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      tone_write <= 1'b0;
-    end else if (restart) begin
-      tone_write <= 1'b0;
-    end else begin
-      tone_write <= phase == EQUALIZE && pipe_valid[11];
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    tone_write_index <= pipe_bin[11];
-    tone_write_data <= {re_hold, mul_result[15:0]};
-  end
+  // Send equalized tones to the reorder buffer, which registers them
+  assign tone_write = phase == EQUALIZE && pipe_valid[11];
+  assign tone_write_index = pipe_bin[11];
+  assign tone_write_data = {re_hold, mul_result[15:0]};
 
   // Request the gated clock
   always_comb begin

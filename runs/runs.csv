@@ -29,3 +29,4 @@ views-03,timing views with the inputs of a gate timed one by one and read back (
 density-01,layer density of the release-1.0 GDS (no fill; under the kit minimum on Activ and Metal1 to Metal5),,,,,,,,density-01.rst
 mutants-03,sign-off mutants with --seed 2 (not judged: the check's build misses the synchronizer's reset edge; default draw 26 of 30 and 16 of 20),,,,,,,,mutants-03.rst
 area-est-01,synthesis of the estimator with shared window sums and one divider (bench bit-exact; 480 registers and 73817 um2 less in the estimator),,,,,,1097975,,area-est-01.rst
+area-eq-01,synthesis (equalizer 189342 to 140172 um2 standalone; bench bit-exact),,,,,,1170231 to 1124640,,area-eq-01.rst

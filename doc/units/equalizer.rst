@@ -68,15 +68,17 @@ register of the equalizer.
      - 2
      - Legacy: read X1 and X2 (offsets 0 and 1), average with rounding, apply the LTF sign with
        saturation, write the store word at offset 8. HT: one read, the HT-LTF sign. Unused bins
-       write 0. Tones -1, 1 and the two edge tones are also kept in registers. The peak of the
-       written words gives the bin exponent ``E1`` (thresholds 255, 511, ..., 8191).
+       write 0. The peak of the written words gives the bin exponent ``E1`` (thresholds 255,
+       511, ..., 8191).
    * - FILL
      - 63 bins, then DC
      - 2
-     - Read ``Hraw`` from the store, or take an edge register, multiply by the slope ``W^(4m)``
+     - Read ``Hraw`` of the bin, or of the nearest edge tone for an unused bin, from the store at
+       offsets 0 and 1, one read for each multiplier cycle. Multiply by the slope ``W^(4m)``
        (``m`` = 0 for used bins), round by ``16 - E1`` (used bins) or ``22 - E1`` (edge bins) and
-       write to point ``bitrev6(bin)``. DC uses four multiplier cycles with accumulation and rounds
-       by ``23 - E1``.
+       write to point ``bitrev6(bin)``. DC reads tones -1, 1, -1, 1 at offsets 0 to 3 for its four
+       multiplier cycles, accumulates and rounds by ``23 - E1``. The store is busy in every cycle
+       of the phase.
    * - INVERSE
      - 
      - 
@@ -94,9 +96,10 @@ register of the equalizer.
      - Term (i, j) of pair i: read ``s(j)`` (terms 0 to 7) or ``d(j)`` (terms 8 to 15) from the
        store at offset 0, look up the coefficient, multiply both components at offset 4. After
        the last term the four sums of the pair are rounded by ``12 - E2`` in turn, and taps i and
-       15 - i are written to ``bitrev6(i)`` and ``bitrev6(15 - i)`` at offsets 11 and 13 (items
-       10 and 12 of the next pair). The 48 other points are written with 0 on the even items
-       0 to 8 and 14 of pairs 0 to 7.
+       15 - i are written to ``bitrev6(i)`` and ``bitrev6(15 - i)`` straight from the round stage
+       at offsets 10 and 12 (items 9 and 11 of the next pair). The 48 other points are written
+       with 0 on the odd items 1 to 7, 13 and 15 of pairs 0 to 7, so that no two writes to the
+       set are in consecutive cycles.
    * - FORWARD
      - 
      - 
@@ -107,23 +110,37 @@ register of the equalizer.
      - One bin per slot, in three overlapped stages: prepare, divide, finish (below).
 
 A symbol (phase EQUALIZE) has one item per tone, -e to -1 then 1 to e, at an interval of 2. The
-item reads X from the set and ``Gr`` and ``Gi`` from the store (offsets 0 and 1), multiplies at
-offsets 5 and 6, and writes the tone to the reorder unit at offset 11. The channel store is busy
-in every cycle of a symbol, which is what sets the interval.
+item reads X from the set and ``Gr`` and ``Gi`` from the store (offsets 0 and 1) and multiplies
+at offsets 5 and 6. Offset 6 reuses X from the capture register and the two gains from the
+operand registers, swapped. The tone goes to the reorder unit at offset 11, straight from the
+round stage, and the reorder unit registers it. The channel store is busy in every cycle of a
+symbol, which is what sets the interval.
 
 Reciprocal
 ----------
 
-Each bin passes three stages in consecutive 10-cycle slots:
+Each bin passes three stages in consecutive 10-cycle slots. Slot s prepares bin s, divides bin
+s - 1 and finishes bin s - 2:
 
-1. Prepare: read ``Hs``, form ``hr^2 + hi^2`` on the shared multipliers, replace 0 by 1, count
-   leading zeros and normalize the divisor.
-2. Divide: a restoring radix-4 divider (three trial subtractions a cycle) produces 18 quotient
-   bits of ``(2^49 - 1) / divisor`` in 9 cycles. Its upper 17 bits are the model's 17-step
-   quotient, because no multiple of the divisor lies between ``2^48 - 1`` and ``2^48 - 1/2``.
-3. Finish: ``hr * q`` and ``hi * (-q)``, each rounded by ``16 - ((z + 1) >> 1)`` and saturated to
-   18 bits, and the shift ``24 - E - (z >> 1)``. The stage writes ``Gr``, ``Gi`` and ``Hs`` to the
-   store. Unused bins write 0.
+1. Prepare: read ``Hs`` from the set at step 0 and write it to the store at step 8 (0 for unused
+   bins). Form ``hr^2 + hi^2`` on the shared multipliers at step 5, replace 0 by 1, count leading
+   zeros at step 8 and load the normalized divisor at step 9.
+2. Divide: a restoring radix-4 divider (three trial subtractions a cycle, the one of three times
+   the divisor as a three-input sum) produces 18 quotient bits of ``(2^49 - 1) / divisor`` in 9
+   cycles. Its upper 17 bits are the model's 17-step
+   quotient, because no multiple of the divisor lies between ``2^48 - 1`` and ``2^48 - 1/2``. At
+   step 6 the stage reads its bin's ``Hs`` back from the store for the next slot.
+3. Finish: at step 0 the multipliers take ``Hs`` from the store read and the quotient from the
+   divider, which still holds it in that cycle. An ``Hs`` of 0 is taken as ``hr = 1, hi = 0``,
+   which is the same case as a zero norm. The unit bench's packet legacy_null, whose L-LTF
+   windows are zero at the FFT input, takes this case at every tone, with 31 leading zeros and
+   no bits dropped in the rounding. ``hr * q`` (step 0) and ``hi * (-q)`` (step 2, on the
+   held operands) are each rounded by ``16 - ((z + 1) >> 1)`` and saturated to 18 bits, and the
+   shift is ``24 - E - (z >> 1)``. ``Gr`` is written at step 5 and ``Gi`` at step 7. Unused bins
+   write 0.
+
+No bin is kept in registers across the slots apart from its leading-zero count. The store port
+is busy in 4 cycles of each slot.
 
 Shared arithmetic
 -----------------
@@ -185,7 +202,8 @@ Interface to the reorder unit
      - Reserves the slot for the next symbol.
    * - ``tone_write``, ``tone_write_index[5:0]``, ``tone_write_data[31:0]``
      - out
-     - One tone, ``k`` in two's complement, at most one every 2 cycles. Always accepted.
+     - One tone, ``k`` in two's complement, at most one every 2 cycles. Always accepted. Driven
+       from the equalizer's pipeline registers through logic, without a register of its own.
    * - ``symbol_end``, ``symbol_wide``
      - out
      - The symbol is complete. ``symbol_wide`` marks 56 tones.
@@ -230,6 +248,7 @@ The gated state runs on ``gclk``. ``clock_enable`` is high while a phase, a pack
 pipeline is active, while ``set_valid``, ``packet_start``, ``transform_done``, read data or
 ``bist_invalidate`` arrive, and during a soft restart. The restart stops every phase and empties
 the format queue, and keeps ``estimates_valid``, ``exponent`` and the store. A restart during
-RAW or RECIP leaves the words written so far in the store. A restart between COPY and RECIP
+RAW or RECIP leaves the words written so far in the store, where in RECIP the ``Hs`` words run
+two bins ahead of the reciprocals. A restart between COPY and RECIP
 leaves the folded taps in words 64 to 79, so that ``Hs`` reads wrong there until the next
 estimate.
