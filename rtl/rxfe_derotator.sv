@@ -94,15 +94,14 @@ module rxfe_derotator (
   logic signed [19:0] next_y      [STAGES];
   logic signed [17:0] next_z      [STAGES];
 
-  // Gain correction and output
-  logic               final_valid;
-  tag_t               final_tag;
-  logic signed [19:0] final_x;
-  logic signed [19:0] final_y;
-  logic               scaled_valid;
-  tag_t               scaled_tag;
-  logic signed [36:18] scaled_x;
-  logic signed [36:18] scaled_y;
+  // Gain correction and output, x in the first cycle after the iterations and y in the second
+  logic                gain_x;
+  logic                gain_y;
+  logic                gain_done;
+  tag_t                gain_tag;
+  logic signed [19:0]  gain_in;
+  logic signed [36:18] scaled;
+  logic [15:0]         rounded;
 
   // Advance the phase by one step per sample; the register holds 32 - phase for the rounding
   assign angle_now = in_first ? 24'd32 : angle;
@@ -210,13 +209,14 @@ module rxfe_derotator (
       end
     end
 
+    // Keep the last iteration too, so that the gain stage reads the result from the last stage
     always_ff @(posedge clk) begin
       if (load) begin
         stage_x[s]   <= load_x;
         stage_y[s]   <= load_y;
         stage_z[s]   <= load_z;
         stage_tag[s] <= load_tag;
-      end else if (stage_busy[s] && !stage_done[s] && !stage_tag[s].last) begin
+      end else if (stage_busy[s] && !stage_tag[s].last) begin
         stage_x[s] <= next_x[s];
         stage_y[s] <= next_y[s];
         stage_z[s] <= next_z[s];
@@ -227,39 +227,43 @@ module rxfe_derotator (
       load |-> !stage_busy[s] || stage_done[s]);
   end
 
-  // Take the last iteration
+  // Step the gain stage through x, then y
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      final_valid  <= 1'b0;
-      scaled_valid <= 1'b0;
+      gain_x    <= 1'b0;
+      gain_y    <= 1'b0;
+      gain_done <= 1'b0;
     end else if (restart) begin
-      final_valid  <= 1'b0;
-      scaled_valid <= 1'b0;
+      gain_x    <= 1'b0;
+      gain_y    <= 1'b0;
+      gain_done <= 1'b0;
     end else begin
-      final_valid  <= stage_done[STAGES-1];
-      scaled_valid <= final_valid;
+      gain_x    <= stage_done[STAGES-1];
+      gain_y    <= gain_x;
+      gain_done <= gain_y;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_done[STAGES-1]) begin
-      final_x   <= next_x[STAGES-1];
-      final_y   <= next_y[STAGES-1];
-      final_tag <= stage_tag[STAGES-1];
+    if (gain_x) begin
+      gain_tag <= stage_tag[STAGES-1];
     end
   end
 
-  // Correct the gain, keeping the product from bit 18 up. The rounding constant has no bit below
-  // 18, so the lower product bits never reach the output.
+  // Correct the gain of one part a cycle on one multiplier, keeping the product from bit 18 up.
+  // The rounding constant has no bit below 18, so the lower product bits never reach the output.
+  assign gain_in = gain_x ? stage_x[STAGES-1] : stage_y[STAGES-1];
+
   always_ff @(posedge clk) begin
-    if (final_valid) begin
-      scaled_x   <= 19'((37'(final_x) * 37'(GAIN)) >>> 18);
-      scaled_y   <= 19'((37'(final_y) * 37'(GAIN)) >>> 18);
-      scaled_tag <= final_tag;
+    if (gain_x || gain_y) begin
+      scaled <= 19'((37'(gain_in) * 37'(GAIN)) >>> 18);
     end
   end
 
-  // Round and saturate, and count the index, since indices within a packet are consecutive
+  assign rounded = sat16_of(18'((20'(scaled) + 20'sd1) >>> 1));
+
+  // Round and saturate, x a cycle ahead of y, and count the index, since indices within a packet
+  // are consecutive. The FFT reads out_i only with out_valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -268,24 +272,47 @@ module rxfe_derotator (
       out_valid <= 1'b0;
       out_end   <= 1'b0;
     end else begin
-      out_valid <= scaled_valid & ~scaled_tag.last;
-      out_end   <= scaled_valid & scaled_tag.last;
+      out_valid <= gain_done & ~gain_tag.last;
+      out_end   <= gain_done & gain_tag.last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (scaled_valid && !scaled_tag.last) begin
-      out_i     <= sat16_of(18'((20'(scaled_x) + 20'sd1) >>> 1));
-      out_q     <= sat16_of(18'((20'(scaled_y) + 20'sd1) >>> 1));
-      out_first <= scaled_tag.first;
-      out_index <= scaled_tag.first ? 16'd0 : out_index + 16'd1;
+    if (gain_y && !gain_tag.last) begin
+      out_i <= rounded;
     end
-    if (scaled_valid && scaled_tag.last) begin
-      out_end_code <= scaled_tag.code;
+    if (gain_done && !gain_tag.last) begin
+      out_q     <= rounded;
+      out_first <= gain_tag.first;
+      out_index <= gain_tag.first ? 16'd0 : out_index + 16'd1;
+    end
+    if (gain_done && gain_tag.last) begin
+      out_end_code <= gain_tag.code;
     end
   end
 
-  assign busy = stage_busy[0] | stage_busy[1] | stage_busy[2] | final_valid | scaled_valid;
+  assign busy = stage_busy[0] | stage_busy[1] | stage_busy[2] | gain_x | gain_y | gain_done;
+
+  // The last stage keeps its result while the gain stage reads it: its next item comes six or more
+  // cycles after the previous one and iterates four, so it may load with the y product at the earliest
+  last_stage_holds: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    gain_x |-> !g_stage[STAGES-1].load);
+
+  // Count the items between input and output, apart from the logic that forms busy
+  logic [2:0] in_flight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= 3'd0;
+    end else if (restart) begin
+      in_flight <= 3'd0;
+    end else begin
+      in_flight <= in_flight + 3'(in_valid | in_end) - 3'(out_valid | out_end);
+    end
+  end
+
+  busy_while_held: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    in_flight != 3'(out_valid | out_end) |-> busy);
 
   one_item_per_slot: assert property (@(posedge clk) disable iff (!rst_n || restart)
     !(in_valid && in_end));
