@@ -141,7 +141,6 @@ module rxfe_fft #(
   // Butterfly addressing
   logic [4:0] row_x;
   logic [4:0] row_y;
-  logic [4:0] twiddle_index;
   logic       swap;
   logic [4:0] issue_row0;
   logic [4:0] issue_row1;
@@ -154,16 +153,17 @@ module rxfe_fft #(
   logic [7:0]  ext_row;
   logic [31:0] ext_data;
 
-  // Pipeline stages 1 to 6
+  // Pipeline stages 1 to 6. A stage holds a butterfly or an external write, never both, so one
+  // field carries {pass, butterfly} for the one and {bank, row} for the other.
   logic        stage_bf [1:6];
-  logic        stage_swap [1:6];
-  logic [4:0]  stage_row0 [1:6];
-  logic [4:0]  stage_row1 [1:6];
   logic        stage_ext [1:6];
-  logic        stage_ext_bank [1:6];
-  logic [7:0]  stage_ext_row [1:6];
-  logic [4:0]  stage_twiddle [1:3];
+  logic [8:0]  stage_place [1:6];
   logic [31:0] stage_ext_data [1:3];
+  logic        read_swap;
+  logic [4:0]  read_twiddle;
+  logic        write_swap;
+  logic [4:0]  write_row0;
+  logic [4:0]  write_row1;
   logic        stage_read [1:3];
   logic        stage_read_bank [1:3];
   logic        pipe_busy;
@@ -194,6 +194,33 @@ module rxfe_fft #(
   logic [15:0]        plus_im;
   logic [15:0]        minus_re;
   logic [15:0]        minus_im;
+
+  // Rows of the two points of a butterfly in the pipeline, {bank 0, bank 1}
+  function automatic logic [9:0] butterfly_rows(input logic [2:0] pass_of, input logic [4:0] number);
+    logic [4:0] lower;
+    logic [4:0] upper;
+    case (pass_of)
+      3'd0: lower = number;
+      3'd1: lower = {number[4:1], 1'b0};
+      3'd2: lower = {number[4:2], 1'b0, number[1]};
+      3'd3: lower = {number[4:3], 1'b0, number[2:1]};
+      3'd4: lower = {number[4], 1'b0, number[3:1]};
+      default: lower = {1'b0, number[4:1]};
+    endcase
+    upper = lower | 5'((6'd1 << pass_of) >> 1);
+    return (^number) ? {upper, lower} : {lower, upper};
+  endfunction
+
+  function automatic logic [4:0] butterfly_twiddle(input logic [2:0] pass_of, input logic [4:0] number);
+    case (pass_of)
+      3'd0: return 5'd0;
+      3'd1: return {number[0], 4'd0};
+      3'd2: return {number[1:0], 3'd0};
+      3'd3: return {number[2:0], 2'd0};
+      3'd4: return {number[3:0], 1'b0};
+      default: return number;
+    endcase
+  endfunction
 
   function automatic logic [15:0] round_saturate(input logic signed [19:0] sum);
     logic signed [18:0] half;
@@ -421,8 +448,8 @@ module rxfe_fft #(
     request_blocked = iw_valid && iw_row[7:5] == request_set;
     queue_blocked = iw_valid && iw_row[7:5] == transform_set_id;
     for (int k = 1; k <= 6; k++) begin
-      request_blocked = request_blocked || (stage_ext[k] && stage_ext_row[k][7:5] == request_set);
-      queue_blocked = queue_blocked || (stage_ext[k] && stage_ext_row[k][7:5] == transform_set_id);
+      request_blocked = request_blocked || (stage_ext[k] && stage_place[k][7:5] == request_set);
+      queue_blocked = queue_blocked || (stage_ext[k] && stage_place[k][7:5] == transform_set_id);
     end
   end
 
@@ -516,27 +543,21 @@ module rxfe_fft #(
     case (pass)
       3'd0: begin
         row_x = butterfly;
-        twiddle_index = 5'd0;
       end
       3'd1: begin
         row_x = {butterfly[4:1], 1'b0};
-        twiddle_index = {butterfly[0], 4'd0};
       end
       3'd2: begin
         row_x = {butterfly[4:2], 1'b0, butterfly[1]};
-        twiddle_index = {butterfly[1:0], 3'd0};
       end
       3'd3: begin
         row_x = {butterfly[4:3], 1'b0, butterfly[2:1]};
-        twiddle_index = {butterfly[2:0], 2'd0};
       end
       3'd4: begin
         row_x = {butterfly[4], 1'b0, butterfly[3:1]};
-        twiddle_index = {butterfly[3:0], 1'b0};
       end
       default: begin
         row_x = {1'b0, butterfly[4:1]};
-        twiddle_index = butterfly;
       end
     endcase
   end
@@ -606,40 +627,36 @@ module rxfe_fft #(
     end
   end
 
-  // Carry addresses and write data down the pipeline
+  // Carry places and write data down the pipeline
   always_ff @(posedge gclk) begin
-    stage_swap[1] <= swap;
-    stage_row0[1] <= issue_row0;
-    stage_row1[1] <= issue_row1;
-    stage_ext_bank[1] <= ext_bank;
-    stage_ext_row[1] <= ext_row;
-    stage_twiddle[1] <= twiddle_index;
+    stage_place[1] <= ext_write ? {ext_bank, ext_row} : {1'b0, pass, butterfly};
     stage_ext_data[1] <= ext_data;
     stage_read_bank[1] <= read_bank;
     for (int k = 2; k <= 6; k++) begin
-      stage_swap[k] <= stage_swap[k-1];
-      stage_row0[k] <= stage_row0[k-1];
-      stage_row1[k] <= stage_row1[k-1];
-      stage_ext_bank[k] <= stage_ext_bank[k-1];
-      stage_ext_row[k] <= stage_ext_row[k-1];
+      stage_place[k] <= stage_place[k-1];
     end
     for (int k = 2; k <= 3; k++) begin
-      stage_twiddle[k] <= stage_twiddle[k-1];
       stage_ext_data[k] <= stage_ext_data[k-1];
       stage_read_bank[k] <= stage_read_bank[k-1];
     end
   end
+
+  // Find the banks, twiddle and rows of a butterfly again where they are needed
+  assign read_swap = ^stage_place[3][4:0];
+  assign read_twiddle = butterfly_twiddle(stage_place[3][7:5], stage_place[3][4:0]);
+  assign write_swap = ^stage_place[6][4:0];
+  assign {write_row0, write_row1} = butterfly_rows(stage_place[6][7:5], stage_place[6][4:0]);
 
   // Return equalizer reads
   assign access_rvalid = stage_read[3];
   assign access_rdata = stage_read_bank[3] ? bank1_a_rdata : bank0_a_rdata;
 
   // Load operands
-  assign data_x = stage_swap[3] ? bank1_a_rdata : bank0_a_rdata;
-  assign data_y = stage_swap[3] ? bank0_a_rdata : bank1_a_rdata;
+  assign data_x = read_swap ? bank1_a_rdata : bank0_a_rdata;
+  assign data_y = read_swap ? bank0_a_rdata : bank1_a_rdata;
 
   rxfe_twiddle u_twiddle (
-    .index      (stage_twiddle[3]),
+    .index      (read_twiddle),
     .twiddle_re (rom_re),
     .twiddle_im (rom_im)
   );
@@ -688,20 +705,20 @@ module rxfe_fft #(
       bank0_b_req <= 1'b0;
       bank1_b_req <= 1'b0;
     end else begin
-      bank0_b_req <= stage_bf[6] || (stage_ext[6] && !stage_ext_bank[6]);
-      bank1_b_req <= stage_bf[6] || (stage_ext[6] && stage_ext_bank[6]);
+      bank0_b_req <= stage_bf[6] || (stage_ext[6] && !stage_place[6][8]);
+      bank1_b_req <= stage_bf[6] || (stage_ext[6] && stage_place[6][8]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_bf[6]) begin
-      bank0_b_addr <= {active_set, stage_row0[6]};
-      bank1_b_addr <= {active_set, stage_row1[6]};
-      bank0_b_wdata <= stage_swap[6] ? {minus_re, minus_im} : {plus_re, plus_im};
-      bank1_b_wdata <= stage_swap[6] ? {plus_re, plus_im} : {minus_re, minus_im};
+      bank0_b_addr <= {active_set, write_row0};
+      bank1_b_addr <= {active_set, write_row1};
+      bank0_b_wdata <= write_swap ? {minus_re, minus_im} : {plus_re, plus_im};
+      bank1_b_wdata <= write_swap ? {plus_re, plus_im} : {minus_re, minus_im};
     end else begin
-      bank0_b_addr <= stage_ext_row[6];
-      bank1_b_addr <= stage_ext_row[6];
+      bank0_b_addr <= stage_place[6][7:0];
+      bank1_b_addr <= stage_place[6][7:0];
       bank0_b_wdata <= sum_a;
       bank1_b_wdata <= sum_a;
     end
@@ -736,19 +753,38 @@ module rxfe_fft #(
   bank1_ports: assert property (no_port_clash(bank1_a_req, bank1_a_addr, bank1_b_req, bank1_b_addr))
     else $error("bank 1 read and write on one row");
 
-  // Flag a read of a row whose write is still in the pipeline
+  // Flag a read of a row whose write is still in the pipeline. The check finds the rows of a
+  // pending butterfly on its own, so that a fault in the pipeline's decode cannot hide itself.
   logic stale_read;
 
+  function automatic logic [9:0] check_rows(input logic [2:0] pass_of, input logic [4:0] number);
+    logic [4:0] first;
+    logic [4:0] second;
+    case (pass_of)
+      3'd0: first = number;
+      3'd1: first = {number[4:1], 1'b0};
+      3'd2: first = {number[4:2], 1'b0, number[1]};
+      3'd3: first = {number[4:3], 1'b0, number[2:1]};
+      3'd4: first = {number[4], 1'b0, number[3:1]};
+      default: first = {1'b0, number[4:1]};
+    endcase
+    second = first | 5'((6'd1 << pass_of) >> 1);
+    return (^number) ? {second, first} : {first, second};
+  endfunction
+
   always_comb begin
+    logic [4:0] row0;
+    logic [4:0] row1;
     stale_read = 1'b0;
     for (int k = 1; k <= 6; k++) begin
+      {row0, row1} = check_rows(stage_place[k][7:5], stage_place[k][4:0]);
       if (stage_ext[k]) begin
-        stale_read = stale_read || (issue && stage_ext_row[k] == {active_set, stage_ext_bank[k] ? issue_row1 : issue_row0});
-        stale_read = stale_read || (read_grant && stage_ext_bank[k] == read_bank && stage_ext_row[k] == {access_set, access_point[5:1]});
+        stale_read = stale_read || (issue && stage_place[k][7:0] == {active_set, stage_place[k][8] ? issue_row1 : issue_row0});
+        stale_read = stale_read || (read_grant && stage_place[k][8] == read_bank && stage_place[k][7:0] == {access_set, access_point[5:1]});
       end
       if (stage_bf[k]) begin
-        stale_read = stale_read || (issue && (stage_row0[k] == issue_row0 || stage_row1[k] == issue_row1));
-        stale_read = stale_read || (read_grant && access_set == active_set && access_point[5:1] == (read_bank ? stage_row1[k] : stage_row0[k]));
+        stale_read = stale_read || (issue && (row0 == issue_row0 || row1 == issue_row1));
+        stale_read = stale_read || (read_grant && access_set == active_set && access_point[5:1] == (read_bank ? row1 : row0));
       end
     end
   end
