@@ -111,6 +111,8 @@ module rxfe_delay (
   // Data path: the packet being read, the next one and the reports between them
   packet_t    reading;
   logic [9:0] read_pointer;
+  // The first read is flagged on its own, since only assertions downstream read the index
+  logic       read_first;
   logic [15:0] read_index;
   packet_t    waiting;
   logic [9:0] waiting_first;
@@ -151,6 +153,7 @@ module rxfe_delay (
   logic [9:0]  write_pointer_next;
   packet_t     reading_next;
   logic [9:0]  read_pointer_next;
+  logic        read_first_next;
   logic [15:0] read_index_next;
   packet_t     waiting_next;
   logic [9:0]  waiting_first_next;
@@ -161,6 +164,7 @@ module rxfe_delay (
   logic        drop_now;
   logic        read_now;
   logic [9:0]  read_address;
+  logic        read_number_first;
   logic [15:0] read_number;
   logic        end_now;
   logic [1:0]  end_code_now;
@@ -308,6 +312,7 @@ module rxfe_delay (
     waiting_first_next   = waiting_first;
     reading_next         = reading;
     read_pointer_next    = read_pointer;
+    read_first_next      = read_first;
     read_index_next      = read_index;
     aborts_before_next   = aborts_before;
     aborts_after_next    = aborts_after;
@@ -318,6 +323,7 @@ module rxfe_delay (
     end_now              = 1'b0;
     end_code_now         = CODE_ABORTED[1:0];
     read_address         = read_pointer;
+    read_number_first    = read_first;
     read_number          = read_index;
     aborts               = 2'd0;
 
@@ -397,17 +403,20 @@ module rxfe_delay (
       if (!reading.valid && aborts_before == 10'd0 && waiting.valid) begin
         reading_next       = waiting_next;
         read_pointer_next  = waiting_first;
+        read_first_next    = 1'b1;
         read_index_next    = 16'd0;
         waiting_next.valid = 1'b0;
         aborts_before_next = aborts_after;
         aborts_after_next  = 10'd0;
       end
-      read_address = read_pointer_next;
-      read_number  = read_index_next;
+      read_address      = read_pointer_next;
+      read_number_first = read_first_next;
+      read_number       = read_index_next;
       if (reading_next.valid && reading_next.estimated) begin
         if (read_pointer_next != (reading_next.closed ? reading_next.stop : write_pointer)) begin
           read_now          = ~hold;
           read_pointer_next = read_pointer_next + {9'd0, ~hold};
+          read_first_next   = read_first_next & hold;
           read_index_next   = read_index_next + {15'd0, ~hold};
         end else if (reading_next.closed) begin
           end_now            = 1'b1;
@@ -436,6 +445,7 @@ module rxfe_delay (
       write_pointer   <= 10'd0;
       reading         <= '0;
       read_pointer    <= 10'd0;
+      read_first      <= 1'b1;
       read_index      <= 16'd0;
       waiting         <= '0;
       waiting_first   <= 10'd0;
@@ -468,6 +478,7 @@ module rxfe_delay (
       write_pointer   <= write_pointer_next;
       reading         <= reading_next;
       read_pointer    <= read_pointer_next;
+      read_first      <= read_first_next;
       read_index      <= read_index_next;
       waiting         <= waiting_next;
       waiting_first   <= waiting_first_next;
@@ -522,9 +533,6 @@ module rxfe_delay (
       ram_addr    <= write_pointer[8:0];
       ram_wdata   <= {fifo[0].i, fifo[0].q};
       lag_address <= write_pointer[8:0];
-      est_index   <= write_count_next - 10'd1;
-      est_i       <= fifo[0].i;
-      est_q       <= fifo[0].q;
     end else if (read_now) begin
       ram_addr <= read_address[8:0];
     end else if (phase == LAG16_PHASE) begin
@@ -533,7 +541,7 @@ module rxfe_delay (
       ram_addr <= lag_address - 9'd64;
     end
     if (read_now) begin
-      request_first <= (read_number == 16'd0);
+      request_first <= read_number_first;
       request_index <= read_number;
     end
     if (end_now) begin
@@ -585,6 +593,12 @@ module rxfe_delay (
 
   // The delay line ends packets with COMPLETE, OVERFLOW or ABORTED, so bit 2 of the code is 0
   assign dp_end_code = {1'b0, end_code};
+
+  // The estimator reads its sample only with est_valid, the cycle after the write, when the write
+  // data and the count still hold that sample
+  assign est_i     = ram_wdata[31:16];
+  assign est_q     = ram_wdata[15:0];
+  assign est_index = write_count - 10'd1;
 
   assign lag16_i = ram_rdata[31:16];
   assign lag16_q = ram_rdata[15:0];
