@@ -64,19 +64,19 @@ module rxfe_reorder #(
   logic       pop_symbol;
   logic       pop_marker;
   logic       in_flight [1:3];
-  logic [5:0] flight_tone [1:3];
-  logic       flight_last [1:3];
   logic [2:0] fifo_count;
   logic [2:0] credit;
 
   // Prefetch buffer
-  logic [38:0] fifo [4];
+  logic [31:0] fifo [4];
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
   logic        fifo_push;
   logic        fifo_pop;
 
   // Tone port
+  logic        first_tone;
+  logic [5:0]  next_index;
   logic        ready_seen;
   logic        valid_seen;
   logic        last_seen;
@@ -209,15 +209,6 @@ module rxfe_reorder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    flight_tone[1] <= read_tone;
-    flight_last[1] <= read_last;
-    for (int k = 2; k <= 3; k++) begin
-      flight_tone[k] <= flight_tone[k-1];
-      flight_last[k] <= flight_last[k-1];
-    end
-  end
-
   // Share the single port, equalizer writes first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,7 +235,7 @@ module rxfe_reorder #(
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo[fifo_write] <= {flight_last[3], flight_tone[3], ram_rdata};
+      fifo[fifo_write] <= ram_rdata;
     end
   end
 
@@ -280,6 +271,20 @@ module rxfe_reorder #(
     end
   end
 
+  // Count the tone index at the port, since tones leave in natural order and a symbol starts
+  // only after the previous one has left
+  assign next_index = first_tone ? (wide ? 6'd36 : 6'd38) : (tone_index == 6'd63) ? 6'd1 : tone_index + 6'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_tone <= 1'b0;
+    end else if (pop_symbol) begin
+      first_tone <= 1'b1;
+    end else if (load) begin
+      first_tone <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_last <= 1'b0;
@@ -287,8 +292,8 @@ module rxfe_reorder #(
       tone_i <= 16'd0;
       tone_q <= 16'd0;
     end else if (load) begin
-      tone_last <= fifo[fifo_read][38];
-      tone_index <= fifo[fifo_read][37:32];
+      tone_last <= next_index == (wide ? 6'd28 : 6'd26);
+      tone_index <= next_index;
       tone_i <= fifo[fifo_read][31:16];
       tone_q <= fifo[fifo_read][15:0];
     end
@@ -318,7 +323,6 @@ module rxfe_reorder #(
       report_valid <= 1'b0;
       report_code <= 3'd0;
       report_ht <= 1'b0;
-      report_symbols <= 16'd0;
     end else if (restart) begin
       stall_count <= 12'd0;
       cut <= 1'b0;
@@ -326,13 +330,14 @@ module rxfe_reorder #(
       report_valid <= 1'b0;
     end else begin
       report_valid <= pop_marker;
+      if (report_valid) begin
+        delivered <= 16'd0;
+      end
       if (pop_marker) begin
         report_code <= cut ? 3'd2 : head[2:0];
         report_ht <= head[3];
-        report_symbols <= delivered;
         stall_count <= 12'd0;
         cut <= 1'b0;
-        delivered <= 16'd0;
       end else begin
         if (valid_seen && !ready_seen && stall_count <= 12'(STALL_LIMIT)) begin
           stall_count <= stall_count + 12'd1;
@@ -346,6 +351,10 @@ module rxfe_reorder #(
       end
     end
   end
+
+  // The count stays until the report cycle, in which no transfer can end, since a marker waits for
+  // an idle port
+  assign report_symbols = delivered;
 
   assign busy = descriptor_valid || slots_used != 3'd0 || sending || discarding || fifo_count != 3'd0 || tone_valid || valid_seen || in_flight[1] || in_flight[2] || in_flight[3];
 
