@@ -106,8 +106,7 @@ module rxfe_cmd #(
   logic        op_read;
   logic        op_restart;
   logic        op_known;
-  logic [7:0]  count;
-  logic [15:0] address;
+  logic [7:0]  address;
   logic [16:0] work_address;
   logic [7:0]  remaining;
   logic [2:0]  code;
@@ -213,8 +212,9 @@ module rxfe_cmd #(
   assign pop = head_valid & ((state == HEAD) | (state == WRITE_DATA) | (state == DISCARD));
 
   // Check the register range of the command
-  assign end_address    = {1'b0, address} + {9'd0, count} - 17'd1;
-  assign read_range_ok  = (end_address <= 17'd8) | ((address >= 16'h10) & (end_address <= LAST_COEF_ADDRESS));
+  // In DISPATCH the work address and the remaining count still hold the header's fields
+  assign end_address    = work_address + {9'd0, remaining} - 17'd1;
+  assign read_range_ok  = (end_address <= 17'd8) | ((work_address >= 17'h10) & (end_address <= LAST_COEF_ADDRESS));
   assign store_range_ok = (end_address <= 17'd255);
   assign writable       = (work_address == 17'd1) | (work_address == 17'd2);
   assign last_word      = (remaining == 8'd1);
@@ -228,8 +228,7 @@ module rxfe_cmd #(
       op_read       <= 1'b0;
       op_restart    <= 1'b0;
       op_known      <= 1'b0;
-      count         <= 8'd0;
-      address       <= 16'd0;
+      address       <= 8'd0;
       work_address  <= 17'd0;
       remaining     <= 8'd0;
       code          <= CODE_OK;
@@ -251,8 +250,7 @@ module rxfe_cmd #(
             op_restart   <= (head_word[31:24] == OP_RESTART);
             op_known     <= (head_word[31:24] == OP_WRITE) | (head_word[31:24] == OP_READ) |
                             (head_word[31:24] == OP_READ_STORE) | (head_word[31:24] == OP_RESTART);
-            count        <= head_word[23:16];
-            address      <= head_word[15:0];
+            address      <= head_word[7:0];
             work_address <= {1'b0, head_word[15:0]};
             remaining    <= head_word[23:16];
             bad_address  <= 1'b0;
@@ -264,19 +262,19 @@ module rxfe_cmd #(
           code  <= CODE_OK;
           if (!op_known) begin
             code  <= CODE_BAD_OPCODE;
-            state <= (count == 8'd0) ? RESPOND : DISCARD;
+            state <= (remaining == 8'd0) ? RESPOND : DISCARD;
           end else if (op_restart) begin
             restart       <= 1'b1;
             restart_count <= 3'd0;
             state         <= RESTART;
-          end else if (count == 8'd0) begin
+          end else if (remaining == 8'd0) begin
             code  <= CODE_BAD_COUNT;
             state <= RESPOND;
           end else if (op_write) begin
             state <= WRITE_DATA;
           end else if (op_read) begin
             code  <= read_range_ok ? CODE_OK : CODE_BAD_ADDRESS;
-            words <= count;
+            words <= remaining;
             state <= RESPOND;
           end else if (!store_range_ok) begin
             code  <= CODE_BAD_COUNT;
@@ -288,7 +286,7 @@ module rxfe_cmd #(
             code  <= CODE_INVALID;
             state <= RESPOND;
           end else begin
-            words         <= count;
+            words         <= remaining;
             readback_busy <= 1'b1;
             state         <= RESPOND;
           end
@@ -569,7 +567,7 @@ module rxfe_cmd #(
       end
       pend_last_next = report_second;
     end else if (state == RESPOND) begin
-      pend_data_next = {op_known ? {5'b10000, opcode} : 8'hFF, words, 5'd0, code, address[7:0]};
+      pend_data_next = {op_known ? {5'b10000, opcode} : 8'hFF, words, 5'd0, code, address};
       pend_last_next = (words == 8'd0);
     end else if (state == READ_DATA) begin
       pend_data_next = register_value;
