@@ -100,16 +100,17 @@ module rxfe_fft #(
   logic [2:0] end_code;
   logic       end_started;
 
-  // Queue of sets and end markers
-  logic [7:0] queue [16];
+  // Queue of sets and end markers, and the tag of each set
+  logic [4:0] queue [16];
+  logic [2:0] set_tags [8];
   logic [4:0] write_pointer;
   logic [4:0] transform_pointer;
   logic [4:0] read_pointer;
   logic [4:0] queue_count;
   logic       push_set;
   logic       push_end;
-  logic [7:0] push_entry;
-  logic [7:0] head_entry;
+  logic [4:0] push_entry;
+  logic [4:0] head_entry;
   logic       transform_end;
   logic [2:0] transform_set_id;
   logic       transform_waiting;
@@ -390,27 +391,31 @@ module rxfe_fft #(
     end
   end
 
-  // Queue entry: {end, started, set or end code, tag}
+  // Queue entry: {end, started, set or end code}
   assign push_set = iw_write && iw_push;
   assign push_end = end_pending && !push_set;
-  assign push_entry = push_set ? {1'b0, 1'b1, iw_row[7:5], iw_tag} : {1'b1, end_started, end_code, 3'd0};
+  assign push_entry = push_set ? {1'b0, 1'b1, iw_row[7:5]} : {1'b1, end_started, end_code};
   assign head_entry = queue[read_pointer[3:0]];
-  assign transform_end = queue[transform_pointer[3:0]][7];
-  assign transform_set_id = queue[transform_pointer[3:0]][5:3];
+  assign transform_end = queue[transform_pointer[3:0]][4];
+  assign transform_set_id = queue[transform_pointer[3:0]][2:0];
   assign transform_waiting = transform_pointer != write_pointer;
   assign skip_marker = transform_waiting && transform_end;
   assign queue_count = write_pointer - read_pointer;
 
   assign set_valid = read_pointer != transform_pointer;
-  assign set_end = head_entry[7];
-  assign set_started = head_entry[6];
-  assign set_id = head_entry[5:3];
-  assign set_tag = head_entry[2:0];
+  assign set_end = head_entry[4];
+  assign set_started = head_entry[3];
+  assign set_id = head_entry[2:0];
+  assign set_tag = set_end ? 3'd0 : set_tags[head_entry[2:0]];
   assign packet_retired = set_take && set_end && set_started;
 
+  // Keep the tag with its set, which is queued once until the equalizer releases it
   always_ff @(posedge gclk) begin
     if (push_set || push_end) begin
       queue[write_pointer[3:0]] <= push_entry;
+    end
+    if (push_set) begin
+      set_tags[iw_row[7:5]] <= iw_tag;
     end
   end
 
