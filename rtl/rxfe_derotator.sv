@@ -87,7 +87,6 @@ module rxfe_derotator (
   logic               stage_busy  [STAGES];
   logic signed [19:0] stage_x     [STAGES];
   logic signed [19:0] stage_y     [STAGES];
-  logic signed [17:0] stage_z     [STAGES];
   tag_t               stage_tag   [STAGES];
   logic               stage_done  [STAGES];
   logic signed [19:0] next_x      [STAGES];
@@ -146,18 +145,22 @@ module rxfe_derotator (
     endcase
   end
 
-  // Rotate by the residual angle
+  // Rotate by the residual angle. Over every start angle z lies within -1303 to 1302 entering
+  // stage 1 and -21 to 20 entering stage 2 (scripts/derotator_angles.py), so it takes 18, 12 and
+  // 6 bits in the three stages.
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int FIRST = 6 * s;
     localparam int COUNT = (s == STAGES - 1) ? 4 : 6;
     localparam int BITS  = (COUNT > 4) ? 3 : 2;
+    localparam int ANGLE = (s == 0) ? 18 : (s == 1) ? 12 : 6;
 
-    logic [BITS-1:0]    count;
-    logic               load;
-    logic signed [19:0] load_x;
-    logic signed [19:0] load_y;
-    logic signed [17:0] load_z;
-    tag_t               load_tag;
+    logic [BITS-1:0]         count;
+    logic                    load;
+    logic signed [19:0]      load_x;
+    logic signed [19:0]      load_y;
+    logic signed [17:0]      load_z;
+    tag_t                    load_tag;
+    logic signed [ANGLE-1:0] stage_z;
 
     if (s == 0) begin : g_input
       assign load     = in_valid | in_end;
@@ -180,14 +183,14 @@ module rxfe_derotator (
       iteration = 4'(FIRST) + 4'(count);
       shifted_x = (stage_x[s] >>> FIRST) >>> count;
       shifted_y = (stage_y[s] >>> FIRST) >>> count;
-      if (stage_z[s] >= 0) begin
+      if (stage_z >= 0) begin
         next_x[s] = stage_x[s] - shifted_y;
         next_y[s] = stage_y[s] + shifted_x;
-        next_z[s] = stage_z[s] - arctangent(iteration);
+        next_z[s] = 18'(stage_z) - arctangent(iteration);
       end else begin
         next_x[s] = stage_x[s] + shifted_y;
         next_y[s] = stage_y[s] - shifted_x;
-        next_z[s] = stage_z[s] + arctangent(iteration);
+        next_z[s] = 18'(stage_z) + arctangent(iteration);
       end
     end
 
@@ -214,14 +217,21 @@ module rxfe_derotator (
       if (load) begin
         stage_x[s]   <= load_x;
         stage_y[s]   <= load_y;
-        stage_z[s]   <= load_z;
+        stage_z      <= ANGLE'(load_z);
         stage_tag[s] <= load_tag;
       end else if (stage_busy[s] && !stage_tag[s].last) begin
         stage_x[s] <= next_x[s];
         stage_y[s] <= next_y[s];
-        stage_z[s] <= next_z[s];
+        stage_z    <= ANGLE'(next_z[s]);
       end
     end
+
+    // End markers carry no angle, so only samples are checked
+    angle_fits_on_load: assert property (@(posedge clk) disable iff (!rst_n || restart)
+      load && !load_tag.last |-> 18'(ANGLE'(load_z)) == load_z);
+
+    angle_fits_inside: assert property (@(posedge clk) disable iff (!rst_n || restart)
+      stage_busy[s] && !stage_tag[s].last |-> 18'(ANGLE'(next_z[s])) == next_z[s]);
 
     stage_free_on_load: assert property (@(posedge clk) disable iff (!rst_n || restart)
       load |-> !stage_busy[s] || stage_done[s]);
