@@ -41,7 +41,8 @@ module rxfe_iq_filter #(
   localparam int LANES        = (IQ_TAPS <= 2) ? 1 : (IQ_TAPS <= 4) ? 2 : (IQ_TAPS == 5) ? 3 : 4;
   localparam int ACCUMULATORS = (IQ_TAPS <= 2) ? 1 : (IQ_TAPS <= 5) ? 2 : 4;
   localparam int ROW          = 4;
-  localparam int ACC_WIDTH    = 38;
+  // A filter sum is x 2^17 + 2^16 plus 2 IQ_TAPS products of at most 2^32 each
+  localparam int ACC_WIDTH    = 33 + $clog2(2 * IQ_TAPS + 1);
   localparam int SINGLE       = 2 * UNITS;
 
   localparam logic [1:0] MODE_AUTO = 2'd0;
@@ -333,7 +334,7 @@ module rxfe_iq_filter #(
   logic signed [15:0] narrow_in [MULTIPLIERS];
   logic               load      [MULTIPLIERS];
   logic signed [33:0] product   [SINGLE];
-  logic signed [22:0] single_product;
+  logic signed [21:0] single_product;
 
   // Sums
   logic signed [ACC_WIDTH-1:0] acc_re;
@@ -538,8 +539,8 @@ module rxfe_iq_filter #(
         y_im[k] <= 16'sd0;
       end
     end else if (y_load) begin
-      y_re[0] <= sat16_of(acc_re[ACC_WIDTH-1:17]);
-      y_im[0] <= sat16_of(acc_im[ACC_WIDTH-1:17]);
+      y_re[0] <= sat16_of(21'($signed(acc_re[ACC_WIDTH-1:17])));
+      y_im[0] <= sat16_of(21'($signed(acc_im[ACC_WIDTH-1:17])));
       for (int k = 1; k < IQ_TAPS; k++) begin
         y_re[k] <= y_re[k-1];
         y_im[k] <= y_im[k-1];
@@ -653,7 +654,7 @@ module rxfe_iq_filter #(
   end
 
   if (SINGLES == 0) begin : g_no_single
-    assign single_product = 23'sd0;
+    assign single_product = 22'sd0;
   end
 
   if (SINGLES != 0) begin : g_single
@@ -679,13 +680,15 @@ module rxfe_iq_filter #(
         product[m] <= wide[m] * narrow[m];
       end
     end else begin : g_square
-      // Keep bits 33:11 only, because the error register drops bits 11:0 of the square
+      // Multiply 17 by 16 bits, since both operands of the square are sign-extended 17-bit values,
+      // and keep bits 32:11 only: the parts stay within 2^30, and the error register drops bits
+      // 11:0 of the square
       /* verilator lint_off UNUSEDSIGNAL */
-      logic signed [33:0] full;
+      logic signed [32:0] full;
       /* verilator lint_on UNUSEDSIGNAL */
-      assign full = wide[m] * narrow[m];
+      assign full = $signed(wide[m][16:0]) * narrow[m];
       always_ff @(posedge clk) begin
-        single_product <= full[33:11];
+        single_product <= full[32:11];
       end
     end
   end
@@ -742,7 +745,7 @@ module rxfe_iq_filter #(
       case (sum_steps[v].kind)
         KIND_PAIR:   error_in[v] = sum_steps[v].part ? part_a + part_b : part_a - part_b;
         KIND_SQUARE: error_in[v] = sum_steps[v].part ? part_b <<< 1 : part_a;
-        KIND_SINGLE: error_in[v] = sum_steps[v].part ? {single_product[21:0], 12'd0} : {single_product[22:1], 12'd0};
+        KIND_SINGLE: error_in[v] = sum_steps[v].part ? {single_product, 12'd0} : {single_product[21], single_product[21:1], 12'd0};
         default:     error_in[v] = part_a;
       endcase
     end
@@ -784,17 +787,55 @@ module rxfe_iq_filter #(
   // The decision is made in the last phase of the slot, after both tap-0 parts were added.
   assign decide = acc_on & acc_update & acc_block_end & (acc_phase == 3'd5);
 
-  always_ff @(posedge clk) begin
-    if (first_sample || decide) begin
-      gradient_re <= 34'sd0;
-      gradient_im <= 34'sd0;
-    end else begin
+  if (IQ_TAPS <= 3) begin : g_gradient_shared
+    // The two tap-0 parts are accumulated in different phases, so they share one adder
+    logic               gradient_load;
+    logic               gradient_part;
+    logic signed [21:0] gradient_error;
+    logic signed [33:0] gradient_sum;
+
+    always_comb begin
+      gradient_load  = 1'b0;
+      gradient_part  = RE;
+      gradient_error = 22'sd0;
       for (int v = 0; v < ACCUMULATORS; v++) begin
-        if (coef_load[v] && acc_steps[v].tap == 3'd0 && acc_steps[v].part == RE) begin
-          gradient_re <= gradient_re + 34'(error[v]);
+        if (coef_load[v] && acc_steps[v].tap == 3'd0) begin
+          gradient_load  = 1'b1;
+          gradient_part  = acc_steps[v].part;
+          gradient_error = error[v];
         end
-        if (coef_load[v] && acc_steps[v].tap == 3'd0 && acc_steps[v].part == IM) begin
-          gradient_im <= gradient_im + 34'(error[v]);
+      end
+    end
+
+    assign gradient_sum = (gradient_part == IM ? gradient_im : gradient_re) + 34'(gradient_error);
+
+    one_gradient_part: assert property (@(posedge clk) disable iff (!rst_n || restart)
+      !(coef_load[0] && acc_steps[0].tap == 3'd0 && ACCUMULATORS > 1 && coef_load[ACCUMULATORS-1]
+        && acc_steps[ACCUMULATORS-1].tap == 3'd0));
+
+    always_ff @(posedge clk) begin
+      if (first_sample || decide) begin
+        gradient_re <= 34'sd0;
+        gradient_im <= 34'sd0;
+      end else if (gradient_load && gradient_part == RE) begin
+        gradient_re <= gradient_sum;
+      end else if (gradient_load) begin
+        gradient_im <= gradient_sum;
+      end
+    end
+  end else begin : g_gradient_apart
+    always_ff @(posedge clk) begin
+      if (first_sample || decide) begin
+        gradient_re <= 34'sd0;
+        gradient_im <= 34'sd0;
+      end else begin
+        for (int v = 0; v < ACCUMULATORS; v++) begin
+          if (coef_load[v] && acc_steps[v].tap == 3'd0 && acc_steps[v].part == RE) begin
+            gradient_re <= gradient_re + 34'(error[v]);
+          end
+          if (coef_load[v] && acc_steps[v].tap == 3'd0 && acc_steps[v].part == IM) begin
+            gradient_im <= gradient_im + 34'(error[v]);
+          end
         end
       end
     end
