@@ -70,7 +70,7 @@ module rxfe_derotator (
   typedef struct packed {
     logic       first;
     logic       last;
-    logic [2:0] code;
+    logic [1:0] code;
   } tag_t;
 
   // Phase and step
@@ -101,6 +101,7 @@ module rxfe_derotator (
   logic signed [19:0]  gain_in;
   logic signed [36:18] scaled;
   logic [15:0]         rounded;
+  logic [1:0]          out_code;
 
   // Advance the phase by one step per sample; the register holds 32 - phase for the rounding
   assign angle_now = in_first ? 24'd32 : angle;
@@ -167,7 +168,7 @@ module rxfe_derotator (
       assign load_x   = 20'(start_x) <<< 2;
       assign load_y   = 20'(start_y) <<< 2;
       assign load_z   = {2'b00, angle_now[21:6]};
-      assign load_tag = '{first: in_first, last: in_end, code: in_end_code};
+      assign load_tag = '{first: in_first, last: in_end, code: in_end_code[1:0]};
     end else begin : g_chain
       assign load     = stage_done[s-1];
       assign load_x   = next_x[s-1];
@@ -297,9 +298,12 @@ module rxfe_derotator (
       out_index <= gain_tag.first ? 16'd0 : out_index + 16'd1;
     end
     if (gain_done && gain_tag.last) begin
-      out_end_code <= gain_tag.code;
+      out_code <= gain_tag.code;
     end
   end
+
+  // End codes from the delay line are 0 to 3
+  assign out_end_code = {1'b0, out_code};
 
   assign busy = stage_busy[0] | stage_busy[1] | stage_busy[2] | gain_x | gain_y | gain_done;
 
@@ -326,6 +330,9 @@ module rxfe_derotator (
 
   one_item_per_slot: assert property (@(posedge clk) disable iff (!rst_n || restart)
     !(in_valid && in_end));
+
+  end_code_range: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    in_end |-> !in_end_code[2]);
 
   first_index_zero: assert property (@(posedge clk) disable iff (!rst_n || restart)
     in_valid && in_first |-> in_index == 16'd0);

@@ -97,7 +97,8 @@ module rxfe_fft #(
 
   // End marker waiting for its queue slot
   logic       end_pending;
-  logic [2:0] end_code;
+  // End codes from the delay line are 0 to 3
+  logic [1:0] end_code;
   logic       end_started;
 
   // Queue of sets and end markers, and the tag of each set
@@ -378,13 +379,13 @@ module rxfe_fft #(
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       end_pending <= 1'b0;
-      end_code <= 3'd0;
+      end_code <= 2'd0;
       end_started <= 1'b0;
     end else if (restart) begin
       end_pending <= 1'b0;
     end else if (in_end) begin
       end_pending <= 1'b1;
-      end_code <= in_end_code;
+      end_code <= in_end_code[1:0];
       end_started <= in_packet || sample_first;
     end else if (push_end) begin
       end_pending <= 1'b0;
@@ -394,7 +395,7 @@ module rxfe_fft #(
   // Queue entry: {end, started, set or end code}
   assign push_set = iw_write && iw_push;
   assign push_end = end_pending && !push_set;
-  assign push_entry = push_set ? {1'b0, 1'b1, iw_row[7:5]} : {1'b1, end_started, end_code};
+  assign push_entry = push_set ? {1'b0, 1'b1, iw_row[7:5]} : {1'b1, end_started, 1'b0, end_code};
   assign head_entry = queue[read_pointer[3:0]];
   assign transform_end = queue[transform_pointer[3:0]][4];
   assign transform_set_id = queue[transform_pointer[3:0]][2:0];
@@ -816,6 +817,9 @@ module rxfe_fft #(
 
   queue_space: assert property (@(posedge clk) disable iff (!rst_n) !((push_set || push_end) && queue_count == 5'd16))
     else $error("set queue overflow");
+
+  end_code_range: assert property (@(posedge clk) disable iff (!rst_n) !(in_end && in_end_code[2]))
+    else $error("end code above 3");
 
   first_index: assert property (@(posedge clk) disable iff (!rst_n) !(sample_first && in_index != 16'd0))
     else $error("first sample with a nonzero index");

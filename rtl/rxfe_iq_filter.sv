@@ -313,11 +313,12 @@ module rxfe_iq_filter #(
   logic        item_first;
   logic [15:0] item_index;
   logic        item_end;
-  logic [2:0]  item_code;
+  logic [1:0]  item_code;
   logic        result_first;
   logic [15:0] result_index;
   logic        result_end;
-  logic [2:0]  result_code;
+  logic [1:0]  result_code;
+  logic [1:0]  out_code;
 
   // Histories and coefficients
   logic signed [15:0] x_re [IQ_TAPS];
@@ -504,7 +505,7 @@ module rxfe_iq_filter #(
       item_first <= in_first;
       item_index <= in_index;
       item_end   <= in_end;
-      item_code  <= in_end_code;
+      item_code  <= in_end_code[1:0];
     end
   end
 
@@ -566,9 +567,12 @@ module rxfe_iq_filter #(
     if (sum_on && sum_phase == 3'd4) begin
       out_first    <= result_first;
       out_index    <= result_index;
-      out_end_code <= result_code;
+      out_code     <= result_code;
     end
   end
+
+  // End codes from the delay line are 0 to 3
+  assign out_end_code = {1'b0, out_code};
 
   assign out_i = y_re[0];
   assign out_q = y_im[0];
@@ -936,6 +940,9 @@ module rxfe_iq_filter #(
 
   one_item_per_slot: assert property (@(posedge clk) disable iff (!rst_n || restart)
     !(in_valid && in_end));
+
+  end_code_range: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    in_end |-> !in_end_code[2]);
 
   packet_start_quiet: assert property (@(posedge clk) disable iff (!rst_n || restart)
     first_sample |-> !(acc_on && acc_update) && !y_load);
