@@ -147,6 +147,14 @@ module rxfe_fft #(
   logic [4:0] issue_row0;
   logic [4:0] issue_row1;
 
+  // Bank addresses: both banks take the same set, so it is registered once for each port pair
+  logic [2:0]  a_set;
+  logic [4:0]  bank0_a_row;
+  logic [4:0]  bank1_a_row;
+  logic [2:0]  b_set;
+  logic [4:0]  bank0_b_row;
+  logic [4:0]  bank1_b_row;
+
   // External accesses
   logic        read_grant;
   logic        read_bank;
@@ -597,8 +605,9 @@ module rxfe_fft #(
   end
 
   always_ff @(posedge clk) begin
-    bank0_a_addr <= issue ? {active_set, issue_row0} : {access_set, access_point[5:1]};
-    bank1_a_addr <= issue ? {active_set, issue_row1} : {access_set, access_point[5:1]};
+    a_set <= issue ? active_set : access_set;
+    bank0_a_row <= issue ? issue_row0 : access_point[5:1];
+    bank1_a_row <= issue ? issue_row1 : access_point[5:1];
   end
 
   // Advance the stage valid bits
@@ -718,17 +727,24 @@ module rxfe_fft #(
 
   always_ff @(posedge clk) begin
     if (stage_bf[6]) begin
-      bank0_b_addr <= {active_set, write_row0};
-      bank1_b_addr <= {active_set, write_row1};
+      b_set <= active_set;
+      bank0_b_row <= write_row0;
+      bank1_b_row <= write_row1;
       bank0_b_wdata <= write_swap ? {minus_re, minus_im} : {plus_re, plus_im};
       bank1_b_wdata <= write_swap ? {plus_re, plus_im} : {minus_re, minus_im};
     end else begin
-      bank0_b_addr <= stage_place[6][7:0];
-      bank1_b_addr <= stage_place[6][7:0];
+      b_set <= stage_place[6][7:5];
+      bank0_b_row <= stage_place[6][4:0];
+      bank1_b_row <= stage_place[6][4:0];
       bank0_b_wdata <= sum_a;
       bank1_b_wdata <= sum_a;
     end
   end
+
+  assign bank0_a_addr = {a_set, bank0_a_row};
+  assign bank1_a_addr = {a_set, bank1_a_row};
+  assign bank0_b_addr = {b_set, bank0_b_row};
+  assign bank1_b_addr = {b_set, bank1_b_row};
 
   // Request the gated clock
   always_comb begin
