@@ -141,7 +141,7 @@ demapper always ready. This is the transform (199 to 238 cycles), one symbol in 
 Seen from the sample port, the delay line's backlog and the front end's latency come first. The
 data path starts at packet sample 160 once the estimator has finished, at most 10 slots after
 sample 319, so the backlog is about 171 samples (1026 cycles), and the filter and derotator add at
-most 8 slots (48 cycles). The last tone therefore leaves about 1026 + 48 + 427 = 1501 cycles
+most 8 slots (48 cycles; their latencies are 8 and 20 cycles). The last tone therefore leaves about 1026 + 48 + 427 = 1501 cycles
 (12.5 us) after the last sample of the packet entered, plus every stall cycle of that packet.
 
 Stall allowance

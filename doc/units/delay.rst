@@ -53,7 +53,9 @@ request, address and write data reach the wrapper from flops.
 
 Read data come two cycles after the request, from the wrapper's read register, and the unit hands
 ``ram_rdata`` on as ``lag16_*``, ``lag64_*`` and ``dp_*`` in the cycle of the strobe. ``est_valid``
-comes for samples 0 to 329 only, because the estimator needs no later sample.
+comes for samples 0 to 329 only, because the estimator needs no later sample. The estimator takes
+its sample in the ``est_valid`` cycle, the cycle after the write, so ``est_i`` and ``est_q`` are the
+write data register and ``est_index`` is the write count less one.
 
 Input
 -----
@@ -129,7 +131,8 @@ with the packet's code instead, and ``hold`` does not stop it. Without a packet 
 the ABORTED markers due, one a slot, and then lets the waiting packet follow. At most one item, a
 sample or an end marker, leaves the unit in a slot, in phase 5, and the items of different packets
 keep the order in which the packets started. ``dp_index`` counts the data samples of the
-packet from 0, and ``dp_first`` marks sample 0.
+packet from 0, and ``dp_first`` marks sample 0. A flag of its own marks the first read, since only
+assertions downstream read ``dp_index``, and synthesis removes the index registers.
 
 Overflow
 --------

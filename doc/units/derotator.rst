@@ -20,8 +20,14 @@ Pipeline
 The 16 iterations are folded onto three stages that iterate in place: 6, 6 and 4 iterations. A
 stage therefore holds a sample for at most six cycles and is free again when the next sample comes,
 since items arrive at least six cycles apart. Each iteration is one shift by 0 to 5 places (on top
-of the stage's fixed shift of 0, 6 or 12) and one 20-bit add on each of x and y, with an 18-bit add
-on the angle.
+of the stage's fixed shift of 0, 6 or 12) and one 20-bit add on each of x and y, with an add on the
+angle.
+
+The angle shrinks with every iteration. Over all 65,536 residual angles it lies within -1303 to
+1302 when it enters stage 1 and within -21 to 20 when it enters stage 2, so the angle register is
+18, 12 and 6 bits wide in the three stages. ``scripts/derotator_angles.py`` derives these bounds
+from the model's table and checks them against the widths, and assertions check every angle of a
+sample as it is loaded and iterated. End markers carry no angle.
 
 .. list-table::
    :header-rows: 1
@@ -41,16 +47,26 @@ on the angle.
      - stage 1, then stage 2
    * - Iterations 12 to 15
      - 13 to 16
-     - stage 2, then the final x and y
-   * - Gain
+     - stage 2, which keeps the final x and y
+   * - Gain of x
      - 17
-     - x and y times KC, bits 36 to 18 of the 37-bit product
-   * - Output
+     - x times KC, bits 36 to 18 of the 37-bit product, and the item's sideband
+   * - Gain of y
      - 18
-     - ``out_i``, ``out_q``: round at bit 19 of the product and saturate to 16 bits
+     - y times KC into the same product register; ``out_i``: x rounded at bit 19 and saturated
+   * - Output
+     - 19
+     - ``out_q``: y rounded and saturated, ``out_valid``
 
-``out_valid`` comes 19 cycles after ``in_valid``. An end marker passes the same stages without
-arithmetic and comes out 19 cycles after ``in_end``, so items stay in order and six cycles apart.
+One constant multiplier and one rounding serve x and y a cycle apart. Stage 2 keeps its result
+until its next load, which comes no earlier than the cycle of the y product, because its items
+come at least six cycles apart and take four. An assertion checks that it does not load in the
+cycle of the x product. ``out_i`` changes a cycle before ``out_valid``, and the FFT reads it only
+with ``out_valid``.
+
+``out_valid`` comes 20 cycles after ``in_valid``. An end marker passes the same stages without
+arithmetic and comes out 20 cycles after ``in_end``, so items stay in order and six cycles apart.
+End codes are 0 to 3 and travel in two bits.
 Indices within a packet are consecutive, so ``out_index`` is counted from 0 at ``out_first``
 rather than carried through the stages, and an assertion checks that a first sample has index 0.
 
@@ -58,7 +74,9 @@ The gain stage keeps only bits 36 to 18 of each product. The rounding adds 2^18 
 and below, so bits 17 to 0 can never carry into the result. ``out_index`` is read by nothing but
 the FFT's assertions on the first sample and the window, so synthesis removes its 16 flops.
 
-The soft restart clears the stages and the phase. ``busy`` is 1 while any stage holds an item.
+The soft restart clears the stages and the phase. ``busy`` is 1 while any stage or the gain stage
+holds an item. An assertion counts the items between input and output, apart from the logic that
+forms ``busy``, and checks that ``busy`` is 1 while one is held.
 
 Checks
 ------

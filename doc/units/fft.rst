@@ -36,6 +36,11 @@ A set moves through these states:
    * - equalizer
      - Taken by the equalizer, which reads it, may transform it again and releases it.
 
+The queue of complete windows and end markers has 16 entries of 5 bits: {end, started, set or end
+code}. The window tag of a set (LTF1, LTF2 or symbol) is kept beside the set, one register of 3
+bits for each of the eight sets, written when its window is queued. A set is queued once until the
+equalizer releases it, so its tag cannot change while its entry waits. End codes are 0 to 3.
+
 The windows are found by counting samples from ``in_first`` (d = 0): LTF1 starts at d = 28, LTF2
 directly after it at d = 92, and symbol ``m`` at d = 172 + 80m. ``in_index`` is only checked by
 assertions (d = 0 on ``in_first``, d mod 16 = 12 at every window start). An end marker that
@@ -68,7 +73,15 @@ Butterfly pipeline
    * - c7
      - Port B write of both results.
 
-A butterfly is therefore written 7 cycles after it was issued. The rounding stage adds only 20
+A butterfly is therefore written 7 cycles after it was issued. Each stage of the pipeline holds
+either a butterfly or an external write, never both, because an external access takes the cycle
+from the butterfly. One 9-bit field per stage carries {pass, butterfly} for the one and {bank, row}
+for the other. The swap and the twiddle index are decoded from it again at c3, and the two rows and
+the swap at c6. The read-after-write assertion decodes the rows of a pending butterfly with its own
+copy of the mapping, so that a fault in the pipeline's decode shows. Both banks always take the same
+set, so the set bits of the port A addresses and of the port B addresses are each one register.
+
+The rounding stage adds only 20
 bits because the low 16 bits of ``a * 2^16 + p`` come from ``p`` alone: ``rnd(a * 2^16 + p, 17)``
 equals ``(a + (p >> 16) + 1) >> 1``, and the negative branch uses ``-(p >> 16) - nz`` with
 ``nz`` set when the low half of ``p`` is nonzero.

@@ -17,8 +17,8 @@ d has been filtered, whatever the gap. The last sample of a packet is never upda
 as in the model, and the coefficients that a packet leaves behind are those after the updates from
 all its samples but the last.
 
-An end marker runs through an empty slot and comes out with the same latency as a sample, so items
-leave the unit in order and still six cycles apart.
+An end marker (codes 0 to 3, carried in two bits) runs through an empty slot and comes out with the
+same latency as a sample, so items leave the unit in order and still six cycles apart.
 
 Pipeline
 --------
@@ -36,14 +36,14 @@ Pipeline
    * - Issue
      - 0 to 5
      - The operand registers of each multiplier: 18 bits (coefficient part or y value) and
-       16 bits (history value)
+       16 bits (history value), 17 and 16 bits for the single multiplier of the complex square
    * - Multiply
      - 1 to 6
-     - The 34-bit product registers (bits 33:11 only for the single multiplier of the complex
-       square, because the error register drops the bits below)
+     - The 34-bit product registers (bits 32:11 only for the single multiplier of the complex
+       square, because its parts stay within 2^30 and the error register drops the bits below)
    * - Sum
      - 2 to 7
-     - The two 38-bit filter sums (products of phases 0 to 3) and one 22-bit error register per
+     - The two filter sums (products of phases 0 to 3) and one 22-bit error register per
        accumulator (bits 33:12 of the difference or sum of a product pair, or of a square
        product)
    * - Accumulate
@@ -55,7 +55,8 @@ Pipeline
      - y[d] = sat16 of the filter sum, into the output history and ``out_i``, ``out_q``
 
 The filter sums start at x[d] times 2^17 plus 2^16, so the output stage only selects and
-saturates. Each multiplier has registered operands and a registered product, and the only
+saturates. A sum adds 2 IQ_TAPS products of at most 2^32 each to that start, so it needs
+33 + clog2(2 IQ_TAPS + 1) bits, 36 at 2 taps. Each multiplier has registered operands and a registered product, and the only
 arithmetic between other flops is one add, or one add after a barrel shift in the accumulate
 stage. The latency from ``in_valid`` to ``out_valid`` is 8 cycles, and the same for an end marker.
 
@@ -169,7 +170,8 @@ logic sits beside the accumulators and at the input stage, not in the coefficien
      - Counts the samples of a block at the input stage, and flags the last one
    * - ``gradient_re``, ``gradient_im``, 34 bits
      - Sum the error register of the tap-0 parts in the accumulate stage, cleared at the first
-       sample and at each decision
+       sample and at each decision. At 2 and 3 taps the two parts are added in different phases
+       and share one adder, and an assertion checks that they never meet
    * - ``signs``, ``target_shift``
      - The two signs of the block before and the shift that the decisions set
    * - ``countdown``, 2 bits

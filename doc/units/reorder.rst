@@ -16,7 +16,9 @@ descriptors (eight entries, at most four markers), so reports keep their place b
 The read side takes one descriptor at a time and starts it only after the previous symbol's
 last tone has been transferred. For a symbol it reads tones -26 to 26 (or -28 to 28), skipping
 DC, into a four-entry prefetch buffer, at most one read per cycle and never in a cycle in which
-the equalizer writes. For an end marker it strobes ``report_valid``.
+the equalizer writes. The buffer holds the tone values only. Since the tones leave in this order,
+the port counts ``tone_index`` itself, from -26 or -28 after each new symbol, and sets
+``tone_last`` at 26 or 28. For an end marker it strobes ``report_valid``.
 
 Tone port
 ---------
@@ -49,7 +51,8 @@ after each report.
    * - ``report_ht``
      - The equalizer's format decision
    * - ``report_symbols``
-     - Symbols whose ``tone_last`` was transferred
+     - Symbols whose ``tone_last`` was transferred, the live count, which is cleared after the
+       report cycle (no transfer can end in it, since a marker waits for an idle port)
 
 A soft restart empties the slots and descriptors, drops ``tone_valid`` at once and clears the
 count. The unit runs on ``clk``.

@@ -67,7 +67,9 @@ The macro's datasheet forbids any access in the cycle before and the cycle after
 changes. The wrapper therefore passes ``bist_en`` to the macro through a flop, which makes the
 cycle before each change visible as ``bist_en`` differing from the flop. A second flop marks the
 cycle after the change. In both cycles the wrapper forces ``MEN`` and ``BIST_MEN`` low on every
-port, whatever the requests say.
+port, whatever the requests say. The five wrappers hold equal copies of these two flops. They are
+kept, because each copy drives its own macro's BIST enable and the guard beside that macro, and
+the five macros lie apart on the floor.
 
 Assertions in each wrapper check that the enables are low around every change, that functional
 requests come only while the macro is in functional mode and BIST requests only while it is in
