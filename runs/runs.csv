@@ -25,3 +25,4 @@ mutants-02,sign-off mutants on the closure RTL (26 of 30, 16 of 20; survivors na
 views-02,hand-off views of the closure layout read back (sts_ready hold differs by 38.4 ps),,,,,,,,views-02.rst
 release-1.0,clean make signoff and release run at 9f042ee (SIGNOFF PASS; record equal),0.836,0.000,0.028,0,0,946689,64986,release-1.0.rst
 area-01,layout with tie cells shared and synthesis for area (start utilization 58.17%),0.806,0.000,0.041,0,not run,,63262,area-01.rst
+area-dp-01,synthesis and bench of the data path and control: 376 registers and 29317 um2 less (FLOW-040 met; placement not run),,,,,,,,area-dp-01.rst
