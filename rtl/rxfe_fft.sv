@@ -90,26 +90,27 @@ module rxfe_fft #(
   logic        iw_write;
   logic        iw_bank;
   logic [7:0]  iw_row;
-  logic [31:0] iw_data;
   logic        iw_push;
   logic [2:0]  iw_tag;
   logic        iw_first;
 
   // End marker waiting for its queue slot
   logic       end_pending;
-  logic [2:0] end_code;
+  // End codes from the delay line are 0 to 3
+  logic [1:0] end_code;
   logic       end_started;
 
-  // Queue of sets and end markers
-  logic [7:0] queue [16];
+  // Queue of sets and end markers, and the tag of each set
+  logic [4:0] queue [16];
+  logic [2:0] set_tags [8];
   logic [4:0] write_pointer;
   logic [4:0] transform_pointer;
   logic [4:0] read_pointer;
   logic [4:0] queue_count;
   logic       push_set;
   logic       push_end;
-  logic [7:0] push_entry;
-  logic [7:0] head_entry;
+  logic [4:0] push_entry;
+  logic [4:0] head_entry;
   logic       transform_end;
   logic [2:0] transform_set_id;
   logic       transform_waiting;
@@ -141,10 +142,17 @@ module rxfe_fft #(
   // Butterfly addressing
   logic [4:0] row_x;
   logic [4:0] row_y;
-  logic [4:0] twiddle_index;
   logic       swap;
   logic [4:0] issue_row0;
   logic [4:0] issue_row1;
+
+  // Bank addresses: both banks take the same set, so it is registered once for each port pair
+  logic [2:0]  a_set;
+  logic [4:0]  bank0_a_row;
+  logic [4:0]  bank1_a_row;
+  logic [2:0]  b_set;
+  logic [4:0]  bank0_b_row;
+  logic [4:0]  bank1_b_row;
 
   // External accesses
   logic        read_grant;
@@ -154,16 +162,17 @@ module rxfe_fft #(
   logic [7:0]  ext_row;
   logic [31:0] ext_data;
 
-  // Pipeline stages 1 to 6
+  // Pipeline stages 1 to 6. A stage holds a butterfly or an external write, never both, so one
+  // field carries {pass, butterfly} for the one and {bank, row} for the other.
   logic        stage_bf [1:6];
-  logic        stage_swap [1:6];
-  logic [4:0]  stage_row0 [1:6];
-  logic [4:0]  stage_row1 [1:6];
   logic        stage_ext [1:6];
-  logic        stage_ext_bank [1:6];
-  logic [7:0]  stage_ext_row [1:6];
-  logic [4:0]  stage_twiddle [1:3];
+  logic [8:0]  stage_place [1:6];
   logic [31:0] stage_ext_data [1:3];
+  logic        read_swap;
+  logic [4:0]  read_twiddle;
+  logic        write_swap;
+  logic [4:0]  write_row0;
+  logic [4:0]  write_row1;
   logic        stage_read [1:3];
   logic        stage_read_bank [1:3];
   logic        pipe_busy;
@@ -194,6 +203,33 @@ module rxfe_fft #(
   logic [15:0]        plus_im;
   logic [15:0]        minus_re;
   logic [15:0]        minus_im;
+
+  // Rows of the two points of a butterfly in the pipeline, {bank 0, bank 1}
+  function automatic logic [9:0] butterfly_rows(input logic [2:0] pass_of, input logic [4:0] number);
+    logic [4:0] lower;
+    logic [4:0] upper;
+    case (pass_of)
+      3'd0: lower = number;
+      3'd1: lower = {number[4:1], 1'b0};
+      3'd2: lower = {number[4:2], 1'b0, number[1]};
+      3'd3: lower = {number[4:3], 1'b0, number[2:1]};
+      3'd4: lower = {number[4], 1'b0, number[3:1]};
+      default: lower = {1'b0, number[4:1]};
+    endcase
+    upper = lower | 5'((6'd1 << pass_of) >> 1);
+    return (^number) ? {upper, lower} : {lower, upper};
+  endfunction
+
+  function automatic logic [4:0] butterfly_twiddle(input logic [2:0] pass_of, input logic [4:0] number);
+    case (pass_of)
+      3'd0: return 5'd0;
+      3'd1: return {number[0], 4'd0};
+      3'd2: return {number[1:0], 3'd0};
+      3'd3: return {number[2:0], 2'd0};
+      3'd4: return {number[3:0], 1'b0};
+      default: return number;
+    endcase
+  endfunction
 
   function automatic logic [15:0] round_saturate(input logic signed [19:0] sum);
     logic signed [18:0] half;
@@ -339,7 +375,6 @@ module rxfe_fft #(
     if (window_sample) begin
       iw_bank <= ^sample_position;
       iw_row <= {sample_set, sample_position[0], sample_position[1], sample_position[2], sample_position[3], sample_position[4]};
-      iw_data <= {in_i, in_q};
       iw_tag <= window_tag;
     end
   end
@@ -350,40 +385,44 @@ module rxfe_fft #(
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       end_pending <= 1'b0;
-      end_code <= 3'd0;
+      end_code <= 2'd0;
       end_started <= 1'b0;
     end else if (restart) begin
       end_pending <= 1'b0;
     end else if (in_end) begin
       end_pending <= 1'b1;
-      end_code <= in_end_code;
+      end_code <= in_end_code[1:0];
       end_started <= in_packet || sample_first;
     end else if (push_end) begin
       end_pending <= 1'b0;
     end
   end
 
-  // Queue entry: {end, started, set or end code, tag}
+  // Queue entry: {end, started, set or end code}
   assign push_set = iw_write && iw_push;
   assign push_end = end_pending && !push_set;
-  assign push_entry = push_set ? {1'b0, 1'b1, iw_row[7:5], iw_tag} : {1'b1, end_started, end_code, 3'd0};
+  assign push_entry = push_set ? {1'b0, 1'b1, iw_row[7:5]} : {1'b1, end_started, 1'b0, end_code};
   assign head_entry = queue[read_pointer[3:0]];
-  assign transform_end = queue[transform_pointer[3:0]][7];
-  assign transform_set_id = queue[transform_pointer[3:0]][5:3];
+  assign transform_end = queue[transform_pointer[3:0]][4];
+  assign transform_set_id = queue[transform_pointer[3:0]][2:0];
   assign transform_waiting = transform_pointer != write_pointer;
   assign skip_marker = transform_waiting && transform_end;
   assign queue_count = write_pointer - read_pointer;
 
   assign set_valid = read_pointer != transform_pointer;
-  assign set_end = head_entry[7];
-  assign set_started = head_entry[6];
-  assign set_id = head_entry[5:3];
-  assign set_tag = head_entry[2:0];
+  assign set_end = head_entry[4];
+  assign set_started = head_entry[3];
+  assign set_id = head_entry[2:0];
+  assign set_tag = set_end ? 3'd0 : set_tags[head_entry[2:0]];
   assign packet_retired = set_take && set_end && set_started;
 
+  // Keep the tag with its set, which is queued once until the equalizer releases it
   always_ff @(posedge gclk) begin
     if (push_set || push_end) begin
       queue[write_pointer[3:0]] <= push_entry;
+    end
+    if (push_set) begin
+      set_tags[iw_row[7:5]] <= iw_tag;
     end
   end
 
@@ -421,8 +460,8 @@ module rxfe_fft #(
     request_blocked = iw_valid && iw_row[7:5] == request_set;
     queue_blocked = iw_valid && iw_row[7:5] == transform_set_id;
     for (int k = 1; k <= 6; k++) begin
-      request_blocked = request_blocked || (stage_ext[k] && stage_ext_row[k][7:5] == request_set);
-      queue_blocked = queue_blocked || (stage_ext[k] && stage_ext_row[k][7:5] == transform_set_id);
+      request_blocked = request_blocked || (stage_ext[k] && stage_place[k][7:5] == request_set);
+      queue_blocked = queue_blocked || (stage_ext[k] && stage_place[k][7:5] == transform_set_id);
     end
   end
 
@@ -516,27 +555,21 @@ module rxfe_fft #(
     case (pass)
       3'd0: begin
         row_x = butterfly;
-        twiddle_index = 5'd0;
       end
       3'd1: begin
         row_x = {butterfly[4:1], 1'b0};
-        twiddle_index = {butterfly[0], 4'd0};
       end
       3'd2: begin
         row_x = {butterfly[4:2], 1'b0, butterfly[1]};
-        twiddle_index = {butterfly[1:0], 3'd0};
       end
       3'd3: begin
         row_x = {butterfly[4:3], 1'b0, butterfly[2:1]};
-        twiddle_index = {butterfly[2:0], 2'd0};
       end
       3'd4: begin
         row_x = {butterfly[4], 1'b0, butterfly[3:1]};
-        twiddle_index = {butterfly[3:0], 1'b0};
       end
       default: begin
         row_x = {1'b0, butterfly[4:1]};
-        twiddle_index = butterfly;
       end
     endcase
   end
@@ -553,7 +586,9 @@ module rxfe_fft #(
   assign ext_write = iw_write || (access_req && access_write && !restart);
   assign ext_bank = iw_write ? iw_bank : ^access_point;
   assign ext_row = iw_write ? iw_row : {access_set, access_point[5:1]};
-  assign ext_data = iw_write ? iw_data : access_wdata;
+  // Write the sample as it stands at the input: the derotator holds it until its next item, five
+  // cycles or more later, and the write waits at most one cycle
+  assign ext_data = iw_write ? {in_i, in_q} : access_wdata;
 
   // Drive the read ports
   always_ff @(posedge clk or negedge rst_n) begin
@@ -570,8 +605,9 @@ module rxfe_fft #(
   end
 
   always_ff @(posedge clk) begin
-    bank0_a_addr <= issue ? {active_set, issue_row0} : {access_set, access_point[5:1]};
-    bank1_a_addr <= issue ? {active_set, issue_row1} : {access_set, access_point[5:1]};
+    a_set <= issue ? active_set : access_set;
+    bank0_a_row <= issue ? issue_row0 : access_point[5:1];
+    bank1_a_row <= issue ? issue_row1 : access_point[5:1];
   end
 
   // Advance the stage valid bits
@@ -606,40 +642,36 @@ module rxfe_fft #(
     end
   end
 
-  // Carry addresses and write data down the pipeline
+  // Carry places and write data down the pipeline
   always_ff @(posedge gclk) begin
-    stage_swap[1] <= swap;
-    stage_row0[1] <= issue_row0;
-    stage_row1[1] <= issue_row1;
-    stage_ext_bank[1] <= ext_bank;
-    stage_ext_row[1] <= ext_row;
-    stage_twiddle[1] <= twiddle_index;
+    stage_place[1] <= ext_write ? {ext_bank, ext_row} : {1'b0, pass, butterfly};
     stage_ext_data[1] <= ext_data;
     stage_read_bank[1] <= read_bank;
     for (int k = 2; k <= 6; k++) begin
-      stage_swap[k] <= stage_swap[k-1];
-      stage_row0[k] <= stage_row0[k-1];
-      stage_row1[k] <= stage_row1[k-1];
-      stage_ext_bank[k] <= stage_ext_bank[k-1];
-      stage_ext_row[k] <= stage_ext_row[k-1];
+      stage_place[k] <= stage_place[k-1];
     end
     for (int k = 2; k <= 3; k++) begin
-      stage_twiddle[k] <= stage_twiddle[k-1];
       stage_ext_data[k] <= stage_ext_data[k-1];
       stage_read_bank[k] <= stage_read_bank[k-1];
     end
   end
+
+  // Find the banks, twiddle and rows of a butterfly again where they are needed
+  assign read_swap = ^stage_place[3][4:0];
+  assign read_twiddle = butterfly_twiddle(stage_place[3][7:5], stage_place[3][4:0]);
+  assign write_swap = ^stage_place[6][4:0];
+  assign {write_row0, write_row1} = butterfly_rows(stage_place[6][7:5], stage_place[6][4:0]);
 
   // Return equalizer reads
   assign access_rvalid = stage_read[3];
   assign access_rdata = stage_read_bank[3] ? bank1_a_rdata : bank0_a_rdata;
 
   // Load operands
-  assign data_x = stage_swap[3] ? bank1_a_rdata : bank0_a_rdata;
-  assign data_y = stage_swap[3] ? bank0_a_rdata : bank1_a_rdata;
+  assign data_x = read_swap ? bank1_a_rdata : bank0_a_rdata;
+  assign data_y = read_swap ? bank0_a_rdata : bank1_a_rdata;
 
   rxfe_twiddle u_twiddle (
-    .index      (stage_twiddle[3]),
+    .index      (read_twiddle),
     .twiddle_re (rom_re),
     .twiddle_im (rom_im)
   );
@@ -688,24 +720,31 @@ module rxfe_fft #(
       bank0_b_req <= 1'b0;
       bank1_b_req <= 1'b0;
     end else begin
-      bank0_b_req <= stage_bf[6] || (stage_ext[6] && !stage_ext_bank[6]);
-      bank1_b_req <= stage_bf[6] || (stage_ext[6] && stage_ext_bank[6]);
+      bank0_b_req <= stage_bf[6] || (stage_ext[6] && !stage_place[6][8]);
+      bank1_b_req <= stage_bf[6] || (stage_ext[6] && stage_place[6][8]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_bf[6]) begin
-      bank0_b_addr <= {active_set, stage_row0[6]};
-      bank1_b_addr <= {active_set, stage_row1[6]};
-      bank0_b_wdata <= stage_swap[6] ? {minus_re, minus_im} : {plus_re, plus_im};
-      bank1_b_wdata <= stage_swap[6] ? {plus_re, plus_im} : {minus_re, minus_im};
+      b_set <= active_set;
+      bank0_b_row <= write_row0;
+      bank1_b_row <= write_row1;
+      bank0_b_wdata <= write_swap ? {minus_re, minus_im} : {plus_re, plus_im};
+      bank1_b_wdata <= write_swap ? {plus_re, plus_im} : {minus_re, minus_im};
     end else begin
-      bank0_b_addr <= stage_ext_row[6];
-      bank1_b_addr <= stage_ext_row[6];
+      b_set <= stage_place[6][7:5];
+      bank0_b_row <= stage_place[6][4:0];
+      bank1_b_row <= stage_place[6][4:0];
       bank0_b_wdata <= sum_a;
       bank1_b_wdata <= sum_a;
     end
   end
+
+  assign bank0_a_addr = {a_set, bank0_a_row};
+  assign bank1_a_addr = {a_set, bank1_a_row};
+  assign bank0_b_addr = {b_set, bank0_b_row};
+  assign bank1_b_addr = {b_set, bank1_b_row};
 
   // Request the gated clock
   always_comb begin
@@ -736,19 +775,38 @@ module rxfe_fft #(
   bank1_ports: assert property (no_port_clash(bank1_a_req, bank1_a_addr, bank1_b_req, bank1_b_addr))
     else $error("bank 1 read and write on one row");
 
-  // Flag a read of a row whose write is still in the pipeline
+  // Flag a read of a row whose write is still in the pipeline. The check finds the rows of a
+  // pending butterfly on its own, so that a fault in the pipeline's decode cannot hide itself.
   logic stale_read;
 
+  function automatic logic [9:0] check_rows(input logic [2:0] pass_of, input logic [4:0] number);
+    logic [4:0] first;
+    logic [4:0] second;
+    case (pass_of)
+      3'd0: first = number;
+      3'd1: first = {number[4:1], 1'b0};
+      3'd2: first = {number[4:2], 1'b0, number[1]};
+      3'd3: first = {number[4:3], 1'b0, number[2:1]};
+      3'd4: first = {number[4], 1'b0, number[3:1]};
+      default: first = {1'b0, number[4:1]};
+    endcase
+    second = first | 5'((6'd1 << pass_of) >> 1);
+    return (^number) ? {second, first} : {first, second};
+  endfunction
+
   always_comb begin
+    logic [4:0] row0;
+    logic [4:0] row1;
     stale_read = 1'b0;
     for (int k = 1; k <= 6; k++) begin
+      {row0, row1} = check_rows(stage_place[k][7:5], stage_place[k][4:0]);
       if (stage_ext[k]) begin
-        stale_read = stale_read || (issue && stage_ext_row[k] == {active_set, stage_ext_bank[k] ? issue_row1 : issue_row0});
-        stale_read = stale_read || (read_grant && stage_ext_bank[k] == read_bank && stage_ext_row[k] == {access_set, access_point[5:1]});
+        stale_read = stale_read || (issue && stage_place[k][7:0] == {active_set, stage_place[k][8] ? issue_row1 : issue_row0});
+        stale_read = stale_read || (read_grant && stage_place[k][8] == read_bank && stage_place[k][7:0] == {access_set, access_point[5:1]});
       end
       if (stage_bf[k]) begin
-        stale_read = stale_read || (issue && (stage_row0[k] == issue_row0 || stage_row1[k] == issue_row1));
-        stale_read = stale_read || (read_grant && access_set == active_set && access_point[5:1] == (read_bank ? stage_row1[k] : stage_row0[k]));
+        stale_read = stale_read || (issue && (row0 == issue_row0 || row1 == issue_row1));
+        stale_read = stale_read || (read_grant && access_set == active_set && access_point[5:1] == (read_bank ? row1 : row0));
       end
     end
   end
@@ -770,11 +828,17 @@ module rxfe_fft #(
   spaced_writes: assert property (@(posedge clk) disable iff (!rst_n) (access_req && access_write) |=> !(access_req && access_write))
     else $error("equalizer writes in consecutive cycles");
 
+  input_held: assert property (@(posedge clk) disable iff (!rst_n) iw_valid |-> $stable({in_i, in_q}))
+    else $error("sample changed before its write");
+
   input_write_free: assert property (@(posedge clk) disable iff (!rst_n) !(window_sample && iw_valid && !iw_write))
     else $error("input write overtaken by the next sample");
 
   queue_space: assert property (@(posedge clk) disable iff (!rst_n) !((push_set || push_end) && queue_count == 5'd16))
     else $error("set queue overflow");
+
+  end_code_range: assert property (@(posedge clk) disable iff (!rst_n) !(in_end && in_end_code[2]))
+    else $error("end code above 3");
 
   first_index: assert property (@(posedge clk) disable iff (!rst_n) !(sample_first && in_index != 16'd0))
     else $error("first sample with a nonzero index");
