@@ -90,6 +90,7 @@ module rxfe_fft #(
   logic        iw_write;
   logic        iw_bank;
   logic [7:0]  iw_row;
+  logic [31:0] iw_data;
   logic        iw_push;
   logic [2:0]  iw_tag;
   logic        iw_first;
@@ -375,6 +376,7 @@ module rxfe_fft #(
     if (window_sample) begin
       iw_bank <= ^sample_position;
       iw_row <= {sample_set, sample_position[0], sample_position[1], sample_position[2], sample_position[3], sample_position[4]};
+      iw_data <= {in_i, in_q};
       iw_tag <= window_tag;
     end
   end
@@ -586,9 +588,7 @@ module rxfe_fft #(
   assign ext_write = iw_write || (access_req && access_write && !restart);
   assign ext_bank = iw_write ? iw_bank : ^access_point;
   assign ext_row = iw_write ? iw_row : {access_set, access_point[5:1]};
-  // Write the sample as it stands at the input: the derotator holds it until its next item, five
-  // cycles or more later, and the write waits at most one cycle
-  assign ext_data = iw_write ? {in_i, in_q} : access_wdata;
+  assign ext_data = iw_write ? iw_data : access_wdata;
 
   // Drive the read ports
   always_ff @(posedge clk or negedge rst_n) begin
@@ -827,9 +827,6 @@ module rxfe_fft #(
 
   spaced_writes: assert property (@(posedge clk) disable iff (!rst_n) (access_req && access_write) |=> !(access_req && access_write))
     else $error("equalizer writes in consecutive cycles");
-
-  input_held: assert property (@(posedge clk) disable iff (!rst_n) iw_valid |-> $stable({in_i, in_q}))
-    else $error("sample changed before its write");
 
   input_write_free: assert property (@(posedge clk) disable iff (!rst_n) !(window_sample && iw_valid && !iw_write))
     else $error("input write overtaken by the next sample");

@@ -98,11 +98,8 @@ Bank access
 
 Every cycle belongs to one of three users, in this order:
 
-1. The input write of a window sample. Its bank and row are registered when the sample arrives,
-   and it is written in the next cycle, or one cycle later if the equalizer writes in that cycle.
-   The data are taken from ``in_i`` and ``in_q`` at the write, because the derotator holds them
-   until its next item, five cycles or more later. An assertion (``input_held``) checks that they
-   do not change while the write waits.
+1. The input write of a window sample. It is registered when the sample arrives and written in
+   the next cycle, or one cycle later if the equalizer writes in that cycle.
 2. The equalizer access. It is always taken in the cycle it is presented. The equalizer never
    writes in two consecutive cycles, so an input write waits at most one cycle.
 3. The butterfly, which is issued only in a cycle that neither of the others uses.
