@@ -19,8 +19,7 @@ registers are 12 and 6 bits wide in stages 1 and 2, the bounds that
 carried the rows of a butterfly and the row of an external write side by side through six stages,
 though a stage holds only one of them. It now carries one 9-bit place field, keeps the window tag
 once per set instead of in each of the 16 queue entries, registers the set bits of the bank
-addresses once for both banks, and writes an input sample straight from the derotator's output
-flops, which hold it until the next item. The delay line copied its write data into the
+addresses once for both banks. The delay line copied its write data into the
 estimator's sample registers, and a 16-bit read index only told the first read. The reorder unit
 carried each tone's index and last flag through its read pipeline and prefetch buffer, although
 the port can count them. End codes were three bits wide where the delay line only sends 0 to 3.
@@ -192,9 +191,14 @@ changed.
 
 New assertions were each seen to fire once: ``busy_while_held`` with the gain stage left out of
 ``busy``, ``angle_fits_on_load`` with stage 1 at 11 bits, and ``input_held`` with a bench that
-moves the FFT's input after every sample. The existing fault of ``tests/unit/back/run.py`` with
+moves the FFT's input after every sample (that change is taken back, see below). The existing fault of ``tests/unit/back/run.py`` with
 a short drain still fires ``read_after_write`` through its own decode of the pending rows.
 
 Not checked: placement and the sign-off timing of the new netlist, and in particular the address
 pins of the two FFT banks, which now share the set bits' driver, and the delay line's write data,
 which now also drives the estimator.
+
+A last change wrote the FFT's input sample straight from the derotator's output flops, which
+hold it until the next item, for 32 registers and about 2,800 um2. It had no reviewed plan and
+makes the FFT rely on the derotator's timing, so it was taken back (commit ``f0d3bdd``). The
+figures above include it. Run area-02 measures the design without it.
