@@ -272,3 +272,160 @@ filter). A review of that plan against the specification brought seven cases.
      - The preamble, filter, numerics and interface chapters are updated. The testbench's LMS
        reset value (0x01000F60 now) and the floating-point receiver are left to their owners.
      - Unit test of the estimator, restart inside the seed steps.
+
+Review of the area recovery
+---------------------------
+
+After the changes that followed the freeze, the block started placement at 60.21% of its frozen
+core against the specification's 53%. Sharing the tie cells and synthesizing for area brought it
+to 58.17% (run area-01), and the rest came out of the estimator, the equalizer and the data path
+(runs area-est-01, area-eq-01 and area-dp-01). Each unit's plan was reviewed against the
+specification before its RTL was written. The rows give what the reviews found and what covers
+each case. Rows E are the estimator's, Q the equalizer's and D those of the data path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With one divider the estimates are ready 59 cycles after sample 319, two cycles before
+       the release one cycle after sample 329. A slower seed step would move ``est_done`` to
+       the next slot, and the delay line would read the packet one slot later, which no bench
+       run fails on.
+     - serious
+     - The assertion ``ready_by_tail`` in the estimator, and the unit bench's check that
+       ``est_done`` comes two cycles after sample 329. Both were seen to fail on a design with
+       two more cycles in each clamp step.
+     - Assertion ``ready_by_tail`` in every bench run, ``tests/unit/front/run.py``.
+   * - E2
+     - The L-STF seed steps now run before the L-LTF, so the state machine needs a state that
+       neither keeps the gated clock running through the gap nor counts as done, and a failing
+       L-STF set must not fall back to the powers at that time.
+     - serious
+     - A parking state after the L-STF steps, a flag with the asynchronous reset that restart
+       and ``est_start`` clear, and the name ``ready`` kept.
+     - ``tests/unit/front/run.py`` (L-STF set and powers packets, both signs of the cross term).
+   * - E3
+     - No test started or restarted a packet while the early L-STF steps run (samples 160 to
+       169).
+     - moderate
+     - Unit bench packets cut by ``est_start`` at sample 162 and by a soft restart at sample
+       163, each followed by a whole packet. A design that mishandles the new start was caught.
+     - ``tests/unit/front/run.py``.
+   * - E4
+     - Only one register set holds the window sums, so a seed step while the sums are cleared
+       at sample 256 would mix the two windows.
+     - moderate
+     - An assertion that no sum is taken during the L-STF steps, seen to fail on a bench copy
+       with lag data in that time.
+     - Every bench run.
+   * - E5
+     - ``cfo_step`` held three copies of its sign bit.
+     - minor
+     - The register holds 21 bits, sign-extended at the port.
+     - Bench runs (CFO readback), ``tests/unit/front/run.py`` (offsets of -300 to 310 kHz).
+   * - Q1
+     - The reciprocal's new schedule puts the leading-zero count and the normalizing shift into
+       one cycle after the norm.
+     - moderate
+     - The 5-bit zero count stays registered at step 8, and the shift runs at step 9.
+     - Setup at the slow corner, sign-off ``slack`` (run area-02).
+   * - Q2
+     - The reciprocal rebuilds hr = 1, hi = 0 from a smoothed estimate of 0, a case that no
+       vector reached. A new unit-bench packet with two all-zero L-LTF windows showed that the
+       RTL before the change was already wrong there: a norm of 1 dropped 16 bits where the
+       model drops none, so Gr came out as 2 instead of 131,071.
+     - serious
+     - The count is widened before its increment, so a norm of 1 rounds as the model does. The
+       bench's vectors do not reach the case, so its figures did not move.
+     - ``tests/unit/back/run.py`` (all-zero L-LTF packet, and its injected fault).
+   * - Q3
+     - Three times the divisor formed inside the single-cycle divider loop lengthens it by a
+       full adder.
+     - moderate
+     - Kept: the loop lost 0.16 ns on average over three synthesis seeds, under a full-adder
+       delay, and the layout's margin was measured.
+     - Setup at the slow corner, sign-off ``slack`` (run area-02).
+   * - Q4
+     - The store is now busy in every FILL cycle and longer in RECIP, and no test reads it back
+       during those phases or after a restart inside RECIP.
+     - minor
+     - Listed as a test gap. The interface chapter tells you to read the store between packets.
+     - Not covered.
+   * - Q5
+     - ``peak``, ``count`` and ``interval`` held bits that are always 0.
+     - minor
+     - ``peak`` is 16 bits wide, and the item count and last step are decoded from the phase.
+     - ``tests/unit/back/run.py``, every bench run.
+   * - D1
+     - The derotator's shared gain multiplier holds an item in its last stage for two more
+       cycles, which ``busy`` no longer covered, so the BIST could start with an end marker still
+       inside, and the y product is read in the last cycle before the next item may overwrite it.
+     - serious
+     - ``busy`` covers the gain stage, end markers leave the outputs alone, and the assertion
+       ``busy_while_held`` guards the hold. It was seen to fire with the gain stage left out of
+       ``busy``.
+     - Bench run test=bist, ``tests/unit/front/run.py`` (derotator, 3,703 samples).
+   * - D2
+     - The derotator's extra cycle moves every tone one cycle later, which the bench, comparing
+       by order and value, does not see.
+     - minor
+     - Allowed by the budget chapter, whose allowance covers it. Symbol cycles stay 409.42.
+     - Bench figure ``symbol_cycles``; no test fails on the latency alone.
+   * - D3
+     - The bound assertion on the derotator's narrower angle registers would fire on end
+       markers, which never iterate their angle.
+     - moderate
+     - ``angle_fits_on_load`` checks stages that hold a sample only. ``scripts/derotator_angles.py``
+       derives the bounds (1,303 and 21) over all 65,536 start angles.
+     - Every bench run, the script.
+   * - D4
+     - The filter's sum width was stated one bit short, and the shared gradient adder was only
+       argued for two taps.
+     - moderate
+     - Sums of 33 + clog2(2 IQ_TAPS + 1) bits, and an assertion that the two gradient parts
+       never meet on the adder.
+     - ``tests/unit/front/run.py`` at 2 to 6 taps, every bench run.
+   * - D5
+     - The FFT's complex product on three multipliers lengthened the cycle into the products,
+       which is on the critical path at the slow corner.
+     - moderate
+     - Dropped: its 18 x 17 product ended 0.24 ns later in synthesis.
+     - Not built.
+   * - D6
+     - The FFT's shared place field rewrites the read-after-write assertion together with the
+       logic it checks.
+     - serious
+     - The assertion decodes the pending rows on its own, and still fires on the unit bench's
+       injected short drain.
+     - ``tests/unit/back/run.py`` (its nine injected faults).
+   * - D7
+     - A reorder prefetch of three entries has no margin while the equalizer writes.
+     - moderate
+     - Not built.
+     - Not built.
+   * - D8
+     - End codes carried a third bit that is always 0, and the FFT kept two copies of the set
+       bits of its bank addresses.
+     - minor
+     - Two-bit end codes, and one register of the set bits for each port pair. The set bits'
+       shared driver to both banks was timed at sign-off (run area-02).
+     - Every bench run, sign-off ``slack``.
+   * - D9
+     - A change that wrote the FFT's input straight from the derotator's output flops was made
+       without a reviewed plan, and it makes the FFT rely on the derotator's output timing.
+     - moderate
+     - Taken back (run area-dp-01).
+     - Not built.
+   * - D10
+     - The derotator's step register holds three copies of its sign, since the estimator's CFO
+       step fits 21 bits.
+     - minor
+     - Kept. It saves three registers, and narrowing it would tie the derotator's input range
+       to the estimator's arithmetic and change the derotator's unit vectors.
+     - Not needed.
