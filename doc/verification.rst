@@ -339,18 +339,17 @@ Mutants
 Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control logic and runs
 the ten runs against each. It replaces a mutant only when a proof shows it equivalent within its
 time limit, so the draw moves a little between runs, and it moves with the RTL. The table below
-is the draw of the current RTL, in which the estimator shares one set of sums between its two
-windows and divides both seed parts on one divider. In run area-est-01 the bench caught 27 of
-the 30 and 16 of the 20, above the bars of 26 and 14. The seven survivors are mutations that
-also survived run mutants-02, most under a number one lower, and only the estimator's survivor
-moved to another line. The equalizer's mutant on bit 3 of ``item`` (34 in run mutants-02) is no
-longer drawn.
+is the draw of the current RTL, after the area recovery of the estimator, the equalizer and the
+data path. In run area-02 the bench caught 27 of the 30 and 16 of the 20, above the bars of 26
+and 14. The seven survivors are the mutations that survived runs mutants-02 and area-est-01,
+under other numbers and at moved lines. The equalizer's mutant on bit 3 of ``item`` (34 in run
+mutants-02) is proved equivalent in this draw.
 
 In run mutants-02 every survivor was run again outside the check, with its mutant switched on
 in the check's own build of the bench (``+signoff_mutant=N``). All ten runs printed exactly the
 lines of the unmutated design, the cycle of every note and the end time included, and each
 survivor has a reason in the RTL why no port can show it. That rerun has not been repeated for
-the draw of run area-est-01.
+the draws of runs area-est-01 and area-02.
 
 .. list-table:: Survivors of the sign-off draw
    :header-rows: 1
@@ -360,14 +359,14 @@ the draw of run area-est-01.
      - Module, line
      - Mutation
      - Why no port shows it
-   * - 4, all
-     - ``rxfe_cmd``, 469
+   * - 3, all
+     - ``rxfe_cmd``, 467
      - Bit 6 of the second arriving report entry (its symbol count) stuck at 0
      - That entry holds a packet report only when a BIST report and a packet report arrive in
        the same cycle. The BIST is accepted only with no packet open and every data-path unit
        idle, refuses every ``smp_start`` until it is idle again, and raises its report in the
        cycle in which it returns to idle, so no packet report can arrive with it. Coverage never
-       reaches the inner ``take_packet`` branch at line 471.
+       reaches the inner ``take_packet`` branch at line 469.
    * - 11, all
      - ``rxfe_sram_2p256x32`` (FFT bank 0), 46
      - The guard left out of the port B enable
@@ -375,25 +374,25 @@ the draw of run area-est-01.
        then. The BIST is accepted only with the FFT idle and refuses new packets from that
        cycle on, and after BIST_EN falls it still refuses them for three cycles, long before a
        new packet could reach port B.
-   * - 22, all
-     - ``rxfe_fft``, 247
+   * - 23, all
+     - ``rxfe_fft``, 284
      - ``to_start`` not reset
      - Both readers of ``to_start`` (the window start and the read hold) are gated by
        ``in_packet``, which resets to 0 and is set only together with ``to_start`` by the first
        sample of a packet.
-   * - 99, control
-     - ``rxfe_fft``, 721
+   * - 98, control
+     - ``rxfe_fft``, 760
      - ``iw_first`` left out of ``busy``
      - ``iw_first`` is the registered first sample. The same edge sets ``in_packet``, or
        ``end_pending`` when the end marker of the input arrives with the sample, and either
        keeps ``busy`` high while ``iw_first`` is high.
-   * - 103, control
-     - ``rxfe_iq_filter``, 555
+   * - 102, control
+     - ``rxfe_iq_filter``, 557
      - ``out_valid`` not cleared by the soft restart
      - The restart lasts 8 cycles and stops the multiplier pipeline at its first edge, so at
        most one stray ``out_valid`` follows, in the second cycle. The derotator is still in
        restart then and ignores it.
-   * - 104, control
+   * - 103, control
      - ``rxfe_preamble``, 717
      - ``est_done`` set instead of cleared on restart and at the start of a packet
      - The stray pulse after a start marks the new packet's estimates as ready at its first
@@ -406,8 +405,8 @@ the draw of run area-est-01.
        the cycle after sample 329, and it stopped all ten runs when each clamp step was made
        two cycles longer (run area-est-01). After a restart the pulse ends one cycle after the
        restart, before any sample can be written. This is an argument from the RTL, not a proof.
-   * - 106, control
-     - ``rxfe_equalizer``, 605
+   * - 105, control
+     - ``rxfe_equalizer``, 615
      - ``transform_set`` not loaded when the channel fit ends
      - It already holds ``work_set`` from the end of the fill, and ``work_set`` changes only in
        the idle phase, which the estimate does not pass between the fill and the fit.
