@@ -113,8 +113,8 @@ nets too.
 
 The block's IR figure assumes that the chip feeds each stripe at both ends, where TopMetal2 straps
 along the block's top and bottom edges cross it (58 points a net, listed as power sources in
-``signoff/rxfe.toml``). With that feed the static drop inside the block is 0.097% on VDD and
-0.095% on VSS at the workload's power (run closure-01). The specification's 3% per rail is
+``signoff/rxfe.toml``). With that feed the static drop inside the block is 0.086% on VDD and
+0.092% on VSS at the workload's power (run area-02). The specification's 3% per rail is
 shared between the levels, because their drops add, so the chip's grid may drop up to 2.9% of
 the supply to the ends of the block's stripes. Straps that cross the block's middle as well
 lower the block's share further.
@@ -234,8 +234,8 @@ defines no keep-out. Note that the LEF blocks Metal1 to Metal5 and TopMetal1 ove
 a fill step that works from the abstract leaves the block empty. Run the fill on the merged GDS,
 with the block's full layout in place.
 
-Fill adds capacitance that the block's SPEF and Liberty views do not contain. The block has 0.836 ns
-of setup slack at the slow corner and 28 ps of hold slack at the fast corner (run closure-01). The
+Fill adds capacitance that the block's SPEF and Liberty views do not contain. The block has 1.010 ns
+of setup slack at the slow corner and 5 ps of hold slack at the fast corner (run area-02). The
 effect of fill on these figures was not measured, so extract and time the block again with the
 chip's fill in place.
 
@@ -248,7 +248,7 @@ gates and the five SRAM clock pins from the ``clk`` pin, so balance the chip's t
 insertion delay below. The same tree serves both modes, because in shift the clock gates only
 open through their test enables, so the insertion delay does not depend on the mode.
 
-.. list-table:: Clock insertion delay from the clk pin (run closure-01)
+.. list-table:: Clock insertion delay from the clk pin (run area-02)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -257,23 +257,23 @@ open through their test enables, so the insertion delay does not depend on the m
      - SRAM clock pins
      - Skew at the registers
    * - slow (1.08 V, 125 C)
-     - 1.293 to 1.604 ns
-     - 0.742 to 0.831 ns
-     - 0.311 ns
+     - 1.184 to 1.335 ns
+     - 0.736 to 0.836 ns
+     - 0.151 ns
    * - typical (1.20 V, 25 C)
-     - 0.832 to 1.023 ns
-     - 0.473 to 0.537 ns
-     - 0.191 ns
+     - 0.766 to 0.862 ns
+     - 0.470 to 0.543 ns
+     - 0.096 ns
    * - fast (1.32 V, -40 C)
-     - 0.551 to 0.679 ns
-     - 0.316 to 0.363 ns
-     - 0.128 ns
+     - 0.509 to 0.574 ns
+     - 0.315 to 0.369 ns
+     - 0.066 ns
 
 The SRAMs are clocked ahead of the registers on purpose, so that their read data has the longest
-time to reach its registers. The mean arrival at the port registers, from which the port budgets
-count, is 1.423 ns at the slow corner, 0.919 ns at the typical and 0.624 ns at the fast one. The
-largest clock slew at a register clock pin is 83.7 ps at the typical corner, against sign-off's
-limit of 150 ps, and sign-off's skew figure is 0.283 ns (run closure-01).
+time to reach its registers. The port budgets count from the mean arrival of the clock at the
+port registers, which sign-off computes at each corner. The largest clock slew at a register
+clock pin is 75.3 ps at the typical corner, against sign-off's limit of 150 ps, and sign-off's
+skew figure is 0.164 ns (run area-02).
 
 Port timing
 -----------
@@ -312,8 +312,8 @@ flat timing at the chip, put the block's instance path in front of those pin nam
 models hold the same budgets as arcs from ``clk``. Compared with the flat timing of the routed
 block, every arc agrees within 1.8 ps at every corner (run views-03). The models build the 5%
 derate into their input checks but not into their clock-to-output arcs, so derate the block's
-instance as you derate any other cell. Hold inside the block is met with at least 28 ps at the
-fast corner (run closure-01), and the minimum input delay of every port is 0.
+instance as you derate any other cell. Hold inside the block is met with at least 5 ps beyond the
+50 ps uncertainty at the fast corner (run area-02), and the minimum input delay of every port is 0.
 
 The models are timed as sign-off times the block, with the inputs of a gate switching one at a
 time. ``sts_ready`` reaches the enable mux of each status register twice, as the select and as
@@ -364,8 +364,8 @@ has one bit a macro, held with ``bist_done`` until the next accepted start or re
 Power
 -----
 
-In the sustained workload at the typical corner the block takes 50.6 mW, of which 8.2 mW is the
-clock tree and 9.7 mW the SRAMs (run closure-01). The figure comes from the sign-off power
+In the sustained workload at the typical corner the block takes 45.0 mW, of which 6.6 mW is the
+clock tree and 9.8 mW the SRAMs (run area-02). The figure comes from the sign-off power
 check with the activity of the bench's workload run, so it is an estimate for that traffic. The
 SRAM figures come from the kit's Liberty views. Leakage at the slow corner is higher than at the
 typical one and is not included.
