@@ -128,9 +128,9 @@ rules: each layer over the block's outline (the die, because the layout has no p
 over windows of 800 x 800 um stepped by 400 um, with a last row and column that end on the
 outline, as the kit's density deck lays them (12 windows). The kit has window rules for Activ
 and Metal1 to Metal5 only, so the window range of the other layers is given for information.
-The figures below are from the release-1.0 GDS (run density-01), in percent of the area.
+The figures below are from the GDS of run area-02 (run density-02), in percent of the area.
 
-.. list-table:: Layer density without fill (run density-01)
+.. list-table:: Layer density without fill (run density-02)
    :header-rows: 1
    :widths: 14 10 12 12 12 12 14 14
 
@@ -143,91 +143,91 @@ The figures below are from the release-1.0 GDS (run density-01), in percent of t
      - Kit, global
      - Kit, window
    * - Activ
-     - 32.9
-     - 31.7
-     - 34.3
-     - 38.8
-     - 31.8
+     - 31.9
+     - 30.9
+     - 0)
+     - (800,
+     - 400)
      - 35 to 55
      - 25 to 65
    * - GatPoly
-     - 19.8
-     - 18.0
-     - 21.1
-     - 19.6
-     - 19.8
+     - 21.7
+     - 19.3
+     - 0)
+     - (962,
+     - 400)
      - 15 or more
      - none
    * - Metal1
-     - 27.4
-     - 26.8
-     - 28.1
-     - 38.4
-     - 25.2
+     - 24.9
+     - 24.1
+     - 0)
+     - (400,
+     - 400)
      - 35 to 60
      - 25 to 75
    * - Metal2
-     - 13.9
-     - 11.2
-     - 17.5
-     - 38.6
-     - 8.9
+     - 12.4
+     - 9.7
+     - 400)
+     - (400,
+     - 0)
      - 35 to 60
      - 25 to 75
    * - Metal3
-     - 15.7
-     - 12.5
-     - 20.3
-     - 42.7
-     - 10.3
+     - 14.4
+     - 11.0
+     - 400)
+     - (400,
+     - 0)
      - 35 to 60
      - 25 to 75
    * - Metal4
-     - 14.5
-     - 11.0
-     - 17.8
-     - 46.5
-     - 8.0
+     - 13.1
+     - 9.9
+     - 400)
+     - (400,
+     - 0)
      - 35 to 60
      - 25 to 75
    * - Metal5
-     - 7.5
-     - 5.5
-     - 10.6
-     - 12.9
-     - 6.5
+     - 6.9
+     - 5.2
+     - 459)
+     - (400,
+     - 0)
      - 35 to 60
      - 25 to 75
    * - TopMetal1
      - 32.5
      - 32.2
-     - 33.8
-     - 33.3
-     - 32.4
+     - 0)
+     - (400,
+     - 400)
      - 25 to 70
      - none
    * - TopMetal2
      - 0.0
      - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - 0)
+     - (0,
+     - 0)
      - 25 to 70
      - none
 
 Without fill the block is under the kit's global minimum on Activ, Metal1 to Metal5 and TopMetal2,
-and every window is under the 25% minimum on Metal2 to Metal5. GatPoly and TopMetal1 meet their
-limits, and no layer comes near a maximum. The shortfall lies in the standard-cell area, which is
-83% of the outline. There Metal2 to Metal5 hold 6.5 to 10.3% and Metal1 25.2%, mostly the cell
-rails. The SRAMs hold 38.4 to 46.5% on Metal1 to Metal4 but only 12.9% on Metal5. The lowest windows
-lie in the right half over the equalizer (Metal2, Metal3 and Metal5) and in the upper middle over
-the filter, the derotator and the command handler (Metal4), and the highest window on every metal
-layer is the one that holds both FFT banks.
+and every window is under the 25% minimum on Metal2 to Metal5, as is the lowest window on Metal1.
+GatPoly and TopMetal1 meet their limits, and no layer comes near a maximum. The shortfall lies in
+the standard-cell area, which is 83% of the outline. There Metal2 to Metal5 hold 5.8 to 8.7% and
+Metal1 22.2%, mostly the cell rails. The SRAMs hold 38.4 to 46.5% on Metal1 to Metal4 but only
+12.8% on Metal5. On every metal layer the highest window is the one that holds both FFT banks.
+The layout of release 1.0, with 25% more standard-cell area, was 0.6 to 2.5 points denser on each
+metal layer (run density-01).
 
 The chip's fill must therefore go inside the block's outline, not only around it, because a window
 of the chip can lie wholly over the block. To reach the global minimum over the block alone, the
-fill must add about 46,000 um2 of Activ, 167,000 um2 of Metal1, 427,000 to 469,000 um2 on each of
-Metal2 to Metal4, 609,000 um2 of Metal5 and 555,000 um2 of TopMetal2, where the chip's own TopMetal2
+fill must add about 69,000 um2 of Activ, 224,000 um2 of Metal1, 457,000 to 501,000 um2 on each of
+Metal2 to Metal4, 623,000 um2 of Metal5 and 555,000 um2 of TopMetal2, where the chip's own TopMetal2
 straps count. The block accepts fill everywhere inside its outline and on every layer, over the
 cells and over the SRAMs, as long as the fill keeps the kit's spacing to the block's shapes. It
 defines no keep-out. Note that the LEF blocks Metal1 to Metal5 and TopMetal1 over the whole die, so

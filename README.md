@@ -116,8 +116,8 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 - **Full-band data at a 618 kHz offset**, 7 kHz from the end of the estimator's range, gives
   28.0 dB in the model (run iq-lms-03).
 - **Density.** The block carries no fill, and without it Activ, Metal1 to Metal5 and TopMetal2 are
-  under the kit's global minimum, and Metal2 to Metal5 under its window minimum (run density-01,
-  on the layout of release 1.0). The chip's fill must go inside the block's outline, as the integration notes
+  under the kit's global minimum, and Metal2 to Metal5 under its window minimum (runs density-01
+  and density-02). The chip's fill must go inside the block's outline, as the integration notes
   say under Density and fill. The effect of fill on the block's timing was not measured.
 - **Weaknesses of the tests.** No test reads the channel store back while the equalizer fills or
   inverts the estimate, or after a restart in the middle of the reciprocals (row Q4). The bench
