@@ -28,12 +28,14 @@ every target of the specification that sign-off and the project's checks measure
 case, listed under What is open. RTL freeze was declared at commit `95b3a6c` with the outline
 below. The RTL changed after it for the channel fit, the IQ seed and LMS step, the registers that
 nothing read, and the area recovery, each commit naming its reason, and the outline stayed as
-frozen. Release 1.0 (commit `9f042ee`) is described below.
+frozen. Release 1.1 (commit `b6337a9`) is the current release, and release 1.0 (commit
+`9f042ee`) stays buildable; both are described below.
 
 ## Targets and results
 
 Figures are from the whole sign-off run area-02 (`make signoff` on the RTL, constraints and flow
-of commit `591669f`), unless another run is named. [runs/](runs/) holds the records.
+of commit `591669f`), which the clean rebuild of release 1.1 (commit `b6337a9`) reproduced figure
+for figure, unless another run is named. [runs/](runs/) holds the records.
 
 | Target (specification) | Measured |
 |---|---|
@@ -90,6 +92,22 @@ area-02; rows E, Q and D of [doc/design_review.rst](doc/design_review.rst)). The
 a fault in the RTL of release 1.0: a channel estimate of exactly zero on a used tone gave a
 reciprocal of 2 instead of the model's 131,071, a case that the bench's vectors do not reach. It
 is fixed, and the equalizer's unit bench now covers it (row Q2).
+
+## Release 1.1
+
+| Item | Value |
+|---|---|
+| Version, commit | 1.1, `b6337a9` (later commits change only documents and run records) |
+| Verdict | SIGNOFF PASS from a clean clone (`make signoff`, 30 checks, record equal) and in the release run (`signoff run signoff/rxfe.toml --release`), run release-1.1 |
+| Project checks | scan shift, four-state reset, requirement 7 on the routed netlist, clock tree, TopMetal2, per-tone EVM and the start utilization against 53.00% all pass; `make check-views` passes 58 of 58 items |
+| Start utilization | 50.34% in the frozen outline, 52.07% routed (fill left out) |
+| Timing | setup +1.010 ns (slow), hold +0.005 ns (fast), shift setup +17.980 ns |
+| Requirement 7 on the routed netlist | 50.90 dB, lowest of 8 full-band packets after 4,000 samples |
+| Changes from 1.0 | tie cells shared and synthesis for area; the estimator, equalizer and data path with 1,484 fewer registers; the zero-estimate reciprocal fixed; the timing views' `sts_ready` hold arc mended; utilization and floorplan checks compare with the target; density measured |
+| Known limitations | IQ seed on an echo with no carrier offset 35.4 dB; full-band data at 618 kHz offset 28.0 dB; no metal fill (density under the kit's minimum without the chip's fill); hold margin at the fast corner 5 ps beyond the 50 ps uncertainty |
+
+The block is released with these open items, and the two items of `signoff/pending` stand beside
+the verdict.
 
 ## Release 1.0
 
