@@ -41,12 +41,9 @@ Three changes were tried and left out:
 Results
 -------
 
-Whole-design synthesis with ``make synth``:
-
-::
-
-    Note: [FLOW-040] 54925 cells, 6170 of them registers, area 1131416.3; the clock of 8.33 ns is
-    met with 0.02 ns to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+Whole-design synthesis with ``make synth`` gave 54,925 cells, 6,170 of them registers, and
+1,131,416 um2, with the clock met by 0.02 ns in synthesis's timing estimate (the log lines are in
+``tools/log-excerpts.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -67,11 +64,11 @@ Whole-design synthesis with ``make synth``:
    * - AOI22, inverters, buffers (buf_2)
      - 7,412, 5,867, 2,306
      - 7,208, 5,849, 1,996
-   * - FLOW-040 spare
+   * - Timing estimate spare
      - 0.007 ns
      - 0.02 ns
 
-By unit, from the same synthesis with the hierarchy kept (``set_keep_hierarchy -all -across``),
+By unit, from the same synthesis with the hierarchy kept (a setting of a trial script, not committed),
 and the registers of the flat netlist:
 
 .. list-table::

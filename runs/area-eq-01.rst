@@ -23,13 +23,8 @@ step below removed such registers without changing a phase length, the FFT acces
 Figures
 -------
 
-Standalone synthesis of ``rxfe_equalizer`` (period 8333 ps, slow corner, ``--same-polarity``) and
-whole-design synthesis (``make synth``), after each commit::
-
-    Note: [FLOW-040] 13048 cells, 1744 of them registers, area 189342.2; the clock of 8.33 ns is met with 0.22 ns to spare
-    Note: [FLOW-040] 10342 cells, 1098 of them registers, area 140172.3; the clock of 8.33 ns is met with 0.16 ns to spare
-    Note: [FLOW-040] 57831 cells, 6546 of them registers, area 1170231.0; the clock of 8.33 ns is met with 0.13 ns to spare
-    Note: [FLOW-040] 55695 cells, 5886 of them registers, area 1124640.0; the clock of 8.33 ns is met with 0.27 ns to spare
+Standalone synthesis of ``rxfe_equalizer`` (period 8333 ps, slow corner, register polarity kept) and
+whole-design synthesis (``make synth``), after each commit, in the table below (the first and last log lines are in ``tools/log-excerpts.rst``).
 
 .. list-table:: After each step
    :header-rows: 1
@@ -37,10 +32,10 @@ whole-design synthesis (``make synth``), after each commit::
    * - Step
      - Equalizer (um2)
      - Equalizer registers
-     - FLOW-040 spare, equalizer
+     - Timing estimate spare, equalizer
      - Whole design (um2)
      - u_equalizer registers kept
-     - FLOW-040 spare, whole
+     - Timing estimate spare, whole
    * - Before
      - 189,342
      - 1,744
@@ -134,7 +129,7 @@ of 1. A fault that drops the zero-Hs case is in the unit bench's fault list and 
 Timing
 ------
 
-The estimate of FLOW-040 stayed met after every step. The equalizer's own spare time moved
+Synthesis's timing estimate stayed met after every step. The equalizer's own spare time moved
 between 0.05 and 0.22 ns from build to build, with the latest path on the multipliers or the FIT
 accumulators, which no step changed. Before repair, the normalizing shift of step 1 kept more than
 2 ns of slack, and over three seeds the divider loop of step 5 moved by 0.16 ns on average.

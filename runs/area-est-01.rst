@@ -25,11 +25,11 @@ bench's check that ``est_done`` comes two cycles after sample 329 guard it. With
 two cycles longer, a change that keeps every value, both fired, and ``signoff run --only bench``
 failed all ten runs on the assertion (folder ``build/so-bench-slow``).
 
-Standalone synthesis of ``rxfe_preamble`` (slow corner, 8333 ps, ``--same-polarity``), after each
+Standalone synthesis of ``rxfe_preamble`` (slow corner, 8333 ps, register polarity kept), after each
 commit:
 
 ==============================  =========  =========  ===============  ===================
-Step                            Registers  Cells      Cell area (um2)  FLOW-040 spare (ns)
+Step                            Registers  Cells      Cell area (um2)  Timing estimate spare (ns)
 ==============================  =========  =========  ===============  ===================
 Before (a884775)                1,419      14,978     197,596          0.13
 Shared sums (239364c)           1,139      13,019     167,668          0.15
@@ -40,7 +40,7 @@ P, PI - PQ, flags (7941e5b)     942        11,084     142,786          0.10
 Whole-design synthesis (``make synth``, IQ_TAPS = 2):
 
 ==============================  =========  ==================  =========  ===============  ===================
-Step                            Registers  u_preamble regs     Cells      Area (um2)       FLOW-040 spare (ns)
+Step                            Registers  u_preamble regs     Cells      Area (um2)       Timing estimate spare (ns)
 ==============================  =========  ==================  =========  ===============  ===================
 Before (a884775)                6,546      1,422               57,831     1,170,231        0.13
 Shared sums (239364c)           6,268      1,144               54,621     1,127,567        0.25
@@ -48,7 +48,7 @@ One divider (9f849e9)           6,077      953                 52,648     1,101,
 P, PI - PQ, flags (7941e5b)     6,066      942                 52,383     1,097,975        0.13
 ==============================  =========  ==================  =========  ===============  ===================
 
-FLOW-040 stays met. Its latest path moves between the filter, the FFT, the equalizer and the
+Synthesis's timing estimate stays met. Its latest path moves between the filter, the FFT, the equalizer and the
 delay line. The estimator by itself is larger in the whole design than standalone, so the same
 script was run once more with the estimator kept as its own module (not a committed setting).
 The estimator went from 221,967 to 148,150 um2 (69,722 to 46,196 um2 of flops), and the rest

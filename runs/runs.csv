@@ -30,7 +30,7 @@ density-01,layer density of the release-1.0 GDS (no fill; under the kit minimum 
 mutants-03,sign-off mutants with --seed 2 (not judged: the check's build misses the synchronizer's reset edge; default draw 26 of 30 and 16 of 20),,,,,,,,mutants-03.rst
 area-est-01,synthesis of the estimator with shared window sums and one divider (bench bit-exact; 480 registers and 73817 um2 less in the estimator),,,,,,1097975,,area-est-01.rst
 area-eq-01,synthesis (equalizer 189342 to 140172 um2 standalone; bench bit-exact),,,,,,1170231 to 1124640,,area-eq-01.rst
-area-dp-01,synthesis and bench of the data path and control: 376 registers and 29317 um2 less (FLOW-040 met; placement not run),,,,,,,,area-dp-01.rst
+area-dp-01,synthesis and bench of the data path and control: 376 registers and 29317 um2 less (timing estimate met; placement not run),,,,,,,,area-dp-01.rst
 area-02,sign-off after the area recovery (SIGNOFF PASS; start utilization 50.34%),1.010,0.000,0.005,0,0,757352,52375,area-02.rst
 density-02,layer density of the area-02 GDS (no fill; under the kit minimum on Activ and Metal1 to Metal5),,,,,,,,density-02.rst
 release-1.1,clean make signoff and release run at b6337a9 (SIGNOFF PASS; record equal; check-views 58 of 58),1.010,0.000,0.005,0,0,757352,52375,release-1.1.rst

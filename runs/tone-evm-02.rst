@@ -81,7 +81,7 @@ Synthesis alone (``make synth CPUS=2,3 THREADS=2``), against the same script on 
    * - Area, macros included (um2)
      - 1,030,491
      - 1,068,040
-   * - Clock margin by the layout estimate (FLOW-040)
+   * - Clock margin by synthesis's layout estimate
      - 0.16 ns
      - 0.20 ns
    * - Worst ideal slack into the equalizer, before repair
