@@ -50,7 +50,7 @@ $(SYNTH_DIR)/rxfe.v: $(RTL_LIST) $(RTL_FILES) constraints/rxfe.sdc tools/synth.t
 TRIAL_TAPS := 2 3 4 5 6
 
 trial-synth: $(foreach taps,$(TRIAL_TAPS),$(SYNTH_DIR)/taps_$(taps)/rxfe.v)
-	$(PYTHON) scripts/trial_table.py --placed $(REPORTS)/place_summary.txt \
+	$(PYTHON) tools/trial_table.py --placed $(REPORTS)/place_summary.txt \
 	  $(foreach taps,$(TRIAL_TAPS),$(SYNTH_DIR)/taps_$(taps)) | tee $(SYNTH_DIR)/trial_table.txt
 
 $(SYNTH_DIR)/taps_%/rxfe.v: $(RTL_LIST) $(RTL_FILES) constraints/rxfe.sdc tools/synth.tcl
