@@ -4,8 +4,8 @@ release-1.1: clean rebuild and release run
 Release 1.1 was cut from commit ``b6337a9``, whose RTL, constraints, flow and scripts are those
 of run area-02. A fresh clone of that commit, with an empty build folder, ran ``make signoff`` on
 eight threads (27 minutes), then ``make views`` and ``make check-views``, and then ``signoff run
-signoff/rxfe.toml --release``. The later commits on main change only documents and run records,
-none of which enters the layout.
+signoff/rxfe.toml --release``. The later commits on main change only documents, run records and
+the folder of the trial synthesis table's script, none of which enters the layout.
 
 make signoff
 ------------

@@ -97,7 +97,7 @@ is fixed, and the equalizer's unit bench now covers it (row Q2).
 
 | Item | Value |
 |---|---|
-| Version, commit | 1.1, `b6337a9` (later commits change only documents and run records) |
+| Version, commit | 1.1, `b6337a9` (later commits change only documents, run records and the folder of the trial synthesis table's script, none of which enters the layout) |
 | Verdict | SIGNOFF PASS from a clean clone (`make signoff`, 30 checks, record equal) and in the release run (`signoff run signoff/rxfe.toml --release`), run release-1.1 |
 | Project checks | scan shift, four-state reset, requirement 7 on the routed netlist, clock tree, TopMetal2, per-tone EVM and the start utilization against 53.00% all pass; `make check-views` passes 58 of 58 items |
 | Start utilization | 50.34% in the frozen outline, 52.07% routed (fill left out) |
