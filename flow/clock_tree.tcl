@@ -3,7 +3,7 @@
 # The flow sources this file inside a procedure, so the settings that the
 # procedures below read are declared global
 global units tap_sinks tap_span tap_least tap_cell tap_sizes tap_nets \
-    pad_cell pad_delay pad_rounds routing_setup
+    pad_cell pad_delay pad_rounds routing_setup trunk_nets bank_gates
 
 # Cells of the trunk, taps, SRAM drivers and balancing pads; taps start at
 # the first size and step down while they are early
@@ -183,6 +183,35 @@ proc clock_cells {net} {
     return $found
 }
 
+proc is_gate {cell} {
+    string match sg13g2_*lgcp* [get_property $cell ref_name]
+}
+
+# A bank gate drives its registers' taps from beside them. The gate slews
+# about 6 ns a pF, so it drives one tap next to it, or a level of buffers
+# where its registers need several taps; returns the gate's clock pin
+proc bank_gate {pin} {
+    set gate [get_cells -of_objects $pin]
+    set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    set registers [get_pins -of_objects $gated_net -filter "direction == input"]
+    foreach sink $registers {
+        if {[is_gate [get_cells -of_objects $sink]]} {
+            error "clock_tree: bank gate [get_full_name $gate] drives another gate"
+        }
+    }
+    set name [string map {. _ [ _ ] _ \\ _} [regsub {\.u_cell$} [get_full_name $gate] {}]]
+    set taps [add_taps clk_tap_$name $registers]
+    set place [centre $taps]
+    if {[llength $taps] > 1} {
+        lassign [drive_levels $::tap_cell clk_bank_$name $taps $place] input nets
+        set ::trunk_nets [concat $::trunk_nets $nets]
+    }
+    [sta::sta_to_db_inst $gate] setLocation [expr {round([lindex $place 0] * $::units)}] \
+        [expr {round([lindex $place 1] * $::units)}]
+    incr ::bank_gates
+    return $pin
+}
+
 # Global routing settings, for the balancing after the tree
 set routing_setup [file join [file dirname [file normalize [info script]]] fastroute.tcl]
 
@@ -227,7 +256,9 @@ proc balance_taps {} {
     }
 }
 
-# Sort the sinks of clk into registers, SRAM clock pins and clock gates
+# Sort the sinks of clk into registers, SRAM clock pins and clock gates. The
+# unit gates at the top (u_gate_*) each feed a domain; a bank gate inside a
+# unit joins its unit's group like a register
 set sinks [get_pins -of_objects [get_nets clk] -filter "direction == input"]
 set group_of {}
 foreach {group heads} $groups {
@@ -241,27 +272,35 @@ set gates {}
 foreach pin $sinks {
     set cell [get_cells -of_objects $pin]
     set head [lindex [split [get_full_name $cell] .] 0]
-    if {[string match sg13g2_*lgcp* [get_property $cell ref_name]]} {
+    if {[is_gate $cell] && [string match u_gate_* $head]} {
         lappend gates $pin
         continue
     }
-    set kind [expr {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] ? "sram" : "register"}]
+    if {[is_gate $cell]} {
+        set kind gate
+    } elseif {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        set kind sram
+    } else {
+        set kind register
+    }
     if {[dict exists $group_of $head]} {
         dict lappend members [dict get $group_of $head] $kind $pin
-    } elseif {$kind eq "register"} {
-        lappend strays $pin
+    } elseif {$kind ne "sram"} {
+        lappend strays [list $kind $pin]
     } else {
         error "clock_tree: SRAM clock pin [get_full_name $pin] belongs to no group"
     }
 }
 
-# Give each register outside the groups to the group whose registers lie nearest
+# Give each register or bank gate outside the groups to the group whose
+# registers lie nearest
 set group_centres {}
 dict for {group group_sinks} $members {
     set registers [lmap {kind pin} $group_sinks { if {$kind ne "register"} continue; set pin }]
     dict set group_centres $group [centre $registers]
 }
-foreach pin $strays {
+foreach stray $strays {
+    lassign $stray kind pin
     lassign [location $pin] x y
     set best ""
     dict for {group place} $group_centres {
@@ -271,14 +310,15 @@ foreach pin $strays {
             set nearest $distance
         }
     }
-    dict lappend members $best register $pin
+    dict lappend members $best $kind $pin
 }
-puts "clock_tree: [llength $sinks] sinks of clk, [llength $strays] registers outside the groups\
+puts "clock_tree: [llength $sinks] sinks of clk, [llength $strays] registers or gates outside the groups\
     joined the nearest group"
 
 set tap_nets {}
 set trunk_nets {}
 set root_loads {}
+set bank_gates 0
 
 # Find the clock pin
 set pin_box [[$block findBTerm clk] getBBox]
@@ -286,17 +326,25 @@ set pin_x [expr {[$pin_box xCenter] / $units}]
 set pin_y [expr {[$pin_box yCenter] / $units}]
 
 # Drive each gated domain from a buffer beside its gate, halfway between the
-# clock pin and the domain's taps
+# clock pin and the domain's taps and bank gates
 foreach pin $gates {
     set gate [get_cells -of_objects $pin]
     set name [lindex [split [get_full_name $gate] .] 0]
     set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
-    set registers [get_pins -of_objects $gated_net -filter "direction == input"]
-    set taps [add_taps clk_tap_$name $registers]
-    lassign [centre $taps] x y
+    set registers {}
+    set loads {}
+    foreach sink [get_pins -of_objects $gated_net -filter "direction == input"] {
+        if {[is_gate [get_cells -of_objects $sink]]} {
+            lappend loads [bank_gate $sink]
+        } else {
+            lappend registers $sink
+        }
+    }
+    set loads [concat [add_taps clk_tap_$name $registers] $loads]
+    lassign [centre $loads] x y
     set x [expr {($pin_x + $x) / 2}]
     set y [expr {($pin_y + $y) / 2}]
-    lassign [drive_levels $trunk_cell clk_domain_$name $taps [list $x $y]] input nets
+    lassign [drive_levels $trunk_cell clk_domain_$name $loads [list $x $y]] input nets
     set trunk_nets [concat $trunk_nets $nets [list [get_full_name $gated_net]]]
     [sta::sta_to_db_inst $gate] setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
     lappend root_loads $pin
@@ -305,10 +353,19 @@ foreach pin $gates {
 
 # Drive each group from the middle of its taps and SRAM buffers
 set group_inputs {}
+set group_gates {}
 foreach group [dict keys $groups] {
     set group_sinks [dict get $members $group]
     set registers [lmap {kind pin} $group_sinks { if {$kind ne "register"} continue; set pin }]
     set loads [add_taps clk_tap_$group $registers]
+
+    # Bank gates hang on the branch, beside the group's driver, so that their
+    # taps lie as deep as the group's own
+    foreach {kind pin} $group_sinks {
+        if {$kind eq "gate"} {
+            dict lappend group_gates $group [bank_gate $pin]
+        }
+    }
 
     # Clock each SRAM from a buffer at its pins, ahead of the registers
     set sram_pins {}
@@ -334,9 +391,14 @@ foreach {branch branch_groups} $branches {
     set loads [lmap group $branch_groups { dict get $group_inputs $group }]
     lassign [centre $loads] x y
     set place [list [expr {($pin_x + $x) / 2}] [expr {($pin_y + $y) / 2}]]
-    lassign [drive $trunk_cell clk_branch_$branch $loads $place] input net
+    foreach group $branch_groups {
+        if {[dict exists $group_gates $group]} {
+            set loads [concat $loads [dict get $group_gates $group]]
+        }
+    }
+    lassign [drive_levels $trunk_cell clk_branch_$branch $loads $place] input nets
     lappend root_loads $input
-    lappend trunk_nets $net
+    set trunk_nets [concat $trunk_nets $nets]
 }
 
 # Drive the trunk from the clock pin
@@ -348,7 +410,7 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
 }
-puts "clock_tree: [llength $trunk_nets] trunk nets, [llength $tap_nets] taps"
+puts "clock_tree: [llength $trunk_nets] trunk nets, [llength $tap_nets] taps, $bank_gates bank gates"
 
 # Legalize the trunk before the leaves are built from it
 detailed_placement
