@@ -2,6 +2,32 @@
 
 `timescale 1ns / 1ps
 
+// Clock gates seen, and their enables found unknown once the reset has passed
+package rxfe_xcheck_gates;
+  int gates = 0;
+  int unknown = 0;
+  string first_unknown = "";
+endpackage
+
+// Watch the enable of every clock gate cell from the bench's watch flag on
+module rxfe_xcheck_gate_watch (
+  input logic CLK,
+  input logic GATE
+);
+
+  initial rxfe_xcheck_gates::gates++;
+
+  always @(posedge CLK) begin
+    if ($root.rxfe_xcheck_tb.watch_gates && $isunknown(GATE)) begin
+      if (rxfe_xcheck_gates::unknown == 0) rxfe_xcheck_gates::first_unknown = $sformatf("%m");
+      rxfe_xcheck_gates::unknown++;
+    end
+  end
+
+endmodule
+
+bind sg13g2_slgcp_1 rxfe_xcheck_gate_watch u_xcheck_watch (.CLK (CLK), .GATE (GATE));
+
 module rxfe_xcheck_tb;
 
   localparam real PERIOD_NS = 8.333;
@@ -33,6 +59,7 @@ module rxfe_xcheck_tb;
   logic [7:0]  values [OUTPUTS];
   realtime     first_unknown [OUTPUTS];
   string       unknown_names = "";
+  logic        watch_gates = 1'b0;
 
   rxfe dut (
     .clk        (clk),
@@ -103,8 +130,11 @@ module rxfe_xcheck_tb;
     rst_n = 1'b1;
     $display("xcheck: rst_n released at %0.1f ns", $realtime);
 
-    // Go on watching through the synchronizer's release and after it
-    repeat (SETTLE_CYCLES + WATCH_CYCLES) sample();
+    // Go on watching through the synchronizer's release and after it, and
+    // watch the clock gate enables from the synchronizer's release on
+    repeat (SETTLE_CYCLES) sample();
+    watch_gates = 1'b1;
+    repeat (WATCH_CYCLES) sample();
     $display("xcheck: watched %0d falling edges up to %0.1f ns", RESET_CYCLES + SETTLE_CYCLES + WATCH_CYCLES - 1, $realtime);
 
     // Report each output
@@ -117,9 +147,22 @@ module rxfe_xcheck_tb;
       end
     end
 
+    // Report the clock gate enables
+    if (rxfe_xcheck_gates::gates == 0) begin
+      $display("xcheck:   no clock gate found to watch");
+      unknown_names = {unknown_names, " (no clock gate)"};
+    end else if (rxfe_xcheck_gates::unknown == 0) begin
+      $display("xcheck:   %0d clock gate enables known after reset", rxfe_xcheck_gates::gates);
+    end else begin
+      $display("xcheck:   clock gate enable UNKNOWN after reset at %0d gate edges, first %s", rxfe_xcheck_gates::unknown,
+               rxfe_xcheck_gates::first_unknown);
+      unknown_names = {unknown_names, " clock gate enable"};
+    end
+
     // Fail through $error so that the simulator exits non-zero
     if (unknown_names == "") begin
-      $display("xcheck: PASS (%0d control outputs known in reset and %0d cycles after it)", OUTPUTS, SETTLE_CYCLES + WATCH_CYCLES);
+      $display("xcheck: PASS (%0d control outputs known in reset and %0d cycles after it, %0d clock gate enables known after it)",
+               OUTPUTS, SETTLE_CYCLES + WATCH_CYCLES, rxfe_xcheck_gates::gates);
     end else begin
       $error("unknown control outputs in or after reset");
       $display("xcheck: FAIL (unknown in or after reset:%s)", unknown_names);

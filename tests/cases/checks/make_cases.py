@@ -33,7 +33,7 @@ def port_bits(direction=None):
 
 # Small stitched netlist
 
-def small_netlist(broken_chain=None, stuck_flop=None):
+def small_netlist(broken_chain=None, stuck_flop=None, unknown_gate=False):
     """A flat rxfe with eight short chains, a reset synchronizer and an unknown tone_last."""
     lines = [f"// {STAMP}", "module rxfe ("]
     lines.append("    " + ",\n    ".join(name for _, name, _ in PORTS))
@@ -79,6 +79,14 @@ def small_netlist(broken_chain=None, stuck_flop=None):
     lines.append(" wire tone_last_q;")
     body.append(" sg13g2_dfrbpq_1 \\u_reorder.tone_last$_DFF_P_  (.CLK(clk), .D(tone_last_q), .RESET_B(one), .Q(tone_last_q));")
     body.append(" sg13g2_buf_1 tone_last_buffer (.A(tone_last_q), .X(tone_last));")
+
+    # A clock gate whose enable comes from a flop without reset, so it stays unknown
+    if unknown_gate:
+        lines += [" wire gate_enable_q;", " wire gated_clock;"]
+        body.append(" sg13g2_dfrbpq_1 \\u_reorder.gate_enable$_DFF_P_  (.CLK(clk), .D(gate_enable_q), .RESET_B(one), "
+                    ".Q(gate_enable_q));")
+        body.append(" sg13g2_slgcp_1 \\u_reorder.u_gate_fifo.u_cell  (.GATE(gate_enable_q), .SCE(scan_enable), .CLK(clk), "
+                    ".GCLK(gated_clock));")
 
     # Every other output low
     for _, bit in port_bits("output"):
@@ -230,6 +238,7 @@ def main():
         "rxfe_small.v": small_netlist(),
         "rxfe_small_broken.v": small_netlist(broken_chain=5),
         "rxfe_small_stuck.v": small_netlist(stuck_flop=(7, 2)),
+        "rxfe_small_gate.v": small_netlist(unknown_gate=True),
     }
     text, nets = late_clock_design()
     outputs["clock_late.def"] = text
