@@ -166,6 +166,8 @@ check-selftest:
 	@mkdir -p $(CHECKS_DIR)/selftest
 	$(call check_expect_failure,xstate,check-xstate-netlist XSTATE_NETLIST=$(CHECK_CASES)/rxfe_small.v \
 	  CHECKS_DIR=$(CHECKS_DIR)/selftest/xstate,unknown in or after reset: tone_last)
+	$(call check_expect_failure,xstate_gate,check-xstate-netlist XSTATE_NETLIST=$(CHECK_CASES)/rxfe_small_gate.v \
+	  CHECKS_DIR=$(CHECKS_DIR)/selftest/xstate_gate,clock gate enable UNKNOWN after reset)
 	@echo "check-selftest: scan on the good small netlist"
 	@$(CHECK_MAKE) check-scan SCAN_NETLIST=$(CHECK_CASES)/rxfe_small.v CHECKS_DIR=$(CHECKS_DIR)/selftest/good \
 	  > $(CHECKS_DIR)/selftest/scan_good.log 2>&1 \
