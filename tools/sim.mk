@@ -43,7 +43,8 @@ STA_RUN = $(PIN) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 PNR_CHECK_RUN = $(PIN) laypnr -no_init -threads $(CHECK_THREADS) -exit
 
 .PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-scan check-irr-netlist \
-  check-topmetal check-clock-tree check-utilization check-selftest
+  check-topmetal check-clock-tree check-utilization check-selftest \
+  listen-power listen-power-from-vcd listen-power-selftest
 
 # Fail at once where an input is missing: $(1) check, $(2) files
 define check_require
@@ -184,3 +185,68 @@ check-selftest:
 	$(call check_expect_failure,utilization_target,check-utilization UTILIZATION_LAYOUT=$(CHECK_CASES)/clock_late.def \
 	  UTILIZATION_TARGET=10.00 UTILIZATION_PENDING=,over the 10.00% target and not listed)
 	@echo "check-selftest: PASS (every check failed on its bad input)"
+
+# Listening power: the routed netlist takes one packet of the workload, then noise
+# samples with no packet open, and the power engine reads the activity of a quiet
+# window at the typical corner on sign-off's extracted parasitics
+LISTEN_NETLIST ?= build/flow/results/final.v
+LISTEN_DEF ?= build/flow/results/final.def
+LISTEN_SPEF ?= build/signoff/rxfe/parasitics/typ_1p20V_25C.spef
+# Half of release 1.1's own listening figure, 16.909 mW (run listen-01)
+LISTEN_AIM_MW ?= 8.455
+LISTEN_PENDING ?= signoff/pending
+LISTEN_DIR ?= $(CHECKS_DIR)/listen
+LISTEN_VCD ?= $(LISTEN_DIR)/window.vcd
+LISTEN_SCOPE ?= rxfe_listen_tb/dut
+LISTEN_BENCH = tests/power/rxfe_listen_tb.sv
+
+listen-power:
+	$(call check_require,listen-power,$(LISTEN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) $(LISTEN_BENCH))
+	@rm -f $(LISTEN_VCD)
+	$(call check_run,listen-power,$(LISTEN_DIR)/sim.log,$(CHECK_SIM) --top rxfe_listen_tb $(LISTEN_NETLIST) \
+	  $(SRAM_MODELS) $(CELL_MODELS) $(LISTEN_BENCH) +vcd=$(LISTEN_VCD),^listen|rror,^listen: PASS)
+	@$(CHECK_MAKE) listen-power-from-vcd
+
+# The power engine and the verdict on a VCD already written
+listen-power-from-vcd:
+	$(call check_require,listen-power,$(LISTEN_DEF) $(LISTEN_SPEF) $(LISTEN_VCD) $(LAYOUT_LEFS) $(TYP_LIB_FILES) $(CHECK_SDC))
+	@mkdir -p $(LISTEN_DIR)
+	@rm -f $(addprefix $(LISTEN_DIR)/,power.rpt instances.tsv activity.txt)
+	@echo "listen-power: power engine on $(LISTEN_DEF), $(LISTEN_SPEF) and $(LISTEN_VCD), log $(LISTEN_DIR)/power.log"
+	@OUT_DIR=$(LISTEN_DIR) DEF_FILE=$(LISTEN_DEF) LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(TYP_LIB_FILES)" \
+	  SDC_FILE=$(CHECK_SDC) SPEF_FILE=$(LISTEN_SPEF) VCD_FILE=$(LISTEN_VCD) VCD_SCOPE=$(LISTEN_SCOPE) \
+	  $(STA_RUN) scripts/listen_power.tcl > $(LISTEN_DIR)/power.log 2>&1; status=$$?; \
+	  grep "^listen_power: .*\(FAIL\|instances in\|read,\)" $(LISTEN_DIR)/power.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^listen_power: done" $(LISTEN_DIR)/power.log; then \
+	    tail -5 $(LISTEN_DIR)/power.log; echo "listen-power: FAIL (power engine exit $$status, see $(LISTEN_DIR)/power.log)"; exit 1; fi
+	@$(CHECK_PYTHON) scripts/listen_verdict.py --folder $(LISTEN_DIR) --aim-mw "$(LISTEN_AIM_MW)" --pending "$(LISTEN_PENDING)"
+
+# The check on the small layout of the clock-tree self-test: it must pass on good
+# activity and fail for the cause that each bad input carries
+LISTEN_SELFTEST_DIR = $(CHECKS_DIR)/listen_selftest
+LISTEN_SMALL = LISTEN_DEF=$(CHECK_CASES)/clock_late.def LISTEN_SPEF=$(CHECK_CASES)/clock_late.spef
+
+# Run the check on the small layout and expect its outcome and a line:
+# $(1) name, $(2) variables, $(3) exit status zero or nonzero, $(4) expected text
+define listen_expect
+	@echo "listen-power-selftest: $(1)"
+	@$(CHECK_MAKE) listen-power-from-vcd $(LISTEN_SMALL) LISTEN_DIR=$(LISTEN_SELFTEST_DIR)/$(1) $(2) \
+	  > $(LISTEN_SELFTEST_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep "^listen-power: \(PASS\|MISS\|FAIL\)" $(LISTEN_SELFTEST_DIR)/$(1).log | sed 's/^/listen-power-selftest:   /'; \
+	  case "$$status:$(3)" in 0:nonzero|[1-9]*:zero) \
+	    echo "listen-power-selftest: FAIL ($(1) exited $$status, expected $(3))"; exit 1;; esac; \
+	  if ! grep -q "$(4)" $(LISTEN_SELFTEST_DIR)/$(1).log; then \
+	    echo "listen-power-selftest: FAIL ($(1) without \"$(4)\", see $(LISTEN_SELFTEST_DIR)/$(1).log)"; exit 1; fi
+endef
+
+listen-power-selftest:
+	@mkdir -p $(LISTEN_SELFTEST_DIR)
+	@echo "listen-power   listed for the self-test" > $(LISTEN_SELFTEST_DIR)/pending
+	$(call listen_expect,good,LISTEN_VCD=$(CHECK_CASES)/listen_window.vcd LISTEN_AIM_MW=1000,zero,^listen-power: PASS)
+	$(call listen_expect,no_scope,LISTEN_VCD=$(CHECK_CASES)/listen_no_scope.vcd LISTEN_AIM_MW=1000,nonzero,FAIL .0.0% of the pins annotated from the simulation)
+	$(call listen_expect,early_dump,LISTEN_VCD=$(CHECK_CASES)/listen_early_dump.vcd LISTEN_AIM_MW=1000,nonzero,FAIL .clk rises 0.5000 times a period)
+	$(call listen_expect,clock_held,LISTEN_VCD=$(CHECK_CASES)/listen_clock_held.vcd LISTEN_AIM_MW=1000,nonzero,FAIL .3 annotated pins where the power engine's activity differs)
+	$(call listen_expect,over_aim,LISTEN_VCD=$(CHECK_CASES)/listen_window.vcd LISTEN_AIM_MW=0.001 LISTEN_PENDING=,nonzero,aim of at most 0.001 mW.*no pending list)
+	$(call listen_expect,over_aim_listed,LISTEN_VCD=$(CHECK_CASES)/listen_window.vcd LISTEN_AIM_MW=0.001 LISTEN_PENDING=$(LISTEN_SELFTEST_DIR)/pending,zero,^listen-power: MISS)
+	$(call listen_expect,no_spef,LISTEN_VCD=$(CHECK_CASES)/listen_window.vcd LISTEN_SPEF=$(LISTEN_SELFTEST_DIR)/none.spef,nonzero,FAIL .missing $(LISTEN_SELFTEST_DIR)/none.spef)
+	@echo "listen-power-selftest: PASS (the check passed on good activity and failed on each bad input for its cause)"
