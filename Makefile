@@ -391,7 +391,8 @@ cell-classes-selftest:
 	else echo "cell-classes-selftest: pass"; fi
 
 # Everything that CI runs at a landing
-ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest
+ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest \
+  listen-power-selftest
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/views
