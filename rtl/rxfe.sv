@@ -497,6 +497,7 @@ module rxfe #(
     .clk               (clk),
     .gclk              (equalizer_gclk),
     .rst_n             (rst_sync_n),
+    .test_enable       (scan_en),
     .restart           (restart),
     .clock_enable      (equalizer_clock_enable),
     .busy              (equalizer_busy),

@@ -4,6 +4,7 @@ module rxfe_equalizer (
   input  logic        clk,
   input  logic        gclk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        restart,
   output logic        clock_enable,
   output logic        busy,
@@ -231,6 +232,46 @@ module rxfe_equalizer (
   logic        readback_issue;
   logic        readback_pending;
   logic        readback_flight [1:3];
+
+  // Bank clock gates
+  logic       multiply_phase;
+  logic [5:1] multiply_trail;
+  logic       multiply_active;
+  logic       real_hold_load;
+  logic       operand_enable;
+  logic       multiply_enable;
+  logic       fold_enable;
+  logic       fit_hold_enable;
+  logic       real_hold_enable;
+  logic       coefficient_enable;
+  logic       divisor_enable;
+  logic       divider_enable;
+  logic       bin_enable;
+  logic       fft_word_enable;
+  logic       store_word_enable;
+  logic       access_enable;
+  logic       x_word_enable;
+  logic       raw_enable;
+  logic       gain_enable;
+  logic       readback_enable;
+  logic       store_port_enable;
+  logic       operand_gclk;
+  logic       multiply_gclk;
+  logic       fold_gclk;
+  logic       fit_hold_gclk;
+  logic       real_hold_gclk;
+  logic       coefficient_gclk;
+  logic       divisor_gclk;
+  logic       divider_gclk;
+  logic       bin_gclk;
+  logic       fft_word_gclk;
+  logic       store_word_gclk;
+  logic       access_gclk;
+  logic       x_word_gclk;
+  logic       raw_gclk;
+  logic       gain_gclk;
+  logic       readback_gclk;
+  logic       store_port_gclk;
 
   function automatic logic [5:0] bitrev(input logic [5:0] value);
     return {value[0], value[1], value[2], value[3], value[4], value[5]};
@@ -676,7 +717,17 @@ module rxfe_equalizer (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // Every reader of pipe_bin[k] is guarded by pipe_valid[k], and tone_write_index by tone_write
+  assign bin_enable = clock_enable && (issue || pipe_valid[DEPTH-1:1] != '0);
+
+  rxfe_clock_gate u_gate_bin (
+    .clk         (clk),
+    .enable      (bin_enable),
+    .test_enable (test_enable),
+    .gclk        (bin_gclk)
+  );
+
+  always_ff @(posedge bin_gclk) begin
     pipe_bin[1] <= issue_bin;
     for (int k = 2; k <= DEPTH; k++) begin
       pipe_bin[k] <= pipe_bin[k-1];
@@ -684,10 +735,32 @@ module rxfe_equalizer (
   end
 
   // Capture returning memory words
-  always_ff @(posedge gclk) begin
-    if (access_rvalid) begin
-      fft_word <= access_rdata;
-    end
+  assign fft_word_enable = clock_enable && access_rvalid;
+
+  rxfe_clock_gate u_gate_fft_word (
+    .clk         (clk),
+    .enable      (fft_word_enable),
+    .test_enable (test_enable),
+    .gclk        (fft_word_gclk)
+  );
+
+  always_ff @(posedge fft_word_gclk) begin
+    fft_word <= access_rdata;
+  end
+
+  // A store read returns 4 cycles after its request. FILL, FIT and EQUALIZE read at offsets 0 to 3
+  // and take the word at offsets 4 to 7, and RECIP reads at step 6 for step 0 of the next slot.
+  assign store_word_enable = clock_enable && (pipe_valid[3] || pipe_valid[4] || pipe_valid[5] || pipe_valid[6] ||
+                                              (phase == RECIP && step == 4'd9));
+
+  rxfe_clock_gate u_gate_store_word (
+    .clk         (clk),
+    .enable      (store_word_enable),
+    .test_enable (test_enable),
+    .gclk        (store_word_gclk)
+  );
+
+  always_ff @(posedge store_word_gclk) begin
     store_word <= ram_rdata;
   end
 
@@ -794,8 +867,8 @@ module rxfe_equalizer (
           store_addr = {2'd2, finish_bin};
           store_data = finish_used ? {9'd0, finish_shift, mul_result} : 32'd0;
         end
-        // Read Hs of item - 1 back, for its finish in the next slot
-        if (item >= 9'd1 && item <= 9'd64 && step == 4'd6) begin
+        // Read Hs of item - 1 back for its finish in the next slot, used bins only
+        if (item >= 9'd1 && item <= 9'd64 && step == 4'd6 && used_bin(6'(item - 9'd1), estimate_ht)) begin
           store_op = 1'b1;
           store_addr = {2'd1, 6'(item - 9'd1)};
         end
@@ -843,7 +916,17 @@ module rxfe_equalizer (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // The FFT engine takes access_set, access_point and access_wdata only with access_req
+  assign access_enable = clock_enable && (fft_read || fft_write);
+
+  rxfe_clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (test_enable),
+    .gclk        (access_gclk)
+  );
+
+  always_ff @(posedge access_gclk) begin
     access_set <= fft_set;
     access_point <= fft_point;
     access_wdata <= fft_data;
@@ -876,19 +959,60 @@ module rxfe_equalizer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The channel store takes ram_addr only with ram_req, and ram_wdata only with ram_we
+  assign store_port_enable = store_op || readback_issue;
+
+  rxfe_clock_gate u_gate_store_port (
+    .clk         (clk),
+    .enable      (store_port_enable),
+    .test_enable (test_enable),
+    .gclk        (store_port_gclk)
+  );
+
+  always_ff @(posedge store_port_gclk) begin
     ram_addr <= store_op ? store_addr : rb_addr;
     ram_wdata <= store_data;
-    if (readback_flight[3]) begin
-      rb_rdata <= ram_rdata;
-    end
+  end
+
+  // Take the readback word
+  assign readback_enable = readback_flight[3];
+
+  rxfe_clock_gate u_gate_readback (
+    .clk         (clk),
+    .enable      (readback_enable),
+    .test_enable (test_enable),
+    .gclk        (readback_gclk)
+  );
+
+  always_ff @(posedge readback_gclk) begin
+    rb_rdata <= ram_rdata;
   end
 
   // Average the two long training symbols
-  always_ff @(posedge gclk) begin
-    if (pipe_valid[5]) begin
-      x_word <= fft_word;
-    end
+  assign x_word_enable = clock_enable && pipe_valid[5];
+
+  rxfe_clock_gate u_gate_x_word (
+    .clk         (clk),
+    .enable      (x_word_enable),
+    .test_enable (test_enable),
+    .gclk        (x_word_gclk)
+  );
+
+  always_ff @(posedge x_word_gclk) begin
+    x_word <= fft_word;
+  end
+
+  // Keep the average and the raw word
+  assign raw_enable = clock_enable && ((phase == RAW && (pipe_valid[6] || pipe_valid[7])) || (phase == COPY && pipe_valid[5]));
+
+  rxfe_clock_gate u_gate_raw (
+    .clk         (clk),
+    .enable      (raw_enable),
+    .test_enable (test_enable),
+    .gclk        (raw_gclk)
+  );
+
+  always_ff @(posedge raw_gclk) begin
     if (phase == RAW && pipe_valid[6]) begin
       if (estimate_ht) begin
         average_re <= fft_word[31:16];
@@ -947,10 +1071,18 @@ module rxfe_equalizer (
   assign slope_re = slope_negate ? -rom_re : rom_re;
   assign slope_im = slope_negate ? -rom_im : rom_im;
 
-  always_ff @(posedge gclk) begin
-    if (pipe_valid[4]) begin
-      gain_re_word <= store_word[22:0];
-    end
+  // Take Gr from the store
+  assign gain_enable = clock_enable && pipe_valid[4];
+
+  rxfe_clock_gate u_gate_gain (
+    .clk         (clk),
+    .enable      (gain_enable),
+    .test_enable (test_enable),
+    .gclk        (gain_gclk)
+  );
+
+  always_ff @(posedge gain_gclk) begin
+    gain_re_word <= store_word[22:0];
   end
 
   // Choose multiplier operands
@@ -1073,13 +1205,47 @@ module rxfe_equalizer (
   end
 
   // Multiply, sum, round half up and saturate
-  always_ff @(posedge gclk) begin
-    if (mul_issue) begin
-      mul_a0 <= mul_a0_next;
-      mul_b0 <= mul_b0_next;
-      mul_a1 <= mul_a1_next;
-      mul_b1 <= mul_b1_next;
+  assign operand_enable = clock_enable && mul_issue;
+
+  rxfe_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (test_enable),
+    .gclk        (operand_gclk)
+  );
+
+  always_ff @(posedge operand_gclk) begin
+    mul_a0 <= mul_a0_next;
+    mul_b0 <= mul_b0_next;
+    mul_a1 <= mul_a1_next;
+    mul_b1 <= mul_b1_next;
+  end
+
+  // Outside these phases every *_next input is at its default and the operands hold, so the
+  // pipeline reaches a fixed state within 5 cycles. Running it for 5 cycles after the phase keeps
+  // every register at the value it had when it ran in every cycle.
+  assign multiply_phase = phase == FILL || phase == FIT || phase == RECIP || phase == EQUALIZE;
+  assign multiply_active = multiply_phase || multiply_trail != 5'd0;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_trail <= 5'd0;
+    end else begin
+      multiply_trail <= {multiply_trail[4:1], multiply_phase};
     end
+  end
+
+  // Results are taken only in FILL, FIT, RECIP and EQUALIZE, which the enable covers whole
+  assign multiply_enable = clock_enable && multiply_active;
+
+  rxfe_clock_gate u_gate_multiply (
+    .clk         (clk),
+    .enable      (multiply_enable),
+    .test_enable (test_enable),
+    .gclk        (multiply_gclk)
+  );
+
+  always_ff @(posedge multiply_gclk) begin
     mul_mode[1] <= mul_mode_next;
     mul_acc[1] <= mul_acc_next;
     mul_fold[1] <= mul_fold_next;
@@ -1094,15 +1260,26 @@ module rxfe_equalizer (
     mul_wide[2] <= mul_wide[1];
     mul_sum <= (mul_acc[2] ? mul_sum : 36'sd0) + mul_term;
     mul_sum_im <= (mul_acc[2] ? mul_sum_im : 36'sd0) + 36'(product1);
-    if (mul_fold[2][1]) begin
-      fold_re <= (mul_fold[2][0] ? mul_sum : fold_re) - 36'(product0);
-      fold_im <= (mul_fold[2][0] ? mul_sum_im : fold_im) - 36'(product1);
-    end
     mul_shift[3] <= mul_shift[2];
     mul_wide[3] <= mul_wide[2];
     mul_shifted <= signed'({fit_source, 1'b0}) >>> mul_shift[3];
     mul_wide[4] <= mul_wide[3];
     mul_result <= mul_wide[4] ? saturate18(mul_half) : 18'(signed'(saturate16(mul_half)));
+  end
+
+  // mul_fold[2] is set only two cycles after a FIT cycle, and is unknown before the first FILL
+  assign fold_enable = clock_enable && multiply_trail[2] && mul_fold[2][1];
+
+  rxfe_clock_gate u_gate_fold (
+    .clk         (clk),
+    .enable      (fold_enable),
+    .test_enable (test_enable),
+    .gclk        (fold_gclk)
+  );
+
+  always_ff @(posedge fold_gclk) begin
+    fold_re <= (mul_fold[2][0] ? mul_sum : fold_re) - 36'(product0);
+    fold_im <= (mul_fold[2][0] ? mul_sum_im : fold_im) - 36'(product1);
   end
 
   always_comb begin
@@ -1130,10 +1307,18 @@ module rxfe_equalizer (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (phase == FIT && pipe_valid[7] && pipe_bin[7][4]) begin
-      fit_im_hold <= mul_sum_im;
-    end
+  // Hold the imaginary sum of a pair
+  assign fit_hold_enable = clock_enable && phase == FIT && pipe_valid[7] && pipe_bin[7][4];
+
+  rxfe_clock_gate u_gate_fit_hold (
+    .clk         (clk),
+    .enable      (fit_hold_enable),
+    .test_enable (test_enable),
+    .gclk        (fit_hold_gclk)
+  );
+
+  always_ff @(posedge fit_hold_gclk) begin
+    fit_im_hold <= mul_sum_im;
   end
 
   function automatic logic [15:0] saturate16(input logic signed [35:0] value);
@@ -1157,11 +1342,20 @@ module rxfe_equalizer (
   endfunction
 
   // Hold the real part until the imaginary part is ready
-  always_ff @(posedge gclk) begin
-    if ((phase == FILL && pipe_valid[9] && pipe_bin[9] != 6'd0) || (phase == FILL && pipe_valid[10] && pipe_bin[10] == 6'd0) || (phase == EQUALIZE && pipe_valid[10]) ||
-        (phase == FIT && ((pipe_valid[9] && pipe_bin[9][4]) || (pipe_valid[11] && pipe_bin[11][4])))) begin
-      re_hold <= mul_result[15:0];
-    end
+  assign real_hold_load = (phase == FILL && pipe_valid[9] && pipe_bin[9] != 6'd0) || (phase == FILL && pipe_valid[10] && pipe_bin[10] == 6'd0) ||
+                          (phase == EQUALIZE && pipe_valid[10]) ||
+                          (phase == FIT && ((pipe_valid[9] && pipe_bin[9][4]) || (pipe_valid[11] && pipe_bin[11][4])));
+  assign real_hold_enable = clock_enable && real_hold_load;
+
+  rxfe_clock_gate u_gate_real_hold (
+    .clk         (clk),
+    .enable      (real_hold_enable),
+    .test_enable (test_enable),
+    .gclk        (real_hold_gclk)
+  );
+
+  always_ff @(posedge real_hold_gclk) begin
+    re_hold <= mul_result[15:0];
   end
 
   // Find the peak of the raw estimate, then of the kept taps, for the two block exponents
@@ -1209,7 +1403,17 @@ module rxfe_equalizer (
   assign dc_shift = 5'd23 - 5'(exponent_work);
 
   // Look up the fit coefficient of each term, ready with the tap word
-  always_ff @(posedge gclk) begin
+  // fit_coef is read only in FIT with pipe_valid[4], four cycles after its item issued in FIT
+  assign coefficient_enable = clock_enable && phase == FIT;
+
+  rxfe_clock_gate u_gate_coefficient (
+    .clk         (clk),
+    .enable      (coefficient_enable),
+    .test_enable (test_enable),
+    .gclk        (coefficient_gclk)
+  );
+
+  always_ff @(posedge coefficient_gclk) begin
     fit_index[1] <= {estimate_ht, item[3], fit_entry(item[6:4], item[2:0])};
     fit_index[2] <= fit_index[1];
     fit_index[3] <= fit_index[2];
@@ -1249,7 +1453,16 @@ module rxfe_equalizer (
   assign finish_used = used_bin(finish_bin, estimate_ht);
 
   // Nothing is issued after step 5, so mul_sum holds the norm at steps 8 and 9
-  always_ff @(posedge gclk) begin
+  assign divisor_enable = clock_enable && phase == RECIP && (step == 4'd8 || step == 4'd9);
+
+  rxfe_clock_gate u_gate_divisor (
+    .clk         (clk),
+    .enable      (divisor_enable),
+    .test_enable (test_enable),
+    .gclk        (divisor_gclk)
+  );
+
+  always_ff @(posedge divisor_gclk) begin
     if (phase == RECIP && step == 4'd8) begin
       prepare_zeros <= norm_zeros;
     end
@@ -1274,7 +1487,16 @@ module rxfe_equalizer (
   assign trial2 = trial - 35'({divisor, 1'b0});
   assign trial3 = trial - 35'(divisor) - 35'({divisor, 1'b0});
 
-  always_ff @(posedge gclk) begin
+  assign divider_enable = clock_enable && phase == RECIP;
+
+  rxfe_clock_gate u_gate_divider (
+    .clk         (clk),
+    .enable      (divider_enable),
+    .test_enable (test_enable),
+    .gclk        (divider_gclk)
+  );
+
+  always_ff @(posedge divider_gclk) begin
     if (phase == RECIP && step == 4'd0) begin
       remainder <= 32'h7fffffff;
       quotient <= 18'd0;
@@ -1347,6 +1569,24 @@ module rxfe_equalizer (
 
   symbol_slot: assert property (@(posedge clk) disable iff (!rst_n) !(symbol_begin && !slot_available))
     else $error("symbol started without a reorder slot");
+
+  bin_loaded: assert property (@(posedge clk) disable iff (!rst_n) (pipe_valid != '0) |-> $past(bin_enable))
+    else $error("item bin read after its gate was shut");
+
+  store_word_loaded: assert property (@(posedge clk) disable iff (!rst_n)
+    ((phase == FILL && mul_issue) || (phase == FIT && pipe_valid[4]) || (phase == EQUALIZE && (pipe_valid[4] || pipe_valid[5])) ||
+     (phase == RECIP && step == 4'd0 && item >= 9'd2 && finish_used)) |-> $past(store_word_enable))
+    else $error("store word read after its gate was shut");
+
+  access_loaded: assert property (@(posedge clk) disable iff (!rst_n) access_req |-> $past(access_enable))
+    else $error("FFT access without its address and data");
+
+  store_port_loaded: assert property (@(posedge clk) disable iff (!rst_n) ram_req |-> $past(store_port_enable))
+    else $error("store access without its address and data");
+
+  coefficient_loaded: assert property (@(posedge clk) disable iff (!rst_n) (phase == FIT && pipe_valid[4]) |->
+    $past(coefficient_enable, 1) && $past(coefficient_enable, 2) && $past(coefficient_enable, 3) && $past(coefficient_enable, 4))
+    else $error("fit coefficient read after its gate was shut");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

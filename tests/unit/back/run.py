@@ -11,6 +11,11 @@ ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 BUILD = os.path.join(ROOT, "build", "back")
 RTL = os.path.join(ROOT, "rtl")
 
+# The kit's model of the clock gate cell, read as it is
+CELLS = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
+MODELS = [os.path.join(CELLS, "sg13g2_stdcell.v"), os.path.join(CELLS, "sg13g2_udp.v")]
+MODEL_OPTIONS = ["-DFUNCTIONAL", "-Wno-SPECIFYIGN", "--timescale", "1ns/1ps", os.path.join(ROOT, "tests", "unit", "ctl", "waivers.vlt")]
+
 BENCHES = {
     "fft": {
         "sources": ["rxfe_twiddle.sv", "rxfe_fft.sv"],
@@ -19,7 +24,7 @@ BENCHES = {
         ],
     },
     "back": {
-        "sources": ["rxfe_twiddle.sv", "rxfe_fft.sv", "rxfe_equalizer.sv", "rxfe_reorder.sv"],
+        "sources": ["rxfe_twiddle.sv", "rxfe_clock_gate.sv", "rxfe_fft.sv", "rxfe_equalizer.sv", "rxfe_reorder.sv"],
         "runs": [
             ("ready", 1), ("random", 2), ("burst", 3), ("split", 4), ("over", 5), ("restart", 6),
         ],
@@ -49,6 +54,28 @@ FAULTS = [
     ("tap exponent not limited", "back", "ready", "rxfe_equalizer.sv",
      "assign tap_exponent = exponent_next < exponent_room ? exponent_next : exponent_room;",
      "assign tap_exponent = exponent_next;", None),
+    ("readback word taken a cycle early", "back", "ready", "rxfe_equalizer.sv",
+     "assign readback_enable = readback_flight[3];", "assign readback_enable = readback_flight[2];",
+     "ERROR readback"),
+    ("store port gate shut for readback", "back", "ready", "rxfe_equalizer.sv",
+     "assign store_port_enable = store_op || readback_issue;", "assign store_port_enable = store_op;", None),
+    ("store word gate shut at the reciprocal read", "back", "ready", "rxfe_equalizer.sv",
+     "pipe_valid[6] ||\n                                              (phase == RECIP && step == 4'd9));",
+     "pipe_valid[6]);", None),
+    ("item gate shut before the last stage", "back", "ready", "rxfe_equalizer.sv",
+     "(issue || pipe_valid[DEPTH-1:1] != '0);", "(issue || pipe_valid[DEPTH-2:1] != '0);", None),
+    ("access gate shut for writes", "back", "ready", "rxfe_equalizer.sv",
+     "assign access_enable = clock_enable && (fft_read || fft_write);",
+     "assign access_enable = clock_enable && fft_read;", None),
+    ("raw gate without the half difference", "back", "ready", "rxfe_equalizer.sv",
+     " || (phase == COPY && pipe_valid[5]));", ");", "ERROR estimate"),
+    ("divisor gate without the count", "back", "ready", "rxfe_equalizer.sv",
+     "(step == 4'd8 || step == 4'd9);", "step == 4'd9;", "ERROR estimate"),
+    ("fold gate a stage early", "back", "ready", "rxfe_equalizer.sv",
+     "multiply_trail[2] && mul_fold[2][1];", "multiply_trail[1] && mul_fold[1][1];", "ERROR estimate"),
+    ("Hs read back for unused bins only", "back", "ready", "rxfe_equalizer.sv",
+     "step == 4'd6 && used_bin(6'(item - 9'd1), estimate_ht)", "step == 4'd6 && !used_bin(6'(item - 9'd1), estimate_ht)",
+     "ERROR estimate"),
     ("registered ready on the port", "back", "random", "rxfe_reorder.sv",
      "tone_valid <= load || (tone_valid && !tone_ready);", "tone_valid <= load || (tone_valid && !ready_seen);",
      None),
@@ -62,8 +89,8 @@ def build(name, bench, rtl=RTL, objects=None):
     sources = [os.path.join(rtl, s) for s in bench["sources"]]
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "4",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_" + name,
-               "-Mdir", objects, "-o", "tb_" + name,
-               os.path.join(HERE, "tb_%s.sv" % name)] + sources
+               "-Mdir", objects, "-o", "tb_" + name] + MODEL_OPTIONS + [
+               os.path.join(HERE, "tb_%s.sv" % name)] + sources + MODELS
     print("build %s" % name, flush=True)
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
@@ -104,10 +131,10 @@ def main():
     # lint each unit on its own
     for top, sources in (("rxfe_twiddle", ["rxfe_twiddle.sv"]),
                          ("rxfe_fft", ["rxfe_fft.sv", "rxfe_twiddle.sv"]),
-                         ("rxfe_equalizer", ["rxfe_equalizer.sv", "rxfe_twiddle.sv"]),
+                         ("rxfe_equalizer", ["rxfe_equalizer.sv", "rxfe_twiddle.sv", "rxfe_clock_gate.sv"]),
                          ("rxfe_reorder", ["rxfe_reorder.sv"])):
-        result = subprocess.run(["verilator", "--lint-only", "-Wall", "--top-module", top] +
-                                [os.path.join(RTL, s) for s in sources], capture_output=True, text=True)
+        result = subprocess.run(["verilator", "--lint-only", "-Wall", "--timing", "--top-module", top] + MODEL_OPTIONS +
+                                [os.path.join(RTL, s) for s in sources] + MODELS, capture_output=True, text=True)
         clean = result.returncode == 0 and "%Warning" not in result.stderr and "%Error" not in result.stderr
         print("lint %s: %s" % (top, "clean" if clean else "FAIL"), flush=True)
         if not clean:

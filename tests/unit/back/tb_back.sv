@@ -146,7 +146,7 @@ module tb_back;
   );
 
   rxfe_equalizer u_eq (
-    .clk (clk), .gclk (eq_gclk), .rst_n (rst_n), .restart (restart),
+    .clk (clk), .gclk (eq_gclk), .rst_n (rst_n), .test_enable (1'b0), .restart (restart),
     .clock_enable (eq_enable), .busy (eq_busy),
     .packet_start (packet_start), .set_valid (set_valid), .set_id (set_id), .set_tag (set_tag),
     .set_end (set_end), .set_started (set_started), .set_take (set_take),
