@@ -129,7 +129,8 @@ s - 1 and finishes bin s - 2:
    the divisor as a three-input sum) produces 18 quotient bits of ``(2^49 - 1) / divisor`` in 9
    cycles. Its upper 17 bits are the model's 17-step
    quotient, because no multiple of the divisor lies between ``2^48 - 1`` and ``2^48 - 1/2``. At
-   step 6 the stage reads its bin's ``Hs`` back from the store for the next slot.
+   step 6 the stage reads its bin's ``Hs`` back from the store for the next slot. An unused
+   bin's finish writes 0, so its ``Hs`` is not read.
 3. Finish: at step 0 the multipliers take ``Hs`` from the store read and the quotient from the
    divider, which still holds it in that cycle. An ``Hs`` of 0 is taken as ``hr = 1, hi = 0``,
    which is the same case as a zero norm. The unit bench's packet legacy_null, whose L-LTF
@@ -140,7 +141,7 @@ s - 1 and finishes bin s - 2:
    write 0.
 
 No bin is kept in registers across the slots apart from its leading-zero count. The store port
-is busy in 4 cycles of each slot.
+is busy in 4 cycles of the slot that finishes a used bin and in 3 cycles of the others.
 
 Shared arithmetic
 -----------------
@@ -252,3 +253,159 @@ RAW or RECIP leaves the words written so far in the store, where in RECIP the ``
 two bins ahead of the reciprocals. A restart between COPY and RECIP
 leaves the folded taps in words 64 to 79, so that ``Hs`` reads wrong there until the next
 estimate.
+
+Clock gating
+------------
+
+Inside the unit, 17 bank gates (``rxfe_clock_gate``, named ``u_gate_<bank>`` with the gated
+clock ``<bank>_gclk``) stop the clock of a register bank in the cycles where it would keep its
+value or where nothing reads it. The 15 gates of banks in the gated state take ``clk`` with
+their bank enable ANDed with ``clock_enable``, so no gate drives another gate and a bank sees
+exactly the edges of ``gclk`` that its enable lets through. The store port and readback banks
+are on the free-running side and take ``clk`` with their own enable. The input ``test_enable``
+opens every gate, and the top ties it to ``scan_en`` as it does for the unit gates.
+
+A class A bank is conditional, and its enable is the OR of every condition under which a register
+of the bank is assigned, so every register holds the value it had with the clock running. Where
+that OR is the block's only condition, the block has no ``if`` of its own. A class B bank loaded in every
+cycle now keeps its value while nothing reads it. The guard column names the valid bit under
+which each reader takes the bank, and the enable covers the load before every such read. If you
+add a register to a gated bank, or a reader to a class B bank, you must widen the enable to
+cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 25 7 27 7 21
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable (and ``clock_enable``)
+     - Class
+     - Readers guarded by
+   * - ``u_gate_multiply``
+     - ``mul_mode``, ``mul_acc``, ``mul_fold``, ``mul_shift``, ``mul_wide``, ``product0``,
+       ``product1``, ``mul_sum``, ``mul_sum_im``, ``mul_shifted``, ``mul_result``
+     - 224
+     - FILL, FIT, RECIP or EQUALIZE, or one of them in the last 5 cycles (``multiply_trail``)
+     - B
+     - Results are taken in those four phases only
+   * - ``u_gate_bin``
+     - ``pipe_bin``
+     - 72
+     - ``issue`` or any of ``pipe_valid[11:1]``
+     - B
+     - ``pipe_valid[k]`` for ``pipe_bin[k]``, ``tone_write`` for ``tone_write_index``
+   * - ``u_gate_fold``
+     - ``fold_re``, ``fold_im``
+     - 72
+     - ``mul_fold[2][1]`` and ``multiply_trail[2]``
+     - A
+     -
+   * - ``u_gate_operand``
+     - ``mul_a0``, ``mul_b0``, ``mul_a1``, ``mul_b1``
+     - 68
+     - ``mul_issue``
+     - A
+     -
+   * - ``u_gate_raw``
+     - ``average_re``, ``average_im``, ``raw_word``
+     - 64
+     - RAW with ``pipe_valid[6]`` or ``pipe_valid[7]``, or COPY with ``pipe_valid[5]``
+     - A
+     -
+   * - ``u_gate_divider``
+     - ``remainder``, ``quotient``
+     - 50
+     - RECIP
+     - A
+     -
+   * - ``u_gate_divisor``
+     - ``prepare_zeros``, ``divisor``, ``divide_zeros``, ``finish_zeros``
+     - 47
+     - RECIP at step 8 or 9
+     - A
+     -
+   * - ``u_gate_coefficient``
+     - ``fit_index``, ``fit_coef``
+     - 42
+     - FIT
+     - B
+     - ``pipe_valid[4]`` in FIT
+   * - ``u_gate_access``
+     - ``access_set``, ``access_point``, ``access_wdata``
+     - 41
+     - ``fft_read`` or ``fft_write``
+     - B
+     - ``access_req`` (the FFT engine)
+   * - ``u_gate_store_port``
+     - ``ram_addr``, ``ram_wdata``
+     - 40
+     - ``store_op`` or ``readback_issue``, without ``clock_enable``
+     - B
+     - ``ram_req``, and ``ram_we`` for the data (the channel store)
+   * - ``u_gate_fit_hold``
+     - ``fit_im_hold``
+     - 36
+     - FIT with ``pipe_valid[7]`` and ``pipe_bin[7][4]``
+     - A
+     -
+   * - ``u_gate_fft_word``
+     - ``fft_word``
+     - 32
+     - ``access_rvalid``
+     - A
+     -
+   * - ``u_gate_store_word``
+     - ``store_word``
+     - 32
+     - Any of ``pipe_valid[6:3]``, or RECIP at step 9
+     - B
+     - ``mul_issue`` in FILL, ``pipe_valid[4]`` in FIT, ``pipe_valid[4]`` and ``pipe_valid[5]``
+       in EQUALIZE, step 0 of a used bin's finish in RECIP
+   * - ``u_gate_x_word``
+     - ``x_word``
+     - 32
+     - ``pipe_valid[5]``
+     - A
+     -
+   * - ``u_gate_readback``
+     - ``rb_rdata``
+     - 32
+     - ``readback_flight[3]``, without ``clock_enable``
+     - A
+     -
+   * - ``u_gate_gain``
+     - ``gain_re_word``
+     - 23
+     - ``pipe_valid[4]``
+     - A
+     -
+   * - ``u_gate_real_hold``
+     - ``re_hold``
+     - 16
+     - ``real_hold_load``, the block's former condition
+     - A
+     -
+
+The multiplier pipeline is a class B bank that keeps the same values as a free-running one.
+Outside its four phases the operands hold and every ``*_next`` input is at its default, so the
+pipeline reaches a fixed state 5 cycles after the phase ends, and the gate stays open for those 5
+cycles. ``fold_enable`` also waits for ``multiply_trail[2]``, because ``mul_fold`` has no reset
+and is unknown until the pipeline first runs. Every other enable is built from reset registers,
+or from ``pipe_bin`` under its reset valid bit, so no enable is unknown after reset.
+
+The gated banks hold 923 of the unit's flops. The sequencer, ``pipe_valid``, ``access_req``,
+``zero_point``, ``multiply_trail`` and the store port control stay on their clocks, because they
+change in every cycle of a phase or are smaller than 8 flops. ``peak`` and ``sum_re``/``sum_im``
+are cleared in every IDLE cycle, so their class A enable would be open in most cycles of a packet,
+and they are not gated.
+
+Each class B bank carries an assertion that its enable was high in the cycle before a guarded
+read (``bin_loaded``, ``store_word_loaded``, ``access_loaded``, ``store_port_loaded`` and
+``coefficient_loaded``, the last one over the four loads of the coefficient). The unit bench
+also holds mutants of the gate enables, one for each way an enable can miss a read: a readback
+word taken a cycle early, the store port shut for a readback, the store word shut at the
+reciprocal read, the item bins shut before the last stage, the FFT access shut for writes, the
+raw bank without its COPY condition, the divisor bank without step 8, and the fold bank one
+stage early. Every one of them makes the bench fail.
