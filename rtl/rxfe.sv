@@ -406,6 +406,7 @@ module rxfe #(
   rxfe_fft u_fft (
     .clk               (clk),
     .gclk              (fft_gclk),
+    .test_enable       (scan_en),
     .rst_n             (rst_sync_n),
     .restart           (restart),
     .clock_enable      (fft_clock_enable),

@@ -5,6 +5,7 @@ module rxfe_fft #(
 ) (
   input  logic        clk,
   input  logic        gclk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        restart,
   output logic        clock_enable,
@@ -168,7 +169,10 @@ module rxfe_fft #(
   logic        stage_bf [1:6];
   logic        stage_ext [1:6];
   logic [8:0]  stage_place [1:6];
+  // Each stage of the write data has its own clock gate
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] stage_ext_data [1:3];
+  /* verilator lint_on MULTIDRIVEN */
   logic        read_swap;
   logic [4:0]  read_twiddle;
   logic        write_swap;
@@ -204,6 +208,25 @@ module rxfe_fft #(
   logic [15:0]        plus_im;
   logic [15:0]        minus_re;
   logic [15:0]        minus_im;
+
+  // Bank clock gates. They take clk and an enable ANDed with clock_enable, so each acts as a gate
+  // on gclk without a second gate in series on the clock.
+  logic input_enable;
+  logic input_gclk;
+  logic queue_enable;
+  logic queue_gclk;
+  logic ext_data1_enable;
+  logic ext_data1_gclk;
+  logic ext_data2_enable;
+  logic ext_data2_gclk;
+  logic ext_data3_enable;
+  logic ext_data3_gclk;
+  logic operands_enable;
+  logic operands_gclk;
+  logic products_enable;
+  logic products_gclk;
+  logic sums_enable;
+  logic sums_gclk;
 
   // Rows of the two points of a butterfly in the pipeline, {bank 0, bank 1}
   function automatic logic [9:0] butterfly_rows(input logic [2:0] pass_of, input logic [4:0] number);
@@ -372,13 +395,21 @@ module rxfe_fft #(
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (window_sample) begin
-      iw_bank <= ^sample_position;
-      iw_row <= {sample_set, sample_position[0], sample_position[1], sample_position[2], sample_position[3], sample_position[4]};
-      iw_data <= {in_i, in_q};
-      iw_tag <= window_tag;
-    end
+  // Gate the input write with the window sample
+  assign input_enable = window_sample && clock_enable;
+
+  rxfe_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (input_enable),
+    .test_enable (test_enable),
+    .gclk        (input_gclk)
+  );
+
+  always_ff @(posedge input_gclk) begin
+    iw_bank <= ^sample_position;
+    iw_row <= {sample_set, sample_position[0], sample_position[1], sample_position[2], sample_position[3], sample_position[4]};
+    iw_data <= {in_i, in_q};
+    iw_tag <= window_tag;
   end
 
   assign packet_start = iw_first;
@@ -418,8 +449,18 @@ module rxfe_fft #(
   assign set_tag = set_end ? 3'd0 : set_tags[head_entry[2:0]];
   assign packet_retired = set_take && set_end && set_started;
 
+  // Gate the queue and tags with the push
+  assign queue_enable = (push_set || push_end) && clock_enable;
+
+  rxfe_clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (test_enable),
+    .gclk        (queue_gclk)
+  );
+
   // Keep the tag with its set, which is queued once until the equalizer releases it
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge queue_gclk) begin
     if (push_set || push_end) begin
       queue[write_pointer[3:0]] <= push_entry;
     end
@@ -642,18 +683,57 @@ module rxfe_fft #(
     end
   end
 
-  // Carry places and write data down the pipeline
+  // Carry places down the pipeline
   always_ff @(posedge gclk) begin
     stage_place[1] <= ext_write ? {ext_bank, ext_row} : {1'b0, pass, butterfly};
-    stage_ext_data[1] <= ext_data;
     stage_read_bank[1] <= read_bank;
     for (int k = 2; k <= 6; k++) begin
       stage_place[k] <= stage_place[k-1];
     end
     for (int k = 2; k <= 3; k++) begin
-      stage_ext_data[k] <= stage_ext_data[k-1];
       stage_read_bank[k] <= stage_read_bank[k-1];
     end
+  end
+
+  // Carry write data down the pipeline, each stage loading only behind an external write
+  assign ext_data1_enable = ext_write && clock_enable;
+  assign ext_data2_enable = stage_ext[1] && clock_enable;
+  assign ext_data3_enable = stage_ext[2] && clock_enable;
+
+  // Read under stage_ext[1]
+  rxfe_clock_gate u_gate_ext_data1 (
+    .clk         (clk),
+    .enable      (ext_data1_enable),
+    .test_enable (test_enable),
+    .gclk        (ext_data1_gclk)
+  );
+
+  // Read under stage_ext[2]
+  rxfe_clock_gate u_gate_ext_data2 (
+    .clk         (clk),
+    .enable      (ext_data2_enable),
+    .test_enable (test_enable),
+    .gclk        (ext_data2_gclk)
+  );
+
+  // Read under stage_ext[3]
+  rxfe_clock_gate u_gate_ext_data3 (
+    .clk         (clk),
+    .enable      (ext_data3_enable),
+    .test_enable (test_enable),
+    .gclk        (ext_data3_gclk)
+  );
+
+  always_ff @(posedge ext_data1_gclk) begin
+    stage_ext_data[1] <= ext_data;
+  end
+
+  always_ff @(posedge ext_data2_gclk) begin
+    stage_ext_data[2] <= stage_ext_data[1];
+  end
+
+  always_ff @(posedge ext_data3_gclk) begin
+    stage_ext_data[3] <= stage_ext_data[2];
   end
 
   // Find the banks, twiddle and rows of a butterfly again where they are needed
@@ -676,20 +756,46 @@ module rxfe_fft #(
     .twiddle_im (rom_im)
   );
 
-  always_ff @(posedge gclk) begin
+  assign operands_enable = stage_bf[3] && clock_enable;
+
+  // Read under stage_bf[4]
+  rxfe_clock_gate u_gate_operands (
+    .clk         (clk),
+    .enable      (operands_enable),
+    .test_enable (test_enable),
+    .gclk        (operands_gclk)
+  );
+
+  always_ff @(posedge operands_gclk) begin
     operand_br <= data_y[31:16];
     operand_bi <= data_y[15:0];
     operand_cr <= rom_re;
     operand_ci <= active_inverse ? -rom_im : rom_im;
+  end
+
+  always_ff @(posedge gclk) begin
     operand_a <= stage_bf[3] ? data_x : stage_ext_data[3];
   end
 
   // Multiply
-  always_ff @(posedge gclk) begin
+  assign products_enable = stage_bf[4] && clock_enable;
+
+  // Read under stage_bf[5]
+  rxfe_clock_gate u_gate_products (
+    .clk         (clk),
+    .enable      (products_enable),
+    .test_enable (test_enable),
+    .gclk        (products_gclk)
+  );
+
+  always_ff @(posedge products_gclk) begin
     product_rr <= operand_br * operand_cr;
     product_ii <= operand_bi * operand_ci;
     product_ri <= operand_br * operand_ci;
     product_ir <= operand_bi * operand_cr;
+  end
+
+  always_ff @(posedge gclk) begin
     product_a <= operand_a;
   end
 
@@ -697,11 +803,24 @@ module rxfe_fft #(
   assign sum_re = 35'(product_rr) - 35'(product_ii);
   assign sum_im = 35'(product_ri) + 35'(product_ir);
 
-  always_ff @(posedge gclk) begin
+  assign sums_enable = stage_bf[5] && clock_enable;
+
+  // Read under stage_bf[6]
+  rxfe_clock_gate u_gate_sums (
+    .clk         (clk),
+    .enable      (sums_enable),
+    .test_enable (test_enable),
+    .gclk        (sums_gclk)
+  );
+
+  always_ff @(posedge sums_gclk) begin
     high_re <= sum_re[34:16];
     high_im <= sum_im[34:16];
     low_re <= sum_re[15:0] != 16'd0;
     low_im <= sum_im[15:0] != 16'd0;
+  end
+
+  always_ff @(posedge gclk) begin
     sum_a <= product_a;
   end
 
@@ -842,6 +961,20 @@ module rxfe_fft #(
 
   window_index: assert property (@(posedge clk) disable iff (!rst_n) !(window_begin && in_index[3:0] != 4'd12))
     else $error("window start off the guard interval grid");
+
+  // Each gated pipeline bank must have loaded in the cycle before its item is read
+  ext_data1_loaded: assert property (@(posedge clk) disable iff (!rst_n) stage_ext[1] |-> $past(ext_data1_enable))
+    else $error("write data read from stage 1 without its load");
+  ext_data2_loaded: assert property (@(posedge clk) disable iff (!rst_n) stage_ext[2] |-> $past(ext_data2_enable))
+    else $error("write data read from stage 2 without its load");
+  ext_data3_loaded: assert property (@(posedge clk) disable iff (!rst_n) stage_ext[3] |-> $past(ext_data3_enable))
+    else $error("write data read from stage 3 without its load");
+  operands_loaded: assert property (@(posedge clk) disable iff (!rst_n) stage_bf[4] |-> $past(operands_enable))
+    else $error("operands read without their load");
+  products_loaded: assert property (@(posedge clk) disable iff (!rst_n) stage_bf[5] |-> $past(products_enable))
+    else $error("products read without their load");
+  sums_loaded: assert property (@(posedge clk) disable iff (!rst_n) stage_bf[6] |-> $past(sums_enable))
+    else $error("sums read without their load");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

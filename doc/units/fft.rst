@@ -172,11 +172,83 @@ Bank ports are named ``bank0_a_req`` to ``bank1_b_wdata`` after the wrapper's po
 Clock gating and reset
 ----------------------
 
-The window tracker, set state, queue, transform control and pipeline run on ``gclk``. The bank
-port registers run on ``clk``; their inputs are zero whenever the gated state is idle.
-``clock_enable`` is high while any set is held, the queue or pipeline holds work, a packet is
-open, and in every cycle with an input strobe or an equalizer request. A soft restart frees all
-sets, empties the queue and clears the pipeline.
+The window tracker, set state, transform control, stage valid bits and the pipeline registers
+that are not listed below run on ``gclk``. The bank port registers run on ``clk``; their inputs
+are zero whenever the gated state is idle. ``clock_enable`` is high while any set is held, the
+queue or pipeline holds work, a packet is open, and in every cycle with an input strobe or an
+equalizer request. A soft restart frees all sets, empties the queue and clears the pipeline.
+
+Eight register banks have a clock gate of their own, an ``rxfe_clock_gate`` named
+``u_gate_<bank>`` whose output is ``<bank>_gclk``. Each gate is clocked by ``clk``, not by
+``gclk``, and its enable is the bank's condition ANDed with ``clock_enable``. This behaves exactly
+as a gate on ``gclk`` would, while the clock tree stays one gate deep. The input ``test_enable``
+(``scan_en`` at the top) opens every bank gate during scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 16 8 24
+
+   * - Gate
+     - Registers (flops)
+     - Enable
+     - Class
+     - Read under
+   * - ``u_gate_queue``
+     - ``queue``, ``set_tags`` (104)
+     - ``push_set || push_end``
+     - A
+     - 
+   * - ``u_gate_input``
+     - ``iw_bank``, ``iw_row``, ``iw_data``, ``iw_tag`` (44)
+     - ``window_sample``
+     - A
+     - 
+   * - ``u_gate_ext_data1``
+     - ``stage_ext_data[1]`` (32)
+     - ``ext_write``
+     - B
+     - ``stage_ext[1]``
+   * - ``u_gate_ext_data2``
+     - ``stage_ext_data[2]`` (32)
+     - ``stage_ext[1]``
+     - B
+     - ``stage_ext[2]``
+   * - ``u_gate_ext_data3``
+     - ``stage_ext_data[3]`` (32)
+     - ``stage_ext[2]``
+     - B
+     - ``stage_ext[3]``
+   * - ``u_gate_operands``
+     - ``operand_br``, ``operand_bi``, ``operand_cr``, ``operand_ci`` (68)
+     - ``stage_bf[3]``
+     - B
+     - ``stage_bf[4]``
+   * - ``u_gate_products``
+     - ``product_rr``, ``product_ii``, ``product_ri``, ``product_ir`` (136)
+     - ``stage_bf[4]``
+     - B
+     - ``stage_bf[5]``
+   * - ``u_gate_sums``
+     - ``high_re``, ``high_im``, ``low_re``, ``low_im`` (40)
+     - ``stage_bf[5]``
+     - B
+     - ``stage_bf[6]``
+
+A class A bank loads in exactly the cycles in which it loaded before. The queue keeps its write
+conditions inside the block, while the input write registers lost theirs, because the gate's
+enable is the only condition they had. A class B bank loaded in every cycle before and now loads
+only when a valid item enters it, holding its last value otherwise. Its contents therefore
+differ only in cycles in which no stage reads it. The last column gives the valid bit under which
+the next stage takes the bank's value, and an assertion for each class B bank checks that the
+bank was loaded in the cycle before that bit is set. The write data registers carry external
+writes only, so their enables follow ``stage_ext``, and the operand, product and sum registers
+carry butterflies only, so theirs follow ``stage_bf``.
+
+The registers that carry both kinds of item (``operand_a``, ``product_a``, ``sum_a``,
+``stage_place`` and the port B registers) and the port A address registers are not gated,
+because their enables would be true in most cycles while the engine transforms. The window
+tracker and set allocation rewrite part of their state in every cycle, and the transform control
+changes in most cycles of a transform, so they stay on ``gclk`` as well.
 
 Assertions
 ----------
@@ -202,6 +274,10 @@ Assertions
        next sample arrives.
    * - ``queue_space``, ``first_index``, ``window_index``
      - Queue overflow, or a sample index that does not fit the window count.
+   * - ``ext_data1_loaded`` to ``ext_data3_loaded``, ``operands_loaded``, ``products_loaded``,
+       ``sums_loaded``
+     - A gated pipeline bank is read under its valid bit without having been loaded in the cycle
+       before.
 
 Results
 -------
@@ -220,3 +296,9 @@ run, five access patterns).
      - 199 to 238
    * - Window transform, bench reading on every cycle
      - 207 to 471
+
+The bench's fault list holds five faults of the bank gates: a write data gate one stage late, a
+write data gate that ignores equalizer writes, a product gate one stage late, a queue gate that
+misses end markers and an input gate that misses the first sample of a window. The first three
+must trip their assertions. All five must also show in the bench's own comparison at the ports,
+in a second run that goes on past the assertions.

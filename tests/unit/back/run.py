@@ -11,15 +11,20 @@ ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 BUILD = os.path.join(ROOT, "build", "back")
 RTL = os.path.join(ROOT, "rtl")
 
+# The clock gate cell comes from the PDK's own model, read with its warnings off
+CELLS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
+CELL_MODELS = [os.path.join(CELLS, "sg13g2_stdcell.v"), os.path.join(CELLS, "sg13g2_udp.v")]
+WAIVERS = os.path.join(ROOT, "tests", "unit", "ctl", "waivers.vlt")
+
 BENCHES = {
     "fft": {
-        "sources": ["rxfe_twiddle.sv", "rxfe_fft.sv"],
+        "sources": ["rxfe_clock_gate.sv", "rxfe_twiddle.sv", "rxfe_fft.sv"],
         "runs": [
             ("fast", 1), ("joined", 2), ("heavy", 3), ("mixed", 4), ("slow", 5),
         ],
     },
     "back": {
-        "sources": ["rxfe_twiddle.sv", "rxfe_fft.sv", "rxfe_equalizer.sv", "rxfe_reorder.sv"],
+        "sources": ["rxfe_clock_gate.sv", "rxfe_twiddle.sv", "rxfe_fft.sv", "rxfe_equalizer.sv", "rxfe_reorder.sv"],
         "runs": [
             ("ready", 1), ("random", 2), ("burst", 3), ("split", 4), ("over", 5), ("restart", 6),
         ],
@@ -54,16 +59,40 @@ FAULTS = [
      None),
     ("allowance off by one", "back", "over", "rxfe_reorder.sv",
      "if (stall_count > 12'(STALL_LIMIT)) begin", "if (stall_count > 12'(STALL_LIMIT + 1)) begin", None),
+    ("write data gate a stage late", "fft", "fast", "rxfe_fft.sv",
+     "assign ext_data3_enable = stage_ext[2] && clock_enable;", "assign ext_data3_enable = stage_ext[3] && clock_enable;",
+     "write data read from stage 3 without its load"),
+    ("write data gate blind to equalizer writes", "fft", "fast", "rxfe_fft.sv",
+     "assign ext_data1_enable = ext_write && clock_enable;", "assign ext_data1_enable = iw_write && clock_enable;",
+     "write data read from stage 1 without its load"),
+    ("product gate a stage late", "fft", "fast", "rxfe_fft.sv",
+     "assign products_enable = stage_bf[4] && clock_enable;", "assign products_enable = stage_bf[5] && clock_enable;",
+     "products read without their load"),
+    ("queue gate without end markers", "fft", "fast", "rxfe_fft.sv",
+     "assign queue_enable = (push_set || push_end) && clock_enable;", "assign queue_enable = push_set && clock_enable;",
+     None),
+    ("input gate without the window start", "fft", "fast", "rxfe_fft.sv",
+     "assign input_enable = window_sample && clock_enable;",
+     "assign input_enable = sample_tracked && in_window && clock_enable;", None),
 ]
+
+# Gate faults that must also show at the unit's ports, with the assertions left running
+AT_PORTS = {
+    "write data gate a stage late",
+    "write data gate blind to equalizer writes",
+    "product gate a stage late",
+    "queue gate without end markers",
+    "input gate without the window start",
+}
 
 
 def build(name, bench, rtl=RTL, objects=None):
     objects = objects or os.path.join(BUILD, "obj_" + name)
     sources = [os.path.join(rtl, s) for s in bench["sources"]]
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "4",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_" + name,
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "--top-module", "tb_" + name,
                "-Mdir", objects, "-o", "tb_" + name,
-               os.path.join(HERE, "tb_%s.sv" % name)] + sources
+               WAIVERS, os.path.join(HERE, "tb_%s.sv" % name)] + CELL_MODELS + sources
     print("build %s" % name, flush=True)
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
@@ -103,11 +132,13 @@ def main():
 
     # lint each unit on its own
     for top, sources in (("rxfe_twiddle", ["rxfe_twiddle.sv"]),
-                         ("rxfe_fft", ["rxfe_fft.sv", "rxfe_twiddle.sv"]),
+                         ("rxfe_fft", ["rxfe_fft.sv", "rxfe_twiddle.sv", "rxfe_clock_gate.sv"]),
                          ("rxfe_equalizer", ["rxfe_equalizer.sv", "rxfe_twiddle.sv"]),
                          ("rxfe_reorder", ["rxfe_reorder.sv"])):
-        result = subprocess.run(["verilator", "--lint-only", "-Wall", "--top-module", top] +
-                                [os.path.join(RTL, s) for s in sources], capture_output=True, text=True)
+        models = CELL_MODELS if "rxfe_clock_gate.sv" in sources else []
+        result = subprocess.run(["verilator", "--lint-only", "-Wall", "-Wno-SPECIFYIGN", "--timing", "--top-module", top,
+                                 WAIVERS] + models + [os.path.join(RTL, s) for s in sources],
+                                capture_output=True, text=True)
         clean = result.returncode == 0 and "%Warning" not in result.stderr and "%Error" not in result.stderr
         print("lint %s: %s" % (top, "clean" if clean else "FAIL"), flush=True)
         if not clean:
@@ -158,6 +189,21 @@ def main():
                     passed += 1
                 else:
                     failed += 1
+
+                # run again past the assertions and look for the bench's own mismatches
+                if label in AT_PORTS:
+                    seen = False
+                    if binary is not None:
+                        result = subprocess.run([binary, "+mode=%s" % mode, "+seed=1", "+vectors=%s" % vectors,
+                                                 "+verilator+error+limit+1000000"],
+                                                capture_output=True, text=True, timeout=1800)
+                        text = result.stdout + result.stderr
+                        seen = ("tb_%s: PASS" % name) not in text and "\nERROR " in text
+                    print("fault %s at the ports: %s" % (label, "caught" if seen else "MISSED"), flush=True)
+                    if seen:
+                        passed += 1
+                    else:
+                        failed += 1
 
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 else 1

@@ -127,7 +127,7 @@ module tb_back;
   logic [15:0] report_symbols;
 
   rxfe_fft u_fft (
-    .clk (clk), .gclk (fft_gclk), .rst_n (rst_n), .restart (restart),
+    .clk (clk), .gclk (fft_gclk), .test_enable (1'b0), .rst_n (rst_n), .restart (restart),
     .clock_enable (fft_enable), .busy (fft_busy),
     .in_valid (in_valid), .in_first (in_first), .in_i (in_i), .in_q (in_q), .in_index (in_index),
     .in_end (in_end), .in_end_code (in_end_code), .hold (hold),

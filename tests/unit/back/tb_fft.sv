@@ -11,6 +11,7 @@ module tb_fft;
   logic rst_n = 1'b0;
   logic restart = 1'b0;
   logic gclk;
+  logic test_enable = 1'b0;
   logic clock_enable;
   logic enable_latch;
   logic busy;
