@@ -7,6 +7,7 @@ module rxfe_derotator (
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic        restart,
+  input  logic        test_enable,
   input  logic        in_valid,
   input  logic        in_first,
   input  logic [15:0] in_i,
@@ -107,7 +108,16 @@ module rxfe_derotator (
   assign angle_now = in_first ? 24'd32 : angle;
   assign step_now  = in_first ? cfo_step : step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic phase_gclk;
+
+  rxfe_clock_gate u_gate_phase (
+    .clk         (clk),
+    .enable      (restart | in_valid),
+    .test_enable (test_enable),
+    .gclk        (phase_gclk)
+  );
+
+  always_ff @(posedge phase_gclk or negedge rst_n) begin
     if (!rst_n) begin
       angle <= 24'd32;
       step  <= 24'd0;
@@ -255,7 +265,17 @@ module rxfe_derotator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the gain stage's tag and product
+  logic gain_gclk;
+
+  rxfe_clock_gate u_gate_gain (
+    .clk         (clk),
+    .enable      (gain_x | gain_y),
+    .test_enable (test_enable),
+    .gclk        (gain_gclk)
+  );
+
+  always_ff @(posedge gain_gclk) begin
     if (gain_x) begin
       gain_tag <= stage_tag[STAGES-1];
     end
@@ -265,10 +285,8 @@ module rxfe_derotator (
   // The rounding constant has no bit below 18, so the lower product bits never reach the output.
   assign gain_in = gain_x ? stage_x[STAGES-1] : stage_y[STAGES-1];
 
-  always_ff @(posedge clk) begin
-    if (gain_x || gain_y) begin
-      scaled <= 19'((37'(gain_in) * 37'(GAIN)) >>> 18);
-    end
+  always_ff @(posedge gain_gclk) begin
+    scaled <= 19'((37'(gain_in) * 37'(GAIN)) >>> 18);
   end
 
   assign rounded = sat16_of(18'((20'(scaled) + 20'sd1) >>> 1));
@@ -288,7 +306,16 @@ module rxfe_derotator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic output_gclk;
+
+  rxfe_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (gain_y | gain_done),
+    .test_enable (test_enable),
+    .gclk        (output_gclk)
+  );
+
+  always_ff @(posedge output_gclk) begin
     if (gain_y && !gain_tag.last) begin
       out_i <= rounded;
     end

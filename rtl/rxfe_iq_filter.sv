@@ -9,6 +9,7 @@ module rxfe_iq_filter #(
   input  logic                  rst_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic                  restart,
+  input  logic                  test_enable,
   input  logic                  in_valid,
   input  logic                  in_first,
   input  logic [15:0]           in_i,
@@ -325,8 +326,12 @@ module rxfe_iq_filter #(
   logic signed [15:0] x_im [IQ_TAPS];
   logic signed [15:0] y_re [IQ_TAPS];
   logic signed [15:0] y_im [IQ_TAPS];
+  // Each coefficient part runs on a gated clock of its own, so one array is written under
+  // several clocks
+  /* verilator lint_off MULTIDRIVEN */
   logic signed [17:0] w_re [IQ_TAPS];
   logic signed [17:0] w_im [IQ_TAPS];
+  /* verilator lint_on MULTIDRIVEN */
 
   // Multiplier pool
   logic signed [17:0] wide      [MULTIPLIERS];
@@ -447,14 +452,23 @@ module rxfe_iq_filter #(
   assign first_shift = !first_adapt ? track_shift
                      : (5'(track_shift) >= 5'(train_shift) + 5'd3) ? track_shift - 4'd3 : train_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic settings_gclk;
+
+  rxfe_clock_gate u_gate_settings (
+    .clk         (clk),
+    .enable      (first_sample),
+    .test_enable (test_enable),
+    .gclk        (settings_gclk)
+  );
+
+  always_ff @(posedge settings_gclk or negedge rst_n) begin
     if (!rst_n) begin
       hold      <= 1'b0;
       adapt     <= 1'b0;
       fast_step <= 4'd0;
       slow_step <= 4'd0;
       block_len <= 12'd0;
-    end else if (first_sample) begin
+    end else begin
       hold      <= lms_mode[1];
       adapt     <= first_adapt;
       fast_step <= train_shift;
@@ -467,12 +481,22 @@ module rxfe_iq_filter #(
   assign block_end    = ~in_first & adapt & (block_count == block_len - 12'd1);
   assign sample_shift = in_first ? first_shift : (countdown == 2'd1) ? target_shift : step_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the input banks with the sample
+  logic input_gclk;
+
+  rxfe_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gclk        (input_gclk)
+  );
+
+  always_ff @(posedge input_gclk or negedge rst_n) begin
     if (!rst_n) begin
       step_shift  <= 4'd0;
       countdown   <= 2'd0;
       block_count <= 12'd0;
-    end else if (in_valid) begin
+    end else begin
       step_shift  <= sample_shift;
       countdown   <= (!in_first && countdown > 2'd1) ? countdown - 2'd1 : block_end ? 2'd3 : 2'd0;
       block_count <= block_end ? 12'd0 : in_first ? 12'd1 : block_count + 12'd1;
@@ -519,21 +543,28 @@ module rxfe_iq_filter #(
   end
 
   // Shift the input history
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      x_re[0] <= in_i;
-      x_im[0] <= in_q;
-      for (int k = 1; k < IQ_TAPS; k++) begin
-        x_re[k] <= in_first ? 16'sd0 : x_re[k-1];
-        x_im[k] <= in_first ? 16'sd0 : x_im[k-1];
-      end
+  always_ff @(posedge input_gclk) begin
+    x_re[0] <= in_i;
+    x_im[0] <= in_q;
+    for (int k = 1; k < IQ_TAPS; k++) begin
+      x_re[k] <= in_first ? 16'sd0 : x_re[k-1];
+      x_im[k] <= in_first ? 16'sd0 : x_im[k-1];
     end
   end
 
   // Round the output and shift the output history
   assign y_load = sum_on & sum_filter & (sum_phase == 3'd4);
 
-  always_ff @(posedge clk) begin
+  logic output_gclk;
+
+  rxfe_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (first_sample | y_load),
+    .test_enable (test_enable),
+    .gclk        (output_gclk)
+  );
+
+  always_ff @(posedge output_gclk) begin
     if (first_sample) begin
       for (int k = 0; k < IQ_TAPS; k++) begin
         y_re[k] <= 16'sd0;
@@ -684,6 +715,10 @@ module rxfe_iq_filter #(
         product[m] <= wide[m] * narrow[m];
       end
     end else begin : g_square
+      logic square_product_gclk;
+      logic square_product_enable;
+      logic square_read;
+
       // Multiply 17 by 16 bits, since both operands of the square are sign-extended 17-bit values,
       // and keep bits 32:11 only: the parts stay within 2^30, and the error register drops bits
       // 11:0 of the square
@@ -691,9 +726,33 @@ module rxfe_iq_filter #(
       logic signed [32:0] full;
       /* verilator lint_on UNUSEDSIGNAL */
       assign full = $signed(wide[m][16:0]) * narrow[m];
-      always_ff @(posedge clk) begin
+
+      // Take the product only in the cycles after its operands load
+      assign square_product_enable = mult_on & mult_update & (single_role(mult_phase) != 2'd0);
+
+      // Read only by the error register, with sum_on and sum_update in sum phase 1 or 2
+      rxfe_clock_gate u_gate_square_product (
+        .clk         (clk),
+        .enable      (square_product_enable),
+        .test_enable (test_enable),
+        .gclk        (square_product_gclk)
+      );
+
+      always_ff @(posedge square_product_gclk) begin
         single_product <= full[32:11];
       end
+
+      always_comb begin
+        square_read = 1'b0;
+        for (int v = 0; v < ACCUMULATORS; v++) begin
+          if (sum_on && sum_update && sum_steps[v].kind == KIND_SINGLE) begin
+            square_read = 1'b1;
+          end
+        end
+      end
+
+      square_product_taken: assert property (@(posedge clk) disable iff (!rst_n || restart)
+        square_read |-> $past(square_product_enable));
     end
   end
 
@@ -791,6 +850,26 @@ module rxfe_iq_filter #(
   // The decision is made in the last phase of the slot, after both tap-0 parts were added.
   assign decide = acc_on & acc_update & acc_block_end & (acc_phase == 3'd5);
 
+  // Gate the gradient with its clears and the tap-0 updates
+  logic gradient_enable;
+  logic gradient_gclk;
+
+  always_comb begin
+    gradient_enable = first_sample | decide;
+    for (int v = 0; v < ACCUMULATORS; v++) begin
+      if (coef_load[v] && acc_steps[v].tap == 3'd0) begin
+        gradient_enable = 1'b1;
+      end
+    end
+  end
+
+  rxfe_clock_gate u_gate_gradient (
+    .clk         (clk),
+    .enable      (gradient_enable),
+    .test_enable (test_enable),
+    .gclk        (gradient_gclk)
+  );
+
   if (IQ_TAPS <= 3) begin : g_gradient_shared
     // The two tap-0 parts are accumulated in different phases, so they share one adder
     logic               gradient_load;
@@ -817,7 +896,7 @@ module rxfe_iq_filter #(
       !(coef_load[0] && acc_steps[0].tap == 3'd0 && ACCUMULATORS > 1 && coef_load[ACCUMULATORS-1]
         && acc_steps[ACCUMULATORS-1].tap == 3'd0));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gradient_gclk) begin
       if (first_sample || decide) begin
         gradient_re <= 34'sd0;
         gradient_im <= 34'sd0;
@@ -828,7 +907,7 @@ module rxfe_iq_filter #(
       end
     end
   end else begin : g_gradient_apart
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gradient_gclk) begin
       if (first_sample || decide) begin
         gradient_re <= 34'sd0;
         gradient_im <= 34'sd0;
@@ -864,40 +943,75 @@ module rxfe_iq_filter #(
     end
   end
 
-  // Hold the coefficients
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Find the coefficient part that each accumulator writes
+  logic [IQ_TAPS-1:0] write_re;
+  logic [IQ_TAPS-1:0] write_im;
+
+  always_comb begin
+    write_re = '0;
+    write_im = '0;
+    for (int v = 0; v < ACCUMULATORS; v++) begin
       for (int k = 0; k < IQ_TAPS; k++) begin
-        w_re[k] <= 18'sd0;
-        w_im[k] <= 18'sd0;
+        if (coef_load[v] && acc_steps[v].tap == 3'(k)) begin
+          write_re[k] = write_re[k] | (acc_steps[v].part == RE);
+          write_im[k] = write_im[k] | (acc_steps[v].part == IM);
+        end
       end
-    end else if (restart) begin
-      for (int k = 0; k < IQ_TAPS; k++) begin
+    end
+  end
+
+  // Hold the coefficients, each part behind a gate of its own, since the parts are written in
+  // different phases of the slot
+  for (genvar k = 0; k < IQ_TAPS; k++) begin : g_coef
+    logic coef_re_gclk;
+    logic coef_im_gclk;
+
+    rxfe_clock_gate u_gate_coef_re (
+      .clk         (clk),
+      .enable      (restart | first_sample | write_re[k]),
+      .test_enable (test_enable),
+      .gclk        (coef_re_gclk)
+    );
+
+    rxfe_clock_gate u_gate_coef_im (
+      .clk         (clk),
+      .enable      (restart | first_sample | write_im[k]),
+      .test_enable (test_enable),
+      .gclk        (coef_im_gclk)
+    );
+
+    always_ff @(posedge coef_re_gclk or negedge rst_n) begin
+      if (!rst_n) begin
         w_re[k] <= 18'sd0;
-        w_im[k] <= 18'sd0;
-      end
-    end else if (first_sample) begin
-      w_re[0] <= seed_re;
-      w_im[0] <= seed_im;
-      for (int k = 1; k < IQ_TAPS; k++) begin
+      end else if (restart) begin
         w_re[k] <= 18'sd0;
-        w_im[k] <= 18'sd0;
-      end
-    end else begin
-      for (int v = 0; v < ACCUMULATORS; v++) begin
-        for (int k = 0; k < IQ_TAPS; k++) begin
+      end else if (first_sample) begin
+        w_re[k] <= (k == 0) ? seed_re : 18'sd0;
+      end else begin
+        for (int v = 0; v < ACCUMULATORS; v++) begin
           if (coef_load[v] && acc_steps[v].tap == 3'(k) && acc_steps[v].part == RE) begin
             w_re[k] <= coef_new[v];
           end
+        end
+      end
+    end
+
+    always_ff @(posedge coef_im_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        w_im[k] <= 18'sd0;
+      end else if (restart) begin
+        w_im[k] <= 18'sd0;
+      end else if (first_sample) begin
+        w_im[k] <= (k == 0) ? seed_im : 18'sd0;
+      end else begin
+        for (int v = 0; v < ACCUMULATORS; v++) begin
           if (coef_load[v] && acc_steps[v].tap == 3'(k) && acc_steps[v].part == IM) begin
             w_im[k] <= coef_new[v];
           end
         end
       end
     end
-  end
 
-  for (genvar k = 0; k < IQ_TAPS; k++) begin : g_coef
     assign coef_re[18*k +: 18] = w_re[k];
     assign coef_im[18*k +: 18] = w_im[k];
   end
@@ -907,27 +1021,15 @@ module rxfe_iq_filter #(
   // Check the loop timing
   logic [IQ_TAPS-1:0] read_re;
   logic [IQ_TAPS-1:0] read_im;
-  logic [IQ_TAPS-1:0] write_re;
-  logic [IQ_TAPS-1:0] write_im;
 
   always_comb begin
-    read_re  = '0;
-    read_im  = '0;
-    write_re = '0;
-    write_im = '0;
+    read_re = '0;
+    read_im = '0;
     for (int u = 0; u < UNITS; u++) begin
       for (int k = 0; k < IQ_TAPS; k++) begin
         if (issue_on && issue_filter && issue_row[u].op == OP_FILTER && issue_row[u].tap == 3'(k)) begin
           read_re[k] = read_re[k] | (issue_row[u].part == RE);
           read_im[k] = read_im[k] | (issue_row[u].part == IM);
-        end
-      end
-    end
-    for (int v = 0; v < ACCUMULATORS; v++) begin
-      for (int k = 0; k < IQ_TAPS; k++) begin
-        if (coef_load[v] && acc_steps[v].tap == 3'(k)) begin
-          write_re[k] = write_re[k] | (acc_steps[v].part == RE);
-          write_im[k] = write_im[k] | (acc_steps[v].part == IM);
         end
       end
     end

@@ -17,6 +17,12 @@ ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 BUILD = os.path.join(ROOT, "build", "front")
 RTL = os.path.join(ROOT, "rtl")
 
+# The units gate their banks through rxfe_clock_gate, which holds the kit's gate cell
+CELLS = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
+CELL_MODELS = [os.path.join(CELLS, "sg13g2_stdcell.v"), os.path.join(CELLS, "sg13g2_udp.v")]
+WAIVERS = os.path.join(ROOT, "tests", "unit", "ctl", "waivers.vlt")
+GATE = os.path.join(RTL, "rxfe_clock_gate.sv")
+
 UNITS = ["rxfe_delay", "rxfe_preamble", "rxfe_iq_filter", "rxfe_derotator"]
 
 BENCHES = {
@@ -52,7 +58,8 @@ def lint(taps):
     for unit in UNITS:
         settings = [["-GIQ_TAPS=%d" % count] for count in taps] if unit == "rxfe_iq_filter" else [[]]
         for extra in settings:
-            command = ["verilator", "--lint-only", "-Wall"] + extra + [os.path.join(RTL, unit + ".sv")]
+            command = (["verilator", "--lint-only", "-Wall", "-Wno-SPECIFYIGN", "--timing", "--top-module", unit]
+                       + extra + [WAIVERS] + CELL_MODELS + [GATE, os.path.join(RTL, unit + ".sv")])
             result = subprocess.run(command, capture_output=True, text=True)
             label = " ".join([unit] + extra)
             if result.returncode != 0:
@@ -69,11 +76,11 @@ def build(bench, taps, jobs):
     name = bench if taps is None else "%s_%d" % (bench, taps)
     objects = os.path.join(BUILD, name)
     sources = [os.path.join(RTL, unit + ".sv") for unit in BENCHES[bench]]
-    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-j", str(jobs),
+    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-SPECIFYIGN", "-j", str(jobs),
                "--top-module", bench, "-Mdir", objects, "-o", bench]
     if taps is not None:
         command.append("-GIQ_TAPS=%d" % taps)
-    command += sources + [os.path.join(HERE, bench + ".sv")]
+    command += [WAIVERS] + CELL_MODELS + [GATE] + sources + [os.path.join(HERE, bench + ".sv")]
     print("build %s" % name, flush=True)
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:

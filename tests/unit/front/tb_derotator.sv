@@ -4,6 +4,7 @@
 module tb_derotator;
 
   localparam int DEPTH = 16384;
+  localparam int IDLE  = 10000;
 
   localparam logic [1:0] KIND_SAMPLE = 2'd0;
   localparam logic [1:0] KIND_END    = 2'd1;
@@ -41,11 +42,15 @@ module tb_derotator;
   int first_in = -1;
   int cycle = 0;
   bit stimulus_done = 1'b0;
+  int replayed = 0;
+  int run_packets = 0;
+  int run_samples = 0;
 
   rxfe_derotator dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .restart      (restart),
+    .test_enable  (1'b0),
     .in_valid     (in_valid),
     .in_first     (in_first),
     .in_i         (in_i),
@@ -87,14 +92,38 @@ module tb_derotator;
     $readmemh({folder, "/expected.hex"}, expected);
   end
 
-  // Drive the items at their spacing, on the falling edge
-  initial begin
+  // Find the step word of a packet in the stimulus, and its first word in the expected items
+  function automatic int packet_word(input int packet);
+    int found;
+    found = -1;
+    for (int at = 0; at < DEPTH; at++) begin
+      if (stimulus[at][63:62] == KIND_CONFIG) begin
+        found++;
+      end
+      if (found == packet) begin
+        return at;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int packet_output(input int packet);
+    int items;
+    items = 0;
+    for (int at = 0; at < packet_word(packet); at++) begin
+      if (stimulus[at][63:62] != KIND_CONFIG) begin
+        items++;
+      end
+    end
+    return items;
+  endfunction
+
+  // Drive items from word start on, at their spacing and on the falling edge, until the end of
+  // the stimulus, or after an end marker when one_packet is set. cfo_step changes after every item.
+  task automatic drive(input int start, input bit one_packet);
     int at;
     logic [63:0] word;
-    at = 0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (3) @(negedge clk);
+    at = start;
     forever begin
       word = stimulus[at];
       at++;
@@ -121,7 +150,18 @@ module tb_derotator;
       in_end   = 1'b0;
       in_first = 1'b0;
       cfo_step = ~cfo_step;
+      if (one_packet && word[63:62] == KIND_END) begin
+        break;
+      end
     end
+  endtask
+
+  // Drive the whole stimulus
+  initial begin
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    drive(0, 1'b0);
     stimulus_done = 1'b1;
   end
 
@@ -182,8 +222,25 @@ module tb_derotator;
     if (busy !== 1'b0 || expect_at != samples + packets) begin
       fail("soft restart left work or let an output through");
     end
-    $display("tb_derotator: %0d packets, %0d outputs, latency %0d cycles, %0d mismatches", packets, samples, latency,
-             errors);
+
+    // Stay idle, then replay packet 3, whose step is the largest positive one: the phase and the
+    // output registers must take the samples after a long idle
+    $display("tb_derotator: %0d idle cycles, then packet 3 again", IDLE);
+    run_packets = packets;
+    run_samples = samples;
+    repeat (IDLE) @(negedge clk);
+    expect_at = packet_output(3);
+    replayed  = samples;
+    drive(packet_word(3), 1'b1);
+    repeat (30) @(negedge clk);
+    replayed = samples - replayed;
+    if (busy !== 1'b0 || expect_at != packet_output(4)) begin
+      fail($sformatf("replay: %0d of the %0d items of packet 3 came out", expect_at - packet_output(3),
+                     packet_output(4) - packet_output(3)));
+    end
+    $display("tb_derotator: packet 3 replayed after the idle, %0d outputs checked, %0d mismatches", replayed, errors);
+    $display("tb_derotator: %0d packets, %0d outputs, latency %0d cycles, %0d mismatches", run_packets, run_samples,
+             latency, errors);
     if (errors == 0) begin
       $display("PASS tb_derotator");
     end else begin

@@ -108,7 +108,7 @@ module tb_front;
   );
 
   rxfe_iq_filter #(.IQ_TAPS(IQ_TAPS)) u_iq_filter (
-    .clk (clk), .rst_n (rst_n), .restart (restart),
+    .clk (clk), .rst_n (rst_n), .restart (restart), .test_enable (1'b0),
     .in_valid (dp_valid), .in_first (dp_first), .in_i (dp_i), .in_q (dp_q), .in_index (dp_index),
     .in_end (dp_end), .in_end_code (dp_end_code),
     .seed_re (seed_re), .seed_im (seed_im),
@@ -119,7 +119,7 @@ module tb_front;
   );
 
   rxfe_derotator u_derotator (
-    .clk (clk), .rst_n (rst_n), .restart (restart),
+    .clk (clk), .rst_n (rst_n), .restart (restart), .test_enable (1'b0),
     .in_valid (y_valid), .in_first (y_first), .in_i (y_i), .in_q (y_q), .in_index (y_index),
     .in_end (y_end), .in_end_code (y_end_code), .cfo_step (cfo_step),
     .out_valid (z_valid), .out_first (z_first), .out_i (z_i), .out_q (z_q), .out_index (z_index),

@@ -6,6 +6,7 @@ module tb_iq_filter;
   parameter int IQ_TAPS = 4;
 
   localparam int DEPTH = 16384;
+  localparam int IDLE  = 10000;
 
   localparam logic [1:0] KIND_SAMPLE = 2'd0;
   localparam logic [1:0] KIND_END    = 2'd1;
@@ -55,11 +56,16 @@ module tb_iq_filter;
   int samples = 0;
   int errors = 0;
   bit stimulus_done = 1'b0;
+  bit checking = 1'b1;
+  int replayed = 0;
+  int run_packets = 0;
+  int run_samples = 0;
 
   rxfe_iq_filter #(.IQ_TAPS(IQ_TAPS)) dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .restart      (restart),
+    .test_enable  (1'b0),
     .in_valid     (in_valid),
     .in_first     (in_first),
     .in_i         (in_i),
@@ -105,15 +111,41 @@ module tb_iq_filter;
     $readmemh({folder, "/coef.hex"}, coefficients);
   end
 
-  // Drive the items at their spacing, on the falling edge
-  initial begin
+  // Find the settings word of a packet in the stimulus, and its first word in the expected items
+  function automatic int packet_word(input int packet);
+    int found;
+    found = -1;
+    for (int at = 0; at < DEPTH; at++) begin
+      if (stimulus[at][63:62] == KIND_CONFIG) begin
+        found++;
+      end
+      if (found == packet) begin
+        return at;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int packet_output(input int packet);
+    int items;
+    items = 0;
+    for (int at = 0; at < packet_word(packet); at++) begin
+      if (stimulus[at][63:62] != KIND_CONFIG) begin
+        items++;
+      end
+    end
+    return items;
+  endfunction
+
+  // Drive items from word start on, at their spacing and on the falling edge. Stop at the end of
+  // the stimulus, after an end marker when one_packet is set, or after limit items.
+  task automatic drive(input int start, input bit one_packet, input int limit);
     int at;
+    int items;
     logic [63:0] word;
-    at = 0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (3) @(negedge clk);
-    forever begin
+    at = start;
+    items = 0;
+    while (limit < 0 || items < limit) begin
       word = stimulus[at];
       at++;
       if (word[63:62] == KIND_LAST) begin
@@ -143,7 +175,19 @@ module tb_iq_filter;
       in_valid = 1'b0;
       in_end   = 1'b0;
       in_first = 1'b0;
+      items++;
+      if (one_packet && word[63:62] == KIND_END) begin
+        break;
+      end
     end
+  endtask
+
+  // Drive the whole stimulus
+  initial begin
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    drive(0, 1'b0, -1);
     stimulus_done = 1'b1;
   end
 
@@ -175,7 +219,7 @@ module tb_iq_filter;
   // Compare every output with the model
   always @(posedge clk) begin
     logic [63:0] word;
-    if (rst_n && (out_valid || out_end)) begin
+    if (rst_n && checking && (out_valid || out_end)) begin
       word = expected[expect_at];
       expect_at++;
       if (out_valid) begin
@@ -222,8 +266,42 @@ module tb_iq_filter;
     if (coef_re !== '0 || coef_im !== '0 || busy !== 1'b0) begin
       fail("soft restart left coefficients or work");
     end
+
+    // Restart in the middle of a slot of packet 1 and stay idle, then replay packet 0, which must
+    // come out as before: every bank must take the restart, the first sample and the samples after
+    // a long idle. The restart lasts 8 cycles, as the command handler drives it.
+    $display("tb_iq_filter: restart in packet 1, %0d idle cycles, then packet 0 again", IDLE);
+    run_packets = packets;
+    run_samples = samples;
+    checking = 1'b0;
+    drive(packet_word(1), 1'b0, 100);
+    repeat (3) @(negedge clk);
+    restart = 1'b1;
+    repeat (8) @(negedge clk);
+    restart = 1'b0;
+    @(negedge clk);
+    if (coef_re !== '0 || coef_im !== '0) begin
+      fail("restart in mid-packet left coefficients");
+    end
+    repeat (IDLE) @(negedge clk);
+    if (busy !== 1'b0) begin
+      fail("busy while idle after the restart");
+    end
+    expect_at = 0;
+    packets   = 0;
+    ends_in   <= 0;
+    replayed  = samples;
+    checking  = 1'b1;
+    drive(packet_word(0), 1'b1, -1);
+    repeat (20) @(negedge clk);
+    replayed = samples - replayed;
+    if (expect_at != packet_output(1)) begin
+      fail($sformatf("replay: %0d of the %0d items of packet 0 came out", expect_at, packet_output(1)));
+    end
+    $display("tb_iq_filter: packet 0 replayed after the restart and the idle, %0d outputs checked, %0d mismatches",
+             replayed, errors);
     $display("tb_iq_filter: IQ_TAPS %0d, %0d packets, %0d outputs, latency %0d cycles, %0d mismatches", IQ_TAPS,
-             packets, samples, latency, errors);
+             run_packets, run_samples, latency, errors);
     if (errors == 0) begin
       $display("PASS tb_iq_filter");
     end else begin
