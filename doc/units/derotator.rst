@@ -78,6 +78,44 @@ The soft restart clears the stages and the phase. ``busy`` is 1 while any stage 
 holds an item. An assertion counts the items between input and output, apart from the logic that
 forms ``busy``, and checks that ``busy`` is 1 while one is held.
 
+Clock gating
+------------
+
+Three banks load in a minority of cycles and run on clock gates of their own
+(``rxfe_clock_gate``, one ``sg13g2_slgcp_1`` each) placed in the unit. The unit's
+``test_enable`` port drives every gate's test enable, and the top ties it to ``scan_en``, so
+every bank shifts during scan. Each gate is open in every cycle in which its block assigns a
+register (class A), so the registers hold exactly the values that they would hold on ``clk``.
+The enables are logic of reset flops and are known after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 8 24 8
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Class
+   * - ``u_gate_phase``
+     - ``angle``, ``step``
+     - 48
+     - ``restart`` or ``in_valid``
+     - A
+   * - ``u_gate_gain``
+     - ``gain_tag``, ``scaled``
+     - 23
+     - ``gain_x`` or ``gain_y``
+     - A
+   * - ``u_gate_output``
+     - ``out_i``, ``out_q``, ``out_first``, ``out_code`` (and ``out_index``, which synthesis removes)
+     - 35
+     - ``gain_y`` or ``gain_done``
+     - A
+
+The iteration stages stay on ``clk``, because each one iterates on its item in four to six
+cycles of every six while a packet passes.
+
 Checks
 ------
 
@@ -85,4 +123,7 @@ An assertion checks that a stage never takes an item while it still iterates on 
 ``tests/unit/front/run.py`` compares the unit with the model on 3703 samples in 16 packets, with
 steps at both limits of the 24-bit range, full-scale samples including -32768 in both parts, gaps
 between samples, ``cfo_step`` changed after every item to show that only the first sample takes
-it, and a soft restart in mid-packet.
+it, and a soft restart in mid-packet. After the restart it waits 10,000 idle cycles and replays
+packet 3, whose step is 2^23 - 1, which must come out as before. The bench was seen to fail
+with a phase gate that opens on a sample only while ``busy`` is 1, and with an output gate that
+misses ``gain_y``.

@@ -190,6 +190,80 @@ least 3 samples long, so no other read of ``target_shift`` falls between a decis
 The accumulate itself is unchanged: shifted step, subtract, saturate and select in one cycle,
 with the 4-bit shift taken from a register.
 
+Clock gating
+------------
+
+Most banks of the unit load in one or two cycles of a six-cycle slot, so each of them runs on a
+clock gate of its own (``rxfe_clock_gate``, one ``sg13g2_slgcp_1``) placed in the unit. The
+unit's ``test_enable`` port drives every gate's test enable, and the top ties it to ``scan_en``,
+so every bank shifts during scan. The enables are formed from the unit's reset flops, ``restart``
+and ``in_valid``, which come from reset flops at the top, and from ``in_first`` only together with
+``in_valid``. Every enable is therefore known after reset.
+
+A class A gate is open in every cycle in which its block assigns a register, so the registers
+hold exactly the values that they would hold on ``clk``. Where that condition was the block's
+only one, the block does not test it. A class B gate sits on a pipeline register that has no
+load condition of its own. The register loads only when a later stage will read it, and holds a
+stale value in the other cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 8 30 6
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Class
+   * - ``u_gate_input``
+     - ``x_re``, ``x_im``, ``step_shift``, ``countdown``, ``block_count``
+     - 82
+     - ``in_valid``
+     - A
+   * - ``u_gate_settings``
+     - ``hold``, ``adapt``, ``fast_step``, ``slow_step``, ``block_len``
+     - 22
+     - first sample (``in_valid`` and ``in_first``)
+     - A
+   * - ``u_gate_output``
+     - ``y_re``, ``y_im``
+     - 64
+     - first sample, or the output round (``y_load``)
+     - A
+   * - ``g_coef[k].u_gate_coef_re``, ``g_coef[k].u_gate_coef_im``
+     - ``w_re[k]``, ``w_im[k]``
+     - 18 each
+     - ``restart``, first sample, or the accumulate step that writes that part
+     - A
+   * - ``u_gate_gradient``
+     - ``gradient_re``, ``gradient_im``
+     - 68
+     - first sample, a decision, or the update of a tap-0 part
+     - A
+   * - ``g_multiplier[2].g_square.u_gate_square_product``
+     - ``single_product``
+     - 22
+     - ``mult_on``, ``mult_update`` and multiply phase 1 or 2
+     - B
+
+Flop counts are those of the design at 2 taps after synthesis. The single multiplier and the
+gate of its product exist at 2 and 3 taps only. Each coefficient part has a gate of its own,
+because the parts are written in different phases of the slot, and one gate for all of them
+would be open in four cycles of six.
+
+``single_product`` has one reader, the error register of the accumulator that takes the complex
+square, which loads it with ``sum_on`` and ``sum_update`` in sum phase 1 or 2. The sum stage
+flags are the multiply stage flags of the cycle before, so every such read follows a cycle with
+the gate open. The assertion ``square_product_taken`` checks this.
+
+The operand registers of the pair units, the product registers, the filter sums and the error
+registers load in four to six cycles of every slot while a packet passes, and stay on ``clk``, as
+do the slot and stage flags and the sideband registers of fewer than 8 flops. The operands of the
+single multiplier load in two cycles of six but stay on ``clk`` too. They are elements of
+``wide`` and ``narrow``, and an array whose elements run on different clocks is read as a memory
+with write ports on two clocks by the RTL reader of the sign-off's register check, which cannot
+map it to flops. The coefficient arrays do not meet this, because their flops have a reset.
+
 Checks
 ------
 
@@ -204,4 +278,10 @@ in 20 packets (full-scale noise with steps 0 to 2 that saturate outputs and coef
 and quiet imbalanced tones, extreme seeds, every mode, ``train_len`` 0 and 4095, adaptive steps
 over shifts 3 to 9 and 13 to 15 with blocks of 3 samples and gaps, ``train_shift`` above
 ``track_shift``, packets of 0 to 5 samples and gaps between samples). It checks every output and the coefficients at every packet
-end, and a soft restart at the end of the run.
+end, and a soft restart at the end of the run. It then gives an 8-cycle soft restart in the
+middle of a slot of packet 1, checks that the coefficients are cleared, waits 10,000 idle cycles
+and replays packet 0, which must give the same outputs and coefficients as before. The bench was
+seen to fail with the restart taken out of a coefficient gate's enable (in both restart checks
+and in the replay), with the first sample taken out of the output gate's or the gradient gate's
+enable, and with a settings gate that opens only while ``busy`` is 1. With the product gate open
+in phase 1 alone, ``square_product_taken`` fails.
