@@ -118,9 +118,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
-# ECO on the routed database: repair on extracted parasitics, then routing of
-# the touched nets. Its output is the fill stage of the flow variant eco, from
-# which the final database, extraction and GDS are made.
+# ECO on the routed database: repair on the parasitics of each corner, then
+# routing of the touched nets. Its output is the fill stage of the flow variant
+# eco, from which the final database, extraction and GDS are made.
+include flow/eco.mk
 ECO_RESULTS := $(FLOW_DIR)/results/$(PLATFORM)/rxfe/eco
 ECO_REPORTS := $(FLOW_DIR)/reports/$(PLATFORM)/rxfe/eco
 ECO_REPORT := $(ECO_REPORTS)/eco.txt
@@ -128,10 +129,10 @@ ECO_VARIANT = $(ORFS) FLOW_VARIANT=eco
 
 eco: $(ECO_RESULTS)/6_1_fill.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/eco.mk flow/corner_parasitics.tcl
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_INPUT_ODB=$(abspath $(RESULTS)/6_final.odb) ECO_INPUT_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+	  ECO_INPUT_ODB=$(abspath $(RESULTS)/6_final.odb) \
 	  ECO_OUTPUT_ODB=$(abspath $@) ECO_OUTPUT_SPEF=$(abspath $(ECO_RESULTS)/6_0_eco.spef) \
 	  ECO_REPORT=$(abspath $(ECO_REPORT)) ECO_DRC_REPORT=$(abspath $(ECO_REPORTS)/6_0_eco_drc.rpt) run
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc

@@ -18,7 +18,7 @@ proc note {line} {
 # and return the worst setup and hold slack over the corners and the violation count
 proc note_timing {label} {
     set worst_of {setup 1.0 hold 1.0}
-    foreach corner $::env(CORNERS) {
+    foreach corner $::corners {
         set scene [sta::find_scene $corner]
         set figures {}
         foreach {check side} {setup max hold min} {
@@ -62,7 +62,7 @@ proc pass_on {} {
     note "nets rerouted 0"
     note "no change: the routed layout and its extraction are passed on as they were read"
     file copy -force $::env(ECO_INPUT_ODB) $::env(ECO_OUTPUT_ODB)
-    file copy -force $::env(ECO_INPUT_SPEF) $::env(ECO_OUTPUT_SPEF)
+    file copy -force $::input_spef $::env(ECO_OUTPUT_SPEF)
     note_timing after
     note [format "run time %d s" [expr {[clock seconds] - $::start}]]
     close $::report
@@ -75,9 +75,10 @@ set margin_hold [env_or HOLD_SLACK_MARGIN 0]
 set margin_slew [env_or SLEW_MARGIN 0]
 set margin_cap [env_or CAP_MARGIN 0]
 
-# Read both corners and the routed layout
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
+# Read every corner of sign-off and the routed layout
+set corners $::env(ECO_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
         read_liberty -corner $corner $lib
     }
@@ -86,40 +87,43 @@ read_db $::env(ECO_INPUT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] corner_parasitics.tcl]
 
-# Read the extraction of the routed layout for each corner, then the constraints
-# behind the built tree. The parasitics are read again after the constraints,
-# because a port load set after them is otherwise timed wrongly.
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_INPUT_SPEF)
-}
+# Extract the routed layout for each corner, then read the constraints behind
+# the built tree. The flow's own extraction is not used: it is one nominal file
+# for every corner, with the cuts at the platform's estimate, and it read hold
+# at the SRAM inputs up to 90 ps better than sign-off at the fast corner. The
+# parasitics are read again after the constraints, because a port load set
+# after them is otherwise timed wrongly.
+set input_spef [file rootname $::env(ECO_OUTPUT_SPEF)]_input.spef
+write_corner_parasitics $input_spef $corners
+read_corner_parasitics $input_spef $corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_INPUT_SPEF)
-}
+read_corner_parasitics $input_spef $corners
 
 note "input $::env(ECO_INPUT_ODB)"
-note "parasitics $::env(ECO_INPUT_SPEF), read for corners $::env(CORNERS)"
+note "parasitics $input_spef, capacitance scaled by corner ($::env(CORNER_CAP_SCALES))"
 note [format "margins setup %.3f ns, hold %.3f ns, slew %s%%, capacitance %s%%" \
     $margin_setup $margin_hold $margin_slew $margin_cap]
 set before [note_timing before]
 
-# Repair only what fails at the sign-off bars, each to the flow's margin, and
-# leave a layout that meets them as it is
+# Repair only what misses the flow's margins, each to its margin, and leave a
+# layout that meets them as it is. Hold is held to its margin here too, since
+# these parasitics read hold at the fast corner within about 10 ps of sign-off.
 set repairs {}
 if {[dict get $before limits] > 0} {
     lappend repairs design
 }
-if {[dict get $before setup] < 0} {
+if {[dict get $before setup] < $margin_setup} {
     lappend repairs setup
 }
-if {[dict get $before hold] < 0} {
+if {[dict get $before hold] < $margin_hold} {
     lappend repairs hold
 }
 if {[llength $repairs] == 0} {
-    note "repairs none: setup, hold and the limits are met at every corner"
+    note "repairs none: setup, hold and the limits meet the margins at every corner"
     pass_on
 }
 note "repairs [join $repairs {, }]"
@@ -251,11 +255,8 @@ global_connect
 check_placement
 
 # Extract the new layout and time it at each corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_OUTPUT_SPEF)
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_OUTPUT_SPEF)
-}
+write_corner_parasitics $::env(ECO_OUTPUT_SPEF) $corners
+read_corner_parasitics $::env(ECO_OUTPUT_SPEF) $corners
 note_timing after
 
 write_db $::env(ECO_OUTPUT_ODB)
