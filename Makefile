@@ -31,7 +31,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   check-view-case check-view-case-selftest \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture congestion-map clean \
-  cell-classes cell-classes-selftest density density-selftest
+  cell-classes cell-classes-selftest density density-selftest hold-compare hold-compare-selftest
 
 .DEFAULT_GOAL := all
 all: place
@@ -303,6 +303,57 @@ SIGNOFF_ONLY ?= slack,electrical
 signoff-only: gds
 	$(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff-only
 
+# Hold slack of the routed layout at each corner, timed as the ECO stage times
+# it, next to sign-off's slack on the same endpoints from a sign-off run's
+# timing reports. HOLD_COMPARE_SPEF names one file to read at every corner in
+# place of the stage's extraction by corner.
+HOLD_COMPARE_DIR ?= $(BUILD)/hold_compare
+HOLD_COMPARE_LAYOUT ?= $(FINAL_DIR)/final.odb
+HOLD_COMPARE_SIGNOFF ?= $(BUILD)/signoff-only
+HOLD_COMPARE_SPEF ?=
+HOLD_COMPARE_CORNERS ?= $(ECO_CORNERS)
+HOLD_COMPARE_COUNT ?= 10
+HOLD_COMPARE = $(PYTHON) scripts/hold_compare.py --corners $(HOLD_COMPARE_CORNERS) --count $(HOLD_COMPARE_COUNT)
+
+hold-compare:
+	@test -f $(HOLD_COMPARE_LAYOUT) || { echo "hold_compare: FAIL (missing $(HOLD_COMPARE_LAYOUT))"; exit 1; }
+	$(HOLD_COMPARE) --signoff $(HOLD_COMPARE_SIGNOFF) --check-signoff
+	@mkdir -p $(HOLD_COMPARE_DIR)
+	@rm -f $(HOLD_COMPARE_DIR)/flow_slack.tsv
+	$(ORFS) FLOW_VARIANT=hold RUN_SCRIPT=$(CURDIR)/scripts/hold_compare.tcl RUN_LOG_NAME_STEM=hold_compare \
+	  ECO_CORNERS="$(HOLD_COMPARE_CORNERS)" HOLD_COMPARE_ODB=$(abspath $(HOLD_COMPARE_LAYOUT)) \
+	  HOLD_COMPARE_SPEF=$(if $(HOLD_COMPARE_SPEF),$(abspath $(HOLD_COMPARE_SPEF))) \
+	  HOLD_COMPARE_FOLDER=$(abspath $(HOLD_COMPARE_DIR)) run > $(HOLD_COMPARE_DIR)/timing.log 2>&1 \
+	  || { tail -20 $(HOLD_COMPARE_DIR)/timing.log; echo "hold_compare: FAIL (timing of $(HOLD_COMPARE_LAYOUT))"; exit 1; }
+	@grep "^hold_compare:" $(HOLD_COMPARE_DIR)/timing.log
+	$(HOLD_COMPARE) --signoff $(HOLD_COMPARE_SIGNOFF) --flow $(HOLD_COMPARE_DIR)/flow_slack.tsv \
+	  --report $(HOLD_COMPARE_DIR)/hold_compare.txt
+
+# The comparison must list the small case and fail on a missing sign-off run,
+# a corner without its report, a report cut short and an endpoint that
+# sign-off does not list. It needs no layout.
+HOLD_CASES := tests/cases/hold_compare
+HOLD_SELFTEST := $(HOLD_COMPARE_DIR)/selftest
+HOLD_SELFTEST_RUN = $(PYTHON) scripts/hold_compare.py --corners slow typ fast --count 3 --flow $(HOLD_CASES)/flow_slack.tsv
+
+hold-compare-selftest:
+	@rm -rf $(HOLD_SELFTEST) && mkdir -p $(HOLD_SELFTEST)
+	@echo "hold-compare-selftest: the small case"
+	@$(HOLD_SELFTEST_RUN) --signoff $(HOLD_CASES)/signoff > $(HOLD_SELFTEST)/good.log 2>&1 \
+	  || { cat $(HOLD_SELFTEST)/good.log; echo "hold-compare-selftest: FAIL (the small case failed)"; exit 1; }
+	@grep "^hold_compare: done" $(HOLD_SELFTEST)/good.log
+	@cp -r $(HOLD_CASES)/signoff $(HOLD_SELFTEST)/no_corner && rm $(HOLD_SELFTEST)/no_corner/timing/func/typ_*/sta.tsv
+	@cp -r $(HOLD_CASES)/signoff $(HOLD_SELFTEST)/cut_short && sed -i '/^end$$/d' $(HOLD_SELFTEST)/cut_short/timing/func/fast_*/sta.tsv
+	@cp -r $(HOLD_CASES)/signoff $(HOLD_SELFTEST)/no_endpoint && sed -i '/A_DIN\[31\]/d' $(HOLD_SELFTEST)/no_endpoint/timing/func/fast_*/sta.tsv
+	@for case in "missing:missing sign-off folder" "no_corner:missing $(HOLD_SELFTEST)/no_corner/timing/func/typ_" "cut_short:has no end line" \
+	    "no_endpoint:sign-off has no early slack for u_chan_ram.u_macro/A_DIN[31]"; do \
+	  name=$${case%%:*}; cause=$${case#*:}; \
+	  $(HOLD_SELFTEST_RUN) --signoff $(HOLD_SELFTEST)/$$name > $(HOLD_SELFTEST)/$$name.log 2>&1; status=$$?; \
+	  echo "hold-compare-selftest: $$name: $$(grep '^hold_compare: FAIL' $(HOLD_SELFTEST)/$$name.log)"; \
+	  if [ $$status -eq 0 ] || ! grep "^hold_compare: FAIL (" $(HOLD_SELFTEST)/$$name.log | grep -qF "$$cause"; then \
+	    echo "hold-compare-selftest: FAIL ($$name was not rejected for \"$$cause\")"; exit 1; fi; \
+	done; echo "hold-compare-selftest: pass"
+
 # Pictures of the placed and the routed layout, standard cells coloured by unit.
 # A cell without a unit in its name takes the unit of the registers it connects to.
 PLACED_DEF ?= $(FLOW_DIR)/placed.def
@@ -392,7 +443,8 @@ cell-classes-selftest:
 	else echo "cell-classes-selftest: pass"; fi
 
 # Everything that CI runs at a landing
-ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest
+ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest \
+  hold-compare-selftest
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/views

@@ -156,6 +156,7 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 | `make density` | Layer density of `build/flow/results/final.gds` against the kit's density rules, table in `build/density/` (run density-01) |
 | `make picture`, `make picture-routed` | The layout pictures in `doc/`, standard cells coloured by unit |
 | `make signoff` | Every stage to GDS, the sign-off command whole, then the project's own checks |
+| `make hold-compare` | Hold slack of the final layout at each corner, as the ECO stage reads it, beside a sign-off run's slack on the ten worst endpoints (run hold-01) |
 | `python3 -m model.cases` | Regenerates the bench's vectors in `tests/cases/` |
 | `python3 -m model.image` | Requirement 7's figures in the model: full band, one-sided, noise, offsets and echo |
 
