@@ -34,3 +34,4 @@ area-dp-01,synthesis and bench of the data path and control: 376 registers and 2
 area-02,sign-off after the area recovery (SIGNOFF PASS; start utilization 50.34%),1.010,0.000,0.005,0,0,757352,52375,area-02.rst
 density-02,layer density of the area-02 GDS (no fill; under the kit minimum on Activ and Metal1 to Metal5),,,,,,,,density-02.rst
 release-1.1,clean make signoff and release run at b6337a9 (SIGNOFF PASS; record equal; check-views 58 of 58),1.010,0.000,0.005,0,0,757352,52375,release-1.1.rst
+hold-01,ECO with the parasitics of each corner and hold to the 0.1 ns margin on the area-02 layout (sign-off slack and layout checks pass; hold +0.005 to +0.110 ns fast),1.009,0.000,0.110,not run,0,759978,52678,hold-01.rst

@@ -72,6 +72,12 @@ for figure, unless another run is named. [runs/](runs/) holds the records.
 The fast corner's hold margin is small: the equalizer's write data into the channel store has
 5 ps beyond the 50 ps hold uncertainty, where the SRAM asks 0.327 ns of hold.
 
+The flow's ECO stage read that path at +0.069 ns on one nominal extraction and repaired only
+negative slack. It now extracts each corner as sign-off does and repairs hold to the flow's
+0.1 ns margin, which on the same routed layout added 303 hold cells and gave +0.110 ns at the
+fast corner in sign-off's slack check (run hold-01). A whole sign-off of that layout has not been
+run, so the figures above stay those of run area-02.
+
 Power in the workload run at the typical corner is 45.0 mW, of which the clock takes 6.6 mW and
 the SRAMs 9.8 mW. The SRAMs' timing comes from the kit's Liberty at all three corners, so no
 figure above rests on a typical-only view.
