@@ -72,6 +72,12 @@ for figure, unless another run is named. [runs/](runs/) holds the records.
 The fast corner's hold margin is small: the equalizer's write data into the channel store has
 5 ps beyond the 50 ps hold uncertainty, where the SRAM asks 0.327 ns of hold.
 
+The flow's ECO stage read that path at +0.069 ns on one nominal extraction and repaired only
+negative slack. It now extracts each corner as sign-off does and repairs hold to the flow's
+0.1 ns margin, which on the same routed layout added 303 hold cells and gave +0.110 ns at the
+fast corner in sign-off's slack check (run hold-01). A whole sign-off of that layout has not been
+run, so the figures above stay those of run area-02.
+
 Power in the workload run at the typical corner is 45.0 mW, of which the clock takes 6.6 mW and
 the SRAMs 9.8 mW. The SRAMs' timing comes from the kit's Liberty at all three corners, so no
 figure above rests on a typical-only view.
@@ -156,6 +162,7 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 | `make density` | Layer density of `build/flow/results/final.gds` against the kit's density rules, table in `build/density/` (run density-01) |
 | `make picture`, `make picture-routed` | The layout pictures in `doc/`, standard cells coloured by unit |
 | `make signoff` | Every stage to GDS, the sign-off command whole, then the project's own checks |
+| `make hold-compare` | Hold slack of the final layout at each corner, as the ECO stage reads it, beside a sign-off run's slack on the ten worst endpoints (run hold-01) |
 | `python3 -m model.cases` | Regenerates the bench's vectors in `tests/cases/` |
 | `python3 -m model.image` | Requirement 7's figures in the model: full band, one-sided, noise, offsets and echo |
 
