@@ -260,6 +260,7 @@ module rxfe #(
 
   rxfe_delay u_delay (
     .clk         (clk),
+    .test_enable (scan_en),
     .rst_n       (rst_sync_n),
     .restart     (restart),
     .smp_valid   (smp_valid),

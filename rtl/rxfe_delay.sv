@@ -2,7 +2,8 @@
 
 module rxfe_delay (
   input  logic        clk,
-  // The assertions also read rst_n, in their disable conditions
+  input  logic        test_enable,
+  // The assertions and the packet gate also read rst_n
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
@@ -171,6 +172,13 @@ module rxfe_delay (
   logic [9:0]  protected_first;
   logic        protected_any;
   logic        full;
+
+  // Bank clocks
+  logic        fifo_enable;
+  logic        fifo_gclk;
+  logic        packet_enable;
+  logic        packet_gclk;
+  logic        write_data_gclk;
 
   // Register the pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -430,13 +438,56 @@ module rxfe_delay (
     end
   end
 
-  // Hold the state
+  // Hold the input state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_open      <= 1'b0;
-      idle_count      <= 6'd0;
-      close_request   <= 1'b0;
-      fifo_count      <= 2'd0;
+      input_open    <= 1'b0;
+      idle_count    <= 6'd0;
+      close_request <= 1'b0;
+      fifo_count    <= 2'd0;
+    end else if (restart) begin
+      input_open    <= 1'b0;
+      idle_count    <= 6'd0;
+      close_request <= 1'b0;
+      fifo_count    <= 2'd0;
+    end else begin
+      input_open    <= input_open_next;
+      idle_count    <= idle_count_next;
+      close_request <= close_request_next;
+      fifo_count    <= fifo_count_next;
+    end
+  end
+
+  // Gate the input buffer. It moves only with a sample at the pins, a pop or the idle end.
+  assign fifo_enable = pin_valid | pop | (input_open & (idle_count == IDLE_END));
+
+  rxfe_clock_gate u_gate_fifo (
+    .clk         (clk),
+    .enable      (fifo_enable),
+    .test_enable (test_enable),
+    .gclk        (fifo_gclk)
+  );
+
+  always_ff @(posedge fifo_gclk) begin
+    fifo <= fifo_next;
+  end
+
+  // Gate the packet state. Outside restart and est_done it changes only in phase 5 with a pop or
+  // an open packet, and in phase 2 with a packet being read or waiting or an end marker due. The
+  // gate is also open while rst_n is low, so that a reset which never falls in a two-state
+  // simulation still clears the bank at an edge.
+  assign packet_enable = ~rst_n | restart | est_done | ((phase == WRITE_PHASE) & (pop | write_open))
+                       | ((phase == READ_PHASE) & (reading.valid | waiting.valid | (aborts_before != 10'd0)));
+
+  rxfe_clock_gate u_gate_packet (
+    .clk         (clk),
+    .enable      (packet_enable),
+    .test_enable (test_enable),
+    .gclk        (packet_gclk)
+  );
+
+  always_ff @(posedge packet_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       write_open      <= 1'b0;
       write_base      <= 10'd0;
       write_count     <= 10'd0;
@@ -452,10 +503,6 @@ module rxfe_delay (
       aborts_before   <= 10'd0;
       aborts_after    <= 10'd0;
     end else if (restart) begin
-      input_open      <= 1'b0;
-      idle_count      <= 6'd0;
-      close_request   <= 1'b0;
-      fifo_count      <= 2'd0;
       write_open      <= 1'b0;
       write_estimated <= 1'b0;
       write_queued    <= 1'b0;
@@ -466,10 +513,6 @@ module rxfe_delay (
       aborts_before   <= 10'd0;
       aborts_after    <= 10'd0;
     end else begin
-      input_open      <= input_open_next;
-      idle_count      <= idle_count_next;
-      close_request   <= close_request_next;
-      fifo_count      <= fifo_count_next;
       write_open      <= write_open_next;
       write_base      <= write_base_next;
       write_count     <= write_count_next;
@@ -485,10 +528,6 @@ module rxfe_delay (
       aborts_before   <= aborts_before_next;
       aborts_after    <= aborts_after_next;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    fifo <= fifo_next;
   end
 
   // Drive the macro and the estimator
@@ -530,9 +569,7 @@ module rxfe_delay (
 
   always_ff @(posedge clk) begin
     if (write_now) begin
-      ram_addr    <= write_pointer[8:0];
-      ram_wdata   <= {fifo[0].i, fifo[0].q};
-      lag_address <= write_pointer[8:0];
+      ram_addr <= write_pointer[8:0];
     end else if (read_now) begin
       ram_addr <= read_address[8:0];
     end else if (phase == LAG16_PHASE) begin
@@ -546,6 +583,21 @@ module rxfe_delay (
     end
     if (end_now) begin
       end_request_code <= end_code_now;
+    end
+  end
+
+  // Gate the write data and the lag base, which load only with a write, so only with a pop
+  rxfe_clock_gate u_gate_write_data (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gclk        (write_data_gclk)
+  );
+
+  always_ff @(posedge write_data_gclk) begin
+    if (write_now) begin
+      ram_wdata   <= {fifo[0].i, fifo[0].q};
+      lag_address <= write_pointer[8:0];
     end
   end
 

@@ -154,6 +154,49 @@ packet being read or waiting, ABORTED markers due, or reads in flight. The soft 
 input buffer, the packets, the pointers and the reads in flight, and a packet cut by it gets no
 end marker. The first sample after the restart is taken in the cycle after it.
 
+Clock gating
+------------
+
+Three bank gates (``rxfe_clock_gate``, driven from ``clk``) stop the clock of registers that
+keep their value in most cycles. Each enable covers every cycle in which a register of its bank
+can change, so every register takes the same value in every cycle as it would on ``clk``. The
+enables are formed from flops of the unit, ``restart`` and ``est_done``, never from a port pin.
+``test_enable``, which the top ties to ``scan_en``, opens all three for scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 8 42
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+   * - ``u_gate_fifo``
+     - ``fifo``
+     - 72
+     - ``pin_valid``, a pop (phase 5 with a buffered sample), or an open packet whose idle count
+       has reached 47
+   * - ``u_gate_packet``
+     - ``write_open``, ``write_base``, ``write_count``, ``write_estimated``, ``write_queued``,
+       ``write_pointer``, ``reading``, ``read_pointer``, ``read_first``, ``read_index``,
+       ``waiting``, ``waiting_first``, ``aborts_before``, ``aborts_after``
+     - 102
+     - ``rst_n`` low, ``restart``, ``est_done``, phase 5 with a pop or an open packet, or phase 2
+       with a packet being read or waiting or an ABORTED marker due
+   * - ``u_gate_write_data``
+     - ``ram_wdata``, ``lag_address``
+     - 41
+     - A pop, without which no write is made
+
+The packet gate holds 118 flops in the RTL, and synthesis removes the 16 of ``read_index``. The
+pin registers stay on ``clk``, because the only exact enable for them is the port itself. So do
+the slot counter, the input state (the idle count changes in most cycles of a packet), the macro
+requests and address, which load in four phases of six, and the read tags (82 flops in all).
+
+The packet gate is also open while ``rst_n`` is low. The asynchronous reset needs no edge in
+silicon, but a two-state simulation that starts with ``rst_n`` already low never sees it fall,
+and then only a clock edge clears the bank.
+
 Checks
 ------
 
@@ -171,5 +214,10 @@ packets of 329 and 330 samples and a short one ended by ``smp_start``; short pac
 draining packet, and one that ends while a full packet waits behind it; a sample lost at the input
 buffer after 351 samples and after 101; an ``smp_start`` lost at the input buffer; a packet whose
 reads are held until the delay line is full (512 samples, OVERFLOW); estimates that come before
-sample 329; ``smp_start`` during the memory test; and a soft restart in mid-packet. The bench
-also checks that no sample is read in a slot whose ``hold`` was 1.
+sample 329; ``smp_start`` during the memory test; a soft restart in mid-packet; a soft restart
+of one cycle in each phase of the slot; and estimates that arrive in each phase of the slot, after
+sample 319 and after sample 329. The bench also checks that no sample is read in a slot whose
+``hold`` was 1. A second copy of the unit runs beside it with ``test_enable`` at 1, so with every
+gate open, and the bench compares every output of the two in every cycle. A gate whose enable
+misses a cycle in which its bank changes shows there. An enable without ``restart``,
+``est_done`` or the pop, or a write-data gate on ``pin_valid``, was each seen to fail this way.

@@ -16,6 +16,13 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 BUILD = os.path.join(ROOT, "build", "front")
 RTL = os.path.join(ROOT, "rtl")
+CELLS = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
+
+# The bank clock gates and the kit's model of their cell, read by every lint and build
+GATE_SOURCES = [os.path.join(RTL, "rxfe_clock_gate.sv"), os.path.join(CELLS, "sg13g2_stdcell.v"),
+                os.path.join(CELLS, "sg13g2_udp.v")]
+GATE_OPTIONS = ["--timing", "--timescale", "1ns/1ps", "-Wno-SPECIFYIGN",
+                os.path.join(ROOT, "tests", "unit", "ctl", "waivers.vlt")]
 
 UNITS = ["rxfe_delay", "rxfe_preamble", "rxfe_iq_filter", "rxfe_derotator"]
 
@@ -52,7 +59,8 @@ def lint(taps):
     for unit in UNITS:
         settings = [["-GIQ_TAPS=%d" % count] for count in taps] if unit == "rxfe_iq_filter" else [[]]
         for extra in settings:
-            command = ["verilator", "--lint-only", "-Wall"] + extra + [os.path.join(RTL, unit + ".sv")]
+            command = (["verilator", "--lint-only", "-Wall", "--top-module", unit] + GATE_OPTIONS + extra
+                       + GATE_SOURCES + [os.path.join(RTL, unit + ".sv")])
             result = subprocess.run(command, capture_output=True, text=True)
             label = " ".join([unit] + extra)
             if result.returncode != 0:
@@ -69,11 +77,11 @@ def build(bench, taps, jobs):
     name = bench if taps is None else "%s_%d" % (bench, taps)
     objects = os.path.join(BUILD, name)
     sources = [os.path.join(RTL, unit + ".sv") for unit in BENCHES[bench]]
-    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-j", str(jobs),
+    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-SPECIFYIGN", "-j", str(jobs),
                "--top-module", bench, "-Mdir", objects, "-o", bench]
     if taps is not None:
         command.append("-GIQ_TAPS=%d" % taps)
-    command += sources + [os.path.join(HERE, bench + ".sv")]
+    command += GATE_SOURCES + sources + [os.path.join(HERE, bench + ".sv")]
     print("build %s" % name, flush=True)
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:

@@ -44,6 +44,33 @@ module tb_delay;
   logic        packet_open;
   logic        busy;
 
+  // Twin of the unit with every bank gate held open
+  logic        twin_ram_req;
+  logic        twin_ram_we;
+  logic [8:0]  twin_ram_addr;
+  logic [31:0] twin_ram_wdata;
+  logic        twin_est_start;
+  logic        twin_est_valid;
+  logic [9:0]  twin_est_index;
+  logic [15:0] twin_est_i;
+  logic [15:0] twin_est_q;
+  logic        twin_lag16_valid;
+  logic [15:0] twin_lag16_i;
+  logic [15:0] twin_lag16_q;
+  logic        twin_lag64_valid;
+  logic [15:0] twin_lag64_i;
+  logic [15:0] twin_lag64_q;
+  logic        twin_dp_valid;
+  logic        twin_dp_first;
+  logic [15:0] twin_dp_i;
+  logic [15:0] twin_dp_q;
+  logic [15:0] twin_dp_index;
+  logic        twin_dp_end;
+  logic [2:0]  twin_dp_end_code;
+  logic        twin_bist_report;
+  logic        twin_packet_open;
+  logic        twin_busy;
+
   // Expected packets on the data path, in order
   typedef struct {
     int         id;
@@ -73,6 +100,7 @@ module tb_delay;
 
   rxfe_delay dut (
     .clk         (clk),
+    .test_enable (1'b0),
     .rst_n       (rst_n),
     .restart     (restart),
     .smp_valid   (smp_valid),
@@ -110,6 +138,46 @@ module tb_delay;
     .busy        (busy)
   );
 
+  rxfe_delay twin (
+    .clk         (clk),
+    .test_enable (1'b1),
+    .rst_n       (rst_n),
+    .restart     (restart),
+    .smp_valid   (smp_valid),
+    .smp_start   (smp_start),
+    .smp_i       (smp_i),
+    .smp_q       (smp_q),
+    .bist_block  (bist_block),
+    .hold        (hold),
+    .ram_rdata   (ram_rdata),
+    .est_done    (est_done),
+    .ram_req     (twin_ram_req),
+    .ram_we      (twin_ram_we),
+    .ram_addr    (twin_ram_addr),
+    .ram_wdata   (twin_ram_wdata),
+    .est_start   (twin_est_start),
+    .est_valid   (twin_est_valid),
+    .est_index   (twin_est_index),
+    .est_i       (twin_est_i),
+    .est_q       (twin_est_q),
+    .lag16_valid (twin_lag16_valid),
+    .lag16_i     (twin_lag16_i),
+    .lag16_q     (twin_lag16_q),
+    .lag64_valid (twin_lag64_valid),
+    .lag64_i     (twin_lag64_i),
+    .lag64_q     (twin_lag64_q),
+    .dp_valid    (twin_dp_valid),
+    .dp_first    (twin_dp_first),
+    .dp_i        (twin_dp_i),
+    .dp_q        (twin_dp_q),
+    .dp_index    (twin_dp_index),
+    .dp_end      (twin_dp_end),
+    .dp_end_code (twin_dp_end_code),
+    .bist_report (twin_bist_report),
+    .packet_open (twin_packet_open),
+    .busy        (twin_busy)
+  );
+
   always #4 clk = ~clk;
 
   always @(posedge clk) begin
@@ -128,6 +196,20 @@ module tb_delay;
     re = {packet[5:0], n[9:0]};
     return {re, re ^ 16'h5a5a};
   endfunction
+
+  // Compare every port of the twin, since a gate may only stop edges that change nothing
+  always @(negedge clk) begin
+    if (rst_n && {ram_req, ram_we, ram_addr, ram_wdata, est_start, est_valid, est_index, est_i, est_q,
+                  lag16_valid, lag16_i, lag16_q, lag64_valid, lag64_i, lag64_q, dp_valid, dp_first, dp_i,
+                  dp_q, dp_index, dp_end, dp_end_code, bist_report, packet_open, busy}
+        !== {twin_ram_req, twin_ram_we, twin_ram_addr, twin_ram_wdata, twin_est_start, twin_est_valid,
+             twin_est_index, twin_est_i, twin_est_q, twin_lag16_valid, twin_lag16_i, twin_lag16_q,
+             twin_lag64_valid, twin_lag64_i, twin_lag64_q, twin_dp_valid, twin_dp_first, twin_dp_i,
+             twin_dp_q, twin_dp_index, twin_dp_end, twin_dp_end_code, twin_bist_report,
+             twin_packet_open, twin_busy}) begin
+      fail("the unit with its gates open differs at the ports");
+    end
+  end
 
   // Delay-line memory: the wrapper registers the macro output, so data come two cycles after the request
   logic [31:0] memory [512];
@@ -461,6 +543,42 @@ module tb_delay;
     packet(22, 360, 1);
     idle(60);
     drain();
+
+    $display("tb_delay: one-cycle soft restarts in every phase of the slot, each followed by a clean packet");
+    for (int target = 0; target < 6; target++) begin
+      expect_packet(30 + target, 0, 1000, CODE_COMPLETE);
+      opened.push_back(30 + target);
+      wait_phase(3'd5);
+      for (int n = 0; n < 400; n++) begin
+        send(30 + target, n, n == 0, (n == 0) ? 1 : 6);
+      end
+      wait_phase(3'(target));
+      restart = 1'b1;
+      @(negedge clk);
+      restart = 1'b0;
+      current = -1;
+      void'(expected.pop_front());
+      idle(2);
+      if (busy !== 1'b0 || packet_open !== 1'b0) begin
+        fail($sformatf("one-cycle soft restart in phase %0d left work", target));
+      end
+      expect_packet(40 + target, 200, 200, CODE_COMPLETE);
+      packet(40 + target, 360, 1);
+      idle(60);
+      drain();
+    end
+
+    $display("tb_delay: estimates in every phase of the slot, after sample 319 and after sample 329");
+    for (int delay = 0; delay < 12; delay++) begin
+      est_after = (delay < 6) ? 329 : 319;
+      est_delay = (delay < 6) ? delay : delay + 14;
+      expect_packet(50 + delay, 180, 180, CODE_COMPLETE);
+      packet(50 + delay, 340, 1);
+      idle(60);
+      drain();
+    end
+    est_after = 329;
+    est_delay = 3;
 
     $display("tb_delay: %0d data-path samples and %0d ends checked, %0d errors", checked_samples, checked_ends, errors);
     if (errors == 0 && opened.size() == 0) begin

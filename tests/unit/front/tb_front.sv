@@ -86,7 +86,7 @@ module tb_front;
   bit stimulus_done = 1'b0;
 
   rxfe_delay u_delay (
-    .clk (clk), .rst_n (rst_n), .restart (restart),
+    .clk (clk), .test_enable (1'b0), .rst_n (rst_n), .restart (restart),
     .smp_valid (smp_valid), .smp_start (smp_start), .smp_i (smp_i), .smp_q (smp_q),
     .bist_block (1'b0), .hold (hold),
     .ram_req (ram_req), .ram_we (ram_we), .ram_addr (ram_addr), .ram_wdata (ram_wdata), .ram_rdata (ram_rdata),
