@@ -564,6 +564,7 @@ module rxfe #(
 
   rxfe_reorder u_reorder (
     .clk              (clk),
+    .test_enable      (scan_en),
     .rst_n            (rst_sync_n),
     .restart          (restart),
     .busy             (reorder_busy),

@@ -4,7 +4,11 @@ module rxfe_reorder #(
   parameter int STALL_LIMIT = 1920
 ) (
   input  logic        clk,
+  input  logic        test_enable,
+  // The assertions and the bank gates also read rst_n
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        restart,
   output logic        busy,
 
@@ -88,8 +92,34 @@ module rxfe_reorder #(
   logic        cut;
   logic [15:0] delivered;
 
+  // Bank clocks
+  logic        control_enable;
+  logic        control_gclk;
+  logic        descriptor_gclk;
+  logic        address_enable;
+  logic        address_gclk;
+  logic        write_data_gclk;
+  logic        fifo_gclk;
+  logic        tone_gclk;
+  logic        report_enable;
+  logic        report_gclk;
+
+  // Gate the slot and read control. It changes only at restart, at the equalizer's symbol and
+  // packet strobes, when a descriptor can start, while a slot is dropped, at the last transfer of
+  // a symbol and with a read. Every gate in front of reset registers is also open while rst_n is
+  // low, so that a reset which never falls in a two-state simulation still clears them at an edge.
+  assign control_enable = ~rst_n | restart | symbol_begin | symbol_end | packet_end | pop_symbol | pop_marker
+                        | discarding | (transfer_seen & last_seen) | read_issue;
+
+  rxfe_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (test_enable),
+    .gclk        (control_gclk)
+  );
+
   // Reserve and fill write slots
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_gclk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= 2'd0;
       slot_open <= 1'b0;
@@ -117,7 +147,14 @@ module rxfe_reorder #(
   assign head = descriptor[descriptor_read[2:0]];
   assign head_end = head[4];
 
-  always_ff @(posedge clk) begin
+  rxfe_clock_gate u_gate_descriptor (
+    .clk         (clk),
+    .enable      (descriptor_push),
+    .test_enable (test_enable),
+    .gclk        (descriptor_gclk)
+  );
+
+  always_ff @(posedge descriptor_gclk) begin
     if (descriptor_push) begin
       descriptor[descriptor_write[2:0]] <= descriptor_entry;
     end
@@ -127,7 +164,7 @@ module rxfe_reorder #(
   assign pop_symbol = descriptor_valid && !head_end && !sending && !discarding && fifo_count == 3'd0 && !in_flight[1] && !in_flight[2] && !in_flight[3] && !tone_valid && !valid_seen;
   assign pop_marker = descriptor_valid && head_end && !sending && !discarding && fifo_count == 3'd0 && !in_flight[1] && !in_flight[2] && !in_flight[3] && !tone_valid && !valid_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_gclk or negedge rst_n) begin
     if (!rst_n) begin
       descriptor_write <= 4'd0;
       descriptor_read <= 4'd0;
@@ -223,8 +260,31 @@ module rxfe_reorder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the address and write data only for a request, and keep them in other cycles, in which
+  // the macro does not read them
+  assign address_enable = tone_write | read_issue;
+
+  // Read by the macro only with ram_req, set from address_enable in the cycle before
+  rxfe_clock_gate u_gate_address (
+    .clk         (clk),
+    .enable      (address_enable),
+    .test_enable (test_enable),
+    .gclk        (address_gclk)
+  );
+
+  always_ff @(posedge address_gclk) begin
     ram_addr <= tone_write ? {write_slot, tone_write_index} : {read_slot, read_tone};
+  end
+
+  // Read by the macro only with ram_req and ram_we, set from tone_write in the cycle before
+  rxfe_clock_gate u_gate_write_data (
+    .clk         (clk),
+    .enable      (tone_write),
+    .test_enable (test_enable),
+    .gclk        (write_data_gclk)
+  );
+
+  always_ff @(posedge write_data_gclk) begin
     ram_wdata <= tone_write_data;
   end
 
@@ -233,7 +293,14 @@ module rxfe_reorder #(
   assign load = !tone_valid && fifo_count != 3'd0;
   assign fifo_pop = load;
 
-  always_ff @(posedge clk) begin
+  rxfe_clock_gate u_gate_fifo (
+    .clk         (clk),
+    .enable      (fifo_push),
+    .test_enable (test_enable),
+    .gclk        (fifo_gclk)
+  );
+
+  always_ff @(posedge fifo_gclk) begin
     if (fifo_push) begin
       fifo[fifo_write] <= ram_rdata;
     end
@@ -285,7 +352,14 @@ module rxfe_reorder #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rxfe_clock_gate u_gate_tone (
+    .clk         (clk),
+    .enable      (~rst_n | load),
+    .test_enable (test_enable),
+    .gclk        (tone_gclk)
+  );
+
+  always_ff @(posedge tone_gclk or negedge rst_n) begin
     if (!rst_n) begin
       tone_last <= 1'b0;
       tone_index <= 6'd0;
@@ -314,8 +388,20 @@ module rxfe_reorder #(
 
   assign transfer_seen = valid_seen && ready_seen;
 
+  // Gate the accounting. It changes only at restart, around a report, in a stall seen at the port,
+  // when the allowance is first passed and at the last transfer of a symbol.
+  assign report_enable = ~rst_n | restart | pop_marker | report_valid | (valid_seen & ~ready_seen)
+                       | ((stall_count > 12'(STALL_LIMIT)) & ~cut) | (transfer_seen & last_seen);
+
+  rxfe_clock_gate u_gate_report (
+    .clk         (clk),
+    .enable      (report_enable),
+    .test_enable (test_enable),
+    .gclk        (report_gclk)
+  );
+
   // Count stalls and delivered symbols of the packet in transfer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge report_gclk or negedge rst_n) begin
     if (!rst_n) begin
       stall_count <= 12'd0;
       cut <= 1'b0;
@@ -359,7 +445,6 @@ module rxfe_reorder #(
   assign busy = descriptor_valid || slots_used != 3'd0 || sending || discarding || fifo_count != 3'd0 || tone_valid || valid_seen || in_flight[1] || in_flight[2] || in_flight[3];
 
   // Overflow checks
-  /* verilator lint_off SYNCASYNCNET */
   slot_reserve: assert property (@(posedge clk) disable iff (!rst_n) !(symbol_begin && !slot_available))
     else $error("reorder slot reserved with none free");
 
@@ -375,8 +460,13 @@ module rxfe_reorder #(
   prefetch_room: assert property (@(posedge clk) disable iff (!rst_n) !(fifo_push && fifo_count == 3'd4 && !fifo_pop))
     else $error("prefetch buffer overflow");
 
+  address_loaded: assert property (@(posedge clk) disable iff (!rst_n) ram_req |-> $past(address_enable))
+    else $error("macro address not loaded with its request");
+
+  write_data_loaded: assert property (@(posedge clk) disable iff (!rst_n) (ram_req && ram_we) |-> $past(tone_write))
+    else $error("macro write data not loaded with its request");
+
   port_hold: assert property (@(posedge clk) disable iff (!rst_n || restart) (tone_valid && !tone_ready) |=> (tone_valid && $stable({tone_i, tone_q, tone_index, tone_last})))
     else $error("tone changed while stalled");
-  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -55,13 +55,86 @@ after each report.
        report cycle (no transfer can end in it, since a marker waits for an idle port)
 
 A soft restart empties the slots and descriptors, drops ``tone_valid`` at once and clears the
-count. The unit runs on ``clk``.
+count.
+
+Clock gating
+------------
+
+Seven bank gates (``rxfe_clock_gate``, driven from ``clk``) stop the clock of registers that keep
+their value in most cycles. ``test_enable``, which the top ties to ``scan_en``, opens them all for
+scan shift. Five are class A: the enable covers every cycle in which a register of the bank can
+change, so the registers take the same value in every cycle as they would on ``clk``. The two
+banks at the macro's inputs are class B: they load only in the cycle before a request, and keep
+their last value where no request follows, which nothing reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 7 35 10
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Class
+   * - ``u_gate_control``
+     - ``write_slot``, ``slot_open``, ``descriptor_write``, ``descriptor_read``, ``markers``,
+       ``slots_used``, ``read_slot``, ``sending``, ``discarding``, ``wide``, ``read_tone``
+     - 28
+     - ``rst_n`` low, ``restart``, ``symbol_begin``, ``symbol_end``, ``packet_end``, a descriptor
+       that can start, ``discarding``, the last transfer of a symbol, or ``read_issue``
+     - A
+   * - ``u_gate_descriptor``
+     - ``descriptor``
+     - 40
+     - ``descriptor_push``
+     - A
+   * - ``u_gate_address``
+     - ``ram_addr``
+     - 8
+     - ``tone_write`` or ``read_issue``
+     - B
+   * - ``u_gate_write_data``
+     - ``ram_wdata``
+     - 32
+     - ``tone_write``
+     - B
+   * - ``u_gate_fifo``
+     - ``fifo``
+     - 128
+     - ``fifo_push``
+     - A
+   * - ``u_gate_tone``
+     - ``tone_i``, ``tone_q``, ``tone_index``, ``tone_last``
+     - 39
+     - ``rst_n`` low, or ``load``
+     - A
+   * - ``u_gate_report``
+     - ``stall_count``, ``cut``, ``delivered``, ``report_valid``, ``report_code``, ``report_ht``
+     - 34
+     - ``rst_n`` low, ``restart``, ``pop_marker``, ``report_valid``, a stall seen at the port, the
+       count passing ``STALL_LIMIT`` while ``cut`` is 0, or the last transfer of a symbol
+     - A
+
+The macro is the only reader of the class B banks. It reads ``ram_addr`` in a cycle with
+``ram_req`` and ``ram_wdata`` in a cycle with ``ram_req`` and ``ram_we``, and both flops are set
+from the same conditions in the cycle before (``tone_write`` or ``read_issue``, and
+``tone_write``). The assertions ``address_loaded`` and ``write_data_loaded`` check it.
+
+No enable reads ``tone_ready``. The accounting sees stalls through the registered copies, and
+the tone registers load with ``load``, which depends on ``tone_valid`` and the buffer fill only.
+The gates in front of reset registers are also open while ``rst_n`` is low. The asynchronous
+reset needs no edge in silicon, but a two-state simulation that starts with ``rst_n`` already low
+never sees it fall, and then only a clock edge clears a bank. The remaining 17 flops (the read
+pipeline, the macro requests, the buffer pointers, ``tone_valid``, ``first_tone`` and the port
+copies) stay on ``clk``.
 
 Assertions
 ----------
 
 ``slot_reserve``, ``tone_in_slot``, ``descriptor_space``, ``marker_room`` and ``prefetch_room``
-fail on any reorder overflow. ``port_hold`` fails if a stalled tone changes.
+fail on any reorder overflow. ``port_hold`` fails if a stalled tone changes. ``address_loaded``
+and ``write_data_loaded`` fail if the macro takes an address or write data that were not loaded
+for its request.
 
 Results
 -------
@@ -71,3 +144,10 @@ The back-end bench (``tests/unit/back/run.py back``) checks every tone, index an
 one 1920-cycle stall per packet, two 960-cycle stalls, and a 1960-cycle stall that must cut the
 packet. A copy of the unit in which the port uses the registered ``tone_ready`` fails the random
 run, and one with the limit off by one fails the cut run.
+
+A second copy of the unit runs beside it with ``test_enable`` at 1, so with every gate open. The
+bench compares every output of the two in every cycle, ``ram_addr`` only with ``ram_req`` and
+``ram_wdata`` only with a write. The faults that the runner injects include five bank gate faults,
+each of which must fail its run: an address gate without ``read_issue`` (``address_loaded``
+fires), a control gate without ``read_issue``, an accounting gate without ``restart`` or without
+the stalls, and a prefetch gate one cycle early.

@@ -10,6 +10,10 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 BUILD = os.path.join(ROOT, "build", "back")
 RTL = os.path.join(ROOT, "rtl")
+CELLS = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
+
+# The kit's model of the clock gate cell, read by every build
+CELL_MODELS = [os.path.join(CELLS, "sg13g2_stdcell.v"), os.path.join(CELLS, "sg13g2_udp.v")]
 
 BENCHES = {
     "fft": {
@@ -19,7 +23,7 @@ BENCHES = {
         ],
     },
     "back": {
-        "sources": ["rxfe_twiddle.sv", "rxfe_fft.sv", "rxfe_equalizer.sv", "rxfe_reorder.sv"],
+        "sources": ["rxfe_twiddle.sv", "rxfe_fft.sv", "rxfe_equalizer.sv", "rxfe_reorder.sv", "rxfe_clock_gate.sv"],
         "runs": [
             ("ready", 1), ("random", 2), ("burst", 3), ("split", 4), ("over", 5), ("restart", 6),
         ],
@@ -54,6 +58,17 @@ FAULTS = [
      None),
     ("allowance off by one", "back", "over", "rxfe_reorder.sv",
      "if (stall_count > 12'(STALL_LIMIT)) begin", "if (stall_count > 12'(STALL_LIMIT + 1)) begin", None),
+    ("read address not loaded with the read", "back", "ready", "rxfe_reorder.sv",
+     "assign address_enable = tone_write | read_issue;", "assign address_enable = tone_write;",
+     "macro address not loaded with its request"),
+    ("control gate shut on reads", "back", "ready", "rxfe_reorder.sv",
+     "| (transfer_seen & last_seen) | read_issue;", "| (transfer_seen & last_seen);", None),
+    ("accounting gate shut at restart", "back", "restart", "rxfe_reorder.sv",
+     "assign report_enable = ~rst_n | restart | pop_marker", "assign report_enable = ~rst_n | pop_marker", None),
+    ("accounting gate shut in stalls", "back", "over", "rxfe_reorder.sv",
+     "| (valid_seen & ~ready_seen)", "", None),
+    ("prefetch gate a cycle early", "back", "ready", "rxfe_reorder.sv",
+     "    .enable      (fifo_push),", "    .enable      (in_flight[2]),", None),
 ]
 
 
@@ -61,9 +76,9 @@ def build(name, bench, rtl=RTL, objects=None):
     objects = objects or os.path.join(BUILD, "obj_" + name)
     sources = [os.path.join(rtl, s) for s in bench["sources"]]
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "4",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_" + name,
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "--top-module", "tb_" + name,
                "-Mdir", objects, "-o", "tb_" + name,
-               os.path.join(HERE, "tb_%s.sv" % name)] + sources
+               os.path.join(HERE, "tb_%s.sv" % name)] + sources + CELL_MODELS
     print("build %s" % name, flush=True)
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
@@ -106,8 +121,11 @@ def main():
                          ("rxfe_fft", ["rxfe_fft.sv", "rxfe_twiddle.sv"]),
                          ("rxfe_equalizer", ["rxfe_equalizer.sv", "rxfe_twiddle.sv"]),
                          ("rxfe_reorder", ["rxfe_reorder.sv"])):
-        result = subprocess.run(["verilator", "--lint-only", "-Wall", "--top-module", top] +
-                                [os.path.join(RTL, s) for s in sources], capture_output=True, text=True)
+        result = subprocess.run(["verilator", "--lint-only", "-Wall", "--timing", "--timescale", "1ns/1ps",
+                                 "-Wno-SPECIFYIGN", os.path.join(ROOT, "tests", "unit", "ctl", "waivers.vlt"),
+                                 "--top-module", top] +
+                                [os.path.join(RTL, s) for s in sources + ["rxfe_clock_gate.sv"]] + CELL_MODELS,
+                                capture_output=True, text=True)
         clean = result.returncode == 0 and "%Warning" not in result.stderr and "%Error" not in result.stderr
         print("lint %s: %s" % (top, "clean" if clean else "FAIL"), flush=True)
         if not clean:

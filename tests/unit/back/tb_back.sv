@@ -167,7 +167,7 @@ module tb_back;
   );
 
   rxfe_reorder u_reorder (
-    .clk (clk), .rst_n (rst_n), .restart (restart), .busy (reorder_busy),
+    .clk (clk), .test_enable (1'b0), .rst_n (rst_n), .restart (restart), .busy (reorder_busy),
     .symbol_begin (symbol_begin), .tone_write (tone_write), .tone_write_index (tone_write_index),
     .tone_write_data (tone_write_data), .symbol_end (symbol_end), .symbol_wide (symbol_wide),
     .packet_end (packet_end), .packet_code (packet_code), .packet_ht (packet_ht),
@@ -177,6 +177,58 @@ module tb_back;
     .tone_index (tone_index), .tone_last (tone_last),
     .report_valid (report_valid), .report_code (report_code), .report_ht (report_ht), .report_symbols (report_symbols)
   );
+
+  // Twin of the reorder unit with every bank gate held open
+  logic        twin_busy;
+  logic        twin_slot_available;
+  logic        twin_marker_space;
+  logic        twin_order_req;
+  logic        twin_order_we;
+  logic [7:0]  twin_order_addr;
+  logic [31:0] twin_order_wdata;
+  logic        twin_tone_valid;
+  logic [15:0] twin_tone_i;
+  logic [15:0] twin_tone_q;
+  logic [5:0]  twin_tone_index;
+  logic        twin_tone_last;
+  logic        twin_report_valid;
+  logic [2:0]  twin_report_code;
+  logic        twin_report_ht;
+  logic [15:0] twin_report_symbols;
+
+  rxfe_reorder u_reorder_twin (
+    .clk (clk), .test_enable (1'b1), .rst_n (rst_n), .restart (restart), .busy (twin_busy),
+    .symbol_begin (symbol_begin), .tone_write (tone_write), .tone_write_index (tone_write_index),
+    .tone_write_data (tone_write_data), .symbol_end (symbol_end), .symbol_wide (symbol_wide),
+    .packet_end (packet_end), .packet_code (packet_code), .packet_ht (packet_ht),
+    .slot_available (twin_slot_available), .marker_space (twin_marker_space),
+    .ram_req (twin_order_req), .ram_we (twin_order_we), .ram_addr (twin_order_addr), .ram_wdata (twin_order_wdata),
+    .ram_rdata (order_rdata),
+    .tone_valid (twin_tone_valid), .tone_ready (tone_ready), .tone_i (twin_tone_i), .tone_q (twin_tone_q),
+    .tone_index (twin_tone_index), .tone_last (twin_tone_last),
+    .report_valid (twin_report_valid), .report_code (twin_report_code), .report_ht (twin_report_ht),
+    .report_symbols (twin_report_symbols)
+  );
+
+  // Compare the twin at every port, the macro's address only with a request and its write data
+  // only with a write
+  int twin_errors = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && ({reorder_busy, slot_available, marker_space, order_req, order_we, tone_valid, tone_i, tone_q,
+                   tone_index, tone_last, report_valid, report_code, report_ht, report_symbols}
+                  !== {twin_busy, twin_slot_available, twin_marker_space, twin_order_req, twin_order_we,
+                       twin_tone_valid, twin_tone_i, twin_tone_q, twin_tone_index, twin_tone_last,
+                       twin_report_valid, twin_report_code, twin_report_ht, twin_report_symbols}
+                  || (order_req && order_addr !== twin_order_addr)
+                  || (order_req && order_we && order_wdata !== twin_order_wdata))) begin
+      errors++;
+      twin_errors++;
+      if (twin_errors < 6) begin
+        $display("ERROR cycle %0d: the reorder unit with its gates open differs at the ports", cycle);
+      end
+    end
+  end
 
   // Memory models, read data two cycles after the request
   logic [31:0] bank0 [256];
