@@ -217,6 +217,7 @@ module rxfe #(
     .IQ_TAPS (IQ_TAPS)
   ) u_cmd (
     .clk              (clk),
+    .test_enable      (scan_en),
     .rst_n            (rst_sync_n),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),

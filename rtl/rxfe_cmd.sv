@@ -5,7 +5,8 @@ module rxfe_cmd #(
   parameter logic [31:0] LMS_RESET = 32'h0100_0F60
 ) (
   input  logic                   clk,
-  // The assertions also read rst_n, in their disable conditions
+  input  logic                   test_enable,
+  // The assertions and the bank gates also read rst_n
   /* verilator lint_off SYNCASYNCNET */
   input  logic                   rst_n,
   /* verilator lint_on SYNCASYNCNET */
@@ -166,6 +167,19 @@ module rxfe_cmd #(
   logic        report_write;
   logic        load_out;
 
+  // Bank clocks
+  logic        buffer_gclk;
+  logic        command_enable;
+  logic        command_gclk;
+  logic        config_enable;
+  logic        config_gclk;
+  logic        count_enable;
+  logic        count_gclk;
+  logic        queue_enable;
+  logic        queue_gclk;
+  logic        pend_gclk;
+  logic        status_gclk;
+
   // Capture the command pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,7 +211,14 @@ module rxfe_cmd #(
   end
 
   // Keep the buffer words
-  always_ff @(posedge clk) begin
+  rxfe_clock_gate u_gate_buffer (
+    .clk         (clk),
+    .enable      (push | pop),
+    .test_enable (test_enable),
+    .gclk        (buffer_gclk)
+  );
+
+  always_ff @(posedge buffer_gclk) begin
     if (push & ((fill == 2'd0) | ((fill == 2'd1) & pop))) begin
       head_word <= cmd_data_pin;
     end else if ((fill == 2'd2) & pop) begin
@@ -219,8 +240,20 @@ module rxfe_cmd #(
   assign writable       = (work_address == 17'd1) | (work_address == 17'd2);
   assign last_word      = (remaining == 8'd1);
 
+  // Gate the command state, which waits in HEAD for a header. Every gate in front of reset
+  // registers is also open while rst_n is low, so that a reset which never falls in a two-state
+  // simulation still clears them at an edge.
+  assign command_enable = ~rst_n | head_valid | (state != HEAD);
+
+  rxfe_clock_gate u_gate_command (
+    .clk         (clk),
+    .enable      (command_enable),
+    .test_enable (test_enable),
+    .gclk        (command_gclk)
+  );
+
   // Run the command
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge command_gclk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= HEAD;
       opcode        <= 3'd0;
@@ -367,7 +400,16 @@ module rxfe_cmd #(
   end
 
   // Write the configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign config_enable = ~rst_n | ((state == WRITE_DATA) & head_valid);
+
+  rxfe_clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (test_enable),
+    .gclk        (config_gclk)
+  );
+
+  always_ff @(posedge config_gclk or negedge rst_n) begin
     if (!rst_n) begin
       control_reports  <= 1'b1;
       control_format   <= 2'd0;
@@ -408,7 +450,16 @@ module rxfe_cmd #(
   assign train_len   = live_train_len;
 
   // Count packets and keep the last format
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign count_enable = ~rst_n | report_valid | bist_busy_report;
+
+  rxfe_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (test_enable),
+    .gclk        (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk or negedge rst_n) begin
     if (!rst_n) begin
       complete_packets <= 16'd0;
       other_packets    <= 16'd0;
@@ -482,7 +533,17 @@ module rxfe_cmd #(
   assign lost_now   = ({1'b0, arrival_count} > queue_free) ? 2'(({1'b0, arrival_count}) - queue_free) : 2'd0;
   assign lost_sum   = {1'b0, lost_reports} + {7'd0, lost_now};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the queue, its fill and the lost count, which change only with an arrival or a pop
+  assign queue_enable = ~rst_n | take_bist | take_packet | take_busy | queue_pop;
+
+  rxfe_clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (test_enable),
+    .gclk        (queue_gclk)
+  );
+
+  always_ff @(posedge queue_gclk or negedge rst_n) begin
     if (!rst_n) begin
       queue_fill   <= 3'd0;
       lost_reports <= 8'd0;
@@ -496,7 +557,7 @@ module rxfe_cmd #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_gclk) begin
     for (int i = 0; i < 4; i++) begin
       if (queue_pop & (i < 3)) begin
         queue[i] <= queue[(i + 1) % 4];
@@ -589,7 +650,14 @@ module rxfe_cmd #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  rxfe_clock_gate u_gate_pend (
+    .clk         (clk),
+    .enable      (pend_write),
+    .test_enable (test_enable),
+    .gclk        (pend_gclk)
+  );
+
+  always_ff @(posedge pend_gclk) begin
     if (pend_write) begin
       pend_data <= pend_data_next;
       pend_last <= pend_last_next;
@@ -602,12 +670,26 @@ module rxfe_cmd #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sts_valid <= 1'b0;
-      sts_data  <= 32'd0;
-      sts_last  <= 1'b0;
       out_tag   <= 1'b0;
     end else if (load_out) begin
       sts_valid <= ~pend_free;
       out_tag   <= pend_tag;
+    end
+  end
+
+  // Gate the output word with a pending word alone, since sts_ready is too late for an enable
+  rxfe_clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (~rst_n | ~pend_free),
+    .test_enable (test_enable),
+    .gclk        (status_gclk)
+  );
+
+  always_ff @(posedge status_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sts_data <= 32'd0;
+      sts_last <= 1'b0;
+    end else if (load_out) begin
       if (!pend_free) begin
         sts_data <= pend_data;
         sts_last <= pend_last;

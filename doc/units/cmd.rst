@@ -109,6 +109,67 @@ sample, which is the ``snapshot`` cycle, and reads them in no other cycle, so th
 packet's settings. A held copy in the handler would never be seen. If the filter ever reads these
 fields after its first sample, the handler needs the held copy again.
 
+Clock gating
+------------
+
+Seven bank gates (``rxfe_clock_gate``, driven from ``clk``) stop the clock of registers that
+keep their value between commands and reports. Each enable covers every cycle in which a
+register of its bank can change, so every register takes the same value in every cycle as it
+would on ``clk``. The enables come from flops of the handler and from the report strobes.
+``test_enable``, which the top ties to ``scan_en``, opens them all for scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 7 39
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+   * - ``u_gate_buffer``
+     - ``head_word``, ``tail_word``
+     - 64
+     - A push or a pop of the skid buffer
+   * - ``u_gate_command``
+     - ``state``, ``opcode``, ``op_write``, ``op_read``, ``op_restart``, ``op_known``, ``address``,
+       ``work_address``, ``remaining``, ``code``, ``words``, ``bad_address``, ``restart``,
+       ``restart_count``, ``readback_busy``, ``rb_req``, ``rb_addr``
+     - 69
+     - ``rst_n`` low, a word at the buffer head, or any state but HEAD
+   * - ``u_gate_config``
+     - ``control_reports``, ``control_format``, ``live_mode``, ``live_train_shift``,
+       ``live_track_shift``, ``live_train_len``
+     - 25
+     - ``rst_n`` low, or WRITE_DATA with a word at the buffer head
+   * - ``u_gate_count``
+     - ``complete_packets``, ``other_packets``, ``last_ht``
+     - 33
+     - ``rst_n`` low, ``report_valid`` or ``bist_busy_report``
+   * - ``u_gate_queue``
+     - ``queue``, ``queue_fill``, ``lost_reports``
+     - 95
+     - ``rst_n`` low, an arriving report that ``CONTROL.reports`` takes, or a pop of the queue
+   * - ``u_gate_pend``
+     - ``pend_data``, ``pend_last``
+     - 33
+     - ``pend_write``
+   * - ``u_gate_status``
+     - ``sts_data``, ``sts_last``
+     - 33
+     - ``rst_n`` low, or a word in the pending register
+
+``sts_valid`` and the output tag stay on ``clk`` with their ``sts_ready`` load enable. The data
+half of the output register loads only with a pending word, so its gate needs no ``sts_ready``,
+which arrives too late at the pin for an enable path. The boundary flops of the command pins stay
+on ``clk`` too, because the only exact enable for them would be ``cmd_valid`` itself, and so do
+the buffer fill, ``cmd_ready``, the snapshot copy, the status owner and the tags (46 flops in
+all).
+
+The gates in front of reset registers are also open while ``rst_n`` is low. The asynchronous
+reset needs no edge in silicon, but a two-state simulation that starts with ``rst_n`` already
+low never sees it fall, and then only a clock edge clears a bank, for example ``CONTROL`` and
+``LMS`` to their reset values.
+
 Decisions
 ---------
 
@@ -143,4 +204,13 @@ are never interleaved. Run it with ``tests/unit/ctl/run.sh tb_cmd``, and lint th
 
 In a four-state run the bench also checks that no output of the handler is unknown after reset.
 Verilator starts every flop from a random value instead (``--x-initial unique``), so that run
-checks that the reset clears them.
+checks that the reset clears them. The bench starts the reset synchronizer low, so that ``rst_n``
+never falls at power-up and only a clock edge can clear a flop, which a gated bank sees only if
+its gate opens during reset.
+
+A second copy of the handler runs beside it with ``test_enable`` at 1, so with every gate open,
+and the bench compares every output of the two in every cycle. A gate whose enable misses a
+cycle in which its bank changes shows there. Enables without the queue pop, without
+``bist_busy_report``, without the states after HEAD, without the buffer pop, on ``pend_write``
+for the output word, and without the reset term of the configuration or output word were each
+seen to fail this way.

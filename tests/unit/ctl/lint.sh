@@ -28,8 +28,13 @@ lint() {
 }
 
 for module in rxfe_reset_sync rxfe_clock_gate rxfe_sram_1p512x32 rxfe_sram_2p256x32 rxfe_sram_1p256x32 \
-              rxfe_cmd rxfe_mbist; do
+              rxfe_mbist; do
   lint $module rtl/$module.sv
+done
+
+# The command handler gates its banks
+for module in rxfe_cmd; do
+  lint $module rtl/$module.sv rtl/rxfe_clock_gate.sv
 done
 
 # Lint the top once every file in the list exists

@@ -7,10 +7,12 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/ctl}
 seed=${SEED:-1}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+gate="rtl/rxfe_clock_gate.sv $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 benches=${*:-"tb_cmd tb_mbist"}
 
-sources_tb_cmd="rtl/rxfe_reset_sync.sv rtl/rxfe_cmd.sv tests/unit/ctl/tb_cmd.sv"
-sources_tb_mbist="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+sources_tb_cmd="$gate rtl/rxfe_reset_sync.sv rtl/rxfe_cmd.sv tests/unit/ctl/tb_cmd.sv"
+sources_tb_mbist="$gate $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
   $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v
   $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v

@@ -51,9 +51,27 @@ module tb_cmd;
   logic                  bist_report = 1'b0;
   logic [4:0]            bist_fail = 5'd0;
 
+  // Twin of the handler with every bank gate held open
+  logic                  twin_cmd_ready;
+  logic                  twin_sts_valid;
+  logic [31:0]           twin_sts_data;
+  logic                  twin_sts_last;
+  logic                  twin_restart;
+  logic [1:0]            twin_format;
+  logic [1:0]            twin_lms_mode;
+  logic [3:0]            twin_train_shift;
+  logic [3:0]            twin_track_shift;
+  logic [11:0]           twin_train_len;
+  logic                  twin_rb_req;
+  logic [7:0]            twin_rb_addr;
+  logic                  twin_readback_busy;
+
   always #4 clk = ~clk;
 
-  // Assert the reset with an edge, so that every flop clears from its random start
+  // Assert the reset with an edge, so that every flop clears from its random start. The
+  // synchronizer starts low, so that rst_n never falls at power-up and each flop clears only at a
+  // clock edge, which a gated bank sees only if its gate opens during reset.
+  initial u_reset_sync.stages = 2'b00;
   initial #1 rst_pin = 1'b0;
 
   rxfe_reset_sync u_reset_sync (
@@ -64,6 +82,7 @@ module tb_cmd;
 
   rxfe_cmd #(.IQ_TAPS(IQ_TAPS)) dut (
     .clk              (clk),
+    .test_enable      (1'b0),
     .rst_n            (rst_n),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
@@ -101,6 +120,58 @@ module tb_cmd;
     .bist_report      (bist_report),
     .bist_fail        (bist_fail)
   );
+
+  rxfe_cmd #(.IQ_TAPS(IQ_TAPS)) twin (
+    .clk              (clk),
+    .test_enable      (1'b1),
+    .rst_n            (rst_n),
+    .cmd_valid        (cmd_valid),
+    .cmd_data         (cmd_data),
+    .sts_ready        (sts_ready),
+    .snapshot         (snapshot),
+    .packet_open      (packet_open),
+    .bist_running     (bist_running),
+    .estimates_valid  (estimates_valid),
+    .cfo_step         (cfo_step),
+    .seed_re          (seed_re),
+    .seed_im          (seed_im),
+    .exponent         (exponent),
+    .coef_re          (coef_re),
+    .coef_im          (coef_im),
+    .rb_valid         (rb_valid),
+    .rb_rdata         (rb_rdata),
+    .report_valid     (report_valid),
+    .report_code      (report_code),
+    .report_ht        (report_ht),
+    .report_symbols   (report_symbols),
+    .bist_busy_report (bist_busy_report),
+    .bist_report      (bist_report),
+    .bist_fail        (bist_fail),
+    .cmd_ready        (twin_cmd_ready),
+    .sts_valid        (twin_sts_valid),
+    .sts_data         (twin_sts_data),
+    .sts_last         (twin_sts_last),
+    .restart          (twin_restart),
+    .format           (twin_format),
+    .lms_mode         (twin_lms_mode),
+    .train_shift      (twin_train_shift),
+    .track_shift      (twin_track_shift),
+    .train_len        (twin_train_len),
+    .rb_req           (twin_rb_req),
+    .rb_addr          (twin_rb_addr),
+    .readback_busy    (twin_readback_busy)
+  );
+
+  // Compare every port of the twin, since a gate may only stop edges that change nothing
+  always @(negedge clk) begin
+    if (rst_n && {cmd_ready, sts_valid, sts_data, sts_last, restart, format, lms_mode, train_shift, track_shift,
+                 train_len, rb_req, rb_addr, readback_busy}
+        !== {twin_cmd_ready, twin_sts_valid, twin_sts_data, twin_sts_last, twin_restart, twin_format,
+             twin_lms_mode, twin_train_shift, twin_track_shift, twin_train_len, twin_rb_req,
+             twin_rb_addr, twin_readback_busy}) begin
+      fail("the handler with its gates open differs at the ports");
+    end
+  end
 
   // Bench state
   int          errors = 0;
