@@ -301,6 +301,7 @@ module rxfe #(
 
   rxfe_sram_1p512x32 u_delay_ram (
     .clk        (clk),
+    .test_enable (scan_en),
     .rst_n      (rst_sync_n),
     .req        (delay_ram_req),
     .we         (delay_ram_we),
@@ -456,6 +457,7 @@ module rxfe #(
 
   rxfe_sram_2p256x32 u_fft_bank0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .rst_n        (rst_sync_n),
     .a_req        (bank0_a_req),
     .a_addr       (bank0_a_addr),
@@ -473,6 +475,7 @@ module rxfe #(
 
   rxfe_sram_2p256x32 u_fft_bank1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .rst_n        (rst_sync_n),
     .a_req        (bank1_a_req),
     .a_addr       (bank1_a_addr),
@@ -550,6 +553,7 @@ module rxfe #(
 
   rxfe_sram_1p256x32 u_chan_ram (
     .clk        (clk),
+    .test_enable (scan_en),
     .rst_n      (rst_sync_n),
     .req        (chan_ram_req),
     .we         (chan_ram_we),
@@ -599,6 +603,7 @@ module rxfe #(
 
   rxfe_sram_1p256x32 u_reorder_ram (
     .clk        (clk),
+    .test_enable (scan_en),
     .rst_n      (rst_sync_n),
     .req        (reorder_ram_req),
     .we         (reorder_ram_we),

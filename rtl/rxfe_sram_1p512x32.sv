@@ -2,6 +2,7 @@
 
 module rxfe_sram_1p512x32 (
   input  logic        clk,
+  input  logic        test_enable,
   // The assertions also read rst_n, in their disable conditions
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
@@ -24,6 +25,8 @@ module rxfe_sram_1p512x32 (
   logic        macro_men;
   logic        macro_bist_men;
   logic [31:0] macro_dout;
+  logic        read_issued;
+  logic        rdata_gclk;
 
   // Delay BIST_EN by a cycle so that the cycle before its change is known
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,8 +64,24 @@ module rxfe_sram_1p512x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // Register the read data at the macro
-  always_ff @(posedge clk) begin
+  // Register the read data at the macro in the cycle after a read only, since the macro output
+  // holds its word until the next read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= (macro_men & ~we) | (macro_bist_men & ~bist_we);
+    end
+  end
+
+  rxfe_clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (test_enable),
+    .gclk        (rdata_gclk)
+  );
+
+  always_ff @(posedge rdata_gclk) begin
     rdata <= macro_dout;
   end
 

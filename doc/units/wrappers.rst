@@ -30,8 +30,16 @@ tied to 1 and every bit mask is all ones.
 
 A request in cycle t is sampled by the macro at the edge that ends cycle t. The macro output is
 registered in the wrapper at the next edge, so ``rdata`` holds the word in cycle t + 2 and keeps it
-until the next read. The read register has no enable and no reset, and it serves the function and
-the BIST alike. A single-port write does not disturb ``rdata`` (``REN`` is the inverse of ``WEN``).
+until the next read. The read register has no reset, and it serves the function and the BIST
+alike. A single-port write does not disturb ``rdata`` (``REN`` is the inverse of ``WEN``).
+
+The read register is clocked only in the cycle after a read. A flop, ``read_issued``, is set
+after every access that reads the macro, functional or BIST, and drives the enable of the clock
+gate ``u_gate_rdata`` in front of the 32 read flops. A read is an enabled access with ``we`` or
+``bist_we`` low on the single-port macros, and any enabled access of port A on the two-port
+macro. The macro output keeps its word until the next read, so ``rdata`` shows the same word
+in every cycle as a register that loads at every edge. ``test_enable``, which the top ties to
+``scan_en``, opens the gate for scan shift.
 
 .. list-table:: Functional side
    :header-rows: 1
@@ -79,13 +87,22 @@ cycle. The BIST controller never requests in the two guarded cycles, so the guar
 ``bist_en`` rises and falls, and checks that exactly the four words written next to the two
 changes are missing from the macro.
 
+The same testbench checks the read register. After a read of every wrapper, ``rdata`` must keep
+its word for 16 cycles, idle or with writes to other words, and the gated clock of each read
+register must stay low after those edges, or pulse at each of them once ``test_enable`` is 1.
+The functional reads then run again with ``test_enable`` at 1 and must give the same words. A
+read flag without the BIST reads makes the BIST fail, and one without the functional reads fails
+the functional check.
+
 Clock gate
 ----------
 
 ``rxfe_clock_gate`` holds one ``sg13g2_slgcp_1``: ``enable`` drives ``GATE``, ``test_enable``
 drives ``SCE`` and the top ties it to ``scan_en``, so that every gate is open during scan shift.
 The cell latches the enable while the clock is low, so an enable computed in cycle t lets through
-the edge that ends cycle t. Three instances cover the estimator, the FFT and the equalizer.
+the edge that ends cycle t. Three instances at the top cover the estimator, the FFT and the
+equalizer. Further instances gate banks of registers inside the units and the read register of
+each SRAM wrapper, and each unit's chapter lists its own.
 
 Reset synchronizer
 ------------------

@@ -27,13 +27,12 @@ lint() {
   fi
 }
 
-for module in rxfe_reset_sync rxfe_clock_gate rxfe_sram_1p512x32 rxfe_sram_2p256x32 rxfe_sram_1p256x32 \
-              rxfe_mbist; do
+for module in rxfe_reset_sync rxfe_clock_gate rxfe_mbist; do
   lint $module rtl/$module.sv
 done
 
-# The command handler gates its banks
-for module in rxfe_cmd; do
+# The SRAM wrappers and the command handler gate their banks
+for module in rxfe_sram_1p512x32 rxfe_sram_2p256x32 rxfe_sram_1p256x32 rxfe_cmd; do
   lint $module rtl/$module.sv rtl/rxfe_clock_gate.sv
 done
 

@@ -55,6 +55,7 @@ module tb_mbist;
   logic        reorder_we = 1'b0;
   logic [7:0]  reorder_addr = 8'd0;
   logic [31:0] reorder_wdata = 32'd0;
+  logic        test_enable = 1'b0;
 
   // Guard test wrappers, driven by the bench alone
   logic        guard_en = 1'b0;
@@ -109,6 +110,7 @@ module tb_mbist;
 
   rxfe_sram_1p512x32 u_delay_ram (
     .clk        (clk),
+    .test_enable (test_enable),
     .rst_n      (rst_n),
     .req        (delay_req),
     .we         (delay_we),
@@ -124,6 +126,7 @@ module tb_mbist;
 
   rxfe_sram_2p256x32 u_fft_bank0 (
     .clk          (clk),
+    .test_enable  (test_enable),
     .rst_n        (rst_n),
     .a_req        (bank0_a_req),
     .a_addr       (bank0_a_addr),
@@ -141,6 +144,7 @@ module tb_mbist;
 
   rxfe_sram_2p256x32 u_fft_bank1 (
     .clk          (clk),
+    .test_enable  (test_enable),
     .rst_n        (rst_n),
     .a_req        (bank1_a_req),
     .a_addr       (bank1_a_addr),
@@ -158,6 +162,7 @@ module tb_mbist;
 
   rxfe_sram_1p256x32 u_chan_ram (
     .clk        (clk),
+    .test_enable (test_enable),
     .rst_n      (rst_n),
     .req        (chan_req),
     .we         (chan_we),
@@ -173,6 +178,7 @@ module tb_mbist;
 
   rxfe_sram_1p256x32 u_reorder_ram (
     .clk        (clk),
+    .test_enable (test_enable),
     .rst_n      (rst_n),
     .req        (reorder_req),
     .we         (reorder_we),
@@ -188,6 +194,7 @@ module tb_mbist;
 
   rxfe_sram_1p256x32 u_guard_ram (
     .clk        (clk),
+    .test_enable (test_enable),
     .rst_n      (rst_n),
     .req        (guard_req),
     .we         (1'b1),
@@ -203,6 +210,7 @@ module tb_mbist;
 
   rxfe_sram_1p512x32 u_guard_line (
     .clk        (clk),
+    .test_enable (test_enable),
     .rst_n      (rst_n),
     .req        (guard_req),
     .we         (1'b1),
@@ -218,6 +226,7 @@ module tb_mbist;
 
   rxfe_sram_2p256x32 u_guard_bank (
     .clk          (clk),
+    .test_enable  (test_enable),
     .rst_n        (rst_n),
     .a_req        (1'b0),
     .a_addr       (8'd0),
@@ -346,6 +355,81 @@ module tb_mbist;
     end
   endtask
 
+  // Read word 0 of every wrapper, then check that rdata keeps it through idle cycles and through
+  // writes elsewhere, and that the read register's clock runs only after a read unless
+  // test_enable opens its gate
+  task automatic hold_check();
+    logic [31:0] value;
+    bit          clocked;
+    $display("%0t read data held between reads, test_enable %0d", $time, test_enable);
+    value = 32'h005A_0000;
+    @(negedge clk);
+    delay_req = 1'b1;
+    delay_addr = 9'd1;
+    bank0_a_req = 1'b1;
+    bank0_a_addr = 8'd0;
+    bank1_a_req = 1'b1;
+    bank1_a_addr = 8'd255;
+    chan_req = 1'b1;
+    chan_addr = 8'd0;
+    reorder_req = 1'b1;
+    reorder_addr = 8'd0;
+    @(negedge clk);
+    delay_req = 1'b0;
+    bank0_a_req = 1'b0;
+    bank1_a_req = 1'b0;
+    chan_req = 1'b0;
+    reorder_req = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      @(negedge clk);
+      if (delay_rdata !== value || bank0_rdata !== ~value || bank1_rdata !== value + 32'd1 ||
+          chan_rdata !== (value ^ 32'hFFFF_0000) || reorder_rdata !== (value ^ 32'h0000_FFFF)) begin
+        fail($sformatf("read data not held %0d cycles after the read: %08h %08h %08h %08h %08h", i, delay_rdata,
+                       bank0_rdata, bank1_rdata, chan_rdata, reorder_rdata));
+      end
+
+      // Write other words in every third cycle
+      delay_req = (i % 3 == 1);
+      delay_we = (i % 3 == 1);
+      delay_addr = 9'd400;
+      delay_wdata = $urandom();
+      bank0_b_req = (i % 3 == 1);
+      bank0_b_addr = 8'd200;
+      bank0_b_wdata = $urandom();
+      bank1_b_req = (i % 3 == 1);
+      bank1_b_addr = 8'd100;
+      bank1_b_wdata = $urandom();
+      chan_req = (i % 3 == 1);
+      chan_we = (i % 3 == 1);
+      chan_addr = 8'd200;
+      chan_wdata = $urandom();
+      reorder_req = (i % 3 == 1);
+      reorder_we = (i % 3 == 1);
+      reorder_addr = 8'd200;
+      reorder_wdata = $urandom();
+
+      // Check the gated clock of each read register just after the edge
+      if (i >= 2) begin
+        @(posedge clk);
+        #1;
+        clocked = u_delay_ram.rdata_gclk && u_fft_bank0.rdata_gclk && u_fft_bank1.rdata_gclk &&
+                  u_chan_ram.rdata_gclk && u_reorder_ram.rdata_gclk;
+        if (clocked !== test_enable) begin
+          fail($sformatf("read registers clocked %0d without a read, test_enable %0d", clocked, test_enable));
+        end
+      end
+    end
+    @(negedge clk);
+    delay_req = 1'b0;
+    delay_we = 1'b0;
+    bank0_b_req = 1'b0;
+    bank1_b_req = 1'b0;
+    chan_req = 1'b0;
+    chan_we = 1'b0;
+    reorder_req = 1'b0;
+    reorder_we = 1'b0;
+  endtask
+
   // Write one word every cycle while BIST_EN toggles; the words of the two cycles around each
   // change must be dropped by every wrapper
   task automatic guard_check();
@@ -444,11 +528,18 @@ module tb_mbist;
     if (bist_done !== 1'b0 || bist_fail !== 5'd0 || bist_running !== 1'b0) fail("BIST outputs not clear after reset");
 
     functional_check(64);
+    hold_check();
+    test_enable = 1'b1;
+    hold_check();
+    test_enable = 1'b0;
     guard_check();
 
     run_bist(5'b00000, "pass");
 
     functional_check(16);
+    test_enable = 1'b1;
+    functional_check(16);
+    test_enable = 1'b0;
 
     idle = 1'b0;
     refused_start("data path busy");
