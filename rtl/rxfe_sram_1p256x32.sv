@@ -47,8 +47,8 @@ module rxfe_sram_1p256x32 (
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_men),
-    .A_WEN       (we),
-    .A_REN       (~we),
+    .A_WEN       (req & we),
+    .A_REN       (req & ~we),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
@@ -57,8 +57,8 @@ module rxfe_sram_1p256x32 (
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en_macro),
     .A_BIST_MEN  (macro_bist_men),
-    .A_BIST_WEN  (bist_we),
-    .A_BIST_REN  (~bist_we),
+    .A_BIST_WEN  (bist_req & bist_we),
+    .A_BIST_REN  (bist_req & ~bist_we),
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (bist_wdata),
     .A_BIST_BM   ({32{1'b1}})

@@ -31,7 +31,7 @@ tied to 1 and every bit mask is all ones.
 A request in cycle t is sampled by the macro at the edge that ends cycle t. The macro output is
 registered in the wrapper at the next edge, so ``rdata`` holds the word in cycle t + 2 and keeps it
 until the next read. The read register has no reset, and it serves the function and the BIST
-alike. A single-port write does not disturb ``rdata`` (``REN`` is the inverse of ``WEN``).
+alike.
 
 The read register is clocked only in the cycle after a read. A flop, ``read_issued``, is set
 after every access that reads the macro, functional or BIST, and drives the enable of the clock
@@ -40,6 +40,12 @@ gate ``u_gate_rdata`` in front of the 32 read flops. A read is an enabled access
 macro. The macro output keeps its word until the next read, so ``rdata`` shows the same word
 in every cycle as a register that loads at every edge. ``test_enable``, which the top ties to
 ``scan_en``, opens the gate for scan shift.
+
+``REN`` and ``WEN`` are driven only with a request: ``A_REN`` is ``req`` and not ``we``, ``A_WEN``
+is ``req`` and ``we``, and the BIST side follows ``bist_req`` and ``bist_we`` in the same way. The
+two-port wrapper drives port A's ``REN`` and port B's ``WEN`` with their requests. The macro
+samples them only with ``MEN``, but its clock pin draws power whenever one of them is high. A
+single-port write drives ``REN`` low, so it does not disturb ``rdata``.
 
 .. list-table:: Functional side
    :header-rows: 1
