@@ -623,6 +623,7 @@ module rxfe #(
 
   rxfe_mbist u_mbist (
     .clk              (clk),
+    .test_enable      (scan_en),
     .rst_n            (rst_sync_n),
     .bist_start       (bist_start),
     .idle             (idle),

@@ -2,7 +2,8 @@
 
 module rxfe_mbist (
   input  logic        clk,
-  // The assertions also read rst_n, in their disable conditions
+  input  logic        test_enable,
+  // The assertions and the sequence gate also read rst_n
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
@@ -77,6 +78,8 @@ module rxfe_mbist (
   logic [31:0] expected;
   logic [4:0]  mismatch;
   logic [4:0]  fail_seen;
+  logic        sequence_enable;
+  logic        sequence_gclk;
 
   // Capture the pin and find its rising edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -171,8 +174,21 @@ module rxfe_mbist (
   assign chan_bist_req    = (state == MARCH) & op_small;
   assign reorder_bist_req = (state == MARCH) & op_small;
 
+  // Gate the sequence while idle. Outside a run it changes only with a rising bist_start, which
+  // every accepted start needs, and in the cycle after a run that clears its strobes. The gate is
+  // also open while rst_n is low, so that a reset which never falls in a two-state simulation
+  // still clears the sequence at an edge.
+  assign sequence_enable = ~rst_n | running | start_rise | bist_report | invalidate;
+
+  rxfe_clock_gate u_gate_sequence (
+    .clk         (clk),
+    .enable      (sequence_enable),
+    .test_enable (test_enable),
+    .gclk        (sequence_gclk)
+  );
+
   // Step through setup, march and finish
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_gclk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       wait_count  <= 2'd0;

@@ -136,6 +136,20 @@ addresses for the small macros.
      - in
      - Registered read data of each wrapper, shared with the function
 
+Clock gating
+------------
+
+The sequence registers (``state``, ``wait_count``, ``bist_en``, ``element``, ``address``,
+``second``, ``bist_done``, ``bist_fail``, ``bist_report`` and ``invalidate``, 27 flops) run on
+the clock gate ``u_gate_sequence``, driven from ``clk``. Its enable is ``running``, a rising edge
+of ``bist_start`` (which every accepted start needs), ``bist_report`` or ``invalidate`` (which
+the next edge clears), or ``rst_n`` low. Outside a run none of these registers can change in any
+other cycle, so each takes the same value as it would on ``clk``, and between runs the gate
+stays shut. The gate is open while ``rst_n`` is low so that a two-state simulation, in which a
+reset that starts low never falls, still clears the sequence at an edge. ``test_enable``, which
+the top ties to ``scan_en``, opens it for scan shift. The pin flops, the read-check pipeline and
+the fail collector (15 flops) stay on ``clk``.
+
 Verification
 ------------
 
@@ -145,4 +159,7 @@ passing BIST, checks that a busy data path, a READ_STORE in progress, a held lev
 edge during a run start nothing, and then runs the BIST with a stuck-at cell in each macro in turn.
 The bench forces the cell by rewriting one bit of the model's array after every clock edge. Each
 of these runs sets exactly the fail bit of the faulty macro. A reset in mid-run stops the BIST at
-once, and the next run passes. Run it with ``tests/unit/ctl/run.sh tb_mbist``.
+once, and the next run passes. A sequence gate whose enable lacks the rising edge of
+``bist_start`` starts no run, so the bench never reaches its pass line, and one without
+``bist_report`` and ``invalidate`` holds the report strobe, which the bench counts. Run it with
+``tests/unit/ctl/run.sh tb_mbist``.

@@ -27,12 +27,12 @@ lint() {
   fi
 }
 
-for module in rxfe_reset_sync rxfe_clock_gate rxfe_mbist; do
+for module in rxfe_reset_sync rxfe_clock_gate; do
   lint $module rtl/$module.sv
 done
 
-# The SRAM wrappers and the command handler gate their banks
-for module in rxfe_sram_1p512x32 rxfe_sram_2p256x32 rxfe_sram_1p256x32 rxfe_cmd; do
+# The SRAM wrappers, the command handler and the BIST controller gate their banks
+for module in rxfe_sram_1p512x32 rxfe_sram_2p256x32 rxfe_sram_1p256x32 rxfe_cmd rxfe_mbist; do
   lint $module rtl/$module.sv rtl/rxfe_clock_gate.sv
 done
 

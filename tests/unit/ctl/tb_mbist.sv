@@ -80,6 +80,7 @@ module tb_mbist;
 
   rxfe_mbist dut (
     .clk              (clk),
+    .test_enable      (1'b0),
     .rst_n            (rst_n),
     .bist_start       (bist_start),
     .idle             (idle),
