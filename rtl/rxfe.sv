@@ -217,6 +217,7 @@ module rxfe #(
     .IQ_TAPS (IQ_TAPS)
   ) u_cmd (
     .clk              (clk),
+    .test_enable      (scan_en),
     .rst_n            (rst_sync_n),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
@@ -260,6 +261,7 @@ module rxfe #(
 
   rxfe_delay u_delay (
     .clk         (clk),
+    .test_enable (scan_en),
     .rst_n       (rst_sync_n),
     .restart     (restart),
     .smp_valid   (smp_valid),
@@ -299,6 +301,7 @@ module rxfe #(
 
   rxfe_sram_1p512x32 u_delay_ram (
     .clk        (clk),
+    .test_enable (scan_en),
     .rst_n      (rst_sync_n),
     .req        (delay_ram_req),
     .we         (delay_ram_we),
@@ -457,6 +460,7 @@ module rxfe #(
 
   rxfe_sram_2p256x32 u_fft_bank0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .rst_n        (rst_sync_n),
     .a_req        (bank0_a_req),
     .a_addr       (bank0_a_addr),
@@ -474,6 +478,7 @@ module rxfe #(
 
   rxfe_sram_2p256x32 u_fft_bank1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .rst_n        (rst_sync_n),
     .a_req        (bank1_a_req),
     .a_addr       (bank1_a_addr),
@@ -552,6 +557,7 @@ module rxfe #(
 
   rxfe_sram_1p256x32 u_chan_ram (
     .clk        (clk),
+    .test_enable (scan_en),
     .rst_n      (rst_sync_n),
     .req        (chan_ram_req),
     .we         (chan_ram_we),
@@ -567,6 +573,7 @@ module rxfe #(
 
   rxfe_reorder u_reorder (
     .clk              (clk),
+    .test_enable      (scan_en),
     .rst_n            (rst_sync_n),
     .restart          (restart),
     .busy             (reorder_busy),
@@ -600,6 +607,7 @@ module rxfe #(
 
   rxfe_sram_1p256x32 u_reorder_ram (
     .clk        (clk),
+    .test_enable (scan_en),
     .rst_n      (rst_sync_n),
     .req        (reorder_ram_req),
     .we         (reorder_ram_we),
@@ -619,6 +627,7 @@ module rxfe #(
 
   rxfe_mbist u_mbist (
     .clk              (clk),
+    .test_enable      (scan_en),
     .rst_n            (rst_sync_n),
     .bist_start       (bist_start),
     .idle             (idle),

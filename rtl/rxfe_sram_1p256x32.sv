@@ -2,6 +2,7 @@
 
 module rxfe_sram_1p256x32 (
   input  logic        clk,
+  input  logic        test_enable,
   // The assertions also read rst_n, in their disable conditions
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
@@ -24,6 +25,8 @@ module rxfe_sram_1p256x32 (
   logic        macro_men;
   logic        macro_bist_men;
   logic [31:0] macro_dout;
+  logic        read_issued;
+  logic        rdata_gclk;
 
   // Delay BIST_EN by a cycle so that the cycle before its change is known
   always_ff @(posedge clk or negedge rst_n) begin
@@ -44,8 +47,8 @@ module rxfe_sram_1p256x32 (
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_men),
-    .A_WEN       (we),
-    .A_REN       (~we),
+    .A_WEN       (req & we),
+    .A_REN       (req & ~we),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
@@ -54,15 +57,31 @@ module rxfe_sram_1p256x32 (
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en_macro),
     .A_BIST_MEN  (macro_bist_men),
-    .A_BIST_WEN  (bist_we),
-    .A_BIST_REN  (~bist_we),
+    .A_BIST_WEN  (bist_req & bist_we),
+    .A_BIST_REN  (bist_req & ~bist_we),
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (bist_wdata),
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // Register the read data at the macro
-  always_ff @(posedge clk) begin
+  // Register the read data at the macro in the cycle after a read only, since the macro output
+  // holds its word until the next read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= (macro_men & ~we) | (macro_bist_men & ~bist_we);
+    end
+  end
+
+  rxfe_clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (test_enable),
+    .gclk        (rdata_gclk)
+  );
+
+  always_ff @(posedge rdata_gclk) begin
     rdata <= macro_dout;
   end
 

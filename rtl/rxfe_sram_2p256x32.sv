@@ -2,6 +2,7 @@
 
 module rxfe_sram_2p256x32 (
   input  logic        clk,
+  input  logic        test_enable,
   // The assertions also read rst_n, in their disable conditions
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
@@ -28,6 +29,8 @@ module rxfe_sram_2p256x32 (
   logic        macro_a_bist_men;
   logic        macro_b_bist_men;
   logic [31:0] macro_a_dout;
+  logic        read_issued;
+  logic        rdata_gclk;
 
   // Delay BIST_EN by a cycle so that the cycle before its change is known
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,7 +56,7 @@ module rxfe_sram_2p256x32 (
     .A_CLK       (clk),
     .A_MEN       (macro_a_men),
     .A_WEN       (1'b0),
-    .A_REN       (1'b1),
+    .A_REN       (a_req),
     .A_ADDR      (a_addr),
     .A_DIN       (32'd0),
     .A_DLY       (1'b1),
@@ -63,13 +66,13 @@ module rxfe_sram_2p256x32 (
     .A_BIST_EN   (bist_en_macro),
     .A_BIST_MEN  (macro_a_bist_men),
     .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b1),
+    .A_BIST_REN  (bist_a_req),
     .A_BIST_ADDR (bist_a_addr),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clk),
     .B_MEN       (macro_b_men),
-    .B_WEN       (1'b1),
+    .B_WEN       (b_req),
     .B_REN       (1'b0),
     .B_ADDR      (b_addr),
     .B_DIN       (b_wdata),
@@ -79,7 +82,7 @@ module rxfe_sram_2p256x32 (
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_en_macro),
     .B_BIST_MEN  (macro_b_bist_men),
-    .B_BIST_WEN  (1'b1),
+    .B_BIST_WEN  (bist_b_req),
     .B_BIST_REN  (1'b0),
     .B_BIST_ADDR (bist_b_addr),
     .B_BIST_DIN  (bist_b_wdata),
@@ -87,8 +90,24 @@ module rxfe_sram_2p256x32 (
   );
   // verilator lint_on PINCONNECTEMPTY
 
-  // Register the read data at the macro
-  always_ff @(posedge clk) begin
+  // Register the read data at the macro in the cycle after a read only, since the macro output
+  // holds its word until the next read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= macro_a_men | macro_a_bist_men;
+    end
+  end
+
+  rxfe_clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (test_enable),
+    .gclk        (rdata_gclk)
+  );
+
+  always_ff @(posedge rdata_gclk) begin
     a_rdata <= macro_a_dout;
   end
 

@@ -96,6 +96,17 @@ FAULTS = [
     ("input gate without the window start", "fft", "fast", "rxfe_fft.sv",
      "assign input_enable = window_sample && clock_enable;",
      "assign input_enable = sample_tracked && in_window && clock_enable;", None),
+    ("read address not loaded with the read", "back", "ready", "rxfe_reorder.sv",
+     "assign address_enable = tone_write | read_issue;", "assign address_enable = tone_write;",
+     "macro address not loaded with its request"),
+    ("control gate shut on reads", "back", "ready", "rxfe_reorder.sv",
+     "| (transfer_seen & last_seen) | read_issue;", "| (transfer_seen & last_seen);", None),
+    ("accounting gate shut at restart", "back", "restart", "rxfe_reorder.sv",
+     "assign report_enable = ~rst_n | restart | pop_marker", "assign report_enable = ~rst_n | pop_marker", None),
+    ("accounting gate shut in stalls", "back", "over", "rxfe_reorder.sv",
+     "| (valid_seen & ~ready_seen)", "", None),
+    ("prefetch gate a cycle early", "back", "ready", "rxfe_reorder.sv",
+     "    .enable      (fifo_push),", "    .enable      (in_flight[2]),", None),
 ]
 
 # Gate faults that must also show at the unit's ports, with the assertions left running
@@ -156,7 +167,7 @@ def main():
     for top, sources in (("rxfe_twiddle", ["rxfe_twiddle.sv"]),
                          ("rxfe_fft", ["rxfe_fft.sv", "rxfe_twiddle.sv", "rxfe_clock_gate.sv"]),
                          ("rxfe_equalizer", ["rxfe_equalizer.sv", "rxfe_twiddle.sv", "rxfe_clock_gate.sv"]),
-                         ("rxfe_reorder", ["rxfe_reorder.sv"])):
+                         ("rxfe_reorder", ["rxfe_reorder.sv", "rxfe_clock_gate.sv"])):
         result = subprocess.run(["verilator", "--lint-only", "-Wall", "--timing", "--top-module", top] + MODEL_OPTIONS +
                                 [os.path.join(RTL, s) for s in sources] + MODELS, capture_output=True, text=True)
         clean = result.returncode == 0 and "%Warning" not in result.stderr and "%Error" not in result.stderr
