@@ -47,8 +47,8 @@ module rxfe_sram_1p256x32 (
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_men),
-    .A_WEN       (req & we),
-    .A_REN       (req & ~we),
+    .A_WEN       (we),
+    .A_REN       (~we),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),

@@ -41,11 +41,18 @@ macro. The macro output keeps its word until the next read, so ``rdata`` shows t
 in every cycle as a register that loads at every edge. ``test_enable``, which the top ties to
 ``scan_en``, opens the gate for scan shift.
 
-``REN`` and ``WEN`` are driven only with a request: ``A_REN`` is ``req`` and not ``we``, ``A_WEN``
-is ``req`` and ``we``, and the BIST side follows ``bist_req`` and ``bist_we`` in the same way. The
-two-port wrapper drives port A's ``REN`` and port B's ``WEN`` with their requests. The macro
-samples them only with ``MEN``, but its clock pin draws power whenever one of them is high. A
-single-port write drives ``REN`` low, so it does not disturb ``rdata``.
+On the BIST side ``REN`` and ``WEN`` are driven only with a request: ``A_BIST_REN`` is
+``bist_req`` and not ``bist_we``, ``A_BIST_WEN`` is ``bist_req`` and ``bist_we``, and the two-port
+wrapper drives port A's and port B's BIST copies with their requests. The macro samples them only
+with ``MEN``, but its clock pin draws 0.3 to 0.5 pJ an edge whenever one of them is high, and in
+normal operation the BIST side is idle in every cycle (0.38 mW in the workload). The functional
+side keeps ``A_REN`` as the inverse of ``A_WEN`` on the single-port macros, and port A's ``REN``
+and port B's ``WEN`` tied high on the two-port macro. Driven with the request too, they would save
+about 0.19 mW more in the workload, but sign-off's power analysis weights each state of the
+macro's clock pin by the product of the pins' separate probabilities. With ``MEN`` and ``REN``
+following one request, the product counts the read states far too rarely, and the workload figure
+would drop by about 5 mW that the macros never save. A single-port write drives ``REN`` low, so it
+does not disturb ``rdata``.
 
 .. list-table:: Functional side
    :header-rows: 1
