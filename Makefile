@@ -288,7 +288,7 @@ signoff: gds
 	  $(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) \
 	    2>&1 | tee $(SIGNOFF_DIR).log; \
 	  tail -1 $(SIGNOFF_DIR).log | grep -q "^SIGNOFF PASS" || { echo "signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
-	  for check in check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal check-tones-all; do \
+	  for check in check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal check-tones-all listen-power; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
 	  $(MAKE) --no-print-directory check-utilization UTILIZATION_LAYOUT=$(RESULTS)/2_floorplan.def UTILIZATION_TARGET=53.00 \

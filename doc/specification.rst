@@ -144,10 +144,19 @@ to the last tone out, and the stall allowance.
 Clocks, resets and modes
 ------------------------
 
-There is one clock, ``clk``. Three clock gates (``sg13g2_slgcp_1`` behind ``rxfe_clock_gate``)
-cover the estimator state, the FFT pipeline and the equalizer state. Each is enabled only while
-its unit works on a packet. The SRAM wrappers, their port registers and the readback path stay on
-the ungated clock, so that readback works between packets.
+There is one clock, ``clk``. Three unit clock gates (``sg13g2_slgcp_1`` behind
+``rxfe_clock_gate``) cover the estimator state, the FFT pipeline and the equalizer state. Each is
+enabled only while its unit works on a packet. The SRAM wrappers, their port registers and the
+readback path stay outside these three gates, so that readback works between packets.
+
+Inside the units, every register bank of eight or more flops that loads in a minority of cycles,
+or that idles while no packet is open, has a bank clock gate of its own behind the same wrapper.
+Its enable covers every cycle in which a register of the bank is assigned. A bank that used to
+load in every cycle, whether or not its stage held an item, takes the valid bit of its stage
+instead, and then holds its value in the cycles in which no reader takes it. An assertion in the
+RTL guards each such bank. A bank gate in one of the three gated units takes ``clk`` and the
+unit's enable together with its own, so that no gate drives another. The unit chapters list the
+gates, and the boundary registers that capture the ports stay on the ungated clock.
 
 .. list-table::
    :header-rows: 1

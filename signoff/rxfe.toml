@@ -74,3 +74,9 @@ sources.VSS = [
   ["TopMetal1", 1614.60, 12.0], ["TopMetal1", 1614.60, 1246.0], ["TopMetal1", 1674.60, 12.0], ["TopMetal1", 1674.60, 1246.0],
   ["TopMetal1", 1734.60, 12.0], ["TopMetal1", 1734.60, 1246.0],
 ]
+
+# Power in the sustained workload at the typical corner: at most 36.0 mW,
+# a fifth below release 1.1's 45.0 mW
+[[goal]]
+figure = "power_mw"
+max = 36.0
