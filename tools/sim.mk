@@ -44,7 +44,7 @@ PNR_CHECK_RUN = $(PIN) laypnr -no_init -threads $(CHECK_THREADS) -exit
 
 .PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-scan check-irr-netlist \
   check-topmetal check-clock-tree check-utilization check-selftest \
-  listen-power listen-power-from-vcd listen-power-selftest
+  listen-power listen-power-from-vcd listen-power-selftest sram-power sram-power-from-log sram-power-selftest
 
 # Fail at once where an input is missing: $(1) check, $(2) files
 define check_require
@@ -252,3 +252,58 @@ listen-power-selftest:
 	$(call listen_expect,over_aim_listed,LISTEN_VCD=$(CHECK_CASES)/listen_window.vcd LISTEN_AIM_MW=0.001 LISTEN_PENDING=$(LISTEN_SELFTEST_DIR)/pending,zero,^listen-power: MISS)
 	$(call listen_expect,no_spef,LISTEN_VCD=$(CHECK_CASES)/listen_window.vcd LISTEN_SPEF=$(LISTEN_SELFTEST_DIR)/none.spef,nonzero,FAIL .missing $(LISTEN_SELFTEST_DIR)/none.spef)
 	@echo "listen-power-selftest: PASS (the check passed on good activity and failed on each bad input for its cause)"
+
+# SRAM clock-pin power: the RTL takes the workload with a counter bound to every
+# SRAM clock pin, and the edges counted in each state of MEN, WEN and REN, priced
+# by the kit's typical Liberty, stand beside the SRAM power of a sign-off run.
+# Sign-off's SRAM total may lie at most SRAM_POWER_MARGIN percent below the count.
+SRAM_POWER_RTL ?= rtl/files.f
+SRAM_POWER_SIGNOFF ?= build/signoff/rxfe/power/instances.tsv
+SRAM_POWER_LIBERTY ?= $(ADDITIONAL_TYP_LIBS)
+SRAM_POWER_MARGIN ?= 3
+SRAM_POWER_PERIOD_NS = 8.333
+SRAM_POWER_DIR ?= $(CHECKS_DIR)/sram_power
+SRAM_POWER_LOG ?= $(SRAM_POWER_DIR)/sim.log
+SRAM_POWER_COUNTER = tests/power/sram_states.sv
+SRAM_POWER = $(CHECK_PYTHON) scripts/sram_power.py --period-ns $(SRAM_POWER_PERIOD_NS) --margin $(SRAM_POWER_MARGIN)
+
+sram-power:
+	$(call check_require,sram-power,$(SRAM_POWER_RTL) $(SRAM_MODELS) $(CELL_MODELS) tb/rxfe_tb.sv $(SRAM_POWER_COUNTER) \
+	  $(SRAM_POWER_LIBERTY) $(SRAM_POWER_SIGNOFF))
+	$(call check_run,sram-power,$(SRAM_POWER_LOG),$(CHECK_SIM) --top rxfe_tb -f $(SRAM_POWER_RTL) $(SRAM_MODELS) $(CELL_MODELS) \
+	  tb/rxfe_tb.sv $(SRAM_POWER_COUNTER) +test=workload +period_ns=$(SRAM_POWER_PERIOD_NS),^BENCH|^FIGURE|rror,^BENCH PASS)
+	@$(CHECK_MAKE) sram-power-from-log
+
+# The pricing and the verdict on a log already written
+sram-power-from-log:
+	@$(SRAM_POWER) --log $(SRAM_POWER_LOG) --liberty $(SRAM_POWER_LIBERTY) --signoff $(SRAM_POWER_SIGNOFF)
+
+# The pricing must pass where sign-off agrees with a crafted count, and fail for
+# the cause that each bad input carries. It needs no simulation and no layout.
+SRAM_POWER_CASES = tests/cases/sram_power
+SRAM_POWER_SELFTEST_DIR = $(SRAM_POWER_DIR)/selftest
+SRAM_POWER_BAD_LIBERTY = $(SRAM_POWER_SELFTEST_DIR)/no_read_state.lib
+
+# Price a case and expect its outcome and a line: $(1) name, $(2) variables,
+# $(3) exit status zero or nonzero, $(4) expected text
+define sram_power_expect
+	@echo "sram-power-selftest: $(1)"
+	@$(CHECK_MAKE) sram-power-from-log SRAM_POWER_LOG=$(SRAM_POWER_CASES)/states.log $(2) \
+	  > $(SRAM_POWER_SELFTEST_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep "^sram-power: \(PASS\|FAIL\)" $(SRAM_POWER_SELFTEST_DIR)/$(1).log | sed 's/^/sram-power-selftest:   /'; \
+	  case "$$status:$(3)" in 0:nonzero|[1-9]*:zero) \
+	    echo "sram-power-selftest: FAIL ($(1) exited $$status, expected $(3))"; exit 1;; esac; \
+	  if ! grep -q "$(4)" $(SRAM_POWER_SELFTEST_DIR)/$(1).log; then \
+	    echo "sram-power-selftest: FAIL ($(1) without \"$(4)\", see $(SRAM_POWER_SELFTEST_DIR)/$(1).log)"; exit 1; fi
+endef
+
+sram-power-selftest:
+	@mkdir -p $(SRAM_POWER_SELFTEST_DIR)
+	@sed '/when : "A_MEN  & !A_WEN & A_REN";/d' $(firstword $(SRAM_POWER_LIBERTY)) > $(SRAM_POWER_BAD_LIBERTY)
+	$(call sram_power_expect,agree,SRAM_POWER_SIGNOFF=$(SRAM_POWER_CASES)/instances_agree.tsv,zero,^sram-power: PASS)
+	$(call sram_power_expect,low,SRAM_POWER_SIGNOFF=$(SRAM_POWER_CASES)/instances_low.tsv,nonzero,FAIL .sign-off's SRAM total 3.953 mW is 57.9% below the counted 9.387 mW, more than the 3% allowed)
+	$(call sram_power_expect,unknown,SRAM_POWER_SIGNOFF=$(SRAM_POWER_CASES)/instances_agree.tsv \
+	  SRAM_POWER_LOG=$(SRAM_POWER_CASES)/states_unknown.log,nonzero,FAIL .3 edges of u_delay_ram.u_macro port A saw an unknown)
+	$(call sram_power_expect,liberty,SRAM_POWER_SIGNOFF=$(SRAM_POWER_CASES)/instances_agree.tsv \
+	  SRAM_POWER_LIBERTY="$(SRAM_POWER_BAD_LIBERTY) $(wordlist 2,9,$(SRAM_POWER_LIBERTY))",nonzero,A_CLK has an internal_power entry without a when condition)
+	@echo "sram-power-selftest: PASS (the pricing passed where sign-off agrees and failed on each bad input for its cause)"
