@@ -288,7 +288,7 @@ signoff: gds
 	  $(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) \
 	    2>&1 | tee $(SIGNOFF_DIR).log; \
 	  tail -1 $(SIGNOFF_DIR).log | grep -q "^SIGNOFF PASS" || { echo "signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
-	  for check in check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal check-tones-all listen-power; do \
+	  for check in check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal check-tones-all listen-power sram-power; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
 	  $(MAKE) --no-print-directory check-utilization UTILIZATION_LAYOUT=$(RESULTS)/2_floorplan.def UTILIZATION_TARGET=53.00 \
@@ -444,7 +444,7 @@ cell-classes-selftest:
 
 # Everything that CI runs at a landing
 ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest \
-  listen-power-selftest hold-compare-selftest
+  listen-power-selftest hold-compare-selftest sram-power-selftest
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/views

@@ -163,6 +163,7 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 | `make picture`, `make picture-routed` | The layout pictures in `doc/`, standard cells coloured by unit |
 | `make signoff` | Every stage to GDS, the sign-off command whole, then the project's own checks |
 | `make hold-compare` | Hold slack of the final layout at each corner, as the ECO stage reads it, beside a sign-off run's slack on the ten worst endpoints (run hold-01) |
+| `make sram-power` | Counts the edges that each SRAM clock pin sees in each state of `MEN`, `WEN` and `REN` in the workload on the RTL, prices them with the kit's typical Liberty and compares the SRAMs' power with a sign-off run's (`SRAM_POWER_SIGNOFF`, run sram-01) |
 | `python3 -m model.cases` | Regenerates the bench's vectors in `tests/cases/` |
 | `python3 -m model.image` | Requirement 7's figures in the model: full band, one-sided, noise, offsets and echo |
 
