@@ -89,7 +89,13 @@ The check's own lines::
     sram-power: u_fft_bank1.u_macro          3.275     3.374      +0.099 (+3.0%)             3.275
     sram-power: u_reorder_ram.u_macro        0.629     0.554     -0.075 (-11.9%)             0.537
     sram-power: total                        9.478     9.375      -0.103 (-1.1%)             9.122
-    sram-power: PASS (sign-off's SRAM total 9.375 mW against 9.478 mW counted, -1.1%, where at most 3% below passes)
+    sram-power: workload 31.340 mW in build/so-power-m3/power/instances.tsv, 31.639 mW with each SRAM at the larger of its two figures (+0.298 mW)
+    sram-power: PASS (31.639 mW with the counted SRAM states, aim at most 36 mW)
+
+The verdict holds the workload to the aim of 36.0 mW with each SRAM taken at the larger of its
+two figures, so that an SRAM that sign-off prices below its counted states cannot carry the
+workload under the aim. It judges the project's figure, not sign-off's check, and the table of
+differences beside it is for reading.
 
 The counted figure is the clock pins alone. Sign-off's figure is the whole macro: every pin's
 internal power, the switching of the read data nets and leakage. The last column prices the same
@@ -155,9 +161,9 @@ layout's table and means nothing.
 Not checked
 -----------
 
-The check judges the totals only. Per macro, sign-off lies 12.8% below the count on the delay
-line and 11.9% on the reorder buffer, which a rule at 3% for each macro would fail. The count
-covers the clock pins alone, so sign-off's figure is compared with a smaller quantity than its
+Per macro, sign-off lies 12.8% below the count on the delay line and 11.9% on the reorder
+buffer, and the verdict adds those differences to the workload. The count covers the clock pins
+alone, so sign-off's figure is compared with a smaller quantity than its
 own, and the data pins' power of the FFT banks hides most of the clock pins' under-pricing in the
 total.
 

@@ -246,8 +246,9 @@ def read_counts(path, scope):
 
 
 def read_signoff(path):
-    """Total power of each SRAM (cells RM_*) in sign-off's instance table, in W."""
+    """Total power of each SRAM (cells RM_*) in sign-off's instance table, and of every instance, in W."""
     rows = {}
+    total = 0.0
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header != HEADER:
@@ -256,15 +257,16 @@ def read_signoff(path):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != len(HEADER):
                 fail(f"{path}:{number} has {len(fields)} fields")
-            if not fields[1].startswith("RM_"):
-                continue
             try:
-                rows[fields[0]] = (fields[1], float(fields[5]))
+                power = float(fields[5])
             except ValueError:
                 fail(f"{path}:{number} has the total {fields[5]!r}")
+            total += power
+            if fields[1].startswith("RM_"):
+                rows[fields[0]] = (fields[1], power)
     if not rows:
         fail(f"{path} has no SRAM row (cell RM_*)")
-    return rows
+    return rows, total
 
 
 def independent_energy(states, energies):
@@ -287,8 +289,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off's power/instances.tsv")
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--scope", default="rxfe_tb.dut", help="the design's instance in the bench")
-    parser.add_argument("--margin", type=float, default=3.0,
-                        help="percent by which sign-off's SRAM total may fall below the counted total")
+    parser.add_argument("--aim-mw", type=float, required=True, help="aim for the workload power in mW")
     args = parser.parse_args()
 
     for path in [args.log, args.signoff, *args.liberty]:
@@ -307,7 +308,7 @@ def main():
 
     # Read the counted states and sign-off's rows
     counts, cells = read_counts(args.log, args.scope)
-    signoff = read_signoff(args.signoff)
+    signoff, workload = read_signoff(args.signoff)
     print(f"{CHECK}: {len(counts)} ports of {len(cells)} SRAMs counted in {args.log}, "
           f"{len(signoff)} SRAMs in {args.signoff}", flush=True)
 
@@ -367,12 +368,15 @@ def main():
     shown = f"{difference:+.3f} ({share:+.1f}%)"
     print(f"{CHECK}: {'total':<24} {counted_total:>9.3f} {signoff_total:>9.3f} {shown:>19} {independent_total:>17.3f}")
 
-    # Sign-off must not price the SRAMs below the counted states
-    if share < -args.margin:
-        fail(f"sign-off's SRAM total {signoff_total:.3f} mW is {-share:.1f}% below the counted "
-             f"{counted_total:.3f} mW, more than the {args.margin:g}% allowed")
-    print(f"{CHECK}: PASS (sign-off's SRAM total {signoff_total:.3f} mW against {counted_total:.3f} mW counted, "
-          f"{share:+.1f}%, where at most {args.margin:g}% below passes)")
+    # Hold the workload to its aim with each SRAM at the larger of the two figures
+    workload_mw = workload * 1e3
+    raised = sum(max(0.0, counted[instance] - signoff[instance][1] * 1e3) for instance in counted)
+    held = workload_mw + raised
+    print(f"{CHECK}: workload {workload_mw:.3f} mW in {args.signoff}, {held:.3f} mW with each SRAM at the larger "
+          f"of its two figures (+{raised:.3f} mW)", flush=True)
+    if held > args.aim_mw:
+        fail(f"{held:.3f} mW with the counted SRAM states, over the aim of at most {args.aim_mw:g} mW")
+    print(f"{CHECK}: PASS ({held:.3f} mW with the counted SRAM states, aim at most {args.aim_mw:g} mW)")
 
 
 if __name__ == "__main__":
