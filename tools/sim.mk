@@ -260,12 +260,13 @@ listen-power-selftest:
 SRAM_POWER_RTL ?= rtl/files.f
 SRAM_POWER_SIGNOFF ?= build/signoff/rxfe/power/instances.tsv
 SRAM_POWER_LIBERTY ?= $(ADDITIONAL_TYP_LIBS)
-SRAM_POWER_MARGIN ?= 3
+# The goal on power_mw in signoff/rxfe.toml
+SRAM_POWER_AIM_MW ?= 36.0
 SRAM_POWER_PERIOD_NS = 8.333
 SRAM_POWER_DIR ?= $(CHECKS_DIR)/sram_power
 SRAM_POWER_LOG ?= $(SRAM_POWER_DIR)/sim.log
 SRAM_POWER_COUNTER = tests/power/sram_states.sv
-SRAM_POWER = $(CHECK_PYTHON) scripts/sram_power.py --period-ns $(SRAM_POWER_PERIOD_NS) --margin $(SRAM_POWER_MARGIN)
+SRAM_POWER = $(CHECK_PYTHON) scripts/sram_power.py --period-ns $(SRAM_POWER_PERIOD_NS) --aim-mw $(SRAM_POWER_AIM_MW)
 
 sram-power:
 	$(call check_require,sram-power,$(SRAM_POWER_RTL) $(SRAM_MODELS) $(CELL_MODELS) tb/rxfe_tb.sv $(SRAM_POWER_COUNTER) \
@@ -279,7 +280,9 @@ sram-power-from-log:
 	@$(SRAM_POWER) --log $(SRAM_POWER_LOG) --liberty $(SRAM_POWER_LIBERTY) --signoff $(SRAM_POWER_SIGNOFF)
 
 # The pricing must pass where sign-off agrees with a crafted count, and fail for
-# the cause that each bad input carries. It needs no simulation and no layout.
+# the cause that each bad input carries: a table whose SRAMs are priced low
+# enough to pass an aim of 5 mW that the counted states miss, an unknown pin
+# and a Liberty file without a state. It needs no simulation and no layout.
 SRAM_POWER_CASES = tests/cases/sram_power
 SRAM_POWER_SELFTEST_DIR = $(SRAM_POWER_DIR)/selftest
 SRAM_POWER_BAD_LIBERTY = $(SRAM_POWER_SELFTEST_DIR)/no_read_state.lib
@@ -301,7 +304,7 @@ sram-power-selftest:
 	@mkdir -p $(SRAM_POWER_SELFTEST_DIR)
 	@sed '/when : "A_MEN  & !A_WEN & A_REN";/d' $(firstword $(SRAM_POWER_LIBERTY)) > $(SRAM_POWER_BAD_LIBERTY)
 	$(call sram_power_expect,agree,SRAM_POWER_SIGNOFF=$(SRAM_POWER_CASES)/instances_agree.tsv,zero,^sram-power: PASS)
-	$(call sram_power_expect,low,SRAM_POWER_SIGNOFF=$(SRAM_POWER_CASES)/instances_low.tsv,nonzero,FAIL .sign-off's SRAM total 3.953 mW is 57.9% below the counted 9.387 mW, more than the 3% allowed)
+	$(call sram_power_expect,low,SRAM_POWER_SIGNOFF=$(SRAM_POWER_CASES)/instances_low.tsv SRAM_POWER_AIM_MW=5.0,nonzero,FAIL .9.466 mW with the counted SRAM states, over the aim of at most 5 mW)
 	$(call sram_power_expect,unknown,SRAM_POWER_SIGNOFF=$(SRAM_POWER_CASES)/instances_agree.tsv \
 	  SRAM_POWER_LOG=$(SRAM_POWER_CASES)/states_unknown.log,nonzero,FAIL .3 edges of u_delay_ram.u_macro port A saw an unknown)
 	$(call sram_power_expect,liberty,SRAM_POWER_SIGNOFF=$(SRAM_POWER_CASES)/instances_agree.tsv \
