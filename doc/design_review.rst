@@ -429,3 +429,89 @@ each case. Rows E are the estimator's, Q the equalizer's and D those of the data
      - Kept. It saves three registers, and narrowing it would tie the derotator's input range
        to the estimator's arithmetic and change the derotator's unit vectors.
      - Not needed.
+
+Review of the power plan
+------------------------
+
+Release 1.1 took 45.0 mW in the sustained workload and 16.9 mW while listening, and most of it
+was the clock at the pins of registers that did not change (run power-01). The plan gave every
+register bank that loads in a minority of cycles a clock gate of its own, quieted the SRAM ports,
+and made the bank gates taps of the designed tree. Its review brought six cases, and the work on
+the units brought two more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A unit-level gate enabled by "busy, packet open or restart" sees no input event. A sample
+       arriving while listening would not open a packet, a store read between packets would hang
+       the command stream, and the symbols still leaving after a packet closed would be lost.
+     - serious
+     - No unit-level gate was added. Every bank gate's enable covers the input events that its
+       registers take, as the three unit gates' enables already did, and the readback path has no
+       unit gate.
+     - Bench runs test=backtoback and test=commands, the store check after every case, and the
+       listening bench, which sends a packet after its quiet window.
+   * - P2
+     - A bank that loaded in every cycle is gated by the valid bit of the stage that reads it, one
+       cycle too late. The delay line's input register gated by its own valid flag would pass a
+       stale sample to the FIFO.
+     - moderate
+     - The enable must be high in every cycle after which a reader takes the new value, traced
+       through chains of gated banks. The boundary registers that capture the ports stay on the
+       ungated clock. Each such bank has an assertion in the RTL that its readers find it loaded.
+     - The assertions (``*_loaded``, ``square_product_taken``) in the unit benches, and the unit
+       benches' injected gate faults, each caught.
+   * - P3
+     - The four-state check watched only the control ports, so a gate enable left unknown after
+       reset would pass, and where the enable replaces an ``if`` it clocks unknown edges.
+     - moderate
+     - Every enable comes from reset flops and ports. The four-state check now watches every
+       clock gate's enable after the reset synchronizer's release.
+     - ``make check-xstate`` on the RTL and the routed netlist, and its self-test netlist with an
+       unknown enable.
+   * - P4
+     - A bank gate's clock pin sits near the group drivers, so its enable has up to 0.7 ns less
+       than a register path. An enable from ``sts_ready`` or ``cmd_valid`` would cut the command
+       and status budget of 2.27 ns.
+     - moderate
+     - No enable comes straight from ``cmd_valid``, ``sts_ready``, ``tone_ready`` or
+       ``smp_valid``. The tree hangs bank gates on the branches, beside the group drivers.
+     - Sign-off ``slack`` and ``clocks``, whose clock-gating checks time every enable.
+   * - P5
+     - The SRAM wrappers' new read-register gates had no test enable, so 160 flops would shift
+       only after a read.
+     - minor
+     - The wrappers take ``test_enable``, tied to ``scan_en``.
+     - ``make check-scan`` on the routed netlist.
+   * - P6
+     - The aim needs 9.04 mW. The SRAM ports can give under 1 mW and the trunk little, so the
+       bank gates must reach about half of their ceiling of about 15 mW of registers and 4 mW of
+       leaves.
+     - note
+     - The large banks were gated first, by unit.
+     - Sign-off's power goal of 36.0 mW and ``make listen-power``.
+   * - P7
+     - The bench starts every register at zero with ``rst_n`` already low, so ``rst_n`` never
+       falls, and a gated bank with an asynchronous reset cleared only at a clock edge. Without
+       the reset in its enable, ``CONTROL`` read 0 after reset and every bench run failed.
+     - serious
+     - The enable of every gated bank with an asynchronous reset includes the reset.
+     - Every bench run. The reset term cannot be seen at the ports from a zero start, and one
+       injected fault that removes it was missed with one seed of the command handler's bench.
+   * - P8
+     - Driving the SRAMs' ``REN`` and ``WEN`` with the request lowered sign-off's SRAM figure from
+       9.80 to 3.97 mW, because the power analysis weights the states of a macro's clock pin by
+       the product of the pins' separate probabilities. A count of the states that the macros
+       saw in the workload gave 9.86 and 9.29 mW.
+     - serious
+     - The functional pins keep their release 1.1 form, and only the BIST side, idle in normal
+       operation, is driven with its request. The figure then follows the count.
+     - ``make sram-power``, which counts the macros' clock states in the workload and holds the
+       workload to its aim with each SRAM at the larger figure (run sram-01).
