@@ -169,10 +169,10 @@ module rxfe_fft #(
   logic        stage_bf [1:6];
   logic        stage_ext [1:6];
   logic [8:0]  stage_place [1:6];
-  // Each stage of the write data has its own clock gate
-  /* verilator lint_off MULTIDRIVEN */
-  logic [31:0] stage_ext_data [1:3];
-  /* verilator lint_on MULTIDRIVEN */
+  // Each stage of the write data has its own clock gate, so each is a register of its own
+  logic [31:0] stage_ext_data1;
+  logic [31:0] stage_ext_data2;
+  logic [31:0] stage_ext_data3;
   logic        read_swap;
   logic [4:0]  read_twiddle;
   logic        write_swap;
@@ -725,15 +725,15 @@ module rxfe_fft #(
   );
 
   always_ff @(posedge ext_data1_gclk) begin
-    stage_ext_data[1] <= ext_data;
+    stage_ext_data1 <= ext_data;
   end
 
   always_ff @(posedge ext_data2_gclk) begin
-    stage_ext_data[2] <= stage_ext_data[1];
+    stage_ext_data2 <= stage_ext_data1;
   end
 
   always_ff @(posedge ext_data3_gclk) begin
-    stage_ext_data[3] <= stage_ext_data[2];
+    stage_ext_data3 <= stage_ext_data2;
   end
 
   // Find the banks, twiddle and rows of a butterfly again where they are needed
@@ -774,7 +774,7 @@ module rxfe_fft #(
   end
 
   always_ff @(posedge gclk) begin
-    operand_a <= stage_bf[3] ? data_x : stage_ext_data[3];
+    operand_a <= stage_bf[3] ? data_x : stage_ext_data3;
   end
 
   // Multiply

@@ -204,17 +204,17 @@ as a gate on ``gclk`` would, while the clock tree stays one gate deep. The input
      - A
      - 
    * - ``u_gate_ext_data1``
-     - ``stage_ext_data[1]`` (32)
+     - ``stage_ext_data1`` (32)
      - ``ext_write``
      - B
      - ``stage_ext[1]``
    * - ``u_gate_ext_data2``
-     - ``stage_ext_data[2]`` (32)
+     - ``stage_ext_data2`` (32)
      - ``stage_ext[1]``
      - B
      - ``stage_ext[2]``
    * - ``u_gate_ext_data3``
-     - ``stage_ext_data[3]`` (32)
+     - ``stage_ext_data3`` (32)
      - ``stage_ext[2]``
      - B
      - ``stage_ext[3]``
