@@ -156,6 +156,19 @@ module rxfe_derotator (
     endcase
   end
 
+  // Gate the stages with their flags and counts while any stage takes or holds an item, and at the
+  // restart. One gate serves all three stages, since the sign-off register check cannot map an
+  // array whose elements run on different clocks.
+  logic [STAGES-1:0] stage_enable;
+  logic              stage_gclk;
+
+  rxfe_clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (restart | (|stage_enable)),
+    .test_enable (test_enable),
+    .gclk        (stage_gclk)
+  );
+
   // Rotate by the residual angle. Over every start angle z lies within -1303 to 1302 entering
   // stage 1 and -21 to 20 entering stage 2 (scripts/derotator_angles.py), so it takes 18, 12 and
   // 6 bits in the three stages.
@@ -207,7 +220,7 @@ module rxfe_derotator (
 
     assign stage_done[s] = stage_busy[s] & (count == BITS'(COUNT - 1));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_gclk or negedge rst_n) begin
       if (!rst_n) begin
         stage_busy[s] <= 1'b0;
         count         <= '0;
@@ -223,8 +236,10 @@ module rxfe_derotator (
       end
     end
 
+    assign stage_enable[s] = load | stage_busy[s];
+
     // Keep the last iteration too, so that the gain stage reads the result from the last stage
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_gclk) begin
       if (load) begin
         stage_x[s]   <= load_x;
         stage_y[s]   <= load_y;

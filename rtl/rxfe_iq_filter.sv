@@ -373,8 +373,22 @@ module rxfe_iq_filter #(
   assign slot_start   = in_valid | in_end;
   assign first_sample = in_valid & in_first;
 
+  // Gate the slot control while an item enters or passes the stages
+  logic slot_enable;
+  logic slot_gclk;
+
+  assign slot_enable = restart | slot_start | busy;
+
+  // The stage fields are read only with their stage's flag (mult_on, sum_on or acc_on)
+  rxfe_clock_gate u_gate_slot (
+    .clk         (clk),
+    .enable      (slot_enable),
+    .test_enable (test_enable),
+    .gclk        (slot_gclk)
+  );
+
   // Run the issue phase through the slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_gclk or negedge rst_n) begin
     if (!rst_n) begin
       issue_on        <= 1'b0;
       issue_phase     <= 3'd0;
@@ -403,7 +417,7 @@ module rxfe_iq_filter #(
   end
 
   // Follow the slot through the product, sum and accumulate stages
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_gclk or negedge rst_n) begin
     if (!rst_n) begin
       mult_on     <= 1'b0;
       mult_phase  <= 3'd0;
@@ -504,7 +518,7 @@ module rxfe_iq_filter #(
   end
 
   // Remember how the held sample will update
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_gclk or negedge rst_n) begin
     if (!rst_n) begin
       held_sample    <= 1'b0;
       held_shift     <= 4'd0;
@@ -524,7 +538,7 @@ module rxfe_iq_filter #(
   end
 
   // Keep the item's sideband until its output
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_gclk) begin
     if (slot_start) begin
       item_first <= in_first;
       item_index <= in_index;
@@ -533,7 +547,7 @@ module rxfe_iq_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_gclk) begin
     if (issue_on && issue_phase == 3'd0) begin
       result_first <= item_first;
       result_index <= item_index;
@@ -594,7 +608,7 @@ module rxfe_iq_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_gclk) begin
     if (sum_on && sum_phase == 3'd4) begin
       out_first    <= result_first;
       out_index    <= result_index;
@@ -701,9 +715,54 @@ module rxfe_iq_filter #(
     assign load[SINGLE]      = issue_on & issue_update & (issue_single != 2'd0);
   end
 
+  // Gate the operands with the load of any multiplier. One gate serves the whole pool, since the
+  // sign-off register check cannot map an array whose elements run on different clocks.
+  logic operand_enable;
+  logic operand_gclk;
+
+  always_comb begin
+    operand_enable = 1'b0;
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      if (load[m]) begin
+        operand_enable = 1'b1;
+      end
+    end
+  end
+
+  rxfe_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (test_enable),
+    .gclk        (operand_gclk)
+  );
+
+  // Take the pair products in the cycle after any unit's operands load
+  role_row_t mult_row;
+  logic      product_enable;
+  logic      product_gclk;
+
+  assign mult_row = unit_roles(mult_phase);
+
+  always_comb begin
+    product_enable = 1'b0;
+    for (int u = 0; u < UNITS; u++) begin
+      if (mult_on && ((mult_row[u].op == OP_FILTER) ? mult_filter : (mult_row[u].op != OP_IDLE) && mult_update)) begin
+        product_enable = 1'b1;
+      end
+    end
+  end
+
+  // Read by the filter sums with sum_on and sum_filter, and by the error registers with sum_on and sum_update
+  rxfe_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (test_enable),
+    .gclk        (product_gclk)
+  );
+
   // Register the operands and the products
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
-    always_ff @(posedge clk) begin
+    always_ff @(posedge operand_gclk) begin
       if (load[m]) begin
         wide[m]   <= wide_in[m];
         narrow[m] <= narrow_in[m];
@@ -711,7 +770,7 @@ module rxfe_iq_filter #(
     end
 
     if (m < SINGLE) begin : g_pair
-      always_ff @(posedge clk) begin
+      always_ff @(posedge product_gclk) begin
         product[m] <= wide[m] * narrow[m];
       end
     end else begin : g_square
@@ -783,15 +842,46 @@ module rxfe_iq_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_on && sum_filter && sum_phase <= 3'd3) begin
-      acc_re <= acc_re_next;
-      acc_im <= acc_im_next;
-    end
+  // Gate the filter sums in their four phases
+  logic sum_enable;
+  logic sum_gclk;
+
+  assign sum_enable = sum_on & sum_filter & (sum_phase <= 3'd3);
+
+  rxfe_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (test_enable),
+    .gclk        (sum_gclk)
+  );
+
+  always_ff @(posedge sum_gclk) begin
+    acc_re <= acc_re_next;
+    acc_im <= acc_im_next;
   end
 
   // Form the error terms
   assign sum_steps = accumulator_steps(sum_phase);
+
+  // Gate the error registers with the load of any of them, so that the array stays on one clock
+  logic error_enable;
+  logic error_gclk;
+
+  always_comb begin
+    error_enable = 1'b0;
+    for (int v = 0; v < ACCUMULATORS; v++) begin
+      if (sum_on && sum_update && sum_steps[v].kind != KIND_NONE) begin
+        error_enable = 1'b1;
+      end
+    end
+  end
+
+  rxfe_clock_gate u_gate_error (
+    .clk         (clk),
+    .enable      (error_enable),
+    .test_enable (test_enable),
+    .gclk        (error_gclk)
+  );
 
   for (genvar v = 0; v < ACCUMULATORS; v++) begin : g_error
     always_comb begin
@@ -813,7 +903,7 @@ module rxfe_iq_filter #(
       endcase
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge error_gclk) begin
       if (sum_on && sum_update && sum_steps[v].kind != KIND_NONE) begin
         error[v] <= error_in[v][33:12];
       end
@@ -924,7 +1014,7 @@ module rxfe_iq_filter #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_gclk or negedge rst_n) begin
     if (!rst_n) begin
       target_shift <= 4'd0;
       signs        <= 2'd0;
@@ -1035,7 +1125,30 @@ module rxfe_iq_filter #(
     end
   end
 
+  // Find the cycles in which a pair product is read
+  logic product_read;
+
+  always_comb begin
+    product_read = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (sum_on && sum_filter && sum_phase <= 3'd3 && sum_row[l].op == OP_FILTER) begin
+        product_read = 1'b1;
+      end
+    end
+    for (int v = 0; v < ACCUMULATORS; v++) begin
+      if (sum_on && sum_update && (sum_steps[v].kind == KIND_PAIR || sum_steps[v].kind == KIND_SQUARE)) begin
+        product_read = 1'b1;
+      end
+    end
+  end
+
   taps_in_range: assert property (@(posedge clk) IQ_TAPS >= 2 && IQ_TAPS <= 6);
+
+  pair_product_taken: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    product_read |-> $past(product_enable));
+
+  stage_fields_taken: assert property (@(posedge clk) disable iff (!rst_n || restart)
+    mult_on || sum_on || acc_on |-> $past(slot_enable));
 
   slot_spacing: assert property (@(posedge clk) disable iff (!rst_n || restart)
     slot_start |-> !issue_on || issue_phase == 3'd5);

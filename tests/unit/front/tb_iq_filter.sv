@@ -300,6 +300,32 @@ module tb_iq_filter;
     end
     $display("tb_iq_filter: packet 0 replayed after the restart and the idle, %0d outputs checked, %0d mismatches",
              replayed, errors);
+
+    // Restart between two samples of packet 0 while the unit is idle, then send a sample that is
+    // not a first one. The restart must have dropped the held sample, so no update is issued and
+    // the coefficients stay cleared.
+    $display("tb_iq_filter: restart between two samples while idle, then a sample without in_first");
+    checking = 1'b0;
+    drive(packet_word(0), 1'b0, 10);
+    repeat (20) @(negedge clk);
+    if (busy !== 1'b0) begin
+      fail("busy 20 cycles after the last sample");
+    end
+    restart = 1'b1;
+    repeat (8) @(negedge clk);
+    restart = 1'b0;
+    repeat (20) @(negedge clk);
+    in_valid = 1'b1;
+    in_index = 16'd10;
+    in_i     = 16'h4000;
+    in_q     = 16'hc000;
+    @(negedge clk);
+    in_valid = 1'b0;
+    repeat (20) @(negedge clk);
+    if (coef_re !== '0 || coef_im !== '0 || busy !== 1'b0) begin
+      fail($sformatf("a sample after the idle restart updated the coefficients to %h %h", coef_re, coef_im));
+    end
+    $display("tb_iq_filter: sample after the idle restart checked, coefficients cleared, %0d mismatches", errors);
     $display("tb_iq_filter: IQ_TAPS %0d, %0d packets, %0d outputs, latency %0d cycles, %0d mismatches", IQ_TAPS,
              run_packets, run_samples, latency, errors);
     if (errors == 0) begin
