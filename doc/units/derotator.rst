@@ -81,12 +81,14 @@ forms ``busy``, and checks that ``busy`` is 1 while one is held.
 Clock gating
 ------------
 
-Three banks load in a minority of cycles and run on clock gates of their own
-(``rxfe_clock_gate``, one ``sg13g2_slgcp_1`` each) placed in the unit. The unit's
-``test_enable`` port drives every gate's test enable, and the top ties it to ``scan_en``, so
-every bank shifts during scan. Each gate is open in every cycle in which its block assigns a
-register (class A), so the registers hold exactly the values that they would hold on ``clk``.
-The enables are logic of reset flops and are known after reset.
+Four banks run on clock gates of their own (``rxfe_clock_gate``, one ``sg13g2_slgcp_1`` each)
+placed in the unit. The phase, gain and output banks load in a minority of cycles. The iteration
+stages load in most cycles while a packet passes, but they are idle between packets and while the
+block listens, and their gate stays shut then. The unit's ``test_enable`` port drives every gate's
+test enable, and the top ties it to ``scan_en``, so every bank shifts during scan. Each gate is
+open in every cycle in which its block assigns a register (class A), so the registers hold
+exactly the values that they would hold on ``clk``. The enables are logic of reset flops and are
+known after reset.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +114,20 @@ The enables are logic of reset flops and are known after reset.
      - 35
      - ``gain_y`` or ``gain_done``
      - A
+   * - ``u_gate_stage``
+     - ``stage_x``, ``stage_y``, ``stage_tag``, ``stage_busy`` and the angle and count of each
+       stage
+     - 179
+     - ``restart``, or a stage that loads or is busy
+     - A
 
-The iteration stages stay on ``clk``, because each one iterates on its item in four to six
-cycles of every six while a packet passes.
+One gate serves all three stages, because ``stage_x``, ``stage_y`` and ``stage_tag`` are arrays
+without a reset, and the RTL reader of the sign-off's register check reads an array whose
+elements run on different clocks as a memory with write ports on several clocks, which it cannot
+map to flops. When samples come six cycles apart, stages 0 and 1 iterate in every cycle, so a
+gate for each stage would save little. The gate also opens while a stage holds an end marker,
+for which the data registers do not load, which is once a packet. Only the gain stage's flags and
+the output flags, 5 flops, stay on ``clk``.
 
 Checks
 ------
@@ -126,4 +139,8 @@ between samples, ``cfo_step`` changed after every item to show that only the fir
 it, and a soft restart in mid-packet. After the restart it waits 10,000 idle cycles and replays
 packet 3, whose step is 2^23 - 1, which must come out as before. The bench was seen to fail
 with a phase gate that opens on a sample only while ``busy`` is 1, and with an output gate that
-misses ``gain_y``.
+misses ``gain_y``. With a stage gate that opens on loads alone, ``stage_free_on_load`` fails, and
+with one that follows stage 0 alone, the last items of a packet never come out. The restart in
+the stage gate's enable cannot be seen at a port. Without it, a restart while the stages are idle
+leaves a count at its end value instead of 0, and every load sets the count to 0 before it is
+read.

@@ -193,18 +193,21 @@ with the 4-bit shift taken from a register.
 Clock gating
 ------------
 
-Most banks of the unit load in one or two cycles of a six-cycle slot, so each of them runs on a
-clock gate of its own (``rxfe_clock_gate``, one ``sg13g2_slgcp_1``) placed in the unit. The
-unit's ``test_enable`` port drives every gate's test enable, and the top ties it to ``scan_en``,
-so every bank shifts during scan. The enables are formed from the unit's reset flops, ``restart``
-and ``in_valid``, which come from reset flops at the top, and from ``in_first`` only together with
-``in_valid``. Every enable is therefore known after reset.
+Every register of the unit but ``out_valid`` and ``out_end`` runs on a bank clock gate
+(``rxfe_clock_gate``, one ``sg13g2_slgcp_1``) placed in the unit. Some banks load in one or two
+cycles of a six-cycle slot. The multiplier pipeline and the slot control load in most cycles
+while a packet passes, but they are idle between packets and while the block listens, and their
+gates stay shut then. The unit's ``test_enable`` port drives every gate's test enable, and the
+top ties it to ``scan_en``, so every bank shifts during scan. The enables are formed from the
+unit's reset flops, ``restart``, ``in_valid`` and ``in_end``, which come from reset flops at the
+top, and from ``in_first`` only together with ``in_valid``. Every enable is therefore known after
+reset.
 
 A class A gate is open in every cycle in which its block assigns a register, so the registers
 hold exactly the values that they would hold on ``clk``. Where that condition was the block's
-only one, the block does not test it. A class B gate sits on a pipeline register that has no
-load condition of its own. The register loads only when a later stage will read it, and holds a
-stale value in the other cycles.
+only one, the block does not test it. A class B gate sits on a pipeline register that loads
+without a condition of its own. The register loads only when a later stage will read it, and holds
+a stale value in the other cycles.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +228,39 @@ stale value in the other cycles.
      - 22
      - first sample (``in_valid`` and ``in_first``)
      - A
+   * - ``u_gate_slot``
+     - issue, multiply, sum and accumulate flags and fields, ``held_*``, ``target_shift``,
+       ``signs``, ``signs_valid``, the sideband of ``item_*``, ``result_*``, ``out_first``,
+       ``out_code``
+     - 68
+     - ``restart``, ``in_valid``, ``in_end`` or ``busy``
+     - A, B
+   * - ``u_gate_operand``
+     - ``wide``, ``narrow``
+     - 101
+     - the load of any multiplier
+     - A
+   * - ``u_gate_product``
+     - ``product``
+     - 68
+     - ``mult_on``, and for some unit ``mult_filter`` in a filter phase or ``mult_update`` in an
+       update or square phase
+     - B
+   * - ``g_multiplier[2].g_square.u_gate_square_product``
+     - ``single_product``
+     - 22
+     - ``mult_on``, ``mult_update`` and multiply phase 1 or 2
+     - B
+   * - ``u_gate_sum``
+     - ``acc_re``, ``acc_im``
+     - 72
+     - ``sum_on``, ``sum_filter`` and sum phase 0 to 3
+     - A
+   * - ``u_gate_error``
+     - ``error``
+     - 22
+     - ``sum_on``, ``sum_update`` and an error step in that sum phase
+     - A
    * - ``u_gate_output``
      - ``y_re``, ``y_im``
      - 64
@@ -240,29 +276,57 @@ stale value in the other cycles.
      - 68
      - first sample, a decision, or the update of a tap-0 part
      - A
-   * - ``g_multiplier[2].g_square.u_gate_square_product``
-     - ``single_product``
-     - 22
-     - ``mult_on``, ``mult_update`` and multiply phase 1 or 2
-     - B
 
 Flop counts are those of the design at 2 taps after synthesis. The single multiplier and the
 gate of its product exist at 2 and 3 taps only. Each coefficient part has a gate of its own,
 because the parts are written in different phases of the slot, and one gate for all of them
 would be open in four cycles of six.
 
-``single_product`` has one reader, the error register of the accumulator that takes the complex
-square, which loads it with ``sum_on`` and ``sum_update`` in sum phase 1 or 2. The sum stage
-flags are the multiply stage flags of the cycle before, so every such read follows a cycle with
-the gate open. The assertion ``square_product_taken`` checks this.
+An array without a reset must run on one clock, because the RTL reader of the sign-off's
+register check reads an array whose elements run on different clocks as a memory with write
+ports on two clocks, and cannot map it to flops. ``wide`` and ``narrow`` therefore share one gate
+for the whole multiplier pool, including the operands of the single multiplier, and ``product``
+and ``error`` each have one gate for all their elements. The coefficient arrays do not meet this,
+because their flops have a reset.
 
-The operand registers of the pair units, the product registers, the filter sums and the error
-registers load in four to six cycles of every slot while a packet passes, and stay on ``clk``, as
-do the slot and stage flags and the sideband registers of fewer than 8 flops. The operands of the
-single multiplier load in two cycles of six but stay on ``clk`` too. They are elements of
-``wide`` and ``narrow``, and an array whose elements run on different clocks is read as a memory
-with write ports on two clocks by the RTL reader of the sign-off's register check, which cannot
-map it to flops. The coefficient arrays do not meet this, because their flops have a reset.
+The class B banks and the valid bits that guard their readers are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Bank
+     - Reader
+     - Guard
+   * - ``product``
+     - The filter sums, through the lane of a unit in a filter phase
+     - ``sum_on`` and ``sum_filter``
+   * - ``product``
+     - The error registers, for a pair or square step
+     - ``sum_on`` and ``sum_update``
+   * - ``single_product``
+     - The error register of the accumulator that takes the complex square
+     - ``sum_on`` and ``sum_update``
+   * - Multiply stage fields (``mult_phase``, ``mult_filter``, ``mult_update``, ``mult_shift``,
+       ``mult_block_end``)
+     - The enables of the product gates, and the sum stage
+     - ``mult_on``
+   * - Sum stage fields
+     - The lanes, filter sums, error registers, output and accumulate stage
+     - ``sum_on``
+   * - Accumulate stage fields
+     - The coefficient updates, the gradient and the decision
+     - ``acc_on``
+
+The stage flags of the sum and accumulate stages are the flags of the stage before, a cycle
+later. The product gate is open in every multiply cycle in which a unit holds the operands of a
+filter, update or square step, so every read of ``product`` follows a cycle with the gate open,
+and the assertion ``pair_product_taken`` checks this. ``square_product_taken`` does the same for
+``single_product``. The slot gate is open while ``busy`` is 1, so a stage loads its fields from
+the stage before in every cycle in which that stage holds an item, and the assertion
+``stage_fields_taken`` checks that each stage flag follows a cycle with the gate open. The stage
+flags themselves keep the values that they would have on ``clk``, because with the gate shut
+every flag is 0 and would load 0. The other registers of the slot gate are class A.
 
 Checks
 ------
@@ -280,8 +344,17 @@ over shifts 3 to 9 and 13 to 15 with blocks of 3 samples and gaps, ``train_shift
 ``track_shift``, packets of 0 to 5 samples and gaps between samples). It checks every output and the coefficients at every packet
 end, and a soft restart at the end of the run. It then gives an 8-cycle soft restart in the
 middle of a slot of packet 1, checks that the coefficients are cleared, waits 10,000 idle cycles
-and replays packet 0, which must give the same outputs and coefficients as before. The bench was
-seen to fail with the restart taken out of a coefficient gate's enable (in both restart checks
-and in the replay), with the first sample taken out of the output gate's or the gradient gate's
-enable, and with a settings gate that opens only while ``busy`` is 1. With the product gate open
-in phase 1 alone, ``square_product_taken`` fails.
+and replays packet 0, which must give the same outputs and coefficients as before. Last, it sends
+10 samples of packet 0, gives a soft restart once the unit is idle, and sends one more sample
+without ``in_first``. The restart must have dropped the held sample, so that sample issues no
+update and the coefficients stay cleared.
+
+The bench was seen to fail with the restart taken out of a coefficient gate's enable (in both
+restart checks and in the replay), with the first sample taken out of the output gate's or the
+gradient gate's enable, and with a settings gate that opens only while ``busy`` is 1. With the
+square product gate open in phase 1 alone, ``square_product_taken`` fails. With the pair product
+gate open for filter products alone, ``pair_product_taken`` fails at 2 and 4 taps. Outputs differ
+from the model with the operand gate open for filter loads alone, with the sum gate shut in sum
+phase 0, and with the error gate open for pair steps alone. With ``busy`` taken out of the slot
+gate's enable, ``slot_spacing`` fails, without ``in_valid`` and ``in_end`` no item comes out, and
+without ``restart`` the sample after the idle restart updates the coefficients.
