@@ -37,3 +37,5 @@ release-1.1,clean make signoff and release run at b6337a9 (SIGNOFF PASS; record 
 listen-01,listening power of the release 1.1 layout on the routed netlist (16.909 mW at the typical corner; aim 8.455 mW set at half of it),,,,,,,,listen-01.rst
 hold-01,ECO with the parasitics of each corner and hold to the 0.1 ns margin on the area-02 layout (sign-off slack and layout checks pass; hold +0.005 to +0.110 ns fast),1.009,0.000,0.110,not run,0,759978,52678,hold-01.rst
 sram-01,SRAM clock-pin states of the workload on the RTL priced by the kit's typical Liberty (9.478 mW counted against sign-off's 9.375 mW on the current layout; release 1.1 RTL 9.861 mW counted),,,,,,,,sram-01.rst
+power-01,power of release 1.1 by unit and class (workload 45.044 mW; listening 16.909 mW in run listen-01),,,,,,,,power-01.rst
+power-02,sign-off with bank clock gates in every unit (workload 30.895 mW; listening 3.722 mW; mutants 25 of 30 FAIL; all else passes),0.873,0.000,0.128,0,0,761048,52136,power-02.rst
