@@ -243,12 +243,12 @@ Clock
 -----
 
 ``clk`` is the block's only clock: 120 MHz in functional mode and 25 MHz in scan shift. The block
-has no other asynchronous input than ``rst_n``. Its tree reaches every register, the three clock
+has no other asynchronous input than ``rst_n``. Its tree reaches every register, the 69 clock
 gates and the five SRAM clock pins from the ``clk`` pin, so balance the chip's tree to the
 insertion delay below. The same tree serves both modes, because in shift the clock gates only
 open through their test enables, so the insertion delay does not depend on the mode.
 
-.. list-table:: Clock insertion delay from the clk pin (run area-02)
+.. list-table:: Clock insertion delay from the clk pin (run power-02)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -257,23 +257,28 @@ open through their test enables, so the insertion delay does not depend on the m
      - SRAM clock pins
      - Skew at the registers
    * - slow (1.08 V, 125 C)
-     - 1.184 to 1.335 ns
-     - 0.736 to 0.836 ns
-     - 0.151 ns
+     - 1.336 to 1.531 ns
+     - 0.932 to 0.995 ns
+     - 0.195 ns
    * - typical (1.20 V, 25 C)
-     - 0.766 to 0.862 ns
-     - 0.470 to 0.543 ns
-     - 0.096 ns
+     - 0.859 to 0.978 ns
+     - 0.595 to 0.643 ns
+     - 0.119 ns
    * - fast (1.32 V, -40 C)
-     - 0.509 to 0.574 ns
-     - 0.315 to 0.369 ns
-     - 0.066 ns
+     - 0.571 to 0.652 ns
+     - 0.398 to 0.437 ns
+     - 0.081 ns
 
 The SRAMs are clocked ahead of the registers on purpose, so that their read data has the longest
 time to reach its registers. The port budgets count from the mean arrival of the clock at the
 port registers, which sign-off computes at each corner. The largest clock slew at a register
-clock pin is 75.3 ps at the typical corner, against sign-off's limit of 150 ps, and sign-off's
-skew figure is 0.164 ns (run area-02).
+clock pin is 93.0 ps at the typical corner, against sign-off's limit of 150 ps, and sign-off's
+skew figure is 0.192 ns (run power-02).
+
+Most of the block's registers sit behind clock gates whose enables are shut while no packet is
+open, so the block's clock load, and with it the current that the chip's clock tree and supply
+see, changes with the traffic: 4.1 mW of the block's own clock power in the workload and 1.7 mW
+while listening (Power, below).
 
 Port timing
 -----------
@@ -334,9 +339,9 @@ rising edge after ``rst_n`` rises, and its ports accept transfers from the third
 ``cmd_ready``, ``tone_valid``, ``sts_valid``, ``bist_done`` and ``bist_fail`` are 0, and samples
 are ignored.
 
-Scan uses 8 chains of 818 flops each, from ``scan_in[i]`` to ``scan_out[i]``. The two
-synchronizer flops are not on a chain. To shift, hold ``scan_en`` at 1 and run ``clk`` at 25 MHz
-for 818 cycles. Every clock gate is open in shift through its test enable. To capture, set
+Scan uses 8 chains of 633 or 634 flops, 5,070 in all, from ``scan_in[i]`` to ``scan_out[i]``.
+The two synchronizer flops are not on a chain. To shift, hold ``scan_en`` at 1 and run ``clk`` at
+25 MHz for 634 cycles. Every clock gate is open in shift through its test enable. To capture, set
 ``scan_en`` to 0 for one cycle of ``clk``. Hold ``rst_n`` high during both.
 
 The memory BIST runs in functional mode at the core clock. Raise ``bist_start`` while the data
@@ -364,11 +369,41 @@ has one bit a macro, held with ``bist_done`` until the next accepted start or re
 Power
 -----
 
-In the sustained workload at the typical corner the block takes 45.0 mW, of which 6.6 mW is the
-clock tree and 9.8 mW the SRAMs (run area-02). The figure comes from the sign-off power
-check with the activity of the bench's workload run, so it is an estimate for that traffic. The
-SRAM figures come from the kit's Liberty views. Leakage at the slow corner is higher than at the
-typical one and is not included.
+The block's power depends on its traffic, because its register banks are clocked only when
+they load. At the typical corner (run power-02):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - State
+     - Total
+     - Registers
+     - Clock tree and gates
+     - SRAMs
+   * - Sustained workload (three HT-mixed packets with idle gaps)
+     - 30.9 mW
+     - 11.0 mW
+     - 4.1 mW
+     - 9.4 mW
+   * - Listening (a sample every six cycles, no packet open)
+     - 3.7 mW
+     - 1.6 mW
+     - 1.7 mW
+     - 0.3 mW
+
+The workload figure comes from the sign-off power check with the activity of the bench's
+workload run, so it is an estimate for that traffic, and the listening figure from ``make
+listen-power`` with the same engine and parasitics. The power engine prices the SRAMs' clock pins
+by the product of the pins' separate probabilities, which puts the single-port macros about 12%
+below the states that they see. Counted state by state, the workload is 31.2 mW (``make
+sram-power``). Glitch power is not included, and leakage at the slow corner is higher than at the
+typical one and is not included either.
+
+Between packets the current drawn drops to about an eighth. It rises again over the first
+2,000 cycles or so of a packet, as its samples reach the estimator, the filter, the FFT and the
+equalizer in turn and their bank gates open. Size the chip's decoupling near the block for that
+change.
 
 Simulation at the chip
 ----------------------

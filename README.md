@@ -21,83 +21,105 @@ clock tree and the repair and port buffers keep colours of their own. The pictur
 file: `make picture-routed` draws it from the final DEF with `scripts/unit_picture.py`, and
 `make picture` draws the placed layout (`doc/rxfe_placed.png`) in the same way.
 
-**Status.** `make signoff` gives SIGNOFF PASS and every project check that it runs passes, at
-every target of the specification that sign-off and the project's checks measure, including the
-53% starting utilization in the frozen outline (run area-02). Two items stand open in
-[signoff/pending](signoff/pending), both on the image-rejection seed outside requirement 7's
-case, listed under What is open. RTL freeze was declared at commit `95b3a6c` with the outline
-below. The RTL changed after it for the channel fit, the IQ seed and LMS step, the registers that
-nothing read, and the area recovery, each commit naming its reason, and the outline stayed as
-frozen. Release 1.1 (commit `b6337a9`) is the current release, and release 1.0 (commit
-`9f042ee`) stays buildable; both are described below.
+**Status.** The RTL of commit `d4333a3` meets both power aims of this release in the whole
+sign-off run power-02: 30.895 mW in the sustained workload (aim at most 36.0 mW, release 1.1
+45.044 mW) and 3.722 mW while listening (aim at most 8.455 mW, half of release 1.1's 16.909 mW).
+Every check of the sign-off command passes there except the mutant check, which catches 25 of
+the 30 drawn mutants against a bar of 26, so the verdict is not SIGNOFF PASS. Every project check
+of `make signoff` passes. The survivors and why no run shows them are under What is open. The
+two items on the image-rejection seed stay open as before. RTL freeze was declared at commit
+`95b3a6c` with the outline below, and the outline stayed as frozen. Release 1.1 (commit
+`b6337a9`) is the current release, and release 1.0 (commit `9f042ee`) stays buildable; both are
+described below.
 
 ## Targets and results
 
-Figures are from the whole sign-off run area-02 (`make signoff` on the RTL, constraints and flow
-of commit `591669f`), which the clean rebuild of release 1.1 (commit `b6337a9`) reproduced figure
-for figure, unless another run is named. [runs/](runs/) holds the records.
+Figures are from the whole sign-off run power-02 (`make signoff` on the RTL, constraints and flow
+of commit `d4333a3`), unless another run is named. [runs/](runs/) holds the records.
 
-| Target (specification) | Measured |
+| Target (specification, or this release's aim) | Measured |
 |---|---|
-| 120 MHz, setup at the slow corner with 5% OCV and 250 ps uncertainty | WNS +1.010 ns, TNS 0 (func, slow) |
-| Hold at every corner, 50 ps uncertainty | +0.167 ns slow, +0.086 ns typical, +0.005 ns fast |
-| Scan shift at 25 MHz | setup +17.980 ns, hold +0.005 ns at worst |
-| Port budgets: samples 3.75 ns, tones 3.3 ns, command and status 5.4 ns, test ports half the period | every port group met, port skew 0.087 ns (limit 0.5 ns) |
+| 120 MHz, setup at the slow corner with 5% OCV and 250 ps uncertainty | WNS +0.873 ns, TNS 0 (func, slow) |
+| Hold at every corner, 50 ps uncertainty | +0.383 ns slow, +0.239 ns typical, +0.128 ns fast |
+| Scan shift at 25 MHz | setup +17.196 ns, hold +0.128 ns at worst |
+| Port budgets: samples 3.75 ns, tones 3.3 ns, command and status 5.4 ns, test ports half the period | every port group met, port skew 0.098 ns (limit 0.5 ns) |
 | Coefficient loop in one cycle, no multicycle path | met at the slow corner; the SDC's 3 exceptions are the case analysis on `scan_en` and two on the asynchronous `rst_n` |
-| Slew, capacitance and fanout (8, clocks included) | no violation; clock slew 75.3 ps at registers (typical, limit 150 ps) |
-| Static IR drop within 3% per rail | 0.086% VDD, 0.092% VSS (1.03 and 1.10 mV) |
+| Slew, capacitance and fanout (8, clocks included) | no violation; clock slew 93.0 ps at registers (typical, limit 150 ps) |
+| Static IR drop within 3% per rail | 0.080% (0.96 mV) at the worst rail |
 | Layers Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes; TopMetal2 holds no shape |
 | DRC and LVS, no waiver | 0 markers (main and extra rules); LVS clean |
 | Outline 1.4:1, unchanged since RTL freeze | die 1762.08 x 1258.74 um (2,218,000 um2), core 1742.88 x 1243.62 um, as frozen |
-| 53% starting utilization | 50.34% at the start of placement, 52.07% routed with fill left out (60.21% in release 1.0; runs area-01 and area-02) |
+| 53% starting utilization | 50.07% at the start of placement, 52.24% routed with fill left out |
 | 56 tones per 480-cycle symbol | symbol_cycles 409.42, symbol_tones 56 (bench, test=workload) |
 | Image 40 dB below the signal after 4,000 samples (1.5 dB, 6 degrees, 100 kHz) | 50.9 dB on RTL (bench, lowest of 8 full-band packets from the coefficients), 50.90 dB on the routed netlist (`make check-irr-netlist`) |
 | Bit-exact against the reference model | every tone, report, register, coefficient and store word of 10 bench runs, on RTL and on both netlists from four start states |
 | Per-tone EVM, -30 dB flat and -25 dB two-path (specification's numerics) | worst -44.6 / -45.2 dB flat, -27.4 / -29.8 dB two-path, legacy / HT-mixed (`make check-tones-all`) |
-| Full scan, 8 chains | 8 chains of 632 or 633 flops, shift simulation passes on the routed netlist |
-| Clock gating on estimator, FFT and equalizer state | three gates, each driving its domain from a designed trunk (run clock-tree-01) |
-| Size about 31,000 cells (an estimate) | 52,375 placed standard cells, 47,051 synthesized (below) |
-| Equivalence and proof | the rtl check pairs every register by name with no `[[retimed]]` entry; 310 of 16,293 compare points (multiplier products) rest on 20,000 random cycles |
-| Mutants and coverage | 27 of 30 and 16 of 20 caught; 98.5% lines, 97.7% branches |
+| Full scan, 8 chains | 8 chains of 633 or 634 flops (5,070 in all), shift simulation passes on the routed netlist |
+| Clock gating on estimator, FFT and equalizer state | the three unit gates, and 66 bank gates by load enable inside the units, each a tap of the designed tree; every gate enable known after reset (`make check-xstate`) |
+| Workload power at most 36.0 mW (typical corner, this release's aim) | 30.895 mW in sign-off's power check, whose goal passes; 31.193 mW with each SRAM at the larger of its counted clock states and sign-off's figure (`make sram-power`) |
+| Listening power at most 8.455 mW (half of release 1.1's, this release's aim) | 3.722 mW (`make listen-power`) |
+| Size about 31,000 cells (an estimate) | 52,136 placed standard cells, 45,980 synthesized (below) |
+| Equivalence and proof | the rtl check pairs every register by name with no `[[retimed]]` entry; 311 of 16,323 compare points (multiplier products) rest on 20,000 random cycles |
+| Mutants and coverage | 25 of 30 and at least 14 of 20 caught (bar 26 of 30: not met); 98.5% lines, 96.5% branches |
 
 | Mode | Corner | Setup WNS | Setup TNS | Hold WNS |
 |---|---|---|---|---|
-| func | slow (1.08 V, 125 C) | +1.010 ns | 0 | +0.167 ns |
-| func | typical | +1.714 ns | 0 | +0.086 ns |
-| func | fast (1.32 V, -40 C) | +2.028 ns | 0 | +0.005 ns |
-| shift | slow | +17.980 ns | 0 | +0.167 ns |
-| shift | typical | +18.687 ns | 0 | +0.086 ns |
-| shift | fast | +19.091 ns | 0 | +0.005 ns |
+| func | slow (1.08 V, 125 C) | +0.873 ns | 0 | +0.383 ns |
+| func | typical | +1.750 ns | 0 | +0.239 ns |
+| func | fast (1.32 V, -40 C) | +2.068 ns | 0 | +0.128 ns |
+| shift | slow | +17.196 ns | 0 | +0.383 ns |
+| shift | typical | +18.238 ns | 0 | +0.239 ns |
+| shift | fast | +18.826 ns | 0 | +0.128 ns |
 
-The fast corner's hold margin is small: the equalizer's write data into the channel store has
-5 ps beyond the 50 ps hold uncertainty, where the SRAM asks 0.327 ns of hold.
+The setup margin at the slow corner fell by 137 ps against release 1.1. Its worst path is the
+release of the reset into the estimator's registers, and the registers are clocked about 0.15 ns
+later, because each bank gate adds a cell to its taps and the balancing slows the other taps to
+match. The hold margin at the fast corner grew from 5 to 128 ps. The flow's ECO stage read the
+equalizer's write data into the channel store at +0.069 ns on one nominal extraction, where
+sign-off found +0.005 ns, and it repaired only negative slack. It now extracts each corner as
+sign-off does and repairs hold to the flow's 0.1 ns margin (runs hold-01 and power-02).
 
-The flow's ECO stage read that path at +0.069 ns on one nominal extraction and repaired only
-negative slack. It now extracts each corner as sign-off does and repairs hold to the flow's
-0.1 ns margin, which on the same routed layout added 303 hold cells and gave +0.110 ns at the
-fast corner in sign-off's slack check (run hold-01). A whole sign-off of that layout has not been
-run, so the figures above stay those of run area-02.
+Power
+-----
 
-Power in the workload run at the typical corner is 45.0 mW, of which the clock takes 6.6 mW and
-the SRAMs 9.8 mW. The SRAMs' timing comes from the kit's Liberty at all three corners, so no
-figure above rests on a typical-only view.
+Release 1.1 took 45.0 mW in the workload and 16.9 mW while listening, and 21.5 and 12.1 mW of
+that were registers, almost all of it the clock at the pins of registers whose contents did not
+change (run power-01). Every unit now gates the clocks of its register banks by their load
+enables, through the clock-gate wrapper with its test enable on `scan_en`, after a review of the
+plan (rows P1 to P8 of [doc/design_review.rst](doc/design_review.rst)). Between packets the
+enables are shut, so listening keeps only the control state, the trunk and the gates.
 
-The block is larger than the specification's estimate of about 31,000 cells. Of the 52,375 placed
-standard cells (`make cell-classes`, run area-02), 5,062 are registers (10%), 7,548 inverters and
-6,204 AOI22 cells (26% together, most of them from the mapping of wide multiplexers), 3,770
-buffers (clock tree, hold and repair), 1,068 tie cells for the reset pins of data flops, since
-every flop of the kit has a reset, and 28,716 other logic cells. The locked `cells` setting is a
-ceiling of 62,000, and sign-off's size check (44,891 cells without buffers and ties, at most
-93,000) passes.
+| Class (mW, typical corner) | Workload, release 1.1 | Workload, now | Listening, release 1.1 | Listening, now |
+|---|---|---|---|---|
+| Registers | 21.486 | 11.027 | 12.076 | 1.598 |
+| SRAMs | 9.800 | 9.375 | 0.684 | 0.305 |
+| Combinational logic | 7.189 | 6.377 | 0.081 | 0.093 |
+| Clock tree and gates | 6.559 | 4.105 | 4.058 | 1.715 |
+| Leakage | 0.010 | 0.010 | 0.010 | 0.010 |
+| Total | 45.044 | 30.895 | 16.909 | 3.722 |
 
-The area came back under the 53% in two steps. The flow now shares each tie cell among at most
-eight tied pins and synthesizes for area (60.21% to 58.17%, run area-01). The estimator, the
-equalizer and the data path then lost 1,484 registers and the arithmetic that their schedules
-used one at a time, each after a review of its plan (runs area-est-01, area-eq-01, area-dp-01 and
-area-02; rows E, Q and D of [doc/design_review.rst](doc/design_review.rst)). The same work found
-a fault in the RTL of release 1.0: a channel estimate of exactly zero on a used tone gave a
-reciprocal of 2 instead of the model's 131,071, a case that the bench's vectors do not reach. It
-is fixed, and the equalizer's unit bench now covers it (row Q2).
+The workload figure is sign-off's power check (func mode, typical corner, the bench's workload
+run on the routed netlist, extracted parasitics), whose goal of 36.0 mW stands in
+`signoff/rxfe.toml`. `make listen-power` simulates the routed netlist after one packet, with a
+noise sample every six cycles and no packet open, and computes the power of 12,000 quiet cycles
+with the same engine, corner and parasitics (run listen-01). Sign-off's power analysis prices
+each SRAM's clock pin by the product of its pins' separate probabilities, which puts the
+single-port macros 12% below the states that they see, so `make sram-power` counts those states
+in the workload and holds the workload to its aim with each SRAM at the larger figure (run
+sram-01). For the same reason the SRAMs' functional `REN` and `WEN` keep their release 1.1 form.
+The FFT banks' reads and writes, 44% and 46% of the workload's cycles, are most of what remains.
+
+The block is larger than the specification's estimate of about 31,000 cells. Of the 52,136 placed
+standard cells (`make cell-classes`, run power-02), 5,072 are registers (10%), 6,693 inverters and
+5,813 AOI22 cells (24% together, most of them from the mapping of wide multiplexers), 4,833
+buffers and delay cells (clock tree, hold and repair), 69 clock gates, 1,062 tie cells for the
+reset pins of data flops, since every flop of the kit has a reset, and 28,591 other logic cells.
+The locked `cells` setting is a ceiling of 62,000, and sign-off's size check passes.
+
+The area came back under the 53% in release 1.1 in two steps. The flow shares each tie cell among
+at most eight tied pins and synthesizes for area (run area-01), and the estimator, the equalizer
+and the data path lost 1,484 registers after reviews of their plans (runs area-est-01, area-eq-01,
+area-dp-01 and area-02; rows E, Q and D of the design review).
 
 ## Release 1.1
 
@@ -162,8 +184,9 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 | `make density` | Layer density of `build/flow/results/final.gds` against the kit's density rules, table in `build/density/` (run density-01) |
 | `make picture`, `make picture-routed` | The layout pictures in `doc/`, standard cells coloured by unit |
 | `make signoff` | Every stage to GDS, the sign-off command whole, then the project's own checks |
+| `make listen-power` | Listening power of the routed layout: the routed netlist after one packet, then 12,000 cycles of noise samples with no packet open, through the power engine with sign-off's typical parasitics, against half of release 1.1's figure (run listen-01) |
 | `make hold-compare` | Hold slack of the final layout at each corner, as the ECO stage reads it, beside a sign-off run's slack on the ten worst endpoints (run hold-01) |
-| `make sram-power` | Counts the edges that each SRAM clock pin sees in each state of `MEN`, `WEN` and `REN` in the workload on the RTL, prices them with the kit's typical Liberty and compares the SRAMs' power with a sign-off run's (`SRAM_POWER_SIGNOFF`, run sram-01) |
+| `make sram-power` | Counts the SRAMs' clock-pin states in the workload on the RTL, prices them by the kit's typical Liberty and holds the workload to its aim with each SRAM at the larger of the counted and sign-off's figure (`SRAM_POWER_SIGNOFF` names the sign-off run; run sram-01) |
 | `python3 -m model.cases` | Regenerates the bench's vectors in `tests/cases/` |
 | `python3 -m model.image` | Requirement 7's figures in the model: full band, one-sided, noise, offsets and echo |
 
