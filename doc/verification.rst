@@ -333,6 +333,46 @@ with data on tones +1 to +26 only, is still run and measured on its output tones
 tones against the positive ones in symbols 50 to 55). It gives 47.70 dB, which is printed as a
 note and is not the figure.
 
+Power and clock-gate checks
+---------------------------
+
+The register banks load through clock gates, so a gate whose enable misses a cycle in which its
+bank must load shows as a wrong tone, report, register or store word in the bench, and an enable
+that opens in extra cycles shows only in the power. Each unit bench injects faults into the gate
+enables that it owns and must catch every one, and each bank that now holds its value where it
+used to load unused data has an assertion in the RTL that its readers find it loaded. The unit
+benches build with assertions on, and sign-off's bench does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it holds
+   * - ``check-xstate``
+     - Besides the control ports, the enable of every clock gate cell is known at every clock
+       edge from the reset synchronizer's release on, in the RTL and in the routed netlist. It
+       fails on ``tests/cases/checks/rxfe_small_gate.v``, whose gate takes its enable from a flop
+       without reset.
+   * - ``listen-power``
+     - The routed netlist takes packet 0 of the workload case and then a noise sample every six
+       cycles with no packet open. Once the packet's tones and report have left, 12,000 quiet
+       cycles are dumped, and the power engine computes their power with the typical Liberty
+       and sign-off's typical parasitics. At least 95% of the pins must take their activity from
+       the dump, the clock must show one rise a period, and the engine's activity must equal the
+       dump's on every pin. The figure must be at most half of release 1.1's (run listen-01).
+       ``listen-power-selftest`` sees it fail on dumps of the wrong scope, of a longer window and
+       with a held clock, on a missing file and on a figure over its aim.
+   * - ``sram-power``
+     - The RTL runs the workload with a counter bound to every SRAM clock pin, and the counted
+       states are priced by the kit's typical Liberty. The workload, with each SRAM at the larger
+       of its counted figure and sign-off's, must stay within its aim of 36.0 mW (run sram-01).
+       ``sram-power-selftest`` sees it fail on SRAMs priced low enough to pass a lower aim, on an
+       unknown pin and on a Liberty file without a state.
+   * - ``hold-compare``
+     - Lists the ten worst hold endpoints at each corner as the flow's ECO stage times them, next
+       to a sign-off run's slack on the same endpoints (run hold-01).
+
 Mutants
 -------
 
