@@ -331,6 +331,38 @@ module tb_fft;
     stub_done = 1;
   end
 
+  // A requested transform may wait only for a write to its own set. Each cycle of waiting must be
+  // followed within 8 cycles by a write to that set at a bank port, which is how long an input
+  // write that yields to an equalizer write takes to land. Writes count only before the set's own
+  // transform starts, since its butterflies also write the set.
+  longint wait_cycles[$];
+  logic [2:0] wait_sets[$];
+  int request_waits = 0;
+
+  always @(negedge clk) begin
+    if (bank0_b_req || bank1_b_req) begin
+      for (int k = wait_cycles.size() - 1; k >= 0; k--) begin
+        if (wait_sets[k] == bank0_b_addr[7:5] && !(dut.active && dut.active_set == wait_sets[k])) begin
+          wait_cycles.delete(k);
+          wait_sets.delete(k);
+        end
+      end
+    end
+    while (wait_cycles.size() != 0 && cycle - wait_cycles[0] > 8) begin
+      errors++;
+      if (errors < 20) begin
+        $display("ERROR transform request held in cycle %0d with no write to set %0d in flight", wait_cycles[0], wait_sets[0]);
+      end
+      void'(wait_cycles.pop_front());
+      void'(wait_sets.pop_front());
+    end
+    if (rst_n && dut.request_pending && !dut.active && !dut.start_request) begin
+      wait_cycles.push_back(cycle);
+      wait_sets.push_back(dut.request_set);
+      request_waits++;
+    end
+  end
+
   // Transform times
   longint start_cycle;
   int stolen;
@@ -424,6 +456,7 @@ module tb_fft;
     $display("tb_fft: window transform cycles min %0d mean %0d max %0d", transform_min[0], transform_count[0] != 0 ? int'(transform_sum[0] / transform_count[0]) : 0, transform_max[0]);
     $display("tb_fft: requested transform cycles min %0d mean %0d max %0d", transform_min[1], transform_count[1] != 0 ? int'(transform_sum[1] / transform_count[1]) : 0, transform_max[1]);
     $display("tb_fft: transform alone %0d..%0d cycles, hold high %0d cycles (%0d slots), at most %0d sets in use", alone_min, alone_max, hold_cycles, hold_slots, max_used);
+    $display("tb_fft: %0d cycles of held requests checked against the writes to their sets", request_waits);
     if (errors == 0) begin
       $display("tb_fft: PASS");
     end else begin

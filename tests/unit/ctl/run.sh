@@ -1,6 +1,6 @@
 #!/bin/sh
 # Build and run the control unit testbenches in Verilator.
-# Usage: tests/unit/ctl/run.sh [BENCH ...]   (default: every bench; SEED sets the random seed)
+# Usage: tests/unit/ctl/run.sh [BENCH ...]   (default: every bench and every fault; SEED sets the random seed)
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -20,21 +20,34 @@ sources_tb_mbist="$gate $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   rtl/rxfe_reset_sync.sv rtl/rxfe_sram_1p512x32.sv rtl/rxfe_sram_2p256x32.sv rtl/rxfe_sram_1p256x32.sv
   rtl/rxfe_mbist.sv tests/unit/ctl/tb_mbist.sv"
 
-cd "$root"
-status=0
-for bench in $benches; do
+# Faults that the benches must catch, one a line: bench|file|original text|faulty text
+faults="tb_cmd|rxfe_cmd.sv|arrival[1] = packet_entry;|arrival[1] = packet_entry; arrival[1].value[6] = 1'b0;
+tb_mbist|rxfe_sram_2p256x32.sv|assign macro_b_men      = b_req & ~guard;|assign macro_b_men      = b_req;"
+
+# Build one bench into a folder, reading the RTL from another folder if given
+build_bench() {
+  bench=$1
+  folder=$2
+  rtl=${3:-rtl}
   eval sources=\$sources_$bench
-  echo "== $bench: building in $build/$bench"
-  mkdir -p "$build/$bench"
+  sources=$(echo $sources | sed -E "s#(^| )rtl/#\1$rtl/#g")
+  mkdir -p "$folder"
   verilator --binary --timing --assert -DFUNCTIONAL --timescale 1ns/1ps \
     -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
     --x-assign unique --x-initial unique \
-    -Mdir "$build/$bench/obj" -j 4 --top-module "$bench" \
-    tests/unit/ctl/waivers.vlt $sources > "$build/$bench/build.log" 2>&1 || {
-      echo "== $bench: build failed, see $build/$bench/build.log"
-      status=1
-      continue
-    }
+    -Mdir "$folder/obj" -j 4 --top-module "$bench" \
+    tests/unit/ctl/waivers.vlt $sources > "$folder/build.log" 2>&1
+}
+
+cd "$root"
+status=0
+for bench in $benches; do
+  echo "== $bench: building in $build/$bench"
+  if ! build_bench "$bench" "$build/$bench"; then
+    echo "== $bench: build failed, see $build/$bench/build.log"
+    status=1
+    continue
+  fi
   echo "== $bench: running with seed $seed"
   "$build/$bench/obj/V$bench" +verilator+seed+$seed +verilator+rand+reset+2 | tee "$build/$bench/run.log"
   if grep -q "^PASS $bench" "$build/$bench/run.log"; then
@@ -44,4 +57,36 @@ for bench in $benches; do
     status=1
   fi
 done
+
+# Every fault must make its bench fail
+if [ $# -eq 0 ]; then
+  number=0
+  echo "$faults" | while IFS='|' read -r bench file original faulty; do
+    number=$((number + 1))
+    folder=$build/faults/$number
+    mkdir -p "$folder/rtl"
+    cp rtl/*.sv "$folder/rtl/"
+    if ! ORIGINAL=$original FAULTY=$faulty python3 -c '
+import os, sys
+path = sys.argv[1]
+text = open(path).read()
+if text.count(os.environ["ORIGINAL"]) != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(os.environ["ORIGINAL"], os.environ["FAULTY"]))
+' "$folder/rtl/$file"; then
+      echo "== fault $number ($file): original text not found once"
+      exit 1
+    fi
+    if ! build_bench "$bench" "$folder" "$folder/rtl"; then
+      echo "== fault $number ($file): build failed, see $folder/build.log"
+      exit 1
+    fi
+    "$folder/obj/V$bench" +verilator+seed+$seed +verilator+rand+reset+2 > "$folder/run.log" 2>&1 || true
+    if grep -q "^PASS $bench" "$folder/run.log"; then
+      echo "== fault $number ($file: $faulty): MISSED by $bench"
+      exit 1
+    fi
+    echo "== fault $number ($file: $faulty): caught by $bench, $(grep -m 1 -E 'ERROR|Assertion failed' "$folder/run.log" || echo 'no PASS line')"
+  done || status=1
+fi
 exit $status

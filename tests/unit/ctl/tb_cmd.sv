@@ -697,6 +697,12 @@ module tb_cmd;
     logic [31:0] words [$];
     int          lost_before;
     $display("%0t test reports", $time);
+
+    // Turn the reports on, since the register test leaves them off
+    words = '{32'h0000_0001};
+    command_write(16'h0001, words);
+    wait_quiet();
+    if (!model_reports) fail("reports still off");
     lost_before = reports_skipped;
     for (int code = 0; code < 4; code++) begin
       strobe_reports(1, 3'(code), 1'(code), 16'(100 + code), 0, 0, 5'd0);
@@ -706,6 +712,12 @@ module tb_cmd;
     strobe_reports(0, 3'd0, 1'b0, 16'd0, 0, 1, 5'b10010);
     wait_quiet();
     strobe_reports(1, 3'd2, 1'b1, 16'd7, 1, 1, 5'b00001);
+    wait_quiet();
+
+    // Every bit of the symbol count as 1 and as 0 in the entry behind a BIST report
+    strobe_reports(1, 3'd1, 1'b0, 16'hFFFF, 0, 1, 5'b10101);
+    wait_quiet();
+    strobe_reports(1, 3'd3, 1'b1, 16'h0000, 1, 1, 5'b01010);
     wait_quiet();
     command_read(16'h0003, 8'd1);
     command_read(16'h0008, 8'd1);

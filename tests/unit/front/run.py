@@ -4,7 +4,8 @@
 Usage: tests/unit/front/run.py [--taps 2,3,4,5,6] [--seed N] [--jobs N] [BENCH ...]
 
 Vectors come from the reference model (vectors.py) and go into build/front/vectors. Every
-build and run stays in build/front. The last line counts the runs that passed and failed.
+build and run stays in build/front. When every bench runs, each fault in FAULTS must also make
+its bench fail. The last line counts the runs and faults that passed and failed.
 """
 
 import argparse
@@ -72,15 +73,28 @@ def lint(taps):
     return passed, failed
 
 
-def build(bench, taps, jobs):
+# Faults that the benches must catch: (label, bench, IQ_TAPS, file, original text, faulty text, message)
+FAULTS = [
+    ("stray output in a soft restart", "tb_iq_filter", 2, "rxfe_iq_filter.sv",
+     "    end else if (restart) begin\n      out_valid <= 1'b0;",
+     "    end else if (restart) begin\n      out_valid <= y_load;",
+     "inside a soft restart"),
+    ("estimates released at every start", "tb_preamble", None, "rxfe_preamble.sv",
+     "end else if (restart || est_start) begin\n      released <= 1'b0;\n      est_done <= 1'b0;",
+     "end else if (restart || est_start) begin\n      released <= 1'b0;\n      est_done <= 1'b1;",
+     "cycles after sample 329, expected 2"),
+]
+
+
+def build(bench, taps, jobs, rtl=RTL, objects=None):
     name = bench if taps is None else "%s_%d" % (bench, taps)
-    objects = os.path.join(BUILD, name)
-    sources = [os.path.join(RTL, unit + ".sv") for unit in BENCHES[bench]]
+    objects = objects or os.path.join(BUILD, name)
+    sources = [os.path.join(rtl, unit + ".sv") for unit in BENCHES[bench]]
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-SPECIFYIGN", "-j", str(jobs),
                "--top-module", bench, "-Mdir", objects, "-o", bench]
     if taps is not None:
         command.append("-GIQ_TAPS=%d" % taps)
-    command += [WAIVERS] + CELL_MODELS + [GATE] + sources + [os.path.join(HERE, bench + ".sv")]
+    command += [WAIVERS] + CELL_MODELS + [os.path.join(rtl, "rxfe_clock_gate.sv")] + sources + [os.path.join(HERE, bench + ".sv")]
     print("build %s" % name, flush=True)
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
@@ -141,6 +155,42 @@ def main():
             passed += 1
         else:
             failed += 1
+
+    # every fault must make its bench fail
+    if set(args.benches) == set(BENCHES):
+        for label, bench, count, filename, original, faulty, message in FAULTS:
+            folder = os.path.join(BUILD, "faults", label.replace(" ", "_"))
+            os.makedirs(folder, exist_ok=True)
+            for unit in ["rxfe_clock_gate"] + BENCHES[bench]:
+                with open(os.path.join(RTL, unit + ".sv")) as handle:
+                    text = handle.read()
+                if unit + ".sv" == filename:
+                    if text.count(original) != 1:
+                        print("fault %s: original text not found once" % label)
+                        text = None
+                        break
+                    text = text.replace(original, faulty)
+                with open(os.path.join(folder, unit + ".sv"), "w") as handle:
+                    handle.write(text)
+            if text is None:
+                failed += 1
+                continue
+            matches = [entry[2] for entry in runs(taps) if entry[0] == bench and entry[1] == count]
+            if not matches:
+                print("fault %s: not run, since no run of %s has IQ_TAPS=%s" % (label, bench, count))
+                failed += 1
+                continue
+            plusargs = matches[0]
+            binary = build(bench, count, args.jobs, folder, os.path.join(folder, "obj"))
+            caught = False
+            if binary is not None:
+                result = subprocess.run([binary, "+verilator+seed+%d" % args.seed] + plusargs,
+                                        capture_output=True, text=True, timeout=1800)
+                output = result.stdout + result.stderr
+                caught = ("PASS " + bench) not in output and message in output
+            print("fault %s: %s" % (label, "caught" if caught else "MISSED"), flush=True)
+            passed += 1 if caught else 0
+            failed += 0 if caught else 1
 
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 else 1

@@ -248,6 +248,20 @@ module tb_iq_filter;
     end
   end
 
+  // Nothing may come out after the first edge of a soft restart, until it ends
+  logic restart_seen = 1'b0;
+  int   restart_quiet = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && restart_seen) begin
+      restart_quiet++;
+      if (out_valid || out_end) begin
+        fail($sformatf("output in cycle %0d, inside a soft restart", cycle));
+      end
+    end
+    restart_seen <= restart;
+  end
+
   // Finish: drain, then check the soft restart
   initial begin
     wait (stimulus_done);
@@ -326,6 +340,18 @@ module tb_iq_filter;
       fail($sformatf("a sample after the idle restart updated the coefficients to %h %h", coef_re, coef_im));
     end
     $display("tb_iq_filter: sample after the idle restart checked, coefficients cleared, %0d mismatches", errors);
+
+    // Restart in every cycle of the slots around an output, a sample already in the pipeline
+    $display("tb_iq_filter: restart at 12 offsets from the last sample of a burst");
+    for (int offset = 0; offset < 12; offset++) begin
+      drive(packet_word(1), 1'b0, 50);
+      repeat (offset) @(negedge clk);
+      restart = 1'b1;
+      repeat (8) @(negedge clk);
+      restart = 1'b0;
+      repeat (30) @(negedge clk);
+    end
+    $display("tb_iq_filter: %0d cycles inside restarts checked for outputs, %0d mismatches", restart_quiet, errors);
     $display("tb_iq_filter: IQ_TAPS %0d, %0d packets, %0d outputs, latency %0d cycles, %0d mismatches", IQ_TAPS,
              run_packets, run_samples, latency, errors);
     if (errors == 0) begin
