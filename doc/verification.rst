@@ -339,59 +339,86 @@ Mutants
 Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control logic and runs
 the ten runs against each. It replaces a mutant only when a proof shows it equivalent within its
 time limit, so the draw moves a little between runs, and it moves with the RTL. The table below
-is the draw of the current RTL, after the area recovery of the estimator, the equalizer and the
-data path. In run area-02 the bench caught 27 of the 30 and 16 of the 20, above the bars of 26
-and 14. The seven survivors are the mutations that survived runs mutants-02 and area-est-01,
-under other numbers and at moved lines. The equalizer's mutant on bit 3 of ``item`` (34 in run
-mutants-02) is proved equivalent in this draw.
+is the draw of the current RTL, after the clock gates of the power work. In the whole sign-off
+run of commit ``d4333a3`` the bench caught 25 of the 30, one below the bar of 26, and 16 of the 20,
+above the bar of 14, so the check fails on the draw over all modules. Seven of the nine
+survivors are mutations that survived run area-02, at moved lines, and two are new (18 and 33).
+The equalizer's mutant on bit 3 of ``item`` is proved equivalent in this draw, as in run area-02.
 
-In run mutants-02 every survivor was run again outside the check, with its mutant switched on
-in the check's own build of the bench (``+signoff_mutant=N``). All ten runs printed exactly the
-lines of the unmutated design, the cycle of every note and the end time included, and each
-survivor has a reason in the RTL why no port can show it. That rerun has not been repeated for
-the draws of runs area-est-01 and area-02.
+In run mutants-04 every survivor was run again in the check's own build of the bench, with its
+mutant switched on (``+signoff_mutant=N``). All ten runs printed exactly the lines of the
+unmutated design, and a trace of every output port was equal in every cycle. Eight survivors
+have a reason in the RTL why no port can show them, and one of those (18) is equivalent in every
+cycle. Mutant 33 can show at a port, as a one-cycle delay of a packet's tones, although no run of
+the bench reaches it. The bench compares tones by order and value, so it would not catch the
+delay either.
+
+Unit tests at the ports of the units now catch mutants 3, 12, 33, 102 and 103, each held to a
+fault of the same mutation in its runner (run mutants-04). They do not raise the figures above,
+because the check runs only benches of the top.
 
 .. list-table:: Survivors of the sign-off draw
    :header-rows: 1
-   :widths: 8 20 30 42
+   :widths: 8 20 28 44
 
    * - Mutant
      - Module, line
      - Mutation
-     - Why no port shows it
+     - Why no run catches it, and the unit test
    * - 3, all
-     - ``rxfe_cmd``, 467
+     - ``rxfe_cmd``, 518
      - Bit 6 of the second arriving report entry (its symbol count) stuck at 0
      - That entry holds a packet report only when a BIST report and a packet report arrive in
        the same cycle. The BIST is accepted only with no packet open and every data-path unit
        idle, refuses every ``smp_start`` until it is idle again, and raises its report in the
        cycle in which it returns to idle, so no packet report can arrive with it. Coverage never
-       reaches the inner ``take_packet`` branch at line 469.
-   * - 11, all
-     - ``rxfe_sram_2p256x32`` (FFT bank 0), 46
+       reaches the inner ``take_packet`` branch at line 520. The command handler's bench drives
+       both reports in one cycle with symbol counts FFFF and 0000 and catches it.
+   * - 12, all
+     - ``rxfe_sram_2p256x32`` (FFT bank 0), 49
      - The guard left out of the port B enable
-     - The guard blocks the cycle on either side of a BIST_EN change. The FFT never writes
-       then. The BIST is accepted only with the FFT idle and refuses new packets from that
-       cycle on, and after BIST_EN falls it still refuses them for three cycles, long before a
-       new packet could reach port B.
-   * - 23, all
-     - ``rxfe_fft``, 284
+     - The guard blocks the cycle on either side of a BIST_EN change. The FFT's ``busy`` covers
+       every write in its pipeline, and the BIST is accepted only with the FFT idle, so no write
+       reaches port B in the two guarded cycles after acceptance. After BIST_EN falls, packets
+       are refused for three more cycles. A write there would also land before the macro's BIST
+       mode and be overwritten by the march, which writes every word before it reads one. The
+       BIST bench's guard test catches it at the wrapper.
+   * - 18, all
+     - ``rxfe_equalizer``, 1126
+     - Bit 7 of ``slope_re`` stuck at 1 in the second product of the DC item
+     - Equivalent. The slope is W^4 there, or -W^28 when the next DC item overlaps, and both
+       have the real part 60547, whose bit 7 is 1. The proof did not finish in its time limit.
+       No test can catch it.
+   * - 22, all
+     - ``rxfe_fft``, 307
      - ``to_start`` not reset
-     - Both readers of ``to_start`` (the window start and the read hold) are gated by
+     - Its readers (the window start, the count and the hold request) are gated by
        ``in_packet``, which resets to 0 and is set only together with ``to_start`` by the first
        sample of a packet.
+   * - 33, all
+     - ``rxfe_fft``, 503
+     - An input write to any set holds an equalizer transform, not only a write to its own set
+     - The transform starts one cycle later when an input write to another set is in flight in
+       the cycle it would start. The channel estimate then ends one cycle later, and since a set
+       always waits for it (64 of 64 estimates in the ten runs), every tone of the packet leaves
+       one cycle later. In the bench each request falls in the same phase of the sample slot,
+       which holds no input write (0 of 125 requests). A stall at the tone port that delays the
+       previous packet's symbols can move that phase, which the back-end bench's burst mode
+       showed as a one-cycle later packet. The FFT bench now checks that every cycle of waiting
+       is followed by a write to the requested set, and catches it.
    * - 98, control
-     - ``rxfe_fft``, 760
+     - ``rxfe_fft``, 879
      - ``iw_first`` left out of ``busy``
-     - ``iw_first`` is the registered first sample. The same edge sets ``in_packet``, or
-       ``end_pending`` when the end marker of the input arrives with the sample, and either
-       keeps ``busy`` high while ``iw_first`` is high.
+     - The edge that sets ``iw_first`` also raises ``packets_open``, or keeps it above 0 when a
+       packet retires in the same cycle, and sets ``in_packet`` or ``end_pending``. Each keeps
+       ``busy`` high.
    * - 102, control
-     - ``rxfe_iq_filter``, 557
+     - ``rxfe_iq_filter``, 602
      - ``out_valid`` not cleared by the soft restart
      - The restart lasts 8 cycles and stops the multiplier pipeline at its first edge, so at
        most one stray ``out_valid`` follows, in the second cycle. The derotator is still in
-       restart then and ignores it.
+       restart then and ignores it. The filter's bench now restarts at 12 offsets after a burst
+       and checks that nothing comes out after the first edge of a restart, which catches it.
    * - 103, control
      - ``rxfe_preamble``, 717
      - ``est_done`` set instead of cleared on restart and at the start of a packet
@@ -405,8 +432,10 @@ the draws of runs area-est-01 and area-02.
        the cycle after sample 329, and it stopped all ten runs when each clamp step was made
        two cycles longer (run area-est-01). After a restart the pulse ends one cycle after the
        restart, before any sample can be written. This is an argument from the RTL, not a proof.
+       The estimator's bench catches it, since every ``est_done`` must come exactly two cycles
+       after sample 329.
    * - 105, control
-     - ``rxfe_equalizer``, 615
+     - ``rxfe_equalizer``, 656
      - ``transform_set`` not loaded when the channel fit ends
      - It already holds ``work_set`` from the end of the fill, and ``work_set`` changes only in
        the idle phase, which the estimate does not pass between the fill and the fit.

@@ -21,7 +21,7 @@ eco-01,ECO stage (no change on the routed layout; repairs a weakened copy),,,,,,
 views-01,hand-off views read back (every view passes check-views),,,,,,,,views-01.rst
 closure-01,sign-off after the post-freeze changes (SIGNOFF PASS and every own check),0.836,0.000,0.028,0,0,946689,64986,closure-01.rst
 clock-tree-02,sign-off timing and power of the two trees at the closure size,0.551,0.000,0.050,0,not run,,64478,clock-tree-02.rst
-mutants-02,sign-off mutants on the closure RTL (26 of 30, 16 of 20; survivors named),,,,,,,,mutants-02.rst
+mutants-02,"sign-off mutants on the closure RTL (26 of 30, 16 of 20; survivors named)",,,,,,,,mutants-02.rst
 views-02,hand-off views of the closure layout read back (sts_ready hold differs by 38.4 ps),,,,,,,,views-02.rst
 release-1.0,clean make signoff and release run at 9f042ee (SIGNOFF PASS; record equal),0.836,0.000,0.028,0,0,946689,64986,release-1.0.rst
 area-01,layout with tie cells shared and synthesis for area (start utilization 58.17%),0.806,0.000,0.041,0,not run,,63262,area-01.rst
@@ -37,3 +37,4 @@ release-1.1,clean make signoff and release run at b6337a9 (SIGNOFF PASS; record 
 listen-01,listening power of the release 1.1 layout on the routed netlist (16.909 mW at the typical corner; aim 8.455 mW set at half of it),,,,,,,,listen-01.rst
 hold-01,ECO with the parasitics of each corner and hold to the 0.1 ns margin on the area-02 layout (sign-off slack and layout checks pass; hold +0.005 to +0.110 ns fast),1.009,0.000,0.110,not run,0,759978,52678,hold-01.rst
 sram-01,SRAM clock-pin states of the workload on the RTL priced by the kit's typical Liberty (9.478 mW counted against sign-off's 9.375 mW on the current layout; release 1.1 RTL 9.861 mW counted),,,,,,,,sram-01.rst
+mutants-04,sign-off mutants on the gated RTL (25 of 30 below the bar of 26 and 16 of 20; survivors rerun and answered; unit tests catch 3 12 33 102 103),,,,,,,,mutants-04.rst

@@ -199,8 +199,11 @@ mid-traffic and 600 random commands against random ``cmd_valid`` and ``sts_ready
 checker parses every status packet at the pins, compares responses word by word with a register
 model, and matches reports in order while it counts those lost. Assertions in the RTL check the
 valid/ready rules of both streams, the skid buffer, the readback handshake and that status packets
-are never interleaved. Run it with ``tests/unit/ctl/run.sh tb_cmd``, and lint the unit with
-``tests/unit/ctl/lint.sh``.
+are never interleaved. The report test turns the reports on first and strobes a BIST report
+together with packet reports whose symbol counts are FFFF and 0000. Run it with
+``tests/unit/ctl/run.sh tb_cmd``, and lint the unit with ``tests/unit/ctl/lint.sh``. Without
+arguments, the script also builds each fault of its list into a copy of the RTL, and each must
+fail its bench.
 
 In a four-state run the bench also checks that no output of the handler is unknown after reset.
 Verilator starts every flop from a random value instead (``--x-initial unique``), so that run

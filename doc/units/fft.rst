@@ -302,3 +302,8 @@ write data gate that ignores equalizer writes, a product gate one stage late, a 
 misses end markers and an input gate that misses the first sample of a window. The first three
 must trip their assertions. All five must also show in the bench's own comparison at the ports,
 in a second run that goes on past the assertions.
+
+The bench also checks why a requested transform waits. Every cycle in which a request waits
+must be followed within 8 cycles by a write to the requested set at a bank port, before the
+set's own butterflies write it. A fault that holds a request for an input write to any set must
+fail this check (run mutants-04).

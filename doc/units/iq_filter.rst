@@ -347,7 +347,9 @@ middle of a slot of packet 1, checks that the coefficients are cleared, waits 10
 and replays packet 0, which must give the same outputs and coefficients as before. Last, it sends
 10 samples of packet 0, gives a soft restart once the unit is idle, and sends one more sample
 without ``in_first``. The restart must have dropped the held sample, so that sample issues no
-update and the coefficients stay cleared.
+update and the coefficients stay cleared. It then restarts the unit at 12 offsets after a burst
+of 50 samples. In every restart no output may come after its first edge, and a fault that loads
+``out_valid`` during the restart must fail the bench.
 
 The bench was seen to fail with the restart taken out of a coefficient gate's enable (in both
 restart checks and in the replay), with the first sample taken out of the output gate's or the

@@ -146,4 +146,5 @@ release nothing, that a packet after a soft restart inside the seed steps is est
 correctly, and that the clock stays off while the unit is idle. It also starts a new packet
 at sample 162 and gives a soft restart after sample 162, both inside the seed steps on the
 L-STF set, and checks that the full packet after each is estimated correctly. Every release
-must come exactly two cycles after sample 329 (``est_done``).
+must come exactly two cycles after sample 329 (``est_done``), and a fault that sets
+``est_done`` at every start must fail that check.

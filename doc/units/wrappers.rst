@@ -98,7 +98,8 @@ BIST mode, and on the two-port wrapper that the two ports never address the same
 cycle. The BIST controller never requests in the two guarded cycles, so the guard is tested apart:
 ``tests/unit/ctl/tb_mbist.sv`` drives one wrapper of each kind with a write in every cycle while
 ``bist_en`` rises and falls, and checks that exactly the four words written next to the two
-changes are missing from the macro.
+changes are missing from the macro. A fault that leaves the guard out of the two-port wrapper's
+port B enable must fail that test.
 
 The same testbench checks the read register. After a read of every wrapper, ``rdata`` must keep
 its word for 16 cycles, idle or with writes to other words, and the gated clock of each read
