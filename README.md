@@ -155,6 +155,15 @@ views that `make views` writes now pass all 58 items of `make check-views` (run 
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
+- **Mutant check, draw over all modules: 25 of 30 against a bar of 26.** The clock gates changed
+  the RTL's text, and the draw moved with it (run mutants-04). Each of the five survivors was run
+  again in the check's own build, and none changes a line of any of the ten runs or any output
+  port in any cycle. Mutants 3, 12 and 22 survived release 1.1 too, because no input reaches
+  them. Mutant 18 is equivalent in every cycle (the slope's bit 7 is already 1 where it is
+  forced), and its proof did not finish in the check's time limit. Mutant 33 delays an equalizer
+  transform by one cycle, which no run reaches and which only a check of the tones' cycles would
+  see. The unit benches now catch 3, 12 and 33, but the check counts only benches of the top, and
+  the bench and its runs are locked. The draw in control logic passes, 16 of 20.
 - **IQ seed on an echo with no carrier offset.** Without an offset no training field separates
   the image, and the estimator falls back to the seed from the powers, which a half-amplitude
   echo 7 samples late biases. The adaptive step reaches 35.4 dB after 4,000 samples (27.0 dB
@@ -163,14 +172,23 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
   28.0 dB in the model (run iq-lms-03).
 - **Density.** The block carries no fill, and without it Activ, Metal1 to Metal5 and TopMetal2 are
   under the kit's global minimum, and Metal2 to Metal5 under its window minimum (runs density-01
-  and density-02). The chip's fill must go inside the block's outline, as the integration notes
-  say under Density and fill. The effect of fill on the block's timing was not measured.
-- **Weaknesses of the tests.** No test reads the channel store back while the equalizer fills or
+  and density-02, on release 1.1's layout). The chip's fill must go inside the block's outline, as
+  the integration notes say under Density and fill. The effect of fill on the block's timing was
+  not measured.
+- **Power figures.** Both rest on one workload and one listening window at the typical corner,
+  and the engine leaves glitch power out. Sign-off prices the single-port SRAMs about 12% below
+  the states that they see (run sram-01), which `make sram-power` covers.
+- **Weaknesses of the tests.** Where a bank that used to load unused data now holds its value,
+  bit-exactness rests on the analysis of its readers, the RTL assertions that the unit benches
+  check, and the bench, not on a proof against release 1.1. The reset term in the enables of
+  gated banks with an asynchronous reset cannot be seen at the ports from the bench's zero
+  start (row P7), and the equalizer's multiplier trail and the derotator's restart term change
+  no output when left out. No test reads the channel store back while the equalizer fills or
   inverts the estimate, or after a restart in the middle of the reciprocals (row Q4). The bench
-  compares tones by order and value, so a change of latency alone, such as the derotator's extra
-  cycle (row D2), shows only in `symbol_cycles`. The mutant draw with `--seed 2` cannot be judged,
-  because the check's own build misses the reset synchronizer's edge through the mutant's gate in
-  Verilator, while the same netlist passes in the project's simulator (run mutants-03).
+  compares tones by order and value, so a change of latency alone, such as the derotator's
+  extra cycle (row D2) or mutant 33, shows only in `symbol_cycles`. The mutant draw with
+  `--seed 2` cannot be judged, because the check's own build misses the reset synchronizer's
+  edge through the mutant's gate in Verilator (run mutants-03).
 
 ## Using the repository
 
