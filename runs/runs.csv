@@ -40,3 +40,4 @@ sram-01,SRAM clock-pin states of the workload on the RTL priced by the kit's typ
 power-01,power of release 1.1 by unit and class (workload 45.044 mW; listening 16.909 mW in run listen-01),,,,,,,,power-01.rst
 power-02,sign-off with bank clock gates in every unit (workload 30.895 mW; listening 3.722 mW; mutants 25 of 30 FAIL; all else passes),0.873,0.000,0.128,0,0,761048,52136,power-02.rst
 mutants-04,sign-off mutants on the gated RTL (25 of 30 below the bar of 26 and 16 of 20; survivors rerun and answered; unit tests catch 3 12 33 102 103),,,,,,,,mutants-04.rst
+release-1.2,clean make signoff and release run at bbf46d8 (SIGNOFF OPEN in make signoff and FAIL in the release run on the mutant draw only; record equal; check-views 58 of 58),0.873,0.000,0.128,0,0,761048,52136,release-1.2.rst

@@ -21,21 +21,23 @@ clock tree and the repair and port buffers keep colours of their own. The pictur
 file: `make picture-routed` draws it from the final DEF with `scripts/unit_picture.py`, and
 `make picture` draws the placed layout (`doc/rxfe_placed.png`) in the same way.
 
-**Status.** The RTL of commit `d4333a3` meets both power aims of this release in the whole
-sign-off run power-02: 30.895 mW in the sustained workload (aim at most 36.0 mW, release 1.1
-45.044 mW) and 3.722 mW while listening (aim at most 8.455 mW, half of release 1.1's 16.909 mW).
-Every check of the sign-off command passes there except the mutant check, which catches 25 of
-the 30 drawn mutants against a bar of 26, so the verdict is not SIGNOFF PASS. Every project check
-of `make signoff` passes. The survivors and why no run shows them are under What is open. The
-two items on the image-rejection seed stay open as before. RTL freeze was declared at commit
-`95b3a6c` with the outline below, and the outline stayed as frozen. Release 1.1 (commit
-`b6337a9`) is the current release, and release 1.0 (commit `9f042ee`) stays buildable; both are
-described below.
+**Status.** Release 1.2 (commit `bbf46d8`, run release-1.2) meets both power aims of this
+release: 30.895 mW in the sustained workload (aim at most 36.0 mW, release 1.1 45.044 mW) and
+3.722 mW while listening (aim at most 8.455 mW, half of release 1.1's 16.909 mW). Every check of
+the sign-off command passes except the mutant check, which catches 25 of the 30 mutants drawn
+over all modules against a bar of 26, so `make signoff` gives SIGNOFF OPEN with that item listed
+in [signoff/pending](signoff/pending), and the release run, which admits no open item, gives
+SIGNOFF FAIL. Release 1.2 is therefore not signed off. Every project check of `make signoff`
+passes. The survivors and why no run shows them are under What is open, and the two items on
+the image-rejection seed stay open as before. RTL freeze was declared at commit `95b3a6c` with the
+outline below, and the outline stayed as frozen. Releases 1.1 (commit `b6337a9`) and 1.0 (commit
+`9f042ee`) stay buildable; all three are described below.
 
 ## Targets and results
 
 Figures are from the whole sign-off run power-02 (`make signoff` on the RTL, constraints and flow
-of commit `d4333a3`), unless another run is named. [runs/](runs/) holds the records.
+of commit `d4333a3`), which the clean rebuild of release 1.2 (commit `bbf46d8`) reproduced figure
+for figure, unless another run is named. [runs/](runs/) holds the records.
 
 | Target (specification, or this release's aim) | Measured |
 |---|---|
@@ -120,6 +122,20 @@ The area came back under the 53% in release 1.1 in two steps. The flow shares ea
 at most eight tied pins and synthesizes for area (run area-01), and the estimator, the equalizer
 and the data path lost 1,484 registers after reviews of their plans (runs area-est-01, area-eq-01,
 area-dp-01 and area-02; rows E, Q and D of the design review).
+
+## Release 1.2
+
+| Item | Value |
+|---|---|
+| Version, commit | 1.2, `bbf46d8` (its RTL, constraints, flow and scripts are those of run power-02 at `d4333a3`; later commits change only documents and run records) |
+| Verdict | SIGNOFF OPEN from a clean clone (`make signoff`: 29 passed, the mutant check's draw over all modules open, record 18 of 18 equal) and SIGNOFF FAIL in the release run (`signoff run signoff/rxfe.toml --release`: 29 passed, the same mutant figure failed, since a release admits no open item), run release-1.2 |
+| Power | workload 30.895 mW (aim 36.0 mW, release 1.1 45.044 mW); listening 3.722 mW (aim 8.455 mW, release 1.1 16.909 mW) |
+| Project checks | scan shift, four-state reset with every clock gate's enable, requirement 7 on the routed netlist, clock tree, TopMetal2, per-tone EVM, listening power, the workload with counted SRAM states and the start utilization against 53.00% all pass; `make check-views` passes 58 of 58 items |
+| Start utilization | 50.07% in the frozen outline, 52.24% routed (fill left out) |
+| Timing | setup +0.873 ns (slow), hold +0.128 ns (fast), shift setup +17.196 ns |
+| Requirement 7 on the routed netlist | 50.90 dB, lowest of 8 full-band packets after 4,000 samples |
+| Changes from 1.1 | 66 bank clock gates by load enable in every unit and gated taps in the designed tree; SRAM read registers loaded only after a read, BIST pins driven only with a request; the ECO stage extracts each corner and repairs hold to 0.1 ns; the FFT's write-data stages as separate registers; checks of listening power, SRAM clock states, gate enables after reset and flow against sign-off hold |
+| Known limitations | mutant check 25 of 30 (bar 26); IQ seed on an echo with no carrier offset 35.4 dB; full-band data at 618 kHz offset 28.0 dB; no metal fill; setup margin at the slow corner 137 ps below release 1.1's |
 
 ## Release 1.1
 
