@@ -68,5 +68,11 @@ The release run leaves out the kit's extra DRC rules for a block of over 10,000 
 ``make signoff`` ran and passed. Release 1.2 is therefore not signed off: the mutant check's draw
 over all modules catches 25 of 30 against a bar of 26 (run mutants-04). Its power aims, every
 target of the specification that sign-off and the project's checks measure, and every other
-check of the sign-off command are met. The two items on the image-rejection seed stay open beside
+check of the sign-off command are met.
+
+In the release run the time-limited proof of mutant 29 (bit 3 of the equalizer's ``item``) did
+not finish, so 29 stayed a survivor and its replacement 33 was not drawn: survivors 3, 12, 18, 22
+and 29, again 25 of 30. Mutant 29 holds the bit at 0 in the phase that waits for the forward
+transform, where ``item`` is 128 and the bit is already 0, and no port can show it (runs
+mutants-02 and mutants-04). The two items on the image-rejection seed stay open beside
 the verdict, as in release 1.1.
