@@ -113,8 +113,8 @@ nets too.
 
 The block's IR figure assumes that the chip feeds each stripe at both ends, where TopMetal2 straps
 along the block's top and bottom edges cross it (58 points a net, listed as power sources in
-``signoff/rxfe.toml``). With that feed the static drop inside the block is 0.086% on VDD and
-0.092% on VSS at the workload's power (run area-02). The specification's 3% per rail is
+``signoff/rxfe.toml``). With that feed the static drop inside the block is 0.080% at the worst
+rail at the workload's power (run power-02). The specification's 3% per rail is
 shared between the levels, because their drops add, so the chip's grid may drop up to 2.9% of
 the supply to the ends of the block's stripes. Straps that cross the block's middle as well
 lower the block's share further.
@@ -234,8 +234,8 @@ defines no keep-out. Note that the LEF blocks Metal1 to Metal5 and TopMetal1 ove
 a fill step that works from the abstract leaves the block empty. Run the fill on the merged GDS,
 with the block's full layout in place.
 
-Fill adds capacitance that the block's SPEF and Liberty views do not contain. The block has 1.010 ns
-of setup slack at the slow corner and 5 ps of hold slack at the fast corner (run area-02). The
+Fill adds capacitance that the block's SPEF and Liberty views do not contain. The block has 0.873 ns
+of setup slack at the slow corner and 128 ps of hold slack at the fast corner (run power-02). The
 effect of fill on these figures was not measured, so extract and time the block again with the
 chip's fill in place.
 
@@ -315,10 +315,11 @@ The SDC of each mode (``rxfe_func.sdc``, ``rxfe_shift.sdc``) has every budget re
 number and names the block's own reference pins, so it serves timing of the block alone. For
 flat timing at the chip, put the block's instance path in front of those pin names. The Liberty
 models hold the same budgets as arcs from ``clk``. Compared with the flat timing of the routed
-block, every arc agrees within 1.8 ps at every corner (run views-03). The models build the 5%
+block, every arc agrees within 3.1 ps at every corner (run release-1.2). The models build the 5%
 derate into their input checks but not into their clock-to-output arcs, so derate the block's
-instance as you derate any other cell. Hold inside the block is met with at least 5 ps beyond the
-50 ps uncertainty at the fast corner (run area-02), and the minimum input delay of every port is 0.
+instance as you derate any other cell. Hold inside the block is met with at least 128 ps beyond
+the 50 ps uncertainty at the fast corner (run power-02), and the minimum input delay of every port
+is 0.
 
 The models are timed as sign-off times the block, with the inputs of a gate switching one at a
 time. ``sts_ready`` reaches the enable mux of each status register twice, as the select and as

@@ -10,7 +10,7 @@ written for the chip's integrator.
 
 ![Routed layout, standard cells coloured by unit](doc/rxfe_routed.png)
 
-The routed layout of run area-02, with every standard cell coloured by its unit. Samples enter on
+The routed layout of run power-02 (release 1.2), with every standard cell coloured by its unit. Samples enter on
 the left and pass the delay line, the estimator, the filter and the derotator. The FFT sits
 in the channel between its two banks, and the equalizer and the reorder unit send the tones out on
 the right. The legend names the units by function: the estimator is `u_preamble`, the filter
