@@ -10,16 +10,16 @@ written for the chip's integrator.
 
 ![Routed layout, standard cells coloured by unit](doc/rxfe_routed.png)
 
-The routed layout of run power-02 (release 1.2), with every standard cell coloured by its unit. Samples enter on
-the left and pass the delay line, the estimator, the filter and the derotator. The FFT sits
-in the channel between its two banks, and the equalizer and the reorder unit send the tones out on
-the right. The legend names the units by function: the estimator is `u_preamble`, the filter
-`u_iq_filter`, and the others are `u_delay`, `u_derotator`, `u_fft`, `u_equalizer`, `u_reorder`
-and `u_cmd`. A register carries its unit in its name. Every other cell takes the unit that most
-of its neighbours on its nets already have, spreading outwards from the registers, while the
-clock tree and the repair and port buffers keep colours of their own. The picture is a generated
-file: `make picture-routed` draws it from the final DEF with `scripts/unit_picture.py`, and
-`make picture` draws the placed layout (`doc/rxfe_placed.png`) in the same way.
+The routed layout of run power-02 (release 1.2), with every standard cell coloured by its unit.
+Samples enter on the left and pass the delay line, the estimator, the filter and the derotator.
+The FFT sits in the channel between its two banks, and the equalizer and the reorder unit send the
+tones out on the right. The legend names the units by function: the estimator is `u_preamble`, the
+filter `u_iq_filter`, and the others are `u_delay`, `u_derotator`, `u_fft`, `u_equalizer`,
+`u_reorder` and `u_cmd`. A register carries its unit in its name. Every other cell takes the unit
+that most of its neighbours on its nets already have, spreading outwards from the registers, while
+the clock tree and the repair and port buffers keep colours of their own. The picture is a
+generated file: `make picture-routed` draws it from the final DEF with `scripts/unit_picture.py`,
+and `make picture` draws the placed layout (`doc/rxfe_placed.png`) in the same way.
 
 **Status.** Release 1.2 (commit `bbf46d8`, run release-1.2) meets both power aims of this
 release: 30.895 mW in the sustained workload (aim at most 36.0 mW, release 1.1 45.044 mW) and
