@@ -81,7 +81,9 @@ The LEF gives the antenna values of every signal pin: the gate area behind each 
 behind each output (ANTENNADIFFAREA), with the partial metal area inside the block. Run the chip's
 antenna repair with them, so that diodes go on the chip's side of the nets that cross the block's
 edge, and check the merged GDS with the kit's antenna deck, because the values were not compared
-with the block's layout (run views-01).
+with the block's layout (run views-01). Inside the block, no net breaks the antenna rules even
+when each metal layer is judged with only the diodes that the metal up to it joins (run
+antenna-01).
 
 Supply
 ------

@@ -41,3 +41,5 @@ power-01,power of release 1.1 by unit and class (workload 45.044 mW; listening 1
 power-02,sign-off with bank clock gates in every unit (workload 30.895 mW; listening 3.722 mW; mutants 25 of 30 FAIL; all else passes),0.873,0.000,0.128,0,0,761048,52136,power-02.rst
 mutants-04,sign-off mutants on the gated RTL (25 of 30 below the bar of 26 and 16 of 20; survivors rerun and answered; unit tests catch 3 12 33 102 103),,,,,,,,mutants-04.rst
 release-1.2,clean make signoff and release run at bbf46d8 (SIGNOFF OPEN in make signoff and FAIL in the release run on the mutant draw only; record equal; check-views 58 of 58),0.873,0.000,0.128,0,0,761048,52136,release-1.2.rst
+mutants-05,sign-off mutants on the release 1.2 RTL on an idle machine (25 of 30 and 16 of 20 as in power-02; seed 2 draw still stops on the check's build),,,,,,,,mutants-05.rst
+antenna-01,layer-by-layer reading of the kit's antenna rules on the release 1.2 GDS (0 items),,,,,,,,antenna-01.rst
