@@ -7,6 +7,10 @@ import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.dirname(HERE))
+
+from jobs import Jobs  # noqa: E402
+
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 BUILD = os.path.join(ROOT, "build", "back")
 RTL = os.path.join(ROOT, "rtl")
@@ -26,13 +30,14 @@ BENCHES = {
     "back": {
         "sources": ["rxfe_twiddle.sv", "rxfe_clock_gate.sv", "rxfe_fft.sv", "rxfe_equalizer.sv", "rxfe_reorder.sv"],
         "runs": [
-            ("ready", 1), ("random", 2), ("burst", 3), ("split", 4), ("over", 5), ("restart", 6),
+            ("ready", 1), ("random", 2), ("burst", 3), ("split", 4), ("over", 5), ("restart", 6), ("readback", 7),
         ],
     },
 }
 
 
-# Faults that the benches must catch: (label, bench, mode, file, original text, faulty text, message)
+# Faults that the benches must catch: (label, bench, mode, file, original text, faulty text, message).
+# A fault with several edits gives tuples of original and faulty texts.
 FAULTS = [
     ("set handed over before its last write", "fft", "slow", "rxfe_fft.sv",
      "localparam logic [2:0] DRAIN_CYCLES = 3'd6;", "localparam logic [2:0] DRAIN_CYCLES = 3'd1;",
@@ -110,6 +115,82 @@ FAULTS = [
      "| (valid_seen & ~ready_seen)", "", None),
     ("prefetch gate a cycle early", "back", "ready", "rxfe_reorder.sv",
      "    .enable      (fifo_push),", "    .enable      (in_flight[2]),", None),
+    ("readback served in an equalizer read cycle", "back", "readback", "rxfe_equalizer.sv",
+     "assign readback_issue = rb_req && !readback_pending && !rb_valid && !store_op;",
+     "assign readback_issue = rb_req && !readback_pending && !rb_valid && !(store_op && store_write);",
+     "answered without its read at the store port"),
+    ("readback served in an equalizer write cycle", "back", "readback", "rxfe_equalizer.sv",
+     "assign readback_issue = rb_req && !readback_pending && !rb_valid && !store_op;",
+     "assign readback_issue = rb_req && !readback_pending && !rb_valid && !(store_op && !store_write);",
+     "answered without its read at the store port"),
+    ("readback served before the equalizer", "back", "readback", "rxfe_equalizer.sv",
+     ("assign readback_issue = rb_req && !readback_pending && !rb_valid && !store_op;",
+      "ram_we <= store_op && store_write && !restart;",
+      "ram_addr <= store_op ? store_addr : rb_addr;"),
+     ("assign readback_issue = rb_req && !readback_pending && !rb_valid;",
+      "ram_we <= store_op && store_write && !restart && !readback_issue;",
+      "ram_addr <= readback_issue ? rb_addr : store_addr;"),
+     "differs from its twin without readback"),
+    ("readback word taken a cycle late", "back", "readback", "rxfe_equalizer.sv",
+     ("logic        readback_flight [1:3];",
+      "      rb_valid <= readback_flight[3];",
+      "end else if (readback_flight[3]) begin",
+      "assign readback_enable = readback_flight[3];"),
+     ("logic        readback_flight [1:4];",
+      "      readback_flight[4] <= readback_flight[3];\n      rb_valid <= readback_flight[4];",
+      "end else if (readback_flight[4]) begin",
+      "assign readback_enable = readback_flight[4];"),
+     "cycles after its read at the store port, expected 3"),
+    ("readback word taken a cycle early during a packet", "back", "readback", "rxfe_equalizer.sv",
+     "assign readback_enable = readback_flight[3];", "assign readback_enable = readback_flight[2];",
+     "the store held"),
+    ("readback answered twice", "back", "readback", "rxfe_equalizer.sv",
+     "      rb_valid <= readback_flight[3];", "      rb_valid <= readback_flight[3] || readback_flight[2];",
+     "answer with no request open"),
+    ("readback issued without a request", "back", "ready", "rxfe_equalizer.sv",
+     "assign readback_issue = rb_req && !readback_pending", "assign readback_issue = !readback_pending",
+     "answer with no request open"),
+    ("readback issued in the cycle of its answer", "back", "readback", "rxfe_equalizer.sv",
+     "assign readback_issue = rb_req && !readback_pending && !rb_valid && !store_op;",
+     "assign readback_issue = rb_req && !readback_pending && !store_op;",
+     "read at the store port with no request open"),
+    ("readback address not on the port", "back", "ready", "rxfe_equalizer.sv",
+     "ram_addr <= store_op ? store_addr : rb_addr;", "ram_addr <= store_addr;",
+     "read at the store port instead"),
+    ("restart drops the readback word in flight", "back", "readback", "rxfe_equalizer.sv",
+     "    end else begin\n      ram_req <= (store_op && !restart) || readback_issue;",
+     "    end else if (restart) begin\n      ram_req <= 1'b0;\n      ram_we <= 1'b0;\n      rb_valid <= 1'b0;\n"
+     "      for (int k = 1; k <= 3; k++) begin\n        readback_flight[k] <= 1'b0;\n      end\n"
+     "    end else begin\n      ram_req <= (store_op && !restart) || readback_issue;",
+     "lost, no answer"),
+    ("restart drops the readback in flight and its request", "back", "readback", "rxfe_equalizer.sv",
+     "    end else begin\n      ram_req <= (store_op && !restart) || readback_issue;",
+     "    end else if (restart) begin\n      ram_req <= 1'b0;\n      ram_we <= 1'b0;\n      rb_valid <= 1'b0;\n"
+     "      readback_pending <= 1'b0;\n      for (int k = 1; k <= 3; k++) begin\n        readback_flight[k] <= 1'b0;\n"
+     "      end\n    end else begin\n      ram_req <= (store_op && !restart) || readback_issue;",
+     "a second read at the store port for one request"),
+    ("restart marks a cut estimate valid", "back", "readback", "rxfe_equalizer.sv",
+     "    end else if (restart) begin\n      phase <= IDLE;",
+     "    end else if (restart) begin\n      if (phase == RECIP) begin\n        estimates_valid <= 1'b1;\n      end\n"
+     "      phase <= IDLE;",
+     "restart changed the estimates-valid flag"),
+    ("restart takes the exponent of the cut estimate", "back", "readback", "rxfe_equalizer.sv",
+     "    end else if (restart) begin\n      phase <= IDLE;",
+     "    end else if (restart) begin\n      exponent <= exponent_work;\n      phase <= IDLE;",
+     "restart changed the exponent"),
+    ("restart writes zero into the word in progress", "back", "readback", "rxfe_equalizer.sv",
+     ("ram_req <= (store_op && !restart) || readback_issue;",
+      "ram_we <= store_op && store_write && !restart;",
+      "ram_wdata <= store_data;"),
+     ("ram_req <= store_op || readback_issue;",
+      "ram_we <= store_op && store_write;",
+      "ram_wdata <= restart ? 32'd0 : store_data;"),
+     "left the store out of order"),
+    ("restart leaves RECIP running", "back", "readback", "rxfe_equalizer.sv",
+     "    end else if (restart) begin\n      phase <= IDLE;\n      item <= 9'd0;",
+     "    end else if (restart) begin\n      if (phase != RECIP) begin\n        phase <= IDLE;\n        item <= 9'd0;\n"
+     "      end",
+     "changed since the restart"),
 ]
 
 # Gate faults that must also show at the unit's ports, with the assertions left running
@@ -121,41 +202,132 @@ AT_PORTS = {
     "input gate without the window start",
 }
 
+# Faults that an assertion stops before the bench's own check sees them, run past the assertions
+PAST_ASSERTIONS = {
+    "restart leaves RECIP running",
+}
 
-def build(name, bench, rtl=RTL, objects=None):
+
+def build(job, slots, name, bench, cores, rtl=RTL, objects=None):
     objects = objects or os.path.join(BUILD, "obj_" + name)
     sources = [os.path.join(rtl, s) for s in bench["sources"]]
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "4",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(cores),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_" + name,
                "-Mdir", objects, "-o", "tb_" + name] + MODEL_OPTIONS + [
                os.path.join(HERE, "tb_%s.sv" % name)] + sources + MODELS
-    print("build %s" % name, flush=True)
-    result = subprocess.run(command, capture_output=True, text=True)
+    job.print("build %s" % name)
+    slots.take(job.number, cores)
+    try:
+        result = subprocess.run(command, capture_output=True, text=True)
+    finally:
+        slots.give(cores)
     if result.returncode != 0:
-        print(result.stdout[-4000:])
-        print(result.stderr[-4000:])
+        job.print(result.stdout[-4000:])
+        job.print(result.stderr[-4000:])
         return None
     return os.path.join(objects, "tb_" + name)
 
 
-def run(binary, name, mode, seed, vectors):
-    command = [binary, "+mode=%s" % mode, "+seed=%d" % seed, "+vectors=%s" % vectors]
-    result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
-    text = result.stdout + result.stderr
+def simulate(slots, number, command):
+    slots.take(number, 1)
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
+    finally:
+        slots.give(1)
+    return result.returncode, result.stdout + result.stderr
+
+
+def lint(job, slots, top, sources):
+    command = ["verilator", "--lint-only", "-Wall", "--timing", "--top-module", top] + MODEL_OPTIONS + \
+        [os.path.join(RTL, s) for s in sources] + MODELS
+    slots.take(job.number, 1)
+    try:
+        result = subprocess.run(command, capture_output=True, text=True)
+    finally:
+        slots.give(1)
+    clean = result.returncode == 0 and "%Warning" not in result.stderr and "%Error" not in result.stderr
+    job.print("lint %s: %s" % (top, "clean" if clean else "FAIL"))
+    if not clean:
+        job.print(result.stderr[-3000:])
+    job.passed += 1 if clean else 0
+    job.failed += 0 if clean else 1
+
+
+def build_bench(job, slots, name, cores):
+    binary = build(job, slots, name, BENCHES[name], cores)
+    if binary is None:
+        job.print("%s: build FAILED" % name)
+        job.failed += len(BENCHES[name]["runs"])
+    return binary
+
+
+def run(job, slots, binary, name, mode, seed, vectors):
+    if binary is None:
+        return
+    try:
+        code, text = simulate(slots, job.number, [binary, "+mode=%s" % mode, "+seed=%d" % seed, "+vectors=%s" % vectors])
+    except subprocess.TimeoutExpired:
+        code, text = None, "time-out"
     for line in text.splitlines():
         if line.startswith("tb_") or "ERROR" in line or "Assertion" in line or "%Error" in line:
-            print("  " + line)
-    passed = result.returncode == 0 and ("tb_%s: PASS" % name) in text and "Assertion failed" not in text \
-        and "%Error" not in text
-    print("%s %s seed %d: %s" % (name, mode, seed, "pass" if passed else "FAIL"), flush=True)
-    return passed
+            job.print("  " + line)
+    passed = code == 0 and ("tb_%s: PASS" % name) in text and "Assertion failed" not in text and "%Error" not in text
+    job.print("%s %s seed %d: %s" % (name, mode, seed, "pass" if passed else "FAIL"))
+    job.passed += 1 if passed else 0
+    job.failed += 0 if passed else 1
+
+
+def fault(job, slots, label, name, mode, filename, original, faulty, message, vectors, cores):
+    folder = os.path.join(BUILD, "faults", label.replace(" ", "_"))
+    os.makedirs(folder, exist_ok=True)
+    edits = [(original, faulty)] if isinstance(original, str) else list(zip(original, faulty))
+    for source in BENCHES[name]["sources"]:
+        with open(os.path.join(RTL, source)) as handle:
+            text = handle.read()
+        if source == filename:
+            for before, after in edits:
+                if before not in text:
+                    job.print("fault %s: original text not found" % label)
+                    job.failed += 1
+                    return
+                text = text.replace(before, after)
+        with open(os.path.join(folder, source), "w") as handle:
+            handle.write(text)
+
+    binary = build(job, slots, name, BENCHES[name], cores, folder, os.path.join(folder, "obj"))
+    caught = False
+    if binary is not None:
+        command = [binary, "+mode=%s" % mode, "+seed=1", "+vectors=%s" % vectors]
+        if label in PAST_ASSERTIONS:
+            command.append("+verilator+error+limit+1000000")
+        _, text = simulate(slots, job.number, command)
+        caught = ("tb_%s: PASS" % name) not in text or "Assertion failed" in text
+        if message is not None:
+            caught = caught and message in text
+    job.print("fault %s: %s" % (label, "caught" if caught else "MISSED"))
+    job.passed += 1 if caught else 0
+    job.failed += 0 if caught else 1
+
+    # run again past the assertions and look for the bench's own mismatches
+    if label in AT_PORTS:
+        seen = False
+        if binary is not None:
+            _, text = simulate(slots, job.number, [binary, "+mode=%s" % mode, "+seed=1", "+vectors=%s" % vectors,
+                                                   "+verilator+error+limit+1000000"])
+            seen = ("tb_%s: PASS" % name) not in text and "\nERROR " in text
+        job.print("fault %s at the ports: %s" % (label, "caught" if seen else "MISSED"))
+        job.passed += 1 if seen else 0
+        job.failed += 0 if seen else 1
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("benches", nargs="*", default=sorted(BENCHES))
     parser.add_argument("--seed", type=int, default=0, help="added to every run's seed")
+    parser.add_argument("--jobs", type=int, default=1, help="cores for the builds, runs and faults together")
+    parser.add_argument("--build-jobs", type=int, default=1, help="cores of one Verilator build, counted in --jobs")
     args = parser.parse_args()
+    cores = max(1, min(args.build_jobs, args.jobs))
 
     vectors = os.path.join(BUILD, "vectors")
     os.makedirs(vectors, exist_ok=True)
@@ -163,82 +335,26 @@ def main():
     subprocess.run([sys.executable, os.path.join(HERE, "vectors.py"), "--out", vectors,
                     "--seed", str(1 + args.seed)], check=True)
 
-    passed = 0
-    failed = 0
+    jobs = Jobs(args.jobs)
 
     # lint each unit on its own
     for top, sources in (("rxfe_twiddle", ["rxfe_twiddle.sv"]),
                          ("rxfe_fft", ["rxfe_fft.sv", "rxfe_twiddle.sv", "rxfe_clock_gate.sv"]),
                          ("rxfe_equalizer", ["rxfe_equalizer.sv", "rxfe_twiddle.sv", "rxfe_clock_gate.sv"]),
                          ("rxfe_reorder", ["rxfe_reorder.sv", "rxfe_clock_gate.sv"])):
-        result = subprocess.run(["verilator", "--lint-only", "-Wall", "--timing", "--top-module", top] + MODEL_OPTIONS +
-                                [os.path.join(RTL, s) for s in sources] + MODELS, capture_output=True, text=True)
-        clean = result.returncode == 0 and "%Warning" not in result.stderr and "%Error" not in result.stderr
-        print("lint %s: %s" % (top, "clean" if clean else "FAIL"), flush=True)
-        if not clean:
-            print(result.stderr[-3000:])
-        passed += 1 if clean else 0
-        failed += 0 if clean else 1
+        jobs.add(lint, top, sources)
 
     for name in args.benches:
-        binary = build(name, BENCHES[name])
-        if binary is None:
-            print("%s: build FAILED" % name)
-            failed += len(BENCHES[name]["runs"])
-            continue
+        binary = jobs.add(build_bench, name, cores)
         for mode, seed in BENCHES[name]["runs"]:
-            if run(binary, name, mode, seed + args.seed, vectors):
-                passed += 1
-            else:
-                failed += 1
+            jobs.add(run, name, mode, seed + args.seed, vectors, after=[binary])
 
     # every fault must make its bench fail
     if not args.benches or set(args.benches) == set(BENCHES):
-        for label, name, mode, filename, original, faulty, message in FAULTS:
-            folder = os.path.join(BUILD, "faults", label.replace(" ", "_"))
-            os.makedirs(folder, exist_ok=True)
-            for source in BENCHES[name]["sources"]:
-                with open(os.path.join(RTL, source)) as handle:
-                    text = handle.read()
-                if source == filename:
-                    if original not in text:
-                        print("fault %s: original text not found" % label)
-                        failed += 1
-                        break
-                    text = text.replace(original, faulty)
-                with open(os.path.join(folder, source), "w") as handle:
-                    handle.write(text)
-            else:
-                binary = build(name, BENCHES[name], folder, os.path.join(folder, "obj"))
-                caught = False
-                if binary is not None:
-                    result = subprocess.run([binary, "+mode=%s" % mode, "+seed=1", "+vectors=%s" % vectors],
-                                            capture_output=True, text=True, timeout=1800)
-                    text = result.stdout + result.stderr
-                    caught = ("tb_%s: PASS" % name) not in text or "Assertion failed" in text
-                    if message is not None:
-                        caught = caught and message in text
-                print("fault %s: %s" % (label, "caught" if caught else "MISSED"), flush=True)
-                if caught:
-                    passed += 1
-                else:
-                    failed += 1
+        for entry in FAULTS:
+            jobs.add(fault, *entry, vectors, cores)
 
-                # run again past the assertions and look for the bench's own mismatches
-                if label in AT_PORTS:
-                    seen = False
-                    if binary is not None:
-                        result = subprocess.run([binary, "+mode=%s" % mode, "+seed=1", "+vectors=%s" % vectors,
-                                                 "+verilator+error+limit+1000000"],
-                                                capture_output=True, text=True, timeout=1800)
-                        text = result.stdout + result.stderr
-                        seen = ("tb_%s: PASS" % name) not in text and "\nERROR " in text
-                    print("fault %s at the ports: %s" % (label, "caught" if seen else "MISSED"), flush=True)
-                    if seen:
-                        passed += 1
-                    else:
-                        failed += 1
-
+    passed, failed = jobs.run()
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 else 1
 

@@ -36,16 +36,21 @@ module tb_back;
   logic eq_enable;
   logic eq_latch;
   logic eq_gclk;
+  logic twin_eq_enable;
+  logic twin_eq_latch;
+  logic twin_eq_gclk;
 
   always_latch begin
     if (!clk) begin
       fft_latch = fft_enable;
       eq_latch = eq_enable;
+      twin_eq_latch = twin_eq_enable;
     end
   end
 
   assign fft_gclk = clk & fft_latch;
   assign eq_gclk = clk & eq_latch;
+  assign twin_eq_gclk = clk & twin_eq_latch;
 
   // Between the units
   logic        fft_busy;
@@ -178,6 +183,89 @@ module tb_back;
     .report_valid (report_valid), .report_code (report_code), .report_ht (report_ht), .report_symbols (report_symbols)
   );
 
+  // Twin of the equalizer without readback, on a store of its own
+  logic        twin_eq_busy;
+  logic        twin_set_take;
+  logic        twin_release_valid;
+  logic [2:0]  twin_release_set;
+  logic        twin_transform_req;
+  logic [2:0]  twin_transform_set;
+  logic        twin_transform_inverse;
+  logic        twin_access_req;
+  logic        twin_access_write;
+  logic [2:0]  twin_access_set;
+  logic [5:0]  twin_access_point;
+  logic [31:0] twin_access_wdata;
+  logic        twin_estimates_valid;
+  logic [2:0]  twin_exponent;
+  logic        twin_chan_req;
+  logic        twin_chan_we;
+  logic [7:0]  twin_chan_addr;
+  logic [31:0] twin_chan_wdata;
+  logic [31:0] twin_chan_rdata;
+  logic        twin_rb_valid;
+  logic [31:0] twin_rb_rdata;
+  logic        twin_symbol_begin;
+  logic        twin_tone_write;
+  logic [5:0]  twin_tone_write_index;
+  logic [31:0] twin_tone_write_data;
+  logic        twin_symbol_end;
+  logic        twin_symbol_wide;
+  logic        twin_packet_end;
+  logic [2:0]  twin_packet_code;
+  logic        twin_packet_ht;
+
+  rxfe_equalizer u_eq_twin (
+    .clk (clk), .gclk (twin_eq_gclk), .rst_n (rst_n), .test_enable (1'b0), .restart (restart),
+    .clock_enable (twin_eq_enable), .busy (twin_eq_busy),
+    .packet_start (packet_start), .set_valid (set_valid), .set_id (set_id), .set_tag (set_tag),
+    .set_end (set_end), .set_started (set_started), .set_take (twin_set_take),
+    .release_valid (twin_release_valid), .release_set (twin_release_set),
+    .transform_req (twin_transform_req), .transform_set (twin_transform_set),
+    .transform_inverse (twin_transform_inverse), .transform_done (transform_done),
+    .access_req (twin_access_req), .access_write (twin_access_write), .access_set (twin_access_set),
+    .access_point (twin_access_point), .access_wdata (twin_access_wdata),
+    .access_rvalid (access_rvalid), .access_rdata (access_rdata),
+    .format (format), .bist_invalidate (bist_invalidate),
+    .estimates_valid (twin_estimates_valid), .exponent (twin_exponent),
+    .ram_req (twin_chan_req), .ram_we (twin_chan_we), .ram_addr (twin_chan_addr), .ram_wdata (twin_chan_wdata),
+    .ram_rdata (twin_chan_rdata),
+    .rb_req (1'b0), .rb_addr (8'd0), .rb_valid (twin_rb_valid), .rb_rdata (twin_rb_rdata),
+    .symbol_begin (twin_symbol_begin), .tone_write (twin_tone_write), .tone_write_index (twin_tone_write_index),
+    .tone_write_data (twin_tone_write_data), .symbol_end (twin_symbol_end), .symbol_wide (twin_symbol_wide),
+    .packet_end (twin_packet_end), .packet_code (twin_packet_code), .packet_ht (twin_packet_ht),
+    .slot_available (slot_available), .marker_space (marker_space)
+  );
+
+  // Compare the twin in every cycle. Its store port must match wherever it is used, and a cycle
+  // that the twin leaves free may carry a readback, which only reads.
+  int equalizer_errors = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && ({eq_busy, eq_enable, set_take, release_valid, transform_req, access_req, estimates_valid, exponent,
+                   symbol_begin, tone_write, symbol_end, packet_end}
+                  !== {twin_eq_busy, twin_eq_enable, twin_set_take, twin_release_valid, twin_transform_req,
+                       twin_access_req, twin_estimates_valid, twin_exponent, twin_symbol_begin, twin_tone_write,
+                       twin_symbol_end, twin_packet_end}
+                  || (release_valid && release_set !== twin_release_set)
+                  || (transform_req && {transform_set, transform_inverse} !== {twin_transform_set, twin_transform_inverse})
+                  || (access_req && {access_write, access_set, access_point} !== {twin_access_write, twin_access_set, twin_access_point})
+                  || (access_req && access_write && access_wdata !== twin_access_wdata)
+                  || (tone_write && {tone_write_index, tone_write_data} !== {twin_tone_write_index, twin_tone_write_data})
+                  || (symbol_end && symbol_wide !== twin_symbol_wide)
+                  || (packet_end && {packet_code, packet_ht} !== {twin_packet_code, twin_packet_ht})
+                  || (twin_chan_req && {chan_req, chan_we, chan_addr} !== {1'b1, twin_chan_we, twin_chan_addr})
+                  || (twin_chan_req && twin_chan_we && chan_wdata !== twin_chan_wdata)
+                  || (chan_req && !twin_chan_req && chan_we))) begin
+      errors++;
+      equalizer_errors++;
+      if (equalizer_errors < 6) begin
+        $display("ERROR cycle %0d: the equalizer differs from its twin without readback (phase %0d, store port %0d %0d %02x, twin %0d %0d %02x)",
+                 cycle, u_eq_twin.phase, chan_req, chan_we, chan_addr, twin_chan_req, twin_chan_we, twin_chan_addr);
+      end
+    end
+  end
+
   // Twin of the reorder unit with every bank gate held open
   logic        twin_busy;
   logic        twin_slot_available;
@@ -234,10 +322,12 @@ module tb_back;
   logic [31:0] bank0 [256];
   logic [31:0] bank1 [256];
   logic [31:0] chan [256];
+  logic [31:0] twin_chan [256];
   logic [31:0] order [256];
   logic [31:0] bank0_out;
   logic [31:0] bank1_out;
   logic [31:0] chan_out;
+  logic [31:0] twin_chan_out;
   logic [31:0] order_out;
 
   always @(posedge clk) begin
@@ -250,6 +340,9 @@ module tb_back;
     if (chan_req && chan_we) chan[chan_addr] <= chan_wdata;
     if (chan_req && !chan_we) chan_out <= chan[chan_addr];
     chan_rdata <= chan_out;
+    if (twin_chan_req && twin_chan_we) twin_chan[twin_chan_addr] <= twin_chan_wdata;
+    if (twin_chan_req && !twin_chan_we) twin_chan_out <= twin_chan[twin_chan_addr];
+    twin_chan_rdata <= twin_chan_out;
     if (order_req && order_we) order[order_addr] <= order_wdata;
     if (order_req && !order_we) order_out <= order[order_addr];
     order_rdata <= order_out;
@@ -283,14 +376,17 @@ module tb_back;
   flight_t flight[$];
   int estimates_checked = 0;
   int estimate_packet [32];
-  int restart_estimates = 0;
+  bit estimate_ht [32];
   longint first_sample_cycle [64];
   longint legacy_done_cycle [64];
   longint ht_done_cycle [64];
   int packet_sets_max [64];
   int hold_slots = 0;
   int restart_packet = -1;
-  bit restarted = 0;
+  bit restart_cut [64];
+  bit restart_due = 0;
+  int restarts = 0;
+  bit sweep_due = 0;
   bit stream_done = 0;
   longint last_sample_cycle [64];
 
@@ -323,34 +419,13 @@ module tb_back;
     for (int p = 0; p < packet_count; p++) begin
       length = int'(packets[p][31:8]);
       for (int d = 0; d < length; d++) begin
-        repeat (6) @(negedge clk);
-        while (hold) begin
+        slot_wait();
+        while (hold && !restart_due) begin
           hold_slots++;
-          repeat (6) @(negedge clk);
+          slot_wait();
         end
-        if (p == restart_packet && d == 700) begin
-          // soft restart in the middle of this packet
-          restart = 1'b1;
-          flight.delete();
-          repeat (8) begin
-            @(negedge clk);
-            if (tone_valid) begin
-              errors++;
-              $display("ERROR tone offered during the restart");
-            end
-          end
-          restart = 1'b0;
-          #1;
-          if (fft_busy || eq_busy || reorder_busy || hold) begin
-            errors++;
-            $display("ERROR restart left work: fft %0d equalizer %0d reorder %0d hold %0d", fft_busy, eq_busy, reorder_busy, hold);
-          end
-          if (!estimates_valid) begin
-            errors++;
-            $display("ERROR restart cleared the estimates-valid flag");
-          end
-          restarted = 1;
-          restart_estimates = estimates_checked;
+        if ((p == restart_packet && d == 700) || restart_due) begin
+          soft_restart(p);
           pointer += length - d;
           break;
         end
@@ -369,7 +444,7 @@ module tb_back;
           first_sample_cycle[p] = cycle + LATENCY;
         end
       end
-      if (p != restart_packet) begin
+      if (!restart_cut[p]) begin
         repeat (6) @(negedge clk);
         item.due = cycle + LATENCY;
         item.sample = 1'b0;
@@ -409,7 +484,7 @@ module tb_back;
 
   // Skip expected tones of symbols that the allowance cut
   task automatic skip_cut();
-    while (restarted && expected < tone_count && int'(tones[expected][63:56]) == restart_packet) begin
+    while (expected < tone_count && restart_cut[int'(tones[expected][63:56])]) begin
       expected++;
     end
     while (expected < tone_count && cut_symbol[int'(tones[expected][63:56])] >= 0 &&
@@ -495,7 +570,7 @@ module tb_back;
     if (report_valid) begin
       int p;
       logic [2:0] code;
-      if (reports_seen == restart_packet) begin
+      while (reports_seen < packet_count && restart_cut[reports_seen]) begin
         reports_seen++;
       end
       p = reports_seen;
@@ -512,6 +587,7 @@ module tb_back;
 
   // Compare the store with the model after every estimate
   logic recip_last = 1'b0;
+  logic [31:0] store_recip [256];
   longint estimate_start;
   int estimate_time_max = 0;
   int estimate_time_ht = 0;
@@ -520,9 +596,11 @@ module tb_back;
     if (u_eq.phase == u_eq.RAW && estimate_start == 0) begin
       estimate_start = cycle;
     end
+    if (u_eq.phase == u_eq.RECIP && !recip_last) begin
+      store_recip = chan;
+    end
     recip_last <= u_eq.phase == u_eq.RECIP;
-    while (restarted && estimates_checked < estimate_count && estimate_packet[estimates_checked] == restart_packet &&
-           estimates_checked >= restart_estimates) begin
+    while (estimates_checked < estimate_count && restart_cut[estimate_packet[estimates_checked]]) begin
       estimates_checked++;
     end
     if (recip_last && u_eq.phase != u_eq.RECIP && !restart) begin
@@ -624,16 +702,29 @@ module tb_back;
       stall_done[p] = 0;
       first_tone_cycle[p] = 0;
       legacy_done_cycle[p] = 0;
+      restart_cut[p] = 0;
       ht_done_cycle[p] = 0;
       packet_sets_max[p] = 0;
     end
     if (mode == "restart") restart_packet = 1;
+
+    // fill the store with a pattern that no estimate writes, so that a stray write shows
+    if (mode == "readback") begin
+      for (int a = 0; a < 256; a++) begin
+        chan[a] = {8'hc5, 8'(a), 16'h3a5c};
+        twin_chan[a] = {8'hc5, 8'(a), 16'h3a5c};
+      end
+    end
     begin
       automatic int e = 0;
       for (int p = 0; p < packet_count; p++) begin
         if (packets[p][31:8] != 0) begin
+          estimate_ht[e] = 0;
           estimate_packet[e++] = p;
-          if (reports[p][20]) estimate_packet[e++] = p;
+          if (reports[p][20]) begin
+            estimate_ht[e] = 1;
+            estimate_packet[e++] = p;
+          end
         end
       end
     end
@@ -642,11 +733,324 @@ module tb_back;
     rst_n = 1'b1;
   end
 
+  // Follow every readback request through the store port. A request opens in the first cycle in
+  // which rb_req is high and no answer is due, and its read is the store access that the twin
+  // equalizer does not make. The twin carries the same RTL, so a read that it would also make
+  // without a request shows only as an answer with no request open.
+  localparam int READBACK_LIMIT = 1000;
+
+  bit          readback_open = 0;
+  bit          readback_served = 0;
+  logic [7:0]  readback_address;
+  longint      readback_opened;
+  longint      readback_read_cycle;
+  logic [31:0] readback_asked_word;
+  logic [31:0] readback_read_word;
+  int          readback_phase;
+  int          readback_errors = 0;
+  int          readbacks = 0;
+  int          readbacks_after_restart = 0;
+  int          requests_by_phase [9];
+  int          reads_by_phase [9];
+  int          wait_by_phase [9];
+  int          written_before_read = 0;
+  int          written_after_read = 0;
+  int          held_off = 0;
+  logic [7:0]  last_write = 8'd0;
+  bit          cut_hold = 0;
+  logic [31:0] store_cut [256];
+  int          restart_next = 0;
+  int          restart_target_packet [2] = '{0, 1};
+  string       phase_names [9] = '{"IDLE", "RAW", "FILL", "INVERSE", "COPY", "FIT", "FORWARD", "RECIP", "EQUALIZE"};
+
+  function automatic void readback_error(logic [7:0] address, string text);
+    errors++;
+    readback_errors++;
+    if (readback_errors < 6) begin
+      $display("ERROR readback of word %0d in cycle %0d: %s", address, cycle, text);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      automatic int phase_now = int'(u_eq.phase);
+      if (chan_req && chan_we) last_write = chan_addr;
+      if (cut_hold && u_eq.phase == u_eq.RAW) cut_hold = 0;
+
+      // take the answer
+      if (rb_valid) begin
+        if (!readback_open) begin
+          readback_error(rb_addr, "answer with no request open");
+        end else begin
+          if (!readback_served) begin
+            readback_error(readback_address, "answered without its read at the store port");
+          end else begin
+            if (cycle - readback_read_cycle != 3) begin
+              readback_error(readback_address, $sformatf("answered %0d cycles after its read at the store port, expected 3",
+                                                         cycle - readback_read_cycle));
+            end
+            if (rb_rdata !== readback_read_word) begin
+              readback_error(readback_address, $sformatf("returned %08x, the store held %08x at its read in cycle %0d",
+                                                         rb_rdata, readback_read_word, readback_read_cycle));
+            end
+            if (chan[readback_address] !== readback_read_word) written_after_read++;
+          end
+          if (cut_hold) begin
+            readbacks_after_restart++;
+            if (rb_rdata !== store_cut[readback_address]) begin
+              readback_error(readback_address, $sformatf("returned %08x, changed since the restart left %08x",
+                                                         rb_rdata, store_cut[readback_address]));
+            end
+          end
+          readbacks++;
+          readback_open = 0;
+        end
+      end
+
+      // match the read in a cycle that the equalizer leaves free
+      if (chan_req && !twin_chan_req) begin
+        if (!readback_open) begin
+          readback_error(chan_addr, "read at the store port with no request open");
+        end else if (readback_served) begin
+          readback_error(readback_address, "a second read at the store port for one request");
+        end else if (chan_addr !== readback_address) begin
+          readback_error(readback_address, $sformatf("word %0d read at the store port instead", chan_addr));
+        end else begin
+          readback_served = 1;
+          readback_read_cycle = cycle;
+          readback_read_word = chan[chan_addr];
+          if (readback_read_word !== readback_asked_word) written_before_read++;
+          if (cycle - readback_opened > 1) held_off++;
+          if (int'(cycle - readback_opened) > wait_by_phase[readback_phase]) begin
+            wait_by_phase[readback_phase] = int'(cycle - readback_opened);
+          end
+          reads_by_phase[phase_now]++;
+        end
+      end
+
+      // open the next request
+      if (!readback_open && rb_req && !rb_valid) begin
+        readback_open = 1;
+        readback_served = 0;
+        readback_address = rb_addr;
+        readback_opened = cycle;
+        readback_asked_word = chan[rb_addr];
+        readback_phase = phase_now;
+        requests_by_phase[phase_now]++;
+      end
+
+      if (readback_open && cycle - readback_opened > READBACK_LIMIT) begin
+        readback_error(readback_address, $sformatf("lost, no answer in %0d cycles", READBACK_LIMIT));
+        readback_open = 0;
+      end
+
+      // Restart inside RECIP so that the restart's first cycle has a store write: in the first
+      // estimate with a readback word in flight, in the HT estimate of packet 1 with a request
+      // held off by the equalizer
+      if (mode == "readback" && !restart_due && restart_next < 2 && u_eq.phase == u_eq.RECIP && u_eq.item >= 9'd40 &&
+          u_eq.item < 9'd62 && estimates_checked < estimate_count &&
+          estimate_packet[estimates_checked] == restart_target_packet[restart_next] &&
+          estimate_ht[estimates_checked] == (restart_next == 1) &&
+          (restart_next == 0 ? (u_eq.step == 4'd4 || u_eq.step == 4'd6) && readback_open && readback_served &&
+                               cycle - readback_read_cycle <= 1
+                             : u_eq.step == 4'd6 && readback_open && !readback_served)) begin
+        restart_due = 1;
+        restart_next++;
+      end
+    end
+  end
+
+  // Read one store word as the command handler does, holding the request until its answer
+  task automatic read_store(input logic [7:0] address, input bit keep_request, output logic [31:0] word,
+                            output bit answered);
+    rb_addr = address;
+    rb_req = 1'b1;
+    answered = 0;
+    for (int k = 0; k <= READBACK_LIMIT + 10 && !answered; k++) begin
+      @(negedge clk);
+      answered = rb_valid;
+    end
+    word = rb_rdata;
+    if (!keep_request || !answered) begin
+      rb_req = 1'b0;
+    end
+  endtask
+
+  // Send readback traffic through the whole run, near the equalizer's last store write or
+  // anywhere, back to back or with gaps, and sweep all 256 words after each restart
+  bit traffic_stop = 0;
+  bit traffic_idle = 1;
+  int sweeps = 0;
+
+  initial begin : readback_traffic
+    logic [31:0] word;
+    logic [7:0]  address;
+    bit          keep;
+    bit          answered;
+    wait (rst_n);
+    if (mode == "readback") begin
+      traffic_idle = 0;
+      answered = 1;
+      repeat (20) @(negedge clk);
+      while (!traffic_stop && answered) begin
+        if (sweep_due) begin
+          for (int a = 0; a < 256 && answered; a++) begin
+            read_store(8'(a), a != 255, word, answered);
+          end
+          sweeps++;
+          sweep_due = 0;
+        end else begin
+          if ($urandom_range(0, 2) != 0) begin
+            address = last_write + 8'($urandom_range(0, 4)) - 8'd1;
+          end else begin
+            address = 8'($urandom_range(0, 255));
+          end
+          keep = $urandom_range(0, 1) == 1;
+          read_store(address, keep, word, answered);
+          if (!keep) begin
+            repeat ($urandom_range(0, 3)) @(negedge clk);
+          end
+        end
+      end
+      rb_req = 1'b0;
+      sweep_due = 0;
+      traffic_idle = 1;
+    end
+  end
+
+  // Wait for the next sample slot, or until a restart is due
+  task automatic slot_wait();
+    for (int k = 0; k < 6 && !restart_due; k++) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Restart in the middle of a packet and check what the restart must leave alone
+  task automatic soft_restart(int packet);
+    logic       valid_before;
+    logic [2:0] exponent_before;
+    bit         in_recip;
+    int         estimate;
+    int         bin;
+    int         waiting;
+    valid_before = estimates_valid;
+    exponent_before = exponent;
+    in_recip = u_eq.phase == u_eq.RECIP;
+    bin = int'(u_eq.item);
+    estimate = estimates_checked;
+    if (restart_due && (estimate >= estimate_count || estimate_packet[estimate] != packet)) begin
+      errors++;
+      $display("ERROR restart inside RECIP came while packet %0d streams, not with its own packet", packet);
+    end
+    waiting = reports_seen;
+    while (waiting < packet && restart_cut[waiting]) begin
+      waiting++;
+    end
+    if (waiting < packet) begin
+      errors++;
+      $display("ERROR restart in packet %0d came before the report of packet %0d", packet, waiting);
+    end
+
+    restart = 1'b1;
+    flight.delete();
+    repeat (8) begin
+      @(negedge clk);
+      if (tone_valid) begin
+        errors++;
+        $display("ERROR tone offered during the restart");
+      end
+    end
+    restart = 1'b0;
+    restart_due = 0;
+    #1;
+    if (fft_busy || eq_busy || reorder_busy || hold) begin
+      errors++;
+      $display("ERROR restart left work: fft %0d equalizer %0d reorder %0d hold %0d", fft_busy, eq_busy, reorder_busy, hold);
+    end
+    if (estimates_valid !== valid_before) begin
+      errors++;
+      $display("ERROR restart changed the estimates-valid flag from %0d to %0d", valid_before, estimates_valid);
+    end
+    if (exponent !== exponent_before) begin
+      errors++;
+      $display("ERROR restart changed the exponent from %0d to %0d", exponent_before, exponent);
+    end
+    restart_cut[packet] = 1;
+    restarts++;
+    estimate_start = 0;
+    if (in_recip) begin
+      check_cut_store(estimate, bin, valid_before);
+    end
+
+    // hold every readback until the next estimate to the store as the restart left it
+    store_cut = chan;
+    cut_hold = 1;
+    if (mode == "readback") begin
+      sweep_due = 1;
+      wait (!sweep_due);
+    end
+  endtask
+
+  // After a restart inside RECIP the raw words are the new estimate's, and each of the Hs, Gr
+  // and Gi ranges holds new words below a split and old ones from there on. Hs runs one or two
+  // bins ahead of Gr, and Gi is level with Gr or one bin behind.
+  task automatic check_cut_store(int estimate, int bin, logic valid_before);
+    bit split_ok [3][65];
+    int hs_split;
+    int gr_split;
+    int gi_split;
+    int raw_wrong;
+    raw_wrong = 0;
+    for (int b = 0; b < 64; b++) begin
+      if (chan[b] !== stores[estimate * 256 + b]) raw_wrong++;
+    end
+    for (int r = 0; r < 3; r++) begin
+      for (int split = 0; split <= 64; split++) begin
+        split_ok[r][split] = 1;
+        for (int b = 0; b < 64; b++) begin
+          automatic int a = 64 * (r + 1) + b;
+          if (b < split ? chan[a] !== stores[estimate * 256 + a] : chan[a] !== store_recip[a]) begin
+            split_ok[r][split] = 0;
+          end
+        end
+      end
+    end
+    hs_split = -1;
+    gr_split = -1;
+    gi_split = -1;
+    for (int gr = 1; gr <= 63 && hs_split < 0; gr++) begin
+      for (int lead = 1; lead <= 2; lead++) begin
+        for (int lag = 0; lag <= 1; lag++) begin
+          if (hs_split < 0 && split_ok[1][gr] && gr + lead <= 64 && split_ok[0][gr + lead] && split_ok[2][gr - lag]) begin
+            hs_split = gr + lead;
+            gr_split = gr;
+            gi_split = gr - lag;
+          end
+        end
+      end
+    end
+    $display("tb_back: restart inside RECIP of estimate %0d (packet %0d, %0s) at bin %0d: Hs new below %0d, Gr below %0d, Gi below %0d, estimates valid %0d",
+             estimate, estimate_packet[estimate], estimate_ht[estimate] ? "HT" : "legacy", bin, hs_split, gr_split, gi_split,
+             valid_before);
+    if (raw_wrong != 0 || hs_split < 0) begin
+      errors++;
+      $display("ERROR restart inside RECIP left the store out of order: %0d raw words differ from the estimate, %0s",
+               raw_wrong, hs_split < 0 ? "no split of old and new words fits the Hs, Gr and Gi ranges" : "the ranges fit");
+      for (int a = 64; a < 256; a++) begin
+        if (chan[a] !== stores[estimate * 256 + a] && chan[a] !== store_recip[a]) begin
+          $display("  word %0d holds %08x, neither new %08x nor old %08x", a, chan[a], stores[estimate * 256 + a], store_recip[a]);
+        end
+      end
+    end
+  endtask
+
   // Finish and read the store back
   initial begin
     logic [31:0] word;
     wait (stream_done);
     wait (reports_seen >= packet_count);
+    traffic_stop = 1;
+    wait (traffic_idle);
     repeat (100) @(negedge clk);
     if (fft_busy || eq_busy || reorder_busy) begin
       errors++;
@@ -661,19 +1065,52 @@ module tb_back;
       $display("ERROR estimates not valid at the end");
     end
     for (int a = 0; a < 256; a++) begin
+      bit answered;
       @(negedge clk);
-      rb_req = 1'b1;
-      rb_addr = 8'(a);
-      @(negedge clk);
-      while (!rb_valid) @(negedge clk);
-      word = rb_rdata;
-      rb_req = 1'b0;
+      read_store(8'(a), 0, word, answered);
+      if (!answered) begin
+        errors++;
+        $display("ERROR readback %0d: no answer", a);
+        break;
+      end
       if (word !== chan[a]) begin
         errors++;
         $display("ERROR readback %0d: %08x, store holds %08x", a, word, chan[a]);
       end
     end
+    @(negedge clk);
+    if (readback_open) begin
+      errors++;
+      $display("ERROR readback of word %0d still open at the end", readback_address);
+    end
     $display("tb_back: %0d tones, %0d reports, %0d estimates checked, readback of 256 words", tones_seen, reports_seen, estimates_checked);
+    $display("tb_back: %0d readbacks checked at the store port, %0d held off by the equalizer, %0d words written while waiting, %0d written after their read, %0d after a restart",
+             readbacks, held_off, written_before_read, written_after_read, readbacks_after_restart);
+    for (int k = 0; k < 9; k++) begin
+      if (requests_by_phase[k] != 0 || reads_by_phase[k] != 0) begin
+        $display("tb_back: readback in %0s: %0d requested, %0d read, longest wait %0d cycles", phase_names[k], requests_by_phase[k],
+                 reads_by_phase[k], wait_by_phase[k]);
+      end
+    end
+
+    // require the readback run to reach every phase and both orders of a write and a read
+    if (mode == "readback") begin
+      for (int k = 0; k < 9; k++) begin
+        if (requests_by_phase[k] == 0) begin
+          errors++;
+          $display("ERROR no readback requested in %0s", phase_names[k]);
+        end
+      end
+      if (reads_by_phase[u_eq.RECIP] == 0 || held_off == 0 || written_before_read == 0 || written_after_read == 0) begin
+        errors++;
+        $display("ERROR readback run too narrow: %0d read in RECIP, %0d held off, %0d written while waiting, %0d after the read",
+                 reads_by_phase[u_eq.RECIP], held_off, written_before_read, written_after_read);
+      end
+      if (restarts != 2 || sweeps != 2) begin
+        errors++;
+        $display("ERROR %0d of the 2 restarts inside RECIP took place, %0d sweeps", restarts, sweeps);
+      end
+    end
     $display("tb_back: estimate time max %0d cycles (HT %0d), sets in use max %0d (the reserved next set included), reorder slots max %0d, hold %0d slots",
              estimate_time_max, estimate_time_ht, sets_max, slots_max, hold_slots);
     $display("tb_back: first estimate RAW %0d FILL %0d INVERSE %0d COPY %0d FIT %0d FORWARD %0d RECIP %0d cycles",

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Lint, build and run the front-end unit testbenches (delay line, estimator, filter, derotator).
 
-Usage: tests/unit/front/run.py [--taps 2,3,4,5,6] [--seed N] [--jobs N] [BENCH ...]
+Usage: tests/unit/front/run.py [--taps 2,3,4,5,6] [--seed N] [--jobs N] [--build-jobs M] [BENCH ...]
 
 Vectors come from the reference model (vectors.py) and go into build/front/vectors. Every
 build and run stays in build/front. When every bench runs, each fault in FAULTS must also make
-its bench fail. The last line counts the runs and faults that passed and failed.
+its bench fail. Builds, runs and faults share --jobs cores, and the log keeps the same order for
+every count. The last line counts the runs and faults that passed and failed.
 """
 
 import argparse
@@ -14,6 +15,10 @@ import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.dirname(HERE))
+
+from jobs import Jobs  # noqa: E402
+
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 BUILD = os.path.join(ROOT, "build", "front")
 RTL = os.path.join(ROOT, "rtl")
@@ -52,27 +57,6 @@ def runs(taps):
     return result
 
 
-def lint(taps):
-    """verilator -Wall on every unit, the filter at every tap count."""
-    passed = 0
-    failed = 0
-    for unit in UNITS:
-        settings = [["-GIQ_TAPS=%d" % count] for count in taps] if unit == "rxfe_iq_filter" else [[]]
-        for extra in settings:
-            command = (["verilator", "--lint-only", "-Wall", "-Wno-SPECIFYIGN", "--timing", "--top-module", unit]
-                       + extra + [WAIVERS] + CELL_MODELS + [GATE, os.path.join(RTL, unit + ".sv")])
-            result = subprocess.run(command, capture_output=True, text=True)
-            label = " ".join([unit] + extra)
-            if result.returncode != 0:
-                print("lint %s: FAIL" % label)
-                print(result.stderr[-3000:])
-                failed += 1
-            else:
-                print("lint %s: clean" % label, flush=True)
-                passed += 1
-    return passed, failed
-
-
 # Faults that the benches must catch: (label, bench, IQ_TAPS, file, original text, faulty text, message)
 FAULTS = [
     ("stray output in a soft restart", "tb_iq_filter", 2, "rxfe_iq_filter.sv",
@@ -86,42 +70,122 @@ FAULTS = [
 ]
 
 
-def build(bench, taps, jobs, rtl=RTL, objects=None):
+def lint(job, slots, unit, extra):
+    command = (["verilator", "--lint-only", "-Wall", "-Wno-SPECIFYIGN", "--timing", "--top-module", unit]
+               + extra + [WAIVERS] + CELL_MODELS + [GATE, os.path.join(RTL, unit + ".sv")])
+    slots.take(job.number, 1)
+    try:
+        result = subprocess.run(command, capture_output=True, text=True)
+    finally:
+        slots.give(1)
+    label = " ".join([unit] + extra)
+    if result.returncode != 0:
+        job.print("lint %s: FAIL" % label)
+        job.print(result.stderr[-3000:])
+        job.failed += 1
+    else:
+        job.print("lint %s: clean" % label)
+        job.passed += 1
+
+
+def vectors(job, slots, taps, seed):
+    folder = os.path.join(BUILD, "vectors")
+    job.print("vectors into %s" % folder)
+    slots.take(job.number, 1)
+    try:
+        result = subprocess.run([sys.executable, os.path.join(HERE, "vectors.py"), folder,
+                                 "--taps", ",".join(str(count) for count in sorted(set(taps + [4]))),
+                                 "--seed", str(seed)], capture_output=True, text=True)
+    finally:
+        slots.give(1)
+    for line in (result.stdout + result.stderr).splitlines():
+        job.print(line)
+    if result.returncode != 0:
+        raise RuntimeError("vectors.py exited with %d" % result.returncode)
+
+
+def build(job, slots, bench, taps, cores, rtl=RTL, objects=None):
     name = bench if taps is None else "%s_%d" % (bench, taps)
     objects = objects or os.path.join(BUILD, name)
     sources = [os.path.join(rtl, unit + ".sv") for unit in BENCHES[bench]]
-    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-SPECIFYIGN", "-j", str(jobs),
+    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-SPECIFYIGN", "-j", str(cores),
                "--top-module", bench, "-Mdir", objects, "-o", bench]
     if taps is not None:
         command.append("-GIQ_TAPS=%d" % taps)
     command += [WAIVERS] + CELL_MODELS + [os.path.join(rtl, "rxfe_clock_gate.sv")] + sources + [os.path.join(HERE, bench + ".sv")]
-    print("build %s" % name, flush=True)
-    result = subprocess.run(command, capture_output=True, text=True)
+    job.print("build %s" % name)
+    slots.take(job.number, cores)
+    try:
+        result = subprocess.run(command, capture_output=True, text=True)
+    finally:
+        slots.give(cores)
     if result.returncode != 0:
-        print(result.stdout[-3000:])
-        print(result.stderr[-3000:])
+        job.print(result.stdout[-3000:])
+        job.print(result.stderr[-3000:])
         return None
     return os.path.join(objects, bench)
 
 
-def run(binary, bench, plusargs, label, seed):
-    command = [binary, "+verilator+seed+%d" % seed] + plusargs
+def simulate(slots, number, command):
+    slots.take(number, 1)
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
+    finally:
+        slots.give(1)
+    return result.returncode, result.stdout + result.stderr
+
+
+def run(job, slots, binary, _, bench, plusargs, label, seed):
+    if binary is None:
+        job.print("%s: FAIL (build)" % label)
+        job.failed += 1
+        return
+    try:
+        code, text = simulate(slots, job.number, [binary, "+verilator+seed+%d" % seed] + plusargs)
     except subprocess.TimeoutExpired:
-        print("%s: FAIL (time-out)" % label)
-        return False
-    text = result.stdout + result.stderr
+        job.print("%s: FAIL (time-out)" % label)
+        job.failed += 1
+        return
     for line in text.splitlines():
         if line.startswith(bench + ":") and ("mismatch:" in line or "error" in line or "packets" in line
                                              or "latency" in line or "ready" in line or "checked" in line):
-            print("  " + line)
+            job.print("  " + line)
         elif "Assertion failed" in line or "%Error" in line:
-            print("  " + line)
-    passed = (result.returncode == 0 and ("PASS " + bench) in text and "Assertion failed" not in text
-              and "%Error" not in text)
-    print("%s: %s" % (label, "pass" if passed else "FAIL"), flush=True)
-    return passed
+            job.print("  " + line)
+    passed = code == 0 and ("PASS " + bench) in text and "Assertion failed" not in text and "%Error" not in text
+    job.print("%s: %s" % (label, "pass" if passed else "FAIL"))
+    job.passed += 1 if passed else 0
+    job.failed += 0 if passed else 1
+
+
+def fault(job, slots, _, label, bench, count, filename, original, faulty, message, taps, seed, cores):
+    folder = os.path.join(BUILD, "faults", label.replace(" ", "_"))
+    os.makedirs(folder, exist_ok=True)
+    for unit in ["rxfe_clock_gate"] + BENCHES[bench]:
+        with open(os.path.join(RTL, unit + ".sv")) as handle:
+            text = handle.read()
+        if unit + ".sv" == filename:
+            if text.count(original) != 1:
+                job.print("fault %s: original text not found once" % label)
+                job.failed += 1
+                return
+            text = text.replace(original, faulty)
+        with open(os.path.join(folder, unit + ".sv"), "w") as handle:
+            handle.write(text)
+    matches = [entry[2] for entry in runs(taps) if entry[0] == bench and entry[1] == count]
+    if not matches:
+        job.print("fault %s: not run, since no run of %s has IQ_TAPS=%s" % (label, bench, count))
+        job.failed += 1
+        return
+    plusargs = matches[0]
+    binary = build(job, slots, bench, count, cores, folder, os.path.join(folder, "obj"))
+    caught = False
+    if binary is not None:
+        _, output = simulate(slots, job.number, [binary, "+verilator+seed+%d" % seed] + plusargs)
+        caught = ("PASS " + bench) not in output and message in output
+    job.print("fault %s: %s" % (label, "caught" if caught else "MISSED"))
+    job.passed += 1 if caught else 0
+    job.failed += 0 if caught else 1
 
 
 def main():
@@ -129,69 +193,38 @@ def main():
     parser.add_argument("benches", nargs="*", default=sorted(BENCHES))
     parser.add_argument("--taps", default="2,3,4,5,6")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=1, help="cores for the builds, runs and faults together")
+    parser.add_argument("--build-jobs", type=int, default=1, help="cores of one Verilator build, counted in --jobs")
     args = parser.parse_args()
     taps = [int(count) for count in args.taps.split(",")]
+    cores = max(1, min(args.build_jobs, args.jobs))
 
     os.makedirs(BUILD, exist_ok=True)
-    passed, failed = lint(taps)
+    jobs = Jobs(args.jobs)
 
-    print("vectors into %s" % os.path.join(BUILD, "vectors"), flush=True)
-    subprocess.run([sys.executable, os.path.join(HERE, "vectors.py"), os.path.join(BUILD, "vectors"),
-                    "--taps", ",".join(str(count) for count in sorted(set(taps + [4]))),
-                    "--seed", str(args.seed)], check=True)
+    # lint every unit, the filter at every tap count
+    for unit in UNITS:
+        settings = [["-GIQ_TAPS=%d" % count] for count in taps] if unit == "rxfe_iq_filter" else [[]]
+        for extra in settings:
+            jobs.add(lint, unit, extra)
 
-    binaries = {}
+    model = jobs.add(vectors, taps, args.seed)
+
+    builds = {}
     for bench, count, plusargs, label in runs(taps):
         if bench not in args.benches:
             continue
         key = (bench, count)
-        if key not in binaries:
-            binaries[key] = build(bench, count, args.jobs)
-        if binaries[key] is None:
-            print("%s: FAIL (build)" % label)
-            failed += 1
-        elif run(binaries[key], bench, plusargs, label, args.seed):
-            passed += 1
-        else:
-            failed += 1
+        if key not in builds:
+            builds[key] = jobs.add(build, bench, count, cores)
+        jobs.add(run, bench, plusargs, label, args.seed, after=[builds[key], model])
 
     # every fault must make its bench fail
     if set(args.benches) == set(BENCHES):
-        for label, bench, count, filename, original, faulty, message in FAULTS:
-            folder = os.path.join(BUILD, "faults", label.replace(" ", "_"))
-            os.makedirs(folder, exist_ok=True)
-            for unit in ["rxfe_clock_gate"] + BENCHES[bench]:
-                with open(os.path.join(RTL, unit + ".sv")) as handle:
-                    text = handle.read()
-                if unit + ".sv" == filename:
-                    if text.count(original) != 1:
-                        print("fault %s: original text not found once" % label)
-                        text = None
-                        break
-                    text = text.replace(original, faulty)
-                with open(os.path.join(folder, unit + ".sv"), "w") as handle:
-                    handle.write(text)
-            if text is None:
-                failed += 1
-                continue
-            matches = [entry[2] for entry in runs(taps) if entry[0] == bench and entry[1] == count]
-            if not matches:
-                print("fault %s: not run, since no run of %s has IQ_TAPS=%s" % (label, bench, count))
-                failed += 1
-                continue
-            plusargs = matches[0]
-            binary = build(bench, count, args.jobs, folder, os.path.join(folder, "obj"))
-            caught = False
-            if binary is not None:
-                result = subprocess.run([binary, "+verilator+seed+%d" % args.seed] + plusargs,
-                                        capture_output=True, text=True, timeout=1800)
-                output = result.stdout + result.stderr
-                caught = ("PASS " + bench) not in output and message in output
-            print("fault %s: %s" % (label, "caught" if caught else "MISSED"), flush=True)
-            passed += 1 if caught else 0
-            failed += 0 if caught else 1
+        for entry in FAULTS:
+            jobs.add(fault, *entry, taps, args.seed, cores, after=[model])
 
+    passed, failed = jobs.run()
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 else 1
 
