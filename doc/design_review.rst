@@ -355,8 +355,11 @@ each case. Rows E are the estimator's, Q the equalizer's and D those of the data
      - The store is now busy in every FILL cycle and longer in RECIP, and no test reads it back
        during those phases or after a restart inside RECIP.
      - minor
-     - Listed as a test gap. The interface chapter tells you to read the store between packets.
-     - Not covered.
+     - No design change. The back-end bench checks every readback against a twin of the
+       equalizer that never reads back and against the store in the cycle of the read, sends
+       readback traffic through every phase, and restarts twice inside RECIP.
+     - ``tests/unit/back/run.py`` (run readback, the readback checks of every run, and 15
+       injected faults).
    * - Q5
      - ``peak``, ``count`` and ``interval`` held bits that are always 0.
      - minor

@@ -333,6 +333,114 @@ with data on tones +1 to +26 only, is still run and measured on its output tones
 tones against the positive ones in symbols 50 to 55). It gives 47.70 dB, which is printed as a
 note and is not the figure.
 
+Unit benches
+------------
+
+Each group of units has a testbench of its own under ``tests/unit``, which drives the units at
+their ports against the reference model. ``tests/unit/front/run.py`` runs the delay line, the
+estimator, the filter and the derotator, ``tests/unit/back/run.py`` the FFT, the equalizer and the
+reorder unit, and ``tests/unit/ctl/run.sh`` the command handler and the BIST. A runner lints its
+units, builds and runs each bench in Verilator, and then builds every entry of its fault list into
+a copy of the RTL, which must make its bench fail with the fault's message. The last line counts
+the runs and faults that passed and failed.
+
+The two Python runners take ``--jobs N`` (default 1), the number of cores that the lint, builds,
+runs and faults share, and ``--build-jobs M`` (default 1), the cores of one Verilator build, which
+count toward N. Jobs that do not depend on each other run in parallel, and each job's lines are
+printed in the order of the job list, so the log is the same for every N. Pin the runner to as
+many cores as you give it:
+
+.. code-block:: sh
+
+   taskset -c 0-7 tests/unit/back/run.py --jobs 8
+   taskset -c 0-7 tests/unit/front/run.py --jobs 8
+
+Channel store readback
+~~~~~~~~~~~~~~~~~~~~~~
+
+The back-end bench holds a twin of the equalizer with the same inputs, a store model of its own
+and no readback request. In every cycle the equalizer must equal the twin at every port, and its
+store port must carry the twin's access wherever the twin uses the port. A cycle that the twin
+leaves free may carry a read for the readback and nothing else. This is how the bench checks that
+the equalizer wins. Every readback request is then followed at the store port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule
+   * - Read
+     - A request gets exactly one read at the store port, of its own address, in a cycle that the
+       twin leaves free. No read comes without a request.
+   * - Answer
+     - ``rb_valid`` comes once, exactly 3 cycles after that read, and ``rb_rdata`` equals the word
+       that the store model held in the cycle of the read.
+   * - Lost
+     - A request without an answer after 1,000 cycles fails the run.
+   * - After a restart
+     - Until the next estimate starts, every readback returns the store as the restart left it.
+
+A request opens in the first cycle in which ``rb_req`` is high, no request is open and ``rb_valid``
+is low, so ``rb_req`` held through the answer's cycle does not count as a second request. These checks run in every
+mode of the bench, each of which reads all 256 words back at the end.
+
+Mode ``readback`` adds readback traffic through the whole run. Requests follow each other back to
+back or with gaps of up to 3 cycles, two in three of them within a few words of the equalizer's
+last store write and the rest anywhere. The run fails unless requests come in each of the nine
+phases, some reads fall in RECIP, some requests wait for the equalizer, and some words are
+written both while their request waits and between their read and their answer. The store model
+starts with a pattern that no estimate writes, so that a stray write shows.
+
+The same run restarts twice inside RECIP, at bin 40 or later, each time so that the restart's
+first cycle holds a store write of RECIP. The first restart cuts the first estimate, while the
+estimates are still invalid, with a readback word between its read and its answer. The second
+cuts the HT estimate of packet 1, while the legacy estimate is valid, with a request that waits
+for the equalizer. After each restart the bench checks the following:
+
+- The valid flag and the exponent are those from before the restart.
+- The raw words are the cut estimate's. Each of the Hs, Gr and Gi ranges holds the cut estimate's
+  words below some bin and the words from the start of RECIP from that bin on. The Hs split is one
+  or two bins ahead of the Gr split, and the Gi split is level with Gr or one bin behind.
+- A readback of all 256 words, before the next packet starts, returns the store as the restart
+  left it.
+- The next packet's estimate equals the model's, which every run checks.
+
+The INVALID answer to a READ_STORE belongs to the command handler and is not checked here. Figures
+of mode ``readback`` with seed 7 (``tests/unit/back/run.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Readbacks checked at the store port
+     - 11,047, of which 965 after a restart
+   * - Requests that waited for the equalizer
+     - 803
+   * - Words written while their request waited
+     - 77
+   * - Words written between their read and their answer
+     - 51
+   * - Longest wait, by the phase in which the request came
+     - FILL 131, FIT 126, EQUALIZE 113, COPY 17, RECIP 5, RAW 2 cycles
+   * - Restart in the first estimate at bin 40
+     - Hs new below bin 40, Gr below 39, Gi below 38
+   * - Restart in the HT estimate of packet 1 at bin 41
+     - Hs new below bin 41, Gr below 40, Gi below 39
+
+The store port follows the equalizer's request by one cycle, so 42 readbacks of that run are read
+while the phase is FILL, in its first cycle and in the cycles after the last read of the DC bin.
+
+The fault list holds one or more faults for each check: the readback served in a cycle of an
+equalizer read or write or ahead of the equalizer, its word taken a cycle early or late, an answer
+sent twice, a read issued without a request or in the cycle of its answer, the wrong address at
+the port, a restart that drops the word in flight with or without its request, and a restart that
+marks the cut estimate valid, takes its exponent, writes zero into the word in progress or leaves
+RECIP running. The last one stops the bench on an assertion of the FFT first, so its run goes on
+past the assertions to reach the readback check.
+
 Power and clock-gate checks
 ---------------------------
 

@@ -199,12 +199,14 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
   check, and the bench, not on a proof against release 1.1. The reset term in the enables of
   gated banks with an asynchronous reset cannot be seen at the ports from the bench's zero
   start (row P7), and the equalizer's multiplier trail and the derotator's restart term change
-  no output when left out. No test reads the channel store back while the equalizer fills or
-  inverts the estimate, or after a restart in the middle of the reciprocals (row Q4). The bench
-  compares tones by order and value, so a change of latency alone, such as the derotator's
-  extra cycle (row D2) or mutant 33, shows only in `symbol_cycles`. The mutant draw with
-  `--seed 2` cannot be judged, because the check's own build misses the reset synchronizer's
-  edge through the mutant's gate in Verilator (run mutants-03).
+  no output when left out. The channel store is read back in every phase of the equalizer and
+  after restarts inside the reciprocals only in the back-end unit bench (row Q4). The top-level
+  bench reads it between packets, so no test sends READ_STORE through the command handler while
+  the equalizer writes the store. The bench compares tones by order and value, so a change of
+  latency alone, such as the derotator's extra cycle (row D2) or mutant 33, shows only in
+  `symbol_cycles`. The mutant draw with `--seed 2` cannot be judged, because the check's own
+  build misses the reset synchronizer's edge through the mutant's gate in Verilator (run
+  mutants-03).
 
 ## Using the repository
 
