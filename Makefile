@@ -31,7 +31,8 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   check-view-case check-view-case-selftest \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture congestion-map clean \
-  cell-classes cell-classes-selftest density density-selftest hold-compare hold-compare-selftest
+  cell-classes cell-classes-selftest density density-selftest hold-compare hold-compare-selftest \
+  unit unit-front unit-back unit-ctl
 
 .DEFAULT_GOAL := all
 all: place
@@ -288,7 +289,7 @@ signoff: gds
 	  $(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) \
 	    2>&1 | tee $(SIGNOFF_DIR).log; \
 	  tail -1 $(SIGNOFF_DIR).log | grep -q "^SIGNOFF PASS" || { echo "signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
-	  for check in check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal check-tones-all listen-power sram-power; do \
+	  for check in unit check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal check-tones-all listen-power sram-power; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
 	  $(MAKE) --no-print-directory check-utilization UTILIZATION_LAYOUT=$(RESULTS)/2_floorplan.def UTILIZATION_TARGET=53.00 \
@@ -442,8 +443,20 @@ cell-classes-selftest:
 	  echo "cell-classes-selftest: FAIL, a cut layout passed"; exit 1; \
 	else echo "cell-classes-selftest: pass"; fi
 
+# Unit testbenches, each with the faults that it must catch
+unit: unit-front unit-back unit-ctl
+
+unit-front:
+	$(PIN) $(PYTHON) tests/unit/front/run.py --jobs $(THREADS)
+
+unit-back:
+	$(PIN) $(PYTHON) tests/unit/back/run.py --jobs $(THREADS)
+
+unit-ctl:
+	$(PIN) sh tests/unit/ctl/run.sh
+
 # Everything that CI runs at a landing
-ci: ci-bench ci-flow check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest \
+ci: ci-bench ci-flow unit check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest \
   listen-power-selftest hold-compare-selftest sram-power-selftest
 
 clean:

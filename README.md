@@ -212,7 +212,8 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Sign-off of the sources (lock, design, bench, coverage, mutants), synthesis, floorplan and placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off, the floorplan check, the view timing case and the self-tests of the project's own checks. CI runs it through `.ci/run`. |
+| `make ci` | The test command. Sign-off of the sources (lock, design, bench, coverage, mutants), the unit testbenches, synthesis, floorplan and placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off, the floorplan check, the view timing case and the self-tests of the project's own checks. CI runs it through `.ci/run`. |
+| `make unit` | The unit testbenches of the front end, the back end and the control units, each with the injected faults that it must catch (`unit-front`, `unit-back`, `unit-ctl`) |
 | `make gds` | Every stage to the routed layout, the ECO stage and the GDS in `build/flow/results/` |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at three corners in both modes, netlists with and without supply pins, SPEF of each corner and the SDC of each mode |
 | `make check-views` | Reads every view back as the chip team uses it (run views-01) |
