@@ -31,7 +31,10 @@ SIGNOFF FAIL. Release 1.2 is therefore not signed off. Every project check of `m
 passes. The survivors and why no run shows them are under What is open, and the two items on
 the image-rejection seed stay open as before. RTL freeze was declared at commit `95b3a6c` with the
 outline below, and the outline stayed as frozen. Releases 1.1 (commit `b6337a9`) and 1.0 (commit
-`9f042ee`) stay buildable; all three are described below.
+`9f042ee`) stay buildable; all three are described below. Since release 1.2, main has changed
+only tests, records and documents (the back-end bench's readback checks, `make unit` in CI and in
+`make signoff`, runs mutants-05 and antenna-01), so the figures below still hold for its RTL,
+constraints and flow.
 
 ## Targets and results
 
@@ -179,7 +182,11 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
   forced), and its proof did not finish in the check's time limit. Mutant 33 delays an equalizer
   transform by one cycle, which no run reaches and which only a check of the tones' cycles would
   see. The unit benches now catch 3, 12 and 33, but the check counts only benches of the top, and
-  the bench and its runs are locked. The draw in control logic passes, 16 of 20.
+  the bench and its runs are locked. The draw in control logic passes, 16 of 20. Every whole
+  draw of this RTL gives 25 of 30 (run mutants-05): when the proof of mutant 29 finishes, 33 takes
+  its place and survives. No test of the specification at the top can catch 33 either, because
+  where it acts the unmutated design is already 170 cycles behind its unstalled latency, and the
+  specification bounds the latency only by its budget.
 - **IQ seed on an echo with no carrier offset.** Without an offset no training field separates
   the image, and the estimator falls back to the seed from the powers, which a half-amplitude
   echo 7 samples late biases. The adaptive step reaches 35.4 dB after 4,000 samples (27.0 dB
