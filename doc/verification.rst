@@ -492,6 +492,9 @@ run of commit ``d4333a3`` the bench caught 25 of the 30, one below the bar of 26
 above the bar of 14, so the check fails on the draw over all modules. Seven of the nine
 survivors are mutations that survived run area-02, at moved lines, and two are new (18 and 33).
 The equalizer's mutant on bit 3 of ``item`` is proved equivalent in this draw, as in run area-02.
+Its proof is time-limited and did not finish in the release run, where it survived in place of
+33. Every whole draw of this RTL has given 25 of 30, on a loaded machine and on an idle one (run
+mutants-05).
 
 In run mutants-04 every survivor was run again in the check's own build of the bench, with its
 mutant switched on (``+signoff_mutant=N``). All ten runs printed exactly the lines of the
