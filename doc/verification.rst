@@ -407,7 +407,7 @@ for the equalizer. After each restart the bench checks the following:
 - The next packet's estimate equals the model's, which every run checks.
 
 The INVALID answer to a READ_STORE belongs to the command handler and is not checked here. Figures
-of mode ``readback`` with seed 7 (``tests/unit/back/run.py``):
+of mode ``readback`` with seed 7 (``tests/unit/back/run.py``, run unit-01):
 
 .. list-table::
    :header-rows: 1

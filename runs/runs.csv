@@ -43,3 +43,4 @@ mutants-04,sign-off mutants on the gated RTL (25 of 30 below the bar of 26 and 1
 release-1.2,clean make signoff and release run at bbf46d8 (SIGNOFF OPEN in make signoff and FAIL in the release run on the mutant draw only; record equal; check-views 58 of 58),0.873,0.000,0.128,0,0,761048,52136,release-1.2.rst
 mutants-05,sign-off mutants on the release 1.2 RTL on an idle machine (25 of 30 and 16 of 20 as in power-02; seed 2 draw still stops on the check's build),,,,,,,,mutants-05.rst
 antenna-01,layer-by-layer reading of the kit's antenna rules on the release 1.2 GDS (0 items),,,,,,,,antenna-01.rst
+unit-01,unit benches with the channel store readback checks through make unit (front 22 and back 66 passed; 54 faults caught; 4 min 32 s on eight cores),,,,,,,,unit-01.rst
