@@ -34,7 +34,8 @@ outline below, and the outline stayed as frozen. Releases 1.1 (commit `b6337a9`)
 `9f042ee`) stay buildable; all three are described below. Since release 1.2, main has changed
 only tests, records and documents (the back-end bench's readback checks, `make unit` in CI and in
 `make signoff`, runs mutants-05 and antenna-01), so the figures below still hold for its RTL,
-constraints and flow.
+constraints and flow. A clean `make signoff` of commit `2347a1f` rebuilt the release's layout
+byte for byte, with the same verdict and every project check passing (run signoff-clean-02).
 
 ## Targets and results
 
