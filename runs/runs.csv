@@ -46,3 +46,4 @@ antenna-01,layer-by-layer reading of the kit's antenna rules on the release 1.2 
 unit-01,unit benches with the channel store readback checks through make unit (front 22 and back 66 passed; 54 faults caught; 4 min 32 s on eight cores),,,,,,,,unit-01.rst
 signoff-clean-02,clean make signoff of main at 2347a1f (SIGNOFF OPEN on the mutant draw only; record 18 of 18 equal; DEF identical to release 1.2; every project check passes with make unit),0.873,0.000,0.128,0,0,761048,52136,signoff-clean-02.rst
 mutants-06,sign-off mutants with patience 10 (proof limit --cpu=20 at every patience; 25 of 30 and 16 of 20 as before; patience stays 3),,,,,,,,mutants-06.rst
+status-clear-01,patched bench on the patched RTL (12 runs pass; every new check fails on the unpatched handler),,,,,,,,status-clear-01.rst
