@@ -14,9 +14,11 @@ detailed_placement
 estimate_parasitics -placement
 set_dont_touch [clock_cells [get_nets -of_objects [get_ports clk]]]
 
-# Report the tree before repair
+# Report the tree and the slack before repair
 report_clock_skew -setup
 report_clock_skew -hold
+report_worst_slack -max
+report_tns
 
 # Repair setup and hold, hold with the flow's margin
 repair_timing_helper
