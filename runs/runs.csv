@@ -45,3 +45,4 @@ mutants-05,sign-off mutants on the release 1.2 RTL on an idle machine (25 of 30 
 antenna-01,layer-by-layer reading of the kit's antenna rules on the release 1.2 GDS (0 items),,,,,,,,antenna-01.rst
 unit-01,unit benches with the channel store readback checks through make unit (front 22 and back 66 passed; 54 faults caught; 4 min 32 s on eight cores),,,,,,,,unit-01.rst
 signoff-clean-02,clean make signoff of main at 2347a1f (SIGNOFF OPEN on the mutant draw only; record 18 of 18 equal; DEF identical to release 1.2; every project check passes with make unit),0.873,0.000,0.128,0,0,761048,52136,signoff-clean-02.rst
+clock-pads-01,lifted taps to GDS with sign-off timing electrical and power (pads 130 to 84; latest register clock at slow 1.531 to 1.356 ns; setup -66 ps and clock power +0.023 mW against the release tree; not kept),0.807,0.000,0.134,0,not run,759424,52070,clock-pads-01.rst
