@@ -47,3 +47,4 @@ unit-01,unit benches with the channel store readback checks through make unit (f
 signoff-clean-02,clean make signoff of main at 2347a1f (SIGNOFF OPEN on the mutant draw only; record 18 of 18 equal; DEF identical to release 1.2; every project check passes with make unit),0.873,0.000,0.128,0,0,761048,52136,signoff-clean-02.rst
 mutants-06,sign-off mutants with patience 10 (proof limit --cpu=20 at every patience; 25 of 30 and 16 of 20 as before; patience stays 3),,,,,,,,mutants-06.rst
 status-clear-01,patched bench on the patched RTL (12 runs pass; every new check fails on the unpatched handler),,,,,,,,status-clear-01.rst
+clock-pads-01,lifted taps to GDS with sign-off timing electrical and power (pads 130 to 84; latest register clock at slow 1.531 to 1.356 ns; setup -66 ps and clock power +0.023 mW against the release tree; not kept),0.807,0.000,0.134,0,not run,759424,52070,clock-pads-01.rst
