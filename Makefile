@@ -31,7 +31,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   check-view-case check-view-case-selftest \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture congestion-map clean \
-  cell-classes cell-classes-selftest density density-selftest hold-compare hold-compare-selftest \
+  control-cells cell-classes cell-classes-selftest density density-selftest hold-compare hold-compare-selftest \
   unit unit-front unit-back unit-ctl
 
 .DEFAULT_GOAL := all
@@ -433,6 +433,12 @@ check-tones-selftest:
 	  cat $(BUILD)/tone_check_selftest.log; \
 	  if grep -q "^tone_check: FAIL on" $(BUILD)/tone_check_selftest.log; then echo "check-tones-selftest: pass"; \
 	  else echo "check-tones-selftest: FAIL, the constant fill was not rejected"; exit 1; fi
+
+# Cell types of the control logic that the spare cells follow: gates whose
+# every path ends at one control region's registers, by type
+control-cells: $(SYNTH_DIR)/rxfe.v
+	$(PYTHON) scripts/control_cells.py --netlist $(SYNTH_DIR)/rxfe.v --liberty $(firstword $(SLOW_LIB_FILES)) \
+	  --regions flow/control_registers.txt
 
 # Placed cells by class on the final layout, and the class script's own test
 cell-classes:
