@@ -74,10 +74,12 @@ $(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/rxfe.v constraints/rxfe.sdc $(FLOORPLAN
 	$(ORFS) SETUP_SLACK_MARGIN=-1000 do-1_synth do-floorplan
 	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(RESULTS)/2_floorplan.def $(PNR_RUN) flow/write_def.tcl
 
-# Placement: first placement, scan stitching, timing-driven placement and repair
+# Placement: first placement, scan stitching, timing-driven placement, spare
+# cells and repair
 place: $(REPORTS)/place_summary.txt
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spares.tcl flow/control_registers.txt \
+  flow/place_repair.tcl
 	$(ORFS) do-place
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(RESULTS)/3_place.def VERILOG_FILE=$(RESULTS)/3_place.v \
 	  $(PNR_RUN) flow/write_def.tcl

@@ -32,6 +32,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE)place_repair.tcl
 export TNS_END_PERCENT = 100
 
