@@ -30,7 +30,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all synth floorplan place cts grt route eco final gds views check-views check-views-selftest signoff signoff-only picture-routed \
   check-view-case check-view-case-selftest \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
-  check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture congestion-map clean \
+  check-floorplan check-floorplan-selftest check-spares check-flow-selftest trial-synth picture congestion-map clean \
   control-cells cell-classes cell-classes-selftest density density-selftest hold-compare hold-compare-selftest \
   unit unit-front unit-back unit-ctl
 
@@ -291,7 +291,8 @@ signoff: gds
 	  $(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) \
 	    2>&1 | tee $(SIGNOFF_DIR).log; \
 	  tail -1 $(SIGNOFF_DIR).log | grep -q "^SIGNOFF PASS" || { echo "signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
-	  for check in unit check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal check-tones-all listen-power sram-power; do \
+	  for check in unit check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal check-tones-all listen-power sram-power \
+	      check-spares; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
 	  $(MAKE) --no-print-directory check-utilization UTILIZATION_LAYOUT=$(RESULTS)/2_floorplan.def UTILIZATION_TARGET=53.00 \
@@ -401,7 +402,14 @@ signoff-early: place
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start-def $(RESULTS)/2_floorplan.def \
-	  --lefs "$(SC_LEF) $(MACRO_LEFS)" --config flow/config.mk --chains $(REPORTS)/scan_chains.txt
+	  --lefs "$(SC_LEF) $(MACRO_LEFS)" --config flow/config.mk --chains $(REPORTS)/scan_chains.txt \
+	  --spares $(REPORTS)/spares.txt
+
+# The scan chains and the spare cells once more on the routed layout: every
+# spare kept with its master, its inputs tied and its output open
+check-spares:
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --lefs "$(SC_LEF) $(MACRO_LEFS)" \
+	  --chains $(REPORTS)/scan_chains.txt --spares $(REPORTS)/spares.txt --only chains,spares
 
 check-floorplan-selftest:
 	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/floorplan --lefs "$(SC_LEF) $(MACRO_LEFS)"

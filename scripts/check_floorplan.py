@@ -45,6 +45,11 @@ REPEATERS = {"sg13g2_buf_": "X", "sg13g2_dlygate": "X", "sg13g2_inv_": "Y"}
 UNSCANNED = "u_reset_sync."
 SYNC_FIRST_STAGES = ["u_reset_sync.*[[]0]*"]
 
+# Spare cells by name, and the output pins of the kit's cells
+SPARE = re.compile(r"^spare_([a-z]+)\d+_([a-z0-9]+)_\d+$")
+OUTPUTS = {"Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+TIE_FANOUT = 8
+
 
 class Def:
     """The parts of a DEF file that the check reads."""
@@ -87,7 +92,8 @@ class Def:
         for item in self.section(text, "NETS").split(";\n"):
             match = re.search(r"-\s+(\S+)", item)
             if match:
-                connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)
+                # Connections come before the first property; wiring points follow it
+                connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+", 1)[0])
                 self.nets[unescape(match.group(1))] = [(unescape(a), b) for a, b in connections]
         self.special_layers = set(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", self.section(text, "SPECIALNETS")))
 
@@ -110,6 +116,17 @@ def lef_sizes(paths):
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
     return sizes
+
+
+def lef_inputs(paths):
+    """Signal input pins of every cell."""
+    inputs = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", text, re.S | re.M):
+            inputs[name] = {pin for pin, pin_body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1", body, re.S | re.M)
+                            if re.search(r"DIRECTION INPUT", pin_body) and not re.search(r"USE (POWER|GROUND)", pin_body)}
+    return inputs
 
 
 def box(component, sizes):
@@ -157,9 +174,13 @@ def check_outline(check, layout, sizes, start):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in start.components.values()
                if c["master"] in sizes)
+    # Spare cells go in after global placement, so the start counts the placed layout's
+    spares = [c for name, c in layout.components.items() if SPARE.match(name) and name not in start.components]
+    area += sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in spares)
     utilization = area / core_area
     # The outline is frozen, so the start utilization may only fall below the target
-    text = f"utilization at the start of placement {100 * utilization:.2f}% (at most {100 * UTILIZATION:.2f}%)"
+    text = f"utilization at the start of placement with {len(spares)} spare cells {100 * utilization:.2f}% " \
+           f"(at most {100 * UTILIZATION:.2f}%)"
     within = round(utilization, 4) <= UTILIZATION
     if not within and pending_row("start-utilization"):
         print(f"check_floorplan: listed miss, {text}, listed in signoff/pending as start-utilization")
@@ -310,15 +331,20 @@ def check_chains(check, layout, report):
             else:
                 end = ports[0] if len(ports) == 1 else None
                 break
-        check.expect(end == f"scan_out[{chain}]", f"chain {chain} runs from {start} to {end} through {len(members)} flops")
+        spares = sum(1 for flop in members if SPARE.match(flop))
+        check.expect(end == f"scan_out[{chain}]", f"chain {chain} runs from {start} to {end} through {len(members)} flops"
+                     + (f", {spares} of them spare" if spares else ""))
         if members:
             check.expect(not any(fnmatch.fnmatchcase(members[-1], p) for p in SYNC_FIRST_STAGES),
                          f"chain {chain} does not end on a synchronizer's first stage")
         chained.update(members)
-        lengths.append(len(members))
+        lengths.append(len(members) - spares)
     missing = scan - chained
     check.expect(not missing, f"every scan flop in a chain ({len(scan)} flops)" + (f", {len(missing)} left out" if missing else ""))
-    check.expect(lengths and max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} differ by one at most")
+    # Spare flops join the nearest chain after stitching, so the balance and
+    # the stitching report count the other flops only
+    check.expect(lengths and max(lengths) - min(lengths) <= 1,
+                 f"chain lengths {lengths} without spare flops differ by one at most")
     plain = sorted(n for n, m in masters.items() if fnmatch.fnmatchcase(m, PLAIN_FLOPS))
     check.expect(all(n.startswith(UNSCANNED) for n in plain) and len(plain) == 2,
                  f"only the reset synchronizer's two flops stay unscanned: {plain[:5]}")
@@ -342,18 +368,87 @@ def check_chains(check, layout, report):
         check.expect(recorded == lengths, f"chain lengths match the stitching report {recorded}")
 
 
+def check_spares(check, layout, report, inputs):
+    """Spare gates keep every input on a spare tie cell and their output open; spare flops
+    keep a low D and an inactive reset; every spare keeps its master."""
+    masters = {name: c["master"] for name, c in layout.components.items()}
+    spares = {name: master for name, master in masters.items() if name.startswith("spare_")}
+    pins = {}
+    for net, connections in layout.nets.items():
+        for instance, pin in connections:
+            pins.setdefault(instance, {})[pin] = net
+    drivers = {}
+    for net, connections in layout.nets.items():
+        drivers[net] = [(i, p) for i, p in connections if i != "PIN" and p in OUTPUTS]
+
+    def tie_of(net):
+        found = drivers.get(net, [])
+        if len(found) == 1 and found[0][0] in spares and masters[found[0][0]].startswith("sg13g2_tie"):
+            return masters[found[0][0]]
+        return None
+
+    check.expect(spares, f"spare cells placed ({len(spares)})")
+    kinds = {}
+    faults = []
+    for name, master in sorted(spares.items()):
+        match = SPARE.match(name)
+        if not match:
+            faults.append(f"{name} is not named spare_<cluster>_<type>_<n>")
+            continue
+        kind = match.group(2)
+        kinds[kind] = kinds.get(kind, 0) + 1
+        connected = pins.get(name, {})
+        if master.startswith("sg13g2_tie"):
+            output = connected.get("L_LO" if master.endswith("lo") else "L_HI")
+            loads = [(i, p) for i, p in layout.nets.get(output, []) if (i, p) != (name, "L_LO") and (i, p) != (name, "L_HI")]
+            if not loads or len(loads) > TIE_FANOUT or any(i not in spares for i, _ in loads):
+                faults.append(f"{name} ties {len(loads)} pins, not 1 to {TIE_FANOUT} spare pins")
+        elif master.startswith("sg13g2_sdf"):
+            if tie_of(connected.get("D")) != "sg13g2_tielo":
+                faults.append(f"{name} has D on {connected.get('D')}, not on a spare tie-low cell")
+            if tie_of(connected.get("RESET_B")) != "sg13g2_tiehi":
+                faults.append(f"{name} has RESET_B on {connected.get('RESET_B')}, not on a spare tie-high cell")
+        else:
+            for pin, net in connected.items():
+                if pin in OUTPUTS and len(layout.nets.get(net, [])) > 1:
+                    faults.append(f"{name} drives {net}")
+            for pin in sorted(inputs.get(master, set())):
+                if tie_of(connected.get(pin)) is None:
+                    faults.append(f"{name} has {pin} on {connected.get(pin)}, not on a spare tie cell")
+    listed = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    check.expect(not faults, f"spare inputs tied, gate outputs open ({listed})" + (f": {faults[:5]}" if faults else ""))
+
+    # Every spare that was placed is still there with its master
+    if report:
+        placed = dict(line.split()[1:3] for line in Path(report).read_text().splitlines() if line.startswith("spare "))
+        gone = sorted(set(placed) - set(spares))
+        changed = sorted(n for n in placed if n in spares and spares[n] != placed[n])
+        extra = sorted(set(spares) - set(placed))
+        check.expect(placed and not gone and not changed and not extra,
+                     f"the {len(placed)} spares of the placement report kept, none resized or added"
+                     + (f": removed {gone[:3]}" if gone else "") + (f": resized {changed[:3]}" if changed else "")
+                     + (f": not in the report {extra[:3]}" if extra else ""))
+
+
 def run(args):
     sizes = lef_sizes(args.lefs.split())
     check = Check()
     print(f"check_floorplan: reading {args.def_file}")
     layout = Def(args.def_file)
     start = Def(args.start_def) if args.start_def else None
-    check_outline(check, layout, sizes, start)
-    macros = check_macros(check, layout, sizes)
-    check_halos(check, layout, sizes, macros)
-    check_pins(check, layout)
-    check_layers(check, layout, args.config)
-    check_chains(check, layout, args.chains)
+    only = set(args.only.split(",")) if args.only else None
+    if only is None or "outline" in only:
+        check_outline(check, layout, sizes, start)
+    if only is None or only & {"macros", "halos"}:
+        macros = check_macros(check, layout, sizes)
+        check_halos(check, layout, sizes, macros)
+    if only is None or "pins" in only:
+        check_pins(check, layout)
+        check_layers(check, layout, args.config)
+    if only is None or "chains" in only:
+        check_chains(check, layout, args.chains)
+    if only is None or "spares" in only:
+        check_spares(check, layout, args.spares, lef_inputs(args.lefs.split()))
     return check.faults
 
 
@@ -365,7 +460,7 @@ def selftest(folder, lefs):
             continue
         print(f"check_floorplan: self-test on {case.name}")
         args = argparse.Namespace(def_file=str(case / "placed.def"), start_def=None, lefs=lefs,
-                                  config=str(case / "config.mk"), chains=None)
+                                  config=str(case / "config.mk"), chains=None, spares=None, only=None)
         faults = run(args)
         for expected in (case / "expected.txt").read_text().splitlines():
             if expected and not any(expected in fault for fault in faults):
@@ -385,6 +480,8 @@ def main():
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--config")
     parser.add_argument("--chains", help="report of the scan stitching")
+    parser.add_argument("--spares", help="report of the spare cells placed")
+    parser.add_argument("--only", help="checks to run, of outline, macros, pins, chains and spares")
     parser.add_argument("--selftest", help="folder of bad cases")
     args = parser.parse_args()
     if args.selftest:

@@ -9,7 +9,7 @@ ROW ROW_0 CoreSite 10000 10000 N DO 100 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 10000 160000 FS DO 1000 BY 1 STEP 480 0 ;
 ROW ROW_2 CoreSite 10000 1086220 FS DO 100 BY 1 STEP 480 0 ;
 ROW ROW_3 CoreSite 1585200 500000 N DO 10 BY 1 STEP 480 0 ;
-COMPONENTS 11 ;
+COMPONENTS 13 ;
     - u_delay_ram.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 10000 898660 ) FS ;
     - u_fft_bank0.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 400000 10000 ) FS ;
     - u_fft_bank1.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 400000 346970 ) N ;
@@ -21,6 +21,8 @@ COMPONENTS 11 ;
     - scan_buffer sg13g2_buf_1 + PLACED ( 300000 200000 ) N ;
     - u_reset_sync.stages\[0\]$_DFF_PN0_ sg13g2_dfrbpq_1 + PLACED ( 800000 1000000 ) N ;
     - u_reset_sync.stages\[1\]$_DFF_PN0_ sg13g2_dfrbpq_1 + PLACED ( 820000 1000000 ) N ;
+    - spare_grid0_nand2_0 sg13g2_nand2_1 + PLACED ( 250080 699300 ) N ;
+    - spare_grid0_tielo_0 sg13g2_tielo + PLACED ( 260160 699300 ) N ;
 END COMPONENTS
 PINS 8 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
@@ -63,13 +65,15 @@ SPECIALNETS 2 ;
     - VSS ( PIN VSS ) ( * VSS ) + USE GROUND
       + ROUTED TopMetal1 10000 + SHAPE STRIPE ( 340000 50000 ) ( 340000 1050000 ) ;
 END SPECIALNETS
-NETS 7 ;
+NETS 9 ;
     - scan_en ( PIN scan_en ) ( scan_buffer A ) + USE SIGNAL ;
-    - scan_enable ( scan_buffer X ) ( chain_first SCE ) ( chain_second SCE ) + USE SIGNAL ;
+    - scan_enable ( scan_buffer X ) ( chain_first SCE ) ( chain_second SCE ) ( spare_grid0_nand2_0 B ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain_first SCD ) + USE SIGNAL ;
     - first_q ( chain_first Q ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - second_q ( chain_second Q ) ( in_halo A ) + USE SIGNAL ;
     - clk ( PIN clk ) ( chain_first CLK ) ( chain_second CLK ) + USE SIGNAL ;
     - tone_valid ( PIN tone_valid ) ( in_halo Y ) + USE SIGNAL ;
+    - spare_grid0_low_0 ( spare_grid0_tielo_0 L_LO ) ( spare_grid0_nand2_0 A ) + USE SIGNAL ;
+    - smp_valid ( PIN smp_valid ) ( spare_grid0_nand2_0 Y ) + USE SIGNAL ;
 END NETS
 END DESIGN
