@@ -296,6 +296,7 @@ signoff: gds
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
 	  $(MAKE) --no-print-directory check-utilization UTILIZATION_LAYOUT=$(RESULTS)/2_floorplan.def UTILIZATION_TARGET=53.00 \
+	    UTILIZATION_SPARES=$(FLOW_DIR)/placed.def \
 	    || { echo "signoff: check-utilization at the start of placement failed"; status=1; }; \
 	  $(MAKE) --no-print-directory check-utilization UTILIZATION_LAYOUT=$(FINAL_DIR)/final.def \
 	    || { echo "signoff: check-utilization on the final layout failed"; status=1; }; \

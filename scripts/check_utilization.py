@@ -29,6 +29,16 @@ def read_lefs(paths):
     return macros, sites
 
 
+def read_components(text, path):
+    section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
+    if not section:
+        fail(f"no COMPONENTS section in {path}")
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)
+    if len(components) != int(section.group(1)):
+        fail(f"COMPONENTS of {path} declares {section.group(1)} but lists {len(components)}")
+    return [(name.replace("\\", ""), master) for name, master in components]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -36,9 +46,10 @@ def main():
     parser.add_argument("--target", type=float, help="highest utilization allowed, in percent")
     parser.add_argument("--pending", help="pending list that may name the miss")
     parser.add_argument("--item", default="start-utilization", help="the miss's name on the pending list")
+    parser.add_argument("--spares", help="placed DEF whose spare cells (spare_*) count at the start too")
     args = parser.parse_args()
 
-    for path in [args.def_file] + args.lefs:
+    for path in [args.def_file] + args.lefs + ([args.spares] if args.spares else []):
         if not Path(path).is_file():
             fail(f"missing {path}")
 
@@ -80,12 +91,20 @@ def main():
                                                  max(core_box[2], x1), max(core_box[3], y1))
 
     # Components by kind
-    section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
-    if not section:
-        fail("no COMPONENTS section in the DEF")
-    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)
-    if len(components) != int(section.group(1)):
-        fail(f"COMPONENTS declares {section.group(1)} but lists {len(components)}")
+    components = read_components(text, args.def_file)
+
+    # Spare cells go in after global placement, so a start layout lacks them:
+    # take them from the placed layout, each one once
+    spares = []
+    if args.spares:
+        print(f"check_utilization: reading the spare cells of {args.spares}")
+        names = {name for name, _ in components}
+        spares = [(name, master) for name, master in read_components(Path(args.spares).read_text(errors="replace"),
+                                                                    args.spares)
+                  if name.startswith("spare_") and name not in names]
+        if not spares and not any(name.startswith("spare_") for name in names):
+            fail(f"no spare cell (spare_*) in {args.spares}")
+        components += spares
     totals = {"standard cells": [0, 0.0], "macros": [0, 0.0], "fill and decap": [0, 0.0]}
     unknown = {}
     for name, master in components:
@@ -116,11 +135,18 @@ def main():
     core_area = outline("core", core_box)
     for kind, (count, area) in totals.items():
         print(f"check_utilization: {kind}: {count} instances, {area:.1f} um2")
+    spare_area = sum(macros[master][0] * macros[master][1] for _, master in spares)
+    if args.spares:
+        print(f"check_utilization: of the standard cells, {len(spares)} spare cells from {args.spares}, "
+              f"{spare_area:.1f} um2")
     used = totals["standard cells"][1] + totals["macros"][1]
     if core_area <= 0 or die_area <= 0:
         fail("empty die or core outline")
     utilization = 100.0 * used / core_area
     text = f"core utilization {utilization:.2f}%, standard cells and macros over the core; fill and decap left out"
+    if spares:
+        text = f"core utilization {utilization:.2f}% with {len(spares)} spare cells, standard cells and macros " \
+               f"over the core; fill and decap left out"
     if args.target is None:
         print(f"check_utilization: measured ({text}; no target at this stage)")
         return

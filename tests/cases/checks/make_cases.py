@@ -116,7 +116,7 @@ def row_origin(x, y):
     return CORE_ORIGIN + column * SITE_WIDTH, CORE_ORIGIN + row * ROW_HEIGHT, "N" if row % 2 == 0 else "FS"
 
 
-def late_clock_design(unknown_cell=False):
+def late_clock_design(unknown_cell=False, spares=0):
     components = [("u_delay_ram.u_macro", "RM_IHPSG13_1P_512x32_c2_bm_bist", 20160, 302400, "N", True)]
     for index, (x, y) in enumerate(LATE_CLOCK_BUFFERS):
         components.append((f"clock_buffer{index}", "sg13g2_buf_1", *row_origin(x, y), False))
@@ -125,6 +125,9 @@ def late_clock_design(unknown_cell=False):
     components.append(("tie_high", "sg13g2_tiehi", *row_origin(480000, 320000), False))
     if unknown_cell:
         components.append(("spare", "sg13g2_unknown_1", *row_origin(500000, 320000), False))
+    for index in range(spares):
+        components.append((f"spare_grid{index // 8}_sdfrbpq_{index % 8}", "sg13g2_sdfrbpq_1",
+                           *row_origin(100000 + index * 12000, 450000), False))
 
     nets = {"clk": [("PIN", "clk"), ("clock_buffer0", "A"), ("u_delay_ram.rdata_0", "CLK"), ("u_delay_ram.rdata_1", "CLK")]}
     for index in range(len(LATE_CLOCK_BUFFERS) - 1):
@@ -244,6 +247,7 @@ def main():
     outputs["clock_late.def"] = text
     outputs["clock_late.spef"] = late_clock_parasitics(nets)
     outputs["utilization_unknown_cell.def"] = late_clock_design(unknown_cell=True)[0]
+    outputs["utilization_spares.def"] = late_clock_design(spares=40)[0]
     for name, content in outputs.items():
         (HERE / name).write_text(content)
         print(f"make_cases: wrote {name}")
