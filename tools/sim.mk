@@ -21,7 +21,10 @@ UTILIZATION_LAYOUT ?= $(DEF)
 # Target in percent, given at the start of placement only, and the list that may name its miss
 UTILIZATION_TARGET ?=
 UTILIZATION_PENDING ?= signoff/pending
-UTILIZATION_OPTIONS = $(if $(UTILIZATION_TARGET),--target $(UTILIZATION_TARGET) $(if $(UTILIZATION_PENDING),--pending $(UTILIZATION_PENDING)))
+# The start of placement holds no spare cells yet: with a target, the placed layout's are counted in
+UTILIZATION_SPARES ?= $(if $(UTILIZATION_TARGET),build/flow/placed.def)
+UTILIZATION_OPTIONS = $(if $(UTILIZATION_TARGET),--target $(UTILIZATION_TARGET) $(if $(UTILIZATION_PENDING),--pending $(UTILIZATION_PENDING))) \
+  $(if $(UTILIZATION_SPARES),--spares $(UTILIZATION_SPARES))
 TOPMETAL_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 CHECK_SDC ?= constraints/rxfe.sdc
 
@@ -185,7 +188,11 @@ check-selftest:
 	  CHECKS_DIR=$(CHECKS_DIR)/selftest/clock_tree,clocked later than its earliest read register)
 	$(call check_expect_failure,utilization,check-utilization UTILIZATION_LAYOUT=$(CHECK_CASES)/utilization_unknown_cell.def,in no LEF)
 	$(call check_expect_failure,utilization_target,check-utilization UTILIZATION_LAYOUT=$(CHECK_CASES)/clock_late.def \
-	  UTILIZATION_TARGET=10.00 UTILIZATION_PENDING=,over the 10.00% target and not listed)
+	  UTILIZATION_TARGET=10.00 UTILIZATION_PENDING= UTILIZATION_SPARES=,over the 10.00% target and not listed)
+	$(call check_expect_failure,utilization_spares,check-utilization UTILIZATION_LAYOUT=$(CHECK_CASES)/clock_late.def \
+	  UTILIZATION_TARGET=18.50 UTILIZATION_PENDING= UTILIZATION_SPARES=$(CHECK_CASES)/utilization_spares.def,with 40 spare cells.*over the 18.50% target)
+	$(call check_expect_failure,utilization_no_spares,check-utilization UTILIZATION_LAYOUT=$(CHECK_CASES)/clock_late.def \
+	  UTILIZATION_TARGET=18.50 UTILIZATION_PENDING= UTILIZATION_SPARES=$(CHECK_CASES)/clock_late.def,no spare cell)
 	@echo "check-selftest: PASS (every check failed on its bad input)"
 
 # Listening power: the routed netlist takes one packet of the workload, then noise
