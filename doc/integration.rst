@@ -236,8 +236,8 @@ defines no keep-out. Note that the LEF blocks Metal1 to Metal5 and TopMetal1 ove
 a fill step that works from the abstract leaves the block empty. Run the fill on the merged GDS,
 with the block's full layout in place.
 
-Fill adds capacitance that the block's SPEF and Liberty views do not contain. The block has 0.873 ns
-of setup slack at the slow corner and 128 ps of hold slack at the fast corner (run power-02). The
+Fill adds capacitance that the block's SPEF and Liberty views do not contain. The block has 0.703 ns
+of setup slack at the slow corner and 129 ps of hold slack at the fast corner (run spares-01). The
 effect of fill on these figures was not measured, so extract and time the block again with the
 chip's fill in place.
 
@@ -250,7 +250,7 @@ gates and the five SRAM clock pins from the ``clk`` pin, so balance the chip's t
 insertion delay below. The same tree serves both modes, because in shift the clock gates only
 open through their test enables, so the insertion delay does not depend on the mode.
 
-.. list-table:: Clock insertion delay from the clk pin (run power-02)
+.. list-table:: Clock insertion delay from the clk pin (run spares-01)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -259,27 +259,27 @@ open through their test enables, so the insertion delay does not depend on the m
      - SRAM clock pins
      - Skew at the registers
    * - slow (1.08 V, 125 C)
-     - 1.336 to 1.531 ns
-     - 0.932 to 0.995 ns
-     - 0.195 ns
+     - 1.330 to 1.526 ns
+     - 0.943 to 0.990 ns
+     - 0.196 ns
    * - typical (1.20 V, 25 C)
-     - 0.859 to 0.978 ns
-     - 0.595 to 0.643 ns
-     - 0.119 ns
+     - 0.849 to 0.974 ns
+     - 0.602 to 0.641 ns
+     - 0.124 ns
    * - fast (1.32 V, -40 C)
-     - 0.571 to 0.652 ns
-     - 0.398 to 0.437 ns
-     - 0.081 ns
+     - 0.565 to 0.646 ns
+     - 0.404 to 0.437 ns
+     - 0.082 ns
 
 The SRAMs are clocked ahead of the registers on purpose, so that their read data has the longest
 time to reach its registers. The port budgets count from the mean arrival of the clock at the
 port registers, which sign-off computes at each corner. The largest clock slew at a register
-clock pin is 93.0 ps at the typical corner, against sign-off's limit of 150 ps, and sign-off's
-skew figure is 0.192 ns (run power-02).
+clock pin is 91.7 ps at the typical corner, against sign-off's limit of 150 ps, and sign-off's
+skew figure is 0.243 ns (run spares-01).
 
 Most of the block's registers sit behind clock gates whose enables are shut while no packet is
 open, so the block's clock load, and with it the current that the chip's clock tree and supply
-see, changes with the traffic: 4.1 mW of the block's own clock power in the workload and 1.7 mW
+see, changes with the traffic: 4.3 mW of the block's own clock power in the workload and 2.0 mW
 while listening (Power, below).
 
 Port timing
@@ -373,7 +373,7 @@ Power
 -----
 
 The block's power depends on its traffic, because its register banks are clocked only when
-they load. At the typical corner (run power-02):
+they load. At the typical corner (run spares-01):
 
 .. list-table::
    :header-rows: 1
@@ -385,25 +385,25 @@ they load. At the typical corner (run power-02):
      - Clock tree and gates
      - SRAMs
    * - Sustained workload (three HT-mixed packets with idle gaps)
-     - 30.9 mW
-     - 11.0 mW
-     - 4.1 mW
+     - 31.4 mW
+     - 11.3 mW
+     - 4.3 mW
      - 9.4 mW
    * - Listening (a sample every six cycles, no packet open)
-     - 3.7 mW
-     - 1.6 mW
-     - 1.7 mW
+     - 4.3 mW
+     - 1.9 mW
+     - 2.0 mW
      - 0.3 mW
 
 The workload figure comes from the sign-off power check with the activity of the bench's
 workload run, so it is an estimate for that traffic, and the listening figure from ``make
 listen-power`` with the same engine and parasitics. The power engine prices the SRAMs' clock pins
 by the product of the pins' separate probabilities, which puts the single-port macros about 12%
-below the states that they see. Counted state by state, the workload is 31.2 mW (``make
+below the states that they see. Counted state by state, the workload is 31.7 mW (``make
 sram-power``). Glitch power is not included, and leakage at the slow corner is higher than at the
 typical one and is not included either.
 
-Between packets the current drawn drops to about an eighth. It rises again over the first
+Between packets the current drawn drops to about a seventh. It rises again over the first
 2,000 cycles or so of a packet, as its samples reach the estimator, the filter, the FFT and the
 equalizer in turn and their bank gates open. Size the chip's decoupling near the block for that
 change.
