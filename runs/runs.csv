@@ -45,3 +45,4 @@ mutants-05,sign-off mutants on the release 1.2 RTL on an idle machine (25 of 30 
 antenna-01,layer-by-layer reading of the kit's antenna rules on the release 1.2 GDS (0 items),,,,,,,,antenna-01.rst
 unit-01,unit benches with the channel store readback checks through make unit (front 22 and back 66 passed; 54 faults caught; 4 min 32 s on eight cores),,,,,,,,unit-01.rst
 signoff-clean-02,clean make signoff of main at 2347a1f (SIGNOFF OPEN on the mutant draw only; record 18 of 18 equal; DEF identical to release 1.2; every project check passes with make unit),0.873,0.000,0.128,0,0,761048,52136,signoff-clean-02.rst
+spares-01,routed base with 1351 spare gates 3 spare clock gates and 62 spare flops (sign-off timing electrical layout power equiv rtl structure and crossings pass with no entry; start utilization 51.02% with spares; workload 31.383 mW; listening 4.312 mW; decks and whole run not run),0.703,0.000,0.129,0,not run,780981,54303,spares-01.rst
