@@ -30,8 +30,8 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all synth floorplan place cts grt route eco final gds views check-views check-views-selftest signoff signoff-only picture-routed \
   check-view-case check-view-case-selftest \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
-  check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture congestion-map clean \
-  cell-classes cell-classes-selftest density density-selftest hold-compare hold-compare-selftest \
+  check-floorplan check-floorplan-selftest check-spares check-flow-selftest trial-synth picture congestion-map clean \
+  control-cells cell-classes cell-classes-selftest density density-selftest hold-compare hold-compare-selftest \
   unit unit-front unit-back unit-ctl
 
 .DEFAULT_GOAL := all
@@ -74,10 +74,12 @@ $(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/rxfe.v constraints/rxfe.sdc $(FLOORPLAN
 	$(ORFS) SETUP_SLACK_MARGIN=-1000 do-1_synth do-floorplan
 	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(RESULTS)/2_floorplan.def $(PNR_RUN) flow/write_def.tcl
 
-# Placement: first placement, scan stitching, timing-driven placement and repair
+# Placement: first placement, scan stitching, timing-driven placement, spare
+# cells and repair
 place: $(REPORTS)/place_summary.txt
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spares.tcl flow/control_registers.txt \
+  flow/place_repair.tcl
 	$(ORFS) do-place
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(RESULTS)/3_place.def VERILOG_FILE=$(RESULTS)/3_place.v \
 	  $(PNR_RUN) flow/write_def.tcl
@@ -289,10 +291,12 @@ signoff: gds
 	  $(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) \
 	    2>&1 | tee $(SIGNOFF_DIR).log; \
 	  tail -1 $(SIGNOFF_DIR).log | grep -q "^SIGNOFF PASS" || { echo "signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
-	  for check in unit check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal check-tones-all listen-power sram-power; do \
+	  for check in unit check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal check-tones-all listen-power sram-power \
+	      check-spares; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
 	  $(MAKE) --no-print-directory check-utilization UTILIZATION_LAYOUT=$(RESULTS)/2_floorplan.def UTILIZATION_TARGET=53.00 \
+	    UTILIZATION_SPARES=$(FLOW_DIR)/placed.def \
 	    || { echo "signoff: check-utilization at the start of placement failed"; status=1; }; \
 	  $(MAKE) --no-print-directory check-utilization UTILIZATION_LAYOUT=$(FINAL_DIR)/final.def \
 	    || { echo "signoff: check-utilization on the final layout failed"; status=1; }; \
@@ -399,7 +403,14 @@ signoff-early: place
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start-def $(RESULTS)/2_floorplan.def \
-	  --lefs "$(SC_LEF) $(MACRO_LEFS)" --config flow/config.mk --chains $(REPORTS)/scan_chains.txt
+	  --lefs "$(SC_LEF) $(MACRO_LEFS)" --config flow/config.mk --chains $(REPORTS)/scan_chains.txt \
+	  --spares $(REPORTS)/spares.txt
+
+# The scan chains and the spare cells once more on the routed layout: every
+# spare kept with its master, its inputs tied and its output open
+check-spares:
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --lefs "$(SC_LEF) $(MACRO_LEFS)" \
+	  --chains $(REPORTS)/scan_chains.txt --spares $(REPORTS)/spares.txt --only chains,spares
 
 check-floorplan-selftest:
 	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/floorplan --lefs "$(SC_LEF) $(MACRO_LEFS)"
@@ -433,6 +444,12 @@ check-tones-selftest:
 	  cat $(BUILD)/tone_check_selftest.log; \
 	  if grep -q "^tone_check: FAIL on" $(BUILD)/tone_check_selftest.log; then echo "check-tones-selftest: pass"; \
 	  else echo "check-tones-selftest: FAIL, the constant fill was not rejected"; exit 1; fi
+
+# Cell types of the control logic that the spare cells follow: gates whose
+# every path ends at one control region's registers, by type
+control-cells: $(SYNTH_DIR)/rxfe.v
+	$(PYTHON) scripts/control_cells.py --netlist $(SYNTH_DIR)/rxfe.v --liberty $(firstword $(SLOW_LIB_FILES)) \
+	  --regions flow/control_registers.txt
 
 # Placed cells by class on the final layout, and the class script's own test
 cell-classes:
