@@ -27,7 +27,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) \
   FLOORPLAN_BUILD=$(abspath $(FLOORPLAN_DIR)) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts grt route eco final gds views check-views check-views-selftest signoff signoff-only picture-routed \
+.PHONY: all synth floorplan place cts grt route eco final gds eco-src eco-synth eco-layout eco-gds views check-views check-views-selftest signoff signoff-only picture-routed \
   check-view-case check-view-case-selftest \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-flow-selftest trial-synth picture congestion-map clean \
@@ -160,6 +160,34 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def
 	$(ECO_VARIANT) do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
 	$(MAKE) --no-print-directory check-topmetal GDS=$@
+
+# Functional ECO: the change in eco/ made in metal alone on the routed base.
+# Its RTL, bench and document edits are applied to a copy of the sources in
+# build/eco/src, so that the base's own sources still rebuild its layout.
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_PATCH ?= eco/status_clear.patch
+ECO_FOLDERS := rtl tb doc
+ECO_DESIGN := $(ECO_DIR)/design.json
+
+eco-src: $(ECO_DESIGN)
+
+# Copy the sources and apply the patch, failing on any hunk that does not apply
+# as written. The layout pictures are no prerequisite, because make would draw
+# them again from the placed layout.
+$(ECO_DESIGN): $(ECO_PATCH) design.json $(filter-out %.png,$(shell find $(ECO_FOLDERS) -type f)) scripts/eco_design.py
+	rm -rf $(ECO_SOURCE) $@ && mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_FOLDERS) design.json $(ECO_SOURCE)/
+	patch -p1 -d $(ECO_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(abspath $(ECO_PATCH))
+	$(PYTHON) scripts/eco_design.py --copy $(ECO_SOURCE) --folders $(ECO_FOLDERS) --out $@
+
+# Patched RTL through the base's synthesis: the reference of the ECO's equivalence
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+eco-synth: $(ECO_SYNTH_DIR)/rxfe.v
+
+$(ECO_SYNTH_DIR)/rxfe.v: RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(shell sed -e 's@//.*@@' -e '/^[[:space:]]*$$/d' $(ECO_SOURCE)/$(RTL_LIST)))
+$(ECO_SYNTH_DIR)/rxfe.v: $(ECO_DESIGN) constraints/rxfe.sdc tools/synth.tcl $(TAPS_STAMP)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(IQ_TAPS))
 
 # Layer density of the layout against the kit's density rules. The block carries
 # no fill, so layers under the kit's minimum are listed, not failed.
