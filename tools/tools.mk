@@ -23,6 +23,20 @@ define synthesize
 	@grep -h "FLOW-040" $(1)/synth.log
 endef
 
+# Router options of the functional ECO: antenna cures by metal bridges alone,
+# so that the router adds no cell
+ECO_ROUTE_ARGS ?= -bridge_antennas
+
+# Synthesize an ECO cone onto the spare cells' types alone: $(1) netlist,
+# $(2) top module, $(3) list of spare types, $(4) sources
+define synthesize_cone
+	@echo "synthesis: $(2) onto the spare types of $(3)"
+	@mkdir -p $(dir $(1))
+	$(PIN) $(SYNTH_EXE) tools/synth_cone.tcl $(1) $(2) $(3) $(4) > $(basename $(1)).log 2>&1 \
+	  || { tail -30 $(basename $(1)).log; exit 1; }
+	@grep -h "synth_cone:\|FLOW-040" $(basename $(1)).log
+endef
+
 # Prove $(2), a netlist with stitched scan chains, equal to the RTL in $(1)
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below.
