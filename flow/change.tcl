@@ -655,5 +655,13 @@ note "output $::env(CHANGE_OUTPUT_ODB)"
 write_corner_parasitics $::env(CHANGE_OUTPUT_SPEF) $corners
 read_corner_parasitics $::env(CHANGE_OUTPUT_SPEF) $corners
 note_timing after
+
+# Report the slack where the cone ends: the count's D pins and the queue gate's enable
+set ends [lmap inst [dict values [dict get $registers u_cmd.lost_reports]] {$inst findITerm D}]
+foreach iterm [concat $ends [list $enable_pin]] {
+    set pin [sta_pin $iterm]
+    note [format "end    %-40s setup %+.3f ns, hold %+.3f ns" [plain [get_full_name $pin]] \
+        [get_property $pin slack_max] [get_property $pin slack_min]]
+}
 note [format "run time %d s" [expr {[clock seconds] - $start}]]
 close $report
