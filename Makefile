@@ -217,31 +217,33 @@ $(ECO_CONE_DIR)/spare_types.txt: $(ECO_BASE_ODB) flow/spare_types.tcl
 $(ECO_CONE_DIR)/cone.v: $(ECO_CONE) $(ECO_CONE_DIR)/spare_types.txt tools/synth_cone.tcl
 	$(call synthesize_cone,$@,$(ECO_CONE_TOP),$(ECO_CONE_DIR)/spare_types.txt,$(ECO_CONE))
 
+# The stage's output, and later the final DEF, must equal the base's DEF but
+# for the routing of Metal1 to Metal5: the layers that sign-off's [frozen]
+# table holds stay unused by every rerouted net.
+ECO_BASE_DEF := $(FINAL_DIR)/final.def
+ECO_HELD_LAYERS := TopVia1 TopMetal1 TopVia2 TopMetal2
+CHECK_CHANGE = $(PYTHON) scripts/check_change.py --lefs $(TECH_LEF) --held $(ECO_HELD_LAYERS)
+
 eco-layout: $(CHANGE_RESULTS)/6_1_fill.odb
 
 $(CHANGE_RESULTS)/6_1_fill.odb: $(ECO_BASE_ODB) $(ECO_CONE_DIR)/cone.v flow/change.tcl flow/eco.mk \
-  flow/corner_parasitics.tcl flow/fastroute.tcl
+  flow/corner_parasitics.tcl flow/fastroute.tcl scripts/check_change.py
 	@mkdir -p $(CHANGE_RESULTS) $(CHANGE_REPORTS)
 	rm -f $@
 	$(CHANGE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/change.tcl RUN_LOG_NAME_STEM=6_0_change \
 	  CHANGE_INPUT_ODB=$(abspath $(ECO_BASE_ODB)) CHANGE_CONE=$(abspath $(ECO_CONE_DIR)/cone.v) \
-	  SPARE_PATTERN='$(SPARE_PATTERN)' CHANGE_OUTPUT_ODB=$(abspath $@) \
+	  SPARE_PATTERN='$(SPARE_PATTERN)' CHANGE_OUTPUT_ODB=$(abspath $@) CHANGE_OUTPUT_DEF=$(abspath $(@:.odb=.def)) \
 	  CHANGE_OUTPUT_SPEF=$(abspath $(CHANGE_RESULTS)/6_0_change.spef) CHANGE_REPORT=$(abspath $(CHANGE_REPORTS)/change.txt) \
 	  CHANGE_DRC_REPORT=$(abspath $(CHANGE_REPORTS)/6_0_change_drc.rpt) DETAILED_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" run
 	@test -f $@ || { echo "eco-layout: FAIL (the stage wrote no $@)"; exit 1; }
+	$(CHECK_CHANGE) --base $(ECO_BASE_DEF) --layout $(@:.odb=.def) || { rm -f $@; exit 1; }
 	cp $(FINAL_DIR)/final.sdc $(CHANGE_RESULTS)/6_1_fill.sdc
 
-# Final database, DEF, netlist, parasitics and GDS of the ECO, under fixed
-# names. The final DEF must equal the base's but for the routing of Metal1 to
-# Metal5: the layers that sign-off's [frozen] table holds stay unused by every
-# rerouted net.
+# Final database, DEF, netlist, parasitics and GDS of the ECO, under fixed names
 ECO_FINAL_DIR := $(ECO_DIR)/results
-ECO_BASE_DEF := $(FINAL_DIR)/final.def
-ECO_HELD_LAYERS := TopVia1 TopMetal1 TopVia2 TopMetal2
-CHECK_CHANGE = $(PYTHON) scripts/check_change.py --lefs $(TECH_LEF) --held $(ECO_HELD_LAYERS)
 eco-gds: $(ECO_FINAL_DIR)/final.gds
 
-$(ECO_FINAL_DIR)/final.def: $(CHANGE_RESULTS)/6_1_fill.odb scripts/check_change.py
+$(ECO_FINAL_DIR)/final.def: $(CHANGE_RESULTS)/6_1_fill.odb
 	@mkdir -p $(ECO_FINAL_DIR)
 	cp $(CHANGE_RESULTS)/6_1_fill.sdc $(CHANGE_RESULTS)/6_final.sdc
 	$(CHANGE_VARIANT) do-6_report

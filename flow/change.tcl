@@ -651,7 +651,8 @@ if {$differences > 0 || $violations > 0 || $antennas > 0} {
 
 # Write the layout, then extract it and time it at each corner
 write_db $::env(CHANGE_OUTPUT_ODB)
-note "output $::env(CHANGE_OUTPUT_ODB)"
+write_def $::env(CHANGE_OUTPUT_DEF)
+note "output $::env(CHANGE_OUTPUT_ODB) and its DEF"
 write_corner_parasitics $::env(CHANGE_OUTPUT_SPEF) $corners
 read_corner_parasitics $::env(CHANGE_OUTPUT_SPEF) $corners
 note_timing after
