@@ -418,8 +418,8 @@ dict for {master count} $needed {
 # Map each gate onto the free spare of its type that lies nearest to the pins
 # that the gate connects: the registers that drive its inputs, the loads that
 # its output takes over and the spares already chosen for the gates it shares
-# a net with. Gates with more known pins go first, and a second round moves
-# each gate again once all its neighbours have places.
+# a net with. Gates with more known pins go first, and later rounds move each
+# gate again, with all its neighbours placed, until none moves.
 proc known_points {name} {
     set points {}
     lassign [dict get $::gates $name] master pins
@@ -515,11 +515,10 @@ dict for {name gate} $gates {
         if {![regexp {^[\w\[\]]+$} $net] || [regexp {^\d} $net]} {
             error "change: gate $name has a pin on $net, which is neither a port nor a wire of the cone"
         }
-        set new_name "u_cmd.eco_[string map {[ _ ] {}} $net]"
-        regexp {^_(\d+)_$} $net -> number
-        if {[info exists number]} {
+        if {[regexp {^_(\d+)_$} $net -> number]} {
             set new_name "u_cmd.eco_n$number"
-            unset number
+        } else {
+            set new_name "u_cmd.eco_[string map {[ _ ] {}} $net]"
         }
         if {[$block findNet $new_name] ne "NULL"} {
             error "change: net $new_name is already in the layout"
