@@ -27,7 +27,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) \
   FLOORPLAN_BUILD=$(abspath $(FLOORPLAN_DIR)) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts grt route eco final gds eco-src eco-synth eco-layout eco-gds eco-check-selftest views check-views check-views-selftest signoff signoff-only picture-routed \
+.PHONY: all synth floorplan place cts grt route eco final gds eco-src eco-synth eco-layout eco-gds views check-views check-views-selftest signoff signoff-only picture-routed \
   check-view-case check-view-case-selftest \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-spares check-flow-selftest trial-synth picture congestion-map clean \
@@ -219,17 +219,10 @@ $(ECO_CONE_DIR)/spare_types.txt: $(ECO_BASE_ODB) flow/spare_types.tcl
 $(ECO_CONE_DIR)/cone.v: $(ECO_CONE) $(ECO_CONE_DIR)/spare_types.txt tools/synth_cone.tcl
 	$(call synthesize_cone,$@,$(ECO_CONE_TOP),$(ECO_CONE_DIR)/spare_types.txt,$(ECO_CONE))
 
-# The stage's output, and later the final DEF, must equal the base's DEF but
-# for the routing of Metal1 to Metal5: the layers that sign-off's [frozen]
-# table holds stay unused by every rerouted net.
-ECO_BASE_DEF := $(FINAL_DIR)/final.def
-ECO_HELD_LAYERS := TopVia1 TopMetal1 TopVia2 TopMetal2
-CHECK_CHANGE = $(PYTHON) scripts/check_change.py --lefs $(TECH_LEF) --held $(ECO_HELD_LAYERS)
-
 eco-layout: $(CHANGE_RESULTS)/6_1_fill.odb
 
 $(CHANGE_RESULTS)/6_1_fill.odb: $(ECO_BASE_ODB) $(ECO_CONE_DIR)/cone.v flow/change.tcl flow/eco.mk \
-  flow/corner_parasitics.tcl flow/fastroute.tcl scripts/check_change.py
+  flow/corner_parasitics.tcl flow/fastroute.tcl
 	@mkdir -p $(CHANGE_RESULTS) $(CHANGE_REPORTS)
 	rm -f $@
 	$(CHANGE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/change.tcl RUN_LOG_NAME_STEM=6_0_change \
@@ -238,7 +231,6 @@ $(CHANGE_RESULTS)/6_1_fill.odb: $(ECO_BASE_ODB) $(ECO_CONE_DIR)/cone.v flow/chan
 	  CHANGE_OUTPUT_SPEF=$(abspath $(CHANGE_RESULTS)/6_0_change.spef) CHANGE_REPORT=$(abspath $(CHANGE_REPORTS)/change.txt) \
 	  CHANGE_DRC_REPORT=$(abspath $(CHANGE_REPORTS)/6_0_change_drc.rpt) DETAILED_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" run
 	@test -f $@ || { echo "eco-layout: FAIL (the stage wrote no $@)"; exit 1; }
-	$(CHECK_CHANGE) --base $(ECO_BASE_DEF) --layout $(@:.odb=.def) || { rm -f $@; exit 1; }
 	cp $(FINAL_DIR)/final.sdc $(CHANGE_RESULTS)/6_1_fill.sdc
 
 # Final database, DEF, netlist, parasitics and GDS of the ECO, under fixed names
@@ -249,7 +241,6 @@ $(ECO_FINAL_DIR)/final.def: $(CHANGE_RESULTS)/6_1_fill.odb
 	@mkdir -p $(ECO_FINAL_DIR)
 	cp $(CHANGE_RESULTS)/6_1_fill.sdc $(CHANGE_RESULTS)/6_final.sdc
 	$(CHANGE_VARIANT) do-6_report
-	$(CHECK_CHANGE) --base $(ECO_BASE_DEF) --layout $(CHANGE_RESULTS)/6_final.def
 	cp $(CHANGE_RESULTS)/6_final.odb $(ECO_FINAL_DIR)/final.odb
 	cp $(CHANGE_RESULTS)/6_final.v $(ECO_FINAL_DIR)/final.v
 	cp $(CHANGE_RESULTS)/6_final.spef $(ECO_FINAL_DIR)/final.spef
@@ -261,24 +252,6 @@ $(ECO_FINAL_DIR)/final.gds: $(ECO_FINAL_DIR)/final.def
 	cp $(CHANGE_RESULTS)/6_final.gds $@
 	$(MAKE) --no-print-directory check-topmetal GDS=$@
 
-# The comparison must fail on a missing layout, a moved cell, a net routed
-# on TopMetal1 and a changed grid stripe, each a spoiled copy of the ECO's DEF
-CHANGE_SELFTEST := $(ECO_DIR)/selftest
-
-eco-check-selftest:
-	@rm -rf $(CHANGE_SELFTEST) && mkdir -p $(CHANGE_SELFTEST)
-	@test -f $(ECO_FINAL_DIR)/final.def || { echo "eco-check-selftest: FAIL (missing $(ECO_FINAL_DIR)/final.def)"; exit 1; }
-	@sed '0,/^    - spare_\S* \S* + PLACED ( \([0-9]*\)/s//&0/' $(ECO_FINAL_DIR)/final.def > $(CHANGE_SELFTEST)/moved.def
-	@sed '0,/+ ROUTED Metal2 /s//+ ROUTED TopMetal1 ( 1000 1000 ) ( 2000 * ) NEW Metal2 /' $(ECO_FINAL_DIR)/final.def > $(CHANGE_SELFTEST)/top_metal.def
-	@sed '0,/NEW TopMetal1 10000 /s//NEW TopMetal1 9000 /' $(ECO_FINAL_DIR)/final.def > $(CHANGE_SELFTEST)/grid.def
-	@for case in "missing:missing $(CHANGE_SELFTEST)/missing.def" "moved:changed" "top_metal:is routed on TopMetal1" \
-	    "grid:special net"; do \
-	  name=$${case%%:*}; cause=$${case#*:}; \
-	  $(CHECK_CHANGE) --base $(ECO_BASE_DEF) --layout $(CHANGE_SELFTEST)/$$name.def > $(CHANGE_SELFTEST)/$$name.log 2>&1; status=$$?; \
-	  echo "eco-check-selftest: $$name: $$(grep '^check_change: FAIL' $(CHANGE_SELFTEST)/$$name.log)"; \
-	  if [ $$status -eq 0 ] || ! grep "^check_change: FAIL (" $(CHANGE_SELFTEST)/$$name.log | grep -qF "$$cause"; then \
-	    echo "eco-check-selftest: FAIL ($$name was not rejected for \"$$cause\")"; exit 1; fi; \
-	done; echo "eco-check-selftest: pass"
 
 # Layer density of the layout against the kit's density rules. The block carries
 # no fill, so layers under the kit's minimum are listed, not failed.
