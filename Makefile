@@ -182,6 +182,7 @@ $(ECO_DESIGN): $(ECO_PATCH) design.json $(filter-out %.png,$(shell find $(ECO_FO
 	cp -r $(ECO_FOLDERS) design.json $(ECO_SOURCE)/
 	patch -p1 -d $(ECO_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(abspath $(ECO_PATCH))
 	$(PYTHON) scripts/eco_design.py --copy $(ECO_SOURCE) --folders $(ECO_FOLDERS) --out $@
+	sed 's@^rtl/@$(ECO_SOURCE)/rtl/@' $(ECO_SOURCE)/$(RTL_LIST) > $(ECO_DIR)/files.f
 
 # Patched RTL through the base's synthesis: the reference of the ECO's equivalence
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -204,9 +205,7 @@ CHANGE_RESULTS := $(FLOW_DIR)/results/$(PLATFORM)/rxfe/change
 CHANGE_REPORTS := $(FLOW_DIR)/reports/$(PLATFORM)/rxfe/change
 CHANGE_VARIANT = $(ORFS) FLOW_VARIANT=change
 
-$(FINAL_DIR)/final.odb: $(FINAL_DIR)/final.def ;
-
-$(ECO_CONE_DIR)/spare_types.txt: $(ECO_BASE_ODB) flow/spare_types.tcl
+$(ECO_CONE_DIR)/spare_types.txt: $(FINAL_DIR)/final.def flow/spare_types.tcl
 	@mkdir -p $(ECO_CONE_DIR)
 	ODB_FILE=$(ECO_BASE_ODB) SPARE_PATTERN='$(SPARE_PATTERN)' SPARE_TYPES=$@ \
 	  $(PNR_RUN) flow/spare_types.tcl > $(ECO_CONE_DIR)/spare_types.log 2>&1 \
@@ -221,7 +220,7 @@ $(ECO_CONE_DIR)/cone.v: $(ECO_CONE) $(ECO_CONE_DIR)/spare_types.txt tools/synth_
 
 eco-layout: $(CHANGE_RESULTS)/6_1_fill.odb
 
-$(CHANGE_RESULTS)/6_1_fill.odb: $(ECO_BASE_ODB) $(ECO_CONE_DIR)/cone.v flow/change.tcl flow/eco.mk \
+$(CHANGE_RESULTS)/6_1_fill.odb: $(FINAL_DIR)/final.def $(ECO_CONE_DIR)/cone.v flow/change.tcl flow/eco.mk \
   flow/corner_parasitics.tcl flow/fastroute.tcl
 	@mkdir -p $(CHANGE_RESULTS) $(CHANGE_REPORTS)
 	rm -f $@
@@ -279,6 +278,11 @@ density-selftest:
 	done; echo "density-selftest: pass"
 
 # Hand-off views: layout, abstract, netlists, parasitics and Liberty by corner, and the SDC of each mode
+# They are made from the ECO's layout, which is the one handed over, with its sign-off
+# configuration and its interface chapter
+VIEW_LAYOUT ?= $(ECO_FINAL_DIR)
+VIEW_TOML ?= signoff/rxfe_eco.toml
+VIEW_INTERFACE ?= $(ECO_SOURCE)/doc/interface.rst
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_LIBS_slow = $(SLOW_LIB_FILES)
@@ -287,24 +291,24 @@ VIEW_LIBS_fast = $(FAST_LIB_FILES)
 VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rxfe_$(corner).lib $(VIEWS_DIR)/rxfe_$(corner)_shift.lib)
 
 views: $(VIEWS_DIR)/rxfe.lef $(VIEW_TIMING) $(VIEWS_DIR)/rxfe_func.sdc $(VIEWS_DIR)/rxfe_shift.sdc
-	cp $(FINAL_DIR)/final.gds $(VIEWS_DIR)/rxfe.gds
-	cp $(FINAL_DIR)/final.v $(VIEWS_DIR)/rxfe.v
-	cp $(FINAL_DIR)/final.spef $(VIEWS_DIR)/rxfe.spef
+	cp $(VIEW_LAYOUT)/final.gds $(VIEWS_DIR)/rxfe.gds
+	cp $(VIEW_LAYOUT)/final.v $(VIEWS_DIR)/rxfe.v
+	cp $(VIEW_LAYOUT)/final.spef $(VIEWS_DIR)/rxfe.spef
 	@ls -l $(VIEWS_DIR)
 
 # Abstract, and the netlist with supply pins
-$(VIEWS_DIR)/rxfe.lef: $(FINAL_DIR)/final.gds flow/abstract.tcl
+$(VIEWS_DIR)/rxfe.lef: $(VIEW_LAYOUT)/final.gds flow/abstract.tcl
 	@mkdir -p $(VIEWS_DIR)
-	ODB_FILE=$(FINAL_DIR)/final.odb LEF_FILE=$@ NETLIST_FILE=$(VIEWS_DIR)/rxfe_pg.v \
+	ODB_FILE=$(VIEW_LAYOUT)/final.odb LEF_FILE=$@ NETLIST_FILE=$(VIEWS_DIR)/rxfe_pg.v \
 	  $(PNR_RUN) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 
 # Parasitics of each corner, from sign-off's extraction of the final layout:
 # maximum RC at the slow corner, minimum at the fast one
 VIEW_PARASITICS := $(VIEWS_DIR)/parasitics
 
-$(VIEW_PARASITICS)/report.json: $(FINAL_DIR)/final.gds
+$(VIEW_PARASITICS)/report.json: $(VIEW_LAYOUT)/final.gds $(ECO_DESIGN)
 	@mkdir -p $(VIEWS_DIR)
-	$(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --only parasitics --out $(VIEW_PARASITICS)
+	$(PIN) signoff run $(VIEW_TOML) -j $(THREADS) --only parasitics --out $(VIEW_PARASITICS)
 
 $(VIEWS_DIR)/rxfe_%.spef: $(VIEW_PARASITICS)/report.json
 	cp $(VIEW_PARASITICS)/parasitics/$*_*.spef $@
@@ -317,7 +321,7 @@ $(VIEWS_DIR)/timing_view.sdc: constraints/rxfe.sdc
 # Timing view of one corner and mode, each in a session of its own: $(1) corner, $(2) mode, $(3) file
 define timing_view
 $(3): $(VIEWS_DIR)/rxfe_$(1).spef $(VIEWS_DIR)/timing_view.sdc flow/timing_view.tcl $(PNR_VIEW_SETTINGS)
-	LIB_FILES="$$(VIEW_LIBS_$(1))" ODB_FILE=$(FINAL_DIR)/final.odb SPEF_FILE=$(VIEWS_DIR)/rxfe_$(1).spef \
+	LIB_FILES="$$(VIEW_LIBS_$(1))" ODB_FILE=$(VIEW_LAYOUT)/final.odb SPEF_FILE=$(VIEWS_DIR)/rxfe_$(1).spef \
 	  SDC_FILE=$(VIEWS_DIR)/timing_view.sdc SIGNOFF_MODE=$(2) LIB_FILE=$(3) TOOL_SETTINGS=$(PNR_VIEW_SETTINGS) \
 	  $$(PNR_RUN) flow/timing_view.tcl > $(3:.lib=.log) 2>&1 || { tail -20 $(3:.lib=.log); exit 1; }
 endef
@@ -327,7 +331,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner),shift,$(VIE
 # Constraints of each mode, written out whole with the budgets as numbers
 $(VIEWS_DIR)/rxfe_func.sdc $(VIEWS_DIR)/rxfe_shift.sdc: $(VIEWS_DIR)/rxfe_%.sdc: $(VIEWS_DIR)/rxfe_slow.spef \
   constraints/rxfe.sdc flow/mode_sdc.tcl
-	LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(FINAL_DIR)/final.odb SPEF_FILE=$(VIEWS_DIR)/rxfe_slow.spef \
+	LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(VIEW_LAYOUT)/final.odb SPEF_FILE=$(VIEWS_DIR)/rxfe_slow.spef \
 	  SDC_FILE=constraints/rxfe.sdc SIGNOFF_MODE=$* OUT_FILE=$@ \
 	  $(PNR_RUN) flow/mode_sdc.tcl > $(VIEWS_DIR)/rxfe_$*_sdc.log 2>&1 || { tail -20 $(VIEWS_DIR)/rxfe_$*_sdc.log; exit 1; }
 
@@ -337,12 +341,12 @@ $(VIEWS_DIR)/rxfe_func.sdc $(VIEWS_DIR)/rxfe_shift.sdc: $(VIEWS_DIR)/rxfe_%.sdc:
 CHECK_VIEWS_DIR := $(BUILD)/checks/views
 VIEW_TOLERANCE ?= 0.010
 CHECK_VIEWS = $(PIN) $(LAYOUT_PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --work $(CHECK_VIEWS_DIR) \
-  --toml signoff/rxfe.toml --def $(FINAL_DIR)/final.def --interface doc/interface.rst --layers $(TOPMETAL_LAYERS) \
+  --toml $(VIEW_TOML) --def $(VIEW_LAYOUT)/final.def --interface $(VIEW_INTERFACE) --layers $(TOPMETAL_LAYERS) \
   --slow-libs $(SLOW_LIB_FILES) --typ-libs $(TYP_LIB_FILES) --fast-libs $(FAST_LIB_FILES) \
   --models $(CELL_MODELS) $(SRAM_MODELS) --tolerance $(VIEW_TOLERANCE)
 CHECK_VIEWS_ONLY ?= gds,lef,netlist,spef,sdc,liberty
 
-check-views:
+check-views: $(ECO_DESIGN)
 	$(CHECK_VIEWS) --only $(CHECK_VIEWS_ONLY)
 
 # Each view's check must fail on a spoiled copy of that view
@@ -370,20 +374,46 @@ check-view-case-selftest:
 	    echo "check-view-case-selftest: FAIL, the case failed for another cause"; exit 1; fi; \
 	  echo "check-view-case-selftest: pass"
 
-# Sign-off: every level to GDS, the sign-off command whole, then the project's own checks
+# Sign-off: the base and its ECO to GDS, the sign-off command whole on each, then the
+# project's own checks on each. The two runs go side by side where the machine has
+# four cores or more beside the base's, the ECO's on the first ones.
 SIGNOFF_DIR := $(BUILD)/signoff/rxfe
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/rxfe_eco
 SIGNOFF_OPTIONS ?=
+SPARE_CORES := $(shell echo $$(( $(CORES) - $(THREADS) )))
+ECO_THREADS ?= $(shell echo $$(( $(SPARE_CORES) >= 4 ? ($(SPARE_CORES) < $(THREADS) ? $(SPARE_CORES) : $(THREADS)) : $(THREADS) )))
+ECO_CPUS ?= $(shell [ $(SPARE_CORES) -ge 4 ] && echo 0-$$(( $(SPARE_CORES) - 1 )) || echo $(CPUS))
+BASE_SIGNOFF = $(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) > $(SIGNOFF_DIR).log 2>&1
+ECO_SIGNOFF = taskset -c $(ECO_CPUS) signoff run signoff/rxfe_eco.toml -j $(ECO_THREADS) --out $(ECO_SIGNOFF_DIR) \
+  $(SIGNOFF_OPTIONS) > $(ECO_SIGNOFF_DIR).log 2>&1
+
+# Inputs of the project's checks on the ECO: its layout, its sign-off run and the patched RTL
+ECO_CHECKS = CHECKS_DIR=$(BUILD)/checks/eco NETLIST=$(ECO_FINAL_DIR)/final.v DEF=$(ECO_FINAL_DIR)/final.def \
+  GDS=$(ECO_FINAL_DIR)/final.gds ODB=$(ECO_FINAL_DIR)/final.odb SPEF_DIR=$(ECO_FINAL_DIR) \
+  LISTEN_NETLIST=$(ECO_FINAL_DIR)/final.v LISTEN_DEF=$(ECO_FINAL_DIR)/final.def \
+  LISTEN_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef XSTATE_RTL=$(ECO_DIR)/files.f \
+  SRAM_POWER_RTL=$(ECO_DIR)/files.f SRAM_POWER_SIGNOFF=$(ECO_SIGNOFF_DIR)/power/instances.tsv
+PROJECT_CHECKS = check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal listen-power sram-power
 
 # Only the verdict SIGNOFF PASS passes: an open item on the pending list still fails here.
-signoff: gds
-	@mkdir -p $(dir $(SIGNOFF_DIR))
+signoff: gds eco-gds
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	  $(PIN) signoff run signoff/rxfe.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_OPTIONS) \
-	    2>&1 | tee $(SIGNOFF_DIR).log; \
-	  tail -1 $(SIGNOFF_DIR).log | grep -q "^SIGNOFF PASS" || { echo "signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
-	  for check in unit check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal check-tones-all listen-power sram-power \
-	      check-spares; do \
+	  if [ $(SPARE_CORES) -ge 4 ]; then \
+	    echo "signoff: base on cores $(CPUS), ECO on cores $(ECO_CPUS), logs $(SIGNOFF_DIR).log and $(ECO_SIGNOFF_DIR).log"; \
+	    $(BASE_SIGNOFF) & base=$$!; $(ECO_SIGNOFF) & eco=$$!; wait $$base; wait $$eco; \
+	  else \
+	    echo "signoff: base, then ECO, on cores $(CPUS)"; $(BASE_SIGNOFF); $(ECO_SIGNOFF); \
+	  fi; \
+	  for run in $(SIGNOFF_DIR) $(ECO_SIGNOFF_DIR); do \
+	    grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |fail |^SIGNOFF" $$run.log; \
+	    tail -1 $$run.log | grep -q "^SIGNOFF PASS" || { echo "signoff: the verdict of $$run is not SIGNOFF PASS"; status=1; }; \
+	  done; \
+	  for check in unit check-tones-all check-spares $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	  done; \
+	  for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || { echo "signoff: $$check of the ECO failed"; status=1; }; \
 	  done; \
 	  $(MAKE) --no-print-directory check-utilization UTILIZATION_LAYOUT=$(RESULTS)/2_floorplan.def UTILIZATION_TARGET=53.00 \
 	    UTILIZATION_SPARES=$(FLOW_DIR)/placed.def \
@@ -517,9 +547,11 @@ check-flow-selftest: place
 
 ci-flow: flow-checks check-flow-selftest equivalence signoff-early check-floorplan check-floorplan-selftest
 
-# Sign-off of the sources: lock, design description, bench, coverage and mutants
-ci-bench:
+# Sign-off of the sources: lock, design description, bench, coverage and mutants, and
+# the patched bench on the patched RTL of the ECO
+ci-bench: $(ECO_DESIGN)
 	signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/rxfe_eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco
 
 # Per-tone EVM of the channel estimate: flat channels in CI, the two-path channel at sign-off
 check-tones:
