@@ -12,6 +12,7 @@ GDS ?= build/flow/results/final.gds
 ODB ?= build/flow/results/final.odb
 SPEF_DIR ?= build/flow/results
 XSTATE_NETLIST ?= $(NETLIST)
+XSTATE_RTL ?= rtl/files.f
 SCAN_NETLIST ?= $(NETLIST)
 IRR_NETLIST ?= $(NETLIST)
 CLOCK_TREE_LAYOUT ?= $(ODB)
@@ -76,8 +77,8 @@ check-xstate:
 	  echo "check-xstate: PASS (RTL and $(XSTATE_NETLIST))"
 
 check-xstate-rtl:
-	$(call check_require,check-xstate-rtl,rtl/files.f $(SRAM_MODELS) $(CELL_MODELS))
-	$(call check_run,check-xstate-rtl,$(CHECKS_DIR)/xstate/rtl.log,$(CHECK_SIM) --top rxfe_xcheck_tb -f rtl/files.f \
+	$(call check_require,check-xstate-rtl,$(XSTATE_RTL) $(SRAM_MODELS) $(CELL_MODELS))
+	$(call check_run,check-xstate-rtl,$(CHECKS_DIR)/xstate/rtl.log,$(CHECK_SIM) --top rxfe_xcheck_tb -f $(XSTATE_RTL) \
 	  $(SRAM_MODELS) $(CELL_MODELS) tests/xcheck/rxfe_xcheck_tb.sv,xcheck|rror,^xcheck: PASS)
 	@echo "check-xstate-rtl: PASS"
 
