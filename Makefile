@@ -482,7 +482,7 @@ hold-compare-selftest:
 # Pictures of the placed and the routed layout, standard cells coloured by unit.
 # A cell without a unit in its name takes the unit of the registers it connects to.
 PLACED_DEF ?= $(FLOW_DIR)/placed.def
-ROUTED_DEF ?= $(FINAL_DIR)/final.def
+ROUTED_DEF ?= $(ECO_FINAL_DIR)/final.def
 PICTURE_DIR := $(BUILD)/pictures
 UNIT_PICTURE = $(PIN) $(LAYOUT_PYTHON) scripts/unit_picture.py --lefs $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --width 1000
 

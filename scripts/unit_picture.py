@@ -24,10 +24,12 @@ CLASSES = (
     ("wrappers", "BIST, SRAM wrappers, reset", 0xE377C2),
     ("clock", "clock tree and gates", 0x000000),
     ("repair", "repair and port buffers", 0x9A9A9A),
+    ("spare", "spare cells", 0x7FD17F),
+    ("spare_used", "spare cells in use", 0x0000FF),
     ("other", "no unit reached", 0xD9D9D9),
 )
 UNITS = [key for key, _, _ in CLASSES[:8]]
-DRAW_ORDER = ["other", "wrappers"] + UNITS + ["repair", "clock"]
+DRAW_ORDER = ["other", "wrappers"] + UNITS + ["repair", "clock", "spare", "spare_used"]
 WRAPPERS = ("u_mbist", "u_delay_ram", "u_fft_bank0", "u_fft_bank1", "u_chan_ram", "u_reorder_ram", "u_reset_sync")
 MACRO_LABELS = {
     "u_delay_ram": "delay line",
@@ -37,6 +39,7 @@ MACRO_LABELS = {
     "u_reorder_ram": "reorder buffer",
 }
 REPAIR = re.compile(r"^(rebuffer|fanout|hold|load_slew|input|output|wire|split|max_length)\d+$")
+SPARE = re.compile(r"^spare_")
 FILL = re.compile(r"_(fill|decap)_")
 CLOCK_GATE = re.compile(r"_l?s?lgcp_")
 
@@ -261,11 +264,32 @@ def main():
     unit, named, waves = assign_units(components, nets, clock_cells, clock_nets, macros | fill)
     say(f"{named} cells named by unit, then {sum(waves)} assigned in {len(waves)} waves ({', '.join(map(str, waves))})")
 
+    # A spare gate is in use once its output drives a pin, and a spare flop once its D pin
+    # leaves the spare tie cell, since the clock and the chain join every one
+    joined = set()
+    for connections in nets.values():
+        for instance, pin in connections:
+            if not SPARE.match(instance):
+                continue
+            master = components.get(instance, ("",))[0]
+            if master.startswith("sg13g2_sdf"):
+                used = pin == "D" and any(
+                    not SPARE.match(other) or (directions.get(components.get(other, ("",))[0], {}).get(other_pin) == "OUTPUT"
+                                               and not components[other][0].startswith("sg13g2_tie"))
+                    for other, other_pin in connections if other != instance)
+            else:
+                used = directions.get(master, {}).get(pin) == "OUTPUT" and len(connections) > 1 \
+                    and not master.startswith("sg13g2_tie")
+            if used:
+                joined.add(instance)
+
     classes = {}
     for name, (master, _, _, _) in components.items():
         if name in fill or name in macros:
             continue
-        if name in clock_cells:
+        if SPARE.match(name):
+            classes[name] = "spare_used" if name in joined else "spare"
+        elif name in clock_cells:
             classes[name] = "clock"
         elif REPAIR.match(name):
             classes[name] = "repair"
