@@ -518,3 +518,78 @@ the units brought two more.
        operation, is driven with its request. The figure then follows the count.
      - ``make sram-power``, which counts the macros' clock states in the workload and holds the
        workload to its aim with each SRAM at the larger figure (run sram-01).
+
+Review of the clear-on-read change
+----------------------------------
+
+From release 1.3 ``STATUS.lost_reports`` clears when a READ returns STATUS, made as a metal-only
+ECO on spare cells of the frozen layout. The plan of the interface change, its RTL and its ECO was
+reviewed against the specification before the patch was written, and brought seven cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The outcome of a loss in the cycle of the read was tied to the edge at which the handler
+       forms the STATUS word, but the interface gave neither that edge nor the edge at which a
+       report reaches the queue, so a test could neither aim at the case nor judge it.
+     - serious
+     - The interface chapter gives both edges in port terms: the word is formed one edge after
+       the word ahead of it is loaded onto ``sts_data``, and a BIST_BUSY report is queued or
+       lost at the second edge after its ``smp_start`` is sampled.
+     - Bench run ``test=lost_edges``, which places a loss at every edge from 5 before to 5
+       after the forming edge (run status-clear-01).
+   * - S2
+     - "Every lost report is counted in exactly one STATUS word" is false once the count
+       saturates: after 300 losses a read returns 0xFF and 45 losses are counted nowhere.
+     - moderate
+     - The chapter states that 0xFF stands for 255 or more losses.
+     - Bench run ``test=lost_reports``: 300 losses read 0xFF, and the next read 0.
+   * - S3
+     - The planned tests missed every case that a wrong decode of the ECO would get wrong: a READ
+       from 0xFFFF that reaches 0x10003, READ_STORE and WRITE stepping through address 3, READ
+       with count 0, RESTART, BIST and ``CONTROL.reports`` between losses and a read, a STATUS
+       word held at a stalled port, and two losses at one edge.
+     - moderate
+     - Each case is a check of the patched bench, with a nonzero count before it. The chapter
+       gives the largest number of losses at one edge (two).
+     - Bench runs ``test=lost_reports`` and ``test=lost_edges``, each of whose checks fails on
+       the unpatched command handler (run status-clear-01).
+   * - S4
+     - Firmware that reads STATUS for its other fields, or a debug read of 0x00 to 0x08, uses up
+       the count, and a loop that counts losses per interval then sees 0.
+     - moderate
+     - The chapter says that every READ returning STATUS clears the count, and that firmware
+       must add the count of every STATUS word it receives.
+     - Interface chapter, section Reading STATUS.
+   * - S5
+     - The ECO's size and whether the spares can hold it were not shown. The decode has 24
+       literals, and the masks must cover every path from the count's register outputs to its
+       next state, not only the adder's inputs.
+     - moderate
+     - The spare mix near the command handler is derived in the physical chapter. The ECO
+       gates every load of the count's outputs whose cone reaches the count's next state, and
+       its cell count stands in the ECO's report.
+     - The rtl and equiv checks of the ECO's sign-off configuration, and the ECO stage's report
+       of the spares used (run eco-01).
+   * - S6
+     - The ECO had no sign-off plan beyond an equivalence check against the resynthesized RTL:
+       timing into the clock gate's enable, antennas on the new routes, DRC and LVS were missing.
+     - moderate
+     - The ECO has its own sign-off configuration with the locked limits, a ``[frozen]`` table and
+       its own targets, and runs every check of the command, the rtl check against the patched
+       RTL included.
+     - ``make signoff``, which runs ``signoff/rxfe_eco.toml`` whole on the ECO's layout (run
+       release-1.3).
+   * - S7
+     - The register table still called STATUS read-only and saturating, and the chapter had no
+       row for a read and a loss meeting on the count.
+     - minor
+     - The table marks bits 15:8 as clear on read, and the chapter gains the row.
+     - Interface chapter, sections Registers and Where requests meet.

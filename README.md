@@ -10,80 +10,112 @@ written for the chip's integrator.
 
 ![Routed layout, standard cells coloured by unit](doc/rxfe_routed.png)
 
-The routed layout of run power-02 (release 1.2), with every standard cell coloured by its unit.
-Samples enter on the left and pass the delay line, the estimator, the filter and the derotator.
-The FFT sits in the channel between its two banks, and the equalizer and the reorder unit send the
-tones out on the right. The legend names the units by function: the estimator is `u_preamble`, the
+The routed layout of release 1.3, the ECO's, with every standard cell coloured by its unit, the
+spare cells in light green and the 24 spares that the ECO uses in blue (run eco-01). Samples
+enter on the left and pass the delay line, the estimator, the filter and the derotator. The FFT
+sits in the channel between its two banks, and the equalizer and the reorder unit send the tones
+out on the right. The legend names the units by function: the estimator is `u_preamble`, the
 filter `u_iq_filter`, and the others are `u_delay`, `u_derotator`, `u_fft`, `u_equalizer`,
 `u_reorder` and `u_cmd`. A register carries its unit in its name. Every other cell takes the unit
 that most of its neighbours on its nets already have, spreading outwards from the registers, while
-the clock tree and the repair and port buffers keep colours of their own. The picture is a
-generated file: `make picture-routed` draws it from the final DEF with `scripts/unit_picture.py`,
-and `make picture` draws the placed layout (`doc/rxfe_placed.png`) in the same way.
+the clock tree, the repair and port buffers and the spares keep colours of their own. The picture
+is a generated file: `make picture-routed` draws it from the ECO's final DEF with
+`scripts/unit_picture.py`, and `make picture` draws the placed base (`doc/rxfe_placed.png`).
 
-**Status.** Release 1.2 (commit `bbf46d8`, run release-1.2) meets both power aims of this
-release: 30.895 mW in the sustained workload (aim at most 36.0 mW, release 1.1 45.044 mW) and
-3.722 mW while listening (aim at most 8.455 mW, half of release 1.1's 16.909 mW). Every check of
-the sign-off command passes except the mutant check, which catches 25 of the 30 mutants drawn
-over all modules against a bar of 26, so `make signoff` gives SIGNOFF OPEN with that item listed
-in [signoff/pending](signoff/pending), and the release run, which admits no open item, gives
-SIGNOFF FAIL. Release 1.2 is therefore not signed off. Every project check of `make signoff`
-passes. The survivors and why no run shows them are under What is open, and the two items on
-the image-rejection seed stay open as before. RTL freeze was declared at commit `95b3a6c` with the
-outline below, and the outline stayed as frozen. Releases 1.1 (commit `b6337a9`) and 1.0 (commit
-`9f042ee`) stay buildable; all three are described below. Since release 1.2, main has changed
-only tests, records and documents (the back-end bench's readback checks, `make unit` in CI and in
-`make signoff`, runs mutants-05 and antenna-01), so the figures below still hold for its RTL,
-constraints and flow. A clean `make signoff` of commit `2347a1f` rebuilt the release's layout
-byte for byte, with the same verdict and every project check passing (run signoff-clean-02).
+**Status.** Release 1.3 (commit `RELEASE_COMMIT`, run release-1.3) is the base layout with 1,351
+spare gates, 62 spare scan flops and 3 spare clock gates, and on it one functional change made as
+a metal-only ECO: `STATUS.lost_reports` now clears when a READ returns STATUS. The base's RTL is
+release 1.2's. The change's RTL, testbench and document edits are the patch
+`eco/status_clear.patch`, which make applies to a copy of the sources, so the frozen base still
+rebuilds its own layout. The ECO uses 24 spares, rewires 78 nets in Metal1 to Metal5 and adds,
+removes and moves no cell, which sign-off's `[frozen]` check confirms. Both layouts meet every
+target of the specification and every aim of release 1.2, and every project check passes on
+both. Every check of the sign-off command passes on both except the mutant check, which catches
+25 of the 30 mutants drawn over all modules against a bar of 26, so `make signoff` gives SIGNOFF
+OPEN twice with that item listed in [signoff/pending](signoff/pending), and the release runs give
+SIGNOFF FAIL. Release 1.3 is therefore not signed off, and release 1.1 (commit `b6337a9`) remains
+the last release signed off. The hand-off views are those of the ECO's layout. RTL freeze was
+declared at commit `95b3a6c`, and the outline stayed as frozen. Releases 1.2 (`bbf46d8`), 1.1
+and 1.0 (`9f042ee`) stay buildable and are described below.
 
 ## Targets and results
 
-Figures are from the whole sign-off run power-02 (`make signoff` on the RTL, constraints and flow
-of commit `d4333a3`), which the clean rebuild of release 1.2 (commit `bbf46d8`) reproduced figure
-for figure, unless another run is named. [runs/](runs/) holds the records.
+Figures are from run eco-01 (`make gds`, `make eco-gds`, the sign-off command whole on both
+layouts and the project's checks, on the files of release 1.3), which the release's clean
+rebuild reproduced (run release-1.3), unless another run is named. [runs/](runs/) holds the
+records.
 
-| Target (specification, or this release's aim) | Measured |
-|---|---|
-| 120 MHz, setup at the slow corner with 5% OCV and 250 ps uncertainty | WNS +0.873 ns, TNS 0 (func, slow) |
-| Hold at every corner, 50 ps uncertainty | +0.383 ns slow, +0.239 ns typical, +0.128 ns fast |
-| Scan shift at 25 MHz | setup +17.196 ns, hold +0.128 ns at worst |
-| Port budgets: samples 3.75 ns, tones 3.3 ns, command and status 5.4 ns, test ports half the period | every port group met, port skew 0.098 ns (limit 0.5 ns) |
-| Coefficient loop in one cycle, no multicycle path | met at the slow corner; the SDC's 3 exceptions are the case analysis on `scan_en` and two on the asynchronous `rst_n` |
-| Slew, capacitance and fanout (8, clocks included) | no violation; clock slew 93.0 ps at registers (typical, limit 150 ps) |
-| Static IR drop within 3% per rail | 0.080% (0.96 mV) at the worst rail |
-| Layers Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes; TopMetal2 holds no shape |
-| DRC and LVS, no waiver | 0 markers (main and extra rules); LVS clean |
-| Outline 1.4:1, unchanged since RTL freeze | die 1762.08 x 1258.74 um (2,218,000 um2), core 1742.88 x 1243.62 um, as frozen |
-| 53% starting utilization | 50.07% at the start of placement, 52.24% routed with fill left out |
-| 56 tones per 480-cycle symbol | symbol_cycles 409.42, symbol_tones 56 (bench, test=workload) |
-| Image 40 dB below the signal after 4,000 samples (1.5 dB, 6 degrees, 100 kHz) | 50.9 dB on RTL (bench, lowest of 8 full-band packets from the coefficients), 50.90 dB on the routed netlist (`make check-irr-netlist`) |
-| Bit-exact against the reference model | every tone, report, register, coefficient and store word of 10 bench runs, on RTL and on both netlists from four start states |
-| Per-tone EVM, -30 dB flat and -25 dB two-path (specification's numerics) | worst -44.6 / -45.2 dB flat, -27.4 / -29.8 dB two-path, legacy / HT-mixed (`make check-tones-all`) |
-| Full scan, 8 chains | 8 chains of 633 or 634 flops (5,070 in all), shift simulation passes on the routed netlist |
-| Clock gating on estimator, FFT and equalizer state | the three unit gates, and 66 bank gates by load enable inside the units, each a tap of the designed tree; every gate enable known after reset (`make check-xstate`) |
-| Workload power at most 36.0 mW (typical corner, this release's aim) | 30.895 mW in sign-off's power check, whose goal passes; 31.193 mW with each SRAM at the larger of its counted clock states and sign-off's figure (`make sram-power`) |
-| Listening power at most 8.455 mW (half of release 1.1's, this release's aim) | 3.722 mW (`make listen-power`) |
-| Size about 31,000 cells (an estimate) | 52,136 placed standard cells, 45,980 synthesized (below) |
-| Equivalence and proof | the rtl check pairs every register by name with no `[[retimed]]` entry; 311 of 16,323 compare points (multiplier products) rest on 20,000 random cycles |
-| Mutants and coverage | 25 of 30 and at least 14 of 20 caught (bar 26 of 30: not met); 98.5% lines, 96.5% branches |
+| Target (specification, or the aim of release 1.2) | Base with spares | ECO |
+|---|---|---|
+| 120 MHz, setup at the slow corner with 5% OCV and 250 ps uncertainty | WNS +0.703 ns, TNS 0 | WNS +0.703 ns, TNS 0 |
+| Hold at every corner, 50 ps uncertainty | +0.355 / +0.234 / +0.129 ns (slow, typical, fast) | the same |
+| Scan shift at 25 MHz | setup +17.011 ns, hold +0.129 ns at worst | the same |
+| Port budgets: samples 3.75 ns, tones 3.3 ns, command and status 5.4 ns, test ports half the period | met, port skew 0.104 ns (limit 0.5 ns) | met, port skew 0.104 ns |
+| Coefficient loop in one cycle, no multicycle path | met; the SDC's 3 exceptions are the case analysis on `scan_en` and two on the asynchronous `rst_n` | the same |
+| Slew, capacitance and fanout (8, clocks included) | no violation; clock slew 91.7 ps at registers (limit 150 ps) | no violation |
+| Static IR drop within 3% per rail | 0.079% (0.94 mV) | 0.079% |
+| Layers Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes | routing check passes; TopMetal1 unchanged (`[frozen]`) |
+| DRC and LVS, no waiver | 0 markers; LVS clean | 0 markers; LVS clean |
+| Outline 1.4:1, unchanged since RTL freeze | die 1762.08 x 1258.74 um, core 1742.88 x 1243.62 um | the same (`[frozen]` outline) |
+| 53% starting utilization | 51.02% at the start of placement with the spares, 53.16% routed (fill left out) | the same cells |
+| 56 tones per 480-cycle symbol | symbol_cycles 409.42, symbol_tones 56 | the same |
+| Image 40 dB below the signal after 4,000 samples (1.5 dB, 6 degrees, 100 kHz) | 50.9 dB on RTL, 50.90 dB on the routed netlist | 50.90 dB on the routed netlist |
+| Bit-exact against the reference model | every tone, report, register, coefficient and store word of 10 bench runs, on RTL and both netlists | 12 runs of the patched bench, on the patched RTL and both netlists |
+| Per-tone EVM, -30 dB flat and -25 dB two-path | worst -44.6 / -45.2 dB flat, -27.4 / -29.8 dB two-path | RTL unchanged there |
+| Full scan, 8 chains | 8 chains of 638 to 644 flops, the 62 spare flops included; shift simulation passes | the same chains; shift passes through the 4 relief buffers |
+| Clock gating on estimator, FFT and equalizer state | the three unit gates and 66 bank gates, every enable known after reset | the same, the queue gate's enable joined by the read |
+| Workload power at most 36.0 mW (typical, aim of release 1.2) | 31.383 mW; 31.682 mW with counted SRAM states | 31.385 mW; 31.684 mW |
+| Listening power at most 8.455 mW (aim of release 1.2) | 4.312 mW | 4.314 mW |
+| Size about 31,000 cells (an estimate) | 54,303 placed standard cells, 45,980 synthesized | 54,303 placed; patched RTL 46,033 synthesized |
+| Equivalence and proof | rtl check pairs every register by name; 311 multiplier compare points rest on random cycles | equiv with the resynthesized patched RTL, rtl with the patched RTL |
+| Mutants and coverage | 25 of 30 and 16 of 20 (bar 26 of 30: not met); 98.5% lines, 96.5% branches | 25 of 30 and 16 of 20 (not met); 98.5% lines, 96.5% branches |
+| Spares (this release) | 1,351 gates, 62 scan flops, 3 clock gates in 45 clusters, 20,630 um2 with their ties | 24 gates in use, 1,327 gates and every flop and clock gate left |
+| Metal-only ECO (this release) | | 0 cells added, removed, resized or moved; 81 nets rerouted (bound 100); ports, pins, outline, clock tree, base layers and TopVia1 to TopMetal2 unchanged |
 
 | Mode | Corner | Setup WNS | Setup TNS | Hold WNS |
 |---|---|---|---|---|
-| func | slow (1.08 V, 125 C) | +0.873 ns | 0 | +0.383 ns |
-| func | typical | +1.750 ns | 0 | +0.239 ns |
-| func | fast (1.32 V, -40 C) | +2.068 ns | 0 | +0.128 ns |
-| shift | slow | +17.196 ns | 0 | +0.383 ns |
-| shift | typical | +18.238 ns | 0 | +0.239 ns |
-| shift | fast | +18.826 ns | 0 | +0.128 ns |
+| func | slow (1.08 V, 125 C) | +0.703 ns | 0 | +0.355 ns |
+| func | typical | +1.574 ns | 0 | +0.234 ns |
+| func | fast (1.32 V, -40 C) | +1.965 ns | 0 | +0.129 ns |
+| shift | slow | +17.011 ns | 0 | +0.355 ns |
+| shift | typical | +18.126 ns | 0 | +0.234 ns |
+| shift | fast | +18.759 ns | 0 | +0.129 ns |
 
-The setup margin at the slow corner fell by 137 ps against release 1.1. Its worst path is the
-release of the reset into the estimator's registers, and the registers are clocked about 0.15 ns
-later, because each bank gate adds a cell to its taps and the balancing slows the other taps to
-match. The hold margin at the fast corner grew from 5 to 128 ps. The flow's ECO stage read the
-equalizer's write data into the channel store at +0.069 ns on one nominal extraction, where
-sign-off found +0.005 ns, and it repaired only negative slack. It now extracts each corner as
-sign-off does and repairs hold to the flow's 0.1 ns margin (runs hold-01 and power-02).
+The table holds for both layouts: the ECO moved no figure by more than 1 ps. The worst setup path
+at the slow corner is an equalizer multiplication. The spares cost 170 ps of it against release
+1.2 (+0.873 ns): the slack after detailed placement is the same (+0.966 against +0.963 ns), and
+the repair after the clock tree stopped earlier on this placement (run spares-01). Earlier
+releases' notes named the reset release into the estimator as the worst path, which was wrong:
+that recovery check has +2.8 ns, and the worst path was an FFT multiplication (run
+clock-pads-01).
+
+Spare cells and the ECO
+-----------------------
+
+The spares follow the cells that synthesis uses in control logic (a22oi, nand2, inv, o21ai and
+so on, and wide gates near the command handler), in clusters every 250 um over the core and every
+125 um over the command handler and the FFT and equalizer control, so that every placed cell lies
+within 250 um of one. The pitch comes from the longest wire that a fix of four gates can add and
+still meet the period at the slow corner. The physical design chapter derives both, and says how
+a spare flop, which sits in a scan chain and on the clock tree, keeps full scan when an ECO uses
+it. Their cost against release 1.2 is 19,933 um2 of cell area, 0.4 uW of leakage, 0.49 mW in the
+workload and 0.59 mW while listening, almost all of it the 62 spare flops' clock (run spares-01).
+
+`make eco-gds` makes the ECO: the patch applied to a copy, the change's cone synthesized onto the
+spare types, mapped onto the nearest spares and routed in metal alone on the base's final
+database (run eco-01). `signoff/rxfe_eco.toml` signs it off with the locked limits, a `[frozen]`
+table whose start is the base's final DEF, and its own goals. The `layers` key of `[frozen]`
+names the layers that must stay as they are, so it lists TopVia1 to TopMetal2, while Metal1 to
+Metal5 and their vias are free to change. The change and its test were planned and reviewed
+against the specification first (rows S1 to S7 of [doc/design_review.rst](doc/design_review.rst)),
+and the patched bench adds the runs `test=lost_reports` and `test=lost_edges`, each of whose
+checks fails on the unpatched command handler (run status-clear-01). No existing check of the
+bench was altered by the change. After the ECO the interface chapter is the patched one,
+`build/eco/src/doc/interface.rst` (section Reading STATUS).
+
+A second tree was tried for the bank gates' balancing pads, lifting the latest taps up the trunk:
+it cut the pads from 130 to 84 and the slow insertion by 0.13 ns, but lost 66 ps of setup and
+added 0.023 mW of clock power at sign-off, so release 1.2's tree stays (run clock-pads-01).
 
 Power
 -----
@@ -93,39 +125,48 @@ that were registers, almost all of it the clock at the pins of registers whose c
 change (run power-01). Every unit now gates the clocks of its register banks by their load
 enables, through the clock-gate wrapper with its test enable on `scan_en`, after a review of the
 plan (rows P1 to P8 of [doc/design_review.rst](doc/design_review.rst)). Between packets the
-enables are shut, so listening keeps only the control state, the trunk and the gates.
+enables are shut, so listening keeps only the control state, the trunk and the gates. The
+classes of release 1.3 come from `scripts/power_breakdown.py` on the ECO's sign-off power table
+and listening run (run eco-01). The spare flops, clocked in every cycle, are most of what grew.
 
-| Class (mW, typical corner) | Workload, release 1.1 | Workload, now | Listening, release 1.1 | Listening, now |
-|---|---|---|---|---|
-| Registers | 21.486 | 11.027 | 12.076 | 1.598 |
-| SRAMs | 9.800 | 9.375 | 0.684 | 0.305 |
-| Combinational logic | 7.189 | 6.377 | 0.081 | 0.093 |
-| Clock tree and gates | 6.559 | 4.105 | 4.058 | 1.715 |
-| Leakage | 0.010 | 0.010 | 0.010 | 0.010 |
-| Total | 45.044 | 30.895 | 16.909 | 3.722 |
+| Class (mW, typical corner) | Workload, release 1.1 | Workload, release 1.2 | Workload, 1.3 ECO | Listening, release 1.1 | Listening, release 1.2 | Listening, 1.3 ECO |
+|---|---|---|---|---|---|---|
+| Registers | 21.486 | 11.027 | 11.330 | 12.076 | 1.598 | 1.918 |
+| SRAMs | 9.800 | 9.375 | 9.375 | 0.684 | 0.305 | 0.305 |
+| Combinational logic | 7.189 | 6.377 | 6.322 | 0.081 | 0.093 | 0.093 |
+| Clock tree and gates | 6.559 | 4.105 | 4.348 | 4.058 | 1.715 | 1.987 |
+| Leakage | 0.010 | 0.010 | 0.010 | 0.010 | 0.010 | 0.010 |
+| Total | 45.044 | 30.895 | 31.385 | 16.909 | 3.722 | 4.314 |
 
 The workload figure is sign-off's power check (func mode, typical corner, the bench's workload
-run on the routed netlist, extracted parasitics), whose goal of 36.0 mW stands in
-`signoff/rxfe.toml`. `make listen-power` simulates the routed netlist after one packet, with a
-noise sample every six cycles and no packet open, and computes the power of 12,000 quiet cycles
-with the same engine, corner and parasitics (run listen-01). Sign-off's power analysis prices
-each SRAM's clock pin by the product of its pins' separate probabilities, which puts the
-single-port macros 12% below the states that they see, so `make sram-power` counts those states
-in the workload and holds the workload to its aim with each SRAM at the larger figure (run
-sram-01). For the same reason the SRAMs' functional `REN` and `WEN` keep their release 1.1 form.
-The FFT banks' reads and writes, 44% and 46% of the workload's cycles, are most of what remains.
+run on the routed netlist, extracted parasitics), whose goal of 36.0 mW stands in both sign-off
+configurations. `make listen-power` simulates the routed netlist after one packet, with a noise
+sample every six cycles and no packet open, and computes the power of 12,000 quiet cycles with
+the same engine, corner and parasitics (run listen-01). Sign-off's power analysis prices each
+SRAM's clock pin by the product of its pins' separate probabilities, which puts the single-port
+macros 12% below the states that they see, so `make sram-power` counts those states in the
+workload and holds the workload to its aim with each SRAM at the larger figure (run sram-01).
 
-The block is larger than the specification's estimate of about 31,000 cells. Of the 52,136 placed
-standard cells (`make cell-classes`, run power-02), 5,072 are registers (10%), 6,693 inverters and
-5,813 AOI22 cells (24% together, most of them from the mapping of wide multiplexers), 4,833
-buffers and delay cells (clock tree, hold and repair), 69 clock gates, 1,062 tie cells for the
-reset pins of data flops, since every flop of the kit has a reset, and 28,591 other logic cells.
-The locked `cells` setting is a ceiling of 62,000, and sign-off's size check passes.
+The block is larger than the specification's estimate of about 31,000 cells: 54,303 placed
+standard cells with the 1,920 spares and their ties, and 45,980 synthesized. The locked `cells`
+setting is a ceiling of 62,000, and sign-off's size check passes. The area came back under the
+53% in release 1.1, when the flow began to share tie cells and to synthesize for area (run
+area-01) and the estimator, the equalizer and the data path lost 1,484 registers after reviews of
+their plans (runs area-est-01, area-eq-01, area-dp-01 and area-02).
 
-The area came back under the 53% in release 1.1 in two steps. The flow shares each tie cell among
-at most eight tied pins and synthesizes for area (run area-01), and the estimator, the equalizer
-and the data path lost 1,484 registers after reviews of their plans (runs area-est-01, area-eq-01,
-area-dp-01 and area-02; rows E, Q and D of the design review).
+## Release 1.3
+
+| Item | Value |
+|---|---|
+| Version, commit | 1.3, `RELEASE_COMMIT` |
+| Verdicts | RELEASE_VERDICTS |
+| Spares | 1,351 gates, 62 scan flops and 3 clock gates; 24 gates used by the ECO, 1,327 gates and every flop and clock gate left |
+| ECO | `STATUS.lost_reports` clears when a READ returns STATUS; 0 cells added, removed, resized or moved, 81 nets rerouted, `[frozen]` 9 of 9 |
+| Power | workload 31.385 mW (aim 36.0), listening 4.314 mW (aim 8.455), on the ECO |
+| Timing | setup +0.703 ns (slow), hold +0.129 ns (fast), shift setup +17.011 ns, on both |
+| Start utilization | 51.02% with the spares, 53.16% routed (fill left out) |
+| Project checks | on both layouts: scan shift, four-state reset with every clock gate's enable, requirement 7 on the routed netlist, clock tree, TopMetal2, listening power, the workload with counted SRAM states; on the base also the unit benches, per-tone EVM, the spare cells and the start utilization against 53.00%; `make check-views` on the ECO's views: CHECK_VIEWS |
+| Known limitations | mutant check 25 of 30 on both (bar 26); IQ seed on an echo with no carrier offset 35.4 dB; full-band data at 618 kHz offset 28.0 dB; no metal fill; setup margin at the slow corner 170 ps below release 1.2's |
 
 ## Release 1.2
 
@@ -175,19 +216,19 @@ views that `make views` writes now pass all 58 items of `make check-views` (run 
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
-- **Mutant check, draw over all modules: 25 of 30 against a bar of 26.** The clock gates changed
-  the RTL's text, and the draw moved with it (run mutants-04). Each of the five survivors was run
-  again in the check's own build, and none changes a line of any of the ten runs or any output
-  port in any cycle. Mutants 3, 12 and 22 survived release 1.1 too, because no input reaches
-  them. Mutant 18 is equivalent in every cycle (the slope's bit 7 is already 1 where it is
-  forced), and its proof did not finish in the check's time limit. Mutant 33 delays an equalizer
-  transform by one cycle, which no run reaches and which only a check of the tones' cycles would
-  see. The unit benches now catch 3, 12 and 33, but the check counts only benches of the top, and
-  the bench and its runs are locked. The draw in control logic passes, 16 of 20. Every whole
-  draw of this RTL gives 25 of 30 (run mutants-05): when the proof of mutant 29 finishes, 33 takes
-  its place and survives. No test of the specification at the top can catch 33 either, because
-  where it acts the unmutated design is already 170 cycles behind its unstalled latency, and the
-  specification bounds the latency only by its budget.
+- **Mutant check, draw over all modules: 25 of 30 against a bar of 26, on the base and on the
+  ECO.** The clock gates of release 1.2 changed the RTL's text, and the draw moved with it (run
+  mutants-04); the ECO's patched RTL draws the same mutants with the same survivors (run eco-01).
+  None of the five changes a line of any run or any output port in any cycle. Mutants 3, 12 and
+  22 survived release 1.1 too, because no input reaches them. Mutant 18 is equivalent in every
+  cycle (the slope's bit 7 is already 1 where it is forced), and its proof stops at the check's
+  limit of 20 s of CPU time, which the configuration's patience does not raise: a patience of 10
+  gave the same limit and the same draw, so the patience stays 3 (run mutants-06). Mutant 33
+  delays an equalizer transform by one cycle where stalls have already put the design 170 cycles
+  behind its unstalled latency, and the specification bounds the latency only by its budget, so
+  no check of the specification at the top can see it. When the proof of mutant 29 does not
+  finish, 29 survives in its place (run mutants-05). The unit benches catch 3, 12 and 33, but the
+  check counts only benches of the top. The draw in control logic passes, 16 of 20.
 - **IQ seed on an echo with no carrier offset.** Without an offset no training field separates
   the image, and the estimator falls back to the seed from the powers, which a half-amplitude
   echo 7 samples late biases. The adaptive step reaches 35.4 dB after 4,000 samples (27.0 dB
@@ -215,20 +256,33 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
   `symbol_cycles`. The mutant draw with `--seed 2` cannot be judged, because the check's own
   build misses the reset synchronizer's edge through the mutant's gate in Verilator (run
   mutants-03).
+- **Weaknesses of the ECO and its tests.** The cone's state codes (READ_DATA and the response
+  owner) are written into `eco/status_clear_cone.sv` by hand, and only the equivalence of the
+  ECO's netlist with the patched RTL shows that they match. In the new runs, a loss dropped at the
+  forming edge is caught only by the three sweeps, and a clear on any data word only by the burst,
+  BAD_ADDRESS and far reads; the read right after `rst_n` passes on the unpatched handler too, and
+  those checks fail there through the reads that follow (run status-clear-01). Four shift paths
+  of the ECO pass a relief buffer, which `make check-scan` covers with one pattern through each
+  chain. The spares' reach is derived in the physical chapter and was measured for this one
+  change only (setup +2.07 ns at its ends). The 62 spare flops are clocked in every cycle, which
+  costs about 0.57 mW in both power figures.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Sign-off of the sources (lock, design, bench, coverage, mutants), the unit testbenches, synthesis, floorplan and placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off, the floorplan check, the view timing case and the self-tests of the project's own checks. CI runs it through `.ci/run`. |
+| `make ci` | The test command. Sign-off of the sources (lock, design, bench, coverage, mutants), the patched bench of the ECO on the patched RTL, the unit testbenches, synthesis, floorplan and placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off, the floorplan check, the view timing case and the self-tests of the project's own checks. CI runs it through `.ci/run`. |
 | `make unit` | The unit testbenches of the front end, the back end and the control units, each with the injected faults that it must catch (`unit-front`, `unit-back`, `unit-ctl`) |
-| `make gds` | Every stage to the routed layout, the ECO stage and the GDS in `build/flow/results/` |
-| `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at three corners in both modes, netlists with and without supply pins, SPEF of each corner and the SDC of each mode |
+| `make gds` | Every stage of the base to the routed layout with its spare cells, the timing ECO stage and the GDS in `build/flow/results/` |
+| `make eco-src`, `make eco-synth` | The patch `eco/status_clear.patch` applied to a copy of the sources in `build/eco/src` (with `build/eco/design.json`), and the patched RTL synthesized as the ECO's equivalence reference |
+| `make eco-gds` | The metal-only ECO on the base's final database, from the change's cone on the spare cells to its GDS in `build/eco/results/` (run eco-01) |
+| `make check-spares`, `make control-cells` | The spare cells of the routed base against the placement's report (kept, inputs tied, outputs open, flops in a chain), and the count of control gates from which the spares' mix is derived |
+| `make views` | Hand-off views of the ECO's layout in `build/views/`: GDS, LEF, Liberty at three corners in both modes, netlists with and without supply pins, SPEF of each corner and the SDC of each mode |
 | `make check-views` | Reads every view back as the chip team uses it (run views-01) |
 | `make check-view-case` | Writes the timing view of a small case of enable registers with the settings of the views, and compares the hold time of their mux select with flat timing (run views-03) |
 | `make density` | Layer density of `build/flow/results/final.gds` against the kit's density rules, table in `build/density/` (run density-01) |
 | `make picture`, `make picture-routed` | The layout pictures in `doc/`, standard cells coloured by unit |
-| `make signoff` | Every stage to GDS, the sign-off command whole, then the project's own checks |
+| `make signoff` | The base and its ECO to GDS, the sign-off command whole on each (`signoff/rxfe.toml` and `signoff/rxfe_eco.toml`, side by side where the cores allow), then the project's own checks on each; it passes only on SIGNOFF PASS from both |
 | `make listen-power` | Listening power of the routed layout: the routed netlist after one packet, then 12,000 cycles of noise samples with no packet open, through the power engine with sign-off's typical parasitics, against half of release 1.1's figure (run listen-01) |
 | `make hold-compare` | Hold slack of the final layout at each corner, as the ECO stage reads it, beside a sign-off run's slack on the ten worst endpoints (run hold-01) |
 | `make sram-power` | Counts the SRAMs' clock-pin states in the workload on the RTL, prices them by the kit's typical Liberty and holds the workload to its aim with each SRAM at the larger of the counted and sign-off's figure (`SRAM_POWER_SIGNOFF` names the sign-off run; run sram-01) |
