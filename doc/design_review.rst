@@ -577,7 +577,7 @@ reviewed against the specification before the patch was written, and brought sev
        gates every load of the count's outputs whose cone reaches the count's next state, and
        its cell count stands in the ECO's report.
      - The rtl and equiv checks of the ECO's sign-off configuration, and the ECO stage's report
-       of the spares used (run eco-01).
+       of the spares used (run change-01).
    * - S6
      - The ECO had no sign-off plan beyond an equivalence check against the resynthesized RTL:
        timing into the clock gate's enable, antennas on the new routes, DRC and LVS were missing.

@@ -1,117 +1,138 @@
-eco-01: the clear-on-read change as a metal-only ECO, and sign-off of the base and the ECO
-=========================================================================================
+eco-01: ECO stage on the routed layout
+======================================
 
-The base layout with spare cells of run spares-01 was rebuilt from main's committed files
-(``make gds``, final DEF byte-identical to that run's), and the ECO stage made the change of
-``eco/status_clear.patch`` on its final database (``make eco-gds``, 37 s on six cores). Both
-layouts then went through the sign-off command whole, each with ``--record``, and through the
-project's own checks.
+``flow/eco.tcl`` now runs between the routed database and the final one. It reads
+``6_final.odb`` with the flow's extraction of it (``6_final.spef``) at the slow and the fast
+corner, and the constraints behind the built tree. Where setup or hold slack is negative at
+either corner, or a slew, capacitance or fanout limit is broken, it repairs that kind of fault to
+the flow's margin (setup 0, hold 0.1 ns, slew and capacitance 0%). The fillers are taken out,
+the unchanged cells are locked while the new and resized ones are legalized, the wires of every
+touched net are removed, and the nets are routed again by an incremental global route and a
+detailed route, with antenna repair. The fillers go back, and the layout is extracted and timed
+again. Its output is the fill stage of the flow variant ``eco``, from which ``do-6_report`` and
+``do-gds`` make ``final.def``, ``final.v``, ``final.spef`` and ``final.gds``.
 
-The stage
----------
+The first version of the script repaired to the margins on every layout. On the normal layout,
+where fast-corner hold slack is 0.063 ns on the flow's extraction (sign-off read 0.044 ns on the
+same layout in run route-01), it added 635 hold buffers and resized 126 cells for endpoints that already met hold.
+The stage was therefore changed to act only on what fails, and to pass a layout that meets every
+bar on unchanged.
 
-``make eco-src`` applies the patch to a copy of the sources in ``build/eco/src`` and
-``make eco-synth`` synthesizes the patched RTL, the reference of the ECO's equivalence. The
-stage (``flow/change.tcl``) reads the routed base, synthesizes the change's cone
-(``eco/status_clear_cone.sv``: the decode of the STATUS word's forming cycle, the masks of the
-count's operand and the OR into the queue gate's enable) onto the types of spare cells that the
-base holds, maps each gate onto the nearest free spare, rewires and routes the touched nets
-again in Metal2 to Metal5. The count's register outputs keep their loads on the read multiplexer
-and the scan chain, and move only the loads whose cone reaches the count's own next state::
+Inputs
+------
 
-    lost_reports[0] load _69770_/A1 stays: reaches u_cmd.pend_data\[8\]$_DFFE_PP_/D
-    lost_reports[0] load _64992_/A1 moves: reaches u_cmd.lost_reports\[0\]$_DFF_PN0_/D
-    relief state[1]: 9 loads against a limit of 8, so sg13g2_buf_2 takes 1 cone loads and u_cmd.remaining\[7\]$_DFFE_PN0P_/SCD
-    nets rewired 78
-    router violations 0, antenna violations 0
-    end    u_cmd.lost_reports[2]$_DFF_PN0_/D        setup +2.084 ns, hold +0.407 ns
-    end    u_cmd.u_gate_queue.u_cell/GATE           setup +2.080 ns, hold +0.789 ns
+The normal input is the routed layout of the committed RTL at IQ_TAPS = 2. The others are scratch
+copies of it, made by swapping masters in ``6_final.odb``, removing the wires of the swapped cells'
+nets, routing them again and extracting:
 
-Twenty gates form the cone: 8 and2, 4 nor4, 2 nand4, 2 inv, and one each of nor3, nand3, xnor2
-and nand2b. Four register outputs that already drive eight loads, the fanout limit, hand one
-load to a spare buf_2 each, so 24 of the 1,351 spare gates are in use and 1,327 are left, with
-every spare flop and clock gate. In each of the four cases the load that the buffer takes with
-the cone's is a scan input, so those shift paths pass one more buffer; ``make check-scan`` on the
-ECO's netlist shifts through them.
+=============  ======================================================================================
+Input          Change against the normal layout
+=============  ======================================================================================
+weak           46 cells weakened: the delay cell ``hold13118`` in front of ``u_fft_bank1.u_macro/B_DIN[5]``
+               to ``sg13g2_buf_1``; the drivers of the FFT banks' BIST address pins
+               (``rebuffer9620``, ``rebuffer9621``, ``load_slew10723``) to drive 1; ``_41638_`` to
+               ``sg13g2_nor3_1``; every buffer and inverter above drive 1 on the 40 worst setup paths
+               at slow (39 cells) to drive 1
+hold           ``hold13118`` alone, to ``sg13g2_buf_1``
+=============  ======================================================================================
 
-Sign-off
---------
+Runs
+----
 
-Both runs ran side by side on the same machine (base on eight cores, ECO on seven)::
+==  ======================================  ===========================  =====  =======  =====  ====  ==========  ========
+#   Input, setting                          Repairs                      Added  Resized  Moved  Nets  Router      Time (s)
+                                                                                                      violations
+==  ======================================  ===========================  =====  =======  =====  ====  ==========  ========
+1   normal, first version (margin trigger)  hold                         635    126      0      1375  0           15
+2   normal                                  none                         0      0        0      0     not run     4
+3   weak                                    limits, setup, hold          572    134      0      1290  0           16
+4   hold                                    hold                         638    125      0      1378  0           13
+5   hold, HOLD_SLACK_MARGIN = 0 (scratch)   hold                         2      2        0      7     0           12
+6   output of run 3                         none                         0      0        0      0     not run     5
+7   weak, through ``make gds``              limits, setup, hold          572    134      0      1290  0           11
+==  ======================================  ===========================  =====  =======  =====  ====  ==========  ========
 
-    base:  SIGNOFF OPEN rxfe (not signed off): 28 passed; open: mutants; ...
-    ECO:   PASS  frozen       9 of 9 items passed, 301 s
-           PASS  goals        11 of 11 items passed, 0 s
-           FAIL  mutants      1 of 2 items passed, 1177 s
-                   fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
-           SIGNOFF FAIL rxfe_eco (not signed off): 29 passed; failed: mutants; ...
+"Nets" counts the nets whose wires were removed and routed again. Run 2 is what ``make gds``
+does on the normal layout::
 
-The ECO's mutant draw over the patched RTL gives the base's survivors (3, 12, 18, 22 and 33) and
-16 of 20 in control logic. ``signoff/pending`` now lists it as ``rxfe_eco:mutants:all`` with
-the base's reason, which makes that verdict SIGNOFF OPEN. Every other check passed on both,
-DRC (0 markers) and LVS included. The ``[frozen]`` table of ``signoff/rxfe_eco.toml`` held the
-ports, pins, outline, clock tree and base layers and every layer above Metal5 with 0 changes,
-and its goals passed: 0 cells added, removed, resized or moved, 81 nets rerouted (bound 100).
+    eco: before  slow  setup WNS +0.909 TNS 0.000, hold WNS +0.145 TNS 0.000
+    eco: before  fast  setup WNS +2.008 TNS 0.000, hold WNS +0.063 TNS 0.000
+    eco: before  limits slew 0, capacitance 0, fanout 0 violations
+    eco: repairs none: setup, hold and the limits are met at every corner
+    eco: cells added 0, removed 0, resized 0, moved 0
+    eco: nets rerouted 0
+    eco: no change: the routed layout and its extraction are passed on as they were read
 
-The ``layers`` key of ``[frozen]`` names the layers that must stay as they are, so the ECO's
-configuration lists TopVia1, TopMetal1, TopVia2 and TopMetal2, and the base layers item holds
-the cells, fill and layers below Metal1. A first configuration that listed Metal1 to Metal5
-as the layers that the ECO may change failed each of them with 43 to 62 changes.
+``final.def``, ``final.v`` and ``final.spef`` were then byte for byte those of the flow without the
+stage. ``make gds`` took 26 s from the routed database, 4 s of it in the ECO.
 
-.. list-table:: Sign-off figures of the base and the ECO
-   :header-rows: 1
-   :widths: 40 30 30
+Slack before and after, in ns, on the flow's extraction:
 
-   * - Figure
-     - Base with spares
-     - ECO
-   * - Setup WNS, func, slow / typical / fast
-     - +0.703 / +1.574 / +1.965 ns
-     - +0.703 / +1.574 / +1.965 ns
-   * - Hold WNS, func, slow / typical / fast
-     - +0.355 / +0.234 / +0.129 ns
-     - +0.355 / +0.234 / +0.129 ns
-   * - Setup WNS, shift, slow
-     - +17.011 ns
-     - +17.011 ns
-   * - Workload power (sign-off), clock part
-     - 31.383 mW, 4.347 mW
-     - 31.385 mW, 4.349 mW
-   * - Listening power (``make listen-power``)
-     - 4.312 mW
-     - 4.314 mW
-   * - Workload with counted SRAM states (``make sram-power``)
-     - 31.682 mW
-     - 31.684 mW
-   * - Clock skew (sign-off), port skew
-     - 0.243 ns, 0.104 ns
-     - 0.237 ns, 0.104 ns
-   * - Wire length, vias
-     - 2,305,600 um, 395,844
-     - 2,310,229 um, 396,078
-   * - Requirement 7 on the routed netlist
-     - 50.90 dB
-     - 50.90 dB
-   * - Mutants, all modules / control
-     - 25 of 30 / 16 of 20
-     - 25 of 30 / 16 of 20
+==  ==========================  ==========================  ==========================  ==========================  ===========
+#   Slow setup                  Slow hold                   Fast setup                  Fast hold                   Limit
+                                                                                                                    violations
+==  ==========================  ==========================  ==========================  ==========================  ===========
+1   +0.909 to +0.909            +0.145 to +0.315            +2.008 to +1.966            +0.063 to +0.117            0 to 0
+2   +0.909, unchanged           +0.145, unchanged           +2.008, unchanged           +0.063, unchanged           0
+3   -0.280 (TNS -5.400)         -0.326 to +0.316            +2.008 to +2.007            -0.141 to +0.117            12 slew
+    to +0.097                                                                                                       to 0
+4   +0.909 to +0.909            -0.326 to +0.315            +2.008 to +1.966            -0.141 to +0.117            0 to 0
+5   +0.909 to +0.909            -0.326 to +0.149            +2.008 to +2.008            -0.141 to +0.069            0 to 0
+6   +0.097, unchanged           +0.316, unchanged           +2.007, unchanged           +0.117, unchanged           0
+7   as run 3                    as run 3                    as run 3                    as run 3                    as run 3
+==  ==========================  ==========================  ==========================  ==========================  ===========
 
-Project checks
---------------
+In run 3, ``repair_design`` resized the weakened drivers and added four buffers, which left
+eight setup endpoints at -0.023 ns for setup repair, mended by one resize. The hold repair then
+found 63 endpoints under the margin, the delay cell before ``B_DIN[5]`` among them at -0.326 ns,
+and brought every one to 0.1 ns. The router left no violation after two passes, and its own
+antenna cure added 13 metal jumpers. ``detailed_route -check_only`` on the output found no
+violation, and ``check_antennas`` none.
 
-On the base: ``make unit`` (66 back-end faults caught, front end and control benches pass),
-``check-tones-all`` (worst tone -27.4 dB), ``check-spares`` (1,920 spares kept), ``check-scan``
-(8 chains), ``check-xstate``, ``check-irr-netlist``, ``check-clock-tree``, ``check-topmetal``,
-``listen-power``, ``sram-power``, and the utilization at the start of placement (51.02% with the
-spares, target 53.00%) and routed (53.16%). On the ECO, with its netlist, layout, extraction and
-the patched RTL: ``check-scan`` (8 chains, through the relief buffers), ``check-xstate`` (72
-clock gate enables known after reset on the netlist, the 3 spare gates among them),
-``check-irr-netlist`` (50.90 dB), ``check-clock-tree`` (register skew 0.196 ns at the slow
-corner), ``check-topmetal``, ``listen-power`` and ``sram-power``. All passed.
+Sign-off of an ECO's output
+---------------------------
 
-Not run
--------
+Run 7 put the weak copy in place of the routed database in the build folder, so that ``make gds``
+made the final layout from the ECO's output. The sign-off command then ran on it with
+``--only equiv,placement,routing,antenna,drc,lvs,slack,electrical,clocks``::
 
-``check-spares`` is not run on the ECO, whose used spares are no longer tied by design; the
-``[frozen]`` check holds every cell of the base there. The shift simulation covers the relief
-buffers only as ``make check-scan`` does, by one pattern through each chain.
+    PASS  placement    3 of 3 items passed, 46 s
+    PASS  antenna      1 of 1 items passed, 59 s
+    PASS  equiv        6 of 6 items passed, 104 s
+    PASS  lvs          12 of 12 items passed, 518 s
+    PASS  routing      6 of 6 items passed, 856 s
+    PASS  electrical   19 of 19 items passed, 898 s
+    FAIL  slack        41 of 42 items passed, 898 s
+            fail recovery/func/slow_1p08V_125C: -0.043529 ns (at least 0), u_reset_sync.stages[1]$_DFF_PN0_/Q to u_fft.butterfly[3]$_DFFE_PN0P_/RESET_B; 12 of 1387 endpoints miss, by 0.3565 ns in all
+    PASS  clocks       10 of 10 items passed, 1273 s
+    PASS  drc          3 of 3 items passed, 3725 s
+    figures: ... setup_slack_ns=-0.043529 hold_slack_ns=0.11585
+
+That run took 62 minutes on two threads, most of it in the DRC deck's extra rules.
+
+The ECO's wiring and cells are clean, and its netlist is proved equal to the synthesized one. The
+miss is on the reset tree that the weak copy slowed: the setup repair brought the recovery check
+at ``u_fft.butterfly[3]`` from -0.023 to +0.085 ns on the flow's nominal extraction, and sign-off's
+maximum RC at the slow corner takes it to -0.044 ns. A setup margin of 0 on the nominal extraction
+is therefore not enough for a repair of long nets; the flow has no setup margin of its own to give.
+
+Cost of the hold margin
+-----------------------
+
+With one hold miss (runs 4 and 5), the flow's margin of 0.1 ns costs 638 buffers and 1,378
+rerouted nets where a margin of 0 costs two buffers and seven nets. The margin covers the gap
+between the flow's nominal extraction and sign-off's minimum RC at the fast corner, which is
+19 ps on the normal layout (0.063 ns here against 0.044 ns in run route-01). The stage keeps
+the flow's margin.
+
+Not checked
+-----------
+
+- The stage times both corners on the flow's one nominal extraction; sign-off uses maximum RC at
+  slow and minimum RC at fast. A layout that meets the bars on the nominal extraction and misses
+  them at sign-off is passed on unchanged, and a repair to a margin of 0 can still miss at
+  sign-off, as run 7 did by 0.044 ns.
+- The check that stops on a router report it cannot read was not seen to fail: no route left a
+  violation.
+- Run 1 used a first version of the script; its figures stand for the margin trigger, not for
+  the committed stage.

@@ -11,7 +11,7 @@ written for the chip's integrator.
 ![Routed layout, standard cells coloured by unit](doc/rxfe_routed.png)
 
 The routed layout of release 1.3, the ECO's, with every standard cell coloured by its unit, the
-spare cells in light green and the 24 spares that the ECO uses in blue (run eco-01). Samples
+spare cells in light green and the 24 spares that the ECO uses in blue (run change-01). Samples
 enter on the left and pass the delay line, the estimator, the filter and the derotator. The FFT
 sits in the channel between its two banks, and the equalizer and the reorder unit send the tones
 out on the right. The legend names the units by function: the estimator is `u_preamble`, the
@@ -40,7 +40,7 @@ and 1.0 (`9f042ee`) stay buildable and are described below.
 
 ## Targets and results
 
-Figures are from run eco-01 (`make gds`, `make eco-gds`, the sign-off command whole on both
+Figures are from run change-01 (`make gds`, `make eco-gds`, the sign-off command whole on both
 layouts and the project's checks, on the files of release 1.3), which the release's clean
 rebuild reproduced (run release-1.3), unless another run is named. [runs/](runs/) holds the
 records.
@@ -103,7 +103,7 @@ workload and 0.59 mW while listening, almost all of it the 62 spare flops' clock
 
 `make eco-gds` makes the ECO: the patch applied to a copy, the change's cone synthesized onto the
 spare types, mapped onto the nearest spares and routed in metal alone on the base's final
-database (run eco-01). `signoff/rxfe_eco.toml` signs it off with the locked limits, a `[frozen]`
+database (run change-01). `signoff/rxfe_eco.toml` signs it off with the locked limits, a `[frozen]`
 table whose start is the base's final DEF, and its own goals. The `layers` key of `[frozen]`
 names the layers that must stay as they are, so it lists TopVia1 to TopMetal2, while Metal1 to
 Metal5 and their vias are free to change. The change and its test were planned and reviewed
@@ -127,7 +127,7 @@ enables, through the clock-gate wrapper with its test enable on `scan_en`, after
 plan (rows P1 to P8 of [doc/design_review.rst](doc/design_review.rst)). Between packets the
 enables are shut, so listening keeps only the control state, the trunk and the gates. The
 classes of release 1.3 come from `scripts/power_breakdown.py` on the ECO's sign-off power table
-and listening run (run eco-01). The spare flops, clocked in every cycle, are most of what grew.
+and listening run (run change-01). The spare flops, clocked in every cycle, are most of what grew.
 
 | Class (mW, typical corner) | Workload, release 1.1 | Workload, release 1.2 | Workload, 1.3 ECO | Listening, release 1.1 | Listening, release 1.2 | Listening, 1.3 ECO |
 |---|---|---|---|---|---|---|
@@ -218,7 +218,7 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 
 - **Mutant check, draw over all modules: 25 of 30 against a bar of 26, on the base and on the
   ECO.** The clock gates of release 1.2 changed the RTL's text, and the draw moved with it (run
-  mutants-04); the ECO's patched RTL draws the same mutants with the same survivors (run eco-01).
+  mutants-04); the ECO's patched RTL draws the same mutants with the same survivors (run change-01).
   None of the five changes a line of any run or any output port in any cycle. Mutants 3, 12 and
   22 survived release 1.1 too, because no input reaches them. Mutant 18 is equivalent in every
   cycle (the slope's bit 7 is already 1 where it is forced), and its proof stops at the check's
@@ -275,7 +275,7 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 | `make unit` | The unit testbenches of the front end, the back end and the control units, each with the injected faults that it must catch (`unit-front`, `unit-back`, `unit-ctl`) |
 | `make gds` | Every stage of the base to the routed layout with its spare cells, the timing ECO stage and the GDS in `build/flow/results/` |
 | `make eco-src`, `make eco-synth` | The patch `eco/status_clear.patch` applied to a copy of the sources in `build/eco/src` (with `build/eco/design.json`), and the patched RTL synthesized as the ECO's equivalence reference |
-| `make eco-gds` | The metal-only ECO on the base's final database, from the change's cone on the spare cells to its GDS in `build/eco/results/` (run eco-01) |
+| `make eco-gds` | The metal-only ECO on the base's final database, from the change's cone on the spare cells to its GDS in `build/eco/results/` (run change-01) |
 | `make check-spares`, `make control-cells` | The spare cells of the routed base against the placement's report (kept, inputs tied, outputs open, flops in a chain), and the count of control gates from which the spares' mix is derived |
 | `make views` | Hand-off views of the ECO's layout in `build/views/`: GDS, LEF, Liberty at three corners in both modes, netlists with and without supply pins, SPEF of each corner and the SDC of each mode |
 | `make check-views` | Reads every view back as the chip team uses it (run views-01) |
