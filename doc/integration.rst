@@ -8,6 +8,13 @@ typical and fast corners, the routed netlist with and without supply pins, the S
 and the SDC of each mode. These notes give what the chip must provide around the block. Figures
 name the run that measured them, and the runs are recorded in ``runs/``.
 
+The views are made from the layout of the metal-only ECO of release 1.3, whose only change at the
+ports is that a READ of STATUS clears ``STATUS.lost_reports``. The interface chapter that applies
+to them is the patched one that ``make eco-src`` writes (``build/eco/src/doc/interface.rst``,
+section Reading STATUS). The layout carries 1,351 spare gates, 62 spare scan flops and 3 spare
+clock gates for later changes in metal alone, of which the ECO uses 24 gates (physical chapter,
+section Spare cells; run change-01). Their timing, power and abstract are in the views.
+
 Placement
 ---------
 
