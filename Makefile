@@ -396,7 +396,7 @@ ECO_CHECKS = CHECKS_DIR=$(BUILD)/checks/eco NETLIST=$(ECO_FINAL_DIR)/final.v DEF
 PROJECT_CHECKS = check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal listen-power sram-power
 
 # Only the verdict SIGNOFF PASS passes: an open item on the pending list still fails here.
-signoff: gds eco-gds
+signoff: gds eco-gds eco-synth
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	  if [ $(SPARE_CORES) -ge 4 ]; then \
