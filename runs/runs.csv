@@ -50,3 +50,4 @@ status-clear-01,patched bench on the patched RTL (12 runs pass; every new check 
 clock-pads-01,lifted taps to GDS with sign-off timing electrical and power (pads 130 to 84; latest register clock at slow 1.531 to 1.356 ns; setup -66 ps and clock power +0.023 mW against the release tree; not kept),0.807,0.000,0.134,0,not run,759424,52070,clock-pads-01.rst
 spares-01,routed base with 1351 spare gates 3 spare clock gates and 62 spare flops (sign-off timing electrical layout power equiv rtl structure and crossings pass with no entry; start utilization 51.02% with spares; workload 31.383 mW; listening 4.312 mW; decks and whole run not run),0.703,0.000,0.129,0,not run,780981,54303,spares-01.rst
 change-01,metal-only ECO of the clear on read on the base with spares and sign-off of both (ECO: 24 spares used; 81 nets rerouted; frozen and goals pass; mutants 25 of 30 on both),0.703,0.000,0.129,0,0,780981,54303,change-01.rst
+release-1.3,clean make signoff of ad1462d (base and ECO SIGNOFF OPEN on the mutant draw only; record 18 of 18 on both; DEFs identical to change-01; every project check passes); views 58 of 58; release runs SIGNOFF FAIL on mutants only,0.703,0.000,0.129,0,0,780981,54303,release-1.3.rst

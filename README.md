@@ -22,7 +22,7 @@ the clock tree, the repair and port buffers and the spares keep colours of their
 is a generated file: `make picture-routed` draws it from the ECO's final DEF with
 `scripts/unit_picture.py`, and `make picture` draws the placed base (`doc/rxfe_placed.png`).
 
-**Status.** Release 1.3 (run release-1.3) is the base layout with 1,351
+**Status.** Release 1.3 (commit `ad1462d`, run release-1.3) is the base layout with 1,351
 spare gates, 62 spare scan flops and 3 spare clock gates, and on it one functional change made as
 a metal-only ECO: `STATUS.lost_reports` now clears when a READ returns STATUS. The base's RTL is
 release 1.2's. The change's RTL, testbench and document edits are the patch
@@ -41,8 +41,8 @@ and 1.0 (`9f042ee`) stay buildable and are described below.
 ## Targets and results
 
 Figures are from run change-01 (`make gds`, `make eco-gds`, the sign-off command whole on both
-layouts and the project's checks, on the files of release 1.3), which the release's clean
-rebuild reproduced (run release-1.3), unless another run is named. [runs/](runs/) holds the
+layouts and the project's checks), which the clean rebuild of release 1.3 (commit `ad1462d`)
+reproduced figure for figure and byte for byte (run release-1.3), unless another run is named. [runs/](runs/) holds the
 records.
 
 | Target (specification, or the aim of release 1.2) | Base with spares | ECO |
@@ -158,14 +158,14 @@ their plans (runs area-est-01, area-eq-01, area-dp-01 and area-02).
 
 | Item | Value |
 |---|---|
-| Version, commit | 1.3, the commit that run release-1.3 names |
-| Verdicts | SIGNOFF OPEN for the base and for the ECO in `make signoff` (every check passed but the mutant draw over all modules, which `signoff/pending` lists), run change-01; the release runs admit no open item |
+| Version, commit | 1.3, `ad1462d` (later commits change only documents and run records) |
+| Verdicts | SIGNOFF OPEN for the base (29 passed) and for the ECO (30 passed) from a clean clone (`make signoff`, record 18 of 18 equal on each, final DEFs byte-identical to run change-01), and SIGNOFF FAIL in both release runs (`signoff run ... --release`), each failing only the mutant draw over all modules, 25 of 30 (run release-1.3) |
 | Spares | 1,351 gates, 62 scan flops and 3 clock gates; 24 gates used by the ECO, 1,327 gates and every flop and clock gate left |
 | ECO | `STATUS.lost_reports` clears when a READ returns STATUS; 0 cells added, removed, resized or moved, 81 nets rerouted, `[frozen]` 9 of 9 |
 | Power | workload 31.385 mW (aim 36.0), listening 4.314 mW (aim 8.455), on the ECO |
 | Timing | setup +0.703 ns (slow), hold +0.129 ns (fast), shift setup +17.011 ns, on both |
 | Start utilization | 51.02% with the spares, 53.16% routed (fill left out) |
-| Project checks | on both layouts: scan shift, four-state reset with every clock gate's enable, requirement 7 on the routed netlist, clock tree, TopMetal2, listening power, the workload with counted SRAM states; on the base also the unit benches, per-tone EVM, the spare cells and the start utilization against 53.00%; `make check-views` on the ECO's views (run release-1.3) |
+| Project checks | on both layouts: scan shift, four-state reset with every clock gate's enable, requirement 7 on the routed netlist, clock tree, TopMetal2, listening power, the workload with counted SRAM states; on the base also the unit benches, per-tone EVM, the spare cells and the start utilization against 53.00%; `make check-views` on the ECO's views passes 58 of 58 items (run release-1.3) |
 | Known limitations | mutant check 25 of 30 on both (bar 26); IQ seed on an echo with no carrier offset 35.4 dB; full-band data at 618 kHz offset 28.0 dB; no metal fill; setup margin at the slow corner 170 ps below release 1.2's |
 
 ## Release 1.2
