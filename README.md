@@ -42,8 +42,8 @@ and 1.0 (`9f042ee`) stay buildable and are described below.
 
 Figures are from run change-01 (`make gds`, `make eco-gds`, the sign-off command whole on both
 layouts and the project's checks), which the clean rebuild of release 1.3 (commit `ad1462d`)
-reproduced figure for figure and byte for byte (run release-1.3), unless another run is named. [runs/](runs/) holds the
-records.
+reproduced figure for figure and byte for byte (run release-1.3), unless another run is named.
+[runs/](runs/) holds the records.
 
 | Target (specification, or the aim of release 1.2) | Base with spares | ECO |
 |---|---|---|
