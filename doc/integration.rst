@@ -340,6 +340,39 @@ The error lies on the safe side, but the chip's hold repair would then delay the
 ``sts_ready`` path by up to that much more than needed. Replace the models of release 1.0 with
 those that ``make views`` writes now, in which only the ``sts_ready`` hold arcs differ.
 
+Receive latency
+---------------
+
+The interface chapter's section Tone timing gives the cycle of every tone from the ports, and the
+budget chapter derives these figures from it. Count from the cycle in which the last sample of a
+packet is presented at ``smp_*`` to the transfer of the packet's last ``tone_last``, for a packet
+that ends with its last symbol (four samples after its last FFT window) and with ``tone_ready`` at
+1:
+
+.. list-table:: Last sample to last tone, at 8.333 ns
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Format
+     - Unstalled
+     - Stall allowance spent on the last symbol
+   * - Legacy
+     - 1461 to 1466 cycles, 12.17 to 12.22 us
+     - 3381 to 3386 cycles, 28.17 to 28.22 us
+   * - HT-mixed
+     - 1477 to 1482 cycles, 12.31 to 12.35 us
+     - 3397 to 3402 cycles, 28.31 to 28.35 us
+
+The spread of 5 cycles comes from where the sender's samples fall in the block's six-cycle slot.
+Every stall cycle on the tones of the last symbol adds one cycle, and a stall on an earlier symbol
+adds less or nothing, so the second column is the bound for any pattern of stalls within the
+allowance. Each sample that the packet carries after its last complete window takes 6 cycles off
+the figure. Short packets whose last window completes while their estimate forms wait for the
+estimate: the last tone of a 4-symbol legacy packet comes 693 cycles after the last window sample
+reaches the FFT engine, against 435 for a longer one, and that of a 7-symbol HT-mixed packet 1417
+against 451 (run tone-timing-01). For such packets, and wherever you need the cycle rather than
+the bound, apply the rules of the interface chapter.
+
 Reset, scan and BIST
 --------------------
 

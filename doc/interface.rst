@@ -249,6 +249,7 @@ A command is a header word, followed by data words for WRITE only.
 The handler takes the next command only after the response to the previous one has been
 queued. Its two-entry skid buffer still takes up to two more words, so ``cmd_ready`` falls two
 words after the header of a READ_STORE that waits for the channel store.
+Section Tone timing gives the cycle in which the handler takes each word.
 
 The handler's own choices where a command is odd:
 
@@ -335,7 +336,8 @@ an HT-mixed packet, and bits 15:0 count the symbols sent on the tone port.
 A BIST report (kind 0x91) has code 0 for a pass and 1 for a fail, and one data word that holds
 ``bist_fail`` in bits 4:0.
 
-When a response and a report are ready together, their order is free (the handler alternates).
+When a response and a report are both waiting, they take turns. Section Tone timing gives the exact
+order.
 Reports wait in a queue of four. A report that finds the queue full is lost and counted in
 ``STATUS.lost_reports``. Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
 counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
@@ -416,8 +418,9 @@ registers hold the coefficients with every other update of that packet.
 
 ``CONTROL.format`` and ``LMS`` take effect for the next packet whose data path starts. The block
 takes a snapshot of them when it reads the packet's first L-LTF sample from the delay line, and
-a packet that is already in the data path keeps its own settings. ``CONTROL.reports`` acts at
-once. CFO, SEED and EXPONENT hold the values of the most recent packet.
+a packet that is already in the data path keeps its own settings. Section Tone timing gives the
+cycle in which a WRITE changes a register and the cycle of the snapshot. ``CONTROL.reports`` acts
+at once. CFO, SEED and EXPONENT hold the values of the most recent packet.
 
 The channel store
 -----------------
@@ -443,7 +446,9 @@ HT-LTF estimate, once HT-SIG2 has been equalized. Unused bins read 0.
 
 The store has one port, which the equalizer and the readback share. The equalizer wins, and a
 readback word waits for a free cycle. A readback during a packet returns each word as it stands
-when it is read, so words of two packets can mix. Read the store between packets.
+when it is read, so words of two packets can mix, and words 64 to 79 hold working values of the
+channel fit for part of the estimate. Read the store between packets. Section Tone timing gives
+the cycle of each readback and the equalizer's store cycles.
 
 The stored estimates are invalid after ``rst_n`` and after every BIST run, until a packet writes
 its reciprocals. A READ_STORE while they are invalid answers INVALID.
@@ -468,11 +473,12 @@ Where requests meet
    * - Configuration writes while data flows
      - The snapshot rule above.
    * - BIST against the data path
-     - ``bist_start`` is accepted only while no packet is open, the data path is idle and no
-       READ_STORE is in progress. Otherwise it is ignored.
+     - ``bist_start`` is accepted only when the data path is idle, no READ_STORE is in progress
+       and no BIST runs, judged after the cycle of the edge (section Tone timing, Restart, reset
+       and BIST). Otherwise the edge is ignored.
    * - BIST against samples
-     - From acceptance until two cycles after the macros' BIST enable falls, ``smp_start`` is
-       ignored and reported as BIST_BUSY.
+     - For an edge accepted in cycle b, a start sample presented in b to b + 7173 is ignored and
+       reported as BIST_BUSY.
    * - BIST against readback
      - READ_STORE answers BIST_BUSY while the BIST runs and INVALID after it.
 
@@ -489,8 +495,8 @@ reset values and the stored estimates become invalid.
 
 The soft restart (command RESTART) clears the data path for exactly 8 cycles: the input buffer,
 the delay line's pointers, the estimator, filter, derotator, FFT sets, equalizer, reorder buffer,
-the tone port, the stall count and the open packet. During those cycles samples are ignored and
-``tone_valid`` is 0. A packet cut by the restart gets no report. The restart leaves the
+the tone port, the stall count and the open packet. During those cycles samples are ignored, and
+``tone_valid`` is 0 from the second of them on (a tone offered in the first can still be taken). A packet cut by the restart gets no report. The restart leaves the
 configuration, the command and status streams, the stored estimates and their valid flag as they
 are. The ACK is queued when the 8 cycles have passed, and the next sample is accepted in the
 cycle after.
@@ -518,3 +524,555 @@ reset), queues the BIST report and marks the stored estimates invalid.
      - Channel store
    * - 4
      - Reorder buffer
+
+Tone timing
+-----------
+
+The cycle in which every tone is offered follows from what you see at the ports: the cycles of
+the samples, ``tone_ready`` in every cycle, the command words, ``rst_n`` and ``bist_start``. The
+rules below give it exactly, stage by stage, from the sample port to the tone port. They name the
+block's units (delay line, FFT engine, equalizer, reorder unit) only as steps of the schedule, and
+every quantity in them can be computed from the ports. No case is left to a bound. The budget
+chapter derives the figures that follow from these rules.
+
+Cycles and slots
+~~~~~~~~~~~~~~~~
+
+Number the rising edges of ``clk``. "In cycle t" means sampled at edge t, so a register that loads
+at edge t shows its new value in cycle t + 1, and a transfer happens in cycle t when valid and
+ready are both 1 at edge t. Cycle 0 is the third consecutive rising edge at which ``rst_n`` is
+sampled 1 after it was sampled 0. The block leaves reset in cycle -1, a sample in cycle 0 is the
+first that can count, and ``cmd_ready`` is first 1 in cycle 1. Numbering starts again after every
+``rst_n`` pulse.
+
+Time is divided into six-cycle slots, and the slot phase of cycle t is ``t mod 6``. The slot
+counter runs freely from cycle 0. Only ``rst_n`` restarts it, and neither the soft restart nor
+the BIST touches it.
+
+.. list-table:: Constants
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Quantity
+     - Value
+   * - Input buffer entries
+     - 2
+   * - Idle gap that ends a packet, cycles without ``smp_valid``
+     - 48
+   * - Samples written when a packet joins the data path
+     - 330
+   * - First data-path sample (d = 0)
+     - packet sample 160
+   * - Delay line, samples
+     - 512
+   * - Data-path read to the FFT engine (delay line 3, filter 8, derotator 20)
+     - 31 cycles
+   * - FFT sets
+     - 8
+   * - ``hold`` lead
+     - 10 samples
+   * - Queue entries, open packets that raise ``hold``
+     - 12, 7
+   * - Butterflies per transform
+     - 192
+   * - Last butterfly to the transform's finish
+     - 7 cycles
+   * - Reorder slots, end markers held in the reorder unit
+     - 4, 4
+   * - Prefetch buffer (reads in flight included)
+     - 4 tones
+   * - Stall allowance
+     - 1920 counted cycles
+
+Samples into the delay line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample with ``smp_valid`` = 1 in cycle s is offered to the input buffer in cycle u = s + 1. It is
+ignored when u is a restart cycle, when it carries ``smp_start`` and the BIST block is active in u
+(see Restart, reset and BIST below), or when it carries no ``smp_start`` and no packet is open on
+the input side in u. Otherwise it is accepted. Let n be the number of entries in the buffer in
+cycle u, less one if u is in phase 5 and the buffer is not empty. With n < 2 the sample is
+appended, and with n = 2 it is lost.
+
+The buffer gives its oldest entry to the delay line in every phase-5 cycle in which it holds one
+(the take), and an entry appended in u can be taken from u + 1. With an empty buffer, a sample of
+cycle s is taken in the first phase-5 cycle at or after s + 2, 2 to 7 cycles after s. ``T(n)`` is
+the take of packet sample n, counted from 0 at the sample with ``smp_start``.
+
+An accepted sample with ``smp_start`` opens a packet on the input side from u + 1, and on the
+write side at its take. The write side closes the packet in a phase-5 cycle C:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Cause
+     - Input side stops accepting
+     - Write side closes in C
+   * - Next ``smp_start``
+     - never, the new sample is accepted
+     - the take of the new start sample
+   * - Idle gap, no ``smp_valid`` in s + 1 to s + 48 after the last sample s
+     - in s + 49
+     - the take of the newest entry if the buffer holds one in s + 49, else the first phase-5
+       cycle at or after s + 50
+   * - A sample finds n = 2
+     - in that cycle u
+     - the take of the newest entry buffered in u (OVERFLOW)
+   * - A start sample finds n = 2 (start lost)
+     - in u, and the start is dropped
+     - the take of the newest entry buffered in u (COMPLETE), and one aborted packet is counted
+       (lost starts on the same entry count once)
+   * - Delay line full at a take
+     - at that take, unless a start sample is buffered
+     - that take, whose sample is not written (OVERFLOW)
+   * - Soft restart, ``rst_n``
+     - at once
+     - at once, with no end marker
+
+A packet that closes with fewer than 330 samples written is aborted. It never joins the data path
+and is represented there by one abort marker.
+
+The data path
+~~~~~~~~~~~~~
+
+A packet joins the data path at the take of its sample 329, ``J = T(329)``, and waits behind the
+packet being read, if any. At most one packet waits. Its estimates are released in ``J + 3``, a
+phase-2 cycle, and the packet can be read from then on. An aborted packet is counted in its close
+cycle C, or at the take named in the table for a lost start. A count made while a packet waits
+goes behind that packet, and otherwise ahead of any packet that joins later.
+
+The data path acts in phase-2 cycles only. In each phase-2 cycle r it does the first of these that
+applies:
+
+1. If no packet is being read, no abort marker is due ahead and a packet waits, that packet
+   becomes the packet being read, at d = 0, and step 2 follows in the same cycle.
+2. If the packet being read is released (r >= ``J + 3``): sample 160 + d is read if it was taken
+   before r and ``hold`` is 0 in r (with ``hold`` at 1 nothing is read in the slot). Otherwise, if
+   the packet closed before r and every written sample has been read, its end marker is sent and
+   no packet is being read any more. ``hold`` never delays an end marker.
+3. If no packet is being read and an abort marker is due ahead, one abort marker is sent.
+
+Every read and marker of phase-2 cycle r reaches the FFT engine in cycle ``F = r + 31``, always a
+phase-3 cycle. ``F(d)`` is that cycle for sample d of a packet (d = packet sample - 160), and
+``E`` for its end marker or an abort marker. A packet that is read without ``hold`` and is not
+held up by the packet before it has ``F(d) = J + 34 + 6d``. In back-to-back traffic the packet
+before decides the start only when it lost more than 159 slots to ``hold``.
+
+The delay line is full at a take when the write would reach 512 samples past the oldest sample
+that must be kept: the next unread sample of the packet being read, or d = 0 of the waiting
+packet once that one is read, or packet sample 160 of the packet being written once it has
+written 160 samples.
+
+``CONTROL.format`` and ``LMS`` are taken for a packet as they stand in cycle ``r0 + 3``, where r0
+is the phase-2 cycle of its d = 0 read. A WRITE data word that the handler takes in cycle w (see
+Command handler and status timing) is in its register from w + 1, so the packet takes it when
+w <= r0 + 2 and keeps the earlier value when w >= r0 + 3.
+
+FFT engine
+~~~~~~~~~~
+
+The engine counts the samples of a packet from ``F(0)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Window
+     - Samples d
+     - Tag
+   * - LTF1
+     - 28 to 91
+     - 0
+   * - LTF2
+     - 92 to 155
+     - 1
+   * - Symbol m (m = 0 is L-SIG)
+     - 172 + 80m to 235 + 80m
+     - 2 + m, held at 7 from m = 5
+   * - Guard intervals and d < 28
+     - the rest
+     - not stored
+
+A packet is open in the engine from ``F(0) + 1`` to its ``E``. A window that has started but is
+not complete at ``E`` is dropped, and its set is free from ``E + 1``. Samples after ``E`` are not
+counted until the next d = 0.
+
+Each of the 8 sets is free, reserved or held. In every cycle in which no set is reserved and one
+is free, a free set is reserved from the next cycle. A window takes the reserved set in the cycle
+of its first sample ``F(W)``, so a new set can be reserved from ``F(W) + 2``. A set that the
+equalizer releases in cycle r is free from r + 1. Only the number of free sets matters for the
+timing.
+
+``hold`` is 1 in cycle t when any of these holds:
+
+- the packet is open, no set is reserved in t, and ``W - (k + 1) <= 10``, where k is the last
+  sample before t (k = 0 in ``F(0) + 1``) and W the start of the next window,
+- 12 or more queue entries were pushed before t and not taken by the equalizer before t,
+- 7 or more packets are open between the engine and the equalizer, counted as d = 0 samples
+  before t less the end markers of such packets that the equalizer took before t.
+
+Since a set is reserved whenever one is free, the first case needs all 8 sets held.
+
+Window sample d is written to its set in ``w(d) = F(d) + 1``, or in ``F(d) + 2`` when the
+equalizer writes to the banks in ``F(d) + 1``. An input write is pending in every cycle from
+``F(d) + 1`` to ``w(d)``. A window is pushed to the queue in the write cycle w of its last sample,
+an end marker in ``E + 1``. Queue entries pass in order through the transform position and then
+the equalizer's head:
+
+- A window at the transform position is transformed and leaves the position in the cycle of its
+  finish f. It is at the equalizer's head from f + 1, behind any entry still there.
+- An end marker at the transform position in cycle t, pushed before t, leaves at the end of t,
+  even while a transform runs, and is at the equalizer's head from t + 1.
+
+The engine runs one transform at a time and is idle from the cycle after a finish. In an idle
+cycle t it starts, in this order:
+
+1. the equalizer's request, pending from the cycle after the request, in the first idle cycle in
+   which no write to the requested set is in flight,
+2. otherwise, when no request is pending and the engine is not kept, the window at the transform
+   position, in the first idle cycle in which no write to its set is in flight.
+
+A write to set X is in flight in cycle t when an input write to X is pending in t, or an input or
+equalizer write to X was made in t - 6 to t - 1. A write to another set never delays a
+transform. So a window pushed in w starts in w + 7 at the earliest, the inverse transform 4 cycles
+after INVERSE starts and the forward transform 3 cycles after FORWARD starts. While a request is
+pending no window starts, and the engine is kept for the forward transform from the cycle after
+the inverse transform's finish to the forward transform's start.
+
+A transform that starts in cycle t issues butterflies from t + 1, one in every cycle in which no
+input write is pending and the equalizer makes no bank access (a read or a write, to any set),
+until 192 are issued. When the last is issued in u, the transform finishes in f = u + 7, and the
+next can start in f + 1. The equalizer sees a requested transform done in f + 1.
+
+Equalizer
+~~~~~~~~~
+
+The equalizer works on one entry at a time. In an idle cycle t with an entry at its head it takes
+the entry when the condition of the table holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Entry
+     - Condition
+     - Then
+   * - End marker
+     - fewer than 4 end markers held in the reorder unit or taken in t - 1
+     - the marker goes to the reorder unit in t + 1, an LTF1 set still held is released in
+       t + 1, idle
+   * - LTF1
+     - none
+     - the set is kept, idle
+   * - LTF2
+     - none
+     - legacy estimate, RAW starts in t + 1
+   * - Symbol 3 of a packet decided HT-mixed
+     - none
+     - the set is released in t + 1, idle
+   * - Symbol 4 of a packet decided HT-mixed
+     - none
+     - HT estimate, RAW starts in t + 1
+   * - Any other symbol
+     - a free reorder slot
+     - EQUALIZE starts in t + 1
+
+The block of this release does not yet count a marker taken in t - 1. When it takes end markers in
+two consecutive cycles with three already held, the fifth marker enters the reorder unit without
+room, one packet report is lost and the next tones come a cycle early. This needs five end or
+abort markers at the equalizer before the tone port has popped the first of them, two of them
+taken in consecutive cycles, for example a run of one-sample packets right behind a packet whose
+last window is still being equalized. Until the block is corrected, do not rely on the report of
+every packet in such a run.
+
+While it stays idle, the equalizer can take the next entry in t + 1. A packet is decided HT-mixed
+at its LTF1 take when its format is 2, and in auto mode from the first idle cycle after symbol 1
+when the QBPSK test of section Tones says HT. Symbols from 5 on of an HT-mixed packet carry 56
+tones, every other symbol 52.
+
+A phase that starts in cycle s runs for its length, and the next phase, or idle, starts in the
+cycle after its last cycle. An estimate is RAW, FILL, INVERSE, COPY, FIT, FORWARD and RECIP. The
+legacy estimate smooths in the LTF1 set, the HT estimate in symbol 4's set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Phase
+     - Cycles
+     - Bank accesses, by cycle
+   * - RAW
+     - 138
+     - For every used bin b = k mod 64 (k = -26 to 26 without 0, or -28 to 28 for the HT
+       estimate) a read in s + 2b + 1, and for the legacy estimate a second read in s + 2b + 2.
+       The legacy RAW releases the LTF2 set in s + 138.
+   * - FILL
+     - 142
+     - Writes in s + 2i + 11 for i = 0 to 62, and in s + 139.
+   * - INVERSE
+     - to D
+     - None. The request is made in s, D is the cycle in which the transform is seen done, and
+       COPY starts in D + 1.
+   * - COPY
+     - 24
+     - Reads in s + 1 to s + 16.
+   * - FIT
+     - 144
+     - Writes in s + i + 1 for odd i from 1 to 127 with i mod 16 not 9 or 11, and in
+       s + i + 11 and s + i + 13 for i = 15, 31, ..., 127.
+   * - FORWARD
+     - to D
+     - None. The request is made in s, and RECIP starts in D + 1.
+   * - RECIP
+     - 661
+     - A read in s + 10k + 1 for every used bin k (0 to 63). The smoothing set is released in
+       s + 661, the first idle cycle.
+   * - EQUALIZE
+     - 2N + 13
+     - For tone i = 0 to N - 1 (k = -26 to -1, then 1 to 26, or to 28) a read in s + 2i + 1 and
+       the tone write to the reorder unit in s + 2i + 11. The set is released and the symbol ends
+       in s + 2N + 13, the first idle cycle.
+
+Tone port
+~~~~~~~~~
+
+A symbol that starts EQUALIZE in s uses a reorder slot from s + 1, and its slot is open from s + 1
+to s + 2N + 13. A slot is free in cycle t when fewer than 4 slots are in use and none is open. The
+symbol joins the reorder queue in s + 2N + 13 and can be popped from s + 2N + 14. An end marker
+sent in cycle t joins the queue in t, can be popped from t + 1, and is held from t + 1 to its pop.
+A symbol's slot is in use until the cycle after the transfer x of its ``tone_last``, so it is free
+from x + 2. A dropped symbol popped in p frees its slot from p + 2. It is being dropped in p + 1
+only, so the next symbol or end marker can be popped from p + 2.
+
+The port is idle in cycle p when no read of the current symbol remains, no symbol is being
+dropped, no tone was read in p - 3 to p - 1 or waits in the prefetch buffer, and ``tone_valid`` is
+0 in p and p - 1. In an idle cycle the head of the reorder queue is popped. A symbol is dropped if
+its packet is cut, and otherwise its N reads become due. An end marker makes the packet's report
+and clears its stall count.
+
+A read is issued in cycle r when reads are due, the equalizer makes no tone write in r, and fewer
+than 4 tones wait in the prefetch buffer or were read in r - 3 to r - 1. A tone read in r enters
+the prefetch buffer at the end of r + 3. In every cycle l in which ``tone_valid`` is 0 and the
+buffer holds a tone, the oldest is loaded, and ``tone_valid`` is 1 from l + 1 up to and including
+the transfer, the first cycle with ``tone_ready`` = 1. ``tone_valid`` is therefore 0 for at least
+one cycle after every transfer.
+
+With no tone write in the way, a symbol popped in p offers its first tone in p + 6 (p + 7 with a
+tone write in p + 1). With ``tone_ready`` held at 1 the tones follow every 2 cycles, ``tone_last``
+comes 102 cycles after the first tone (110 for 56 tones), and the next symbol's first tone 8
+cycles after the transfer of ``tone_last``.
+
+A stall cycle is a cycle with ``tone_valid`` = 1 and ``tone_ready`` = 0. The stall cycles between
+two end-marker pops belong to the packet of the second. When the packet's 1921st stall cycle falls
+in cycle c, the packet is cut: every symbol of it popped from c + 3 on is dropped and its slot
+freed, while the symbol in transfer is sent to its ``tone_last``. The marker's pop, a restart or a
+reset clears the count and the cut.
+
+Evaluating a cycle
+~~~~~~~~~~~~~~~~~~
+
+Every condition above reads the state at the start of the cycle and the cycle's port inputs.
+Where one decision of a cycle depends on another, take them in this order: the reorder unit's
+free slot and marker room, the equalizer's take, the equalizer's accesses and tone write, the
+engine (input write, pushes, starts, butterfly, ``hold``), then the reorder unit's pop, read, load
+and transfer. All state then changes at once for the next cycle. Nothing is cleared between
+packets, so a packet's slots in use, its symbols waiting at the equalizer and its backlog at the
+port act on the next packet through the same rules. The BIST edge is the one exception, since it
+reads the state after its cycle (below).
+
+Command handler and status timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A command word transferred in cycle c reaches the handler's buffer in c + 2, and the handler takes
+the words in order. It takes a header in the first cycle h, at or after c + 2, in which it waits
+for a header, and then runs the command:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Command
+     - Cycles after the header take h
+     - Response step from
+   * - WRITE and unknown opcodes, count above 0
+     - Decode in h + 1. Data word i is taken in w(i), the later of c(i) + 2 and w(i - 1) + 1,
+       with w(-1) = h + 1.
+     - the cycle after the last word's w
+   * - RESTART
+     - Decode in h + 1, restart cycles h + 2 to h + 9.
+     - h + 10
+   * - READ, READ_STORE and every command with count 0
+     - Decode in h + 1.
+     - h + 2
+
+In the response step the handler writes its response header, then its data words. It waits for
+the next header from the cycle after it writes the response's last word, which is the header
+itself when the response has no data words (WRITE ACK, RESTART ACK and every error header). With
+an idle handler, a WRITE data word transferred right behind its header (c = t + 1) is therefore
+taken in c + 3 and in its register from c + 4, and a first data word transferred later is taken in
+c + 2 and in its register from c + 3.
+
+Status words pass through a one-word status register behind ``sts_data``. A word can be written
+in cycle v only when every word written before it has appeared on the status port in v or
+earlier. A word written in v appears in the first cycle a >= v + 2 such that ``sts_valid`` was 0
+or ``sts_ready`` was 1 in cycle a - 1.
+
+The status port is granted to one status packet at a time, a response or a report. In a cycle g
+in which no packet holds the grant, the response is granted from g + 1 when the handler is in its
+response step in g and either it is the responses' turn or no report is queued in g. Otherwise a
+report is granted from g + 1 when one is queued in g. The turn passes to the reports with every
+response grant, and to the responses with every report grant. After reset it is the reports'
+turn, and the soft restart leaves it as it is. A granted packet writes its words as below, and
+the grant is free from the cycle after its last word's write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Word
+     - Written in
+   * - Response header, READ data word, report header and report data word
+     - the first cycle, from the grant's first cycle or the cycle after the previous word's write,
+       in which the status register is free
+   * - READ_STORE word k
+     - ``e(k) + 4`` (see Readback timing)
+
+The report queue holds four reports. A report arrives in the cycle of the table below and is
+queued from the cycle after. It leaves the queue when its data word is written. A report that
+arrives when four are queued, counting one that leaves in the same cycle as gone, is lost.
+Reports arriving in one cycle are queued BIST report first, then the packet report, then
+BIST_BUSY. A report that arrives while ``CONTROL.reports`` is 0 is dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Report
+     - Arrives in
+   * - Packet report, end or abort marker popped in p
+     - p + 1 (none when p is a restart cycle)
+   * - BIST report, edge accepted in b
+     - b + 7175
+   * - BIST_BUSY, start sample presented in s
+     - s + 2
+
+With ``sts_ready`` at 1 and no report in the way, the header-only response of a command whose
+response step starts in e is written in e + 1 and appears in e + 3. For a WRITE whose data word
+follows its header in t + 1, the ACK is written in t + 6 and first seen in t + 8.
+
+Restart, reset and BIST
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Let t be the cycle of a RESTART header's transfer and h the cycle in which the handler takes it.
+The restart cycles are h + 2 to h + 9, and the ACK's response step starts in h + 10. With an idle
+handler and an empty buffer, h = t + 2, so the restart cycles are t + 4 to t + 11. Behind another
+command, h is the later of t + 2 and v + 1, where v is the cycle in which the handler writes that
+command's last response word.
+
+A restart cycle clears the input buffer, the open, waiting and reading packets, the abort counts,
+the estimator and every item between the delay line and the FFT engine. A sample presented in
+h + 1 to h + 8 is ignored, one still buffered is lost, and the first sample that can open a
+packet is presented in h + 9. An item read in r reaches the FFT engine only if no restart cycle
+lies in r to r + 30. In a restart cycle the engine ignores its input and the equalizer's
+accesses, and the equalizer takes nothing. At the end of the cycle the FFT engine, the equalizer
+and the reorder unit are as after reset: every set free, the queue empty, no pending write,
+transform or request, the equalizer idle with all its later accesses and tone writes cancelled,
+no slot in use, ``tone_valid`` 0, and the stall count cleared. The slot phase runs on, and the
+channel store and its valid flag are kept. ``rst_n`` clears everything at once, the slot counter
+included.
+
+A ``bist_start`` edge is in cycle b when ``bist_start`` is 0 in b - 1 and 1 in b. The edge is
+judged on the state after cycle b, that is after the pops, takes and sample offers of b, and it is
+accepted when all of these hold:
+
+- Every packet opened by a start sample presented in b - 1 or earlier, since the last restart or
+  reset, has had its end or abort marker popped at the tone port in b or earlier. A start
+  presented in b - 1 therefore wins over an edge in b, and a marker popped in b lets the edge in
+  b through.
+- No READ_STORE is in progress. A READ_STORE taken in h that answers with data words is in
+  progress for the edges in h + 1 to v - 1, where v is the cycle in which its last word is
+  written to the status register. One that answers with an error header is never in progress.
+- No BIST runs. After an edge accepted in b', the next edge can be accepted from b' + 7174.
+
+A refused edge is not kept, so bring ``bist_start`` low and raise it again to retry. For an edge
+accepted in b:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Cycles
+   * - Start samples ignored and reported BIST_BUSY, presented in
+     - b to b + 7173
+   * - BIST_BUSY report of a start sample presented in s, arrives in
+     - s + 2
+   * - READ_STORE answering BIST_BUSY, header taken in h
+     - h = b to b + 7173
+   * - ``bist_done`` and ``bist_fail`` set, BIST report arrives
+     - b + 7175
+
+``bist_done`` is cleared in the cycle after the next accepted edge, so an edge accepted in
+b + 7174 leaves ``bist_done`` at 1 in b + 7175 only. The BIST leaves nothing behind that the timing
+depends on.
+
+Readback timing
+~~~~~~~~~~~~~~~
+
+The handler takes a READ_STORE header in h (see Command handler and status timing), its response
+step starts in h + 2, and the header is written when the grant and the status register allow.
+With an idle handler, no report queued and ``sts_ready`` at 1, a header transferred in t is taken
+in t + 2, written in t + 5 and first appears on the status port in t + 7. Then, for word k of the
+response:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Event
+     - Cycle
+   * - Request for word k
+     - the cycle after the previous word of the response (the header for k = 0) first appears on
+       the status port
+   * - Read issued, ``e(k)``
+     - the first cycle at or after the request in which the store is free for it (below)
+   * - Word k enters the status register
+     - ``e(k) + 4``
+   * - Word k first appears on the status port
+     - the first cycle a >= ``e(k) + 6`` such that ``sts_valid`` was 0 or ``sts_ready`` was 1
+       in a - 1
+
+With the store free and ``sts_ready`` at 1, the words follow every 7 cycles. A readback read
+issued in e uses the store in cycle e + 1, and can be issued only when e + 1 is not one of the
+equalizer's store cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Phase
+     - Equalizer's store cycles, from the phase start s
+   * - RAW
+     - A write of word b (0 to 63, 0 for an unused bin) in s + 2b + 9.
+   * - FILL
+     - A read in every cycle from s + 1 to s + 130.
+   * - COPY
+     - Writes of word 64 + j in s + 2j + 7 and of word 72 + j in s + 2j + 8, for j = 0 to 7.
+   * - FIT
+     - A read in every cycle from s + 1 to s + 128.
+   * - RECIP
+     - For k = 0 to 65 and b = s + 10k: a write of word 126 + k in b + 6 (k >= 2), a read of
+       word 63 + k in b + 7 (1 <= k <= 64, bin k - 1 used), a write of word 190 + k in b + 8
+       (k >= 2), and a write of word 64 + k in b + 9 (k <= 63).
+   * - EQUALIZE
+     - A read in every cycle from s + 1 to s + 2N.
+   * - INVERSE, FORWARD, idle
+     - None.
+
+The word returned is the new value when the equalizer writes that word in store cycle e or
+earlier, and the value before otherwise. Words 0 to 63 therefore change in RAW, and words 64 to
+255 in RECIP (word 64 + k in s + 10k + 9, word 128 + k in s + 10k + 26 and word 192 + k in
+s + 10k + 28). From COPY until RECIP rewrites them, words 64 to 79 hold the folded taps of the
+channel fit, which are working values of neither estimate. A restart cancels every equalizer
+store cycle after its first cycle, so a restart in RAW or RECIP leaves part of the words new.

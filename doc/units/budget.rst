@@ -6,10 +6,12 @@ packet: when the estimates and the first tones come, how many FFT sets wait whil
 form, how long the last tone trails the last sample, how long a transform takes, and why a
 demapper stall up to the allowance never loses a tone.
 
-Times count cycles from the arrival of sample d = 0 at the FFT engine. Without ``hold`` sample
-d arrives at cycle 6d, so a window that ends with sample d is complete at 6d. Measured figures
-come from the back-end bench (``tests/unit/back/run.py back``), which runs the model's packets
-through the three units with the filter and derotator replaced by a 45-cycle delay.
+Times count cycles from the arrival of sample d = 0 at the FFT engine, ``F(0)`` in the interface
+chapter's section Tone timing, whose rules this chapter applies. Without ``hold`` sample d arrives
+at cycle 6d, so a window that ends with sample d is complete at 6d. The figures were traced on
+the RTL in the ten runs of the top-level testbench and compared with those rules cycle by cycle
+(run tone-timing-01). Packet 0 of ``test=stalls`` gives the legacy figures and packet 0 of
+``test=ht`` the HT-mixed ones, both with ``tone_ready`` at 1.
 
 Packet timeline
 ---------------
@@ -19,49 +21,66 @@ Packet timeline
    :widths: 52 16 16 16
 
    * - Event
-     - Sample d
-     - Cycle
-     - Source
-   * - LTF1 window complete
-     - 91
-     - 546
-     - window
-   * - LTF2 window complete
-     - 155
-     - 930
-     - window
-   * - Symbol m window complete
-     - 235 + 80m
-     - 1410 + 480m
-     - window
-   * - Legacy estimate and reciprocals stored
-     - about 493
+     - Legacy
+     - HT-mixed
+     - Rule
+   * - LTF1 complete, transform start, finish
+     - 546, 554, 791
+     - same
+     - push + 7
+   * - LTF2 complete, transform start, finish
+     - 930, 938, 1157
+     - same
+     - push + 7
+   * - RAW, FILL and INVERSE start
+     - 1159, 1297, 1439
+     - same
+     - 138, 142
+   * - Symbol 0 (L-SIG) complete, its transform
+     - 1410, 1418 to 1647
+     - same
+     - push + 7
+   * - Inverse transform, COPY start
+     - 1648 to 1885, 1887
+     - same
+     - waits for symbol 0
+   * - FIT, FORWARD, forward transform, RECIP
+     - 1911, 2055, 2058 to 2296, 2298
+     - same
+     - FORWARD + 3
+   * - Legacy estimate stored
      - 2959
-     - bench
-   * - First tone (L-SIG)
-     - about 514
+     - 2959
+     - RECIP 661
+   * - First tone of symbol 0
      - 3084
-     - bench
-   * - HT-LTF (symbol 4) window complete
-     - 555
-     - 3330
-     - window
-   * - HT estimate and reciprocals stored
-     - about 893
-     - 5359
-     - bench
+     - 3084
+     - take, 117, pop, 6
+   * - Symbol 3 released, symbol 4 (HT-LTF) transformed
+     - 
+     - 3315, 3557
+     - 
+   * - HT estimate start, stored
+     - 
+     - 3559, 5359
+     - 
+   * - First tone of symbol 5 (first HT data symbol)
+     - 
+     - 5492
+     - take, 125, pop, 6
 
-The legacy estimate starts when the LTF2 transform is done (about 230 cycles after the window)
-and takes 1800 cycles: RAW 138, FILL 142, INVERSE 448 (this includes a window transform that was
-already running), COPY 24, FIT 144, FORWARD 243 and RECIP 661. The first tone follows about 125
-cycles later.
+The legacy estimate takes 1800 cycles from RAW to idle: RAW 138, FILL 142, INVERSE 448, COPY 24,
+FIT 144, FORWARD 243 and RECIP 661. INVERSE is long because the window transform of symbol 0
+started 21 cycles before the request, and a request waits for a running transform. The inverse
+transform then runs while symbol 1's samples arrive. The engine is kept between the inverse and
+the forward transform, so symbol 1's window, complete at 1890, starts only after the forward
+transform, at 2297. FORWARD is the 3-cycle wait for the fit's last writes, the 238-cycle
+transform and the finish.
 
-In an HT-mixed packet the equalizer sends symbols 0 to 2 with the legacy reciprocals (117 cycles
-each, done by about cycle 3300), drops symbol 3 and starts the HT estimate when symbol 4 has been
-transformed (about cycle 3560). The HT estimate takes the same 1800 cycles. Its length is bounded
-because only INVERSE can wait for a window transform already running (at most 339 cycles, the
-longest transform seen with the equalizer's traffic), and the engine stays reserved between
-INVERSE and FORWARD. The bound is 1929 cycles, so the HT estimate is stored by cycle 5489.
+In an HT-mixed packet symbols 0 to 2 take 119 cycles each from take to take (117 of EQUALIZE,
+the take and the symbol's last cycle). Symbol 3 is released without output, symbol 4 is taken
+when its transform finishes, and the HT estimate again takes 1800 cycles. The equalizer takes
+entries in order, so the two estimates of a packet never overlap.
 
 Parked sets
 -----------
@@ -130,19 +149,82 @@ The bound assumes that input writes and equalizer reads leave the butterflies 2 
 consecutive data symbols, the figure ``symbol_cycles``, was 428 cycles with the demapper always
 ready and 449 with a 1920-cycle stall per packet. Every HT data symbol had 56 tones.
 
+In the ten runs of the top-level testbench the window transforms took 199 to 368 cycles from start
+to finish, 219 in 1036 of 1464 (a symbol window's transform meets the 20 input writes of the next
+guard interval and window), the inverse transforms 237 and the forward transforms 238 (one 216).
+A window transform starts 7 cycles after its last input write, because the engine waits until no
+write to the set is left in its pipeline. For a window that wait is needless, since the input
+writes land before any butterfly of pass 1 reads them. It costs 6 cycles on every window
+transform, and in packet 0 of ``test=stalls`` the first tone would come 9 cycles and the last tone
+6 cycles earlier without it (run tone-timing-01).
+
 Latency
 -------
 
-The last tone of a packet leaves the port 411 cycles (legacy) or 427 cycles (HT-mixed, 56 tones)
-after the last sample of the last complete window reaches the FFT engine, measured with the
-demapper always ready. This is the transform (199 to 238 cycles), one symbol in the equalizer
-(117 to 125 cycles) and the tones at the port (2 cycles each), partly overlapped.
+From the FFT input of the last sample of a packet's last complete window, ``F(d_last)``, to the
+transfer of the packet's last ``tone_last`` with ``tone_ready`` at 1:
 
-Seen from the sample port, the delay line's backlog and the front end's latency come first. The
-data path starts at packet sample 160 once the estimator has finished, at most 10 slots after
-sample 319, so the backlog is about 171 samples (1026 cycles), and the filter and derotator add at
-most 8 slots (48 cycles; their latencies are 8 and 20 cycles). The last tone therefore leaves about 1026 + 48 + 427 = 1501 cycles
-(12.5 us) after the last sample of the packet entered, plus every stall cycle of that packet.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Legacy
+     - HT-mixed
+   * - Input write of the last sample
+     - 1
+     - 1
+   * - Wait for the write to leave the pipeline
+     - 7
+     - 7
+   * - Transform with no other bank traffic
+     - 199
+     - 199
+   * - Take, EQUALIZE start
+     - 2
+     - 2
+   * - EQUALIZE
+     - 117
+     - 125
+   * - Pop, first tone
+     - 1 + 6
+     - 1 + 6
+   * - Remaining tones
+     - 102
+     - 110
+   * - Total
+     - 435
+     - 451
+
+Every packet of the ten runs whose last window came after its estimate and had no stall at its
+end gave exactly these figures. A packet whose last window completes while an estimate forms waits
+for the estimate (693 cycles for a 4-symbol legacy packet and 1417 for a 7-symbol HT-mixed packet
+in ``test=backtoback``). An earlier figure of 411 and 427 cycles came from the back-end unit bench
+and is replaced by these.
+
+With the stall allowance spent, the worst case is the figure above plus 1920, 2355 cycles for a
+legacy packet and 2371 for an HT-mixed one. It needs every counted stall cycle on the tones of the
+packet's last symbol. A stall on an earlier symbol delays the last tone by less or not at all,
+because the backlog it leaves drains at the port in 110 cycles a symbol (118 for 56 tones) while
+windows come every 480 cycles. A sweep of the rules over every start of a 1920-cycle stall, and
+over the allowance split in two and four parts, found no case above these (run tone-timing-01).
+
+Seen from the sample port, the delay line's backlog and the front end's latency come first. A
+packet joins the data path at the take of its sample 329 and is read from sample 160, so the
+delay line holds 170 unread samples at the d = 0 read. From then on one sample is written and one
+read in every slot, and sample 160 + d is read 1017 cycles after its take. The read takes 3 cycles
+through the macro and its read register, the filter 8 and the derotator 20, so
+``F(d) = T(160 + d) + 1048``. A sample is taken 2 to 7 cycles after the port presents it,
+depending on where in the slot the sender's samples fall.
+
+The last window sample of symbol m is packet sample 395 + 80m, four samples before the symbol
+ends. For a packet that ends with its last symbol, ``F(d_last)`` therefore comes 1026 to 1031
+cycles after the packet's last sample at the port (all 40 such packets of the ten runs), and the
+last tone 1461 to 1466 cycles after it for a legacy packet and 1477 to 1482 for an HT-mixed one,
+12.2 to 12.4 us. Every counted stall cycle on the last symbol adds one cycle, so at the allowance
+the figures are 3381 to 3386 and 3397 to 3402 cycles (28.2 to 28.4 us). With k samples after the
+last complete window, subtract 6(k - 4) cycles. An earlier edition of this chapter added the
+filter and derotator latency twice and gave about 1501 cycles.
 
 Stall allowance
 ---------------
@@ -175,10 +257,11 @@ symbols of the earlier packet may still hold the slots while the next packet's e
 The next packet's symbols 0 to 2 then wait for slots, which delays its HT estimate by at most the
 rest of the earlier packet's allowance, less the slack before symbol 4 is ready (about 250
 cycles) and the spare set (480 cycles). ``hold`` can then rise for at most
-(1920 - 250 - 480) / 6, about 198 slots. The delay line takes them: 512 words less the backlog of
-about 171 samples and 8 samples in flight leave about 333 samples. No sample is lost, but the
-later packet keeps the longer backlog until it ends. This case relies on the delay line's
-figures above, which the delay line's own budget has to confirm.
+(1920 - 250 - 480) / 6, about 198 slots. The delay line takes them: it fills only after 343 held
+slots, 512 words less the 169 unread samples just after a read. No sample is lost, but every held
+slot adds one sample to the backlog for the rest of the packet. A packet that follows back to back
+starts late only when its predecessor lost more than 159 slots to ``hold``, since its own d = 0
+read comes 954 cycles after its predecessor's end marker, and it then carries the excess.
 
 When the count passes 1920, the symbol in transfer is finished, the packet's later symbols are
 dropped as they reach the port, and their slots and sets are freed at once, so the next packet
