@@ -153,10 +153,8 @@ In the ten runs of the top-level testbench the window transforms took 199 to 368
 to finish, 219 in 1036 of 1464 (a symbol window's transform meets the 20 input writes of the next
 guard interval and window), the inverse transforms 237 and the forward transforms 238 (one 216).
 A window transform starts 7 cycles after its last input write, because the engine waits until no
-write to the set is left in its pipeline. For a window that wait is needless, since the input
-writes land before any butterfly of pass 1 reads them. It costs 6 cycles on every window
-transform, and in packet 0 of ``test=stalls`` the first tone would come 9 cycles and the last tone
-6 cycles earlier without it (run tone-timing-01).
+write to the set is left in its pipeline. For a window six of those cycles are needless (section
+Needless waits).
 
 Latency
 -------
@@ -252,17 +250,67 @@ Each case needs more than 3000 cycles of stall before ``hold`` can rise, against
 1920. The bench confirms it: with random stalls up to the allowance, one 1920-cycle stall per
 packet and two 960-cycle stalls, ``hold`` never rose and every tone arrived.
 
-Across packets, the stall of one packet can delay the next. With packets back to back, up to four
-symbols of the earlier packet may still hold the slots while the next packet's estimates form.
-The next packet's symbols 0 to 2 then wait for slots, which delays its HT estimate by at most the
-rest of the earlier packet's allowance, less the slack before symbol 4 is ready (about 250
-cycles) and the spare set (480 cycles). ``hold`` can then rise for at most
-(1920 - 250 - 480) / 6, about 198 slots. The delay line takes them: it fills only after 343 held
-slots, 512 words less the 169 unread samples just after a read. No sample is lost, but every held
-slot adds one sample to the backlog for the rest of the packet. A packet that follows back to back
-starts late only when its predecessor lost more than 159 slots to ``hold``, since its own d = 0
-read comes 954 cycles after its predecessor's end marker, and it then carries the excess.
+Across packets, a stall within the allowance never moves the next packet's transforms or
+estimate. The next packet's first sample reaches the FFT engine at least about 990 cycles after the
+last window of the packet before it, its LTF2 is transformed about 1160 cycles later, and its first
+symbol needs a slot about 3080 cycles after its d = 0. A stall within the allowance on the earlier
+packet's symbols can keep the equalizer busy until about 600 cycles after that packet's last
+window at most, so it delays the next packet's symbols only through the order of the tone port.
+With 1920 stall cycles on each of the first symbols of short legacy packets, followed back to back
+by HT-mixed packets, at 12 offsets each, no transform request of the next packet moved (run
+tone-timing-01). An earlier edition of this chapter had the earlier packet's symbols holding the
+slots while the next estimate formed, which the timing at the top does not allow.
+
+Past the allowance it is different. The symbol in transfer may be held much longer. The packet's
+later symbols are dropped at the port, but the equalizer still equalizes those that wait, as slots
+free up, and the next packet's LTF2 waits behind them, so its estimate can start in any phase of
+the sample slot. If the symbol is held long enough for all 8 sets to fill, ``hold`` rises. With
+packet 0 of ``test=backtoback``, a symbol held for 5000 to 6750 cycles raised ``hold`` for up to
+2446 cycles with every later packet complete, while 7000 cycles or more lost the next packet. The
+delay line fills after 343 held slots, 512 words less the 169 unread samples just after a read,
+and every held slot adds one sample to the backlog for the rest of the packet. A packet that
+follows back to back starts late only when the packet before it lost more than 159 slots to
+``hold``, since its own d = 0 read comes 954 cycles after that packet's end marker, and it then
+carries the excess.
 
 When the count passes 1920, the symbol in transfer is finished, the packet's later symbols are
 dropped as they reach the port, and their slots and sets are freed at once, so the next packet
 starts from empty slots.
+
+
+Needless waits
+--------------
+
+The schedule traced on the RTL holds six waits that the data does not need. They are part of the
+frozen design, which the interface chapter's rules describe as it is, and are not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Wait
+     - Cost
+     - Why it is not needed
+   * - A window transform waits 7 cycles after its last input write.
+     - 6 cycles on every window transform and on the latency, 9 on a packet's first tone
+     - The last sample goes to row 31, which pass 0 first reads at butterfly 31, at least 32
+       cycles after the start.
+   * - The forward transform waits for the fit's last writes.
+     - 2 cycles on every estimate
+     - The last writes (taps 7 and 8, rows 28 and 2 of bank 1) land before pass 0 reads those
+       rows.
+   * - The inverse transform waits for the fill's last write (DC, row 0), which pass 0 reads
+       first.
+     - 1 cycle on an estimate whose inverse finds the engine idle
+     - Writing DC first would remove it.
+   * - A symbol cannot be taken in the cycle in which the previous one ends, because its slot is
+       still open.
+     - 1 cycle per symbol while symbols wait
+     - The slot's last tone write is 4 cycles earlier.
+   * - The equalizer drains its pipeline before it takes the next entry.
+     - 15 cycles per symbol while symbols wait (119 instead of 104)
+     - The next symbol's accesses could follow the last of the previous one.
+   * - The tone port reads the next symbol only after the previous symbol's ``tone_last`` has
+       been transferred.
+     - 6 cycles per symbol while a backlog drains (8 instead of 2 between symbols)
+     - The prefetch buffer could carry a first-tone flag.
