@@ -126,11 +126,11 @@ check-marker-burst:
 	@$(CHECK_SIM) --top rxfe_tb -f $(MARKER_BURST_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(MARKER_BURST_BENCH) \
 	  +test=marker_burst +period_ns=8.333 > $(CHECKS_DIR)/marker_burst/run.log 2>&1; status=$$?; \
 	  grep -E "BENCH|rror|ssertion" $(CHECKS_DIR)/marker_burst/run.log | head -5; \
-	  if [ $$status -ne 0 ]; then echo "check-marker-burst: FAIL (simulator exit $$status)"; exit 1; fi; \
-	  if grep -qE "BENCH FAIL|rror|ssertion" $(CHECKS_DIR)/marker_burst/run.log; then \
-	    echo "check-marker-burst: FAIL$$(grep -q '^marker-burst ' $(MARKER_BURST_PENDING) && echo ', listed in $(MARKER_BURST_PENDING) as marker-burst')"; exit 1; fi; \
+	  listed=$$(grep -q '^marker-burst ' $(MARKER_BURST_PENDING) && echo ', listed in $(MARKER_BURST_PENDING) as marker-burst'); \
+	  if [ $$status -ne 0 ]; then echo "check-marker-burst: FAIL (simulator exit $$status)$$listed"; exit 1; fi; \
+	  if grep -qE "BENCH FAIL|rror|ssertion" $(CHECKS_DIR)/marker_burst/run.log; then echo "check-marker-burst: FAIL$$listed"; exit 1; fi; \
 	  if ! grep -q "^BENCH PASS" $(CHECKS_DIR)/marker_burst/run.log; then \
-	    echo "check-marker-burst: FAIL (no BENCH PASS line)"; exit 1; fi
+	    echo "check-marker-burst: FAIL (no BENCH PASS line)$$listed"; exit 1; fi
 	@echo "check-marker-burst: PASS"
 
 # TopMetal2 must stay empty, and its spacing rule is measured all the same
