@@ -4,8 +4,11 @@ Verification
 The top-level testbench ``tb/rxfe_tb.sv`` drives ``rxfe`` through its ports alone and checks
 what comes out against the interface chapter and against vectors from the reference model. Every
 tone is compared bit for bit, every packet report and response word is compared with its expected
-value, and the channel store is read back and compared word by word after each case. The bench
-never looks inside the design, so the same bench runs on the RTL and on every netlist.
+value, and the channel store is read back and compared word by word after each case. A timing
+model of the block, stepped once a cycle from the port events alone, predicts the cycle of every
+symbol's first tone and ``tone_last``, of every status word and of ``bist_done``, and the bench
+compares them with the ports. The bench never looks inside the design, so the same bench runs on the RTL and on
+every netlist.
 
 A run is chosen with ``+test=NAME``. Sign-off adds ``+period_ns=8.333`` and builds the bench with
 Verilator. The last line of a passing run is ``BENCH PASS``. The first failure prints
@@ -37,6 +40,44 @@ Stalls are counted per packet as the interface defines them (cycles with ``tone_
 ``tone_ready`` = 0). When a packet's count reaches 1921, the bench cuts its expected tones after
 the symbol in transfer and changes its expected report to STALL with that number of symbols.
 
+Tone timing
+~~~~~~~~~~~
+
+The timing model follows the interface chapter's tone-timing rules, cycle by cycle. It sees what
+the bench drives (samples, ``tone_ready``, command words, ``sts_ready``, ``rst_n`` and
+``bist_start``) and the status words as they appear, and never looks inside the block. Cycle 0 is
+the third rising edge with ``rst_n`` high after a reset. The model keeps the input buffer, the
+packets on their way through the delay line, the FFT sets and transforms, the equalizer's phases
+with their bank and store accesses, the reorder slots and the tone port. It predicts
+``tone_valid`` for every cycle, and the bench compares each symbol's first-tone and ``tone_last``
+cycles with the ones seen. A symbol that only one side shows within 4,000 cycles fails the run,
+and so does a symbol left on one side when a restart or a reset cuts the packets.
+
+The model also knows, for every channel store word, which estimate wrote it last and whether it
+holds a folded tap of COPY. When it predicts the cycle in which a READ_STORE word is read, it
+takes the word's value from there. ``test=commands`` compares every word read during a packet
+with that prediction.
+
+The command side is modelled as the interface chapter's command handler and status timing
+describes it. Each command word reaches the handler's buffer two cycles after its transfer, and
+the model steps the header and data-word takes, the response step, the one-word status register,
+the grant of the status port with its turns, and the report queue of four. Packet reports arrive
+the cycle after their end marker's pop, BIST reports 7,175 cycles after the accepted edge and
+BIST_BUSY reports two cycles after the ignored start sample. The model keeps its own copy of
+CONTROL, written in the cycle after the handler takes the data word, and reads it for
+``CONTROL.reports`` at each report's arrival and for ``CONTROL.format`` at each packet's snapshot
+in r0 + 3. A forced format comes from that copy. In auto mode the outcome comes from the
+packet's vectors. The restart cycles follow from the cycle in which the handler takes the RESTART
+header, so a RESTART behind any command is predicted.
+
+At the end of each run the bench prints a line such as
+``TIMING symbols_exact 182 symbols_bounded 0 readback_words 3913 status_words 4131 ...``. No rule
+gives a bound today, so every symbol is checked exactly. The line also gives the status words
+whose first cycle on the port was checked, the grants in which a response and a report were both
+waiting (``turns``), the reports the model lost for a full queue, the restarts, the accepted and
+refused BIST edges, the transform requests of the equalizer and, as ``met_input_write``, how many
+of them started in a cycle in which an input write to another FFT set was pending.
+
 The procedures of the bench are static methods of one class. This keeps Verilator from inlining
 them all into one process, whose C++ would otherwise take minutes to compile for every build.
 
@@ -67,6 +108,22 @@ Checks in every run
        BIST reports, responses and error headers are told apart by their kind.
    * - Commands
      - Every command gets one response, in order, with the expected header and data.
+   * - Tone timing
+     - Every symbol offers its first tone and transfers its ``tone_last`` in exactly the cycles that
+       the tone-timing rules of the interface chapter give.
+   * - Readback timing
+     - Every READ_STORE data word first appears on the status port in the cycle that the rules
+       give, from the cycle in which the store is free for it.
+   * - Status timing
+     - Every status word first appears on the port in the cycle that the model predicts, and
+       none appears in another cycle. A response header has the kind of its command, and a
+       report header the kind of the report the queue holds at its head.
+   * - BIST timing
+     - ``bist_done`` is checked in every cycle. An edge that the rules accept clears it from
+       the second cycle after the edge and raises it exactly 7,175 cycles after the edge. A
+       refused edge leaves it as it is.
+   * - Restart timing
+     - The last tone transfer before each restart's first cycle is the one the model predicts.
 
 Because ``rst_n`` clears every flop, ``test=reset`` also requires the tone and status data
 outputs and their ``*_last`` flags to read 0 in reset. ``scan_out`` is left out, because in the
@@ -188,10 +245,19 @@ Runs
        an ABORTED packet). Then packets of the legacy case: one cut after 672 samples, whose
        data-path samples (160 on) fill the 512-word delay line exactly, and one with four
        samples in consecutive cycles from sample 1000, each followed by the whole packet.
+       Then two sweeps of 12 back-to-back pairs of cut legacy packets, the second of each
+       pair 476 samples long. In the first, a 716-sample packet is stalled on the last tone of
+       symbol 0 for 1,909 to 1,920 cycles. In the second, a 778-sample packet is followed by
+       four 1-sample packets one slot apart and is stalled on its last tone for 2,011 to 2,022
+       cycles, one more each pair.
      - Every tone and report, the store and the registers after each case. The cut packet
        sends its 4 symbols and reports COMPLETE. The burst loses a sample, so that packet sends
        8 symbols and reports OVERFLOW, and ignores the rest of its samples. Both whole packets
-       are complete.
+       are complete. Every stall is counted exactly, and every pair is complete on time. In
+       the second sweep the first packet passes the allowance in its last symbol, keeps its 5
+       symbols and reports STALL, and the second estimate moves with the stall. At least one
+       transform request of the equalizer must start with an input write to another FFT set
+       pending. The run prints the start of each second estimate and that count.
      - R4
      -
    * - ``test=commands``
@@ -203,7 +269,16 @@ Runs
        256 store words read back between packets. ``STATUS``, ``PACKETS`` and the
        sign extension of CFO, SEED and the coefficients, and their values after the legacy
        packet. A READ_STORE blocked by the status stream lets at most two more command words
-       in. No report while ``CONTROL.reports`` is 0.
+       in. No report while ``CONTROL.reports`` is 0. READ_STORE back to back during a
+       legacy packet cut after 880 samples and during an ht_forced packet, in turn, from
+       samples 460, 500 and 540: every word equals the store as the timing model predicts it,
+       and each of the three estimates is read in FILL and in RECIP. The ht_forced packet's own
+       legacy estimate is taken twice beforehand, by a RESTART after 860 and 900 samples. A
+       WRITE from legacy to HT-mixed ``CONTROL.format`` moved across the snapshot of a legacy
+       packet cut after 796 samples, its data word taken from r0 to r0 + 6, one cycle a
+       packet: with the word taken by r0 + 2 the packet is HT-mixed, sends 4 symbols (symbols
+       3 and 4 held back, symbol 5 with 56 tones) and reports bit 31 set, and otherwise it
+       sends its 6 legacy symbols. Both outcomes must occur.
      - R7
      -
    * - ``test=reset``
@@ -217,9 +292,14 @@ Runs
      -
    * - ``test=restart``
      - RESTART while idle, during a packet's preamble, after 400, 450, 600 and 760 samples of
-       a packet and while tones flow, and a packet right after each ACK.
+       a packet and while tones flow, and a packet right after each ACK. Then, while tones flow,
+       RESTART right behind a WRITE (header, data word, RESTART as fast as ``cmd_ready``
+       allows), a READ of 6 words and a READ_STORE of 16 words, and behind a READ of 2 words
+       with the reports of four aborted packets held by a blocked status stream for 40 cycles.
      - ACK, ``tone_valid`` low for at least 8 cycles, no report for the cut packet, the next
-       packet complete, ``CONTROL``, ``LMS``, the valid flag and the store unchanged.
+       packet complete, ``CONTROL``, ``LMS``, the valid flag and the store unchanged. Behind a
+       command the handler must be busy when the RESTART header comes, and behind the reports
+       at least one grant must choose between a response and a report.
      - Resets
      -
    * - ``test=bist``
@@ -230,7 +310,11 @@ Runs
        with ``bist_fail`` = 0 and sends its report. Starts during it get BIST_BUSY, READ_STORE
        gets BIST_BUSY during it and INVALID after it. A packet started in the first cycle after
        ``bist_done`` is either refused or complete. Against a close ``smp_start`` exactly one of
-       the two runs. Reports delivered and ``STATUS.lost_reports`` add up to those raised.
+       the two runs. Three legacy packets cut after 636 samples, each cut again by the stall
+       allowance on the last tone of symbol 0 so that three symbols are dropped. The first finds
+       the end marker's pop, the second raises ``bist_start`` one cycle before it (refused) and
+       the third in its cycle (accepted). Reports delivered and ``STATUS.lost_reports`` add up
+       to those raised.
      - R6
      -
 
@@ -239,11 +323,30 @@ sign-off flow, not by this testbench.
 
 The interface chapter leaves a few port-level details open. The bench takes them as follows:
 
+- In auto mode the model takes the format decision from the packet's vectors, as the rules
+  allow. It starts the HT handling of symbols 3 and 4 from the symbol after the decision.
+- The count of four tones in the prefetch buffer includes a tone loaded in the same cycle.
+- The stored estimates become valid, for the INVALID answer of READ_STORE, when the first
+  estimate after a reset or a BIST ends its RECIP phase. The interface says only that a packet
+  writes its reciprocals, so a READ_STORE decoded during that RECIP phase stops the run as a
+  case that the rules do not cover. No run sends one there.
+- A legacy packet of the format sweep that the rules send as HT-mixed has no tone values in the
+  vectors. Its tones are checked for order, width and timing, and its report for code, format
+  bit and symbol count.
+- A folded tap of COPY in words 64 to 79 has no value in the vectors, so a word that the model
+  predicts as a tap is counted and not compared.
+- The model does not cover a full delay line. A run that fills it fails the timing check.
+- The model judges a BIST edge on the rule's three conditions (every end or abort marker due
+  popped, no READ_STORE with data words between its take and its last word, no BIST running),
+  and also stops the run if an accepted edge leaves anything in its copy of the data path. A
+  start sample lost at a full input buffer counts as one abort marker due, as the interface counts
+  one aborted packet. No run loses a start near a BIST edge.
+
 - After ``rst_n`` rises, the first command word moves at the fourth rising edge, because
   ``cmd_ready`` rises at the third. A sample captured at the third edge opens a packet.
-- The interface ends the BIST_BUSY window two cycles after the macros' BIST enable falls, which
-  the ports do not show. A packet started in the first cycle after ``bist_done`` rises may
-  therefore be refused or run, and the bench accepts either as long as the outcome is clean.
+- A packet started in the first cycle after ``bist_done`` rises is marked in the bench's own
+  list as one that may be refused. The timing model applies the rule (a start presented up to
+  b + 7173 is ignored), so the tone, status and ``bist_done`` checks decide the outcome.
 - The symbol in transfer is the one whose tone is offered when the stall count reaches 1921.
 - A sample lost at the input buffer ends the packet after the samples already buffered. Of the
   four samples of a burst the packet therefore keeps one to three, and the burst is placed where
@@ -251,6 +354,34 @@ The interface chapter leaves a few port-level details open. The bench takes them
 - The image-rejection window of the one-sided irr case is symbols 50 to 55 of its only packet.
   Their FFT windows start at data-path sample 172 + 80m, the first at or after 4,000 samples
   past the end of the L-LTF (d = 160), as the case defines it.
+
+In the second back-to-back sweep the first packet's end marker and three abort markers fill the
+reorder unit, and the fourth abort marker, with the second packet's LTF1 and LTF2 behind it,
+waits until the cycle after the first packet's end marker is popped, which follows the transfer
+of that packet's last tone. The stall passes the allowance because no stall within it moves the
+second estimate. For no fifth marker to get in,
+the equalizer must be idle when the third abort marker arrives, 18 cycles after the end marker
+reaches the FFT engine, so the first packet's last tone is offered at most about 130 cycles after
+the end marker. The second packet's LTF2 is transformed about 2,140 cycles after the end marker,
+because its sample 329 comes 329 slots after its start and its start five slots after the first
+packet's last sample. The stall must therefore be about 2,010 cycles. In ``test=backtoback``
+built with stalls of 1,909 to 1,920 cycles, the second estimate started 1,193 cycles after the
+join in all 12 pairs and the run failed for want of a request meeting an input write. A first
+packet of four symbols (706 samples) does not help, since its symbol 3 is still being equalized
+behind the estimate when its markers arrive, and the RTL takes a fifth marker as in
+``test=marker_burst``. The first packet needs five symbols and at least 62 more samples. With
+stalls of 2,011 to 2,022 cycles the second estimate starts 1,193 to 1,204 cycles after the join,
+one cycle later with each pair, and in pairs 5 and 6 (stalls of 2,016 and 2,017 cycles) a
+transform request of the equalizer starts with an input write to another set pending. In 6
+of the 12 pairs the last input write of one window waits a cycle for a FILL write, so that
+window's transform starts no earlier than F + 9 (F is the cycle of its last sample at the FFT
+input), and the RTL agrees in every pair (``delayed_windows 6`` in the TIMING line).
+
+Every grant of the status port that found a response and a report both waiting came in the
+responses' turn (one in ``test=restart``). The reports' turn needs a report that is first queued
+one or two cycles after a response's last word, while the next response starts its step, and no
+run places one there. A bench that always grants the waiting response first still passes every
+run, so that half of the rule is not checked.
 
 The restart and reset points are counted in samples of the legacy packet. In a trace of that
 packet on the RTL, the data path fills the first L-LTF window at 400 samples, the first transform
@@ -265,7 +396,45 @@ the symbol in transfer waiting long after the allowance has passed does fill it.
 packet held for 6,750 cycles or more, the next packet, sent back to back, was lost and reported
 as ABORTED, and 6,500 cycles left it complete. The interface says that the next packet is not
 affected and sets no bound on the stall, so no run drives such a stall until the interface
-chapter gives one.
+chapter gives one. The second back-to-back sweep passes the allowance by 102 cycles at most.
+
+Known misses
+~~~~~~~~~~~~
+
+One run of the bench fails on the current RTL. It is left out of ``design.json``, because
+sign-off needs every listed run to pass, and stays in the bench as a known miss. The interface
+chapter describes the same defect in its Equalizer section.
+
+``test=marker_burst`` sends a legacy packet cut after 636 samples, so that it ends with the
+window of its symbol 3, then five 1-sample packets one slot apart and a packet cut after 476
+samples, with ``tone_ready`` high. The four symbols of the first packet wait at the equalizer
+behind the packet's own estimate, so the equalizer is still working on them when the packet's
+end marker and the five abort markers, a slot apart, reach it. After symbol 3 it takes the six
+markers in consecutive cycles, t to t + 5. None of them can leave the reorder unit before the 52
+tones of symbol 3 have been sent, more than 100 cycles later. In cycle t + 4 the unit holds the
+markers taken in t, t + 1 and t + 2, and receives the one taken in t + 3, so the marker offered
+in t + 4 is a fifth. The equalizer must take a marker only when fewer than four are held or
+already taken, the one taken in the cycle before included. The timing model does so and holds
+the fifth marker until the first packet's end marker is popped, after which every report and
+tone follows as the rules predict. The RTL counts a marker only from the second cycle after its
+take and lets the fifth one in. In a by-hand Verilator build the RTL assertion stops the run:
+
+.. code-block:: text
+
+   %Error: rxfe_reorder.sv:458: Assertion failed in rxfe_tb.dut.u_reorder.marker_room: end marker without room
+
+With assertions off (``+verilator+noassert``) the report of the fifth aborted packet is lost, and
+the bench stops at the next report:
+
+.. code-block:: text
+
+   BENCH FAIL: legacy packet 0 cut after 1 samples: report 90010000 00000002, expected 90010300
+   00000000, after the rules held back an end marker in cycle 5481 for want of room in the
+   reorder unit (test marker_burst, cycle 9174)
+
+Every failure after the model has held back such a marker names it in this way. The run also
+fails when no marker waits for room, so a stimulus that no longer makes a fifth marker is seen.
+No RTL that follows the rule exists, so the pass on such a design is argued here and not run.
 
 Image-rejection figure
 ----------------------
@@ -500,9 +669,12 @@ In run mutants-04 every survivor was run again in the check's own build of the b
 mutant switched on (``+signoff_mutant=N``). All ten runs printed exactly the lines of the
 unmutated design, and a trace of every output port was equal in every cycle. Eight survivors
 have a reason in the RTL why no port can show them, and one of those (18) is equivalent in every
-cycle. Mutant 33 can show at a port, as a one-cycle delay of a packet's tones, although no run of
-the bench reaches it. The bench compares tones by order and value, so it would not catch the
-delay either.
+cycle. Mutant 33 shows at a port as a one-cycle delay of a packet's tones when an equalizer
+transform request would start while an input write to another FFT set is pending. The second
+back-to-back sweep now reaches that case in 2 of its 12 pairs, and a by-hand build of an RTL
+copy with the same mutation fails ``test=backtoback`` on tone timing in pair 5 (a stall of 2,016
+cycles), the second packet's first tone one cycle late. The sign-off draw has not been run with this bench, so the
+figures above still belong to commit ``d4333a3``.
 
 Unit tests at the ports of the units now catch mutants 3, 12, 33, 102 and 103, each held to a
 fault of the same mutation in its runner (run mutants-04). They do not raise the figures above,
@@ -552,11 +724,12 @@ because the check runs only benches of the top.
      - The transform starts one cycle later when an input write to another set is in flight in
        the cycle it would start. The channel estimate then ends one cycle later, and since a set
        always waits for it (64 of 64 estimates in the ten runs), every tone of the packet leaves
-       one cycle later. In the bench each request falls in the same phase of the sample slot,
-       which holds no input write (0 of 125 requests). A stall at the tone port that delays the
-       previous packet's symbols can move that phase, which the back-end bench's burst mode
-       showed as a one-cycle later packet. The FFT bench now checks that every cycle of waiting
-       is followed by a write to the requested set, and catches it.
+       one cycle later. In the draw's runs each request fell in the same phase of the sample
+       slot, which holds no input write (0 of 125 requests). A stall at the tone port that
+       delays the previous packet's symbols can move that phase. The second back-to-back sweep
+       now stalls past the allowance to do so, starts 2 of its requests with an input write to
+       another set pending, and catches the same mutation in an RTL copy. The FFT bench checks
+       that every cycle of waiting is followed by a write to the requested set, and catches it.
    * - 98, control
      - ``rxfe_fft``, 879
      - ``iw_first`` left out of ``busy``

@@ -32,7 +32,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
      .clk         (clk),
 --- a/tb/rxfe_tb.sv
 +++ b/tb/rxfe_tb.sv
-@@ -81,6 +81,12 @@
+@@ -124,6 +124,12 @@
    localparam logic [7:0] REPORT_ABORTED = 8'd3;
    localparam logic [7:0] REPORT_BIST_BUSY = 8'd4;
  
@@ -45,9 +45,9 @@ the interface and verification chapters. Apply to a copy of the sources with pat
    // case storage
    localparam int SLOTS = 2;
    localparam int SAMPLE_DEPTH = 65536;
-@@ -300,6 +306,17 @@
-   int iq_taps;
-   logic [31:0] read_words [$];
+@@ -635,6 +641,17 @@
+   bit status_previous_valid;
+   bit status_previous_ready;
  
 +  // lost-report checks
 +  string lost_check;
@@ -63,7 +63,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
    // bench procedures, kept in a class so that the simulator compiles each one once
    class Bench;
  
-@@ -397,6 +414,13 @@
+@@ -738,6 +755,13 @@
        end
        if (tone_transfer) tone_taken();
  
@@ -77,7 +77,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
        // hold status data until its transfer
        if (status_waiting) begin
          if (sts_valid !== 1'b1) fail("sts_valid fell before the word was taken");
-@@ -1977,6 +2001,668 @@
+@@ -4046,6 +4070,668 @@
        end
      endtask
  
@@ -746,7 +746,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
    endclass
  
    // clock
-@@ -2185,6 +2871,12 @@
+@@ -4256,6 +4942,12 @@
      restart_low_max = 0;
      control_shadow = CONTROL_RESET;
      lms_shadow = 32'd0;
@@ -757,9 +757,9 @@ the interface and verification chapters. Apply to a copy of the sources with pat
 +    reports_ahead = 1;
 +    bist_report_offset = -1;
      iq_taps = 4;
-     for (int s = 0; s < SLOTS; s++) begin
-       case_name[s] = "";
-@@ -2217,6 +2909,8 @@
+     pr_on = 1'b0;
+     pr_lost = 1'b0;
+@@ -4309,6 +5001,8 @@
        "reset": Bench::run_reset();
        "restart": Bench::run_restart();
        "bist": Bench::run_bist();
@@ -783,9 +783,9 @@ the interface and verification chapters. Apply to a copy of the sources with pat
    "spec": "doc/specification.rst",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -337,8 +337,9 @@
- 
- When a response and a report are ready together, their order is free (the handler alternates).
+@@ -339,8 +339,9 @@
+ When a response and a report are both waiting, they take turns. Section Tone timing gives the exact
+ order.
  Reports wait in a queue of four. A report that finds the queue full is lost and counted in
 -``STATUS.lost_reports``. Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
 -counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
@@ -795,7 +795,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
  whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
  
  Registers
-@@ -371,10 +372,11 @@
+@@ -373,10 +374,11 @@
         step in mode 0), [11:8] track_shift, [27:16] train_len (block length of mode 0, in samples)
     * - 0x03
       - STATUS
@@ -809,9 +809,9 @@ the interface and verification chapters. Apply to a copy of the sources with pat
     * - 0x04
       - CFO
       - RO
-@@ -419,6 +421,33 @@
- a packet that is already in the data path keeps its own settings. ``CONTROL.reports`` acts at
- once. CFO, SEED and EXPONENT hold the values of the most recent packet.
+@@ -422,6 +424,33 @@
+ cycle in which a WRITE changes a register and the cycle of the snapshot. ``CONTROL.reports`` acts
+ at once. CFO, SEED and EXPONENT hold the values of the most recent packet.
  
 +Reading STATUS
 +~~~~~~~~~~~~~~
@@ -843,7 +843,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
  The channel store
  -----------------
  
-@@ -465,6 +494,10 @@
+@@ -470,6 +499,10 @@
         free cycles and stall the butterflies. The two ports never touch one row in one cycle.
     * - Channel store
       - The equalizer wins over readback.
@@ -856,8 +856,8 @@ the interface and verification chapters. Apply to a copy of the sources with pat
     * - BIST against the data path
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -233,6 +233,24 @@
-        the two runs. Reports delivered and ``STATUS.lost_reports`` add up to those raised.
+@@ -317,6 +317,24 @@
+        to those raised.
       - R6
       -
 +   * - ``test=lost_reports``

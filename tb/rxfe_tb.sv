@@ -26,6 +26,49 @@ module rxfe_tb;
   localparam int BURST_SAMPLE = 1000;
   localparam int BURST_LENGTH = 4;
 
+  // back-to-back pairs: a first packet of five symbols, which its estimate releases together, so a
+  // stall on the last tone of symbol 0 keeps the four reorder slots taken and the equalizer holding
+  // symbol 4; the stall grows by one cycle a pair, up to the allowance
+  localparam int PAIR_COUNT = 12;
+  localparam int PAIR_FIRST_SAMPLES = 716;
+  localparam int PAIR_SECOND_SAMPLES = 476;
+  localparam int PAIR_STALL_TONE = 51;
+  localparam int PAIR_STALL_CYCLES = STALL_LIMIT - PAIR_COUNT + 1;
+
+  // Pairs with four 1-sample packets between: the first packet runs 62 samples past its fifth
+  // window, so the equalizer is free before the third abort marker comes and no fifth marker gets
+  // in. The fourth abort marker waits for room with the second packet's LTF1 and LTF2 behind it.
+  // Only a stall of 2,011 cycles or more on the first packet's last tone, past the allowance, moves
+  // the second estimate.
+  localparam int WAIT_FIRST_SAMPLES = 778;
+  localparam int WAIT_ABORTED = 4;
+  localparam int WAIT_STALL_TONE = 5 * LEGACY_TONES - 1;
+  localparam int WAIT_STALL_CYCLES = 2011;
+
+  // a WRITE of CONTROL.format moved across a packet's snapshot, three cycles either side; the
+  // packet has six symbol windows, so as HT-mixed it holds back symbols 3 and 4 and sends a 56-tone
+  // symbol 5
+  localparam int FORMAT_SWEEP_SIDE = 3;
+  localparam int FORMAT_SWEEP_SAMPLES = SYMBOL_WINDOW_END + 5 * SYMBOL_SAMPLES;
+
+  // a packet that ends with its fourth window, then five 1-sample packets: their markers reach the
+  // equalizer while it still works on that packet's symbols
+  localparam int MARKER_BURST_SAMPLES = 636;
+  localparam int MARKER_BURST_ABORTED = 5;
+
+  // aborted packets whose reports wait with a READ's response behind a blocked status stream
+  localparam int RESTART_REPORTS = 4;
+
+  // a packet of four symbols, cut by the allowance in symbol 0, so that three are dropped
+  localparam int DROP_SAMPLES = SYMBOL_WINDOW_END + 3 * SYMBOL_SAMPLES;
+
+  // readback during packets: the HT-mixed packet's legacy estimate is stored at about 815 samples
+  // and its HT estimate starts writing at about 940; a cut legacy packet and a whole HT-mixed
+  // packet are read until their last estimate is stored
+  localparam int READBACK_CAPTURE_SAMPLES = 860;
+  localparam int READBACK_LEGACY_SAMPLES = 880;
+  localparam int READBACK_HT_SAMPLES = 1280;
+
   // samples of a legacy packet after which the data path, the first transform, the smoothing's
   // inverse transform and the reciprocal division run in the RTL
   localparam int DATA_PATH_SAMPLES = 400;
@@ -300,6 +343,298 @@ module rxfe_tb;
   int iq_taps;
   logic [31:0] read_words [$];
 
+  // readback during packets: the store as it stands before, between and after a packet's estimates
+  logic [31:0] store_stage [3][256];
+  int readback_address [$];
+  logic [31:0] readback_word [$];
+  int readback_responses;
+  int readback_fill [3];
+  int readback_recip [3];
+
+  // port cycles numbered from the third edge with rst_n high after a reset (cycle 0)
+  int zero_edge;
+  int port_cycle;
+
+  // cycles of each expected packet's join, its first estimate and a request that met an input write
+  int expect_join_cycle [EXPECT_DEPTH];
+  int expect_estimate_cycle [EXPECT_DEPTH];
+  int expect_request_cycle [EXPECT_DEPTH];
+  int expect_marker_pop [EXPECT_DEPTH];
+  int expect_start_take [EXPECT_DEPTH];
+  int expect_snapshot [EXPECT_DEPTH];
+  bit expect_format_free [EXPECT_DEPTH];
+  bit expect_values [EXPECT_DEPTH];
+  int expect_cut_symbols [EXPECT_DEPTH];
+  int pr_tone_transfer_last;
+  int seen_tone_transfer_last;
+  int seen_tone_last;
+  int pr_requests;
+  int pr_requests_met;
+  int pr_delayed_windows;
+  int pr_marker_room_cycle;
+
+  // tone timing predictor, stepped once a cycle from what the bench sees and drives at the ports
+  localparam int PR_PACKETS = 16;
+  localparam int PR_TAKES = 8192;
+  localparam int PR_QUEUE = 32;
+  localparam int PR_SLOTS = 8;
+  localparam int PR_SETS = 8;
+  localparam int PR_NEVER = 32'h3FFF_FFFF;
+  localparam int BIST_ACTIVE_CYCLES = 7174;
+  localparam int PR_IDLE = 0;
+  localparam int PR_RAW = 1;
+  localparam int PR_FILL = 2;
+  localparam int PR_INVERSE = 3;
+  localparam int PR_COPY = 4;
+  localparam int PR_FIT = 5;
+  localparam int PR_FORWARD = 6;
+  localparam int PR_RECIP = 7;
+  localparam int PR_EQUALIZE = 8;
+
+  bit pr_on;
+  bit pr_lost;
+  int pr_symbols_exact;
+  int pr_symbols_bounded;
+  int pr_readback_words;
+  int pr_restarts;
+  int pr_bists;
+  int smp_tag;
+  bit pr_offer_valid;
+  bit pr_offer_start;
+  int pr_offer_tag;
+
+  // commands and restarts
+  int pr_command_left;
+  int pr_restart_first;
+  int pr_restart_last;
+  int rb_pending_address [$];
+
+  // command handler: buffered words, the command in hand and its response
+  localparam int HD_WAIT = 0;
+  localparam int HD_DECODE = 1;
+  localparam int HD_DATA = 2;
+  localparam int HD_RESPOND = 3;
+  logic [31:0] hq_word [$];
+  int hq_ready [$];
+  bit hq_header [$];
+  int hd_state;
+  int hd_wait_from;
+  int hd_take;
+  logic [7:0] hd_opcode;
+  int hd_count;
+  int hd_address;
+  int hd_index;
+  int hd_previous_take;
+  int hd_respond_from;
+  int hd_words;
+  int hd_written;
+  bit hd_store_data;
+  int hd_store_write [$];
+  int pr_header_takes [$];
+  int pr_control_take;
+
+  // status register, grants and the report queue
+  localparam int SW_RESPONSE = 0;
+  localparam int SW_RESPONSE_DATA = 1;
+  localparam int SW_REPORT = 2;
+  localparam int SW_REPORT_DATA = 3;
+  localparam int RQ_BIST = 0;
+  localparam int RQ_PACKET = 1;
+  localparam int RQ_BUSY = 2;
+  bit sr_full;
+  int sr_written;
+  int sr_kind;
+  int sr_report;
+  logic [7:0] sr_opcode;
+  int gr_owner;
+  int gr_from;
+  int gr_free_from;
+  int gr_next;
+  bit gr_report_turn;
+  int gr_report_words;
+  int rq_kind [$];
+  int rq_from [$];
+  int rq_packet_arrive [$];
+  int rq_busy_arrive [$];
+  int pr_reports_lost;
+  int pr_status_words;
+  int pr_turns;
+  int pr_ack_seen;
+  int pr_restart_transfer;
+  bit st_first_seen;
+  logic [31:0] st_word;
+
+  // CONTROL as the block holds it, the snapshots of packets and the stored estimates' valid flag
+  logic [31:0] pr_control;
+  logic [31:0] pr_control_next;
+  int pr_control_at;
+  int snap_packet [$];
+  int snap_at [$];
+  int pr_valid;
+  int rs_from;
+  int rs_until;
+
+  // BIST
+  bit pr_bist_previous;
+  int pr_bist_until;
+  int pr_bist_done_at;
+  int pr_bist_clear_at;
+  int pr_markers_due;
+  int pr_bist_refusals;
+  bit pr_bist_expect;
+
+  // input buffer and the two sides of the open packet
+  int pr_buffer_count;
+  bit pr_buffer_start [2];
+  int pr_buffer_tag [2];
+  int pr_buffer_from [2];
+  bit pr_buffer_mark [2];
+  int pr_buffer_mark_code [2];
+  bit pr_buffer_mark_abort [2];
+  bit pr_input_open;
+  int pr_input_last;
+  bit pr_start_lost;
+  int pr_write_packet;
+  int pr_write_close_at;
+  int pr_take_count;
+  int pr_take_cycle [PR_TAKES];
+
+  // packets of the front half, in a ring
+  int pr_next_packet;
+  int pk_tag [PR_PACKETS];
+  int pk_first [PR_PACKETS];
+  int pk_count [PR_PACKETS];
+  bit pk_closed [PR_PACKETS];
+  int pk_close [PR_PACKETS];
+  int pk_code [PR_PACKETS];
+  int pk_join [PR_PACKETS];
+  bit pk_ht [PR_PACKETS];
+  int pk_ltf1_set [PR_PACKETS];
+
+  // data path: joined packets and abort markers in order, the packet being read, items in flight
+  int dp_packet [$];
+  int pr_read_packet;
+  int pr_read_d;
+  int pipe_arrive [$];
+  int pipe_kind [$];
+  int pipe_packet [$];
+  int pipe_d [$];
+
+  // FFT engine
+  int eng_packet;
+  int eng_last;
+  int eng_window_start;
+  int eng_window_set;
+  int eng_window_tag;
+  int eng_firsts_seen;
+  int set_free_from [PR_SETS];
+  bit set_busy [PR_SETS];
+  int set_last_write [PR_SETS];
+  int pr_reserved;
+  int pr_reserved_from;
+  bit pr_write_active;
+  int pr_write_set;
+  int pr_write_from;
+  int pr_write_cycle;
+  bit pr_write_push;
+  int pr_write_packet_tag;
+  int pr_write_window_tag;
+  int pr_marker_push_at;
+  int pr_marker_packet;
+  int q_kind [PR_QUEUE];
+  int q_packet [PR_QUEUE];
+  int q_tag [PR_QUEUE];
+  int q_set [PR_QUEUE];
+  int q_push [PR_QUEUE];
+  int q_leave [PR_QUEUE];
+  int q_head;
+  int q_position;
+  int q_tail;
+  int q_taken_total;
+  int q_pushed_total;
+  bit tr_busy;
+  int tr_issued;
+  int tr_finish;
+  bit tr_request;
+  bit tr_forward;
+  int tr_entry;
+  int tr_set;
+  bit pr_kept;
+  bit req_pending;
+  int req_from;
+  int req_set;
+  bit req_forward;
+
+  // equalizer
+  int eq_phase;
+  int eq_start;
+  int eq_done;
+  bit eq_ht;
+  int eq_set;
+  int eq_second_set;
+  int eq_packet;
+  int eq_tag;
+  int eq_tones;
+  int eq_slot;
+  int eq_open_until;
+  int pr_estimates;
+  int eq_markers_out_of_engine;
+
+  // channel store: the estimate that wrote each word last, and whether it holds the folded taps
+  int store_serial [256];
+  bit store_taps [256];
+  int rb_state;
+  int rb_address;
+  int rb_count;
+  int rb_word;
+  int rb_request;
+  int rb_issue;
+  int pr_rb_serial [$];
+  bit pr_rb_taps [$];
+  int pr_rb_issue [$];
+  int pr_rb_phase [$];
+  int pr_rb_estimate [$];
+
+  // reorder unit and tone port
+  int ro_kind [PR_QUEUE];
+  int ro_packet [PR_QUEUE];
+  int ro_tag [PR_QUEUE];
+  int ro_tones [PR_QUEUE];
+  int ro_slot [PR_QUEUE];
+  int ro_from [PR_QUEUE];
+  int ro_head;
+  int ro_tail;
+  int slot_from [PR_SLOTS];
+  int slot_free [PR_SLOTS];
+  int marker_sent [$];
+  int marker_pop [$];
+  int port_reads_left;
+  int port_reads_from;
+  int port_tones;
+  int port_slot;
+  int port_packet;
+  int port_tag;
+  int port_loaded;
+  int port_read_cycles [$];
+  int port_first_offer;
+  int port_dropping_until;
+  bit port_valid;
+  bit port_valid_previous;
+  int stall_count;
+  bit stall_cut;
+  int stall_cut_cycle;
+
+  // symbol events, predicted and seen
+  int pe_first [$];
+  int pe_last [$];
+  string pe_label [$];
+  int ae_first [$];
+  int ae_last [$];
+  bit ae_open;
+  int ae_open_first;
+  bit status_previous_valid;
+  bit status_previous_ready;
+
   // bench procedures, kept in a class so that the simulator compiles each one once
   class Bench;
 
@@ -326,6 +661,9 @@ module rxfe_tb;
 
     // failure reporting
     static function automatic void fail(input string cause);
+      if (pr_marker_room_cycle >= 0)
+        cause = $sformatf("%s, after the rules held back an end marker in cycle %0d for want of room in the reorder unit",
+                          cause, pr_marker_room_cycle);
       if (!failed) begin
         failed = 1'b1;
         fail_cycle = cycle;
@@ -353,6 +691,9 @@ module rxfe_tb;
       bit status_transfer;
       bit command_transfer;
       if (!reset_acted) return;
+      if (rst_n === 1'b1 && edges_since_release == 2) zero_edge = cycle + 1;
+      port_cycle = cycle + 1 - zero_edge;
+      timing_step();
 
       // hold the handshake and BIST outputs low while the block is in reset
       if (!rst_n || edges_since_release < 3) begin
@@ -413,6 +754,7 @@ module rxfe_tb;
       // count command words
       command_transfer = cmd_valid === 1'b1 && cmd_ready === 1'b1;
       if (command_transfer) command_words_taken++;
+      if (command_transfer && pr_on) predictor_command(cmd_data, port_cycle);
     endtask
 
     // stall allowance: past it the symbol in transfer ends the packet
@@ -481,7 +823,7 @@ module rxfe_tb;
       position = expect_tones_got[k];
       symbol = expect_symbols_got[k];
       word = tone_mem[expect_slot[k]*TONE_DEPTH + expect_tone_first[k] + position];
-      if (word[40] !== tone_last || word[37:32] !== tone_index || word[31:16] !== tone_i || word[15:0] !== tone_q)
+      if (expect_values[k] && (word[40] !== tone_last || word[37:32] !== tone_index || word[31:16] !== tone_i || word[15:0] !== tone_q))
         fail($sformatf("%s symbol %0d: got tone %0d (%0d, %0d) last %b, expected tone %0d (%0d, %0d) last %b",
                        expect_label[k], symbol, index, $signed(tone_i), $signed(tone_q), tone_last,
                        signed_index(word[37:32]), $signed(word[31:16]), $signed(word[15:0]), word[40]));
@@ -610,6 +952,1256 @@ module rxfe_tb;
       if (header !== {KIND_BIST, 8'd1, 8'd0, 8'd0} || data !== 32'd0)
         fail($sformatf("BIST report %08h %08h, expected a pass (91010000 00000000)", header, data));
       else note("BIST report: pass");
+    endtask
+
+    // ---------------------------------------------------------------- tone timing predictor
+
+    static function automatic bit used_bin(input int b, input bit ht);
+      if (ht) return (b >= 1 && b <= 28) || (b >= 36 && b <= 63);
+      return (b >= 1 && b <= 26) || (b >= 38 && b <= 63);
+    endfunction
+
+    static function automatic string packet_name(input int p);
+      if (p >= 0 && pk_tag[p] > 0) return expect_label[pk_tag[p] - 1];
+      return "a packet the bench does not track";
+    endfunction
+
+    static function automatic string symbol_name(input int tag);
+      if (tag == -2) return "LTF1";
+      if (tag == -1) return "LTF2";
+      return $sformatf("symbol %0d", tag);
+    endfunction
+
+    static task automatic predictor_lost(input string why);
+      if (pr_lost) return;
+      pr_lost = 1'b1;
+      fail($sformatf("tone timing: the rules do not cover %s (cycle %0d)", why, port_cycle));
+    endtask
+
+    // clear the data path; a reset also clears the command side and the store's history
+    static task automatic predictor_clear(input bit full, input int t);
+      pr_buffer_count = 0;
+      pr_input_open = 1'b0;
+      pr_input_last = -PR_NEVER;
+      pr_start_lost = 1'b0;
+      pr_write_packet = -1;
+      pr_write_close_at = PR_NEVER;
+      dp_packet.delete();
+      pr_read_packet = -1;
+      pr_read_d = 0;
+      pipe_arrive.delete();
+      pipe_kind.delete();
+      pipe_packet.delete();
+      pipe_d.delete();
+      eng_packet = -1;
+      eng_last = 0;
+      eng_window_start = -1;
+      eng_firsts_seen = 0;
+      for (int s = 0; s < PR_SETS; s++) begin
+        set_free_from[s] = t + 1;
+        set_busy[s] = 1'b0;
+        set_last_write[s] = -PR_NEVER;
+      end
+      pr_reserved = -1;
+      pr_reserved_from = PR_NEVER;
+      pr_write_active = 1'b0;
+      pr_marker_push_at = PR_NEVER;
+      q_head = 0;
+      q_position = 0;
+      q_tail = 0;
+      q_taken_total = 0;
+      q_pushed_total = 0;
+      tr_busy = 1'b0;
+      tr_finish = -PR_NEVER;
+      pr_kept = 1'b0;
+      req_pending = 1'b0;
+      eq_phase = PR_IDLE;
+      eq_start = 0;
+      eq_done = -1;
+      eq_markers_out_of_engine = 0;
+      eq_open_until = -PR_NEVER;
+      eq_set = -1;
+      ro_head = 0;
+      ro_tail = 0;
+      for (int s = 0; s < PR_SLOTS; s++) begin
+        slot_from[s] = PR_NEVER;
+        slot_free[s] = -PR_NEVER;
+      end
+      marker_sent.delete();
+      marker_pop.delete();
+      port_reads_left = 0;
+      port_read_cycles.delete();
+      port_dropping_until = -PR_NEVER;
+      port_valid = 1'b0;
+      port_valid_previous = 1'b0;
+      port_loaded = 0;
+      port_tones = 0;
+      stall_count = 0;
+      stall_cut = 1'b0;
+      rb_state = 0;
+      ae_open = 1'b0;
+      pr_markers_due = 0;
+      snap_packet.delete();
+      snap_at.delete();
+      if (full) begin
+        pr_command_left = 0;
+        pr_restart_first = PR_NEVER;
+        pr_restart_last = PR_NEVER;
+        pr_bist_until = -PR_NEVER;
+        pr_bist_done_at = PR_NEVER;
+        pr_bist_clear_at = PR_NEVER;
+        pr_bist_expect = 1'b0;
+        pr_bist_previous = 1'b0;
+        pr_offer_valid = 1'b0;
+        hq_word.delete();
+        hq_ready.delete();
+        hq_header.delete();
+        hd_state = HD_WAIT;
+        hd_wait_from = t;
+        hd_store_write.delete();
+        sr_full = 1'b0;
+        gr_owner = 0;
+        gr_free_from = t;
+        gr_report_turn = 1'b1;
+        rq_kind.delete();
+        rq_from.delete();
+        rq_packet_arrive.delete();
+        rq_busy_arrive.delete();
+        pr_control = CONTROL_RESET;
+        pr_control_at = PR_NEVER;
+        pr_valid = 0;
+        rs_from = PR_NEVER;
+        rs_until = PR_NEVER;
+        pr_tone_transfer_last = -PR_NEVER;
+        seen_tone_transfer_last = -PR_NEVER;
+        for (int a = 0; a < 256; a++) begin
+          store_serial[a] = -1;
+          store_taps[a] = 1'b0;
+        end
+      end
+    endtask
+
+    // compare predicted and seen symbols in order
+    static task automatic compare_symbol_events(input int t);
+      while (pe_first.size() > 0 && ae_first.size() > 0) begin
+        if (pe_first[0] != ae_first[0] || pe_last[0] != ae_last[0])
+          fail($sformatf("tone timing: %s: first tone predicted in cycle %0d, seen in %0d; tone_last predicted in cycle %0d, seen in %0d",
+                         pe_label[0], pe_first[0], ae_first[0], pe_last[0], ae_last[0]));
+        else pr_symbols_exact++;
+        void'(pe_first.pop_front());
+        void'(pe_last.pop_front());
+        void'(pe_label.pop_front());
+        void'(ae_first.pop_front());
+        void'(ae_last.pop_front());
+      end
+      if (pe_first.size() > 0 && t > pe_last[0] + 4000) begin
+        fail($sformatf("tone timing: %s predicted with its first tone in cycle %0d and tone_last in %0d, not seen", pe_label[0], pe_first[0], pe_last[0]));
+        pe_first.delete();
+      end
+      if (ae_first.size() > 0 && t > ae_last[0] + 4000) begin
+        fail($sformatf("tone timing: a symbol seen with its first tone in cycle %0d and tone_last in %0d was not predicted", ae_first[0], ae_last[0]));
+        ae_first.delete();
+      end
+    endtask
+
+    // equalizer phase that covers cycle t
+    static task automatic equalizer_advance(input int t);
+      if (eq_phase == PR_RAW && t == eq_start + 138) begin
+        if (!eq_ht) release_set(eq_second_set, t);
+        eq_phase = PR_FILL;
+        eq_start = t;
+      end
+      if (eq_phase == PR_FILL && t == eq_start + 142) begin
+        eq_phase = PR_INVERSE;
+        eq_start = t;
+        eq_done = -1;
+        req_pending = 1'b1;
+        req_from = t + 1;
+        req_set = eq_set;
+        req_forward = 1'b0;
+      end
+      if (eq_phase == PR_INVERSE && eq_done >= 0 && t == eq_done + 1) begin
+        eq_phase = PR_COPY;
+        eq_start = t;
+      end
+      if (eq_phase == PR_COPY && t == eq_start + 24) begin
+        eq_phase = PR_FIT;
+        eq_start = t;
+      end
+      if (eq_phase == PR_FIT && t == eq_start + 144) begin
+        eq_phase = PR_FORWARD;
+        eq_start = t;
+        eq_done = -1;
+        req_pending = 1'b1;
+        req_from = t + 1;
+        req_set = eq_set;
+        req_forward = 1'b1;
+      end
+      if (eq_phase == PR_FORWARD && eq_done >= 0 && t == eq_done + 1) begin
+        eq_phase = PR_RECIP;
+        eq_start = t;
+        if (pr_valid != 1) pr_valid = 2;
+      end
+      if (eq_phase == PR_RECIP && t == eq_start + 661) begin
+        release_set(eq_set, t);
+        pr_valid = 1;
+        eq_phase = PR_IDLE;
+      end
+      if (eq_phase == PR_EQUALIZE && t == eq_start + 2 * eq_tones + 13) begin
+        release_set(eq_set, t);
+        ro_kind[ro_tail % PR_QUEUE] = 0;
+        ro_packet[ro_tail % PR_QUEUE] = eq_packet;
+        ro_tag[ro_tail % PR_QUEUE] = eq_tag;
+        ro_tones[ro_tail % PR_QUEUE] = eq_tones;
+        ro_slot[ro_tail % PR_QUEUE] = eq_slot;
+        ro_from[ro_tail % PR_QUEUE] = t + 1;
+        ro_tail++;
+        eq_phase = PR_IDLE;
+      end
+    endtask
+
+    // a set released in cycle t is free from t + 1
+    static task automatic release_set(input int s, input int t);
+      if (s < 0) return;
+      set_busy[s] = 1'b0;
+      set_free_from[s] = t + 1;
+    endtask
+
+    // bank accesses and tone writes of the equalizer in cycle t
+    static task automatic equalizer_accesses(input int t, output bit bank_read, output bit bank_write, output bit tone_write);
+      int i;
+      bank_read = 1'b0;
+      bank_write = 1'b0;
+      tone_write = 1'b0;
+      i = t - eq_start;
+      case (eq_phase)
+        PR_RAW: begin
+          if (i % 2 == 1 && i <= 127 && used_bin((i - 1) / 2, eq_ht)) bank_read = 1'b1;
+          if (!eq_ht && i % 2 == 0 && i >= 2 && i <= 128 && used_bin((i - 2) / 2, 1'b0)) bank_read = 1'b1;
+        end
+        PR_FILL: if ((i % 2 == 1 && i >= 11 && i <= 135) || i == 139) bank_write = 1'b1;
+        PR_COPY: if (i >= 1 && i <= 16) bank_read = 1'b1;
+        PR_FIT: begin
+          if (i % 2 == 0 && i >= 2 && i <= 128 && (i - 1) % 16 != 9 && (i - 1) % 16 != 11) bank_write = 1'b1;
+          if (i >= 26 && (i - 26) % 16 == 0 && (i - 26) / 16 <= 7) bank_write = 1'b1;
+          if (i >= 28 && (i - 28) % 16 == 0 && (i - 28) / 16 <= 7) bank_write = 1'b1;
+        end
+        PR_RECIP: if (i % 10 == 1 && (i - 1) / 10 <= 63 && used_bin((i - 1) / 10, eq_ht)) bank_read = 1'b1;
+        PR_EQUALIZE: begin
+          if (i % 2 == 1 && i <= 2 * eq_tones - 1) bank_read = 1'b1;
+          if (i % 2 == 1 && i >= 11 && i <= 2 * eq_tones + 9) tone_write = 1'b1;
+        end
+        default: ;
+      endcase
+    endtask
+
+    // the equalizer's store cycle at cycle x: any access, and the word written (-1 for none)
+    static task automatic equalizer_store(input int x, output bit access, output int written);
+      int i;
+      int k;
+      access = 1'b0;
+      written = -1;
+      i = x - eq_start;
+      case (eq_phase)
+        PR_RAW: if (i >= 9 && i <= 135 && i % 2 == 1) begin
+          access = 1'b1;
+          written = (i - 9) / 2;
+        end
+        PR_FILL: if (i >= 1 && i <= 130) access = 1'b1;
+        PR_COPY: if (i >= 7 && i <= 22) begin
+          access = 1'b1;
+          written = (i % 2 == 1) ? 64 + (i - 7) / 2 : 72 + (i - 8) / 2;
+        end
+        PR_FIT: if (i >= 1 && i <= 128) access = 1'b1;
+        PR_RECIP: if (i >= 6) begin
+          k = (i - 6) / 10;
+          case ((i - 6) % 10)
+            0: if (k >= 2 && k <= 65) begin
+              access = 1'b1;
+              written = 128 + k - 2;
+            end
+            1: if (k >= 1 && k <= 64 && used_bin(k - 1, eq_ht)) access = 1'b1;
+            2: if (k >= 2 && k <= 65) begin
+              access = 1'b1;
+              written = 192 + k - 2;
+            end
+            3: if (k <= 63) begin
+              access = 1'b1;
+              written = 64 + k;
+            end
+            default: ;
+          endcase
+        end
+        PR_EQUALIZE: if (i >= 1 && i <= 2 * eq_tones) access = 1'b1;
+        default: ;
+      endcase
+    endtask
+
+    static function automatic bit equalizer_phase_covers(input int x);
+      case (eq_phase)
+        PR_RAW: return x < eq_start + 138;
+        PR_FILL: return x < eq_start + 142;
+        PR_INVERSE, PR_FORWARD: return eq_done < 0 || x <= eq_done;
+        PR_COPY: return x < eq_start + 24;
+        PR_FIT: return x < eq_start + 144;
+        PR_RECIP: return x < eq_start + 661;
+        PR_EQUALIZE: return x < eq_start + 2 * eq_tones + 13;
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    static function automatic int slots_in_use(input int t);
+      int used;
+      used = 0;
+      for (int s = 0; s < PR_SLOTS; s++) if (slot_from[s] <= t && slot_free[s] > t) used++;
+      return used;
+    endfunction
+
+    static function automatic int markers_held(input int t);
+      int held;
+      held = 0;
+      foreach (marker_sent[i]) if (marker_sent[i] + 1 <= t && (marker_pop[i] < 0 || marker_pop[i] >= t)) held++;
+      return held;
+    endfunction
+
+    static function automatic int markers_sent_in(input int t);
+      int sent;
+      sent = 0;
+      foreach (marker_sent[i]) if (marker_sent[i] == t) sent++;
+      return sent;
+    endfunction
+
+    static function automatic bit write_in_flight(input int s, input int t);
+      if (pr_write_active && pr_write_set == s && t >= pr_write_from && (pr_write_cycle < 0 || t <= pr_write_cycle)) return 1'b1;
+      return set_last_write[s] >= t - 6 && set_last_write[s] <= t - 1;
+    endfunction
+
+    static function automatic int next_window(input int k);
+      if (k < 28) return 28;
+      if (k < 92) return 92;
+      if (k < 172) return 172;
+      return 172 + 80 * ((k - 172) / 80 + 1);
+    endfunction
+
+    static function automatic int window_tag(input int d);
+      if (d == 28) return -2;
+      if (d == 92) return -1;
+      if (d >= 172 && (d - 172) % 80 == 0) return (d - 172) / 80;
+      return -3;
+    endfunction
+
+    static function automatic bit predicted_hold(input int t);
+      bit reserved;
+      reserved = pr_reserved >= 0 && pr_reserved_from <= t;
+      if (eng_packet >= 0 && !reserved && next_window(eng_last) - (eng_last + 1) <= 10) return 1'b1;
+      if (q_pushed_total - q_taken_total >= 12) return 1'b1;
+      if (eng_firsts_seen - eq_markers_out_of_engine >= 7) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static task automatic close_write_packet(input int t, input int code);
+      int p;
+      p = pr_write_packet;
+      if (p < 0) return;
+      pk_closed[p] = 1'b1;
+      pk_close[p] = t;
+      pk_code[p] = code;
+      if (pk_count[p] < ESTIMATE_SAMPLES) dp_packet.push_back(-1);
+      pr_write_packet = -1;
+      pr_write_close_at = PR_NEVER;
+    endtask
+
+    // input buffer, packet ends and data-path reads
+    static task automatic front_step(input int t, input bit restart_cycle, input bit hold);
+      int n;
+      int p;
+      int g;
+      bit start;
+
+      // a start sample offered to a running BIST is reported in the next cycle
+      if (pr_offer_valid && pr_offer_start && !restart_cycle && t <= pr_bist_until) rq_busy_arrive.push_back(t + 1);
+
+      // offer the sample presented in the previous cycle
+      if (pr_offer_valid && !restart_cycle && !(pr_offer_start && t <= pr_bist_until) && (pr_offer_start || pr_input_open)) begin
+        n = pr_buffer_count - ((t % 6 == 5 && pr_buffer_count > 0) ? 1 : 0);
+        if (n < 2) begin
+          if (pr_offer_start) pr_markers_due++;
+          pr_buffer_start[pr_buffer_count] = pr_offer_start;
+          pr_buffer_tag[pr_buffer_count] = pr_offer_tag;
+          pr_buffer_from[pr_buffer_count] = t + 1;
+          pr_buffer_mark[pr_buffer_count] = 1'b0;
+          pr_buffer_mark_abort[pr_buffer_count] = 1'b0;
+          pr_buffer_count++;
+          pr_input_open = 1'b1;
+          pr_input_last = t - 1;
+          pr_start_lost = 1'b0;
+        end else begin
+          // a lost sample ends the packet at the take of the newest entry
+          pr_input_open = 1'b0;
+          if (!pr_buffer_mark[pr_buffer_count - 1]) begin
+            pr_buffer_mark[pr_buffer_count - 1] = 1'b1;
+            pr_buffer_mark_code[pr_buffer_count - 1] = pr_offer_start ? 0 : 1;
+          end
+          if (pr_offer_start && !pr_buffer_mark_abort[pr_buffer_count - 1]) begin
+            pr_buffer_mark_abort[pr_buffer_count - 1] = 1'b1;
+            pr_markers_due++;
+          end
+        end
+      end
+
+      // end the input side after the idle gap
+      if (pr_input_open && t - pr_input_last >= 49) begin
+        pr_input_open = 1'b0;
+        if (pr_buffer_count > 0) begin
+          pr_buffer_mark[pr_buffer_count - 1] = 1'b1;
+          pr_buffer_mark_code[pr_buffer_count - 1] = 0;
+        end else begin
+          pr_write_close_at = pr_input_last + 50;
+          while (pr_write_close_at % 6 != 5) pr_write_close_at++;
+        end
+      end
+
+      // take one entry in a phase-5 cycle
+      if (t % 6 == 5 && pr_buffer_count > 0 && pr_buffer_from[0] <= t) begin
+        start = pr_buffer_start[0];
+        g = pr_take_count;
+        pr_take_count++;
+        pr_take_cycle[g % PR_TAKES] = t;
+        if (start) begin
+          close_write_packet(t, 0);
+          p = pr_next_packet % PR_PACKETS;
+          pr_next_packet++;
+          pk_tag[p] = pr_buffer_tag[0];
+          pk_first[p] = g;
+          pk_count[p] = 1;
+          pk_closed[p] = 1'b0;
+          pk_join[p] = PR_NEVER;
+          pk_ht[p] = 1'b0;
+          if (pk_tag[p] > 0) expect_start_take[pk_tag[p] - 1] = t;
+          pk_ltf1_set[p] = -1;
+          pr_write_packet = p;
+        end else if (pr_write_packet >= 0) begin
+          p = pr_write_packet;
+          pk_count[p]++;
+          if (pk_count[p] == ESTIMATE_SAMPLES) begin
+            if (pk_tag[p] > 0) expect_join_cycle[pk_tag[p] - 1] = t;
+            pk_join[p] = t;
+            dp_packet.push_back(p);
+          end
+        end
+        if (pr_buffer_mark[0]) begin
+          close_write_packet(t, pr_buffer_mark_code[0]);
+          if (pr_buffer_mark_abort[0]) dp_packet.push_back(-1);
+        end
+        for (int i = 0; i + 1 < pr_buffer_count; i++) begin
+          pr_buffer_start[i] = pr_buffer_start[i + 1];
+          pr_buffer_tag[i] = pr_buffer_tag[i + 1];
+          pr_buffer_from[i] = pr_buffer_from[i + 1];
+          pr_buffer_mark[i] = pr_buffer_mark[i + 1];
+          pr_buffer_mark_code[i] = pr_buffer_mark_code[i + 1];
+          pr_buffer_mark_abort[i] = pr_buffer_mark_abort[i + 1];
+        end
+        pr_buffer_count--;
+      end
+      if (pr_write_close_at == t) close_write_packet(t, 0);
+
+      // read one item in a phase-2 cycle
+      if (t % 6 == 2 && !restart_cycle) begin
+        if (pr_read_packet < 0 && dp_packet.size() > 0 && dp_packet[0] >= 0) begin
+          pr_read_packet = dp_packet.pop_front();
+          pr_read_d = 0;
+        end
+        if (pr_read_packet >= 0) begin
+          p = pr_read_packet;
+          if (t >= pk_join[p] + 3) begin
+            n = 160 + pr_read_d;
+            if (n < pk_count[p] && pr_take_cycle[(pk_first[p] + n) % PR_TAKES] < t) begin
+              if (!hold) begin
+                if (pr_read_d == 0) begin
+                  snap_packet.push_back(p);
+                  snap_at.push_back(t + 3);
+                end
+                pipe_arrive.push_back(t + 31);
+                pipe_kind.push_back(0);
+                pipe_packet.push_back(p);
+                pipe_d.push_back(pr_read_d);
+                pr_read_d++;
+              end
+            end else if (pk_closed[p] && pk_close[p] < t && n >= pk_count[p]) begin
+              pipe_arrive.push_back(t + 31);
+              pipe_kind.push_back(1);
+              pipe_packet.push_back(p);
+              pipe_d.push_back(0);
+              pr_read_packet = -1;
+            end
+          end
+        end else if (dp_packet.size() > 0 && dp_packet[0] < 0) begin
+          void'(dp_packet.pop_front());
+          pipe_arrive.push_back(t + 31);
+          pipe_kind.push_back(2);
+          pipe_packet.push_back(-1);
+          pipe_d.push_back(0);
+        end
+      end
+    endtask
+
+    static task automatic push_queue(input int kind, input int p, input int tag, input int s, input int t);
+      q_kind[q_tail % PR_QUEUE] = kind;
+      q_packet[q_tail % PR_QUEUE] = p;
+      q_tag[q_tail % PR_QUEUE] = tag;
+      q_set[q_tail % PR_QUEUE] = s;
+      q_push[q_tail % PR_QUEUE] = t;
+      q_leave[q_tail % PR_QUEUE] = -1;
+      q_tail++;
+      q_pushed_total++;
+      if (q_tail - q_head > PR_QUEUE) predictor_lost("more than 32 queue entries");
+    endtask
+
+    // FFT engine: arrivals, input writes, queue, transforms and set reservation
+    static task automatic engine_step(input int t, input bit bank_access, input bit bank_write);
+      bit reserved_at_start;
+      bit window_pushed;
+      int kind;
+      int p;
+      int d;
+      int tag;
+      int e;
+      int at;
+      reserved_at_start = pr_reserved >= 0 && pr_reserved_from <= t;
+      window_pushed = 1'b0;
+
+      // item at the FFT input
+      if (pipe_arrive.size() > 0 && pipe_arrive[0] == t) begin
+        kind = pipe_kind.pop_front();
+        p = pipe_packet.pop_front();
+        d = pipe_d.pop_front();
+        void'(pipe_arrive.pop_front());
+        if (kind == 0) begin
+          if (d == 0) begin
+            eng_packet = p;
+            eng_last = 0;
+            eng_window_start = -1;
+            eng_firsts_seen++;
+          end
+          if (eng_packet == p) begin
+            eng_last = d;
+            tag = window_tag(d);
+            if (tag != -3) begin
+              if (!reserved_at_start) predictor_lost($sformatf("a window of %s without a reserved set", packet_name(p)));
+              else begin
+                eng_window_start = d;
+                eng_window_set = pr_reserved;
+                eng_window_tag = tag;
+                set_busy[pr_reserved] = 1'b1;
+                pr_reserved = -1;
+              end
+            end
+            if (eng_window_start >= 0 && d >= eng_window_start && d <= eng_window_start + 63) begin
+              pr_write_active = 1'b1;
+              pr_write_set = eng_window_set;
+              pr_write_from = t + 1;
+              pr_write_cycle = -1;
+              pr_write_push = d == eng_window_start + 63;
+              pr_write_packet_tag = p;
+              pr_write_window_tag = eng_window_tag;
+              if (pr_write_push) eng_window_start = -1;
+            end
+          end
+        end else begin
+          if (kind == 1 && eng_packet == p) begin
+            if (eng_window_start >= 0) release_set(eng_window_set, t);
+            eng_window_start = -1;
+            eng_packet = -1;
+          end
+          pr_marker_push_at = t + 1;
+          pr_marker_packet = (kind == 1) ? p : -1;
+        end
+      end
+
+      // input write: F + 1, or F + 2 behind an equalizer write
+      if (pr_write_active && t == pr_write_from) pr_write_cycle = bank_write ? t + 1 : t;
+      if (pr_write_active && t == pr_write_from && bank_write && pr_write_push) pr_delayed_windows++;
+
+      // end of a transform
+      if (tr_busy && tr_finish == t) begin
+        tr_busy = 1'b0;
+        if (tr_request) begin
+          eq_done = t + 1;
+          if (!tr_forward) pr_kept = 1'b1;
+        end else begin
+          q_leave[tr_entry % PR_QUEUE] = t;
+          q_position++;
+        end
+      end
+
+      // start a transform in an idle cycle
+      if (!tr_busy && t >= tr_finish + 1) begin
+        if (req_pending && t >= req_from) begin
+          if (!write_in_flight(req_set, t)) begin
+            // count requests that start with an input write to another set pending
+            pr_requests++;
+            if (pr_write_active && pr_write_set != req_set && t >= pr_write_from && t <= pr_write_cycle) begin
+              pr_requests_met++;
+              if (eq_packet >= 0 && pk_tag[eq_packet] > 0) expect_request_cycle[pk_tag[eq_packet] - 1] = t;
+            end
+            tr_busy = 1'b1;
+            tr_request = 1'b1;
+            tr_forward = req_forward;
+            tr_set = req_set;
+            tr_issued = 0;
+            tr_finish = PR_NEVER;
+            req_pending = 1'b0;
+            if (req_forward) pr_kept = 1'b0;
+          end
+        end else if (!pr_kept && q_position < q_tail && q_kind[q_position % PR_QUEUE] == 0) begin
+          e = q_position;
+          at = q_push[e % PR_QUEUE];
+          if (e > 0 && q_leave[(e - 1) % PR_QUEUE] + 1 > at) at = q_leave[(e - 1) % PR_QUEUE] + 1;
+          if (t >= at && !write_in_flight(q_set[e % PR_QUEUE], t)) begin
+            tr_busy = 1'b1;
+            tr_request = 1'b0;
+            tr_entry = e;
+            tr_set = q_set[e % PR_QUEUE];
+            tr_issued = 0;
+            tr_finish = PR_NEVER;
+          end
+        end
+      end else if (tr_busy && tr_issued < 192 && tr_finish == PR_NEVER) begin
+        // butterflies wait for input writes and for every bank access of the equalizer
+        if (!(pr_write_active && t >= pr_write_from && t <= pr_write_cycle) && !bank_access) begin
+          tr_issued++;
+          if (tr_issued == 192) tr_finish = t + 7;
+        end
+      end
+
+      // writes made in this cycle
+      if (pr_write_active && pr_write_cycle == t) begin
+        set_last_write[pr_write_set] = t;
+        pr_write_active = 1'b0;
+        if (pr_write_push) begin
+          push_queue(0, pr_write_packet_tag, pr_write_window_tag, pr_write_set, t);
+          window_pushed = 1'b1;
+        end
+      end
+      if (bank_write && eq_set >= 0) set_last_write[eq_set] = t;
+
+      // end marker into the queue
+      if (pr_marker_push_at == t) begin
+        if (window_pushed) pr_marker_push_at = t + 1;
+        else begin
+          push_queue(1, pr_marker_packet, 0, -1, t);
+          pr_marker_push_at = PR_NEVER;
+        end
+      end
+
+      // a marker at the transform position leaves at the end of the cycle
+      if (q_position < q_tail && q_kind[q_position % PR_QUEUE] == 1) begin
+        e = q_position;
+        at = q_push[e % PR_QUEUE];
+        if (e > 0 && q_leave[(e - 1) % PR_QUEUE] + 1 > at) at = q_leave[(e - 1) % PR_QUEUE] + 1;
+        if (t >= at && q_push[e % PR_QUEUE] < t) begin
+          q_leave[e % PR_QUEUE] = t;
+          q_position++;
+        end
+      end
+
+      // reserve a free set
+      if (!reserved_at_start && pr_reserved < 0) begin
+        for (int s = 0; s < PR_SETS; s++) if (!set_busy[s] && set_free_from[s] <= t) begin
+          pr_reserved = s;
+          pr_reserved_from = t + 1;
+          break;
+        end
+      end
+    endtask
+
+    // the equalizer takes the entry at its head
+    static task automatic equalizer_take(input int t);
+      int e;
+      int p;
+      int tag;
+      int slot;
+      bit ht;
+      if (eq_phase != PR_IDLE || q_head >= q_tail) return;
+      e = q_head % PR_QUEUE;
+      if (q_leave[e] < 0 || q_leave[e] + 1 > t) return;
+      p = q_packet[e];
+      tag = q_tag[e];
+      if (q_kind[e] == 1) begin
+        // A marker taken in t - 1 is not yet counted as held, so count it here. The RTL leaves it
+        // out and lets a fifth marker in (test=marker_burst).
+        if (markers_held(t) + markers_sent_in(t) >= 4) begin
+          if (markers_held(t) < 4 && pr_marker_room_cycle < 0) pr_marker_room_cycle = t;
+          return;
+        end
+        marker_sent.push_back(t + 1);
+        marker_pop.push_back(-1);
+        ro_kind[ro_tail % PR_QUEUE] = 1;
+        ro_packet[ro_tail % PR_QUEUE] = p;
+        ro_from[ro_tail % PR_QUEUE] = t + 2;
+        ro_tail++;
+        if (p >= 0) begin
+          if (pk_ltf1_set[p] >= 0) release_set(pk_ltf1_set[p], t + 1);
+          pk_ltf1_set[p] = -1;
+          eq_markers_out_of_engine++;
+        end
+      end else begin
+        ht = (p >= 0) ? pk_ht[p] : 1'b0;
+        if (tag == -2) pk_ltf1_set[p] = q_set[e];
+        else if (tag == -1) begin
+          eq_phase = PR_RAW;
+          eq_start = t + 1;
+          eq_ht = 1'b0;
+          eq_set = pk_ltf1_set[p];
+          eq_second_set = q_set[e];
+          eq_packet = p;
+          pk_ltf1_set[p] = -1;
+          pr_estimates++;
+          if (p >= 0 && pk_tag[p] > 0) expect_estimate_cycle[pk_tag[p] - 1] = t + 1;
+        end else if (ht && tag == 3) release_set(q_set[e], t + 1);
+        else if (ht && tag == 4) begin
+          eq_phase = PR_RAW;
+          eq_start = t + 1;
+          eq_ht = 1'b1;
+          eq_set = q_set[e];
+          eq_second_set = -1;
+          eq_packet = p;
+          pr_estimates++;
+        end else begin
+          if (slots_in_use(t) >= 4 || t <= eq_open_until) return;
+          slot = -1;
+          for (int s = 0; s < PR_SLOTS; s++) if (slot_from[s] == PR_NEVER || slot_free[s] <= t) begin
+            slot = s;
+            break;
+          end
+          if (slot < 0) begin
+            predictor_lost("a symbol with no reorder slot");
+            return;
+          end
+          slot_from[slot] = t + 2;
+          slot_free[slot] = PR_NEVER;
+          eq_phase = PR_EQUALIZE;
+          eq_start = t + 1;
+          eq_ht = ht;
+          eq_set = q_set[e];
+          eq_packet = p;
+          eq_tag = tag;
+          eq_tones = (ht && tag >= 5) ? 56 : 52;
+          eq_slot = slot;
+          eq_open_until = t + 1 + 2 * eq_tones + 13;
+        end
+      end
+      q_head++;
+      q_taken_total++;
+    endtask
+
+    // reorder unit and tone port
+    static task automatic port_step(input int t, input bit tone_write, input bit restart_cycle);
+      bit offered;
+      bit next_valid;
+      bit loaded;
+      int e;
+      int waiting;
+      offered = port_valid;
+      next_valid = 1'b0;
+      loaded = 1'b0;
+
+      // transfer or stall of the offered tone
+      if (offered && tone_ready === 1'b1) begin
+        pr_tone_transfer_last = t;
+        if (port_loaded == port_tones) begin
+          slot_free[port_slot] = t + 2;
+          pe_first.push_back(port_first_offer);
+          pe_last.push_back(t);
+          pe_label.push_back($sformatf("%s %s", packet_name(port_packet), symbol_name(port_tag)));
+        end
+      end else if (offered) begin
+        next_valid = 1'b1;
+        stall_count++;
+        if (stall_count == STALL_LIMIT + 1) begin
+          stall_cut = 1'b1;
+          stall_cut_cycle = t;
+        end
+      end
+
+      // pop the next entry when the port is idle
+      if (port_reads_left == 0 && t > port_dropping_until && port_read_cycles.size() == 0 && !offered && !port_valid_previous &&
+          ro_head < ro_tail && ro_from[ro_head % PR_QUEUE] <= t) begin
+        e = ro_head % PR_QUEUE;
+        ro_head++;
+        if (ro_kind[e] == 1) begin
+          foreach (marker_pop[i]) if (marker_pop[i] < 0) begin
+            marker_pop[i] = t;
+            break;
+          end
+          if (pr_markers_due > 0) pr_markers_due--;
+          if (ro_packet[e] >= 0 && pk_tag[ro_packet[e]] > 0) expect_marker_pop[pk_tag[ro_packet[e]] - 1] = t;
+          if (!restart_cycle) rq_packet_arrive.push_back(t + 1);
+          stall_count = 0;
+          stall_cut = 1'b0;
+        end else if (stall_cut && t >= stall_cut_cycle + 3) begin
+          slot_free[ro_slot[e]] = t + 2;
+          port_dropping_until = t + 1;
+        end else begin
+          port_reads_left = ro_tones[e];
+          port_reads_from = t + 1;
+          port_tones = ro_tones[e];
+          port_slot = ro_slot[e];
+          port_packet = ro_packet[e];
+          port_tag = ro_tag[e];
+          port_loaded = 0;
+        end
+      end
+
+      // read the next tone into the prefetch buffer
+      if (port_reads_left > 0 && t >= port_reads_from && !tone_write) begin
+        waiting = port_read_cycles.size();
+        if (waiting < 4) begin
+          port_read_cycles.push_back(t);
+          port_reads_left--;
+        end
+      end
+
+      // load the oldest prefetched tone onto the port
+      if (!offered && port_read_cycles.size() > 0 && port_read_cycles[0] + 4 <= t) begin
+        void'(port_read_cycles.pop_front());
+        if (port_loaded == 0) port_first_offer = t + 1;
+        port_loaded++;
+        next_valid = 1'b1;
+      end
+      port_valid_previous = offered;
+      port_valid = next_valid;
+    endtask
+
+    // READ_STORE words: the read and the status port
+    static task automatic readback_step(input int t, input bit restart_cycle);
+      bit access;
+      int written;
+      if (rb_state == 2 && t >= rb_request) begin
+        access = 1'b0;
+        if (equalizer_phase_covers(t + 1)) equalizer_store(t + 1, access, written);
+        if (!access) begin
+          rb_issue = t;
+          hd_store_write.push_back(t + 4);
+          pr_rb_serial.push_back(store_serial[rb_address + rb_word]);
+          pr_rb_taps.push_back(store_taps[rb_address + rb_word]);
+          pr_rb_issue.push_back(t);
+          pr_rb_phase.push_back((eq_phase == PR_EQUALIZE) ? PR_IDLE : eq_phase);
+          pr_rb_estimate.push_back(pr_estimates);
+          rb_state = 3;
+        end
+      end
+    endtask
+
+    // a status word seen for the first time in cycle t
+    static task automatic readback_status(input int t, input bit first_seen, input logic [31:0] word, input bit new_packet);
+      if (rb_state == 0 && rb_pending_address.size() > 0 && first_seen && new_packet && word[31:24] == 8'h83) begin
+        rb_address = rb_pending_address.pop_front();
+        if (word[23:16] != 8'd0) begin
+          rb_count = int'(word[23:16]);
+          rb_word = 0;
+          rb_request = t + 1;
+          rb_state = 2;
+        end
+        return;
+      end
+      if (rb_state == 3 && t >= rb_issue + 6 && (!status_previous_valid || status_previous_ready)) begin
+        if (!first_seen) fail($sformatf("READ_STORE timing: word %0d (store word %0d) read in cycle %0d, predicted on the status port in cycle %0d, not there",
+                                        rb_word, rb_address + rb_word, rb_issue, t));
+        pr_readback_words++;
+        rb_word++;
+        if (rb_word < rb_count) begin
+          rb_request = t + 1;
+          rb_state = 2;
+        end else rb_state = 0;
+      end else if (rb_state == 3 && first_seen) fail($sformatf("READ_STORE timing: word %0d (store word %0d) on the status port in cycle %0d, predicted later (read in cycle %0d)",
+                                                               rb_word, rb_address + rb_word, t, rb_issue));
+    endtask
+
+    static function automatic bit predicted_idle();
+      if (pr_input_open || pr_buffer_count > 0 || pr_write_packet >= 0 || pr_read_packet >= 0 || dp_packet.size() > 0 || pipe_arrive.size() > 0) return 1'b0;
+      if (eng_packet >= 0 || q_head < q_tail || tr_busy || eq_phase != PR_IDLE || ro_head < ro_tail || port_valid || port_reads_left > 0) return 1'b0;
+      if (port_read_cycles.size() > 0) return 1'b0;
+      for (int s = 0; s < PR_SETS; s++) if (set_busy[s]) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // status word appearing in t, the grant of the status port and the words written in t
+    static task automatic status_step(input int t);
+      bit appear;
+      bit responding;
+      bit wrote;
+      int queued;
+      logic [7:0] kind;
+      appear = 1'b0;
+      if (sr_full && t >= sr_written + 2 && (!status_previous_valid || status_previous_ready)) begin
+        appear = 1'b1;
+        sr_full = 1'b0;
+      end
+
+      // compare with the port
+      if (appear && !st_first_seen) fail($sformatf("status timing: a %s predicted on the status port in cycle %0d, not there", status_word_name(sr_kind), t));
+      else if (!appear && st_first_seen) fail($sformatf("status timing: word %08h on the status port in cycle %0d, not predicted", st_word, t));
+      else if (appear) begin
+        pr_status_words++;
+        kind = st_word[31:24];
+        if (sr_kind == SW_RESPONSE) begin
+          if (kind != ((sr_opcode >= OP_WRITE && sr_opcode <= OP_RESTART) ? 8'h80 + sr_opcode : KIND_ERROR))
+            fail($sformatf("status timing: word %08h in cycle %0d, predicted the response to opcode %02h", st_word, t, sr_opcode));
+          if (sr_opcode == OP_RESTART) pr_ack_seen = t;
+        end
+        if (sr_kind == SW_REPORT && (kind != ((sr_report == RQ_BIST) ? KIND_BIST : KIND_REPORT) || (kind == KIND_REPORT && (st_word[15:8] == REPORT_BIST_BUSY) != (sr_report == RQ_BUSY))))
+          fail($sformatf("status timing: word %08h in cycle %0d, predicted a %s report", st_word, t, (sr_report == RQ_BIST) ? "BIST" : (sr_report == RQ_BUSY) ? "BIST_BUSY" : "packet"));
+      end
+
+      // grant the port to a response or a report, in turns
+      queued = 0;
+      foreach (rq_from[i]) if (rq_from[i] <= t) queued++;
+      responding = hd_state == HD_RESPOND && t >= hd_respond_from;
+      if (gr_owner == 0 && t >= gr_free_from) begin
+        if (responding && (!gr_report_turn || queued == 0)) begin
+          if (queued > 0) pr_turns++;
+          gr_owner = 1;
+          gr_report_turn = 1'b1;
+        end else if (queued > 0) begin
+          if (responding) pr_turns++;
+          gr_owner = 2;
+          gr_report_words = 0;
+          gr_report_turn = 1'b0;
+        end
+        gr_from = t + 1;
+        gr_next = t + 1;
+      end
+
+      // write the granted packet's next word
+      if (gr_owner == 1 && t >= gr_from) begin
+        wrote = 1'b0;
+        if (hd_written > 0 && hd_store_data) begin
+          if (hd_store_write.size() > 0 && hd_store_write[0] == t) begin
+            void'(hd_store_write.pop_front());
+            if (sr_full) predictor_lost("a READ_STORE word written while the status register is full");
+            wrote = 1'b1;
+          end
+        end else if (!sr_full && t >= gr_next) wrote = 1'b1;
+        if (wrote) begin
+          sr_full = 1'b1;
+          sr_written = t;
+          sr_kind = (hd_written == 0) ? SW_RESPONSE : SW_RESPONSE_DATA;
+          sr_opcode = hd_opcode;
+          hd_written++;
+          gr_next = t + 1;
+          if (hd_written == hd_words) begin
+            gr_owner = 0;
+            gr_free_from = t + 1;
+            hd_state = HD_WAIT;
+            hd_wait_from = t + 1;
+            if (hd_store_data) rs_until = t - 1;
+          end
+        end
+      end else if (gr_owner == 2 && t >= gr_from && !sr_full && t >= gr_next) begin
+        sr_full = 1'b1;
+        sr_written = t;
+        sr_kind = (gr_report_words == 0) ? SW_REPORT : SW_REPORT_DATA;
+        sr_report = rq_kind[0];
+        gr_report_words++;
+        gr_next = t + 1;
+        if (gr_report_words == 2) begin
+          void'(rq_kind.pop_front());
+          void'(rq_from.pop_front());
+          gr_owner = 0;
+          gr_free_from = t + 1;
+        end
+      end
+    endtask
+
+    static function automatic string status_word_name(input int kind);
+      case (kind)
+        SW_RESPONSE: return "response header";
+        SW_RESPONSE_DATA: return "response data word";
+        SW_REPORT: return "report header";
+        default: return "report data word";
+      endcase
+    endfunction
+
+    // the command handler: header and data-word takes, decode and the response step
+    static task automatic handler_step(input int t);
+      logic [31:0] word;
+      bit busy;
+      case (hd_state)
+        HD_WAIT: if (t >= hd_wait_from && hq_word.size() > 0 && hq_ready[0] <= t) begin
+          if (!hq_header[0]) predictor_lost("a data word where the command handler waits for a header");
+          word = hq_word.pop_front();
+          void'(hq_ready.pop_front());
+          void'(hq_header.pop_front());
+          hd_take = t;
+          hd_opcode = word[31:24];
+          hd_count = int'(word[23:16]);
+          hd_address = int'(word[15:0]);
+          hd_state = HD_DECODE;
+          pr_header_takes.push_back(t);
+        end
+        HD_DECODE: begin
+          hd_written = 0;
+          hd_words = 1;
+          hd_store_data = 1'b0;
+          hd_store_write.delete();
+          if ((hd_opcode == OP_WRITE || hd_opcode == 8'h00 || hd_opcode > OP_RESTART) && hd_count > 0) begin
+            hd_state = HD_DATA;
+            hd_index = 0;
+            hd_previous_take = t;
+          end else if (hd_opcode == OP_RESTART) begin
+            pr_restart_first = t + 1;
+            pr_restart_last = t + 8;
+            hd_respond_from = t + 9;
+            hd_state = HD_RESPOND;
+          end else begin
+            hd_respond_from = t + 1;
+            hd_state = HD_RESPOND;
+            if (hd_opcode == OP_READ && hd_count > 0) hd_words = 1 + hd_count;
+            busy = hd_take >= pr_bist_until - BIST_ACTIVE_CYCLES && hd_take <= pr_bist_until - 1;
+            if (hd_opcode == OP_READ_STORE && hd_count > 0 && hd_address + hd_count <= 256 && !busy) begin
+              if (pr_valid == 2) predictor_lost("a READ_STORE decoded while the first estimate after a reset or BIST writes its reciprocals");
+              else if (pr_valid == 1) begin
+                hd_words = 1 + hd_count;
+                hd_store_data = 1'b1;
+                rs_from = hd_take + 1;
+                rs_until = PR_NEVER;
+              end
+            end
+          end
+        end
+        HD_DATA: if (hq_word.size() > 0 && hq_ready[0] <= t && t >= hd_previous_take + 1) begin
+          if (hq_header[0]) predictor_lost("a header where the command handler waits for a data word");
+          word = hq_word.pop_front();
+          void'(hq_ready.pop_front());
+          void'(hq_header.pop_front());
+          if (hd_opcode == OP_WRITE && hd_address + hd_index == int'(REG_CONTROL)) begin
+            pr_control_next = word;
+            pr_control_at = t + 1;
+            pr_control_take = t;
+          end
+          hd_index++;
+          hd_previous_take = t;
+          if (hd_index == hd_count) begin
+            hd_respond_from = t + 1;
+            hd_state = HD_RESPOND;
+          end
+        end
+        default: ;
+      endcase
+    endtask
+
+    // reports arriving in t, in the order BIST, packet, BIST_BUSY
+    static task automatic report_arrive(input int kind, input int t);
+      if (!pr_control[0]) return;
+      if (rq_kind.size() >= 4) begin
+        pr_reports_lost++;
+        return;
+      end
+      rq_kind.push_back(kind);
+      rq_from.push_back(t + 1);
+    endtask
+
+    // a packet's format as CONTROL stands at its snapshot, r0 + 3
+    static task automatic take_format(input int p, input int t);
+      int k;
+      int symbols;
+      int sent;
+      bit ht;
+      k = pk_tag[p] - 1;
+      case (pr_control[2:1])
+        2'd1: ht = 1'b0;
+        2'd2: ht = 1'b1;
+        default: ht = (k >= 0) ? expect_ht[k] : 1'b0;
+      endcase
+      pk_ht[p] = ht;
+      if (k < 0) return;
+      expect_snapshot[k] = t;
+      if (ht == expect_ht[k]) return;
+      symbols = expect_cut_symbols[k];
+      if (!expect_format_free[k] || !ht || symbols < 0) begin
+        fail($sformatf("tone timing: %s takes CONTROL %08h in cycle %0d, a format its vectors do not hold", expect_label[k], pr_control, t));
+        return;
+      end
+
+      // an HT-mixed packet holds back symbols 3 and 4, and its later symbols carry 56 tones
+      sent = ((symbols < 3) ? symbols : 3) + ((symbols > 5) ? symbols - 5 : 0);
+      expect_ht[k] = 1'b1;
+      expect_values[k] = 1'b0;
+      expect_tone_count[k] = LEGACY_TONES * ((symbols < 3) ? symbols : 3) + 56 * ((symbols > 5) ? symbols - 5 : 0);
+      expect_report_data[k] = {1'b1, 15'd0, 16'(sent)};
+    endtask
+
+    // one cycle of the predictor, after the monitor has sampled the ports
+    static task automatic predictor_step();
+      int t;
+      int p;
+      bit restart_cycle;
+      bit bank_read;
+      bit bank_write;
+      bit tone_write;
+      bit access;
+      bit hold;
+      int written;
+      t = port_cycle;
+      if (!pr_on) begin
+        predictor_clear(1'b1, t);
+        pr_on = 1'b1;
+      end
+
+      // a WRITE data word taken in w is in CONTROL from w + 1
+      if (pr_control_at <= t) begin
+        pr_control = pr_control_next;
+        pr_control_at = PR_NEVER;
+      end
+
+      // command handler and status port
+      status_step(t);
+      handler_step(t);
+      restart_cycle = t >= pr_restart_first && t <= pr_restart_last;
+      if (t == pr_restart_first) pr_restarts++;
+
+      // equalizer phase, its accesses and its store writes in t
+      equalizer_advance(t);
+      equalizer_accesses(t, bank_read, bank_write, tone_write);
+      if (restart_cycle) begin
+        bank_read = 1'b0;
+        bank_write = 1'b0;
+      end
+      access = 1'b0;
+      written = -1;
+      if (equalizer_phase_covers(t)) equalizer_store(t, access, written);
+      if (written >= 0) begin
+        store_serial[written] = pr_estimates;
+        store_taps[written] = eq_phase == PR_COPY;
+      end
+      readback_step(t, restart_cycle);
+
+      // tone port
+      port_step(t, tone_write, restart_cycle);
+      if (t == pr_restart_first && pr_tone_transfer_last != seen_tone_transfer_last)
+        fail($sformatf("tone timing: last tone transfer before the restart in cycle %0d predicted in cycle %0d, seen in %0d", t, pr_tone_transfer_last, seen_tone_transfer_last));
+
+      // front half, engine and equalizer
+      hold = predicted_hold(t);
+      front_step(t, restart_cycle, hold);
+      engine_step(t, bank_read || bank_write, bank_write);
+      if (!restart_cycle) equalizer_take(t);
+
+      // format snapshots
+      while (snap_at.size() > 0 && snap_at[0] <= t) begin
+        p = snap_packet.pop_front();
+        void'(snap_at.pop_front());
+        take_format(p, t);
+      end
+
+      // report arrivals
+      if (t == pr_bist_done_at) report_arrive(RQ_BIST, t);
+      while (rq_packet_arrive.size() > 0 && rq_packet_arrive[0] <= t) begin
+        void'(rq_packet_arrive.pop_front());
+        report_arrive(RQ_PACKET, t);
+      end
+      while (rq_busy_arrive.size() > 0 && rq_busy_arrive[0] <= t) begin
+        void'(rq_busy_arrive.pop_front());
+        report_arrive(RQ_BUSY, t);
+      end
+
+      // bist_done as the accepted edges leave it
+      if (t == pr_bist_clear_at) pr_bist_expect = 1'b0;
+      if (t == pr_bist_done_at) pr_bist_expect = 1'b1;
+      if (bist_done !== pr_bist_expect)
+        fail($sformatf("BIST timing: bist_done is %b in cycle %0d, predicted %b (last accepted edge in cycle %0d)", bist_done, t, pr_bist_expect, pr_bist_until - BIST_ACTIVE_CYCLES));
+
+      // a bist_start edge, judged on the state after the cycle's pops, takes and offers
+      if (bist_start === 1'b1 && !pr_bist_previous) begin
+        if (pr_markers_due == 0 && !(t >= rs_from && t <= rs_until) && t >= pr_bist_until) begin
+          if (!predicted_idle()) predictor_lost("a BIST edge that the rules accept with items left in the data path");
+          pr_bist_until = t + BIST_ACTIVE_CYCLES;
+          pr_bist_clear_at = t + 2;
+          pr_bist_done_at = t + BIST_ACTIVE_CYCLES + 1;
+          pr_valid = 0;
+          pr_bists++;
+        end else pr_bist_refusals++;
+      end
+      pr_bist_previous = bist_start === 1'b1;
+
+
+      // sample presented now, offered in the next cycle
+      pr_offer_valid = smp_valid === 1'b1;
+      pr_offer_start = smp_start === 1'b1;
+      pr_offer_tag = smp_tag;
+
+      // a restart cycle clears the data path at its end
+      if (restart_cycle) begin
+        drop_symbol_events(t, "a RESTART");
+        predictor_clear(1'b0, t);
+      end
+    endtask
+
+    // symbols cut by a restart or reset: what is left on either side must match
+    static task automatic drop_symbol_events(input int t, input string why);
+      compare_symbol_events(t);
+      if (pe_first.size() > 0) fail($sformatf("tone timing: %s predicted with tone_last in cycle %0d, not seen before %s", pe_label[0], pe_last[0], why));
+      if (ae_first.size() > 0) fail($sformatf("tone timing: a symbol seen with tone_last in cycle %0d was not predicted before %s", ae_last[0], why));
+      pe_first.delete();
+      pe_last.delete();
+      pe_label.delete();
+      ae_first.delete();
+      ae_last.delete();
+    endtask
+
+    // a command word transferred in t reaches the handler's buffer in t + 2
+    static task automatic predictor_command(input logic [31:0] word, input int t);
+      logic [7:0] opcode;
+      hq_word.push_back(word);
+      hq_ready.push_back(t + 2);
+      hq_header.push_back(pr_command_left == 0);
+      if (pr_command_left > 0) begin
+        pr_command_left--;
+        return;
+      end
+      opcode = word[31:24];
+      pr_command_left = (opcode == OP_WRITE || opcode == 8'h00 || opcode > OP_RESTART) ? int'(word[23:16]) : 0;
+      if (opcode == OP_READ_STORE) rb_pending_address.push_back(int'(word[15:0]));
+      if (opcode == OP_RESTART) pr_restart_transfer = t;
+    endtask
+
+    // ports of cycle t for the predictor: status words, symbols seen, then one predicted cycle
+    static task automatic timing_step();
+      bit first_seen;
+      logic [31:0] header;
+      if (rst_n !== 1'b1 || edges_since_release < 2) begin
+        if (pr_on) drop_symbol_events(port_cycle, "rst_n");
+        pr_on = 1'b0;
+        rb_pending_address.delete();
+        status_previous_valid = 1'b0;
+        status_previous_ready = 1'b0;
+        return;
+      end
+
+      // status words, the first cycle each is offered
+      first_seen = sts_valid === 1'b1 && !(status_previous_valid && !status_previous_ready);
+      st_first_seen = first_seen;
+      st_word = sts_data;
+      if (pr_on) readback_status(port_cycle, first_seen, sts_data, !status_in_packet);
+
+      // symbols seen at the tone port
+      if (tone_valid === 1'b1 && tone_ready === 1'b1) seen_tone_transfer_last = port_cycle;
+      if (tone_valid === 1'b1 && tone_ready === 1'b1 && tone_last === 1'b1) seen_tone_last = port_cycle;
+      if (tone_valid === 1'b1 && !ae_open) begin
+        ae_open = 1'b1;
+        ae_open_first = port_cycle;
+      end
+      if (tone_valid === 1'b1 && tone_ready === 1'b1 && tone_last === 1'b1 && ae_open) begin
+        ae_first.push_back(ae_open_first);
+        ae_last.push_back(port_cycle);
+        ae_open = 1'b0;
+      end
+
+      predictor_step();
+      compare_symbol_events(port_cycle);
+      status_previous_valid = sts_valid === 1'b1;
+      status_previous_ready = sts_ready === 1'b1;
     endtask
 
     // ---------------------------------------------------------------- vectors
@@ -773,6 +2365,15 @@ module rxfe_tb;
       expect_symbol_first_cycle[k] = 0;
       expect_symbol_tones[k] = 0;
       expect_previous_data_cycle[k] = -1;
+      expect_join_cycle[k] = -1;
+      expect_estimate_cycle[k] = -1;
+      expect_request_cycle[k] = -1;
+      expect_marker_pop[k] = -1;
+      expect_start_take[k] = -1;
+      expect_snapshot[k] = -1;
+      expect_format_free[k] = 1'b0;
+      expect_values[k] = 1'b1;
+      expect_cut_symbols[k] = -1;
       expect_count++;
       return k;
     endfunction
@@ -787,6 +2388,7 @@ module rxfe_tb;
       for (int i = 0; i < packet_sample_count[slot*PACKET_DEPTH + packet]; i++) begin
         word = sample_mem[slot*SAMPLE_DEPTH + first + i];
         if (i == 0) word[47:32] = 16'(first_gap);
+        if (i == 0) word[61:48] = 14'(k + 1);
         sample_queue.push_back(word);
       end
       sample_count_restart = 1'b1;
@@ -820,6 +2422,7 @@ module rxfe_tb;
       end
       if (position != LEGACY_TONES * symbols) fail($sformatf("%s: %0d tones in %0d legacy symbols", label, position, symbols));
       expect_tone_count[k] = position;
+      expect_cut_symbols[k] = symbols;
       expect_report_header[k] = {KIND_REPORT, 8'd1, (length < ESTIMATE_SAMPLES) ? REPORT_ABORTED : code, 8'd0};
       expect_report_data[k] = {16'd0, 16'(symbols)};
       return k;
@@ -835,6 +2438,7 @@ module rxfe_tb;
       for (int i = 0; i < length && i < packet_sample_count[slot*PACKET_DEPTH + packet]; i++) begin
         word = sample_mem[slot*SAMPLE_DEPTH + first + i];
         if (i == 0) word[47:32] = 16'(first_gap);
+        if (i == 0) word[61:48] = 14'(k + 1);
         sample_queue.push_back(word);
       end
       sample_count_restart = 1'b1;
@@ -855,6 +2459,7 @@ module rxfe_tb;
       for (int i = 0; i < packet_sample_count[slot*PACKET_DEPTH + packet]; i++) begin
         word = sample_mem[slot*SAMPLE_DEPTH + first + i];
         if (i == 0) word[47:32] = 16'(first_gap);
+        if (i == 0) word[61:48] = 14'(k + 1);
         if (i > BURST_SAMPLE && i < BURST_SAMPLE + BURST_LENGTH) word[47:32] = 16'd1;
         sample_queue.push_back(word);
       end
@@ -864,8 +2469,16 @@ module rxfe_tb;
 
     // push the whole case with its own timing
     static task automatic stream_case(input int slot);
+      int first;
+      logic [63:0] word;
+      first = expect_count;
       for (int p = 0; p < case_packet_count[slot]; p++) void'(expect_packet_of(slot, p, $sformatf("%s packet %0d", case_name[slot], p)));
-      for (int i = 0; i < case_sample_count[slot]; i++) sample_queue.push_back(sample_mem[slot*SAMPLE_DEPTH + i]);
+      for (int i = 0; i < case_sample_count[slot]; i++) begin
+        word = sample_mem[slot*SAMPLE_DEPTH + i];
+        word[61:48] = word[63] ? 14'(first + 1) : 14'd0;
+        if (word[63]) first++;
+        sample_queue.push_back(word);
+      end
       sample_count_restart = 1'b1;
     endtask
 
@@ -1161,6 +2774,15 @@ module rxfe_tb;
         return;
       end
       note($sformatf("%0d tones and %0d command words, %0d rst_n pulses", tones_received, command_words_sent, resets_applied));
+      compare_symbol_events(port_cycle + 100000);
+      $display("TIMING symbols_exact %0d symbols_bounded %0d readback_words %0d status_words %0d turns %0d reports_lost %0d restarts %0d bists %0d refused_edges %0d requests %0d met_input_write %0d delayed_windows %0d",
+               pr_symbols_exact, pr_symbols_bounded, pr_readback_words, pr_status_words, pr_turns, pr_reports_lost, pr_restarts, pr_bists, pr_bist_refusals,
+               pr_requests, pr_requests_met, pr_delayed_windows);
+      if (symbols_ended > 0 && pr_symbols_exact == 0) fail("tone timing: no symbol was checked");
+      if (failed) begin
+        tick(10);
+        return;
+      end
       $display("BENCH PASS");
       $finish;
     endtask
@@ -1343,6 +2965,77 @@ module rxfe_tb;
 
       check_store(1, "after the packet ends");
       check_registers(1, "after the packet ends");
+    endtask
+
+    // back-to-back pairs whose first packet is stalled longer each time, so that the second
+    // packet's estimate moves through the phases of the sample slot if the stall reaches it
+    static task automatic run_stall_pairs(input int first_samples, input int aborted, input int stall_tone, input int stall_first,
+                                          input int stall_step, output int met);
+      int first;
+      int second;
+      int phases [6];
+      int moved;
+      int met_before;
+      int delayed;
+      load_case(1, "legacy");
+      apply_config(1);
+      tone_mode = READY_STALL;
+      phases = '{0, 0, 0, 0, 0, 0};
+      moved = 0;
+      met_before = pr_requests_met;
+      for (int i = 0; i < PAIR_COUNT && !failed; i++) begin
+        delayed = pr_delayed_windows;
+        first = stream_cut_packet(1, 0, first_samples, 1);
+        for (int a = 0; a < aborted; a++) void'(stream_cut_packet(1, 0, 1, 6));
+        second = stream_cut_packet(1, 0, PAIR_SECOND_SAMPLES, 6);
+        stall_expect = first;
+        stall_at_tone = stall_tone;
+        stall_length = stall_first + stall_step * i;
+        stall_armed = 1'b1;
+        wait_expected(packet_cycles(1, 0) + 20000, $sformatf("pair with a stall of %0d cycles", stall_length));
+        if (stall_armed) fail($sformatf("pair %0d: the stall never started", i));
+        if (expect_stall_cycles[first] != stall_length)
+          fail($sformatf("pair %0d: stall counted %0d cycles, not %0d", i, expect_stall_cycles[first], stall_length));
+        if (expect_estimate_cycle[second] >= 0) begin
+          phases[(expect_estimate_cycle[second] - expect_join_cycle[second]) % 6]++;
+          if (i > 0 && expect_estimate_cycle[second] - expect_join_cycle[second] != expect_estimate_cycle[second - aborted - 2] - expect_join_cycle[second - aborted - 2]) moved++;
+        end
+        note($sformatf("pair %0d: stall of %0d cycles, second packet joined in cycle %0d, its estimate started %0d cycles later, %0d windows with a delayed last write%s", i, stall_length,
+                       expect_join_cycle[second], expect_estimate_cycle[second] - expect_join_cycle[second], pr_delayed_windows - delayed,
+                       (expect_request_cycle[second] >= 0) ? $sformatf(", a transform request started in cycle %0d with an input write to another set", expect_request_cycle[second]) : ""));
+        tick(100);
+      end
+      tone_mode = READY_HIGH;
+      met = pr_requests_met - met_before;
+      note($sformatf("%0d pairs with %0d aborted packets between: second estimate moved in %0d of them, in slot phases 0 to 5 after the join %0d %0d %0d %0d %0d %0d times",
+                     PAIR_COUNT, aborted, moved, phases[0], phases[1], phases[2], phases[3], phases[4], phases[5]));
+      note($sformatf("%0d transform requests of the equalizer started in a cycle with an input write to another set", met));
+    endtask
+
+    // A packet that ends with its last window, five 1-sample packets one slot apart, and a packet.
+    // Six markers wait for the equalizer and are taken in consecutive cycles, and the reorder unit
+    // has room for four.
+    static task automatic run_marker_burst();
+      start_run();
+      load_case(1, "legacy");
+      apply_config(1);
+      void'(stream_cut_packet(1, 0, MARKER_BURST_SAMPLES, 1));
+      for (int a = 0; a < MARKER_BURST_ABORTED; a++) void'(stream_cut_packet(1, 0, 1, 6));
+      void'(stream_cut_packet(1, 0, PAIR_SECOND_SAMPLES, 6));
+      wait_expected(packet_cycles(1, 0) + 20000, "packets around five aborted ones");
+      if (pr_marker_room_cycle < 0) fail("marker burst: no end marker waited for room, so the run no longer makes a fifth marker");
+      else note($sformatf("the fifth end marker waited from cycle %0d", pr_marker_room_cycle));
+    endtask
+
+    // The second sweep must start a transform request of the equalizer while an input write to
+    // another set is pending, the case that mutant 33 of the sign-off draw delays.
+    static task automatic run_backtoback();
+      int met;
+      run_cases("backtoback", "");
+      run_packet_ends();
+      run_stall_pairs(PAIR_FIRST_SAMPLES, 0, PAIR_STALL_TONE, PAIR_STALL_CYCLES, 1, met);
+      run_stall_pairs(WAIT_FIRST_SAMPLES, WAIT_ABORTED, WAIT_STALL_TONE, WAIT_STALL_CYCLES, 1, met);
+      if (met == 0) fail("back-to-back pairs: no transform request of the equalizer met an input write to another set");
     endtask
 
     // HT-mixed packets, auto-detected and forced
@@ -1567,6 +3260,9 @@ module rxfe_tb;
       end
       note("five queued commands answered in order");
 
+      // read the store while packets write it
+      run_readback_during_packets();
+
       // turn reports off for one packet
       write_register(REG_CONTROL, {control_shadow[31:1], 1'b0}, CODE_OK, "CONTROL reports off");
       k = stream_packet(0, 0, 1);
@@ -1574,6 +3270,266 @@ module rxfe_tb;
       tick(300);
       write_register(REG_CONTROL, {control_shadow[31:1], 1'b1}, CODE_OK, "CONTROL reports on");
       note("no report while CONTROL.reports was 0");
+
+      // move a format WRITE across the snapshot
+      run_format_sweep();
+    endtask
+
+    // CONTROL.format written from legacy to HT-mixed across each packet's snapshot in r0 + 3, one
+    // cycle a packet. The data word follows its header, so an idle handler takes it in w = t + 4.
+    static task automatic run_format_sweep();
+      logic [31:0] legacy_control;
+      logic [31:0] ht_control;
+      logic [31:0] values [$];
+      logic [31:0] header;
+      int k;
+      int last;
+      int join_cycle;
+      int header_cycle;
+      int taken [2];
+      int status_before;
+      int gap_before;
+      status_before = status_mode;
+      gap_before = command_gap_percent;
+      status_mode = READY_HIGH;
+      command_gap_percent = 0;
+      last = case_packet_count[0] - 1;
+      legacy_control = {control_shadow[31:3], 2'd1, 1'b1};
+      ht_control = {control_shadow[31:3], 2'd2, 1'b1};
+      taken = '{0, 0};
+      for (int offset = -FORMAT_SWEEP_SIDE; offset <= FORMAT_SWEEP_SIDE && !failed; offset++) begin
+        write_register(REG_CONTROL, legacy_control, CODE_OK, "CONTROL legacy before the format sweep");
+        k = stream_cut_packet(0, last, FORMAT_SWEEP_SAMPLES, 1);
+        expect_format_free[k] = 1'b1;
+
+        // one sample a slot, so the packet joins 329 slots after its start's take and is read from J + 3
+        while (expect_start_take[k] < 0 && !failed) tick(1);
+        join_cycle = expect_start_take[k] + 6 * (ESTIMATE_SAMPLES - 1);
+        header_cycle = join_cycle + 3 + 3 + offset - 4;
+        while (cycle + 1 - zero_edge < header_cycle && !failed) tick(1);
+        values = '{ht_control};
+        send_command(OP_WRITE, 8'd1, REG_CONTROL, values);
+        receive_response("WRITE of CONTROL.format across the snapshot", 2000, header);
+        check_header(header, {8'h81, 8'd0, CODE_OK, 8'h01}, "WRITE of CONTROL.format across the snapshot");
+        control_shadow = ht_control;
+        wait_expected(packet_cycles(0, last) + 30000, "packet of the format sweep");
+        if (expect_join_cycle[k] != join_cycle) fail($sformatf("format sweep: packet joined in cycle %0d, not %0d", expect_join_cycle[k], join_cycle));
+        taken[expect_ht[k]]++;
+        note($sformatf("format sweep: header in cycle %0d, data word taken in w = r0 + 3 %s %0d, packet sent %s with %0d symbols", header_cycle,
+                       (pr_control_take >= expect_snapshot[k]) ? "+" : "-", (pr_control_take >= expect_snapshot[k]) ? pr_control_take - expect_snapshot[k] : expect_snapshot[k] - pr_control_take,
+                       expect_ht[k] ? "HT-mixed" : "legacy", expect_symbols_got[k]));
+      end
+      if (taken[0] == 0 || taken[1] == 0) fail($sformatf("format sweep: %0d packets legacy and %0d HT-mixed, the sweep missed the snapshot", taken[0], taken[1]));
+      write_register(REG_CONTROL, case_control[0], CODE_OK, "CONTROL back to the legacy case");
+      status_mode = status_before;
+      command_gap_percent = gap_before;
+    endtask
+
+    // ---------------------------------------------------------------- readback during packets
+
+    static task automatic load_stage(input int stage, input int slot);
+      for (int a = 0; a < 256; a++) store_stage[stage][a] = store_mem[slot*256 + a];
+    endtask
+
+    // READ_STORE back to back between two packet samples, the raw words and then the rest in turn
+    static task automatic readback_traffic(input int base, input int first_sample, input int last_sample, input string what);
+      int sent;
+      int received;
+      int address;
+      int count;
+      logic [31:0] header;
+      logic [31:0] none [$];
+      readback_address.delete();
+      readback_word.delete();
+      wait_samples_sent(base + first_sample, 20000);
+      pr_rb_serial.delete();
+      pr_rb_taps.delete();
+      pr_rb_issue.delete();
+      pr_rb_phase.delete();
+      pr_rb_estimate.delete();
+      sent = 0;
+      received = 0;
+      while (!failed && (samples_sent < base + last_sample || received < sent)) begin
+        while (sent - received < 2 && samples_sent < base + last_sample) begin
+          send_command(OP_READ_STORE, (sent % 2 == 0) ? 8'd64 : 8'd192, (sent % 2 == 0) ? 16'd0 : 16'd64, none);
+          sent++;
+        end
+        address = (received % 2 == 0) ? 0 : 64;
+        count = (received % 2 == 0) ? 64 : 192;
+        receive_response(what, 40000, header);
+        check_header(header, {8'h83, 8'(count), CODE_OK, 8'(address)}, what);
+        for (int i = 0; i < response_data.size(); i++) begin
+          readback_address.push_back(address + i);
+          readback_word.push_back(response_data[i]);
+        end
+        received++;
+      end
+      readback_responses = received;
+    endtask
+
+    // every word read during a packet equals the store as the rules predict it at the word's read:
+    // stage 0 before the packet's first estimate, then one stage per estimate; a folded tap of COPY
+    // in words 64 to 79 has no value in the vectors and is only counted
+    static task automatic check_readback_stages(input int stages, input int base, input string what);
+      int address;
+      int stage;
+      int estimate;
+      int count [3];
+      int taps;
+      int fill [2];
+      int recip [2];
+      int other [2];
+      logic [31:0] expected;
+      string source;
+      if (pr_rb_serial.size() < readback_word.size()) begin
+        fail($sformatf("%s: %0d words read back, %0d reads predicted", what, readback_word.size(), pr_rb_serial.size()));
+        return;
+      end
+      count = '{0, 0, 0};
+      fill = '{0, 0};
+      recip = '{0, 0};
+      other = '{0, 0};
+      taps = 0;
+      foreach (readback_word[i]) begin
+        address = readback_address[i];
+        stage = (pr_rb_serial[i] <= base) ? 0 : pr_rb_serial[i] - base;
+        if (stage >= stages) begin
+          fail($sformatf("%s: store word %0d read in cycle %0d was written by estimate %0d of the packet, which has %0d", what, address, pr_rb_issue[i], stage, stages - 1));
+          return;
+        end
+        if (pr_rb_taps[i]) taps++;
+        else begin
+          expected = store_stage[stage][address];
+          count[stage]++;
+          if (readback_word[i] !== expected) begin
+            if (stage == 0) source = "as before the packet";
+            else if (stage == stages - 1) source = "of the packet's last estimate";
+            else source = "of the packet's legacy estimate";
+            fail($sformatf("%s: store word %0d read %08h in cycle %0d, predicted %08h %s", what, address, readback_word[i], pr_rb_issue[i], expected, source));
+            return;
+          end
+        end
+        estimate = pr_rb_estimate[i] - base - 1;
+        if (estimate >= 0 && estimate < 2) begin
+          if (pr_rb_phase[i] == PR_FILL) fill[estimate]++;
+          else if (pr_rb_phase[i] == PR_RECIP) recip[estimate]++;
+          else if (pr_rb_phase[i] != PR_IDLE) other[estimate]++;
+        end
+      end
+      if (stages == 2) begin
+        note($sformatf("%s: %0d words in %0d READ_STORE, %0d old, %0d new, %0d folded taps; read during the estimate: %0d in FILL, %0d in RECIP, %0d in its other phases",
+                       what, readback_word.size(), readback_responses, count[0], count[1], taps, fill[0], recip[0], other[0]));
+        readback_fill[0] += fill[0];
+        readback_recip[0] += recip[0];
+      end else begin
+        note($sformatf("%s: %0d words in %0d READ_STORE, %0d old, %0d legacy estimate, %0d HT estimate, %0d folded taps; read in FILL %0d and %0d, in RECIP %0d and %0d, in other phases %0d and %0d",
+                       what, readback_word.size(), readback_responses, count[0], count[1], count[2], taps, fill[0], fill[1], recip[0], recip[1], other[0], other[1]));
+        readback_fill[1] += fill[0];
+        readback_recip[1] += recip[0];
+        readback_fill[2] += fill[1];
+        readback_recip[2] += recip[1];
+      end
+    endtask
+
+    // the packet's legacy estimate, from a RESTART after it is stored and before the HT estimate starts
+    static task automatic capture_legacy_estimate(input int slot, input int packet, input int samples, input int stage);
+      int k;
+      int base;
+      string what;
+      what = $sformatf("%s packet %0d cut by RESTART after %0d samples", case_name[slot], packet, samples);
+      base = samples_sent;
+      k = stream_packet(slot, packet, 1);
+      wait_samples_sent(base + samples, 20000);
+      restart_in_flight(what);
+      read_registers(REG_STATUS, 1, CODE_OK, what);
+      if (read_word(0)[2] !== 1'b1) fail($sformatf("%s: STATUS reads %08h, estimates not valid", what, read_word(0)));
+      read_store(0, 128, CODE_OK, 60000, what);
+      for (int a = 0; a < 128; a++) store_stage[stage][a] = read_word(a);
+      read_store(128, 128, CODE_OK, 60000, what);
+      for (int a = 0; a < 128; a++) store_stage[stage][128 + a] = read_word(a);
+    endtask
+
+    // READ_STORE during the estimates of legacy and HT-mixed packets, from three starting samples
+    static task automatic run_readback_during_packets();
+      logic [31:0] first [256];
+      string estimates [3];
+      int offsets [3];
+      int k;
+      int base;
+      int changed;
+      int serial;
+      int last_legacy;
+      int last_forced;
+      int status_before;
+      int gap_before;
+      last_legacy = case_packet_count[0] - 1;
+      last_forced = case_packet_count[1] - 1;
+      status_before = status_mode;
+      gap_before = command_gap_percent;
+      status_mode = READY_HIGH;
+      command_gap_percent = 0;
+      readback_fill = '{0, 0, 0};
+      readback_recip = '{0, 0, 0};
+
+      // take the HT-mixed packet's legacy estimate twice, between its two estimates
+      write_register(REG_CONTROL, case_control[1], CODE_OK, "CONTROL for the ht_forced packet");
+      write_register(REG_LMS, case_lms[1], CODE_OK, "LMS for the ht_forced packet");
+      capture_legacy_estimate(1, last_forced, READBACK_CAPTURE_SAMPLES, 1);
+      for (int a = 0; a < 256; a++) first[a] = store_stage[1][a];
+      capture_legacy_estimate(1, last_forced, READBACK_CAPTURE_SAMPLES + 40, 1);
+      changed = 0;
+      for (int a = 0; a < 256; a++) begin
+        if (first[a] !== store_stage[1][a])
+          fail($sformatf("legacy estimate of ht_forced: word %0d reads %08h after %0d samples and %08h after %0d", a, first[a], READBACK_CAPTURE_SAMPLES,
+                         store_stage[1][a], READBACK_CAPTURE_SAMPLES + 40));
+        if (store_stage[1][a] !== store_mem[a]) changed++;
+        if ((a % 64 == 0 || (a % 64 >= 27 && a % 64 <= 37)) && store_stage[1][a] !== 32'd0) fail($sformatf("legacy estimate of ht_forced: unused word %0d reads %08h", a, store_stage[1][a]));
+        if (failed) break;
+      end
+      if (changed < 128) fail($sformatf("legacy estimate of ht_forced differs from the legacy case in only %0d words", changed));
+      note($sformatf("legacy estimate of ht_forced taken twice, equal, %0d words differ from the legacy case", changed));
+      for (int a = 0; a < 256; a++) store_stage[2][a] = store_stage[1][a];
+
+      // a cut legacy packet and an HT-mixed packet in turn, each read from the same starting sample
+      offsets = '{460, 500, 540};
+      foreach (offsets[i]) begin
+        write_register(REG_CONTROL, case_control[0], CODE_OK, "CONTROL for the legacy packet");
+        write_register(REG_LMS, case_lms[0], CODE_OK, "LMS for the legacy packet");
+        for (int a = 0; a < 256; a++) store_stage[0][a] = store_stage[2][a];
+        load_stage(1, 0);
+        serial = pr_estimates;
+        base = samples_sent;
+        k = stream_cut_packet(0, last_legacy, READBACK_LEGACY_SAMPLES, 1);
+        readback_traffic(base, offsets[i], READBACK_LEGACY_SAMPLES, $sformatf("READ_STORE from sample %0d of the legacy packet", offsets[i]));
+        wait_expected(packet_cycles(0, last_legacy) + 30000, "legacy packet with readback");
+        check_readback_stages(2, serial, $sformatf("legacy packet read from sample %0d", offsets[i]));
+
+        write_register(REG_CONTROL, case_control[1], CODE_OK, "CONTROL for the ht_forced packet");
+        write_register(REG_LMS, case_lms[1], CODE_OK, "LMS for the ht_forced packet");
+        load_stage(0, 0);
+        for (int a = 0; a < 256; a++) store_stage[1][a] = first[a];
+        load_stage(2, 1);
+        serial = pr_estimates;
+        base = samples_sent;
+        k = stream_packet(1, last_forced, 1);
+        readback_traffic(base, offsets[i], READBACK_HT_SAMPLES, $sformatf("READ_STORE from sample %0d of the ht_forced packet", offsets[i]));
+        wait_expected(packet_cycles(1, last_forced) + 30000, "ht_forced packet with readback");
+        check_readback_stages(3, serial, $sformatf("ht_forced packet read from sample %0d", offsets[i]));
+      end
+      check_store(1, "after the ht_forced packets with readback");
+
+      // every estimate read in FILL and in RECIP
+      estimates = '{"legacy packets", "legacy estimate of ht_forced", "HT estimate of ht_forced"};
+      for (int e = 0; e < 3; e++) begin
+        note($sformatf("%s: %0d words read in FILL and %0d in RECIP", estimates[e], readback_fill[e], readback_recip[e]));
+        if (readback_fill[e] == 0) fail($sformatf("%s: no word read in FILL", estimates[e]));
+        if (readback_recip[e] == 0) fail($sformatf("%s: no word read in RECIP", estimates[e]));
+      end
+
+      write_register(REG_CONTROL, case_control[0], CODE_OK, "CONTROL back to the legacy case");
+      write_register(REG_LMS, case_lms[0], CODE_OK, "LMS back to the legacy case");
+      status_mode = status_before;
+      command_gap_percent = gap_before;
     endtask
 
     // after a reset: the first command and the first packet at the third rising edge
@@ -1736,6 +3692,7 @@ module rxfe_tb;
       logic [31:0] header;
       logic [31:0] none [$];
       logic [31:0] control_before;
+      int turns;
       start_run();
       load_case(0, "legacy");
       apply_config(0);
@@ -1779,11 +3736,88 @@ module rxfe_tb;
       k = stream_packet(0, last, 1);
       wait_expected(limit, "packet right after a restart");
 
+      // restart right behind a WRITE, a READ and a READ_STORE while tones flow
+      for (int kind = 0; kind < 3; kind++) begin
+        k = stream_packet(0, last, 1);
+        wait_tones(k, 52 + 20, limit, "tones before the restart");
+        while (tone_valid !== 1'b1 && !failed) tick(1);
+        restart_behind(kind);
+        k = stream_packet(0, last, 1);
+        wait_expected(limit, "packet right after a restart behind a command");
+      end
+
+      // Reports of four aborted packets wait behind a blocked status stream, so the READ's response
+      // and the ACK take turns with them, and the RESTART is taken only after the READ's last word.
+      for (int a = 0; a < RESTART_REPORTS; a++) void'(stream_cut_packet(0, last, 1, (a == 0) ? 1 : 6));
+      k = stream_packet(0, last, 6);
+      status_mode = READY_LOW;
+      wait_tones(k, 52 + 20, limit, "tones before the restart behind reports");
+      while (tone_valid !== 1'b1 && !failed) tick(1);
+      turns = pr_turns;
+      restart_behind(3);
+      if (pr_turns == turns) fail("restart behind reports: no grant of the status port chose between a response and a report");
+      note($sformatf("restart behind reports: %0d grants chose between a response and a report", pr_turns - turns));
+      k = stream_packet(0, last, 1);
+      wait_expected(limit, "packet right after a restart behind reports");
+
       // check that settings and estimates survive
       read_registers(REG_CONTROL, 3, CODE_OK, "registers after the restarts");
       if (read_word(0) !== control_before || read_word(1) !== lms_shadow) fail($sformatf("CONTROL %08h LMS %08h after the restarts", read_word(0), read_word(1)));
       if (read_word(2)[2] !== 1'b1) fail("estimates marked invalid by the restart");
       check_store(0, "store after the restarts");
+    endtask
+
+    // RESTART right behind another command, 0 WRITE, 1 READ, 2 READ_STORE, 3 READ behind a blocked
+    // status stream, while tones flow
+    static task automatic restart_behind(input int kind);
+      string names [4];
+      string what;
+      logic [31:0] header;
+      logic [31:0] values [$];
+      logic [31:0] none [$];
+      int transfer;
+      int take;
+      names = '{"a WRITE", "a READ", "a READ_STORE", "a READ and reports"};
+      what = {"restart behind ", names[kind]};
+      restart_low_run = 0;
+      restart_low_max = 0;
+      restart_window = 1'b1;
+      values = '{control_shadow};
+      case (kind)
+        0: send_command(OP_WRITE, 8'd1, REG_CONTROL, values);
+        1: send_command(OP_READ, 8'd6, REG_ID, none);
+        2: send_command(OP_READ_STORE, 8'd16, 16'd0, none);
+        default: send_command(OP_READ, 8'd2, REG_CONTROL, none);
+      endcase
+      send_command(OP_RESTART, 8'd0, 16'd0, none);
+      if (kind == 3) begin
+        tick(40);
+        status_mode = READY_HIGH;
+      end
+      receive_response(what, 4000, header);
+      case (kind)
+        0: check_header(header, {8'h81, 8'd0, CODE_OK, 8'h01}, what);
+        1: check_header(header, {8'h82, 8'd6, CODE_OK, 8'h00}, what);
+        2: begin
+          check_header(header, {8'h83, 8'd16, CODE_OK, 8'h00}, what);
+          read_words = response_data;
+          compare_store(0, 0, what);
+        end
+        default: check_header(header, {8'h82, 8'd2, CODE_OK, 8'h01}, what);
+      endcase
+      receive_response(what, 4000, header);
+      check_header(header, {8'h84, 8'd0, CODE_OK, 8'd0}, what);
+      restart_window = 1'b0;
+      sample_queue.delete();
+      tone_waiting = 1'b0;
+      abandon_expected("cut by RESTART");
+
+      // the handler was busy when the RESTART header came
+      transfer = pr_restart_transfer;
+      take = pr_restart_first - 2;
+      if (take <= transfer + 2) fail($sformatf("%s: RESTART header of cycle %0d taken in %0d, the handler was idle", what, transfer, take));
+      note($sformatf("%s: header in cycle %0d, taken in %0d, restart cycles %0d to %0d, ACK on the status port in cycle %0d, tone_valid low for %0d cycles",
+                     what, transfer, take, take + 2, take + 9, pr_ack_seen, restart_low_max));
     endtask
 
     // RESTART with a packet in flight; the next packet may start once the ACK is in
@@ -1807,6 +3841,8 @@ module rxfe_tb;
     static task automatic run_bist();
       int k;
       int last;
+      int pop_after;
+      int edge_cycle;
       int started;
       int duration;
       int spacing;
@@ -1910,6 +3946,39 @@ module rxfe_tb;
         end else note($sformatf("smp_start %0d cycles from bist_start: packet won, bist_start ignored", offset));
         wait_expected(limit, "packet against BIST");
       end
+
+      // Cut a packet by the allowance with three symbols left to drop. Each drop keeps the port
+      // busy for one cycle, so the end marker's pop, and with it the BIST edge's outcome, moves
+      // with the drop length. The first packet finds the pop, the next two put the edge in the
+      // cycle before it and in its cycle.
+      tone_mode = READY_STALL;
+      for (int i = 0; i < 3 && !failed; i++) begin
+        k = stream_cut_packet(0, last, DROP_SAMPLES, 1);
+        stall_expect = k;
+        stall_at_tone = LEGACY_TONES - 1;
+        stall_length = STALL_LIMIT + 1;
+        stall_armed = 1'b1;
+        if (i == 0) begin
+          wait_expected(limit, "packet cut with symbols to drop");
+          pop_after = expect_marker_pop[k] - seen_tone_last;
+          note($sformatf("%s: end marker popped %0d cycles after the tone_last of its symbol 0", expect_label[k], pop_after));
+          continue;
+        end
+        while (expect_symbols_got[k] < 1 && !failed) tick(1);
+        edge_cycle = seen_tone_last + pop_after - ((i == 1) ? 1 : 0);
+        while (cycle + 1 - zero_edge < edge_cycle && !failed) tick(1);
+        if (i == 2) bist_reports_expected++;
+        started = cycle;
+        pulse_bist_start();
+        wait_expected(limit, "packet cut with symbols to drop");
+        if (expect_marker_pop[k] != seen_tone_last + pop_after) fail($sformatf("%s: end marker popped in cycle %0d, not %0d", expect_label[k], expect_marker_pop[k], seen_tone_last + pop_after));
+        if (i == 2) wait_bist_done(started, "BIST with its edge in the cycle of the end marker's pop");
+        else watch_bist_done_high(20, "bist_start the cycle before the end marker's pop");
+        note($sformatf("bist_start %s the end marker's pop after three drops: %s", (i == 1) ? "one cycle before" : "in the cycle of", (i == 1) ? "refused" : "accepted"));
+      end
+      tone_mode = READY_HIGH;
+      tick(100);
+      if (bist_reports_expected != 0) fail("BIST report of the run after the drops missing");
 
       // lose reports behind a blocked status stream
       status_mode = READY_LOW;
@@ -2028,6 +4097,7 @@ module rxfe_tb;
       smp_start = word[63];
       smp_i = word[31:16];
       smp_q = word[15:0];
+      smp_tag = word[63] ? int'(word[61:48]) : 0;
       sample_since_last = 0;
       samples_sent++;
     end else begin
@@ -2035,6 +4105,7 @@ module rxfe_tb;
       smp_start = 1'b0;
       smp_i = 16'd0;
       smp_q = 16'd0;
+      smp_tag = 0;
     end
   end
 
@@ -2186,6 +4257,29 @@ module rxfe_tb;
     control_shadow = CONTROL_RESET;
     lms_shadow = 32'd0;
     iq_taps = 4;
+    pr_on = 1'b0;
+    pr_lost = 1'b0;
+    pr_symbols_exact = 0;
+    pr_symbols_bounded = 0;
+    pr_readback_words = 0;
+    pr_restarts = 0;
+    pr_bists = 0;
+    pr_requests = 0;
+    pr_requests_met = 0;
+    pr_delayed_windows = 0;
+    pr_marker_room_cycle = -1;
+    pr_estimates = 0;
+    pr_next_packet = 0;
+    pr_take_count = 0;
+    pr_status_words = 0;
+    pr_turns = 0;
+    pr_reports_lost = 0;
+    pr_bist_refusals = 0;
+    pr_ack_seen = -1;
+    pr_control_take = -1;
+    seen_tone_last = -1;
+    smp_tag = 0;
+    zero_edge = 0;
     for (int s = 0; s < SLOTS; s++) begin
       case_name[s] = "";
       case_packet_count[s] = 0;
@@ -2209,10 +4303,8 @@ module rxfe_tb;
       "multipath": Bench::run_cases("multipath", "lowlevel");
       "ht": Bench::run_ht();
       "stalls": Bench::run_stalls();
-      "backtoback": begin
-        Bench::run_cases("backtoback", "");
-        Bench::run_packet_ends();
-      end
+      "backtoback": Bench::run_backtoback();
+      "marker_burst": Bench::run_marker_burst();
       "commands": Bench::run_commands();
       "reset": Bench::run_reset();
       "restart": Bench::run_restart();
