@@ -593,3 +593,73 @@ reviewed against the specification before the patch was written, and brought sev
      - minor
      - The table marks bits 15:8 as clear on read, and the chapter gains the row.
      - Interface chapter, sections Registers and Where requests meet.
+
+Review of the tone timing
+-------------------------
+
+Release 1.4 gives the cycle of every tone in port terms (interface chapter, section Tone timing),
+and the top-level bench checks it in every run with a timing model built from those rules. The
+rules and the plan of their checks were reviewed against the specification by working concrete
+cases through them: HT-mixed against legacy, back-to-back packets, stalls up to the allowance and
+past it, the soft restart and ``rst_n`` in mid-packet, BIST between packets and readback meeting
+the equalizer's store writes. The review brought six cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The bench's model counted an end marker as held in the cycle after its pop, which the
+       rules do not. With a marker waiting for room behind a stall past the allowance, 5 of 12
+       back-to-back pairs came out a cycle late, and the miss had been put down to the rule for
+       a window whose last input write is delayed.
+     - serious
+     - The model counts a marker as held up to its pop, as the rules say. The rule for the
+       delayed write stays, and the pairs that showed the miss step the stall by one cycle in
+       the sign-off runs.
+     - Bench run ``test=backtoback``, second sweep of 12 pairs one stall cycle apart (run
+       tone-timing-01).
+   * - T2
+     - BIST acceptance was judged on the state at the start of the edge's cycle, but the block
+       judges it after that cycle's pops and sample offers: a start sample in b - 1 won over the
+       edge, and an edge in the cycle of the last marker's pop was accepted.
+     - moderate
+     - The chapter judges the edge after its cycle, gives the READ_STORE window and the earliest
+       next edge, and drops a BIST_BUSY window that the ports cannot show.
+     - Bench run ``test=bist``: edges around a packet's start and around the last marker's pop,
+       with ``bist_done`` checked in every cycle.
+   * - T3
+     - No rule gave the cycle in which a WRITE changes CONTROL or LMS, so a WRITE near a
+       packet's snapshot left its format, and every later tone, open.
+     - moderate
+     - The chapter gives the cycle of each data word's take and the register's change, and the
+       bench's model takes the format from its own copy of CONTROL at the snapshot.
+     - Bench run ``test=commands``: a WRITE of ``CONTROL.format`` moved across a packet's
+       snapshot one cycle at a time.
+   * - T4
+     - The restart cycles behind a busy handler were given only after READ and READ_STORE, and
+       the order of responses and reports was left free, so a RESTART right behind a WRITE could
+       not be timed.
+     - moderate
+     - The chapter gives the handler's takes, the status register, the grant and its turns and
+       the report queue in port terms (section Command handler and status timing).
+     - Bench run ``test=restart``: RESTART right behind a WRITE, a READ and a READ_STORE, and
+       every status word's first cycle in every run.
+   * - T5
+     - The section Resets said that ``tone_valid`` is 0 in all eight restart cycles, but a tone
+       offered in the first is still taken, as the tone-timing rules say.
+     - minor
+     - The section Resets is corrected.
+     - Bench run ``test=restart`` (the tones around each restart, checked to the cycle).
+   * - T6
+     - No rule gave how long a dropped symbol keeps the tone port busy, which sets when the cut
+       packet's marker is popped.
+     - minor
+     - The chapter gives one cycle after the drop's pop.
+     - Bench run ``test=bist``: a packet cut by the allowance with symbols left to drop, and a
+       BIST edge around its marker's pop.
