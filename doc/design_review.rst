@@ -359,7 +359,9 @@ each case. Rows E are the estimator's, Q the equalizer's and D those of the data
        equalizer that never reads back and against the store in the cycle of the read, sends
        readback traffic through every phase, and restarts twice inside RECIP.
      - ``tests/unit/back/run.py`` (run readback, the readback checks of every run, and 15
-       injected faults).
+       injected faults), and bench run ``test=commands``, which reads the store through the
+       command stream during FILL and RECIP of a legacy and an HT-mixed packet and checks every
+       word and its cycle against the interface chapter (run tone-timing-01).
    * - Q5
      - ``peak``, ``count`` and ``interval`` held bits that are always 0.
      - minor
@@ -379,7 +381,9 @@ each case. Rows E are the estimator's, Q the equalizer's and D those of the data
        by order and value, does not see.
      - minor
      - Allowed by the budget chapter, whose allowance covers it. Symbol cycles stay 409.42.
-     - Bench figure ``symbol_cycles``; no test fails on the latency alone.
+       From release 1.4 the interface chapter gives the cycle of every tone.
+     - The tone timing check of every bench run, which fails on a derotator one cycle longer in
+       all ten runs (run tone-timing-01).
    * - D3
      - The bound assertion on the derotator's narrower angle registers would fire on end
        markers, which never iterate their angle.
