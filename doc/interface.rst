@@ -780,7 +780,8 @@ the entry when the condition of the table holds:
 
 The block of this release does not yet count a marker taken in t - 1. When it takes end markers in
 two consecutive cycles with three already held, the fifth marker enters the reorder unit without
-room, one packet report is lost and the next tones come a cycle early. This needs five end or
+room, one packet report is lost and the next tones come a cycle earlier than the rule above
+gives. This needs five end or
 abort markers at the equalizer before the tone port has popped the first of them, two of them
 taken in consecutive cycles, for example a run of one-sample packets right behind a packet whose
 last window is still being equalized. Until the block is corrected, do not rely on the report of
@@ -840,7 +841,8 @@ Tone port
 A symbol that starts EQUALIZE in s uses a reorder slot from s + 1, and its slot is open from s + 1
 to s + 2N + 13. A slot is free in cycle t when fewer than 4 slots are in use and none is open. The
 symbol joins the reorder queue in s + 2N + 13 and can be popped from s + 2N + 14. An end marker
-sent in cycle t joins the queue in t, can be popped from t + 1, and is held from t + 1 to its pop.
+sent in cycle t joins the queue in t, can be popped from t + 1, and is held from t + 1 up to and
+including the cycle of its pop, so a marker popped in p no longer counts in p + 1.
 A symbol's slot is in use until the cycle after the transfer x of its ``tone_last``, so it is free
 from x + 2. A dropped symbol popped in p frees its slot from p + 2. It is being dropped in p + 1
 only, so the next symbol or end marker can be popped from p + 2.

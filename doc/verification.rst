@@ -71,10 +71,12 @@ packet's vectors. The restart cycles follow from the cycle in which the handler 
 header, so a RESTART behind any command is predicted.
 
 At the end of each run the bench prints a line such as
-``TIMING symbols_exact 182 symbols_bounded 0 readback_words 3913 status_words 4131 ...``. No rule
+``TIMING symbols_exact 188 symbols_bounded 0 readback_words 3913 status_words 4150 ...`` (from
+``test=commands``). No rule
 gives a bound today, so every symbol is checked exactly. The line also gives the status words
 whose first cycle on the port was checked, the grants in which a response and a report were both
-waiting (``turns``), the reports the model lost for a full queue, the restarts, the accepted and
+waiting (``turns``) and, of those, the grants in the reports' turn (``report_turns``), the reports
+the model lost for a full queue, the restarts, the accepted and
 refused BIST edges, the transform requests of the equalizer and, as ``met_input_write``, how many
 of them started in a cycle in which an input write to another FFT set was pending.
 
@@ -269,7 +271,14 @@ Runs
        256 store words read back between packets. ``STATUS``, ``PACKETS`` and the
        sign extension of CFO, SEED and the coefficients, and their values after the legacy
        packet. A READ_STORE blocked by the status stream lets at most two more command words
-       in. No report while ``CONTROL.reports`` is 0. READ_STORE back to back during a
+       in. A response and a packet report meet at a free grant of the status port in each turn.
+       Two READs of count 0 go back to back while the last tone of a legacy packet cut after 476
+       samples is held, and the tone is let go 3, 4 and 5 cycles after the first header. At 4 the
+       report is first queued in the cycle in which the second READ starts its response step, and
+       it must go first, because the first READ took the last grant. Behind a blocked status
+       stream, a READ's data word fills the status register and the report of the first of two
+       aborted packets holds the grant. A READ of count 0 must then go ahead of the second report.
+       No report while ``CONTROL.reports`` is 0. READ_STORE back to back during a
        legacy packet cut after 880 samples and during an ht_forced packet, in turn, from
        samples 460, 500 and 540: every word equals the store as the timing model predicts it,
        and each of the three estimates is read in FILL and in RECIP. The ht_forced packet's own
@@ -377,11 +386,22 @@ of the 12 pairs the last input write of one window waits a cycle for a FILL writ
 window's transform starts no earlier than F + 9 (F is the cycle of its last sample at the FFT
 input), and the RTL agrees in every pair (``delayed_windows 6`` in the TIMING line).
 
-Every grant of the status port that found a response and a report both waiting came in the
-responses' turn (one in ``test=restart``). The reports' turn needs a report that is first queued
-one or two cycles after a response's last word, while the next response starts its step, and no
-run places one there. A bench that always grants the waiting response first still passes every
-run, so that half of the rule is not checked.
+A response and a report wait together in the reports' turn only when the report is first queued in
+exactly the cycle in which a response starts its step right behind the previous response. A report
+queued earlier takes the free grant alone, and one queued later finds the grant taken by the
+response. ``test=commands`` lets the held tone go so that the report is queued in that cycle, and
+one cycle earlier and later, where the report and the second response each take the grant alone.
+The run fails unless the model saw at least one grant in each turn with both waiting (``turns 2
+report_turns 1`` in its TIMING line). ``test=restart`` adds one in the responses' turn. The case
+was seen to fail on two by-hand builds of a bench copy whose model ignores the turn. With the
+waiting response always granted first, ``test=commands`` stops at the report that the rules send
+ahead of the second READ, and with the waiting report always granted first, it stops behind the
+blocked stream, and so does ``test=restart``. Every other run passes on both copies.
+
+.. code-block:: text
+
+   BENCH FAIL: status timing: word 90010000 in cycle 52109, predicted the response to opcode 02 (test commands, cycle 52119)
+   BENCH FAIL: status timing: word 82000300 in cycle 57597, predicted a    packet report (test commands, cycle 57607)
 
 The restart and reset points are counted in samples of the legacy packet. In a trace of that
 packet on the RTL, the data path fills the first L-LTF window at 400 samples, the first transform
@@ -656,25 +676,25 @@ Mutants
 Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control logic and runs
 the ten runs against each. It replaces a mutant only when a proof shows it equivalent within its
 time limit, so the draw moves a little between runs, and it moves with the RTL. The table below
-is the draw of the current RTL, after the clock gates of the power work. In the whole sign-off
-run of commit ``d4333a3`` the bench caught 25 of the 30, one below the bar of 26, and 16 of the 20,
-above the bar of 14, so the check fails on the draw over all modules. Seven of the nine
-survivors are mutations that survived run area-02, at moved lines, and two are new (18 and 33).
-The equalizer's mutant on bit 3 of ``item`` is proved equivalent in this draw, as in run area-02.
-Its proof is time-limited and did not finish in the release run, where it survived in place of
-33. Every whole draw of this RTL has given 25 of 30, on a loaded machine and on an idle one (run
-mutants-05).
+is the draw of the current RTL, after the clock gates of the power work. With the tone timing
+check, the whole draw catches 26 of the 30, the bar, and 16 of the 20, on the base and on the
+patched RTL of the ECO alike (run mutants-07). The survivors over all modules are 3, 12, 18 and
+22. Mutant 33 is caught by ``test=backtoback``. The equalizer's mutant on bit 3 of ``item`` (29)
+is equivalent, since the bit is already 0 in the value it forces. Its proof is time-limited:
+where it finishes, 29 is replaced by 33, and where it does not, 29 survives and 33 is not drawn,
+so the draw gives 25 of 30. Of the three whole draws of run mutants-07, the two on a machine
+running nothing else gave 26, and one, with other simulations beside it, gave 25 this way. Every
+earlier whole draw of this RTL gave 25 of 30, with 33 or 29 surviving (runs mutants-05 and
+mutants-06, release-1.3).
 
 In run mutants-04 every survivor was run again in the check's own build of the bench, with its
 mutant switched on (``+signoff_mutant=N``). All ten runs printed exactly the lines of the
 unmutated design, and a trace of every output port was equal in every cycle. Eight survivors
 have a reason in the RTL why no port can show them, and one of those (18) is equivalent in every
 cycle. Mutant 33 shows at a port as a one-cycle delay of a packet's tones when an equalizer
-transform request would start while an input write to another FFT set is pending. The second
-back-to-back sweep now reaches that case in 2 of its 12 pairs, and a by-hand build of an RTL
-copy with the same mutation fails ``test=backtoback`` on tone timing in pair 5 (a stall of 2,016
-cycles), the second packet's first tone one cycle late. The sign-off draw has not been run with this bench, so the
-figures above still belong to commit ``d4333a3``.
+transform request starts while an input write to another FFT set is pending. The second
+back-to-back sweep reaches that case in 2 of its 12 pairs, and the draw's own run of the mutant
+fails ``test=backtoback`` on tone timing.
 
 Unit tests at the ports of the units now catch mutants 3, 12, 33, 102 and 103, each held to a
 fault of the same mutation in its runner (run mutants-04). They do not raise the figures above,
@@ -725,11 +745,12 @@ because the check runs only benches of the top.
        the cycle it would start. The channel estimate then ends one cycle later, and since a set
        always waits for it (64 of 64 estimates in the ten runs), every tone of the packet leaves
        one cycle later. In the draw's runs each request fell in the same phase of the sample
-       slot, which holds no input write (0 of 125 requests). A stall at the tone port that
-       delays the previous packet's symbols can move that phase. The second back-to-back sweep
-       now stalls past the allowance to do so, starts 2 of its requests with an input write to
-       another set pending, and catches the same mutation in an RTL copy. The FFT bench checks
-       that every cycle of waiting is followed by a write to the requested set, and catches it.
+       slot, which holds no input write (0 of 125 requests). A stall at the tone port past the
+       allowance can move that phase. Caught since release 1.4 by the tone timing check of
+       ``test=backtoback``, whose second sweep stalls past the allowance and starts 2 of its
+       requests with an input write to another set pending (run mutants-07). The FFT bench
+       checks that every cycle of waiting is followed by a write to the requested set, and
+       catches it too.
    * - 98, control
      - ``rxfe_fft``, 879
      - ``iw_first`` left out of ``busy``

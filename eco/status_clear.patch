@@ -32,7 +32,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
      .clk         (clk),
 --- a/tb/rxfe_tb.sv
 +++ b/tb/rxfe_tb.sv
-@@ -124,6 +124,12 @@
+@@ -129,6 +129,12 @@
    localparam logic [7:0] REPORT_ABORTED = 8'd3;
    localparam logic [7:0] REPORT_BIST_BUSY = 8'd4;
  
@@ -45,7 +45,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
    // case storage
    localparam int SLOTS = 2;
    localparam int SAMPLE_DEPTH = 65536;
-@@ -635,6 +641,17 @@
+@@ -642,6 +648,17 @@
    bit status_previous_valid;
    bit status_previous_ready;
  
@@ -63,7 +63,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
    // bench procedures, kept in a class so that the simulator compiles each one once
    class Bench;
  
-@@ -738,6 +755,13 @@
+@@ -745,6 +762,13 @@
        end
        if (tone_transfer) tone_taken();
  
@@ -77,7 +77,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
        // hold status data until its transfer
        if (status_waiting) begin
          if (sts_valid !== 1'b1) fail("sts_valid fell before the word was taken");
-@@ -4046,6 +4070,668 @@
+@@ -4147,6 +4171,668 @@
        end
      endtask
  
@@ -746,7 +746,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
    endclass
  
    // clock
-@@ -4256,6 +4942,12 @@
+@@ -4358,6 +5044,12 @@
      restart_low_max = 0;
      control_shadow = CONTROL_RESET;
      lms_shadow = 32'd0;
@@ -759,7 +759,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
      iq_taps = 4;
      pr_on = 1'b0;
      pr_lost = 1'b0;
-@@ -4309,6 +5001,8 @@
+@@ -4412,6 +5104,8 @@
        "reset": Bench::run_reset();
        "restart": Bench::run_restart();
        "bist": Bench::run_bist();
@@ -856,7 +856,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
     * - BIST against the data path
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -317,6 +317,24 @@
+@@ -326,6 +326,24 @@
         to those raised.
       - R6
       -

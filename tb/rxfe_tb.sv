@@ -59,6 +59,11 @@ module rxfe_tb;
   // aborted packets whose reports wait with a READ's response behind a blocked status stream
   localparam int RESTART_REPORTS = 4;
 
+  // A header-only response to a header transferred in t is written in t + 5, so a second header,
+  // transferred in t + 1, starts its response step in t + 8. A packet's last tone transferred in
+  // t + 4 has its end marker popped in t + 6, and the packet report is queued from t + 8.
+  localparam int TURN_OFFSET = 4;
+
   // a packet of four symbols, cut by the allowance in symbol 0, so that three are dropped
   localparam int DROP_SAMPLES = SYMBOL_WINDOW_END + 3 * SYMBOL_SAMPLES;
 
@@ -309,6 +314,7 @@ module rxfe_tb;
   bit command_taken;
   int command_gap_percent;
   int command_words_sent;
+  int command_cycle;
 
   // sample stream
   logic [63:0] sample_queue [$];
@@ -459,6 +465,7 @@ module rxfe_tb;
   int pr_reports_lost;
   int pr_status_words;
   int pr_turns;
+  int pr_report_turns;
   int pr_ack_seen;
   int pr_restart_transfer;
   bit st_first_seen;
@@ -753,7 +760,10 @@ module rxfe_tb;
 
       // count command words
       command_transfer = cmd_valid === 1'b1 && cmd_ready === 1'b1;
-      if (command_transfer) command_words_taken++;
+      if (command_transfer) begin
+        command_words_taken++;
+        command_cycle = port_cycle;
+      end
       if (command_transfer && pr_on) predictor_command(cmd_data, port_cycle);
     endtask
 
@@ -1864,7 +1874,10 @@ module rxfe_tb;
           gr_owner = 1;
           gr_report_turn = 1'b1;
         end else if (queued > 0) begin
-          if (responding) pr_turns++;
+          if (responding) begin
+            pr_turns++;
+            pr_report_turns++;
+          end
           gr_owner = 2;
           gr_report_words = 0;
           gr_report_turn = 1'b0;
@@ -2775,8 +2788,8 @@ module rxfe_tb;
       end
       note($sformatf("%0d tones and %0d command words, %0d rst_n pulses", tones_received, command_words_sent, resets_applied));
       compare_symbol_events(port_cycle + 100000);
-      $display("TIMING symbols_exact %0d symbols_bounded %0d readback_words %0d status_words %0d turns %0d reports_lost %0d restarts %0d bists %0d refused_edges %0d requests %0d met_input_write %0d delayed_windows %0d",
-               pr_symbols_exact, pr_symbols_bounded, pr_readback_words, pr_status_words, pr_turns, pr_reports_lost, pr_restarts, pr_bists, pr_bist_refusals,
+      $display("TIMING symbols_exact %0d symbols_bounded %0d readback_words %0d status_words %0d turns %0d report_turns %0d reports_lost %0d restarts %0d bists %0d refused_edges %0d requests %0d met_input_write %0d delayed_windows %0d",
+               pr_symbols_exact, pr_symbols_bounded, pr_readback_words, pr_status_words, pr_turns, pr_report_turns, pr_reports_lost, pr_restarts, pr_bists, pr_bist_refusals,
                pr_requests, pr_requests_met, pr_delayed_windows);
       if (symbols_ended > 0 && pr_symbols_exact == 0) fail("tone timing: no symbol was checked");
       if (failed) begin
@@ -3260,6 +3273,9 @@ module rxfe_tb;
       end
       note("five queued commands answered in order");
 
+      // a response and a report at a free grant, in either turn
+      run_status_turns();
+
       // read the store while packets write it
       run_readback_during_packets();
 
@@ -3273,6 +3289,91 @@ module rxfe_tb;
 
       // move a format WRITE across the snapshot
       run_format_sweep();
+    endtask
+
+    // In the reports' turn, a report and a response wait together only when the report is first
+    // queued in the cycle in which the response starts its step, so the last tone of a packet is
+    // held and let go at TURN_OFFSET and one cycle either side of a pair of header-only commands.
+    static task automatic run_status_turns();
+      logic [31:0] none [$];
+      logic [31:0] header;
+      int gap_before;
+      int turns_before;
+      int report_turns_before;
+      int report_turns;
+      int response_turns;
+      int k;
+      int first;
+      int deadline;
+      gap_before = command_gap_percent;
+      command_gap_percent = 0;
+      status_mode = READY_HIGH;
+      turns_before = pr_turns;
+      report_turns_before = pr_report_turns;
+
+      // hold the packet's last tone, send both headers, then let the tone go
+      for (int offset = TURN_OFFSET - 1; offset <= TURN_OFFSET + 1 && !failed; offset++) begin
+        k = stream_cut_packet(0, 0, PAIR_SECOND_SAMPLES, 1);
+        hold_last_tone(k);
+        send_command(OP_READ, 8'd0, REG_ID, none);
+        send_command(OP_READ, 8'd0, REG_CONTROL, none);
+        tick(1);
+        first = command_cycle;
+        if (first != port_cycle) fail($sformatf("status turns: first header not transferred in cycle %0d", port_cycle));
+        tick(offset - 1);
+        stall_active = 1'b0;
+        receive_response("first READ of count 0", 2000, header);
+        check_header(header, {8'h82, 8'd0, CODE_BAD_COUNT, 8'h00}, "first READ of count 0");
+        receive_response("second READ of count 0", 2000, header);
+        check_header(header, {8'h82, 8'd0, CODE_BAD_COUNT, 8'h01}, "second READ of count 0");
+        wait_expected(20000, "packet whose report meets the responses");
+        note($sformatf("status turns: headers in cycles %0d and %0d, last tone in %0d (offset %0d)", first, first + 1, seen_tone_last, seen_tone_last - first));
+      end
+      tone_mode = READY_HIGH;
+      report_turns = pr_report_turns - report_turns_before;
+      if (report_turns == 0) fail("status turns: no grant chose between a response and a report in the reports' turn");
+
+      // A READ's data word fills the status register behind a blocked port, so the first aborted
+      // packet's report holds the grant while the second report and a response wait.
+      status_mode = READY_LOW;
+      send_command(OP_READ, 8'd1, REG_ID, none);
+      tick(40);
+      void'(stream_cut_packet(0, 0, 1, 1));
+      void'(stream_cut_packet(0, 0, 1, 6));
+      deadline = cycle + 20000;
+      while (rq_kind.size() < 2 && !failed) begin
+        if (cycle > deadline) fail("status turns: reports of the aborted packets not queued");
+        tick(1);
+      end
+      send_command(OP_READ, 8'd0, REG_ID, none);
+      tick(40);
+      status_mode = READY_HIGH;
+      receive_response("READ behind a blocked port", 2000, header);
+      check_header(header, {8'h82, 8'd1, CODE_OK, 8'h00}, "READ behind a blocked port");
+      receive_response("READ of count 0 behind a report", 2000, header);
+      check_header(header, {8'h82, 8'd0, CODE_BAD_COUNT, 8'h00}, "READ of count 0 behind a report");
+      wait_expected(20000, "aborted packets behind a blocked port");
+      response_turns = pr_turns - turns_before - (pr_report_turns - report_turns_before);
+      if (response_turns == 0) fail("status turns: no grant chose between a response and a report in the responses' turn");
+      note($sformatf("status turns: a response and a report met at a free grant %0d times in the reports' turn and %0d in the responses' turn", report_turns, response_turns));
+      status_mode = READY_RANDOM;
+      command_gap_percent = gap_before;
+    endtask
+
+    // Hold packet k's last tone from its first offer, for 100 cycles at most. The tone mode is set
+    // here, because Verilator dropped it when it was set ahead of the loop that calls this task.
+    static task automatic hold_last_tone(input int k);
+      int deadline;
+      tone_mode = READY_STALL;
+      stall_expect = k;
+      stall_at_tone = expect_tone_count[k] - 1;
+      stall_length = 100;
+      stall_armed = 1'b1;
+      deadline = cycle + packet_cycles(expect_slot[k], expect_packet[k]) + 20000;
+      while (!(stall_active && tone_valid === 1'b1) && !failed) begin
+        if (cycle > deadline) fail($sformatf("status turns: %s never offered its last tone", expect_label[k]));
+        tick(1);
+      end
     endtask
 
     // CONTROL.format written from legacy to HT-mixed across each packet's snapshot in r0 + 3, one
@@ -4238,6 +4339,7 @@ module rxfe_tb;
     command_taken = 1'b0;
     command_gap_percent = 0;
     command_words_sent = 0;
+    command_cycle = -1;
     sample_count_restart = 1'b0;
     sample_since_last = 1_000_000;
     samples_sent = 0;
@@ -4273,6 +4375,7 @@ module rxfe_tb;
     pr_take_count = 0;
     pr_status_words = 0;
     pr_turns = 0;
+    pr_report_turns = 0;
     pr_reports_lost = 0;
     pr_bist_refusals = 0;
     pr_ack_seen = -1;
