@@ -92,7 +92,8 @@ Run                    s      Symbols exact   Status words  Notes
 ``test=backtoback``    2.17   240             766           2 transform requests met an input write
                                                             to another set; 6 windows had their last
                                                             input write delayed
-``test=commands``      1.99   182             4,131         3,913 readback words, format sweep
+``test=commands``      2.30   188             4,150         3,913 readback words, format sweep,
+                                                            both turns of the status grant
 ``test=reset +seed=3`` 1.02   114             244
 ``test=restart``       2.20   238             342           11 restarts
 ``test=bist``          1.58   192             590           6 edges accepted, 6 refused
@@ -142,7 +143,9 @@ word check instead: a word of the new packet where the rules give the previous p
 Copies of the bench with one rule changed each fail: a marker held one cycle past its pop, a
 two-cycle drop, BIST acceptance that ignores a READ_STORE in progress, the snapshot at r0 + 4,
 restart cycles one late, status words one cycle late, a format sweep that misses the snapshot, and
-no report behind the RESTART. Not seen failing: a few of the model's stops for cases that the rules
+no report behind the RESTART. A grant that always serves the waiting response first fails
+``test=commands``, and one that always serves the report first fails ``test=commands`` and
+``test=restart``. Not seen failing: a few of the model's stops for cases that the rules
 do not cover (a READ_STORE decoded while the first estimate writes its reciprocals, a data word
 where a header is due), the drop case's marker-pop check, and the first two rounds' bench faults,
 which were not run again.
