@@ -100,7 +100,12 @@ Run                    s      Symbols exact   Status words  Notes
 =====================  =====  ==============  ============  =========================================
 
 Sign-off of the sources on main: ``--only lock,design,bench,coverage`` passes with bench 13 of 13
-and coverage 3 of 3; the patched bench on the patched RTL passes 15 of 15.
+and coverage 3 of 3; the patched bench on the patched RTL passes 15 of 15. The ten runs took 16.1 s
+of simulator CPU time and the twelve of the patched bench 19.9 s, 36.0 s together, against the
+40 s that the design description allows each bench. Every new case went into an existing run:
+readback during a packet, the format sweep and the status grant's turns into ``test=commands``,
+the stall pairs into ``test=backtoback``, the RESTARTs behind busy responses into ``test=restart``,
+and the BIST edges around marker pops and the drop case into ``test=bist``.
 
 The second sweep of ``test=backtoback`` holds the first packet's last symbol 2,011 to 2,022 counted
 cycles, past the allowance, after four one-sample packets whose markers fill the reorder unit's
