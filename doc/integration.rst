@@ -8,8 +8,9 @@ typical and fast corners, the routed netlist with and without supply pins, the S
 and the SDC of each mode. These notes give what the chip must provide around the block. Figures
 name the run that measured them, and the runs are recorded in ``runs/``.
 
-The views are made from the layout of the metal-only ECO of release 1.3, whose only change at the
-ports is that a READ of STATUS clears ``STATUS.lost_reports``. The interface chapter that applies
+The views are made from the layout of the metal-only ECO of release 1.3, which release 1.4 keeps
+byte for byte, and whose only change at the ports is that a READ of STATUS clears
+``STATUS.lost_reports``. The interface chapter that applies
 to them is the patched one that ``make eco-src`` writes (``build/eco/src/doc/interface.rst``,
 section Reading STATUS). The layout carries 1,351 spare gates, 62 spare scan flops and 3 spare
 clock gates for later changes in metal alone, of which the ECO uses 24 gates (physical chapter,
@@ -372,6 +373,13 @@ estimate: the last tone of a 4-symbol legacy packet comes 693 cycles after the l
 reaches the FFT engine, against 435 for a longer one, and that of a 7-symbol HT-mixed packet 1417
 against 451 (run tone-timing-01). For such packets, and wherever you need the cycle rather than
 the bound, apply the rules of the interface chapter.
+
+The block of release 1.4 loses one packet report when five packets end close together behind a
+packet that is still being equalized, for example a run of one-sample packets one slot apart from
+a packet detector that fires on noise. The interface chapter describes the case under Equalizer in
+section Tone timing. Its tones and the other reports are not affected, apart from one cycle of
+timing, so a MAC that counts reports should not treat one missing ABORTED report in such a burst
+as an error.
 
 Reset, scan and BIST
 --------------------

@@ -22,27 +22,33 @@ the clock tree, the repair and port buffers and the spares keep colours of their
 is a generated file: `make picture-routed` draws it from the ECO's final DEF with
 `scripts/unit_picture.py`, and `make picture` draws the placed base (`doc/rxfe_placed.png`).
 
-**Status.** Release 1.3 (commit `ad1462d`, run release-1.3) is the base layout with 1,351
-spare gates, 62 spare scan flops and 3 spare clock gates, and on it one functional change made as
-a metal-only ECO: `STATUS.lost_reports` now clears when a READ returns STATUS. The base's RTL is
-release 1.2's. The change's RTL, testbench and document edits are the patch
-`eco/status_clear.patch`, which make applies to a copy of the sources, so the frozen base still
-rebuilds its own layout. The ECO uses 24 spares, rewires 78 nets in Metal1 to Metal5 and adds,
-removes and moves no cell, which sign-off's `[frozen]` check confirms. Both layouts meet every
-target of the specification and every aim of release 1.2, and every project check passes on
-both. Every check of the sign-off command passes on both except the mutant check, which catches
-25 of the 30 mutants drawn over all modules against a bar of 26, so `make signoff` gives SIGNOFF
-OPEN twice with that item listed in [signoff/pending](signoff/pending), and the release runs give
-SIGNOFF FAIL. Release 1.3 is therefore not signed off, and release 1.1 (commit `b6337a9`) remains
-the last release signed off. The hand-off views are those of the ECO's layout. RTL freeze was
-declared at commit `95b3a6c`, and the outline stayed as frozen. Releases 1.2 (`bbf46d8`), 1.1
-and 1.0 (`9f042ee`) stay buildable and are described below.
+**Status.** Release 1.4 (commit `f7d8c37`, run release-1.4) keeps the RTL, constraints, flow and
+both layouts of release 1.3, whose final DEFs it rebuilds byte for byte, and specifies the tone
+port's timing to the cycle. The interface chapter gives the cycle of every tone from the ports
+alone (section Tone timing), the budget chapter derives it, and the integration notes give the
+latency from the last sample to the last tone. Every run of the top-level bench checks every
+tone, every status word and `bist_done` to the cycle with a timing model built from that chapter,
+and reads the channel store during the equalizer's writes (runs tone-timing-01). With that check
+the mutant draw reaches its bar, 26 of 30, on the base and on the ECO (run mutants-07), and a
+clean `make signoff` gives SIGNOFF PASS for both configurations. The derivation also found a
+defect of the frozen RTL: when five packets end close together, the equalizer can let a fifth end
+marker into the reorder unit's room of four, and one packet report is lost. The bench's run
+`test=marker_burst` shows it, and `make check-marker-burst` fails on it (listed in
+[signoff/pending](signoff/pending) as `marker-burst`), so `make signoff` ends in FAIL and release
+1.4 is not signed off. Release 1.1 (commit `b6337a9`) remains the last release signed off. The
+layout carries the 1,351 spare gates, 62 spare scan flops and 3 spare clock gates of release 1.3,
+and on them the metal-only ECO that clears `STATUS.lost_reports` when a READ returns STATUS; its
+RTL, testbench and document edits are the patch `eco/status_clear.patch`, which make applies to a
+copy of the sources. The hand-off views are those of the ECO's layout. RTL freeze was declared at
+commit `95b3a6c`, and the outline stayed as frozen. Releases 1.3 (`ad1462d`), 1.2 (`bbf46d8`),
+1.1 and 1.0 (`9f042ee`) stay buildable and are described below.
 
 ## Targets and results
 
 Figures are from run change-01 (`make gds`, `make eco-gds`, the sign-off command whole on both
-layouts and the project's checks), which the clean rebuild of release 1.3 (commit `ad1462d`)
-reproduced figure for figure and byte for byte (run release-1.3), unless another run is named.
+layouts and the project's checks), which the clean rebuilds of release 1.3 (commit `ad1462d`, run
+release-1.3) and release 1.4 (commit `f7d8c37`, run release-1.4) reproduced figure for figure and
+byte for byte, unless another run is named.
 [runs/](runs/) holds the records.
 
 | Target (specification, or the aim of release 1.2) | Base with spares | ECO |
@@ -155,6 +161,19 @@ setting is a ceiling of 62,000, and sign-off's size check passes. The area came 
 53% in release 1.1, when the flow began to share tie cells and to synthesize for area (run
 area-01) and the estimator, the equalizer and the data path lost 1,484 registers after reviews of
 their plans (runs area-est-01, area-eq-01, area-dp-01 and area-02).
+
+## Release 1.4
+
+| Item | Value |
+|---|---|
+| Version, commit | 1.4, `f7d8c37` (later commits change only documents and run records) |
+| Verdicts | SIGNOFF PASS for the base (30 passed) and for the ECO (31 passed) from a clean clone (`make signoff`, record 18 of 18 equal on each, final DEFs byte-identical to release 1.3's), and SIGNOFF PASS in both release runs (`signoff run ... --release`); `make signoff` ends in FAIL because the project's `check-marker-burst` fails on both, as `signoff/pending` lists (run release-1.4) |
+| Changes from 1.3 | the tone timing rules in the interface chapter, their derivation in the budget chapter and the receive latency in the integration notes; the bench's timing model checking every tone, status word and `bist_done` to the cycle in every run; READ_STORE during the equalizer's writes at the top; the end-marker run and its check; no change of RTL, constraints, flow or layout |
+| Mutants | 26 of 30 over all modules and 16 of 20 in control logic on both, in `make signoff` and in both release runs; mutant 33 caught by `test=backtoback` |
+| Latency, last sample to last tone | 1461 to 1466 cycles (legacy), 1477 to 1482 (HT-mixed) unstalled; 3381 to 3386 and 3397 to 3402 with the stall allowance spent |
+| Power, timing, utilization | as release 1.3: workload 31.385 mW, listening 4.314 mW, setup +0.703 ns (slow), hold +0.129 ns (fast), start utilization 51.02% |
+| Project checks | all of release 1.3's pass on both layouts; `check-marker-burst` fails on both; `make check-views` passes 58 of 58 items |
+| Known limitations | the end-marker defect (a fifth marker into the reorder unit's room loses one packet report); the mutant draw reaches its bar only where the proof of the equivalent mutant 29 finishes; IQ seed on an echo with no carrier offset 35.4 dB; full-band data at 618 kHz offset 28.0 dB; no metal fill; setup margin at the slow corner 170 ps below release 1.2's |
 
 ## Release 1.3
 
