@@ -377,9 +377,9 @@ the bound, apply the rules of the interface chapter.
 The block of release 1.4 loses one packet report when five packets end close together behind a
 packet that is still being equalized, for example a run of one-sample packets one slot apart from
 a packet detector that fires on noise. The interface chapter describes the case under Equalizer in
-section Tone timing. Its tones and the other reports are not affected, apart from one cycle of
-timing, so a MAC that counts reports should not treat one missing ABORTED report in such a burst
-as an error.
+section Tone timing. In the runs that show it, the lost report was the ABORTED report of one of
+the short packets and the next tones came one cycle early; nothing else was seen to change, but
+the case was not explored further. Do not rely on a report for every packet of such a burst.
 
 Reset, scan and BIST
 --------------------
