@@ -550,9 +550,12 @@ check-flow-selftest: place
 ci-flow: flow-checks check-flow-selftest equivalence signoff-early check-floorplan check-floorplan-selftest
 
 # Sign-off of the sources: lock, design description, bench, coverage and mutants, and
-# the patched bench on the patched RTL of the ECO
+# the patched bench on the patched RTL of the ECO. The mutant draw runs alone on the pinned
+# cores, because its proofs have a CPU-time limit, and beside the coverage run on every core
+# the proof of an equivalent mutant did not finish (run mutants-07).
 ci-bench: $(ECO_DESIGN)
-	signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/rxfe.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-ci
+	$(PIN) signoff run signoff/rxfe.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-ci-mutants
 	signoff run signoff/rxfe_eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco
 
 # Per-tone EVM of the channel estimate: flat channels in CI, the two-path channel at sign-off

@@ -41,6 +41,15 @@ proved, was not drawn. The draw then gives 25 of 30 whatever the bench does. Whe
 is the check's own time limit, as runs mutants-05 and mutants-06 found, and neither the design nor
 the draw is changed for it. The release run draws again.
 
+The test command's sign-off of the sources, on a clean clone of ``8833fb1`` with nothing else on
+the machine, ran the draw in the same ``signoff run`` as the coverage check, on every core. The
+proof of 29 stopped again and the draw gave 25 of 30 (survivors 3, 12, 18, 22 and 29), so the
+check failed. The draw alone on the same clone passed twice, pinned to eight cores with ``-j 8``
+(208 s) and with the default jobs (150 s), 26 of 30 each time. ``make ci`` now runs the draw in
+a ``signoff run`` of its own, after the other checks, on the pinned cores with ``-j`` of the
+thread count, as ``make signoff`` runs each configuration. The draw and the check are unchanged,
+and a draw under load can still give 25.
+
 The survivors 3, 12, 18 and 22 are those of the verification chapter: 3, 12 and 22 have no input
 that reaches them, and 18 is equivalent in every cycle with a proof that stops at its limit.
 

@@ -250,7 +250,8 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
   for a later change of the RTL (run tone-timing-01).
 - **Mutant draw and its time limit.** The draw reaches its bar only where the proof of mutant 29,
   an equivalent one, finishes within the check's limit, so that 33 is drawn in its place and
-  caught. A draw in which that proof stops gives 25 of 30 whatever the bench does (run
+  caught. A draw in which that proof stops gives 25 of 30 whatever the bench does, as one did
+  beside the coverage run on every core, so `make ci` runs the draw alone on pinned cores (run
   mutants-07). The survivors 3, 12 and 22 have no input that reaches them, and 18 is equivalent
   with a proof that stops at its limit.
 - **IQ seed on an echo with no carrier offset.** Without an offset no training field separates
