@@ -166,7 +166,7 @@ their plans (runs area-est-01, area-eq-01, area-dp-01 and area-02).
 
 | Item | Value |
 |---|---|
-| Version, commit | 1.4, `f7d8c37` (later commits change only documents and run records) |
+| Version, commit | 1.4, `f7d8c37` (later commits change only documents, run records and the way `make ci` runs the mutant draw, none of which enters the layout or `make signoff`) |
 | Verdicts | SIGNOFF PASS for the base (30 passed) and for the ECO (31 passed) from a clean clone (`make signoff`, record 18 of 18 equal on each, final DEFs byte-identical to release 1.3's), and SIGNOFF PASS in both release runs (`signoff run ... --release`); `make signoff` ends in FAIL because the project's `check-marker-burst` fails on both, as `signoff/pending` lists (run release-1.4) |
 | Changes from 1.3 | the tone timing rules in the interface chapter, their derivation in the budget chapter and the receive latency in the integration notes; the bench's timing model checking every tone, status word and `bist_done` to the cycle in every run; READ_STORE during the equalizer's writes at the top; the end-marker run and its check; no change of RTL, constraints, flow or layout |
 | Mutants | 26 of 30 over all modules and 16 of 20 in control logic on both, in `make signoff` and in both release runs; mutant 33 caught by `test=backtoback` |
