@@ -48,6 +48,7 @@
       "+test=ht",
       "+test=stalls",
       "+test=backtoback",
+      "+test=marker_burst",
       "+test=commands",
       "+test=reset +seed=3",
       "+test=restart",

@@ -778,15 +778,6 @@ the entry when the condition of the table holds:
      - a free reorder slot
      - EQUALIZE starts in t + 1
 
-The block of this release does not yet count a marker taken in t - 1. When it takes end markers in
-two consecutive cycles with three already held, the fifth marker enters the reorder unit without
-room, one packet report is lost and the next tones come a cycle earlier than the rule above
-gives. This needs five end or
-abort markers at the equalizer before the tone port has popped the first of them, two of them
-taken in consecutive cycles, for example a run of one-sample packets right behind a packet whose
-last window is still being equalized. Until the block is corrected, do not rely on the report of
-every packet in such a run.
-
 While it stays idle, the equalizer can take the next entry in t + 1. A packet is decided HT-mixed
 at its LTF1 take when its format is 2, and in auto mode from the first idle cycle after symbol 1
 when the QBPSK test of section Tones says HT. Symbols from 5 on of an HT-mixed packet carry 56
@@ -849,7 +840,9 @@ only, so the next symbol or end marker can be popped from p + 2.
 
 The port is idle in cycle p when no read of the current symbol remains, no symbol is being
 dropped, no tone was read in p - 3 to p - 1 or waits in the prefetch buffer, and ``tone_valid`` is
-0 in p and p - 1. In an idle cycle the head of the reorder queue is popped. A symbol is dropped if
+0 in p and p - 1. In an idle cycle the head of the reorder queue is popped, an end marker only when
+no end marker was popped in p - 3 to p - 1. End markers therefore leave at most one every 4
+cycles, the time that a report takes on a free status stream. A symbol is dropped if
 its packet is cut, and otherwise its N reads become due. An end marker makes the packet's report
 and clears its stall count.
 

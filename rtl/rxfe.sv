@@ -587,7 +587,7 @@ module rxfe #(
     .packet_code      (packet_code),
     .packet_ht        (packet_ht),
     .slot_available   (slot_available),
-    .marker_space     (marker_space),
+    .marker_free      (marker_space),
     .ram_req          (reorder_ram_req),
     .ram_we           (reorder_ram_we),
     .ram_addr         (reorder_ram_addr),

@@ -22,7 +22,7 @@ module rxfe_reorder #(
   input  logic [2:0]  packet_code,
   input  logic        packet_ht,
   output logic        slot_available,
-  output logic        marker_space,
+  output logic        marker_free,
 
   output logic        ram_req,
   output logic        ram_we,
@@ -52,6 +52,7 @@ module rxfe_reorder #(
   logic [3:0] descriptor_write;
   logic [3:0] descriptor_read;
   logic [2:0] markers;
+  logic       marker_space;
   logic       descriptor_push;
   logic [4:0] descriptor_entry;
   logic       descriptor_valid;
@@ -67,6 +68,7 @@ module rxfe_reorder #(
   logic       read_last;
   logic       pop_symbol;
   logic       pop_marker;
+  logic [1:0] marker_wait;
   logic       in_flight [1:3];
   logic [2:0] fifo_count;
   logic [2:0] credit;
@@ -138,7 +140,10 @@ module rxfe_reorder #(
   end
 
   assign slot_available = slots_used < 3'd4 && !slot_open;
+  // Count a marker taken in the cycle before, still in packet_end, as held. marker_space is the
+  // room for the marker in packet_end, which marker_room checks.
   assign marker_space = markers < 3'd4;
+  assign marker_free = markers + 3'(packet_end) < 3'd4;
 
   // Queue symbols and end markers in order: {end, wide or ht, code}
   assign descriptor_push = symbol_end || packet_end;
@@ -162,7 +167,22 @@ module rxfe_reorder #(
 
   // Start a symbol once the previous one has left the port
   assign pop_symbol = descriptor_valid && !head_end && !sending && !discarding && fifo_count == 3'd0 && !in_flight[1] && !in_flight[2] && !in_flight[3] && !tone_valid && !valid_seen;
-  assign pop_marker = descriptor_valid && head_end && !sending && !discarding && fifo_count == 3'd0 && !in_flight[1] && !in_flight[2] && !in_flight[3] && !tone_valid && !valid_seen;
+  assign pop_marker = descriptor_valid && head_end && !sending && !discarding && fifo_count == 3'd0 && !in_flight[1] && !in_flight[2] && !in_flight[3] && !tone_valid && !valid_seen
+                    && marker_wait == 2'd0;
+
+  // Space marker pops by the four cycles of a report on a free status stream, so that a burst of
+  // markers cannot overfill the command handler's report queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_wait <= 2'd0;
+    end else if (restart) begin
+      marker_wait <= 2'd0;
+    end else if (pop_marker) begin
+      marker_wait <= 2'd3;
+    end else if (marker_wait != 2'd0) begin
+      marker_wait <= marker_wait - 2'd1;
+    end
+  end
 
   always_ff @(posedge control_gclk or negedge rst_n) begin
     if (!rst_n) begin

@@ -210,7 +210,8 @@ Interface to the reorder unit
      - The symbol is complete. ``symbol_wide`` marks 56 tones.
    * - ``marker_space``
      - in
-     - Room for an end marker.
+     - Room for an end marker, counting the one taken in the cycle before (the reorder unit's
+       ``marker_free``).
    * - ``packet_end``, ``packet_code[2:0]``, ``packet_ht``
      - out
      - End marker in order after the packet's last symbol.

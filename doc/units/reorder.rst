@@ -57,6 +57,41 @@ after each report.
 A soft restart empties the slots and descriptors, drops ``tone_valid`` at once and clears the
 count.
 
+End-marker room and pacing
+--------------------------
+
+The unit holds at most four end markers. The equalizer takes an end marker only while
+``marker_free`` is 1, and ``marker_free`` counts the markers held in ``markers`` and the one in
+``packet_end``, which the equalizer took in the cycle before and which ``markers`` counts only from
+the next cycle. Up to release 1.4 the equalizer read ``markers < 4`` alone, so with three markers
+held it could take markers in two consecutive cycles and let a fifth one in. ``marker_space``
+(``markers < 4``) stays the room for the marker in ``packet_end``, and the assertion
+``marker_room`` checks it unchanged.
+
+The count costs a cycle in one case only. With three markers held and one in ``packet_end``, the
+equalizer used to take the next marker in that cycle. If no marker is popped in the same cycle,
+that take was the fifth marker. If one is popped in the same cycle, the take was legal, and it now
+comes a cycle later, since a pop frees its room only from the next cycle. The take rule of the
+interface chapter (section Tone timing) already counted a marker taken in the cycle before, so
+no rule there changes because of it.
+
+The tone port pops an end marker only when no end marker was popped in the three cycles before
+(``marker_wait``, two flops on ``clk``). A report takes four cycles on a free status stream, its
+header and its data word, and the command handler's report queue holds four. With the room
+counted correctly, a legacy packet that ends with its symbol 3 window, five one-sample packets one
+slot apart and a third packet let six markers be popped in six consecutive cycles, and the queue
+lost one report with ``sts_ready`` held at 1. With the pops four cycles apart, reports arrive no
+faster than a free stream sends them. This moves every marker pop that came within three cycles
+of the one before, and the reports, tones, BIST acceptance and equalizer takes that follow it. The
+rule is in the interface chapter's Tone port section. Reports can still be lost while the status
+stream is blocked or busy with long responses, as that chapter's report queue rules give.
+
+A soft restart clears ``markers``, the descriptors and ``marker_wait``, and the equalizer clears
+``packet_end``. A restart in the cycle after a take therefore removes the taken marker with the
+others, and the equalizer takes nothing in a restart cycle. ``rst_n`` clears the same registers
+at once. End and abort markers are one kind of descriptor, counted and spaced alike whatever their
+code.
+
 Clock gating
 ------------
 
