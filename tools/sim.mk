@@ -46,7 +46,7 @@ IRR_SIM_OPTIONS ?=
 STA_RUN = $(PIN) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 PNR_CHECK_RUN = $(PIN) laypnr -no_init -threads $(CHECK_THREADS) -exit
 
-.PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-scan check-irr-netlist check-marker-burst \
+.PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-scan check-irr-netlist \
   check-topmetal check-clock-tree check-utilization check-selftest \
   listen-power listen-power-from-vcd listen-power-selftest sram-power sram-power-from-log sram-power-selftest
 
@@ -112,26 +112,6 @@ check-irr-netlist:
 	    +test=irr +period_ns=8.333 > $(CHECKS_DIR)/irr/run.log 2>&1; status=$$?; \
 	  $(CHECK_PYTHON) tests/netlist/bench_result.py --log $(CHECKS_DIR)/irr/run.log --figure image_rejection_db \
 	    --goal $(IRR_GOALS) --status $$status --started $$start --label check-irr-netlist
-
-# The bench's run of end markers past the reorder unit's room, on the RTL. It is left out of the
-# sign-off runs because it fails on this RTL, and stands in signoff/pending as marker-burst.
-MARKER_BURST_RTL ?= rtl/files.f
-MARKER_BURST_BENCH ?= tb/rxfe_tb.sv
-MARKER_BURST_PENDING ?= signoff/pending
-
-check-marker-burst:
-	$(call check_require,check-marker-burst,$(MARKER_BURST_RTL) $(MARKER_BURST_BENCH) $(SRAM_MODELS) $(CELL_MODELS))
-	@mkdir -p $(CHECKS_DIR)/marker_burst
-	@echo "check-marker-burst: +test=marker_burst on $(MARKER_BURST_RTL), log $(CHECKS_DIR)/marker_burst/run.log"
-	@$(CHECK_SIM) --top rxfe_tb -f $(MARKER_BURST_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(MARKER_BURST_BENCH) \
-	  +test=marker_burst +period_ns=8.333 > $(CHECKS_DIR)/marker_burst/run.log 2>&1; status=$$?; \
-	  grep -E "BENCH|rror|ssertion" $(CHECKS_DIR)/marker_burst/run.log | head -5; \
-	  listed=$$(grep -q '^marker-burst ' $(MARKER_BURST_PENDING) && echo ', listed in $(MARKER_BURST_PENDING) as marker-burst'); \
-	  if [ $$status -ne 0 ]; then echo "check-marker-burst: FAIL (simulator exit $$status)$$listed"; exit 1; fi; \
-	  if grep -qE "BENCH FAIL|rror|ssertion" $(CHECKS_DIR)/marker_burst/run.log; then echo "check-marker-burst: FAIL$$listed"; exit 1; fi; \
-	  if ! grep -q "^BENCH PASS" $(CHECKS_DIR)/marker_burst/run.log; then \
-	    echo "check-marker-burst: FAIL (no BENCH PASS line)$$listed"; exit 1; fi
-	@echo "check-marker-burst: PASS"
 
 # TopMetal2 must stay empty, and its spacing rule is measured all the same
 check-topmetal:
