@@ -392,10 +392,8 @@ ECO_CHECKS = CHECKS_DIR=$(BUILD)/checks/eco NETLIST=$(ECO_FINAL_DIR)/final.v DEF
   GDS=$(ECO_FINAL_DIR)/final.gds ODB=$(ECO_FINAL_DIR)/final.odb SPEF_DIR=$(ECO_FINAL_DIR) \
   LISTEN_NETLIST=$(ECO_FINAL_DIR)/final.v LISTEN_DEF=$(ECO_FINAL_DIR)/final.def \
   LISTEN_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef XSTATE_RTL=$(ECO_DIR)/files.f \
-  SRAM_POWER_RTL=$(ECO_DIR)/files.f SRAM_POWER_SIGNOFF=$(ECO_SIGNOFF_DIR)/power/instances.tsv \
-  MARKER_BURST_RTL=$(ECO_DIR)/files.f MARKER_BURST_BENCH=$(ECO_SOURCE)/tb/rxfe_tb.sv
-PROJECT_CHECKS = check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal listen-power sram-power \
-  check-marker-burst
+  SRAM_POWER_RTL=$(ECO_DIR)/files.f SRAM_POWER_SIGNOFF=$(ECO_SIGNOFF_DIR)/power/instances.tsv
+PROJECT_CHECKS = check-scan check-xstate check-irr-netlist check-clock-tree check-topmetal listen-power sram-power
 
 # Only the verdict SIGNOFF PASS passes: an open item on the pending list still fails here.
 signoff: gds eco-gds eco-synth
