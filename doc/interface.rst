@@ -338,11 +338,8 @@ A BIST report (kind 0x91) has code 0 for a pass and 1 for a fail, and one data w
 
 When a response and a report are both waiting, they take turns. Section Tone timing gives the exact
 order.
-Reports wait in a queue of four. A packet report is never lost: while the queue has no room for
-it, the tone port holds the packet's end marker, and the tones behind it wait. Keep the status
-stream moving, since a blocked stream stops the tones at the next packet end and the input
-buffer then overflows. A BIST or BIST_BUSY report that finds the queue full is lost and counted
-in ``STATUS.lost_reports``. Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
+Reports wait in a queue of four. A report that finds the queue full is lost and counted in
+``STATUS.lost_reports``. Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
 counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
 whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
 
@@ -634,8 +631,7 @@ write side at its take. The write side closes the packet in a phase-5 cycle C:
      - at once, with no end marker
 
 A packet that closes with fewer than 330 samples written is aborted. It never joins the data path
-and is represented there by one abort marker. From the FFT engine on, an abort marker is an end
-marker like any other: the rules below that name end markers apply to both.
+and is represented there by one abort marker.
 
 The data path
 ~~~~~~~~~~~~~
@@ -845,8 +841,8 @@ only, so the next symbol or end marker can be popped from p + 2.
 The port is idle in cycle p when no read of the current symbol remains, no symbol is being
 dropped, no tone was read in p - 3 to p - 1 or waits in the prefetch buffer, and ``tone_valid`` is
 0 in p and p - 1. In an idle cycle the head of the reorder queue is popped, an end marker only when
-fewer than 4 reports are queued in p or arrive in p (see Command handler and status timing). A
-symbol is dropped if
+no end marker was popped in p - 3 to p - 1. End markers therefore leave at most one every 4
+cycles, the time that a report takes on a free status stream. A symbol is dropped if
 its packet is cut, and otherwise its N reads become due. An end marker makes the packet's report
 and clears its stall count.
 
@@ -938,10 +934,8 @@ the grant is free from the cycle after its last word's write.
      - ``e(k) + 4`` (see Readback timing)
 
 The report queue holds four reports. A report arrives in the cycle of the table below and is
-queued from the cycle after up to and including the cycle in which its data word is written, when
-it leaves. A report that arrives when four are queued, counting one that leaves in the same cycle
-as gone, is lost. A packet report always finds room, because the tone port pops an end marker only
-when fewer than 4 reports are queued or arrive in that cycle.
+queued from the cycle after. It leaves the queue when its data word is written. A report that
+arrives when four are queued, counting one that leaves in the same cycle as gone, is lost.
 Reports arriving in one cycle are queued BIST report first, then the packet report, then
 BIST_BUSY. A report that arrives while ``CONTROL.reports`` is 0 is dropped.
 

@@ -168,7 +168,6 @@ module rxfe #(
   logic [31:0]           reorder_ram_wdata;
   logic [31:0]           reorder_ram_rdata;
   logic                  report_valid;
-  logic                  report_room;
   logic [2:0]            report_code;
   logic                  report_ht;
   logic [15:0]           report_symbols;
@@ -249,7 +248,6 @@ module rxfe #(
     .rb_rdata         (rb_rdata),
     .readback_busy    (readback_busy),
     .report_valid     (report_valid),
-    .report_room      (report_room),
     .report_code      (report_code),
     .report_ht        (report_ht),
     .report_symbols   (report_symbols),
@@ -601,7 +599,6 @@ module rxfe #(
     .tone_q           (tone_q),
     .tone_index       (tone_index),
     .tone_last        (tone_last),
-    .report_room      (report_room),
     .report_valid     (report_valid),
     .report_code      (report_code),
     .report_ht        (report_ht),

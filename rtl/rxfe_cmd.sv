@@ -39,7 +39,6 @@ module rxfe_cmd #(
   input  logic [31:0]            rb_rdata,
   output logic                   readback_busy,
   input  logic                   report_valid,
-  output logic                   report_room,
   input  logic [2:0]             report_code,
   input  logic                   report_ht,
   input  logic [15:0]            report_symbols,
@@ -527,10 +526,6 @@ module rxfe_cmd #(
   end
 
   assign arrival_count = {1'b0, take_bist} + {1'b0, take_packet} + {1'b0, take_busy};
-
-  // Let the tone port pop an end marker only while its report will find room. Reports arriving
-  // now count as queued, and one leaving now does not count as gone.
-  assign report_room = {1'b0, queue_fill} + {2'd0, arrival_count} < 4'd4;
 
   // Queue the reports, dropping those that find no room
   assign queue_base = queue_fill - {2'd0, queue_pop};

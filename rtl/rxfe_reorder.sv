@@ -23,7 +23,6 @@ module rxfe_reorder #(
   input  logic        packet_ht,
   output logic        slot_available,
   output logic        marker_free,
-  input  logic        report_room,
 
   output logic        ram_req,
   output logic        ram_we,
@@ -69,6 +68,7 @@ module rxfe_reorder #(
   logic       read_last;
   logic       pop_symbol;
   logic       pop_marker;
+  logic [1:0] marker_wait;
   logic       in_flight [1:3];
   logic [2:0] fifo_count;
   logic [2:0] credit;
@@ -168,7 +168,21 @@ module rxfe_reorder #(
   // Start a symbol once the previous one has left the port
   assign pop_symbol = descriptor_valid && !head_end && !sending && !discarding && fifo_count == 3'd0 && !in_flight[1] && !in_flight[2] && !in_flight[3] && !tone_valid && !valid_seen;
   assign pop_marker = descriptor_valid && head_end && !sending && !discarding && fifo_count == 3'd0 && !in_flight[1] && !in_flight[2] && !in_flight[3] && !tone_valid && !valid_seen
-                    && report_room;
+                    && marker_wait == 2'd0;
+
+  // Space marker pops by the four cycles of a report on a free status stream, so that a burst of
+  // markers cannot overfill the command handler's report queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_wait <= 2'd0;
+    end else if (restart) begin
+      marker_wait <= 2'd0;
+    end else if (pop_marker) begin
+      marker_wait <= 2'd3;
+    end else if (marker_wait != 2'd0) begin
+      marker_wait <= marker_wait - 2'd1;
+    end
+  end
 
   always_ff @(posedge control_gclk or negedge rst_n) begin
     if (!rst_n) begin

@@ -87,9 +87,7 @@ Reports
 Packet reports from the reorder unit, BIST_BUSY reports from the delay line and the BIST report
 can arrive in the same cycle. They enter a four-entry queue in that order (BIST, packet,
 BIST_BUSY). A report that finds no free entry is lost and ``STATUS.lost_reports`` counts it, up to
-three in one cycle, saturating at 255. ``report_room`` tells the reorder unit that fewer than four
-reports are queued or arriving, and the unit pops an end marker only then, so a packet report
-always finds an entry and only BIST and BIST_BUSY reports can be lost. A report sent into the status stream has left the queue, so
+three in one cycle, saturating at 255. A report sent into the status stream has left the queue, so
 with the stream stalled five reports are held (one in the output registers and four queued).
 
 ``CONTROL.reports`` is applied when a report arrives. A report that arrives while it is 0 is

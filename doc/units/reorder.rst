@@ -57,8 +57,8 @@ after each report.
 A soft restart empties the slots and descriptors, drops ``tone_valid`` at once and clears the
 count.
 
-End-marker room and report room
-------------------------------
+End-marker room and pacing
+--------------------------
 
 The unit holds at most four end markers. The equalizer takes an end marker only while
 ``marker_free`` is 1, and ``marker_free`` counts the markers held in ``markers`` and the one in
@@ -75,23 +75,21 @@ comes a cycle later, since a pop frees its room only from the next cycle. The ta
 interface chapter (section Tone timing) already counted a marker taken in the cycle before, so
 no rule there changes because of it.
 
-The tone port pops an end marker only while ``report_room`` from the command handler is 1, that
-is, while fewer than four reports are queued there or arrive in the cycle. A report takes four
-cycles on a free status stream, its header and its data word, and the queue holds four. With the
-room counted correctly, a legacy packet that ends with its symbol 3 window followed by five
-one-sample packets one slot apart lets six markers be popped in six consecutive cycles, and the
-queue lost one report with ``sts_ready`` held at 1. Spacing the pops four cycles apart, the first
-remedy considered, still lost reports once the controller polled STATUS, because responses and
-reports take turns on the stream. With ``report_room`` a packet report is never lost. The price is
-that a blocked status stream stops the tones at the next end marker, which the interface chapter
-states under Status stream. A waiting marker pops in the first cycle with room. This moves a pop
-only when four reports are already queued or arriving, and with it the tones, reports, BIST
-acceptance, equalizer takes and ``hold`` that follow.
+The tone port pops an end marker only when no end marker was popped in the three cycles before
+(``marker_wait``, two flops on ``clk``). A report takes four cycles on a free status stream, its
+header and its data word, and the command handler's report queue holds four. With the room
+counted correctly, a legacy packet that ends with its symbol 3 window, five one-sample packets one
+slot apart and a third packet let six markers be popped in six consecutive cycles, and the queue
+lost one report with ``sts_ready`` held at 1. With the pops four cycles apart, reports arrive no
+faster than a free stream sends them. This moves every marker pop that came within three cycles
+of the one before, and the reports, tones, BIST acceptance and equalizer takes that follow it. The
+rule is in the interface chapter's Tone port section. Reports can still be lost while the status
+stream is blocked or busy with long responses, as that chapter's report queue rules give.
 
-A soft restart clears ``markers`` and the descriptors, and the equalizer clears
+A soft restart clears ``markers``, the descriptors and ``marker_wait``, and the equalizer clears
 ``packet_end``. A restart in the cycle after a take therefore removes the taken marker with the
 others, and the equalizer takes nothing in a restart cycle. ``rst_n`` clears the same registers
-at once. End and abort markers are one kind of descriptor, counted and held alike whatever their
+at once. End and abort markers are one kind of descriptor, counted and spaced alike whatever their
 code.
 
 Clock gating
