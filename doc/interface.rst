@@ -339,7 +339,10 @@ A BIST report (kind 0x91) has code 0 for a pass and 1 for a fail, and one data w
 When a response and a report are both waiting, they take turns. Section Tone timing gives the exact
 order.
 Reports wait in a queue of four. A report that finds the queue full is lost and counted in
-``STATUS.lost_reports``. Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
+``STATUS.lost_reports``. End markers leave the tone port at most one every 4 cycles, the time
+that a report takes on a free stream, so with ``sts_ready`` at 1 and no command responses no
+report is lost. Responses take turns with reports: if you poll STATUS during a run of many
+short or aborted packets, reports can be lost, and you should read ``lost_reports`` afterwards. Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
 counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
 whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
 
@@ -631,7 +634,8 @@ write side at its take. The write side closes the packet in a phase-5 cycle C:
      - at once, with no end marker
 
 A packet that closes with fewer than 330 samples written is aborted. It never joins the data path
-and is represented there by one abort marker.
+and is represented there by one abort marker. From the FFT engine on, an abort marker is an end
+marker like any other: the rules below that name end markers apply to both.
 
 The data path
 ~~~~~~~~~~~~~
@@ -934,8 +938,9 @@ the grant is free from the cycle after its last word's write.
      - ``e(k) + 4`` (see Readback timing)
 
 The report queue holds four reports. A report arrives in the cycle of the table below and is
-queued from the cycle after. It leaves the queue when its data word is written. A report that
-arrives when four are queued, counting one that leaves in the same cycle as gone, is lost.
+queued from the cycle after up to and including the cycle in which its data word is written, when
+it leaves. A report that arrives when four are queued, counting one that leaves in the same cycle
+as gone, is lost.
 Reports arriving in one cycle are queued BIST report first, then the packet report, then
 BIST_BUSY. A report that arrives while ``CONTROL.reports`` is 0 is dropped.
 

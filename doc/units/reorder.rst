@@ -76,15 +76,23 @@ interface chapter (section Tone timing) already counted a marker taken in the cy
 no rule there changes because of it.
 
 The tone port pops an end marker only when no end marker was popped in the three cycles before
-(``marker_wait``, two flops on ``clk``). A report takes four cycles on a free status stream, its
-header and its data word, and the command handler's report queue holds four. With the room
-counted correctly, a legacy packet that ends with its symbol 3 window, five one-sample packets one
-slot apart and a third packet let six markers be popped in six consecutive cycles, and the queue
-lost one report with ``sts_ready`` held at 1. With the pops four cycles apart, reports arrive no
-faster than a free stream sends them. This moves every marker pop that came within three cycles
-of the one before, and the reports, tones, BIST acceptance and equalizer takes that follow it. The
-rule is in the interface chapter's Tone port section. Reports can still be lost while the status
-stream is blocked or busy with long responses, as that chapter's report queue rules give.
+(``marker_wait``, a two-bit down counter on ``clk``). A report takes four cycles on a free status
+stream, its header and its data word, and the command handler's report queue holds four. With
+the room counted correctly, a legacy packet of 636 samples, which ends with its symbol 3 window,
+followed by five one-sample packets one slot apart let six markers be popped in six consecutive
+cycles, and the queue lost one report with ``sts_ready`` held at 1. With the pops four cycles
+apart, reports arrive no faster than a free stream sends them, and at most one waits in the
+queue. This moves every marker pop that came within three cycles of the one before, and the
+reports, tones, BIST acceptance, equalizer takes and ``hold`` that follow it. The rule is in the
+interface chapter's Tone port section.
+
+Reports can still be lost while the status stream carries responses, since responses and reports
+take turns. With a one-register READ of STATUS always waiting, reports leave every 8 cycles, so a
+burst of markers loses its eighth report (a legacy packet of 1120 samples followed by twelve
+one-sample packets a slot apart), and with header-only responses its eleventh. Holding a marker
+until its report has room was tried and rejected: abort markers enter the FFT engine's queue of
+16 entries whatever ``hold`` is, so when packets end faster than a polled stream reports them the
+markers would pile up past the queue instead of costing a counted report.
 
 A soft restart clears ``markers``, the descriptors and ``marker_wait``, and the equalizer clears
 ``packet_end``. A restart in the cycle after a take therefore removes the taken marker with the
