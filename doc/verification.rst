@@ -48,10 +48,12 @@ the bench drives (samples, ``tone_ready``, command words, ``sts_ready``, ``rst_n
 ``bist_start``) and the status words as they appear, and never looks inside the block. Cycle 0 is
 the third rising edge with ``rst_n`` high after a reset. The model keeps the input buffer, the
 packets on their way through the delay line, the FFT sets and transforms, the equalizer's phases
-with their bank and store accesses, the reorder slots and the tone port. It predicts
-``tone_valid`` for every cycle, and the bench compares each symbol's first-tone and ``tone_last``
-cycles with the ones seen. A symbol that only one side shows within 4,000 cycles fails the run,
-and so does a symbol left on one side when a restart or a reset cuts the packets.
+with their bank and store accesses, the reorder slots and the tone port. It pops an end or abort
+marker at the tone port only when no marker was popped in the three cycles before, as the
+interface chapter's Tone port section requires, so markers leave at most one every 4 cycles. It
+predicts ``tone_valid`` for every cycle, and the bench compares each symbol's first-tone and
+``tone_last`` cycles with the ones seen. A symbol that only one side shows within 4,000 cycles
+fails the run, and so does a symbol left on one side when a restart or a reset cuts the packets.
 
 The model also knows, for every channel store word, which estimate wrote it last and whether it
 holds a folded tap of COPY. When it predicts the cycle in which a READ_STORE word is read, it
@@ -63,8 +65,10 @@ describes it. Each command word reaches the handler's buffer two cycles after it
 the model steps the header and data-word takes, the response step, the one-word status register,
 the grant of the status port with its turns, and the report queue of four. Packet reports arrive
 the cycle after their end marker's pop, BIST reports 7,175 cycles after the accepted edge and
-BIST_BUSY reports two cycles after the ignored start sample. The model keeps its own copy of
-CONTROL, written in the cycle after the handler takes the data word, and reads it for
+BIST_BUSY reports two cycles after the ignored start sample. A packet report that the model loses
+to a full queue fails the run, because the report check still expects it, except in the parts of
+a run that count reports only (behind the blocked stream of ``test=bist``). The model keeps its
+own copy of CONTROL, written in the cycle after the handler takes the data word, and reads it for
 ``CONTROL.reports`` at each report's arrival and for ``CONTROL.format`` at each packet's snapshot
 in r0 + 3. A forced format comes from that copy. In auto mode the outcome comes from the
 packet's vectors. The restart cycles follow from the cycle in which the handler takes the RESTART
@@ -76,7 +80,8 @@ At the end of each run the bench prints a line such as
 gives a bound today, so every symbol is checked exactly. The line also gives the status words
 whose first cycle on the port was checked, the grants in which a response and a report were both
 waiting (``turns``) and, of those, the grants in the reports' turn (``report_turns``), the reports
-the model lost for a full queue, the restarts, the accepted and
+the model lost for a full queue, the markers that waited for the 4-cycle pop spacing
+(``paced_markers``), the restarts, the accepted and
 refused BIST edges, the transform requests of the equalizer and, as ``met_input_write``, how many
 of them started in a cycle in which an input write to another FFT set was pending.
 
@@ -262,6 +267,17 @@ Runs
        pending. The run prints the start of each second estimate and that count.
      - R4
      -
+   * - ``test=marker_burst``
+     - A legacy packet cut after 636 samples, five 1-sample packets one slot apart and a packet
+       cut after 476 samples, with ``tone_ready`` and ``sts_ready`` high. Then twice the first
+       six packets alone, with ``bist_start`` raised one cycle before the last abort marker's
+       pop and in its cycle.
+     - Every tone and report, with the reports of the burst 4 cycles apart. The fifth marker
+       waits for room in the reorder unit and each abort marker waits for the pop spacing.
+       No report is lost in the model or in ``STATUS.lost_reports``. The first edge is
+       refused and the second accepted.
+     - Reports
+     -
    * - ``test=commands``
      - Commands while idle and during packets, with ``sts_ready`` high 40% of cycles and gaps
        in ``cmd_valid``.
@@ -327,6 +343,32 @@ Runs
      - R6
      -
 
+Sign-off runs every run that ``design.json`` lists, eleven on the RTL and twelve in the patched
+bench of the ECO, where ``test=lost_reports`` carries ``test=marker_burst``. The simulator's CPU
+time of the runs, from ``signoff run CONFIG --only lock,design,bench -j 4``, is as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 32
+
+   * - Bench
+     - Runs
+     - CPU time
+     - Marker burst
+   * - RTL (``signoff/rxfe.toml``)
+     - 11
+     - 13.9 s
+     - ``test=marker_burst`` 0.23 s
+   * - Patched RTL (``signoff/rxfe_eco.toml``)
+     - 12
+     - 14.9 s
+     - ``test=lost_reports`` with the burst 1.31 s
+
+Together the two benches take 28.8 s, below the 40 s that ``design.json`` allows one bench. The
+figure moves with the load of the machine, and earlier runs of the same benches beside other jobs
+took up to 17.9 s and 20.7 s, 38.6 s together. Before the marker burst joined, the ten runs
+took 16.1 s and the patched twelve 19.9 s (run tone-timing-01).
+
 Findings R5 and R8 to R10 of the design review concern layout and timing and are checked by the
 sign-off flow, not by this testbench.
 
@@ -377,10 +419,10 @@ packet's last sample. The stall must therefore be about 2,010 cycles. In ``test=
 built with stalls of 1,909 to 1,920 cycles, the second estimate started 1,193 cycles after the
 join in all 12 pairs and the run failed for want of a request meeting an input write. A first
 packet of four symbols (706 samples) does not help, since its symbol 3 is still being equalized
-behind the estimate when its markers arrive, and the RTL takes a fifth marker as in
-``test=marker_burst``. The first packet needs five symbols and at least 62 more samples. With
-stalls of 2,011 to 2,022 cycles the second estimate starts 1,193 to 1,204 cycles after the join,
-one cycle later with each pair, and in pairs 5 and 6 (stalls of 2,016 and 2,017 cycles) a
+behind the estimate when its markers arrive, so they reach the equalizer back to back as in
+``test=marker_burst``, which release 1.4's RTL did not handle. The first packet needs five symbols
+and at least 62 more samples. With stalls of 2,011 to 2,022 cycles the second estimate starts
+1,193 to 1,204 cycles after the join, one cycle later with each pair, and in pairs 5 and 6 (stalls of 2,016 and 2,017 cycles) a
 transform request of the equalizer starts with an input write to another set pending. In 6
 of the 12 pairs the last input write of one window waits a cycle for a FILL write, so that
 window's transform starts no earlier than F + 9 (F is the cycle of its last sample at the FFT
@@ -418,43 +460,55 @@ as ABORTED, and 6,500 cycles left it complete. The interface says that the next 
 affected and sets no bound on the stall, so no run drives such a stall until the interface
 chapter gives one. The second back-to-back sweep passes the allowance by 102 cycles at most.
 
-Known misses
-~~~~~~~~~~~~
+End-marker bursts
+~~~~~~~~~~~~~~~~~
 
-One run of the bench fails on the current RTL. It is left out of ``design.json``, because
-sign-off needs every listed run to pass, and stays in the bench as a known miss. The interface
-chapter describes the same defect in its Equalizer section.
+In ``test=marker_burst`` the first packet ends with the window of its symbol 3, and its four
+symbols wait at the equalizer behind the packet's own estimate. The equalizer is therefore still
+working on them when the packet's end marker and the five abort markers, a slot apart, reach it,
+and after symbol 3 it meets the six markers in consecutive cycles. None can leave the reorder
+unit before the 52 tones of symbol 3 have been sent, so the fifth marker waits for room from
+cycle 5481 until the first packet's end marker is popped in cycle 5588. The tone port then pops
+the six markers 4 cycles apart, in cycles 5588 to 5608, and the six reports are sent without a
+loss. The run fails if no marker waits for room or if any of the five abort markers does not wait
+for the pop spacing, so a stimulus that no longer makes a burst is seen.
 
-``test=marker_burst`` sends a legacy packet cut after 636 samples, so that it ends with the
-window of its symbol 3, then five 1-sample packets one slot apart and a packet cut after 476
-samples, with ``tone_ready`` high. The four symbols of the first packet wait at the equalizer
-behind the packet's own estimate, so the equalizer is still working on them when the packet's
-end marker and the five abort markers, a slot apart, reach it. After symbol 3 it takes the six
-markers in consecutive cycles, t to t + 5. None of them can leave the reorder unit before the 52
-tones of symbol 3 have been sent, more than 100 cycles later. In cycle t + 4 the unit holds the
-markers taken in t, t + 1 and t + 2, and receives the one taken in t + 3, so the marker offered
-in t + 4 is a fifth. The equalizer must take a marker only when fewer than four are held or
-already taken, the one taken in the cycle before included. The timing model does so and holds
-the fifth marker until the first packet's end marker is popped, after which every report and
-tone follows as the rules predict. The RTL counts a marker only from the second cycle after its
-take and lets the fifth one in. In a by-hand Verilator build the RTL assertion stops the run:
+A report takes 4 cycles on a free status stream whatever the spacing of the pops, so the reports
+show pops 3 cycles apart only where the queue of four overflows, which six markers do not reach.
+With the burst alone, every run of the bench passed on a reorder unit that pops them 3 cycles
+apart. The run therefore sends the first six packets twice more and raises ``bist_start`` one cycle
+before the cycle in which the rules pop the last abort marker, then in that cycle. An edge is
+accepted only after every marker due has been popped, so the first edge must be refused and the
+second accepted.
 
-.. code-block:: text
+The run was made in the four-state simulator with the command of ``make check-marker-burst`` on
+release 1.4's RTL, on the current RTL and on two copies of the current reorder unit with a bad
+pop spacing:
 
-   %Error: rxfe_reorder.sv:458: Assertion failed in rxfe_tb.dut.u_reorder.marker_room: end marker without room
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
 
-With assertions off (``+verilator+noassert``) the report of the fifth aborted packet is lost, and
-the bench stops at the next report:
+   * - RTL
+     - ``test=marker_burst``
+   * - Release 1.4
+     - Fails. The assertion ``marker_room`` reports an end marker without room, and the bench
+       stops on a report header predicted in cycle 5613 and not there.
+   * - Current
+     - Passes.
+   * - Current, pops 3 cycles apart
+     - Fails at the edge one cycle before the last pop, which the block accepts, with a
+       BIST_BUSY report (``90010400``) not predicted in cycle 14766.
+   * - Current, no pop spacing
+     - Fails. One report is lost in the queue, and the bench stops on the report header
+       predicted in cycle 5613.
 
-.. code-block:: text
-
-   BENCH FAIL: legacy packet 0 cut after 1 samples: report 90010000 00000002, expected 90010300
-   00000000, after the rules held back an end marker in cycle 5481 for want of room in the
-   reorder unit (test marker_burst, cycle 9174)
-
-Every failure after the model has held back such a marker names it in this way. The run also
-fails when no marker waits for room, so a stimulus that no longer makes a fifth marker is seen.
-No RTL that follows the rule exists, so the pass on such a design is argued here and not run.
+Bench copies with a bad input were seen to fail each new check of the run. A model without the
+pop spacing fails the report queue check, because it loses the report arriving in cycle 5594,
+which the report check expects. The same model counting reports only, on the copy without pop
+spacing, fails on ``STATUS.lost_reports`` (``00020104``, one lost) and on the model's own count
+of one lost report. Abort packets 1,000 cycles apart fail the room and spacing checks, and an edge
+placed one cycle late fails the check on the rules' pop cycle and refusal.
 
 Image-rejection figure
 ----------------------
@@ -674,11 +728,12 @@ Mutants
 -------
 
 Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control logic and runs
-the ten runs against each. It replaces a mutant only when a proof shows it equivalent within its
-time limit, so the draw moves a little between runs, and it moves with the RTL. The table below
-is the draw of the current RTL, after the clock gates of the power work. With the tone timing
-check, the whole draw catches 26 of the 30, the bar, and 16 of the 20, on the base and on the
-patched RTL of the ECO alike (run mutants-07). The survivors over all modules are 3, 12, 18 and
+the bench's runs against each (ten of them in the draws below). It replaces a mutant only when a
+proof shows it equivalent within its time limit, so the draw moves a little between runs, and it
+moves with the RTL. The table below is the draw of release 1.4's RTL, after the clock gates of the
+power work. It has not been repeated since the reorder unit paces its marker pops. With the tone
+timing check, the whole draw catches 26 of the 30, the bar, and 16 of the 20, on the base and on
+the patched RTL of the ECO alike (run mutants-07). The survivors over all modules are 3, 12, 18 and
 22. Mutant 33 is caught by ``test=backtoback``. The equalizer's mutant on bit 3 of ``item`` (29)
 is equivalent, since the bit is already 0 in the value it forces. Its proof is time-limited:
 where it finishes, 29 is replaced by 33, and where it does not, 29 survives and 33 is not drawn,

@@ -1,5 +1,6 @@
-STATUS.lost_reports clears when a READ returns STATUS: the command handler, its tests and
-the interface and verification chapters. Apply to a copy of the sources with patch -p1.
+STATUS.lost_reports clears when a READ returns STATUS: the command handler, its tests and the
+interface and verification chapters. The patched bench runs test=marker_burst inside
+test=lost_reports, to stay within twelve runs. Apply to a copy of the sources with patch -p1.
 
 --- a/rtl/rxfe_cmd.sv
 +++ b/rtl/rxfe_cmd.sv
@@ -45,7 +46,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
    // case storage
    localparam int SLOTS = 2;
    localparam int SAMPLE_DEPTH = 65536;
-@@ -642,6 +648,17 @@
+@@ -645,6 +651,17 @@
    bit status_previous_valid;
    bit status_previous_ready;
  
@@ -63,7 +64,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
    // bench procedures, kept in a class so that the simulator compiles each one once
    class Bench;
  
-@@ -745,6 +762,13 @@
+@@ -748,6 +765,13 @@
        end
        if (tone_transfer) tone_taken();
  
@@ -77,7 +78,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
        // hold status data until its transfer
        if (status_waiting) begin
          if (sts_valid !== 1'b1) fail("sts_valid fell before the word was taken");
-@@ -4147,6 +4171,668 @@
+@@ -4249,6 +4273,684 @@
        end
      endtask
  
@@ -676,6 +677,21 @@ the interface and verification chapters. Apply to a copy of the sources with pat
 +      forming_episode(1'b0, 1'b0, 3, 6, "STATUS word held while 6 more reports are lost", offset);
 +    endtask
 +
++    // Carry test=marker_burst, since the sign-off runs are at their limit of twelve. After losses
++    // behind a blocked stream and the read that clears their count, the burst on a free stream
++    // must lose none.
++    static task automatic lost_marker_burst();
++      int accepted;
++      int lost;
++      start_bist(accepted);
++      lose_reports(3, 1'b1, "losses before the marker burst", lost);
++      expect_lost(lost, "read before the marker burst");
++      end_bist(accepted, "BIST before the marker burst");
++      count_reports_only = 1'b0;
++      marker_burst();
++      count_reports_only = 1'b1;
++    endtask
++
 +    // rst_n while a formed STATUS word waits behind the blocked stream
 +    static task automatic lost_reset_held();
 +      logic [31:0] read_header;
@@ -729,6 +745,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
 +      if (lost_selected("saturation")) lost_saturation();
 +      if (lost_selected("store")) lost_store();
 +      if (lost_selected("reset")) lost_reset();
++      if (lost_selected("marker_burst")) lost_marker_burst();
 +      lost_finish();
 +    endtask
 +
@@ -746,7 +763,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
    endclass
  
    // clock
-@@ -4358,6 +5044,12 @@
+@@ -4460,6 +5162,12 @@
      restart_low_max = 0;
      control_shadow = CONTROL_RESET;
      lms_shadow = 32'd0;
@@ -759,7 +776,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
      iq_taps = 4;
      pr_on = 1'b0;
      pr_lost = 1'b0;
-@@ -4412,6 +5104,8 @@
+@@ -4515,6 +5223,8 @@
        "reset": Bench::run_reset();
        "restart": Bench::run_restart();
        "bist": Bench::run_bist();
@@ -770,7 +787,11 @@ the interface and verification chapters. Apply to a copy of the sources with pat
      Bench::finish_run();
 --- a/design.json
 +++ b/design.json
-@@ -51,7 +51,9 @@
+@@ -48,11 +48,12 @@
+       "+test=ht",
+       "+test=stalls",
+       "+test=backtoback",
+-      "+test=marker_burst",
        "+test=commands",
        "+test=reset +seed=3",
        "+test=restart",
@@ -783,19 +804,27 @@ the interface and verification chapters. Apply to a copy of the sources with pat
    "spec": "doc/specification.rst",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -339,8 +339,9 @@
+@@ -339,12 +339,13 @@
  When a response and a report are both waiting, they take turns. Section Tone timing gives the exact
  order.
  Reports wait in a queue of four. A report that finds the queue full is lost and counted in
--``STATUS.lost_reports``. Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
+-``STATUS.lost_reports``. End markers leave the tone port at most one every 4 cycles, the time
+-that a report takes on a free stream, so with ``sts_ready`` at 1 and no command responses no
+-report is lost. Responses take turns with reports: if you poll STATUS during a run of many
+-short or aborted packets, reports can be lost, and you should read ``lost_reports`` afterwards. Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
 -counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
-+``STATUS.lost_reports``, which clears when STATUS is read (see Reading STATUS below). Reports
-+that arrive while ``CONTROL.reports`` is 0 are dropped and not counted as lost, and reports
-+already queued are still sent. ``PACKETS`` counts every packet,
- whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
+-whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
++``STATUS.lost_reports``, which clears when STATUS is read (see Reading STATUS below). End markers
++leave the tone port at most one every 4 cycles, the time that a report takes on a free stream, so
++with ``sts_ready`` at 1 and no command responses no report is lost. Responses take turns with
++reports: if you poll STATUS during a run of many short or aborted packets, reports can be lost, and
++you should read ``lost_reports`` afterwards. Reports that arrive while ``CONTROL.reports`` is 0 are
++dropped and not counted as lost, and reports already queued are still sent. ``PACKETS`` counts every
++packet, whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
  
  Registers
-@@ -373,10 +374,11 @@
+ ---------
+@@ -376,10 +377,11 @@
         step in mode 0), [11:8] track_shift, [27:16] train_len (block length of mode 0, in samples)
     * - 0x03
       - STATUS
@@ -809,7 +838,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
     * - 0x04
       - CFO
       - RO
-@@ -422,6 +424,33 @@
+@@ -425,6 +427,33 @@
  cycle in which a WRITE changes a register and the cycle of the snapshot. ``CONTROL.reports`` acts
  at once. CFO, SEED and EXPONENT hold the values of the most recent packet.
  
@@ -843,7 +872,7 @@ the interface and verification chapters. Apply to a copy of the sources with pat
  The channel store
  -----------------
  
-@@ -470,6 +499,10 @@
+@@ -473,6 +502,10 @@
         free cycles and stall the butterflies. The two ports never touch one row in one cycle.
     * - Channel store
       - The equalizer wins over readback.
@@ -856,7 +885,16 @@ the interface and verification chapters. Apply to a copy of the sources with pat
     * - BIST against the data path
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -326,6 +326,24 @@
+@@ -267,7 +267,7 @@
+        pending. The run prints the start of each second estimate and that count.
+      - R4
+      -
+-   * - ``test=marker_burst``
++   * - ``test=marker_burst`` (in ``test=lost_reports``)
+      - A legacy packet cut after 636 samples, five 1-sample packets one slot apart and a packet
+        cut after 476 samples, with ``tone_ready`` and ``sts_ready`` high. Then twice the first
+        six packets alone, with ``bist_start`` raised one cycle before the last abort marker's
+@@ -342,6 +342,26 @@
         to those raised.
       - R6
       -
@@ -864,10 +902,12 @@ the interface and verification chapters. Apply to a copy of the sources with pat
 +     - Reports lost behind a stalled ``sts_ready`` (BIST_BUSY, BIST and ABORTED reports), then
 +       READs of STATUS alone, of 0x00 count 9, 0x01 count 10 (BAD_ADDRESS), 0xFFFF count 5 and
 +       0x03 count 0, WRITE 0x01 count 3, READ_STORE 0 count 8, RESTART, a BIST,
-+       ``CONTROL.reports`` = 0, 300 losses and ``rst_n`` between losses and reads.
++       ``CONTROL.reports`` = 0, 300 losses and ``rst_n`` between losses and reads. Then losses
++       read and cleared once more, and the packets of ``test=marker_burst`` on a free stream.
 +     - A STATUS word returns the losses since the last STATUS word and the next read returns 0.
 +       No other command, event or address clears the count, 0xFF holds at saturation, and
-+       ``rst_n`` clears it.
++       ``rst_n`` clears it. The marker burst passes every check of ``test=marker_burst`` and
++       its STATUS words return 0.
 +     - S2, S3
 +     -
 +   * - ``test=lost_edges``
@@ -879,5 +919,18 @@ the interface and verification chapters. Apply to a copy of the sources with pat
 +     - S1, S3
 +     -
  
- Findings R5 and R8 to R10 of the design review concern layout and timing and are checked by the
- sign-off flow, not by this testbench.
+ Sign-off runs every run that ``design.json`` lists, eleven on the RTL and twelve in the patched
+ bench of the ECO, where ``test=lost_reports`` carries ``test=marker_burst``. The simulator's CPU
+@@ -510,6 +530,12 @@
+ of one lost report. Abort packets 1,000 cycles apart fail the room and spacing checks, and an edge
+ placed one cycle late fails the check on the rules' pop cycle and refusal.
+ 
++With the two runs of the lost-report count, the patched bench has twelve runs, the limit of
++sign-off, so ``test=lost_reports`` carries the burst as its last check instead of a run of its own.
++That run already loses reports behind a blocked stream and reads STATUS after them, and after the
++burst its STATUS word must return 0, so a queue overfilled by markers is told apart from one that
++a blocked stream fills. To run the burst alone, use ``+test=lost_reports +check=marker_burst``.
++
+ Image-rejection figure
+ ----------------------
+ 

@@ -378,6 +378,7 @@ module rxfe_tb;
   int pr_requests_met;
   int pr_delayed_windows;
   int pr_marker_room_cycle;
+  int pr_paced_markers;
 
   // tone timing predictor, stepped once a cycle from what the bench sees and drives at the ports
   localparam int PR_PACKETS = 16;
@@ -615,6 +616,8 @@ module rxfe_tb;
   int slot_free [PR_SLOTS];
   int marker_sent [$];
   int marker_pop [$];
+  int marker_popped;
+  bit marker_paced;
   int port_reads_left;
   int port_reads_from;
   int port_tones;
@@ -1039,6 +1042,8 @@ module rxfe_tb;
       end
       marker_sent.delete();
       marker_pop.delete();
+      marker_popped = -PR_NEVER;
+      marker_paced = 1'b0;
       port_reads_left = 0;
       port_read_cycles.delete();
       port_dropping_until = -PR_NEVER;
@@ -1638,8 +1643,7 @@ module rxfe_tb;
       p = q_packet[e];
       tag = q_tag[e];
       if (q_kind[e] == 1) begin
-        // A marker taken in t - 1 is not yet counted as held, so count it here. The RTL leaves it
-        // out and lets a fifth marker in (test=marker_burst).
+        // A marker taken in t - 1 is held only from t + 1, so count it here as well
         if (markers_held(t) + markers_sent_in(t) >= 4) begin
           if (markers_held(t) < 4 && pr_marker_room_cycle < 0) pr_marker_room_cycle = t;
           return;
@@ -1707,6 +1711,7 @@ module rxfe_tb;
 
     // reorder unit and tone port
     static task automatic port_step(input int t, input bit tone_write, input bit restart_cycle);
+      bit idle;
       bit offered;
       bit next_valid;
       bit loaded;
@@ -1734,12 +1739,18 @@ module rxfe_tb;
         end
       end
 
-      // pop the next entry when the port is idle
-      if (port_reads_left == 0 && t > port_dropping_until && port_read_cycles.size() == 0 && !offered && !port_valid_previous &&
-          ro_head < ro_tail && ro_from[ro_head % PR_QUEUE] <= t) begin
+      // pop the next entry when the port is idle, an end marker only 4 or more cycles after the last
+      idle = port_reads_left == 0 && t > port_dropping_until && port_read_cycles.size() == 0 && !offered && !port_valid_previous &&
+             ro_head < ro_tail && ro_from[ro_head % PR_QUEUE] <= t;
+      if (idle && ro_kind[ro_head % PR_QUEUE] == 1 && t - marker_popped <= 3) begin
+        if (!marker_paced) pr_paced_markers++;
+        marker_paced = 1'b1;
+      end else if (idle) begin
+        marker_paced = 1'b0;
         e = ro_head % PR_QUEUE;
         ro_head++;
         if (ro_kind[e] == 1) begin
+          marker_popped = t;
           foreach (marker_pop[i]) if (marker_pop[i] < 0) begin
             marker_pop[i] = t;
             break;
@@ -2009,6 +2020,10 @@ module rxfe_tb;
       if (!pr_control[0]) return;
       if (rq_kind.size() >= 4) begin
         pr_reports_lost++;
+
+        // fail on a lost packet report that the report check still waits for
+        if (kind == RQ_PACKET && !count_reports_only)
+          fail($sformatf("report queue: the rules lose a packet report arriving in cycle %0d, which the report check expects", t));
         return;
       end
       rq_kind.push_back(kind);
@@ -2788,9 +2803,9 @@ module rxfe_tb;
       end
       note($sformatf("%0d tones and %0d command words, %0d rst_n pulses", tones_received, command_words_sent, resets_applied));
       compare_symbol_events(port_cycle + 100000);
-      $display("TIMING symbols_exact %0d symbols_bounded %0d readback_words %0d status_words %0d turns %0d report_turns %0d reports_lost %0d restarts %0d bists %0d refused_edges %0d requests %0d met_input_write %0d delayed_windows %0d",
-               pr_symbols_exact, pr_symbols_bounded, pr_readback_words, pr_status_words, pr_turns, pr_report_turns, pr_reports_lost, pr_restarts, pr_bists, pr_bist_refusals,
-               pr_requests, pr_requests_met, pr_delayed_windows);
+      $display("TIMING symbols_exact %0d symbols_bounded %0d readback_words %0d status_words %0d turns %0d report_turns %0d reports_lost %0d paced_markers %0d restarts %0d bists %0d refused_edges %0d requests %0d met_input_write %0d delayed_windows %0d",
+               pr_symbols_exact, pr_symbols_bounded, pr_readback_words, pr_status_words, pr_turns, pr_report_turns, pr_reports_lost, pr_paced_markers, pr_restarts, pr_bists,
+               pr_bist_refusals, pr_requests, pr_requests_met, pr_delayed_windows);
       if (symbols_ended > 0 && pr_symbols_exact == 0) fail("tone timing: no symbol was checked");
       if (failed) begin
         tick(10);
@@ -3026,18 +3041,105 @@ module rxfe_tb;
     endtask
 
     // A packet that ends with its last window, five 1-sample packets one slot apart, and a packet.
-    // Six markers wait for the equalizer and are taken in consecutive cycles, and the reorder unit
-    // has room for four.
-    static task automatic run_marker_burst();
-      start_run();
+    // Six markers reach the equalizer back to back, the reorder unit has room for four, and the
+    // six reports must all arrive on a free status stream.
+    static task automatic marker_burst();
+      int lost_before;
+      int paced_before;
+      int pops_before;
+      int first;
+      int last_tone;
+      int pop_after;
+      string pops;
+      lost_before = pr_reports_lost;
+      paced_before = pr_paced_markers;
+      pops_before = marker_pop.size();
+
+      // send the burst and a last packet, noting the first packet's last tone
       load_case(1, "legacy");
       apply_config(1);
-      void'(stream_cut_packet(1, 0, MARKER_BURST_SAMPLES, 1));
+      first = stream_cut_packet(1, 0, MARKER_BURST_SAMPLES, 1);
       for (int a = 0; a < MARKER_BURST_ABORTED; a++) void'(stream_cut_packet(1, 0, 1, 6));
       void'(stream_cut_packet(1, 0, PAIR_SECOND_SAMPLES, 6));
+      wait_tones(first, expect_tone_count[first], packet_cycles(1, 0) + 20000, "marker burst");
+      last_tone = seen_tone_last;
       wait_expected(packet_cycles(1, 0) + 20000, "packets around five aborted ones");
+      if (failed) return;
+
+      // check the reports and the room that the fifth marker waited for
+      check_no_loss(lost_before, "the marker burst");
       if (pr_marker_room_cycle < 0) fail("marker burst: no end marker waited for room, so the run no longer makes a fifth marker");
       else note($sformatf("the fifth end marker waited from cycle %0d", pr_marker_room_cycle));
+
+      // check that every abort marker waited for the pop spacing
+      pops = "";
+      for (int i = pops_before; i < marker_pop.size(); i++) pops = $sformatf("%s %0d", pops, marker_pop[i]);
+      note($sformatf("end markers popped in cycles%s, the first packet's last tone in %0d", pops, last_tone));
+      if (pr_paced_markers - paced_before != MARKER_BURST_ABORTED)
+        fail($sformatf("marker burst: %0d end markers waited for the pop spacing, not %0d", pr_paced_markers - paced_before, MARKER_BURST_ABORTED));
+
+      // put bist_start one cycle before the last abort marker's pop, then in its cycle
+      pop_after = marker_pop[pops_before + MARKER_BURST_ABORTED] - last_tone;
+      marker_burst_edge(pop_after, 1'b0);
+      marker_burst_edge(pop_after, 1'b1);
+      check_no_loss(lost_before, "the bursts with a BIST edge");
+    endtask
+
+    // check that no report was lost on a free stream, in STATUS.lost_reports and in the rules
+    static task automatic check_no_loss(input int lost_before, input string what);
+      if (failed) return;
+      read_registers(REG_STATUS, 1, CODE_OK, {"STATUS after ", what});
+      if (read_word(0)[15:8] !== 8'd0) fail($sformatf("%s: STATUS reads %08h, lost_reports not 0", what, read_word(0)));
+      if (pr_reports_lost != lost_before) fail($sformatf("%s: the rules lost %0d reports", what, pr_reports_lost - lost_before));
+      if (!failed) note($sformatf("%s: no report lost, STATUS.lost_reports 0", what));
+    endtask
+
+    // The burst without the last packet. Its BIST edge is accepted only once every abort marker
+    // has been popped, so the edge shows the pop spacing, which the reports on a free stream do not.
+    static task automatic marker_burst_edge(input int pop_after, input bit accept);
+      int first;
+      int pops_before;
+      int edge_cycle;
+      int started;
+      int bists_before;
+      string what;
+      string outcome;
+      if (failed) return;
+      if (accept) begin
+        what = "bist_start in the cycle of the last abort marker's pop";
+        outcome = "accepted";
+      end else begin
+        what = "bist_start one cycle before the last abort marker's pop";
+        outcome = "refused";
+      end
+
+      // send the burst and wait for the first packet's last tone
+      pops_before = marker_pop.size();
+      first = stream_cut_packet(1, 0, MARKER_BURST_SAMPLES, 1);
+      for (int a = 0; a < MARKER_BURST_ABORTED; a++) void'(stream_cut_packet(1, 0, 1, 6));
+      wait_tones(first, expect_tone_count[first], packet_cycles(1, 0) + 20000, what);
+
+      // raise bist_start in the planned cycle
+      edge_cycle = seen_tone_last + pop_after - (accept ? 0 : 1);
+      while (cycle + 1 - zero_edge < edge_cycle && !failed) tick(1);
+      if (accept) bist_reports_expected++;
+      bists_before = pr_bists;
+      started = cycle;
+      pulse_bist_start();
+      wait_expected(20000, what);
+      if (failed) return;
+
+      // check that the rules popped and decided as planned
+      if (marker_pop.size() != pops_before + MARKER_BURST_ABORTED + 1 || marker_pop[pops_before + MARKER_BURST_ABORTED] != seen_tone_last + pop_after)
+        fail($sformatf("%s: the rules popped the last abort marker in cycle %0d, not %0d", what, marker_pop[marker_pop.size() - 1], seen_tone_last + pop_after));
+      if (pr_bists - bists_before != (accept ? 1 : 0)) fail($sformatf("%s: the rules did not find the edge %s", what, outcome));
+      if (accept) wait_bist_done(started, what);
+      note($sformatf("%s: %s", what, outcome));
+    endtask
+
+    static task automatic run_marker_burst();
+      start_run();
+      marker_burst();
     endtask
 
     // The second sweep must start a transform request of the equalizer while an input write to
@@ -4370,6 +4472,7 @@ module rxfe_tb;
     pr_requests_met = 0;
     pr_delayed_windows = 0;
     pr_marker_room_cycle = -1;
+    pr_paced_markers = 0;
     pr_estimates = 0;
     pr_next_packet = 0;
     pr_take_count = 0;
