@@ -667,3 +667,80 @@ the equalizer's store writes. The review brought six cases.
      - The chapter gives one cycle after the drop's pop.
      - Bench run ``test=bist``: a packet cut by the allowance with symbols left to drop, and a
        BIST edge around its marker's pop.
+
+Review of the end-marker fix
+----------------------------
+
+Release 1.5 changes the RTL after freeze to remove the end-marker defect of release 1.4 (reorder
+chapter, section End-marker room and pacing). The plan was reviewed against the specification by
+working concrete cases through the interface chapter and the plan: markers taken in six
+consecutive cycles with three held, a take in the cycle of a pop, abort markers among end
+markers, RESTART and ``rst_n`` in the cycle after a take, a BIST edge around the last marker's pop,
+legacy and HT-mixed packets, and a packet cut by the stall allowance with markers queued behind
+it. A second version of the pacing, in which a marker waited for room in the report queue, went
+through the same review and was withdrawn. Rows M1 and M2 came from the bench and from the first
+review, M3 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With only the marker room corrected, a legacy packet of 636 samples and five one-sample
+       packets a slot apart had six markers popped in six consecutive cycles, and the report
+       queue of four lost one report with ``sts_ready`` at 1.
+     - serious
+     - End markers are popped at most one every 4 cycles, the time of a report on a free stream.
+     - Bench run ``test=marker_burst``, base and patched, on the RTL and on every netlist.
+   * - M2
+     - The pacing still loses reports when the controller polls: a legacy packet of 1120
+       samples followed by twelve one-sample packets a slot apart, with a one-register READ of
+       STATUS always waiting, loses the eighth report (the eleventh with header-only responses),
+       since responses and reports take turns.
+     - serious
+     - None in this release. The interface chapter states the limit and tells you to read
+       ``lost_reports`` after such runs, and ``signoff/pending`` lists it as report-burst-polling.
+       Holding markers for report room would close it but was withdrawn (M3).
+     - Worked through the rules only. No run sends commands during a burst of eight or more
+       markers.
+   * - M3
+     - In the withdrawn version, markers waited for room in the report queue. With one-sample
+       packets one a slot and STATUS polled back to back, reports leave every 8 cycles and
+       markers come every 6, and abort markers, which the data path sends whatever ``hold`` is,
+       would pile up past the FFT engine's queue of 16 entries. A BIST report arriving with a
+       delayed packet report could also take its entry, and a RESTART dropped the report of a
+       packet whose tones had all gone out.
+     - serious
+     - The version was withdrawn, and the pacing of M1 kept.
+     - Review only. The withdrawn version ran only ``test=marker_burst``, in which all six
+       reports arrived.
+   * - M4
+     - The chapter named end markers in the rules that the fix touches and "end or abort
+       markers" elsewhere, so two abort markers behind an end marker could be read as unpaced.
+     - moderate
+     - The chapter says once that abort markers are end markers for every rule from the FFT
+       engine on.
+     - Bench run ``test=marker_burst`` (five abort markers behind an end marker).
+   * - M5
+     - The plan's example named a third packet that the case does not need, and its list of
+       what the pacing moves left out ``hold``.
+     - minor
+     - The plan gives each packet's length and names ``hold``.
+     - None needed.
+   * - M6
+     - The reorder chapter's count of flops on the ungated clock left out ``marker_wait``.
+     - minor
+     - The count is 19 with ``marker_wait``.
+     - None needed.
+   * - M7
+     - No unit run held more than one marker, and no injected fault touched the marker count or
+       the pacing.
+     - minor
+     - The back-end unit bench holds markers taken in consecutive cycles with three held, with
+       faults on both changes.
+     - Back-end unit bench (reorder chapter, section Results).

@@ -167,9 +167,9 @@ No enable reads ``tone_ready``. The accounting sees stalls through the registere
 the tone registers load with ``load``, which depends on ``tone_valid`` and the buffer fill only.
 The gates in front of reset registers are also open while ``rst_n`` is low. The asynchronous
 reset needs no edge in silicon, but a two-state simulation that starts with ``rst_n`` already low
-never sees it fall, and then only a clock edge clears a bank. The remaining 17 flops (the read
-pipeline, the macro requests, the buffer pointers, ``tone_valid``, ``first_tone`` and the port
-copies) stay on ``clk``.
+never sees it fall, and then only a clock edge clears a bank. The remaining 19 flops (the read
+pipeline, the macro requests, the buffer pointers, ``tone_valid``, ``first_tone``, the port
+copies and ``marker_wait``) stay on ``clk``.
 
 Assertions
 ----------
