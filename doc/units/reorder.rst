@@ -194,3 +194,70 @@ bench compares every output of the two in every cycle, ``ram_addr`` only with ``
 each of which must fail its run: an address gate without ``read_issue`` (``address_loaded``
 fires), a control gate without ``read_issue``, an accounting gate without ``restart`` or without
 the stalls, and a prefetch gate one cycle early.
+
+In every run the bench follows the end markers at the ports by the rules of the interface chapter
+(section Tone timing). It counts the markers held from ``packet_end`` and ``report_valid`` and
+fails when a fifth is held. In every idle cycle of the equalizer with an end marker at its head it
+checks the take against the room rule in both directions, which includes the marker taken in the
+cycle before. Report pops must be at least 4 cycles apart, and a marker directly behind another
+must be popped 4 cycles after it, or in the cycle after it arrived if that is later.
+
+The marker run (``markers``) has a vector set of its own. A legacy packet is followed by five abort
+markers and an HT packet by four, so the equalizer takes four markers in consecutive cycles while
+the packet's last symbol is still in the unit and then finds three held and one taken in the cycle
+before. In three more groups a packet is followed by one with an estimate and no symbol and by four
+abort markers. The bench holds the first packet's last tone until that estimate has ended and
+releases it one cycle later in each group, so that the first pop falls one cycle before, in and one
+cycle after the cycle in which the burst first finds three held and one taken. The run fails unless
+it reaches four held markers, at least two refusals with three held and one taken, and refusals both
+with and without a pop in the same cycle. In ``make unit-back`` it reports 29 markers taken, 13 of
+them in the cycle after another, 8 refusals with three held and one taken (1 with a pop in the same
+cycle) and 24 pops timed behind a marker.
+
+The runner injects six faults for these checks, and each must fail the marker run with its own
+message. The two that overfill the unit run past the assertions, so that the bench's count is seen
+as well as ``marker_room``.
+
+.. list-table:: End-marker faults
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Message
+   * - ``marker_free`` without the ``packet_end`` term (the rule up to release 1.4)
+     - 5 end markers held in the reorder unit, 4 at most
+   * - ``marker_free`` also freed by a pop in the same cycle
+     - end marker taken with 3 held and 1 taken in the cycle before
+   * - ``marker_free`` one short (below 3)
+     - end marker left at the equalizer
+   * - Equalizer takes end markers without room
+     - end marker taken with 4 held
+   * - ``marker_wait`` loaded with 2, pops 3 cycles apart
+     - end markers popped 3 cycles apart
+   * - ``marker_wait`` held in the report cycle, pops 5 cycles apart
+     - end marker popped in cycle N, 5 cycles after the marker before it
+
+Release 1.4's ``rxfe_reorder`` and ``rxfe_equalizer``, built into a copy of the bench that connects
+the old ``marker_space`` output, fail the new checks.
+
+.. list-table:: Back-end bench on release 1.4 and on this release
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - Release 1.4
+     - This release
+   * - ``markers``
+     - end marker taken with 3 held and 1 taken in the cycle before (cycle 3769), then
+       ``marker_room`` fires. Past the assertions 5 markers are held from cycle 3771.
+     - pass
+   * - ``ready``, ``random``, ``burst``, ``split``, ``over``
+     - end markers popped 1 cycle apart
+     - pass
+   * - ``restart``, ``readback``
+     - pass
+     - pass
+
+``make unit-back`` on this release gives 73 passed and 0 failed (4 lint checks, 13 runs and 56
+fault checks) in 4 minutes 40 seconds on 8 cores, starting from an empty build folder (run
+marker-room-01).

@@ -31,9 +31,17 @@ BENCHES = {
         "sources": ["rxfe_twiddle.sv", "rxfe_clock_gate.sv", "rxfe_fft.sv", "rxfe_equalizer.sv", "rxfe_reorder.sv"],
         "runs": [
             ("ready", 1), ("random", 2), ("burst", 3), ("split", 4), ("over", 5), ("restart", 6), ("readback", 7),
+            ("markers", 8),
         ],
     },
 }
+
+# Runs with a vector set of their own, in a folder below the common one
+VECTOR_FOLDERS = {"markers": "markers"}
+
+
+def vector_folder(vectors, mode):
+    return os.path.join(vectors, VECTOR_FOLDERS[mode]) if mode in VECTOR_FOLDERS else vectors
 
 
 # Faults that the benches must catch: (label, bench, mode, file, original text, faulty text, message).
@@ -191,6 +199,23 @@ FAULTS = [
      "    end else if (restart) begin\n      if (phase != RECIP) begin\n        phase <= IDLE;\n        item <= 9'd0;\n"
      "      end",
      "changed since the restart"),
+    ("marker room without the marker in packet_end", "back", "markers", "rxfe_reorder.sv",
+     "assign marker_free = markers + 3'(packet_end) < 3'd4;", "assign marker_free = markers < 3'd4;",
+     "end markers held in the reorder unit, 4 at most"),
+    ("marker room freed by a pop in the same cycle", "back", "markers", "rxfe_reorder.sv",
+     "assign marker_free = markers + 3'(packet_end) < 3'd4;",
+     "assign marker_free = markers + 3'(packet_end) - 3'(pop_marker) < 3'd4;",
+     "end marker taken with 3 held and 1 taken in the cycle before"),
+    ("marker room one short", "back", "markers", "rxfe_reorder.sv",
+     "assign marker_free = markers + 3'(packet_end) < 3'd4;", "assign marker_free = markers + 3'(packet_end) < 3'd3;",
+     "end marker left at the equalizer"),
+    ("end markers taken without room", "back", "markers", "rxfe_equalizer.sv",
+     "dispatch = marker_space;", "dispatch = 1'b1;", "end marker taken with 4 held"),
+    ("marker pops spaced 3 cycles", "back", "markers", "rxfe_reorder.sv",
+     "marker_wait <= 2'd3;", "marker_wait <= 2'd2;", "end markers popped 3 cycles apart"),
+    ("marker pops spaced 5 cycles", "back", "markers", "rxfe_reorder.sv",
+     "end else if (marker_wait != 2'd0) begin", "end else if (marker_wait != 2'd0 && !report_valid) begin",
+     "5 cycles after the marker before it"),
 ]
 
 # Gate faults that must also show at the unit's ports, with the assertions left running
@@ -205,6 +230,8 @@ AT_PORTS = {
 # Faults that an assertion stops before the bench's own check sees them, run past the assertions
 PAST_ASSERTIONS = {
     "restart leaves RECIP running",
+    "marker room without the marker in packet_end",
+    "end markers taken without room",
 }
 
 
@@ -265,7 +292,8 @@ def run(job, slots, binary, name, mode, seed, vectors):
     if binary is None:
         return
     try:
-        code, text = simulate(slots, job.number, [binary, "+mode=%s" % mode, "+seed=%d" % seed, "+vectors=%s" % vectors])
+        code, text = simulate(slots, job.number, [binary, "+mode=%s" % mode, "+seed=%d" % seed,
+                                                  "+vectors=%s" % vector_folder(vectors, mode)])
     except subprocess.TimeoutExpired:
         code, text = None, "time-out"
     for line in text.splitlines():
@@ -297,7 +325,7 @@ def fault(job, slots, label, name, mode, filename, original, faulty, message, ve
     binary = build(job, slots, name, BENCHES[name], cores, folder, os.path.join(folder, "obj"))
     caught = False
     if binary is not None:
-        command = [binary, "+mode=%s" % mode, "+seed=1", "+vectors=%s" % vectors]
+        command = [binary, "+mode=%s" % mode, "+seed=1", "+vectors=%s" % vector_folder(vectors, mode)]
         if label in PAST_ASSERTIONS:
             command.append("+verilator+error+limit+1000000")
         _, text = simulate(slots, job.number, command)
@@ -312,7 +340,8 @@ def fault(job, slots, label, name, mode, filename, original, faulty, message, ve
     if label in AT_PORTS:
         seen = False
         if binary is not None:
-            _, text = simulate(slots, job.number, [binary, "+mode=%s" % mode, "+seed=1", "+vectors=%s" % vectors,
+            _, text = simulate(slots, job.number, [binary, "+mode=%s" % mode, "+seed=1",
+                                                   "+vectors=%s" % vector_folder(vectors, mode),
                                                    "+verilator+error+limit+1000000"])
             seen = ("tb_%s: PASS" % name) not in text and "\nERROR " in text
         job.print("fault %s at the ports: %s" % (label, "caught" if seen else "MISSED"))

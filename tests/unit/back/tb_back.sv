@@ -86,7 +86,7 @@ module tb_back;
   logic [2:0]  packet_code;
   logic        packet_ht;
   logic        slot_available;
-  logic        marker_space;
+  logic        marker_free;
   logic        estimates_valid;
   logic [2:0]  exponent;
   logic        bist_invalidate = 1'b0;
@@ -168,7 +168,7 @@ module tb_back;
     .symbol_begin (symbol_begin), .tone_write (tone_write), .tone_write_index (tone_write_index),
     .tone_write_data (tone_write_data), .symbol_end (symbol_end), .symbol_wide (symbol_wide),
     .packet_end (packet_end), .packet_code (packet_code), .packet_ht (packet_ht),
-    .slot_available (slot_available), .marker_space (marker_space)
+    .slot_available (slot_available), .marker_space (marker_free)
   );
 
   rxfe_reorder u_reorder (
@@ -176,7 +176,7 @@ module tb_back;
     .symbol_begin (symbol_begin), .tone_write (tone_write), .tone_write_index (tone_write_index),
     .tone_write_data (tone_write_data), .symbol_end (symbol_end), .symbol_wide (symbol_wide),
     .packet_end (packet_end), .packet_code (packet_code), .packet_ht (packet_ht),
-    .slot_available (slot_available), .marker_space (marker_space),
+    .slot_available (slot_available), .marker_free (marker_free),
     .ram_req (order_req), .ram_we (order_we), .ram_addr (order_addr), .ram_wdata (order_wdata), .ram_rdata (order_rdata),
     .tone_valid (tone_valid), .tone_ready (tone_ready), .tone_i (tone_i), .tone_q (tone_q),
     .tone_index (tone_index), .tone_last (tone_last),
@@ -234,7 +234,7 @@ module tb_back;
     .symbol_begin (twin_symbol_begin), .tone_write (twin_tone_write), .tone_write_index (twin_tone_write_index),
     .tone_write_data (twin_tone_write_data), .symbol_end (twin_symbol_end), .symbol_wide (twin_symbol_wide),
     .packet_end (twin_packet_end), .packet_code (twin_packet_code), .packet_ht (twin_packet_ht),
-    .slot_available (slot_available), .marker_space (marker_space)
+    .slot_available (slot_available), .marker_space (marker_free)
   );
 
   // Compare the twin in every cycle. Its store port must match wherever it is used, and a cycle
@@ -269,7 +269,7 @@ module tb_back;
   // Twin of the reorder unit with every bank gate held open
   logic        twin_busy;
   logic        twin_slot_available;
-  logic        twin_marker_space;
+  logic        twin_marker_free;
   logic        twin_order_req;
   logic        twin_order_we;
   logic [7:0]  twin_order_addr;
@@ -289,7 +289,7 @@ module tb_back;
     .symbol_begin (symbol_begin), .tone_write (tone_write), .tone_write_index (tone_write_index),
     .tone_write_data (tone_write_data), .symbol_end (symbol_end), .symbol_wide (symbol_wide),
     .packet_end (packet_end), .packet_code (packet_code), .packet_ht (packet_ht),
-    .slot_available (twin_slot_available), .marker_space (twin_marker_space),
+    .slot_available (twin_slot_available), .marker_free (twin_marker_free),
     .ram_req (twin_order_req), .ram_we (twin_order_we), .ram_addr (twin_order_addr), .ram_wdata (twin_order_wdata),
     .ram_rdata (order_rdata),
     .tone_valid (twin_tone_valid), .tone_ready (tone_ready), .tone_i (twin_tone_i), .tone_q (twin_tone_q),
@@ -303,9 +303,9 @@ module tb_back;
   int twin_errors = 0;
 
   always @(negedge clk) begin
-    if (rst_n && ({reorder_busy, slot_available, marker_space, order_req, order_we, tone_valid, tone_i, tone_q,
+    if (rst_n && ({reorder_busy, slot_available, marker_free, order_req, order_we, tone_valid, tone_i, tone_q,
                    tone_index, tone_last, report_valid, report_code, report_ht, report_symbols}
-                  !== {twin_busy, twin_slot_available, twin_marker_space, twin_order_req, twin_order_we,
+                  !== {twin_busy, twin_slot_available, twin_marker_free, twin_order_req, twin_order_we,
                        twin_tone_valid, twin_tone_i, twin_tone_q, twin_tone_index, twin_tone_last,
                        twin_report_valid, twin_report_code, twin_report_ht, twin_report_symbols}
                   || (order_req && order_addr !== twin_order_addr)
@@ -453,7 +453,9 @@ module tb_back;
         item.code = packets[p][2:0];
         flight.push_back(item);
       end
-      repeat ($urandom_range(0, 2) * 6) @(negedge clk);
+      if (mode != "markers") begin
+        repeat ($urandom_range(0, 2) * 6) @(negedge clk);
+      end
     end
     stream_done = 1;
   end
@@ -477,6 +479,20 @@ module tb_back;
   int data_symbol_tones_min = 1000;
   int symbol_tone_count = 0;
   logic [63:0] entry;
+
+  // In the marker run a packet followed by one with an estimate and no symbol keeps its last tone
+  // on the port until that estimate ends, so that its end marker is popped while the markers
+  // behind it are taken back to back. The release moves by a cycle from one such packet to the next.
+  localparam int RECIP_CYCLES = 661;
+  int release_offsets [3] = '{0, 1, 2};
+  int release_offset [64];
+  longint recip_start [64];
+
+  always @(negedge clk) begin
+    if (u_eq.phase == u_eq.RECIP && estimates_checked < estimate_count && recip_start[estimate_packet[estimates_checked]] == 0) begin
+      recip_start[estimate_packet[estimates_checked]] = cycle;
+    end
+  end
 
   function automatic bit stalls_allowed(int packet);
     return mode == "over" || stall_count[packet] < STALL_LIMIT;
@@ -503,6 +519,9 @@ module tb_back;
       // stall patterns
       if (mode == "random") begin
         ready = $urandom_range(0, 2) != 0 || !stalls_allowed(packet);
+      end else if (mode == "markers") begin
+        ready = release_offset[packet] < 0 || !tones[expected][40] || int'(tones[expected][55:48]) + 1 != int'(reports[packet][19:4]) ||
+                (recip_start[packet + 1] != 0 && cycle >= recip_start[packet + 1] + RECIP_CYCLES + release_offset[packet]);
       end else if (mode == "burst" || mode == "split" || mode == "over") begin
         if (!stalling && stall_done[packet] < (mode == "split" ? 2 : 1) && int'(tones[expected][55:48]) == (stall_done[packet] == 0 ? 1 : 3) && tones[expected][37:32] == 6'd5) begin
           stalling = 1;
@@ -582,6 +601,113 @@ module tb_back;
                  p, report_code, report_ht, report_symbols, code, reports[p][20], reports[p][19:4], delivered[p]);
       end
       reports_seen++;
+    end
+  end
+
+  // Follow the end markers through the reorder unit from its ports, by the interface chapter's
+  // rules. A marker taken in t is at the unit in t + 1, held from t + 2 up to and including the
+  // cycle of its pop, and report_valid shows the pop one cycle later.
+  typedef struct {
+    longint arrived;
+    bit     behind_marker;
+  } marker_t;
+
+  marker_t markers_held [$];
+  bit      marker_taken = 0;
+  bit      after_marker = 0;
+  bit      refusal_open = 0;
+  longint  last_pop = -100;
+  int      marker_errors = 0;
+  int      markers_taken = 0;
+  int      markers_held_max = 0;
+  int      takes_in_a_row = 0;
+  int      refused_at_three = 0;
+  int      refused_with_pop = 0;
+  int      pops_timed = 0;
+  int      pop_gap_min = 0;
+
+  function automatic void marker_error(string text);
+    errors++;
+    marker_errors++;
+    if (marker_errors < 6) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (rst_n && restart) begin
+      if (set_take) begin
+        marker_error("entry taken in a restart cycle");
+      end
+      markers_held.delete();
+      marker_taken = 0;
+      after_marker = 0;
+      refusal_open = 0;
+    end else if (rst_n) begin
+      automatic int held;
+      automatic bit room;
+
+      // take the pop of the cycle before
+      if (refusal_open && report_valid) begin
+        refused_with_pop++;
+      end
+      refusal_open = 0;
+      if (report_valid) begin
+        automatic longint pop = cycle - 1;
+        if (markers_held.size() == 0) begin
+          marker_error("report with no end marker held");
+        end else begin
+          automatic marker_t marker = markers_held.pop_front();
+          automatic longint due = last_pop + 4 > marker.arrived + 1 ? last_pop + 4 : marker.arrived + 1;
+          if (pop - last_pop < 4) begin
+            marker_error($sformatf("end markers popped %0d cycles apart", pop - last_pop));
+          end
+          if (marker.behind_marker) begin
+            pops_timed++;
+            if (pop != due) begin
+              marker_error($sformatf("end marker popped in cycle %0d, %0d cycles after the marker before it and %0d after reaching the unit, expected in %0d",
+                                     pop, pop - last_pop, pop - marker.arrived, due));
+            end
+          end
+        end
+        if (last_pop >= 0 && (pop_gap_min == 0 || pop - last_pop < pop_gap_min)) pop_gap_min = int'(pop - last_pop);
+        last_pop = pop;
+      end
+
+      held = markers_held.size();
+      if (held > markers_held_max) markers_held_max = held;
+      if (held > 4) begin
+        marker_error($sformatf("%0d end markers held in the reorder unit, 4 at most", held));
+      end
+      if (packet_end !== marker_taken) begin
+        marker_error(packet_end ? "end marker at the reorder unit without a take in the cycle before"
+                                : "end marker taken in the cycle before did not reach the reorder unit");
+      end
+
+      // take an end marker only with fewer than 4 held or taken in the cycle before
+      if (u_eq.phase == u_eq.IDLE && set_valid && set_end) begin
+        room = held + int'(marker_taken) < 4;
+        if (set_take && !room) begin
+          marker_error($sformatf("end marker taken with %0d held and %0d taken in the cycle before", held, marker_taken));
+        end else if (!set_take && room) begin
+          marker_error($sformatf("end marker left at the equalizer with %0d held and %0d taken in the cycle before", held, marker_taken));
+        end
+        if (set_take && marker_taken) takes_in_a_row++;
+        if (!room && held == 3 && marker_taken) begin
+          refused_at_three++;
+          refusal_open = 1;
+        end
+      end else if (set_take && set_end) begin
+        marker_error("end marker taken while the equalizer is busy");
+      end
+
+      if (set_take && set_end) markers_taken++;
+      if (packet_end) begin
+        markers_held.push_back('{cycle, after_marker});
+        after_marker = 1;
+      end
+      if (symbol_end) after_marker = 0;
+      marker_taken = set_take && set_end;
     end
   end
 
@@ -703,10 +829,21 @@ module tb_back;
       first_tone_cycle[p] = 0;
       legacy_done_cycle[p] = 0;
       restart_cut[p] = 0;
+      release_offset[p] = -1;
+      recip_start[p] = 0;
       ht_done_cycle[p] = 0;
       packet_sets_max[p] = 0;
     end
     if (mode == "restart") restart_packet = 1;
+    if (mode == "markers") begin
+      automatic int held_back = 0;
+      for (int p = 0; p + 1 < packet_count; p++) begin
+        if (reports[p][19:4] != 0 && packets[p + 1][31:8] != 0 && reports[p + 1][19:4] == 0) begin
+          release_offset[p] = release_offsets[held_back % 3];
+          held_back++;
+        end
+      end
+    end
 
     // fill the store with a pattern that no estimate writes, so that a stray write shows
     if (mode == "readback") begin
@@ -1110,6 +1247,17 @@ module tb_back;
         errors++;
         $display("ERROR %0d of the 2 restarts inside RECIP took place, %0d sweeps", restarts, sweeps);
       end
+    end
+    $display("tb_back: end markers: %0d taken, %0d held at most, %0d taken right after another, %0d refused with three held and one taken the cycle before (%0d with a pop in that cycle), %0d pops timed behind a marker, closest pops %0s",
+             markers_taken, markers_held_max, takes_in_a_row, refused_at_three, refused_with_pop, pops_timed,
+             pop_gap_min == 0 ? "none" : $sformatf("%0d cycles apart", pop_gap_min));
+
+    // require the marker run to reach a full reorder unit by consecutive takes, with and without a pop
+    if (mode == "markers" && (markers_held_max != 4 || refused_at_three < 2 || refused_with_pop == 0 ||
+                              refused_with_pop == refused_at_three || pops_timed < 10)) begin
+      errors++;
+      $display("ERROR marker run too narrow: %0d held at most, %0d refused with three held and one taken, %0d of them with a pop, %0d pops timed",
+               markers_held_max, refused_at_three, refused_with_pop, pops_timed);
     end
     $display("tb_back: estimate time max %0d cycles (HT %0d), sets in use max %0d (the reserved next set included), reorder slots max %0d, hold %0d slots",
              estimate_time_max, estimate_time_ht, sets_max, slots_max, hold_slots);

@@ -148,6 +148,19 @@ SCENARIOS = [
 ]
 NULL_LTF = ("legacy_null",)
 
+# End-marker bursts. Each packet with symbols is followed by abort markers that reach the equalizer
+# while its last symbol is still in the reorder unit. ltf_only keeps 200 data samples, so it has an
+# estimate and no symbol, and its end marker and the aborts behind it are taken right after RECIP.
+ABORTED = ("aborted", "legacy", 2, -12.0, ((0, 1.0),), 0.0, 0, 250)
+LTF_ONLY = ("ltf_only", "legacy", 1, -12.0, ((0, 1.0), (1, 0.2j)), 15e3, 0, 120)
+MARKER_SCENARIOS = (
+    [("legacy_burst", "legacy", 4, -12.0, ((0, 1.0), (1, 0.3j)), 30e3, 0, 0)] + [ABORTED] * 5
+    + [("ht_burst", "ht", 6, -12.0, ((0, 1.0), (2, 0.4)), -40e3, 2, 0)] + [ABORTED] * 4
+    + [("legacy_held", "legacy", 2, -12.0, ((0, 1.0),), 20e3, 0, 0), LTF_ONLY] + [ABORTED] * 4
+    + [("legacy_held", "legacy", 2, -18.0, ((0, 1.0), (1, -0.5)), -10e3, 0, 0), LTF_ONLY] + [ABORTED] * 4
+    + [("legacy_held", "legacy", 2, -12.0, ((0, 1.0), (2, 0.3)), 0.0, 1, 0), LTF_ONLY] + [ABORTED] * 4
+)
+
 
 class BackResult:
     """The fields of the model's packet result that the back-end vectors use."""
@@ -202,14 +215,15 @@ def fit_at_rail(estimate):
     return sum(1 for value in estimate.fitted[:16] for part in value if part in (32767, -32768))
 
 
-def back_vectors(out, seed):
+def back_vectors(out, seed, scenarios, label):
+    os.makedirs(out, exist_ok=True)
     rng = np.random.default_rng(seed)
     stream = []
     packets = []
     tones = []
     reports = []
     stores = []
-    for number, (name, kind, symbols, level, paths, offset, forced, cut, *carrier) in enumerate(SCENARIOS):
+    for number, (name, kind, symbols, level, paths, offset, forced, cut, *carrier) in enumerate(scenarios):
         waveform, _ = generator.build_packet(rng, kind=kind, symbols=symbols)
         signal, samples = generator.receive(rng, waveform, level_dbfs=level, paths=paths, offset_hz=offset,
                                             gain_db=0.5, phase_deg=2.0, snr_db=35.0)
@@ -248,8 +262,8 @@ def back_vectors(out, seed):
                 stores.extend(estimate.store_words())
                 exponents.append("E %d+%d, %d fitted parts at the rail" % (
                     estimate.bin_exponent, estimate.exponent - estimate.bin_exponent, fit_at_rail(estimate)))
-        print("back: %-14s %5d data samples, %2d symbols, %s, code %d%s" %
-              (name, length, len(result.symbols), "HT" if result.ht else "legacy", code,
+        print("%s: %-14s %5d data samples, %2d symbols, %s, code %d%s" %
+              (label, name, length, len(result.symbols), "HT" if result.ht else "legacy", code,
                "".join("; " + text for text in exponents)))
 
     write_hex(os.path.join(out, "back_stream.hex"), stream, 32)
@@ -276,7 +290,10 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     check_fit_table()
     fft_vectors(args.out, args.seed)
-    back_vectors(args.out, args.seed)
+    back_vectors(args.out, args.seed, SCENARIOS, "back")
+
+    # marker run, in a folder of its own
+    back_vectors(os.path.join(args.out, "markers"), args.seed, MARKER_SCENARIOS, "markers")
 
 
 if __name__ == "__main__":
