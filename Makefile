@@ -61,7 +61,8 @@ $(SYNTH_DIR)/taps_%/rxfe.v: $(RTL_LIST) $(RTL_FILES) constraints/rxfe.sdc tools/
 floorplan: $(RESULTS)/2_floorplan.odb
 
 FLOORPLAN_SOURCES := flow/config.mk flow/kit.mk flow/floorplan.py flow/floorplan_util.tcl \
-  flow/tracks.tcl flow/fastroute.tcl flow/halos.tcl flow/pdn.tcl flow/post_floorplan.tcl flow/ties.tcl flow/scan_swap.tcl
+  flow/tracks.tcl flow/fastroute.tcl flow/halos.tcl flow/pdn.tcl flow/post_floorplan.tcl flow/ties.tcl flow/scan_swap.tcl \
+  flow/pin_positions.tcl
 
 # The floorplan step's setup repair runs with a margin that leaves every path
 # alone: with no placement it would rebuffer the netlist by wire-load models.

@@ -16,6 +16,9 @@ FLOORPLAN_BUILD ?= $(WORK_HOME)/floorplan
 include $(FLOORPLAN_BUILD)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_BUILD)/macros.tcl
 export IO_CONSTRAINTS = $(FLOORPLAN_BUILD)/pins.tcl
+# Keep every signal pin where release 1.3 put it, so that the chip's routes to the block stay
+# valid; the pin placer then finds nothing left to place
+export FOOTPRINT_TCL = $(FLOW_SOURCE)pin_positions.tcl
 export MAKE_TRACKS = $(FLOW_SOURCE)tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SOURCE)fastroute.tcl
 export TAPCELL_TCL = $(FLOW_SOURCE)halos.tcl
