@@ -76,8 +76,7 @@ with the stall on the last symbol.
 The bench's timing model
 ------------------------
 
-The model in ``tb/rxfe_tb.sv`` was written from the chapter by an engineer who did not read the
-RTL. It sees only what the bench drives and the status words, and predicts every symbol's first
+The model in ``tb/rxfe_tb.sv`` was written from the chapter alone, without the RTL. It sees only what the bench drives and the status words, and predicts every symbol's first
 tone and ``tone_last``, every status word's first cycle and ``bist_done`` in every cycle. Every
 symbol is checked exactly, none within a bound. On the RTL, Verilator, four runs side by side:
 
@@ -165,7 +164,8 @@ cases in ``test=bist``, ``test=commands`` and ``test=restart``, and corrected th
 Not checked
 -----------
 
-The predictors and probes of the derivation are not part of the project. The bench's model does
+The predictors and probes of the derivation are not part of the project, so the table of
+comparisons against RTL traces above cannot be repeated from this repository. The bench's model does
 not cover a full delay line, and in auto mode it takes the format decision from the vectors. The
 worst latency with the allowance spent rests on sweeps of the rules, with only the last-symbol
 stall run on the RTL. A design that follows the intended end-marker rule does not exist, so
