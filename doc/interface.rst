@@ -340,10 +340,9 @@ When a response and a report are both waiting, they take turns. Section Tone tim
 order.
 Reports wait in a queue of four. A report that finds the queue full is lost and counted in
 ``STATUS.lost_reports``. End markers leave the tone port at most one every 4 cycles, the time
-that a report takes on a free stream, and a response waits while two reports are queued. With
-``sts_ready`` at 1 no report is lost, as long as the responses during a run of many short or
-aborted packets are no longer than a READ of three registers. A longer response, a READ_STORE
-for example, can let reports be lost in such a run, so read ``lost_reports`` afterwards. Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
+that a report takes on a free stream, so with ``sts_ready`` at 1 and no command responses no
+report is lost. Responses take turns with reports: if you poll STATUS during a run of many
+short or aborted packets, reports can be lost, and you should read ``lost_reports`` afterwards. Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
 counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
 whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
 
@@ -920,8 +919,8 @@ or ``sts_ready`` was 1 in cycle a - 1.
 
 The status port is granted to one status packet at a time, a response or a report. In a cycle g
 in which no packet holds the grant, the response is granted from g + 1 when the handler is in its
-response step in g, fewer than 2 reports are queued in g, and either it is the responses' turn or
-no report is queued in g. Otherwise a report is granted from g + 1 when one is queued in g. The turn passes to the reports with every
+response step in g and either it is the responses' turn or no report is queued in g. Otherwise a
+report is granted from g + 1 when one is queued in g. The turn passes to the reports with every
 response grant, and to the responses with every report grant. After reset it is the reports'
 turn, and the soft restart leaves it as it is. A granted packet writes its words as below, and
 the grant is free from the cycle after its last word's write.

@@ -570,9 +570,7 @@ module rxfe_cmd #(
     end
   end
 
-  // Grant the status path one packet at a time, alternating when both wait. A response waits
-  // while two reports are queued, so that end markers paced at a report's four cycles cannot
-  // overfill the queue behind a polling controller's responses.
+  // Grant the status path one packet at a time, alternating when both wait
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owner         <= OWNER_NONE;
@@ -581,7 +579,7 @@ module rxfe_cmd #(
     end else begin
       case (owner)
         OWNER_NONE: begin
-          if ((state == RESPOND) & (~report_turn | (queue_fill == 3'd0)) & (queue_fill < 3'd2)) begin
+          if ((state == RESPOND) & (~report_turn | (queue_fill == 3'd0))) begin
             owner       <= OWNER_RESPONSE;
             report_turn <= 1'b1;
           end else if (queue_fill != 3'd0) begin

@@ -79,10 +79,7 @@ The pending register is free when the two tags are equal. In this way ``sts_read
 register, as the port budget requires, and the stream moves at most one word every two cycles.
 
 One packet owns the pending register from its header to its last word. When a response and a
-report wait together, they take turns, except that a response waits while two or more reports are
-queued. The reorder unit sends at most one packet report every 4 cycles, the time of a report on a
-free stream, so the reports then drain as fast as they come, and a response waits at most until
-the run of reports ends.
+report wait together, they take turns, so neither can hold off the other for more than one packet.
 
 Reports
 -------

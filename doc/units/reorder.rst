@@ -86,17 +86,13 @@ queue. This moves every marker pop that came within three cycles of the one befo
 reports, tones, BIST acceptance, equalizer takes and ``hold`` that follow it. The rule is in the
 interface chapter's Tone port section.
 
-Responses and reports take turns on the status stream. With a one-register READ of STATUS always
-waiting, turns alone would let reports leave only every 8 cycles, and a burst of markers would
-lose its eighth report (a legacy packet of 1120 samples followed by twelve one-sample packets a
-slot apart), or its eleventh with header-only responses. The command handler therefore grants a
-response only while fewer than two reports are queued (command handler chapter). A response of at
-most four words, a READ of up to three registers, then leaves at most three reports queued, and
-the reports that follow drain at the rate at which they come. A longer response, a READ_STORE for
-example, can still let a report be lost in such a burst. Holding a marker until its report has
-room was tried and rejected: abort markers enter the FFT engine's queue of 16 entries whatever
-``hold`` is, so when packets end faster than a polled stream reports them the markers would pile
-up past the queue instead of costing a counted report.
+Reports can still be lost while the status stream carries responses, since responses and reports
+take turns. With a one-register READ of STATUS always waiting, reports leave every 8 cycles, so a
+burst of markers loses its eighth report (a legacy packet of 1120 samples followed by twelve
+one-sample packets a slot apart), and with header-only responses its eleventh. Holding a marker
+until its report has room was tried and rejected: abort markers enter the FFT engine's queue of
+16 entries whatever ``hold`` is, so when packets end faster than a polled stream reports them the
+markers would pile up past the queue instead of costing a counted report.
 
 A soft restart clears ``markers``, the descriptors and ``marker_wait``, and the equalizer clears
 ``packet_end``. A restart in the cycle after a take therefore removes the taken marker with the
