@@ -678,8 +678,9 @@ consecutive cycles with three held, a take in the cycle of a pop, abort markers 
 markers, RESTART and ``rst_n`` in the cycle after a take, a BIST edge around the last marker's pop,
 legacy and HT-mixed packets, and a packet cut by the stall allowance with markers queued behind
 it. A second version of the pacing, in which a marker waited for room in the report queue, went
-through the same review and was withdrawn. Rows M1 and M2 came from the bench and from the first
-review, M3 from the second.
+through the same review and was withdrawn, and so was a third, in which the status port held
+responses back while two reports were queued. Rows M1 and M2 came from the bench and from the
+first review, M3 from the second, M8 and M9 from the third.
 
 .. list-table::
    :header-rows: 1
@@ -705,7 +706,7 @@ review, M3 from the second.
      - serious
      - None in this release. The interface chapter states the limit and tells you to read
        ``lost_reports`` after such runs, and ``signoff/pending`` lists it as report-burst-polling.
-       Holding markers for report room would close it but was withdrawn (M3).
+       Both remedies that close it were built and withdrawn (M3, M8).
      - Worked through the rules only. No run sends commands during a burst of eight or more
        markers.
    * - M3
@@ -744,3 +745,22 @@ review, M3 from the second.
      - The back-end unit bench holds markers taken in consecutive cycles with three held, with
        faults on both changes.
      - Back-end unit bench (reorder chapter, section Results).
+   * - M8
+     - In the withdrawn third version, a response waited while two or more reports were queued.
+       With ``sts_ready`` high one cycle in three and one-sample packets a slot apart, reports
+       drain slower than they come, and a queued READ, WRITE or RESTART waits until the packets
+       stop. A BIST_BUSY report, which the tone port does not pace, was still lost after a
+       three-register READ in a 13-marker burst.
+     - serious
+     - The version was withdrawn, and responses and reports take turns as before.
+     - Review only. The withdrawn version ran the base bench, where only ``test=restart``
+       differed, by the changed grant.
+   * - M9
+     - A soft restart drops the reports of packets whose markers are still in the reorder unit,
+       although all their tones have gone out. Section Tone timing gives it, but section Resets
+       speaks only of packets that the restart cuts, and the pacing makes the case more frequent.
+     - moderate
+     - The section Resets says that a restart also drops the reports still waiting behind the
+       tone port.
+     - Not run as a case of its own. The bench's model applies the rule of section Tone timing
+       at every restart of ``test=restart`` and ``test=reset``.

@@ -496,13 +496,14 @@ transfers from the third. Until then ``cmd_ready``, ``tone_valid``, ``sts_valid`
 ``bist_done`` and ``bist_fail`` are 0, and samples are ignored. Configuration returns to its
 reset values and the stored estimates become invalid.
 
-The soft restart (command RESTART) clears the data path for exactly 8 cycles: the input buffer,
-the delay line's pointers, the estimator, filter, derotator, FFT sets, equalizer, reorder buffer,
-the tone port, the stall count and the open packet. During those cycles samples are ignored, and
-``tone_valid`` is 0 from the second of them on (a tone offered in the first can still be taken). A packet cut by the restart gets no report. The restart leaves the
-configuration, the command and status streams, the stored estimates and their valid flag as they
-are. The ACK is queued when the 8 cycles have passed, and the next sample is accepted in the
-cycle after.
+The soft restart (command RESTART) clears the data path for exactly 8 cycles: the input buffer, the
+delay line's pointers, the estimator, filter, derotator, FFT sets, equalizer, reorder buffer, the
+tone port, the stall count and the open packet. During those cycles samples are ignored, and
+``tone_valid`` is 0 from the second of them on (a tone offered in the first can still be taken). A
+packet cut by the restart gets no report, and neither does a packet whose end marker still waits
+behind the tone port, although all its tones have gone out. The restart leaves the configuration,
+the command and status streams, the stored estimates and their valid flag as they are. The ACK is
+queued when the 8 cycles have passed, and the next sample is accepted in the cycle after.
 
 BIST
 ----
