@@ -345,7 +345,8 @@ Runs
 
 Sign-off runs every run that ``design.json`` lists, eleven on the RTL and twelve in the patched
 bench of the ECO, where ``test=lost_reports`` carries ``test=marker_burst``. The simulator's CPU
-time of the runs, from ``signoff run CONFIG --only lock,design,bench -j 4``, is as follows:
+time of the runs in the sign-off command's bench check, four runs side by side, is as follows
+(run marker-room-01):
 
 .. list-table::
    :header-rows: 1
@@ -481,9 +482,8 @@ before the cycle in which the rules pop the last abort marker, then in that cycl
 accepted only after every marker due has been popped, so the first edge must be refused and the
 second accepted.
 
-The run was made in the four-state simulator with the command of ``make check-marker-burst`` on
-release 1.4's RTL, on the current RTL and on two copies of the current reorder unit with a bad
-pop spacing:
+The run was made in the four-state simulator on release 1.4's RTL, on the current RTL and on two
+copies of the current reorder unit with a bad pop spacing (run marker-room-01):
 
 .. list-table::
    :header-rows: 1
@@ -509,6 +509,13 @@ which the report check expects. The same model counting reports only, on the cop
 spacing, fails on ``STATUS.lost_reports`` (``00020104``, one lost) and on the model's own count
 of one lost report. Abort packets 1,000 cycles apart fail the room and spacing checks, and an edge
 placed one cycle late fails the check on the rules' pop cycle and refusal.
+
+No run sends commands during a burst of markers. With a one-register READ of STATUS always
+waiting, the rules lose the eighth report of a burst of thirteen (a legacy packet of 1,120
+samples and twelve one-sample packets a slot apart), which ``signoff/pending`` lists as
+report-burst-polling. A copy of the bench that polls STATUS through such a burst read one lost
+report in ``STATUS.lost_reports`` on the RTL of this release (run marker-room-01). The case is
+not a run of the bench, because it fails on this RTL.
 
 Image-rejection figure
 ----------------------

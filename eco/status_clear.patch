@@ -931,6 +931,6 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
 +burst its STATUS word must return 0, so a queue overfilled by markers is told apart from one that
 +a blocked stream fills. To run the burst alone, use ``+test=lost_reports +check=marker_burst``.
 +
- Image-rejection figure
- ----------------------
- 
+ No run sends commands during a burst of markers. With a one-register READ of STATUS always
+ waiting, the rules lose the eighth report of a burst of thirteen (a legacy packet of 1,120
+ samples and twelve one-sample packets a slot apart), which ``signoff/pending`` lists as
