@@ -200,6 +200,13 @@ for the estimate (693 cycles for a 4-symbol legacy packet and 1417 for a 7-symbo
 in ``test=backtoback``). An earlier figure of 411 and 427 cycles came from the back-end unit bench
 and is replaced by these.
 
+The end-marker rules of release 1.5 leave these figures as they are. The count of a marker taken
+in the cycle before was already the chapter's rule, and the pacing of end-marker pops acts only
+after a packet's last tone. A symbol that waits behind end markers popped 4 cycles apart, the first
+symbol of a packet that follows aborted ones, can start up to 3 cycles later for each marker. The
+bench's timing model, which holds every tone to these rules, passes all eleven runs on the release
+1.5 RTL (run marker-room-01). The figures themselves were not measured again.
+
 With the stall allowance spent, the worst case is the figure above plus 1920, 2355 cycles for a
 legacy packet and 2371 for an HT-mixed one. It needs every counted stall cycle on the tones of the
 packet's last symbol. A stall on an earlier symbol delays the last tone by less or not at all,
