@@ -8,13 +8,21 @@ typical and fast corners, the routed netlist with and without supply pins, the S
 and the SDC of each mode. These notes give what the chip must provide around the block. Figures
 name the run that measured them, and the runs are recorded in ``runs/``.
 
-The views are made from the layout of the metal-only ECO of release 1.3, which release 1.4 keeps
-byte for byte, and whose only change at the ports is that a READ of STATUS clears
-``STATUS.lost_reports``. The interface chapter that applies
+The views are made from the layout of the metal-only ECO of release 1.5, whose only change at the
+ports from the base is that a READ of STATUS clears ``STATUS.lost_reports``. The interface chapter that applies
 to them is the patched one that ``make eco-src`` writes (``build/eco/src/doc/interface.rst``,
 section Reading STATUS). The layout carries 1,351 spare gates, 62 spare scan flops and 3 spare
 clock gates for later changes in metal alone, of which the ECO uses 24 gates (physical chapter,
 section Spare cells; run change-01). Their timing, power and abstract are in the views.
+
+Release 1.5 changes the RTL of the reorder unit, so both layouts were built again (run
+marker-room-01). At the ports, end markers now leave the tone port at most one every 4 cycles,
+which moves the tones and reports that follow a run of packet ends by up to 3 cycles a marker, and
+a fifth end marker no longer enters the reorder unit. Every signal pin stands where release 1.3
+and 1.4 put it, and the new LEF equals release 1.4's in its outline, pin shapes and obstructions.
+Only its antenna values differ, because the wires inside the block that reach the pins changed.
+Take again every view: the LEF for its antenna values, the Liberty models, the netlists, the
+GDS and the SPEF.
 
 Placement
 ---------
@@ -89,9 +97,10 @@ The LEF gives the antenna values of every signal pin: the gate area behind each 
 behind each output (ANTENNADIFFAREA), with the partial metal area inside the block. Run the chip's
 antenna repair with them, so that diodes go on the chip's side of the nets that cross the block's
 edge, and check the merged GDS with the kit's antenna deck, because the values were not compared
-with the block's layout (run views-01). Inside the block, no net breaks the antenna rules even
-when each metal layer is judged with only the diodes that the metal up to it joins (run
-antenna-01).
+with the block's layout (run views-01). Inside the block of release 1.2, no net broke the antenna
+rules even when each metal layer was judged with only the diodes that the metal up to it joins
+(run antenna-01). That reading was not repeated on the layouts of release 1.5, whose antenna check
+in sign-off passes.
 
 Supply
 ------
@@ -124,7 +133,7 @@ nets too.
 The block's IR figure assumes that the chip feeds each stripe at both ends, where TopMetal2 straps
 along the block's top and bottom edges cross it (58 points a net, listed as power sources in
 ``signoff/rxfe.toml``). With that feed the static drop inside the block is 0.080% at the worst
-rail at the workload's power (run power-02). The specification's 3% per rail is
+rail at the workload's power (run marker-room-01). The specification's 3% per rail is
 shared between the levels, because their drops add, so the chip's grid may drop up to 2.9% of
 the supply to the ends of the block's stripes. Straps that cross the block's middle as well
 lower the block's share further.
@@ -244,8 +253,9 @@ defines no keep-out. Note that the LEF blocks Metal1 to Metal5 and TopMetal1 ove
 a fill step that works from the abstract leaves the block empty. Run the fill on the merged GDS,
 with the block's full layout in place.
 
-Fill adds capacitance that the block's SPEF and Liberty views do not contain. The block has 0.703 ns
-of setup slack at the slow corner and 129 ps of hold slack at the fast corner (run spares-01). The
+Fill adds capacitance that the block's SPEF and Liberty views do not contain. The block has 0.964 ns
+of setup slack at the slow corner and 110 ps of hold slack at the fast corner (run
+marker-room-01). The
 effect of fill on these figures was not measured, so extract and time the block again with the
 chip's fill in place.
 
@@ -258,7 +268,7 @@ gates and the five SRAM clock pins from the ``clk`` pin, so balance the chip's t
 insertion delay below. The same tree serves both modes, because in shift the clock gates only
 open through their test enables, so the insertion delay does not depend on the mode.
 
-.. list-table:: Clock insertion delay from the clk pin (run spares-01)
+.. list-table:: Clock insertion delay from the clk pin (run marker-room-01)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -267,28 +277,28 @@ open through their test enables, so the insertion delay does not depend on the m
      - SRAM clock pins
      - Skew at the registers
    * - slow (1.08 V, 125 C)
-     - 1.330 to 1.526 ns
-     - 0.943 to 0.990 ns
-     - 0.196 ns
+     - 1.298 to 1.587 ns
+     - 0.925 to 0.985 ns
+     - 0.290 ns
    * - typical (1.20 V, 25 C)
-     - 0.849 to 0.974 ns
-     - 0.602 to 0.641 ns
-     - 0.124 ns
+     - 0.824 to 1.019 ns
+     - 0.590 to 0.638 ns
+     - 0.194 ns
    * - fast (1.32 V, -40 C)
-     - 0.565 to 0.646 ns
-     - 0.404 to 0.437 ns
-     - 0.082 ns
+     - 0.549 to 0.684 ns
+     - 0.394 to 0.435 ns
+     - 0.135 ns
 
 The SRAMs are clocked ahead of the registers on purpose, so that their read data has the longest
 time to reach its registers. The port budgets count from the mean arrival of the clock at the
 port registers, which sign-off computes at each corner. The largest clock slew at a register
-clock pin is 91.7 ps at the typical corner, against sign-off's limit of 150 ps, and sign-off's
-skew figure is 0.243 ns (run spares-01).
+clock pin is 81.9 ps at the typical corner, against sign-off's limit of 150 ps, and the port
+registers' clocks lie within 0.138 ns of their mean at the slow corner (run marker-room-01).
 
 Most of the block's registers sit behind clock gates whose enables are shut while no packet is
 open, so the block's clock load, and with it the current that the chip's clock tree and supply
 see, changes with the traffic: 4.3 mW of the block's own clock power in the workload and 2.0 mW
-while listening (Power, below).
+while listening on release 1.3's layout (Power, below).
 
 Port timing
 -----------
@@ -327,8 +337,8 @@ flat timing at the chip, put the block's instance path in front of those pin nam
 models hold the same budgets as arcs from ``clk``. Compared with the flat timing of the routed
 block, every arc agrees within 3.1 ps at every corner (run release-1.2). The models build the 5%
 derate into their input checks but not into their clock-to-output arcs, so derate the block's
-instance as you derate any other cell. Hold inside the block is met with at least 128 ps beyond
-the 50 ps uncertainty at the fast corner (run power-02), and the minimum input delay of every port
+instance as you derate any other cell. Hold inside the block is met with at least 110 ps beyond
+the 50 ps uncertainty at the fast corner (run marker-room-01), and the minimum input delay of every port
 is 0.
 
 The models are timed as sign-off times the block, with the inputs of a gate switching one at a
@@ -374,12 +384,12 @@ reaches the FFT engine, against 435 for a longer one, and that of a 7-symbol HT-
 against 451 (run tone-timing-01). For such packets, and wherever you need the cycle rather than
 the bound, apply the rules of the interface chapter.
 
-The block of release 1.4 loses one packet report when five packets end close together behind a
-packet that is still being equalized, for example a run of one-sample packets one slot apart from
-a packet detector that fires on noise. The interface chapter describes the case under Equalizer in
-section Tone timing. In the runs that show it, the lost report was the ABORTED report of one of
-the short packets and the next tones came one cycle early; nothing else was seen to change, but
-the case was not explored further. Do not rely on a report for every packet of such a burst.
+Every packet gets its report while the status stream moves freely: end markers leave the tone
+port at most one every 4 cycles, the time of a report on a free stream. Command responses take
+turns with reports, so if the controller polls STATUS during a run of many short or aborted
+packets, for example from a packet detector that fires on noise, reports can be lost. With a
+one-register READ always waiting, the eighth report of a run of thirteen is lost (design review
+row M2). Each lost report is counted in ``STATUS.lost_reports``, so read it after such a run.
 
 Reset, scan and BIST
 --------------------
@@ -421,7 +431,8 @@ Power
 -----
 
 The block's power depends on its traffic, because its register banks are clocked only when
-they load. At the typical corner (run spares-01):
+they load. At the typical corner, by class on release 1.3's layout (run spares-01), with the
+totals of release 1.5 below the table:
 
 .. list-table::
    :header-rows: 1
@@ -445,10 +456,12 @@ they load. At the typical corner (run spares-01):
 
 The workload figure comes from the sign-off power check with the activity of the bench's
 workload run, so it is an estimate for that traffic, and the listening figure from ``make
-listen-power`` with the same engine and parasitics. The power engine prices the SRAMs' clock pins
+listen-power`` with the same engine and parasitics. On release 1.5's ECO layout the workload
+takes 31.7 mW and listening 4.5 mW, most of the rise the spare flops that the rebuilt placement
+added (run marker-room-01). The power engine prices the SRAMs' clock pins
 by the product of the pins' separate probabilities, which puts the single-port macros about 12%
-below the states that they see. Counted state by state, the workload is 31.7 mW (``make
-sram-power``). Glitch power is not included, and leakage at the slow corner is higher than at the
+below the states that they see. Counted state by state, the workload is 32.0 mW on release 1.5
+(``make sram-power``). Glitch power is not included, and leakage at the slow corner is higher than at the
 typical one and is not included either.
 
 Between packets the current drawn drops to about a seventh. It rises again over the first
