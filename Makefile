@@ -410,7 +410,7 @@ signoff: gds eco-gds eco-synth
 	    grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |fail |^SIGNOFF" $$run.log; \
 	    tail -1 $$run.log | grep -q "^SIGNOFF PASS" || { echo "signoff: the verdict of $$run is not SIGNOFF PASS"; status=1; }; \
 	  done; \
-	  for check in unit check-tones-all check-spares $(PROJECT_CHECKS); do \
+	  for check in unit check-tones-all check-spares check-forward-item $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
 	  for check in $(PROJECT_CHECKS); do \
@@ -586,6 +586,32 @@ cell-classes-selftest:
 	  echo "cell-classes-selftest: FAIL, a cut layout passed"; exit 1; \
 	else echo "cell-classes-selftest: pass"; fi
 
+# Mutant 29 of the sign-off draw holds bit 3 of the equalizer's item at 0 in FORWARD, and the
+# draw's proof of it stops at its CPU limit on the base. This proof stands in for it: item holds
+# 128, the count on which FIT ends, through FORWARD, so the bit is 0 wherever the mutant acts.
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_FILES := tests/formal/forward_item.sby tests/formal/forward_item.sv tests/formal/clock_gate_box.sv rtl/rxfe_twiddle.sv
+FORWARD_ITEM_RTL ?= rtl/rxfe_equalizer.sv
+FORWARD_ITEM_EDIT ?= cat
+
+check-forward-item:
+	@command -v sby >/dev/null || { echo "check-forward-item: FAIL, sby not found"; exit 1; }
+	@rm -rf $(FORMAL_DIR)/forward_item && mkdir -p $(FORMAL_DIR)/forward_item
+	@cp $(FORMAL_FILES) $(FORMAL_DIR)/forward_item/
+	@$(PYTHON) tests/formal/strip_assertions.py $(FORWARD_ITEM_RTL) $(FORMAL_DIR)/forward_item/stripped.sv
+	@$(FORWARD_ITEM_EDIT) $(FORMAL_DIR)/forward_item/stripped.sv > $(FORMAL_DIR)/forward_item/rxfe_equalizer.sv
+	@cd $(FORMAL_DIR)/forward_item && $(PIN) sby -f forward_item.sby > sby.log 2>&1; status=$$?; \
+	  grep "summary\|DONE" sby.log | tail -4; \
+	  if [ $$status -ne 0 ] || ! grep -q "DONE (PASS" sby.log; then echo "check-forward-item: FAIL, log $(FORMAL_DIR)/forward_item/sby.log"; exit 1; fi
+	@echo "check-forward-item: PASS (item holds 128 through FORWARD, proved by k-induction)"
+
+# The proof must fail when FIT ends on a count with bit 3 set
+check-forward-item-selftest:
+	@if $(MAKE) --no-print-directory check-forward-item FORWARD_ITEM_EDIT="sed s/count\ =\ 9\'d128\;/count\ =\ 9\'d136\;/" \
+	    > $(BUILD)/forward_item_selftest.log 2>&1; then \
+	  echo "check-forward-item-selftest: FAIL, a FIT count of 136 was proved"; exit 1; \
+	else grep "summary\|DONE" $(FORMAL_DIR)/forward_item/sby.log | tail -2; echo "check-forward-item-selftest: pass"; fi
+
 # Unit testbenches, each with the faults that it must catch
 unit: unit-front unit-back unit-ctl
 
@@ -600,6 +626,7 @@ unit-ctl:
 
 # Everything that CI runs at a landing
 ci: ci-bench ci-flow unit check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest \
+  check-forward-item check-forward-item-selftest \
   listen-power-selftest hold-compare-selftest sram-power-selftest
 
 clean:
