@@ -22,80 +22,75 @@ the clock tree, the repair and port buffers and the spares keep colours of their
 is a generated file: `make picture-routed` draws it from the ECO's final DEF with
 `scripts/unit_picture.py`, and `make picture` draws the placed base (`doc/rxfe_placed.png`).
 
-**Status.** Release 1.4 (commit `f7d8c37`, run release-1.4) keeps the RTL, constraints, flow and
-both layouts of release 1.3, whose final DEFs it rebuilds byte for byte, and specifies the tone
-port's timing to the cycle. The interface chapter gives the cycle of every tone from the ports
-alone (section Tone timing), the budget chapter derives it, and the integration notes give the
-latency from the last sample to the last tone. Every run of the top-level bench checks every
-tone, every status word and `bist_done` to the cycle with a timing model built from that chapter,
-and reads the channel store during the equalizer's writes (runs tone-timing-01). With that check
-the mutant draw reaches its bar, 26 of 30, on the base and on the ECO (run mutants-07), and a
-clean `make signoff` gives SIGNOFF PASS for both configurations. The derivation also found a
-defect of the frozen RTL: when five packets end close together, the equalizer can let a fifth end
-marker into the reorder unit's room of four, and one packet report is lost. The bench's run
-`test=marker_burst` shows it, and `make check-marker-burst` fails on it (listed in
-[signoff/pending](signoff/pending) as `marker-burst`), so `make signoff` ends in FAIL and release
-1.4 is not signed off. Release 1.1 (commit `b6337a9`) remains the last release signed off. The
-layout carries the 1,351 spare gates, 62 spare scan flops and 3 spare clock gates of release 1.3,
-and on them the metal-only ECO that clears `STATUS.lost_reports` when a READ returns STATUS; its
-RTL, testbench and document edits are the patch `eco/status_clear.patch`, which make applies to a
-copy of the sources. The hand-off views are those of the ECO's layout. RTL freeze was declared at
-commit `95b3a6c`, and the outline stayed as frozen. Releases 1.3 (`ad1462d`), 1.2 (`bbf46d8`),
-1.1 and 1.0 (`9f042ee`) stay buildable and are described below.
+**Status.** Release 1.5 (commit `RELCOMMIT`, run release-1.5) changes the RTL after freeze to
+remove the end-marker defect of release 1.4, in which five packets ending close together let a
+fifth end marker into the reorder unit's room of four and one packet report was lost. The
+equalizer now counts the marker that it took in the cycle before, and the tone port pops end
+markers at most one every 4 cycles, the time of a report on a free status stream, so that the
+burst no longer overfills the command handler's report queue. The bench's run
+`test=marker_burst`, which failed on release 1.4, is a sign-off run of both benches and passes on
+the RTL and on every netlist (run marker-room-01). Both layouts were rebuilt from the new RTL with
+the flow of release 1.3, every signal pin held at its release 1.3 position, so the LEF differs
+from release 1.4's only in its antenna values. RELVERDICT The layout carries the spare cells of
+release 1.3's plan and on them the metal-only ECO that clears `STATUS.lost_reports` when a READ
+returns STATUS; its RTL, testbench and document edits are the patch `eco/status_clear.patch`,
+which make applies to a copy of the sources. The hand-off views are those of the ECO's layout.
+The outline is the one frozen at commit `95b3a6c`. Releases 1.4 (`f7d8c37`), 1.3 (`ad1462d`), 1.2
+(`bbf46d8`), 1.1 (`b6337a9`) and 1.0 (`9f042ee`) stay buildable and are described below.
 
 ## Targets and results
 
-Figures are from run change-01 (`make gds`, `make eco-gds`, the sign-off command whole on both
-layouts and the project's checks), which the clean rebuilds of release 1.3 (commit `ad1462d`, run
-release-1.3) and release 1.4 (commit `f7d8c37`, run release-1.4) reproduced figure for figure and
-byte for byte, unless another run is named.
+Figures are from run marker-room-01 (`make gds`, `make eco-gds`, the sign-off command whole on
+both layouts and the project's checks, on the RTL of release 1.5), RELREPRO unless another run is
+named.
 [runs/](runs/) holds the records.
 
 | Target (specification, or the aim of release 1.2) | Base with spares | ECO |
 |---|---|---|
-| 120 MHz, setup at the slow corner with 5% OCV and 250 ps uncertainty | WNS +0.703 ns, TNS 0 | WNS +0.703 ns, TNS 0 |
-| Hold at every corner, 50 ps uncertainty | +0.355 / +0.234 / +0.129 ns (slow, typical, fast) | the same |
-| Scan shift at 25 MHz | setup +17.011 ns, hold +0.129 ns at worst | the same |
+| 120 MHz, setup at the slow corner with 5% OCV and 250 ps uncertainty | WNS +0.964 ns, TNS 0 | WNS +0.964 ns, TNS 0 |
+| Hold at every corner, 50 ps uncertainty | +0.329 / +0.190 / +0.110 ns (slow, typical, fast) | the same |
+| Scan shift at 25 MHz | setup +17.879 ns, hold +0.110 ns at worst | the same |
 | Port budgets: samples 3.75 ns, tones 3.3 ns, command and status 5.4 ns, test ports half the period | met, port skew 0.104 ns (limit 0.5 ns) | met, port skew 0.104 ns |
 | Coefficient loop in one cycle, no multicycle path | met; the SDC's 3 exceptions are the case analysis on `scan_en` and two on the asynchronous `rst_n` | the same |
 | Slew, capacitance and fanout (8, clocks included) | no violation; clock slew 91.7 ps at registers (limit 150 ps) | no violation |
-| Static IR drop within 3% per rail | 0.079% (0.94 mV) | 0.079% |
+| Static IR drop within 3% per rail | 0.080% (0.96 mV) | 0.080% |
 | Layers Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes | routing check passes; TopMetal1 unchanged (`[frozen]`) |
 | DRC and LVS, no waiver | 0 markers; LVS clean | 0 markers; LVS clean |
 | Outline 1.4:1, unchanged since RTL freeze | die 1762.08 x 1258.74 um, core 1742.88 x 1243.62 um | the same (`[frozen]` outline) |
-| 53% starting utilization | 51.02% at the start of placement with the spares, 53.16% routed (fill left out) | the same cells |
+| 53% starting utilization | 51.10% at the start of placement with the spares, 53.28% routed (fill left out) | the same cells |
 | 56 tones per 480-cycle symbol | symbol_cycles 409.42, symbol_tones 56 | the same |
 | Image 40 dB below the signal after 4,000 samples (1.5 dB, 6 degrees, 100 kHz) | 50.9 dB on RTL, 50.90 dB on the routed netlist | 50.90 dB on the routed netlist |
-| Bit-exact against the reference model | every tone, report, register, coefficient and store word of 10 bench runs, on RTL and both netlists | 12 runs of the patched bench, on the patched RTL and both netlists |
-| Tone timing to the cycle (release 1.4) | every symbol's first tone and `tone_last`, every status word and `bist_done` at the cycle that the interface chapter gives, in all 10 runs (1,666 symbols, none within a bound; run tone-timing-01) | the same in the 12 runs of the patched bench |
+| Bit-exact against the reference model | every tone, report, register, coefficient and store word of 11 bench runs, on RTL and both netlists | 12 runs of the patched bench, on the patched RTL and both netlists |
+| Tone timing to the cycle (release 1.4) | every symbol's first tone and `tone_last`, every status word and `bist_done` at the cycle that the interface chapter gives, in all 11 runs (none within a bound; runs tone-timing-01 and marker-room-01) | the same in the 12 runs of the patched bench |
 | Latency, last sample to last tone (release 1.4) | 1461 to 1466 cycles legacy, 1477 to 1482 HT-mixed, unstalled; 3381 to 3402 with the stall allowance spent (run tone-timing-01) | the same |
 | Per-tone EVM, -30 dB flat and -25 dB two-path | worst -44.6 / -45.2 dB flat, -27.4 / -29.8 dB two-path | RTL unchanged there |
 | Full scan, 8 chains | 8 chains of 638 to 644 flops, the 62 spare flops included; shift simulation passes | the same chains; shift passes through the 4 relief buffers |
 | Clock gating on estimator, FFT and equalizer state | the three unit gates and 66 bank gates, every enable known after reset | the same, the queue gate's enable joined by the read |
-| Workload power at most 36.0 mW (typical, aim of release 1.2) | 31.383 mW; 31.682 mW with counted SRAM states | 31.385 mW; 31.684 mW |
-| Listening power at most 8.455 mW (aim of release 1.2) | 4.312 mW | 4.314 mW |
-| Size about 31,000 cells (an estimate) | 54,303 placed standard cells, 45,980 synthesized | 54,303 placed; patched RTL 46,033 synthesized |
+| Every packet report delivered on a free status stream (release 1.5) | `test=marker_burst`: six markers in consecutive cycles, the fifth held for room, the reports 4 cycles apart, none lost, on RTL and both netlists | the same, inside `test=lost_reports` |
+| Workload power at most 36.0 mW (typical, aim of release 1.2) | 31.651 mW; 31.949 mW with counted SRAM states | 31.652 mW; 31.950 mW |
+| Listening power at most 8.455 mW (aim of release 1.2) | 4.474 mW | 4.475 mW |
+| Size about 31,000 cells (an estimate) | 54,336 placed standard cells, 45,641 synthesized | 54,336 placed; patched RTL 45,876 synthesized |
 | Equivalence and proof | rtl check pairs every register by name; 311 multiplier compare points rest on random cycles | equiv with the resynthesized patched RTL, rtl with the patched RTL |
-| Mutants and coverage | 26 of 30 and 16 of 20 (bars 26 and 14: met, run mutants-07); 98.5% lines, 96.5% branches | 26 of 30 and 16 of 20 (met) |
-| Spares (this release) | 1,351 gates, 62 scan flops, 3 clock gates in 45 clusters, 20,630 um2 with their ties | 24 gates in use, 1,327 gates and every flop and clock gate left |
-| Metal-only ECO (this release) | | 0 cells added, removed, resized or moved; 81 nets rerouted (bound 100); ports, pins, outline, clock tree, base layers and TopVia1 to TopMetal2 unchanged |
+| Mutants and coverage | RELMUTBASE; 98.5% lines, 96.5% branches | RELMUTECO |
+| Spares (release 1.3's plan) | 1,674 gates, 81 scan flops, 3 clock gates in 54 clusters, 25,882 um2 with their ties | 23 gates in use, 1,651 gates and every flop and clock gate left |
+| Metal-only ECO | | 0 cells added, removed, resized or moved; 75 nets rerouted (bound 100); ports, pins, outline, clock tree, base layers and TopVia1 to TopMetal2 unchanged |
 
 | Mode | Corner | Setup WNS | Setup TNS | Hold WNS |
 |---|---|---|---|---|
-| func | slow (1.08 V, 125 C) | +0.703 ns | 0 | +0.355 ns |
-| func | typical | +1.574 ns | 0 | +0.234 ns |
-| func | fast (1.32 V, -40 C) | +1.965 ns | 0 | +0.129 ns |
-| shift | slow | +17.011 ns | 0 | +0.355 ns |
-| shift | typical | +18.126 ns | 0 | +0.234 ns |
-| shift | fast | +18.759 ns | 0 | +0.129 ns |
+| func | slow (1.08 V, 125 C) | +0.964 ns | 0 | +0.329 ns |
+| func | typical | +1.699 ns | 0 | +0.190 ns |
+| func | fast (1.32 V, -40 C) | +2.041 ns | 0 | +0.110 ns |
+| shift | slow | +17.879 ns | 0 | +0.329 ns |
+| shift | typical | +18.664 ns | 0 | +0.190 ns |
+| shift | fast | +19.096 ns | 0 | +0.110 ns |
 
 The table holds for both layouts: the ECO moved no figure by more than 1 ps. The worst setup path
-at the slow corner is an equalizer multiplication. The spares cost 170 ps of it against release
-1.2 (+0.873 ns): the slack after detailed placement is the same (+0.966 against +0.963 ns), and
-the repair after the clock tree stopped earlier on this placement (run spares-01). Earlier
-releases' notes named the reset release into the estimator as the worst path, which was wrong:
-that recovery check has +2.8 ns, and the worst path was an FFT multiplication (run
-clock-pads-01).
+at the slow corner is the estimator's division (`u_preamble.remainder[2]` to
+`u_preamble.quotient_re[0]`), and the worst hold path at every corner the reset synchronizer's
+second stage (run marker-room-01). Release 1.3's layouts had +0.703 ns at an equalizer
+multiplication; the 261 ps gained with the rebuilt layouts were not analysed beyond the path
+reports. Earlier releases' notes named the reset release into the estimator as the worst path,
+which was wrong (run clock-pads-01).
 
 Spare cells and the ECO
 -----------------------
@@ -107,7 +102,11 @@ within 250 um of one. The pitch comes from the longest wire that a fix of four g
 still meet the period at the slow corner. The physical design chapter derives both, and says how
 a spare flop, which sits in a scan chain and on the clock tree, keeps full scan when an ECO uses
 it. Their cost against release 1.2 is 19,933 um2 of cell area, 0.4 uW of leakage, 0.49 mW in the
-workload and 0.59 mW while listening, almost all of it the 62 spare flops' clock (run spares-01).
+workload and 0.59 mW while listening, almost all of it the 62 spare flops' clock (run spares-01). The
+clusters follow the control regions' registers, so on release 1.5's placement, where the FFT
+control region spreads further, the same rules place 54 clusters with 1,674 gates and 81 flops,
+which add 0.27 mW to the workload and 0.16 mW to listening against release 1.3 (run
+marker-room-01).
 
 `make eco-gds` makes the ECO: the patch applied to a copy, the change's cone synthesized onto the
 spare types, mapped onto the nearest spares and routed in metal alone on the base's final
@@ -118,7 +117,9 @@ Metal5 and their vias are free to change. The change and its test were planned a
 against the specification first (rows S1 to S7 of [doc/design_review.rst](doc/design_review.rst)),
 and the patched bench adds the runs `test=lost_reports` and `test=lost_edges`, each of whose
 checks fails on the unpatched command handler (run status-clear-01). No existing check of the
-bench was altered by the change. After the ECO the interface chapter is the patched one,
+bench was altered by the change, and in release 1.5 `test=lost_reports` also carries the marker
+burst, since that bench is at the tool's twelve runs. After the ECO the interface chapter is the
+patched one,
 `build/eco/src/doc/interface.rst` (section Reading STATUS).
 
 A second tree was tried for the bank gates' balancing pads, lifting the latest taps up the trunk:
@@ -136,6 +137,7 @@ plan (rows P1 to P8 of [doc/design_review.rst](doc/design_review.rst)). Between 
 enables are shut, so listening keeps only the control state, the trunk and the gates. The
 classes of release 1.3 come from `scripts/power_breakdown.py` on the ECO's sign-off power table
 and listening run (run change-01). The spare flops, clocked in every cycle, are most of what grew.
+The table was not made again for release 1.5, whose totals are 31.652 and 4.475 mW on the ECO.
 
 | Class (mW, typical corner) | Workload, release 1.1 | Workload, release 1.2 | Workload, 1.3 ECO | Listening, release 1.1 | Listening, release 1.2 | Listening, 1.3 ECO |
 |---|---|---|---|---|---|---|
@@ -155,12 +157,27 @@ SRAM's clock pin by the product of its pins' separate probabilities, which puts 
 macros 12% below the states that they see, so `make sram-power` counts those states in the
 workload and holds the workload to its aim with each SRAM at the larger figure (run sram-01).
 
-The block is larger than the specification's estimate of about 31,000 cells: 54,303 placed
-standard cells with the 1,920 spares and their ties, and 45,980 synthesized. The locked `cells`
+The block is larger than the specification's estimate of about 31,000 cells: 54,336 placed
+standard cells with the 2,382 spares and their ties, and 45,641 synthesized (run marker-room-01). The locked `cells`
 setting is a ceiling of 62,000, and sign-off's size check passes. The area came back under the
 53% in release 1.1, when the flow began to share tie cells and to synthesize for area (run
 area-01) and the estimator, the equalizer and the data path lost 1,484 registers after reviews of
 their plans (runs area-est-01, area-eq-01, area-dp-01 and area-02).
+
+## Release 1.5
+
+| Item | Value |
+|---|---|
+| Version, commit | 1.5, `RELCOMMIT` (later commits change only documents and run records) |
+| Verdicts | RELVERDICTROW |
+| RTL change after freeze, and its reason | the reorder unit's `marker_free` counts the end marker that the equalizer took in the cycle before, and the tone port pops end markers at most one every 4 cycles (`marker_wait`); release 1.4 let a fifth marker into the room of four when five packets ended close together, and one packet report was lost (run tone-timing-01), which a MAC that counts a report for every packet cannot take; `test=marker_burst` failed on release 1.4's RTL and passes on this one, on the RTL and every netlist of both configurations (run marker-room-01) |
+| Release notes | up to release 1.4 the equalizer took end markers in consecutive cycles with three held, so a fifth could enter the reorder unit, one report was lost and the next tones came a cycle early; now a take waits for room counting the marker taken in the cycle before, and the markers of a burst leave 4 cycles apart, which moves the tones, reports and BIST acceptance behind a run of packet ends by up to 3 cycles a marker; the interface chapter's rules give every cycle |
+| Other changes from 1.4 | signal pins held at their release 1.3 positions by the flow; `test=marker_burst` a sign-off run of both benches (`make check-marker-burst` removed); the back-end unit bench's marker run and six faults; design review rows M1 to M9 |
+| Views | LEF equal to release 1.4's in outline, pins and obstructions, antenna values new; take every view again |
+| Mutants | RELMUTROW |
+| Power, timing, utilization | workload 31.652 mW, listening 4.475 mW, setup +0.964 ns (slow), hold +0.110 ns (fast), start utilization 51.10% (ECO; run marker-room-01) |
+| Project checks | RELCHECKROW |
+| Known limitations | reports lost behind a controller that polls STATUS through a burst of eight or more markers (counted); the mutant draw reaches its bar only where the proof of the equivalent mutant 29 finishes; IQ seed on an echo with no carrier offset 35.4 dB; full-band data at 618 kHz offset 28.0 dB; no metal fill |
 
 ## Release 1.4
 
@@ -237,22 +254,22 @@ views that `make views` writes now pass all 58 items of `make check-views` (run 
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
-- **End-marker room, a defect of the frozen RTL (`marker-burst`).** The equalizer sends an end
-  marker to the reorder unit while fewer than 4 are held there, but the unit counts a marker only
-  from the second cycle after it is taken. When five or more packets end close together behind a
-  packet that is still being equalized, for example one-sample packets one slot apart, markers
-  are taken in consecutive cycles and a fifth enters the four-marker room: one packet report is
-  lost and the next tones come a cycle early. The bench's run `test=marker_burst` shows it and
-  fails, and `make check-marker-burst` runs it on the base and the patched RTL in `make signoff`.
-  It stays out of the sign-off runs, since sign-off needs every listed run to pass. The RTL is
-  frozen in this release, and the interface chapter states the intended rule (a marker taken in
-  the cycle before counts) and the defect. The fix is one term in the equalizer's take condition,
-  for a later change of the RTL (run tone-timing-01).
+- **Reports lost behind a polling controller (`report-burst-polling`).** End markers leave the
+  tone port at most one every 4 cycles, the time of a report on a free status stream, but command
+  responses take turns with reports. With a one-register READ of STATUS always waiting, a burst
+  of thirteen markers (a legacy packet of 1,120 samples and twelve one-sample packets a slot
+  apart) loses its eighth report, counted in `STATUS.lost_reports`, and with header-only
+  responses its eleventh. Two remedies were built and withdrawn after review: holding markers
+  for report room let abort markers pile up past the FFT engine's queue, and holding responses
+  while two reports were queued let a run of short packets on a throttled stream hold off
+  RESTART (design review rows M2, M3 and M8). No run sends commands during such a burst.
 - **Mutant draw and its time limit.** The draw reaches its bar only where the proof of mutant 29,
   an equivalent one, finishes within the check's limit, so that 33 is drawn in its place and
   caught. A draw in which that proof stops gives 25 of 30 whatever the bench does, as one did
   beside the coverage run on every core, so `make ci` runs the draw alone on pinned cores (run
-  mutants-07). The survivors 3, 12 and 22 have no input that reaches them, and 18 is equivalent
+  mutants-07). On release 1.5's RTL the base's draw beside the ECO's sign-off run stopped the
+  proof and gave 25 of 30 (run marker-room-01), so the release's `make signoff` ran the two
+  sign-off runs one after the other (`SPARE_CORES=0`). The survivors 3, 12 and 22 have no input that reaches them, and 18 is equivalent
   with a proof that stops at its limit.
 - **IQ seed on an echo with no carrier offset.** Without an offset no training field separates
   the image, and the estimator falls back to the seed from the powers, which a half-amplitude
@@ -280,7 +297,10 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
   `hold` (12 queue entries, 7 open packets) were never reached. The worst latency with the
   allowance spent rests on sweeps of the rules, and was run on the RTL only with the stall on the
   last symbol. The store words 64 to 79 that hold the channel fit's working values during an
-  estimate are counted by the readback check, not compared. The mutant draw with `--seed 2`
+  estimate are counted by the readback check, not compared. No run sends commands during a burst
+  of end markers, and the 4-cycle spacing of marker pops shows at the ports only through the BIST
+  edges of `test=marker_burst`, since six reports never fill the queue. The back-end unit bench
+  meets a refused take with a pop in the same cycle once a run, through a timed release. The mutant draw with `--seed 2`
   cannot be judged, because the check's own build misses the reset synchronizer's edge through
   the mutant's gate in Verilator (run mutants-03).
 - **Needless waits.** The frozen schedule holds six waits that the data does not need, 6 cycles on
@@ -310,10 +330,9 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 | `make views` | Hand-off views of the ECO's layout in `build/views/`: GDS, LEF, Liberty at three corners in both modes, netlists with and without supply pins, SPEF of each corner and the SDC of each mode |
 | `make check-views` | Reads every view back as the chip team uses it (run views-01) |
 | `make check-view-case` | Writes the timing view of a small case of enable registers with the settings of the views, and compares the hold time of their mux select with flat timing (run views-03) |
-| `make check-marker-burst` | The bench's run `test=marker_burst` on the RTL with the simulator; it fails on the end-marker defect and stands in `signoff/pending` as `marker-burst` |
 | `make density` | Layer density of `build/flow/results/final.gds` against the kit's density rules, table in `build/density/` (run density-01) |
 | `make picture`, `make picture-routed` | The layout pictures in `doc/`, standard cells coloured by unit |
-| `make signoff` | The base and its ECO to GDS, the sign-off command whole on each (`signoff/rxfe.toml` and `signoff/rxfe_eco.toml`, side by side where the cores allow), then the project's own checks on each; it passes only on SIGNOFF PASS from both |
+| `make signoff` | The base and its ECO to GDS, the sign-off command whole on each (`signoff/rxfe.toml` and `signoff/rxfe_eco.toml`, side by side where the cores allow, one after the other with `SPARE_CORES=0`), then the project's own checks on each; it passes only on SIGNOFF PASS from both |
 | `make listen-power` | Listening power of the routed layout: the routed netlist after one packet, then 12,000 cycles of noise samples with no packet open, through the power engine with sign-off's typical parasitics, against half of release 1.1's figure (run listen-01) |
 | `make hold-compare` | Hold slack of the final layout at each corner, as the ECO stage reads it, beside a sign-off run's slack on the ten worst endpoints (run hold-01) |
 | `make sram-power` | Counts the SRAMs' clock-pin states in the workload on the RTL, prices them by the kit's typical Liberty and holds the workload to its aim with each SRAM at the larger of the counted and sign-off's figure (`SRAM_POWER_SIGNOFF` names the sign-off run; run sram-01) |
