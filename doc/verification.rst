@@ -738,7 +738,7 @@ Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control
 the bench's runs against each (ten of them in the draws below). It replaces a mutant only when a
 proof shows it equivalent within its time limit, so the draw moves a little between runs, and it
 moves with the RTL. The table below is the draw of release 1.4's RTL, after the clock gates of the
-power work. It has not been repeated since the reorder unit paces its marker pops. With the tone
+power work. With the tone
 timing check, the whole draw catches 26 of the 30, the bar, and 16 of the 20, on the base and on
 the patched RTL of the ECO alike (run mutants-07). The survivors over all modules are 3, 12, 18 and
 22. Mutant 33 is caught by ``test=backtoback``. The equalizer's mutant on bit 3 of ``item`` (29)
@@ -748,6 +748,15 @@ so the draw gives 25 of 30. Of the three whole draws of run mutants-07, the two 
 running nothing else gave 26, and one, with other simulations beside it, gave 25 this way. Every
 earlier whole draw of this RTL gave 25 of 30, with 33 or 29 surviving (runs mutants-05 and
 mutants-06, release-1.3).
+
+On the RTL of release 1.5, with the 11 runs, the survivors are the same. In the ECO's
+configuration the proof of 29 finished and the draw gave 26 of 30. On the base it stopped at its limit in every draw, beside other work and alone
+alike, so the base gives 25 of 30 and ``signoff/pending`` lists the item as a tool item (run
+marker-room-01). ``make check-forward-item`` stands in for the proof: with the open formal tools
+it proves by k-induction, on the equalizer alone from reset with its concurrent assertions left
+out and every bank clock free, that ``item`` holds 128 through FORWARD, the count on which FIT
+ends. Bit 3 of the value that the mutant forces is therefore 0 wherever it acts. Its self-test
+gives FIT a count of 136, and the induction then fails.
 
 In run mutants-04 every survivor was run again in the check's own build of the bench, with its
 mutant switched on (``+signoff_mutant=N``). All ten runs printed exactly the lines of the
