@@ -55,3 +55,4 @@ tone-timing-01,tone-timing rules checked against RTL traces with 0 mismatches; t
 mutants-07,whole mutant draw with the tone timing check: 26 of 30 and 16 of 20 on the base and on the ECO (mutant 33 caught by test=backtoback; an earlier draw under load 25 of 30 with the proof of 29 unfinished),,,,,,,,mutants-07.rst
 release-1.4,clean make signoff of f7d8c37 (base and ECO SIGNOFF PASS; mutants 26 of 30 on both; record 18 of 18; DEFs identical to release 1.3; check-marker-burst fails as listed; make signoff FAIL); views 58 of 58; release runs SIGNOFF PASS on both,0.703,0.000,0.129,0,0,780981,54303,release-1.4.rst
 marker-room-01,end-marker room and pacing in the RTL; both benches pass with test=marker_burst (fails on release 1.4); both layouts rebuilt with pins at release 1.3's positions; make signoff --record: base SIGNOFF FAIL on the mutant draw only (25 of 30; 29 unproved); ECO SIGNOFF PASS (26 of 30; frozen 9 of 9; 75 nets rerouted); every project check passes,0.964,0.000,0.110,0,0,783645,54336,marker-room-01.rst
+release-1.5,clean make signoff SPARE_CORES=0 of 33733ae (base SIGNOFF OPEN on the mutant draw only as a tool item: 25 of 30 with the equivalent mutant 29 undecided; ECO SIGNOFF PASS; record 18 of 18 on both; DEFs identical to marker-room-01; every project check passes; make signoff FAIL); views 58 of 58; release runs: base FAIL on the tool item; ECO SIGNOFF PASS,0.964,0.000,0.110,0,0,783645,54336,release-1.5.rst
