@@ -94,7 +94,7 @@ check's CPU limit in every draw of this RTL; ``signoff/pending`` lists it as a t
 ``make check-forward-item`` standing in, so its verdict is OPEN in ``make signoff`` and FAIL at the
 release bars. Because ``make signoff`` passes only on SIGNOFF PASS from both configurations, it
 ends in FAIL, and release 1.5 is not signed off as a whole. Release 1.1 remains the last release
-signed off on both configurations. The end-marker defect of release 1.4 is closed: its row left
+signed off. The end-marker defect of release 1.4 is closed: its row left
 ``signoff/pending``, and ``test=marker_burst`` passes on the RTL and every netlist of both. Open in
 ``signoff/pending``: the base's mutant draw (tool), reports lost behind a controller that polls
 STATUS through a burst of markers, and the two items on the image-rejection seed.
