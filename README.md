@@ -103,18 +103,17 @@ which was wrong (run clock-pads-01).
 Spare cells and the ECO
 -----------------------
 
-The spares follow the cells that synthesis uses in control logic (a22oi, nand2, inv, o21ai and
-so on, and wide gates near the command handler), in clusters every 250 um over the core and every
-125 um over the command handler and the FFT and equalizer control, so that every placed cell lies
-within 250 um of one. The pitch comes from the longest wire that a fix of four gates can add and
-still meet the period at the slow corner. The physical design chapter derives both, and says how
-a spare flop, which sits in a scan chain and on the clock tree, keeps full scan when an ECO uses
-it. Their cost against release 1.2 is 19,933 um2 of cell area, 0.4 uW of leakage, 0.49 mW in the
-workload and 0.59 mW while listening, almost all of it the 62 spare flops' clock (run spares-01). The
-clusters follow the control regions' registers, so on release 1.5's placement, where the FFT
-control region spreads further, the same rules place 54 clusters with 1,674 gates and 81 flops,
-which add 0.27 mW to the workload and 0.16 mW to listening against release 1.3 (run
-marker-room-01).
+The spares follow the cells that synthesis uses in control logic (a22oi, nand2, inv, o21ai and so
+on, and wide gates near the command handler), in clusters every 250 um over the core and every 125
+um over the command handler and the FFT and equalizer control, so that every placed cell lies within
+250 um of one. The pitch comes from the longest wire that a fix of four gates can add and still meet
+the period at the slow corner. The physical design chapter derives both, and says how a spare flop,
+which sits in a scan chain and on the clock tree, keeps full scan when an ECO uses it. Their cost
+against release 1.2 is 19,933 um2 of cell area, 0.4 uW of leakage, 0.49 mW in the workload and 0.59
+mW while listening, almost all of it the 62 spare flops' clock (run spares-01). The clusters follow
+the control regions' registers, so on release 1.5's placement, where the FFT control region spreads
+further, the same rules place 54 clusters with 1,674 gates and 81 flops, which add 0.27 mW to the
+workload and 0.16 mW to listening against release 1.3 (run marker-room-01).
 
 `make eco-gds` makes the ECO: the patch applied to a copy, the change's cone synthesized onto the
 spare types, mapped onto the nearest spares and routed in metal alone on the base's final
@@ -165,10 +164,10 @@ SRAM's clock pin by the product of its pins' separate probabilities, which puts 
 macros 12% below the states that they see, so `make sram-power` counts those states in the
 workload and holds the workload to its aim with each SRAM at the larger figure (run sram-01).
 
-The block is larger than the specification's estimate of about 31,000 cells: 54,336 placed
-standard cells with the 2,382 spares and their ties, and 45,641 synthesized (run marker-room-01). The locked `cells`
-setting is a ceiling of 62,000, and sign-off's size check passes. The area came back under the
-53% in release 1.1, when the flow began to share tie cells and to synthesize for area (run
+The block is larger than the specification's estimate of about 31,000 cells: 54,336 placed standard
+cells with the 2,382 spares and their ties, and 45,641 synthesized (run marker-room-01). The locked
+`cells` setting is a ceiling of 62,000, and sign-off's size check passes. The area came back under
+the 53% in release 1.1, when the flow began to share tie cells and to synthesize for area (run
 area-01) and the estimator, the equalizer and the data path lost 1,484 registers after reviews of
 their plans (runs area-est-01, area-eq-01, area-dp-01 and area-02).
 
@@ -299,22 +298,22 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
   the states that they see (run sram-01), which `make sram-power` covers.
 - **Weaknesses of the tests.** Where a bank that used to load unused data now holds its value,
   bit-exactness rests on the analysis of its readers, the RTL assertions that the unit benches
-  check, and the bench, not on a proof against release 1.1. The reset term in the enables of
-  gated banks with an asynchronous reset cannot be seen at the ports from the bench's zero
-  start (row P7), and the equalizer's multiplier trail and the derotator's restart term change
-  no output when left out. The bench's timing model takes the format decision of an auto-mode
-  packet from the vectors, does not cover a full delay line, and stops on a few cases that the
-  rules leave out (a READ_STORE decoded while the first estimate writes its reciprocals); some
-  of those stops and the drop case's marker-pop check were never seen failing. Two causes of
-  `hold` (12 queue entries, 7 open packets) were never reached. The worst latency with the
-  allowance spent rests on sweeps of the rules, and was run on the RTL only with the stall on the
-  last symbol. The store words 64 to 79 that hold the channel fit's working values during an
-  estimate are counted by the readback check, not compared. No run sends commands during a burst
-  of end markers, and the 4-cycle spacing of marker pops shows at the ports only through the BIST
-  edges of `test=marker_burst`, since six reports never fill the queue. The back-end unit bench
-  meets a refused take with a pop in the same cycle once a run, through a timed release. The mutant draw with `--seed 2`
-  cannot be judged, because the check's own build misses the reset synchronizer's edge through
-  the mutant's gate in Verilator (run mutants-03).
+  check, and the bench, not on a proof against release 1.1. The reset term in the enables of gated
+  banks with an asynchronous reset cannot be seen at the ports from the bench's zero start (row P7),
+  and the equalizer's multiplier trail and the derotator's restart term change no output when left
+  out. The bench's timing model takes the format decision of an auto-mode packet from the vectors,
+  does not cover a full delay line, and stops on a few cases that the rules leave out (a READ_STORE
+  decoded while the first estimate writes its reciprocals); some of those stops and the drop case's
+  marker-pop check were never seen failing. Two causes of `hold` (12 queue entries, 7 open packets)
+  were never reached. The worst latency with the allowance spent rests on sweeps of the rules, and
+  was run on the RTL only with the stall on the last symbol. The store words 64 to 79 that hold the
+  channel fit's working values during an estimate are counted by the readback check, not compared.
+  No run sends commands during a burst of end markers, and the 4-cycle spacing of marker pops shows
+  at the ports only through the BIST edges of `test=marker_burst`, since six reports never fill the
+  queue. The back-end unit bench meets a refused take with a pop in the same cycle once a run,
+  through a timed release. The mutant draw with `--seed 2` cannot be judged, because the check's own
+  build misses the reset synchronizer's edge through the mutant's gate in Verilator (run
+  mutants-03).
 - **Needless waits.** The frozen schedule holds six waits that the data does not need, 6 cycles on
   every window transform and on the latency among them. The budget chapter lists them with their
   cost; they are not changed in this release.
