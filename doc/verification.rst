@@ -752,12 +752,13 @@ mutants-06, release-1.3).
 On the RTL of release 1.5, with the 11 runs, the survivors are the same. In the ECO's configuration
 the proof of 29 finished and the draw gave 26 of 30. On the base it stopped at its limit in every
 whole sign-off run, beside the ECO's run and alone on eight cores alike, so the base gives 25 of 30
-there, while the draw run by itself, as ``make ci`` runs it, proved it. ``signoff/pending`` lists
-the base's item as a tool item (runs marker-room-01 and release-1.5). ``make check-forward-item``
-stands in for the proof: with the open formal tools it proves by k-induction, on the equalizer alone
-from reset with its concurrent assertions left out and every bank clock free, that ``item`` holds
-128 through FORWARD, the count on which FIT ends. Bit 3 of the value that the mutant forces is
-therefore 0 wherever it acts. Its self-test gives FIT a count of 136, and the induction then fails.
+there. Of two draws run by themselves, as ``make ci`` runs them, one proved it and one did not.
+``signoff/pending`` lists the base's item as a tool item (runs marker-room-01 and release-1.5).
+``make check-forward-item`` stands in for the proof: with the open formal tools it proves by
+k-induction, on the equalizer alone from reset with its concurrent assertions left out and every
+bank clock free, that ``item`` holds 128 through FORWARD, the count on which FIT ends. Bit 3 of the
+value that the mutant forces is therefore 0 wherever it acts. Its self-test gives FIT a count of
+136, and the induction then fails.
 
 In run mutants-04 every survivor was run again in the check's own build of the bench, with its
 mutant switched on (``+signoff_mutant=N``). All ten runs printed exactly the lines of the

@@ -90,9 +90,9 @@ Verdict
 The ECO, the configuration whose views are handed over, passes the sign-off command in ``make
 signoff`` and at the release bars, and every project check passes on both layouts. The base passes
 every check but the mutant draw, whose proof of the equivalent mutant 29 stops at the check's CPU
-limit in every whole sign-off run of this RTL (the draw run by itself, as ``make ci`` runs it,
-proves it); ``signoff/pending`` lists it as a tool item, with ``make check-forward-item`` standing
-in, so its verdict is OPEN in ``make signoff`` and FAIL at the release bars. Because ``make
+limit in every whole sign-off run of this RTL (of two draws run by themselves, as ``make ci`` runs
+them, one proved it); ``signoff/pending`` lists it as a tool item, with ``make check-forward-item``
+standing in, so its verdict is OPEN in ``make signoff`` and FAIL at the release bars. Because ``make
 signoff`` passes only on SIGNOFF PASS from both configurations, it ends in FAIL, and release 1.5 is
 not signed off as a whole. Release 1.1 remains the last release signed off. The end-marker defect of
 release 1.4 is closed: its row left ``signoff/pending``, and ``test=marker_burst`` passes on the RTL

@@ -34,16 +34,17 @@ release 1.3 position, so the LEF differs from release 1.4's only in its antenna 
 whose views are handed over, gives SIGNOFF PASS in a clean `make signoff` and at the release bars
 (run release-1.5), and every project check passes on both layouts. The base passes every check but
 the mutant draw: its proof of the equivalent mutant 29 stops at the check's CPU limit in every whole
-sign-off run of this RTL, though the draw run by itself, as `make ci` runs it, proves it, so the
-base gives 25 of 30 against the bar of 26. `signoff/pending` lists it as a tool item, `make
-check-forward-item` proves with the open formal tools what makes the mutant equivalent, and the
-base's verdict is OPEN, or FAIL at the release bars. Release 1.5 is therefore not signed off as a
-whole, and release 1.1 remains the last release signed off. The layout carries the spare cells of
-release 1.3's plan and on them the metal-only ECO that clears `STATUS.lost_reports` when a READ
-returns STATUS; its RTL, testbench and document edits are the patch `eco/status_clear.patch`, which
-make applies to a copy of the sources. The hand-off views are those of the ECO's layout. The outline
-is the one frozen at commit `95b3a6c`. Releases 1.4 (`f7d8c37`), 1.3 (`ad1462d`), 1.2 (`bbf46d8`),
-1.1 (`b6337a9`) and 1.0 (`9f042ee`) stay buildable and are described below.
+sign-off run of this RTL, and in one of the two draws run by itself, as `make ci` runs it, while the
+other proved it, so the base gives 25 of 30 against the bar of 26. `signoff/pending` lists it as a
+tool item, `make check-forward-item` proves with the open formal tools what makes the mutant
+equivalent, and the base's verdict is OPEN, or FAIL at the release bars. Release 1.5 is therefore
+not signed off as a whole, and release 1.1 remains the last release signed off. The layout carries
+the spare cells of release 1.3's plan and on them the metal-only ECO that clears
+`STATUS.lost_reports` when a READ returns STATUS; its RTL, testbench and document edits are the
+patch `eco/status_clear.patch`, which make applies to a copy of the sources. The hand-off views are
+those of the ECO's layout. The outline is the one frozen at commit `95b3a6c`. Releases 1.4
+(`f7d8c37`), 1.3 (`ad1462d`), 1.2 (`bbf46d8`), 1.1 (`b6337a9`) and 1.0 (`9f042ee`) stay buildable
+and are described below.
 
 ## Targets and results
 
@@ -79,7 +80,7 @@ run is named.
 | Listening power at most 8.455 mW (aim of release 1.2) | 4.474 mW | 4.475 mW |
 | Size about 31,000 cells (an estimate) | 54,336 placed standard cells, 45,641 synthesized | 54,336 placed; patched RTL 45,876 synthesized |
 | Equivalence and proof | rtl check pairs every register by name; 311 multiplier compare points rest on random cycles | equiv with the resynthesized patched RTL, rtl with the patched RTL |
-| Mutants and coverage | 25 of 30 (bar 26: open as a tool item, the equivalent mutant 29 undecided in every whole sign-off run, proved by the draw alone; run release-1.5) and 16 of 20; 98.5% lines, 96.5% branches | 26 of 30 and 16 of 20 (met) |
+| Mutants and coverage | 25 of 30 (bar 26: open as a tool item, the equivalent mutant 29 undecided in every whole sign-off run, proved in one of two draws run alone; run release-1.5) and 16 of 20; 98.5% lines, 96.5% branches | 26 of 30 and 16 of 20 (met) |
 | Spares (release 1.3's plan) | 1,674 gates, 81 scan flops, 3 clock gates in 54 clusters, 25,882 um2 with their ties | 23 gates in use, 1,651 gates and every flop and clock gate left |
 | Metal-only ECO | | 0 cells added, removed, resized or moved; 75 nets rerouted (bound 100); ports, pins, outline, clock tree, base layers and TopVia1 to TopMetal2 unchanged |
 
@@ -273,15 +274,15 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure and
 - **Mutant draw on the base, a tool item (`rxfe:mutants:all`).** The draw reaches its bar only where
   its proof of mutant 29, an equivalent one, finishes within the check's CPU limit, so that 33 is
   drawn in its place and caught. On release 1.5's RTL that proof finishes in the ECO's configuration
-  (26 of 30) and in the base's draw run by itself (`make ci`), and stops on the base in every whole
-  sign-off run, beside the ECO's run and alone on eight cores alike (25 of 30; runs marker-room-01
-  and release-1.5). `make check-forward-item` stands in: with the open formal tools it proves by
-  k-induction that the equalizer's `item` holds 128 through FORWARD, so the bit that the mutant
-  sticks at 0 is 0 wherever it acts, and its self-test fails the proof on a FIT count of 136. `make
-  ci` runs the draw alone on pinned cores (run mutants-07). The survivors 3, 12 and 22 have no input
-  that reaches them, and 18 is equivalent with a proof that stops at its limit. A draw that does
-  prove 29 leaves the pending row with nothing under it, which the sign-off command fails, so the
-  row must go whenever the base's draw reaches 26.
+  (26 of 30) and in one of two base draws run by itself (`make ci`), and stops on the base in the
+  other and in every whole sign-off run, beside the ECO's run and alone on eight cores alike (25 of
+  30; runs marker-room-01 and release-1.5). `make check-forward-item` stands in: with the open
+  formal tools it proves by k-induction that the equalizer's `item` holds 128 through FORWARD, so
+  the bit that the mutant sticks at 0 is 0 wherever it acts, and its self-test fails the proof on a
+  FIT count of 136. `make ci` runs the draw alone on pinned cores (run mutants-07). The survivors 3,
+  12 and 22 have no input that reaches them, and 18 is equivalent with a proof that stops at its
+  limit. A draw that does prove 29 leaves the pending row with nothing under it, which the sign-off
+  command fails, so the row must go whenever the base's draw reaches 26.
 - **IQ seed on an echo with no carrier offset.** Without an offset no training field separates
   the image, and the estimator falls back to the seed from the powers, which a half-amplitude
   echo 7 samples late biases. The adaptive step reaches 35.4 dB after 4,000 samples (27.0 dB
