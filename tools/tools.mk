@@ -57,6 +57,6 @@ endef
 # The machine's design tools, which no package registry serves
 .PHONY: check-tools
 check-tools:
-	@for tool in verilator signoff gatesyn laypnr poppy eqcheck openroad sta; do \
+	@for tool in verilator signoff gatesyn laypnr poppy eqcheck openroad sta klayout; do \
 	  command -v $$tool > /dev/null 2>&1 || { echo "check-tools: FAIL, the machine lacks $$tool"; exit 1; }; \
 	done; echo "check-tools: pass"
