@@ -31,7 +31,8 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   check-view-case check-view-case-selftest \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-spares check-flow-selftest trial-synth picture congestion-map clean \
-  control-cells cell-classes cell-classes-selftest density density-selftest hold-compare hold-compare-selftest \
+  control-cells cell-classes cell-classes-selftest density density-selftest antenna-strict antenna-strict-selftest \
+  corner-power hold-compare hold-compare-selftest \
   unit unit-front unit-back unit-ctl
 
 .DEFAULT_GOAL := all
@@ -277,6 +278,65 @@ density-selftest:
 	  if [ $$status -eq 0 ] || ! grep -q "^density: FAIL (\(missing\|cannot read\) $$layout" $(DENSITY_DIR)/selftest/run.log; then \
 	    echo "density-selftest: FAIL, $$layout was not rejected"; exit 1; fi; \
 	done; echo "density-selftest: pass"
+
+# Layer-by-layer antenna reading
+ANTENNA_GDS ?= $(FINAL_DIR)/final.gds
+ANTENNA_TOP ?= rxfe
+ANTENNA_DIR ?= $(BUILD)/antenna_strict
+ANTENNA_THREADS ?= 1
+ANTENNA_STRICT = $(PIN) $(PYTHON) scripts/antenna_strict.py --kit-deck $(KIT_KLAYOUT)/tech/drc/rule_decks/antenna.drc \
+  --threads $(ANTENNA_THREADS)
+
+antenna-strict:
+	$(ANTENNA_STRICT) --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --work $(ANTENNA_DIR)
+
+# Three gates, two unprotected
+ANTENNA_SELFTEST_DIR = $(ANTENNA_DIR)/selftest
+
+antenna-strict-selftest:
+	@mkdir -p $(ANTENNA_SELFTEST_DIR)
+	@$(LAYOUT_PYTHON) tests/cases/antenna/make_case.py --gds $(ANTENNA_SELFTEST_DIR)/case.gds
+	@for case in bare_gate:FAIL late_diode:FAIL guarded_gate:PASS; do \
+	  top=$${case%%:*}; verdict=$${case#*:}; \
+	  $(ANTENNA_STRICT) --gds $(ANTENNA_SELFTEST_DIR)/case.gds --top $$top --work $(ANTENNA_SELFTEST_DIR)/$$top \
+	    > $(ANTENNA_SELFTEST_DIR)/$$top.log 2>&1; status=$$?; \
+	  echo "antenna-strict-selftest: $$top: $$(tail -1 $(ANTENNA_SELFTEST_DIR)/$$top.log)"; \
+	  if [ $$verdict = PASS ] && { [ $$status -ne 0 ] || ! grep -q "^antenna_strict: PASS" $(ANTENNA_SELFTEST_DIR)/$$top.log; }; then \
+	    echo "antenna-strict-selftest: FAIL ($$top, whose diode Metal1 joins, did not pass)"; exit 1; fi; \
+	  if [ $$verdict = FAIL ] && { [ $$status -eq 0 ] || ! grep -q "^antenna_strict: FAIL (6 items under Ant.b_Metal2," $(ANTENNA_SELFTEST_DIR)/$$top.log; }; then \
+	    echo "antenna-strict-selftest: FAIL ($$top was not rejected from Metal2 on)"; exit 1; fi; \
+	done; echo "antenna-strict-selftest: pass"
+
+# Workload power by corner
+# Each corner takes sign-off's workload activity and port loads, and the
+# parasitics that sign-off extracted for it. The kit's SRAM views at the fast
+# supply are made for -55 C, so the fast figure is an estimate.
+CORNER_POWER_LAYOUT ?= $(ECO_FINAL_DIR)
+CORNER_POWER_SIGNOFF ?= $(ECO_SIGNOFF_DIR)
+CORNER_POWER_DIR ?= $(BUILD)/corner_power
+CORNER_POWER_CORNERS ?= slow typ fast
+CORNER_POWER_TOLERANCE ?= 0.1
+
+corner-power:
+	@for corner in $(CORNER_POWER_CORNERS); do \
+	  case $$corner in \
+	    slow) libs="$(firstword $(SLOW_LIB_FILES))"; macros="$(ADDITIONAL_SLOW_LIBS)"; spef=slow_1p08V_125C;; \
+	    typ) libs="$(firstword $(TYP_LIB_FILES))"; macros="$(ADDITIONAL_TYP_LIBS)"; spef=typ_1p20V_25C;; \
+	    fast) libs="$(firstword $(FAST_LIB_FILES))"; macros="$(ADDITIONAL_FAST_LIBS)"; spef=fast_1p32V_m40C;; \
+	    *) echo "corner-power: FAIL (unknown corner $$corner)"; exit 1;; \
+	  esac; \
+	  mkdir -p $(CORNER_POWER_DIR)/$$corner; rm -f $(CORNER_POWER_DIR)/$$corner/figures.txt; \
+	  echo "corner-power: $$corner on $(CORNER_POWER_LAYOUT)/final.def, log $(CORNER_POWER_DIR)/$$corner/power.log"; \
+	  CORNER=$$corner OUT_DIR=$(CORNER_POWER_DIR)/$$corner DEF_FILE=$(CORNER_POWER_LAYOUT)/final.def \
+	    LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$$libs" MACRO_LIB_FILES="$$macros" SPEF_FILE=$(CORNER_POWER_SIGNOFF)/parasitics/$$spef.spef \
+	    PORTS_SDC=$(CORNER_POWER_SIGNOFF)/power/ports.sdc ACTIVITY_FILE=$(CORNER_POWER_SIGNOFF)/activity/activity.tcl \
+	    $(STA_RUN) scripts/corner_power.tcl > $(CORNER_POWER_DIR)/$$corner/power.log 2>&1; status=$$?; \
+	  grep "^corner_power: \(FAIL\|.* total\|.* read,\|.* pins\|.* made\)" $(CORNER_POWER_DIR)/$$corner/power.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^corner_power: done" $(CORNER_POWER_DIR)/$$corner/power.log; then \
+	    tail -5 $(CORNER_POWER_DIR)/$$corner/power.log; echo "corner-power: FAIL ($$corner, exit $$status)"; exit 1; fi; \
+	done
+	$(PYTHON) scripts/corner_power.py --folder $(CORNER_POWER_DIR) --corners $(CORNER_POWER_CORNERS) \
+	  --signoff $(CORNER_POWER_SIGNOFF)/report.json --tolerance $(CORNER_POWER_TOLERANCE)
 
 # Hand-off views: layout, abstract, netlists, parasitics and Liberty by corner, and the SDC of each mode
 # They are made from the ECO's layout, which is the one handed over, with its sign-off
@@ -625,7 +685,7 @@ unit-ctl:
 	$(PIN) sh tests/unit/ctl/run.sh
 
 # Everything that CI runs at a landing
-ci: ci-bench ci-flow unit check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest \
+ci: ci-bench ci-flow unit check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest antenna-strict-selftest \
   check-forward-item check-forward-item-selftest \
   listen-power-selftest hold-compare-selftest sram-power-selftest
 

@@ -56,3 +56,5 @@ mutants-07,whole mutant draw with the tone timing check: 26 of 30 and 16 of 20 o
 release-1.4,clean make signoff of f7d8c37 (base and ECO SIGNOFF PASS; mutants 26 of 30 on both; record 18 of 18; DEFs identical to release 1.3; check-marker-burst fails as listed; make signoff FAIL); views 58 of 58; release runs SIGNOFF PASS on both,0.703,0.000,0.129,0,0,780981,54303,release-1.4.rst
 marker-room-01,end-marker room and pacing in the RTL; both benches pass with test=marker_burst (fails on release 1.4); both layouts rebuilt with pins at release 1.3's positions; make signoff --record: base SIGNOFF FAIL on the mutant draw only (25 of 30; 29 unproved); ECO SIGNOFF PASS (26 of 30; frozen 9 of 9; 75 nets rerouted); every project check passes,0.964,0.000,0.110,0,0,783645,54336,marker-room-01.rst
 release-1.5,clean make signoff SPARE_CORES=0 of 33733ae (base SIGNOFF OPEN on the mutant draw only as a tool item: 25 of 30 with the equivalent mutant 29 undecided; ECO SIGNOFF PASS; record 18 of 18 on both; DEFs identical to marker-room-01; every project check passes; make signoff FAIL); views 58 of 58; release runs: base FAIL on the tool item; ECO SIGNOFF PASS,0.964,0.000,0.110,0,0,783645,54336,release-1.5.rst
+antenna-02,layer-by-layer reading of the kit's antenna rules on the release 1.5 GDS of the base and the ECO with make antenna-strict (0 items on both; 18 min 53 s and 17 min 54 s on one core each); its self-test fails the two unprotected gates in 12 s,,,,,,,,antenna-02.rst
+power-03,power by class of the release 1.5 layouts at the typical corner (workload 31.651 and 31.652 mW; listening 4.474 and 4.475 mW) and the workload by corner with make corner-power (ECO slow 26.247 mW with 0.047 mW leakage; fast 39.251 mW as an estimate on -55 C SRAM views; typical equal to sign-off),,,,,,,,power-03.rst
