@@ -17,6 +17,7 @@ The chapters are:
    verification
    design_review
    integration
+   release_notes
    units/delay
    units/preamble
    units/iq_filter

@@ -760,6 +760,10 @@ bank clock free, that ``item`` holds 128 through FORWARD, the count on which FIT
 value that the mutant forces is therefore 0 wherever it acts. Its self-test gives FIT a count of
 136, and the induction then fails.
 
+``make ci`` runs the draw alone on pinned cores, in a sign-off run of its own after the other
+checks (run mutants-07). A draw that does prove 29 leaves the pending row with nothing under it,
+which the sign-off command fails, so the row must go whenever the base's draw reaches 26.
+
 In run mutants-04 every survivor was run again in the check's own build of the bench, with its
 mutant switched on (``+signoff_mutant=N``). All ten runs printed exactly the lines of the
 unmutated design, and a trace of every output port was equal in every cycle. Eight survivors
@@ -968,3 +972,132 @@ The register comparison was seen to fail on an edited ``registers.hex`` (a coeff
 changed, a coefficient word missing). The cut, burst and ABORTED-packet checks were seen to fail
 on RTL mutants that clear bit 7 of SEED_RE when a packet opens, keep the delay line protected
 after a packet has been read, and ignore an end marker in the input buffer.
+
+Test targets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - The test command, which CI runs through ``.ci/run``. Sign-off of the sources (lock,
+       design, bench, coverage and mutants), the patched bench of the ECO on the patched RTL,
+       the unit testbenches, synthesis, floorplan and placement with their checks, equivalence of
+       the placed netlist with the RTL, the early sign-off, the floorplan check, the view timing
+       case and the self-tests of the project's own checks.
+   * - ``make unit``
+     - The unit testbenches of the front end, the back end and the control units
+       (``unit-front``, ``unit-back``, ``unit-ctl``), each with the injected faults that it must
+       catch
+   * - ``make listen-power``
+     - Listening power of the routed layout against half of release 1.1's figure (Power and
+       clock-gate checks)
+   * - ``make sram-power``
+     - The workload with counted SRAM states against its aim. ``SRAM_POWER_SIGNOFF`` names the
+       sign-off run whose SRAM figures it compares.
+
+``python3 -m model.cases`` and ``python3 -m model.image`` regenerate the bench's vectors and
+print requirement 7's figures in the model, as the numerics chapter describes (section Reference
+model and test cases). The physical design chapter lists the targets of the flow.
+
+Results of release 1.5
+----------------------
+
+The figures below come from run marker-room-01 on the RTL of release 1.5, and the clean rebuild of
+run release-1.5 gave them again. The base's bench has 11 runs, and the ECO's patched bench 12 on
+the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Check
+     - Base
+     - ECO
+   * - Bit-exact against the reference model
+     - Every tone, report, register, coefficient and store word of the 11 runs, on the RTL and
+       on the synthesized and routed netlists
+     - The same for the 12 runs of the patched bench, on the patched RTL and both netlists
+   * - Tone timing to the cycle
+     - Every symbol's first tone and ``tone_last``, every status word and ``bist_done`` at the
+       cycle that the interface chapter gives, in all 11 runs, none within a bound (runs
+       tone-timing-01 and marker-room-01)
+     - The same in the 12 runs
+   * - Packet reports on a free status stream
+     - ``test=marker_burst``: six markers in consecutive cycles, the fifth held for room, the
+       reports 4 cycles apart and none lost, on the RTL and both netlists
+     - The same, inside ``test=lost_reports``
+   * - Throughput, ``test=workload``
+     - ``symbol_cycles`` 409.42 against 480, ``symbol_tones`` 56
+     - The same
+   * - Image rejection, requirement 7
+     - 50.9 dB on the RTL and 50.90 dB on the routed netlist, the lowest of 8 full-band packets
+       after 4,000 samples
+     - 50.90 dB on the routed netlist
+   * - Scan shift
+     - Passes through 8 chains
+     - Passes through 8 chains
+   * - Clock gate enables known after reset (``check-xstate``)
+     - The three unit gates and 66 bank gates, 69 enables on the RTL, and 72 on the netlist
+       with the 3 spare clock gates
+     - The same. The cone joins the read into the enable of the report queue's gate.
+   * - Mutants
+     - 25 of 30 over all modules (bar 26, open as a tool item) and 16 of 20 in control logic
+     - 26 of 30 and 16 of 20
+
+The scan chains were counted for release 1.3's layout, 638 to 644 flops each with its 62 spare
+flops (run spares-01). Release 1.5 places 81 spare flops, and no run record gives its chain
+lengths. Sign-off's coverage check gives 98.5% of lines and 96.5% of branches. That figure is
+carried from earlier releases' notes, and no run record in ``runs/`` states it.
+
+The patched bench adds ``test=lost_reports`` and ``test=lost_edges``, each of whose checks fails
+on the unpatched command handler (run status-clear-01). No existing check of the bench was altered
+by the change.
+
+Known weaknesses
+----------------
+
+The benches and checks above leave these weaknesses:
+
+- Where a bank that used to load unused data now holds its value, bit-exactness rests on the
+  analysis of its readers, the RTL assertions that the unit benches check and the bench, not on a
+  proof against release 1.1.
+- The reset term in the enables of gated banks with an asynchronous reset cannot be seen at the
+  ports from the bench's zero start (design review, row P7). The equalizer's multiplier trail and
+  the derotator's restart term change no output when left out.
+- The timing model takes the format decision of an auto-mode packet from the vectors, does not
+  cover a full delay line, and stops on a few cases that the rules leave out, such as a
+  READ_STORE decoded while the first estimate writes its reciprocals. Some of those stops, and
+  the marker-pop check of the drop case, were never seen failing.
+- Two causes of ``hold``, 12 queue entries and 7 open packets, were never reached.
+- The worst latency with the stall allowance spent rests on sweeps of the rules, and it was run on
+  the RTL only, with the stall on the last symbol.
+- The store words 64 to 79, which hold the channel fit's working values during an estimate, are
+  counted by the readback check and not compared.
+- No run sends commands during a burst of end markers. The 4-cycle spacing of marker pops shows at
+  the ports only through the BIST edges of ``test=marker_burst``, since six reports never fill
+  the queue.
+- The back-end unit bench meets a refused take with a pop in the same cycle once a run, through a
+  timed release.
+- The mutant draw with ``--seed 2`` cannot be judged, because the check's own build misses the
+  reset synchronizer's edge through the mutant's gate in Verilator (run mutants-03).
+
+The metal-only ECO and its tests have weaknesses of their own:
+
+- The cone's state codes (READ_DATA and the response owner) are written into
+  ``eco/status_clear_cone.sv`` by hand, and only the equivalence of the ECO's netlist with the
+  patched RTL shows that they match.
+- In the new runs, a loss dropped at the forming edge is caught only by the three sweeps, and a
+  clear on any data word only by the burst, BAD_ADDRESS and far reads. The read right after
+  ``rst_n`` passes on the unpatched handler too, and those checks fail there through the reads
+  that follow (run status-clear-01).
+- On release 1.3's ECO four shift paths passed a relief buffer, which ``make check-scan`` covers
+  with one pattern through each chain (run change-01). Release 1.5's ECO uses 3 relief buffers
+  (run marker-room-01).
+- The spares' reach is derived in the physical design chapter (section Spare cells) and was
+  measured for this one change only, with +2.07 ns of setup at its ends (run change-01).
+- The spare flops are clocked in every cycle. On release 1.3's layout the 62 of them cost about
+  0.57 mW in both power figures (run spares-01).

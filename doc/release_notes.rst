@@ -1,0 +1,269 @@
+Release notes
+=============
+
+A release of ``rxfe`` is a commit of this repository that a clean clone builds and signs off.
+Each release below gives its commit, the verdicts of the sign-off command from a clean clone
+(``make signoff``) and in the release run, and the run that records them. Every earlier release
+stays buildable from its commit. The outline is the one frozen at commit ``95b3a6c`` with the
+RTL, and from release 1.3 the base layout carries spare cells and a metal-only ECO on them, whose
+views are the ones handed over.
+
+``make signoff`` passes only when both configurations give SIGNOFF PASS and every project check
+passes. Release 1.1 is the last release that it passed.
+
+Release 1.5
+-----------
+
+Release 1.5 removes the end-marker defect of release 1.4 with a change of the RTL after freeze,
+and rebuilds both layouts from the new RTL with the flow of release 1.3 (run marker-room-01). The
+ECO, whose views are handed over, is signed off. The base is open on one tool item, so release
+1.5 is not signed off as a whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Version, commit
+     - 1.5, ``33733ae`` (later commits change only documents and run records)
+   * - Verdicts
+     - SIGNOFF PASS for the ECO (31 passed) from a clean clone (``make signoff SPARE_CORES=0``,
+       record 18 of 18, final DEFs byte-identical to run marker-room-01's) and in its release
+       run. SIGNOFF OPEN for the base (29 passed, the mutant draw open as a tool item), and FAIL
+       in its release run on that item. Every project check passes on both layouts.
+       ``make signoff`` ends in FAIL, because the base is not SIGNOFF PASS (run release-1.5).
+   * - RTL change after freeze, and its reason
+     - The reorder unit's ``marker_free`` counts the end marker that the equalizer took in the
+       cycle before, and the tone port pops end markers at most one every 4 cycles
+       (``marker_wait``), the time of a report on a free status stream, so that a burst no longer
+       overfills the command handler's report queue. Release 1.4 let a fifth marker into the
+       room of four when five packets ended close together, and one packet report was lost (run
+       tone-timing-01), which a MAC that counts a report for every packet cannot take.
+       ``test=marker_burst`` failed on release 1.4's RTL and passes on this one, on the RTL and
+       every netlist of both configurations (run marker-room-01).
+   * - Changes at the ports
+     - Up to release 1.4 the equalizer took end markers in consecutive cycles with three held,
+       so a fifth could enter the reorder unit, one report was lost and the next tones came a
+       cycle early. Now a take waits for room, counting the marker taken in the cycle before,
+       and the markers of a burst leave 4 cycles apart. This moves the tones, the reports and
+       the BIST acceptance behind a run of packet ends by up to 3 cycles a marker. The rules of
+       the interface chapter give every cycle.
+   * - Other changes from 1.4
+     - Every signal pin held by the flow at its release 1.3 position. ``test=marker_burst`` a
+       sign-off run of both benches (``make check-marker-burst`` removed). The back-end unit
+       bench's marker run and six faults. Rows M1 to M9 of the design review.
+   * - Views
+     - The LEF equals release 1.4's in outline, pins and obstructions, and its antenna values
+       are new. Take every view again.
+   * - Mutants
+     - Base 25 of 30 and 16 of 20. The proof of the equivalent mutant 29 stops at the check's
+       CPU limit in every whole sign-off run, and of two draws run by themselves, as ``make ci``
+       runs them, one proved it. ``make check-forward-item`` stands in for the proof. ECO 26 of
+       30 and 16 of 20, in ``make signoff`` and in its release run.
+   * - Power, timing, utilization
+     - Workload 31.652 mW, listening 4.475 mW, setup +0.964 ns (slow), hold +0.110 ns (fast),
+       start utilization 51.10% (ECO, run marker-room-01)
+   * - Project checks
+     - All pass on both layouts, ``check-forward-item`` and its self-test included.
+       ``make check-views`` passes 58 of 58 items, and the Liberty views agree with flat timing
+       within 1.8 ps.
+   * - Known limitations
+     - Reports lost behind a controller that polls STATUS through a burst of eight or more
+       markers (counted). The mutant draw reaches its bar only where the proof of the
+       equivalent mutant 29 finishes. IQ seed on an echo with no carrier offset 35.4 dB.
+       Full-band data at a 618 kHz offset 28.0 dB. No metal fill.
+
+Release 1.4
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Version, commit
+     - 1.4, ``f7d8c37`` (later commits change only documents, run records and the way
+       ``make ci`` runs the mutant draw, none of which enters the layout or ``make signoff``)
+   * - Verdicts
+     - SIGNOFF PASS for the base (30 passed) and for the ECO (31 passed) from a clean clone
+       (``make signoff``, record 18 of 18 equal on each, final DEFs byte-identical to release
+       1.3's), and SIGNOFF PASS in both release runs (``signoff run ... --release``).
+       ``make signoff`` ends in FAIL, because the project's ``check-marker-burst`` fails on both,
+       as ``signoff/pending`` then listed (run release-1.4).
+   * - Changes from 1.3
+     - The tone-timing rules in the interface chapter, their derivation in the back-end budget
+       chapter and the receive latency in the integration notes. The bench's timing model checks
+       every tone, status word and ``bist_done`` to the cycle in every run. READ_STORE during
+       the equalizer's writes at the top. The end-marker run and its check. No change of RTL,
+       constraints, flow or layout.
+   * - Mutants
+     - 26 of 30 over all modules and 16 of 20 in control logic on both, in ``make signoff`` and
+       in both release runs. Mutant 33 is caught by ``test=backtoback``.
+   * - Latency, last sample to last tone
+     - 1461 to 1466 cycles (legacy) and 1477 to 1482 (HT-mixed) unstalled, 3381 to 3386 and
+       3397 to 3402 with the stall allowance spent
+   * - Power, timing, utilization
+     - As release 1.3: workload 31.385 mW, listening 4.314 mW, setup +0.703 ns (slow), hold
+       +0.129 ns (fast), start utilization 51.02%
+   * - Project checks
+     - All of release 1.3's pass on both layouts, and ``check-marker-burst`` fails on both.
+       ``make check-views`` passes 58 of 58 items.
+   * - Known limitations
+     - The end-marker defect (a fifth marker into the reorder unit's room loses one packet
+       report). The mutant draw reaches its bar only where the proof of the equivalent mutant
+       29 finishes. IQ seed on an echo with no carrier offset 35.4 dB. Full-band data at a
+       618 kHz offset 28.0 dB. No metal fill. Setup margin at the slow corner 170 ps below
+       release 1.2's.
+
+Release 1.3
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Version, commit
+     - 1.3, ``ad1462d`` (later commits change only documents and run records)
+   * - Verdicts
+     - SIGNOFF OPEN for the base (29 passed) and for the ECO (30 passed) from a clean clone
+       (``make signoff``, record 18 of 18 equal on each, final DEFs byte-identical to run
+       change-01), and SIGNOFF FAIL in both release runs (``signoff run ... --release``), each
+       failing only the mutant draw over all modules, 25 of 30 (run release-1.3)
+   * - Spares
+     - 1,351 gates, 62 scan flops and 3 clock gates. The ECO uses 24 gates, and 1,327 gates and
+       every flop and clock gate are left.
+   * - ECO
+     - ``STATUS.lost_reports`` clears when a READ returns STATUS. 0 cells added, removed,
+       resized or moved, 81 nets rerouted, ``[frozen]`` 9 of 9.
+   * - Power
+     - Workload 31.385 mW (aim 36.0), listening 4.314 mW (aim 8.455), on the ECO
+   * - Timing
+     - Setup +0.703 ns (slow), hold +0.129 ns (fast), shift setup +17.011 ns, on both
+   * - Start utilization
+     - 51.02% with the spares, 53.16% routed (fill left out)
+   * - Project checks
+     - On both layouts: scan shift, four-state reset with every clock gate's enable,
+       requirement 7 on the routed netlist, clock tree, TopMetal2, listening power and the
+       workload with counted SRAM states. On the base also the unit benches, per-tone EVM, the
+       spare cells and the start utilization against 53.00%. ``make check-views`` on the ECO's
+       views passes 58 of 58 items (run release-1.3).
+   * - Known limitations
+     - Mutant check 25 of 30 on both (bar 26). IQ seed on an echo with no carrier offset
+       35.4 dB. Full-band data at a 618 kHz offset 28.0 dB. No metal fill. Setup margin at the
+       slow corner 170 ps below release 1.2's.
+
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Version, commit
+     - 1.2, ``bbf46d8``. Its RTL, constraints, flow and scripts are those of run power-02 at
+       ``d4333a3``, and later commits change only documents and run records.
+   * - Verdict
+     - SIGNOFF OPEN from a clean clone (``make signoff``: 29 passed, the mutant check's draw over
+       all modules open, record 18 of 18 equal), and SIGNOFF FAIL in the release run
+       (``signoff run signoff/rxfe.toml --release``: 29 passed, the same mutant figure failed,
+       since a release admits no open item), run release-1.2
+   * - Power
+     - Workload 30.895 mW (aim 36.0 mW, release 1.1 45.044 mW), listening 3.722 mW (aim
+       8.455 mW, release 1.1 16.909 mW)
+   * - Project checks
+     - Scan shift, four-state reset with every clock gate's enable, requirement 7 on the routed
+       netlist, clock tree, TopMetal2, per-tone EVM, listening power, the workload with counted
+       SRAM states and the start utilization against 53.00% all pass. ``make check-views``
+       passes 58 of 58 items.
+   * - Start utilization
+     - 50.07% in the frozen outline, 52.24% routed (fill left out)
+   * - Timing
+     - Setup +0.873 ns (slow), hold +0.128 ns (fast), shift setup +17.196 ns
+   * - Requirement 7 on the routed netlist
+     - 50.90 dB, lowest of 8 full-band packets after 4,000 samples
+   * - Changes from 1.1
+     - 66 bank clock gates by load enable in every unit, and gated taps in the designed tree.
+       SRAM read registers loaded only after a read, and BIST pins driven only with a request.
+       The ECO stage extracts each corner and repairs hold to 0.1 ns. The FFT's write-data
+       stages as separate registers. Checks of listening power, SRAM clock states, gate enables
+       after reset and the flow against sign-off's hold.
+   * - Known limitations
+     - Mutant check 25 of 30 (bar 26). IQ seed on an echo with no carrier offset 35.4 dB.
+       Full-band data at a 618 kHz offset 28.0 dB. No metal fill. Setup margin at the slow
+       corner 137 ps below release 1.1's.
+
+Release 1.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Version, commit
+     - 1.1, ``b6337a9`` (later commits change only documents, run records and the folder of the
+       trial synthesis table's script, none of which enters the layout)
+   * - Verdict
+     - SIGNOFF PASS from a clean clone (``make signoff``, 30 checks, record equal) and in the
+       release run (``signoff run signoff/rxfe.toml --release``), run release-1.1
+   * - Project checks
+     - Scan shift, four-state reset, requirement 7 on the routed netlist, clock tree,
+       TopMetal2, per-tone EVM and the start utilization against 53.00% all pass.
+       ``make check-views`` passes 58 of 58 items.
+   * - Start utilization
+     - 50.34% in the frozen outline, 52.07% routed (fill left out)
+   * - Timing
+     - Setup +1.010 ns (slow), hold +0.005 ns (fast), shift setup +17.980 ns
+   * - Requirement 7 on the routed netlist
+     - 50.90 dB, lowest of 8 full-band packets after 4,000 samples
+   * - Changes from 1.0
+     - Tie cells shared and synthesis for area. The estimator, the equalizer and the data path
+       with 1,484 fewer registers. The zero-estimate reciprocal fixed. The timing views'
+       ``sts_ready`` hold arc mended. Utilization and floorplan checks compare with the target.
+       Density measured.
+   * - Known limitations
+     - IQ seed on an echo with no carrier offset 35.4 dB. Full-band data at a 618 kHz offset
+       28.0 dB. No metal fill (density under the kit's minimum without the chip's fill). Hold
+       margin at the fast corner 5 ps beyond the 50 ps uncertainty.
+
+The block was released with these open items, and the two items of ``signoff/pending`` stood
+beside the verdict. Like every release up to 1.4, release 1.1 carries the end-marker defect
+that release 1.5 removes.
+
+Release 1.0
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Version, commit
+     - 1.0, ``9f042ee`` (later commits change only CI plumbing and documents)
+   * - Verdict
+     - SIGNOFF PASS from a clean clone (``make signoff``, 30 checks, record equal) and in the
+       release run (``signoff run signoff/rxfe.toml --release``), run release-1.0
+   * - Project checks
+     - Scan shift, four-state reset, requirement 7 on the routed netlist, clock tree, TopMetal2
+       and per-tone EVM pass. The utilization check printed a pass at 60.21%, because it then
+       compared with no target, which was a fault of the check (it now compares with 53.00%).
+       ``make check-views`` passes 52 of 58 items.
+   * - Requirement 7 on the routed netlist
+     - 50.90 dB, lowest of 8 full-band packets after 4,000 samples
+   * - Known limitations
+     - Start utilization 60.21% against 53%. IQ seed on an echo with no carrier offset 35.4 dB.
+       Full-band data at a 618 kHz offset 28.0 dB. The Liberty views ask 38.4 ps too much hold
+       on ``sts_ready``. Metal density not checked.
+
+The block was released with these open items and is not signed off at every target of the
+specification. The ``sts_ready`` hold arc of the Liberty views was mended after the release, and
+the views that ``make views`` writes now pass all 58 items of ``make check-views`` (run
+views-03).
