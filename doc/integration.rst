@@ -11,14 +11,17 @@ name the run that measured them, and the runs are recorded in ``runs/``.
 The views are made from the layout of the metal-only ECO of release 1.5, whose only change at the
 ports from the base is that a READ of STATUS clears ``STATUS.lost_reports``. The interface chapter that applies
 to them is the patched one that ``make eco-src`` writes (``build/eco/src/doc/interface.rst``,
-section Reading STATUS). The layout carries 1,351 spare gates, 62 spare scan flops and 3 spare
-clock gates for later changes in metal alone, of which the ECO uses 24 gates (physical chapter,
-section Spare cells; run change-01). Their timing, power and abstract are in the views.
+section Reading STATUS). The layout carries 1,674 spare gates, 81 spare scan flops and 3 spare
+clock gates in 54 clusters for later changes in metal alone, of which the ECO uses 23, the
+change's 20 gates and 3 relief buffers (physical chapter, section Spare cells; run
+marker-room-01). Their timing, power and abstract are in the views.
 
 Release 1.5 changes the RTL of the reorder unit, so both layouts were built again (run
 marker-room-01). At the ports, end markers now leave the tone port at most one every 4 cycles,
 which moves the tones and reports that follow a run of packet ends by up to 3 cycles a marker, and
-a fifth end marker no longer enters the reorder unit. Every signal pin stands where release 1.3
+a fifth end marker no longer enters the reorder unit. The acceptance of a ``bist_start`` edge
+that follows a run of packet ends moves with them, because an edge is accepted only after every
+end marker due has been popped. Every signal pin stands where release 1.3
 and 1.4 put it, and the new LEF equals release 1.4's in its outline, pin shapes and obstructions.
 Only its antenna values differ, because the wires inside the block that reach the pins changed.
 Take again every view: the LEF for its antenna values, the Liberty models, the netlists, the
@@ -97,10 +100,9 @@ The LEF gives the antenna values of every signal pin: the gate area behind each 
 behind each output (ANTENNADIFFAREA), with the partial metal area inside the block. Run the chip's
 antenna repair with them, so that diodes go on the chip's side of the nets that cross the block's
 edge, and check the merged GDS with the kit's antenna deck, because the values were not compared
-with the block's layout (run views-01). Inside the block of release 1.2, no net broke the antenna
-rules even when each metal layer was judged with only the diodes that the metal up to it joins
-(run antenna-01). That reading was not repeated on the layouts of release 1.5, whose antenna check
-in sign-off passes.
+with the block's layout (run views-01). Inside the block, no net breaks the antenna rules even when each metal layer is judged with only
+the diodes that the metal up to it joins. This reading (``make antenna-strict``) found no item on
+either layout of release 1.5 (run antenna-02), as on release 1.2 (run antenna-01).
 
 Supply
 ------
@@ -335,7 +337,8 @@ The SDC of each mode (``rxfe_func.sdc``, ``rxfe_shift.sdc``) has every budget re
 number and names the block's own reference pins, so it serves timing of the block alone. For
 flat timing at the chip, put the block's instance path in front of those pin names. The Liberty
 models hold the same budgets as arcs from ``clk``. Compared with the flat timing of the routed
-block, every arc agrees within 3.1 ps at every corner (run release-1.2). The models build the 5%
+block, every arc agrees within 1.8 ps at the slow corner, 1.6 ps at the typical and 1.2 ps at
+the fast one, in both modes (run release-1.5). The models build the 5%
 derate into their input checks but not into their clock-to-output arcs, so derate the block's
 instance as you derate any other cell. Hold inside the block is met with at least 110 ps beyond
 the 50 ps uncertainty at the fast corner (run marker-room-01), and the minimum input delay of every port
@@ -384,12 +387,41 @@ reaches the FFT engine, against 435 for a longer one, and that of a 7-symbol HT-
 against 451 (run tone-timing-01). For such packets, and wherever you need the cycle rather than
 the bound, apply the rules of the interface chapter.
 
-Every packet gets its report while the status stream moves freely: end markers leave the tone
-port at most one every 4 cycles, the time of a report on a free stream. Command responses take
-turns with reports, so if the controller polls STATUS during a run of many short or aborted
-packets, for example from a packet detector that fires on noise, reports can be lost. With a
-one-register READ always waiting, the eighth report of a run of thirteen is lost (design review
-row M2). Each lost report is counted in ``STATUS.lost_reports``, so read it after such a run.
+Controller obligations
+----------------------
+
+Every packet gets its report while the status stream moves freely, because end markers leave the
+tone port at most one every 4 cycles, the time of a report on a free stream. Command responses
+take turns with reports, so the controller's software must keep this rule while packets can end
+(interface chapter, section Reading status during packet traffic):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Obligation
+     - Figure
+   * - ``sts_ready``
+     - held at 1
+   * - Commands
+     - only those with a response of one or two words: READ of one register, WRITE, RESTART
+   * - Gap from a response's last word (``sts_last``) to the next command header
+     - at least 68 cycles (567 ns)
+   * - Multi-register READ and READ_STORE
+     - between packets only
+
+Under the rule no report is lost through the largest backlog that the data path can hold (20 end
+markers) and the one-sample packets, one a slot, that may follow it, for example from a packet
+detector that fires on noise. A one-register READ then returns its header 7 to 11 cycles after
+its own header, and a RESTART its ACK 15 to 19 cycles after, at most 4 cycles later than on an
+idle stream. At a gap of 67 cycles a report can be lost. A lost report is counted in
+``STATUS.lost_reports``, so read it after any traffic that broke the rule. With the status
+stream throttled no gap is enough.
+
+A long enough run of short packets behind a packet whose symbols still wait at the equalizer
+overflows the FFT engine's queue of 16 entries (interface chapter, section FFT engine): twelve
+one-sample packets a slot apart behind a legacy packet of 636 samples do so. The block's state is
+then undefined until RESTART or ``rst_n``. This is an open defect of the release.
 
 Reset, scan and BIST
 --------------------
@@ -400,9 +432,10 @@ rising edge after ``rst_n`` rises, and its ports accept transfers from the third
 ``cmd_ready``, ``tone_valid``, ``sts_valid``, ``bist_done`` and ``bist_fail`` are 0, and samples
 are ignored.
 
-Scan uses 8 chains of 633 or 634 flops, 5,070 in all, from ``scan_in[i]`` to ``scan_out[i]``.
-The two synchronizer flops are not on a chain. To shift, hold ``scan_en`` at 1 and run ``clk`` at
-25 MHz for 634 cycles. Every clock gate is open in shift through its test enable. To capture, set
+Scan uses 8 chains of 638 to 654 flops, 5,153 in all with the 81 spare flops, from
+``scan_in[i]`` to ``scan_out[i]`` (``make check-scan`` on both layouts of release 1.6, run
+release-1.6). The two synchronizer flops are not on a chain. To shift, hold ``scan_en`` at 1 and
+run ``clk`` at 25 MHz for 654 cycles. Every clock gate is open in shift through its test enable. To capture, set
 ``scan_en`` to 0 for one cycle of ``clk``. Hold ``rst_n`` high during both.
 
 The memory BIST runs in functional mode at the core clock. Raise ``bist_start`` while the data
@@ -431,8 +464,7 @@ Power
 -----
 
 The block's power depends on its traffic, because its register banks are clocked only when
-they load. At the typical corner, by class on release 1.3's layout (run spares-01), with the
-totals of release 1.5 below the table:
+they load. At the typical corner, by class on release 1.5's ECO layout (run power-03):
 
 .. list-table::
    :header-rows: 1
@@ -444,25 +476,54 @@ totals of release 1.5 below the table:
      - Clock tree and gates
      - SRAMs
    * - Sustained workload (three HT-mixed packets with idle gaps)
-     - 31.4 mW
-     - 11.3 mW
-     - 4.3 mW
+     - 31.7 mW
+     - 11.5 mW
+     - 4.4 mW
      - 9.4 mW
    * - Listening (a sample every six cycles, no packet open)
-     - 4.3 mW
-     - 1.9 mW
+     - 4.5 mW
+     - 2.0 mW
      - 2.0 mW
      - 0.3 mW
 
-The workload figure comes from the sign-off power check with the activity of the bench's
-workload run, so it is an estimate for that traffic, and the listening figure from ``make
-listen-power`` with the same engine and parasitics. On release 1.5's ECO layout the workload
-takes 31.7 mW and listening 4.5 mW, most of the rise the spare flops that the rebuilt placement
-added (run marker-room-01). The power engine prices the SRAMs' clock pins
-by the product of the pins' separate probabilities, which puts the single-port macros about 12%
-below the states that they see. Counted state by state, the workload is 32.0 mW on release 1.5
-(``make sram-power``). Glitch power is not included, and leakage at the slow corner is higher than at the
-typical one and is not included either.
+The base layout differs from the ECO's by at most 0.001 mW in every class. The workload figure
+comes from the sign-off power check with the activity of the bench's workload run, so it is an
+estimate for that traffic, and the listening figure from ``make listen-power`` with the same
+engine and parasitics. Against release 1.3 (run spares-01) the workload rose by 0.27 mW and
+listening by 0.16 mW, most of it in the 19 more spare flops of the rebuilt placement, which are
+clocked in every cycle.
+
+For the chip's supply, ``make corner-power`` prices the same workload at each corner, with that
+corner's Liberty for the cells and the SRAMs and its extracted parasitics (run power-03, ECO
+layout):
+
+.. list-table:: Workload power by corner
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Corner
+     - Total
+     - Leakage
+   * - Slow (1.08 V, 125 C)
+     - 26.2 mW
+     - 0.047 mW
+   * - Typical (1.20 V, 25 C)
+     - 31.7 mW
+     - 0.010 mW
+   * - Fast (1.32 V, -40 C), estimate
+     - 39.3 mW
+     - 0.024 mW
+
+The dynamic power follows the square of the supply, so the fast corner draws the most, and you
+should budget the chip's supply for it. The kit has SRAM views at 1.32 V only for -55 C, which the
+fast figure uses, so that figure is an estimate. Leakage is highest at the slow corner, 4.5 times
+the typical, but stays under 0.2% of the total at every corner. The base gives the same figures
+within 0.001 mW.
+
+The power engine prices the SRAMs' clock pins by the product of the pins' separate
+probabilities, which puts the single-port macros about 12% below the states that they see.
+Counted state by state, the workload is 32.0 mW at the typical corner on release 1.5 (``make
+sram-power``). Glitch power is not included at any corner.
 
 Between packets the current drawn drops to about a seventh. It rises again over the first
 2,000 cycles or so of a packet, as its samples reach the estimator, the filter, the FFT and the

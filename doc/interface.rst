@@ -341,10 +341,110 @@ order.
 Reports wait in a queue of four. A report that finds the queue full is lost and counted in
 ``STATUS.lost_reports``. End markers leave the tone port at most one every 4 cycles, the time
 that a report takes on a free stream, so with ``sts_ready`` at 1 and no command responses no
-report is lost. Responses take turns with reports: if you poll STATUS during a run of many
-short or aborted packets, reports can be lost, and you should read ``lost_reports`` afterwards. Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
+report is lost. Responses take turns with reports, so commands sent during packet traffic can
+cost reports unless you keep the rule of the next section.
+Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
 counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
 whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
+
+Reading status during packet traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Keep this rule while packets can end, that is, while the sample port can carry a start sample
+or a packet's report is still due, and no report is lost:
+
+- Hold ``sts_ready`` at 1.
+- Send only commands whose response has one or two words: a READ of one register, a WRITE, a
+  RESTART. An error response is one word.
+- Transfer a command header no earlier than 68 cycles after the transfer of the previous
+  response's last word (the word with ``sts_last``).
+
+Under the rule a READ of one register returns its header 7 to 11 cycles after its own header
+was transferred, and a RESTART its ACK 15 to 19 cycles after, never more than 4 cycles later
+than on an idle stream. At most one report goes ahead of a response, because the turn passes to
+the responses whenever a report is granted. Read multi-register blocks and the channel store
+between packets.
+
+The rule follows from the figures of section Command handler and status timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Status port time of a report (header and data word) on a free stream
+     - 4 cycles
+   * - Status port time of a response, per word
+     - 2 cycles
+   * - End-marker pops at the tone port, at most
+     - one every 4 cycles
+   * - Packets, and therefore end and abort markers behind a backlog, at most
+     - one a slot (6 cycles)
+   * - BIST_BUSY reports, at most
+     - one a slot
+   * - Reports queued, at most
+     - 4
+   * - End markers held in the reorder unit, at most
+     - 4
+   * - FFT engine queue entries, at most
+     - 16
+   * - Largest backlog of end markers behind a packet's tones, the reorder unit's and the
+       queue's together
+     - 20
+
+The backlog forms while a packet's last symbol waits for its tones to leave, or while the
+equalizer works on an estimate, and the markers of the packets behind it collect in the reorder
+unit and the engine's queue. Once the tones have gone, the backlog leaves at one marker every 4
+cycles, so its reports fill the status port completely, while further one-sample packets, one a
+slot, keep adding a marker every 6 cycles. A backlog of 20 keeps the port full for up to 60
+reports, from the first pop p0 to p0 + 236, and only then falls behind, so that the port is idle 2 cycles
+in every 6 while the one-sample packets last. While the port is full, a report is queued for 4
+cycles, so one report is in the queue at a time. A response that takes the port pushes every
+report behind it back by its own length, and the queue holds one more report until the port falls
+behind. It then drains by one report every 12 cycles.
+
+At a gap of 68 cycles, one-register READs take the port 77 cycles apart or more (the header is
+taken 2 cycles after its transfer, the response starts 2 cycles later, its two words take 4
+cycles, and a report may go ahead of it), so up to four of them fall into the full stretch, the
+fourth near its end. Worked through the rules cycle by cycle, with 20 markers popped from p0 and
+a one-sample packet behind them every slot from p0 + 1 to p0 + 6 on, every alignment of the
+READs keeps all reports at a gap of 68 (``python3 -m model.status_rule`` works the cases). At a gap
+of 67, with the first READ header transferred in p0 - 81 and the markers behind from p0 + 1, the
+fourth READ comes one cycle earlier, the 59th report of the burst finds four queued and is lost,
+``lost_reports`` counts 1, and every other word appears in the cycle that the rules give. A
+header-only response takes half the port time of a READ and keeps the same limit.
+
+Beyond the rule, a report that arrives with four queued is lost and counted, and the words
+already queued are sent as usual. The shortest gaps for longer responses through the largest
+backlog are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Response
+     - Gap after it
+   * - 1 word (WRITE, RESTART, error)
+     - 32 cycles
+   * - 2 words (READ of one register)
+     - 68 cycles
+   * - 3 words (READ of two registers)
+     - 108 cycles
+   * - 4 to 6 words (READ of three to five registers)
+     - 220 to 236 cycles
+   * - 7 words or more
+     - no gap is enough
+   * - READ_STORE
+     - no gap is enough, since the grant is held while each word waits for the channel store
+
+With a throttled status stream no gap is enough, because a report that waits for
+``sts_ready`` holds the queue: four reports queued behind a stalled word lose the next one, and
+a response still waits behind at most one report, as long as the words ahead of it take to be
+transferred. The gaps above hold when every response is that long. The run of row M2 of the design review (a legacy packet of 1120 samples and twelve
+one-sample packets a slot apart) loses no report under the rule, and loses one when a
+one-register READ of STATUS always waits.
+
 
 Registers
 ---------
@@ -729,6 +829,16 @@ the equalizer's head:
   finish f. It is at the equalizer's head from f + 1, behind any entry still there.
 - An end marker at the transform position in cycle t, pushed before t, leaves at the end of t,
   even while a transform runs, and is at the equalizer's head from t + 1.
+
+The queue holds 16 entries. The data path sends abort markers whatever ``hold`` is, so one-sample
+packets one a slot behind a packet whose symbols or estimate still wait at the equalizer can push a
+17th entry: a legacy packet of 636 samples followed by twelve one-sample packets a slot apart does
+so with ``tone_ready`` at 1, and eleven do not. How many are needed depends on the work queued
+ahead of them. The rules do not cover that case: the block overwrites the entry at the
+equalizer's head, and the engine's and the equalizer's state is undefined until a restart or
+reset. It is an open defect of this release, and no bound on the sample side that avoids it has
+been derived. A run of short packets that long means that the packet detector fires on noise,
+and a RESTART clears the state.
 
 The engine runs one transform at a time and is idle from the cycle after a finish. In an idle
 cycle t it starts, in this order:
