@@ -408,7 +408,8 @@ take turns with reports, so the controller's software must keep this rule while 
    * - Gap from a response's last word (``sts_last``) to the next command header
      - at least 68 cycles (567 ns)
    * - Multi-register READ and READ_STORE
-     - between packets only
+     - only once the sample source has stopped and every packet that it started has been
+       reported (``PACKETS``), or after a RESTART's ACK with the source stopped
 
 Under the rule no report is lost through the largest backlog that the data path can hold (20 end
 markers) and the one-sample packets, one a slot, that may follow it, for example from a packet
@@ -416,7 +417,10 @@ detector that fires on noise. A one-register READ then returns its header 7 to 1
 its own header, and a RESTART its ACK 15 to 19 cycles after, at most 4 cycles later than on an
 idle stream. At a gap of 67 cycles a report can be lost. A lost report is counted in
 ``STATUS.lost_reports``, so read it after any traffic that broke the rule. With the status
-stream throttled no gap is enough.
+stream throttled no gap is enough. The block's ports cannot show that a report is still due,
+because the demapper can hold a tone for any time, so the end of the rule must come from what the
+chip knows about the sample source. A RESTART ends it at once, but the packets still in the block
+then get no report and are not counted.
 
 A long enough run of short packets behind a packet whose symbols still wait at the equalizer
 overflows the FFT engine's queue of 16 entries (interface chapter, section FFT engine): twelve

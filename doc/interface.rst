@@ -116,7 +116,8 @@ twice. All ports belong to ``clk``.
 
 Both streams and the tone port follow the usual valid/ready rule. A word moves at a rising
 edge where valid and ready are both 1. Once valid is 1, valid and the data hold until that
-edge. The one exception is the soft restart, which withdraws an offered tone.
+edge. The exceptions are the soft restart, which withdraws an offered tone, and ``rst_n``, which
+withdraws every offered word.
 
 Samples
 -------
@@ -362,8 +363,15 @@ or a packet's report is still due, and no report is lost:
 Under the rule a READ of one register returns its header 7 to 11 cycles after its own header
 was transferred, and a RESTART its ACK 15 to 19 cycles after, never more than 4 cycles later
 than on an idle stream. At most one report goes ahead of a response, because the turn passes to
-the responses whenever a report is granted. Read multi-register blocks and the channel store
-between packets.
+the responses whenever a report is granted.
+
+The command and status ports cannot show that a report is still due, because the demapper can
+hold a tone for any time and the markers behind it wait. So keep the rule from the first start
+sample until the sample source has stopped and every packet that it started has been reported
+(``PACKETS`` counts the reported packets), or for good. Read multi-register blocks and the
+channel store only then. Alternatively, stop the sample source and send a RESTART: after its ACK
+no report can arrive until the next start sample, but the packets still in the block get no
+report and are not counted.
 
 The rule follows from the figures of section Command handler and status timing:
 
@@ -397,8 +405,10 @@ The backlog forms while a packet's last symbol waits for its tones to leave, or 
 equalizer works on an estimate, and the markers of the packets behind it collect in the reorder
 unit and the engine's queue. Once the tones have gone, the backlog leaves at one marker every 4
 cycles, so its reports fill the status port completely, while further one-sample packets, one a
-slot, keep adding a marker every 6 cycles. A backlog of 20 keeps the port full for up to 60
-reports, from the first pop p0 to p0 + 236, and only then falls behind, so that the port is idle 2 cycles
+slot, keep adding a marker every 6 cycles. The first of them is pushed onto the engine's queue no
+earlier than p0 + 2, the cycle after the equalizer's first take from the queue, where p0 is the
+first pop, and can be popped 4 cycles after its push. A backlog of 20 therefore keeps the port
+full for up to 58 reports, from p0 to p0 + 228, and only then falls behind, so that the port is idle 2 cycles
 in every 6 while the one-sample packets last. While the port is full, a report is queued for 4
 cycles, so one report is in the queue at a time. A response that takes the port pushes every
 report behind it back by its own length, and the queue holds one more report until the port falls
@@ -408,10 +418,11 @@ At a gap of 68 cycles, one-register READs take the port 77 cycles apart or more 
 taken 2 cycles after its transfer, the response starts 2 cycles later, its two words take 4
 cycles, and a report may go ahead of it), so up to four of them fall into the full stretch, the
 fourth near its end. Worked through the rules cycle by cycle, with 20 markers popped from p0 and
-a one-sample packet behind them every slot from p0 + 1 to p0 + 6 on, every alignment of the
-READs keeps all reports at a gap of 68 (``python3 -m model.status_rule`` works the cases). At a gap
-of 67, with the first READ header transferred in p0 - 81 and the markers behind from p0 + 1, the
-fourth READ comes one cycle earlier, the 59th report of the burst finds four queued and is lost,
+a one-sample packet behind them every slot, pushed from p0 + 2 to p0 + 7 on, every alignment of
+the READs keeps all reports at a gap of 68 (``python3 -m model.status_rule`` works the cases). At
+a gap of 67, with the first marker behind pushed in p0 + 2 and the first READ header transferred
+in p0 - 79, the fourth READ comes one cycle earlier, the 59th report of the burst finds four
+queued and is lost,
 ``lost_reports`` counts 1, and every other word appears in the cycle that the rules give. A
 header-only response takes half the port time of a READ and keeps the same limit.
 
@@ -424,15 +435,15 @@ backlog are:
    :widths: 50 50
 
    * - Response
-     - Gap after it
+     - Gap after every response
    * - 1 word (WRITE, RESTART, error)
-     - 32 cycles
+     - 28 cycles
    * - 2 words (READ of one register)
      - 68 cycles
    * - 3 words (READ of two registers)
-     - 108 cycles
+     - 104 cycles
    * - 4 to 6 words (READ of three to five registers)
-     - 220 to 236 cycles
+     - 212 to 228 cycles
    * - 7 words or more
      - no gap is enough
    * - READ_STORE
@@ -441,7 +452,9 @@ backlog are:
 With a throttled status stream no gap is enough, because a report that waits for
 ``sts_ready`` holds the queue: four reports queued behind a stalled word lose the next one, and
 a response still waits behind at most one report, as long as the words ahead of it take to be
-transferred. The gaps above hold when every response is that long. The run of row M2 of the design review (a legacy packet of 1120 samples and twelve
+transferred. The gaps above hold when every response is that long. A train that mixes lengths
+must keep, after every response, the gap of its longest response: one-register READs at 68
+behind a two-register READ at 104 lose a report. The run of row M2 of the design review (a legacy packet of 1120 samples and twelve
 one-sample packets a slot apart) loses no report under the rule, and loses one when a
 one-register READ of STATUS always waits.
 
@@ -594,7 +607,10 @@ written. Hold ``rst_n`` low for at least 4 cycles of ``clk``.
 The block leaves reset at the second rising edge after ``rst_n`` rises, and the ports accept
 transfers from the third. Until then ``cmd_ready``, ``tone_valid``, ``sts_valid``,
 ``bist_done`` and ``bist_fail`` are 0, and samples are ignored. Configuration returns to its
-reset values and the stored estimates become invalid.
+reset values and the stored estimates become invalid. The word on the status port, the queued
+reports and a command's response that has not been sent are discarded without a count, and
+``lost_reports`` starts again from 0, so send again every command whose response you have not
+seen.
 
 The soft restart (command RESTART) clears the data path for exactly 8 cycles: the input buffer, the
 delay line's pointers, the estimator, filter, derotator, FFT sets, equalizer, reorder buffer, the
@@ -830,7 +846,8 @@ the equalizer's head:
 - An end marker at the transform position in cycle t, pushed before t, leaves at the end of t,
   even while a transform runs, and is at the equalizer's head from t + 1.
 
-The queue holds 16 entries. The data path sends abort markers whatever ``hold`` is, so one-sample
+The queue holds 16 entries, and a push in a cycle that starts with 16 is a 17th entry even when
+the equalizer takes one in the same cycle. The data path sends abort markers whatever ``hold`` is, so one-sample
 packets one a slot behind a packet whose symbols or estimate still wait at the equalizer can push a
 17th entry: a legacy packet of 636 samples followed by twelve one-sample packets a slot apart does
 so with ``tone_ready`` at 1, and eleven do not. How many are needed depends on the work queued

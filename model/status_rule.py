@@ -125,8 +125,12 @@ def main():
     parser.add_argument("--limit", type=int, default=400, help="largest gap tried, in cycles")
     args = parser.parse_args()
     first_pop = 1000
-    bursts = [backlog_reports(args.backlog, args.behind, first_pop, phase) for phase in range(1, 7)]
-    print(f"status_rule: backlog of {args.backlog} end markers, {args.behind} behind it one a slot from 1 to 6 cycles after the first pop")
+    # A marker behind the backlog is pushed no earlier than the cycle after the equalizer's
+    # first take frees a queue entry (p0 + 2), and it can be popped 4 cycles after its push.
+    phases = range(6, 12)
+    bursts = [backlog_reports(args.backlog, args.behind, first_pop, phase) for phase in phases]
+    print(f"status_rule: backlog of {args.backlog} end markers, {args.behind} behind it one a slot, "
+          f"the first poppable {phases[0]} to {phases[-1]} cycles after the first pop p0")
 
     # shortest gap by response length
     for words in range(1, 8):
@@ -140,12 +144,12 @@ def main():
         print("status_rule: FAIL, no limit for one-register READs")
         return 1
     found = False
-    for phase, arrivals in enumerate(bursts, start=1):
+    for phase, arrivals in zip(phases, bursts):
         until = arrivals[-1] + 300
         for offset in range(-gap - 60, 1):
             lost, responses = run(arrivals, gap - 1, first_pop + offset, 2, until)
             if lost:
-                print(f"status_rule: gap {gap - 1}, markers behind from p0 + {phase}, first header in p0 {offset:+d}: "
+                print(f"status_rule: gap {gap - 1}, first marker behind poppable in p0 + {phase}, first header in p0 {offset:+d}: "
                       f"report {lost[0] + 1} of the burst lost, {len(lost)} in all")
                 found = True
                 break
