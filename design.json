@@ -52,7 +52,8 @@
       "+test=commands",
       "+test=reset +seed=3",
       "+test=restart",
-      "+test=bist"
+      "+test=bist",
+      "+test=report_polling"
     ]
   },
   "spec": "doc/specification.rst",

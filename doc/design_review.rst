@@ -701,14 +701,16 @@ first review, M3 from the second, M8 and M9 from the third.
    * - M2
      - The pacing still loses reports when the controller polls: a legacy packet of 1120
        samples followed by twelve one-sample packets a slot apart, with a one-register READ of
-       STATUS always waiting, loses the eighth report (the eleventh with header-only responses),
-       since responses and reports take turns.
+       STATUS always waiting, loses reports, since responses and reports take turns. Worked
+       through the rules first as the eighth report lost; the bench later gave three (the 8th,
+       10th and 12th, or the 9th, 11th and 13th), and one with each header sent in the cycle of
+       the previous response's ``sts_last``.
      - serious
-     - None in this release. The interface chapter states the limit and tells you to read
-       ``lost_reports`` after such runs, and ``signoff/pending`` lists it as report-burst-polling.
-       Both remedies that close it were built and withdrawn (M3, M8).
-     - Worked through the rules only. No run sends commands during a burst of eight or more
-       markers.
+     - None in the RTL of release 1.5, whose two remedies were built and withdrawn (M3, M8).
+       Release 1.6 gives the controller's rule under which no report is lost (interface
+       chapter, section Reading status during packet traffic, and rows P1 to P4).
+     - Bench run ``test=report_polling``, base and patched (inside ``test=lost_reports``), on
+       the RTL and on every netlist: the burst under the rule and with a READ always waiting.
    * - M3
      - In the withdrawn version, markers waited for room in the report queue. With one-sample
        packets one a slot and STATUS polled back to back, reports leave every 8 cycles and
@@ -764,3 +766,73 @@ first review, M3 from the second, M8 and M9 from the third.
        tone port.
      - Not run as a case of its own. The bench's model applies the rule of section Tone timing
        at every restart of ``test=restart`` and ``test=reset``.
+
+Review of the polling rule
+--------------------------
+
+Release 1.6 leaves the RTL and both layouts of release 1.5 as they are, and closes row M2 at the
+interface: the interface chapter derives from its own rules the command traffic under which no
+report is lost (section Reading status during packet traffic), and the integration notes make it
+the controller's obligation. The rule was reviewed against the specification and the interface
+chapter by working concrete cases through the chapter's rules with a cycle model of the status
+port and the end markers' path: READs at the limit through the largest backlog, a multi-word READ
+and a READ_STORE among them, header-only responses, a BIST report and BIST_BUSY reports, RESTART
+and ``rst_n`` in mid-burst, a throttled stream, and legacy and HT-mixed packets ahead of the
+backlog. Row Q1 was found while the largest backlog was derived, by a probe of the bench with
+more one-sample packets than any run sends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The first version of the rule had a gap of 64 cycles. The first marker behind a backlog of
+       20 can be pushed in p0 + 2, so the pops stay 4 cycles apart up to p0 + 228 (58 reports,
+       not 57). One-register READs at 64 with the first header in p0 - 3 then lose the 59th
+       report. Losses stop at 68 for every alignment, and the longer responses need 4 cycles
+       more than the first table gave.
+     - serious
+     - The gap is 68 cycles, the table gives 28, 68, 104 and 212 to 228 cycles, and the
+       chapter says that a push into a queue that starts the cycle with 16 entries is a 17th
+       entry. ``python3 -m model.status_rule`` works the cases.
+     - Bench run ``test=report_polling``, base and patched, on the RTL and on every netlist.
+   * - P2
+     - The controller cannot tell from its own ports when the rule may end. With the demapper
+       holding the last tone of a legacy packet and eight one-sample packets behind it, a READ
+       of 16 registers sent as if between packets loses the 5th report.
+     - moderate
+     - The chapter and the integration notes say that the rule holds until the sample source
+       has stopped and every packet that it started has been reported, or for good, and that a
+       RESTART ends it at the cost of the reports of the packets still in the block.
+     - Review only.
+   * - P3
+     - The gaps for longer responses read as if each could be applied after its own response. A
+       two-register READ with one-register READs at 68 behind it loses the 51st report.
+     - minor
+     - The table gives the gap after every response, and a mixed train keeps the gap of its
+       longest response.
+     - Review only.
+   * - P4
+     - Section Ports named the soft restart as the only exception to the valid/ready hold, but
+       ``rst_n`` withdraws an offered status word and discards the queued reports and a pending
+       response.
+     - minor
+     - Sections Ports and Resets say so, and tell you to send again a command whose response
+       you have not seen.
+     - Bench runs ``test=reset`` (a reset in the first cycle after a status word).
+   * - Q1
+     - The data path sends abort markers whatever ``hold`` is. A legacy packet of 636 samples
+       followed by twelve one-sample packets a slot apart, with ``tone_ready`` at 1, pushes a
+       17th entry onto the FFT engine's queue of 16, the RTL's assertion ``queue_space`` fires
+       and the entry at the equalizer's head is overwritten. Eleven do not.
+     - serious
+     - None in this release, whose RTL stays as released in 1.5. The FFT engine section states
+       the queue's size and the case, ``signoff/pending`` lists it as engine-queue-overflow, and
+       the bench's model fails on a 17th entry. A fix needs abort markers to wait in the data
+       path while the queue and the markers on their way to it would pass 16.
+     - Probe only (run queue-overflow-01). No sign-off run sends such a burst.

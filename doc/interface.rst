@@ -454,9 +454,15 @@ With a throttled status stream no gap is enough, because a report that waits for
 a response still waits behind at most one report, as long as the words ahead of it take to be
 transferred. The gaps above hold when every response is that long. A train that mixes lengths
 must keep, after every response, the gap of its longest response: one-register READs at 68
-behind a two-register READ at 104 lose a report. The run of row M2 of the design review (a legacy packet of 1120 samples and twelve
-one-sample packets a slot apart) loses no report under the rule, and loses one when a
-one-register READ of STATUS always waits.
+behind a two-register READ at 104 lose a report. The burst of row M2 of the design review (a legacy packet of 1120 samples and twelve
+one-sample packets a slot apart) loses no report under the rule. With a one-register READ of
+STATUS always waiting at ``cmd_ready`` it loses three reports (the 8th, 10th and 12th, or the
+9th, 11th and 13th, with the alignment), and with each header transferred in the cycle of the
+previous response's ``sts_last`` it loses one.
+
+A READ's STATUS word carries ``lost_reports`` as it stands in the cycle in which the word is
+written to the status register, so a report lost in that cycle or later counts in the next
+STATUS word.
 
 
 Registers

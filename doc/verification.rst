@@ -342,11 +342,30 @@ Runs
        to those raised.
      - R6
      -
+   * - ``test=report_polling``
+     - A legacy packet cut after 778 samples and 19 one-sample packets one slot apart. Its last
+       symbol is held until 4 end markers wait in the reorder unit and 16 in the FFT engine's
+       queue, and its last tone is let go so that the first marker is popped in a planned
+       phase-2 cycle p0. 64 one-sample packets follow one a slot, the first new marker pushed
+       in p0 + 2, then a packet cut after 476 samples. A controller reads STATUS with
+       one-register READs and ``sts_ready`` high, each header 68 cycles after the previous
+       response's ``sts_last``, the first in p0 - 79. Then the same backlog at 67 cycles. Then
+       row M2 of the design review (a legacy packet of 1,120 samples and twelve one-sample
+       packets a slot apart) with READs at 68 cycles, with a READ always waiting at
+       ``cmd_ready``, and with each header sent with the previous response's ``sts_last``.
+     - Every tone and report, every status word in the cycle that the model gives, and the
+       ``lost_reports`` count of every STATUS word against the model. The backlog must reach
+       4 and 16 and the first pop its planned cycle. At 68 cycles no report is lost and every
+       STATUS word reads 0, for the backlog and for row M2. At 67 the model loses exactly the
+       59th report of the burst, that report must be missing at the port, and STATUS reads 1
+       from the next word on. With a READ always waiting, row M2 must lose at least one report.
+     - Reports
+     -
 
-Sign-off runs every run that ``design.json`` lists, eleven on the RTL and twelve in the patched
-bench of the ECO, where ``test=lost_reports`` carries ``test=marker_burst``. The simulator's CPU
-time of the runs in the sign-off command's bench check, four runs side by side, is as follows
-(run marker-room-01):
+Sign-off runs every run that ``design.json`` lists, twelve on the RTL and twelve in the patched
+bench of the ECO, where ``test=lost_reports`` carries ``test=marker_burst`` and
+``test=report_polling``. The simulator's CPU time of the runs in the sign-off command's bench
+check, four runs side by side, is as follows (run report-polling-01):
 
 .. list-table::
    :header-rows: 1
@@ -355,20 +374,22 @@ time of the runs in the sign-off command's bench check, four runs side by side, 
    * - Bench
      - Runs
      - CPU time
-     - Marker burst
+     - New cases
    * - RTL (``signoff/rxfe.toml``)
-     - 11
-     - 13.9 s
-     - ``test=marker_burst`` 0.23 s
+     - 12
+     - 17.4 s
+     - ``test=report_polling`` 0.48 s
    * - Patched RTL (``signoff/rxfe_eco.toml``)
      - 12
-     - 14.9 s
-     - ``test=lost_reports`` with the burst 1.31 s
+     - 21.1 s
+     - ``test=lost_reports`` with the burst and the polling cases 2.03 s
 
-Together the two benches take 28.8 s, below the 40 s that ``design.json`` allows one bench. The
-figure moves with the load of the machine, and earlier runs of the same benches beside other jobs
-took up to 17.9 s and 20.7 s, 38.6 s together. Before the marker burst joined, the ten runs
-took 16.1 s and the patched twelve 19.9 s (run tone-timing-01).
+Together the two benches took 38.5 s on a loaded machine, below the 40 s that ``design.json``
+allows one bench. The figure moves with the load by more than the polling cases add: two
+earlier checks of the same day gave 37.3 s and 39.0 s, the sign-off logs before the polling
+cases joined 17.1 s and 20.8 s on the same machine, 37.9 s together, and run marker-room-01
+13.9 s and 14.9 s, 28.8 s together. Alone on one core, ``test=report_polling`` takes 0.31 to
+0.34 s and ``test=marker_burst`` 0.19 s.
 
 Findings R5 and R8 to R10 of the design review concern layout and timing and are checked by the
 sign-off flow, not by this testbench.
@@ -378,6 +399,10 @@ The interface chapter leaves a few port-level details open. The bench takes them
 - In auto mode the model takes the format decision from the packet's vectors, as the rules
   allow. It starts the HT handling of symbols 3 and 4 from the symbol after the decision.
 - The count of four tones in the prefetch buffer includes a tone loaded in the same cycle.
+- A READ's STATUS word carries ``lost_reports`` as it stands in the cycle in which the word is
+  written to the status register, so a report lost in that cycle counts in the next STATUS
+  word. The base chapter does not say when the count is taken. The patched chapter's forming
+  edge (section Reading STATUS) is the same cycle.
 - The stored estimates become valid, for the INVALID answer of READ_STORE, when the first
   estimate after a reset or a BIST ends its RECIP phase. The interface says only that a packet
   writes its reciprocals, so a READ_STORE decoded during that RECIP phase stops the run as a
@@ -510,12 +535,19 @@ spacing, fails on ``STATUS.lost_reports`` (``00020104``, one lost) and on the mo
 of one lost report. Abort packets 1,000 cycles apart fail the room and spacing checks, and an edge
 placed one cycle late fails the check on the rules' pop cycle and refusal.
 
-No run sends commands during a burst of markers. With a one-register READ of STATUS always
-waiting, the rules lose the eighth report of a burst of thirteen (a legacy packet of 1,120
-samples and twelve one-sample packets a slot apart), which ``signoff/pending`` lists as
-report-burst-polling. A copy of the bench that polls STATUS through such a burst read one lost
-report in ``STATUS.lost_reports`` on the RTL of this release (run marker-room-01). The case is
-not a run of the bench, because it fails on this RTL.
+``test=report_polling`` sends commands during the largest burst of markers that the rules
+allow. A packet's last symbol is held until 20 end markers wait behind it, 4 in the reorder
+unit and 16 in the FFT engine's queue, and one-sample packets resume so that the first new
+marker is pushed in p0 + 2, the earliest cycle that is not a 17th entry. With one-register
+READs of STATUS 68 cycles apart no report is lost, and at 67 the 59th report of the burst is
+lost, as the interface chapter gives (section Reading status during packet traffic). Bench
+copies found no loss at 68 for 331 alignments of the first header and every push from
+p0 + 2 to p0 + 7, and a loss at 64 to 67 only for two alignments with the push in p0 + 2.
+Row M2 of the design review loses nothing at 68 cycles. With a READ of STATUS always waiting
+at ``cmd_ready`` the rules lose three reports of its burst of thirteen (the 8th, 10th and
+12th, or the 9th, 11th and 13th, with the alignment), and with each header sent with the
+previous response's ``sts_last`` one report (the 11th, 12th or 13th). The RTL loses exactly
+those reports, and ``STATUS.lost_reports`` counts them (run report-polling-01).
 
 Image-rejection figure
 ----------------------
@@ -1077,9 +1109,11 @@ The benches and checks above leave these weaknesses:
   the RTL only, with the stall on the last symbol.
 - The store words 64 to 79, which hold the channel fit's working values during an estimate, are
   counted by the readback check and not compared.
-- No run sends commands during a burst of end markers. The 4-cycle spacing of marker pops shows at
-  the ports only through the BIST edges of ``test=marker_burst``, since six reports never fill
-  the queue.
+- Only one-register READs are sent during a burst of end markers, at one alignment each in
+  sign-off. Other alignments and the later pushes of the first new marker were run in bench
+  copies only, and the longer responses of the interface chapter's table were not run. The
+  4-cycle spacing of marker pops shows at the ports through the BIST edges of
+  ``test=marker_burst`` and through the losses of ``test=report_polling``.
 - The back-end unit bench meets a refused take with a pop in the same cycle once a run, through a
   timed release.
 - The mutant draw with ``--seed 2`` cannot be judged, because the check's own build misses the

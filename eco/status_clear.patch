@@ -1,6 +1,7 @@
 STATUS.lost_reports clears when a READ returns STATUS: the command handler, its tests and the
-interface and verification chapters. The patched bench runs test=marker_burst inside
-test=lost_reports, to stay within twelve runs. Apply to a copy of the sources with patch -p1.
+interface and verification chapters. The patched bench runs test=marker_burst and
+test=report_polling inside test=lost_reports, to stay within twelve runs. Apply to a copy of the
+sources with patch -p1.
 
 --- a/rtl/rxfe_cmd.sv
 +++ b/rtl/rxfe_cmd.sv
@@ -33,7 +34,7 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
      .clk         (clk),
 --- a/tb/rxfe_tb.sv
 +++ b/tb/rxfe_tb.sv
-@@ -129,6 +129,12 @@
+@@ -154,6 +154,12 @@
    localparam logic [7:0] REPORT_ABORTED = 8'd3;
    localparam logic [7:0] REPORT_BIST_BUSY = 8'd4;
  
@@ -46,7 +47,7 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
    // case storage
    localparam int SLOTS = 2;
    localparam int SAMPLE_DEPTH = 65536;
-@@ -645,6 +651,17 @@
+@@ -692,6 +698,17 @@
    bit status_previous_valid;
    bit status_previous_ready;
  
@@ -64,7 +65,7 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
    // bench procedures, kept in a class so that the simulator compiles each one once
    class Bench;
  
-@@ -748,6 +765,13 @@
+@@ -795,6 +812,13 @@
        end
        if (tone_transfer) tone_taken();
  
@@ -78,7 +79,43 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
        // hold status data until its transfer
        if (status_waiting) begin
          if (sts_valid !== 1'b1) fail("sts_valid fell before the word was taken");
-@@ -4249,6 +4273,684 @@
+@@ -1982,7 +2006,12 @@
+           sr_written = t;
+           sr_kind = (hd_written == 0) ? SW_RESPONSE : SW_RESPONSE_DATA;
+           sr_opcode = hd_opcode;
+-          if (hd_written > 0 && hd_opcode == OP_READ && hd_address + hd_written - 1 == int'(REG_STATUS)) pr_status_counts.push_back(status_lost_count());
++
++          // a READ that returns STATUS restarts the count
++          if (hd_written > 0 && hd_opcode == OP_READ && hd_address + hd_written - 1 == int'(REG_STATUS)) begin
++            pr_status_counts.push_back(status_lost_count());
++            pr_lost_base = pr_reports_lost;
++          end
+           hd_written++;
+           gr_next = t + 1;
+           if (hd_written == hd_words) begin
+@@ -3361,8 +3390,8 @@
+       poll_nonzero = 0;
+     endtask
+ 
+-    // read STATUS once the traffic has gone; the count stays until rst_n, so the last word carries
+-    // every loss since then
++    // read STATUS once the traffic has gone; every STATUS word returns the count and clears it, so
++    // the words of the pass add up to its losses
+     static task automatic pass_end(input int lost, input string what);
+       logic [31:0] header;
+       logic [31:0] none [$];
+@@ -3371,8 +3400,8 @@
+       send_command(OP_READ, 8'd1, REG_STATUS, none);
+       receive_response({what, ": STATUS after the traffic"}, 2000, header);
+       check_status_read(header, {what, ": STATUS after the traffic"});
+-      if (poll_last_count != pr_reports_lost - pr_lost_base)
+-        fail($sformatf("%s: STATUS.lost_reports %0d after the traffic, %0d reports lost since rst_n", what, poll_last_count, pr_reports_lost - pr_lost_base));
++      if (poll_count_sum != lost)
++        fail($sformatf("%s: the STATUS words carry %0d lost reports in all, %0d were lost", what, poll_count_sum, lost));
+       losses = "";
+       foreach (lost_report_cycle[i])
+         losses = $sformatf("%s, report %0d of the burst arriving in cycle %0d", losses, lost_report_expect[i] - burst_first + 1, lost_report_cycle[i]);
+@@ -4627,6 +4656,693 @@
        end
      endtask
  
@@ -692,6 +729,14 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
 +      count_reports_only = 1'b1;
 +    endtask
 +
++    // Carry test=report_polling as well. Here every READ of STATUS clears the count, so each case
++    // checks that its STATUS words add up to its losses.
++    static task automatic lost_report_polling();
++      count_reports_only = 1'b0;
++      report_polling();
++      count_reports_only = 1'b1;
++    endtask
++
 +    // rst_n while a formed STATUS word waits behind the blocked stream
 +    static task automatic lost_reset_held();
 +      logic [31:0] read_header;
@@ -746,6 +791,7 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
 +      if (lost_selected("store")) lost_store();
 +      if (lost_selected("reset")) lost_reset();
 +      if (lost_selected("marker_burst")) lost_marker_burst();
++      if (lost_selected("report_polling")) lost_report_polling();
 +      lost_finish();
 +    endtask
 +
@@ -763,7 +809,7 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
    endclass
  
    // clock
-@@ -4460,6 +5162,12 @@
+@@ -4838,6 +5554,12 @@
      restart_low_max = 0;
      control_shadow = CONTROL_RESET;
      lms_shadow = 32'd0;
@@ -776,7 +822,7 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
      iq_taps = 4;
      pr_on = 1'b0;
      pr_lost = 1'b0;
-@@ -4515,6 +5223,8 @@
+@@ -4911,6 +5633,8 @@
        "reset": Bench::run_reset();
        "restart": Bench::run_restart();
        "bist": Bench::run_bist();
@@ -787,7 +833,7 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
      Bench::finish_run();
 --- a/design.json
 +++ b/design.json
-@@ -48,11 +48,12 @@
+@@ -48,12 +48,12 @@
        "+test=ht",
        "+test=stalls",
        "+test=backtoback",
@@ -795,8 +841,8 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
        "+test=commands",
        "+test=reset +seed=3",
        "+test=restart",
--      "+test=bist"
-+      "+test=bist",
+       "+test=bist",
+-      "+test=report_polling"
 +      "+test=lost_reports",
 +      "+test=lost_edges"
      ]
@@ -804,27 +850,23 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
    "spec": "doc/specification.rst",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -339,12 +339,13 @@
+@@ -340,10 +340,11 @@
  When a response and a report are both waiting, they take turns. Section Tone timing gives the exact
  order.
  Reports wait in a queue of four. A report that finds the queue full is lost and counted in
 -``STATUS.lost_reports``. End markers leave the tone port at most one every 4 cycles, the time
 -that a report takes on a free stream, so with ``sts_ready`` at 1 and no command responses no
--report is lost. Responses take turns with reports: if you poll STATUS during a run of many
--short or aborted packets, reports can be lost, and you should read ``lost_reports`` afterwards. Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
--counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
--whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
+-report is lost. Responses take turns with reports, so commands sent during packet traffic can
+-cost reports unless you keep the rule of the next section.
 +``STATUS.lost_reports``, which clears when STATUS is read (see Reading STATUS below). End markers
 +leave the tone port at most one every 4 cycles, the time that a report takes on a free stream, so
 +with ``sts_ready`` at 1 and no command responses no report is lost. Responses take turns with
-+reports: if you poll STATUS during a run of many short or aborted packets, reports can be lost, and
-+you should read ``lost_reports`` afterwards. Reports that arrive while ``CONTROL.reports`` is 0 are
-+dropped and not counted as lost, and reports already queued are still sent. ``PACKETS`` counts every
-+packet, whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
- 
- Registers
- ---------
-@@ -376,10 +377,11 @@
++reports, so commands sent during packet traffic can cost reports unless you keep the rule of the
++next section.
+ Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
+ counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
+ whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
+@@ -495,10 +496,11 @@
         step in mode 0), [11:8] track_shift, [27:16] train_len (block length of mode 0, in samples)
     * - 0x03
       - STATUS
@@ -838,7 +880,7 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
     * - 0x04
       - CFO
       - RO
-@@ -425,6 +427,33 @@
+@@ -544,6 +546,33 @@
  cycle in which a WRITE changes a register and the cycle of the snapshot. ``CONTROL.reports`` acts
  at once. CFO, SEED and EXPONENT hold the values of the most recent packet.
  
@@ -872,7 +914,7 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
  The channel store
  -----------------
  
-@@ -473,6 +502,10 @@
+@@ -592,6 +621,10 @@
         free cycles and stall the butterflies. The two ports never touch one row in one cycle.
     * - Channel store
       - The equalizer wins over readback.
@@ -894,20 +936,31 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
       - A legacy packet cut after 636 samples, five 1-sample packets one slot apart and a packet
         cut after 476 samples, with ``tone_ready`` and ``sts_ready`` high. Then twice the first
         six packets alone, with ``bist_start`` raised one cycle before the last abort marker's
-@@ -342,6 +342,26 @@
+@@ -342,7 +342,7 @@
         to those raised.
       - R6
+      -
+-   * - ``test=report_polling``
++   * - ``test=report_polling`` (in ``test=lost_reports``)
+      - A legacy packet cut after 778 samples and 19 one-sample packets one slot apart. Its last
+        symbol is held until 4 end markers wait in the reorder unit and 16 in the FFT engine's
+        queue, and its last tone is let go so that the first marker is popped in a planned
+@@ -361,6 +361,28 @@
+        from the next word on. With a READ always waiting, row M2 must lose at least one report.
+      - Reports
       -
 +   * - ``test=lost_reports``
 +     - Reports lost behind a stalled ``sts_ready`` (BIST_BUSY, BIST and ABORTED reports), then
 +       READs of STATUS alone, of 0x00 count 9, 0x01 count 10 (BAD_ADDRESS), 0xFFFF count 5 and
 +       0x03 count 0, WRITE 0x01 count 3, READ_STORE 0 count 8, RESTART, a BIST,
 +       ``CONTROL.reports`` = 0, 300 losses and ``rst_n`` between losses and reads. Then losses
-+       read and cleared once more, and the packets of ``test=marker_burst`` on a free stream.
++       read and cleared once more, the packets of ``test=marker_burst`` on a free stream, and the
++       cases of ``test=report_polling``.
 +     - A STATUS word returns the losses since the last STATUS word and the next read returns 0.
 +       No other command, event or address clears the count, 0xFF holds at saturation, and
 +       ``rst_n`` clears it. The marker burst passes every check of ``test=marker_burst`` and
-+       its STATUS words return 0.
++       its STATUS words return 0. The polling cases pass every check of
++       ``test=report_polling``, and the STATUS words of each case add up to its losses.
 +     - S2, S3
 +     -
 +   * - ``test=lost_edges``
@@ -919,18 +972,21 @@ test=lost_reports, to stay within twelve runs. Apply to a copy of the sources wi
 +     - S1, S3
 +     -
  
- Sign-off runs every run that ``design.json`` lists, eleven on the RTL and twelve in the patched
- bench of the ECO, where ``test=lost_reports`` carries ``test=marker_burst``. The simulator's CPU
-@@ -510,6 +530,12 @@
+ Sign-off runs every run that ``design.json`` lists, twelve on the RTL and twelve in the patched
+ bench of the ECO, where ``test=lost_reports`` carries ``test=marker_burst`` and
+@@ -535,6 +557,15 @@
  of one lost report. Abort packets 1,000 cycles apart fail the room and spacing checks, and an edge
  placed one cycle late fails the check on the rules' pop cycle and refusal.
  
 +With the two runs of the lost-report count, the patched bench has twelve runs, the limit of
-+sign-off, so ``test=lost_reports`` carries the burst as its last check instead of a run of its own.
-+That run already loses reports behind a blocked stream and reads STATUS after them, and after the
-+burst its STATUS word must return 0, so a queue overfilled by markers is told apart from one that
-+a blocked stream fills. To run the burst alone, use ``+test=lost_reports +check=marker_burst``.
++sign-off, so ``test=lost_reports`` carries the burst after its own checks instead of a run of its
++own. That run already loses reports behind a blocked stream and reads STATUS after them, and after
++the burst its STATUS word must return 0, so a queue overfilled by markers is told apart from one
++that a blocked stream fills. To run the burst alone, use
++``+test=lost_reports +check=marker_burst``. The run carries ``test=report_polling`` after the
++burst in the same way (``+check=report_polling``). There every READ of STATUS clears the count, so
++each case checks that its STATUS words add up to the reports that the rules lose.
 +
- No run sends commands during a burst of markers. With a one-register READ of STATUS always
- waiting, the rules lose the eighth report of a burst of thirteen (a legacy packet of 1,120
- samples and twelve one-sample packets a slot apart), which ``signoff/pending`` lists as
+ ``test=report_polling`` sends commands during the largest burst of markers that the rules
+ allow. A packet's last symbol is held until 20 end markers wait behind it, 4 in the reorder
+ unit and 16 in the FFT engine's queue, and one-sample packets resume so that the first new

@@ -59,6 +59,31 @@ module rxfe_tb;
   // aborted packets whose reports wait with a READ's response behind a blocked status stream
   localparam int RESTART_REPORTS = 4;
 
+  // The largest backlog of end markers: a legacy packet that runs 62 samples past its fifth window,
+  // so the equalizer is idle when its end marker comes, and 19 one-sample packets. With its last
+  // tone held, 4 markers wait in the reorder unit and 16 fill the FFT engine's queue.
+  localparam int ENGINE_QUEUE = 16;
+  localparam int BACKLOG_SAMPLES = WAIT_FIRST_SAMPLES;
+  localparam int BACKLOG_ABORTED = 19;
+  localparam int BACKLOG_STRETCH = 64;
+
+  // STATUS polled at the limit of the interface chapter's rule and one cycle past it, with the
+  // first header 79 cycles before the first pop; past the limit the 59th report of the burst is lost
+  localparam int POLL_GAP = 68;
+  localparam int POLL_LEAD = 79;
+  localparam int POLL_LOST_REPORT = 59;
+
+  // The first pop falls in a phase-2 cycle, so the first new abort marker can be pushed 2 cycles
+  // later, once the equalizer has taken a marker from the full queue.
+  localparam int POP_PHASE = 2;
+
+  // design review row M2: a legacy packet of 1120 samples and twelve one-sample packets
+  localparam int M2_SAMPLES = 1120;
+  localparam int M2_ABORTED = 12;
+
+  // cycles from the packet's start sample, presented in a phase-0 cycle, to its end marker's pop
+  localparam int M2_FIRST_POP = 8180;
+
   // A header-only response to a header transferred in t is written in t + 5, so a second header,
   // transferred in t + 1, starts its response step in t + 8. A packet's last tone transferred in
   // t + 4 has its end marker popped in t + 6, and the packet report is queued from t + 8.
@@ -138,7 +163,7 @@ module rxfe_tb;
   localparam int REGISTER_DEPTH = 64;
   localparam int PACKET_DEPTH = 128;
   localparam int COEFFICIENT_DEPTH = 12 * PACKET_DEPTH;
-  localparam int EXPECT_DEPTH = 256;
+  localparam int EXPECT_DEPTH = 512;
 
   // handshake modes
   localparam int READY_HIGH = 0;
@@ -379,9 +404,10 @@ module rxfe_tb;
   int pr_delayed_windows;
   int pr_marker_room_cycle;
   int pr_paced_markers;
+  int pr_queue_peak;
 
   // tone timing predictor, stepped once a cycle from what the bench sees and drives at the ports
-  localparam int PR_PACKETS = 16;
+  localparam int PR_PACKETS = 64;
   localparam int PR_TAKES = 8192;
   localparam int PR_QUEUE = 32;
   localparam int PR_SLOTS = 8;
@@ -464,6 +490,10 @@ module rxfe_tb;
   int rq_packet_arrive [$];
   int rq_busy_arrive [$];
   int pr_reports_lost;
+  int pr_packet_reports;
+  int pr_lost_base;
+  int pr_status_counts [$];
+  bit model_keeps_reports;
   int pr_status_words;
   int pr_turns;
   int pr_report_turns;
@@ -471,6 +501,23 @@ module rxfe_tb;
   int pr_restart_transfer;
   bit st_first_seen;
   logic [31:0] st_word;
+
+  // controller polling STATUS during packet traffic, and the reports that the rules lose meanwhile
+  bit poll_on;
+  int poll_gap;
+  int poll_next;
+  int poll_planned;
+  int poll_outstanding;
+  int poll_reads;
+  int poll_nonzero;
+  int poll_count_sum;
+  int poll_last_count;
+  int response_last_cycle;
+  bit losses_allowed;
+  int loss_expect_offset;
+  int lost_report_cycle [$];
+  int lost_report_expect [$];
+  int burst_first;
 
   // CONTROL as the block holds it, the snapshots of packets and the stored estimates' valid flag
   logic [31:0] pr_control;
@@ -901,6 +948,7 @@ module rxfe_tb;
         8'h81, 8'h82, 8'h83, 8'h84, KIND_ERROR: begin
           foreach (status_packet[i]) response_words.push_back(status_packet[i]);
           response_lengths.push_back(status_packet.size());
+          response_last_cycle = port_cycle;
         end
         default: fail($sformatf("status packet of unknown kind %02h (header %08h)", header[31:24], header));
       endcase
@@ -1084,6 +1132,7 @@ module rxfe_tb;
         rq_busy_arrive.delete();
         pr_control = CONTROL_RESET;
         pr_control_at = PR_NEVER;
+        pr_lost_base = pr_reports_lost;
         pr_valid = 0;
         rs_from = PR_NEVER;
         rs_until = PR_NEVER;
@@ -1314,6 +1363,18 @@ module rxfe_tb;
       return 1'b0;
     endfunction
 
+    // a packet's entry is kept until its end marker has been popped
+    static function automatic bit packet_in_use(input int p);
+      if (pr_write_packet == p || pr_read_packet == p || eng_packet == p || (eq_phase != PR_IDLE && eq_packet == p)) return 1'b1;
+      if ((port_reads_left > 0 || port_read_cycles.size() > 0 || port_valid) && port_packet == p) return 1'b1;
+      foreach (dp_packet[i]) if (dp_packet[i] == p) return 1'b1;
+      foreach (pipe_packet[i]) if (pipe_packet[i] == p) return 1'b1;
+      foreach (snap_packet[i]) if (snap_packet[i] == p) return 1'b1;
+      for (int e = q_head; e < q_tail; e++) if (q_packet[e % PR_QUEUE] == p) return 1'b1;
+      for (int e = ro_head; e < ro_tail; e++) if (ro_packet[e % PR_QUEUE] == p) return 1'b1;
+      return 1'b0;
+    endfunction
+
     static task automatic close_write_packet(input int t, input int code);
       int p;
       p = pr_write_packet;
@@ -1386,6 +1447,7 @@ module rxfe_tb;
           close_write_packet(t, 0);
           p = pr_next_packet % PR_PACKETS;
           pr_next_packet++;
+          if (packet_in_use(p)) predictor_lost($sformatf("more than %0d packets between the sample port and the tone port", PR_PACKETS));
           pk_tag[p] = pr_buffer_tag[0];
           pk_first[p] = g;
           pk_count[p] = 1;
@@ -1459,6 +1521,14 @@ module rxfe_tb;
         end
       end
     endtask
+
+    static function automatic string queue_overflow();
+      int markers;
+      markers = 0;
+      for (int e = q_head; e < q_tail; e++) if (q_kind[e % PR_QUEUE] == 1) markers++;
+      return $sformatf("a 17th entry in the FFT engine's queue of %0d: %0d end markers and %0d windows, the last pushed in cycle %0d",
+                       ENGINE_QUEUE, markers, q_tail - q_head - markers, q_push[(q_tail - 1) % PR_QUEUE]);
+    endfunction
 
     static task automatic push_queue(input int kind, input int p, input int tag, input int s, input int t);
       q_kind[q_tail % PR_QUEUE] = kind;
@@ -1912,6 +1982,7 @@ module rxfe_tb;
           sr_written = t;
           sr_kind = (hd_written == 0) ? SW_RESPONSE : SW_RESPONSE_DATA;
           sr_opcode = hd_opcode;
+          if (hd_written > 0 && hd_opcode == OP_READ && hd_address + hd_written - 1 == int'(REG_STATUS)) pr_status_counts.push_back(status_lost_count());
           hd_written++;
           gr_next = t + 1;
           if (hd_written == hd_words) begin
@@ -2017,9 +2088,24 @@ module rxfe_tb;
 
     // reports arriving in t, in the order BIST, packet, BIST_BUSY
     static task automatic report_arrive(input int kind, input int t);
+      int k;
       if (!pr_control[0]) return;
-      if (rq_kind.size() >= 4) begin
+      k = pr_packet_reports + loss_expect_offset;
+      if (kind == RQ_PACKET) pr_packet_reports++;
+      if (rq_kind.size() >= 4 && !model_keeps_reports) begin
         pr_reports_lost++;
+
+        // where a run allows losses, the report check stops waiting for the packet whose report is lost
+        if (kind == RQ_PACKET && !count_reports_only && losses_allowed) begin
+          if (k < 0 || k >= expect_count || !expect_report[k]) begin
+            fail($sformatf("report queue: the rules lose a packet report arriving in cycle %0d that no expected packet owns", t));
+            return;
+          end
+          expect_report[k] = 1'b0;
+          lost_report_cycle.push_back(t);
+          lost_report_expect.push_back(k);
+          return;
+        end
 
         // fail on a lost packet report that the report check still waits for
         if (kind == RQ_PACKET && !count_reports_only)
@@ -2029,6 +2115,13 @@ module rxfe_tb;
       rq_kind.push_back(kind);
       rq_from.push_back(t + 1);
     endtask
+
+    // the lost_reports count that a STATUS word written now carries
+    static function automatic int status_lost_count();
+      int count;
+      count = pr_reports_lost - pr_lost_base;
+      return (count > 255) ? 255 : count;
+    endfunction
 
     // a packet's format as CONTROL stands at its snapshot, r0 + 3
     static task automatic take_format(input int p, input int t);
@@ -2114,6 +2207,11 @@ module rxfe_tb;
       hold = predicted_hold(t);
       front_step(t, restart_cycle, hold);
       engine_step(t, bank_read || bank_write, bank_write);
+
+      // The engine's queue holds 16 entries. A push in t counts every entry that the equalizer had
+      // not taken before t, since the chapter does not let a take in t make room.
+      if (q_tail - q_head > pr_queue_peak) pr_queue_peak = q_tail - q_head;
+      if (!restart_cycle && q_tail - q_head > ENGINE_QUEUE) predictor_lost(queue_overflow());
       if (!restart_cycle) equalizer_take(t);
 
       // format snapshots
@@ -3140,6 +3238,286 @@ module rxfe_tb;
     static task automatic run_marker_burst();
       start_run();
       marker_burst();
+    endtask
+
+    // ---------------------------------------------------------------- report polling
+
+    static function automatic int markers_unpopped();
+      int count;
+      count = 0;
+      foreach (marker_pop[i]) if (marker_pop[i] < 0) count++;
+      return count;
+    endfunction
+
+    static function automatic int markers_queued();
+      int count;
+      count = 0;
+      for (int e = q_head; e < q_tail; e++) if (q_kind[e % PR_QUEUE] == 1) count++;
+      return count;
+    endfunction
+
+    // check a READ of STATUS against the count that the rules give its word
+    static task automatic check_status_read(input logic [31:0] header, input string what);
+      int count;
+      int expected;
+      poll_reads++;
+      check_header(header, {8'h82, 8'd1, CODE_OK, 8'(REG_STATUS)}, what);
+      if (response_data.size() != 1) begin
+        fail($sformatf("%s: %0d data words, expected 1", what, response_data.size()));
+        return;
+      end
+      if (response_data[0][31:24] !== 8'd0 || int'(response_data[0][23:16]) != iq_taps)
+        fail($sformatf("%s: STATUS %08h, expected bits 31:24 clear and IQ_TAPS %0d", what, response_data[0], iq_taps));
+      count = int'(response_data[0][15:8]);
+      if (pr_status_counts.size() == 0) begin
+        fail($sformatf("%s: STATUS %08h returned, but the model formed no STATUS word", what, response_data[0]));
+        return;
+      end
+      expected = pr_status_counts.pop_front();
+      if (count != expected) fail($sformatf("%s: STATUS %08h carries lost_reports %0d, the rules give %0d", what, response_data[0], count, expected));
+      poll_count_sum += count;
+      poll_last_count = count;
+      if (count != 0) poll_nonzero++;
+    endtask
+
+    // One cycle of a controller that reads STATUS with sts_ready at 1. Each header is transferred
+    // poll_gap cycles after the transfer of the previous response's sts_last, and a negative gap
+    // keeps a header always waiting at cmd_ready.
+    static task automatic poll_step(input string what);
+      int t;
+      logic [31:0] header;
+      logic [31:0] none [$];
+      t = cycle + 1 - zero_edge;
+
+      // check that the last header went out in its planned cycle
+      if (poll_planned >= 0 && t > poll_planned) begin
+        if (command_cycle != poll_planned)
+          fail($sformatf("%s: READ header planned for cycle %0d, the last header transferred in cycle %0d", what, poll_planned, command_cycle));
+        poll_planned = -1;
+      end
+
+      // take a finished response and plan the next header
+      if (response_lengths.size() > 0) begin
+        receive_response(what, 0, header);
+        poll_outstanding--;
+        check_status_read(header, $sformatf("%s, READ %0d", what, poll_reads + 1));
+        if (poll_gap > 0) poll_next = response_last_cycle + poll_gap;
+      end
+      if (!poll_on) return;
+
+      // send the next header
+      if (poll_gap < 0) begin
+        if (t >= poll_next && command_queue.size() < 2) begin
+          send_command(OP_READ, 8'd1, REG_STATUS, none);
+          poll_outstanding++;
+        end
+      end else if ((poll_outstanding == 0 && t == poll_next) ||
+                   (poll_gap == 0 && poll_outstanding == 1 && sts_valid === 1'b1 && sts_last === 1'b1 && status_in_packet && status_packet[0][31:24] == 8'h82)) begin
+        // with a gap of 0 the header goes with the response's sts_last
+        send_command(OP_READ, 8'd1, REG_STATUS, none);
+        poll_outstanding++;
+        poll_planned = t;
+      end
+    endtask
+
+    // Poll until every expected tone and report has arrived, letting the held tone go in cycle
+    // release_cycle, then take the last responses.
+    static task automatic poll_run(input int release_cycle, input int limit, input string what);
+      int deadline;
+      deadline = cycle + limit;
+      while (!failed) begin
+        if (cycle + 1 - zero_edge == release_cycle) stall_active = 1'b0;
+        poll_step(what);
+        advance_tone_pointer();
+        advance_report_pointer();
+        if (tone_pointer >= expect_count && report_pointer >= expect_count) break;
+        if (cycle > deadline) begin
+          if (tone_pointer < expect_count) fail($sformatf("%s: %s stopped after %0d of %0d tones", what, expect_label[tone_pointer], expect_tones_got[tone_pointer], expect_tone_count[tone_pointer]));
+          else fail($sformatf("%s: no report for %s", what, expect_label[report_pointer]));
+          return;
+        end
+        tick(1);
+      end
+      poll_on = 1'b0;
+      while ((poll_outstanding > 0 || response_lengths.size() > 0) && !failed) begin
+        if (cycle > deadline) begin
+          fail($sformatf("%s: %0d READs of STATUS unanswered", what, poll_outstanding));
+          return;
+        end
+        tick(1);
+        poll_step(what);
+      end
+    endtask
+
+    // losses that the rules make in a pass are taken off the report check, packet by packet
+    static task automatic pass_begin(input bit allow_losses);
+      burst_first = expect_count;
+      losses_allowed = allow_losses;
+      poll_reads = 0;
+      loss_expect_offset = expect_count - pr_packet_reports;
+      lost_report_cycle.delete();
+      lost_report_expect.delete();
+      poll_count_sum = 0;
+      poll_nonzero = 0;
+    endtask
+
+    // read STATUS once the traffic has gone; the count stays until rst_n, so the last word carries
+    // every loss since then
+    static task automatic pass_end(input int lost, input string what);
+      logic [31:0] header;
+      logic [31:0] none [$];
+      string losses;
+      if (failed) return;
+      send_command(OP_READ, 8'd1, REG_STATUS, none);
+      receive_response({what, ": STATUS after the traffic"}, 2000, header);
+      check_status_read(header, {what, ": STATUS after the traffic"});
+      if (poll_last_count != pr_reports_lost - pr_lost_base)
+        fail($sformatf("%s: STATUS.lost_reports %0d after the traffic, %0d reports lost since rst_n", what, poll_last_count, pr_reports_lost - pr_lost_base));
+      losses = "";
+      foreach (lost_report_cycle[i])
+        losses = $sformatf("%s, report %0d of the burst arriving in cycle %0d", losses, lost_report_expect[i] - burst_first + 1, lost_report_cycle[i]);
+      note($sformatf("%s: %0d READs of STATUS, %0d reports lost%s, %0d STATUS words with a count, the last %0d",
+                     what, poll_reads, lost, losses, poll_nonzero, poll_last_count));
+      losses_allowed = 1'b0;
+    endtask
+
+    // Hold the last symbol of a legacy packet until 20 end markers wait behind it, then let its last
+    // tone go so that the first marker is popped in a planned cycle p0. The one-sample packets
+    // resume so that the first new marker is pushed in p0 + 2, the first cycle after the
+    // equalizer's first take from the full queue, and a controller reads STATUS from p0 - lead on.
+    static task automatic backlog_pass(input int gap, input int lead, input bit normal, input string what, output int lost);
+      int first;
+      int t;
+      int p0;
+      int release_cycle;
+      int push;
+      int start;
+      int deadline;
+      int unpopped;
+      int queued;
+      int lost_before;
+      if (failed) return;
+      lost_before = pr_reports_lost;
+      pass_begin(gap < POLL_GAP);
+      note($sformatf("%s: backlog of %0d end markers, READ of STATUS %0d cycles after each response", what, BACKLOG_ABORTED + 1, gap));
+      first = stream_cut_packet(1, 0, BACKLOG_SAMPLES, 1);
+      for (int a = 0; a < BACKLOG_ABORTED; a++) void'(stream_cut_packet(1, 0, 1, 6));
+
+      // hold the first tone of the last symbol until every marker waits in the reorder unit or the
+      // engine's queue, then hold the last tone
+      tone_mode = READY_STALL;
+      stall_expect = first;
+      stall_at_tone = expect_tone_count[first] - LEGACY_TONES;
+      stall_length = STALL_LIMIT / 2;
+      stall_armed = 1'b1;
+      deadline = cycle + packet_cycles(1, 0) + 20000;
+      while ((q_tail - q_head < ENGINE_QUEUE || markers_unpopped() + markers_queued() < BACKLOG_ABORTED + 1) && !failed) begin
+        if (cycle > deadline) fail($sformatf("%s: the markers never collected", what));
+        tick(1);
+      end
+      unpopped = markers_unpopped();
+      queued = markers_queued();
+      if (!stall_active || unpopped != 4 || queued != ENGINE_QUEUE || q_tail - q_head != queued)
+        fail($sformatf("%s: %0d markers in the reorder unit, %0d in the engine's queue with %0d windows, first tone of the last symbol %s", what,
+                       unpopped, queued, q_tail - q_head - queued, stall_active ? "held" : "not held"));
+      stall_at_tone = expect_tone_count[first] - 1;
+      stall_armed = 1'b1;
+      stall_active = 1'b0;
+      while (!(stall_active && tone_valid === 1'b1) && !failed) begin
+        if (cycle > deadline) fail($sformatf("%s: the last tone was never offered", what));
+        tick(1);
+      end
+
+      // Plan the release, the first header and the resumed packets. A one-sample packet presented
+      // in s is taken in s + 2 and closed by the next start's take 6 cycles later, and its abort
+      // marker is pushed 35 cycles after the close, so its sample goes 43 cycles ahead of the push.
+      t = cycle - zero_edge;
+      p0 = t + ((lead > 50) ? lead : 50) + 6;
+      while (p0 % 6 != POP_PHASE) p0++;
+      release_cycle = p0 - 2;
+      push = p0 + 2;
+      while (push % 6 != 4) push++;
+      start = push - 43;
+      for (int a = 0; a < BACKLOG_STRETCH; a++) void'(stream_cut_packet(1, 0, 1, (a == 0) ? start - t : 6));
+      if (normal) void'(stream_cut_packet(1, 0, PAIR_SECOND_SAMPLES, 6));
+      note($sformatf("%s: %0d markers in the reorder unit and %0d in the engine's queue behind the held last tone; release in cycle %0d, first pop p0 %0d, first header %0d, first new marker pushed in %0d",
+                     what, unpopped, queued, release_cycle, p0, p0 - lead, push));
+      poll_gap = gap;
+      poll_next = p0 - lead;
+      poll_outstanding = 0;
+      poll_planned = -1;
+      poll_on = 1'b1;
+      poll_run(release_cycle, packet_cycles(1, 0) + 20000, what);
+      tone_mode = READY_HIGH;
+
+      // check the planned pop and the losses
+      if (!failed && expect_marker_pop[first] != p0)
+        fail($sformatf("%s: the rules popped the first marker in cycle %0d, not in the planned cycle %0d", what, expect_marker_pop[first], p0));
+      if (!failed) note($sformatf("%s: last symbol held for %0d counted stall cycles", what, expect_stall_cycles[first]));
+      lost = pr_reports_lost - lost_before;
+      pass_end(lost, what);
+    endtask
+
+    // Row M2 of the design review: a legacy packet of 1120 samples and twelve one-sample packets a
+    // slot apart, started in a phase-0 cycle so that the first pop lies a fixed distance after it.
+    static task automatic m2_pass(input int gap, input int lead, input string what, output int lost);
+      int first;
+      int start;
+      int lost_before;
+      if (failed) return;
+      lost_before = pr_reports_lost;
+      pass_begin(gap < POLL_GAP);
+      while ((cycle + 1 - zero_edge) % 6 != 0) tick(1);
+      start = cycle + 1 - zero_edge;
+      first = stream_cut_packet(1, 0, M2_SAMPLES, 1);
+      for (int a = 0; a < M2_ABORTED; a++) void'(stream_cut_packet(1, 0, 1, 6));
+      poll_gap = gap;
+      poll_next = start + M2_FIRST_POP - lead;
+      poll_outstanding = 0;
+      poll_planned = -1;
+      poll_on = 1'b1;
+      poll_run(-1, packet_cycles(1, 0) + 20000, what);
+      if (!failed) note($sformatf("%s: packet started in cycle %0d, first pop in cycle %0d (%0d later)", what, start, expect_marker_pop[first], expect_marker_pop[first] - start));
+      if (!failed && expect_marker_pop[first] != start + M2_FIRST_POP)
+        fail($sformatf("%s: the rules popped the first marker %0d cycles after the start, not %0d", what, expect_marker_pop[first] - start, M2_FIRST_POP));
+      lost = pr_reports_lost - lost_before;
+      pass_end(lost, what);
+    endtask
+
+    // STATUS read through the largest backlog of end markers and through row M2 of the design
+    // review, at the limit of the interface chapter's rule and past it
+    static task automatic report_polling();
+      int lost;
+      int lost_before;
+      lost_before = pr_reports_lost;
+      load_case(1, "legacy");
+      apply_config(1);
+      status_mode = READY_HIGH;
+      command_gap_percent = 0;
+      pr_status_counts.delete();
+
+      // at the limit no report is lost, and every STATUS word reads 0
+      backlog_pass(POLL_GAP, POLL_LEAD, 1'b1, "at the limit", lost);
+      if (!failed && (lost != 0 || poll_nonzero != 0)) fail($sformatf("at the limit: %0d reports lost, %0d STATUS words with a count", lost, poll_nonzero));
+      m2_pass(POLL_GAP, POLL_LEAD, "row M2 at the limit", lost);
+      if (!failed && (lost != 0 || poll_nonzero != 0)) fail($sformatf("row M2 at the limit: %0d reports lost, %0d STATUS words with a count", lost, poll_nonzero));
+
+      // one cycle past the limit the 59th report of the burst is lost
+      backlog_pass(POLL_GAP - 1, POLL_LEAD, 1'b0, "one cycle past the limit", lost);
+      if (!failed && (lost != 1 || lost_report_expect.size() != 1)) fail($sformatf("one cycle past the limit: the rules lost %0d reports, the interface chapter gives 1", lost));
+      else if (!failed && lost_report_expect[0] - burst_first + 1 != POLL_LOST_REPORT)
+        fail($sformatf("one cycle past the limit: the rules lost report %0d of the burst, the interface chapter gives report %0d", lost_report_expect[0] - burst_first + 1, POLL_LOST_REPORT));
+
+      // row M2 with a READ always waiting, and with each header sent with the last response's sts_last
+      m2_pass(-1, POLL_LEAD, "row M2 with a READ always waiting", lost);
+      if (!failed && lost == 0) fail("row M2 with a READ always waiting: no report lost, so the case no longer shows the limit");
+      m2_pass(0, POLL_LEAD, "row M2 with a gap of 0", lost);
+      if (!failed) note($sformatf("report polling: %0d reports lost in all, engine queue peak %0d", pr_reports_lost - lost_before, pr_queue_peak));
+    endtask
+
+    static task automatic run_report_polling();
+      start_run();
+      report_polling();
     endtask
 
     // The second sweep must start a transform request of the equalizer while an input write to
@@ -4473,6 +4851,22 @@ module rxfe_tb;
     pr_delayed_windows = 0;
     pr_marker_room_cycle = -1;
     pr_paced_markers = 0;
+    pr_queue_peak = 0;
+    pr_packet_reports = 0;
+    pr_lost_base = 0;
+    losses_allowed = 1'b0;
+    loss_expect_offset = 0;
+    burst_first = 0;
+    poll_on = 1'b0;
+    poll_gap = POLL_GAP;
+    poll_next = -1;
+    poll_planned = -1;
+    poll_outstanding = 0;
+    poll_reads = 0;
+    poll_nonzero = 0;
+    poll_count_sum = 0;
+    poll_last_count = 0;
+    response_last_cycle = -1;
     pr_estimates = 0;
     pr_next_packet = 0;
     pr_take_count = 0;
@@ -4496,6 +4890,7 @@ module rxfe_tb;
     // read the run's plusargs
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    model_keeps_reports = $test$plusargs("model_keeps_reports");
     random_tone = 32'h9E37_79B9 ^ 32'(seed);
     random_status = 32'h85EB_CA6B ^ (32'(seed) << 8);
     random_command = 32'hC2B2_AE35 ^ (32'(seed) << 16);
@@ -4511,6 +4906,7 @@ module rxfe_tb;
       "stalls": Bench::run_stalls();
       "backtoback": Bench::run_backtoback();
       "marker_burst": Bench::run_marker_burst();
+      "report_polling": Bench::run_report_polling();
       "commands": Bench::run_commands();
       "reset": Bench::run_reset();
       "restart": Bench::run_restart();

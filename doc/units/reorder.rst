@@ -88,15 +88,15 @@ interface chapter's Tone port section.
 
 Reports can still be lost while the status stream carries responses, since responses and reports
 take turns. With a one-register READ of STATUS always waiting, reports leave every 8 cycles, so a
-burst of markers loses its eighth report (a legacy packet of 1120 samples followed by twelve
-one-sample packets a slot apart), and with header-only responses its eleventh. Two remedies were
-built and rejected. Holding a marker until its report has room lets abort markers, which enter
-the FFT engine's queue of 16 entries whatever ``hold`` is, pile up past that queue when packets
-end faster than a polled stream reports them. Granting a response only while fewer than two
-reports are queued lets a run of short packets on a throttled stream hold off every response,
-RESTART included, for as long as the packets keep coming. A lost report is counted in
-``STATUS.lost_reports``, and the block stays controllable, so the limit stands and the interface
-chapter tells you to read that count after such a run.
+burst of markers loses reports (three of a legacy packet of 1120 samples followed by twelve
+one-sample packets a slot apart). Two remedies were built and rejected. Holding a marker until
+its report has room lets abort markers, which enter the FFT engine's queue of 16 entries whatever
+``hold`` is, pile up past that queue when packets end faster than a polled stream reports them.
+Granting a response only while fewer than two reports are queued lets a run of short packets on a
+throttled stream hold off every response, RESTART included, for as long as the packets keep
+coming. The interface chapter instead gives a rule for the controller under which no report is
+lost (section Reading status during packet traffic). A report lost beyond it is counted in
+``STATUS.lost_reports``.
 
 A soft restart clears ``markers``, the descriptors and ``marker_wait``, and the equalizer clears
 ``packet_end``. A restart in the cycle after a take therefore removes the taken marker with the
