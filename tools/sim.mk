@@ -48,7 +48,7 @@ PNR_CHECK_RUN = $(PIN) laypnr -no_init -threads $(CHECK_THREADS) -exit
 
 .PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-scan check-irr-netlist \
   check-topmetal check-clock-tree check-utilization check-selftest \
-  listen-power listen-power-from-vcd listen-power-selftest sram-power sram-power-from-log sram-power-selftest
+  listen-power listen-power-from-vcd listen-power-selftest sram-power sram-power-from-log sram-power-selftest probe-queue-overflow
 
 # Fail at once where an input is missing: $(1) check, $(2) files
 define check_require
@@ -318,3 +318,22 @@ sram-power-selftest:
 	$(call sram_power_expect,liberty,SRAM_POWER_SIGNOFF=$(SRAM_POWER_CASES)/instances_agree.tsv \
 	  SRAM_POWER_LIBERTY="$(SRAM_POWER_BAD_LIBERTY) $(wordlist 2,9,$(SRAM_POWER_LIBERTY))",nonzero,A_CLK has an internal_power entry without a when condition)
 	@echo "sram-power-selftest: PASS (the pricing passed where sign-off agrees and failed on each bad input for its cause)"
+
+# A known defect, not a check: one-sample packets behind a legacy packet push a 17th entry onto
+# the FFT engine's queue from twelve on (engine-queue-overflow in signoff/pending). Eleven must
+# pass; the run with twelve fails while the defect stands.
+probe-queue-overflow:
+	$(call check_require,probe-queue-overflow,$(XSTATE_RTL) $(SRAM_MODELS) $(CELL_MODELS) tb/rxfe_tb.sv)
+	@mkdir -p $(CHECKS_DIR)/queue_overflow
+	@for aborted in 11 12; do \
+	  log=$(CHECKS_DIR)/queue_overflow/aborted_$$aborted.log; \
+	  echo "probe-queue-overflow: $$aborted one-sample packets, log $$log"; \
+	  $(CHECK_SIM) --top rxfe_tb -f $(XSTATE_RTL) $(SRAM_MODELS) $(CELL_MODELS) tb/rxfe_tb.sv \
+	    +test=queue_overflow +aborted=$$aborted +period_ns=8.333 > $$log 2>&1; \
+	  grep -E "queue overflow:|17th entry|queue_space|BENCH (PASS|FAIL)" $$log | head -4; \
+	done; \
+	if ! grep -q "BENCH PASS" $(CHECKS_DIR)/queue_overflow/aborted_11.log; then \
+	  echo "probe-queue-overflow: FAIL (eleven one-sample packets did not pass)"; exit 1; fi; \
+	if grep -q "BENCH PASS" $(CHECKS_DIR)/queue_overflow/aborted_12.log; then \
+	  echo "probe-queue-overflow: PASS (twelve one-sample packets passed, the defect is gone)"; exit 0; fi; \
+	echo "probe-queue-overflow: FAIL (twelve one-sample packets push a 17th queue entry, engine-queue-overflow)"; exit 1
