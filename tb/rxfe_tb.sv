@@ -3520,6 +3520,21 @@ module rxfe_tb;
       report_polling();
     endtask
 
+    // Not a sign-off run. A legacy packet of 636 samples and +aborted one-sample packets a slot
+    // behind it: from twelve on, the abort markers push a 17th entry onto the FFT engine's queue,
+    // which the rules do not cover, so the run fails while that defect stands.
+    static task automatic run_queue_overflow();
+      int aborted;
+      start_run();
+      if (!$value$plusargs("aborted=%d", aborted)) aborted = 12;
+      load_case(1, "legacy");
+      apply_config(1);
+      void'(stream_cut_packet(1, 0, MARKER_BURST_SAMPLES, 1));
+      for (int a = 0; a < aborted; a++) void'(stream_cut_packet(1, 0, 1, 6));
+      wait_expected(packet_cycles(1, 0) + 20000, $sformatf("a packet and %0d one-sample packets", aborted));
+      if (!failed) note($sformatf("queue overflow: %0d one-sample packets, engine queue peak %0d", aborted, pr_queue_peak));
+    endtask
+
     // The second sweep must start a transform request of the equalizer while an input write to
     // another set is pending, the case that mutant 33 of the sign-off draw delays.
     static task automatic run_backtoback();
@@ -4907,6 +4922,7 @@ module rxfe_tb;
       "backtoback": Bench::run_backtoback();
       "marker_burst": Bench::run_marker_burst();
       "report_polling": Bench::run_report_polling();
+      "queue_overflow": Bench::run_queue_overflow();
       "commands": Bench::run_commands();
       "reset": Bench::run_reset();
       "restart": Bench::run_restart();
