@@ -115,7 +115,7 @@ sources with patch -p1.
        losses = "";
        foreach (lost_report_cycle[i])
          losses = $sformatf("%s, report %0d of the burst arriving in cycle %0d", losses, lost_report_expect[i] - burst_first + 1, lost_report_cycle[i]);
-@@ -4627,6 +4656,693 @@
+@@ -4642,6 +4671,693 @@
        end
      endtask
  
@@ -809,7 +809,7 @@ sources with patch -p1.
    endclass
  
    // clock
-@@ -4838,6 +5554,12 @@
+@@ -4853,6 +5569,12 @@
      restart_low_max = 0;
      control_shadow = CONTROL_RESET;
      lms_shadow = 32'd0;
@@ -822,7 +822,7 @@ sources with patch -p1.
      iq_taps = 4;
      pr_on = 1'b0;
      pr_lost = 1'b0;
-@@ -4911,6 +5633,8 @@
+@@ -4927,6 +5649,8 @@
        "reset": Bench::run_reset();
        "restart": Bench::run_restart();
        "bist": Bench::run_bist();
