@@ -60,3 +60,4 @@ antenna-02,layer-by-layer reading of the kit's antenna rules on the release 1.5 
 power-03,power by class of the release 1.5 layouts at the typical corner (workload 31.651 and 31.652 mW; listening 4.474 and 4.475 mW) and the workload by corner with make corner-power (ECO slow 26.247 mW with 0.047 mW leakage; fast 39.251 mW as an estimate on -55 C SRAM views; typical equal to sign-off),,,,,,,,power-03.rst
 report-polling-01,bench run test=report_polling: a backlog of 20 end markers (4 in the reorder unit and 16 in the FFT engine queue) read with one-register READs of STATUS: none lost at 68 cycles; at 67 the 59th report lost and counted; row M2 loses none at 68 and 3 with a READ always waiting (1 at gap 0); the model stops on a 17th engine queue entry; base and ECO bench checks 15 of 15 (17.4 and 21.1 s CPU),,,,,,,,report-polling-01.rst
 queue-overflow-01,one-sample packets one a slot behind a legacy packet push a 17th entry onto the FFT engine queue of 16 (twelve behind 636 samples; the RTL assertion queue_space and the bench model fire in cycle 4972); make probe-queue-overflow reproduces it and fails while the defect stands; listed as engine-queue-overflow,,,,,,,,queue-overflow-01.rst
+mutants-08,whole mutant draw with test=report_polling: base 25 of 30 (29 undecided at the CPU limit; tool item) and 16 of 20; ECO 26 of 30 and 16 of 20; survivors unchanged,,,,,,,,mutants-08.rst
