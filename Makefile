@@ -608,14 +608,16 @@ check-flow-selftest: place
 
 ci-flow: flow-checks check-flow-selftest equivalence signoff-early check-floorplan check-floorplan-selftest
 
-# Sign-off of the sources: lock, design description, bench, coverage and mutants, and
-# the patched bench on the patched RTL of the ECO. The mutant draw runs alone on the pinned
-# cores, because its proofs have a CPU-time limit, and beside the coverage run on every core
-# the proof of an equivalent mutant did not finish (run mutants-07).
+# Sign-off of the sources: lock, design description, bench and coverage of the base, and
+# the patched bench and its mutant draw on the patched RTL of the ECO. The draw runs alone on
+# the pinned cores, because its proofs have a CPU-time limit (run mutants-07).
+# The base's draw is left to make signoff: its proof of the equivalent mutant 29 finishes in
+# some runs and not in others, and the pending row that the open draw needs fails the one that
+# finishes, so a test command holding it would pass or fail by chance (run mutants-08).
 ci-bench: $(ECO_DESIGN)
 	signoff run signoff/rxfe.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-ci
-	$(PIN) signoff run signoff/rxfe.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-ci-mutants
 	signoff run signoff/rxfe_eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco
+	$(PIN) signoff run signoff/rxfe_eco.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-ci-eco-mutants
 
 # Per-tone EVM of the channel estimate: flat channels in CI, the two-path channel at sign-off
 check-tones:

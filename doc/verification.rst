@@ -792,9 +792,11 @@ bank clock free, that ``item`` holds 128 through FORWARD, the count on which FIT
 value that the mutant forces is therefore 0 wherever it acts. Its self-test gives FIT a count of
 136, and the induction then fails.
 
-``make ci`` runs the draw alone on pinned cores, in a sign-off run of its own after the other
-checks (run mutants-07). A draw that does prove 29 leaves the pending row with nothing under it,
-which the sign-off command fails, so the row must go whenever the base's draw reaches 26.
+A draw that does prove 29 leaves the pending row with nothing under it, which the sign-off
+command fails, so the row must go whenever the base's whole draw reaches 26. Because the proof
+finishes in some draws and not in others, ``make ci`` draws only the ECO's configuration, alone on
+the pinned cores in a sign-off run of its own, whose proof of 29 finished in every run so far.
+``make signoff`` and the release runs draw both (runs mutants-07 and mutants-08).
 
 In run mutants-04 every survivor was run again in the check's own build of the bench, with its
 mutant switched on (``+signoff_mutant=N``). All ten runs printed exactly the lines of the
@@ -1016,7 +1018,8 @@ Test targets
      - What it does
    * - ``make ci``
      - The test command, which CI runs through ``.ci/run``. Sign-off of the sources (lock,
-       design, bench, coverage and mutants), the patched bench of the ECO on the patched RTL,
+       design, bench and coverage), the patched bench of the ECO and its mutant draw on the
+       patched RTL,
        the unit testbenches, synthesis, floorplan and placement with their checks, equivalence of
        the placed netlist with the RTL, the early sign-off, the floorplan check, the view timing
        case and the self-tests of the project's own checks.
