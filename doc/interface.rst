@@ -363,7 +363,10 @@ or a packet's report is still due, and no report is lost:
 Under the rule a READ of one register returns its header 7 to 11 cycles after its own header
 was transferred, and a RESTART its ACK 15 to 19 cycles after, never more than 4 cycles later
 than on an idle stream. At most one report goes ahead of a response, because the turn passes to
-the responses whenever a report is granted.
+the responses whenever a report is granted, so these waits hold on a free stream whatever the
+gap. The rule covers all the traffic that the rules of section Tone timing cover. A run of
+one-sample packets long enough to push a 17th entry onto the FFT engine's queue is outside them
+(section FFT engine).
 
 The command and status ports cannot show that a report is still due, because the demapper can
 hold a tone for any time and the markers behind it wait. So keep the rule from the first start
