@@ -411,8 +411,8 @@ cycles, so its reports fill the status port completely, while further one-sample
 slot, keep adding a marker every 6 cycles. The first of them is pushed onto the engine's queue no
 earlier than p0 + 2, the cycle after the equalizer's first take from the queue, where p0 is the
 first pop, and can be popped 4 cycles after its push. A backlog of 20 therefore keeps the port
-full for up to 58 reports, from p0 to p0 + 228, and only then falls behind, so that the port is idle 2 cycles
-in every 6 while the one-sample packets last. While the port is full, a report is queued for 4
+full for up to 58 reports, from p0 to p0 + 228, and only then falls behind, so that the port
+is idle 2 cycles in every 6 while the one-sample packets last. While the port is full, a report is queued for 4
 cycles, so one report is in the queue at a time. A response that takes the port pushes every
 report behind it back by its own length, and the queue holds one more report until the port falls
 behind. It then drains by one report every 12 cycles.
@@ -425,9 +425,9 @@ a one-sample packet behind them every slot, pushed from p0 + 2 to p0 + 7 on, eve
 the READs keeps all reports at a gap of 68 (``python3 -m model.status_rule`` works the cases). At
 a gap of 67, with the first marker behind pushed in p0 + 2 and the first READ header transferred
 in p0 - 79, the fourth READ comes one cycle earlier, the 59th report of the burst finds four
-queued and is lost,
-``lost_reports`` counts 1, and every other word appears in the cycle that the rules give. A
-header-only response takes half the port time of a READ and keeps the same limit.
+queued and is lost, ``lost_reports`` counts 1, and every other word appears in the cycle that
+the rules give. A header-only response takes half the port time of a READ, so the limit of 68
+covers it too.
 
 Beyond the rule, a report that arrives with four queued is lost and counted, and the words
 already queued are sent as usual. The shortest gaps for longer responses through the largest
@@ -457,8 +457,10 @@ With a throttled status stream no gap is enough, because a report that waits for
 a response still waits behind at most one report, as long as the words ahead of it take to be
 transferred. The gaps above hold when every response is that long. A train that mixes lengths
 must keep, after every response, the gap of its longest response: one-register READs at 68
-behind a two-register READ at 104 lose a report. The burst of row M2 of the design review (a legacy packet of 1120 samples and twelve
-one-sample packets a slot apart) loses no report under the rule. With a one-register READ of
+behind a two-register READ at 104 lose a report in some alignments.
+
+The burst of row M2 of the design review (a legacy packet of 1120 samples and twelve one-sample
+packets a slot apart) loses no report under the rule. With a one-register READ of
 STATUS always waiting at ``cmd_ready`` it loses three reports (the 8th, 10th and 12th, or the
 9th, 11th and 13th, with the alignment), and with each header transferred in the cycle of the
 previous response's ``sts_last`` it loses one.
