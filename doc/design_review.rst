@@ -708,7 +708,7 @@ first review, M3 from the second, M8 and M9 from the third.
      - serious
      - None in the RTL of release 1.5, whose two remedies were built and withdrawn (M3, M8).
        Release 1.6 gives the controller's rule under which no report is lost (interface
-       chapter, section Reading status during packet traffic, and rows P1 to P4).
+       chapter, section Reading status during packet traffic, and rows K1 to K4).
      - Bench run ``test=report_polling``, base and patched (inside ``test=lost_reports``), on
        the RTL and on every netlist: the burst under the rule and with a READ always waiting.
    * - M3
@@ -778,7 +778,7 @@ chapter by working concrete cases through the chapter's rules with a cycle model
 port and the end markers' path: READs at the limit through the largest backlog, a multi-word READ
 and a READ_STORE among them, header-only responses, a BIST report and BIST_BUSY reports, RESTART
 and ``rst_n`` in mid-burst, a throttled stream, and legacy and HT-mixed packets ahead of the
-backlog. Row Q1 was found while the largest backlog was derived, by a probe of the bench with
+backlog. Row K5 was found while the largest backlog was derived, by a probe of the bench with
 more one-sample packets than any run sends.
 
 .. list-table::
@@ -790,7 +790,7 @@ more one-sample packets than any run sends.
      - Severity
      - Fix
      - Covered by
-   * - P1
+   * - K1
      - The first version of the rule had a gap of 64 cycles. The first marker behind a backlog of
        20 can be pushed in p0 + 2, so the pops stay 4 cycles apart up to p0 + 228 (58 reports,
        not 57). One-register READs at 64 with the first header in p0 - 3 then lose the 59th
@@ -801,7 +801,7 @@ more one-sample packets than any run sends.
        chapter says that a push into a queue that starts the cycle with 16 entries is a 17th
        entry. ``python3 -m model.status_rule`` works the cases.
      - Bench run ``test=report_polling``, base and patched, on the RTL and on every netlist.
-   * - P2
+   * - K2
      - The controller cannot tell from its own ports when the rule may end. With the demapper
        holding the last tone of a legacy packet and eight one-sample packets behind it, a READ
        of 16 registers sent as if between packets loses the 5th report.
@@ -810,14 +810,14 @@ more one-sample packets than any run sends.
        has stopped and every packet that it started has been reported, or for good, and that a
        RESTART ends it at the cost of the reports of the packets still in the block.
      - Review only.
-   * - P3
+   * - K3
      - The gaps for longer responses read as if each could be applied after its own response. A
        two-register READ with one-register READs at 68 behind it loses the 51st report.
      - minor
      - The table gives the gap after every response, and a mixed train keeps the gap of its
        longest response.
      - Review only.
-   * - P4
+   * - K4
      - Section Ports named the soft restart as the only exception to the valid/ready hold, but
        ``rst_n`` withdraws an offered status word and discards the queued reports and a pending
        response.
@@ -825,7 +825,7 @@ more one-sample packets than any run sends.
      - Sections Ports and Resets say so, and tell you to send again a command whose response
        you have not seen.
      - Bench runs ``test=reset`` (a reset in the first cycle after a status word).
-   * - Q1
+   * - K5
      - The data path sends abort markers whatever ``hold`` is. A legacy packet of 636 samples
        followed by twelve one-sample packets a slot apart, with ``tone_ready`` at 1, pushes a
        17th entry onto the FFT engine's queue of 16, the RTL's assertion ``queue_space`` fires

@@ -1038,12 +1038,12 @@ Test targets
 print requirement 7's figures in the model, as the numerics chapter describes (section Reference
 model and test cases). The physical design chapter lists the targets of the flow.
 
-Results of release 1.5
+Results of release 1.6
 ----------------------
 
-The figures below come from run marker-room-01 on the RTL of release 1.5, and the clean rebuild of
-run release-1.5 gave them again. The base's bench has 11 runs, and the ECO's patched bench 12 on
-the patched RTL.
+The figures below come from the clean rebuild of run release-1.6, whose layouts and sign-off
+figures are those of run marker-room-01 and release 1.5. The base's bench has 12 runs, and the
+ECO's patched bench 12 on the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1053,17 +1053,22 @@ the patched RTL.
      - Base
      - ECO
    * - Bit-exact against the reference model
-     - Every tone, report, register, coefficient and store word of the 11 runs, on the RTL and
+     - Every tone, report, register, coefficient and store word of the 12 runs, on the RTL and
        on the synthesized and routed netlists
      - The same for the 12 runs of the patched bench, on the patched RTL and both netlists
    * - Tone timing to the cycle
      - Every symbol's first tone and ``tone_last``, every status word and ``bist_done`` at the
-       cycle that the interface chapter gives, in all 11 runs, none within a bound (runs
-       tone-timing-01 and marker-room-01)
+       cycle that the interface chapter gives, in all 12 runs, none within a bound (runs
+       tone-timing-01, marker-room-01 and report-polling-01)
      - The same in the 12 runs
    * - Packet reports on a free status stream
      - ``test=marker_burst``: six markers in consecutive cycles, the fifth held for room, the
        reports 4 cycles apart and none lost, on the RTL and both netlists
+     - The same, inside ``test=lost_reports``
+   * - Packet reports with STATUS read during traffic
+     - ``test=report_polling``: one-register READs 68 cycles apart through a backlog of 20 end
+       markers and 64 one-sample packets, none lost; at 67 cycles the 59th report lost and
+       counted, on the RTL and both netlists
      - The same, inside ``test=lost_reports``
    * - Throughput, ``test=workload``
      - ``symbol_cycles`` 409.42 against 480, ``symbol_tones`` 56
@@ -1083,10 +1088,10 @@ the patched RTL.
      - 25 of 30 over all modules (bar 26, open as a tool item) and 16 of 20 in control logic
      - 26 of 30 and 16 of 20
 
-The scan chains were counted for release 1.3's layout, 638 to 644 flops each with its 62 spare
-flops (run spares-01). Release 1.5 places 81 spare flops, and no run record gives its chain
-lengths. Sign-off's coverage check gives 98.5% of lines and 96.5% of branches. That figure is
-carried from earlier releases' notes, and no run record in ``runs/`` states it.
+The scan chains hold 638 to 654 flops each, 5,153 with the 81 spare flops, on both layouts
+(run release-1.6), against 638 to 644 with 62 spare flops on release 1.3's layout (run
+spares-01). Sign-off's coverage check gives 98.5% of lines and 96.5% of branches in run
+release-1.6 (``lines_percent`` 98.53, ``branches_percent`` 96.48 in its report).
 
 The patched bench adds ``test=lost_reports`` and ``test=lost_edges``, each of whose checks fails
 on the unpatched command handler (run status-clear-01). No existing check of the bench was altered

@@ -64,7 +64,7 @@ Outcome
 
 The defect is in the RTL of every release so far, since the end-marker pacing of release 1.5
 does not change how abort markers enter the engine. It is listed in ``signoff/pending`` as
-engine-queue-overflow and in the design review as row Q1, and the interface chapter (section FFT
+engine-queue-overflow and in the design review as row K5, and the interface chapter (section FFT
 engine) states the queue's size and the failing case. The RTL stays as released in 1.5 for release
 1.6. A fix needs the data path to hold abort markers in its own count while the queue and the
 markers on their way to it, up to six in the 31 cycles to the engine, would pass 16 entries.
