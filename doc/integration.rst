@@ -8,9 +8,9 @@ typical and fast corners, the routed netlist with and without supply pins, the S
 and the SDC of each mode. These notes give what the chip must provide around the block. Figures
 name the run that measured them, and the runs are recorded in ``runs/``.
 
-The views are made from the layout of the metal-only ECO of release 1.5, whose only change at the
-ports from the base is that a READ of STATUS clears ``STATUS.lost_reports``. The interface chapter that applies
-to them is the patched one that ``make eco-src`` writes (``build/eco/src/doc/interface.rst``,
+The views are made from the layout of the metal-only ECO of release 1.6, whose only change at the
+ports from the base is that a READ of STATUS clears ``STATUS.lost_reports``. The interface
+chapter that applies to them is the patched one that ``make eco-src`` writes (``build/eco/src/doc/interface.rst``,
 section Reading STATUS). The layout carries 1,674 spare gates, 81 spare scan flops and 3 spare
 clock gates in 54 clusters for later changes in metal alone, of which the ECO uses 23, the
 change's 20 gates and 3 relief buffers (physical chapter, section Spare cells; run
@@ -26,6 +26,14 @@ and 1.4 put it, and the new LEF equals release 1.4's in its outline, pin shapes 
 Only its antenna values differ, because the wires inside the block that reach the pins changed.
 Take again every view: the LEF for its antenna values, the Liberty models, the netlists, the
 GDS and the SPEF.
+
+Release 1.6 keeps the RTL and both layouts of release 1.5: its clean rebuild gives the same final
+DEFs byte for byte, and GDS files that differ only in the dates of their headers (run
+release-1.6). Its views are made from those DEFs by the scripts of release 1.5, its LEF equals
+release 1.5's byte for byte, and ``make check-views`` gives the same figures. What is new
+for you is the controller's obligation below (section Controller obligations), the workload power
+at the slow and fast corners (section Power), and the FFT engine's queue overflow, an open defect
+of every release, which that section also names.
 
 Placement
 ---------
@@ -416,7 +424,9 @@ markers) and the one-sample packets, one a slot, that may follow it, for example
 detector that fires on noise. A one-register READ then returns its header 7 to 11 cycles after
 its own header, and a RESTART its ACK 15 to 19 cycles after, at most 4 cycles later than on an
 idle stream. At a gap of 67 cycles a report can be lost. A lost report is counted in
-``STATUS.lost_reports``, so read it after any traffic that broke the rule. With the status
+``STATUS.lost_reports``, so read it after any traffic that broke the rule. In the ECO whose views
+you take, every READ that returns STATUS also clears the count, so add up the counts of all the
+STATUS words that you receive. With the status
 stream throttled no gap is enough. The block's ports cannot show that a report is still due,
 because the demapper can hold a tone for any time, so the end of the rule must come from what the
 chip knows about the sample source. A RESTART ends it at once, but the packets still in the block

@@ -11,6 +11,67 @@ views are the ones handed over.
 ``make signoff`` passes only when both configurations give SIGNOFF PASS and every project check
 passes. Release 1.1 is the last release that it passed.
 
+Release 1.6
+-----------
+
+Release 1.6 keeps the RTL and both layouts of release 1.5 and closes the loss of packet reports
+behind a controller that reads status during packet traffic at the interface, with a rule for
+the controller's software that the interface chapter derives and the bench holds to. Its clean
+rebuild gives release 1.5's final DEFs byte for byte. The ECO, whose views are handed over, is
+signed off. The base is open on the same tool item as in release 1.5, so release 1.6 is not signed
+off as a whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Version, commit
+     - 1.6, ``1726a45`` (later commits change only documents, run records and the wording of
+       the pending list)
+   * - Verdicts
+     - SIGNOFF PASS for the ECO (30 passed) from a clean clone (``make signoff SPARE_CORES=0``,
+       record 18 of 18, final DEFs byte-identical to release 1.5's) and in its release run.
+       SIGNOFF OPEN for the base (28 passed, the mutant draw open as a tool item), and FAIL in
+       its release run on that item. The clone's sign-off found no lock to compare, and the
+       release runs compared it. Every project check passes on both layouts. ``make signoff``
+       ends in FAIL, because the base is not SIGNOFF PASS (run release-1.6).
+   * - Changes at the ports
+     - None. The interface chapter gives the controller's rule for reading status during packet
+       traffic (section Reading status during packet traffic): ``sts_ready`` at 1, responses of
+       one or two words, and 68 cycles from a response's last word to the next command header.
+       Under it no report is lost through the largest backlog of end markers (20) and the
+       one-sample packets behind it. The integration notes make it the controller's obligation.
+   * - Other changes from 1.5
+     - ``test=report_polling`` a sign-off run of the base bench (12 runs), carried in
+       ``test=lost_reports`` of the patched bench. The bench's model fails on a 17th entry in the
+       FFT engine's queue. ``make antenna-strict`` (with a self-test in ``make ci``) and
+       ``make corner-power``. ``make probe-queue-overflow`` for the new open defect. ``make ci``
+       draws the ECO's mutants, and ``make signoff`` both configurations'. The README cut short
+       and these release notes. Rows K1 to K5 of the design review.
+   * - Views
+     - Made from release 1.5's DEFs by release 1.5's scripts. The LEF equals release 1.5's byte
+       for byte, ``make check-views`` passes 58 of 58 items with the same figures (Liberty
+       within 1.8 ps of flat timing), and the final GDS differs from release 1.5's only in its
+       header dates (run release-1.6).
+   * - Mutants
+     - Base 25 of 30 and 16 of 20: the proof of the equivalent mutant 29 stopped at the check's
+       CPU limit again, in the whole run and in a draw alone (run mutants-08). ECO 26 of 30 and
+       16 of 20. The survivors are those of release 1.5.
+   * - Power, timing, utilization
+     - As release 1.5: workload 31.652 mW (typical), setup +0.964 ns (slow), hold +0.110 ns
+       (fast), start utilization 51.10% (ECO). Workload 26.2 mW at the slow corner and 39.3 mW
+       at the fast one, an estimate (run power-03).
+   * - Project checks
+     - All pass on both layouts, the scan chains 638 to 654 flops long with the spares. The
+       layer-by-layer antenna reading finds no item on either layout (run antenna-02).
+   * - Known limitations
+     - The FFT engine's queue of 16 overflows when twelve or more one-sample packets follow a
+       packet whose symbols still wait (engine-queue-overflow, in every release). The mutant draw
+       reaches its bar only where the proof of mutant 29 finishes. IQ seed on an echo with no
+       carrier offset 35.4 dB. Full-band data at a 618 kHz offset 28.0 dB. No metal fill.
+
 Release 1.5
 -----------
 

@@ -61,3 +61,4 @@ power-03,power by class of the release 1.5 layouts at the typical corner (worklo
 report-polling-01,bench run test=report_polling: a backlog of 20 end markers (4 in the reorder unit and 16 in the FFT engine queue) read with one-register READs of STATUS: none lost at 68 cycles; at 67 the 59th report lost and counted; row M2 loses none at 68 and 3 with a READ always waiting (1 at gap 0); the model stops on a 17th engine queue entry; base and ECO bench checks 15 of 15 (17.4 and 21.1 s CPU),,,,,,,,report-polling-01.rst
 queue-overflow-01,one-sample packets one a slot behind a legacy packet push a 17th entry onto the FFT engine queue of 16 (twelve behind 636 samples; the RTL assertion queue_space and the bench model fire in cycle 4972); make probe-queue-overflow reproduces it and fails while the defect stands; listed as engine-queue-overflow,,,,,,,,queue-overflow-01.rst
 mutants-08,whole mutant draw with test=report_polling: base 25 of 30 (29 undecided at the CPU limit; tool item) and 16 of 20; ECO 26 of 30 and 16 of 20; survivors unchanged,,,,,,,,mutants-08.rst
+release-1.6,clean make signoff SPARE_CORES=0 of 1726a45 (base SIGNOFF OPEN on the mutant draw only as a tool item: 25 of 30; ECO SIGNOFF PASS; record 18 of 18 on both; DEFs identical to release 1.5; every project check passes; make signoff FAIL); views 58 of 58; release runs: ECO SIGNOFF PASS (31 passed); base FAIL on the tool item,0.964,0.000,0.110,0,0,783645,54336,release-1.6.rst
