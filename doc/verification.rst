@@ -389,7 +389,10 @@ allows one bench. The figure moves with the load by more than the polling cases 
 earlier checks of the same day gave 37.3 s and 39.0 s, the sign-off logs before the polling
 cases joined 17.1 s and 20.8 s on the same machine, 37.9 s together, and run marker-room-01
 13.9 s and 14.9 s, 28.8 s together. Alone on one core, ``test=report_polling`` takes 0.31 to
-0.34 s and ``test=marker_burst`` 0.19 s.
+0.34 s and ``test=marker_burst`` 0.19 s. In run release-1.6 the two benches took 18.1 s and 19.2 s
+in ``make signoff`` (37.3 s together), and 18.0 s and 22.4 s in the two release runs (40.4 s
+together, over the 40 s). The margin is thin, and the figure moves with the machine's state by
+more than the polling cases cost.
 
 Findings R5 and R8 to R10 of the design review concern layout and timing and are checked by the
 sign-off flow, not by this testbench.
@@ -1117,6 +1120,9 @@ The benches and checks above leave these weaknesses:
   the RTL only, with the stall on the last symbol.
 - The store words 64 to 79, which hold the channel fit's working values during an estimate, are
   counted by the readback check and not compared.
+- The two benches together take 37 to 40 s of simulator CPU time, depending on the machine's
+  state, so keeping them under 40 s together has almost no margin (run release-1.6 measured
+  40.4 s across its two release runs).
 - Only one-register READs are sent during a burst of end markers, at one alignment each in
   sign-off. Other alignments and the later pushes of the first new marker were run in bench
   copies only, and the longer responses of the interface chapter's table were not run. The

@@ -93,6 +93,10 @@ The release runs leave out the kit's extra DRC rules for a block of over 10,000 
 ``make signoff`` ran. Release 1.6 is therefore signed off for its ECO, whose views are handed
 over, and not as a whole. Release 1.1 remains the last release that ``make signoff`` passed.
 
+The bench check's simulator CPU time was 18.1 s on the base and 19.2 s on the ECO in ``make
+signoff`` (37.3 s together), and 18.0 s and 22.4 s in the release runs (40.4 s together), so the
+two benches stay under 40 s together in the first and not in the second.
+
 Not checked
 -----------
 
