@@ -97,6 +97,8 @@ first four with their figures and causes, and the chapters give the rest.
   Density and fill).
 - Power from one workload and one listening window; the workload is priced at every corner, the
   fast one on SRAM views for -55 C, and listening at the typical corner only (run power-03).
+- The two benches' simulator time together: 37.3 s in `make signoff` and 40.4 s across the
+  release runs of release 1.6, against 40 s (verification chapter, section Runs).
 - Six needless waits in the frozen schedule (back-end budget chapter, section Needless waits).
 - The weaknesses of the tests and of the ECO (verification chapter, section Known weaknesses).
 
