@@ -346,7 +346,11 @@ report is lost. Responses take turns with reports, so commands sent during packe
 cost reports unless you keep the rule of the next section.
 Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
 counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
-whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
+whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others, as do aborted packets
+lost in the delay line (section Samples into the delay line), which also count in
+``lost_reports``. With ``CONTROL.reports`` at 1 throughout, every packet that ``PACKETS`` counts
+therefore has either its report or a count in ``lost_reports``, which also counts lost BIST
+reports, as long as ``lost_reports`` stays below 255.
 
 Reading status during packet traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,7 +532,8 @@ Registers
      - PACKETS
      - RO
      - 0
-     - [15:0] packets reported COMPLETE, [31:16] packets reported otherwise (both wrap)
+     - [15:0] packets reported COMPLETE, [31:16] packets reported otherwise or lost in the delay
+       line (both wrap)
    * - 0x10 + 2k
      - COEF_RE k
      - RO
@@ -765,6 +770,15 @@ A packet that closes with fewer than 330 samples written is aborted. It never jo
 and is represented there by one abort marker. From the FFT engine on, an abort marker is an end
 marker like any other: the rules below that name end markers apply to both.
 
+The data path keeps two counts of abort markers, those due ahead of the waiting packet (or of
+any packet that joins later) and those due behind it, each up to 1023. An aborted packet whose
+count is at 1023 in its count cycle is lost: it gets no marker and no report, and it is counted
+in ``PACKETS[31:16]`` and, while ``CONTROL.reports`` is 1, in ``STATUS.lost_reports``, both in
+the cycle after its count cycle. A STATUS or PACKETS word written two cycles after the count
+cycle or later includes it. The counts reach 1023 only when markers have been held for about
+6,000 cycles (see the marker hold below), for example while ``tone_ready`` stays at 0 and the
+sample port carries a start sample every slot.
+
 The data path
 ~~~~~~~~~~~~~
 
@@ -781,9 +795,15 @@ applies:
    becomes the packet being read, at d = 0, and step 2 follows in the same cycle.
 2. If the packet being read is released (r >= ``J + 3``): sample 160 + d is read if it was taken
    before r and ``hold`` is 0 in r (with ``hold`` at 1 nothing is read in the slot). Otherwise, if
-   the packet closed before r and every written sample has been read, its end marker is sent and
-   no packet is being read any more. ``hold`` never delays an end marker.
-3. If no packet is being read and an abort marker is due ahead, one abort marker is sent.
+   the packet closed before r, every written sample has been read and the marker hold is 0 in r,
+   its end marker is sent and no packet is being read any more. ``hold`` never delays an end
+   marker.
+3. If no packet is being read, an abort marker is due ahead and the marker hold is 0 in r, one
+   abort marker is sent.
+
+The marker hold is 1 in cycle t when 11 or more FFT engine queue entries were pushed before t and
+not taken by the equalizer before t (section FFT engine). A marker that it holds is sent in the
+first phase-2 cycle in which it is 0, and every read and marker behind it waits in turn.
 
 Every read and marker of phase-2 cycle r reaches the FFT engine in cycle ``F = r + 31``, always a
 phase-3 cycle. ``F(d)`` is that cycle for sample d of a packet (d = packet sample - 160), and
@@ -844,7 +864,8 @@ timing.
 - 7 or more packets are open between the engine and the equalizer, counted as d = 0 samples
   before t less the end markers of such packets that the equalizer took before t.
 
-Since a set is reserved whenever one is free, the first case needs all 8 sets held.
+Since a set is reserved whenever one is free, the first case needs all 8 sets held. The marker
+hold of section The data path counts the same queue entries with a limit of 11.
 
 Window sample d is written to its set in ``w(d) = F(d) + 1``, or in ``F(d) + 2`` when the
 equalizer writes to the banks in ``F(d) + 1``. An input write is pending in every cycle from
@@ -857,16 +878,14 @@ the equalizer's head:
 - An end marker at the transform position in cycle t, pushed before t, leaves at the end of t,
   even while a transform runs, and is at the equalizer's head from t + 1.
 
-The queue holds 16 entries, and a push in a cycle that starts with 16 is a 17th entry even when
-the equalizer takes one in the same cycle. The data path sends abort markers whatever ``hold`` is, so one-sample
-packets one a slot behind a packet whose symbols or estimate still wait at the equalizer can push a
-17th entry: a legacy packet of 636 samples followed by twelve one-sample packets a slot apart does
-so with ``tone_ready`` at 1, and eleven do not. How many are needed depends on the work queued
-ahead of them. The rules do not cover that case: the block overwrites the entry at the
-equalizer's head, and the engine's and the equalizer's state is undefined until a restart or
-reset. It is an open defect of this release, and no bound on the sample side that avoids it has
-been derived. A run of short packets that long means that the packet detector fires on noise,
-and a RESTART clears the state.
+The queue holds 16 entries, and no push ever finds it full. A read or marker decided in
+phase-2 cycle r pushes at most one entry, in r + 32 or r + 33 (a window in ``w(d)``, a marker
+in ``E + 1``), and the five decisions of the slots before r push theirs before it. The data path
+sends a marker only with fewer than 11 entries in the queue and reads a sample only with fewer
+than 12, and the reads of the slots before a window's last sample complete no window, so every
+push finds at most 15 entries. A run of one-sample packets behind a busy equalizer therefore
+waits in the data path's counts of abort markers, and the delay line goes on storing and
+estimating the packets behind them.
 
 The engine runs one transform at a time and is idle from the cycle after a finish. In an idle
 cycle t it starts, in this order:

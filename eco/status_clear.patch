@@ -3,32 +3,193 @@ interface and verification chapters. The patched bench runs test=marker_burst an
 test=report_polling inside test=lost_reports, to stay within twelve runs. Apply to a copy of the
 sources with patch -p1.
 
+--- a/design.json
++++ b/design.json
+@@ -48,12 +48,12 @@
+       "+test=ht",
+       "+test=stalls",
+       "+test=backtoback",
+-      "+test=marker_burst",
+       "+test=commands",
+       "+test=reset +seed=3",
+       "+test=restart",
+       "+test=bist",
+-      "+test=report_polling"
++      "+test=lost_reports",
++      "+test=lost_edges"
+     ]
+   },
+   "spec": "doc/specification.rst",
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -340,10 +340,11 @@
+ When a response and a report are both waiting, they take turns. Section Tone timing gives the exact
+ order.
+ Reports wait in a queue of four. A report that finds the queue full is lost and counted in
+-``STATUS.lost_reports``. End markers leave the tone port at most one every 4 cycles, the time
+-that a report takes on a free stream, so with ``sts_ready`` at 1 and no command responses no
+-report is lost. Responses take turns with reports, so commands sent during packet traffic can
+-cost reports unless you keep the rule of the next section.
++``STATUS.lost_reports``, which clears when STATUS is read (see Reading STATUS below). End markers
++leave the tone port at most one every 4 cycles, the time that a report takes on a free stream, so
++with ``sts_ready`` at 1 and no command responses no report is lost. Responses take turns with
++reports, so commands sent during packet traffic can cost reports unless you keep the rule of the
++next section.
+ Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
+ counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
+ whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
+@@ -500,10 +501,11 @@
+        step in mode 0), [11:8] track_shift, [27:16] train_len (block length of mode 0, in samples)
+    * - 0x03
+      - STATUS
+-     - RO
++     - RO, [15:8] clear on read
+      - 0
+      - [0] packet open, [1] BIST running, [2] estimates valid, [3] last packet HT-mixed,
+-       [15:8] lost_reports (saturating), [23:16] IQ_TAPS
++       [15:8] lost_reports (saturating at 0xFF, cleared by every READ that returns STATUS),
++       [23:16] IQ_TAPS
+    * - 0x04
+      - CFO
+      - RO
+@@ -549,6 +551,33 @@
+ cycle in which a WRITE changes a register and the cycle of the snapshot. ``CONTROL.reports`` acts
+ at once. CFO, SEED and EXPONENT hold the values of the most recent packet.
+ 
++Reading STATUS
++~~~~~~~~~~~~~~
++
++``STATUS.lost_reports`` counts the reports lost since reset or since the last READ that returned
++the STATUS word. Every READ whose range covers 0x03 returns the count in its STATUS word and
++restarts it from zero, whatever else the READ covers and whatever its response code. A READ that
++covers unknown addresses as well answers BAD_ADDRESS but still returns STATUS with its count and
++clears it. READ addresses do not wrap, so a READ returns STATUS once at most, and a READ from
++0xFFFF that reaches 0x10003 does not return or clear it. Nothing else clears the count except
++``rst_n``: a WRITE to 0x03 answers BAD_ADDRESS and changes nothing, and READ_STORE, RESTART, BIST
++and ``CONTROL.reports`` leave it. The other STATUS fields are live state, which a read does not
++change.
++
++Firmware that counts lost reports must add ``lost_reports`` from every STATUS word that it
++receives, including words read only for the other fields.
++
++The handler forms a READ's STATUS word at the rising edge of ``clk`` that follows the edge at
++which the word ahead of it in the response (the header, or the register before it) was loaded
++onto ``sts_data``. The word carries the count as it stood before that edge, and the count
++restarts at that edge. A report lost at that edge or later counts toward the next read,
++including reports lost while the STATUS word waits behind a stalled ``sts_ready``. Reports are
++queued or lost at rising edges, up to two at one edge (a BIST report and a BIST_BUSY report at
++the end of a BIST). A BIST_BUSY report is queued, or lost, at the second rising edge after the
++edge that samples its ``smp_start``. Each lost report is therefore counted in exactly one STATUS
++word or is still in the count, unless the count saturated, since 0xFF stands for 255 or more
++losses.
++
+ The channel store
+ -----------------
+ 
+@@ -597,6 +626,10 @@
+        free cycles and stall the butterflies. The two ports never touch one row in one cycle.
+    * - Channel store
+      - The equalizer wins over readback.
++   * - ``STATUS.lost_reports``, a READ's STATUS word against a lost report
++     - The word carries the count as it stood before the edge at which it is formed. A report
++       lost at that edge starts the new count. ``rst_n`` clears the count whatever else
++       happens.
+    * - Configuration writes while data flows
+      - The snapshot rule above.
+    * - BIST against the data path
+--- a/doc/verification.rst
++++ b/doc/verification.rst
+@@ -267,7 +267,7 @@
+        pending. The run prints the start of each second estimate and that count.
+      - R4
+      -
+-   * - ``test=marker_burst``
++   * - ``test=marker_burst`` (in ``test=lost_reports``)
+      - A legacy packet cut after 636 samples, five 1-sample packets one slot apart and a packet
+        cut after 476 samples, with ``tone_ready`` and ``sts_ready`` high. Then twice the first
+        six packets alone, with ``bist_start`` raised one cycle before the last abort marker's
+@@ -342,7 +342,7 @@
+        to those raised.
+      - R6
+      -
+-   * - ``test=report_polling``
++   * - ``test=report_polling`` (in ``test=lost_reports``)
+      - A legacy packet cut after 778 samples and 19 one-sample packets one slot apart. Its last
+        symbol is held until 4 end markers wait in the reorder unit and 16 in the FFT engine's
+        queue, and its last tone is let go so that the first marker is popped in a planned
+@@ -361,6 +361,28 @@
+        from the next word on. With a READ always waiting, row M2 must lose at least one report.
+      - Reports
+      -
++   * - ``test=lost_reports``
++     - Reports lost behind a stalled ``sts_ready`` (BIST_BUSY, BIST and ABORTED reports), then
++       READs of STATUS alone, of 0x00 count 9, 0x01 count 10 (BAD_ADDRESS), 0xFFFF count 5 and
++       0x03 count 0, WRITE 0x01 count 3, READ_STORE 0 count 8, RESTART, a BIST,
++       ``CONTROL.reports`` = 0, 300 losses and ``rst_n`` between losses and reads. Then losses
++       read and cleared once more, the packets of ``test=marker_burst`` on a free stream, and the
++       cases of ``test=report_polling``.
++     - A STATUS word returns the losses since the last STATUS word and the next read returns 0.
++       No other command, event or address clears the count, 0xFF holds at saturation, and
++       ``rst_n`` clears it. The marker burst passes every check of ``test=marker_burst`` and
++       its STATUS words return 0. The polling cases pass every check of
++       ``test=report_polling``, and the STATUS words of each case add up to its losses.
++     - S2, S3
++     -
++   * - ``test=lost_edges``
++     - A loss placed at every edge from 5 before to 5 after the edge that forms the STATUS word,
++       with the header or a register word ahead of it, a BIST report and a BIST_BUSY report
++       lost at one edge, a STATUS word held behind a stalled port, and ``rst_n`` while it is held.
++     - At every offset the two reads add up to the losses, and the switch to the next read falls
++       exactly at the forming edge. Losses while the word is held count toward the next read.
++     - S1, S3
++     -
+ 
+ Sign-off runs every run that ``design.json`` lists, twelve on the RTL and twelve in the patched
+ bench of the ECO, where ``test=lost_reports`` carries ``test=marker_burst`` and
+@@ -538,6 +560,15 @@
+ of one lost report. Abort packets 1,000 cycles apart fail the room and spacing checks, and an edge
+ placed one cycle late fails the check on the rules' pop cycle and refusal.
+ 
++With the two runs of the lost-report count, the patched bench has twelve runs, the limit of
++sign-off, so ``test=lost_reports`` carries the burst after its own checks instead of a run of its
++own. That run already loses reports behind a blocked stream and reads STATUS after them, and after
++the burst its STATUS word must return 0, so a queue overfilled by markers is told apart from one
++that a blocked stream fills. To run the burst alone, use
++``+test=lost_reports +check=marker_burst``. The run carries ``test=report_polling`` after the
++burst in the same way (``+check=report_polling``). There every READ of STATUS clears the count, so
++each case checks that its STATUS words add up to the reports that the rules lose.
++
+ ``test=report_polling`` sends commands during the largest burst of markers that the rules
+ allow. A packet's last symbol is held until 20 end markers wait behind it, 4 in the reorder
+ unit and 16 in the FFT engine's queue, and one-sample packets resume so that the first new
 --- a/rtl/rxfe_cmd.sv
 +++ b/rtl/rxfe_cmd.sv
-@@ -147,6 +147,7 @@
-   logic [2:0]  queue_free;
+@@ -149,6 +149,7 @@
    logic [1:0]  lost_now;
+   logic [2:0]  lost_count;
    logic [8:0]  lost_sum;
 +  logic        status_read;
    report_t     bist_entry;
    report_t     packet_entry;
    report_t     busy_entry;
-@@ -531,10 +532,15 @@
-   assign queue_base = queue_fill - {2'd0, queue_pop};
+@@ -536,11 +537,16 @@
    assign queue_free = 3'd4 - queue_base;
    assign lost_now   = ({1'b0, arrival_count} > queue_free) ? 2'(({1'b0, arrival_count}) - queue_free) : 2'd0;
--  assign lost_sum   = {1'b0, lost_reports} + {7'd0, lost_now};
+   assign lost_count = {1'b0, lost_now} + {1'b0, aborts_lost & {2{control_reports}}};
+-  assign lost_sum   = {1'b0, lost_reports} + {6'd0, lost_count};
  
--  // Gate the queue, its fill and the lost count, which change only with an arrival or a pop
--  assign queue_enable = ~rst_n | take_bist | take_packet | take_busy | queue_pop;
+-  // Gate the queue, its fill and the lost count, which change only with an arrival, a pop or an
+-  // abort lost in the delay line
+-  assign queue_enable = ~rst_n | take_bist | take_packet | take_busy | queue_pop | (aborts_lost != 2'd0);
 +  // Restart the lost count when a READ forms the STATUS word, which carries the count as it
 +  // stood. A report lost in that cycle is the first of the new count.
 +  assign status_read = (state == READ_DATA) & response_write & (work_address == 17'd3);
-+  assign lost_sum    = {1'b0, lost_reports & {8{~status_read}}} + {7'd0, lost_now};
++  assign lost_sum    = {1'b0, lost_reports & {8{~status_read}}} + {6'd0, lost_count};
 +
-+  // Gate the queue, its fill and the lost count, which change only with an arrival, a pop or a
-+  // read of STATUS
-+  assign queue_enable = ~rst_n | take_bist | take_packet | take_busy | queue_pop | status_read;
++  // Gate the queue, its fill and the lost count, which change only with an arrival, a pop, an
++  // abort lost in the delay line or a read of STATUS
++  assign queue_enable = ~rst_n | take_bist | take_packet | take_busy | queue_pop | (aborts_lost != 2'd0)
++                      | status_read;
  
    rxfe_clock_gate u_gate_queue (
      .clk         (clk),
@@ -831,162 +992,3 @@ sources with patch -p1.
        default: Bench::fail($sformatf("unknown test %s", test_name));
      endcase
      Bench::finish_run();
---- a/design.json
-+++ b/design.json
-@@ -48,12 +48,12 @@
-       "+test=ht",
-       "+test=stalls",
-       "+test=backtoback",
--      "+test=marker_burst",
-       "+test=commands",
-       "+test=reset +seed=3",
-       "+test=restart",
-       "+test=bist",
--      "+test=report_polling"
-+      "+test=lost_reports",
-+      "+test=lost_edges"
-     ]
-   },
-   "spec": "doc/specification.rst",
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -340,10 +340,11 @@
- When a response and a report are both waiting, they take turns. Section Tone timing gives the exact
- order.
- Reports wait in a queue of four. A report that finds the queue full is lost and counted in
--``STATUS.lost_reports``. End markers leave the tone port at most one every 4 cycles, the time
--that a report takes on a free stream, so with ``sts_ready`` at 1 and no command responses no
--report is lost. Responses take turns with reports, so commands sent during packet traffic can
--cost reports unless you keep the rule of the next section.
-+``STATUS.lost_reports``, which clears when STATUS is read (see Reading STATUS below). End markers
-+leave the tone port at most one every 4 cycles, the time that a report takes on a free stream, so
-+with ``sts_ready`` at 1 and no command responses no report is lost. Responses take turns with
-+reports, so commands sent during packet traffic can cost reports unless you keep the rule of the
-+next section.
- Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
- counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
- whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
-@@ -495,10 +496,11 @@
-        step in mode 0), [11:8] track_shift, [27:16] train_len (block length of mode 0, in samples)
-    * - 0x03
-      - STATUS
--     - RO
-+     - RO, [15:8] clear on read
-      - 0
-      - [0] packet open, [1] BIST running, [2] estimates valid, [3] last packet HT-mixed,
--       [15:8] lost_reports (saturating), [23:16] IQ_TAPS
-+       [15:8] lost_reports (saturating at 0xFF, cleared by every READ that returns STATUS),
-+       [23:16] IQ_TAPS
-    * - 0x04
-      - CFO
-      - RO
-@@ -544,6 +546,33 @@
- cycle in which a WRITE changes a register and the cycle of the snapshot. ``CONTROL.reports`` acts
- at once. CFO, SEED and EXPONENT hold the values of the most recent packet.
- 
-+Reading STATUS
-+~~~~~~~~~~~~~~
-+
-+``STATUS.lost_reports`` counts the reports lost since reset or since the last READ that returned
-+the STATUS word. Every READ whose range covers 0x03 returns the count in its STATUS word and
-+restarts it from zero, whatever else the READ covers and whatever its response code. A READ that
-+covers unknown addresses as well answers BAD_ADDRESS but still returns STATUS with its count and
-+clears it. READ addresses do not wrap, so a READ returns STATUS once at most, and a READ from
-+0xFFFF that reaches 0x10003 does not return or clear it. Nothing else clears the count except
-+``rst_n``: a WRITE to 0x03 answers BAD_ADDRESS and changes nothing, and READ_STORE, RESTART, BIST
-+and ``CONTROL.reports`` leave it. The other STATUS fields are live state, which a read does not
-+change.
-+
-+Firmware that counts lost reports must add ``lost_reports`` from every STATUS word that it
-+receives, including words read only for the other fields.
-+
-+The handler forms a READ's STATUS word at the rising edge of ``clk`` that follows the edge at
-+which the word ahead of it in the response (the header, or the register before it) was loaded
-+onto ``sts_data``. The word carries the count as it stood before that edge, and the count
-+restarts at that edge. A report lost at that edge or later counts toward the next read,
-+including reports lost while the STATUS word waits behind a stalled ``sts_ready``. Reports are
-+queued or lost at rising edges, up to two at one edge (a BIST report and a BIST_BUSY report at
-+the end of a BIST). A BIST_BUSY report is queued, or lost, at the second rising edge after the
-+edge that samples its ``smp_start``. Each lost report is therefore counted in exactly one STATUS
-+word or is still in the count, unless the count saturated, since 0xFF stands for 255 or more
-+losses.
-+
- The channel store
- -----------------
- 
-@@ -592,6 +621,10 @@
-        free cycles and stall the butterflies. The two ports never touch one row in one cycle.
-    * - Channel store
-      - The equalizer wins over readback.
-+   * - ``STATUS.lost_reports``, a READ's STATUS word against a lost report
-+     - The word carries the count as it stood before the edge at which it is formed. A report
-+       lost at that edge starts the new count. ``rst_n`` clears the count whatever else
-+       happens.
-    * - Configuration writes while data flows
-      - The snapshot rule above.
-    * - BIST against the data path
---- a/doc/verification.rst
-+++ b/doc/verification.rst
-@@ -267,7 +267,7 @@
-        pending. The run prints the start of each second estimate and that count.
-      - R4
-      -
--   * - ``test=marker_burst``
-+   * - ``test=marker_burst`` (in ``test=lost_reports``)
-      - A legacy packet cut after 636 samples, five 1-sample packets one slot apart and a packet
-        cut after 476 samples, with ``tone_ready`` and ``sts_ready`` high. Then twice the first
-        six packets alone, with ``bist_start`` raised one cycle before the last abort marker's
-@@ -342,7 +342,7 @@
-        to those raised.
-      - R6
-      -
--   * - ``test=report_polling``
-+   * - ``test=report_polling`` (in ``test=lost_reports``)
-      - A legacy packet cut after 778 samples and 19 one-sample packets one slot apart. Its last
-        symbol is held until 4 end markers wait in the reorder unit and 16 in the FFT engine's
-        queue, and its last tone is let go so that the first marker is popped in a planned
-@@ -361,6 +361,28 @@
-        from the next word on. With a READ always waiting, row M2 must lose at least one report.
-      - Reports
-      -
-+   * - ``test=lost_reports``
-+     - Reports lost behind a stalled ``sts_ready`` (BIST_BUSY, BIST and ABORTED reports), then
-+       READs of STATUS alone, of 0x00 count 9, 0x01 count 10 (BAD_ADDRESS), 0xFFFF count 5 and
-+       0x03 count 0, WRITE 0x01 count 3, READ_STORE 0 count 8, RESTART, a BIST,
-+       ``CONTROL.reports`` = 0, 300 losses and ``rst_n`` between losses and reads. Then losses
-+       read and cleared once more, the packets of ``test=marker_burst`` on a free stream, and the
-+       cases of ``test=report_polling``.
-+     - A STATUS word returns the losses since the last STATUS word and the next read returns 0.
-+       No other command, event or address clears the count, 0xFF holds at saturation, and
-+       ``rst_n`` clears it. The marker burst passes every check of ``test=marker_burst`` and
-+       its STATUS words return 0. The polling cases pass every check of
-+       ``test=report_polling``, and the STATUS words of each case add up to its losses.
-+     - S2, S3
-+     -
-+   * - ``test=lost_edges``
-+     - A loss placed at every edge from 5 before to 5 after the edge that forms the STATUS word,
-+       with the header or a register word ahead of it, a BIST report and a BIST_BUSY report
-+       lost at one edge, a STATUS word held behind a stalled port, and ``rst_n`` while it is held.
-+     - At every offset the two reads add up to the losses, and the switch to the next read falls
-+       exactly at the forming edge. Losses while the word is held count toward the next read.
-+     - S1, S3
-+     -
- 
- Sign-off runs every run that ``design.json`` lists, twelve on the RTL and twelve in the patched
- bench of the ECO, where ``test=lost_reports`` carries ``test=marker_burst`` and
-@@ -535,6 +557,15 @@
- of one lost report. Abort packets 1,000 cycles apart fail the room and spacing checks, and an edge
- placed one cycle late fails the check on the rules' pop cycle and refusal.
- 
-+With the two runs of the lost-report count, the patched bench has twelve runs, the limit of
-+sign-off, so ``test=lost_reports`` carries the burst after its own checks instead of a run of its
-+own. That run already loses reports behind a blocked stream and reads STATUS after them, and after
-+the burst its STATUS word must return 0, so a queue overfilled by markers is told apart from one
-+that a blocked stream fills. To run the burst alone, use
-+``+test=lost_reports +check=marker_burst``. The run carries ``test=report_polling`` after the
-+burst in the same way (``+check=report_polling``). There every READ of STATUS clears the count, so
-+each case checks that its STATUS words add up to the reports that the rules lose.
-+
- ``test=report_polling`` sends commands during the largest burst of markers that the rules
- allow. A packet's last symbol is held until 20 end markers wait behind it, 4 in the reorder
- unit and 16 in the FFT engine's queue, and one-sample packets resume so that the first new

@@ -62,6 +62,7 @@ module rxfe #(
   logic                  dp_end;
   logic [2:0]            dp_end_code;
   logic                  bist_busy_report;
+  logic [1:0]            aborts_lost;
   logic                  packet_open;
   logic                  delay_busy;
 
@@ -101,6 +102,7 @@ module rxfe #(
   logic                  fft_clock_enable;
   logic                  fft_busy;
   logic                  fft_hold;
+  logic                  marker_hold;
   logic                  bank0_a_req;
   logic [7:0]            bank0_a_addr;
   logic [31:0]           bank0_rdata;
@@ -159,7 +161,7 @@ module rxfe #(
   logic [2:0]            packet_code;
   logic                  packet_ht;
   logic                  slot_available;
-  logic                  marker_space;
+  logic                  marker_free;
 
   // Reorder buffer
   logic                  reorder_ram_req;
@@ -252,6 +254,7 @@ module rxfe #(
     .report_ht        (report_ht),
     .report_symbols   (report_symbols),
     .bist_busy_report (bist_busy_report),
+    .aborts_lost      (aborts_lost),
     .bist_report      (bist_report),
     .bist_fail        (bist_fail)
   );
@@ -270,6 +273,7 @@ module rxfe #(
     .smp_q       (smp_q),
     .bist_block  (bist_block),
     .hold        (fft_hold),
+    .marker_hold (marker_hold),
     .ram_req     (delay_ram_req),
     .ram_we      (delay_ram_we),
     .ram_addr    (delay_ram_addr),
@@ -295,6 +299,7 @@ module rxfe #(
     .dp_end      (dp_end),
     .dp_end_code (dp_end_code),
     .bist_report (bist_busy_report),
+    .aborts_lost (aborts_lost),
     .packet_open (packet_open),
     .busy        (delay_busy)
   );
@@ -424,6 +429,7 @@ module rxfe #(
     .in_end            (rotated_end),
     .in_end_code       (rotated_end_code),
     .hold              (fft_hold),
+    .marker_hold       (marker_hold),
     .bank0_a_req       (bank0_a_req),
     .bank0_a_addr      (bank0_a_addr),
     .bank0_a_rdata     (bank0_rdata),
@@ -552,7 +558,7 @@ module rxfe #(
     .packet_code       (packet_code),
     .packet_ht         (packet_ht),
     .slot_available    (slot_available),
-    .marker_space      (marker_space)
+    .marker_space      (marker_free)
   );
 
   rxfe_sram_1p256x32 u_chan_ram (
@@ -587,7 +593,7 @@ module rxfe #(
     .packet_code      (packet_code),
     .packet_ht        (packet_ht),
     .slot_available   (slot_available),
-    .marker_free      (marker_space),
+    .marker_free      (marker_free),
     .ram_req          (reorder_ram_req),
     .ram_we           (reorder_ram_we),
     .ram_addr         (reorder_ram_addr),

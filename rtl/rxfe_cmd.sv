@@ -43,6 +43,7 @@ module rxfe_cmd #(
   input  logic                   report_ht,
   input  logic [15:0]            report_symbols,
   input  logic                   bist_busy_report,
+  input  logic [1:0]             aborts_lost,
   input  logic                   bist_report,
   input  logic [4:0]             bist_fail
 );
@@ -146,6 +147,7 @@ module rxfe_cmd #(
   logic        take_busy;
   logic [2:0]  queue_free;
   logic [1:0]  lost_now;
+  logic [2:0]  lost_count;
   logic [8:0]  lost_sum;
   report_t     bist_entry;
   report_t     packet_entry;
@@ -449,8 +451,9 @@ module rxfe_cmd #(
   assign track_shift = live_track_shift;
   assign train_len   = live_train_len;
 
-  // Count packets and keep the last format
-  assign count_enable = ~rst_n | report_valid | bist_busy_report;
+  // Count packets and keep the last format. Aborted packets that the delay line could not hold
+  // count among the others.
+  assign count_enable = ~rst_n | report_valid | bist_busy_report | (aborts_lost != 2'd0);
 
   rxfe_clock_gate u_gate_count (
     .clk         (clk),
@@ -471,7 +474,8 @@ module rxfe_cmd #(
       if (report_valid & (report_code == 3'd0)) begin
         complete_packets <= complete_packets + 16'd1;
       end
-      other_packets <= other_packets + {15'd0, report_valid & (report_code != 3'd0)} + {15'd0, bist_busy_report};
+      other_packets <= other_packets + {15'd0, report_valid & (report_code != 3'd0)} + {15'd0, bist_busy_report}
+                     + {14'd0, aborts_lost};
     end
   end
 
@@ -531,10 +535,12 @@ module rxfe_cmd #(
   assign queue_base = queue_fill - {2'd0, queue_pop};
   assign queue_free = 3'd4 - queue_base;
   assign lost_now   = ({1'b0, arrival_count} > queue_free) ? 2'(({1'b0, arrival_count}) - queue_free) : 2'd0;
-  assign lost_sum   = {1'b0, lost_reports} + {7'd0, lost_now};
+  assign lost_count = {1'b0, lost_now} + {1'b0, aborts_lost & {2{control_reports}}};
+  assign lost_sum   = {1'b0, lost_reports} + {6'd0, lost_count};
 
-  // Gate the queue, its fill and the lost count, which change only with an arrival or a pop
-  assign queue_enable = ~rst_n | take_bist | take_packet | take_busy | queue_pop;
+  // Gate the queue, its fill and the lost count, which change only with an arrival, a pop or an
+  // abort lost in the delay line
+  assign queue_enable = ~rst_n | take_bist | take_packet | take_busy | queue_pop | (aborts_lost != 2'd0);
 
   rxfe_clock_gate u_gate_queue (
     .clk         (clk),

@@ -14,6 +14,7 @@ module rxfe_delay (
   input  logic [15:0] smp_q,
   input  logic        bist_block,
   input  logic        hold,
+  input  logic        marker_hold,
   output logic        ram_req,
   output logic        ram_we,
   output logic [8:0]  ram_addr,
@@ -39,6 +40,7 @@ module rxfe_delay (
   output logic        dp_end,
   output logic [2:0]  dp_end_code,
   output logic        bist_report,
+  output logic [1:0]  aborts_lost,
   output logic        packet_open,
   output logic        busy
 );
@@ -54,6 +56,7 @@ module rxfe_delay (
   localparam logic [9:0] DATA_START    = 10'd160;
   localparam logic [9:0] FULL_ESTIMATE = 10'd330;
   localparam logic [9:0] LAST_ESTIMATE = 10'd329;
+  localparam logic [9:0] ABORT_LIMIT   = 10'd1023;
 
   localparam logic [2:0] CODE_COMPLETE = 3'd0;
   localparam logic [2:0] CODE_OVERFLOW = 3'd1;
@@ -160,6 +163,7 @@ module rxfe_delay (
   logic [9:0]  waiting_first_next;
   logic [9:0]  aborts_before_next;
   logic [9:0]  aborts_after_next;
+  logic [1:0]  aborts_lost_next;
   logic        write_now;
   logic        start_now;
   logic        drop_now;
@@ -302,6 +306,7 @@ module rxfe_delay (
     logic       close_now;
     logic       overflow_now;
     logic [1:0] aborts;
+    logic [10:0] abort_sum;
 
     head_start           = fifo[0].start;
     head_last            = fifo[0].last;
@@ -324,6 +329,8 @@ module rxfe_delay (
     read_index_next      = read_index;
     aborts_before_next   = aborts_before;
     aborts_after_next    = aborts_after;
+    aborts_lost_next     = 2'd0;
+    abort_sum            = 11'd0;
     write_now            = 1'b0;
     start_now            = 1'b0;
     drop_now             = 1'b0;
@@ -399,14 +406,22 @@ module rxfe_delay (
       if (pop && head_lost) begin
         aborts = aborts + 2'd1;
       end
+      // Count the aborts up to the limit. Those past it lose their reports, which the command
+      // handler counts as lost.
+      abort_sum = (waiting_next.valid ? {1'b0, aborts_after} : {1'b0, aborts_before}) + 11'(aborts);
+      if (abort_sum > {1'b0, ABORT_LIMIT}) begin
+        aborts_lost_next = 2'(abort_sum - {1'b0, ABORT_LIMIT});
+        abort_sum        = {1'b0, ABORT_LIMIT};
+      end
       if (waiting_next.valid) begin
-        aborts_after_next = aborts_after + 10'(aborts);
+        aborts_after_next = abort_sum[9:0];
       end else begin
-        aborts_before_next = aborts_before + 10'(aborts);
+        aborts_before_next = abort_sum[9:0];
       end
     end
 
-    // Read one sample or send one end a slot, once the packet's estimates have come
+    // Read one sample or send one end a slot, once the packet's estimates have come. An end
+    // waits while marker_hold is 1, so that the FFT engine's queue always has room for it.
     if (phase == READ_PHASE) begin
       if (!reading.valid && aborts_before == 10'd0 && waiting.valid) begin
         reading_next       = waiting_next;
@@ -426,12 +441,12 @@ module rxfe_delay (
           read_pointer_next = read_pointer_next + {9'd0, ~hold};
           read_first_next   = read_first_next & hold;
           read_index_next   = read_index_next + {15'd0, ~hold};
-        end else if (reading_next.closed) begin
+        end else if (reading_next.closed && !marker_hold) begin
           end_now            = 1'b1;
           end_code_now       = reading_next.overflow ? CODE_OVERFLOW[1:0] : CODE_COMPLETE[1:0];
           reading_next.valid = 1'b0;
         end
-      end else if (!reading_next.valid && aborts_before != 10'd0) begin
+      end else if (!reading_next.valid && aborts_before != 10'd0 && !marker_hold) begin
         end_now            = 1'b1;
         aborts_before_next = aborts_before - 10'd1;
       end
@@ -541,6 +556,7 @@ module rxfe_delay (
       lag16_wanted <= 1'b0;
       lag64_wanted <= 1'b0;
       end_request  <= 1'b0;
+      aborts_lost  <= 2'd0;
     end else if (restart) begin
       ram_req      <= 1'b0;
       ram_we       <= 1'b0;
@@ -550,6 +566,7 @@ module rxfe_delay (
       lag16_wanted <= 1'b0;
       lag64_wanted <= 1'b0;
       end_request  <= 1'b0;
+      aborts_lost  <= 2'd0;
     end else begin
       ram_req      <= write_now | read_now | (phase == LAG16_PHASE && lag16_wanted)
                     | (phase == LAG64_PHASE && lag64_wanted);
@@ -560,6 +577,7 @@ module rxfe_delay (
       est_start    <= write_now & start_now;
       est_valid    <= write_now & (write_count_next <= FULL_ESTIMATE);
       end_request  <= end_now;
+      aborts_lost  <= aborts_lost_next;
       if (phase == WRITE_PHASE) begin
         lag16_wanted <= write_now & (write_count_next > 10'd32) & (write_count_next <= 10'd160);
         lag64_wanted <= write_now & (write_count_next > 10'd256) & (write_count_next <= 10'd320);
@@ -692,8 +710,10 @@ module rxfe_delay (
   estimates_in_time: assert property (@(posedge clk) disable iff (!rst_n || restart)
     start_now && write_queued |-> (waiting.valid ? waiting_next.estimated : reading_next.estimated));
 
+  // A count at its limit stays there, and an abort past it is lost, never wrapped
   aborts_fit: assert property (@(posedge clk) disable iff (!rst_n || restart)
-    aborts_before != 10'h3ff && aborts_after != 10'h3ff);
+    phase == WRITE_PHASE |-> aborts_before_next >= aborts_before && aborts_after_next >= aborts_after
+      && (aborts_lost_next == 2'd0 || (waiting_next.valid ? aborts_after_next : aborts_before_next) == ABORT_LIMIT));
 
   last_estimate_sent: assert property (@(posedge clk) disable iff (!rst_n || restart)
     est_valid |-> est_index <= LAST_ESTIMATE);

@@ -19,6 +19,7 @@ module rxfe_fft #(
   input  logic        in_end,
   input  logic [2:0]  in_end_code,
   output logic        hold,
+  output logic        marker_hold,
 
   output logic        bank0_a_req,
   output logic [7:0]  bank0_a_addr,
@@ -881,6 +882,11 @@ module rxfe_fft #(
 
   // Stop reads before a window that has no set
   assign hold = (in_packet && !next_valid && to_start <= 7'(HOLD_LEAD)) || queue_count >= 5'd12 || packets_open >= 4'd7;
+
+  // Hold end markers while the queue holds 11 or more entries. A marker takes 32 cycles from the
+  // data path's decision to its push, and the five reads or markers of the slots before it may
+  // each push an entry first, so the marker finds at most 15 entries.
+  assign marker_hold = queue_count >= 5'd11;
 
   // Hazard checks
   // The checks are off during reset only, so rst_n is sampled here as well as used as the flops' reset.

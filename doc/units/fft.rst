@@ -128,6 +128,62 @@ inverse transform requested by the equalizer the engine starts no queued window 
 equalizer's forward request arrives, because the forward transform follows within about 170
 cycles and waiting behind a whole window transform would delay the smoothing.
 
+Room for end markers
+--------------------
+
+Up to release 1.6 the delay line sent end and abort markers whatever ``hold`` was, so a run of
+one-sample packets one a slot behind a packet that still waited at the equalizer pushed a 17th
+entry onto the queue (design review row K5, run queue-overflow-01). The remedy has to meet three
+conditions. No sequence at the ports may leave the state undefined, so no push may find the queue
+full and no count may saturate without an outcome that a status field counts. The largest backlog
+of end markers, and with it the controller's polling rule, must be derived again and stay a rule
+that controller software can keep. Every packet must be accounted for, by its report or by a
+status field.
+
+Two remedies were weighed. Both stop markers at the source while the queue is too full for
+them, because the data path is the only place where a marker can wait without a queue entry.
+
+- Held markers. ``marker_hold`` is raised while the queue holds 11 or more entries, and the delay
+  line sends no end or abort marker while it is 1. Aborted packets keep collecting in the delay
+  line's two 10-bit abort counts. Each packet keeps its own report.
+- Merged markers. Abort markers held while the queue is full are merged into one marker that
+  carries their count and gives one report with that count. This needs a count field in the
+  marker, in every stage from the data path to the reorder unit, in the queue entry and in the
+  packet report, and ``PACKETS`` must add the count.
+
+The limit of 11 follows from the data path's timing. A read or marker decided in phase-2 cycle r
+pushes at most one queue entry, a marker in r + 32 and a window in r + 32 or r + 33. The decisions
+of the five slots before r push theirs before that, and those of earlier slots were pushed before
+r. A marker sent with at most 10 entries therefore finds at most 15. A window's last sample is
+read with at most 11 entries (``hold`` at 12), and no read of the five slots before it completes
+a window or follows a marker, so it finds at most 11. No queue entry is ever refused.
+
+With held markers the backlog waiting for reports grows with the run of one-sample packets and
+with the time ``tone_ready`` stays at 0, but it waits in the delay line's counts, and those
+markers reach the engine at most one a slot. At the first pop p0 of a backlog, the reorder unit
+holds at most 4 markers and the queue and the data path together at most 16, since every marker
+was sent with at most 10 entries queued and at most 5 others in flight. With all 20 present at
+p0, the next marker can be decided only once the equalizer's takes after the pops have brought
+the queue down to 10, in p0 + 22 at the earliest, and it is pushed 32 cycles later. With fewer
+in the queue, the markers still in flight arrive earlier but the backlog is smaller by as many.
+The status port therefore sees a shorter full stretch than in release 1.6, whose rule assumed
+20 markers at p0 and one a slot from p0 + 2. ``python3 -m model.status_rule`` works the cases
+through the interface chapter's rules (section Reading status during packet traffic gives the
+figures). Merged markers would give the same stretch or a shorter one, because they change only
+how many reports the held packets get, not when markers reach the queue.
+
+Held markers were chosen. They keep one report per packet, need no change to the report format
+or to ``PACKETS``, and touch only the delay line, the engine and the command handler. The polling
+rule's gap shrinks under either remedy, so merging buys nothing that the controller needs.
+
+The abort counts saturate at 1023. An aborted packet that finds its count at 1023 is lost. The
+delay line signals it on ``aborts_lost``, and the command handler counts it in ``PACKETS[31:16]``
+and, while ``CONTROL.reports`` is 1, in ``STATUS.lost_reports``. The counts reach 1023 only after
+about 6,000 cycles of held markers with a start sample every slot. The assertion ``aborts_fit``
+now checks that a count never wraps and that an abort is lost only at the limit. The assertion
+``queue_space`` is unchanged. A RESTART or ``rst_n`` clears the counts, and the held packets get
+no report and no count, as every packet in the block at a restart.
+
 Interface to the equalizer
 --------------------------
 
