@@ -347,10 +347,12 @@ cost reports unless you keep the rule of the next section.
 Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
 counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
 whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others, as do aborted packets
-lost in the delay line (section Samples into the delay line), which also count in
-``lost_reports``. With ``CONTROL.reports`` at 1 throughout, every packet that ``PACKETS`` counts
-therefore has either its report or a count in ``lost_reports``, which also counts lost BIST
-reports, as long as ``lost_reports`` stays below 255.
+lost in the delay line (section Samples into the delay line), which count in ``lost_reports``
+too while ``CONTROL.reports`` is 1. With ``CONTROL.reports`` at 1 throughout, every packet that
+``PACKETS`` counts therefore has either its report or a count in ``lost_reports``, which also
+counts lost BIST reports, as long as ``lost_reports`` stays below 255. A RESTART ends the packets
+still in the block without a report or a count, so take ``PACKETS`` again after the RESTART's
+ACK as the base from which to count.
 
 Reading status during packet traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -762,6 +764,9 @@ write side at its take. The write side closes the packet in a phase-5 cycle C:
    * - Delay line full at a take
      - at that take, unless a start sample is buffered
      - that take, whose sample is not written (OVERFLOW)
+   * - A take of packet sample 329 while another packet waits
+     - at that take, unless a start sample is buffered
+     - that take, whose sample is not written, so the packet is aborted
    * - Soft restart, ``rst_n``
      - at once
      - at once, with no end marker
@@ -771,19 +776,21 @@ and is represented there by one abort marker. From the FFT engine on, an abort m
 marker like any other: the rules below that name end markers apply to both.
 
 The data path keeps two counts of abort markers, those due ahead of the waiting packet (or of
-any packet that joins later) and those due behind it, each up to 1023. An aborted packet whose
-count is at 1023 in its count cycle is lost: it gets no marker and no report, and it is counted
-in ``PACKETS[31:16]`` and, while ``CONTROL.reports`` is 1, in ``STATUS.lost_reports``, both in
-the cycle after its count cycle. A STATUS or PACKETS word written two cycles after the count
-cycle or later includes it. The counts reach 1023 only when markers have been held for about
-6,000 cycles (see the marker hold below), for example while ``tone_ready`` stays at 0 and the
-sample port carries a start sample every slot.
+any packet that joins later) and those due behind it, each up to 1023. The aborted packets of
+one count cycle are counted one after the other, and each that finds its count at 1023 is lost:
+it gets no marker and no report, and it is counted in ``PACKETS[31:16]`` and, while
+``CONTROL.reports`` is 1, in ``STATUS.lost_reports``, both in the cycle after its count cycle. A
+STATUS or PACKETS word written two cycles after the count cycle or later includes it. A count
+grows while markers are held (see the marker hold below) or while the packet ahead is still being
+read, by up to three aborts a slot, so with ``tone_ready`` at 0 and a start sample at the port in
+every slot it can reach 1023 after about 1,500 cycles of held markers.
 
 The data path
 ~~~~~~~~~~~~~
 
 A packet joins the data path at the take of its sample 329, ``J = T(329)``, and waits behind the
-packet being read, if any. At most one packet waits. Its estimates are released in ``J + 3``, a
+packet being read, if any. At most one packet waits, since a packet that would join while
+another waits is aborted at its sample 329. Its estimates are released in ``J + 3``, a
 phase-2 cycle, and the packet can be read from then on. An aborted packet is counted in its close
 cycle C, or at the take named in the table for a lost start. A count made while a packet waits
 goes behind that packet, and otherwise ahead of any packet that joins later.
@@ -1145,7 +1152,8 @@ judged on the state after cycle b, that is after the pops, takes and sample offe
 accepted when all of these hold:
 
 - Every packet opened by a start sample presented in b - 1 or earlier, since the last restart or
-  reset, has had its end or abort marker popped at the tone port in b or earlier. A start
+  reset, has had its end or abort marker popped at the tone port in b or earlier, or was lost in
+  the delay line. A start
   presented in b - 1 therefore wins over an edge in b, and a marker popped in b lets the edge in
   b through.
 - No READ_STORE is in progress. A READ_STORE taken in h that answers with data words is in

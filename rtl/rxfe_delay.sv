@@ -387,9 +387,10 @@ module rxfe_delay (
             start_now            = 1'b1;
           end
 
-          // Write the sample, or drop the packet when the line is full
+          // Write the sample, or drop the packet when the line is full. A packet that would join
+          // while another waits is dropped at its sample 329 too, because only one can wait.
           if (pop && write_open_next) begin
-            if (full) begin
+            if (full || (waiting_next.valid && !write_queued_next && write_count_next == LAST_ESTIMATE)) begin
               drop_now     = 1'b1;
               overflow_now = 1'b1;
             end else begin

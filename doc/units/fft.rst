@@ -176,13 +176,20 @@ Held markers were chosen. They keep one report per packet, need no change to the
 or to ``PACKETS``, and touch only the delay line, the engine and the command handler. The polling
 rule's gap shrinks under either remedy, so merging buys nothing that the controller needs.
 
-The abort counts saturate at 1023. An aborted packet that finds its count at 1023 is lost. The
-delay line signals it on ``aborts_lost``, and the command handler counts it in ``PACKETS[31:16]``
-and, while ``CONTROL.reports`` is 1, in ``STATUS.lost_reports``. The counts reach 1023 only after
-about 6,000 cycles of held markers with a start sample every slot. The assertion ``aborts_fit``
-now checks that a count never wraps and that an abort is lost only at the limit. The assertion
-``queue_space`` is unchanged. A RESTART or ``rst_n`` clears the counts, and the held packets get
-no report and no count, as every packet in the block at a restart.
+The abort counts saturate at 1023, and the aborts of one take are counted in turn. An aborted
+packet that finds its count at 1023 is lost. The delay line signals it on ``aborts_lost``, and
+the command handler counts it in ``PACKETS[31:16]`` and, while ``CONTROL.reports`` is 1, in
+``STATUS.lost_reports``. A count grows by up to three aborts a slot while markers are held or
+the packet ahead is still being read, so it can reach 1023 after about 1,500 cycles of held
+markers. The assertion ``aborts_fit`` now checks that a count never wraps and that an abort is
+lost only at the limit. The assertion ``queue_space`` is unchanged. A RESTART or ``rst_n`` clears
+the counts, and the held packets get no report and no count, as every packet in the block at a
+restart. The controller takes ``PACKETS`` again after the RESTART's ACK.
+
+Held markers also keep a waiting packet waiting for as long as they are held, while the delay line
+goes on storing the packets behind it. A second packet could then reach its sample 329 and join
+while the first still waits, which the data path cannot hold. Such a packet is aborted at that
+take, whose sample is not written, in the same way as when the line is full.
 
 Interface to the equalizer
 --------------------------
