@@ -200,10 +200,18 @@ checker parses every status packet at the pins, compares responses word by word 
 model, and matches reports in order while it counts those lost. Assertions in the RTL check the
 valid/ready rules of both streams, the skid buffer, the readback handshake and that status packets
 are never interleaved. The report test turns the reports on first and strobes a BIST report
-together with packet reports whose symbol counts are FFFF and 0000. Run it with
+together with packet reports whose symbol counts are FFFF and 0000. The test of ``aborts_lost``
+counts one to three aborts with the reports on and off, in the cycle of a packet report, a
+BIST_BUSY and a report lost at the full queue, and until ``lost_reports`` stays at 255. It also
+moves one abort around the write of a STATUS word and of a PACKETS word: the word includes it when
+it is written two cycles after the count cycle or later, and not one cycle after. Run it with
 ``tests/unit/ctl/run.sh tb_cmd``, and lint the unit with ``tests/unit/ctl/lint.sh``. Without
 arguments, the script also builds each fault of its list into a copy of the RTL, and each must
-fail its bench.
+fail its bench with its own message. Four faults concern ``aborts_lost``: ``lost_reports`` that
+ignores it, ``lost_reports`` that counts it with the reports off, ``PACKETS[31:16]`` that ignores
+it, and ``lost_reports`` that wraps instead of saturating. A count made a cycle late needs edits
+in three places, which the list cannot hold. A copy of the handler with that fault fails the
+timing test at both words, but no run repeats it.
 
 In a four-state run the bench also checks that no output of the handler is unknown after reset.
 Verilator starts every flop from a random value instead (``--x-initial unique``), so that run

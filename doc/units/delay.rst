@@ -204,20 +204,48 @@ Assertions in the unit check that the macro sees at most one access in a cycle, 
 phase 0 and each read only in its phase, that a data-path read lies between 1 and 512 samples
 behind the write pointer, that a write never reaches the oldest needed sample, that no second
 packet waits, that a packet's estimates come before the next packet opens, and that the counts of
-ABORTED markers never overflow.
+ABORTED markers never wrap and lose an abort only at 1023.
 
 ``tests/unit/front/run.py`` runs the unit with a model of the wrapper's memory and a stand-in
 estimator. It checks every estimator sample, every lag read and every data-path sample against the
 samples sent, and every end code and the order of the packets, through these cases: packets ended
 by ``smp_start`` and by the idle gap, with ``hold`` set at random; idle gaps of 47 and 48 cycles;
 packets of 329 and 330 samples and a short one ended by ``smp_start``; short packets behind a
-draining packet, and one that ends while a full packet waits behind it; a sample lost at the input
+draining packet, with ``marker_hold`` set at random, and one that ends while a full packet waits
+behind it; a sample lost at the input
 buffer after 351 samples and after 101; an ``smp_start`` lost at the input buffer; a packet whose
 reads are held until the delay line is full (512 samples, OVERFLOW); estimates that come before
 sample 329; ``smp_start`` during the memory test; a soft restart in mid-packet; a soft restart
 of one cycle in each phase of the slot; and estimates that arrive in each phase of the slot, after
-sample 319 and after sample 329. The bench also checks that no sample is read in a slot whose
-``hold`` was 1. A second copy of the unit runs beside it with ``test_enable`` at 1, so with every
+sample 319 and after sample 329; and markers held for a long time, described below. The bench
+also checks that no sample is read in a slot whose ``hold`` was 1 and that no end or abort marker
+leaves a slot whose ``marker_hold`` was 1. A second copy of the unit runs beside it with ``test_enable`` at 1, so with every
 gate open, and the bench compares every output of the two in every cycle. A gate whose enable
 misses a cycle in which its bank changes shows there. An enable without ``restart``,
 ``est_done`` or the pop, or a write-data gate on ``pin_valid``, was each seen to fail this way.
+
+In the case with held markers, ``marker_hold`` stays at 1 while 900 slots of one-sample packets
+come, then a packet of 400 samples that joins the data path and waits, then 900 more slots of
+one-sample packets. Each slot carries one to three start samples in consecutive cycles, so that
+starts are lost at the input buffer and a take counts one, two or three aborts. Both counts pass
+1023. Then ``marker_hold`` falls, and later it is set at random while the packet is read, with
+``hold`` at random too, and held at 1 over the packet's end marker. A model of the rules in the
+interface chapter (sections Samples into the delay line and The data path) follows the input
+buffer, the abort counts and every phase-2 decision, and the bench checks the following:
+
+- Each decision's sample, end marker, abort marker or nothing appears on the data path three
+  cycles later. So held markers leave one a slot once ``marker_hold`` falls, in order with the
+  packet, and reads follow ``hold`` alone.
+- ``aborts_lost`` equals the aborts past 1023 in the cycle after each count cycle, and is 0 in
+  every other cycle and in every other case.
+- 1023 abort markers leave ahead of the packet and 1023 behind it, and ``aborts_lost`` adds up to
+  the aborts counted less those. The case fails unless both counts reach 1023, takes with two and
+  three aborts occur, ``aborts_lost`` gives 1, 2 and 3, and both holds meet the packet's reads and
+  its end marker.
+
+The fault list holds five faults of the marker hold: abort markers and end markers that ignore it,
+an abort count that wraps instead of saturating, ``aborts_lost`` one short, and ``aborts_lost``
+never raised. Each must fail the bench with its own message. The wrapping count also trips
+``aborts_fit``, so its run goes on past the assertions. Release 1.6's delay line, behind the
+ports of this release, fails the case: its markers leave while held, 1428 and 1404 abort markers
+come instead of 1023 each, and ``aborts_lost`` stays 0.

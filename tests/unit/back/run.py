@@ -24,7 +24,7 @@ BENCHES = {
     "fft": {
         "sources": ["rxfe_clock_gate.sv", "rxfe_twiddle.sv", "rxfe_fft.sv"],
         "runs": [
-            ("fast", 1), ("joined", 2), ("heavy", 3), ("mixed", 4), ("slow", 5),
+            ("fast", 1), ("joined", 2), ("heavy", 3), ("mixed", 4), ("slow", 5), ("crowded", 6),
         ],
     },
     "back": {
@@ -216,6 +216,9 @@ FAULTS = [
     ("marker pops spaced 5 cycles", "back", "markers", "rxfe_reorder.sv",
      "end else if (marker_wait != 2'd0) begin", "end else if (marker_wait != 2'd0 && !report_valid) begin",
      "5 cycles after the marker before it"),
+    ("marker hold from 12 queue entries", "fft", "crowded", "rxfe_fft.sv",
+     "assign marker_hold = queue_count >= 5'd11;", "assign marker_hold = queue_count >= 5'd12;",
+     "ERROR marker_hold 0 in cycle"),
 ]
 
 # Gate faults that must also show at the unit's ports, with the assertions left running
@@ -333,6 +336,8 @@ def fault(job, slots, label, name, mode, filename, original, faulty, message, ve
         if message is not None:
             caught = caught and message in text
     job.print("fault %s: %s" % (label, "caught" if caught else "MISSED"))
+    if caught and message is not None:
+        job.print("  " + next(line for line in text.splitlines() if message in line).strip())
     job.passed += 1 if caught else 0
     job.failed += 0 if caught else 1
 

@@ -27,6 +27,7 @@ module tb_back;
   logic        in_end = 1'b0;
   logic [2:0]  in_end_code = 3'd0;
   logic        hold;
+  logic        marker_hold;
   logic [1:0]  format = 2'd0;
 
   // Clock gates
@@ -135,7 +136,7 @@ module tb_back;
     .clk (clk), .gclk (fft_gclk), .test_enable (1'b0), .rst_n (rst_n), .restart (restart),
     .clock_enable (fft_enable), .busy (fft_busy),
     .in_valid (in_valid), .in_first (in_first), .in_i (in_i), .in_q (in_q), .in_index (in_index),
-    .in_end (in_end), .in_end_code (in_end_code), .hold (hold),
+    .in_end (in_end), .in_end_code (in_end_code), .hold (hold), .marker_hold (marker_hold),
     .bank0_a_req (bank0_a_req), .bank0_a_addr (bank0_a_addr), .bank0_a_rdata (bank0_a_rdata),
     .bank0_b_req (bank0_b_req), .bank0_b_addr (bank0_b_addr), .bank0_b_wdata (bank0_b_wdata),
     .bank1_a_req (bank1_a_req), .bank1_a_addr (bank1_a_addr), .bank1_a_rdata (bank1_a_rdata),
@@ -382,6 +383,7 @@ module tb_back;
   longint ht_done_cycle [64];
   int packet_sets_max [64];
   int hold_slots = 0;
+  int marker_slots = 0;
   int restart_packet = -1;
   bit restart_cut [64];
   bit restart_due = 0;
@@ -446,6 +448,10 @@ module tb_back;
       end
       if (!restart_cut[p]) begin
         repeat (6) @(negedge clk);
+        while (marker_hold && !restart_due) begin
+          marker_slots++;
+          slot_wait();
+        end
         item.due = cycle + LATENCY;
         item.sample = 1'b0;
         item.first = 1'b0;
@@ -1259,8 +1265,8 @@ module tb_back;
       $display("ERROR marker run too narrow: %0d held at most, %0d refused with three held and one taken, %0d of them with a pop, %0d pops timed",
                markers_held_max, refused_at_three, refused_with_pop, pops_timed);
     end
-    $display("tb_back: estimate time max %0d cycles (HT %0d), sets in use max %0d (the reserved next set included), reorder slots max %0d, hold %0d slots",
-             estimate_time_max, estimate_time_ht, sets_max, slots_max, hold_slots);
+    $display("tb_back: estimate time max %0d cycles (HT %0d), sets in use max %0d (the reserved next set included), reorder slots max %0d, hold %0d slots, marker hold %0d slots",
+             estimate_time_max, estimate_time_ht, sets_max, slots_max, hold_slots, marker_slots);
     $display("tb_back: first estimate RAW %0d FILL %0d INVERSE %0d COPY %0d FIT %0d FORWARD %0d RECIP %0d cycles",
              phase_cycles[u_eq.RAW], phase_cycles[u_eq.FILL], phase_cycles[u_eq.INVERSE], phase_cycles[u_eq.COPY],
              phase_cycles[u_eq.FIT], phase_cycles[u_eq.FORWARD], phase_cycles[u_eq.RECIP]);

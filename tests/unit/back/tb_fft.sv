@@ -6,6 +6,7 @@ module tb_fft;
 
   localparam int LATENCY = 45;
   localparam int MAX_WORDS = 65536;
+  localparam int CROWD = 20;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -24,6 +25,7 @@ module tb_fft;
   logic        in_end = 1'b0;
   logic [2:0]  in_end_code = 3'd0;
   logic        hold;
+  logic        marker_hold;
 
   logic        bank0_a_req;
   logic [7:0]  bank0_a_addr;
@@ -147,8 +149,10 @@ module tb_fft;
     end
   end
 
-  // Read the delay line one sample per slot unless held
+  // Read the delay line one sample per slot unless held, and send an end marker only without the
+  // marker hold
   int hold_slots = 0;
+  int marker_slots = 0;
 
   initial begin : stream
     int pointer;
@@ -158,6 +162,22 @@ module tb_fft;
     pointer = 0;
     wait (rst_n);
     repeat (10) @(posedge clk);
+    // In the crowded run abort markers come first, one a slot, with the data path's 31 cycles
+    if (mode == "crowded") begin
+      for (int k = 0; k < CROWD; k++) begin
+        repeat (6) @(negedge clk);
+        while (marker_hold) begin
+          marker_slots++;
+          repeat (6) @(negedge clk);
+        end
+        item.due = cycle + 31;
+        item.sample = 1'b0;
+        item.first = 1'b0;
+        item.last_end = 1'b1;
+        item.code = 3'd3;
+        flight.push_back(item);
+      end
+    end
     for (int p = 0; p < packet_count; p++) begin
       length = int'(packets[p][19:4]);
       code = int'(packets[p][2:0]);
@@ -182,6 +202,10 @@ module tb_fft;
       end
       if (length == 0 || mode != "joined") begin
         repeat (6) @(negedge clk);
+        while (marker_hold) begin
+          marker_slots++;
+          repeat (6) @(negedge clk);
+        end
         item.due = cycle + LATENCY;
         item.sample = 1'b0;
         item.first = 1'b0;
@@ -290,6 +314,23 @@ module tb_fft;
     logic [2:0] id;
     int delay;
     wait (rst_n);
+    if (mode == "crowded") begin
+      repeat (1500) @(negedge clk);
+      for (int k = 0; k < CROWD; k++) begin
+        while (!set_valid) begin
+          @(negedge clk);
+        end
+        repeat ($urandom_range(0, 40)) @(negedge clk);
+        if (set_end !== 1'b1 || set_started !== 1'b0 || set_id !== 3'd3) begin
+          errors++;
+          $display("ERROR abort marker %0d: got end %0d started %0d id %0d", k, set_end, set_started, set_id);
+        end
+        set_take = 1'b1;
+        @(negedge clk);
+        set_take = 1'b0;
+        markers_checked++;
+      end
+    end
     for (int e = 0; e < entry_count; e++) begin
       @(negedge clk);
       while (!set_valid) begin
@@ -298,7 +339,7 @@ module tb_fft;
       delay = 0;
       if (mode == "slow") begin
         delay = $urandom_range(0, 1500);
-      end else if (mode == "mixed") begin
+      end else if (mode == "mixed" || mode == "crowded") begin
         delay = $urandom_range(0, 300);
       end
       repeat (delay) @(negedge clk);
@@ -396,6 +437,58 @@ module tb_fft;
     end
   end
 
+  // Queue entries by the interface rules: a window is pushed in the cycle after its last sample, or
+  // a cycle later when the equalizer writes to the banks then, and an end marker in the cycle after
+  // it, behind a window pushed in the same cycle. marker_hold must be 1 exactly while 11 or more
+  // entries pushed before the cycle were not taken before it.
+  int  queue_entries = 0;
+  int  queue_most = 0;
+  bit  window_due = 0;
+  bit  end_due = 0;
+  int  marker_hold_cycles = 0;
+  int  marker_hold_checked = 0;
+  int  marker_hold_errors = 0;
+
+  function automatic bit window_last(input logic [15:0] d);
+    return d == 16'd91 || d == 16'd155 || (d >= 16'd235 && (d - 16'd235) % 16'd80 == 16'd0);
+  endfunction
+
+  always @(posedge clk) begin
+    bit push;
+    if (rst_n) begin
+      marker_hold_checked <= marker_hold_checked + 1;
+      if (marker_hold) begin
+        marker_hold_cycles <= marker_hold_cycles + 1;
+      end
+      if (marker_hold !== (queue_entries >= 11)) begin
+        errors++;
+        marker_hold_errors++;
+        if (marker_hold_errors < 6) begin
+          $display("ERROR marker_hold %0d in cycle %0d with %0d queue entries", marker_hold, cycle, queue_entries);
+        end
+      end
+
+      push = 1'b0;
+      if (window_due && !(access_req && access_write)) begin
+        push = 1'b1;
+        window_due = 1'b0;
+      end else if (end_due) begin
+        push = 1'b1;
+        end_due = 1'b0;
+      end
+      if (in_valid && window_last(in_index)) begin
+        window_due = 1'b1;
+      end
+      if (in_end) begin
+        end_due = 1'b1;
+      end
+      queue_entries = queue_entries + int'(push) - int'(set_take);
+      if (queue_entries > queue_most) begin
+        queue_most = queue_entries;
+      end
+    end
+  end
+
   int hold_cycles = 0;
   int max_used = 0;
 
@@ -457,6 +550,8 @@ module tb_fft;
     $display("tb_fft: requested transform cycles min %0d mean %0d max %0d", transform_min[1], transform_count[1] != 0 ? int'(transform_sum[1] / transform_count[1]) : 0, transform_max[1]);
     $display("tb_fft: transform alone %0d..%0d cycles, hold high %0d cycles (%0d slots), at most %0d sets in use", alone_min, alone_max, hold_cycles, hold_slots, max_used);
     $display("tb_fft: %0d cycles of held requests checked against the writes to their sets", request_waits);
+    $display("tb_fft: marker_hold checked in %0d cycles, 1 in %0d, at most %0d queue entries, %0d end marker slots held",
+             marker_hold_checked, marker_hold_cycles, queue_most, marker_slots);
     if (errors == 0) begin
       $display("tb_fft: PASS");
     end else begin

@@ -20,9 +20,13 @@ sources_tb_mbist="$gate $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   rtl/rxfe_reset_sync.sv rtl/rxfe_sram_1p512x32.sv rtl/rxfe_sram_2p256x32.sv rtl/rxfe_sram_1p256x32.sv
   rtl/rxfe_mbist.sv tests/unit/ctl/tb_mbist.sv"
 
-# Faults that the benches must catch, one a line: bench|file|original text|faulty text
-faults="tb_cmd|rxfe_cmd.sv|arrival[1] = packet_entry;|arrival[1] = packet_entry; arrival[1].value[6] = 1'b0;
-tb_mbist|rxfe_sram_2p256x32.sv|assign macro_b_men      = b_req & ~guard;|assign macro_b_men      = b_req;"
+# Faults that the benches must catch, one a line: bench|file|original text|faulty text|message
+faults="tb_cmd|rxfe_cmd.sv|arrival[1] = packet_entry;|arrival[1] = packet_entry; arrival[1].value[6] = 1'b0;|unexpected report
+tb_mbist|rxfe_sram_2p256x32.sv|assign macro_b_men      = b_req & ~guard;|assign macro_b_men      = b_req;|Assertion failed in tb_mbist.u_guard_bank.men_quiet_around_bist_en
+tb_cmd|rxfe_cmd.sv|+ {1'b0, aborts_lost & {2{control_reports}}};|;|with reports on, expected
+tb_cmd|rxfe_cmd.sv|aborts_lost & {2{control_reports}}|aborts_lost|with reports off, expected
+tb_cmd|rxfe_cmd.sv|+ {14'd0, aborts_lost};|;|PACKETS[31:16]
+tb_cmd|rxfe_cmd.sv|lost_reports <= lost_sum[8] ? 8'hFF : lost_sum[7:0];|lost_reports <= lost_sum[7:0];|at the limit, expected 255"
 
 # Build one bench into a folder, reading the RTL from another folder if given
 build_bench() {
@@ -61,7 +65,7 @@ done
 # Every fault must make its bench fail
 if [ $# -eq 0 ]; then
   number=0
-  echo "$faults" | while IFS='|' read -r bench file original faulty; do
+  echo "$faults" | while IFS='|' read -r bench file original faulty message; do
     number=$((number + 1))
     folder=$build/faults/$number
     mkdir -p "$folder/rtl"
@@ -82,11 +86,11 @@ open(path, "w").write(text.replace(os.environ["ORIGINAL"], os.environ["FAULTY"])
       exit 1
     fi
     "$folder/obj/V$bench" +verilator+seed+$seed +verilator+rand+reset+2 > "$folder/run.log" 2>&1 || true
-    if grep -q "^PASS $bench" "$folder/run.log"; then
-      echo "== fault $number ($file: $faulty): MISSED by $bench"
+    if grep -q "^PASS $bench" "$folder/run.log" || ! grep -q -F "$message" "$folder/run.log"; then
+      echo "== fault $number ($file: $faulty): MISSED by $bench, which must fail with \"$message\""
       exit 1
     fi
-    echo "== fault $number ($file: $faulty): caught by $bench, $(grep -m 1 -E 'ERROR|Assertion failed' "$folder/run.log" || echo 'no PASS line')"
+    echo "== fault $number ($file: $faulty): caught by $bench, $(grep -m 1 -F "$message" "$folder/run.log")"
   done || status=1
 fi
 exit $status

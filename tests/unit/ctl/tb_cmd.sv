@@ -48,6 +48,7 @@ module tb_cmd;
   logic                  report_ht = 1'b0;
   logic [15:0]           report_symbols = 16'd0;
   logic                  bist_busy_report = 1'b0;
+  logic [1:0]            aborts_lost = 2'd0;
   logic                  bist_report = 1'b0;
   logic [4:0]            bist_fail = 5'd0;
 
@@ -67,6 +68,12 @@ module tb_cmd;
   logic                  twin_readback_busy;
 
   always #4 clk = ~clk;
+
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
 
   // Assert the reset with an edge, so that every flop clears from its random start. The
   // synchronizer starts low, so that rst_n never falls at power-up and each flop clears only at a
@@ -117,6 +124,7 @@ module tb_cmd;
     .report_ht        (report_ht),
     .report_symbols   (report_symbols),
     .bist_busy_report (bist_busy_report),
+    .aborts_lost      (aborts_lost),
     .bist_report      (bist_report),
     .bist_fail        (bist_fail)
   );
@@ -145,6 +153,7 @@ module tb_cmd;
     .report_ht        (report_ht),
     .report_symbols   (report_symbols),
     .bist_busy_report (bist_busy_report),
+    .aborts_lost      (aborts_lost),
     .bist_report      (bist_report),
     .bist_fail        (bist_fail),
     .cmd_ready        (twin_cmd_ready),
@@ -356,6 +365,17 @@ module tb_cmd;
     sts_ready <= ($urandom_range(99) < ready_percent);
   end
 
+  // Keep the cycle of the last command transfer and of every response word
+  longint      command_cycle = 0;
+  longint      word_cycles [$];
+  logic [31:0] word_values [$];
+
+  always @(posedge clk) begin
+    if (rst_n && cmd_valid && cmd_ready) begin
+      command_cycle = cycle;
+    end
+  end
+
   // Check status packets as they leave
   bit          in_packet = 0;
   bit          packet_is_report = 0;
@@ -404,6 +424,8 @@ module tb_cmd;
         in_packet = (words_left != 0);
       end
       if (!packet_is_report) begin
+        word_cycles.push_back(cycle);
+        word_values.push_back(sts_data);
         if (response_words.size() == 0) begin
           fail($sformatf("unexpected response word %08h", sts_data));
         end else begin
@@ -471,10 +493,22 @@ module tb_cmd;
     end
   end
 
+  // Aborted packets that the delay line lost count as other packets, and as lost reports while
+  // the reports are on
+  task automatic count_aborts_lost(input logic [1:0] lost);
+    model_other = model_other + 16'(lost);
+    if (model_reports) begin
+      model_lost = (int'(model_lost) + int'(lost) > 255) ? 8'd255 : model_lost + 8'(lost);
+    end
+  endtask
+
   // Strobe report sources for one cycle
   task automatic strobe_reports(input bit packet, input logic [2:0] code, input logic ht, input logic [15:0] symbols,
-                                input bit busy, input bit bist, input logic [4:0] fail_bits);
+                                input bit busy, input bit bist, input logic [4:0] fail_bits,
+                                input logic [1:0] lost = 2'd0);
     @(negedge clk);
+    aborts_lost      = lost;
+    count_aborts_lost(lost);
     report_valid     = packet;
     report_code      = code;
     report_ht        = ht;
@@ -506,6 +540,7 @@ module tb_cmd;
     report_valid     = 1'b0;
     bist_busy_report = 1'b0;
     bist_report      = 1'b0;
+    aborts_lost      = 2'd0;
   endtask
 
   // Wait until every command is answered and the status stream has been quiet for a while;
@@ -764,6 +799,150 @@ module tb_cmd;
     if (reports_skipped - lost_before != 271) fail($sformatf("%0d reports lost, expected 271", reports_skipped - lost_before));
   endtask
 
+  // Read one register and give its word and the cycles of the header transfer and of the word
+  task automatic read_one(input logic [15:0] address, output logic [31:0] word, output longint sent,
+                          output longint seen);
+    int words_before;
+    send_queue.push_back({OP_READ, 8'd1, address});
+    expect_response({8'h82, 8'd1, 8'd0, address[7:0]});
+    expect_response(32'd0, 32'd0);
+    words_before = word_values.size();
+    wait_quiet();
+    if (word_values.size() != words_before + 2) begin
+      fail($sformatf("read of register %0d gave %0d words", address, word_values.size() - words_before));
+      word = 32'd0;
+      seen = 0;
+    end else begin
+      word = word_values[words_before + 1];
+      seen = word_cycles[words_before + 1];
+    end
+    sent = command_cycle;
+  endtask
+
+  // Compare lost_reports and PACKETS[31:16] with the model
+  task automatic check_aborts_counts(input string where);
+    logic [31:0] status;
+    logic [31:0] packets;
+    longint      sent;
+    longint      seen;
+    read_one(16'h0003, status, sent, seen);
+    read_one(16'h0008, packets, sent, seen);
+    if (status[15:8] !== model_lost) begin
+      fail($sformatf("lost_reports %0d %s, expected %0d", status[15:8], where, model_lost));
+    end
+    if (packets[31:16] !== model_other) begin
+      fail($sformatf("PACKETS[31:16] %0d %s, expected %0d", packets[31:16], where, model_other));
+    end
+  endtask
+
+  // A word written in v, seen in v + 2 with sts_ready at 1, includes an abort lost in a count
+  // cycle up to v - 2, whose aborts_lost is 1 in v - 1
+  task automatic timed_aborts(input logic [15:0] address);
+    logic [31:0] word;
+    logic [31:0] previous;
+    logic [15:0] got;
+    logic [15:0] expected;
+    string       name;
+    longint      sent;
+    longint      seen;
+    longint      latency;
+    name = (address == 16'h0003) ? "lost_reports" : "PACKETS[31:16]";
+    read_one(address, previous, sent, seen);
+    latency = seen - sent;
+    for (int offset = 5; offset >= 1; offset--) begin
+      send_queue.push_back({OP_READ, 8'd1, address});
+      expect_response({8'h82, 8'd1, 8'd0, address[7:0]});
+      expect_response(32'd0, 32'd0);
+      @(posedge clk);
+      while (!(cmd_valid && cmd_ready)) @(posedge clk);
+      sent = cycle;
+      while (cycle < sent + latency - longint'(offset)) @(negedge clk);
+      aborts_lost = 2'd1;
+      count_aborts_lost(2'd1);
+      @(negedge clk);
+      aborts_lost = 2'd0;
+      wait_quiet();
+      word = word_values[word_values.size() - 1];
+      seen = word_cycles[word_cycles.size() - 1];
+      if (seen - sent != latency) begin
+        fail($sformatf("word of register %0d seen %0d cycles after its READ, %0d before", address, seen - sent, latency));
+      end
+      got = (address == 16'h0003) ? 16'(word[15:8]) : word[31:16];
+      expected = ((address == 16'h0003) ? 16'(previous[15:8]) : previous[31:16]) + 16'(offset >= 3);
+      if (got !== expected) begin
+        fail($sformatf("%s %0d in a word written %0d cycles after the count cycle, expected %0d", name, got,
+                       offset - 1, expected));
+      end
+      if (address == 16'h0003) begin
+        previous[15:8] = previous[15:8] + 8'd1;
+      end else begin
+        previous[31:16] = previous[31:16] + 16'd1;
+      end
+    end
+  endtask
+
+  // Aborts lost in the delay line: counted in PACKETS[31:16] always and in lost_reports while the
+  // reports are on, saturating at 255, and seen by a word written two cycles after the count cycle
+  task automatic test_aborts_lost();
+    logic [31:0] words [$];
+    int          lost_before;
+    $display("%0t test aborts_lost", $time);
+    ready_percent = 100;
+    valid_percent = 100;
+    apply_reset(4);
+    lost_before = reports_skipped;
+
+    $display("%0t   one, two and three aborts lost, with the reports on and off", $time);
+    for (int n = 1; n <= 3; n++) begin
+      strobe_reports(0, 3'd0, 1'b0, 16'd0, 0, 0, 5'd0, 2'(n));
+      repeat (n) @(negedge clk);
+    end
+    check_aborts_counts("with reports on");
+    words = '{32'h0000_0000};
+    command_write(16'h0001, words);
+    wait_quiet();
+    for (int n = 1; n <= 3; n++) begin
+      strobe_reports(0, 3'd0, 1'b0, 16'd0, 0, 0, 5'd0, 2'(n));
+    end
+    check_aborts_counts("with reports off");
+    words = '{32'h0000_0001};
+    command_write(16'h0001, words);
+    wait_quiet();
+
+    $display("%0t   aborts lost in the cycle of a packet report, a BIST_BUSY and a lost report", $time);
+    strobe_reports(1, 3'd1, 1'b0, 16'd5, 1, 0, 5'd0, 2'd3);
+    wait_quiet();
+    check_aborts_counts("with a packet report and a BIST_BUSY in the same cycle");
+    ready_percent = 0;
+    repeat (4) @(negedge clk);
+    for (int i = 0; i < 6; i++) begin
+      strobe_reports(1, 3'd0, 1'b0, 16'(i), 0, 0, 5'd0, (i == 5) ? 2'd2 : 2'd0);
+      repeat (3) @(negedge clk);
+    end
+    model_lost = model_lost + 8'd1;
+    ready_percent = 100;
+    wait_quiet();
+    check_aborts_counts("with a report lost in the same cycle");
+    if (reports_skipped - lost_before != 1) begin
+      fail($sformatf("%0d reports lost at the full queue, expected 1", reports_skipped - lost_before));
+    end
+
+    $display("%0t   aborts lost around the write of a STATUS and a PACKETS word", $time);
+    timed_aborts(16'h0003);
+    timed_aborts(16'h0008);
+    check_aborts_counts("after the timed aborts");
+
+    $display("%0t   lost_reports saturates at 255 while PACKETS goes on counting", $time);
+    while (model_lost < 8'd250) begin
+      strobe_reports(0, 3'd0, 1'b0, 16'd0, 0, 0, 5'd0, 2'd3);
+    end
+    check_aborts_counts("below the limit");
+    for (int i = 0; i < 4; i++) begin
+      strobe_reports(0, 3'd0, 1'b0, 16'd0, 0, 0, 5'd0, 2'd3);
+    end
+    check_aborts_counts("at the limit");
+  endtask
+
   // Format passes live in the snapshot cycle and holds after it, LMS always follows its register
   task automatic check_snapshot(input logic [1:0] expect_format, input logic [31:0] expect_lms, input string where);
     if (format !== expect_format || lms_mode !== expect_lms[1:0] || train_shift !== expect_lms[7:4] ||
@@ -888,6 +1067,7 @@ module tb_cmd;
     test_bad_opcode();
     test_reports();
     test_lost_reports();
+    test_aborts_lost();
     test_snapshot();
     apply_reset(4);
     test_random(600);

@@ -67,7 +67,30 @@ FAULTS = [
      "end else if (restart || est_start) begin\n      released <= 1'b0;\n      est_done <= 1'b0;",
      "end else if (restart || est_start) begin\n      released <= 1'b0;\n      est_done <= 1'b1;",
      "cycles after sample 329, expected 2"),
+    ("abort markers sent under the marker hold", "tb_delay", None, "rxfe_delay.sv",
+     "end else if (!reading_next.valid && aborts_before != 10'd0 && !marker_hold) begin",
+     "end else if (!reading_next.valid && aborts_before != 10'd0) begin",
+     "abort marker sent while marker_hold was set"),
+    ("end markers sent under the marker hold", "tb_delay", None, "rxfe_delay.sv",
+     "end else if (reading_next.closed && !marker_hold) begin",
+     "end else if (reading_next.closed) begin",
+     "end marker of a read packet sent while marker_hold was set"),
+    ("abort count wraps at the limit", "tb_delay", None, "rxfe_delay.sv",
+     "        abort_sum        = {1'b0, ABORT_LIMIT};",
+     "        abort_sum        = abort_sum - 11'd1024;",
+     "abort markers ahead of packet 60, expected 1023"),
+    ("aborts_lost one short", "tb_delay", None, "rxfe_delay.sv",
+     "aborts_lost_next = 2'(abort_sum - {1'b0, ABORT_LIMIT});",
+     "aborts_lost_next = 2'(abort_sum - {1'b0, ABORT_LIMIT} - 11'd1);",
+     "aborts_lost 0 in cycle"),
+    ("aborts_lost never raised", "tb_delay", None, "rxfe_delay.sv",
+     "      aborts_lost  <= aborts_lost_next;",
+     "      aborts_lost  <= 2'd0;",
+     "aborts_lost gave 0 in all"),
 ]
+
+# Faults that an assertion stops before the bench's own check sees them, run past the assertions
+PAST_ASSERTIONS = {"abort count wraps at the limit"}
 
 
 def lint(job, slots, unit, extra):
@@ -148,7 +171,8 @@ def run(job, slots, binary, _, bench, plusargs, label, seed):
         return
     for line in text.splitlines():
         if line.startswith(bench + ":") and ("mismatch:" in line or "error" in line or "packets" in line
-                                             or "latency" in line or "ready" in line or "checked" in line):
+                                             or "latency" in line or "ready" in line or "checked" in line
+                                             or "abort" in line or "marker" in line):
             job.print("  " + line)
         elif "Assertion failed" in line or "%Error" in line:
             job.print("  " + line)
@@ -181,9 +205,13 @@ def fault(job, slots, _, label, bench, count, filename, original, faulty, messag
     binary = build(job, slots, bench, count, cores, folder, os.path.join(folder, "obj"))
     caught = False
     if binary is not None:
+        if label in PAST_ASSERTIONS:
+            plusargs = plusargs + ["+verilator+error+limit+1000000"]
         _, output = simulate(slots, job.number, [binary, "+verilator+seed+%d" % seed] + plusargs)
         caught = ("PASS " + bench) not in output and message in output
     job.print("fault %s: %s" % (label, "caught" if caught else "MISSED"))
+    if caught:
+        job.print("  " + next(line for line in output.splitlines() if message in line).strip())
     job.passed += 1 if caught else 0
     job.failed += 0 if caught else 1
 

@@ -16,6 +16,7 @@ module tb_delay;
   logic [15:0] smp_q = 16'd0;
   logic        bist_block = 1'b0;
   logic        hold = 1'b0;
+  logic        marker_hold = 1'b0;
   logic        ram_req;
   logic        ram_we;
   logic [8:0]  ram_addr;
@@ -41,6 +42,7 @@ module tb_delay;
   logic        dp_end;
   logic [2:0]  dp_end_code;
   logic        bist_report;
+  logic [1:0]  aborts_lost;
   logic        packet_open;
   logic        busy;
 
@@ -68,6 +70,7 @@ module tb_delay;
   logic        twin_dp_end;
   logic [2:0]  twin_dp_end_code;
   logic        twin_bist_report;
+  logic [1:0]  twin_aborts_lost;
   logic        twin_packet_open;
   logic        twin_busy;
 
@@ -95,8 +98,10 @@ module tb_delay;
   int      est_after = 329;
   int      est_pending = -1;
   int      hold_percent = 0;
+  int      marker_hold_percent = 0;
   int      cycle = 0;
   logic    hold_at_read [8];
+  logic    marker_hold_at_read [8];
 
   rxfe_delay dut (
     .clk         (clk),
@@ -109,6 +114,7 @@ module tb_delay;
     .smp_q       (smp_q),
     .bist_block  (bist_block),
     .hold        (hold),
+    .marker_hold (marker_hold),
     .ram_req     (ram_req),
     .ram_we      (ram_we),
     .ram_addr    (ram_addr),
@@ -134,6 +140,7 @@ module tb_delay;
     .dp_end      (dp_end),
     .dp_end_code (dp_end_code),
     .bist_report (bist_report),
+    .aborts_lost (aborts_lost),
     .packet_open (packet_open),
     .busy        (busy)
   );
@@ -149,6 +156,7 @@ module tb_delay;
     .smp_q       (smp_q),
     .bist_block  (bist_block),
     .hold        (hold),
+    .marker_hold (marker_hold),
     .ram_rdata   (ram_rdata),
     .est_done    (est_done),
     .ram_req     (twin_ram_req),
@@ -174,6 +182,7 @@ module tb_delay;
     .dp_end      (twin_dp_end),
     .dp_end_code (twin_dp_end_code),
     .bist_report (twin_bist_report),
+    .aborts_lost (twin_aborts_lost),
     .packet_open (twin_packet_open),
     .busy        (twin_busy)
   );
@@ -191,6 +200,12 @@ module tb_delay;
     end
   endtask
 
+  // A case's closing checks print even after many errors
+  task automatic fail_case(input string message);
+    errors++;
+    $display("tb_delay: error at the end of the case: %s", message);
+  endtask
+
   function automatic logic [31:0] value(input int packet, input int n);
     logic [15:0] re;
     re = {packet[5:0], n[9:0]};
@@ -201,11 +216,11 @@ module tb_delay;
   always @(negedge clk) begin
     if (rst_n && {ram_req, ram_we, ram_addr, ram_wdata, est_start, est_valid, est_index, est_i, est_q,
                   lag16_valid, lag16_i, lag16_q, lag64_valid, lag64_i, lag64_q, dp_valid, dp_first, dp_i,
-                  dp_q, dp_index, dp_end, dp_end_code, bist_report, packet_open, busy}
+                  dp_q, dp_index, dp_end, dp_end_code, bist_report, aborts_lost, packet_open, busy}
         !== {twin_ram_req, twin_ram_we, twin_ram_addr, twin_ram_wdata, twin_est_start, twin_est_valid,
              twin_est_index, twin_est_i, twin_est_q, twin_lag16_valid, twin_lag16_i, twin_lag16_q,
              twin_lag64_valid, twin_lag64_i, twin_lag64_q, twin_dp_valid, twin_dp_first, twin_dp_i,
-             twin_dp_q, twin_dp_index, twin_dp_end, twin_dp_end_code, twin_bist_report,
+             twin_dp_q, twin_dp_index, twin_dp_end, twin_dp_end_code, twin_bist_report, twin_aborts_lost,
              twin_packet_open, twin_busy}) begin
       fail("the unit with its gates open differs at the ports");
     end
@@ -239,16 +254,19 @@ module tb_delay;
     end
   end
 
-  // Hold the data path at random, and remember what it was at each decision
+  // Hold the data path and its markers at random, and remember both at each decision
   always @(negedge clk) begin
     hold = ($urandom_range(99) < hold_percent);
+    marker_hold = ($urandom_range(99) < marker_hold_percent);
   end
 
   always @(posedge clk) begin
     for (int k = 7; k > 0; k--) begin
       hold_at_read[k] <= hold_at_read[k-1];
+      marker_hold_at_read[k] <= marker_hold_at_read[k-1];
     end
     hold_at_read[0] <= hold;
+    marker_hold_at_read[0] <= marker_hold;
   end
 
   // Check the estimator stream and the lag reads
@@ -293,6 +311,13 @@ module tb_delay;
     if (rst_n && dp_valid && hold_at_read[2]) begin
       fail("data-path sample read while hold was set");
     end
+    if (rst_n && dp_end && marker_hold_at_read[2]) begin
+      fail((dp_end_code == CODE_ABORTED) ? "abort marker sent while marker_hold was set"
+                                         : "end marker of a read packet sent while marker_hold was set");
+    end
+    if (rst_n && !model_on && aborts_lost !== 2'd0) begin
+      fail($sformatf("aborts_lost %0d with no abort count near its limit", aborts_lost));
+    end
     if (rst_n && (dp_valid || dp_end) && current < 0) begin
       if (expected.size() == 0) begin
         fail("data-path item with no packet expected");
@@ -316,10 +341,332 @@ module tb_delay;
                        expected[0].id, dp_end_code, delivered, expected[0].code, expected[0].count_min,
                        expected[0].count_max));
       end
-      $display("tb_delay: packet %0d ended with code %0d after %0d samples", expected[0].id, dp_end_code, delivered);
+      if (expected[0].id >= 0) begin
+        $display("tb_delay: packet %0d ended with code %0d after %0d samples", expected[0].id, dp_end_code, delivered);
+      end
       void'(expected.pop_front());
       current = -1;
       checked_ends++;
+    end
+  end
+
+  // Rules model of the input buffer, the abort counts and the data path's decisions, for the case
+  // with held markers (interface chapter, sections Samples into the delay line and The data path).
+  // The case has one packet that joins the data path, and its estimates come long before it is read.
+  localparam int ABORT_LIMIT = 1023;
+  localparam int ITEM_NONE   = 0;
+  localparam int ITEM_SAMPLE = 1;
+  localparam int ITEM_END    = 2;
+  localparam int ITEM_ABORT  = 3;
+
+  typedef struct {
+    int id;
+    bit start;
+    bit last;
+    bit lost;
+  } entry_t;
+
+  bit      model_on = 1'b0;
+  entry_t  buffer [$];
+  bit      offered_valid = 1'b0;
+  bit      offered_start = 1'b0;
+  int      offered_id = 0;
+  int      last_valid = 0;
+  bit      input_open_model = 1'b0;
+  bit      close_due = 1'b0;
+  bit      write_open_model = 1'b0;
+  int      write_id = 0;
+  int      write_base = 0;
+  int      written = 0;
+  int      write_pointer_model = 0;
+  bit      joined = 1'b0;
+  bit      joined_written_now = 1'b0;
+  int      joined_id = -1;
+  int      joined_first = 0;
+  int      joined_samples = 0;
+  bit      joined_closed = 1'b0;
+  bit      joined_overflow = 1'b0;
+  bit      joined_estimated = 1'b0;
+  bit      waiting_model = 1'b0;
+  bit      reading_model = 1'b0;
+  int      reads_done = 0;
+  int      ahead = 0;
+  int      behind = 0;
+  int      lost_next = 0;
+  int      decided_cycle [$];
+  int      decided_item [$];
+  int      aborts_counted = 0;
+  int      aborts_lost_expected = 0;
+  int      aborts_lost_seen = 0;
+  int      kept_ahead = 0;
+  int      kept_behind = 0;
+  int      seen_ahead = 0;
+  int      seen_behind = 0;
+  bit      joined_started_seen = 1'b0;
+  bit      joined_end_seen = 1'b0;
+  int      takes_by_aborts [4] = '{0, 0, 0, 0};
+  int      lost_by_count [4] = '{0, 0, 0, 0};
+  int      ahead_most = 0;
+  int      behind_most = 0;
+  int      end_held = 0;
+  int      reads_under_marker_hold = 0;
+  int      reads_held = 0;
+
+  function automatic string item_name(input int item);
+    case (item)
+      ITEM_SAMPLE: return "a sample";
+      ITEM_END:    return "an end marker";
+      ITEM_ABORT:  return "an abort marker";
+      default:     return "nothing";
+    endcase
+  endfunction
+
+  task automatic model_reset();
+    buffer.delete();
+    decided_cycle.delete();
+    decided_item.delete();
+    offered_valid = 1'b0;
+    input_open_model = 1'b0;
+    close_due = 1'b0;
+    write_open_model = 1'b0;
+    joined = 1'b0;
+    joined_written_now = 1'b0;
+    joined_id = -1;
+    joined_closed = 1'b0;
+    joined_estimated = 1'b0;
+    waiting_model = 1'b0;
+    reading_model = 1'b0;
+    ahead = 0;
+    behind = 0;
+    lost_next = 0;
+  endtask
+
+  function automatic bit model_full();
+    int first;
+    bit any;
+    any = 1'b1;
+    if (reading_model && (!joined_closed || reads_done < joined_samples)) begin
+      first = joined_first + reads_done;
+    end else if (waiting_model) begin
+      first = joined_first;
+    end else if (write_open_model && written >= 160) begin
+      first = write_base + 160;
+    end else begin
+      any = 1'b0;
+    end
+    return any && (write_pointer_model - first == 512);
+  endfunction
+
+  // A packet closes: an aborted one is counted, a joined one gets its end
+  function automatic int close_write(input bit overflow);
+    write_open_model = 1'b0;
+    if (!joined_written_now) begin
+      return 1;
+    end
+    joined_written_now = 1'b0;
+    joined_closed      = 1'b1;
+    joined_overflow    = overflow;
+    joined_samples     = written - 160;
+    for (int k = 0; k < expected.size(); k++) begin
+      if (expected[k].id == joined_id) begin
+        expected[k].count_min = joined_samples;
+        expected[k].count_max = joined_samples;
+        expected[k].code      = overflow ? CODE_OVERFLOW : CODE_COMPLETE;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic join_check();
+    if (write_open_model && !joined_written_now && !joined && written >= 330) begin
+      joined             = 1'b1;
+      joined_written_now = 1'b1;
+      joined_id          = write_id;
+      joined_first       = write_base + 160;
+      waiting_model      = 1'b1;
+      expect_packet(write_id, 0, 1000, CODE_COMPLETE);
+    end else if (write_open_model && !joined_written_now && written >= 330) begin
+      fail("case setup: a second packet joined the data path");
+    end
+  endtask
+
+  always @(posedge clk) begin
+    entry_t entry;
+    bit     take;
+    bit     drop;
+    bit     start_buffered;
+    int     aborts;
+    int     sum;
+    int     lost;
+    int     item;
+    int     got;
+    if (rst_n && model_on) begin
+      // aborts_lost in the cycle after each count cycle
+      if (aborts_lost !== 2'(lost_next)) begin
+        fail($sformatf("aborts_lost %0d in cycle %0d, expected %0d", aborts_lost, cycle, lost_next));
+      end
+      aborts_lost_seen += int'(aborts_lost);
+      lost_next = 0;
+
+      // Data-path items against the decisions three cycles before
+      got = dp_valid ? ITEM_SAMPLE : !dp_end ? ITEM_NONE : (dp_end_code == CODE_ABORTED) ? ITEM_ABORT : ITEM_END;
+      if (decided_cycle.size() != 0 && decided_cycle[0] + 3 == cycle) begin
+        item = decided_item.pop_front();
+        void'(decided_cycle.pop_front());
+        if (got != item) begin
+          fail($sformatf("data path at the decision of cycle %0d: expected %s, got %s", cycle - 3, item_name(item),
+                         item_name(got)));
+        end
+      end else if (got != ITEM_NONE) begin
+        fail($sformatf("data path: %s in cycle %0d, three cycles after no decision", item_name(got), cycle));
+      end
+      if (got == ITEM_SAMPLE) begin
+        joined_started_seen = 1'b1;
+      end else if (got == ITEM_END) begin
+        joined_end_seen = 1'b1;
+      end else if (got == ITEM_ABORT && !joined_started_seen) begin
+        seen_ahead++;
+      end else if (got == ITEM_ABORT && joined_end_seen) begin
+        seen_behind++;
+      end else if (got == ITEM_ABORT) begin
+        fail("abort marker inside the joined packet");
+      end
+
+      if (est_done && joined && !joined_estimated) begin
+        joined_estimated = 1'b1;
+      end
+
+      // The take and the sample offered in this cycle
+      take = (dut.phase == 3'd5) && buffer.size() != 0;
+      if (take) begin
+        entry = buffer.pop_front();
+      end
+      if (offered_valid && (offered_start || input_open_model)) begin
+        if (buffer.size() < 2) begin
+          buffer.push_back('{id: offered_id, start: offered_start, last: 1'b0, lost: 1'b0});
+          input_open_model = input_open_model | offered_start;
+        end else begin
+          buffer[buffer.size() - 1].last = 1'b1;
+          buffer[buffer.size() - 1].lost = buffer[buffer.size() - 1].lost | offered_start;
+          input_open_model = 1'b0;
+        end
+      end
+      if (input_open_model && !offered_valid && cycle - last_valid == 49) begin
+        input_open_model = 1'b0;
+        if (buffer.size() != 0) begin
+          buffer[buffer.size() - 1].last = 1'b1;
+        end else begin
+          close_due = 1'b1;
+        end
+      end
+
+      // Write side and the abort counts
+      if (dut.phase == 3'd5) begin
+        aborts = 0;
+        drop = 1'b0;
+        join_check();
+        if (write_open_model && (close_due || (take && entry.start))) begin
+          aborts += close_write(1'b0);
+        end
+        close_due = 1'b0;
+        if (take && entry.start) begin
+          write_open_model = 1'b1;
+          write_id         = entry.id;
+          write_base       = write_pointer_model;
+          written          = 0;
+        end
+        if (take && write_open_model) begin
+          if (model_full()) begin
+            drop = 1'b1;
+          end else begin
+            if (entry.start) begin
+              opened.push_back(entry.id);
+            end
+            written++;
+            write_pointer_model++;
+          end
+        end
+        join_check();
+        if (write_open_model && (drop || (take && entry.last))) begin
+          aborts += close_write(drop);
+        end
+        if (take && entry.lost) begin
+          aborts++;
+        end
+        if (drop) begin
+          start_buffered = 1'b0;
+          foreach (buffer[k]) start_buffered |= buffer[k].start;
+          if (!start_buffered) begin
+            input_open_model = 1'b0;
+          end
+        end
+
+        sum  = (waiting_model ? behind : ahead) + aborts;
+        lost = (sum > ABORT_LIMIT) ? sum - ABORT_LIMIT : 0;
+        sum  = sum - lost;
+        for (int k = 0; k < aborts - lost; k++) begin
+          expect_packet(-1, 0, 0, CODE_ABORTED);
+        end
+        if (waiting_model) begin
+          behind = sum;
+          kept_behind += aborts - lost;
+        end else begin
+          ahead = sum;
+          kept_ahead += aborts - lost;
+        end
+        ahead_most  = (ahead > ahead_most) ? ahead : ahead_most;
+        behind_most = (behind > behind_most) ? behind : behind_most;
+        lost_next = lost;
+        aborts_counted += aborts;
+        aborts_lost_expected += lost;
+        if (take) begin
+          takes_by_aborts[aborts]++;
+        end
+        lost_by_count[lost]++;
+      end
+
+      // The data path's decision
+      if (dut.phase == 3'd2) begin
+        item = ITEM_NONE;
+        if (!reading_model && ahead == 0 && waiting_model) begin
+          reading_model = 1'b1;
+          waiting_model = 1'b0;
+          reads_done    = 0;
+          ahead         = behind;
+          behind        = 0;
+        end
+        if (reading_model) begin
+          if (!joined_estimated) begin
+            item = ITEM_NONE;
+          end else if (reads_done < (joined_closed ? joined_samples : written - 160)) begin
+            if (!hold) begin
+              item = ITEM_SAMPLE;
+              reads_done++;
+              reads_under_marker_hold += int'(marker_hold);
+            end else begin
+              reads_held++;
+            end
+          end else if (joined_closed && !marker_hold) begin
+            item = ITEM_END;
+            reading_model = 1'b0;
+          end else if (joined_closed) begin
+            end_held++;
+          end
+        end else if (ahead > 0 && !marker_hold) begin
+          item = ITEM_ABORT;
+          ahead--;
+        end
+        decided_cycle.push_back(cycle);
+        decided_item.push_back(item);
+      end
+    end
+
+    // The sample at the pins in this cycle is offered in the next
+    offered_valid = smp_valid;
+    offered_start = smp_start;
+    offered_id    = int'(smp_i[15:10]);
+    if (smp_valid) begin
+      last_valid = cycle;
     end
   end
 
@@ -366,6 +713,23 @@ module tb_delay;
 
   task automatic idle(input int cycles);
     repeat (cycles) @(negedge clk);
+  endtask
+
+  // One-sample packets: one to three start samples a slot, in consecutive cycles, so that starts
+  // are lost at the full input buffer and a take counts one, two or three aborts
+  task automatic flood(input int slots, inout int id);
+    int count;
+    int offset;
+    for (int k = 0; k < slots; k++) begin
+      count  = $urandom_range(1, 3);
+      offset = $urandom_range(0, 6 - count);
+      idle(offset);
+      for (int n = 0; n < count; n++) begin
+        send(id, 0, 1'b1, 1);
+        id = (id + 1) % 60;
+      end
+      idle(6 - offset - count);
+    end
   endtask
 
   task automatic drain();
@@ -426,12 +790,13 @@ module tb_delay;
     idle(60);
     drain();
 
-    $display("tb_delay: short packets queue behind a draining packet and keep their order");
+    $display("tb_delay: short packets queue behind a draining packet and keep their order, markers held at random");
     expect_packet(8, 440, 440, CODE_COMPLETE);
     expect_packet(9, 0, 0, CODE_ABORTED);
     expect_packet(10, 0, 0, CODE_ABORTED);
     expect_packet(11, 340, 340, CODE_COMPLETE);
     expect_packet(12, 0, 0, CODE_ABORTED);
+    marker_hold_percent = 40;
     packet(8, 600, 1);
     hold_percent = 50;
     packet(9, 10, 1);
@@ -441,6 +806,7 @@ module tb_delay;
     packet(12, 1, 1);
     idle(60);
     drain();
+    marker_hold_percent = 0;
 
     $display("tb_delay: a short packet that ends while a full one waits behind a draining one comes after it");
     expect_packet(23, 440, 440, CODE_COMPLETE);
@@ -579,6 +945,64 @@ module tb_delay;
     end
     est_after = 329;
     est_delay = 3;
+
+    $display("tb_delay: markers held for 2 x 900 slots of one-sample packets around a packet that joins, then released");
+    begin
+      int id;
+      model_reset();
+      model_on = 1'b1;
+      marker_hold_percent = 100;
+      idle(2);
+      id = 0;
+      flood(900, id);
+      wait_phase(3'd5);
+      for (int n = 0; n < 400; n++) begin
+        send(60, n, n == 0, (n == 0) ? 1 : 6);
+      end
+      flood(900, id);
+      idle(100);
+      $display("tb_delay: %0d aborts counted, %0d lost, at most %0d ahead and %0d behind; takes with 1, 2, 3 aborts: %0d, %0d, %0d",
+               aborts_counted, aborts_lost_expected, ahead_most, behind_most, takes_by_aborts[1], takes_by_aborts[2],
+               takes_by_aborts[3]);
+      if (ahead_most != ABORT_LIMIT || behind_most != ABORT_LIMIT || takes_by_aborts[2] == 0 || takes_by_aborts[3] == 0
+          || lost_by_count[1] == 0 || lost_by_count[2] == 0 || lost_by_count[3] == 0 || !joined) begin
+        fail_case("case setup: the counts did not reach the limit with every kind of take");
+      end
+
+      // Release: the markers ahead leave one a slot, then the packet is read with both holds at
+      // random, its end marker is held, and the markers behind it follow
+      marker_hold_percent = 0;
+      while (!reading_model) begin
+        @(negedge clk);
+      end
+      hold_percent = 30;
+      marker_hold_percent = 50;
+      while (reads_done < joined_samples - 2) begin
+        @(negedge clk);
+      end
+      marker_hold_percent = 100;
+      idle(120);
+      hold_percent = 0;
+      marker_hold_percent = 0;
+      drain();
+      model_on = 1'b0;
+      $display("tb_delay: %0d abort markers ahead of packet 60 and %0d behind it, aborts_lost gave %0d", seen_ahead,
+               seen_behind, aborts_lost_seen);
+      $display("tb_delay: packet 60 read %0d samples with marker_hold set and held %0d by hold, its end marker held %0d slots",
+               reads_under_marker_hold, reads_held, end_held);
+      if (reads_under_marker_hold == 0 || reads_held == 0 || end_held == 0) begin
+        fail_case("case setup: the holds did not meet the packet's reads and its end marker");
+      end
+      if (seen_ahead != kept_ahead) begin
+        fail_case($sformatf("%0d abort markers ahead of packet 60, expected %0d", seen_ahead, kept_ahead));
+      end
+      if (seen_behind != kept_behind) begin
+        fail_case($sformatf("%0d abort markers behind packet 60, expected %0d", seen_behind, kept_behind));
+      end
+      if (aborts_lost_seen != aborts_lost_expected) begin
+        fail_case($sformatf("aborts_lost gave %0d in all, expected %0d", aborts_lost_seen, aborts_lost_expected));
+      end
+    end
 
     $display("tb_delay: %0d data-path samples and %0d ends checked, %0d errors", checked_samples, checked_ends, errors);
     if (errors == 0 && opened.size() == 0) begin

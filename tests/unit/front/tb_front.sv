@@ -21,6 +21,8 @@ module tb_front;
   logic [15:0] smp_i = 16'd0;
   logic [15:0] smp_q = 16'd0;
   logic hold = 1'b0;
+  logic marker_hold = 1'b0;
+  logic [1:0] aborts_lost;
 
   logic        ram_req;
   logic        ram_we;
@@ -88,7 +90,7 @@ module tb_front;
   rxfe_delay u_delay (
     .clk (clk), .test_enable (1'b0), .rst_n (rst_n), .restart (restart),
     .smp_valid (smp_valid), .smp_start (smp_start), .smp_i (smp_i), .smp_q (smp_q),
-    .bist_block (1'b0), .hold (hold),
+    .bist_block (1'b0), .hold (hold), .marker_hold (marker_hold),
     .ram_req (ram_req), .ram_we (ram_we), .ram_addr (ram_addr), .ram_wdata (ram_wdata), .ram_rdata (ram_rdata),
     .est_start (est_start), .est_valid (est_valid), .est_index (est_index), .est_i (est_i), .est_q (est_q),
     .lag16_valid (lag16_valid), .lag16_i (lag16_i), .lag16_q (lag16_q),
@@ -96,7 +98,7 @@ module tb_front;
     .est_done (est_done),
     .dp_valid (dp_valid), .dp_first (dp_first), .dp_i (dp_i), .dp_q (dp_q), .dp_index (dp_index),
     .dp_end (dp_end), .dp_end_code (dp_end_code),
-    .bist_report (bist_report), .packet_open (packet_open), .busy (delay_busy)
+    .bist_report (bist_report), .aborts_lost (aborts_lost), .packet_open (packet_open), .busy (delay_busy)
   );
 
   rxfe_preamble u_preamble (
@@ -150,8 +152,16 @@ module tb_front;
     ram_rdata <= macro_out;
   end
 
+  // The marker hold comes at random at the same rate as hold, and no abort count nears its limit
   always @(negedge clk) begin
     hold = ($urandom_range(99) < hold_percent);
+    marker_hold = ($urandom_range(99) < hold_percent);
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && aborts_lost !== 2'd0) begin
+      fail($sformatf("aborts_lost %0d with no abort count near its limit", aborts_lost));
+    end
   end
 
   task automatic fail(input string message);
