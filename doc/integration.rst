@@ -414,28 +414,30 @@ take turns with reports, so the controller's software must keep this rule while 
    * - Commands
      - only those with a response of one or two words: READ of one register, WRITE, RESTART
    * - Gap from a response's last word (``sts_last``) to the next command header
-     - at least 68 cycles (567 ns)
+     - at least 44 cycles (367 ns)
    * - Multi-register READ and READ_STORE
      - only once the sample source has stopped and every packet that it started has been
        reported (``PACKETS``), or after a RESTART's ACK with the source stopped
 
-Under the rule no report is lost through the largest backlog that the data path can hold (20 end
-markers) and the one-sample packets, one a slot, that may follow it, for example from a packet
-detector that fires on noise. A one-register READ then returns its header 7 to 11 cycles after
-its own header, and a RESTART its ACK 15 to 19 cycles after, at most 4 cycles later than on an
-idle stream. At a gap of 67 cycles a report can be lost. A lost report is counted in
+Under the rule no report is lost through the longest run of reports that the block can send,
+42 reports 4 cycles apart from a backlog of 20 end markers with one-sample packets a slot behind
+it, for example from a packet detector that fires on noise. A one-register READ then returns its
+header 7 to 11 cycles after its own header, and a RESTART its ACK 15 to 18 cycles after, at most
+4 cycles later than on an idle stream. At a gap of 43 cycles a report can be lost.
+``python3 -m model.status_rule`` derives these figures from the interface chapter's rules. A lost
+report is counted in
 ``STATUS.lost_reports``, so read it after any traffic that broke the rule. In the ECO whose views
 you take, every READ that returns STATUS also clears the count, so add up the counts of all the
-STATUS words that you receive. With the status
-stream throttled no gap is enough. The block's ports cannot show that a report is still due,
-because the demapper can hold a tone for any time, so the end of the rule must come from what the
-chip knows about the sample source. A RESTART ends it at once, but the packets still in the block
-then get no report and are not counted.
+STATUS words that you receive. With the status stream throttled no gap is enough. The block's
+ports cannot show that a report is still due, because the demapper can hold a tone for any time,
+so the end of the rule must come from what the chip knows about the sample source. A RESTART ends
+it at once, but the packets still in the block then get no report and are not counted.
 
-A long enough run of short packets behind a packet whose symbols still wait at the equalizer
-overflows the FFT engine's queue of 16 entries (interface chapter, section FFT engine): twelve
-one-sample packets a slot apart behind a legacy packet of 636 samples do so. The block's state is
-then undefined until RESTART or ``rst_n``. This is an open defect of the release.
+A run of short packets behind a packet whose symbols still wait at the equalizer no longer
+overflows the FFT engine's queue. The data path holds their markers while 11 or more queue
+entries wait (interface chapter, section The data path), and the aborted packets wait in its
+counts. An aborted packet that finds its count full gets no report. It is counted in
+``PACKETS[31:16]`` and, while ``CONTROL.reports`` is 1, in ``STATUS.lost_reports``.
 
 Reset, scan and BIST
 --------------------

@@ -363,16 +363,13 @@ or a packet's report is still due, and no report is lost:
 - Hold ``sts_ready`` at 1.
 - Send only commands whose response has one or two words: a READ of one register, a WRITE, a
   RESTART. An error response is one word.
-- Transfer a command header no earlier than 68 cycles after the transfer of the previous
+- Transfer a command header no earlier than 44 cycles after the transfer of the previous
   response's last word (the word with ``sts_last``).
 
 Under the rule a READ of one register returns its header 7 to 11 cycles after its own header
-was transferred, and a RESTART its ACK 15 to 19 cycles after, never more than 4 cycles later
-than on an idle stream. At most one report goes ahead of a response, because the turn passes to
-the responses whenever a report is granted, so these waits hold on a free stream whatever the
-gap. The rule covers all the traffic that the rules of section Tone timing cover. A run of
-one-sample packets long enough to push a 17th entry onto the FFT engine's queue is outside them
-(section FFT engine).
+was transferred, and a RESTART its ACK 15 to 18 cycles after. At most one report goes ahead of a
+response, because the turn passes to the responses whenever a report is granted, so a response
+never comes more than 4 cycles later than on an idle stream, whatever the gap.
 
 The command and status ports cannot show that a report is still due, because the demapper can
 hold a tone for any time and the markers behind it wait. So keep the rule from the first start
@@ -382,7 +379,8 @@ channel store only then. Alternatively, stop the sample source and send a RESTAR
 no report can arrive until the next start sample, but the packets still in the block get no
 report and are not counted.
 
-The rule follows from the figures of section Command handler and status timing:
+The rule follows from the figures of sections The data path, FFT engine, Tone port and Command
+handler and status timing:
 
 .. list-table::
    :header-rows: 1
@@ -396,47 +394,64 @@ The rule follows from the figures of section Command handler and status timing:
      - 2 cycles
    * - End-marker pops at the tone port, at most
      - one every 4 cycles
-   * - Packets, and therefore end and abort markers behind a backlog, at most
+   * - End and abort markers decided by the data path, at most
      - one a slot (6 cycles)
-   * - BIST_BUSY reports, at most
-     - one a slot
-   * - Reports queued, at most
-     - 4
+   * - Decision to push onto the FFT engine's queue
+     - 32 cycles
+   * - Queue entries at which the marker hold stops markers
+     - 11
+   * - Markers in the engine's queue and on their way to it, at most
+     - 16
    * - End markers held in the reorder unit, at most
      - 4
-   * - FFT engine queue entries, at most
-     - 16
-   * - Largest backlog of end markers behind a packet's tones, the reorder unit's and the
-       queue's together
+   * - Largest backlog of end markers at the first pop p0
      - 20
+   * - Longest run of pops 4 cycles apart
+     - 42 pops, p0 to p0 + 164
+   * - Reports queued, at most
+     - 4
+   * - BIST_BUSY reports, at most
+     - one a slot
 
-The backlog forms while a packet's last symbol waits for its tones to leave, or while the
-equalizer works on an estimate, and the markers of the packets behind it collect in the reorder
-unit and the engine's queue. Once the tones have gone, the backlog leaves at one marker every 4
-cycles, so its reports fill the status port completely, while further one-sample packets, one a
-slot, keep adding a marker every 6 cycles. The first of them is pushed onto the engine's queue no
-earlier than p0 + 2, the cycle after the equalizer's first take from the queue, where p0 is the
-first pop, and can be popped 4 cycles after its push. A backlog of 20 therefore keeps the port
-full for up to 58 reports, from p0 to p0 + 228, and only then falls behind, so that the port
-is idle 2 cycles in every 6 while the one-sample packets last. While the port is full, a report is queued for 4
-cycles, so one report is in the queue at a time. A response that takes the port pushes every
-report behind it back by its own length, and the queue holds one more report until the port falls
-behind. It then drains by one report every 12 cycles.
+The backlog forms while the tone port sends a packet's last symbol, or while the equalizer works
+on an estimate, and the markers of the one-sample packets behind it collect in the reorder unit,
+the engine's queue and the data path. A marker is decided only while fewer than 11 queue entries
+wait, and it is pushed 32 cycles later, so the queue and the markers on their way hold at most 16
+at any time. Once the tones have gone, the backlog leaves at one pop every 4 cycles from p0, and
+the reports fill the status port, while further markers arrive one a slot at most.
 
-At a gap of 68 cycles, one-register READs take the port 77 cycles apart or more (the header is
+The worst case for the port is not the fullest queue. With 16 markers queued at p0 the marker
+hold stays at 1 until the equalizer's takes, one in the cycle after each pop, have brought the queue
+down to 10, so the markers behind arrive late and the run ends after 29 to 32 pops. The longest
+run comes from one-sample packets a slot apart whose markers are decided in every slot and are
+never held. At p0 the reorder unit holds 4 markers, the queue 11, and 5 more were decided in
+p0 - 28 to p0 - 4 and are on their way. The equalizer's take in p0 + 1 leaves 10 entries, so the
+decision of p0 + 2 and every later one goes ahead, and the pops stay 4 cycles apart for 42 pops,
+from p0 to p0 + 164, with slot phase 0 in p0. The reports arrive from p0 + 1 to p0 + 165 and keep
+the port full. From then on the port is idle 2 cycles in every 6 while the one-sample packets
+last. While the port is full, a report is queued for 4 cycles, so one report is in the queue at a
+time. A response that takes the port pushes every report behind it back by its own length, and
+the queue holds one more report until the port falls behind. It then drains by one report every
+12 cycles.
+
+At a gap of 44 cycles, one-register READs take the port 53 cycles apart or more (the header is
 taken 2 cycles after its transfer, the response starts 2 cycles later, its two words take 4
-cycles, and a report may go ahead of it), so up to four of them fall into the full stretch, the
-fourth near its end. Worked through the rules cycle by cycle, with 20 markers popped from p0 and
-a one-sample packet behind them every slot, pushed from p0 + 2 to p0 + 7 on, every alignment of
-the READs keeps all reports at a gap of 68 (``python3 -m model.status_rule`` works the cases). At
-a gap of 67, with the first marker behind pushed in p0 + 2 and the first READ header transferred
-in p0 - 79, the fourth READ comes one cycle earlier, the 59th report of the burst finds four
-queued and is lost, ``lost_reports`` counts 1, and every other word appears in the cycle that
-the rules give. A header-only response takes half the port time of a READ, so the limit of 68
-covers it too.
+cycles, and a report may go ahead of it). Every alignment of the READs keeps all reports. At a
+gap of 43, with the first READ header transferred in p0 - 103, the READ headers follow in
+p0 - 51, p0 + 1, p0 + 54, p0 + 106 and p0 + 158. The 42nd report of the run, which arrives in
+p0 + 165, then finds four queued and is lost, and ``lost_reports`` counts 1. A header-only
+response takes half the port time of a READ, so the limit of 44 covers it too.
+
+``python3 -m model.status_rule`` gives these figures. It works the rules of section Tone timing
+through every reachable state at p0, that is every queue count, every set of markers on their
+way with their decision cycles, 0 to 4 markers in the reorder unit with the equalizer resuming
+before or after the tone port, and every slot phase, with a one-sample packet due in every slot
+from then on. For each resulting pattern of pops it tries every alignment of the command
+headers. ``--markers free`` gives the figures of release 1.6, in which the data path sent
+markers whatever the queue held.
 
 Beyond the rule, a report that arrives with four queued is lost and counted, and the words
-already queued are sent as usual. The shortest gaps for longer responses through the largest
+already queued are sent as usual. The shortest gaps for longer responses through the same
 backlog are:
 
 .. list-table::
@@ -446,13 +461,13 @@ backlog are:
    * - Response
      - Gap after every response
    * - 1 word (WRITE, RESTART, error)
-     - 28 cycles
+     - 20 cycles
    * - 2 words (READ of one register)
-     - 68 cycles
+     - 44 cycles
    * - 3 words (READ of two registers)
-     - 104 cycles
+     - 72 cycles
    * - 4 to 6 words (READ of three to five registers)
-     - 212 to 228 cycles
+     - 148 to 164 cycles
    * - 7 words or more
      - no gap is enough
    * - READ_STORE
@@ -462,14 +477,15 @@ With a throttled status stream no gap is enough, because a report that waits for
 ``sts_ready`` holds the queue: four reports queued behind a stalled word lose the next one, and
 a response still waits behind at most one report, as long as the words ahead of it take to be
 transferred. The gaps above hold when every response is that long. A train that mixes lengths
-must keep, after every response, the gap of its longest response: one-register READs at 68
-behind a two-register READ at 104 lose a report in some alignments.
+must keep, after every response, the gap of its longest response: one-register READs at 44
+around a two-register READ at 72 lose a report in some alignments.
 
 The burst of row M2 of the design review (a legacy packet of 1120 samples and twelve one-sample
-packets a slot apart) loses no report under the rule. With a one-register READ of
-STATUS always waiting at ``cmd_ready`` it loses three reports (the 8th, 10th and 12th, or the
-9th, 11th and 13th, with the alignment), and with each header transferred in the cycle of the
-previous response's ``sts_last`` it loses one.
+packets a slot apart) loses no report under the rule. Its losses without the rule, three reports
+with a one-register READ of STATUS always waiting at ``cmd_ready`` and one with each header
+transferred in the cycle of the previous response's ``sts_last``, were found with the markers of
+release 1.6. They have not been worked again with the marker hold, which can delay the markers
+of that burst, since the legacy packet's windows also count in the engine's queue.
 
 A READ's STATUS word carries ``lost_reports`` as it stands in the cycle in which the word is
 written to the status register, so a report lost in that cycle or later counts in the next

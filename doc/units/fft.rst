@@ -160,21 +160,24 @@ a window or follows a marker, so it finds at most 11. No queue entry is ever ref
 
 With held markers the backlog waiting for reports grows with the run of one-sample packets and
 with the time ``tone_ready`` stays at 0, but it waits in the delay line's counts, and those
-markers reach the engine at most one a slot. At the first pop p0 of a backlog, the reorder unit
-holds at most 4 markers and the queue and the data path together at most 16, since every marker
-was sent with at most 10 entries queued and at most 5 others in flight. With all 20 present at
-p0, the next marker can be decided only once the equalizer's takes after the pops have brought
-the queue down to 10, in p0 + 22 at the earliest, and it is pushed 32 cycles later. With fewer
-in the queue, the markers still in flight arrive earlier but the backlog is smaller by as many.
-The status port therefore sees a shorter full stretch than in release 1.6, whose rule assumed
-20 markers at p0 and one a slot from p0 + 2. ``python3 -m model.status_rule`` works the cases
-through the interface chapter's rules (section Reading status during packet traffic gives the
-figures). Merged markers would give the same stretch or a shorter one, because they change only
-how many reports the held packets get, not when markers reach the queue.
+markers reach the engine at most one a slot. A marker is decided only with at most 10 entries
+queued and is pushed 32 cycles later, so the queue and the markers on their way hold at most 16,
+and the reorder unit 4 more. The worst case for the status port is not the fullest queue. With 16
+queued at the first pop p0 the hold keeps the markers behind back until the equalizer's takes
+have brought the queue to 10, and the pops stay 4 cycles apart for only 29 to 32 pops. The longest
+run comes from markers that were never held: 4 in the reorder unit, 11 queued and 5 on their way
+at p0, with the next decided in p0 + 2. The pops then stay 4 cycles apart for 42 pops, against 58
+in release 1.6, and the controller's gap between a response and the next command header falls
+from 68 to 44 cycles (interface chapter, section Reading status during packet traffic, from
+``python3 -m model.status_rule``).
+
+Merged markers give the same figures. They need the same hold at 11 to keep the queue bound, and
+with a one-sample packet due every slot each decision the hold allows still sends one marker, so
+the reports arrive in the same cycles. The model's ``--markers merged`` works that case.
 
 Held markers were chosen. They keep one report per packet, need no change to the report format
-or to ``PACKETS``, and touch only the delay line, the engine and the command handler. The polling
-rule's gap shrinks under either remedy, so merging buys nothing that the controller needs.
+or to ``PACKETS``, and touch only the delay line, the engine and the command handler. Merging
+would shorten no stretch on the status port, so it buys nothing that the controller needs.
 
 The abort counts saturate at 1023, and the aborts of one take are counted in turn. An aborted
 packet that finds its count at 1023 is lost. The delay line signals it on ``aborts_lost``, and
@@ -346,7 +349,7 @@ Results
 -------
 
 Figures from ``tests/unit/back/run.py`` (FFT bench, 83 windows and 48 requested transforms per
-run, five access patterns).
+run, six access patterns).
 
 .. list-table::
    :header-rows: 1
@@ -365,6 +368,16 @@ write data gate that ignores equalizer writes, a product gate one stage late, a 
 misses end markers and an input gate that misses the first sample of a window. The first three
 must trip their assertions. All five must also show in the bench's own comparison at the ports,
 in a second run that goes on past the assertions.
+
+The bench checks ``marker_hold`` in every cycle of every run. It counts the queue's entries by
+the interface chapter's rules (section FFT engine): a window pushed in the write cycle of its
+last sample, an end marker in the cycle after it, less the equalizer's takes. ``marker_hold``
+must be 1 exactly while 11 or more entries are counted. Its stand-in for the data path sends an
+end marker only in a slot whose ``marker_hold`` is 0. Only mode ``crowded`` fills the queue that
+far: 20 abort markers come first, one a slot and 31 cycles after their decision as in the data
+path, while the equalizer takes nothing for 1,500 cycles, and the queue holds at most 16 entries
+after a push. A fault that raises ``marker_hold`` from 12 entries must fail that run. The other
+five modes reach 9 or 10 entries.
 
 The bench also checks why a requested transform waits. Every cycle in which a request waits
 must be followed within 8 cycles by a write to the requested set at a bank port, before the
