@@ -120,15 +120,19 @@ Data path
 ---------
 
 The unit keeps the packet being read, at most one packet waiting behind it, and two counts of
-ABORTED end markers: those due before the waiting packet and those due after it. A second packet
-can never wait: it would need 330 samples in the delay line beside the unread samples of the
-packet being read and the 330 or more samples of the waiting one, which the overflow rule below
-forbids, and an assertion checks it.
+ABORTED end markers: those due before the waiting packet and those due after it, each saturating
+at 1023. Aborts past 1023 are lost and leave on ``aborts_lost`` for the command handler to count.
+While markers are held, a packet can wait for as long as the markers ahead of it, and the line
+goes on storing the packets behind it. A packet that reaches its sample 329 while another waits
+is therefore dropped at that take, as if the line were full, and counted as aborted, and an
+assertion checks that no second packet waits.
 
 In phase 2 the unit reads the next sample of the packet being read, unless ``hold`` is 1 or the
 packet has no unread sample yet. When a closed packet has no sample left, it sends the end marker
-with the packet's code instead, and ``hold`` does not stop it. Without a packet being read it sends
-the ABORTED markers due, one a slot, and then lets the waiting packet follow. At most one item, a
+with the packet's code instead, unless ``marker_hold`` is 1. Without a packet being read it sends
+the ABORTED markers due, one a slot while ``marker_hold`` is 0, and then lets the waiting packet
+follow. ``marker_hold`` keeps the FFT engine's queue from overflowing (FFT engine chapter,
+section Room for end markers). At most one item, a
 sample or an end marker, leaves the unit in a slot, in phase 5, and the items of different packets
 keep the order in which the packets started. ``dp_index`` counts the data samples of the
 packet from 0, and ``dp_first`` marks sample 0. A flag of its own marks the first read, since only
@@ -217,7 +221,8 @@ buffer after 351 samples and after 101; an ``smp_start`` lost at the input buffe
 reads are held until the delay line is full (512 samples, OVERFLOW); estimates that come before
 sample 329; ``smp_start`` during the memory test; a soft restart in mid-packet; a soft restart
 of one cycle in each phase of the slot; and estimates that arrive in each phase of the slot, after
-sample 319 and after sample 329; and markers held for a long time, described below. The bench
+sample 319 and after sample 329; and markers held for a long time, with and without a packet
+refused at its sample 329, described below. The bench
 also checks that no sample is read in a slot whose ``hold`` was 1 and that no end or abort marker
 leaves a slot whose ``marker_hold`` was 1. A second copy of the unit runs beside it with ``test_enable`` at 1, so with every
 gate open, and the bench compares every output of the two in every cycle. A gate whose enable
@@ -231,7 +236,8 @@ starts are lost at the input buffer and a take counts one, two or three aborts. 
 1023. Then ``marker_hold`` falls, and later it is set at random while the packet is read, with
 ``hold`` at random too, and held at 1 over the packet's end marker. A model of the rules in the
 interface chapter (sections Samples into the delay line and The data path) follows the input
-buffer, the abort counts and every phase-2 decision, and the bench checks the following:
+buffer, every write, the abort counts and every phase-2 decision, and the bench checks the
+following:
 
 - Each decision's sample, end marker, abort marker or nothing appears on the data path three
   cycles later. So held markers leave one a slot once ``marker_hold`` falls, in order with the
@@ -242,10 +248,33 @@ buffer, the abort counts and every phase-2 decision, and the bench checks the fo
   the aborts counted less those. The case fails unless both counts reach 1023, takes with two and
   three aborts occur, ``aborts_lost`` gives 1, 2 and 3, and both holds meet the packet's reads and
   its end marker.
+- Each take writes its sample in the next phase 0, or writes nothing where the rules refuse it.
+- ``packet_open`` follows the input side and the write side of the model in every cycle.
 
-The fault list holds five faults of the marker hold: abort markers and end markers that ignore it,
-an abort count that wraps instead of saturating, ``aborts_lost`` one short, and ``aborts_lost``
-never raised. Each must fail the bench with its own message. The wrapping count also trips
-``aborts_fit``, so its run goes on past the assertions. Release 1.6's delay line, behind the
-ports of this release, fails the case: its markers leave while held, 1428 and 1404 abort markers
+Two more cases run with the same model and checks. In each, ``marker_hold`` stays at 1 while ten
+slots of one-sample packets come, then a packet of 336 samples that joins and waits behind their
+abort markers, then a second packet that reaches its sample 329 while the first still waits. The
+rules refuse that take: sample 329 is not written, and the second packet is aborted and counted
+behind the waiting one.
+
+- In the first case, sample 330 follows sample 329 one cycle later, so that it is buffered at the
+  take, and the rest of the 400 samples and five slots of one-sample packets follow. The input
+  side stops accepting at the take, so no later sample of the second packet is written, and the
+  one-sample packets are counted behind the waiting packet.
+- In the second case, the start sample of a third packet of six samples follows sample 329 one
+  cycle later. The input side keeps accepting, every sample of the third packet is written, and
+  the packet is aborted at its idle gap, behind the waiting packet.
+
+Then ``marker_hold`` falls. The bench checks that the markers ahead leave first, then the reads
+and end marker of the waiting packet, then the markers behind it, as many on each side as the
+model counted. Each case fails unless the waiting packet still waits at the end of the traffic
+and the model refused exactly one take, with a start sample buffered in the second case only.
+
+The fault list holds six faults of the marker hold: abort markers and end markers that ignore it,
+an abort count that wraps instead of saturating, ``aborts_lost`` one short, ``aborts_lost``
+never raised, and a second packet that joins at its sample 329 while another waits. Each must
+fail the bench with its own message. The wrapping count also trips ``aborts_fit``, and the second
+packet that joins trips ``one_waiting_packet``, so these two runs go on past the assertions.
+Release 1.6's delay line, behind the ports of this release, fails the case with held markers
+around packet 60: its markers leave while held, 1428 and 1404 abort markers
 come instead of 1023 each, and ``aborts_lost`` stays 0.

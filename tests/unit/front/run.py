@@ -87,10 +87,14 @@ FAULTS = [
      "      aborts_lost  <= aborts_lost_next;",
      "      aborts_lost  <= 2'd0;",
      "aborts_lost gave 0 in all"),
+    ("no abort at sample 329 while a packet waits", "tb_delay", None, "rxfe_delay.sv",
+     "if (full || (waiting_next.valid && !write_queued_next && write_count_next == LAST_ESTIMATE)) begin",
+     "if (full) begin",
+     "sample 329 written while packet"),
 ]
 
 # Faults that an assertion stops before the bench's own check sees them, run past the assertions
-PAST_ASSERTIONS = {"abort count wraps at the limit"}
+PAST_ASSERTIONS = {"abort count wraps at the limit", "no abort at sample 329 while a packet waits"}
 
 
 def lint(job, slots, unit, extra):

@@ -350,67 +350,85 @@ module tb_delay;
     end
   end
 
-  // Rules model of the input buffer, the abort counts and the data path's decisions, for the case
-  // with held markers (interface chapter, sections Samples into the delay line and The data path).
-  // The case has one packet that joins the data path, and its estimates come long before it is read.
-  localparam int ABORT_LIMIT = 1023;
-  localparam int ITEM_NONE   = 0;
-  localparam int ITEM_SAMPLE = 1;
-  localparam int ITEM_END    = 2;
-  localparam int ITEM_ABORT  = 3;
+  // Rules model of the input buffer, the writes, the abort counts and the data path's decisions
+  // (interface chapter, sections Samples into the delay line and The data path). A joined packet
+  // takes its estimates from est_done. The markers ahead and behind are counted around the first
+  // packet that joins after the model is reset, the tracked packet.
+  localparam int ABORT_LIMIT   = 1023;
+  localparam int LAST_ESTIMATE = 329;
+  localparam int ITEM_NONE     = 0;
+  localparam int ITEM_SAMPLE   = 1;
+  localparam int ITEM_END      = 2;
+  localparam int ITEM_ABORT    = 3;
 
   typedef struct {
-    int id;
-    bit start;
-    bit last;
-    bit lost;
+    logic [31:0] sample;
+    bit          start;
+    bit          last;
+    bit          overflow;
+    bit          lost;
   } entry_t;
 
-  bit      model_on = 1'b0;
-  entry_t  buffer [$];
-  bit      offered_valid = 1'b0;
-  bit      offered_start = 1'b0;
-  int      offered_id = 0;
-  int      last_valid = 0;
-  bit      input_open_model = 1'b0;
-  bit      close_due = 1'b0;
-  bit      write_open_model = 1'b0;
-  int      write_id = 0;
-  int      write_base = 0;
-  int      written = 0;
-  int      write_pointer_model = 0;
-  bit      joined = 1'b0;
-  bit      joined_written_now = 1'b0;
-  int      joined_id = -1;
-  int      joined_first = 0;
-  int      joined_samples = 0;
-  bit      joined_closed = 1'b0;
-  bit      joined_overflow = 1'b0;
-  bit      joined_estimated = 1'b0;
-  bit      waiting_model = 1'b0;
-  bit      reading_model = 1'b0;
-  int      reads_done = 0;
-  int      ahead = 0;
-  int      behind = 0;
-  int      lost_next = 0;
-  int      decided_cycle [$];
-  int      decided_item [$];
-  int      aborts_counted = 0;
-  int      aborts_lost_expected = 0;
-  int      aborts_lost_seen = 0;
-  int      kept_ahead = 0;
-  int      kept_behind = 0;
-  int      seen_ahead = 0;
-  int      seen_behind = 0;
-  bit      joined_started_seen = 1'b0;
-  bit      joined_end_seen = 1'b0;
-  int      takes_by_aborts [4] = '{0, 0, 0, 0};
-  int      lost_by_count [4] = '{0, 0, 0, 0};
-  int      ahead_most = 0;
-  int      behind_most = 0;
-  int      end_held = 0;
-  int      reads_under_marker_hold = 0;
-  int      reads_held = 0;
+  typedef struct {
+    bit valid;
+    int id;
+    int first;
+    int samples;
+    bit closed;
+    bit overflow;
+    bit estimated;
+  } joined_t;
+
+  bit          model_on = 1'b0;
+  entry_t      buffer [$];
+  bit          offered_valid = 1'b0;
+  bit          offered_start = 1'b0;
+  logic [31:0] offered_sample = 32'd0;
+  int          last_valid = 0;
+  bit          input_open_model = 1'b0;
+  bit          close_due = 1'b0;
+  bit          write_open_model = 1'b0;
+  bit          write_joined = 1'b0;
+  bit          write_estimated = 1'b0;
+  int          write_id = 0;
+  int          write_base = 0;
+  int          written = 0;
+  int          write_pointer_model = 0;
+  bit          write_due = 1'b0;
+  logic [31:0] write_due_sample = 32'd0;
+  int          refused_id = -1;
+  int          refused_behind = -1;
+  joined_t     reading_packet;
+  joined_t     waiting_packet;
+  int          reads_done = 0;
+  int          ahead = 0;
+  int          behind = 0;
+  int          lost_next = 0;
+  int          decided_cycle [$];
+  int          decided_item [$];
+  int          tracked_id = -1;
+  bit          tracked_joined = 1'b0;
+  int          tracked_samples = 0;
+  bit          tracked_started_seen = 1'b0;
+  bit          tracked_end_seen = 1'b0;
+  int          aborts_counted = 0;
+  int          aborts_lost_expected = 0;
+  int          aborts_lost_seen = 0;
+  int          kept_ahead = 0;
+  int          kept_behind = 0;
+  int          seen_ahead = 0;
+  int          seen_behind = 0;
+  int          takes_by_aborts [4] = '{0, 0, 0, 0};
+  int          lost_by_count [4] = '{0, 0, 0, 0};
+  int          ahead_most = 0;
+  int          behind_most = 0;
+  int          end_held = 0;
+  int          reads_under_marker_hold = 0;
+  int          reads_held = 0;
+  int          writes_checked = 0;
+  int          refusals = 0;
+  int          refusals_with_start = 0;
+  int          refusals_with_sample = 0;
 
   function automatic string item_name(input int item);
     case (item)
@@ -421,6 +439,7 @@ module tb_delay;
     endcase
   endfunction
 
+  // Start from an idle unit, with every count of the case at 0
   task automatic model_reset();
     buffer.delete();
     decided_cycle.delete();
@@ -429,64 +448,96 @@ module tb_delay;
     input_open_model = 1'b0;
     close_due = 1'b0;
     write_open_model = 1'b0;
-    joined = 1'b0;
-    joined_written_now = 1'b0;
-    joined_id = -1;
-    joined_closed = 1'b0;
-    joined_estimated = 1'b0;
-    waiting_model = 1'b0;
-    reading_model = 1'b0;
+    write_joined = 1'b0;
+    write_due = 1'b0;
+    refused_id = -1;
+    reading_packet = '{valid: 1'b0, id: -1, first: 0, samples: 0, closed: 1'b0, overflow: 1'b0, estimated: 1'b0};
+    waiting_packet = reading_packet;
     ahead = 0;
     behind = 0;
     lost_next = 0;
+    tracked_id = -1;
+    tracked_joined = 1'b0;
+    tracked_started_seen = 1'b0;
+    tracked_end_seen = 1'b0;
+    aborts_counted = 0;
+    aborts_lost_expected = 0;
+    aborts_lost_seen = 0;
+    kept_ahead = 0;
+    kept_behind = 0;
+    seen_ahead = 0;
+    seen_behind = 0;
+    takes_by_aborts = '{0, 0, 0, 0};
+    lost_by_count = '{0, 0, 0, 0};
+    ahead_most = 0;
+    behind_most = 0;
+    end_held = 0;
+    reads_under_marker_hold = 0;
+    reads_held = 0;
+    writes_checked = 0;
+    refusals = 0;
+    refusals_with_start = 0;
+    refusals_with_sample = 0;
   endtask
 
+  // The oldest sample that a write must not reach
   function automatic bit model_full();
     int first;
-    bit any;
-    any = 1'b1;
-    if (reading_model && (!joined_closed || reads_done < joined_samples)) begin
-      first = joined_first + reads_done;
-    end else if (waiting_model) begin
-      first = joined_first;
+    if (reading_packet.valid && (!reading_packet.closed || reads_done < reading_packet.samples)) begin
+      first = reading_packet.first + reads_done;
+    end else if (waiting_packet.valid) begin
+      first = waiting_packet.first;
     end else if (write_open_model && written >= 160) begin
       first = write_base + 160;
     end else begin
-      any = 1'b0;
+      return 1'b0;
     end
-    return any && (write_pointer_model - first == 512);
+    return write_pointer_model - first == 512;
+  endfunction
+
+  function automatic joined_t closed_packet(input joined_t packet, input bit overflow);
+    packet.closed   = 1'b1;
+    packet.overflow = overflow;
+    packet.samples  = written - 160;
+    return packet;
   endfunction
 
   // A packet closes: an aborted one is counted, a joined one gets its end
   function automatic int close_write(input bit overflow);
     write_open_model = 1'b0;
-    if (!joined_written_now) begin
+    if (!write_joined) begin
       return 1;
     end
-    joined_written_now = 1'b0;
-    joined_closed      = 1'b1;
-    joined_overflow    = overflow;
-    joined_samples     = written - 160;
-    for (int k = 0; k < expected.size(); k++) begin
-      if (expected[k].id == joined_id) begin
-        expected[k].count_min = joined_samples;
-        expected[k].count_max = joined_samples;
+    if (waiting_packet.valid) begin
+      waiting_packet = closed_packet(waiting_packet, overflow);
+    end else begin
+      reading_packet = closed_packet(reading_packet, overflow);
+    end
+    if (write_id == tracked_id) begin
+      tracked_samples = written - 160;
+    end
+    for (int k = expected.size() - 1; k >= 0; k--) begin
+      if (expected[k].id == write_id) begin
+        expected[k].count_min = written - 160;
+        expected[k].count_max = written - 160;
         expected[k].code      = overflow ? CODE_OVERFLOW : CODE_COMPLETE;
+        break;
       end
     end
     return 0;
   endfunction
 
+  // A packet joins as its 330th sample is written, and waits
   task automatic join_check();
-    if (write_open_model && !joined_written_now && !joined && written >= 330) begin
-      joined             = 1'b1;
-      joined_written_now = 1'b1;
-      joined_id          = write_id;
-      joined_first       = write_base + 160;
-      waiting_model      = 1'b1;
+    if (write_open_model && !write_joined && written >= LAST_ESTIMATE + 1) begin
+      write_joined   = 1'b1;
+      waiting_packet = '{valid: 1'b1, id: write_id, first: write_base + 160, samples: 0, closed: 1'b0,
+                         overflow: 1'b0, estimated: write_estimated};
       expect_packet(write_id, 0, 1000, CODE_COMPLETE);
-    end else if (write_open_model && !joined_written_now && written >= 330) begin
-      fail("case setup: a second packet joined the data path");
+      if (tracked_id < 0) begin
+        tracked_id     = write_id;
+        tracked_joined = 1'b1;
+      end
     end
   endtask
 
@@ -494,12 +545,16 @@ module tb_delay;
     entry_t entry;
     bit     take;
     bit     drop;
+    bit     refuse;
     bit     start_buffered;
+    bit     gap_close;
+    bit     wrote;
     int     aborts;
     int     sum;
     int     lost;
     int     item;
     int     got;
+    int     available;
     if (rst_n && model_on) begin
       // aborts_lost in the cycle after each count cycle
       if (aborts_lost !== 2'(lost_next)) begin
@@ -507,6 +562,26 @@ module tb_delay;
       end
       aborts_lost_seen += int'(aborts_lost);
       lost_next = 0;
+
+      // packet_open from the input side and the write side
+      if (packet_open !== (input_open_model || write_open_model)) begin
+        fail($sformatf("packet_open %0d, expected %0d", packet_open, input_open_model || write_open_model));
+      end
+
+      // The write of the last take
+      if (dut.phase == 3'd0) begin
+        wrote = ram_req && ram_we;
+        if (wrote && refused_id >= 0) begin
+          fail($sformatf("packet %0d sample 329 written while packet %0d waits", refused_id, refused_behind));
+        end else if (wrote != write_due || (wrote && ram_wdata !== write_due_sample)) begin
+          fail($sformatf("write of the take in cycle %0d: expected %s, got %s", cycle - 1,
+                         write_due ? $sformatf("%h", write_due_sample) : "none",
+                         wrote ? $sformatf("%h", ram_wdata) : "none"));
+        end
+        writes_checked++;
+        write_due  = 1'b0;
+        refused_id = -1;
+      end
 
       // Data-path items against the decisions three cycles before
       got = dp_valid ? ITEM_SAMPLE : !dp_end ? ITEM_NONE : (dp_end_code == CODE_ABORTED) ? ITEM_ABORT : ITEM_END;
@@ -520,20 +595,25 @@ module tb_delay;
       end else if (got != ITEM_NONE) begin
         fail($sformatf("data path: %s in cycle %0d, three cycles after no decision", item_name(got), cycle));
       end
-      if (got == ITEM_SAMPLE) begin
-        joined_started_seen = 1'b1;
-      end else if (got == ITEM_END) begin
-        joined_end_seen = 1'b1;
-      end else if (got == ITEM_ABORT && !joined_started_seen) begin
+      if (got == ITEM_SAMPLE && tracked_joined && int'(dp_i[15:10]) == tracked_id) begin
+        tracked_started_seen = 1'b1;
+      end else if (got == ITEM_END && tracked_started_seen) begin
+        tracked_end_seen = 1'b1;
+      end else if (got == ITEM_ABORT && !tracked_started_seen) begin
         seen_ahead++;
-      end else if (got == ITEM_ABORT && joined_end_seen) begin
+      end else if (got == ITEM_ABORT && tracked_end_seen) begin
         seen_behind++;
       end else if (got == ITEM_ABORT) begin
-        fail("abort marker inside the joined packet");
+        fail($sformatf("abort marker inside packet %0d", tracked_id));
       end
 
-      if (est_done && joined && !joined_estimated) begin
-        joined_estimated = 1'b1;
+      // Estimates for the newest packet
+      if (est_done && write_open_model && !write_joined) begin
+        write_estimated = 1'b1;
+      end else if (est_done && write_joined && waiting_packet.valid) begin
+        waiting_packet.estimated = 1'b1;
+      end else if (est_done && write_joined && reading_packet.valid) begin
+        reading_packet.estimated = 1'b1;
       end
 
       // The take and the sample offered in this cycle
@@ -543,27 +623,30 @@ module tb_delay;
       end
       if (offered_valid && (offered_start || input_open_model)) begin
         if (buffer.size() < 2) begin
-          buffer.push_back('{id: offered_id, start: offered_start, last: 1'b0, lost: 1'b0});
+          buffer.push_back('{sample: offered_sample, start: offered_start, last: 1'b0, overflow: 1'b0, lost: 1'b0});
           input_open_model = input_open_model | offered_start;
         end else begin
-          buffer[buffer.size() - 1].last = 1'b1;
-          buffer[buffer.size() - 1].lost = buffer[buffer.size() - 1].lost | offered_start;
-          input_open_model = 1'b0;
+          buffer[1].last     = buffer[1].last | input_open_model;
+          buffer[1].overflow = buffer[1].overflow | (input_open_model && !offered_start);
+          buffer[1].lost     = buffer[1].lost | offered_start;
+          input_open_model   = 1'b0;
         end
       end
+      gap_close = 1'b0;
       if (input_open_model && !offered_valid && cycle - last_valid == 49) begin
         input_open_model = 1'b0;
         if (buffer.size() != 0) begin
           buffer[buffer.size() - 1].last = 1'b1;
         end else begin
-          close_due = 1'b1;
+          gap_close = 1'b1;
         end
       end
 
       // Write side and the abort counts
       if (dut.phase == 3'd5) begin
         aborts = 0;
-        drop = 1'b0;
+        drop   = 1'b0;
+        refuse = 1'b0;
         join_check();
         if (write_open_model && (close_due || (take && entry.start))) begin
           aborts += close_write(1'b0);
@@ -571,24 +654,33 @@ module tb_delay;
         close_due = 1'b0;
         if (take && entry.start) begin
           write_open_model = 1'b1;
-          write_id         = entry.id;
+          write_joined     = 1'b0;
+          write_estimated  = 1'b0;
+          write_id         = int'(entry.sample[31:26]);
           write_base       = write_pointer_model;
           written          = 0;
         end
+
+        // A take of sample 329 while another packet waits is refused like a take into a full line
         if (take && write_open_model) begin
           if (model_full()) begin
             drop = 1'b1;
+          end else if (waiting_packet.valid && !write_joined && written == LAST_ESTIMATE) begin
+            drop   = 1'b1;
+            refuse = 1'b1;
           end else begin
             if (entry.start) begin
-              opened.push_back(entry.id);
+              opened.push_back(write_id);
             end
+            write_due        = 1'b1;
+            write_due_sample = entry.sample;
             written++;
             write_pointer_model++;
           end
         end
         join_check();
         if (write_open_model && (drop || (take && entry.last))) begin
-          aborts += close_write(drop);
+          aborts += close_write(drop || entry.overflow);
         end
         if (take && entry.lost) begin
           aborts++;
@@ -600,18 +692,28 @@ module tb_delay;
             input_open_model = 1'b0;
           end
         end
+        if (refuse) begin
+          refused_id     = write_id;
+          refused_behind = waiting_packet.id;
+          refusals++;
+          refusals_with_start += int'(start_buffered);
+          refusals_with_sample += int'(buffer.size() != 0);
+        end
 
-        sum  = (waiting_model ? behind : ahead) + aborts;
+        sum  = (waiting_packet.valid ? behind : ahead) + aborts;
         lost = (sum > ABORT_LIMIT) ? sum - ABORT_LIMIT : 0;
         sum  = sum - lost;
         for (int k = 0; k < aborts - lost; k++) begin
           expect_packet(-1, 0, 0, CODE_ABORTED);
         end
-        if (waiting_model) begin
+        if (waiting_packet.valid) begin
           behind = sum;
-          kept_behind += aborts - lost;
         end else begin
           ahead = sum;
+        end
+        if (tracked_joined) begin
+          kept_behind += aborts - lost;
+        end else begin
           kept_ahead += aborts - lost;
         end
         ahead_most  = (ahead > ahead_most) ? ahead : ahead_most;
@@ -625,20 +727,24 @@ module tb_delay;
         lost_by_count[lost]++;
       end
 
+      // An idle gap found with an empty buffer closes the packet from the next phase 5
+      close_due = close_due | gap_close;
+
       // The data path's decision
       if (dut.phase == 3'd2) begin
         item = ITEM_NONE;
-        if (!reading_model && ahead == 0 && waiting_model) begin
-          reading_model = 1'b1;
-          waiting_model = 1'b0;
-          reads_done    = 0;
-          ahead         = behind;
-          behind        = 0;
+        if (!reading_packet.valid && ahead == 0 && waiting_packet.valid) begin
+          reading_packet       = waiting_packet;
+          waiting_packet.valid = 1'b0;
+          reads_done           = 0;
+          ahead                = behind;
+          behind               = 0;
         end
-        if (reading_model) begin
-          if (!joined_estimated) begin
+        if (reading_packet.valid) begin
+          available = reading_packet.closed ? reading_packet.samples : written - 160;
+          if (!reading_packet.estimated) begin
             item = ITEM_NONE;
-          end else if (reads_done < (joined_closed ? joined_samples : written - 160)) begin
+          end else if (reads_done < available) begin
             if (!hold) begin
               item = ITEM_SAMPLE;
               reads_done++;
@@ -646,10 +752,10 @@ module tb_delay;
             end else begin
               reads_held++;
             end
-          end else if (joined_closed && !marker_hold) begin
+          end else if (reading_packet.closed && !marker_hold) begin
             item = ITEM_END;
-            reading_model = 1'b0;
-          end else if (joined_closed) begin
+            reading_packet.valid = 1'b0;
+          end else if (reading_packet.closed) begin
             end_held++;
           end
         end else if (ahead > 0 && !marker_hold) begin
@@ -662,9 +768,9 @@ module tb_delay;
     end
 
     // The sample at the pins in this cycle is offered in the next
-    offered_valid = smp_valid;
-    offered_start = smp_start;
-    offered_id    = int'(smp_i[15:10]);
+    offered_valid  = smp_valid;
+    offered_start  = smp_start;
+    offered_sample = {smp_i, smp_q};
     if (smp_valid) begin
       last_valid = cycle;
     end
@@ -729,6 +835,64 @@ module tb_delay;
         id = (id + 1) % 60;
       end
       idle(6 - offset - count);
+    end
+  endtask
+
+  // Packet 61 joins and waits behind held abort markers, and packet 62 reaches its sample 329.
+  // Without a start sample behind that sample, the rest of packet 62 comes and one-sample packets
+  // follow. With one, packet 63 starts there and ends at its idle gap.
+  task automatic refused_join(input bit start_behind);
+    int id;
+    model_reset();
+    model_on = 1'b1;
+    marker_hold_percent = 100;
+    idle(2);
+    id = 0;
+    flood(10, id);
+
+    // Empty the input buffer, which the packets at one sample a slot would never drain
+    idle(12);
+    wait_phase(3'd5);
+    for (int n = 0; n < 336; n++) begin
+      send(61, n, n == 0, (n == 0) ? 1 : 6);
+    end
+    wait_phase(3'd5);
+    for (int n = 0; n < 330; n++) begin
+      send(62, n, n == 0, (n == 0) ? 1 : 6);
+    end
+    if (start_behind) begin
+      for (int n = 0; n < 6; n++) begin
+        send(63, n, n == 0, (n == 0) ? 1 : 6);
+      end
+    end else begin
+      send(62, 330, 1'b0, 1);
+      for (int n = 331; n < 400; n++) begin
+        send(62, n, 1'b0, (n == 331) ? 5 : 6);
+      end
+      flood(5, id);
+    end
+    idle(60);
+    $display("tb_delay: packet 61 waits behind %0d abort markers with %0d behind it, %0d take of sample 329 refused, %0d with a sample and %0d with a start sample buffered",
+             ahead, behind, refusals, refusals_with_sample, refusals_with_start);
+    if (tracked_id != 61 || !waiting_packet.valid || ahead == 0 || refusals != 1 || refusals_with_sample != 1
+        || refusals_with_start != int'(start_behind) || behind < 2) begin
+      fail_case("case setup: sample 329 of packet 62 was not taken as planned while packet 61 waited");
+    end
+
+    // Release: the markers ahead, packet 61 and the markers behind it leave one a slot
+    marker_hold_percent = 0;
+    drain();
+    model_on = 1'b0;
+    $display("tb_delay: %0d abort markers ahead of packet 61 and %0d behind it, %0d write slots checked", seen_ahead,
+             seen_behind, writes_checked);
+    if (!tracked_end_seen) begin
+      fail_case("packet 61 never ended on the data path");
+    end
+    if (seen_ahead != kept_ahead) begin
+      fail_case($sformatf("%0d abort markers ahead of packet 61, expected %0d", seen_ahead, kept_ahead));
+    end
+    if (seen_behind != kept_behind) begin
+      fail_case($sformatf("%0d abort markers behind packet 61, expected %0d", seen_behind, kept_behind));
     end
   endtask
 
@@ -965,19 +1129,19 @@ module tb_delay;
                aborts_counted, aborts_lost_expected, ahead_most, behind_most, takes_by_aborts[1], takes_by_aborts[2],
                takes_by_aborts[3]);
       if (ahead_most != ABORT_LIMIT || behind_most != ABORT_LIMIT || takes_by_aborts[2] == 0 || takes_by_aborts[3] == 0
-          || lost_by_count[1] == 0 || lost_by_count[2] == 0 || lost_by_count[3] == 0 || !joined) begin
+          || lost_by_count[1] == 0 || lost_by_count[2] == 0 || lost_by_count[3] == 0 || tracked_id != 60) begin
         fail_case("case setup: the counts did not reach the limit with every kind of take");
       end
 
       // Release: the markers ahead leave one a slot, then the packet is read with both holds at
       // random, its end marker is held, and the markers behind it follow
       marker_hold_percent = 0;
-      while (!reading_model) begin
+      while (!reading_packet.valid) begin
         @(negedge clk);
       end
       hold_percent = 30;
       marker_hold_percent = 50;
-      while (reads_done < joined_samples - 2) begin
+      while (reads_done < tracked_samples - 2) begin
         @(negedge clk);
       end
       marker_hold_percent = 100;
@@ -1003,6 +1167,12 @@ module tb_delay;
         fail_case($sformatf("aborts_lost gave %0d in all, expected %0d", aborts_lost_seen, aborts_lost_expected));
       end
     end
+
+    $display("tb_delay: markers held while packet 61 waits, and packet 62 reaches its sample 329, whose take is refused");
+    refused_join(1'b0);
+
+    $display("tb_delay: markers held again, with the start of packet 63 buffered behind sample 329 of packet 62");
+    refused_join(1'b1);
 
     $display("tb_delay: %0d data-path samples and %0d ends checked, %0d errors", checked_samples, checked_ends, errors);
     if (errors == 0 && opened.size() == 0) begin
