@@ -209,6 +209,8 @@ LISTEN_DIR ?= $(CHECKS_DIR)/listen
 LISTEN_VCD ?= $(LISTEN_DIR)/window.vcd
 LISTEN_SCOPE ?= rxfe_listen_tb/dut
 LISTEN_BENCH = tests/power/rxfe_listen_tb.sv
+# Libraries of the power engine's corner
+LISTEN_LIB_FILES ?= $(TYP_LIB_FILES)
 
 listen-power:
 	$(call check_require,listen-power,$(LISTEN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) $(LISTEN_BENCH))
@@ -219,11 +221,11 @@ listen-power:
 
 # The power engine and the verdict on a VCD already written
 listen-power-from-vcd:
-	$(call check_require,listen-power,$(LISTEN_DEF) $(LISTEN_SPEF) $(LISTEN_VCD) $(LAYOUT_LEFS) $(TYP_LIB_FILES) $(CHECK_SDC))
+	$(call check_require,listen-power,$(LISTEN_DEF) $(LISTEN_SPEF) $(LISTEN_VCD) $(LAYOUT_LEFS) $(LISTEN_LIB_FILES) $(CHECK_SDC))
 	@mkdir -p $(LISTEN_DIR)
 	@rm -f $(addprefix $(LISTEN_DIR)/,power.rpt instances.tsv activity.txt)
 	@echo "listen-power: power engine on $(LISTEN_DEF), $(LISTEN_SPEF) and $(LISTEN_VCD), log $(LISTEN_DIR)/power.log"
-	@OUT_DIR=$(LISTEN_DIR) DEF_FILE=$(LISTEN_DEF) LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(TYP_LIB_FILES)" \
+	@OUT_DIR=$(LISTEN_DIR) DEF_FILE=$(LISTEN_DEF) LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(LISTEN_LIB_FILES)" \
 	  SDC_FILE=$(CHECK_SDC) SPEF_FILE=$(LISTEN_SPEF) VCD_FILE=$(LISTEN_VCD) VCD_SCOPE=$(LISTEN_SCOPE) \
 	  $(STA_RUN) scripts/listen_power.tcl > $(LISTEN_DIR)/power.log 2>&1; status=$$?; \
 	  grep "^listen_power: .*\(FAIL\|instances in\|read,\)" $(LISTEN_DIR)/power.log; \
@@ -319,21 +321,21 @@ sram-power-selftest:
 	  SRAM_POWER_LIBERTY="$(SRAM_POWER_BAD_LIBERTY) $(wordlist 2,9,$(SRAM_POWER_LIBERTY))",nonzero,A_CLK has an internal_power entry without a when condition)
 	@echo "sram-power-selftest: PASS (the pricing passed where sign-off agrees and failed on each bad input for its cause)"
 
-# A known defect, not a check: one-sample packets behind a legacy packet push a 17th entry onto
-# the FFT engine's queue from twelve on (engine-queue-overflow in signoff/pending). Eleven must
-# pass; the run with twelve fails while the defect stands.
+# Run queue-overflow-01's case in the four-state simulator: a legacy packet of 636 samples and
+# eleven, then twelve one-sample packets a slot behind it. Twelve pushed a 17th entry onto the FFT
+# engine's queue before the marker hold, and the bench's timing model fails on such an entry, so
+# both runs must pass. XSTATE_RTL names the RTL.
 probe-queue-overflow:
 	$(call check_require,probe-queue-overflow,$(XSTATE_RTL) $(SRAM_MODELS) $(CELL_MODELS) tb/rxfe_tb.sv)
 	@mkdir -p $(CHECKS_DIR)/queue_overflow
-	@for aborted in 11 12; do \
+	@failed=""; \
+	for aborted in 11 12; do \
 	  log=$(CHECKS_DIR)/queue_overflow/aborted_$$aborted.log; \
-	  echo "probe-queue-overflow: $$aborted one-sample packets, log $$log"; \
+	  echo "probe-queue-overflow: $$aborted one-sample packets on $(XSTATE_RTL), log $$log"; \
 	  $(CHECK_SIM) --top rxfe_tb -f $(XSTATE_RTL) $(SRAM_MODELS) $(CELL_MODELS) tb/rxfe_tb.sv \
-	    +test=queue_overflow +aborted=$$aborted +period_ns=8.333 > $$log 2>&1; \
+	    +test=queue_overflow +aborted=$$aborted +period_ns=8.333 > $$log 2>&1; status=$$?; \
 	  grep -E "queue overflow:|17th entry|queue_space|BENCH (PASS|FAIL)" $$log | head -4; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log; then failed="$$failed $$aborted"; fi; \
 	done; \
-	if ! grep -q "BENCH PASS" $(CHECKS_DIR)/queue_overflow/aborted_11.log; then \
-	  echo "probe-queue-overflow: FAIL (eleven one-sample packets did not pass)"; exit 1; fi; \
-	if grep -q "BENCH PASS" $(CHECKS_DIR)/queue_overflow/aborted_12.log; then \
-	  echo "probe-queue-overflow: PASS (twelve one-sample packets passed, the defect is gone)"; exit 0; fi; \
-	echo "probe-queue-overflow: FAIL (twelve one-sample packets push a 17th queue entry, engine-queue-overflow)"; exit 1
+	if [ -n "$$failed" ]; then echo "probe-queue-overflow: FAIL (the run with$$failed one-sample packets did not pass)"; exit 1; fi; \
+	echo "probe-queue-overflow: PASS (eleven and twelve one-sample packets, the FFT engine's queue within 16 entries)"
