@@ -28,6 +28,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOORPLAN_BUILD=$(abspath $(FLOORPLAN_DIR)) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
 .PHONY: all synth floorplan place cts grt route eco final gds eco-src eco-synth eco-layout eco-gds views check-views check-views-selftest signoff signoff-only picture-routed \
+  corner-listen-power \
   check-view-case check-view-case-selftest \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-spares check-flow-selftest trial-synth picture congestion-map clean \
@@ -337,6 +338,30 @@ corner-power:
 	done
 	$(PYTHON) scripts/corner_power.py --folder $(CORNER_POWER_DIR) --corners $(CORNER_POWER_CORNERS) \
 	  --signoff $(CORNER_POWER_SIGNOFF)/report.json --tolerance $(CORNER_POWER_TOLERANCE)
+
+# Listening power by corner
+# Each corner prices the listening window that the ECO's listen-power check
+# simulated, with that corner's libraries and sign-off's parasitics for it. The
+# aim is set at the typical corner; the other corners are held to it as well.
+CORNER_LISTEN_DIR ?= $(BUILD)/corner_listen
+CORNER_LISTEN_VCD ?= $(BUILD)/checks/eco/listen/window.vcd
+
+corner-listen-power:
+	@mkdir -p $(CORNER_LISTEN_DIR)
+	@for corner in $(CORNER_POWER_CORNERS); do \
+	  case $$corner in \
+	    slow) libs="$(SLOW_LIB_FILES)"; spef=slow_1p08V_125C;; \
+	    typ) libs="$(TYP_LIB_FILES)"; spef=typ_1p20V_25C;; \
+	    fast) libs="$(FAST_LIB_FILES)"; spef=fast_1p32V_m40C;; \
+	    *) echo "corner-listen-power: FAIL (unknown corner $$corner)"; exit 1;; \
+	  esac; \
+	  echo "corner-listen-power: $$corner, log $(CORNER_LISTEN_DIR)/$$corner.log"; \
+	  $(MAKE) --no-print-directory listen-power-from-vcd LISTEN_DIR=$(CORNER_LISTEN_DIR)/$$corner \
+	    LISTEN_DEF=$(CORNER_POWER_LAYOUT)/final.def LISTEN_VCD=$(CORNER_LISTEN_VCD) LISTEN_LIB_FILES="$$libs" \
+	    LISTEN_SPEF=$(CORNER_POWER_SIGNOFF)/parasitics/$$spef.spef > $(CORNER_LISTEN_DIR)/$$corner.log 2>&1; status=$$?; \
+	  grep "^listen-power: \(PASS\|MISS\|FAIL\)" $(CORNER_LISTEN_DIR)/$$corner.log | sed "s/^/corner-listen-power: $$corner: /"; \
+	  if [ $$status -ne 0 ]; then echo "corner-listen-power: FAIL ($$corner)"; exit 1; fi; \
+	done
 
 # Hand-off views: layout, abstract, netlists, parasitics and Liberty by corner, and the SDC of each mode
 # They are made from the ECO's layout, which is the one handed over, with its sign-off
@@ -689,7 +714,7 @@ unit-ctl:
 # Everything that CI runs at a landing
 ci: ci-bench ci-flow unit check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest antenna-strict-selftest \
   check-forward-item check-forward-item-selftest \
-  listen-power-selftest hold-compare-selftest sram-power-selftest
+  listen-power-selftest hold-compare-selftest sram-power-selftest probe-queue-overflow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff-early $(BUILD)/views

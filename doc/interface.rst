@@ -481,11 +481,12 @@ must keep, after every response, the gap of its longest response: one-register R
 around a two-register READ at 72 lose a report in some alignments.
 
 The burst of row M2 of the design review (a legacy packet of 1120 samples and twelve one-sample
-packets a slot apart) loses no report under the rule. Its losses without the rule, three reports
-with a one-register READ of STATUS always waiting at ``cmd_ready`` and one with each header
-transferred in the cycle of the previous response's ``sts_last``, were found with the markers of
-release 1.6. They have not been worked again with the marker hold, which can delay the markers
-of that burst, since the legacy packet's windows also count in the engine's queue.
+packets a slot apart) loses no report under the rule. Without it, with a one-register READ of
+STATUS always waiting at ``cmd_ready`` it loses three reports (the 9th, 11th and 13th in the
+bench's alignment), and with
+each header transferred in the cycle of the previous response's ``sts_last`` it loses one (the
+11th). The bench's ``test=report_polling`` works these cases through the rules with the marker
+hold, and they equal release 1.6's figures for that alignment.
 
 A READ's STATUS word carries ``lost_reports`` as it stands in the cycle in which the word is
 written to the status register, so a report lost in that cycle or later counts in the next
@@ -1123,7 +1124,9 @@ queued from the cycle after up to and including the cycle in which its data word
 it leaves. A report that arrives when four are queued, counting one that leaves in the same cycle
 as gone, is lost.
 Reports arriving in one cycle are queued BIST report first, then the packet report, then
-BIST_BUSY. A report that arrives while ``CONTROL.reports`` is 0 is dropped.
+BIST_BUSY. A report that arrives while ``CONTROL.reports`` is 0 is dropped. ``PACKETS`` counts a packet
+or BIST_BUSY report in the cycle in which it arrives, whatever ``CONTROL.reports`` is, so a
+PACKETS word written in the next cycle or later includes it.
 
 .. list-table::
    :header-rows: 1

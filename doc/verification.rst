@@ -23,12 +23,16 @@ then reads registers 0x00 to 0x08 and checks their reset values. The bench expec
 to 0x01000F60 (mode 0 with the adaptive step, train_shift 6, track_shift 15, blocks of 256
 samples), the setting with which the model writes every case. IQ_TAPS is taken from ``STATUS`` and must lie between 2 and 6.
 
-Drivers change the inputs at the falling edge of ``clk``, and one monitor samples every port a
-quarter period before the rising edge that acts on it. The design changes its outputs only after
-a rising edge, so neither side races the other, in RTL or in a netlist, in Verilator or in a
-four-state simulator. Scenario steps, including ``rst_n`` and ``bist_start``, change 1 ns after a
-rising edge. Variables of the bench get their values at time 0, so a run from a random or all-ones
-start state behaves the same, and no output is judged before ``rst_n`` has been asserted.
+Drivers change the inputs at the falling edge of ``clk``, and the monitor samples every port in
+the same process right after them. The design changes its outputs only after a rising edge, so
+the monitor sees the values that the next rising edge acts on, and neither side races the other,
+in RTL or in a netlist, in Verilator or in a four-state simulator. Scenario steps, including
+``rst_n`` and ``bist_start``, change 1 ns after a rising edge. A step that only waits for tones,
+reports or responses wakes right after the monitor's sample and takes one cycle to scenario time
+when its wait ends, and a wait for ``bist_done`` or for a planned cycle takes one step, so the
+simulator spends no time step of its own between the edges of such cycles. Variables of the
+bench get their values at time 0, so a run from a random or all-ones start state behaves the
+same, and no output is judged before ``rst_n`` has been asserted.
 
 The bench keeps a list of expected packets. Each entry holds the packet's tones, in order, and
 its expected report. The monitor takes every tone transfer from the head of that list and every
@@ -54,6 +58,18 @@ interface chapter's Tone port section requires, so markers leave at most one eve
 predicts ``tone_valid`` for every cycle, and the bench compares each symbol's first-tone and
 ``tone_last`` cycles with the ones seen. A symbol that only one side shows within 4,000 cycles
 fails the run, and so does a symbol left on one side when a restart or a reset cuts the packets.
+
+The data path follows the interface chapter's sections Samples into the delay line and The data
+path. The model keeps the waiting packet and the two counts of abort markers, due ahead of it and
+behind it, and sends an end or abort marker in a phase-2 cycle only while the marker hold is 0,
+that is while fewer than 11 entries pushed onto the FFT engine's queue have not been taken. A
+count stops at 1023. An aborted packet that finds its count there is lost: the model takes its
+report off the report check, no longer waits for its marker before a BIST edge, and counts it in
+``PACKETS`` and, with its copy of ``CONTROL.reports`` at 1, in ``lost_reports``, so that the
+STATUS and PACKETS words written two cycles after the count cycle or later carry it. A packet
+that reaches its sample 329 while another packet waits is aborted there. The model still stops a
+run at a 17th entry in the engine's queue, counting every entry that the equalizer had not taken
+before the push's cycle.
 
 The model also knows, for every channel store word, which estimate wrote it last and whether it
 holds a folded tap of COPY. When it predicts the cycle in which a READ_STORE word is read, it
@@ -81,7 +97,9 @@ gives a bound today, so every symbol is checked exactly. The line also gives the
 whose first cycle on the port was checked, the grants in which a response and a report were both
 waiting (``turns``) and, of those, the grants in the reports' turn (``report_turns``), the reports
 the model lost for a full queue, the markers that waited for the 4-cycle pop spacing
-(``paced_markers``), the restarts, the accepted and
+(``paced_markers``), the phase-2 cycles in which the marker hold kept a marker in the data path
+(``held_slots``), the highest abort count (``abort_peak``), the aborted packets lost at the
+limit (``aborts_lost``), the restarts, the accepted and
 refused BIST edges, the transform requests of the equalizer and, as ``met_input_write``, how many
 of them started in a cycle in which an input write to another FFT set was pending.
 
@@ -239,12 +257,25 @@ Runs
      - R3
      -
    * - ``test=stalls``
-     - Packets of the legacy case one at a time: two stalls of 960 counted cycles in one packet,
-       a stall of 1921 counted cycles in the next, then a clean packet. Then the whole case with
-       ``tone_ready`` high 60% and ``sts_ready`` high 50% of cycles, kept inside the allowance.
+     - Packets of the legacy case one at a time: two stalls of 960 counted cycles in a whole
+       packet, a stall of 1921 counted cycles in a packet cut after 796 samples, then a clean
+       packet cut after 476 samples. Then the whole case with ``tone_ready`` high 60% and
+       ``sts_ready`` high 50% of cycles, kept inside the allowance. Then the abort limit: a legacy
+       packet cut after 636 samples, ``tone_ready`` at 0 from its first tone, 1,162 one-sample
+       packets one slot apart, a packet of 343 samples and one of 476, ``tone_ready`` let go after
+       about 10,700 counted cycles, and a packet cut after 476 samples. While packets are lost,
+       STATUS and PACKETS are read with the header in each slot phase, with ``CONTROL.reports``
+       at 1 and then at 0.
      - Nothing lost at exactly 1920 cycles. Past it, the symbol in transfer completes to its
        ``tone_last``, no later symbol of the packet appears, and the report is STALL with the
-       symbols sent. The next packet is complete.
+       symbols sent. The next packet is complete. At the abort limit, 4 markers wait in the
+       reorder unit, 16 in the engine's queue and 1023 in the abort count, and the last 120
+       one-sample packets are lost. Every STATUS and PACKETS word carries the losses of the count
+       cycles two or more cycles before its write and no later one, and words written one and
+       two cycles after a loss's count cycle must both occur. The losses with
+       ``CONTROL.reports`` at 1, and only they, add up to ``lost_reports``, and ``PACKETS`` counts
+       every packet. Every other report arrives, the packet of 343 samples waits behind the held
+       markers, the one of 476 is ABORTED at its sample 329, and the last packet is complete.
      - R4
      -
    * - ``test=backtoback``
@@ -271,11 +302,14 @@ Runs
      - A legacy packet cut after 636 samples, five 1-sample packets one slot apart and a packet
        cut after 476 samples, with ``tone_ready`` and ``sts_ready`` high. Then twice the first
        six packets alone, with ``bist_start`` raised one cycle before the last abort marker's
-       pop and in its cycle.
+       pop and in its cycle. Then the case of run queue-overflow-01: the packet cut after 636
+       samples and twelve 1-sample packets one slot apart.
      - Every tone and report, with the reports of the burst 4 cycles apart. The fifth marker
        waits for room in the reorder unit and each abort marker waits for the pop spacing.
        No report is lost in the model or in ``STATUS.lost_reports``. The first edge is
-       refused and the second accepted.
+       refused and the second accepted. With twelve 1-sample packets the marker hold keeps
+       markers in the data path, the engine's queue stays within 16 entries and no report is
+       lost.
      - Reports
      -
    * - ``test=commands``
@@ -294,9 +328,10 @@ Runs
        it must go first, because the first READ took the last grant. Behind a blocked status
        stream, a READ's data word fills the status register and the report of the first of two
        aborted packets holds the grant. A READ of count 0 must then go ahead of the second report.
-       No report while ``CONTROL.reports`` is 0. READ_STORE back to back during a
-       legacy packet cut after 880 samples and during an ht_forced packet, in turn, from
-       samples 460, 500 and 540: every word equals the store as the timing model predicts it,
+       No report while ``CONTROL.reports`` is 0 (a packet cut after 476 samples). READ_STORE
+       back to back during a legacy packet cut after 880 samples and during an ht_forced
+       packet, in turn, from samples 460, 500 and 540: every word equals the store as the
+       timing model predicts it,
        and each of the three estimates is read in FILL and in RECIP. The ht_forced packet's own
        legacy estimate is taken twice beforehand, by a RESTART after 860 and 900 samples. A
        WRITE from legacy to HT-mixed ``CONTROL.format`` moved across the snapshot of a legacy
@@ -312,12 +347,14 @@ Runs
        in the first cycle after a command word, a ``tone_last`` and a status word were taken.
      - Every output but ``scan_out`` is 0 in reset. A start sample and ``bist_start`` at the
        first and second edges after release are ignored. A READ of the registers and a packet
-       presented for the third edge both work, and the registers read their reset values.
+       cut after 476 samples, presented for the third edge, both work, and the registers read
+       their reset values.
      - Resets
      -
    * - ``test=restart``
      - RESTART while idle, during a packet's preamble, after 400, 450, 600 and 760 samples of
-       a packet and while tones flow, and a packet right after each ACK. Then, while tones flow,
+       a packet and while tones flow, and a packet cut after 476 samples right after each ACK.
+       Then, while tones flow,
        RESTART right behind a WRITE (header, data word, RESTART as fast as ``cmd_ready``
        allows), a READ of 6 words and a READ_STORE of 16 words, and behind a READ of 2 words
        with the reports of four aborted packets held by a blocked status stream for 40 cycles.
@@ -330,7 +367,8 @@ Runs
    * - ``test=bist``
      - ``bist_start`` during a packet, while idle (with ``smp_start`` and READ_STORE during the
        run), during a blocked READ_STORE, from two cycles before to two cycles after a packet's
-       ``smp_start``, and once more with the status stream blocked.
+       ``smp_start``, and once more with the status stream blocked. The packets are legacy
+       packets cut after 476 samples.
      - Refusals leave ``bist_done`` and the estimates alone. A run clears ``bist_done``, passes
        with ``bist_fail`` = 0 and sends its report. Starts during it get BIST_BUSY, READ_STORE
        gets BIST_BUSY during it and INVALID after it. A packet started in the first cycle after
@@ -343,56 +381,138 @@ Runs
      - R6
      -
    * - ``test=report_polling``
-     - A legacy packet cut after 778 samples and 19 one-sample packets one slot apart. Its last
-       symbol is held until 4 end markers wait in the reorder unit and 16 in the FFT engine's
-       queue, and its last tone is let go so that the first marker is popped in a planned
-       phase-2 cycle p0. 64 one-sample packets follow one a slot, the first new marker pushed
-       in p0 + 2, then a packet cut after 476 samples. A controller reads STATUS with
-       one-register READs and ``sts_ready`` high, each header 68 cycles after the previous
-       response's ``sts_last``, the first in p0 - 79. Then the same backlog at 67 cycles. Then
-       row M2 of the design review (a legacy packet of 1,120 samples and twelve one-sample
-       packets a slot apart) with READs at 68 cycles, with a READ always waiting at
+     - A legacy packet cut after 778 samples, its last tone held from its offer, and 83
+       one-sample packets one slot apart, placed so that their markers are decided in every
+       slot and none is held. The last tone goes so that the first marker is popped in a planned
+       cycle p0 of slot phase 0, then a packet cut after 476 samples follows. A controller reads
+       STATUS with one-register READs and ``sts_ready`` high, each header 44 cycles after the
+       previous response's ``sts_last``, the first in p0 - 103. Then the same run at 43 cycles.
+       Then row M2 of the design review (a legacy packet of 1,120 samples and twelve one-sample
+       packets a slot apart) with READs at 44 cycles, with a READ always waiting at
        ``cmd_ready``, and with each header sent with the previous response's ``sts_last``.
+       ``+poll_gap``, ``+poll_lead`` and ``+poll_lost`` set the limit, the first header and the
+       lost report.
      - Every tone and report, every status word in the cycle that the model gives, and the
-       ``lost_reports`` count of every STATUS word against the model. The backlog must reach
-       4 and 16 and the first pop its planned cycle. At 68 cycles no report is lost and every
-       STATUS word reads 0, for the backlog and for row M2. At 67 the model loses exactly the
-       59th report of the burst, that report must be missing at the port, and STATUS reads 1
-       from the next word on. With a READ always waiting, row M2 must lose at least one report.
+       ``lost_reports`` count of every STATUS word against the model. At p0, 4 markers wait in
+       the reorder unit, 11 in the engine's queue and 5 on their way, which are pushed in
+       p0 + 4 to p0 + 28, and the next in p0 + 34. The first pop is in p0, 42 pops follow 4
+       cycles apart, and no marker is held. At 44 cycles no report is lost and every STATUS
+       word reads 0, for the run and for row M2. At 43 the READ headers go in p0 - 103,
+       p0 - 51, p0 + 1, p0 + 54, p0 + 106 and p0 + 158, the model loses exactly the 42nd report
+       of the burst, that report must be missing at the port, and STATUS reads 1 from the next
+       word on. With a READ always waiting, row M2 must lose at least one report.
      - Reports
      -
 
 Sign-off runs every run that ``design.json`` lists, twelve on the RTL and twelve in the patched
 bench of the ECO, where ``test=lost_reports`` carries ``test=marker_burst`` and
-``test=report_polling``. The simulator's CPU time of the runs in the sign-off command's bench
-check, four runs side by side, is as follows (run report-polling-01):
+``test=report_polling``. The simulator's CPU time of each run in the sign-off command's bench
+check, two checks side by side with a load average of 13 on the machine's 15 cores, is as
+follows (run marker-hold-01). Before is the bench and RTL of release 1.6, after the bench of
+this release.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 16 32
+   :widths: 28 18 18 18 18
 
-   * - Bench
-     - Runs
-     - CPU time
-     - New cases
-   * - RTL (``signoff/rxfe.toml``)
-     - 12
-     - 17.4 s
-     - ``test=report_polling`` 0.48 s
-   * - Patched RTL (``signoff/rxfe_eco.toml``)
-     - 12
-     - 21.1 s
-     - ``test=lost_reports`` with the burst and the polling cases 2.03 s
+   * - Run
+     - RTL, before
+     - RTL, after
+     - Patched RTL, before
+     - Patched RTL, after
+   * - ``test=workload``
+     - 0.63 s
+     - 0.31 s
+     - 0.60 s
+     - 0.44 s
+   * - ``test=irr``
+     - 3.62 s
+     - 2.42 s
+     - 3.64 s
+     - 1.91 s
+   * - ``test=multipath``
+     - 0.35 s
+     - 0.24 s
+     - 0.29 s
+     - 0.24 s
+   * - ``test=ht``
+     - 0.39 s
+     - 0.20 s
+     - 0.39 s
+     - 0.28 s
+   * - ``test=stalls``
+     - 0.73 s
+     - 0.42 s
+     - 0.67 s
+     - 0.60 s
+   * - ``test=backtoback``
+     - 3.88 s
+     - 2.56 s
+     - 3.61 s
+     - 2.14 s
+   * - ``test=marker_burst``
+     - 0.33 s
+     - 0.26 s
+     - in ``test=lost_reports``
+     - in ``test=lost_reports``
+   * - ``test=commands``
+     - 2.45 s
+     - 1.08 s
+     - 2.37 s
+     - 1.58 s
+   * - ``test=reset +seed=3``
+     - 1.19 s
+     - 0.36 s
+     - 1.02 s
+     - 0.40 s
+   * - ``test=restart``
+     - 2.45 s
+     - 0.63 s
+     - 2.45 s
+     - 0.80 s
+   * - ``test=bist``
+     - 2.55 s
+     - 0.84 s
+     - 2.42 s
+     - 0.84 s
+   * - ``test=report_polling``
+     - 0.60 s
+     - 0.42 s
+     - in ``test=lost_reports``
+     - in ``test=lost_reports``
+   * - ``test=lost_reports``
+     -
+     -
+     - 2.16 s
+     - 1.53 s
+   * - ``test=lost_edges``
+     -
+     -
+     - 2.74 s
+     - 1.41 s
+   * - All twelve
+     - 19.2 s
+     - 9.7 s
+     - 22.3 s
+     - 12.2 s
 
-Together the two benches took 38.5 s on a loaded machine, below the 40 s that ``design.json``
-allows one bench. The figure moves with the load by more than the polling cases add: two
-earlier checks of the same day gave 37.3 s and 39.0 s, the sign-off logs before the polling
-cases joined 17.1 s and 20.8 s on the same machine, 37.9 s together, and run marker-room-01
-13.9 s and 14.9 s, 28.8 s together. Alone on one core, ``test=report_polling`` takes 0.31 to
-0.34 s and ``test=marker_burst`` 0.19 s. In run release-1.6 the two benches took 18.1 s and 19.2 s
-in ``make signoff`` (37.3 s together), and 18.0 s and 22.4 s in the two release runs (40.4 s
-together, over the 40 s). The margin is thin, and the figure moves with the machine's state by
-more than the polling cases cost.
+More pairs of checks on the same machine, with load averages of 14 to 18, gave 18.4 s and
+21.7 s before, and 10.9 s and 14.6 s, then 12.5 s and 15.5 s after. Both benches therefore stay
+well under the 40 s that ``design.json`` allows, and under it together. The runs check what
+they checked before in about half the time:
+
+- The packets that follow a RESTART, an ``rst_n`` pulse or a BIST edge, the clean packet and the
+  packet cut by the allowance in ``test=stalls``, and the packet with reports off in
+  ``test=commands`` are legacy packets cut after 476 samples (796 for the cut one) instead of whole
+  ones. ``test=restart`` fell from 191,461 cycles to 101,472, ``test=bist`` from 212,131 to
+  124,039, ``test=reset`` from 88,247 to 47,310 and ``test=commands`` from 191,166 to 182,988.
+- The drivers and the monitor run in one process, and waits on the monitor, on ``bist_done`` and
+  on planned cycles cost no time step of their own (section How the testbench works). On the same
+  packets these changes leave every line that a run prints as it was, cycle for cycle.
+- The model passes over the markers already popped when it counts those held.
+
+The cases that this release adds cost 0.1 s in ``test=marker_burst`` and 0.2 s in
+``test=stalls``, which grew from 54,054 cycles to 69,967.
 
 Findings R5 and R8 to R10 of the design review concern layout and timing and are checked by the
 sign-off flow, not by this testbench.
@@ -538,19 +658,84 @@ spacing, fails on ``STATUS.lost_reports`` (``00020104``, one lost) and on the mo
 of one lost report. Abort packets 1,000 cycles apart fail the room and spacing checks, and an edge
 placed one cycle late fails the check on the rules' pop cycle and refusal.
 
-``test=report_polling`` sends commands during the largest burst of markers that the rules
-allow. A packet's last symbol is held until 20 end markers wait behind it, 4 in the reorder
-unit and 16 in the FFT engine's queue, and one-sample packets resume so that the first new
-marker is pushed in p0 + 2, the earliest cycle that is not a 17th entry. With one-register
-READs of STATUS 68 cycles apart no report is lost, and at 67 the 59th report of the burst is
-lost, as the interface chapter gives (section Reading status during packet traffic). Bench
-copies found no loss at 68 for 331 alignments of the first header and every push from
-p0 + 2 to p0 + 7, and a loss at 64 to 67 only for two alignments with the push in p0 + 2.
-Row M2 of the design review loses nothing at 68 cycles. With a READ of STATUS always waiting
-at ``cmd_ready`` the rules lose three reports of its burst of thirteen (the 8th, 10th and
-12th, or the 9th, 11th and 13th, with the alignment), and with each header sent with the
-previous response's ``sts_last`` one report (the 11th, 12th or 13th). The RTL loses exactly
-those reports, and ``STATUS.lost_reports`` counts them (run report-polling-01).
+``test=marker_burst`` ends with the case of run queue-overflow-01, a legacy packet cut after 636
+samples and twelve one-sample packets one slot apart with ``tone_ready`` high. Before the marker
+hold it pushed a 17th entry onto the engine's queue. Now the rules hold markers in the data path
+in 90 phase-2 cycles, the queue peaks at 16 entries and every report arrives. The run fails unless
+the hold acts. ``make probe-queue-overflow`` runs the same case with eleven and twelve one-sample
+packets in the four-state simulator, and both must pass.
+
+``test=report_polling`` sends commands through the longest run of pops 4 cycles apart that the
+rules allow (interface chapter, section Reading status during packet traffic). It is not the
+fullest queue: with 16 markers queued at the first pop p0 the marker hold delays the markers
+behind them. The run places one-sample packets one a slot so that their markers are decided in
+every slot and never held, and lets the held last tone of a legacy packet go so that p0 falls in
+slot phase 0 with 4 markers in the reorder unit, 11 in the engine's queue and 5 on their way. The
+equalizer's take in p0 + 1 leaves 10 entries, so every later marker goes ahead, and the pops
+stay 4 cycles apart for 42 pops. With one-register READs of STATUS 44 cycles apart no report is
+lost, and at 43, with the first header in p0 - 103, the 42nd report is lost and counted, as the
+chapter gives. ``python3 -m model.status_rule`` works every alignment and every reachable state
+at p0, and the bench runs the chapter's one. Row M2 of the design review loses nothing at 44
+cycles. With a READ of STATUS always waiting at ``cmd_ready`` the rules and the RTL lose the 9th,
+11th and 13th reports of its burst of thirteen, and with each header sent with the previous
+response's ``sts_last`` the 11th, as in release 1.6 (run marker-hold-01).
+
+Aborts lost in the delay line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=stalls`` ends with the longest run of one-sample packets behind the largest stall. The
+first tone of a legacy packet cut after 636 samples is held from its offer while one-sample
+packets come one a slot. The markers fill the reorder unit and the engine's queue, and from then
+on they wait in the data path's abort count, which reaches its limit of 1023 after about 6,100
+cycles of held markers. The 120 packets after that are lost. While they are lost, the run reads
+STATUS and PACKETS alone, with the header in every phase of the slot, first with
+``CONTROL.reports`` at 1 and then at 0. Each word must carry the count that the model gives, and
+the run fails unless some words are written one cycle after a loss's count cycle, which leaves the
+loss out, and some two cycles after, which counts it. A packet of 343 samples then joins behind
+the held markers, and a packet of 476 samples, which would join while it waits, is aborted at its
+sample 329. The 343 samples leave room in the delay line for the second packet's 329. After
+10,700 counted stall cycles ``tone_ready`` goes high, the first packet sends its symbol in
+transfer and reports STALL, every packet that was not lost reports, and a last packet cut after
+476 samples is complete, 1,046 reports for 1,166 packets. The run checks that ``lost_reports``
+grew by the 94 losses made with ``CONTROL.reports`` at 1 and not by the 26 made with it at 0,
+and that ``PACKETS`` grew by every report sent and every loss.
+
+The new cases were run on release 1.6's RTL and on the current RTL (run marker-hold-01). The
+bench built as sign-off builds it stops at the RTL's own assertion, so release 1.6 was also run
+with Verilator's assertions off, where the bench itself fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Case
+     - Release 1.6
+     - Current RTL
+   * - ``test=marker_burst``
+     - Assertion ``queue_space``. Without it: ``status timing: word 90010300 on the status port
+       in cycle 32501, not predicted``
+     - Passes
+   * - ``test=stalls``
+     - Assertion ``queue_space``. Without it: ``status timing: word 90010300 on the status port
+       in cycle 44681, not predicted``
+     - Passes
+   * - ``make probe-queue-overflow``
+     - Twelve packets fail: ``queue_space`` and ``status timing: word 90010300 on the status
+       port in cycle 5009, not predicted``
+     - Passes
+   * - ``test=report_polling``
+     - Passes, since its worst case never holds a marker
+     - Passes
+
+Bench copies with a bad input were seen to fail each new check. A model that counts a lost abort
+in its count cycle, one that stops the counts at 1024 and one that counts losses with
+``CONTROL.reports`` at 0 fail ``test=stalls`` on a STATUS word, and one without the marker hold
+fails ``test=marker_burst`` and ``test=stalls`` on a 17th queue entry. Reads in one slot phase
+fail the check on the words around a loss's count cycle, eleven one-sample packets fail the check
+that the hold acts, one-sample packets placed a slot early fail the state at p0, and a header
+cycle one off fails the check on the chapter's headers. ``+poll_lost=41`` and ``+poll_gap=45``
+fail ``test=report_polling`` on the lost report. ``make probe-queue-overflow`` fails on a copy of
+the delay line that sends markers whatever the marker hold is.
 
 Image-rejection figure
 ----------------------
@@ -639,6 +824,44 @@ many cores as you give it:
 
    taskset -c 0-7 tests/unit/back/run.py --jobs 8
    taskset -c 0-7 tests/unit/front/run.py --jobs 8
+
+Held end markers
+~~~~~~~~~~~~~~~~
+
+Three benches check the marker hold and the aborts lost in the delay line, each against the
+interface chapter's rules. Every fault below must fail its bench with the message shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Bench
+     - Case
+     - Faults and their messages
+   * - Delay line
+     - ``marker_hold`` at 1 over 2 x 900 slots of one-sample packets, one to three starts a slot,
+       around a packet that joins. Two shorter cases hold it while a packet joins and waits and
+       the next reaches its sample 329, once with a start sample buffered behind that sample. A
+       model follows every write, every phase-2 decision and the counts. Markers are also held
+       at random in the case of short packets behind a draining one.
+     - Abort markers or end markers that ignore the hold ("sent while marker_hold was set"); a
+       count that wraps ("abort markers ahead of packet 60"); ``aborts_lost`` one short
+       ("aborts_lost 0 in cycle") or never raised ("aborts_lost gave 0 in all"); a second packet
+       that joins while one waits ("sample 329 written while packet").
+   * - FFT
+     - ``marker_hold`` against the queue entries counted from pushes and takes, in every cycle of
+       every mode; mode ``crowded`` reaches 16 entries.
+     - Hold from 12 entries ("ERROR marker_hold 0 in cycle").
+   * - Command handler
+     - ``aborts_lost`` with the reports on and off, beside other reports, up to 255, and one or
+       two cycles before the write of a STATUS or PACKETS word.
+     - ``lost_reports`` without it, or with it while the reports are off, ``PACKETS[31:16]``
+       without it, and a wrapping ``lost_reports``.
+
+Release 1.6's delay line, behind a shim with the new ports, fails the delay-line case around
+the packet that joins. The cases of sample 329 were not run against it. The back-end bench's
+stand-in for the data path holds end markers too, but its runs never reach 11 queue entries, so
+the hold is not exercised there.
 
 Channel store readback
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -976,11 +1199,12 @@ value. The edge is therefore missed, and the synchronizer clears at the next ris
 In ``test=multipath``, ``rst_n`` falls at 112,434 ns, 1 ns after a rising edge, in cycle 13493.
 The synchronizer's two flops are the first signal to differ. The RTL build clears them and
 ``cmd_ready`` at 112,434 ns. The check's build holds them at 11 until the rising edge at
-112,441 ns, and the testbench samples ``cmd_ready`` a quarter period after the falling edge at
-112,437 ns, which is still before that edge. The same netlist files pass all three runs in the
-four-state simulator, with the synchronizer cleared at 112,434 ns. A small design with the same
-derived reset shows the missed edge in Verilator when ``rst_n`` is written from a static task of
-a class, as in the testbench, and not when it is written from a module's task. The RTL, the
+112,441 ns, and the testbench of that run sampled ``cmd_ready`` a quarter period after the
+falling edge at 112,437 ns, which is still before that edge. The same netlist files pass all
+three runs in the four-state simulator, with the synchronizer cleared at 112,434 ns. A small
+design with the same derived reset shows the missed edge in Verilator when ``rst_n`` is written
+from a static task of a class, as in the testbench, and not when it is written from a module's
+task. The RTL, the
 testbench and the check were left unchanged.
 
 Running the testbench
@@ -1025,7 +1249,7 @@ Test targets
        patched RTL,
        the unit testbenches, synthesis, floorplan and placement with their checks, equivalence of
        the placed netlist with the RTL, the early sign-off, the floorplan check, the view timing
-       case and the self-tests of the project's own checks.
+       case, the self-tests of the project's own checks and ``make probe-queue-overflow``.
    * - ``make unit``
      - The unit testbenches of the front end, the back end and the control units
        (``unit-front``, ``unit-back``, ``unit-ctl``), each with the injected faults that it must
@@ -1120,14 +1344,20 @@ The benches and checks above leave these weaknesses:
   the RTL only, with the stall on the last symbol.
 - The store words 64 to 79, which hold the channel fit's working values during an estimate, are
   counted by the readback check and not compared.
-- The two benches together take 37 to 40 s of simulator CPU time, depending on the machine's
-  state, so keeping them under 40 s together has almost no margin (run release-1.6 measured
-  40.4 s across its two release runs).
+- The packets after a RESTART, an ``rst_n`` pulse or a BIST edge are cut after two symbols, so
+  the later symbols of a long packet are not checked right after those events. Whole packets
+  follow a reset in ``test=multipath`` and ``test=ht``.
 - Only one-register READs are sent during a burst of end markers, at one alignment each in
-  sign-off. Other alignments and the later pushes of the first new marker were run in bench
-  copies only, and the longer responses of the interface chapter's table were not run. The
-  4-cycle spacing of marker pops shows at the ports through the BIST edges of
-  ``test=marker_burst`` and through the losses of ``test=report_polling``.
+  sign-off. Other alignments were worked in ``python3 -m model.status_rule`` only, and the longer
+  responses of the interface chapter's table were not run. The 4-cycle spacing of marker pops
+  shows at the ports through the BIST edges of ``test=marker_burst`` and through the losses of
+  ``test=report_polling``.
+- The worst case of ``test=report_polling`` never holds a marker, so the run passes on release
+  1.6's RTL too. The shorter runs of pops that the marker hold makes when 16 markers are queued
+  at the first pop are not run with commands.
+- The aborts of ``test=stalls`` are lost while ``tone_ready`` is held and the status port is
+  idle, so a lost abort never meets a report lost in the queue in one cycle. Two or three aborts
+  counted in one take, which the chapter allows, are not run.
 - The back-end unit bench meets a refused take with a pop in the same cycle once a run, through a
   timed release.
 - The mutant draw with ``--seed 2`` cannot be judged, because the check's own build misses the

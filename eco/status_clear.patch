@@ -1,7 +1,7 @@
 STATUS.lost_reports clears when a READ returns STATUS: the command handler, its tests and the
-interface and verification chapters. The patched bench runs test=marker_burst and
-test=report_polling inside test=lost_reports, to stay within twelve runs. Apply to a copy of the
-sources with patch -p1.
+interface and verification chapters. The patched bench runs test=marker_burst, with the case of
+run queue-overflow-01, and test=report_polling inside test=lost_reports, to stay within twelve
+runs. Apply to a copy of the sources with patch -p1.
 
 --- a/design.json
 +++ b/design.json
@@ -22,7 +22,7 @@ sources with patch -p1.
    "spec": "doc/specification.rst",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -340,10 +340,11 @@
+@@ -340,17 +340,19 @@
  When a response and a report are both waiting, they take turns. Section Tone timing gives the exact
  order.
  Reports wait in a queue of four. A report that finds the queue full is lost and counted in
@@ -37,8 +37,18 @@ sources with patch -p1.
 +next section.
  Reports that arrive while ``CONTROL.reports`` is 0 are dropped and not
  counted as lost, and reports already queued are still sent. ``PACKETS`` counts every packet,
- whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others.
-@@ -500,10 +501,11 @@
+ whatever ``CONTROL.reports`` is, and BIST_BUSY counts among the others, as do aborted packets
+ lost in the delay line (section Samples into the delay line), which count in ``lost_reports``
+ too while ``CONTROL.reports`` is 1. With ``CONTROL.reports`` at 1 throughout, every packet that
+-``PACKETS`` counts therefore has either its report or a count in ``lost_reports``, which also
+-counts lost BIST reports, as long as ``lost_reports`` stays below 255. A RESTART ends the packets
++``PACKETS`` counts therefore has either its report or a count in the ``lost_reports`` field of
++one of the STATUS words that you receive, which also count lost BIST reports, as long as the count
++stays below 255 between two reads of STATUS. A RESTART ends the packets
+ still in the block without a report or a count, so take ``PACKETS`` again after the RESTART's
+ ACK as the base from which to count.
+ 
+@@ -523,10 +525,11 @@
         step in mode 0), [11:8] track_shift, [27:16] train_len (block length of mode 0, in samples)
     * - 0x03
       - STATUS
@@ -52,7 +62,7 @@ sources with patch -p1.
     * - 0x04
       - CFO
       - RO
-@@ -549,6 +551,33 @@
+@@ -573,6 +576,33 @@
  cycle in which a WRITE changes a register and the cycle of the snapshot. ``CONTROL.reports`` acts
  at once. CFO, SEED and EXPONENT hold the values of the most recent packet.
  
@@ -86,7 +96,7 @@ sources with patch -p1.
  The channel store
  -----------------
  
-@@ -597,6 +626,10 @@
+@@ -621,6 +651,10 @@
         free cycles and stall the butterflies. The two ports never touch one row in one cycle.
     * - Channel store
       - The equalizer wins over readback.
@@ -99,7 +109,7 @@ sources with patch -p1.
     * - BIST against the data path
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -267,7 +267,7 @@
+@@ -298,7 +298,7 @@
         pending. The run prints the start of each second estimate and that count.
       - R4
       -
@@ -108,17 +118,17 @@ sources with patch -p1.
       - A legacy packet cut after 636 samples, five 1-sample packets one slot apart and a packet
         cut after 476 samples, with ``tone_ready`` and ``sts_ready`` high. Then twice the first
         six packets alone, with ``bist_start`` raised one cycle before the last abort marker's
-@@ -342,7 +342,7 @@
+@@ -380,7 +380,7 @@
         to those raised.
       - R6
       -
 -   * - ``test=report_polling``
 +   * - ``test=report_polling`` (in ``test=lost_reports``)
-      - A legacy packet cut after 778 samples and 19 one-sample packets one slot apart. Its last
-        symbol is held until 4 end markers wait in the reorder unit and 16 in the FFT engine's
-        queue, and its last tone is let go so that the first marker is popped in a planned
-@@ -361,6 +361,28 @@
-        from the next word on. With a READ always waiting, row M2 must lose at least one report.
+      - A legacy packet cut after 778 samples, its last tone held from its offer, and 83
+        one-sample packets one slot apart, placed so that their markers are decided in every
+        slot and none is held. The last tone goes so that the first marker is popped in a planned
+@@ -403,6 +403,28 @@
+        word on. With a READ always waiting, row M2 must lose at least one report.
       - Reports
       -
 +   * - ``test=lost_reports``
@@ -146,22 +156,24 @@ sources with patch -p1.
  
  Sign-off runs every run that ``design.json`` lists, twelve on the RTL and twelve in the patched
  bench of the ECO, where ``test=lost_reports`` carries ``test=marker_burst`` and
-@@ -538,6 +560,15 @@
+@@ -658,6 +680,17 @@
  of one lost report. Abort packets 1,000 cycles apart fail the room and spacing checks, and an edge
  placed one cycle late fails the check on the rules' pop cycle and refusal.
  
 +With the two runs of the lost-report count, the patched bench has twelve runs, the limit of
-+sign-off, so ``test=lost_reports`` carries the burst after its own checks instead of a run of its
-+own. That run already loses reports behind a blocked stream and reads STATUS after them, and after
-+the burst its STATUS word must return 0, so a queue overfilled by markers is told apart from one
-+that a blocked stream fills. To run the burst alone, use
-+``+test=lost_reports +check=marker_burst``. The run carries ``test=report_polling`` after the
++sign-off, so ``test=lost_reports`` carries the burst, with the case of run queue-overflow-01,
++after its own checks instead of a run of its own. That run already loses reports behind a blocked
++stream and reads STATUS after them, and after the burst its STATUS word must return 0, so a queue
++overfilled by markers is told apart from one that a blocked stream fills. To run the burst alone,
++use ``+test=lost_reports +check=marker_burst``. The run carries ``test=report_polling`` after the
 +burst in the same way (``+check=report_polling``). There every READ of STATUS clears the count, so
-+each case checks that its STATUS words add up to the reports that the rules lose.
++each case checks that its STATUS words add up to the reports that the rules lose. ``test=stalls``
++keeps a run of its own, and its abort-limit case adds up the ``lost_reports`` of every STATUS word
++that it reads in the same way.
 +
- ``test=report_polling`` sends commands during the largest burst of markers that the rules
- allow. A packet's last symbol is held until 20 end markers wait behind it, 4 in the reorder
- unit and 16 in the FFT engine's queue, and one-sample packets resume so that the first new
+ ``test=marker_burst`` ends with the case of run queue-overflow-01, a legacy packet cut after 636
+ samples and twelve one-sample packets one slot apart with ``tone_ready`` high. Before the marker
+ hold it pushed a 17th entry onto the engine's queue. Now the rules hold markers in the data path
 --- a/rtl/rxfe_cmd.sv
 +++ b/rtl/rxfe_cmd.sv
 @@ -149,6 +149,7 @@
@@ -195,7 +207,7 @@ sources with patch -p1.
      .clk         (clk),
 --- a/tb/rxfe_tb.sv
 +++ b/tb/rxfe_tb.sv
-@@ -154,6 +154,12 @@
+@@ -189,6 +189,12 @@
    localparam logic [7:0] REPORT_ABORTED = 8'd3;
    localparam logic [7:0] REPORT_BIST_BUSY = 8'd4;
  
@@ -208,7 +220,7 @@ sources with patch -p1.
    // case storage
    localparam int SLOTS = 2;
    localparam int SAMPLE_DEPTH = 65536;
-@@ -692,6 +698,17 @@
+@@ -751,6 +757,17 @@
    bit status_previous_valid;
    bit status_previous_ready;
  
@@ -226,7 +238,7 @@ sources with patch -p1.
    // bench procedures, kept in a class so that the simulator compiles each one once
    class Bench;
  
-@@ -795,6 +812,13 @@
+@@ -866,6 +883,13 @@
        end
        if (tone_transfer) tone_taken();
  
@@ -240,21 +252,20 @@ sources with patch -p1.
        // hold status data until its transfer
        if (status_waiting) begin
          if (sts_valid !== 1'b1) fail("sts_valid fell before the word was taken");
-@@ -1982,7 +2006,12 @@
+@@ -2109,9 +2133,12 @@
            sr_written = t;
            sr_kind = (hd_written == 0) ? SW_RESPONSE : SW_RESPONSE_DATA;
            sr_opcode = hd_opcode;
--          if (hd_written > 0 && hd_opcode == OP_READ && hd_address + hd_written - 1 == int'(REG_STATUS)) pr_status_counts.push_back(status_lost_count());
 +
 +          // a READ that returns STATUS restarts the count
-+          if (hd_written > 0 && hd_opcode == OP_READ && hd_address + hd_written - 1 == int'(REG_STATUS)) begin
-+            pr_status_counts.push_back(status_lost_count());
-+            pr_lost_base = pr_reports_lost;
-+          end
-           hd_written++;
-           gr_next = t + 1;
-           if (hd_written == hd_words) begin
-@@ -3361,8 +3390,8 @@
+           if (hd_written > 0 && hd_opcode == OP_READ && hd_address + hd_written - 1 == int'(REG_STATUS)) begin
+             pr_status_counts.push_back(status_lost_count());
+             pr_status_offsets.push_back(t - pr_last_loss_count);
++            pr_lost_base = pr_status_lost;
+           end
+           if (hd_written > 0 && hd_opcode == OP_READ && hd_address + hd_written - 1 == int'(REG_PACKETS)) begin
+             pr_packets_counts.push_back(pr_aborts_lost);
+@@ -3555,8 +3582,8 @@
        poll_nonzero = 0;
      endtask
  
@@ -265,18 +276,31 @@ sources with patch -p1.
      static task automatic pass_end(input int lost, input string what);
        logic [31:0] header;
        logic [31:0] none [$];
-@@ -3371,8 +3400,8 @@
+@@ -3565,8 +3592,8 @@
        send_command(OP_READ, 8'd1, REG_STATUS, none);
        receive_response({what, ": STATUS after the traffic"}, 2000, header);
        check_status_read(header, {what, ": STATUS after the traffic"});
--      if (poll_last_count != pr_reports_lost - pr_lost_base)
--        fail($sformatf("%s: STATUS.lost_reports %0d after the traffic, %0d reports lost since rst_n", what, poll_last_count, pr_reports_lost - pr_lost_base));
+-      if (poll_last_count != pr_status_lost - pr_lost_base)
+-        fail($sformatf("%s: STATUS.lost_reports %0d after the traffic, %0d reports lost since rst_n", what, poll_last_count, pr_status_lost - pr_lost_base));
 +      if (poll_count_sum != lost)
 +        fail($sformatf("%s: the STATUS words carry %0d lost reports in all, %0d were lost", what, poll_count_sum, lost));
        losses = "";
        foreach (lost_report_cycle[i])
          losses = $sformatf("%s, report %0d of the burst arriving in cycle %0d", losses, lost_report_expect[i] - burst_first + 1, lost_report_cycle[i]);
-@@ -4642,6 +4671,693 @@
+@@ -3842,9 +3869,10 @@
+       abort_limit();
+     endtask
+ 
+-    // the losses that a STATUS word adds to those of the STATUS word before it
++    // the losses that a STATUS word adds to those of the STATUS word before it, all of its count,
++    // since every STATUS word restarts it
+     static function automatic int lost_added(input int count, input int previous);
+-      return count - previous;
++      return count;
+     endfunction
+ 
+     // READ STATUS or PACKETS alone with the header in a given slot phase, and check the word
+@@ -5025,6 +5053,695 @@
        end
      endtask
  
@@ -352,9 +376,11 @@ sources with patch -p1.
 +      if (bist_done !== 1'b0) fail("bist_start not accepted, bist_done still high");
 +    endtask
 +
++    // The timing model checks bist_done in every cycle, so the wait passes over most of the run in one tick
 +    static task automatic end_bist(input int accepted, input string what);
 +      int deadline;
 +      deadline = accepted + 400000;
++      if (bist_done !== 1'b1 && accepted + BIST_ACTIVE_CYCLES - 10 > cycle) tick(accepted + BIST_ACTIVE_CYCLES - 10 - cycle);
 +      while (bist_done !== 1'b1 && !failed) begin
 +        if (cycle > deadline) begin
 +          fail($sformatf("%s: bist_done not high within 400000 cycles", what));
@@ -970,7 +996,7 @@ sources with patch -p1.
    endclass
  
    // clock
-@@ -4853,6 +5569,12 @@
+@@ -5231,6 +5948,12 @@
      restart_low_max = 0;
      control_shadow = CONTROL_RESET;
      lms_shadow = 32'd0;
@@ -983,7 +1009,7 @@ sources with patch -p1.
      iq_taps = 4;
      pr_on = 1'b0;
      pr_lost = 1'b0;
-@@ -4927,6 +5649,8 @@
+@@ -5314,6 +6037,8 @@
        "reset": Bench::run_reset();
        "restart": Bench::run_restart();
        "bist": Bench::run_bist();

@@ -29,7 +29,7 @@ set out_dir [setting OUT_DIR]
 set scope [setting VCD_SCOPE]
 file mkdir $out_dir
 
-# Read the layout and the typical corner's libraries
+# Read the layout and the corner's libraries
 foreach lef [setting LEF_FILES] {
     read_lef [require_file $lef]
 }

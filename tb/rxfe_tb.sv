@@ -11,6 +11,11 @@ module rxfe_tb;
   localparam real IMAGE_REJECTION_MIN_DB = 40.0;
   localparam int RESET_LOW_CYCLES = 4;
 
+  // the data path's abort counts stop at this limit, and the marker hold starts at this many
+  // FFT engine queue entries
+  localparam int ABORT_LIMIT = 1023;
+  localparam int MARKER_HOLD_ENTRIES = 11;
+
   // packet fields: a packet ends without estimates below 330 samples, and the window of symbol m
   // ends at packet sample 395 + 80m
   localparam int ESTIMATE_SAMPLES = 330;
@@ -56,26 +61,50 @@ module rxfe_tb;
   localparam int MARKER_BURST_SAMPLES = 636;
   localparam int MARKER_BURST_ABORTED = 5;
 
+  // run queue-overflow-01: twelve one-sample packets behind such a packet pushed a 17th entry onto
+  // the FFT engine's queue before the marker hold
+  localparam int QUEUE_OVERFLOW_ABORTED = 12;
+
+  // The longest run of one-sample packets behind the largest stall: such a packet's first tone is
+  // held while 4 markers wait in the reorder unit, 16 in the engine's queue and 1023 in the abort
+  // count, and LIMIT_LOST more packets are lost at the limit
+  localparam int LIMIT_LOST = 120;
+  localparam int LIMIT_ABORTED = 3 + 16 + ABORT_LIMIT + LIMIT_LOST;
+
+  // Behind them, a packet waits behind the held markers and a second one is aborted at its sample
+  // 329. The first ends 13 samples past the estimates' 330, so that the delay line keeps room for
+  // the 329 samples of the second from the first's data-path sample 0.
+  localparam int LIMIT_WAIT_SAMPLES = ESTIMATE_SAMPLES + 13;
+
   // aborted packets whose reports wait with a READ's response behind a blocked status stream
   localparam int RESTART_REPORTS = 4;
 
-  // The largest backlog of end markers: a legacy packet that runs 62 samples past its fifth window,
-  // so the equalizer is idle when its end marker comes, and 19 one-sample packets. With its last
-  // tone held, 4 markers wait in the reorder unit and 16 fill the FFT engine's queue.
+  // The longest run of pops 4 cycles apart: a legacy packet that runs 62 samples past its fifth
+  // window, so the equalizer is idle when its end marker comes, and one-sample packets one a slot
+  // behind it, whose markers are decided in every slot and never held. At the first pop p0 the
+  // reorder unit holds 4 markers, the FFT engine's queue 11, and 5 more are on their way.
   localparam int ENGINE_QUEUE = 16;
   localparam int BACKLOG_SAMPLES = WAIT_FIRST_SAMPLES;
   localparam int BACKLOG_ABORTED = 19;
+  localparam int BACKLOG_QUEUED = 11;
+  localparam int BACKLOG_FLIGHT = 5;
   localparam int BACKLOG_STRETCH = 64;
+  localparam int BACKLOG_RUN = 42;
 
-  // STATUS polled at the limit of the interface chapter's rule and one cycle past it, with the
-  // first header 79 cycles before the first pop; past the limit the 59th report of the burst is lost
-  localparam int POLL_GAP = 68;
-  localparam int POLL_LEAD = 79;
-  localparam int POLL_LOST_REPORT = 59;
+  // A one-sample packet presented in s is taken in s + 2, counted at the next start's take 6
+  // cycles later and decided 3 cycles after that, so the 19th of them, presented 123 cycles
+  // before p0, is decided in p0 - 4
+  localparam int BACKLOG_START_LEAD = 123;
 
-  // The first pop falls in a phase-2 cycle, so the first new abort marker can be pushed 2 cycles
-  // later, once the equalizer has taken a marker from the full queue.
-  localparam int POP_PHASE = 2;
+  // STATUS polled at the limit of the interface chapter's rule and one cycle short of it, with the
+  // first header POLL_LEAD cycles before p0; one short, report POLL_LOST_REPORT of the burst is lost.
+  // Plusargs poll_gap, poll_lead and poll_lost override them.
+  localparam int POLL_GAP = 44;
+  localparam int POLL_LEAD = 103;
+  localparam int POLL_LOST_REPORT = 42;
+
+  // the READ headers of that lost case, relative to p0, as the interface chapter gives them
+  localparam int POLL_LOST_HEADERS [6] = '{-103, -51, 1, 54, 106, 158};
 
   // design review row M2: a legacy packet of 1120 samples and twelve one-sample packets
   localparam int M2_SAMPLES = 1120;
@@ -91,6 +120,11 @@ module rxfe_tb;
 
   // a packet of four symbols, cut by the allowance in symbol 0, so that three are dropped
   localparam int DROP_SAMPLES = SYMBOL_WINDOW_END + 3 * SYMBOL_SAMPLES;
+
+  // a legacy packet cut after two symbols, where a check needs a complete packet and not a long
+  // one, and a packet of six symbols cut by the allowance in symbol 1
+  localparam int SHORT_SAMPLES = SYMBOL_WINDOW_END + SYMBOL_SAMPLES;
+  localparam int STALL_CUT_SAMPLES = SYMBOL_WINDOW_END + 5 * SYMBOL_SAMPLES;
 
   // readback during packets: the HT-mixed packet's legacy estimate is stored at about 815 samples
   // and its HT estimate starts writing at about 940; a cut legacy packet and a whole HT-mixed
@@ -128,6 +162,7 @@ module rxfe_tb;
   localparam logic [15:0] REG_CONTROL = 16'h0001;
   localparam logic [15:0] REG_LMS = 16'h0002;
   localparam logic [15:0] REG_STATUS = 16'h0003;
+  localparam logic [15:0] REG_PACKETS = 16'h0008;
   localparam logic [15:0] REG_COEF = 16'h0010;
 
   // command opcodes and status kinds
@@ -163,7 +198,7 @@ module rxfe_tb;
   localparam int REGISTER_DEPTH = 64;
   localparam int PACKET_DEPTH = 128;
   localparam int COEFFICIENT_DEPTH = 12 * PACKET_DEPTH;
-  localparam int EXPECT_DEPTH = 512;
+  localparam int EXPECT_DEPTH = 2048;
 
   // handshake modes
   localparam int READY_HIGH = 0;
@@ -234,6 +269,7 @@ module rxfe_tb;
 
   // bench state
   int cycle;
+  event sampled;
   bit failed;
   int fail_cycle;
   int fail_lines;
@@ -405,6 +441,19 @@ module rxfe_tb;
   int pr_marker_room_cycle;
   int pr_paced_markers;
   int pr_queue_peak;
+  int pr_held_slots;
+  int pr_abort_peak;
+
+  // aborted packets lost at the abort counts' limit: the cycles from which each is counted, the
+  // counts so far, the count that each PACKETS word carries, and how many cycles after the last
+  // loss's count cycle each STATUS and PACKETS word is written
+  int lost_abort_at [$];
+  int pr_aborts_lost;
+  int pr_aborts_lost_reported;
+  int pr_last_loss_count;
+  int pr_packets_counts [$];
+  int pr_status_offsets [$];
+  int pr_packets_offsets [$];
 
   // tone timing predictor, stepped once a cycle from what the bench sees and drives at the ports
   localparam int PR_PACKETS = 64;
@@ -490,6 +539,7 @@ module rxfe_tb;
   int rq_packet_arrive [$];
   int rq_busy_arrive [$];
   int pr_reports_lost;
+  int pr_status_lost;
   int pr_packet_reports;
   int pr_lost_base;
   int pr_status_counts [$];
@@ -518,6 +568,11 @@ module rxfe_tb;
   int lost_report_cycle [$];
   int lost_report_expect [$];
   int burst_first;
+  int poll_limit_gap;
+  int poll_lead;
+  int poll_lost_report;
+  int poll_headers [$];
+  int marker_push [$];
 
   // CONTROL as the block holds it, the snapshots of packets and the stored estimates' valid flag
   logic [31:0] pr_control;
@@ -566,8 +621,11 @@ module rxfe_tb;
   bit pk_ht [PR_PACKETS];
   int pk_ltf1_set [PR_PACKETS];
 
-  // data path: joined packets and abort markers in order, the packet being read, items in flight
-  int dp_packet [$];
+  // data path: the waiting packet, the abort markers due ahead of it and behind it, the packet
+  // being read, items in flight
+  int dp_waiting;
+  int dp_ahead;
+  int dp_behind;
   int pr_read_packet;
   int pr_read_d;
   int pipe_arrive [$];
@@ -663,6 +721,7 @@ module rxfe_tb;
   int slot_free [PR_SLOTS];
   int marker_sent [$];
   int marker_pop [$];
+  int marker_live;
   int marker_popped;
   bit marker_paced;
   int port_reads_left;
@@ -739,6 +798,18 @@ module rxfe_tb;
     static task automatic tick(input int count);
       repeat (count) @(posedge clk);
       #1;
+    endtask
+
+    // Wait for the monitor's next sample, right after it at the falling edge, which costs no time
+    // step of its own. State that the monitor and the drivers keep then stands as the next tick
+    // finds it, so a wait on that state alone takes one tick once it ends.
+    static task automatic wait_sample();
+      @(sampled);
+    endtask
+
+    // wait until scenario time is in the given port cycle, in one tick
+    static task automatic wait_cycle(input int t);
+      if (t > cycle + 1 - zero_edge) tick(t - (cycle + 1 - zero_edge));
     endtask
 
     // ---------------------------------------------------------------- monitor
@@ -1047,7 +1118,9 @@ module rxfe_tb;
       pr_start_lost = 1'b0;
       pr_write_packet = -1;
       pr_write_close_at = PR_NEVER;
-      dp_packet.delete();
+      dp_waiting = -1;
+      dp_ahead = 0;
+      dp_behind = 0;
       pr_read_packet = -1;
       pr_read_d = 0;
       pipe_arrive.delete();
@@ -1090,6 +1163,7 @@ module rxfe_tb;
       end
       marker_sent.delete();
       marker_pop.delete();
+      marker_live = 0;
       marker_popped = -PR_NEVER;
       marker_paced = 1'b0;
       port_reads_left = 0;
@@ -1132,7 +1206,10 @@ module rxfe_tb;
         rq_busy_arrive.delete();
         pr_control = CONTROL_RESET;
         pr_control_at = PR_NEVER;
-        pr_lost_base = pr_reports_lost;
+        pr_lost_base = pr_status_lost;
+        lost_abort_at.delete();
+        pr_aborts_lost = 0;
+        pr_last_loss_count = -PR_NEVER;
         pr_valid = 0;
         rs_from = PR_NEVER;
         rs_until = PR_NEVER;
@@ -1321,17 +1398,19 @@ module rxfe_tb;
       return used;
     endfunction
 
+    // Markers leave in order, so those popped before t - 1 are passed over for good
     static function automatic int markers_held(input int t);
       int held;
       held = 0;
-      foreach (marker_sent[i]) if (marker_sent[i] + 1 <= t && (marker_pop[i] < 0 || marker_pop[i] >= t)) held++;
+      while (marker_live < marker_pop.size() && marker_pop[marker_live] >= 0 && marker_pop[marker_live] < t - 1) marker_live++;
+      for (int i = marker_live; i < marker_sent.size(); i++) if (marker_sent[i] + 1 <= t && (marker_pop[i] < 0 || marker_pop[i] >= t)) held++;
       return held;
     endfunction
 
     static function automatic int markers_sent_in(input int t);
       int sent;
       sent = 0;
-      foreach (marker_sent[i]) if (marker_sent[i] == t) sent++;
+      for (int i = marker_live; i < marker_sent.size(); i++) if (marker_sent[i] == t) sent++;
       return sent;
     endfunction
 
@@ -1354,6 +1433,11 @@ module rxfe_tb;
       return -3;
     endfunction
 
+    // the marker hold counts the same queue entries as hold, with a lower limit
+    static function automatic bit predicted_marker_hold();
+      return q_pushed_total - q_taken_total >= MARKER_HOLD_ENTRIES;
+    endfunction
+
     static function automatic bit predicted_hold(input int t);
       bit reserved;
       reserved = pr_reserved >= 0 && pr_reserved_from <= t;
@@ -1367,7 +1451,7 @@ module rxfe_tb;
     static function automatic bit packet_in_use(input int p);
       if (pr_write_packet == p || pr_read_packet == p || eng_packet == p || (eq_phase != PR_IDLE && eq_packet == p)) return 1'b1;
       if ((port_reads_left > 0 || port_read_cycles.size() > 0 || port_valid) && port_packet == p) return 1'b1;
-      foreach (dp_packet[i]) if (dp_packet[i] == p) return 1'b1;
+      if (dp_waiting == p) return 1'b1;
       foreach (pipe_packet[i]) if (pipe_packet[i] == p) return 1'b1;
       foreach (snap_packet[i]) if (snap_packet[i] == p) return 1'b1;
       for (int e = q_head; e < q_tail; e++) if (q_packet[e % PR_QUEUE] == p) return 1'b1;
@@ -1382,13 +1466,31 @@ module rxfe_tb;
       pk_closed[p] = 1'b1;
       pk_close[p] = t;
       pk_code[p] = code;
-      if (pk_count[p] < ESTIMATE_SAMPLES) dp_packet.push_back(-1);
+      if (pk_count[p] < ESTIMATE_SAMPLES) count_abort(t, pk_tag[p]);
       pr_write_packet = -1;
       pr_write_close_at = PR_NEVER;
     endtask
 
+    // An aborted packet counted in t goes ahead of the waiting packet, or behind it while one waits.
+    // One that finds its count at the limit is lost, and counted in PACKETS and lost_reports from t + 1.
+    static task automatic count_abort(input int t, input int tag);
+      int count;
+      count = (dp_waiting >= 0) ? dp_behind : dp_ahead;
+      if (count < ABORT_LIMIT) begin
+        if (dp_waiting >= 0) dp_behind++;
+        else dp_ahead++;
+        if (count + 1 > pr_abort_peak) pr_abort_peak = count + 1;
+        return;
+      end
+      lost_abort_at.push_back(t + 1);
+      pr_last_loss_count = t;
+      if (pr_markers_due > 0) pr_markers_due--;
+      if (losses_allowed) predictor_lost("an aborted packet lost at the abort count's limit while reports are paired with packets by position");
+      if (tag > 0) expect_report[tag - 1] = 1'b0;
+    endtask
+
     // input buffer, packet ends and data-path reads
-    static task automatic front_step(input int t, input bit restart_cycle, input bit hold);
+    static task automatic front_step(input int t, input bit restart_cycle, input bit hold, input bit marker_hold);
       int n;
       int p;
       int g;
@@ -1445,7 +1547,12 @@ module rxfe_tb;
         pr_take_cycle[g % PR_TAKES] = t;
         if (start) begin
           close_write_packet(t, 0);
+          // an aborted packet leaves no trace but its count, so its entry is free again at once
           p = pr_next_packet % PR_PACKETS;
+          for (int tries = 0; tries < PR_PACKETS && packet_in_use(p); tries++) begin
+            pr_next_packet++;
+            p = pr_next_packet % PR_PACKETS;
+          end
           pr_next_packet++;
           if (packet_in_use(p)) predictor_lost($sformatf("more than %0d packets between the sample port and the tone port", PR_PACKETS));
           pk_tag[p] = pr_buffer_tag[0];
@@ -1459,16 +1566,26 @@ module rxfe_tb;
           pr_write_packet = p;
         end else if (pr_write_packet >= 0) begin
           p = pr_write_packet;
-          pk_count[p]++;
-          if (pk_count[p] == ESTIMATE_SAMPLES) begin
-            if (pk_tag[p] > 0) expect_join_cycle[pk_tag[p] - 1] = t;
-            pk_join[p] = t;
-            dp_packet.push_back(p);
+
+          // A packet that would join while another waits is aborted at its sample 329, which is
+          // not written. The input side stops there unless a start sample is buffered.
+          if (pk_count[p] == ESTIMATE_SAMPLES - 1 && dp_waiting >= 0) begin
+            close_write_packet(t, 0);
+            start = 1'b0;
+            for (int i = 1; i < pr_buffer_count; i++) if (pr_buffer_start[i]) start = 1'b1;
+            if (!start) pr_input_open = 1'b0;
+          end else begin
+            pk_count[p]++;
+            if (pk_count[p] == ESTIMATE_SAMPLES) begin
+              if (pk_tag[p] > 0) expect_join_cycle[pk_tag[p] - 1] = t;
+              pk_join[p] = t;
+              dp_waiting = p;
+            end
           end
         end
         if (pr_buffer_mark[0]) begin
           close_write_packet(t, pr_buffer_mark_code[0]);
-          if (pr_buffer_mark_abort[0]) dp_packet.push_back(-1);
+          if (pr_buffer_mark_abort[0]) count_abort(t, 0);
         end
         for (int i = 0; i + 1 < pr_buffer_count; i++) begin
           pr_buffer_start[i] = pr_buffer_start[i + 1];
@@ -1482,11 +1599,15 @@ module rxfe_tb;
       end
       if (pr_write_close_at == t) close_write_packet(t, 0);
 
-      // read one item in a phase-2 cycle
+      // Read one item in a phase-2 cycle. An end or abort marker waits while the marker hold is 1,
+      // and so does everything behind it.
       if (t % 6 == 2 && !restart_cycle) begin
-        if (pr_read_packet < 0 && dp_packet.size() > 0 && dp_packet[0] >= 0) begin
-          pr_read_packet = dp_packet.pop_front();
+        if (pr_read_packet < 0 && dp_ahead == 0 && dp_waiting >= 0) begin
+          pr_read_packet = dp_waiting;
           pr_read_d = 0;
+          dp_waiting = -1;
+          dp_ahead = dp_behind;
+          dp_behind = 0;
         end
         if (pr_read_packet >= 0) begin
           p = pr_read_packet;
@@ -1505,15 +1626,19 @@ module rxfe_tb;
                 pr_read_d++;
               end
             end else if (pk_closed[p] && pk_close[p] < t && n >= pk_count[p]) begin
-              pipe_arrive.push_back(t + 31);
-              pipe_kind.push_back(1);
-              pipe_packet.push_back(p);
-              pipe_d.push_back(0);
-              pr_read_packet = -1;
+              if (marker_hold) pr_held_slots++;
+              else begin
+                pipe_arrive.push_back(t + 31);
+                pipe_kind.push_back(1);
+                pipe_packet.push_back(p);
+                pipe_d.push_back(0);
+                pr_read_packet = -1;
+              end
             end
           end
-        end else if (dp_packet.size() > 0 && dp_packet[0] < 0) begin
-          void'(dp_packet.pop_front());
+        end else if (dp_ahead > 0 && marker_hold) pr_held_slots++;
+        else if (dp_ahead > 0) begin
+          dp_ahead--;
           pipe_arrive.push_back(t + 31);
           pipe_kind.push_back(2);
           pipe_packet.push_back(-1);
@@ -1531,6 +1656,7 @@ module rxfe_tb;
     endfunction
 
     static task automatic push_queue(input int kind, input int p, input int tag, input int s, input int t);
+      if (kind == 1) marker_push.push_back(t);
       q_kind[q_tail % PR_QUEUE] = kind;
       q_packet[q_tail % PR_QUEUE] = p;
       q_tag[q_tail % PR_QUEUE] = tag;
@@ -1821,7 +1947,7 @@ module rxfe_tb;
         ro_head++;
         if (ro_kind[e] == 1) begin
           marker_popped = t;
-          foreach (marker_pop[i]) if (marker_pop[i] < 0) begin
+          for (int i = marker_live; i < marker_pop.size(); i++) if (marker_pop[i] < 0) begin
             marker_pop[i] = t;
             break;
           end
@@ -1910,7 +2036,8 @@ module rxfe_tb;
     endtask
 
     static function automatic bit predicted_idle();
-      if (pr_input_open || pr_buffer_count > 0 || pr_write_packet >= 0 || pr_read_packet >= 0 || dp_packet.size() > 0 || pipe_arrive.size() > 0) return 1'b0;
+      if (pr_input_open || pr_buffer_count > 0 || pr_write_packet >= 0 || pr_read_packet >= 0 || dp_waiting >= 0 || dp_ahead > 0 || dp_behind > 0) return 1'b0;
+      if (pipe_arrive.size() > 0) return 1'b0;
       if (eng_packet >= 0 || q_head < q_tail || tr_busy || eq_phase != PR_IDLE || ro_head < ro_tail || port_valid || port_reads_left > 0) return 1'b0;
       if (port_read_cycles.size() > 0) return 1'b0;
       for (int s = 0; s < PR_SETS; s++) if (set_busy[s]) return 1'b0;
@@ -1982,7 +2109,14 @@ module rxfe_tb;
           sr_written = t;
           sr_kind = (hd_written == 0) ? SW_RESPONSE : SW_RESPONSE_DATA;
           sr_opcode = hd_opcode;
-          if (hd_written > 0 && hd_opcode == OP_READ && hd_address + hd_written - 1 == int'(REG_STATUS)) pr_status_counts.push_back(status_lost_count());
+          if (hd_written > 0 && hd_opcode == OP_READ && hd_address + hd_written - 1 == int'(REG_STATUS)) begin
+            pr_status_counts.push_back(status_lost_count());
+            pr_status_offsets.push_back(t - pr_last_loss_count);
+          end
+          if (hd_written > 0 && hd_opcode == OP_READ && hd_address + hd_written - 1 == int'(REG_PACKETS)) begin
+            pr_packets_counts.push_back(pr_aborts_lost);
+            pr_packets_offsets.push_back(t - pr_last_loss_count);
+          end
           hd_written++;
           gr_next = t + 1;
           if (hd_written == hd_words) begin
@@ -2094,6 +2228,7 @@ module rxfe_tb;
       if (kind == RQ_PACKET) pr_packet_reports++;
       if (rq_kind.size() >= 4 && !model_keeps_reports) begin
         pr_reports_lost++;
+        pr_status_lost++;
 
         // where a run allows losses, the report check stops waiting for the packet whose report is lost
         if (kind == RQ_PACKET && !count_reports_only && losses_allowed) begin
@@ -2119,7 +2254,7 @@ module rxfe_tb;
     // the lost_reports count that a STATUS word written now carries
     static function automatic int status_lost_count();
       int count;
-      count = pr_reports_lost - pr_lost_base;
+      count = pr_status_lost - pr_lost_base;
       return (count > 255) ? 255 : count;
     endfunction
 
@@ -2205,7 +2340,7 @@ module rxfe_tb;
 
       // front half, engine and equalizer
       hold = predicted_hold(t);
-      front_step(t, restart_cycle, hold);
+      front_step(t, restart_cycle, hold, predicted_marker_hold());
       engine_step(t, bank_read || bank_write, bank_write);
 
       // The engine's queue holds 16 entries. A push in t counts every entry that the equalizer had
@@ -2219,6 +2354,16 @@ module rxfe_tb;
         p = snap_packet.pop_front();
         void'(snap_at.pop_front());
         take_format(p, t);
+      end
+
+      // aborted packets lost at the abort counts' limit
+      while (lost_abort_at.size() > 0 && lost_abort_at[0] <= t) begin
+        void'(lost_abort_at.pop_front());
+        pr_aborts_lost++;
+        if (pr_control[0]) begin
+          pr_aborts_lost_reported++;
+          pr_status_lost++;
+        end
       end
 
       // report arrivals
@@ -2628,7 +2773,9 @@ module rxfe_tb;
     // wait until every expected tone and report has arrived
     static task automatic wait_expected(input int limit, input string what);
       int deadline;
+      bit waited;
       deadline = cycle + limit;
+      waited = 1'b0;
       forever begin
         advance_tone_pointer();
         advance_report_pointer();
@@ -2642,26 +2789,36 @@ module rxfe_tb;
           else fail($sformatf("%s: %0d BIST_BUSY reports missing", what, bist_busy_expected));
           return;
         end
-        tick(1);
+        wait_sample();
+        waited = 1'b1;
       end
+      if (waited) tick(1);
     endtask
 
     static task automatic wait_tones(input int k, input int count, input int limit, input string what);
       int deadline;
+      bit waited;
       deadline = cycle + limit;
+      waited = 1'b0;
       while (expect_tones_got[k] < count && !failed) begin
         if (cycle > deadline) fail($sformatf("%s: %s has %0d of %0d tones", what, expect_label[k], expect_tones_got[k], count));
-        tick(1);
+        wait_sample();
+        waited = 1'b1;
       end
+      if (waited) tick(1);
     endtask
 
     static task automatic wait_samples_sent(input int count, input int limit);
       int deadline;
+      bit waited;
       deadline = cycle + limit;
+      waited = 1'b0;
       while (samples_sent < count && !failed) begin
         if (cycle > deadline) fail("samples not sent in time");
-        tick(1);
+        wait_sample();
+        waited = 1'b1;
       end
+      if (waited) tick(1);
     endtask
 
     // drop everything in flight after a reset or a restart
@@ -2693,17 +2850,21 @@ module rxfe_tb;
     static task automatic receive_response(input string what, input int limit, output logic [31:0] header);
       int deadline;
       int length;
+      bit waited;
       deadline = cycle + limit;
       header = 32'd0;
       response_data.delete();
+      waited = 1'b0;
       while (response_lengths.size() == 0) begin
         if (failed) return;
         if (cycle > deadline) begin
           fail($sformatf("no response to %s within %0d cycles", what, limit));
           return;
         end
-        tick(1);
+        wait_sample();
+        waited = 1'b1;
       end
+      if (waited) tick(1);
       length = response_lengths.pop_front();
       header = response_words.pop_front();
       for (int i = 1; i < length; i++) response_data.push_back(response_words.pop_front());
@@ -2901,9 +3062,9 @@ module rxfe_tb;
       end
       note($sformatf("%0d tones and %0d command words, %0d rst_n pulses", tones_received, command_words_sent, resets_applied));
       compare_symbol_events(port_cycle + 100000);
-      $display("TIMING symbols_exact %0d symbols_bounded %0d readback_words %0d status_words %0d turns %0d report_turns %0d reports_lost %0d paced_markers %0d restarts %0d bists %0d refused_edges %0d requests %0d met_input_write %0d delayed_windows %0d",
-               pr_symbols_exact, pr_symbols_bounded, pr_readback_words, pr_status_words, pr_turns, pr_report_turns, pr_reports_lost, pr_paced_markers, pr_restarts, pr_bists,
-               pr_bist_refusals, pr_requests, pr_requests_met, pr_delayed_windows);
+      $display("TIMING symbols_exact %0d symbols_bounded %0d readback_words %0d status_words %0d turns %0d report_turns %0d reports_lost %0d paced_markers %0d held_slots %0d abort_peak %0d aborts_lost %0d restarts %0d bists %0d refused_edges %0d requests %0d met_input_write %0d delayed_windows %0d",
+               pr_symbols_exact, pr_symbols_bounded, pr_readback_words, pr_status_words, pr_turns, pr_report_turns, pr_reports_lost, pr_paced_markers, pr_held_slots,
+               pr_abort_peak, pr_aborts_lost, pr_restarts, pr_bists, pr_bist_refusals, pr_requests, pr_requests_met, pr_delayed_windows);
       if (symbols_ended > 0 && pr_symbols_exact == 0) fail("tone timing: no symbol was checked");
       if (failed) begin
         tick(10);
@@ -3143,6 +3304,7 @@ module rxfe_tb;
     // six reports must all arrive on a free status stream.
     static task automatic marker_burst();
       int lost_before;
+      int held_before;
       int paced_before;
       int pops_before;
       int first;
@@ -3181,6 +3343,28 @@ module rxfe_tb;
       marker_burst_edge(pop_after, 1'b0);
       marker_burst_edge(pop_after, 1'b1);
       check_no_loss(lost_before, "the bursts with a BIST edge");
+
+      // run queue-overflow-01, where the marker hold must keep markers in the data path
+      held_before = pr_held_slots;
+      queue_overflow_burst(QUEUE_OVERFLOW_ABORTED);
+      if (!failed && pr_held_slots == held_before)
+        fail($sformatf("queue overflow case: the marker hold held no marker with %0d one-sample packets", QUEUE_OVERFLOW_ABORTED));
+      check_no_loss(lost_before, "the one-sample packets of run queue-overflow-01");
+    endtask
+
+    // A legacy packet of 636 samples and one-sample packets one a slot behind it, tone_ready at 1.
+    // The model fails on a 17th entry in the FFT engine's queue.
+    static task automatic queue_overflow_burst(input int aborted);
+      int held_before;
+      string what;
+      what = $sformatf("a packet of %0d samples and %0d one-sample packets", MARKER_BURST_SAMPLES, aborted);
+      held_before = pr_held_slots;
+      load_case(1, "legacy");
+      apply_config(1);
+      void'(stream_cut_packet(1, 0, MARKER_BURST_SAMPLES, 1));
+      for (int a = 0; a < aborted; a++) void'(stream_cut_packet(1, 0, 1, 6));
+      wait_expected(packet_cycles(1, 0) + 20000, what);
+      if (!failed) note($sformatf("queue overflow: %s, engine queue peak %0d, markers held in %0d slots", what, pr_queue_peak, pr_held_slots - held_before));
     endtask
 
     // check that no report was lost on a free stream, in STATUS.lost_reports and in the rules
@@ -3219,7 +3403,7 @@ module rxfe_tb;
 
       // raise bist_start in the planned cycle
       edge_cycle = seen_tone_last + pop_after - (accept ? 0 : 1);
-      while (cycle + 1 - zero_edge < edge_cycle && !failed) tick(1);
+      wait_cycle(edge_cycle);
       if (accept) bist_reports_expected++;
       bists_before = pr_bists;
       started = cycle;
@@ -3245,7 +3429,15 @@ module rxfe_tb;
     static function automatic int markers_unpopped();
       int count;
       count = 0;
-      foreach (marker_pop[i]) if (marker_pop[i] < 0) count++;
+      for (int i = marker_live; i < marker_pop.size(); i++) if (marker_pop[i] < 0) count++;
+      return count;
+    endfunction
+
+    // end and abort markers between the data path's decision and the push onto the engine's queue
+    static function automatic int markers_in_flight();
+      int count;
+      count = (pr_marker_push_at != PR_NEVER) ? 1 : 0;
+      foreach (pipe_kind[i]) if (pipe_kind[i] != 0) count++;
       return count;
     endfunction
 
@@ -3317,6 +3509,7 @@ module rxfe_tb;
         send_command(OP_READ, 8'd1, REG_STATUS, none);
         poll_outstanding++;
         poll_planned = t;
+        poll_headers.push_back(t);
       end
     endtask
 
@@ -3357,6 +3550,7 @@ module rxfe_tb;
       loss_expect_offset = expect_count - pr_packet_reports;
       lost_report_cycle.delete();
       lost_report_expect.delete();
+      poll_headers.delete();
       poll_count_sum = 0;
       poll_nonzero = 0;
     endtask
@@ -3371,8 +3565,8 @@ module rxfe_tb;
       send_command(OP_READ, 8'd1, REG_STATUS, none);
       receive_response({what, ": STATUS after the traffic"}, 2000, header);
       check_status_read(header, {what, ": STATUS after the traffic"});
-      if (poll_last_count != pr_reports_lost - pr_lost_base)
-        fail($sformatf("%s: STATUS.lost_reports %0d after the traffic, %0d reports lost since rst_n", what, poll_last_count, pr_reports_lost - pr_lost_base));
+      if (poll_last_count != pr_status_lost - pr_lost_base)
+        fail($sformatf("%s: STATUS.lost_reports %0d after the traffic, %0d reports lost since rst_n", what, poll_last_count, pr_status_lost - pr_lost_base));
       losses = "";
       foreach (lost_report_cycle[i])
         losses = $sformatf("%s, report %0d of the burst arriving in cycle %0d", losses, lost_report_expect[i] - burst_first + 1, lost_report_cycle[i]);
@@ -3381,79 +3575,102 @@ module rxfe_tb;
       losses_allowed = 1'b0;
     endtask
 
-    // Hold the last symbol of a legacy packet until 20 end markers wait behind it, then let its last
-    // tone go so that the first marker is popped in a planned cycle p0. The one-sample packets
-    // resume so that the first new marker is pushed in p0 + 2, the first cycle after the
-    // equalizer's first take from the full queue, and a controller reads STATUS from p0 - lead on.
+    // Hold the last tone of a legacy packet from its offer and let it go so that the first marker is
+    // popped in a planned cycle p0 of slot phase 0. The one-sample packets are placed so that their
+    // markers are decided in every slot up to p0 - 4 and on, so at p0 the reorder unit holds 4, the
+    // queue 11 and 5 are on their way. The take in p0 + 1 leaves 10 entries, no marker is ever held,
+    // and the pops stay 4 cycles apart for 42 pops. A controller reads STATUS from p0 - lead on.
     static task automatic backlog_pass(input int gap, input int lead, input bit normal, input string what, output int lost);
       int first;
       int t;
       int p0;
       int release_cycle;
-      int push;
-      int start;
       int deadline;
-      int unpopped;
-      int queued;
+      int held_before;
+      int pops_before;
+      int in_flight;
       int lost_before;
+      string headers;
       if (failed) return;
       lost_before = pr_reports_lost;
-      pass_begin(gap < POLL_GAP);
-      note($sformatf("%s: backlog of %0d end markers, READ of STATUS %0d cycles after each response", what, BACKLOG_ABORTED + 1, gap));
+      held_before = pr_held_slots;
+      pass_begin(gap < poll_limit_gap);
+      note($sformatf("%s: run of %0d pops 4 cycles apart, READ of STATUS %0d cycles after each response", what, BACKLOG_RUN, gap));
+      pops_before = marker_pop.size();
       first = stream_cut_packet(1, 0, BACKLOG_SAMPLES, 1);
-      for (int a = 0; a < BACKLOG_ABORTED; a++) void'(stream_cut_packet(1, 0, 1, 6));
 
-      // hold the first tone of the last symbol until every marker waits in the reorder unit or the
-      // engine's queue, then hold the last tone
+      // hold the last tone from its offer
       tone_mode = READY_STALL;
       stall_expect = first;
-      stall_at_tone = expect_tone_count[first] - LEGACY_TONES;
-      stall_length = STALL_LIMIT / 2;
+      stall_at_tone = expect_tone_count[first] - 1;
+      stall_length = STALL_LIMIT;
       stall_armed = 1'b1;
       deadline = cycle + packet_cycles(1, 0) + 20000;
-      while ((q_tail - q_head < ENGINE_QUEUE || markers_unpopped() + markers_queued() < BACKLOG_ABORTED + 1) && !failed) begin
-        if (cycle > deadline) fail($sformatf("%s: the markers never collected", what));
-        tick(1);
-      end
-      unpopped = markers_unpopped();
-      queued = markers_queued();
-      if (!stall_active || unpopped != 4 || queued != ENGINE_QUEUE || q_tail - q_head != queued)
-        fail($sformatf("%s: %0d markers in the reorder unit, %0d in the engine's queue with %0d windows, first tone of the last symbol %s", what,
-                       unpopped, queued, q_tail - q_head - queued, stall_active ? "held" : "not held"));
-      stall_at_tone = expect_tone_count[first] - 1;
-      stall_armed = 1'b1;
-      stall_active = 1'b0;
       while (!(stall_active && tone_valid === 1'b1) && !failed) begin
         if (cycle > deadline) fail($sformatf("%s: the last tone was never offered", what));
         tick(1);
       end
 
-      // Plan the release, the first header and the resumed packets. A one-sample packet presented
-      // in s is taken in s + 2 and closed by the next start's take 6 cycles later, and its abort
-      // marker is pushed 35 cycles after the close, so its sample goes 43 cycles ahead of the push.
+      // plan p0, the release, the first header and the one-sample packets
       t = cycle - zero_edge;
-      p0 = t + ((lead > 50) ? lead : 50) + 6;
-      while (p0 % 6 != POP_PHASE) p0++;
+      p0 = t + ((lead > BACKLOG_START_LEAD) ? lead : BACKLOG_START_LEAD) + 6;
+      while (p0 % 6 != 0) p0++;
       release_cycle = p0 - 2;
-      push = p0 + 2;
-      while (push % 6 != 4) push++;
-      start = push - 43;
-      for (int a = 0; a < BACKLOG_STRETCH; a++) void'(stream_cut_packet(1, 0, 1, (a == 0) ? start - t : 6));
+      marker_push.delete();
+      for (int a = 0; a < BACKLOG_ABORTED + BACKLOG_STRETCH; a++) void'(stream_cut_packet(1, 0, 1, (a == 0) ? p0 - BACKLOG_START_LEAD - t : 6));
       if (normal) void'(stream_cut_packet(1, 0, PAIR_SECOND_SAMPLES, 6));
-      note($sformatf("%s: %0d markers in the reorder unit and %0d in the engine's queue behind the held last tone; release in cycle %0d, first pop p0 %0d, first header %0d, first new marker pushed in %0d",
-                     what, unpopped, queued, release_cycle, p0, p0 - lead, push));
+      note($sformatf("%s: last tone held from cycle %0d; first one-sample packet in %0d, release in %0d, first pop p0 %0d, first header %0d",
+                     what, t, p0 - BACKLOG_START_LEAD, release_cycle, p0, p0 - lead));
       poll_gap = gap;
       poll_next = p0 - lead;
       poll_outstanding = 0;
       poll_planned = -1;
       poll_on = 1'b1;
-      poll_run(release_cycle, packet_cycles(1, 0) + 20000, what);
+
+      // poll up to p0 and check the state that the first pop finds
+      while (cycle + 1 - zero_edge < p0 && !failed) begin
+        if (cycle + 1 - zero_edge == release_cycle) stall_active = 1'b0;
+        poll_step(what);
+        tick(1);
+      end
+      in_flight = markers_in_flight();
+      if (!failed && (markers_unpopped() != 4 || markers_queued() != BACKLOG_QUEUED || q_tail - q_head != BACKLOG_QUEUED || in_flight != BACKLOG_FLIGHT))
+        fail($sformatf("%s: in cycle %0d %0d markers in the reorder unit, %0d in the engine's queue with %0d windows and %0d on their way, the case needs 4, %0d and %0d",
+                       what, p0, markers_unpopped(), markers_queued(), q_tail - q_head - markers_queued(), in_flight, BACKLOG_QUEUED, BACKLOG_FLIGHT));
+      else if (!failed) note($sformatf("%s: in cycle p0 4 markers wait in the reorder unit, %0d in the engine's queue and %0d on their way", what, BACKLOG_QUEUED, BACKLOG_FLIGHT));
+      poll_run(-1, packet_cycles(1, 0) + 20000, what);
       tone_mode = READY_HIGH;
 
-      // check the planned pop and the losses
+      // check the pop, the pushes behind it and the run of pops
       if (!failed && expect_marker_pop[first] != p0)
         fail($sformatf("%s: the rules popped the first marker in cycle %0d, not in the planned cycle %0d", what, expect_marker_pop[first], p0));
-      if (!failed) note($sformatf("%s: last symbol held for %0d counted stall cycles", what, expect_stall_cycles[first]));
+      for (int m = 0; m <= BACKLOG_FLIGHT && !failed; m++) begin
+        if (marker_push.size() <= BACKLOG_ABORTED - BACKLOG_FLIGHT + m || marker_push[BACKLOG_ABORTED - BACKLOG_FLIGHT + m] != p0 + 6 * m + 4)
+          fail($sformatf("%s: marker %0d pushed in cycle %0d, not in p0 + %0d", what, BACKLOG_ABORTED - BACKLOG_FLIGHT + m + 2,
+                         (marker_push.size() > BACKLOG_ABORTED - BACKLOG_FLIGHT + m) ? marker_push[BACKLOG_ABORTED - BACKLOG_FLIGHT + m] : -1, 6 * m + 4));
+      end
+      for (int i = 1; i <= BACKLOG_RUN && !failed; i++) begin
+        if (marker_pop.size() <= pops_before + i) fail($sformatf("%s: only %0d markers popped", what, marker_pop.size() - pops_before));
+        else if ((marker_pop[pops_before + i] - marker_pop[pops_before + i - 1] == 4) != (i < BACKLOG_RUN))
+          fail($sformatf("%s: pop %0d in cycle %0d, pop %0d in cycle %0d, the run of pops 4 cycles apart is %0d long", what, i, marker_pop[pops_before + i - 1],
+                         i + 1, marker_pop[pops_before + i], BACKLOG_RUN));
+      end
+      if (!failed && pr_held_slots != held_before) fail($sformatf("%s: the marker hold held markers in %0d slots", what, pr_held_slots - held_before));
+
+      // one cycle short of the chapter's limit, at its alignment, the headers go where it says
+      if (!failed && gap == POLL_GAP - 1 && lead == POLL_LEAD) begin
+        headers = "";
+        foreach (poll_headers[i]) begin
+          if (i > 0 && i < 6) headers = {headers, ", "};
+          if (i < 6) headers = $sformatf("%sp0 %s %0d", headers, (poll_headers[i] < p0) ? "-" : "+", (poll_headers[i] < p0) ? p0 - poll_headers[i] : poll_headers[i] - p0);
+        end
+        note($sformatf("%s: READ headers in %s", what, headers));
+        foreach (POLL_LOST_HEADERS[i])
+          if (i >= poll_headers.size() || poll_headers[i] != p0 + POLL_LOST_HEADERS[i])
+            fail($sformatf("%s: READ header %0d in cycle %0d, the interface chapter gives p0 + %0d", what, i + 1, (i < poll_headers.size()) ? poll_headers[i] : -1, POLL_LOST_HEADERS[i]));
+      end
+      if (!failed) note($sformatf("%s: %0d pops 4 cycles apart from p0 to p0 + %0d, no marker held, last tone held for %0d counted stall cycles", what,
+                                  BACKLOG_RUN, 4 * (BACKLOG_RUN - 1), expect_stall_cycles[first]));
       lost = pr_reports_lost - lost_before;
       pass_end(lost, what);
     endtask
@@ -3466,7 +3683,7 @@ module rxfe_tb;
       int lost_before;
       if (failed) return;
       lost_before = pr_reports_lost;
-      pass_begin(gap < POLL_GAP);
+      pass_begin(gap < poll_limit_gap);
       while ((cycle + 1 - zero_edge) % 6 != 0) tick(1);
       start = cycle + 1 - zero_edge;
       first = stream_cut_packet(1, 0, M2_SAMPLES, 1);
@@ -3496,22 +3713,29 @@ module rxfe_tb;
       command_gap_percent = 0;
       pr_status_counts.delete();
 
+      // the interface chapter's figures, or those given as plusargs
+      if (!$value$plusargs("poll_gap=%d", poll_limit_gap)) poll_limit_gap = POLL_GAP;
+      if (!$value$plusargs("poll_lead=%d", poll_lead)) poll_lead = POLL_LEAD;
+      if (!$value$plusargs("poll_lost=%d", poll_lost_report)) poll_lost_report = POLL_LOST_REPORT;
+      note($sformatf("report polling: limit %0d cycles, first header %0d cycles before p0, report %0d of the burst lost one cycle short",
+                     poll_limit_gap, poll_lead, poll_lost_report));
+
       // at the limit no report is lost, and every STATUS word reads 0
-      backlog_pass(POLL_GAP, POLL_LEAD, 1'b1, "at the limit", lost);
+      backlog_pass(poll_limit_gap, poll_lead, 1'b1, "at the limit", lost);
       if (!failed && (lost != 0 || poll_nonzero != 0)) fail($sformatf("at the limit: %0d reports lost, %0d STATUS words with a count", lost, poll_nonzero));
-      m2_pass(POLL_GAP, POLL_LEAD, "row M2 at the limit", lost);
+      m2_pass(poll_limit_gap, poll_lead, "row M2 at the limit", lost);
       if (!failed && (lost != 0 || poll_nonzero != 0)) fail($sformatf("row M2 at the limit: %0d reports lost, %0d STATUS words with a count", lost, poll_nonzero));
 
-      // one cycle past the limit the 59th report of the burst is lost
-      backlog_pass(POLL_GAP - 1, POLL_LEAD, 1'b0, "one cycle past the limit", lost);
-      if (!failed && (lost != 1 || lost_report_expect.size() != 1)) fail($sformatf("one cycle past the limit: the rules lost %0d reports, the interface chapter gives 1", lost));
-      else if (!failed && lost_report_expect[0] - burst_first + 1 != POLL_LOST_REPORT)
-        fail($sformatf("one cycle past the limit: the rules lost report %0d of the burst, the interface chapter gives report %0d", lost_report_expect[0] - burst_first + 1, POLL_LOST_REPORT));
+      // one cycle short of the limit the report that the chapter names is lost
+      backlog_pass(poll_limit_gap - 1, poll_lead, 1'b0, "one cycle short of the limit", lost);
+      if (!failed && (lost != 1 || lost_report_expect.size() != 1)) fail($sformatf("one cycle short of the limit: the rules lost %0d reports, the interface chapter gives 1", lost));
+      else if (!failed && lost_report_expect[0] - burst_first + 1 != poll_lost_report)
+        fail($sformatf("one cycle short of the limit: the rules lost report %0d of the burst, the interface chapter gives report %0d", lost_report_expect[0] - burst_first + 1, poll_lost_report));
 
       // row M2 with a READ always waiting, and with each header sent with the last response's sts_last
-      m2_pass(-1, POLL_LEAD, "row M2 with a READ always waiting", lost);
+      m2_pass(-1, poll_lead, "row M2 with a READ always waiting", lost);
       if (!failed && lost == 0) fail("row M2 with a READ always waiting: no report lost, so the case no longer shows the limit");
-      m2_pass(0, POLL_LEAD, "row M2 with a gap of 0", lost);
+      m2_pass(0, poll_lead, "row M2 with a gap of 0", lost);
       if (!failed) note($sformatf("report polling: %0d reports lost in all, engine queue peak %0d", pr_reports_lost - lost_before, pr_queue_peak));
     endtask
 
@@ -3520,19 +3744,13 @@ module rxfe_tb;
       report_polling();
     endtask
 
-    // Not a sign-off run. A legacy packet of 636 samples and +aborted one-sample packets a slot
-    // behind it: from twelve on, the abort markers push a 17th entry onto the FFT engine's queue,
-    // which the rules do not cover, so the run fails while that defect stands.
+    // Not a sign-off run: the case of run queue-overflow-01 with +aborted one-sample packets
     static task automatic run_queue_overflow();
       int aborted;
       start_run();
-      if (!$value$plusargs("aborted=%d", aborted)) aborted = 12;
-      load_case(1, "legacy");
-      apply_config(1);
-      void'(stream_cut_packet(1, 0, MARKER_BURST_SAMPLES, 1));
-      for (int a = 0; a < aborted; a++) void'(stream_cut_packet(1, 0, 1, 6));
-      wait_expected(packet_cycles(1, 0) + 20000, $sformatf("a packet and %0d one-sample packets", aborted));
-      if (!failed) note($sformatf("queue overflow: %0d one-sample packets, engine queue peak %0d", aborted, pr_queue_peak));
+      if (!$value$plusargs("aborted=%d", aborted)) aborted = QUEUE_OVERFLOW_ABORTED;
+      queue_overflow_burst(aborted);
+      check_no_loss(0, $sformatf("%0d one-sample packets", aborted));
     endtask
 
     // The second sweep must start a transform request of the equalizer while an input write to
@@ -3597,19 +3815,19 @@ module rxfe_tb;
       note($sformatf("two stalls totalling %0d cycles, nothing lost", expect_stall_cycles[k]));
 
       // stall one cycle past the allowance, which drops the later symbols
-      k = stream_packet(0, (packets > 1) ? 1 : 0, 1);
+      k = stream_cut_packet(0, 0, STALL_CUT_SAMPLES, 1);
       stall_expect = k;
       stall_at_tone = 52 + 10;
       stall_length = STALL_LIMIT + 1;
       stall_armed = 1'b1;
-      wait_expected(packet_cycles(0, (packets > 1) ? 1 : 0) + 30000, "stall past the allowance");
+      wait_expected(packet_cycles(0, 0) + 30000, "stall past the allowance");
       if (!expect_stall_passed[k]) fail("stall past the allowance was not applied");
       note($sformatf("stall of %0d cycles: %0d symbols delivered, report STALL", expect_stall_cycles[k], expect_symbols_got[k]));
 
       // send a clean packet after it
       tone_mode = READY_HIGH;
-      k = stream_packet(0, (packets > 2) ? 2 : 0, 1);
-      wait_expected(packet_cycles(0, (packets > 2) ? 2 : 0) + 20000, "packet after the stall");
+      k = stream_cut_packet(0, 0, SHORT_SAMPLES, 1);
+      wait_expected(packet_cycles(0, 0) + 20000, "packet after the stall");
 
       // toggle both readies at random
       tone_mode = READY_RANDOM;
@@ -3620,6 +3838,164 @@ module rxfe_tb;
       wait_expected(case_cycles(0) + 60000, "random tone_ready");
       tone_mode = READY_HIGH;
       status_mode = READY_HIGH;
+
+      abort_limit();
+    endtask
+
+    // the losses that a STATUS word adds to those of the STATUS word before it
+    static function automatic int lost_added(input int count, input int previous);
+      return count - previous;
+    endfunction
+
+    // READ STATUS or PACKETS alone with the header in a given slot phase, and check the word
+    // against the rules: lost_reports as the model counts it, and PACKETS as the counts before the
+    // case plus the aborted packets lost since
+    static task automatic read_counts(input logic [15:0] address, input int phase, input logic [31:0] packets_base,
+                                      input int lost_base, input string what, output logic [31:0] word);
+      int lost;
+      while ((cycle + 1 - zero_edge) % 6 != phase && !failed) tick(1);
+      read_registers(address, 1, CODE_OK, what);
+      word = read_word(0);
+      if (failed) return;
+      if (address == REG_STATUS) begin
+        if (pr_status_counts.size() == 0) fail($sformatf("%s: STATUS %08h returned, but the model formed no STATUS word", what, word));
+        else if (int'(word[15:8]) != pr_status_counts[0])
+          fail($sformatf("%s: STATUS %08h carries lost_reports %0d, the rules give %0d", what, word, word[15:8], pr_status_counts[0]));
+        if (pr_status_counts.size() > 0) void'(pr_status_counts.pop_front());
+        return;
+      end
+      if (pr_packets_counts.size() == 0) begin
+        fail($sformatf("%s: PACKETS %08h returned, but the model formed no PACKETS word", what, word));
+        return;
+      end
+      lost = pr_packets_counts.pop_front() - lost_base;
+      if (word !== {packets_base[31:16] + 16'(lost), packets_base[15:0]})
+        fail($sformatf("%s: PACKETS %08h, the rules give %0d complete and %0d others, %0d of them lost at the abort count's limit", what, word,
+                       packets_base[15:0], int'(packets_base[31:16]) + lost, lost));
+    endtask
+
+    // STATUS and PACKETS with the header in every slot phase while aborted packets are lost
+    static task automatic read_counts_sweep(input logic [31:0] packets_base, input int lost_base, input string what, inout int lost_sum, inout int previous);
+      logic [31:0] word;
+      for (int phase = 0; phase < 6 && !failed; phase++) begin
+        read_counts(REG_STATUS, phase, packets_base, lost_base, $sformatf("%s, STATUS in phase %0d", what, phase), word);
+        lost_sum += lost_added(int'(word[15:8]), previous);
+        previous = int'(word[15:8]);
+        read_counts(REG_PACKETS, phase, packets_base, lost_base, $sformatf("%s, PACKETS in phase %0d", what, phase), word);
+      end
+    endtask
+
+    // One-sample packets one a slot behind a legacy packet whose first tone is held far past the
+    // allowance. The abort count reaches its limit and the last LIMIT_LOST packets are lost, while
+    // STATUS and PACKETS are read with CONTROL.reports at 1 and at 0. A packet then waits behind the
+    // held markers, and one more is aborted at its sample 329. Then the tone is let go, and a last
+    // packet shows the data path at work again.
+    static task automatic abort_limit();
+      logic [31:0] word;
+      logic [31:0] packets_base;
+      int first;
+      int waiting;
+      int second;
+      int last;
+      int deadline;
+      int lost_base;
+      int reported_base;
+      int complete_base;
+      int other_base;
+      int lost_sum;
+      int previous;
+      int lost;
+      int reported;
+      int straddles [2][2];
+      string what;
+      if (failed) return;
+      what = "abort count at its limit";
+      status_mode = READY_HIGH;
+      command_gap_percent = 0;
+      pr_status_counts.delete();
+      pr_packets_counts.delete();
+      pr_status_offsets.delete();
+      pr_packets_offsets.delete();
+      lost_base = pr_aborts_lost;
+      reported_base = pr_aborts_lost_reported;
+      complete_base = reports_complete;
+      other_base = reports_other;
+
+      // the counts before the case
+      read_counts(REG_STATUS, 0, 32'd0, lost_base, {what, ": STATUS before"}, word);
+      previous = int'(word[15:8]);
+      lost_sum = 0;
+      read_registers(REG_PACKETS, 1, CODE_OK, {what, ": PACKETS before"});
+      packets_base = read_word(0);
+      if (packets_base !== {16'(reports_other), 16'(reports_complete)})
+        fail($sformatf("%s: PACKETS reads %08h before the case, %0d reports COMPLETE and %0d others were sent", what, packets_base, reports_complete, reports_other));
+      void'(pr_packets_counts.pop_front());
+      note($sformatf("%s: a packet of %0d samples and %0d one-sample packets with tone_ready at 0, STATUS %08h, PACKETS %08h",
+                     what, MARKER_BURST_SAMPLES, LIMIT_ABORTED, word, packets_base));
+
+      // hold the first tone from its offer
+      tone_mode = READY_LOW;
+      first = stream_cut_packet(0, 0, MARKER_BURST_SAMPLES, 1);
+      for (int a = 0; a < LIMIT_ABORTED; a++) void'(stream_cut_packet(0, 0, 1, 6));
+      waiting = stream_cut_packet(0, 0, LIMIT_WAIT_SAMPLES, 6);
+      second = stream_cut_packet(0, 0, SHORT_SAMPLES, 6);
+      expect_label[second] = $sformatf("%s, aborted at its sample 329", expect_label[second]);
+      expect_tone_count[second] = 0;
+      expect_cut_symbols[second] = 0;
+      expect_report_header[second] = {KIND_REPORT, 8'd1, REPORT_ABORTED, 8'd0};
+      expect_report_data[second] = 32'd0;
+      deadline = cycle + 6 * (MARKER_BURST_SAMPLES + LIMIT_ABORTED) + 20000;
+      while (pr_aborts_lost == lost_base && !failed) begin
+        if (cycle > deadline) fail($sformatf("%s: no aborted packet lost", what));
+        tick(1);
+      end
+      note($sformatf("%s: first aborted packet lost, %0d markers in the reorder unit, %0d entries in the engine's queue, abort count %0d",
+                     what, markers_unpopped(), q_tail - q_head, dp_ahead));
+
+      // read the counts in every slot phase with CONTROL.reports at 1 and at 0
+      read_counts_sweep(packets_base, lost_base, {what, ", CONTROL.reports 1"}, lost_sum, previous);
+      write_register(REG_CONTROL, {control_shadow[31:1], 1'b0}, CODE_OK, {what, ": CONTROL reports off"});
+      read_counts_sweep(packets_base, lost_base, {what, ", CONTROL.reports 0"}, lost_sum, previous);
+      write_register(REG_CONTROL, {control_shadow[31:1], 1'b1}, CODE_OK, {what, ": CONTROL reports on"});
+
+      // every count was read in the cycle after a loss's count cycle, which leaves it out, and in the next
+      straddles = '{'{0, 0}, '{0, 0}};
+      foreach (pr_status_offsets[i]) if (pr_status_offsets[i] == 1 || pr_status_offsets[i] == 2) straddles[0][pr_status_offsets[i] - 1]++;
+      foreach (pr_packets_offsets[i]) if (pr_packets_offsets[i] == 1 || pr_packets_offsets[i] == 2) straddles[1][pr_packets_offsets[i] - 1]++;
+      if (!failed && (straddles[0][0] == 0 || straddles[0][1] == 0 || straddles[1][0] == 0 || straddles[1][1] == 0))
+        fail($sformatf("%s: STATUS words written 1 and 2 cycles after a loss's count cycle %0d and %0d times, PACKETS words %0d and %0d times, each needs one",
+                       what, straddles[0][0], straddles[0][1], straddles[1][0], straddles[1][1]));
+
+      // let the tone go once the packet behind the one-sample packets waits and the next has been aborted
+      while ((expect_join_cycle[waiting] < 0 || sample_queue.size() > 0) && !failed) begin
+        if (cycle > deadline) fail($sformatf("%s: the packet after the one-sample packets never joined", what));
+        tick(1);
+      end
+      tick(60);
+      if (expect_join_cycle[second] >= 0) fail($sformatf("%s: %s joined while %s waited", what, expect_label[second], expect_label[waiting]));
+      note($sformatf("%s: tone_ready let go after %0d counted stall cycles, %0d aborted packets lost, the abort count's peak %0d",
+                     what, expect_stall_cycles[first], pr_aborts_lost - lost_base, pr_abort_peak));
+      tone_mode = READY_HIGH;
+      wait_expected(6 * LIMIT_ABORTED + 20000, what);
+      last = stream_cut_packet(0, 0, SHORT_SAMPLES, 1);
+      wait_expected(packet_cycles(0, 0) + 20000, what);
+
+      // every packet has its report or a lost count
+      read_counts(REG_STATUS, 0, packets_base, lost_base, {what, ": STATUS after"}, word);
+      lost_sum += lost_added(int'(word[15:8]), previous);
+      read_registers(REG_PACKETS, 1, CODE_OK, {what, ": PACKETS after"});
+      word = read_word(0);
+      if (failed) return;
+      lost = pr_aborts_lost - lost_base;
+      reported = pr_aborts_lost_reported - reported_base;
+      if (pr_abort_peak != ABORT_LIMIT) fail($sformatf("%s: the abort count's peak %0d, not %0d", what, pr_abort_peak, ABORT_LIMIT));
+      if (reported == 0 || reported == lost) fail($sformatf("%s: %0d of %0d losses with CONTROL.reports at 1, the case needs both settings", what, reported, lost));
+      if (lost_sum != reported) fail($sformatf("%s: STATUS.lost_reports counts %0d losses, %0d were lost with CONTROL.reports at 1", what, lost_sum, reported));
+      if (int'(word[31:16]) - int'(packets_base[31:16]) != reports_other - other_base + lost || int'(word[15:0]) - int'(packets_base[15:0]) != reports_complete - complete_base)
+        fail($sformatf("%s: PACKETS reads %08h, %0d reports COMPLETE and %0d others sent and %0d aborted packets lost since %08h", what, word,
+                       reports_complete - complete_base, reports_other - other_base, lost, packets_base));
+      if (!failed) note($sformatf("%s: %0d packets, %0d reports, %0d lost with CONTROL.reports at 1 and counted in lost_reports, %0d lost with it at 0, PACKETS %08h",
+                                  what, LIMIT_ABORTED + 4, reports_complete - complete_base + reports_other - other_base, reported, lost - reported, word));
     endtask
 
     // configuration, errors, back-pressure and readback
@@ -3776,7 +4152,7 @@ module rxfe_tb;
 
       // turn reports off for one packet
       write_register(REG_CONTROL, {control_shadow[31:1], 1'b0}, CODE_OK, "CONTROL reports off");
-      k = stream_packet(0, 0, 1);
+      k = stream_cut_packet(0, 0, SHORT_SAMPLES, 1);
       wait_expected(packet_cycles(0, 0) + 30000, "packet with reports off");
       tick(300);
       write_register(REG_CONTROL, {control_shadow[31:1], 1'b1}, CODE_OK, "CONTROL reports on");
@@ -3902,7 +4278,7 @@ module rxfe_tb;
         while (expect_start_take[k] < 0 && !failed) tick(1);
         join_cycle = expect_start_take[k] + 6 * (ESTIMATE_SAMPLES - 1);
         header_cycle = join_cycle + 3 + 3 + offset - 4;
-        while (cycle + 1 - zero_edge < header_cycle && !failed) tick(1);
+        wait_cycle(header_cycle);
         values = '{ht_control};
         send_command(OP_WRITE, 8'd1, REG_CONTROL, values);
         receive_response("WRITE of CONTROL.format across the snapshot", 2000, header);
@@ -4148,7 +4524,7 @@ module rxfe_tb;
       // issue both for the third rising edge after release
       p = random_packet();
       send_command(OP_READ, 8'd9, REG_ID, none);
-      k = stream_packet(0, p, 1);
+      k = stream_cut_packet(0, p, SHORT_SAMPLES, 1);
       receive_response({what, ": first command"}, 2000, header);
       check_header(header, {8'h82, 8'd9, CODE_OK, 8'h00}, {what, ": first command"});
       read_words = response_data;
@@ -4299,7 +4675,7 @@ module rxfe_tb;
       restart_points = '{DATA_PATH_SAMPLES, TRANSFORM_SAMPLES, SMOOTHING_SAMPLES, RECIPROCAL_SAMPLES};
 
       // run a complete packet first
-      k = stream_packet(0, last, 1);
+      k = stream_cut_packet(0, last, SHORT_SAMPLES, 1);
       wait_expected(limit, "packet before the restart");
 
       // restart while idle
@@ -4311,7 +4687,7 @@ module rxfe_tb;
       k = stream_packet(0, last, 1);
       wait_samples_sent(samples_sent + 200, 10000);
       restart_in_flight("restart during the preamble");
-      k = stream_packet(0, last, 1);
+      k = stream_cut_packet(0, last, SHORT_SAMPLES, 1);
       wait_expected(limit, "packet right after a restart in the preamble");
 
       // restart at later points of a packet, before its first tone
@@ -4319,7 +4695,7 @@ module rxfe_tb;
         k = stream_packet(0, last, 1);
         wait_samples_sent(samples_sent + restart_points[i], 10000);
         restart_in_flight($sformatf("restart after %0d samples", restart_points[i]));
-        k = stream_packet(0, last, 1);
+        k = stream_cut_packet(0, last, SHORT_SAMPLES, 1);
         wait_expected(limit, $sformatf("packet right after a restart at sample %0d", restart_points[i]));
       end
 
@@ -4329,7 +4705,7 @@ module rxfe_tb;
       while (tone_valid !== 1'b1 && !failed) tick(1);
       restart_in_flight("restart while tones flow");
       if (restart_low_max < 8) fail($sformatf("tone_valid low for only %0d cycles during the restart", restart_low_max));
-      k = stream_packet(0, last, 1);
+      k = stream_cut_packet(0, last, SHORT_SAMPLES, 1);
       wait_expected(limit, "packet right after a restart");
 
       // restart right behind a WRITE, a READ and a READ_STORE while tones flow
@@ -4338,7 +4714,7 @@ module rxfe_tb;
         wait_tones(k, 52 + 20, limit, "tones before the restart");
         while (tone_valid !== 1'b1 && !failed) tick(1);
         restart_behind(kind);
-        k = stream_packet(0, last, 1);
+        k = stream_cut_packet(0, last, SHORT_SAMPLES, 1);
         wait_expected(limit, "packet right after a restart behind a command");
       end
 
@@ -4353,7 +4729,7 @@ module rxfe_tb;
       restart_behind(3);
       if (pr_turns == turns) fail("restart behind reports: no grant of the status port chose between a response and a report");
       note($sformatf("restart behind reports: %0d grants chose between a response and a report", pr_turns - turns));
-      k = stream_packet(0, last, 1);
+      k = stream_cut_packet(0, last, SHORT_SAMPLES, 1);
       wait_expected(limit, "packet right after a restart behind reports");
 
       // check that settings and estimates survive
@@ -4453,7 +4829,7 @@ module rxfe_tb;
       limit = packet_cycles(0, last) + 30000;
 
       // refuse bist_start while a packet is open
-      k = stream_packet(0, last, 1);
+      k = stream_cut_packet(0, last, SHORT_SAMPLES, 1);
       wait_samples_sent(samples_sent + 100, 10000);
       pulse_bist_start();
       read_registers(REG_STATUS, 1, CODE_OK, "STATUS after a refused bist_start");
@@ -4480,7 +4856,7 @@ module rxfe_tb;
       duration = cycle - started;
 
       // start a packet in the first cycle after bist_done
-      k = stream_packet(0, last, 1);
+      k = stream_cut_packet(0, last, SHORT_SAMPLES, 1);
       expect_may_refuse[k] = 1'b1;
       read_store(0, 1, CODE_INVALID, 20000, "READ_STORE after BIST");
       read_registers(REG_STATUS, 1, CODE_OK, "STATUS after BIST");
@@ -4488,7 +4864,7 @@ module rxfe_tb;
       bist_start = 1'b0;
       wait_expected(limit, "packet right after BIST");
       if (!expect_refused[k]) note("packet started in the first cycle after bist_done was accepted");
-      k = stream_packet(0, last, 1);
+      k = stream_cut_packet(0, last, SHORT_SAMPLES, 1);
       wait_expected(limit, "packet after BIST");
       check_store(0, "store after BIST");
 
@@ -4510,7 +4886,7 @@ module rxfe_tb;
       note("bist_start refused during a readback, estimates kept");
 
       // refuse bist_start during a packet again, with bist_done high
-      k = stream_packet(0, last, 1);
+      k = stream_cut_packet(0, last, SHORT_SAMPLES, 1);
       wait_samples_sent(samples_sent + 100, 10000);
       pulse_bist_start();
       watch_bist_done_high(200, "bist_start during a packet");
@@ -4521,9 +4897,9 @@ module rxfe_tb;
         tick(50);
         if (offset >= 0) begin
           bist_start = 1'b1;
-          k = stream_packet(0, last, offset + 1);
+          k = stream_cut_packet(0, last, SHORT_SAMPLES, offset + 1);
         end else begin
-          k = stream_packet(0, last, 1);
+          k = stream_cut_packet(0, last, SHORT_SAMPLES, 1);
           tick(-offset);
           bist_start = 1'b1;
         end
@@ -4538,7 +4914,7 @@ module rxfe_tb;
           wait_expected(limit, "packet against BIST");
           if (!expect_refused[k]) fail($sformatf("smp_start %0d cycles from bist_start: both BIST and the packet ran", offset));
           note($sformatf("smp_start %0d cycles from bist_start: BIST won, packet refused", offset));
-          k = stream_packet(0, last, 1);
+          k = stream_cut_packet(0, last, SHORT_SAMPLES, 1);
         end else note($sformatf("smp_start %0d cycles from bist_start: packet won, bist_start ignored", offset));
         wait_expected(limit, "packet against BIST");
       end
@@ -4562,7 +4938,7 @@ module rxfe_tb;
         end
         while (expect_symbols_got[k] < 1 && !failed) tick(1);
         edge_cycle = seen_tone_last + pop_after - ((i == 1) ? 1 : 0);
-        while (cycle + 1 - zero_edge < edge_cycle && !failed) tick(1);
+        wait_cycle(edge_cycle);
         if (i == 2) bist_reports_expected++;
         started = cycle;
         pulse_bist_start();
@@ -4610,13 +4986,18 @@ module rxfe_tb;
       bist_start = 1'b0;
     endtask
 
+    // The timing model checks bist_done in every cycle, so once it has fallen the wait passes over
+    // most of the run in one tick
     static task automatic wait_bist_done(input int started, input string what);
       int deadline;
       bit fell;
       deadline = started + 400000;
       fell = 1'b0;
       while (!failed) begin
-        if (bist_done === 1'b0) fell = 1'b1;
+        if (bist_done === 1'b0 && !fell) begin
+          fell = 1'b1;
+          if (started + BIST_ACTIVE_CYCLES - 10 > cycle) tick(started + BIST_ACTIVE_CYCLES - 10 - cycle);
+        end
         if (fell && bist_done === 1'b1) break;
         if (!fell && cycle > started + 8) begin
           fail($sformatf("%s: bist_done did not fall within 8 cycles of bist_start", what));
@@ -4632,9 +5013,11 @@ module rxfe_tb;
       note($sformatf("%s done after %0d cycles, bist_fail %b", what, cycle - started, bist_fail));
     endtask
 
+    // bist_done stands from one rising edge to the next, so each sample sees the value of a cycle
     static task automatic watch_bist_done_high(input int cycles, input string what);
-      repeat (cycles) begin
-        tick(1);
+      for (int i = 0; i <= cycles; i++) begin
+        if (i == cycles) tick(1);
+        else wait_sample();
         if (bist_done !== 1'b1) begin
           fail($sformatf("%s: bist_done fell, so BIST was accepted", what));
           return;
@@ -4677,11 +5060,15 @@ module rxfe_tb;
     if (cycle > watchdog_cycles && !failed) Bench::fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
   end
 
-  // ---------------------------------------------------------------- drivers
+  // ---------------------------------------------------------------- drivers and monitor
 
-  // samples
+  // The inputs change at the falling edge, and the monitor samples every pin right after them.
+  // Outputs move only after a rising edge, so the monitor sees the values that the next rising
+  // edge acts on, in one time step a cycle fewer than a monitor of its own would need.
   always @(negedge clk) begin
     logic [63:0] word;
+
+    // samples
     if (sample_count_restart) begin
       sample_since_last = 0;
       sample_count_restart = 1'b0;
@@ -4703,10 +5090,8 @@ module rxfe_tb;
       smp_q = 16'd0;
       smp_tag = 0;
     end
-  end
 
-  // command words
-  always @(negedge clk) begin
+    // command words
     if (!rst_n) begin
       command_queue.delete();
       command_header.delete();
@@ -4730,10 +5115,8 @@ module rxfe_tb;
         command_taken = 1'b0;
       end
     end
-  end
 
-  // tone_ready
-  always @(negedge clk) begin
+    // tone_ready
     random_tone = Bench::next_random(random_tone);
     case (tone_mode)
       READY_LOW: tone_ready = 1'b0;
@@ -4756,22 +5139,17 @@ module rxfe_tb;
       end
       default: tone_ready = 1'b1;
     endcase
-  end
 
-  // sts_ready
-  always @(negedge clk) begin
+    // sts_ready
     random_status = Bench::next_random(random_status);
     case (status_mode)
       READY_LOW: sts_ready = 1'b0;
       READY_RANDOM: sts_ready = int'(random_status % 100) < status_ready_percent;
       default: sts_ready = 1'b1;
     endcase
-  end
 
-  // sample every pin a quarter period before the rising edge that uses it
-  always @(negedge clk) begin
-    #(period_ns / 4.0);
     Bench::monitor_step();
+    -> sampled;
   end
 
   // ---------------------------------------------------------------- main
@@ -4867,6 +5245,12 @@ module rxfe_tb;
     pr_marker_room_cycle = -1;
     pr_paced_markers = 0;
     pr_queue_peak = 0;
+    pr_held_slots = 0;
+    pr_abort_peak = 0;
+    pr_aborts_lost = 0;
+    pr_aborts_lost_reported = 0;
+    pr_last_loss_count = -PR_NEVER;
+    pr_status_lost = 0;
     pr_packet_reports = 0;
     pr_lost_base = 0;
     losses_allowed = 1'b0;
@@ -4874,6 +5258,9 @@ module rxfe_tb;
     burst_first = 0;
     poll_on = 1'b0;
     poll_gap = POLL_GAP;
+    poll_limit_gap = POLL_GAP;
+    poll_lead = POLL_LEAD;
+    poll_lost_report = POLL_LOST_REPORT;
     poll_next = -1;
     poll_planned = -1;
     poll_outstanding = 0;
