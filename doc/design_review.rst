@@ -836,3 +836,92 @@ more one-sample packets than any run sends.
        the bench's model fails on a 17th entry. A fix needs abort markers to wait in the data
        path while the queue and the markers on their way to it would pass 16.
      - Probe only (run queue-overflow-01). No sign-off run sends such a burst.
+
+Review of the queue room
+------------------------
+
+Release 1.7 changes the RTL after freeze to remove row K5: the data path holds end and abort
+markers while the FFT engine's queue holds 11 entries, and its abort counts saturate at 1023 with
+the packets lost past them counted. The plan (FFT engine chapter, section Room for end markers)
+was reviewed against the specification and the interface chapter by working concrete cases
+through the chapter's rules: run queue-overflow-01's case with twelve and with several hundred
+one-sample packets, the largest backlog with the polling rule's READs in it, ``tone_ready`` at 0
+far beyond the stall allowance while one-sample packets keep coming, counts at their limit, an
+OVERFLOW packet and new start samples among the held aborts, RESTART and ``rst_n`` while aborts
+are held, a BIST run after a burst, and legacy and HT-mixed packets ahead of the burst. The bound
+of 11 and every other limit (reorder room, report queue, sets, open packets) held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - With markers held, a packet that waits can stay behind held aborts for hundreds of slots.
+       A legacy packet of 636 samples with ``tone_ready`` at 0, 400 one-sample packets, then
+       two packets of 330 samples: the second reaches its sample 329 while the first still
+       waits (170 + 330 samples fit the line), and a second packet would wait, which the data
+       path cannot hold.
+     - serious
+     - A packet that would join while another waits is aborted at its sample 329, which is
+       not written, as if the line were full. The interface chapter's table of closes gives it.
+     - Delay-line unit bench (a second packet at its sample 329 behind a waiting one, with and
+       without a start sample buffered, and the fault without the drop). Bench run
+       ``test=stalls``, base and patched (run marker-hold-01).
+   * - N2
+     - Two or three aborts counted in one take from a count of 1021 or 1022: the chapter's rule
+       looked at the count before the take, so none would be lost and the count would pass
+       1023.
+     - serious
+     - The aborts of one take are counted in turn, and each that finds 1023 is lost. The RTL
+       already saturated the sum; the chapter now says so, and ``aborts_fit`` checks it.
+     - Delay-line unit bench (one to three aborts a take up to the limit, and the faults of a
+       wrapping count and a wrong ``aborts_lost``). Bench run ``test=stalls``, 120 packets lost
+       and counted (run marker-hold-01).
+   * - N3
+     - After a packet is lost at the count limit, the chapter's BIST acceptance rule waited for
+       its marker, which never comes, so every later ``bist_start`` edge would be refused until
+       a restart. The RTL accepts the edge once the block is idle.
+     - moderate
+     - The acceptance rule counts a packet lost in the delay line as done.
+     - Bench run ``test=stalls``: after 120 packets are lost, a ``bist_start`` edge one cycle
+       before the last marker's pop is refused and one a cycle after it accepted (run
+       marker-hold-01).
+   * - N4
+     - The plan took 20 markers present at the first pop p0 with the next marker decided in
+       p0 + 22. The marker hold counts pushed entries only, so 4 held in the reorder unit, 11
+       queued and 5 in flight also make 20, and the next marker is decided in p0 + 2, pushed in
+       p0 + 34. The port then stays full for 42 reports, not 32 (release 1.6: 58).
+     - moderate
+     - The plan and the interface chapter take the worst case from ``python3 -m model.status_rule``,
+       which tries every reachable state at p0: 42 pops, a gap of 44 cycles.
+     - Bench run ``test=report_polling`` (inside ``test=lost_reports`` in the patched bench) at
+       44 cycles and at 43, where the 42nd report is lost (run marker-hold-01).
+   * - N5
+     - A RESTART while aborts are held ends up to 2,046 held packets and the markers in the
+       block without a report or a count, so the reports no longer add up to ``PACKETS``.
+     - moderate
+     - The chapter says so and tells you to take ``PACKETS`` again after the RESTART's ACK as
+       the base. No count is made, because a restart is the controller's own request to drop
+       the block's packets, and counting them would need a count in every unit.
+     - Review only.
+   * - N6
+     - The documents said that the counts reach 1023 only after about 6,000 cycles of held
+       markers. Aborts behind a packet still being read count up before any hold (170 to 500),
+       and fast start samples give up to three aborts a take, so the limit can come after
+       about 1,500 cycles.
+     - minor
+     - The chapter gives the growth of up to three aborts a slot and about 1,500 cycles.
+     - Review only.
+   * - N7
+     - Section Status stream counted lost aborts in ``lost_reports`` unconditionally, section
+       Samples into the delay line only while ``CONTROL.reports`` is 1.
+     - minor
+     - Both say while ``CONTROL.reports`` is 1.
+     - Command-handler unit bench (lost aborts with ``CONTROL.reports`` at 1 and at 0, and the
+       fault that counts them with reports off). Bench run ``test=stalls`` reads STATUS and
+       PACKETS with reports at 1 and at 0.

@@ -263,9 +263,10 @@ Runs
        ``sts_ready`` high 50% of cycles, kept inside the allowance. Then the abort limit: a legacy
        packet cut after 636 samples, ``tone_ready`` at 0 from its first tone, 1,162 one-sample
        packets one slot apart, a packet of 343 samples and one of 476, ``tone_ready`` let go after
-       about 10,700 counted cycles, and a packet cut after 476 samples. While packets are lost,
-       STATUS and PACKETS are read with the header in each slot phase, with ``CONTROL.reports``
-       at 1 and then at 0.
+       about 10,700 counted cycles, ``bist_start`` raised one cycle before the drain's last pop
+       and again one cycle after it, and after the BIST a packet cut after 476 samples. While
+       packets are lost, STATUS and PACKETS are read with the header in each slot phase, with
+       ``CONTROL.reports`` at 1 and then at 0.
      - Nothing lost at exactly 1920 cycles. Past it, the symbol in transfer completes to its
        ``tone_last``, no later symbol of the packet appears, and the report is STALL with the
        symbols sent. The next packet is complete. At the abort limit, 4 markers wait in the
@@ -275,7 +276,9 @@ Runs
        two cycles after a loss's count cycle must both occur. The losses with
        ``CONTROL.reports`` at 1, and only they, add up to ``lost_reports``, and ``PACKETS`` counts
        every packet. Every other report arrives, the packet of 343 samples waits behind the held
-       markers, the one of 476 is ABORTED at its sample 329, and the last packet is complete.
+       markers, and the one of 476 is ABORTED at its sample 329. The first ``bist_start`` edge is
+       refused and the second accepted, the BIST passes and reports, and the last packet is
+       complete.
      - R4
      -
    * - ``test=backtoback``
@@ -512,7 +515,8 @@ they checked before in about half the time:
 - The model passes over the markers already popped when it counts those held.
 
 The cases that this release adds cost 0.1 s in ``test=marker_burst`` and 0.2 s in
-``test=stalls``, which grew from 54,054 cycles to 69,967.
+``test=stalls``, which grew from 54,054 cycles to 69,967. The BIST after the drain of the abort
+limit adds 7,176 cycles, to 77,143.
 
 Findings R5 and R8 to R10 of the design review concern layout and timing and are checked by the
 sign-off flow, not by this testbench.
@@ -695,7 +699,12 @@ loss out, and some two cycles after, which counts it. A packet of 343 samples th
 the held markers, and a packet of 476 samples, which would join while it waits, is aborted at its
 sample 329. The 343 samples leave room in the delay line for the second packet's 329. After
 10,700 counted stall cycles ``tone_ready`` goes high, the first packet sends its symbol in
-transfer and reports STALL, every packet that was not lost reports, and a last packet cut after
+transfer and reports STALL, and every packet that was not lost reports. The drain ends with the
+343-sample packet's end marker and, 4 cycles later, the abort marker of the 476-sample packet.
+``bist_start`` rises one cycle before that last pop and again one cycle after it. The model must
+refuse the first edge and accept the second, since a packet lost in the delay line counts as done
+(interface chapter, section Restart, reset and BIST), ``bist_done`` must follow the accepted edge
+in every cycle, and the BIST must report a pass. Once ``bist_done`` is 1, a last packet cut after
 476 samples is complete, 1,046 reports for 1,166 packets. The run checks that ``lost_reports``
 grew by the 94 losses made with ``CONTROL.reports`` at 1 and not by the 26 made with it at 0,
 and that ``PACKETS`` grew by every report sent and every loss.
@@ -735,7 +744,10 @@ fail the check on the words around a loss's count cycle, eleven one-sample packe
 that the hold acts, one-sample packets placed a slot early fail the state at p0, and a header
 cycle one off fails the check on the chapter's headers. ``+poll_lost=41`` and ``+poll_gap=45``
 fail ``test=report_polling`` on the lost report. ``make probe-queue-overflow`` fails on a copy of
-the delay line that sends markers whatever the marker hold is.
+the delay line that sends markers whatever the marker hold is. For the BIST edges after the drain,
+a model that keeps a lost packet pending refuses both edges and fails on the rules' decisions,
+and a copy of the RTL whose BIST idle condition leaves out the reorder unit accepts the first
+edge and fails when ``bist_done`` rises two cycles before the model's cycle.
 
 Image-rejection figure
 ----------------------
@@ -1358,6 +1370,9 @@ The benches and checks above leave these weaknesses:
 - The aborts of ``test=stalls`` are lost while ``tone_ready`` is held and the status port is
   idle, so a lost abort never meets a report lost in the queue in one cycle. Two or three aborts
   counted in one take, which the chapter allows, are not run.
+- After the lost aborts of ``test=stalls``, ``bist_start`` rises one cycle before and one cycle
+  after the last pop, not in its cycle, since it must fall between two edges. Edges in a pop's
+  cycle are run in ``test=marker_burst`` and ``test=bist``.
 - The back-end unit bench meets a refused take with a pop in the same cycle once a run, through a
   timed release.
 - The mutant draw with ``--seed 2`` cannot be judged, because the check's own build misses the

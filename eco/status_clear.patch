@@ -109,7 +109,7 @@ runs. Apply to a copy of the sources with patch -p1.
     * - BIST against the data path
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -298,7 +298,7 @@
+@@ -301,7 +301,7 @@
         pending. The run prints the start of each second estimate and that count.
       - R4
       -
@@ -118,7 +118,7 @@ runs. Apply to a copy of the sources with patch -p1.
       - A legacy packet cut after 636 samples, five 1-sample packets one slot apart and a packet
         cut after 476 samples, with ``tone_ready`` and ``sts_ready`` high. Then twice the first
         six packets alone, with ``bist_start`` raised one cycle before the last abort marker's
-@@ -380,7 +380,7 @@
+@@ -383,7 +383,7 @@
         to those raised.
       - R6
       -
@@ -127,7 +127,7 @@ runs. Apply to a copy of the sources with patch -p1.
       - A legacy packet cut after 778 samples, its last tone held from its offer, and 83
         one-sample packets one slot apart, placed so that their markers are decided in every
         slot and none is held. The last tone goes so that the first marker is popped in a planned
-@@ -403,6 +403,28 @@
+@@ -406,6 +406,28 @@
         word on. With a READ always waiting, row M2 must lose at least one report.
       - Reports
       -
@@ -156,7 +156,7 @@ runs. Apply to a copy of the sources with patch -p1.
  
  Sign-off runs every run that ``design.json`` lists, twelve on the RTL and twelve in the patched
  bench of the ECO, where ``test=lost_reports`` carries ``test=marker_burst`` and
-@@ -658,6 +680,17 @@
+@@ -662,6 +684,17 @@
  of one lost report. Abort packets 1,000 cycles apart fail the room and spacing checks, and an edge
  placed one cycle late fails the check on the rules' pop cycle and refusal.
  
@@ -300,7 +300,7 @@ runs. Apply to a copy of the sources with patch -p1.
      endfunction
  
      // READ STATUS or PACKETS alone with the header in a given slot phase, and check the word
-@@ -5025,6 +5053,695 @@
+@@ -5083,6 +5111,695 @@
        end
      endtask
  
@@ -996,7 +996,7 @@ runs. Apply to a copy of the sources with patch -p1.
    endclass
  
    // clock
-@@ -5231,6 +5948,12 @@
+@@ -5289,6 +6006,12 @@
      restart_low_max = 0;
      control_shadow = CONTROL_RESET;
      lms_shadow = 32'd0;
@@ -1009,7 +1009,7 @@ runs. Apply to a copy of the sources with patch -p1.
      iq_taps = 4;
      pr_on = 1'b0;
      pr_lost = 1'b0;
-@@ -5314,6 +6037,8 @@
+@@ -5372,6 +6095,8 @@
        "reset": Bench::run_reset();
        "restart": Bench::run_restart();
        "bist": Bench::run_bist();

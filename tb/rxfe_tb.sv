@@ -3888,8 +3888,9 @@ module rxfe_tb;
     // One-sample packets one a slot behind a legacy packet whose first tone is held far past the
     // allowance. The abort count reaches its limit and the last LIMIT_LOST packets are lost, while
     // STATUS and PACKETS are read with CONTROL.reports at 1 and at 0. A packet then waits behind the
-    // held markers, and one more is aborted at its sample 329. Then the tone is let go, and a last
-    // packet shows the data path at work again.
+    // held markers, and one more is aborted at its sample 329. Then the tone is let go, bist_start
+    // rises around the drain's last pop, and after the BIST a last packet shows the data path at
+    // work again.
     static task automatic abort_limit();
       logic [31:0] word;
       logic [31:0] packets_base;
@@ -3976,6 +3977,7 @@ module rxfe_tb;
       note($sformatf("%s: tone_ready let go after %0d counted stall cycles, %0d aborted packets lost, the abort count's peak %0d",
                      what, expect_stall_cycles[first], pr_aborts_lost - lost_base, pr_abort_peak));
       tone_mode = READY_HIGH;
+      drain_bist_edges(waiting, what);
       wait_expected(6 * LIMIT_ABORTED + 20000, what);
       last = stream_cut_packet(0, 0, SHORT_SAMPLES, 1);
       wait_expected(packet_cycles(0, 0) + 20000, what);
@@ -3996,6 +3998,62 @@ module rxfe_tb;
                        reports_complete - complete_base, reports_other - other_base, lost, packets_base));
       if (!failed) note($sformatf("%s: %0d packets, %0d reports, %0d lost with CONTROL.reports at 1 and counted in lost_reports, %0d lost with it at 0, PACKETS %08h",
                                   what, LIMIT_ABORTED + 4, reports_complete - complete_base + reports_other - other_base, reported, lost - reported, word));
+    endtask
+
+    // The drain ends with the waiting packet's end marker and, 4 cycles later, the abort marker of
+    // the packet aborted behind it. bist_start rises one cycle before that last pop and again one
+    // cycle after it: the first edge is refused and the second accepted, since the packets lost at
+    // the abort count's limit count as done. The packet after the BIST starts once bist_done is 1.
+    static task automatic drain_bist_edges(input int waiting, input string what);
+      int last_pop;
+      int deadline;
+      int started;
+      int bists_before;
+      int refusals_before;
+      if (failed) return;
+
+      // wait for the last pop but one
+      deadline = cycle + 6 * LIMIT_ABORTED + 20000;
+      while (expect_marker_pop[waiting] < 0 && !failed) begin
+        if (cycle > deadline) fail($sformatf("%s: %s never popped its end marker", what, expect_label[waiting]));
+        tick(1);
+      end
+      if (failed) return;
+      last_pop = expect_marker_pop[waiting] + 4;
+      if (markers_unpopped() != 1 || markers_queued() != 0 || markers_in_flight() != 0 || cycle + 1 - zero_edge >= last_pop - 1) begin
+        fail($sformatf("%s: in cycle %0d %0d markers in the reorder unit, %0d in the engine's queue and %0d on their way, the edges need one marker left to pop in cycle %0d",
+                       what, cycle + 1 - zero_edge, markers_unpopped(), markers_queued(), markers_in_flight(), last_pop));
+        return;
+      end
+
+      // edges one cycle before the last pop and one cycle after it
+      bists_before = pr_bists;
+      refusals_before = pr_bist_refusals;
+      wait_cycle(last_pop - 1);
+      pulse_bist_start();
+      tick(1);
+      bist_reports_expected++;
+      started = cycle;
+      pulse_bist_start();
+
+      // check the pop and the rules' decisions
+      if (marker_pop[marker_pop.size() - 1] != last_pop || markers_unpopped() != 0)
+        fail($sformatf("%s: the rules popped the drain's last marker in cycle %0d, not %0d", what, marker_pop[marker_pop.size() - 1], last_pop));
+      if (pr_bist_refusals - refusals_before != 1 || pr_bists - bists_before != 1 || pr_bist_until - BIST_ACTIVE_CYCLES != last_pop + 1)
+        fail($sformatf("%s: bist_start edges in cycles %0d and %0d, the rules refused %0d and accepted %0d%s, not the first and the second",
+                       what, last_pop - 1, last_pop + 1, pr_bist_refusals - refusals_before, pr_bists - bists_before,
+                       (pr_bists != bists_before) ? $sformatf(" (the last in cycle %0d)", pr_bist_until - BIST_ACTIVE_CYCLES) : ""));
+      if (failed) return;
+      note($sformatf("%s: drain's last pop in cycle %0d, bist_start refused one cycle before it and accepted one cycle after it, with %0d aborted packets lost in the run",
+                     what, last_pop, pr_aborts_lost));
+
+      // the BIST and its report
+      wait_bist_done(started, {what, ": BIST after the drain"});
+      deadline = cycle + 100;
+      while (bist_reports_expected != 0 && !failed) begin
+        if (cycle > deadline) fail($sformatf("%s: BIST report after the drain missing", what));
+        tick(1);
+      end
     endtask
 
     // configuration, errors, back-pressure and readback
