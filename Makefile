@@ -634,15 +634,14 @@ check-flow-selftest: place
 ci-flow: flow-checks check-flow-selftest equivalence signoff-early check-floorplan check-floorplan-selftest
 
 # Sign-off of the sources: lock, design description, bench and coverage of the base, and
-# the patched bench and its mutant draw on the patched RTL of the ECO. The draw runs alone on
-# the pinned cores, because its proofs have a CPU-time limit (run mutants-07).
-# The base's draw is left to make signoff: its proof of the equivalent mutant 29 finishes in
-# some runs and not in others, and the pending row that the open draw needs fails the one that
-# finishes, so a test command holding it would pass or fail by chance (run mutants-08).
+# the patched bench of the ECO. The mutant draws are left to make signoff and the release
+# runs: the proofs of equivalent mutants stop at the check's CPU limit on both configurations
+# of this RTL (run mutants-09), as the base's did in some runs and not in others before (run
+# mutants-08), and the pending row that an open draw needs fails a draw that finishes, so a
+# test command holding a draw would pass or fail by chance.
 ci-bench: $(ECO_DESIGN)
 	signoff run signoff/rxfe.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-ci
 	signoff run signoff/rxfe_eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco
-	$(PIN) signoff run signoff/rxfe_eco.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-ci-eco-mutants
 
 # Per-tone EVM of the channel estimate: flat channels in CI, the two-path channel at sign-off
 check-tones:

@@ -62,3 +62,4 @@ report-polling-01,bench run test=report_polling: a backlog of 20 end markers (4 
 queue-overflow-01,one-sample packets one a slot behind a legacy packet push a 17th entry onto the FFT engine queue of 16 (twelve behind 636 samples; the RTL assertion queue_space and the bench model fire in cycle 4972); make probe-queue-overflow reproduces it and fails while the defect stands; listed as engine-queue-overflow,,,,,,,,queue-overflow-01.rst
 mutants-08,whole mutant draw with test=report_polling: base 25 of 30 (29 undecided at the CPU limit; tool item) and 16 of 20; ECO 26 of 30 and 16 of 20; survivors unchanged,,,,,,,,mutants-08.rst
 release-1.6,clean make signoff SPARE_CORES=0 of 1726a45 (base SIGNOFF OPEN on the mutant draw only as a tool item: 25 of 30; ECO SIGNOFF PASS; record 18 of 18 on both; DEFs identical to release 1.5; every project check passes; make signoff FAIL); views 58 of 58; release runs: ECO SIGNOFF PASS (31 passed); base FAIL on the tool item,0.964,0.000,0.110,0,0,783645,54336,release-1.6.rst
+mutants-09,whole mutant draw on the RTL with the marker hold (three draws of each configuration alone): base 24 of 30 (17 and 29 undecided at the CPU limit; tool item) and 16 of 20; ECO 25 of 30 (29 undecided; new tool item) and 16 of 20; make ci no longer draws,,,,,,,,mutants-09.rst
