@@ -8,13 +8,13 @@ typical and fast corners, the routed netlist with and without supply pins, the S
 and the SDC of each mode. These notes give what the chip must provide around the block. Figures
 name the run that measured them, and the runs are recorded in ``runs/``.
 
-The views are made from the layout of the metal-only ECO of release 1.6, whose only change at the
+The views are made from the layout of the metal-only ECO of release 1.7, whose only change at the
 ports from the base is that a READ of STATUS clears ``STATUS.lost_reports``. The interface
 chapter that applies to them is the patched one that ``make eco-src`` writes (``build/eco/src/doc/interface.rst``,
-section Reading STATUS). The layout carries 1,674 spare gates, 81 spare scan flops and 3 spare
-clock gates in 54 clusters for later changes in metal alone, of which the ECO uses 23, the
-change's 20 gates and 3 relief buffers (physical chapter, section Spare cells; run
-marker-room-01). Their timing, power and abstract are in the views.
+section Reading STATUS). The layout carries spare gates, scan flops and clock gates in clusters
+for later changes in metal alone (physical chapter, section Spare cells), of which the ECO uses
+21, the change's 20 gates and 1 relief buffer (run marker-hold-01). Their timing, power and
+abstract are in the views.
 
 Release 1.5 changes the RTL of the reorder unit, so both layouts were built again (run
 marker-room-01). At the ports, end markers now leave the tone port at most one every 4 cycles,
@@ -30,10 +30,22 @@ GDS and the SPEF.
 Release 1.6 keeps the RTL and both layouts of release 1.5: its clean rebuild gives the same final
 DEFs byte for byte, and GDS files that differ only in the dates of their headers (run
 release-1.6). Its views are made from those DEFs by the scripts of release 1.5, its LEF equals
-release 1.5's byte for byte, and ``make check-views`` gives the same figures. What is new
-for you is the controller's obligation below (section Controller obligations), the workload power
-at the slow and fast corners (section Power), and the FFT engine's queue overflow, an open defect
-of every release, which that section also names.
+release 1.5's byte for byte, and ``make check-views`` gives the same figures. What was new
+for you in release 1.6 is the controller's obligation below (section Controller obligations) and
+the workload power at the slow and fast corners (section Power).
+
+Release 1.7 changes the RTL of the delay line, the FFT engine and the command handler, so both
+layouts were built again with the flow of release 1.5 (run marker-hold-01). At the ports, end and
+abort markers now wait in the data path while the FFT engine's queue holds 11 entries, so a run
+of short packets behind a busy equalizer can no longer overflow the queue. Aborted packets wait
+in two counts of up to 1023, and a packet that finds its count full is counted in
+``PACKETS[31:16]`` and ``STATUS.lost_reports`` without a report. A packet that would join the
+data path while another waits is aborted at its sample 329. The controller's gap after a
+response falls from 68 to 44 cycles (section Controller obligations). Every signal pin stands
+where release 1.6 put it, and the new LEF equals release 1.6's in its outline, 172 pin shapes and
+obstructions. Only its antenna values differ, because the wires inside the block that reach the
+pins changed. Take again every view: the LEF for its antenna values, the Liberty models, the
+netlists, the GDS and the SPEF.
 
 Placement
 ---------
