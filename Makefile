@@ -28,7 +28,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOORPLAN_BUILD=$(abspath $(FLOORPLAN_DIR)) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
 .PHONY: all synth floorplan place cts grt route eco final gds eco-src eco-synth eco-layout eco-gds views check-views check-views-selftest signoff signoff-only picture-routed \
-  corner-listen-power \
+  corner-listen-power check-queue-room check-queue-room-selftest \
   check-view-case check-view-case-selftest \
   ci ci-bench ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-spares check-flow-selftest trial-synth picture congestion-map clean \
@@ -495,7 +495,7 @@ signoff: gds eco-gds eco-synth
 	    grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |fail |^SIGNOFF" $$run.log; \
 	    tail -1 $$run.log | grep -q "^SIGNOFF PASS" || { echo "signoff: the verdict of $$run is not SIGNOFF PASS"; status=1; }; \
 	  done; \
-	  for check in unit check-tones-all check-spares check-forward-item $(PROJECT_CHECKS); do \
+	  for check in unit check-tones-all check-spares check-forward-item check-queue-room $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
 	  for check in $(PROJECT_CHECKS); do \
@@ -698,6 +698,60 @@ check-forward-item-selftest:
 	  echo "check-forward-item-selftest: FAIL, a FIT count of 136 was proved"; exit 1; \
 	else grep "summary\|DONE" $(FORMAL_DIR)/forward_item/sby.log | tail -2; echo "check-forward-item-selftest: pass"; fi
 
+# No push finds the FFT engine's queue of 16 full (FFT engine chapter, section Room for end
+# markers). The proof takes the delay line, filter, derotator and engine from rtl/ without their
+# concurrent assertions, with the filter size that synthesis takes, and leaves the outputs of every
+# other unit into them free. QUEUE_ROOM_EDIT rewrites the delay line, for the self-test.
+QUEUE_ROOM_DIR ?= $(FORMAL_DIR)/queue_room
+QUEUE_ROOM_EDIT ?= cat
+QUEUE_ROOM_FILES := tests/formal/queue_room.sv tests/formal/abort_burst.sv tests/formal/clock_gate_cell.sv \
+  rtl/rxfe_twiddle.sv
+
+check-queue-room:
+	@command -v sby >/dev/null || { echo "check-queue-room: FAIL, sby not found"; exit 1; }
+	@rm -rf $(QUEUE_ROOM_DIR) && mkdir -p $(QUEUE_ROOM_DIR)
+	@cp $(QUEUE_ROOM_FILES) $(QUEUE_ROOM_DIR)/
+	@sed "s/read_slang --top/read_slang -G IQ_TAPS=$(IQ_TAPS) --top/" tests/formal/queue_room.sby > $(QUEUE_ROOM_DIR)/queue_room.sby
+	@[ "$$(grep -c "read_slang -G IQ_TAPS=$(IQ_TAPS) --top" $(QUEUE_ROOM_DIR)/queue_room.sby)" = 2 ] \
+	  || { echo "check-queue-room: FAIL, the filter size is not set in $(QUEUE_ROOM_DIR)/queue_room.sby"; exit 1; }
+	@for unit in rxfe_iq_filter rxfe_derotator rxfe_fft; do \
+	  $(PYTHON) tests/formal/strip_properties.py rtl/$$unit.sv $(QUEUE_ROOM_DIR)/$$unit.sv || exit 1; \
+	done
+	@$(PYTHON) tests/formal/strip_properties.py rtl/rxfe_delay.sv $(QUEUE_ROOM_DIR)/stripped_delay.sv
+	@$(QUEUE_ROOM_EDIT) $(QUEUE_ROOM_DIR)/stripped_delay.sv > $(QUEUE_ROOM_DIR)/rxfe_delay.sv
+	@echo "check-queue-room: k-induction with a filter of $(IQ_TAPS) taps, log $(QUEUE_ROOM_DIR)/proof.log"
+	@cd $(QUEUE_ROOM_DIR) && $(PIN) sby -f queue_room.sby proof > proof.log 2>&1; status=$$?; \
+	  grep "summary\|DONE" proof.log | tail -6; \
+	  if [ $$status -ne 0 ] || ! grep -q "DONE (PASS" proof.log || ! grep -q "successful proof by k-induction" proof.log; then \
+	    echo "check-queue-room: FAIL, log $(QUEUE_ROOM_DIR)/proof.log"; exit 1; fi
+	@echo "check-queue-room: PASS (no push finds the FFT engine's queue of 16 full, delay line to engine with a filter of" \
+	  "$(IQ_TAPS) taps, proved by k-induction)"
+
+# The proof must fail on a delay line that sends end and abort markers whatever the queue holds,
+# as release 1.6's did, and the same model must then push a 17th entry in a burst of aborted packets
+QUEUE_ROOM_SELFTEST_DIR ?= $(FORMAL_DIR)/queue_room_selftest
+
+check-queue-room-selftest:
+	@held=$$(grep -c " && !marker_hold" rtl/rxfe_delay.sv); [ "$$held" = 2 ] \
+	  || { echo "check-queue-room-selftest: FAIL, rtl/rxfe_delay.sv holds $$held markers on marker_hold, not 2"; exit 1; }
+	@echo "check-queue-room-selftest: the proof without the marker hold, log $(BUILD)/queue_room_selftest.log"
+	@mkdir -p $(BUILD)
+	@if $(MAKE) --no-print-directory check-queue-room QUEUE_ROOM_DIR=$(QUEUE_ROOM_SELFTEST_DIR) \
+	    QUEUE_ROOM_EDIT="sed -e 's/ && !marker_hold//'" > $(BUILD)/queue_room_selftest.log 2>&1; then \
+	  echo "check-queue-room-selftest: FAIL, the proof passed with markers that ignore the queue"; exit 1; fi
+	@! grep -q "!marker_hold" $(QUEUE_ROOM_SELFTEST_DIR)/rxfe_delay.sv \
+	  || { echo "check-queue-room-selftest: FAIL, the edited delay line still holds markers"; exit 1; }
+	@grep "summary\|DONE" $(QUEUE_ROOM_SELFTEST_DIR)/proof.log | tail -3
+	@grep -q "DONE (UNKNOWN\|DONE (FAIL" $(QUEUE_ROOM_SELFTEST_DIR)/proof.log \
+	  || { echo "check-queue-room-selftest: FAIL, the proof did not come to a verdict, log $(QUEUE_ROOM_SELFTEST_DIR)/proof.log"; exit 1; }
+	@echo "check-queue-room-selftest: search for the 17th push, log $(QUEUE_ROOM_SELFTEST_DIR)/trace.log"
+	@cd $(QUEUE_ROOM_SELFTEST_DIR) && $(PIN) sby -f queue_room.sby trace > trace.log 2>&1; \
+	  grep "summary\|DONE" trace.log | tail -3; \
+	  if ! grep -q "DONE (FAIL" trace.log || ! grep -q "failed assertion queue_room.queue_space .* step [0-9]" trace.log; then \
+	    echo "check-queue-room-selftest: FAIL, no push onto a full queue found, log $(QUEUE_ROOM_SELFTEST_DIR)/trace.log"; exit 1; fi
+	@echo "check-queue-room-selftest: pass (the proof fails without the marker hold, and a push finds 16 entries in cycle" \
+	  "$$(sed -n 's/.*failed assertion queue_room.queue_space .* step \([0-9]*\)$$/\1/p' $(QUEUE_ROOM_SELFTEST_DIR)/trace.log))"
+
 # Unit testbenches, each with the faults that it must catch
 unit: unit-front unit-back unit-ctl
 
@@ -712,7 +766,7 @@ unit-ctl:
 
 # Everything that CI runs at a landing
 ci: ci-bench ci-flow unit check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest antenna-strict-selftest \
-  check-forward-item check-forward-item-selftest \
+  check-forward-item check-forward-item-selftest check-queue-room check-queue-room-selftest \
   listen-power-selftest hold-compare-selftest sram-power-selftest probe-queue-overflow
 
 clean:
