@@ -1001,6 +1001,33 @@ benches build with assertions on, and sign-off's bench does not.
      - Lists the ten worst hold endpoints at each corner as the flow's ECO stage times them, next
        to a sign-off run's slack on the same endpoints (run hold-01).
 
+Room in the FFT engine's queue
+------------------------------
+
+``make check-queue-room`` proves by k-induction that no push finds the FFT engine's queue of 16
+full, the RTL's own ``queue_space`` check. The model holds the delay line, the image-rejection
+filter, the derotator and the engine from ``rtl/``, wired as the top level wires them, with the
+filter of the build's ``IQ_TAPS``. The samples, ``rst_n`` after the first cycle, the restart, the
+BIST block, the estimator's outputs, the macros' read data and the whole equalizer side of the
+engine are free inputs, so the model can only do more than the block. Two assumptions come from
+the FFT engine chapter (section Interface to the equalizer), which the engine's own assertions
+also hold: the equalizer takes only an entry that is there, and it never writes the banks in two
+consecutive cycles. The filter's and derotator's data paths reach no check and drop out, and
+each gated register becomes a register on ``clk`` with its gate's enable, as the clock-gate cell
+behaves. The RTL's concurrent assertions are left out. Three more assertions are proved with the
+property, none assumed: the entries queued, the markers on their way, a pending window push and
+the read that completes the open window never add up to more than 16, and two on the transform
+pointer. The base case covers 40 cycles from reset and the induction closes in 10, in about 10 s
+(run marker-hold-01).
+
+Its self-test removes the marker hold from the delay line's two marker conditions, which is
+release 1.6's behaviour. The induction then fails on a marker decided with 11 entries queued and
+5 on their way, and a bounded search through a burst of aborted packets (a start sample in every
+cycle, an idle equalizer) finds a push onto 16 entries in cycle 143. Release 1.6's own delay line,
+filter, derotator and engine fail the proof and reach the same push in cycle 143. With the hold
+set at 12 entries instead of 11 the proof fails as well, so 11 is the largest limit that holds.
+The trace's burst only narrows the inputs, and the proof does not read it.
+
 Mutants
 -------
 
@@ -1030,11 +1057,18 @@ bank clock free, that ``item`` holds 128 through FORWARD, the count on which FIT
 value that the mutant forces is therefore 0 wherever it acts. Its self-test gives FIT a count of
 136, and the induction then fails.
 
+On the RTL of release 1.7 the proof of 29 stopped at its limit on both configurations, in three
+draws of each run alone, one on a quiet machine, and the base's draw also left mutant 17 (bit 2
+of ``fill_set`` inverted on a restart) unproved, which is equivalent because a restart clears
+``in_window`` and the next window start loads ``fill_set`` before any sample reads it. The base
+gives 24 of 30 and the ECO 25 of 30, both open as tool items in ``signoff/pending``, and the
+control draws 16 of 20 (run mutants-09). The new cases caught no mutant that release 1.6's benches
+let survive.
+
 A draw that does prove 29 leaves the pending row with nothing under it, which the sign-off
-command fails, so the row must go whenever the base's whole draw reaches 26. Because the proof
-finishes in some draws and not in others, ``make ci`` draws only the ECO's configuration, alone on
-the pinned cores in a sign-off run of its own, whose proof of 29 finished in every run so far.
-``make signoff`` and the release runs draw both (runs mutants-07 and mutants-08).
+command fails, so the row must go whenever a configuration's whole draw reaches 26. Because
+the proofs finish in some draws and not in others, ``make ci`` draws no mutants, and ``make
+signoff`` and the release runs draw both configurations (runs mutants-08 and mutants-09).
 
 In run mutants-04 every survivor was run again in the check's own build of the bench, with its
 mutant switched on (``+signoff_mutant=N``). All ten runs printed exactly the lines of the
@@ -1257,11 +1291,15 @@ Test targets
      - What it does
    * - ``make ci``
      - The test command, which CI runs through ``.ci/run``. Sign-off of the sources (lock,
-       design, bench and coverage), the patched bench of the ECO and its mutant draw on the
-       patched RTL,
-       the unit testbenches, synthesis, floorplan and placement with their checks, equivalence of
-       the placed netlist with the RTL, the early sign-off, the floorplan check, the view timing
-       case, the self-tests of the project's own checks and ``make probe-queue-overflow``.
+       design, bench and coverage) and the patched bench of the ECO, the unit testbenches,
+       synthesis, floorplan and placement with their checks, equivalence of the placed netlist
+       with the RTL, the early sign-off, the floorplan check, the view timing case, the proofs
+       ``check-forward-item`` and ``check-queue-room``, the self-tests of the project's own
+       checks and ``make probe-queue-overflow``. The mutant draws are left to ``make signoff``
+       and the release runs (run mutants-09).
+   * - ``make check-queue-room``
+     - The proof that no push finds the FFT engine's queue full (section Room in the FFT
+       engine's queue), and ``check-queue-room-selftest`` its failure without the marker hold
    * - ``make unit``
      - The unit testbenches of the front end, the back end and the control units
        (``unit-front``, ``unit-back``, ``unit-ctl``), each with the injected faults that it must
@@ -1375,6 +1413,13 @@ The benches and checks above leave these weaknesses:
   cycle are run in ``test=marker_burst`` and ``test=bist``.
 - The back-end unit bench meets a refused take with a pop in the same cycle once a run, through a
   timed release.
+- The back-end unit bench never reaches the marker hold, and the FFT unit bench's model of the
+  pushes never met a window and an end marker due in the same cycle. A command-handler fault that
+  counts ``aborts_lost`` a cycle late needs edits in three places, which the unit bench's fault
+  list cannot hold, so it was run once by hand only.
+- The queue-room proof assumes, as the FFT engine chapter states, that the equalizer never writes
+  the banks in two consecutive cycles. Whether writes in consecutive cycles could overflow the
+  queue was not checked, and without the assumption the induction does not close.
 - The mutant draw with ``--seed 2`` cannot be judged, because the check's own build misses the
   reset synchronizer's edge through the mutant's gate in Verilator (run mutants-03).
 
