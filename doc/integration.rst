@@ -154,8 +154,8 @@ nets too.
 
 The block's IR figure assumes that the chip feeds each stripe at both ends, where TopMetal2 straps
 along the block's top and bottom edges cross it (58 points a net, listed as power sources in
-``signoff/rxfe.toml``). With that feed the static drop inside the block is 0.080% at the worst
-rail at the workload's power (run marker-room-01). The specification's 3% per rail is
+``signoff/rxfe.toml``). With that feed the static drop inside the block is 0.078% at the worst
+rail at the workload's power (run marker-hold-01). The specification's 3% per rail is
 shared between the levels, because their drops add, so the chip's grid may drop up to 2.9% of
 the supply to the ends of the block's stripes. Straps that cross the block's middle as well
 lower the block's share further.
@@ -275,9 +275,9 @@ defines no keep-out. Note that the LEF blocks Metal1 to Metal5 and TopMetal1 ove
 a fill step that works from the abstract leaves the block empty. Run the fill on the merged GDS,
 with the block's full layout in place.
 
-Fill adds capacitance that the block's SPEF and Liberty views do not contain. The block has 0.964 ns
+Fill adds capacitance that the block's SPEF and Liberty views do not contain. The block has 0.797 ns
 of setup slack at the slow corner and 110 ps of hold slack at the fast corner (run
-marker-room-01). The
+marker-hold-01). The
 effect of fill on these figures was not measured, so extract and time the block again with the
 chip's fill in place.
 
@@ -357,11 +357,11 @@ The SDC of each mode (``rxfe_func.sdc``, ``rxfe_shift.sdc``) has every budget re
 number and names the block's own reference pins, so it serves timing of the block alone. For
 flat timing at the chip, put the block's instance path in front of those pin names. The Liberty
 models hold the same budgets as arcs from ``clk``. Compared with the flat timing of the routed
-block, every arc agrees within 1.8 ps at the slow corner, 1.6 ps at the typical and 1.2 ps at
-the fast one, in both modes (run release-1.5). The models build the 5%
+block, every arc agrees within 2.0 ps at the slow corner, 1.5 ps at the typical and 1.1 ps at
+the fast one, in both modes (run release-1.7). The models build the 5%
 derate into their input checks but not into their clock-to-output arcs, so derate the block's
 instance as you derate any other cell. Hold inside the block is met with at least 110 ps beyond
-the 50 ps uncertainty at the fast corner (run marker-room-01), and the minimum input delay of every port
+the 50 ps uncertainty at the fast corner (run marker-hold-01), and the minimum input delay of every port
 is 0.
 
 The models are timed as sign-off times the block, with the inputs of a gate switching one at a
@@ -460,10 +460,10 @@ rising edge after ``rst_n`` rises, and its ports accept transfers from the third
 ``cmd_ready``, ``tone_valid``, ``sts_valid``, ``bist_done`` and ``bist_fail`` are 0, and samples
 are ignored.
 
-Scan uses 8 chains of 638 to 654 flops, 5,153 in all with the 81 spare flops, from
-``scan_in[i]`` to ``scan_out[i]`` (``make check-scan`` on both layouts of release 1.6, run
-release-1.6). The two synchronizer flops are not on a chain. To shift, hold ``scan_en`` at 1 and
-run ``clk`` at 25 MHz for 654 cycles. Every clock gate is open in shift through its test enable. To capture, set
+Scan uses 8 chains of 637 to 647 flops, 5,139 in all with the 65 spare flops, from
+``scan_in[i]`` to ``scan_out[i]`` (``make check-scan`` on both layouts of release 1.7, run
+release-1.7). The two synchronizer flops are not on a chain. To shift, hold ``scan_en`` at 1 and
+run ``clk`` at 25 MHz for 647 cycles. Every clock gate is open in shift through its test enable. To capture, set
 ``scan_en`` to 0 for one cycle of ``clk``. Hold ``rst_n`` high during both.
 
 The memory BIST runs in functional mode at the core clock. Raise ``bist_start`` while the data
@@ -492,7 +492,9 @@ Power
 -----
 
 The block's power depends on its traffic, because its register banks are clocked only when
-they load. At the typical corner, by class on release 1.5's ECO layout (run power-03):
+they load. On release 1.7's ECO layout the sustained workload takes 31.5 mW and listening 4.3 mW
+at the typical corner (run release-1.7). By class, on release 1.5's ECO layout, which took 0.18
+and 0.16 mW more (run power-03):
 
 .. list-table::
    :header-rows: 1
@@ -522,25 +524,29 @@ listening by 0.16 mW, most of it in the 19 more spare flops of the rebuilt place
 clocked in every cycle.
 
 For the chip's supply, ``make corner-power`` prices the same workload at each corner, with that
-corner's Liberty for the cells and the SRAMs and its extracted parasitics (run power-03, ECO
-layout):
+corner's Liberty for the cells and the SRAMs and its extracted parasitics, and ``make
+corner-listen-power`` the listening window (run marker-hold-01, release 1.7's ECO layout):
 
-.. list-table:: Workload power by corner
+.. list-table:: Power by corner
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 20 20
 
    * - Corner
-     - Total
+     - Workload
      - Leakage
+     - Listening
    * - Slow (1.08 V, 125 C)
-     - 26.2 mW
+     - 26.1 mW
      - 0.047 mW
+     - 3.6 mW
    * - Typical (1.20 V, 25 C)
-     - 31.7 mW
+     - 31.5 mW
      - 0.010 mW
+     - 4.3 mW
    * - Fast (1.32 V, -40 C), estimate
-     - 39.3 mW
+     - 39.0 mW
      - 0.024 mW
+     - 5.3 mW
 
 The dynamic power follows the square of the supply, so the fast corner draws the most, and you
 should budget the chip's supply for it. The kit has SRAM views at 1.32 V only for -55 C, which the
@@ -550,8 +556,8 @@ within 0.001 mW.
 
 The power engine prices the SRAMs' clock pins by the product of the pins' separate
 probabilities, which puts the single-port macros about 12% below the states that they see.
-Counted state by state, the workload is 32.0 mW at the typical corner on release 1.5 (``make
-sram-power``). Glitch power is not included at any corner.
+Counted state by state, the workload is 31.8 mW at the typical corner on release 1.7 (``make
+sram-power``, run release-1.7). Glitch power is not included at any corner.
 
 Between packets the current drawn drops to about a seventh. It rises again over the first
 2,000 cycles or so of a packet, as its samples reach the estimator, the filter, the FFT and the

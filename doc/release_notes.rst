@@ -9,7 +9,79 @@ RTL, and from release 1.3 the base layout carries spare cells and a metal-only E
 views are the ones handed over.
 
 ``make signoff`` passes only when both configurations give SIGNOFF PASS and every project check
-passes. Release 1.1 is the last release that it passed.
+passes. Release 1.1 is the last release that it passed. Releases 1.0 to 1.6 carry the FFT engine's
+queue overflow that release 1.7 removes.
+
+Release 1.7
+-----------
+
+Release 1.7 changes the RTL of the delay line, the FFT engine and the command handler after freeze
+to remove the FFT engine's queue overflow, which every earlier release carried (design review
+row K5, run queue-overflow-01), and rebuilds both layouts from the new RTL with the flow of
+release 1.5 (run marker-hold-01). A run of short packets behind a busy equalizer could push a
+17th entry onto the queue of 16 and leave the state undefined, and a packet detector that fires
+on noise makes such runs, so no earlier release could be recommended. Neither configuration is
+signed off, because the mutant draw's proofs of equivalent mutants stop at the sign-off command's
+CPU limit on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Version, commit
+     - 1.7, ``3b6db99`` (later commits change only documents and run records)
+   * - Verdicts
+     - SIGNOFF OPEN for the base (29 passed, the mutant draw open as a tool item, mutants 17 and
+       29 unproved) and for the ECO (30 passed, mutant 29 unproved) from a clean clone beside the
+       locked limits (``make signoff SPARE_CORES=0``, lock compared, record 18 of 18, final DEFs
+       byte-identical to run marker-hold-01), and FAIL on those items in both release runs.
+       Every project check passes on both layouts, ``check-queue-room`` included. ``make
+       signoff`` ends in FAIL (run release-1.7).
+   * - RTL change after freeze
+     - The data path holds end and abort markers while 11 or more entries wait in the FFT
+       engine's queue (``marker_hold``), so no push finds the queue full, which ``make
+       check-queue-room`` proves by k-induction. The delay line's abort counts saturate at 1023,
+       and a packet lost past them is counted in ``PACKETS[31:16]`` and ``STATUS.lost_reports``
+       (``aborts_lost``). A packet that would join the data path while another waits is aborted
+       at its sample 329. The top level's ``marker_space`` is renamed ``marker_free``. Reason:
+       run queue-overflow-01 and row K5; plan in the FFT engine chapter, section Room for end
+       markers; review rows N1 to N7.
+   * - Changes at the ports
+     - Markers of a run of packet ends wait while the queue holds 11 entries, which moves the
+       tones and reports behind them. The controller's gap after a response falls from 68 to 44
+       cycles (20, 44, 72 and 148 to 164 by response length). Lost aborts count in ``PACKETS``
+       and ``lost_reports``, a lost packet no longer holds off a ``bist_start`` edge, and a
+       packet at its sample 329 while another waits is aborted.
+   * - Other changes from 1.6
+     - The bench's model follows the marker hold, the count limit and the drop: run
+       queue-overflow-01's case in ``test=marker_burst``, the longest run of one-sample packets
+       behind a held ``tone_ready`` in ``test=stalls``, ``test=report_polling`` at 44 and 43
+       cycles. Both benches take about half their former simulator time (10.4 and 12.1 s).
+       ``make probe-queue-overflow`` passes and runs in ``make ci``; ``make ci`` draws no
+       mutants. ``make corner-listen-power``. Unit benches with nine new faults. Rows N1 to N7.
+   * - Views
+     - Made from the new ECO's layout. The LEF equals release 1.6's in its outline, 172 pin
+       shapes and obstructions, and differs in antenna values only. ``make check-views`` passes
+       58 of 58 items, the Liberty models within 2.0, 1.5 and 1.1 ps of flat timing (run
+       release-1.7).
+   * - Mutants
+     - Base 24 of 30 (mutants 17 and 29 unproved at the CPU limit) and 16 of 20. ECO 25 of 30
+       (29 unproved) and 16 of 20. Both open as tool items (run mutants-09).
+   * - Power, timing, utilization
+     - Workload 31.476 mW (typical, ECO), 26.1 mW slow and 39.0 mW fast (an estimate);
+       listening 4.311 mW (typical), 3.6 and 5.3 mW. Setup +0.797 ns (slow, the FFT's butterfly
+       multiplier), hold +0.110 ns (fast), IR 0.078%, start utilization 51.01% (runs
+       marker-hold-01 and release-1.7).
+   * - Project checks
+     - All pass on both layouts, the scan chains 637 to 647 flops long with the spares, 47 spare
+       clusters. The layer-by-layer antenna reading finds no item on either layout. The benches'
+       simulator time is 24.7 s together in ``make signoff`` and 24.6 s in the release runs.
+   * - Known limitations
+     - The mutant draws reach their bar only where the proofs of mutants 17 and 29 finish. A
+       RESTART ends the packets in the block without a count. IQ seed on an echo with no carrier
+       offset 35.4 dB. Full-band data at a 618 kHz offset 28.0 dB. No metal fill.
 
 Release 1.6
 -----------

@@ -1315,12 +1315,12 @@ Test targets
 print requirement 7's figures in the model, as the numerics chapter describes (section Reference
 model and test cases). The physical design chapter lists the targets of the flow.
 
-Results of release 1.6
+Results of release 1.7
 ----------------------
 
-The figures below come from the clean rebuild of run release-1.6, whose layouts and sign-off
-figures are those of run marker-room-01 and release 1.5. The base's bench has 12 runs, and the
-ECO's patched bench 12 on the patched RTL.
+The figures below come from the clean rebuild of run release-1.7, whose layouts and sign-off
+figures are those of run marker-hold-01. The base's bench has 12 runs, and the ECO's patched
+bench 12 on the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1336,23 +1336,32 @@ ECO's patched bench 12 on the patched RTL.
    * - Tone timing to the cycle
      - Every symbol's first tone and ``tone_last``, every status word and ``bist_done`` at the
        cycle that the interface chapter gives, in all 12 runs, none within a bound (runs
-       tone-timing-01, marker-room-01 and report-polling-01)
+       tone-timing-01, marker-room-01, report-polling-01 and marker-hold-01)
      - The same in the 12 runs
+   * - Room in the FFT engine's queue
+     - Proved by k-induction (``make check-queue-room``). ``test=marker_burst`` runs run
+       queue-overflow-01's case and ``test=stalls`` 1,162 one-sample packets behind a held
+       ``tone_ready``, on the RTL and both netlists
+     - The same, inside ``test=lost_reports`` and in ``test=stalls``
    * - Packet reports on a free status stream
      - ``test=marker_burst``: six markers in consecutive cycles, the fifth held for room, the
        reports 4 cycles apart and none lost, on the RTL and both netlists
      - The same, inside ``test=lost_reports``
    * - Packet reports with STATUS read during traffic
-     - ``test=report_polling``: one-register READs 68 cycles apart through a backlog of 20 end
-       markers and 64 one-sample packets, none lost; at 67 cycles the 59th report lost and
-       counted, on the RTL and both netlists
+     - ``test=report_polling``: one-register READs 44 cycles apart through the longest run of 42
+       reports, none lost; at 43 cycles the 42nd report lost and counted, on the RTL and both
+       netlists
      - The same, inside ``test=lost_reports``
+   * - Every packet accounted for
+     - ``test=stalls``: 120 aborted packets lost at the count limit, counted in ``PACKETS`` and,
+       with reports on, in ``lost_reports``, and a ``bist_start`` edge accepted after them
+     - The same
    * - Throughput, ``test=workload``
      - ``symbol_cycles`` 409.42 against 480, ``symbol_tones`` 56
      - The same
    * - Image rejection, requirement 7
-     - 50.9 dB on the RTL and 50.90 dB on the routed netlist, the lowest of 8 full-band packets
-       after 4,000 samples
+     - 50.9 dB on the RTL and 50.90 dB on the routed netlist, the lowest of 8 full-band
+       packets after 4,000 samples
      - 50.90 dB on the routed netlist
    * - Scan shift
      - Passes through 8 chains
@@ -1362,13 +1371,12 @@ ECO's patched bench 12 on the patched RTL.
        with the 3 spare clock gates
      - The same. The cone joins the read into the enable of the report queue's gate.
    * - Mutants
-     - 25 of 30 over all modules (bar 26, open as a tool item) and 16 of 20 in control logic
-     - 26 of 30 and 16 of 20
+     - 24 of 30 over all modules (bar 26, open as a tool item) and 16 of 20 in control logic
+     - 25 of 30 (open as a tool item) and 16 of 20
 
-The scan chains hold 638 to 654 flops each, 5,153 with the 81 spare flops, on both layouts
-(run release-1.6), against 638 to 644 with 62 spare flops on release 1.3's layout (run
-spares-01). Sign-off's coverage check gives 98.5% of lines and 96.5% of branches in run
-release-1.6 (``lines_percent`` 98.53, ``branches_percent`` 96.48 in its report).
+The scan chains hold 637 to 647 flops each, 5,139 with the 65 spare flops, on both layouts
+(run release-1.7). Sign-off's coverage check gives 98.8% of lines and 96.8% of branches in run
+release-1.7 (``lines_percent`` 98.83, ``branches_percent`` 96.79 in its report).
 
 The patched bench adds ``test=lost_reports`` and ``test=lost_edges``, each of whose checks fails
 on the unpatched command handler (run status-clear-01). No existing check of the bench was altered

@@ -63,3 +63,5 @@ queue-overflow-01,one-sample packets one a slot behind a legacy packet push a 17
 mutants-08,whole mutant draw with test=report_polling: base 25 of 30 (29 undecided at the CPU limit; tool item) and 16 of 20; ECO 26 of 30 and 16 of 20; survivors unchanged,,,,,,,,mutants-08.rst
 release-1.6,clean make signoff SPARE_CORES=0 of 1726a45 (base SIGNOFF OPEN on the mutant draw only as a tool item: 25 of 30; ECO SIGNOFF PASS; record 18 of 18 on both; DEFs identical to release 1.5; every project check passes; make signoff FAIL); views 58 of 58; release runs: ECO SIGNOFF PASS (31 passed); base FAIL on the tool item,0.964,0.000,0.110,0,0,783645,54336,release-1.6.rst
 mutants-09,whole mutant draw on the RTL with the marker hold (three draws of each configuration alone): base 24 of 30 (17 and 29 undecided at the CPU limit; tool item) and 16 of 20; ECO 25 of 30 (29 undecided; new tool item) and 16 of 20; make ci no longer draws,,,,,,,,mutants-09.rst
+marker-hold-01,end and abort markers wait in the data path while the FFT engine queue holds 11 entries (marker_hold); abort counts saturate at 1023 with lost packets counted; sample-329 drop; proof by k-induction; polling gap 68 to 44; both layouts rebuilt (ECO 21 spares used; 71 nets rerouted),0.797,0.000,0.110,0,0,778846,53844,marker-hold-01.rst
+release-1.7,clean make signoff SPARE_CORES=0 of 3b6db99 beside the lock (base SIGNOFF OPEN and ECO SIGNOFF OPEN on the mutant draws' tool items; record 18 of 18 on both; DEFs identical to marker-hold-01; every project check passes; make signoff FAIL); views 58 of 58; release runs FAIL on the tool items,0.797,0.000,0.110,0,0,778846,53844,release-1.7.rst
