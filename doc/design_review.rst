@@ -835,7 +835,9 @@ more one-sample packets than any run sends.
        the queue's size and the case, ``signoff/pending`` lists it as engine-queue-overflow, and
        the bench's model fails on a 17th entry. A fix needs abort markers to wait in the data
        path while the queue and the markers on their way to it would pass 16.
-     - Probe only (run queue-overflow-01). No sign-off run sends such a burst.
+     - Probe only in release 1.6 (run queue-overflow-01). Removed in release 1.7 by the marker
+       hold (rows N1 to N7), with ``make check-queue-room`` and ``test=marker_burst`` (run
+       marker-hold-01).
 
 Review of the queue room
 ------------------------

@@ -98,6 +98,14 @@ configuration: every check but the mutant draws passes on both, and the draws ar
 the proofs that the sign-off command's CPU limit stops. Release 1.1 remains the last release that
 ``make signoff`` passed, and release 1.6's ECO the last configuration signed off.
 
+CI
+--
+
+``.ci/run`` (``make check-tools`` and ``make ci``) passed on a clean clone of ``3b6db99`` in 19
+minutes, pinned to cores 0 to 6 beside the release build, and on a clean clone of ``0debf82``,
+which adds only documents and run records, in 12 minutes alone with an empty home folder, the
+queue-room proof and its self-test and ``make probe-queue-overflow`` among its checks.
+
 Not checked
 -----------
 
