@@ -256,17 +256,22 @@ $(ECO_FINAL_DIR)/final.gds: $(ECO_FINAL_DIR)/final.def
 
 
 # Layer density of the layout against the kit's density rules. The block carries
-# no fill, so layers under the kit's minimum are listed, not failed.
+# no fill, so layers under the kit's minimum are listed, not failed. With
+# DENSITY_TABLE set, the table is also written there as an RST list-table whose
+# title is DENSITY_CAPTION (doc/density_table.rst for the integration notes).
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DENSITY_RULES = $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json \
   $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
 DENSITY_GDS ?= $(FINAL_DIR)/final.gds
 DENSITY_DIR ?= $(BUILD)/density
+DENSITY_TABLE ?=
+DENSITY_CAPTION ?= Layer density without fill
 
 density:
 	@mkdir -p $(DENSITY_DIR)
 	$(PIN) $(LAYOUT_PYTHON) scripts/density.py --gds $(DENSITY_GDS) --layers $(KIT_KLAYOUT)/tech/sg13g2.lyp \
-	  --rules $(DENSITY_RULES) --macros $(MACROS) --report $(DENSITY_DIR)/density.txt
+	  --rules $(DENSITY_RULES) --macros $(MACROS) --report $(DENSITY_DIR)/density.txt \
+	  $(if $(DENSITY_TABLE),--table $(DENSITY_TABLE) --caption "$(DENSITY_CAPTION)")
 
 # The density script must fail on a missing layout and on one that it cannot read
 density-selftest:
