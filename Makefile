@@ -779,3 +779,4 @@ clean:
 
 # Project checks outside sign-off
 include tools/sim.mk
+include flow/fill.mk

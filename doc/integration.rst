@@ -201,11 +201,65 @@ the block's shapes. It defines no keep-out. Note that the LEF blocks Metal1 to M
 over the whole die, so a fill step that works from the abstract leaves the block empty. Run the
 fill on the merged GDS, with the block's full layout in place.
 
-Fill adds capacitance that the block's SPEF and Liberty views do not contain. The block has 0.797 ns
-of setup slack at the slow corner and 110 ps of hold slack at the fast corner (run
-marker-hold-01). The
-effect of fill on these figures was not measured, so extract and time the block again with the
-chip's fill in place.
+Fill inside the outline must reach the kit's limits on its own, because a window of the chip can
+lie wholly over the block. The flow platform's fill rules do not reach them (run fill-01). They keep
+1.0 um from every wire and 1.2 um between shapes, so they leave Metal1 to Metal5 between 22.3 and
+32.9% over the block, and Metal2, Metal3 and Metal4 under 25% in 11, 5 and 3 of the kit's 800 um
+windows. They have no Activ fill either, and the kit's own metal filler at its default distances
+does no better (21.1 to 29.6%). Fill at the kit's limits passes every density rule, the rest of the
+kit's deck and sign-off's LVS: Metal1 to Metal5 at 0.42 um from other metal and 0.6 um between
+shapes, with shapes of 5 x 5 um down to 2 x 2 um, and the kit's filler on Activ and GatPoly. Metal2
+is then the closest to its limit, at 35.4%. ``make fill FILL_STYLE=dense`` draws that fill on the
+ECO's layout. Its GDS also carries the platform's fill on TopMetal1 and TopMetal2, which you
+replace with your own straps and fill.
+
+The extractor leaves floating fill out, so the block's SPEF and Liberty views carry none of it.
+Taken as grounded metal, which overstates what floating fill adds, the fill at the kit's limits
+costs 137 ps of setup at the slow corner in functional mode (0.797 to 0.660 ns), and under 20 ps at
+the typical and fast corners. Hold stays at 0.110 ns at the fast corner, because the clock tree
+slows with the data, and no path loses more than 34 ps of hold there. The mean clock arrival at the
+port registers rises by up to 85 ps at the slow corner (1.394 to 1.479 ns), 52 ps at the typical
+and 34 ps at the fast corner, and the skew by up to 54 ps. Keep these amounts as margin against the
+views: balance the chip's tree to the insertion delay below plus up to 85 ps, and expect up to
+137 ps less setup slack inside the block at the slow corner. Scan shift keeps 17.776 ns of setup.
+
+.. list-table:: Effect of fill at the kit's limits, taken as grounded (run fill-01)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure, functional mode
+     - Without fill
+     - With fill
+     - Change
+   * - Setup slack, slow corner (ns)
+     - 0.797
+     - 0.660
+     - -0.137
+   * - Hold slack, fast corner (ns)
+     - 0.110
+     - 0.111
+     - +0.000
+   * - Mean clock arrival, slow corner (ns)
+     - 1.394
+     - 1.479
+     - +0.085
+   * - Mean clock arrival, fast corner (ns)
+     - 0.615
+     - 0.649
+     - +0.034
+   * - Clock skew (ns)
+     - 0.195
+     - 0.249
+     - +0.054
+
+Release 1.8 still ships without fill. No target of the block fails with fill at the kit's limits,
+and floating fill changes none of the views, so the views stay valid with the margin above. The
+block should carry its own fill on Activ, GatPoly and Metal1 to Metal5 in a later release, because a
+chip flow that fills with the platform's rules leaves the block under the kit's density limits,
+and fill that close to the block's wires is best timed by the block. That fill needs its own
+recipe without TopMetal1 and TopMetal2, which the LEF leaves to you, and a sign-off with the kit's
+density rules on both configurations. Until then, fill the block's outline yourself at the kit's
+limits, on every layer, as described above, and keep the margin given in the table.
 
 Clock
 -----

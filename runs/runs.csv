@@ -67,3 +67,4 @@ marker-hold-01,end and abort markers wait in the data path while the FFT engine 
 release-1.7,clean make signoff SPARE_CORES=0 of 3b6db99 beside the lock (base SIGNOFF OPEN and ECO SIGNOFF OPEN on the mutant draws' tool items; record 18 of 18 on both; DEFs identical to marker-hold-01; every project check passes; make signoff FAIL); views 58 of 58; release runs FAIL on the tool items,0.797,0.000,0.110,0,0,778846,53844,release-1.7.rst
 density-03,layer density of the release 1.7 GDS of the ECO and the base with make density (no fill; under the kit minimum on Activ and Metal1 to Metal5 and TopMetal2; equal but for Metal4's lowest window); the integration notes' table generated from the ECO's,,,,,,,,density-03.rst
 clock-power-01,clock insertion by corner on sign-off's parasitics (registers 1.378 to 1.582 ns slow) and power by class of the release 1.7 layouts at the typical corner (clock tree and gates 4.311 mW in the workload and 1.962 mW listening; listening 4.311 mW on both),,,,,,,,clock-power-01.rst
+fill-01,metal fill on the release 1.7 ECO layout (study; platform fill fails the kit density rules on Activ and Metal1 to Metal5; fill at the kit limits passes drc with density and LVS; grounded bound: setup slow 0.660 ns; hold fast 0.111 ns),0.660,0.000,0.111,,0,,,fill-01.rst
