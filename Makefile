@@ -28,9 +28,10 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOORPLAN_BUILD=$(abspath $(FLOORPLAN_DIR)) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
 .PHONY: all synth floorplan place cts grt route eco final gds eco-src eco-synth eco-layout eco-gds views check-views check-views-selftest signoff signoff-only picture-routed \
-  corner-listen-power check-queue-room check-queue-room-selftest \
+  corner-listen-power check-queue-room check-queue-room-selftest check-spaced-writes check-spaced-writes-selftest \
+  check-fill-set check-fill-set-selftest \
   check-view-case check-view-case-selftest \
-  ci ci-bench ci-flow flow-checks equivalence signoff-early \
+  ci ci-bench ci-mutants ci-flow flow-checks equivalence signoff-early \
   check-floorplan check-floorplan-selftest check-spares check-flow-selftest trial-synth picture congestion-map clean \
   control-cells cell-classes cell-classes-selftest density density-selftest antenna-strict antenna-strict-selftest \
   corner-power hold-compare hold-compare-selftest \
@@ -500,7 +501,8 @@ signoff: gds eco-gds eco-synth
 	    grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |fail |^SIGNOFF" $$run.log; \
 	    tail -1 $$run.log | grep -q "^SIGNOFF PASS" || { echo "signoff: the verdict of $$run is not SIGNOFF PASS"; status=1; }; \
 	  done; \
-	  for check in unit check-tones-all check-spares check-forward-item check-queue-room $(PROJECT_CHECKS); do \
+	  for check in unit check-tones-all check-spares check-forward-item check-fill-set check-queue-room check-spaced-writes \
+	    $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
 	  for check in $(PROJECT_CHECKS); do \
@@ -639,14 +641,42 @@ check-flow-selftest: place
 ci-flow: flow-checks check-flow-selftest equivalence signoff-early check-floorplan check-floorplan-selftest
 
 # Sign-off of the sources: lock, design description, bench and coverage of the base, and
-# the patched bench of the ECO. The mutant draws are left to make signoff and the release
-# runs: the proofs of equivalent mutants stop at the check's CPU limit on both configurations
-# of this RTL (run mutants-09), as the base's did in some runs and not in others before (run
-# mutants-08), and the pending row that an open draw needs fails a draw that finishes, so a
-# test command holding a draw would pass or fail by chance.
+# the patched bench of the ECO
 ci-bench: $(ECO_DESIGN)
 	signoff run signoff/rxfe.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-ci
 	signoff run signoff/rxfe_eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco
+
+# Whole mutant draws of both configurations, side by side, each pinned to cores of its own.
+# The draws' proofs have a CPU-time limit, so neither may share a core with other work (run
+# mutants-07). A draw that ends OPEN on its pending row passes here, as it does in sign-off.
+MUTANT_CORES := $(shell echo $$(( $(CORES) - $(THREADS) )))
+MUTANT_BASE_CPUS ?= 0-$(shell echo $$(( $(MUTANT_CORES) - 1 )))
+
+ci-mutants: $(ECO_DESIGN)
+	@mkdir -p $(BUILD)
+	@if [ $(MUTANT_CORES) -ge 4 ]; then \
+	  echo "ci-mutants: base on cores $(MUTANT_BASE_CPUS), ECO on cores $(CPUS), logs $(BUILD)/ci-mutants-base.log and $(BUILD)/ci-mutants-eco.log"; \
+	  taskset -c $(MUTANT_BASE_CPUS) signoff run signoff/rxfe.toml --only mutants -j $(MUTANT_CORES) \
+	    --out $(BUILD)/signoff-ci-mutants > $(BUILD)/ci-mutants-base.log 2>&1 & base=$$!; \
+	  $(PIN) signoff run signoff/rxfe_eco.toml --only mutants -j $(THREADS) \
+	    --out $(BUILD)/signoff-ci-eco-mutants > $(BUILD)/ci-mutants-eco.log 2>&1 & eco=$$!; \
+	  wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
+	else \
+	  echo "ci-mutants: base, then ECO, on cores $(CPUS)"; \
+	  $(PIN) signoff run signoff/rxfe.toml --only mutants -j $(THREADS) \
+	    --out $(BUILD)/signoff-ci-mutants > $(BUILD)/ci-mutants-base.log 2>&1; base_status=$$?; \
+	  $(PIN) signoff run signoff/rxfe_eco.toml --only mutants -j $(THREADS) \
+	    --out $(BUILD)/signoff-ci-eco-mutants > $(BUILD)/ci-mutants-eco.log 2>&1; eco_status=$$?; \
+	fi; \
+	for log in base eco; do \
+	  echo "ci-mutants: $$log"; grep -E "^(PASS|FAIL|OPEN|ERROR) |fail |^SIGNOFF" $(BUILD)/ci-mutants-$$log.log; \
+	done; \
+	if [ $$base_status -ne 0 ] || [ $$eco_status -ne 0 ]; then \
+	  echo "ci-mutants: FAIL (exit $$base_status for the base, $$eco_status for the ECO)"; exit 1; fi; \
+	for log in base eco; do \
+	  tail -1 $(BUILD)/ci-mutants-$$log.log | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" \
+	    || { echo "ci-mutants: FAIL (no verdict in $(BUILD)/ci-mutants-$$log.log)"; exit 1; }; \
+	done; echo "ci-mutants: pass"
 
 # Per-tone EVM of the channel estimate: flat channels in CI, the two-path channel at sign-off
 check-tones:
@@ -703,6 +733,58 @@ check-forward-item-selftest:
 	  echo "check-forward-item-selftest: FAIL, a FIT count of 136 was proved"; exit 1; \
 	else grep "summary\|DONE" $(FORMAL_DIR)/forward_item/sby.log | tail -2; echo "check-forward-item-selftest: pass"; fi
 
+# Mutant 17 of the sign-off draw inverts bit 2 of the FFT engine's fill_set on a restart, and the
+# draw's proof of it stops at its CPU limit on the base. This proof stands in for it: the engine
+# from rtl/ and a copy with the mutant's edit, on the same free inputs, have equal output ports in
+# every cycle. FILL_SET_EDIT makes the copy and must change exactly one line.
+FILL_SET_DIR ?= $(FORMAL_DIR)/fill_set
+FILL_SET_EDIT ?= sed -e '/else if (restart) begin$$/{n;/in_packet <= 1.b0;/{n;s/^\( *\)in_window <= 1.b0;$$/&\n\1fill_set[2] <= !fill_set[2];/}}'
+FILL_SET_FILES := tests/formal/fill_set.sby tests/formal/fill_set.sv tests/formal/fill_set_packet.sv \
+  tests/formal/clock_gate_cell.sv rtl/rxfe_twiddle.sv
+
+check-fill-set:
+	@command -v sby >/dev/null || { echo "check-fill-set: FAIL, sby not found"; exit 1; }
+	@rm -rf $(FILL_SET_DIR) && mkdir -p $(FILL_SET_DIR)
+	@cp $(FILL_SET_FILES) $(FILL_SET_DIR)/
+	@$(PYTHON) tests/formal/strip_properties.py rtl/rxfe_fft.sv $(FILL_SET_DIR)/rxfe_fft.sv
+	@$(FILL_SET_EDIT) $(FILL_SET_DIR)/rxfe_fft.sv > $(FILL_SET_DIR)/edited.sv
+	@changed=$$(diff $(FILL_SET_DIR)/rxfe_fft.sv $(FILL_SET_DIR)/edited.sv | grep -c '^>'); [ "$$changed" = 1 ] \
+	  || { echo "check-fill-set: FAIL, the edit changed $$changed lines of the engine, not 1"; exit 1; }
+	@diff $(FILL_SET_DIR)/rxfe_fft.sv $(FILL_SET_DIR)/edited.sv | grep '^>' | sed 's/^> */check-fill-set: edited line: /'
+	@sed 's/^module rxfe_fft #(/module rxfe_fft_mutant #(/' $(FILL_SET_DIR)/edited.sv > $(FILL_SET_DIR)/rxfe_fft_mutant.sv
+	@[ "$$(grep -c '^module rxfe_fft_mutant #(' $(FILL_SET_DIR)/rxfe_fft_mutant.sv)" = 1 ] \
+	  || { echo "check-fill-set: FAIL, the edited copy of the engine was not renamed"; exit 1; }
+	@echo "check-fill-set: k-induction on the engine and its edited copy, log $(FILL_SET_DIR)/proof.log"
+	@cd $(FILL_SET_DIR) && $(PIN) sby -f fill_set.sby proof > proof.log 2>&1; status=$$?; \
+	  grep "summary\|DONE" proof.log | tail -4; \
+	  if [ $$status -ne 0 ] || ! grep -q "DONE (PASS" proof.log || ! grep -q "successful proof by k-induction" proof.log; then \
+	    echo "check-fill-set: FAIL, log $(FILL_SET_DIR)/proof.log"; exit 1; fi
+	@echo "check-fill-set: PASS (the engine and its edited copy have equal ports in every cycle, proved by k-induction)"
+
+# The proof must fail when bit 2 of fill_set is inverted on a window start, where the window's
+# samples read it, and the same model must then show a difference at the ports within one packet
+FILL_SET_SELFTEST_DIR ?= $(FORMAL_DIR)/fill_set_selftest
+
+check-fill-set-selftest:
+	@mkdir -p $(BUILD)
+	@echo "check-fill-set-selftest: the proof with bit 2 of fill_set inverted on a window start, log $(BUILD)/fill_set_selftest.log"
+	@if $(MAKE) --no-print-directory check-fill-set FILL_SET_DIR=$(FILL_SET_SELFTEST_DIR) \
+	    FILL_SET_EDIT="sed -e 's/fill_set <= next_set;/fill_set <= {!next_set[2], next_set[1:0]};/'" \
+	    > $(BUILD)/fill_set_selftest.log 2>&1; then \
+	  echo "check-fill-set-selftest: FAIL, the proof passed with a fill_set that the samples read"; exit 1; fi
+	@grep -q "fill_set <= {!next_set\[2\], next_set\[1:0\]};" $(FILL_SET_SELFTEST_DIR)/rxfe_fft_mutant.sv \
+	  || { echo "check-fill-set-selftest: FAIL, the edited copy does not invert bit 2 on a window start"; exit 1; }
+	@grep "summary\|DONE" $(FILL_SET_SELFTEST_DIR)/proof.log | tail -3
+	@grep -q "DONE (UNKNOWN\|DONE (FAIL" $(FILL_SET_SELFTEST_DIR)/proof.log \
+	  || { echo "check-fill-set-selftest: FAIL, the proof did not come to a verdict, log $(FILL_SET_SELFTEST_DIR)/proof.log"; exit 1; }
+	@echo "check-fill-set-selftest: search for a difference at the ports, log $(FILL_SET_SELFTEST_DIR)/trace.log"
+	@cd $(FILL_SET_SELFTEST_DIR) && $(PIN) sby -f fill_set.sby trace > trace.log 2>&1; \
+	  grep "summary\|DONE" trace.log | tail -3; \
+	  if ! grep -q "DONE (FAIL" trace.log || ! grep -q "failed assertion fill_set.port_.* step [0-9]" trace.log; then \
+	    echo "check-fill-set-selftest: FAIL, no difference at the ports found, log $(FILL_SET_SELFTEST_DIR)/trace.log"; exit 1; fi
+	@echo "check-fill-set-selftest: pass (the induction fails, and the trace finds the ports differing in cycle" \
+	  "$$(sed -n 's/.*failed assertion fill_set.port_.* step \([0-9]*\)$$/\1/p' $(FILL_SET_SELFTEST_DIR)/trace.log | head -1))"
+
 # No push finds the FFT engine's queue of 16 full (FFT engine chapter, section Room for end
 # markers). The proof takes the delay line, filter, derotator and engine from rtl/ without their
 # concurrent assertions, with the filter size that synthesis takes, and leaves the outputs of every
@@ -757,6 +839,84 @@ check-queue-room-selftest:
 	@echo "check-queue-room-selftest: pass (the proof fails without the marker hold, and a push finds 16 entries in cycle" \
 	  "$$(sed -n 's/.*failed assertion queue_room.queue_space .* step \([0-9]*\)$$/\1/p' $(QUEUE_ROOM_SELFTEST_DIR)/trace.log))"
 
+# The equalizer never writes the FFT banks in two consecutive cycles (FFT engine chapter, section
+# Interface to the equalizer), and takes the queue head only while it is valid, the two rules that
+# check-queue-room assumes. The proof takes the
+# equalizer from rtl/ without its concurrent assertions and leaves every input free.
+# SPACED_WRITES_EDIT rewrites the equalizer, for the self-test.
+SPACED_WRITES_DIR ?= $(FORMAL_DIR)/spaced_writes
+SPACED_WRITES_EDIT ?= cat
+SPACED_WRITES_FILES := tests/formal/spaced_writes.sby tests/formal/spaced_writes.sv tests/formal/spaced_writes_estimate.sv \
+  tests/formal/clock_gate_cell.sv rtl/rxfe_twiddle.sv
+
+check-spaced-writes:
+	@command -v sby >/dev/null || { echo "check-spaced-writes: FAIL, sby not found"; exit 1; }
+	@rm -rf $(SPACED_WRITES_DIR) && mkdir -p $(SPACED_WRITES_DIR)
+	@cp $(SPACED_WRITES_FILES) $(SPACED_WRITES_DIR)/
+	@$(PYTHON) tests/formal/strip_properties.py rtl/rxfe_equalizer.sv $(SPACED_WRITES_DIR)/stripped_equalizer.sv
+	@$(SPACED_WRITES_EDIT) $(SPACED_WRITES_DIR)/stripped_equalizer.sv > $(SPACED_WRITES_DIR)/rxfe_equalizer.sv
+	@echo "check-spaced-writes: k-induction on the equalizer, log $(SPACED_WRITES_DIR)/proof.log"
+	@cd $(SPACED_WRITES_DIR) && $(PIN) sby -f spaced_writes.sby proof > proof.log 2>&1; status=$$?; \
+	  grep "summary\|DONE" proof.log | tail -6; \
+	  if [ $$status -ne 0 ] || ! grep -q "DONE (PASS" proof.log || ! grep -q "successful proof by k-induction" proof.log; then \
+	    echo "check-spaced-writes: FAIL, log $(SPACED_WRITES_DIR)/proof.log"; exit 1; fi
+	@echo "check-spaced-writes: PASS (no bank write in the cycle after a bank write, and the queue head taken only" \
+	  "while valid, equalizer with free inputs, proved by k-induction)"
+
+# The proof must fail with a counterexample when the equalizer takes the queue head whether or not
+# it is valid, and when it flags its reads as writes, because RAW reads in consecutive cycles. Zero writes on every FIT item instead of the odd ones come about
+# 300 cycles after reset, beyond the base case, so there the proof must not pass and a bounded
+# search through back-to-back legacy estimates must find the consecutive writes.
+SPACED_WRITES_SELFTEST_DIR ?= $(FORMAL_DIR)/spaced_writes_selftest
+SPACED_WRITES_READS := access_write <= fft_read || fft_write;
+SPACED_WRITES_ZERO := !zero_point[6] && item[3:0] != 4'd9
+SPACED_WRITES_TAKE := if (phase == IDLE && !restart) begin
+
+check-spaced-writes-selftest:
+	@mkdir -p $(SPACED_WRITES_SELFTEST_DIR)
+	@echo "check-spaced-writes-selftest: the proof with the head taken while not valid, log $(SPACED_WRITES_SELFTEST_DIR)/take.log"
+	@if $(MAKE) --no-print-directory check-spaced-writes SPACED_WRITES_DIR=$(SPACED_WRITES_SELFTEST_DIR)/take \
+	    SPACED_WRITES_EDIT="sed -e 's/(phase == IDLE \&\& set_valid \&\& /(phase == IDLE \&\& /'" \
+	    > $(SPACED_WRITES_SELFTEST_DIR)/take.log 2>&1; then \
+	  echo "check-spaced-writes-selftest: FAIL, the proof passed with the head taken while not valid"; exit 1; fi
+	@[ "$$(grep -cF "$(SPACED_WRITES_TAKE)" $(SPACED_WRITES_SELFTEST_DIR)/take/rxfe_equalizer.sv)" = 1 ] \
+	  || { echo "check-spaced-writes-selftest: FAIL, the edit did not apply to the equalizer"; exit 1; }
+	@grep "summary\|DONE" $(SPACED_WRITES_SELFTEST_DIR)/take/proof.log | tail -3
+	@grep -q "DONE (FAIL" $(SPACED_WRITES_SELFTEST_DIR)/take/proof.log \
+	  && grep -q "failed assertion spaced_writes.take_head " $(SPACED_WRITES_SELFTEST_DIR)/take/proof.log \
+	  || { echo "check-spaced-writes-selftest: FAIL, no counterexample, log $(SPACED_WRITES_SELFTEST_DIR)/take/proof.log"; exit 1; }
+	@echo "check-spaced-writes-selftest: the proof with reads flagged as writes, log $(SPACED_WRITES_SELFTEST_DIR)/reads.log"
+	@if $(MAKE) --no-print-directory check-spaced-writes SPACED_WRITES_DIR=$(SPACED_WRITES_SELFTEST_DIR)/reads \
+	    SPACED_WRITES_EDIT="sed -e 's/access_write <= fft_write;/$(SPACED_WRITES_READS)/'" \
+	    > $(SPACED_WRITES_SELFTEST_DIR)/reads.log 2>&1; then \
+	  echo "check-spaced-writes-selftest: FAIL, the proof passed with reads flagged as writes"; exit 1; fi
+	@[ "$$(grep -cF "$(SPACED_WRITES_READS)" $(SPACED_WRITES_SELFTEST_DIR)/reads/rxfe_equalizer.sv)" = 1 ] \
+	  || { echo "check-spaced-writes-selftest: FAIL, the edit did not apply to the equalizer"; exit 1; }
+	@grep "summary\|DONE" $(SPACED_WRITES_SELFTEST_DIR)/reads/proof.log | tail -3
+	@grep -q "DONE (FAIL" $(SPACED_WRITES_SELFTEST_DIR)/reads/proof.log \
+	  && grep -q "failed assertion spaced_writes.spaced_writes .* step [0-9]" $(SPACED_WRITES_SELFTEST_DIR)/reads/proof.log \
+	  || { echo "check-spaced-writes-selftest: FAIL, no counterexample, log $(SPACED_WRITES_SELFTEST_DIR)/reads/proof.log"; exit 1; }
+	@echo "check-spaced-writes-selftest: the proof with zero writes on every FIT item, log $(SPACED_WRITES_SELFTEST_DIR)/zero.log"
+	@if $(MAKE) --no-print-directory check-spaced-writes SPACED_WRITES_DIR=$(SPACED_WRITES_SELFTEST_DIR)/zero \
+	    SPACED_WRITES_EDIT="sed -e 's/zero_point\[6\] && item\[0\] && /zero_point[6] \&\& /'" \
+	    > $(SPACED_WRITES_SELFTEST_DIR)/zero.log 2>&1; then \
+	  echo "check-spaced-writes-selftest: FAIL, the proof passed with zero writes on every FIT item"; exit 1; fi
+	@[ "$$(grep -cF "$(SPACED_WRITES_ZERO)" $(SPACED_WRITES_SELFTEST_DIR)/zero/rxfe_equalizer.sv)" = 1 ] \
+	  || { echo "check-spaced-writes-selftest: FAIL, the edit did not apply to the equalizer"; exit 1; }
+	@grep "summary\|DONE" $(SPACED_WRITES_SELFTEST_DIR)/zero/proof.log | tail -3
+	@grep -q "DONE (UNKNOWN\|DONE (FAIL" $(SPACED_WRITES_SELFTEST_DIR)/zero/proof.log \
+	  || { echo "check-spaced-writes-selftest: FAIL, the proof did not come to a verdict, log $(SPACED_WRITES_SELFTEST_DIR)/zero/proof.log"; exit 1; }
+	@echo "check-spaced-writes-selftest: search through back-to-back estimates, log $(SPACED_WRITES_SELFTEST_DIR)/zero/trace.log"
+	@cd $(SPACED_WRITES_SELFTEST_DIR)/zero && $(PIN) sby -f spaced_writes.sby trace > trace.log 2>&1; \
+	  grep "summary\|DONE" trace.log | tail -3; \
+	  if ! grep -q "DONE (FAIL" trace.log || ! grep -q "failed assertion spaced_writes.spaced_writes .* step [0-9]" trace.log; then \
+	    echo "check-spaced-writes-selftest: FAIL, no consecutive writes found, log $(SPACED_WRITES_SELFTEST_DIR)/zero/trace.log"; exit 1; fi
+	@echo "check-spaced-writes-selftest: pass (writes in consecutive cycles in step" \
+	  "$$(sed -n 's/.*failed assertion spaced_writes.spaced_writes .* step \([0-9]*\)$$/\1/p' $(SPACED_WRITES_SELFTEST_DIR)/reads/proof.log)" \
+	  "of the proof with reads flagged as writes, and in step" \
+	  "$$(sed -n 's/.*failed assertion spaced_writes.spaced_writes .* step \([0-9]*\)$$/\1/p' $(SPACED_WRITES_SELFTEST_DIR)/zero/trace.log)" \
+	  "of the search with zero writes on every FIT item)"
+
 # Unit testbenches, each with the faults that it must catch
 unit: unit-front unit-back unit-ctl
 
@@ -770,8 +930,9 @@ unit-ctl:
 	$(PIN) sh tests/unit/ctl/run.sh
 
 # Everything that CI runs at a landing
-ci: ci-bench ci-flow unit check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest antenna-strict-selftest \
-  check-forward-item check-forward-item-selftest check-queue-room check-queue-room-selftest \
+ci: ci-bench ci-mutants ci-flow unit check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest antenna-strict-selftest \
+  check-forward-item check-forward-item-selftest check-fill-set check-fill-set-selftest \
+  check-queue-room check-queue-room-selftest check-spaced-writes check-spaced-writes-selftest \
   listen-power-selftest hold-compare-selftest sram-power-selftest probe-queue-overflow
 
 clean:

@@ -1012,7 +1012,7 @@ BIST block, the estimator's outputs, the macros' read data and the whole equaliz
 engine are free inputs, so the model can only do more than the block. Two assumptions come from
 the FFT engine chapter (section Interface to the equalizer), which the engine's own assertions
 also hold: the equalizer takes only an entry that is there, and it never writes the banks in two
-consecutive cycles. The filter's and derotator's data paths reach no check and drop out, and
+consecutive cycles. ``make check-spaced-writes`` proves both on the equalizer (below). The filter's and derotator's data paths reach no check and drop out, and
 each gated register becomes a register on ``clk`` with its gate's enable, as the clock-gate cell
 behaves. The RTL's concurrent assertions are left out. Three more assertions are proved with the
 property, none assumed: the entries queued, the markers on their way, a pending window push and
@@ -1027,6 +1027,37 @@ cycle, an idle equalizer) finds a push onto 16 entries in cycle 143. Release 1.6
 filter, derotator and engine fail the proof and reach the same push in cycle 143. With the hold
 set at 12 entries instead of 11 the proof fails as well, so 11 is the largest limit that holds.
 The trace's burst only narrows the inputs, and the proof does not read it.
+
+Spacing of the equalizer's bank writes
+--------------------------------------
+
+``make check-spaced-writes`` proves by k-induction the two rules that the queue-room proof
+assumes: the equalizer never presents a bank write (``access_req`` with ``access_write``) in two
+consecutive cycles, the property of the engine's ``spaced_writes`` assertion, and it takes the
+queue head only while ``set_valid`` is 1. The model holds ``rxfe_equalizer`` from ``rtl/`` with its
+slope table and the clock gate of its gated state, wired as the top level wires them, without
+the RTL's concurrent assertions, and each gated register becomes a register on ``clk`` with its
+gate's enable. Every input of the equalizer is free: the engine's queue head, ``packet_start``,
+``transform_done`` and read data, the reorder unit's ``slot_available`` and ``marker_space``, the
+channel store's read data, the readback requests, ``format``, ``bist_invalidate``, the restart,
+``scan_en``, and ``rst_n`` after the first cycle. The only assumption is that the model starts in
+reset, and both properties are checked in reset cycles as well. The base case covers 24 cycles
+and the induction closes in 14, with no invariant added, in about 8 s.
+
+This proof assumes nothing about the engine, whose outputs are free inputs here, and the
+queue-room proof leaves the equalizer's side of the engine free and assumes only these two rules.
+Neither proof therefore rests on the other, and together they show that no push finds the queue
+full in the block, whatever the equalizer is sent.
+
+``make check-spaced-writes-selftest`` runs the proof on three copies of the equalizer, each edited
+at run time and checked for the edit. With the head taken whether or not it is valid, the base
+case fails at once. With ``access_write`` loaded from reads as well as writes, the base case fails
+in cycle 6 on the two reads of bin 1 in the RAW phase that follows an LTF2 take. With the zero
+writes of FIT on every item instead of the odd ones, the fault lies about 300 cycles after reset,
+beyond the base case, and the proof ends undecided. A bounded search through back-to-back legacy
+estimates (no reset or restart after the first cycle and an LTF2 entry always at the head) then
+finds writes in cycles 308 and 309. The search only narrows the inputs, and the proof does not
+read it. The self-test takes about 1.5 minutes.
 
 Mutants
 -------
@@ -1063,12 +1094,54 @@ of ``fill_set`` inverted on a restart) unproved, which is equivalent because a r
 ``in_window`` and the next window start loads ``fill_set`` before any sample reads it. The base
 gives 24 of 30 and the ECO 25 of 30, both open as tool items in ``signoff/pending``, and the
 control draws 16 of 20 (run mutants-09). The new cases caught no mutant that release 1.6's benches
-let survive.
+let survive. ``make ci`` draws both configurations side by side, each on cores of its own, and
+its first draws gave the same verdict on every mutant (run mutants-10).
 
 A draw that does prove 29 leaves the pending row with nothing under it, which the sign-off
-command fails, so the row must go whenever a configuration's whole draw reaches 26. Because
-the proofs finish in some draws and not in others, ``make ci`` draws no mutants, and ``make
-signoff`` and the release runs draw both configurations (runs mutants-08 and mutants-09).
+command fails, so the row must go whenever a configuration's whole draw reaches 26, in ``make
+ci`` as in ``make signoff`` and the release runs.
+
+``make check-fill-set`` stands in for the draw's proof of mutant 17. It proves by k-induction that
+the FFT engine from ``rtl/`` and a copy with the mutant's edit have equal output ports in every
+cycle. The copy is made at run time from ``rtl/rxfe_fft.sv`` by an edit that inverts bit 2 of
+``fill_set`` in the restart branch of the window tracker, and the check fails unless the edit
+changes exactly one line. Both copies are taken without their concurrent assertions and share
+every input. The inputs are free, ``rst_n`` included, except that reset is asserted in the first
+cycle. No rule of the interface is assumed. ``gclk`` comes from a clock-gate cell whose enable and
+``test_enable`` are free, so the model covers the top level's gate on ``clock_enable`` and more.
+Each gated register becomes a register on ``clk`` with its gate's enable. The two copies start in
+one state, in which the registers without a reset are free but equal.
+
+The ports alone do not close the induction, so every register of the two copies is asserted equal
+as well, with two exceptions that are proved in weaker form:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Register
+     - Equal in both copies
+   * - ``fill_set``
+     - While a window is open or an input write is pending. A restart clears both, and the window
+       start that opens the next window loads ``fill_set``.
+   * - ``iw_row[7:5]``
+     - While an input write is pending. With ``test_enable`` at 1 the input registers load in
+       every cycle and can take the inverted bit, but nothing reads them before the next window
+       sample loads them again.
+
+The engine's assertions ``release_owned`` and ``access_owned`` read ``fill_set`` only together
+with ``in_window``, so the mutant does not change them either. The induction closes at depth 2,
+and the check takes about 10 s on one core. The solver is z3, because yices does not finish
+matching the two copies' multipliers.
+
+``make check-fill-set-selftest`` moves the inversion to the window start, where the window's
+samples read it. The induction then fails on ``fill_set`` and the proof ends undecided. A bounded
+search on the same model then looks for a difference at the ports in one packet into an idle
+engine (a sample in every cycle, no end marker, no restart, an equalizer that does nothing),
+without the write data, whose multipliers slow it to minutes a step. It finds ``bank0_b_addr`` and
+``bank1_b_addr`` differing in cycle 38, and the self-test passes only on that counterexample. It
+takes about 30 s. Run by hand on the mutant itself, the same search finds no difference in 50
+cycles.
 
 In run mutants-04 every survivor was run again in the check's own build of the bench, with its
 mutant switched on (``+signoff_mutant=N``). All ten runs printed exactly the lines of the
@@ -1291,15 +1364,23 @@ Test targets
      - What it does
    * - ``make ci``
      - The test command, which CI runs through ``.ci/run``. Sign-off of the sources (lock,
-       design, bench and coverage) and the patched bench of the ECO, the unit testbenches,
-       synthesis, floorplan and placement with their checks, equivalence of the placed netlist
-       with the RTL, the early sign-off, the floorplan check, the view timing case, the proofs
-       ``check-forward-item`` and ``check-queue-room``, the self-tests of the project's own
-       checks and ``make probe-queue-overflow``. The mutant draws are left to ``make signoff``
-       and the release runs (run mutants-09).
+       design, bench and coverage) and the patched bench of the ECO, the whole mutant draws of
+       both configurations side by side (``ci-mutants``), the unit testbenches, synthesis,
+       floorplan and placement with their checks, equivalence of the placed netlist with the
+       RTL, the early sign-off, the floorplan check, the view timing case, the proofs
+       ``check-forward-item``, ``check-fill-set``, ``check-queue-room`` and
+       ``check-spaced-writes``, the self-tests of the project's own checks and ``make
+       probe-queue-overflow``
    * - ``make check-queue-room``
      - The proof that no push finds the FFT engine's queue full (section Room in the FFT
        engine's queue), and ``check-queue-room-selftest`` its failure without the marker hold
+   * - ``make check-fill-set``
+     - The proof that mutant 17 changes no output of the FFT engine (section Mutants), and
+       ``check-fill-set-selftest`` its failure when the window start inverts the bit
+   * - ``make check-spaced-writes``
+     - The proof of the two rules on the equalizer that the queue-room proof assumes (section
+       Spacing of the equalizer's bank writes), and ``check-spaced-writes-selftest`` its failure
+       on three edited equalizers
    * - ``make unit``
      - The unit testbenches of the front end, the back end and the control units
        (``unit-front``, ``unit-back``, ``unit-ctl``), each with the injected faults that it must
@@ -1425,9 +1506,14 @@ The benches and checks above leave these weaknesses:
   pushes never met a window and an end marker due in the same cycle. A command-handler fault that
   counts ``aborts_lost`` a cycle late needs edits in three places, which the unit bench's fault
   list cannot hold, so it was run once by hand only.
-- The queue-room proof assumes, as the FFT engine chapter states, that the equalizer never writes
-  the banks in two consecutive cycles. Whether writes in consecutive cycles could overflow the
-  queue was not checked, and without the assumption the induction does not close.
+- ``check-fill-set`` compares the FFT engine's ports, not the block's, and on a bad input the
+  proof itself ends undecided. Its self-test's counterexample comes from a bounded search of 50
+  cycles through one packet, without the write data and with the registers that have no reset
+  starting at 0.
+- The queue-room proof assumes that the equalizer never writes the banks in two consecutive
+  cycles, which ``make check-spaced-writes`` proves on the equalizer. Whether writes in consecutive
+  cycles could overflow the queue was not checked, and without the assumption the induction does
+  not close.
 - The mutant draw with ``--seed 2`` cannot be judged, because the check's own build misses the
   reset synchronizer's edge through the mutant's gate in Verilator (run mutants-03).
 

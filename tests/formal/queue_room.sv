@@ -246,12 +246,13 @@ module queue_room #(
   end
 
   // The equalizer takes the queue's head only while there is one (FFT engine chapter, section
-  // Interface to the equalizer; its set_take is a dispatch, which needs set_valid)
+  // Interface to the equalizer). check-spaced-writes proves it on the equalizer with free inputs.
   always_comb begin
     take_head: assume (!set_take || set_valid);
   end
 
-  // The equalizer never writes to the banks in consecutive cycles (same section)
+  // The equalizer never writes to the banks in consecutive cycles (same section), proved by
+  // check-spaced-writes as well
   logic wrote = 1'b0;
 
   always_ff @(posedge clk) begin
