@@ -8,7 +8,7 @@ typical and fast corners, the routed netlist with and without supply pins, the S
 and the SDC of each mode. These notes give what the chip must provide around the block. Figures
 name the run that measured them, and the runs are recorded in ``runs/``.
 
-The views are made from the layout of the metal-only ECO of release 1.7, whose only change at the
+The views are made from the layout of the metal-only ECO of release 1.8, whose only change at the
 ports from the base is that a READ of STATUS clears ``STATUS.lost_reports``. The interface
 chapter that applies to them is the patched one that ``make eco-src`` writes (``build/eco/src/doc/interface.rst``,
 section Reading STATUS). The layout carries spare gates, scan flops and clock gates in clusters
@@ -46,6 +46,11 @@ where release 1.6 put it, and the new LEF equals release 1.6's in its outline, 1
 obstructions. Only its antenna values differ, because the wires inside the block that reach the
 pins changed. Take again every view: the LEF for its antenna values, the Liberty models, the
 netlists, the GDS and the SPEF.
+
+Release 1.8 keeps the RTL and both layouts of release 1.7: its clean rebuild gives the same final
+DEFs byte for byte (run release-1.8), and its views are made from them by the same scripts. What
+is new for you are the figures below, now all measured on this layout, and the effect of metal
+fill on the block (section Density and fill).
 
 Placement
 ---------

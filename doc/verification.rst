@@ -1095,11 +1095,14 @@ of ``fill_set`` inverted on a restart) unproved, which is equivalent because a r
 gives 24 of 30 and the ECO 25 of 30, both open as tool items in ``signoff/pending``, and the
 control draws 16 of 20 (run mutants-09). The new cases caught no mutant that release 1.6's benches
 let survive. ``make ci`` draws both configurations side by side, each on cores of its own, and
-its first draws gave the same verdict on every mutant (run mutants-10).
+its first draws gave the same verdict on every mutant (run mutants-10). In ``make signoff`` of
+release 1.8 the ECO's draw proved 29 and reached 26 of 30, while the release run a few minutes
+later did not (run release-1.8).
 
 A draw that does prove 29 leaves the pending row with nothing under it, which the sign-off
-command fails, so the row must go whenever a configuration's whole draw reaches 26, in ``make
-ci`` as in ``make signoff`` and the release runs.
+command notes, asking for the row to be removed once its fault is mended. The row stays while the
+proof ends near the limit, because without it every draw that stops there fails, ``make ci``'s
+included.
 
 ``make check-fill-set`` stands in for the draw's proof of mutant 17. It proves by k-induction that
 the FFT engine from ``rtl/`` and a copy with the mutant's edit have equal output ports in every

@@ -68,3 +68,5 @@ release-1.7,clean make signoff SPARE_CORES=0 of 3b6db99 beside the lock (base SI
 density-03,layer density of the release 1.7 GDS of the ECO and the base with make density (no fill; under the kit minimum on Activ and Metal1 to Metal5 and TopMetal2; equal but for Metal4's lowest window); the integration notes' table generated from the ECO's,,,,,,,,density-03.rst
 clock-power-01,clock insertion by corner on sign-off's parasitics (registers 1.378 to 1.582 ns slow) and power by class of the release 1.7 layouts at the typical corner (clock tree and gates 4.311 mW in the workload and 1.962 mW listening; listening 4.311 mW on both),,,,,,,,clock-power-01.rst
 fill-01,metal fill on the release 1.7 ECO layout (study; platform fill fails the kit density rules on Activ and Metal1 to Metal5; fill at the kit limits passes drc with density and LVS; grounded bound: setup slow 0.660 ns; hold fast 0.111 ns),0.660,0.000,0.111,,0,,,fill-01.rst
+mutants-10,whole mutant draws of both configurations in make ci side by side (base 24 and ECO 25 of 30; open on their tool rows),,,,,,,,mutants-10.rst
+release-1.8,make signoff from a clean clone of f283b16 (final DEFs byte-identical to release 1.7; base OPEN on the mutant tool item; ECO SIGNOFF PASS with mutant 29 proved); views 58 of 58; release runs FAIL on the mutant draws,0.797,0.000,0.110,,0,,53844,release-1.8.rst

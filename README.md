@@ -12,7 +12,7 @@ is described in [doc/release_notes.rst](doc/release_notes.rst).
 ![Routed layout of the ECO of release 1.7, standard cells coloured by unit](doc/rxfe_routed.png)
 
 The routed layout of the metal-only ECO of release 1.7, drawn from its final DEF of run
-marker-hold-01 (run release-1.7 rebuilt the same DEF byte for byte). Every standard cell is
+marker-hold-01 (runs release-1.7 and release-1.8 rebuilt the same DEF byte for byte). Every standard cell is
 coloured by its unit, the spare cells are light green and the 21 spares that the ECO uses are
 blue. Samples enter on the left and pass the delay line, the estimator, the filter and the
 derotator. The FFT sits in the channel between its two banks, and the equalizer and the reorder
@@ -22,24 +22,27 @@ chapter says how cells are given a unit.
 
 ## Which release to take
 
-Take release 1.7 (commit `3b6db99`, run release-1.7). It changes the RTL after freeze to remove
-the FFT engine's queue overflow that every earlier release carried: end and abort markers now
-wait in the data path while the queue holds 11 entries, which `make check-queue-room` proves
-keeps every push within the queue of 16. A packet that would otherwise be lost at the limit of
-the data path's abort counts is counted in `PACKETS` and `STATUS.lost_reports`, and the
-controller's gap after a response falls from 68 to 44 cycles (integration notes, section
-Controller obligations). Both layouts were rebuilt and meet every target. Neither configuration
-is signed off: the mutant draw's proofs of equivalent mutants now stop at the sign-off command's
-CPU limit on the ECO as well as on the base, so both verdicts are OPEN on a tool item alone, and
-`make signoff` and the release runs end in FAIL. Release 1.1 (`b6337a9`) remains the last
-release that `make signoff` passed, and release 1.6's ECO the last configuration signed off, but
-both carry the queue overflow. The hand-off views are those of release 1.7's ECO, which the
-integration notes describe.
+Take release 1.8 (commit `f283b16`, run release-1.8). Its RTL and both layouts are release 1.7's,
+which removed the FFT engine's queue overflow that every earlier release carried: its clean
+rebuild gives release 1.7's final DEFs byte for byte, and the hand-off views are those of the
+ECO. Release 1.8 adds proofs and measurements around that layout. `make check-fill-set` proves
+that mutant 17 changes no output of the FFT engine, and `make check-spaced-writes` proves on the
+equalizer the two rules that `make check-queue-room` assumes, so the queue proof no longer rests
+on an unchecked assumption. `make ci` draws the mutants of both configurations again. The
+integration notes give the clock, power and density figures of the handed-off layout, and what
+the chip's metal fill does to the block (run fill-01). The release is not signed off as a whole:
+the mutant draw's proofs of equivalent mutants stop at the sign-off command's CPU limit in most
+draws, so the base's verdict in `make signoff` is OPEN on a tool item alone, and both release
+runs end in FAIL on it. The ECO's draw in `make signoff` proved its mutant within the limit and
+gave SIGNOFF PASS, so the ECO, whose views are handed over, is signed off in `make signoff` but
+not at the release bars. Release 1.1 (`b6337a9`) remains the last release that `make signoff`
+passed, but carries the queue overflow.
 
 ## Targets and results
 
-Release 1.7, commit `3b6db99`. The figures are those of run marker-hold-01, which the clean
-rebuild of run release-1.7 reproduced with the same final DEFs, unless a row names another run.
+Release 1.8, commit `f283b16`. The figures are those of run marker-hold-01, which the clean
+rebuilds of runs release-1.7 and release-1.8 reproduced with the same final DEFs, unless a row
+names another run.
 Targets come from the specification, or are the aims of the release named. The physical design
 and verification chapters give the details, and [runs/](runs/) holds the records.
 
@@ -60,7 +63,7 @@ and verification chapters give the details, and [runs/](runs/) holds the records
 | Image 40 dB below the signal after 4,000 samples | 50.90 dB, routed netlist | 50.90 dB |
 | Bit-exact against the reference model | 12 runs, RTL and both netlists | 12 runs of the patched bench |
 | Tone timing to the cycle (release 1.4) | every tone, status word and `bist_done` | the same |
-| Every push within the FFT engine's queue (release 1.7) | proved by k-induction (`make check-queue-room`) | the same RTL there |
+| Every push within the FFT engine's queue (release 1.7) | proved by k-induction (`make check-queue-room`), its assumptions on the equalizer too (`make check-spaced-writes`, release 1.8) | the same RTL there |
 | Every packet report on a free status stream (release 1.5) | `test=marker_burst` passes, with run queue-overflow-01's case | inside `test=lost_reports` |
 | Every packet report with STATUS read at the rule's limit (release 1.6, 44 cycles in 1.7) | `test=report_polling`: none lost at 44 cycles through the longest run of 42 reports, the 42nd lost at 43 | inside `test=lost_reports` |
 | Every packet accounted for (release 1.7) | `test=stalls`: 120 aborted packets lost at the count limit, each counted in `PACKETS` and `lost_reports` | the same |
@@ -68,26 +71,32 @@ and verification chapters give the details, and [runs/](runs/) holds the records
 | Listening power at most 8.455 mW (aim of release 1.2) | 4.311 mW | 4.311 mW; 3.6 mW slow, 5.3 mW fast (estimate) |
 | Size about 31,000 cells (an estimate) | 53,844 placed, 45,843 synthesized | 45,693 synthesized |
 | Equivalence | `rtl` pairs every register | `equiv` and `rtl` with the patched RTL |
-| Mutant draw, bar 26 of 30 | 24 of 30 (open, tool item), 16 of 20 (run mutants-09) | 25 of 30 (open, tool item), 16 of 20 |
+| Mutant draw, bar 26 of 30 | 24 of 30 (open, tool item), 16 of 20 (runs mutants-10 and release-1.8); the unproved 17 and 29 proved equivalent by `make check-fill-set` and `make check-forward-item` | 26 of 30 in `make signoff`, 25 of 30 (open, tool item) in the release run and `make ci`; 16 of 20 |
 | Spares (release 1.3's plan) | 1,413 gates, 65 scan flops, 3 clock gates in 47 clusters | 21 in use |
 | Metal-only ECO | | no cell added, removed, resized or moved, 71 nets rerouted (bound 100) |
 
 ## What is closed and what is open
 
-Release 1.7 closes the FFT engine's queue overflow (row K5 of the design review): no push finds
-the queue full, by proof and on the bench, and every packet has its report or a count. Every
-target above is met but the mutant draws, and the block is larger than the specification's
-estimate of its size. The items below are open. [signoff/pending](signoff/pending) gives the
-first four with their figures and causes, and the chapters give the rest.
+Release 1.7 closed the FFT engine's queue overflow (row K5 of the design review): no push finds
+the queue full, by proof and on the bench, and every packet has its report or a count. Release
+1.8 proves the two rules on the equalizer that the queue proof assumes, and gives the mutant left
+unproved on the base only by reasoning a proof of its own. Every target above is met but the
+mutant draws, and the block is larger than the specification's estimate of its size. The items
+below are open. [signoff/pending](signoff/pending) gives the first four with their figures and
+causes, and the chapters give the rest.
 
 - The base's mutant draw (`rxfe:mutants:all`), a tool item. The proofs of the equivalent mutants
-  17 and 29 stop at the check's CPU limit. `make check-forward-item` stands in for 29.
+  17 and 29 stop at the check's CPU limit. `make check-fill-set` and `make check-forward-item`
+  stand in for them.
 - The ECO's mutant draw (`rxfe_eco:mutants:all`), a tool item, for mutant 29 alone. `make ci`
-  therefore draws no mutants, and `make signoff` and the release runs draw both.
+  draws both configurations, and a draw that proves 29 fails on its row, which must then go.
 - The IQ seed on an echo with no carrier offset, 35.4 dB (`iq-seed-multipath`).
 - Full-band data at a 618 kHz offset, 28.0 dB in the model (`lms-offset-edge`).
-- No metal fill, and the effect of fill on timing is not measured (integration notes, section
-  Density and fill).
+- The block ships without metal fill. Fill at the kit's limits passes the kit's density rules,
+  DRC and LVS on the block, and taken as grounded metal it leaves 0.660 ns of setup at the slow
+  corner (run fill-01); the platform's fill rules leave the block under the density limits. The
+  block's own fill, without TopMetal1 and TopMetal2, is for a later release (integration notes,
+  section Density and fill).
 - Power from one workload and one listening window, priced at every corner with the fast one on
   SRAM views for -55 C.
 - A RESTART ends the packets in the block without a count, so `PACKETS` is counted afresh from
@@ -108,6 +117,8 @@ first four with their figures and causes, and the chapters give the rest.
 | `make views`, `make check-views` | The hand-off views of the ECO in `build/views/`, read back as the chip team uses them |
 | `make signoff` | Both configurations to GDS, the sign-off command whole on each and the project's checks, passing only on SIGNOFF PASS from both |
 | `make check-queue-room` | The proof that no push finds the FFT engine's queue full |
+| `make check-spaced-writes`, `make check-fill-set` | The proofs of the equalizer's rules that the queue proof assumes, and of mutant 17's equivalence |
+| `make fill FILL_STYLE=dense` | Metal fill at the kit's limits on a copy of the ECO's layout, with `fill-drc`, `fill-lvs` and `fill-timing` (run fill-01) |
 
 The verification chapter (section Test targets) and the physical design chapter (section Make
 targets) list the other targets.
