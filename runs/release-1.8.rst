@@ -100,8 +100,26 @@ ECO, release run         25 of 30          16 of 20         3, 12, 18, 22, 29
 The ECO's pending row ``rxfe_eco:mutants:all`` was not removed, although the command notes that
 nothing failed under it in ``make signoff``: the proof of 29 stopped at the limit in the release
 run a few minutes later, in the three draws of run mutants-09 and in the draw of ``make ci`` (run
-mutants-10), and without the row each of those fails, ``make ci`` included. The row now names
-this run.
+mutants-10), and without the row each of those fails, ``make ci`` included. CI's draw on the
+clean clone after the release proved 29 again (section CI). The row now names this run.
+
+CI
+--
+
+``.ci/run`` (``make check-tools`` and ``make ci``) passed on a clean clone of ``8e64a33``, which
+adds only documents and run records to the release commit, in 19 min 21 s alone on the machine
+with an empty home folder. Its mutant draws ran side by side on cores 0 to 6 and 7 to 14 (run
+mutants-10 gives the method): the base's ended OPEN at 24 of 30 on its row, and the ECO's proved
+mutant 29 within the limit and passed at 26 of 30, with the command's note to remove the row::
+
+    ci-mutants: base
+    OPEN  mutants      1 of 2 items passed, 231 s
+            fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+    ci-mutants: eco
+    PASS  mutants      2 of 2 items passed, 212 s
+    ci-mutants: pass
+
+Of the seven draws of the ECO on release 1.7's RTL run alone on their cores, two proved 29.
 
 Not checked
 -----------

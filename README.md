@@ -71,7 +71,7 @@ and verification chapters give the details, and [runs/](runs/) holds the records
 | Listening power at most 8.455 mW (aim of release 1.2) | 4.311 mW | 4.311 mW; 3.6 mW slow, 5.3 mW fast (estimate) |
 | Size about 31,000 cells (an estimate) | 53,844 placed, 45,843 synthesized | 45,693 synthesized |
 | Equivalence | `rtl` pairs every register | `equiv` and `rtl` with the patched RTL |
-| Mutant draw, bar 26 of 30 | 24 of 30 (open, tool item), 16 of 20 (runs mutants-10 and release-1.8); the unproved 17 and 29 proved equivalent by `make check-fill-set` and `make check-forward-item` | 26 of 30 in `make signoff`, 25 of 30 (open, tool item) in the release run and `make ci`; 16 of 20 |
+| Mutant draw, bar 26 of 30 | 24 of 30 (open, tool item), 16 of 20 (runs mutants-10 and release-1.8); the unproved 17 and 29 proved equivalent by `make check-fill-set` and `make check-forward-item` | 26 of 30 in `make signoff` and in CI after the release, 25 of 30 (open, tool item) in the release run; 16 of 20 |
 | Spares (release 1.3's plan) | 1,413 gates, 65 scan flops, 3 clock gates in 47 clusters | 21 in use |
 | Metal-only ECO | | no cell added, removed, resized or moved, 71 nets rerouted (bound 100) |
 
