@@ -188,8 +188,9 @@ successive packets come out in order.
 
 The format follows ``CONTROL.format``. In auto mode the block decides from the symbol after
 L-SIG. It equalizes that symbol with the legacy estimate and takes the packet as HT-mixed when
-the sum of the magnitudes of the imaginary parts over the 48 data tones exceeds that of the
-real parts (QBPSK). The pilots at -21, -7, 7 and 21 are left out of both sums.
+the sum of the magnitudes of the imaginary parts over the 48 data tones exceeds twice that of
+the real parts (QBPSK). The pilots at -21, -7, 7 and 21 are left out of both sums. Legacy data
+of every rate keeps the two sums close, so a legacy packet stays legacy whatever its rate.
 
 The demapper may hold ``tone_ready`` low. Stalls are absorbed up to an allowance of 1920 cycles
 per packet, counted as cycles with ``tone_valid`` = 1 and ``tone_ready`` = 0 while the packet's
@@ -1166,7 +1167,9 @@ no slot in use, ``tone_valid`` 0, and the stall count cleared. The slot phase ru
 channel store and its valid flag are kept. ``rst_n`` clears everything at once, the slot counter
 included.
 
-A ``bist_start`` edge is in cycle b when ``bist_start`` is 0 in b - 1 and 1 in b. The edge is
+A ``bist_start`` edge is in cycle b when ``bist_start`` is 0 in b - 1 and 1 in b. The pin is
+sampled during ``rst_n`` too, so the first edge can be in cycle 0 (0 in cycle -1), and a level
+held at 1 through the reset is no edge. The edge is
 judged on the state after cycle b, that is after the pops, takes and sample offers of b, and it is
 accepted when all of these hold:
 

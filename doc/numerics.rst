@@ -299,7 +299,8 @@ Equalizing and format detection
 
 Each tone is Z = (sat16(rnd(xr Gr - xi Gi, f)), sat16(rnd(xr Gi + xi Gr, f))). In auto format,
 seq 1 is equalized with the legacy reciprocals and the packet is HT-mixed when the sum of \|Zi\|
-exceeds the sum of \|Zr\| over the 48 legacy data tones (all used tones but -21, -7, 7 and 21).
+exceeds twice the sum of \|Zr\| over the 48 legacy data tones (all used tones but -21, -7, 7 and
+21). Both sums have 22 bits, and the comparison is exact.
 
 Packet handling in the model
 ----------------------------

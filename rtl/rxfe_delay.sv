@@ -681,7 +681,8 @@ module rxfe_delay (
   assign packet_open = input_open | write_open;
   assign busy = packet_open | (fifo_count != 2'd0) | close_request | reading.valid | waiting.valid
               | (aborts_before != 10'd0) | (aborts_after != 10'd0) | (request_kind != READ_NONE)
-              | (flight_kind != READ_NONE) | end_request | end_flight;
+              | (flight_kind != READ_NONE) | end_request | end_flight
+              | est_start | est_valid | lag16_valid | lag64_valid | dp_valid | dp_end;
 
   // Check one access a slot phase, and writes in phase 0 only
   port_schedule: assert property (@(posedge clk) disable iff (!rst_n || restart)

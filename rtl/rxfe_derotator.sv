@@ -347,7 +347,7 @@ module rxfe_derotator (
   // End codes from the delay line are 0 to 3
   assign out_end_code = {1'b0, out_code};
 
-  assign busy = stage_busy[0] | stage_busy[1] | stage_busy[2] | gain_x | gain_y | gain_done;
+  assign busy = stage_busy[0] | stage_busy[1] | stage_busy[2] | gain_x | gain_y | gain_done | out_valid | out_end;
 
   // The last stage keeps its result while the gain stage reads it: its next item comes six or more
   // cycles after the previous one and iterates four, so it may load with the y product at the earliest

@@ -683,7 +683,7 @@ module rxfe_equalizer (
             release_valid <= 1'b1;
             release_set <= other_set;
             if (detect_symbol) begin
-              format_ht <= sum_im > sum_re;
+              format_ht <= 23'(sum_im) > {sum_re, 1'b0};
             end
             phase <= IDLE;
           end

@@ -81,13 +81,17 @@ module rxfe_mbist (
   logic        sequence_enable;
   logic        sequence_gclk;
 
-  // Capture the pin and find its rising edge
+  // Capture the pin in every cycle, reset included, and find its rising edge. The last value
+  // resets to 1, so that a level held at 1 through the reset is no edge, while a pin at 0 in the
+  // last reset cycle still lets an edge through in the first cycle after it.
+  always_ff @(posedge clk) begin
+    start_pin <= bist_start;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_pin  <= 1'b0;
-      start_last <= 1'b0;
+      start_last <= 1'b1;
     end else begin
-      start_pin  <= bist_start;
       start_last <= start_pin;
     end
   end

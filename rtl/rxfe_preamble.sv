@@ -205,7 +205,7 @@ module rxfe_preamble (
 
   // Open the clock in every cycle in which a register of the estimator changes
   assign busy = (power_step != 2'd0) | (power_sum != 2'd0) | (lag_step != 3'd0) | (lag_sum != 3'd0) | lag_final
-              | vector_busy | seed_busy;
+              | vector_busy | seed_busy | release_now | est_done;
   assign clock_enable = restart | est_start | est_valid | lag_valid | busy | release_now | est_done;
 
   // Take the sample and square it

@@ -276,4 +276,4 @@ def pack16(re, im):
 def is_ht_symbol(tones):
     sum_re = sum(abs(tones[k][0]) for k in data_tones(LEGACY_EDGE))
     sum_im = sum(abs(tones[k][1]) for k in data_tones(LEGACY_EDGE))
-    return sum_im > sum_re
+    return sum_im > 2 * sum_re
