@@ -350,8 +350,8 @@ imbalance, and the figure is the lowest over the packets. The rows marked "tones
 power on the negative tones against the positive tones with data on tones +1 to +26 only, over
 the symbols whose windows start 4,000 samples or more after the end of the L-LTF (seq 50 to 55).
 The rows marked "COEF" rate the coefficients after the packet as above, with the one-sided data
-of the tones rows unless they say full band. ``python3 -m model.image`` (about 25 s, run
-iq-lms-03) gives the image below the signal, lowest and mean over the packets:
+of the tones rows unless they say full band. ``python3 -m model.image`` (about 40 s, run
+format-01) gives the image below the signal, lowest and mean over the packets:
 
 .. list-table::
    :header-rows: 1
@@ -362,16 +362,16 @@ iq-lms-03) gives the image below the signal, lowest and mean over the packets:
      - Mean
    * - Full band, figure of record
      - 8
-     - 51.7 dB
-     - 55.1 dB
+     - 52.6 dB
+     - 55.2 dB
    * - Test case ``irr``, tones
      - 1
-     - 54.6 dB
+     - 54.4 dB
      -
    * - One-sided, flat, tones
      - 8
      - 54.3 dB
-     - 55.6 dB
+     - 55.8 dB
    * - One-sided, flat, seed only (LMS held), tones
      - 8
      - 55.1 dB
@@ -382,16 +382,16 @@ iq-lms-03) gives the image below the signal, lowest and mean over the packets:
      - 20.2 dB
    * - Echo of half amplitude 7 samples later, 100 kHz, tones
      - 8
-     - 50.5 dB
+     - 50.3 dB
      - 50.8 dB
    * - Same echo, seed only
      - 8
-     - 50.4 dB
+     - 50.3 dB
      - 50.5 dB
    * - Same echo, no offset, tones
      - 8
-     - 35.4 dB
-     - 38.9 dB
+     - 35.3 dB
+     - 39.2 dB
    * - Same echo, no offset, seed only
      - 8
      - 16.8 dB
@@ -402,39 +402,39 @@ iq-lms-03) gives the image below the signal, lowest and mean over the packets:
      - 20.0 dB
    * - Full band, SNR 30 dB, COEF
      - 8
-     - 44.4 dB
-     - 50.7 dB
+     - 44.8 dB
+     - 51.0 dB
    * - Full band, SNR 25 dB, COEF
      - 8
-     - 40.0 dB
-     - 46.6 dB
+     - 40.4 dB
+     - 46.8 dB
    * - Full band, -6 dBFS, COEF
      - 8
      - 46.0 dB
-     - 51.0 dB
+     - 51.6 dB
    * - Full band, -18 dBFS, COEF
      - 8
      - 54.0 dB
      - 55.2 dB
    * - Full band, 0 / 10 / 50 / 150 / 300 / -250 kHz, COEF
      - 4 each
-     - 47.5 / 42.6 / 55.6 / 48.3 / 50.1 / 51.3 dB
+     - 47.6 / 42.5 / 54.1 / 48.3 / 50.1 / 51.3 dB
      -
    * - Full band, 618 kHz, COEF
      - 4
-     - 28.0 dB
+     - 27.9 dB
      - 29.4 dB
    * - One-sided, SNR 30 dB, -14 / 16 / 170 kHz, COEF
      - 8 each
-     - 43.7 / 41.9 / 42.9 dB
+     - 43.7 / 41.9 / 43.0 dB
      -
    * - One-sided, SNR 25 dB, 100 kHz, COEF
      - 8
      - 41.7 dB
-     - 48.7 dB
+     - 48.6 dB
    * - One-sided, SNR 30 dB, -18 / -6 dBFS, COEF
      - 8 each
-     - 46.0 / 47.0 dB
+     - 46.0 / 47.1 dB
      -
    * - One-sided, 618 kHz, COEF
      - 4
@@ -446,22 +446,22 @@ iq-lms-03) gives the image below the signal, lowest and mean over the packets:
      -
 
 The requirement of 40 dB after 4,000 samples holds in every row on a flat channel but one, with
-11.7 dB of margin on the figure of record. Full-band data carries its own noise in the gradient:
+12.6 dB of margin on the figure of record. Full-band data carries its own noise in the gradient:
 the pairs of tones k and -k give y\ :sup:`2` a component near DC that no average over 4,600
 samples removes. A diagnostic run outside the repository solved E[y\ :sup:`2`] = 0 exactly over
 the whole data path of each packet of the figure of record, with no step at all, and reached
 37.4 dB at the lowest, so no step schedule on the data alone meets 40 dB. The figure therefore rests on the seed, and the adaptive step keeps the seed
 where the gradient is noise and moves away from it where the gradient keeps its direction.
 
-Full-band data at 618 kHz misses (28.0 dB). Near the ends of the CFO range neither training field
+Full-band data at 618 kHz misses (27.9 dB). Near the ends of the CFO range neither training field
 separates image and signal, because both rotations are close to a multiple of pi, and the powers
 give a seed that the offset biases. Full-band data cannot correct that seed within 4,000
 samples. One-sided data at the same offset reaches 43.8 dB.
 
 On the echo channel without offset the seed comes from the powers, which the echo biases (16.8 dB
 against 20.0 dB without correction), because the training field is not a circular signal and the
-echo changes its I/Q cross terms. The loop then reaches 35.4 dB in the tones rows, which misses
-40 dB. With an offset the pair seed is unbiased to first order on the echo (50.4 dB).
+echo changes its I/Q cross terms. The loop then reaches 35.3 dB in the tones rows, which misses
+40 dB. With an offset the pair seed is unbiased to first order on the echo (50.3 dB).
 
 Model against floating point
 ----------------------------
@@ -711,7 +711,7 @@ check-tones-selftest`` must see the check fail with a constant edge fill.
      - Flat
      - Two-path
    * - legacy
-     - -44.6 dB (tone -1)
+     - -44.5 dB (tone -1)
      - -27.4 dB (tone -7)
    * - HT-mixed
      - -45.2 dB (tone -12)
@@ -740,7 +740,7 @@ Run the commands from the top of the repository with Python 3.11 and numpy:
      - Writes per-unit traces of the named cases to ``build/model/trace/CASE``, with a README
        that lists the files.
    * - ``python3 -m model.image``
-     - Prints the image-rejection figures above (about 25 s).
+     - Prints the image-rejection figures above (about 40 s).
    * - ``python3 -m model.compare``
      - Prints the EVM tables above.
 

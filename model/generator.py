@@ -89,8 +89,7 @@ def build_packet(rng, kind="legacy", symbols=20, modulation="qpsk", tone_filter=
 
     if kind == "legacy":
         for index in range(symbols):
-            name = "bpsk" if index == 0 else modulation
-            tones = data_symbol(rng, 26, name, legacy_pilots(index + 1), tone_filter)
+            tones = data_symbol(rng, 26, modulation, legacy_pilots(index + 1), tone_filter)
             parts.append(ofdm_symbol(tones, 52))
             sent.append((26, tones))
         return np.concatenate(parts), sent

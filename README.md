@@ -90,8 +90,8 @@ causes, and the chapters give the rest.
   stand in for them.
 - The ECO's mutant draw (`rxfe_eco:mutants:all`), a tool item, for mutant 29 alone. `make ci`
   draws both configurations, and a draw that proves 29 fails on its row, which must then go.
-- The IQ seed on an echo with no carrier offset, 35.4 dB (`iq-seed-multipath`).
-- Full-band data at a 618 kHz offset, 28.0 dB in the model (`lms-offset-edge`).
+- The IQ seed on an echo with no carrier offset, 35.3 dB (`iq-seed-multipath`).
+- Full-band data at a 618 kHz offset, 27.9 dB in the model (`lms-offset-edge`).
 - The block ships without metal fill. Fill at the kit's limits passes the kit's density rules,
   DRC and LVS on the block, and taken as grounded metal it leaves 0.660 ns of setup at the slow
   corner (run fill-01); the platform's fill rules leave the block under the density limits. The
