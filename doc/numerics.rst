@@ -300,7 +300,10 @@ Equalizing and format detection
 Each tone is Z = (sat16(rnd(xr Gr - xi Gi, f)), sat16(rnd(xr Gi + xi Gr, f))). In auto format,
 seq 1 is equalized with the legacy reciprocals and the packet is HT-mixed when the sum of \|Zi\|
 exceeds twice the sum of \|Zr\| over the 48 legacy data tones (all used tones but -21, -7, 7 and
-21). Both sums have 22 bits, and the comparison is exact.
+21). Both sums have 22 bits, and the comparison is exact. Over 336 packets at SNR 10 to 35 dB,
+with requirement 7's imbalance and offsets of up to 100 kHz, the ratio of the imaginary to the
+real sum lies between 0.007 and 1.32 for legacy packets of every modulation and at 3.09 or above
+for HT-mixed packets (``python3 -m model.format_margin``, run format-01).
 
 Packet handling in the model
 ----------------------------
@@ -741,6 +744,9 @@ Run the commands from the top of the repository with Python 3.11 and numpy:
        that lists the files.
    * - ``python3 -m model.image``
      - Prints the image-rejection figures above (about 40 s).
+   * - ``python3 -m model.format_margin``
+     - Prints the ratio of the format test's sums by format, modulation, SNR and imbalance, and
+       fails on a packet detected wrongly (about 10 s).
    * - ``python3 -m model.compare``
      - Prints the EVM tables above.
 

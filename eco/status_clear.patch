@@ -22,7 +22,7 @@ runs. Apply to a copy of the sources with patch -p1.
    "spec": "doc/specification.rst",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -340,17 +340,19 @@
+@@ -341,17 +341,19 @@
  When a response and a report are both waiting, they take turns. Section Tone timing gives the exact
  order.
  Reports wait in a queue of four. A report that finds the queue full is lost and counted in
@@ -48,7 +48,7 @@ runs. Apply to a copy of the sources with patch -p1.
  still in the block without a report or a count, so take ``PACKETS`` again after the RESTART's
  ACK as the base from which to count.
  
-@@ -523,10 +525,11 @@
+@@ -524,10 +526,11 @@
         step in mode 0), [11:8] track_shift, [27:16] train_len (block length of mode 0, in samples)
     * - 0x03
       - STATUS
@@ -62,7 +62,7 @@ runs. Apply to a copy of the sources with patch -p1.
     * - 0x04
       - CFO
       - RO
-@@ -573,6 +576,33 @@
+@@ -574,6 +577,33 @@
  cycle in which a WRITE changes a register and the cycle of the snapshot. ``CONTROL.reports`` acts
  at once. CFO, SEED and EXPONENT hold the values of the most recent packet.
  
@@ -96,7 +96,7 @@ runs. Apply to a copy of the sources with patch -p1.
  The channel store
  -----------------
  
-@@ -621,6 +651,10 @@
+@@ -622,6 +652,10 @@
         free cycles and stall the butterflies. The two ports never touch one row in one cycle.
     * - Channel store
       - The equalizer wins over readback.
