@@ -439,6 +439,10 @@ entries wait (interface chapter, section The data path), and the aborted packets
 counts. An aborted packet that finds its count full gets no report. It is counted in
 ``PACKETS[31:16]`` and, while ``CONTROL.reports`` is 1, in ``STATUS.lost_reports``.
 
+After ``rst_n`` the block takes the next command word as a header, so a controller that is not
+reset with the block drops the unsent words of a command under way and sends the command again
+from its header (interface chapter, section Resets).
+
 Reset, scan and BIST
 --------------------
 
@@ -455,9 +459,9 @@ run ``clk`` at 25 MHz for 647 cycles. Every clock gate is open in shift through 
 ``scan_en`` to 0 for one cycle of ``clk``. Hold ``rst_n`` high during both.
 
 The memory BIST runs in functional mode at the core clock. Raise ``bist_start`` while the data
-path is idle. The block then runs a march over all five SRAMs, ignores ``smp_start`` (and reports
-it as an overflow) until two cycles after the march ends, and sets ``bist_done``. ``bist_fail``
-has one bit a macro, held with ``bist_done`` until the next accepted start or reset.
+path is idle. The block then runs a march over all five SRAMs, ignores ``smp_start`` and reports
+it as BIST_BUSY (interface chapter, section Restart, reset and BIST), and sets ``bist_done``.
+``bist_fail`` has one bit a macro, held with ``bist_done`` until the next accepted start or reset.
 
 .. list-table:: bist_fail
    :header-rows: 1

@@ -246,7 +246,7 @@ A command is a header word, followed by data words for WRITE only.
    * - other
      - 
      - data words that follow, which are discarded
-     - error header
+     - header alone, BAD_OPCODE
 
 The handler takes the next command only after the response to the previous one has been
 queued. Its two-entry skid buffer still takes up to two more words, so ``cmd_ready`` falls two
@@ -258,8 +258,9 @@ The handler's own choices where a command is odd:
 - A RESTART ignores its count field.
 - A WRITE with count 0 answers BAD_COUNT.
 - READ_STORE checks BAD_COUNT, then BIST_BUSY, then INVALID.
-- For an unknown opcode, the error header follows the discarded data words.
-- READ addresses count in 17 bits, so a READ near 0xFFFF never wraps to ID.
+- An unknown opcode answers BAD_OPCODE whatever its count. The header alone follows the
+  discarded data words.
+- WRITE and READ addresses count in 17 bits, so neither wraps to ID.
 
 Status stream
 -------------
@@ -273,7 +274,8 @@ alone carries ``sts_last`` itself. Packets are never interleaved.
    * - Bits
      - Field
    * - 31:24
-     - kind: 0x80 + opcode for a response, 0x90 packet report, 0x91 BIST report, 0xFF error
+     - kind: 0x80 + opcode for every response to WRITE, READ, READ_STORE and RESTART, whatever
+       its code, 0xFF for an unknown opcode, 0x90 packet report, 0x91 BIST report
    * - 23:16
      - number of data words that follow
    * - 15:8
@@ -327,7 +329,8 @@ an HT-mixed packet, and bits 15:0 count the symbols sent on the tone port.
      - A sample was lost at the input buffer, or the delay line filled.
    * - 2
      - STALL
-     - The demapper passed the stall allowance.
+     - The demapper passed the stall allowance. A packet cut at the tone port reports STALL, even
+       if it also overflowed.
    * - 3
      - ABORTED
      - The packet ended with fewer than 330 samples.
@@ -526,7 +529,8 @@ Registers
      - STATUS
      - RO
      - 0
-     - [0] packet open, [1] BIST running, [2] estimates valid, [3] last packet HT-mixed,
+     - [0] packet open (a packet is open on the input side or on the write side, section Samples
+       into the delay line), [1] BIST running, [2] estimates valid, [3] last packet HT-mixed,
        [15:8] lost_reports (saturating), [23:16] IQ_TAPS
    * - 0x04
      - CFO
@@ -564,6 +568,46 @@ Registers
      - RO
      - 0
      - Live LMS coefficient k, imaginary part
+
+Bits outside the listed fields of CONTROL and LMS are not stored and read 0.
+
+STATUS[3:0], CFO, SEED_RE, SEED_IM, EXPONENT and the COEF registers show live state. A READ word
+holds a register as it stands in the cycle in which the word is written to the status register
+(section Command handler and status timing). The table gives, in the terms of section Tone
+timing, the cycle from which a word shows each change. ``rst_n`` returns every value to its reset
+value.
+
+.. list-table:: Live values
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Value
+     - Changes
+   * - STATUS[0], packet open
+     - Rises in u + 1 of the start sample that opens a packet and falls in C + 1, where C is the
+       cycle in which the write side closes the packet, unless the next packet is open by then.
+       A restart clears it from the cycle after its first restart cycle.
+   * - STATUS[1], BIST running
+     - 1 from b + 1 to b + 7174 for a ``bist_start`` edge accepted in b.
+   * - STATUS[2], estimates valid
+     - The stored estimates are valid from s + 661 of the RECIP phase that writes them, and
+       invalid from b + 3 for a ``bist_start`` edge accepted in b. A READ_STORE whose header is
+       taken in h answers INVALID when they are invalid in h + 1.
+   * - STATUS[3], last packet HT-mixed
+     - The HT flag of a packet report, from the cycle after the report arrives (p + 2 for a marker
+       popped in p), whatever ``CONTROL.reports`` is.
+   * - CFO, SEED_RE, SEED_IM
+     - J + 3 of a packet that joins the data path, the cycle in which its estimates are released.
+   * - EXPONENT
+     - s + 661 of every RECIP phase, for the legacy and for the HT estimate.
+   * - COEF_RE k, COEF_IM k
+     - Only while a packet is filtered. Coefficient 0 holds the seed and the others 0 from r0 + 4,
+       where r0 is the read of the packet's sample d = 0. The update from sample d changes each
+       part in r + 8 + q, where r is the read of sample d + 1 and q the phase of that part's
+       update (image-rejection filter chapter, section Schedule), so every part has changed by
+       r + 13 (r + 12 with IQ_TAPS = 3). The final coefficients show from r + 13 (r + 12) after
+       the read r of the packet's last sample until the next packet's r0 + 4. A restart clears
+       them from the cycle after its first restart cycle.
 
 The update from a packet's last data-path sample is never applied, so after a packet the COEF
 registers hold the coefficients with every other update of that packet.
@@ -646,7 +690,9 @@ transfers from the third. Until then ``cmd_ready``, ``tone_valid``, ``sts_valid`
 reset values and the stored estimates become invalid. The word on the status port, the queued
 reports and a command's response that has not been sent are discarded without a count, and
 ``lost_reports`` starts again from 0, so send again every command whose response you have not
-seen.
+seen. After ``rst_n`` the block takes the next command word as a header, so a controller that is
+not reset with the block drops the unsent words of a command under way and sends the command
+again from its header.
 
 The soft restart (command RESTART) clears the data path for exactly 8 cycles: the input buffer, the
 delay line's pointers, the estimator, filter, derotator, FFT sets, equalizer, reorder buffer, the
@@ -660,10 +706,10 @@ queued when the 8 cycles have passed, and the next sample is accepted in the cyc
 BIST
 ----
 
-A rising edge of ``bist_start`` that is accepted clears ``bist_done`` and sets
-``STATUS.bist``. The BIST then runs a march over all five macros at the core clock through their
-BIST ports, sets ``bist_done`` and ``bist_fail`` (held until the next accepted ``bist_start`` or
-reset), queues the BIST report and marks the stored estimates invalid.
+A rising edge of ``bist_start`` that is accepted clears ``bist_done``, sets ``STATUS.bist`` and
+marks the stored estimates invalid. The BIST then runs a march over all five macros at the core
+clock through their BIST ports, sets ``bist_done`` and ``bist_fail`` (held until the next accepted
+``bist_start`` or reset) and queues the BIST report.
 
 .. list-table:: bist_fail
    :header-rows: 1
@@ -746,9 +792,9 @@ Samples into the delay line
 A sample with ``smp_valid`` = 1 in cycle s is offered to the input buffer in cycle u = s + 1. It is
 ignored when u is a restart cycle, when it carries ``smp_start`` and the BIST block is active in u
 (see Restart, reset and BIST below), or when it carries no ``smp_start`` and no packet is open on
-the input side in u. Otherwise it is accepted. Let n be the number of entries in the buffer in
-cycle u, less one if u is in phase 5 and the buffer is not empty. With n < 2 the sample is
-appended, and with n = 2 it is lost.
+the input side in u. Otherwise it is accepted. A sample ignored in a restart cycle gets no
+BIST_BUSY report. Let n be the number of entries in the buffer in cycle u, less one if u is in
+phase 5 and the buffer is not empty. With n < 2 the sample is appended, and with n = 2 it is lost.
 
 The buffer gives its oldest entry to the delay line in every phase-5 cycle in which it holds one
 (the take), and an entry appended in u can be taken from u + 1. With an empty buffer, a sample of
@@ -1090,10 +1136,9 @@ for a header, and then runs the command:
 
 In the response step the handler writes its response header, then its data words. It waits for
 the next header from the cycle after it writes the response's last word, which is the header
-itself when the response has no data words (WRITE ACK, RESTART ACK and every error header). With
-an idle handler, a WRITE data word transferred right behind its header (c = t + 1) is therefore
-taken in c + 3 and in its register from c + 4, and a first data word transferred later is taken in
-c + 2 and in its register from c + 3.
+itself when the response is a header alone. With an idle handler, a WRITE data word transferred
+right behind its header (c = t + 1) is therefore taken in c + 3 and in its register from c + 4,
+and a first data word transferred later is taken in c + 2 and in its register from c + 3.
 
 Status words pass through a one-word status register behind ``sts_data``. A word can be written
 in cycle v only when every word written before it has appeared on the status port in v or
@@ -1180,7 +1225,7 @@ accepted when all of these hold:
   b through.
 - No READ_STORE is in progress. A READ_STORE taken in h that answers with data words is in
   progress for the edges in h + 1 to v - 1, where v is the cycle in which its last word is
-  written to the status register. One that answers with an error header is never in progress.
+  written to the status register. One that answers with a header alone is never in progress.
 - No BIST runs. After an edge accepted in b', the next edge can be accepted from b' + 7174.
 
 A refused edge is not kept, so bring ``bist_start`` low and raise it again to retry. For an edge

@@ -159,8 +159,9 @@ s per block of L = max(``train_len``, 3) samples, and uses ``track_shift`` when 
      otherwise:                               t = min(t + 1, track_shift)
    the sample three after the block's last sample takes s = t
 
-Sample d belongs to block floor(d / L). The decision of the block that ends at sample e takes
-effect for the update from sample e + 3 and later. With y normalized to full scale, the step is
+The sign of each sum of g is its sign bit, so a sum of 0 counts as positive. Sample d belongs
+to block floor(d / L). The decision of the block that ends at sample e takes effect for the
+update from sample e + 3 and later. With y normalized to full scale, the step is
 2\ :sup:`-s` on the product y[d] y[d-k]. A systematic error keeps the signs and so gets a larger
 step, and a noise-dominated gradient flips them and gets a smaller one.
 

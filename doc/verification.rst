@@ -130,7 +130,7 @@ Checks in every run
    * - Status
      - ``sts_valid`` and the word hold until the transfer. A packet carries the number of data
        words that its header gives, with ``sts_last`` on its last word only. Packet reports,
-       BIST reports, responses and error headers are told apart by their kind.
+       BIST reports, responses and BAD_OPCODE headers are told apart by their kind.
    * - Commands
      - Every command gets one response, in order, with the expected header and data.
    * - Tone timing

@@ -22,7 +22,7 @@ runs. Apply to a copy of the sources with patch -p1.
    "spec": "doc/specification.rst",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -341,17 +341,19 @@
+@@ -344,17 +344,19 @@
  When a response and a report are both waiting, they take turns. Section Tone timing gives the exact
  order.
  Reports wait in a queue of four. A report that finds the queue full is lost and counted in
@@ -48,21 +48,22 @@ runs. Apply to a copy of the sources with patch -p1.
  still in the block without a report or a count, so take ``PACKETS`` again after the RESTART's
  ACK as the base from which to count.
  
-@@ -524,10 +526,11 @@
+@@ -527,11 +529,12 @@
         step in mode 0), [11:8] track_shift, [27:16] train_len (block length of mode 0, in samples)
     * - 0x03
       - STATUS
 -     - RO
 +     - RO, [15:8] clear on read
       - 0
-      - [0] packet open, [1] BIST running, [2] estimates valid, [3] last packet HT-mixed,
+      - [0] packet open (a packet is open on the input side or on the write side, section Samples
+        into the delay line), [1] BIST running, [2] estimates valid, [3] last packet HT-mixed,
 -       [15:8] lost_reports (saturating), [23:16] IQ_TAPS
 +       [15:8] lost_reports (saturating at 0xFF, cleared by every READ that returns STATUS),
 +       [23:16] IQ_TAPS
     * - 0x04
       - CFO
       - RO
-@@ -574,6 +577,33 @@
+@@ -618,6 +621,33 @@
  cycle in which a WRITE changes a register and the cycle of the snapshot. ``CONTROL.reports`` acts
  at once. CFO, SEED and EXPONENT hold the values of the most recent packet.
  
@@ -96,7 +97,7 @@ runs. Apply to a copy of the sources with patch -p1.
  The channel store
  -----------------
  
-@@ -622,6 +652,10 @@
+@@ -666,6 +696,10 @@
         free cycles and stall the butterflies. The two ports never touch one row in one cycle.
     * - Channel store
       - The equalizer wins over readback.

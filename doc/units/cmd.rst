@@ -56,7 +56,8 @@ The handler runs one command at a time.
 The handler returns to HEAD, and takes the next command, once the last word of its response has
 been written into the pending status register. For a READ the code comes from the address range
 (known registers are 0x00 to 0x08 and 0x10 to 0x0F + 2 * IQ_TAPS), because the header goes out
-before the data. Addresses are counted in 17 bits, so a READ near 0xFFFF never wraps to the ID.
+before the data. Addresses are counted in 17 bits, so neither a WRITE nor a READ near 0xFFFF
+wraps to the ID.
 
 Channel store readback
 ----------------------
@@ -186,7 +187,8 @@ Decisions
    * - WRITE with count 0
      - ACK with BAD_COUNT. The next word is taken as a header.
    * - Unknown opcode
-     - The error header is sent after the count words have been discarded.
+     - BAD_OPCODE whatever the count, a header alone sent after the count words have been
+       discarded.
    * - Reset value of ``LMS``
      - The ``LMS_RESET`` parameter of ``rxfe_cmd``.
 
