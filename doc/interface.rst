@@ -190,7 +190,8 @@ The format follows ``CONTROL.format``. In auto mode the block decides from the s
 L-SIG. It equalizes that symbol with the legacy estimate and takes the packet as HT-mixed when
 the sum of the magnitudes of the imaginary parts over the 48 data tones exceeds twice that of
 the real parts (QBPSK). The pilots at -21, -7, 7 and 21 are left out of both sums. Legacy data
-of every rate keeps the two sums close, so a legacy packet stays legacy whatever its rate.
+keep the two sums close at every rate, and only a rare 16-QAM or 64-QAM symbol crosses the
+threshold by its data alone (numerics chapter, section Equalizing and format detection).
 
 The demapper may hold ``tone_ready`` low. Stalls are absorbed up to an allowance of 1920 cycles
 per packet, counted as cycles with ``tone_valid`` = 1 and ``tone_ready`` = 0 while the packet's

@@ -304,7 +304,10 @@ exceeds twice the sum of \|Zr\| over the 48 legacy data tones (all used tones bu
 21). Both sums have 22 bits, and the comparison is exact. Over 336 packets at SNR 10 to 35 dB,
 with requirement 7's imbalance and offsets of up to 100 kHz, the ratio of the imaginary to the
 real sum lies between 0.007 and 1.32 for legacy packets of every modulation and at 3.09 or above
-for HT-mixed packets (``python3 -m model.format_margin``, run format-01).
+for HT-mixed packets (``python3 -m model.format_margin``, run format-01). The data of a legacy
+symbol can still cross the threshold by chance. Without noise, 5.6e-9 of 64-QAM symbols and
+2e-11 of 16-QAM symbols do, and the packet is then taken as HT-mixed. BPSK and QPSK symbols
+never do.
 
 Packet handling in the model
 ----------------------------

@@ -187,8 +187,14 @@ end-of-list bit set.
    * - ``coefficients.hex``
      - 64 bits: [62] end of list, [55:48] packet, [39:32] register address, [31:0] value. Both
        COEF words of every tap as they must read after each packet with estimates.
+   * - ``formats.hex``
+     - 48 bits: [44] end of list, [40] 1 for an HT-mixed packet, [15:0] data symbols. The kind of
+       each packet as the generator sent it, in the format_auto case only.
    * - ``meta.txt``
      - What the case is and its parameters. The bench does not read it.
+
+The case writer stops when the model takes a packet of an auto-format case for another kind than
+the one sent, so no case holds a wrong format decision.
 
 The bench splits a case into packets at each ``smp_start`` and pairs packet *p* with the *p*-th
 packet report. The report's symbol count then splits the tones, one symbol per ``tone_last``.
@@ -251,9 +257,15 @@ Runs
    * - ``test=ht``
      - The ht_auto case, then ``rst_n`` and the ht_forced case with its ``CONTROL.format``,
        then the first 329 samples of the ht_auto packet, whose estimates differ.
+       Then ``rst_n`` and the format_auto case in auto format: ten legacy packets of six data
+       symbols 100 cycles apart in BPSK, QPSK, 16-QAM and 64-QAM with a 30 kHz offset and no
+       noise, then four HT-mixed and two legacy packets with requirement 7's imbalance and
+       offset at 30 dB SNR.
      - Every tone and report, the store and the registers. Tones +-27 and +-28 in every HT
        data symbol, 52 tones in L-SIG and HT-SIG, ``STATUS`` bit 3 after the last whole
        packet. The cut packet is ABORTED and leaves the registers and the store as they were.
+       In format_auto, each report's format bit and symbol count and each symbol's width must
+       follow the kind in ``formats.hex``, besides matching the model's vectors.
      - R3
      -
    * - ``test=stalls``
@@ -348,10 +360,17 @@ Runs
      - ``rst_n`` low for 4 cycles during legacy packets: at a seeded tone while a command is
        half sent and a tone is offered, after 600 samples while the estimate is smoothed, and
        in the first cycle after a command word, a ``tone_last`` and a status word were taken.
+       Before these, ``bist_start`` is held at 1 from power-up through 6 cycles of ``rst_n``.
+       After them, a BIST is run with ``bist_start`` left at 1 and held through ``rst_n``, and
+       then ``bist_start`` rises in cycle 0 and, after another ``rst_n``, in cycle 1.
      - Every output but ``scan_out`` is 0 in reset. A start sample and ``bist_start`` at the
        first and second edges after release are ignored. A READ of the registers and a packet
        cut after 476 samples, presented for the third edge, both work, and the registers read
        their reset values.
+       With ``bist_start`` held at 1 through ``rst_n`` no BIST starts, and a packet cut after
+       476 samples and presented in cycle 5 is complete. The edges in cycles 0 and 1 each start
+       a BIST. The timing model takes the level of ``bist_start`` in cycle -1 as the one before
+       cycle 0.
      - Resets
      -
    * - ``test=restart``
@@ -372,6 +391,9 @@ Runs
        run), during a blocked READ_STORE, from two cycles before to two cycles after a packet's
        ``smp_start``, and once more with the status stream blocked. The packets are legacy
        packets cut after 476 samples.
+       Before the blocked stream, in each slot phase, a start sample alone in a cycle s and one
+       ``bist_start`` edge, in one trial for every cycle from s + 1 to the pop of the packet's
+       abort marker.
      - Refusals leave ``bist_done`` and the estimates alone. A run clears ``bist_done``, passes
        with ``bist_fail`` = 0 and sends its report. Starts during it get BIST_BUSY, READ_STORE
        gets BIST_BUSY during it and INVALID after it. A packet started in the first cycle after
@@ -379,7 +401,10 @@ Runs
        the two runs. Three legacy packets cut after 636 samples, each cut again by the stall
        allowance on the last tone of symbol 0 so that three symbols are dropped. The first finds
        the end marker's pop, the second raises ``bist_start`` one cycle before it (refused) and
-       the third in its cycle (accepted). Reports delivered and ``STATUS.lost_reports`` add up
+       the third in its cycle (accepted). In the sweep, the marker is popped in the cycle that
+       the timing model gives for the phase, and its report is first seen 5 cycles later. Every
+       edge before the pop is refused with ``bist_done`` left at 1, and the edge in the pop's
+       cycle is accepted. Reports delivered and ``STATUS.lost_reports`` add up
        to those raised.
      - R6
      -
@@ -1517,6 +1542,14 @@ The benches and checks above leave these weaknesses:
   cycles, which ``make check-spaced-writes`` proves on the equalizer. Whether writes in consecutive
   cycles could overflow the queue was not checked, and without the assumption the induction does
   not close.
+- The format test is run on 16 packets of the format_auto case and on the other cases' packets.
+  That legacy data cross its threshold only by rare chance rests on ``python3 -m
+  model.format_margin``, which draws 336 packets in the model and computes the chance for
+  noiseless 16-QAM and 64-QAM symbols.
+- In the BIST sweep of ``test=bist`` only the edge in the pop's cycle is run as an accepted edge,
+  not later ones, and the pop cycles of slot phases 1 to 5 come from the timing model, checked at
+  the ports through the pop and the report's arrival. No run drives an edge in cycle -1 (0 in
+  -2, 1 in -1), which the timing model takes as no edge.
 - The mutant draw with ``--seed 2`` cannot be judged, because the check's own build misses the
   reset synchronizer's edge through the mutant's gate in Verilator (run mutants-03).
 

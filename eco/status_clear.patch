@@ -22,7 +22,7 @@ runs. Apply to a copy of the sources with patch -p1.
    "spec": "doc/specification.rst",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -344,17 +344,19 @@
+@@ -345,17 +345,19 @@
  When a response and a report are both waiting, they take turns. Section Tone timing gives the exact
  order.
  Reports wait in a queue of four. A report that finds the queue full is lost and counted in
@@ -48,7 +48,7 @@ runs. Apply to a copy of the sources with patch -p1.
  still in the block without a report or a count, so take ``PACKETS`` again after the RESTART's
  ACK as the base from which to count.
  
-@@ -527,11 +529,12 @@
+@@ -528,11 +530,12 @@
         step in mode 0), [11:8] track_shift, [27:16] train_len (block length of mode 0, in samples)
     * - 0x03
       - STATUS
@@ -63,7 +63,7 @@ runs. Apply to a copy of the sources with patch -p1.
     * - 0x04
       - CFO
       - RO
-@@ -618,6 +621,33 @@
+@@ -619,6 +622,33 @@
  cycle in which a WRITE changes a register and the cycle of the snapshot. ``CONTROL.reports`` acts
  at once. CFO, SEED and EXPONENT hold the values of the most recent packet.
  
@@ -97,7 +97,7 @@ runs. Apply to a copy of the sources with patch -p1.
  The channel store
  -----------------
  
-@@ -666,6 +696,10 @@
+@@ -667,6 +697,10 @@
         free cycles and stall the butterflies. The two ports never touch one row in one cycle.
     * - Channel store
       - The equalizer wins over readback.
@@ -110,7 +110,7 @@ runs. Apply to a copy of the sources with patch -p1.
     * - BIST against the data path
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -301,7 +301,7 @@
+@@ -313,7 +313,7 @@
         pending. The run prints the start of each second estimate and that count.
       - R4
       -
@@ -119,7 +119,7 @@ runs. Apply to a copy of the sources with patch -p1.
       - A legacy packet cut after 636 samples, five 1-sample packets one slot apart and a packet
         cut after 476 samples, with ``tone_ready`` and ``sts_ready`` high. Then twice the first
         six packets alone, with ``bist_start`` raised one cycle before the last abort marker's
-@@ -383,7 +383,7 @@
+@@ -408,7 +408,7 @@
         to those raised.
       - R6
       -
@@ -128,7 +128,7 @@ runs. Apply to a copy of the sources with patch -p1.
       - A legacy packet cut after 778 samples, its last tone held from its offer, and 83
         one-sample packets one slot apart, placed so that their markers are decided in every
         slot and none is held. The last tone goes so that the first marker is popped in a planned
-@@ -406,6 +406,28 @@
+@@ -431,6 +431,28 @@
         word on. With a READ always waiting, row M2 must lose at least one report.
       - Reports
       -
@@ -157,7 +157,7 @@ runs. Apply to a copy of the sources with patch -p1.
  
  Sign-off runs every run that ``design.json`` lists, twelve on the RTL and twelve in the patched
  bench of the ECO, where ``test=lost_reports`` carries ``test=marker_burst`` and
-@@ -662,6 +684,17 @@
+@@ -687,6 +709,17 @@
  of one lost report. Abort packets 1,000 cycles apart fail the room and spacing checks, and an edge
  placed one cycle late fails the check on the rules' pop cycle and refusal.
  
@@ -208,7 +208,7 @@ runs. Apply to a copy of the sources with patch -p1.
      .clk         (clk),
 --- a/tb/rxfe_tb.sv
 +++ b/tb/rxfe_tb.sv
-@@ -189,6 +189,12 @@
+@@ -193,6 +193,12 @@
    localparam logic [7:0] REPORT_ABORTED = 8'd3;
    localparam logic [7:0] REPORT_BIST_BUSY = 8'd4;
  
@@ -221,7 +221,7 @@ runs. Apply to a copy of the sources with patch -p1.
    // case storage
    localparam int SLOTS = 2;
    localparam int SAMPLE_DEPTH = 65536;
-@@ -751,6 +757,17 @@
+@@ -766,6 +772,17 @@
    bit status_previous_valid;
    bit status_previous_ready;
  
@@ -239,7 +239,7 @@ runs. Apply to a copy of the sources with patch -p1.
    // bench procedures, kept in a class so that the simulator compiles each one once
    class Bench;
  
-@@ -866,6 +883,13 @@
+@@ -881,6 +898,13 @@
        end
        if (tone_transfer) tone_taken();
  
@@ -253,7 +253,7 @@ runs. Apply to a copy of the sources with patch -p1.
        // hold status data until its transfer
        if (status_waiting) begin
          if (sts_valid !== 1'b1) fail("sts_valid fell before the word was taken");
-@@ -2109,9 +2133,12 @@
+@@ -2163,9 +2187,12 @@
            sr_written = t;
            sr_kind = (hd_written == 0) ? SW_RESPONSE : SW_RESPONSE_DATA;
            sr_opcode = hd_opcode;
@@ -266,7 +266,7 @@ runs. Apply to a copy of the sources with patch -p1.
            end
            if (hd_written > 0 && hd_opcode == OP_READ && hd_address + hd_written - 1 == int'(REG_PACKETS)) begin
              pr_packets_counts.push_back(pr_aborts_lost);
-@@ -3555,8 +3582,8 @@
+@@ -3638,8 +3665,8 @@
        poll_nonzero = 0;
      endtask
  
@@ -277,7 +277,7 @@ runs. Apply to a copy of the sources with patch -p1.
      static task automatic pass_end(input int lost, input string what);
        logic [31:0] header;
        logic [31:0] none [$];
-@@ -3565,8 +3592,8 @@
+@@ -3648,8 +3675,8 @@
        send_command(OP_READ, 8'd1, REG_STATUS, none);
        receive_response({what, ": STATUS after the traffic"}, 2000, header);
        check_status_read(header, {what, ": STATUS after the traffic"});
@@ -288,7 +288,7 @@ runs. Apply to a copy of the sources with patch -p1.
        losses = "";
        foreach (lost_report_cycle[i])
          losses = $sformatf("%s, report %0d of the burst arriving in cycle %0d", losses, lost_report_expect[i] - burst_first + 1, lost_report_cycle[i]);
-@@ -3842,9 +3869,10 @@
+@@ -3952,9 +3979,10 @@
        abort_limit();
      endtask
  
@@ -301,7 +301,7 @@ runs. Apply to a copy of the sources with patch -p1.
      endfunction
  
      // READ STATUS or PACKETS alone with the header in a given slot phase, and check the word
-@@ -5083,6 +5111,695 @@
+@@ -5320,6 +5348,695 @@
        end
      endtask
  
@@ -997,7 +997,7 @@ runs. Apply to a copy of the sources with patch -p1.
    endclass
  
    // clock
-@@ -5289,6 +6006,12 @@
+@@ -5526,6 +6243,12 @@
      restart_low_max = 0;
      control_shadow = CONTROL_RESET;
      lms_shadow = 32'd0;
@@ -1010,7 +1010,7 @@ runs. Apply to a copy of the sources with patch -p1.
      iq_taps = 4;
      pr_on = 1'b0;
      pr_lost = 1'b0;
-@@ -5372,6 +6095,8 @@
+@@ -5612,6 +6335,8 @@
        "reset": Bench::run_reset();
        "restart": Bench::run_restart();
        "bist": Bench::run_bist();

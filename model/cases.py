@@ -28,6 +28,11 @@ IRR_GAIN_DB = 1.5
 IRR_PHASE_DEG = 6.0
 IRR_OFFSET_HZ = 100e3
 
+# auto-format case: legacy packets 100 cycles apart
+FORMAT_GAP = 100
+FORMAT_OFFSET_HZ = 30e3
+FORMAT_SNR_DB = 30.0
+
 
 class Case:
     def __init__(self, name, summary):
@@ -39,11 +44,13 @@ class Case:
         self.control = CONTROL_RESET
         self.lms = LMS_RESET
         self.notes = []
+        self.formats = False
 
-    def add_packet(self, samples, gap, description, sent=None):
+    def add_packet(self, samples, gap, description, sent=None, kind=None, symbols=None):
         for index, sample in enumerate(samples):
             self.stream.append((1 if index == 0 else 0, gap if index == 0 else NOMINAL_GAP, sample))
-        self.packets.append({"description": description, "sent": sent, "length": len(samples)})
+        self.packets.append({"description": description, "sent": sent, "length": len(samples), "kind": kind,
+                             "symbols": symbols})
 
     def write_register(self, address, value):
         self.writes.append((address, value))
@@ -67,13 +74,13 @@ def describe(kind, symbols, modulation, level, **channel):
     return ", ".join(parts)
 
 
-def simple_case(name, summary, seed, packets):
+def simple_case(name, summary, seed, packets, gap=IDLE_GAP):
     case = Case(name, summary)
     rng = np.random.default_rng(seed)
     for index, (kind, symbols, modulation, level, channel) in enumerate(packets):
         samples, sent = impaired_packet(rng, kind, symbols, modulation, level, **dict(channel))
-        case.add_packet(samples, FIRST_GAP if index == 0 else IDLE_GAP,
-                        describe(kind, symbols, modulation, level, **channel), sent)
+        case.add_packet(samples, FIRST_GAP if index == 0 else gap,
+                        describe(kind, symbols, modulation, level, **channel), sent, kind, symbols)
     return case
 
 
@@ -162,23 +169,44 @@ def case_backtoback():
     samples, sent = impaired_packet(rng, "legacy", 6, "qpsk", -12.0, **channel)
     samples = samples[:symbol_start(6) + 160 + 76]
     case.add_packet(samples, FIRST_GAP, "legacy, 6 data symbols, ended by an smp_start 30 cycles after its last "
-                    "sample", sent)
+                    "sample", sent, "legacy")
 
     samples, sent = impaired_packet(rng, "ht", 4, "16qam", -12.0, **channel)
     samples = samples[:320 + 80 * 7 + 40]
-    case.add_packet(samples, 30, "HT-mixed, cut by an smp_start in the middle of seq 7, which is dropped", sent)
+    case.add_packet(samples, 30, "HT-mixed, cut by an smp_start in the middle of seq 7, which is dropped", sent,
+                    "ht")
 
     samples, sent = impaired_packet(rng, "legacy", 4, "qpsk", -12.0, **channel)
     samples = samples[:250]
-    case.add_packet(samples, NOMINAL_GAP, "legacy preamble cut after 250 samples by an smp_start (ABORTED)", sent)
+    case.add_packet(samples, NOMINAL_GAP, "legacy preamble cut after 250 samples by an smp_start (ABORTED)", sent,
+                    "legacy")
 
     samples, sent = impaired_packet(rng, "legacy", 5, "64qam", -12.0, **channel)
-    case.add_packet(samples, NOMINAL_GAP, "legacy, 5 data symbols, ended by the idle gap after the list", sent)
+    case.add_packet(samples, NOMINAL_GAP, "legacy, 5 data symbols, ended by the idle gap after the list", sent,
+                    "legacy")
+    return case
+
+
+# Legacy packets at every modulation on a clean channel, then HT-mixed packets, and legacy ones between
+# them, with requirement 7's imbalance and offset and with noise. Each packet's kind goes to formats.hex.
+def case_format_auto():
+    clean = {"offset_hz": FORMAT_OFFSET_HZ}
+    impaired = {"offset_hz": IRR_OFFSET_HZ, "gain_db": IRR_GAIN_DB, "phase_deg": IRR_PHASE_DEG,
+                "snr_db": FORMAT_SNR_DB}
+    packets = [("legacy", 6, modulation, -12.0, clean)
+               for modulation in ("qpsk", "16qam", "64qam", "qpsk", "64qam", "16qam", "64qam", "qpsk", "bpsk", "bpsk")]
+    packets += [("ht", 3, "qpsk", -12.0, impaired), ("legacy", 6, "64qam", -12.0, impaired),
+                ("ht", 3, "16qam", -12.0, impaired), ("legacy", 6, "bpsk", -12.0, impaired),
+                ("ht", 3, "64qam", -12.0, impaired), ("ht", 3, "bpsk", -12.0, impaired)]
+    case = simple_case("format_auto", "Automatic format detection: legacy packets at every modulation, and "
+                       "HT-mixed and legacy packets with requirement 7's imbalance and offset and noise.", 110,
+                       packets, FORMAT_GAP)
+    case.formats = True
     return case
 
 
 CASES = [case_workload, case_irr, case_irr_full, case_multipath, case_lowlevel, case_ht_auto, case_ht_forced, case_legacy,
-         case_backtoback]
+         case_backtoback, case_format_auto]
 
 
 def image_db(result, first):
@@ -261,6 +289,7 @@ def write_case(case, root):
     results, store = run_stream(case.stream, case.control, case.lms)
     if len(results) != len(case.packets):
         raise RuntimeError("%s: %d packets in the stream, %d expected" % (case.name, len(results), len(case.packets)))
+    check_formats(case, results)
 
     # samples
     lines = []
@@ -307,8 +336,29 @@ def write_case(case, root):
     lines.append("%016x" % (1 << 62))
     write_lines(os.path.join(folder, "coefficients.hex"), lines)
 
+    if case.formats:
+        lines = ["%012x" % ((int(packet["kind"] == "ht") << 40) | packet["symbols"]) for packet in case.packets]
+        lines.append("%012x" % (1 << 44))
+        write_lines(os.path.join(folder, "formats.hex"), lines)
+
     write_meta(case, results, folder, held)
     return results
+
+
+# Refuse vectors in which the model's format decision differs from the kind of packet sent. The
+# decision is made on seq 1 in auto format, so a packet that ends before it is left out.
+def check_formats(case, results):
+    auto = ((case.control >> 1) & 0x3) in (0, 3)
+    for index, (packet, result) in enumerate(zip(case.packets, results)):
+        decided = auto and result.seq_complete >= 2
+        if case.formats and not (decided and packet["symbols"] is not None):
+            raise RuntimeError("%s: packet %d has no format decision or no data symbol count for formats.hex"
+                               % (case.name, index))
+        if decided and packet["kind"] is None:
+            raise RuntimeError("%s: packet %d has no kind to check its format against" % (case.name, index))
+        if decided and result.ht != (packet["kind"] == "ht"):
+            raise RuntimeError("%s: packet %d was sent as %s, and the model takes it as %s"
+                               % (case.name, index, packet["kind"], "HT-mixed" if result.ht else "legacy"))
 
 
 def write_meta(case, results, folder, held):

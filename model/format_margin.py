@@ -25,6 +25,25 @@ def ratio_probe(ratios):
     return probe
 
 
+# Chance that the data alone of one noiseless legacy symbol cross the threshold: the sums of
+# |real| and |imag| over the 48 tones are independent and have the same exact distribution
+def data_crossing(levels, tones=48):
+    counts = {0: 1.0}
+    for _ in range(tones):
+        grown = {}
+        for total, weight in counts.items():
+            for level in levels:
+                grown[total + level] = grown.get(total + level, 0.0) + weight / len(levels)
+        counts = grown
+    totals = sorted(counts)
+    tail = np.cumsum([counts[t] for t in reversed(totals)])[::-1]
+    chance = 0.0
+    for real, weight in counts.items():
+        above = next((i for i, t in enumerate(totals) if t > 2 * real), None)
+        chance += weight * (tail[above] if above is not None else 0.0)
+    return chance
+
+
 def main(argv):
     seed = int(argv[1]) if len(argv) > 1 else 1
     rng = np.random.default_rng(seed)
@@ -49,6 +68,8 @@ def main(argv):
                         wrong += int(result.ht != (kind == "ht"))
                     print("%-6s %-5s SNR %4.0f dB  %-13s  min %7.3f  max %7.3f" % (kind, modulation, snr, name,
                                                                                   min(row), max(row)), flush=True)
+    for modulation, levels in (("16qam", (1, 3)), ("64qam", (1, 3, 5, 7))):
+        print("legacy %-5s noiseless, data alone above 2: %.2g of packets" % (modulation, data_crossing(levels)))
     print("format_margin: %d of %d packets detected wrongly (%.0f s)"
           % (wrong, PACKETS * len(SNRS_DB) * len(IMPAIRMENTS) * sum(map(len, MODULATIONS.values())),
              time.time() - begin))

@@ -121,6 +121,10 @@ module rxfe_tb;
   // a packet of four symbols, cut by the allowance in symbol 0, so that three are dropped
   localparam int DROP_SAMPLES = SYMBOL_WINDOW_END + 3 * SYMBOL_SAMPLES;
 
+  // A packet report whose end or abort marker is popped in p arrives in p + 1 and, on an idle status
+  // stream with sts_ready high, is granted from p + 3, written in p + 3 and first seen in p + 5
+  localparam int REPORT_HEADER_LAG = 5;
+
   // a legacy packet cut after two symbols, where a check needs a complete packet and not a long
   // one, and a packet of six symbols cut by the allowance in symbol 1
   localparam int SHORT_SAMPLES = SYMBOL_WINDOW_END + SYMBOL_SAMPLES;
@@ -305,6 +309,12 @@ module rxfe_tb;
   logic [31:0] packet_report_header [SLOTS*PACKET_DEPTH];
   logic [31:0] packet_report_data [SLOTS*PACKET_DEPTH];
 
+  // the kind of each packet sent (-1 unknown, 0 legacy, 1 HT-mixed) and its data symbols
+  logic [47:0] format_mem [PACKET_DEPTH+1];
+  int packet_sent_kind [SLOTS*PACKET_DEPTH];
+  int packet_sent_symbols [SLOTS*PACKET_DEPTH];
+  int kinds_checked;
+
   // expected packets, in the order of their tones and reports
   int expect_count;
   int tone_pointer;
@@ -327,6 +337,9 @@ module rxfe_tb;
   int expect_symbol_first_cycle [EXPECT_DEPTH];
   int expect_symbol_tones [EXPECT_DEPTH];
   int expect_previous_data_cycle [EXPECT_DEPTH];
+  int expect_sent_kind [EXPECT_DEPTH];
+  int expect_sent_symbols [EXPECT_DEPTH];
+  int expect_report_seen [EXPECT_DEPTH];
 
   // tone port tracking
   bit tone_symbol_open;
@@ -357,6 +370,7 @@ module rxfe_tb;
   logic [32:0] status_held;
   bit status_in_packet;
   int status_words_left;
+  int status_header_cycle;
   logic [31:0] status_packet [$];
   logic [31:0] response_words [$];
   int response_lengths [$];
@@ -586,6 +600,7 @@ module rxfe_tb;
 
   // BIST
   bit pr_bist_previous;
+  bit pr_bist_reset_level;
   int pr_bist_until;
   int pr_bist_done_at;
   int pr_bist_clear_at;
@@ -954,6 +969,16 @@ module rxfe_tb;
       position = expect_tones_got[k];
       symbol = expect_symbols_got[k];
       word = tone_mem[expect_slot[k]*TONE_DEPTH + expect_tone_first[k] + position];
+
+      // The kind of packet sent gives each symbol's width, and the first tone shows it, since the
+      // order and tone_last checks above hold the rest of the symbol to it
+      if (expect_sent_kind[k] >= 0 && expect_symbol_tones[k] == 0) begin
+        if (symbol >= sent_symbols(k))
+          fail($sformatf("%s: symbol %0d delivered, but a packet sent as %s has %0d symbols", expect_label[k], symbol, kind_name(k), sent_symbols(k)));
+        else if (index != -sent_width(k, symbol) / 2)
+          fail($sformatf("%s symbol %0d starts at tone %0d, but the packet was sent as %s, whose symbol %0d carries %0d tones",
+                         expect_label[k], symbol, index, kind_name(k), symbol, sent_width(k, symbol)));
+      end
       if (expect_values[k] && (word[40] !== tone_last || word[37:32] !== tone_index || word[31:16] !== tone_i || word[15:0] !== tone_q))
         fail($sformatf("%s symbol %0d: got tone %0d (%0d, %0d) last %b, expected tone %0d (%0d, %0d) last %b",
                        expect_label[k], symbol, index, $signed(tone_i), $signed(tone_q), tone_last,
@@ -993,10 +1018,30 @@ module rxfe_tb;
       expect_symbols_got[k]++;
     endtask
 
+    // symbols and widths of a whole packet of the kind sent: L-SIG and the data symbols, or L-SIG,
+    // HT-SIG1 and HT-SIG2 and then 56-tone data symbols
+    static function automatic int sent_symbols(input int k);
+      return (expect_sent_kind[k] == 1) ? 3 + expect_sent_symbols[k] : 1 + expect_sent_symbols[k];
+    endfunction
+
+    static function automatic int sent_width(input int k, input int symbol);
+      return (expect_sent_kind[k] == 1 && symbol >= 3) ? 56 : 52;
+    endfunction
+
+    static function automatic string format_name(input bit ht);
+      if (ht) return "HT-mixed";
+      return "legacy";
+    endfunction
+
+    static function automatic string kind_name(input int k);
+      return format_name(expect_sent_kind[k] == 1);
+    endfunction
+
     // assemble status packets
     static task automatic status_taken();
       logic [31:0] header;
       if (!status_in_packet) begin
+        status_header_cycle = port_cycle;
         status_packet.delete();
         status_packet.push_back(sts_data);
         status_words_left = int'(sts_data[23:16]);
@@ -1062,6 +1107,15 @@ module rxfe_tb;
         return;
       end
       k = report_pointer;
+      expect_report_seen[k] = status_header_cycle;
+
+      // the format bit and the symbol count follow from the kind of packet sent
+      if (expect_sent_kind[k] >= 0) begin
+        kinds_checked++;
+        if (data[31] !== expect_sent_kind[k][0] || data[15:0] != 16'(sent_symbols(k)))
+          fail($sformatf("%s: report data %08h gives %s with %0d symbols, but the packet was sent as %s with %0d symbols",
+                         expect_label[k], data, format_name(data[31]), data[15:0], kind_name(k), sent_symbols(k)));
+      end
       if (header !== expect_report_header[k] || data !== expect_report_data[k])
         fail($sformatf("%s: report %08h %08h, expected %08h %08h", expect_label[k], header, data, expect_report_header[k], expect_report_data[k]));
       else if (expect_tones_got[k] != expect_tone_count[k])
@@ -1188,7 +1242,7 @@ module rxfe_tb;
         pr_bist_done_at = PR_NEVER;
         pr_bist_clear_at = PR_NEVER;
         pr_bist_expect = 1'b0;
-        pr_bist_previous = 1'b0;
+        pr_bist_previous = pr_bist_reset_level;
         pr_offer_valid = 1'b0;
         hq_word.delete();
         hq_ready.delete();
@@ -2444,6 +2498,9 @@ module rxfe_tb;
       if (rst_n !== 1'b1 || edges_since_release < 2) begin
         if (pr_on) drop_symbol_events(port_cycle, "rst_n");
         pr_on = 1'b0;
+
+        // bist_start is sampled in reset too, and its level in cycle -1 is the one before cycle 0
+        pr_bist_reset_level = bist_start === 1'b1;
         rb_pending_address.delete();
         status_previous_valid = 1'b0;
         status_previous_ready = 1'b0;
@@ -2509,6 +2566,7 @@ module rxfe_tb;
       for (int i = 0; i < CONFIG_DEPTH; i++) config_mem[slot*CONFIG_DEPTH + i] = 48'd0;
       for (int i = 0; i < REGISTER_DEPTH; i++) register_mem[slot*REGISTER_DEPTH + i] = 48'd0;
       for (int i = 0; i < COEFFICIENT_DEPTH; i++) coefficient_mem[slot*COEFFICIENT_DEPTH + i] = 64'd0;
+      for (int i = 0; i < PACKET_DEPTH; i++) packet_sent_kind[slot*PACKET_DEPTH + i] = -1;
       $readmemh({folder, "samples.hex"}, sample_mem, slot*SAMPLE_DEPTH);
       $readmemh({folder, "tones.hex"}, tone_mem, slot*TONE_DEPTH);
       $readmemh({folder, "reports.hex"}, report_mem, slot*REPORT_DEPTH);
@@ -2607,6 +2665,27 @@ module rxfe_tb;
                      case_sample_count[slot], starts, case_tone_count[slot], case_config_count[slot]));
     endtask
 
+    // read the kind of each packet sent from the case's formats.hex
+    static task automatic load_formats(input int slot);
+      string path;
+      int count;
+      path = {"tests/cases/", case_name[slot], "/formats.hex"};
+      require_file(path);
+      if (failed) return;
+      for (int i = 0; i <= PACKET_DEPTH; i++) format_mem[i] = 48'd0;
+      $readmemh(path, format_mem);
+      count = -1;
+      for (int i = 0; i <= PACKET_DEPTH && count < 0; i++) if (format_mem[i][44]) count = i;
+      if (count != case_packet_count[slot]) begin
+        fail($sformatf("case %s: formats.hex gives %0d packets, the case has %0d", case_name[slot], count, case_packet_count[slot]));
+        return;
+      end
+      for (int p = 0; p < count; p++) begin
+        packet_sent_kind[slot*PACKET_DEPTH + p] = int'(format_mem[p][40]);
+        packet_sent_symbols[slot*PACKET_DEPTH + p] = int'(format_mem[p][15:0]);
+      end
+    endtask
+
     // ---------------------------------------------------------------- expectations and streams
 
     static function automatic int expect_packet_of(input int slot, input int packet, input string label);
@@ -2636,6 +2715,9 @@ module rxfe_tb;
       expect_symbol_first_cycle[k] = 0;
       expect_symbol_tones[k] = 0;
       expect_previous_data_cycle[k] = -1;
+      expect_sent_kind[k] = packet_sent_kind[entry];
+      expect_sent_symbols[k] = packet_sent_symbols[entry];
+      expect_report_seen[k] = -1;
       expect_join_cycle[k] = -1;
       expect_estimate_cycle[k] = -1;
       expect_request_cycle[k] = -1;
@@ -2684,6 +2766,7 @@ module rxfe_tb;
       k = expect_packet_of(slot, packet, label);
       if (length >= ESTIMATE_SAMPLES && (expect_ht[k] || case_control[slot][2:1] == 2'd2)) fail($sformatf("%s: only a legacy packet can be cut after its estimates", label));
       expect_ht[k] = 1'b0;
+      expect_sent_kind[k] = -1;
       symbols = symbols_within(slot, packet, length);
       base = slot*TONE_DEPTH + expect_tone_first[k];
       position = 0;
@@ -3016,7 +3099,7 @@ module rxfe_tb;
 
     // ---------------------------------------------------------------- reset
 
-    static task automatic assert_reset();
+    static task automatic assert_reset(input bit bist_high = 1'b0);
       rst_n = 1'b0;
       reset_acted = 1'b1;
       resets_applied++;
@@ -3027,12 +3110,12 @@ module rxfe_tb;
       reports_complete = 0;
       reports_other = 0;
       restart_window = 1'b0;
-      bist_start = 1'b0;
+      bist_start = bist_high;
     endtask
 
     // hold rst_n low for the given number of rising edges, from scenario time
-    static task automatic pulse_reset(input int low_cycles);
-      assert_reset();
+    static task automatic pulse_reset(input int low_cycles, input bit bist_high = 1'b0);
+      assert_reset(bist_high);
       tick(low_cycles);
       rst_n = 1'b1;
     endtask
@@ -3777,6 +3860,33 @@ module rxfe_tb;
       if (data_symbol_count == 0) fail("no HT data symbol in ht_auto and ht_forced");
       if (edge_tones != 4 * data_symbol_count) fail($sformatf("%0d tones at +-27, +-28 in %0d HT data symbols", edge_tones, data_symbol_count));
       check_aborted_keeps(1, 0, "ht_forced, then an ABORTED packet of ht_auto");
+      run_format_auto();
+    endtask
+
+    // Auto format from reset on legacy packets of every modulation and on HT-mixed packets with
+    // requirement 7's impairments. Every report and symbol width must follow the kind sent.
+    static task automatic run_format_auto();
+      int checked;
+      int legacy;
+      pulse_reset(8);
+      tick(4);
+      check_reset_registers("registers after reset");
+      load_case(0, "format_auto");
+      load_formats(0);
+      apply_config(0);
+      if (failed) return;
+      checked = kinds_checked;
+      legacy = 0;
+      for (int p = 0; p < case_packet_count[0]; p++) if (packet_sent_kind[p] == 0) legacy++;
+      stream_case(0);
+      wait_expected(case_cycles(0) + 40000, "format_auto");
+      if (failed) return;
+      if (kinds_checked - checked != case_packet_count[0])
+        fail($sformatf("format_auto: %0d of %0d reports checked against the kind sent", kinds_checked - checked, case_packet_count[0]));
+      note($sformatf("format_auto: %0d legacy and %0d HT-mixed packets, every report and symbol width as sent", legacy,
+                     case_packet_count[0] - legacy));
+      check_store(0, "format_auto");
+      check_registers(0, "format_auto");
     endtask
 
     // stall allowance
@@ -4638,12 +4748,55 @@ module rxfe_tb;
       end
     endtask
 
+    // A legacy packet presented in cycle 5 after a release with bist_start at 1 in cycle -1 and on.
+    // That level is no edge, so the packet must run complete and no BIST may start.
+    static task automatic bist_level_packet(input string what);
+      int k;
+      tick(7);
+      k = stream_cut_packet(0, 0, SHORT_SAMPLES, 1);
+      wait_expected(packet_cycles(0, 0) + 30000, what);
+      bist_start = 1'b0;
+      if (!failed) note($sformatf("%s: no BIST, %s complete with %0d symbols", what, expect_label[k], expect_symbols_got[k]));
+    endtask
+
+    // rst_n with bist_start at 0, then a bist_start edge in cycle 0 or 1, which must start a BIST
+    static task automatic bist_edge_after_reset(input int edge_cycle);
+      int bists;
+      int started;
+      string what;
+      what = $sformatf("bist_start edge in cycle %0d after rst_n", edge_cycle);
+      pulse_reset(RESET_LOW_CYCLES);
+      tick(2 + edge_cycle);
+      bists = pr_bists;
+      started = cycle;
+      bist_reports_expected++;
+      bist_start = 1'b1;
+      tick(1);
+      bist_start = 1'b0;
+      if (pr_bists != bists + 1) fail($sformatf("%s: the timing model refused it", what));
+      else if (pr_bist_until - BIST_ACTIVE_CYCLES != edge_cycle)
+        fail($sformatf("%s: the timing model accepted an edge in cycle %0d", what, pr_bist_until - BIST_ACTIVE_CYCLES));
+      wait_bist_done(started, what);
+      tick(20);
+    endtask
+
     // rst_n in mid-traffic
     static task automatic run_reset();
       int k;
       int p;
       int position;
       int deadline;
+      int started;
+
+      // bist_start high from power-up, through rst_n and after it
+      load_case(0, "legacy");
+      bist_start = 1'b1;
+      rst_n = 1'b1;
+      #1;
+      assert_reset(1'b1);
+      tick(6);
+      rst_n = 1'b1;
+      bist_level_packet("bist_start high from power-up");
       start_run();
       load_case(0, "legacy");
       apply_config(0);
@@ -4711,6 +4864,23 @@ module rxfe_tb;
       drop_traffic();
       pulse_reset(RESET_LOW_CYCLES);
       restart_traffic("reset after a status word", 1'b0);
+
+      // bist_start left at 1 after a BIST, then held through rst_n
+      status_mode = READY_HIGH;
+      tone_mode = READY_HIGH;
+      tick(50);
+      bist_start = 1'b1;
+      started = cycle;
+      bist_reports_expected++;
+      wait_bist_done(started, "BIST with bist_start left at 1");
+      tick(20);
+      note($sformatf("rst_n low for %0d cycles with bist_start held at 1", RESET_LOW_CYCLES));
+      pulse_reset(RESET_LOW_CYCLES, 1'b1);
+      bist_level_packet("bist_start held at 1 through rst_n after a BIST");
+
+      // edges right after rst_n
+      bist_edge_after_reset(0);
+      bist_edge_after_reset(1);
     endtask
 
     // soft restart in mid-traffic
@@ -5010,6 +5180,10 @@ module rxfe_tb;
       tick(100);
       if (bist_reports_expected != 0) fail("BIST report of the run after the drops missing");
 
+      // a start sample alone against bist_start edges up to its abort marker's pop, in every slot phase
+      status_mode = READY_HIGH;
+      for (int phase = 0; phase < 6 && !failed; phase++) abort_marker_sweep(phase, last);
+
       // lose reports behind a blocked status stream
       status_mode = READY_LOW;
       count_reports_only = 1'b1;
@@ -5036,6 +5210,69 @@ module rxfe_tb;
       note($sformatf("9 reports raised behind a blocked stream: %0d BIST_BUSY and %0d BIST delivered, %0d lost", bist_busy_seen, bist_reports_seen, lost));
       if (bist_busy_seen + bist_reports_seen + lost != 9) fail("delivered and lost reports do not add up to the 9 raised");
       if (lost == 0) fail("no report lost although the status stream was blocked");
+    endtask
+
+    // One start sample alone in a cycle s of the given slot phase, then one bist_start edge, a trial
+    // for each edge cycle from s + 1 to the cycle p of the abort marker's pop. The first trial takes
+    // p from the timing model, and every trial checks that the marker is popped there and that its
+    // report is first seen REPORT_HEADER_LAG cycles later, which needs sts_ready high. Every edge
+    // before p must be refused and the edge in p accepted.
+    static task automatic abort_marker_sweep(input int phase, input int last);
+      int pop;
+      int offset;
+      int start;
+      int k;
+      int bists;
+      int started;
+      int pops_before;
+      int popped;
+      string what;
+      string outcome;
+      pop = -1;
+      offset = 1;
+      while ((pop < 0 || offset <= pop) && !failed) begin
+        what = $sformatf("start sample in slot phase %0d, bist_start edge %0d cycles after it", phase, offset);
+        start = cycle + 3 - zero_edge;
+        while (start % 6 != phase) start++;
+        wait_cycle(start);
+        pops_before = marker_pop.size();
+        k = stream_cut_packet(0, last, 1, 1);
+        expect_label[k] = what;
+        wait_cycle(start + offset);
+        bists = pr_bists;
+        started = cycle;
+        if (offset == pop) bist_reports_expected++;
+        pulse_bist_start();
+        wait_expected(2000, what);
+        if (failed) return;
+        if (marker_pop.size() != pops_before + 1) begin
+          fail($sformatf("%s: the timing model popped %0d markers, not one", what, marker_pop.size() - pops_before));
+          return;
+        end
+        popped = marker_pop[pops_before];
+        if (pop < 0) begin
+          pop = popped - start;
+          note($sformatf("start sample in slot phase %0d: abort marker popped %0d cycles after it", phase, pop));
+          if (pop <= offset) begin
+            fail($sformatf("%s: abort marker popped %0d cycles after the start, before the first edge", what, pop));
+            return;
+          end
+        end else if (popped != start + pop) fail($sformatf("%s: abort marker popped in cycle %0d, not %0d", what, popped, start + pop));
+        if (expect_report_seen[k] != start + pop + REPORT_HEADER_LAG)
+          fail($sformatf("%s: report header first seen in cycle %0d, not %0d, %0d cycles after the pop", what, expect_report_seen[k], start + pop + REPORT_HEADER_LAG,
+                         REPORT_HEADER_LAG));
+        if (pr_bists - bists != ((offset == pop) ? 1 : 0)) begin
+          outcome = "refused";
+          if (pr_bists != bists) outcome = "accepted";
+          fail($sformatf("%s: the timing model %s the edge, and the pop is in cycle %0d", what, outcome, start + pop));
+        end
+        if (offset == pop) begin
+          wait_bist_done(started, $sformatf("BIST with its edge in the cycle of the abort marker's pop, slot phase %0d", phase));
+          tick(20);
+        end else if (bist_done !== 1'b1) fail($sformatf("%s: bist_done fell, so BIST was accepted before the pop", what));
+        offset++;
+      end
+      note($sformatf("start sample in slot phase %0d: %0d edges before the pop refused, the edge in its cycle accepted", phase, pop - 1));
     endtask
 
     static task automatic pulse_bist_start();
@@ -5335,6 +5572,9 @@ module rxfe_tb;
     pr_report_turns = 0;
     pr_reports_lost = 0;
     pr_bist_refusals = 0;
+    pr_bist_reset_level = 1'b0;
+    kinds_checked = 0;
+    status_header_cycle = -1;
     pr_ack_seen = -1;
     pr_control_take = -1;
     seen_tone_last = -1;
