@@ -8,49 +8,25 @@ typical and fast corners, the routed netlist with and without supply pins, the S
 and the SDC of each mode. These notes give what the chip must provide around the block. Figures
 name the run that measured them, and the runs are recorded in ``runs/``.
 
-The views are made from the layout of the metal-only ECO of release 1.8, whose only change at the
+The views are made from the layout of the metal-only ECO of release 1.9, whose only change at the
 ports from the base is that a READ of STATUS clears ``STATUS.lost_reports``. The interface
 chapter that applies to them is the patched one that ``make eco-src`` writes (``build/eco/src/doc/interface.rst``,
 section Reading STATUS). The layout carries spare gates, scan flops and clock gates in clusters
 for later changes in metal alone (physical chapter, section Spare cells), of which the ECO uses
-21, the change's 20 gates and 1 relief buffer (run marker-hold-01). Their timing, power and
+23, the change's 20 gates and 3 relief buffers (run port-faults-01). Their timing, power and
 abstract are in the views.
 
-Release 1.5 changes the RTL of the reorder unit, so both layouts were built again (run
-marker-room-01). At the ports, end markers now leave the tone port at most one every 4 cycles,
-which moves the tones and reports that follow a run of packet ends by up to 3 cycles a marker, and
-a fifth end marker no longer enters the reorder unit. The acceptance of a ``bist_start`` edge
-that follows a run of packet ends moves with them, because an edge is accepted only after every
-end marker due has been popped. Every signal pin stands where release 1.3
-and 1.4 put it, and the new LEF equals release 1.4's in its outline, pin shapes and obstructions.
-Only its antenna values differ, because the wires inside the block that reach the pins changed.
-Take again every view: the LEF for its antenna values, the Liberty models, the netlists, the
-GDS and the SPEF.
-
-Release 1.6 keeps the RTL and both layouts of release 1.5: its clean rebuild gives the same final
-DEFs byte for byte, and GDS files that differ only in the dates of their headers (run
-release-1.6). Its views are made from those DEFs by the scripts of release 1.5, its LEF equals
-release 1.5's byte for byte, and ``make check-views`` gives the same figures. What was new
-for you in release 1.6 is the controller's obligation below (section Controller obligations) and
-the workload power at the slow and fast corners (section Power).
-
-Release 1.7 changes the RTL of the delay line, the FFT engine and the command handler, so both
-layouts were built again with the flow of release 1.5 (run marker-hold-01). At the ports, end and
-abort markers now wait in the data path while the FFT engine's queue holds 11 entries, so a run
-of short packets behind a busy equalizer can no longer overflow the queue. Aborted packets wait
-in two counts of up to 1023, and a packet that finds its count full is counted in
-``PACKETS[31:16]`` and ``STATUS.lost_reports`` without a report. A packet that would join the
-data path while another waits is aborted at its sample 329. The controller's gap after a
-response falls from 68 to 44 cycles (section Controller obligations). Every signal pin stands
-where release 1.6 put it, and the new LEF equals release 1.6's in its outline, 172 pin shapes and
-obstructions. Only its antenna values differ, because the wires inside the block that reach the
-pins changed. Take again every view: the LEF for its antenna values, the Liberty models, the
-netlists, the GDS and the SPEF.
-
-Release 1.8 keeps the RTL and both layouts of release 1.7: its clean rebuild gives the same final
-DEFs byte for byte (run release-1.8), and its views are made from them by the same scripts. What
-is new for you are the figures below, now all measured on this layout, and the effect of metal
-fill on the block (section Density and fill).
+Release 1.9 changes the RTL of the equalizer, the delay line, the estimator, the derotator and the
+BIST controller, so both layouts were built again with the flow of release 1.5 (run
+port-faults-01). Three things change at the ports. In auto format a packet is taken as HT-mixed
+only when the imaginary sum of the format test exceeds twice the real sum, so legacy packets at
+12 Mb/s and above are no longer taken as HT-mixed about half the time. A ``bist_start`` edge is
+refused while an abort marker is still on its way to the FFT engine, as the interface chapter's
+rule requires. A ``bist_start`` level held at 1 through ``rst_n`` no longer starts a
+BIST, and an edge with the pin low in cycle -1 is accepted in cycle 0. Every signal pin stands
+where release 1.8 put it. Take again every view: the LEF for its antenna values, the Liberty
+models, the netlists, the GDS and the SPEF. The release notes give what each earlier release
+changed at the ports.
 
 Placement
 ---------
@@ -180,27 +156,27 @@ rules: each layer over the block's outline (the die, because the layout has no p
 over windows of 800 x 800 um stepped by 400 um, with a last row and column that end on the
 outline, as the kit's density deck lays them (12 windows). The kit has window rules for Activ
 and Metal1 to Metal5 only, so the window range of the other layers is given for information.
-The table is generated by ``make density`` from the merged GDS of release 1.7's ECO, the
-layout of the views (run density-03), in percent of the area. The base's GDS gives the same
-figures but for Metal4's lowest window, 10.6%.
+The table is generated by ``make density`` from the merged GDS of release 1.9's ECO, the
+layout of the views (run density-04), in percent of the area. The base's GDS gives the same
+table.
 
 .. include:: density_table.rst
 
 Without fill the block is under the kit's global minimum on Activ, Metal1 to Metal5 and TopMetal2,
 and every window is under the 25% minimum on Metal2 to Metal5, as is the lowest window on Metal1
-(24.5% at the lower left). GatPoly and TopMetal1 meet their limits, and no layer comes near a
+(24.1% at the lower left). GatPoly and TopMetal1 meet their limits, and no layer comes near a
 maximum. The shortfall lies in the standard-cell area, which is 83% of the outline. There Metal2
-to Metal5 hold 6.2 to 8.8% and Metal1 22.5%, mostly the cell rails. The SRAMs hold 38.4 to 46.5%
-on Metal1 to Metal4 but only 12.8% on Metal5. On Metal2 to Metal5 the highest window is the one at
-(400, 0), which holds both FFT banks, and on Metal1 and Activ it is the one at (800, 400).
-Metal1 to Metal5 are each 0.1 to 0.5 points denser than on the layout of release 1.1 (run
-density-02).
+to Metal5 hold 6.3 to 8.8% and Metal1 22.5%, mostly the cell rails. The SRAMs hold 38.4 to 46.5%
+on Metal1 to Metal4 but only 12.7% on Metal5. On Metal2 to Metal5 the highest window is the one at
+(400, 0), which holds both FFT banks, on Activ the one at (800, 400) and on Metal1 the one at
+(400, 400). Every layer's global density is within 0.1 points of release 1.7's layout (run
+density-03).
 
 The chip's fill must therefore go inside the block's outline, not only around it, because a window
 of the chip can lie wholly over the block. To reach the global minimum over the block alone, the
-fill must add about 66,000 um2 of Activ, 218,000 um2 of Metal1, 454,000 to 500,000 um2 on each of
-Metal2 to Metal4, 615,000 um2 of Metal5 and 555,000 um2 of TopMetal2, where the chip's own
-TopMetal2 straps count (run density-03). The block accepts fill everywhere inside its outline and
+fill must add about 67,000 um2 of Activ, 218,000 um2 of Metal1, 455,000 to 500,000 um2 on each of
+Metal2 to Metal4, 612,000 um2 of Metal5 and 555,000 um2 of TopMetal2, where the chip's own
+TopMetal2 straps count (run density-04). The block accepts fill everywhere inside its outline and
 on every layer, over the cells and over the SRAMs, as long as the fill keeps the kit's spacing to
 the block's shapes. It defines no keep-out. Note that the LEF blocks Metal1 to Metal5 and TopMetal1
 over the whole die, so a fill step that works from the abstract leaves the block empty. Run the
@@ -271,11 +247,11 @@ Clock
 
 ``clk`` is the block's only clock: 120 MHz in functional mode and 25 MHz in scan shift. The block
 has no other asynchronous input than ``rst_n``. Its tree reaches every register, the 69 clock
-gates (run release-1.7) and the five SRAM clock pins from the ``clk`` pin, so balance the chip's
+gates (run release-1.9) and the five SRAM clock pins from the ``clk`` pin, so balance the chip's
 tree to the insertion delay below. The same tree serves both modes, because in shift the clock gates only
 open through their test enables, so the insertion delay does not depend on the mode.
 
-.. list-table:: Clock insertion delay from the clk pin, release 1.7's ECO (run clock-power-01)
+.. list-table:: Clock insertion delay from the clk pin, release 1.9's ECO (run clock-power-02)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -284,30 +260,30 @@ open through their test enables, so the insertion delay does not depend on the m
      - SRAM clock pins
      - Skew at the registers
    * - slow (1.08 V, 125 C)
-     - 1.378 to 1.582 ns
-     - 1.002 to 1.103 ns
-     - 0.205 ns
+     - 1.399 to 1.673 ns
+     - 1.010 to 1.064 ns
+     - 0.274 ns
    * - typical (1.20 V, 25 C)
-     - 0.878 to 1.046 ns
-     - 0.653 to 0.743 ns
-     - 0.168 ns
+     - 0.891 to 1.043 ns
+     - 0.646 to 0.708 ns
+     - 0.152 ns
    * - fast (1.32 V, -40 C)
-     - 0.582 to 0.733 ns
-     - 0.452 to 0.534 ns
-     - 0.150 ns
+     - 0.591 to 0.709 ns
+     - 0.440 to 0.506 ns
+     - 0.118 ns
 
 Each corner is timed on the parasitics that sign-off extracted for it. The base differs by at most
-2 ps. The SRAMs are clocked ahead of the registers on purpose, so that their read data has the
+1 ps. The SRAMs are clocked ahead of the registers on purpose, so that their read data has the
 longest time to reach its registers. The port budgets count from the mean arrival of the clock at
-the port registers, which sign-off computes at each corner: 1.394 ns slow, 0.902 ns typical and
-0.615 ns fast. The largest clock slew at a register clock pin is 78.0 ps at the typical corner,
-against sign-off's limit of 150 ps, and the port registers' clocks lie within 0.102 ns of their
-mean at the slow corner (sign-off's figures, run clock-power-01).
+the port registers, which sign-off computes at each corner: 1.409 ns slow, 0.908 ns typical and
+0.618 ns fast. The largest clock slew at a register clock pin is 80.7 ps, against sign-off's limit
+of 150 ps, and the port registers' clocks lie within 0.152 ns of their mean at the slow corner
+(sign-off's figures, run release-1.9).
 
 Most of the block's registers sit behind clock gates whose enables are shut while no packet is
 open, so the block's clock load, and with it the current that the chip's clock tree and supply
-see, changes with the traffic. On release 1.7's ECO layout the block's own clock tree and gates
-take 4.31 mW in the workload and 1.96 mW while listening (run clock-power-01, and section Power
+see, changes with the traffic. On release 1.9's ECO layout the block's own clock tree and gates
+take 4.29 mW in the workload and 1.94 mW while listening (run release-1.9, and section Power
 below).
 
 Port timing
@@ -433,8 +409,8 @@ ports cannot show that a report is still due, because the demapper can hold a to
 so the end of the rule must come from what the chip knows about the sample source. A RESTART ends
 it at once, but the packets still in the block then get no report and are not counted.
 
-A run of short packets behind a packet whose symbols still wait at the equalizer no longer
-overflows the FFT engine's queue. The data path holds their markers while 11 or more queue
+A run of short packets behind a packet whose symbols still wait at the equalizer cannot
+overflow the FFT engine's queue. The data path holds their markers while 11 or more queue
 entries wait (interface chapter, section The data path), and the aborted packets wait in its
 counts. An aborted packet that finds its count full gets no report. It is counted in
 ``PACKETS[31:16]`` and, while ``CONTROL.reports`` is 1, in ``STATUS.lost_reports``.

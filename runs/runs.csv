@@ -70,3 +70,5 @@ clock-power-01,clock insertion by corner on sign-off's parasitics (registers 1.3
 fill-01,metal fill on the release 1.7 ECO layout (study; platform fill fails the kit density rules on Activ and Metal1 to Metal5; fill at the kit limits passes drc with density and LVS; grounded bound: setup slow 0.660 ns; hold fast 0.111 ns),0.660,0.000,0.111,,0,,,fill-01.rst
 mutants-10,whole mutant draws of both configurations in make ci side by side (base 24 and ECO 25 of 30; open on their tool rows),,,,,,,,mutants-10.rst
 release-1.8,make signoff from a clean clone of f283b16 (final DEFs byte-identical to release 1.7; base OPEN on the mutant tool item; ECO SIGNOFF PASS with mutant 29 proved); views 58 of 58; release runs FAIL on the mutant draws,0.797,0.000,0.110,,0,,53844,release-1.8.rst
+format-01,model and vectors: format test threshold at twice the real sum (336 packets: legacy 0.007 to 1.32 and HT-mixed 3.09 and above; none wrong) and legacy vectors at the packet's modulation from the first data symbol (figure of record 52.6 dB in the model),,,,,,,,format-01.rst
+density-04,layer density of the release 1.9 GDS of the ECO and the base with make density (no fill; under the kit minimum on Activ and Metal1 to Metal5 and TopMetal2 as before; global figures within 0.1 points of release 1.7's); the integration notes' table generated from the ECO's,,,,,,,,density-04.rst

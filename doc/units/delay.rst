@@ -154,7 +154,9 @@ Status and reset
 ``packet_open`` is 1 while the input side or the write side holds an open packet, from the cycle
 after its first sample leaves the pin register until its end has been found and its last sample
 written. ``busy`` is 1 while the unit holds any work: an open packet, buffered samples, a
-packet being read or waiting, ABORTED markers due, or reads in flight. The soft restart clears the
+packet being read or waiting, ABORTED markers due, reads in flight, or a strobe in its output
+registers to the estimator or the data path (``est_start``, ``est_valid``, the lag strobes,
+``dp_valid`` and ``dp_end``). The soft restart clears the
 input buffer, the packets, the pointers and the reads in flight, and a packet cut by it gets no
 end marker. The first sample after the restart is taken in the cycle after it.
 

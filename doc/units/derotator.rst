@@ -74,8 +74,8 @@ The gain stage keeps only bits 36 to 18 of each product. The rounding adds 2^18 
 and below, so bits 17 to 0 can never carry into the result. ``out_index`` is read by nothing but
 the FFT's assertions on the first sample and the window, so synthesis removes its 16 flops.
 
-The soft restart clears the stages and the phase. ``busy`` is 1 while any stage or the gain stage
-holds an item. An assertion counts the items between input and output, apart from the logic that
+The soft restart clears the stages and the phase. ``busy`` is 1 while any stage, the gain stage
+or the output register holds an item. An assertion counts the items between input and output, apart from the logic that
 forms ``busy``, and checks that ``busy`` is 1 while one is held.
 
 Clock gating

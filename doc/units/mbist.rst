@@ -69,8 +69,9 @@ Run
 
 A rising edge of ``bist_start`` is found on the boundary flop and the flop behind it. It is
 accepted when ``idle`` is 1 (no packet open and every data-path unit idle), no READ_STORE is in
-progress and no run is under way. A level held high across a reset is seen as an edge when the
-reset ends.
+progress and no run is under way. The boundary flop has no reset and samples the pin in reset
+too, and the flop behind it resets to 1, so a level held high across a reset is no edge, while
+a pin low in the last reset cycle and high in the first cycle after it is one.
 
 .. list-table::
    :header-rows: 1

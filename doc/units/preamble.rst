@@ -125,7 +125,7 @@ must change: while an input strobe (``est_start``, ``est_valid``, a lag strobe) 
 products, angles or quotients are being formed, in the cycle that releases the estimates, in the
 cycle after it (to clear ``est_done``), and during the soft restart. Between packets it is 0.
 ``busy`` is 1 while products, angles or quotients are being formed, which includes every seed
-step of both runs.
+step of both runs, in the cycle that releases the estimates and in the cycle of ``est_done``.
 
 Checks
 ------
