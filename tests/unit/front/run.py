@@ -91,6 +91,29 @@ FAULTS = [
      "if (full || (waiting_next.valid && !write_queued_next && write_count_next == LAST_ESTIMATE)) begin",
      "if (full) begin",
      "sample 329 written while packet"),
+    # The delay line's other output strobes come only with another term of busy high (an open
+    # packet, a packet being read or waiting, abort markers due or a read in flight), so leaving
+    # one of them out changes no port, and only dp_end has a fault here
+    ("delay-line busy without dp_end", "tb_delay", None, "rxfe_delay.sv",
+     "              | est_start | est_valid | lag16_valid | lag64_valid | dp_valid | dp_end;",
+     "              | est_start | est_valid | lag16_valid | lag64_valid | dp_valid;",
+     "busy 0 with dp_end"),
+    ("estimator busy without release_now", "tb_preamble", None, "rxfe_preamble.sv",
+     "seed_busy | release_now | est_done;",
+     "seed_busy | est_done;",
+     "which released the estimates"),
+    ("estimator busy without est_done", "tb_preamble", None, "rxfe_preamble.sv",
+     "seed_busy | release_now | est_done;",
+     "seed_busy | release_now;",
+     "with est_done"),
+    ("derotator busy without out_valid", "tb_derotator", None, "rxfe_derotator.sv",
+     "gain_done | out_valid | out_end;",
+     "gain_done | out_end;",
+     "with out_valid"),
+    ("derotator busy without out_end", "tb_derotator", None, "rxfe_derotator.sv",
+     "gain_done | out_valid | out_end;",
+     "gain_done | out_valid;",
+     "with out_end"),
 ]
 
 # Faults that an assertion stops before the bench's own check sees them, run past the assertions

@@ -350,6 +350,23 @@ module tb_delay;
     end
   end
 
+  // Check busy in every cycle of an output strobe
+  string strobe_names [6] = '{"est_start", "est_valid", "lag16_valid", "lag64_valid", "dp_valid", "dp_end"};
+  int    strobe_cycles [6] = '{0, 0, 0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    logic [5:0] strobes;
+    strobes = {est_start, est_valid, lag16_valid, lag64_valid, dp_valid, dp_end};
+    for (int k = 0; k < 6; k++) begin
+      if (rst_n && strobes[5 - k]) begin
+        strobe_cycles[k]++;
+        if (busy !== 1'b1) begin
+          fail($sformatf("busy %b with %s", busy, strobe_names[k]));
+        end
+      end
+    end
+  end
+
   // Rules model of the input buffer, the writes, the abort counts and the data path's decisions
   // (interface chapter, sections Samples into the delay line and The data path). A joined packet
   // takes its estimates from est_done. The markers ahead and behind are counted around the first
@@ -1174,6 +1191,13 @@ module tb_delay;
     $display("tb_delay: markers held again, with the start of packet 63 buffered behind sample 329 of packet 62");
     refused_join(1'b1);
 
+    $display("tb_delay: busy checked with est_start %0d, est_valid %0d, lag16_valid %0d, lag64_valid %0d, dp_valid %0d, dp_end %0d cycles",
+             strobe_cycles[0], strobe_cycles[1], strobe_cycles[2], strobe_cycles[3], strobe_cycles[4], strobe_cycles[5]);
+    foreach (strobe_cycles[k]) begin
+      if (strobe_cycles[k] == 0) begin
+        fail_case($sformatf("busy never checked with %s", strobe_names[k]));
+      end
+    end
     $display("tb_delay: %0d data-path samples and %0d ends checked, %0d errors", checked_samples, checked_ends, errors);
     if (errors == 0 && opened.size() == 0) begin
       $display("PASS tb_delay");

@@ -198,6 +198,21 @@ module tb_derotator;
     end
   end
 
+  // Check busy in every cycle of an output strobe
+  int busy_checked = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && (out_valid || out_end)) begin
+      busy_checked++;
+      if (out_valid && busy !== 1'b1) begin
+        fail($sformatf("busy %b in cycle %0d with out_valid", busy, cycle));
+      end
+      if (out_end && busy !== 1'b1) begin
+        fail($sformatf("busy %b in cycle %0d with out_end", busy, cycle));
+      end
+    end
+  end
+
   // Finish: drain, then check the soft restart in mid-packet
   initial begin
     wait (stimulus_done);
@@ -239,6 +254,10 @@ module tb_derotator;
                      packet_output(4) - packet_output(3)));
     end
     $display("tb_derotator: packet 3 replayed after the idle, %0d outputs checked, %0d mismatches", replayed, errors);
+    $display("tb_derotator: busy checked with %0d outputs and ends", busy_checked);
+    if (busy_checked != samples + packets) begin
+      fail($sformatf("busy checked with %0d of %0d outputs and ends", busy_checked, samples + packets));
+    end
     $display("tb_derotator: %0d packets, %0d outputs, latency %0d cycles, %0d mismatches", run_packets, run_samples,
              latency, errors);
     if (errors == 0) begin

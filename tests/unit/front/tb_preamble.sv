@@ -165,6 +165,23 @@ module tb_preamble;
     end
   end
 
+  // Check busy in the release cycle, the one before est_done, and with est_done
+  logic busy_before = 1'b0;
+  int   busy_checked = 0;
+
+  always @(posedge clk) begin
+    busy_before <= busy;
+    if (rst_n && est_done) begin
+      busy_checked++;
+      if (busy_before !== 1'b1) begin
+        fail($sformatf("busy %b in cycle %0d, which released the estimates", busy_before, cycle - 1));
+      end
+      if (busy !== 1'b1) begin
+        fail($sformatf("busy %b in cycle %0d with est_done", busy, cycle));
+      end
+    end
+  end
+
   initial begin
     string folder;
     int spacing;
@@ -277,6 +294,10 @@ module tb_preamble;
 
     $display("tb_preamble: %0d packets, estimates ready at most %0d cycles after sample 319 came in",
              packets, compute_max);
+    $display("tb_preamble: busy checked at %0d releases and their est_done", busy_checked);
+    if (busy_checked != done_count || busy_checked == 0) begin
+      fail($sformatf("busy checked at %0d releases of %0d", busy_checked, done_count));
+    end
     $display("tb_preamble: clock enabled in %0d of %0d cycles, %0d mismatches", enabled, cycle, errors);
     if (errors == 0) begin
       $display("PASS tb_preamble");
