@@ -29,6 +29,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts grt route eco final gds eco-src eco-synth eco-layout eco-gds views check-views check-views-selftest signoff signoff-only picture-routed \
   corner-listen-power check-queue-room check-queue-room-selftest check-spaced-writes check-spaced-writes-selftest \
+  check-delay-busy check-delay-busy-selftest \
   check-fill-set check-fill-set-selftest \
   check-view-case check-view-case-selftest \
   ci ci-bench ci-mutants ci-flow flow-checks equivalence signoff-early \
@@ -502,6 +503,7 @@ signoff: gds eco-gds eco-synth
 	    tail -1 $$run.log | grep -q "^SIGNOFF PASS" || { echo "signoff: the verdict of $$run is not SIGNOFF PASS"; status=1; }; \
 	  done; \
 	  for check in unit check-tones-all check-spares check-forward-item check-fill-set check-queue-room check-spaced-writes \
+    check-delay-busy \
 	    $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
@@ -785,6 +787,49 @@ check-fill-set-selftest:
 	@echo "check-fill-set-selftest: pass (the induction fails, and the trace finds the ports differing in cycle" \
 	  "$$(sed -n 's/.*failed assertion fill_set.port_.* step \([0-9]*\)$$/\1/p' $(FILL_SET_SELFTEST_DIR)/trace.log | head -1))"
 
+# The delay line's busy flag has a term for each of its output strobes. The proof shows that the
+# five strobes est_start, est_valid, lag16_valid, lag64_valid and dp_valid come only while another
+# term of busy is 1, so their terms never decide busy; the reach task shows one packet bringing all
+# five. DELAY_BUSY_EDIT rewrites the claims, for the self-test.
+DELAY_BUSY_DIR ?= $(FORMAL_DIR)/delay_busy
+DELAY_BUSY_EDIT ?= cat
+DELAY_BUSY_FILES := tests/formal/delay_busy.sby tests/formal/delay_busy_reach.sv tests/formal/clock_gate_cell.sv
+
+check-delay-busy:
+	@command -v sby >/dev/null || { echo "check-delay-busy: FAIL, sby not found"; exit 1; }
+	@rm -rf $(DELAY_BUSY_DIR) && mkdir -p $(DELAY_BUSY_DIR)
+	@cp $(DELAY_BUSY_FILES) $(DELAY_BUSY_DIR)/
+	@$(DELAY_BUSY_EDIT) tests/formal/delay_busy.sv > $(DELAY_BUSY_DIR)/delay_busy.sv
+	@$(PYTHON) tests/formal/strip_properties.py rtl/rxfe_delay.sv $(DELAY_BUSY_DIR)/rxfe_delay.sv
+	@echo "check-delay-busy: k-induction on the delay line, log $(DELAY_BUSY_DIR)/proof.log"
+	@cd $(DELAY_BUSY_DIR) && $(PIN) sby -f delay_busy.sby proof > proof.log 2>&1; status=$$?; \
+	  grep "summary\|DONE" proof.log | tail -3; \
+	  if [ $$status -ne 0 ] || ! grep -q "DONE (PASS" proof.log || ! grep -q "successful proof by k-induction" proof.log; then \
+	    echo "check-delay-busy: FAIL, log $(DELAY_BUSY_DIR)/proof.log"; exit 1; fi
+	@echo "check-delay-busy: one packet through the five strobes, log $(DELAY_BUSY_DIR)/reach.log"
+	@cd $(DELAY_BUSY_DIR) && $(PIN) sby -f delay_busy.sby reach > reach.log 2>&1; \
+	  if ! grep -q "DONE (FAIL" reach.log || ! grep -q "failed assertion delay_busy_reach.strobes_seen .* step [0-9]" reach.log; then \
+	    echo "check-delay-busy: FAIL, no trace brings all five strobes, log $(DELAY_BUSY_DIR)/reach.log"; exit 1; fi
+	@echo "check-delay-busy: PASS (the five strobes come only with another term of busy, proved by k-induction;" \
+	  "all five seen by cycle $$(sed -n 's/.*failed assertion delay_busy_reach.strobes_seen .* step \([0-9]*\)$$/\1/p' $(DELAY_BUSY_DIR)/reach.log | head -1))"
+
+# The proof must fail when it also claims the end marker, which comes alone
+DELAY_BUSY_SELFTEST_DIR ?= $(FORMAL_DIR)/delay_busy_selftest
+
+check-delay-busy-selftest:
+	@mkdir -p $(BUILD)
+	@echo "check-delay-busy-selftest: the proof with a claim on dp_end, log $(BUILD)/delay_busy_selftest.log"
+	@if $(MAKE) --no-print-directory check-delay-busy DELAY_BUSY_DIR=$(DELAY_BUSY_SELFTEST_DIR) \
+	    DELAY_BUSY_EDIT="sed -e '/dp_valid_held:/a dp_end_held: assert (!dp_end || held);'" \
+	    > $(BUILD)/delay_busy_selftest.log 2>&1; then \
+	  echo "check-delay-busy-selftest: FAIL, the proof passed with a claim on the end marker"; exit 1; fi
+	@grep -q "^dp_end_held: assert (!dp_end || held);" $(DELAY_BUSY_SELFTEST_DIR)/delay_busy.sv \
+	  || { echo "check-delay-busy-selftest: FAIL, the claim on dp_end was not added"; exit 1; }
+	@grep -q "failed assertion .*dp_end_held.* step [0-9]" $(DELAY_BUSY_SELFTEST_DIR)/proof.log \
+	  || { echo "check-delay-busy-selftest: FAIL, the proof did not fail on dp_end, log $(DELAY_BUSY_SELFTEST_DIR)/proof.log"; exit 1; }
+	@echo "check-delay-busy-selftest: pass (dp_end comes alone in step" \
+	  "$$(sed -n 's/.*failed assertion .*dp_end_held.* step \([0-9]*\)$$/\1/p' $(DELAY_BUSY_SELFTEST_DIR)/proof.log | head -1))"
+
 # No push finds the FFT engine's queue of 16 full (FFT engine chapter, section Room for end
 # markers). The proof takes the delay line, filter, derotator and engine from rtl/ without their
 # concurrent assertions, with the filter size that synthesis takes, and leaves the outputs of every
@@ -933,6 +978,7 @@ unit-ctl:
 ci: ci-bench ci-mutants ci-flow unit check-selftest check-tones check-tones-selftest check-view-case check-view-case-selftest density-selftest antenna-strict-selftest \
   check-forward-item check-forward-item-selftest check-fill-set check-fill-set-selftest \
   check-queue-room check-queue-room-selftest check-spaced-writes check-spaced-writes-selftest \
+  check-delay-busy check-delay-busy-selftest \
   listen-power-selftest hold-compare-selftest sram-power-selftest probe-queue-overflow
 
 clean:
