@@ -19,21 +19,23 @@ abstract are in the views.
 Release 1.9 changes the RTL of the equalizer, the delay line, the estimator, the derotator and the
 BIST controller, so both layouts were built again with the flow of release 1.5 (run
 port-faults-01). Three things change at the ports. In auto format a packet is taken as HT-mixed
-only when the imaginary sum of the format test exceeds twice the real sum, so legacy packets at
-12 Mb/s and above are no longer taken as HT-mixed about half the time. A ``bist_start`` edge is
-refused while an abort marker is still on its way to the FFT engine, as the interface chapter's
-rule requires. A ``bist_start`` level held at 1 through ``rst_n`` no longer starts a
-BIST, and an edge with the pin low in cycle -1 is accepted in cycle 0. Every signal pin stands
-where release 1.8 put it. Take again every view: the LEF for its antenna values, the Liberty
-models, the netlists, the GDS and the SPEF. The release notes give what each earlier release
-changed at the ports.
+only when the imaginary sum of the format test exceeds twice the real sum, so legacy packets of
+every rate come out legacy. A ``bist_start`` edge is refused while an abort marker is still on its
+way to the FFT engine, as the interface chapter's rule requires. A ``bist_start`` level held at 1
+through ``rst_n`` is no edge, and an edge with the pin low in cycle -1 is accepted in cycle 0.
+Every signal pin stands where release 1.8 put it. Take again every view: the LEF for its antenna
+values, the Liberty models, the netlists, the GDS and the SPEF. The release notes give what each
+earlier release changed at the ports.
 
 Placement
 ---------
 
-The outline and the pin stretches below are those of release 1.7's LEF (run release-1.7). The
-outline is frozen with the RTL, and every signal pin lies inside its group's stretch, where
-release 1.3 placed it (physical chapter, section Pins).
+The outline and the pin stretches below are those of release 1.9's LEF (run release-1.9). The
+outline is frozen with the RTL, and every signal pin stands where release 1.3 placed it, inside
+its group's stretch (physical chapter, section Pins). The LEF's outline, 172 pin shapes and
+obstructions are those of release 1.7's, and only its antenna values differ (307 partial metal
+areas against 304), because the rebuilt layout reaches the pins through other wires (run
+antenna-03).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -107,15 +109,16 @@ antenna repair with them, so that diodes go on the chip's side of the nets that 
 edge, and check the merged GDS with the kit's antenna deck, because the values were not compared
 with the block's layout (run views-01). Inside the block, no net breaks the antenna rules even when
 each metal layer is judged with only the diodes that the metal up to it joins. This reading
-(``make antenna-strict``) found no item on either layout of release 1.7 (run marker-hold-01), as
-on those of release 1.5 (run antenna-02) and release 1.2 (run antenna-01).
+(``make antenna-strict``) finds no item on either layout of release 1.9 (run antenna-03), as on
+those of release 1.7 (run marker-hold-01), release 1.5 (run antenna-02) and release 1.2 (run
+antenna-01).
 
 Supply
 ------
 
 The block's supply pins are its upright TopMetal1 stripes. Each is 10 um wide and runs over the
 full core height. VDD and VSS alternate, 30 um apart, so that each net repeats every 60 um. The
-table gives the pin shapes of release 1.7's LEF (run release-1.7).
+table gives the pin shapes of release 1.9's LEF (run release-1.9).
 
 .. list-table:: TopMetal1 supply stripes (centre lines, die coordinates)
    :header-rows: 1
@@ -141,9 +144,9 @@ nets too.
 
 The block's IR figure assumes that the chip feeds each stripe at both ends, where TopMetal2 straps
 along the block's top and bottom edges cross it (58 points a net, listed as power sources in
-``signoff/rxfe.toml``). With that feed the static drop inside the block is 0.078% at the worst
-rail at the workload's power (run marker-hold-01). The specification's 3% per rail is
-shared between the levels, because their drops add, so the chip's grid may drop up to 2.9% of
+``signoff/rxfe.toml``). With that feed the static drop inside the block is 0.083% (0.99 mV, on
+VDD) at the worst rail at the workload's power (run release-1.9). The specification's 3% per rail
+is shared between the levels, because their drops add, so the chip's grid may drop up to 2.9% of
 the supply to the ends of the block's stripes. Straps that cross the block's middle as well
 lower the block's share further.
 
@@ -183,28 +186,29 @@ over the whole die, so a fill step that works from the abstract leaves the block
 fill on the merged GDS, with the block's full layout in place.
 
 Fill inside the outline must reach the kit's limits on its own, because a window of the chip can
-lie wholly over the block. The flow platform's fill rules do not reach them (run fill-01). They keep
-1.0 um from every wire and 1.2 um between shapes, so they leave Metal1 to Metal5 between 22.3 and
-32.9% over the block, and Metal2, Metal3 and Metal4 under 25% in 11, 5 and 3 of the kit's 800 um
-windows. They have no Activ fill either, and the kit's own metal filler at its default distances
-does no better (21.1 to 29.6%). Fill at the kit's limits passes every density rule, the rest of the
-kit's deck and sign-off's LVS: Metal1 to Metal5 at 0.42 um from other metal and 0.6 um between
-shapes, with shapes of 5 x 5 um down to 2 x 2 um, and the kit's filler on Activ and GatPoly. Metal2
-is then the closest to its limit, at 35.4%. ``make fill FILL_STYLE=dense`` draws that fill on the
-ECO's layout. Its GDS also carries the platform's fill on TopMetal1 and TopMetal2, which you
-replace with your own straps and fill.
+lie wholly over the block. The flow platform's fill rules do not reach them. They keep 1.0 um from
+every wire and 1.2 um between shapes, and on release 1.7's layout they left Metal1 to Metal5
+between 22.3 and 32.9% over the block, and Metal2, Metal3 and Metal4 under 25% in 11, 5 and 3 of
+the kit's 800 um windows (run fill-01). They have no Activ fill either, and the kit's own metal
+filler at its default distances did no better (21.1 to 29.6%). Fill at the kit's limits passes
+every density rule on release 1.9's ECO, and with it the rest of the kit's deck and sign-off's LVS
+(run fill-02): Metal1 to Metal5 at 0.42 um from other metal and 0.6 um between shapes, with shapes
+of 5 x 5 um down to 2 x 2 um, and the kit's filler on Activ and GatPoly. Metal2 is then the
+closest to its limit, at 35.4% over the block and 33.5% in its lowest window, and Activ reaches
+36.1%. ``make fill FILL_STYLE=dense`` draws that fill on the ECO's layout. Its GDS also carries the
+platform's fill on TopMetal1 and TopMetal2, which you replace with your own straps and fill.
 
 The extractor leaves floating fill out, so the block's SPEF and Liberty views carry none of it.
 Taken as grounded metal, which overstates what floating fill adds, the fill at the kit's limits
-costs 137 ps of setup at the slow corner in functional mode (0.797 to 0.660 ns), and under 20 ps at
-the typical and fast corners. Hold stays at 0.110 ns at the fast corner, because the clock tree
-slows with the data, and no path loses more than 34 ps of hold there. The mean clock arrival at the
-port registers rises by up to 85 ps at the slow corner (1.394 to 1.479 ns), 52 ps at the typical
-and 34 ps at the fast corner, and the skew by up to 54 ps. Keep these amounts as margin against the
-views: balance the chip's tree to the insertion delay below plus up to 85 ps, and expect up to
-137 ps less setup slack inside the block at the slow corner. Scan shift keeps 17.776 ns of setup.
+costs 203 ps of setup at the slow corner in functional mode (0.535 to 0.332 ns), 25 ps at the
+typical and 17 ps at the fast corner. Hold at the fast corner rises to 0.130 ns, because the clock
+tree slows with the data, and no path loses more than 36 ps of hold there. The mean clock arrival
+at the port registers rises by 84 ps at the slow corner (1.409 to 1.493 ns), 52 ps at the typical
+and 34 ps at the fast corner, and the skew by 85 ps. Keep these amounts as margin against the
+views: balance the chip's tree to the insertion delay below plus up to 84 ps, and expect up to
+203 ps less setup slack inside the block at the slow corner. Scan shift keeps 17.229 ns of setup.
 
-.. list-table:: Effect of fill at the kit's limits, taken as grounded (run fill-01)
+.. list-table:: Effect of fill at the kit's limits on release 1.9's ECO, taken as grounded (run fill-02)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -213,29 +217,29 @@ views: balance the chip's tree to the insertion delay below plus up to 85 ps, an
      - With fill
      - Change
    * - Setup slack, slow corner (ns)
-     - 0.797
-     - 0.660
-     - -0.137
+     - 0.535
+     - 0.332
+     - -0.203
    * - Hold slack, fast corner (ns)
-     - 0.110
-     - 0.111
-     - +0.000
+     - 0.119
+     - 0.130
+     - +0.011
    * - Mean clock arrival, slow corner (ns)
-     - 1.394
-     - 1.479
-     - +0.085
+     - 1.409
+     - 1.493
+     - +0.084
    * - Mean clock arrival, fast corner (ns)
-     - 0.615
-     - 0.649
+     - 0.618
+     - 0.651
      - +0.034
    * - Clock skew (ns)
-     - 0.195
-     - 0.249
-     - +0.054
+     - 0.262
+     - 0.346
+     - +0.085
 
-Release 1.8 still ships without fill. No target of the block fails with fill at the kit's limits,
-and floating fill changes none of the views, so the views stay valid with the margin above. The
-block should carry its own fill on Activ, GatPoly and Metal1 to Metal5 in a later release, because a
+Release 1.9 ships without fill. No target of the block fails with fill at the kit's limits, and
+floating fill changes none of the views, so the views stay valid with the margin above. The block
+should carry its own fill on Activ, GatPoly and Metal1 to Metal5 in a later release, because a
 chip flow that fills with the platform's rules leaves the block under the kit's density limits,
 and fill that close to the block's wires is best timed by the block. That fill needs its own
 recipe without TopMetal1 and TopMetal2, which the LEF leaves to you, and a sign-off with the kit's
@@ -321,12 +325,12 @@ The SDC of each mode (``rxfe_func.sdc``, ``rxfe_shift.sdc``) has every budget re
 number and names the block's own reference pins, so it serves timing of the block alone. For
 flat timing at the chip, put the block's instance path in front of those pin names. The Liberty
 models hold the same budgets as arcs from ``clk``. Compared with the flat timing of the routed
-block, every arc agrees within 2.0 ps at the slow corner, 1.5 ps at the typical and 1.1 ps at
-the fast one, in both modes (run release-1.7). The models build the 5%
+block, every arc agrees within 2.4 ps at the slow corner, 1.3 ps at the typical and 1.0 ps at
+the fast one, in both modes (run release-1.9). The models build the 5%
 derate into their input checks but not into their clock-to-output arcs, so derate the block's
-instance as you derate any other cell. Hold inside the block is met with at least 110 ps beyond
-the 50 ps uncertainty at the fast corner (run marker-hold-01), and the minimum input delay of every port
-is 0.
+instance as you derate any other cell. Hold inside the block is met with at least 119 ps beyond
+the 50 ps uncertainty at the fast corner (run release-1.9), and the minimum input delay of every
+port is 0.
 
 The models are timed as sign-off times the block, with the inputs of a gate switching one at a
 time. ``sts_ready`` reaches the enable mux of each status register twice, as the select and as
@@ -335,8 +339,8 @@ and the hold time at ``sts_ready`` longer. The models of release 1.0 were writte
 they ask 38.4 ps (slow), 24.1 ps (typical) and 15.6 ps (fast) more hold time on ``sts_ready``
 than sign-off's flat timing of the block (runs views-02 and views-03). No other arc is affected.
 The error lies on the safe side, but the chip's hold repair would then delay the controller's
-``sts_ready`` path by up to that much more than needed. Replace the models of release 1.0 with
-those that ``make views`` writes now, in which only the ``sts_ready`` hold arcs differ.
+``sts_ready`` path by up to that much more than needed. Take the models that ``make views``
+writes, which differ from release 1.0's only in the ``sts_ready`` hold arcs.
 
 Receive latency
 ---------------
@@ -428,11 +432,12 @@ rising edge after ``rst_n`` rises, and its ports accept transfers from the third
 ``cmd_ready``, ``tone_valid``, ``sts_valid``, ``bist_done`` and ``bist_fail`` are 0, and samples
 are ignored.
 
-Scan uses 8 chains of 637 to 647 flops, 5,139 in all with the 65 spare flops, from
-``scan_in[i]`` to ``scan_out[i]`` (``make check-scan`` on both layouts of release 1.7, run
-release-1.7). The two synchronizer flops are not on a chain. To shift, hold ``scan_en`` at 1 and
-run ``clk`` at 25 MHz for 647 cycles. Every clock gate is open in shift through its test enable. To capture, set
-``scan_en`` to 0 for one cycle of ``clk``. Hold ``rst_n`` high during both.
+Scan uses 8 chains of 637 to 647 flops, 5,135 in all with the 61 spare flops, from
+``scan_in[i]`` to ``scan_out[i]`` (``make check-scan`` on both layouts of release 1.9, run
+release-1.9). Without the spares each chain holds 634 or 635 flops. The two synchronizer flops
+are not on a chain. To shift, hold ``scan_en`` at 1 and run ``clk`` at 25 MHz for 647 cycles.
+Every clock gate is open in shift through its test enable. To capture, set ``scan_en`` to 0 for
+one cycle of ``clk``. Hold ``rst_n`` high during both.
 
 The memory BIST runs in functional mode at the core clock. Raise ``bist_start`` while the data
 path is idle. The block then runs a march over all five SRAMs, ignores ``smp_start`` and reports
@@ -460,8 +465,8 @@ Power
 -----
 
 The block's power depends on its traffic, because its register banks are clocked only when
-they load. On release 1.7's ECO layout the sustained workload takes 31.5 mW and listening 4.3 mW
-at the typical corner (run release-1.7), divided by class as below (run clock-power-01).
+they load. On release 1.9's ECO layout the sustained workload takes 31.4 mW and listening 4.27 mW
+at the typical corner (run release-1.9), divided by class as below (run clock-power-02).
 
 .. list-table::
    :header-rows: 1
@@ -474,30 +479,28 @@ at the typical corner (run release-1.7), divided by class as below (run clock-po
      - SRAMs
      - Other logic
    * - Sustained workload (three HT-mixed packets with idle gaps)
-     - 31.5 mW
+     - 31.4 mW
      - 11.4 mW
      - 4.3 mW
      - 9.4 mW
      - 6.4 mW
    * - Listening (a sample every six cycles, no packet open)
-     - 4.31 mW
-     - 1.95 mW
-     - 1.96 mW
+     - 4.27 mW
+     - 1.94 mW
+     - 1.94 mW
      - 0.31 mW
      - 0.08 mW
 
 The base layout differs from the ECO's by at most 0.001 mW in every class. The workload figure
 comes from the sign-off power check with the activity of the bench's workload run, so it is an
 estimate for that traffic, and the listening figure from ``make listen-power`` with the same
-engine and parasitics. The classes leave out the leakage, 0.010 mW in both states. Against
-release 1.5's ECO (run power-03) the workload fell by 0.18 mW and listening by 0.16 mW. The
-rebuilt placement has 65 spare flops where release 1.5's had 81, and a spare flop is clocked in
-every cycle, so the spare flops take 0.085 mW less in the workload and 0.084 mW less while
-listening. The clock tree and gates take 0.07 mW less in both.
+engine and parasitics. The classes leave out the leakage, 0.010 mW in both states. A spare flop
+is clocked in every cycle, so the 61 spare flops take 0.32 mW in the workload and 0.31 mW while
+listening.
 
 For the chip's supply, ``make corner-power`` prices the same workload at each corner, with that
 corner's Liberty for the cells and the SRAMs and its extracted parasitics, and ``make
-corner-listen-power`` the listening window (run marker-hold-01, release 1.7's ECO layout):
+corner-listen-power`` the listening window (run clock-power-02, release 1.9's ECO layout):
 
 .. list-table:: Power by corner
    :header-rows: 1
@@ -512,13 +515,13 @@ corner-listen-power`` the listening window (run marker-hold-01, release 1.7's EC
      - 0.047 mW
      - 3.6 mW
    * - Typical (1.20 V, 25 C)
-     - 31.5 mW
+     - 31.4 mW
      - 0.010 mW
      - 4.3 mW
    * - Fast (1.32 V, -40 C), estimate
      - 39.0 mW
      - 0.024 mW
-     - 5.3 mW
+     - 5.2 mW
 
 The dynamic power follows the square of the supply, so the fast corner draws the most, and you
 should budget the chip's supply for it. The kit has SRAM views at 1.32 V only for -55 C, which the
@@ -528,8 +531,8 @@ within 0.001 mW.
 
 The power engine prices the SRAMs' clock pins by the product of the pins' separate
 probabilities, which puts the single-port macros about 12% below the states that they see.
-Counted state by state, the workload is 31.8 mW at the typical corner on release 1.7 (``make
-sram-power``, run release-1.7). Glitch power is not included at any corner.
+Counted state by state, the workload is 31.7 mW at the typical corner on release 1.9 (``make
+sram-power``, run release-1.9). Glitch power is not included at any corner.
 
 Between packets the current drawn drops to about a seventh. It rises again over the first
 2,000 cycles or so of a packet, as its samples reach the estimator, the filter, the FFT and the

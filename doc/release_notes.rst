@@ -10,7 +10,66 @@ views are the ones handed over.
 
 ``make signoff`` passes only when both configurations give SIGNOFF PASS and every project check
 passes. Release 1.1 is the last release that it passed. Releases 1.0 to 1.6 carry the FFT engine's
-queue overflow that release 1.7 removes, and release 1.8 keeps release 1.7's RTL and layouts.
+queue overflow that release 1.7 removes, and releases 1.0 to 1.8 carry the three faults at the
+ports that release 1.9 removes.
+
+Release 1.9
+-----------
+
+Release 1.9 mends three faults at the ports in the RTL and builds both layouts again with the
+flow of release 1.5 (run port-faults-01). The ECO, whose views are handed over, passes the release
+bars. The base does not, because the mutant draw's proof of an equivalent mutant still stops at
+the sign-off command's CPU limit there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Version, commit
+     - 1.9, ``656ff16`` (later commits change only documents, run records, unit tests and a proof)
+   * - Verdicts
+     - SIGNOFF OPEN for the base (29 passed) and for the ECO (30 passed) from a clean clone beside
+       the locked limits (``make signoff``, lock compared, record 18 of 18), both on the mutant
+       draws' tool items alone. In the release runs, SIGNOFF PASS for the ECO (31 passed, mutant
+       29 proved within the limit in this draw) and FAIL for the base on its tool item. Every
+       project check passes on both layouts. ``make signoff`` ends in FAIL (run release-1.9).
+   * - Changes at the ports
+     - In auto format a packet is HT-mixed only when the imaginary sum of the format test exceeds
+       twice the real sum, so legacy packets of every rate come out legacy (about half of those
+       at 12 Mb/s and above were taken as HT-mixed). A ``bist_start`` edge is refused until an
+       abort marker on its way to the FFT engine has been popped. A ``bist_start`` level held at
+       1 through ``rst_n`` is no edge, and an edge with the pin at 0 in cycle -1 is accepted in
+       cycle 0.
+   * - RTL and layouts
+     - The equalizer's format rule, the busy flags of the delay line, the estimator and the
+       derotator, and the BIST controller's edge flops. Both layouts built again, final DEFs
+       SHA-256 ``ca03c2e5...`` (base) and ``06f31544...`` (ECO). Setup +0.535 ns at the slow
+       corner, hold +0.119 ns at the fast one. The ECO uses 23 spares and rewires 74 nets.
+   * - Other changes from 1.8
+     - The test vectors send every legacy data symbol at the packet's modulation, and the model's
+       image figures moved by up to 1.5 dB (run format-01). The bench tests the three faults, and
+       ``python3 -m model.format_margin`` measures the format test's margin. The interface,
+       command handler, numerics and integration chapters state what the ports do in cases that
+       they left open, and the integration notes' sentence on start samples during the BIST is
+       corrected (BIST_BUSY, not an overflow).
+   * - Views
+     - Made from the new ECO layout. ``make check-views`` passes 58 of 58 items, the Liberty
+       models within 2.4, 1.3 and 1.0 ps of flat timing (run release-1.9). Take every view again.
+   * - Mutants
+     - Base 25 of 30 (mutant 29 unproved, 17 proved) in its three sign-off draws and 26 of 30 in
+       ``make ci``'s draw after the release. ECO 26 of 30 in the release run and in ``make ci``,
+       25 of 30 in ``make signoff``. 15 of 20 in control logic on both. The new control survivor
+       101 (``lag16_valid`` left out of the delay line's busy) is equivalent, because another
+       term of that busy flag holds in every cycle of the strobe (``make check-delay-busy``, added to
+       ``make ci`` and ``make signoff`` after the release runs and passing on the release's RTL).
+   * - Known limitations
+     - The mutant draws reach their bar only where the proof of mutant 29 finishes. A RESTART
+       ends the packets in the block without a count. IQ seed on an echo with no carrier offset
+       35.3 dB. Full-band data at a 618 kHz offset 27.9 dB. No metal fill in the views. A
+       noiseless legacy 64-QAM symbol crosses the format test's threshold by its data alone with
+       a chance of 5.6e-9.
 
 Release 1.8
 -----------

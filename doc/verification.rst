@@ -851,6 +851,14 @@ units, builds and runs each bench in Verilator, and then builds every entry of i
 a copy of the RTL, which must make its bench fail with the fault's message. The last line counts
 the runs and faults that passed and failed.
 
+The front-end benches also check that ``busy`` is 1 at the ports of the delay line, the estimator
+and the derotator in every cycle in which the unit drives an output strobe, and in the estimator's
+release cycle before ``est_done``. Leaving ``dp_end``, ``release_now``, ``est_done``, ``out_valid``
+or ``out_end`` out of ``busy`` fails this check, but the delay line's other strobes always come
+with another term of ``busy`` at 1 (an open packet, a packet being read or waiting, or an abort
+marker due or in flight), so leaving one of them out changes no port and the fault list has no
+entry for it.
+
 The two Python runners take ``--jobs N`` (default 1), the number of cores that the lint, builds,
 runs and faults share, and ``--build-jobs M`` (default 1), the cores of one Verilator build, which
 count toward N. Jobs that do not depend on each other run in parallel, and each job's lines are
@@ -1124,6 +1132,14 @@ its first draws gave the same verdict on every mutant (run mutants-10). In ``mak
 release 1.8 the ECO's draw proved 29 and reached 26 of 30, while the release run a few minutes
 later did not (run release-1.8).
 
+On the RTL of release 1.9 the base's three sign-off draws proved 17 and left 29 at the limit (25
+of 30), and the draw of ``make ci`` on a clean clone proved both (26 of 30). Of the ECO's sign-off
+draws the one in ``make signoff`` stopped there while the release run's proved it and reached 26
+of 30 (runs port-faults-01 and release-1.9). The control draw gives 15
+of 20 on both. Its survivors 98, 103, 104 and 106 are the ones listed below as 98, 102, 103 and
+105, whose numbers moved up by one with the new mutant 101, ``lag16_valid`` left out of the delay
+line's ``busy``, which is equivalent (table below).
+
 A draw that does prove 29 leaves the pending row with nothing under it, which the sign-off
 command notes, asking for the row to be removed once its fault is mended. The row stays while the
 proof ends near the limit, because without it every draw that stops there fails, ``make ci``'s
@@ -1170,6 +1186,17 @@ without the write data, whose multipliers slow it to minutes a step. It finds ``
 ``bank1_b_addr`` differing in cycle 38, and the self-test passes only on that counterexample. It
 takes about 30 s. Run by hand on the mutant itself, the same search finds no difference in 50
 cycles.
+
+``make check-delay-busy`` shows that mutant 101 is equivalent. It proves by k-induction, on the
+delay line from ``rtl/`` without its concurrent assertions and with every input free after a reset
+in the first cycle, that each of the strobes ``est_start``, ``est_valid``, ``lag16_valid``,
+``lag64_valid`` and ``dp_valid`` comes only while a term of ``busy`` other than the strobes is 1,
+so that leaving any of their terms out changes ``busy`` in no cycle. The induction needs one helper
+claim, that a packet waiting to be read has at least 330 samples, and closes at depth 24. A bounded
+search on the same RTL then drives one packet from reset with the estimates ready and checks that
+all five strobes come, which they do within 1,987 cycles. ``make check-delay-busy-selftest`` adds
+the same claim for the end marker ``dp_end``, which can come alone, and passes only when the proof
+fails on it (in step 18). The check takes about 20 s on one core, the self-test 2 s.
 
 In run mutants-04 every survivor was run again in the check's own build of the bench, with its
 mutant switched on (``+signoff_mutant=N``). All ten runs printed exactly the lines of the
@@ -1241,6 +1268,13 @@ because the check runs only benches of the top.
      - The edge that sets ``iw_first`` also raises ``packets_open``, or keeps it above 0 when a
        packet retires in the same cycle, and sets ``in_packet`` or ``end_pending``. Each keeps
        ``busy`` high.
+   * - 101, control
+     - ``rxfe_delay``, 682
+     - ``lag16_valid`` left out of ``busy``
+     - Equivalent. In every cycle of a lag strobe another term of the delay line's ``busy`` is 1,
+       which ``make check-delay-busy`` proves for the five strobes that the unit bench cannot
+       catch either. Numbered 101 from release 1.9's RTL on, which moves the control survivors
+       below up by one in its draws.
    * - 102, control
      - ``rxfe_iq_filter``, 602
      - ``out_valid`` not cleared by the soft restart
@@ -1396,8 +1430,8 @@ Test targets
        both configurations side by side (``ci-mutants``), the unit testbenches, synthesis,
        floorplan and placement with their checks, equivalence of the placed netlist with the
        RTL, the early sign-off, the floorplan check, the view timing case, the proofs
-       ``check-forward-item``, ``check-fill-set``, ``check-queue-room`` and
-       ``check-spaced-writes``, the self-tests of the project's own checks and ``make
+       ``check-forward-item``, ``check-fill-set``, ``check-queue-room``, ``check-spaced-writes``
+       and ``check-delay-busy``, the self-tests of the project's own checks and ``make
        probe-queue-overflow``
    * - ``make check-queue-room``
      - The proof that no push finds the FFT engine's queue full (section Room in the FFT
@@ -1409,6 +1443,9 @@ Test targets
      - The proof of the two rules on the equalizer that the queue-room proof assumes (section
        Spacing of the equalizer's bank writes), and ``check-spaced-writes-selftest`` its failure
        on three edited equalizers
+   * - ``make check-delay-busy``
+     - The proof that the delay line's output strobes other than the end marker never decide its
+       ``busy`` (section Mutants), and ``check-delay-busy-selftest`` its failure on the end marker
    * - ``make unit``
      - The unit testbenches of the front end, the back end and the control units
        (``unit-front``, ``unit-back``, ``unit-ctl``), each with the injected faults that it must

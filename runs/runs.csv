@@ -72,3 +72,8 @@ mutants-10,whole mutant draws of both configurations in make ci side by side (ba
 release-1.8,make signoff from a clean clone of f283b16 (final DEFs byte-identical to release 1.7; base OPEN on the mutant tool item; ECO SIGNOFF PASS with mutant 29 proved); views 58 of 58; release runs FAIL on the mutant draws,0.797,0.000,0.110,,0,,53844,release-1.8.rst
 format-01,model and vectors: format test threshold at twice the real sum (336 packets: legacy 0.007 to 1.32 and HT-mixed 3.09 and above; none wrong) and legacy vectors at the packet's modulation from the first data symbol (figure of record 52.6 dB in the model),,,,,,,,format-01.rst
 density-04,layer density of the release 1.9 GDS of the ECO and the base with make density (no fill; under the kit minimum on Activ and Metal1 to Metal5 and TopMetal2 as before; global figures within 0.1 points of release 1.7's); the integration notes' table generated from the ECO's,,,,,,,,density-04.rst
+port-faults-01,RTL: format rule at twice the real sum and busy flags covering every output strobe of the delay line and estimator and derotator and bist_start edge flops that ignore a level held through reset; bench tests failing on release 1.8; both layouts built again (ECO: 23 spares and 74 nets; DRC and LVS clean),0.535,0.000,0.119,,0,776587,53727,port-faults-01.rst
+release-1.9,make signoff from a clean clone of 656ff16 (base and ECO OPEN on the mutant tool items; record 18 of 18); views 58 of 58; release runs: ECO SIGNOFF PASS (mutant 29 proved) and base FAIL on its tool item,0.535,0.000,0.119,,0,776587,53727,release-1.9.rst
+antenna-03,layer-by-layer reading of the kit's antenna rules on the release 1.9 GDS of the base and the ECO with make antenna-strict (0 items on both; 18 min 59 s and 16 min 14 s on one core each); the release 1.9 LEF keeps release 1.7's outline and pin shapes and obstructions with other antenna values (307 partial metal areas against 304),,,,,,,,antenna-03.rst
+clock-power-02,clock insertion by corner on sign-off's parasitics (registers 1.399 to 1.673 ns slow; skew 0.274 ns) and power by class and by corner of the release 1.9 layouts (workload 31.441 mW with clock tree and gates 4.292 mW; listening 4.273 mW with 1.940 mW; ECO slow / typical / fast 26.091 / 31.441 / 38.979 mW in the workload and 3.562 / 4.273 / 5.238 mW listening),,,,,,,,clock-power-02.rst
+fill-02,metal fill at the kit limits on the release 1.9 ECO layout (study; every kit density limit met with Metal2 at 35.4%; drc with density and LVS pass; grounded bound: setup slow 0.332 ns; hold fast 0.130 ns; electrical 19 of 19),0.332,0.000,0.130,,0,,,fill-02.rst
