@@ -59,11 +59,12 @@ the sign-off command's CPU limit there.
        models within 2.4, 1.3 and 1.0 ps of flat timing (run release-1.9). Take every view again.
    * - Mutants
      - Base 25 of 30 (mutant 29 unproved, 17 proved) in its three sign-off draws and 26 of 30 in
-       ``make ci``'s draw after the release. ECO 26 of 30 in the release run and in ``make ci``,
-       25 of 30 in ``make signoff``. 15 of 20 in control logic on both. The new control survivor
-       101 (``lag16_valid`` left out of the delay line's busy) is equivalent, because another
-       term of that busy flag holds in every cycle of the strobe (``make check-delay-busy``, added to
-       ``make ci`` and ``make signoff`` after the release runs and passing on the release's RTL).
+       one of ``make ci``'s two draws after the release. ECO 26 of 30 in the release run and in
+       both of ``make ci``'s, 25 of 30 in ``make signoff``. 15 of 20 in control logic on both. The
+       new control survivor 101 (``lag16_valid`` left out of the delay line's busy) is equivalent,
+       because another term of that busy flag holds in every cycle of the strobe (``make
+       check-delay-busy``, added to ``make ci`` and ``make signoff`` after the release runs and
+       passing on the release's RTL).
    * - Known limitations
      - The mutant draws reach their bar only where the proof of mutant 29 finishes. A RESTART
        ends the packets in the block without a count. IQ seed on an echo with no carrier offset

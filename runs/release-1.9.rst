@@ -94,7 +94,19 @@ CI
 --
 
 ``.ci/run`` on a clean clone of ``e7d836a`` (documents and run records on top of the release
-commit), with an empty ``HOME``, passed in 23 min 34 s, beside other work on cores 4 to 6.
+commit), with an empty ``HOME``, passed in 23 min 34 s, beside other work on cores 4 to 6. On a
+clean clone of ``eb4ef1a`` (the unit benches' busy checks, ``make check-delay-busy`` and the
+documents and records of the release), alone on the machine with an empty ``HOME``, it passed in
+15 min 8 s. The base's mutant draw there left mutant 29 at the limit (OPEN, 25 of 30, 228 s) and
+the ECO's proved it (PASS 2 of 2, 226 s)::
+
+    ci-mutants: base
+    OPEN  mutants      1 of 2 items passed, 228 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent); ... [open: tool: ...]
+    ci-mutants: eco
+    PASS  mutants      2 of 2 items passed, 226 s
+    check-delay-busy: PASS (the five strobes come only with another term of busy, proved by k-induction; all five seen by cycle 1987)
+    check-delay-busy-selftest: pass (dp_end comes alone in step 18)
 
 Not checked
 -----------
