@@ -595,8 +595,8 @@ value.
        invalid from b + 3 for a ``bist_start`` edge accepted in b. A READ_STORE whose header is
        taken in h answers INVALID when they are invalid in h + 1.
    * - STATUS[3], last packet HT-mixed
-     - The HT flag of a packet report, from the cycle after the report arrives (p + 2 for a marker
-       popped in p), whatever ``CONTROL.reports`` is.
+     - The HT flag of the report of a popped marker, from p + 2 for a marker popped in p, whatever
+       ``CONTROL.reports`` is. BIST_BUSY reports leave it.
    * - CFO, SEED_RE, SEED_IM
      - J + 3 of a packet that joins the data path, the cycle in which its estimates are released.
    * - EXPONENT

@@ -95,8 +95,8 @@ with the stream stalled five reports are held (one in the output registers and f
 dropped without being counted as lost, and reports already queued are still sent.
 
 ``PACKETS`` counts at the report strobes, whatever ``CONTROL.reports`` is. BIST_BUSY reports count
-in the upper half with the other non-COMPLETE codes. ``STATUS`` bit 3 takes the HT flag of the most
-recent packet report.
+in the upper half with the other non-COMPLETE codes. ``STATUS`` bit 3 follows the rule of the
+interface chapter, table Live values.
 
 Configuration snapshot
 ----------------------
