@@ -108,6 +108,24 @@ the ECO's proved it (PASS 2 of 2, 226 s)::
     check-delay-busy: PASS (the five strobes come only with another term of busy, proved by k-induction; all five seen by cycle 1987)
     check-delay-busy-selftest: pass (dp_end comes alone in step 18)
 
+On a clean clone of ``2b87f6b`` (this record's CI section), alone with an empty ``HOME``, it
+passed in 15 min 48 s, the base's draw again leaving 29 at the limit (OPEN, 25 of 30) and the
+ECO's proving it (PASS 2 of 2). On a clean clone of ``28762fb`` (the interface and command
+handler chapters' rule for ``STATUS`` bit 3), alone with an empty ``HOME``, it passed in
+18 min 50 s with both draws leaving 29 at the limit, which the two tool items keep from failing
+CI::
+
+    ci-mutants: base
+    OPEN  mutants      1 of 2 items passed, 242 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent); ... [open: tool: ...]
+    ci-mutants: eco
+    OPEN  mutants      1 of 2 items passed, 228 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent); ... [open: tool: ...]
+    ci-mutants: pass
+
+Of the four draws of ``make ci`` on clean clones after the release, the base's proved 29 in one
+and the ECO's in three.
+
 Not checked
 -----------
 
