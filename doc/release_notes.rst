@@ -59,8 +59,8 @@ the sign-off command's CPU limit there.
        models within 2.4, 1.3 and 1.0 ps of flat timing (run release-1.9). Take every view again.
    * - Mutants
      - Base 25 of 30 (mutant 29 unproved, 17 proved) in its three sign-off draws and 26 of 30 in
-       one of ``make ci``'s four draws after the release. ECO 26 of 30 in the release run and in
-       three of ``make ci``'s four, 25 of 30 in ``make signoff`` and in the fourth. 15 of 20 in control logic on both. The
+       two of ``make ci``'s five draws after the release. ECO 26 of 30 in the release run and in
+       four of ``make ci``'s five, 25 of 30 in ``make signoff`` and in the fifth. 15 of 20 in control logic on both. The
        new control survivor 101 (``lag16_valid`` left out of the delay line's busy) is equivalent,
        because another term of that busy flag holds in every cycle of the strobe (``make
        check-delay-busy``, added to ``make ci`` and ``make signoff`` after the release runs and

@@ -1133,10 +1133,10 @@ release 1.8 the ECO's draw proved 29 and reached 26 of 30, while the release run
 later did not (run release-1.8).
 
 On the RTL of release 1.9 the base's three sign-off draws proved 17 and left 29 at the limit (25 of
-30). Of the four draws of ``make ci`` on clean clones after the release, one proved 29 (26 of 30)
-and three left it at the limit. Of the ECO's sign-off draws the one in ``make signoff`` stopped
-there while the release run's proved it and reached 26 of 30, and three of the four draws of
-``make ci`` proved it (runs port-faults-01 and release-1.9). The control draw gives 15 of 20 on both. Its survivors
+30). Of the five draws of ``make ci`` on clean clones after the release (commits ``e7d836a`` to
+``158acd1``), two proved 29 (26 of 30) and three left it at the limit. Of the ECO's sign-off draws
+the one in ``make signoff`` stopped there while the release run's proved it and reached 26 of 30,
+and four of the five draws of ``make ci`` proved it (runs port-faults-01 and release-1.9). The control draw gives 15 of 20 on both. Its survivors
 98, 103, 104 and 106 are the ones listed below as 98, 102, 103 and 105, whose numbers moved up by
 one with the new mutant 101, ``lag16_valid`` left out of the delay line's ``busy``, which is
 equivalent (table below).

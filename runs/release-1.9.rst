@@ -123,8 +123,9 @@ CI::
             fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent); ... [open: tool: ...]
     ci-mutants: pass
 
-Of the four draws of ``make ci`` on clean clones after the release, the base's proved 29 in one
-and the ECO's in three.
+On a clean clone of ``158acd1`` (the draw counts above), alone with an empty ``HOME``, it passed
+in 17 min 33 s with both draws proving 29 (PASS 2 of 2, 217 and 211 s). Of the five draws of
+``make ci`` on clean clones after the release, the base's proved 29 in two and the ECO's in four.
 
 Not checked
 -----------
