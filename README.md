@@ -80,8 +80,8 @@ than the specification's estimate of its size. The items below are open.
 chapters give the rest.
 
 - The base's mutant draw (`rxfe:mutants:all`), a tool item. The proof of the equivalent mutant 29
-  stops at the check's CPU limit in most draws of the base, and finished in one draw of `make
-  ci`. `make check-forward-item` stands in for it, and `make check-fill-set` for mutant 17, whose
+  stops at the check's CPU limit in most draws of the base, and finished in two of the five draws
+  of `make ci` after the release. `make check-forward-item` stands in for it, and `make check-fill-set` for mutant 17, whose
   proof finished in release 1.9's draws.
 - The ECO's mutant draw (`rxfe_eco:mutants:all`), a tool item, for mutant 29 alone, which some
   draws prove and others do not. Both rows stay so that a draw that stops at the limit does not
